@@ -113,16 +113,17 @@ carriers 2p and 2p+1. Differential ports are named by their true pin.
      - 1
      - LVCMOS25
      - core
-     - PHY management clock, held low
+     - PHY management clock, 2.34 MHz while a transaction runs, low
+       otherwise
    * - ``mdio``
      - inout
      - 1
      - LVCMOS25, pull-up
      - core
-     - PHY management data, never driven
+     - PHY management data, clause 22 frames
 
-The image never asserts TX_ER. No register gives access to the PHY
-management interface, so the PHY runs on its strapped settings.
+The image never asserts TX_ER. The PHY management interface is reached
+through MDIO_COMMAND and MDIO_STATUS (see MDIO management).
 
 Fronthaul at the pins
 ---------------------
@@ -218,20 +219,27 @@ the broadcast address and its EtherType is 0x88B5.
      - register reads, up to four 4-byte entries
      - one frame of type 0x83 with each entry followed by its data
    * - 0x11
-     - part 2 request (slot, size)
-     - none, the request is not yet served
+     - part 2 request (slot, size) for the carrier of the message header
+     - one part 2 report (0x12) when served, an event frame (code 2) when
+       refused
    * - none
      - end of a slot's read
      - one UCI report (0x10) per carrier and slot, good or dropped
    * - none
      - trace enabled in TRACE_CONTROL
-     - none, trace records (0x20) are not yet built
+     - trace frames (0x20) once the capture is complete
 
-Frames from the image leave in this order of priority: UCI reports, with
-the carriers served in turn from the one after the carrier last served,
-then the register answer, then the event. A frame is started only while
-1,100 bytes of the 2,048-byte transmit FIFO are free. At most one register
-answer waits to be sent, and only one reject event is held.
+Frames from the image leave in this order of priority: UCI reports, then
+part 2 reports, with the carriers served in turn from the one after the
+carrier last served in each class, then the register answer, then events,
+then trace frames. A frame is started only while 1,100 bytes of the
+2,048-byte transmit FIFO are free. At most one register answer waits to be
+sent. Each carrier holds one event, and an event that finds its carrier's
+event still waiting is lost and counted in EVENTS_LOST. No frame is longer
+than 1,074 bytes on the wire (a part 2 report or a trace frame with
+preamble and gap), so a UCI report waits at most for one such frame and
+the three other carriers' reports, 4 x 1,126 + 1,074 bytes or 44.6 us,
+which keeps the HARQ-ACK deadline of the architecture's slot timing.
 
 Each carrier has five descriptor buffers, of which at most four hold
 accepted descriptors, in normal operation the slot being read, the slot
@@ -256,8 +264,7 @@ The receive counters and losses are these:
 - HOST_FRAMES_IGNORED counts good frames with another destination or
   EtherType, descriptor frames of fewer than 7 words, and register read
   frames that arrive while a register answer waits to be sent.
-- A frame of an unknown type, the part 2 request included, is dropped and
-  not counted.
+- A frame of an unknown type is dropped and not counted.
 
 The host link state is taken from the RGMII in-band status that the PHY
 sends between frames (RXD[0] high while the link is up). Each fall of the
@@ -295,14 +302,107 @@ on a core reset, soft or not. No other reset touches the registers.
   resets host_rx and host_tx together.
 - STATUS shows live levels, each through a synchronizer into the core.
 - UCI_SCALE keeps bits 7 to 0, and bits 31 to 8 read 0.
-- MAC_ADDRESS_HIGH and HOST_MAC_HIGH keep bits 15 to 0, and TRACE_CONTROL
-  keeps bits 0 and 5 to 4. The other bits read 0.
+- MAC_ADDRESS_HIGH and HOST_MAC_HIGH keep bits 15 to 0, TRACE_CONTROL
+  keeps bits 0, 5 to 4, 9 to 8, 12 and 31 to 16, and TRACE_LENGTH keeps
+  bits 12 to 0. The other bits read 0.
+- MDIO_COMMAND reads 0. A write starts a clause 22 transaction, or is
+  ignored and sets MDIO_STATUS bit 29 while one runs. Bit 29 clears when
+  the next transaction starts.
 - Every counter is 32 bits, read-only, counts up by one per event and wraps
   from 0xFFFFFFFF to 0. A counter shows its event at most 8 core cycles
   after it. Counters clear only on a core reset. RELOCKS counts every rise
   of the carrier's lock, including the first one after reset.
 - REPORT_GAPS adds up the gap counts carried in the UCI reports sent, so a
   discarded report is counted when the next report of its carrier leaves.
+  A gap count is added once, when its report has been written whole to the
+  transmit FIFO, so a report that is cut and sent again adds it once.
+- DL_FRAMES_LOST counts the decoder-link frames of the carrier that the
+  framer dropped whole while the tx domain was in reset.
+
+Trace capture
+-------------
+
+The trace buffer holds 4,096 words of 32 bits in eight EBRs of the host
+port, as two banks of even and odd words, so that two words can be written
+in one cycle. It records one point of one carrier's path in the core clock, one
+word for every cycle in which that point carries an RE or soft bits,
+starting at a symbol boundary. The host reads the capture as trace frames.
+
+.. list-table:: Trace points (TRACE_CONTROL bits 9:8)
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Point
+     - Stream
+     - Word
+   * - 0
+     - REs written into the slot grid ring
+     - bit 31 first RE of a symbol, bits 30:27 symbol, bits 26:24 RE
+       class, bits 23:12 I, bits 11:0 Q
+   * - 1
+     - equalized REs leaving the equalizer
+     - bit 31 first RE of a symbol, bits 30:27 symbol, bits 26:24 RE
+       class, bits 23:12 equalized I, bits 11:0 equalized Q
+   * - 2
+     - UCI soft bits leaving the demapper
+     - four soft bits in their order, the first in bits 31:24, so that an
+       RE of QPSK or 16QAM gives one word and an RE of 64QAM or 256QAM two,
+       the last padded with zero bytes
+   * - 3
+     - none
+     - the capture stays armed and records nothing
+
+Writing TRACE_CONTROL with bit 0 set while it was clear arms a capture.
+The carrier, point, start mode and start slot of TRACE_CONTROL and the
+length of TRACE_LENGTH (a value of 0 or above 4,096 gives 4,096 words)
+are taken at that moment, and later writes that keep bit 0 set change
+nothing until the next capture. An armed capture starts with the first
+word of the next symbol at the point, or, with bit 12 set, with the first
+word of symbol 0 of the start slot. It records every word of the point
+until the length is reached, and then the buffer is sent as trace frames,
+one after the other at the lowest priority. After the last frame the
+capture is done and stays done until bit 0 is cleared and set again.
+Clearing bit 0 stops a capture or a read-out at once, except that a trace
+frame being written is finished.
+
+A trace frame (type 0x20, carrier of the capture in the message header)
+carries up to 256 words after an 8-byte header, most significant byte
+first:
+
+======== ==================================================================
+Bytes    Field
+======== ==================================================================
+0, 1     capture number, 0 for the first capture after a core reset
+2, 3     index of the frame's first word in the capture
+4, 5     words in the capture
+6        point
+7        bit 0 last frame of the capture
+8 ...    the words
+======== ==================================================================
+
+TRACE_STATUS gives the state (0 idle, 1 armed, 2 capturing, 3 sending, 4
+done) and the words captured so far. Register reads and writes are served
+as usual during a capture, and the read-out never starts before the
+capture is complete, so a frame never mixes two captures. A trace frame
+cut by a host_tx reset is lost, and the read-out goes on with the next
+frame. A core reset clears the capture and TRACE_CONTROL.
+
+MDIO management
+---------------
+
+The MDIO master sends clause 22 frames to the PHY: 32 preamble ones, start
+01, the operation (10 read, 01 write), 5-bit PHY address, 5-bit register
+address, turnaround and 16 data bits. MDC runs at the core clock divided
+by 48 (2.34 MHz, 427 ns), within the PHY's limit of 2.5 MHz, and only while
+a transaction runs. The image changes MDIO half a period after the rising
+edge of MDC and samples read data just before the next rising edge, which
+leaves the PHY the 300 ns of output delay that clause 22 allows.
+
+A write to MDIO_COMMAND starts a transaction. MDIO_STATUS bit 31 is set
+from the write until the frame is complete, about 64 MDC periods (27.3
+us). After a read, bits 15:0 hold the data and bit 30 is set when the PHY
+did not drive the second turnaround bit low. A write that arrives while
+bit 31 is set is ignored and sets bit 29.
 
 When requests meet
 ------------------
@@ -357,9 +457,7 @@ the RTL does now where it differs or is not yet built.
        Reports already in the transmit FIFO are lost whole and counted as
        a gap. The descriptor frame is lost, and the next frame is parsed
        from its start.
-     - as specified, except that reports already in the transmit FIFO are
-       lost without a count, and REPORT_GAPS counts the gap carried by a
-       cut report again when it is sent again.
+     - as specified
    * - register read while a register answer waits
      - The read frame is skipped and counted in HOST_FRAMES_IGNORED. Other
        frames are handled as usual.
@@ -377,19 +475,43 @@ the RTL does now where it differs or is not yet built.
      - The report is lost whole. Reports are discarded whole while the link
        is down or the queue is full, oldest first. REPORT_GAPS counts them,
        and the next report carries the gap flag and count.
-     - The fall of the link state resets the host domains once, as a host
-       reset does. While the link stays down, reports keep leaving towards
-       the PHY and are lost without a gap count. The UCI units discard
-       whole reports, with their gap count, only when a buffer half is
-       claimed again or a fifth report arrives.
+     - as specified. The fall of the link state resets the host domains
+       once, and while the link stays down the host port takes no report,
+       so the UCI units discard them whole as their queues fill.
    * - descriptor rejected while an event frame waits
-     - Every reject gives one event frame.
-     - One event is held at a time. A second reject, or a reject of
-       another carrier in the same cycle, gets no event frame and is only
-       counted in DESC_REJECTED.
+     - Each carrier holds one event. A reject or refusal that finds its
+       carrier's event waiting gets no event frame and is counted in
+       EVENTS_LOST as well as in DESC_REJECTED or PART2_REFUSED. Events of
+       different carriers in one cycle are all sent.
+     - as specified
    * - part 2 request after the slot's buffer is reused
-     - Answered with status expired.
-     - not built
+     - Refused with an event, reason 4 (expired).
+     - as specified
+   * - part 2 request before the slot's UCI report is queued
+     - Refused with an event, reason 2. The host sends the request after
+       it has received the report.
+     - as specified
+   * - part 2 request while another of the same carrier waits
+     - Refused with an event, reason 7. Requests of different carriers
+       are served independently, in any order.
+     - as specified
+   * - two part 2 requests for one slot
+     - The first is served, and the second is refused with reason 5, even
+       for another size, so that no slot reports more than 1,024 soft bits.
+     - as specified
+   * - part 2 request while UCI reports of later slots are queued
+     - The part 2 report is queued behind every UCI report of the carrier
+       and leaves after them. A UCI report discarded meanwhile does not
+       discard the part 2 report.
+     - as specified
+   * - TRACE_CONTROL write during a capture or read-out
+     - Clearing bit 0 stops it, and a trace frame being written is
+       finished. A write that keeps bit 0 set changes nothing until the
+       next capture.
+     - as specified
+   * - MDIO_COMMAND write while a transaction runs
+     - Ignored, and MDIO_STATUS bit 29 is set.
+     - as specified
 
 Top-level testbench conditions
 ------------------------------
