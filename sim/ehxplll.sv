@@ -120,8 +120,12 @@ module EHXPLLL #(
     realtime     last_period = 0;
     int unsigned reference_count = 0;
     int unsigned stable_count = 0;
-    logic        locked = 1'b0;
+    logic        locked;
     realtime     reference_at = 0;
+
+    // set in an initial block, not in the declaration, so that LOCK makes an
+    // event at time zero and a four-state run sees the resets behind it asserted
+    initial locked = 1'b0;
 
     always @(posedge CLKI or posedge held) begin
         if (held) begin

@@ -40,6 +40,20 @@ module dl_frame_build #(
     return c;
   endfunction
 
+  // with a word as wide as the register the update depends on crc ^ data
+  // only, and each bit is the parity of a fixed subset of those 32 bits
+  function automatic logic [1023:0] crc_matrix();
+    logic [1023:0] rows;
+    logic [31:0] column;
+    for (int j = 0; j < 32; j++) begin
+      column = crc_word(32'h1 << j, 32'h0);
+      for (int i = 0; i < 32; i++) rows[32*i + j] = column[i];
+    end
+    return rows;
+  endfunction
+
+  localparam logic [1023:0] CRC_ROWS = crc_matrix();
+
   typedef enum logic [2:0] {IDLE, BODY, FLUSH, BITMAP, CRC_WAIT, CRC} state_t;
   state_t state;
 
@@ -148,17 +162,35 @@ module dl_frame_build #(
     end
   end
 
-  logic crc_take;
+  logic        crc_take;
+  logic        crc_clear;
+  logic [31:0] crc_next;
 
   always_ff @(posedge clk) begin
     if (rst) crc_take <= 1'b0;
     else crc_take <= emit && !emit_last;
   end
 
+  always_comb begin
+    for (int i = 0; i < 32; i++) crc_next[i] = ^(CRC_ROWS[32*i +: 32] & (crc ^ word_data));
+  end
+
+  // the register is preset in the cycle that sends the crc word, from a flop,
+  // so that the preset reaches the flops' set input and not their data input
   always_ff @(posedge clk) begin
-    if (late_keep && bitmap_fill == 6'd31) bitmap_memory[bitmap_write_index] <= {bitmap_bits[30:0], delay_candidate[2]};
+    if (rst) crc_clear <= 1'b1;
+    else crc_clear <= state == CRC_WAIT;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || crc_clear) crc <= 32'hFFFF_FFFF;
+    else if (crc_take) crc <= crc_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_keep && bitmap_fill == 6'd31) bitmap_memory[bitmap_write_index] <= {bitmap_bits[31:1], delay_candidate[2]};
     else if (state == FLUSH && !late_keep && bitmap_fill != 6'd0 && bitmap_fill != 6'd32)
-      bitmap_memory[bitmap_write_index] <= bitmap_bits << (6'd32 - bitmap_fill);
+      bitmap_memory[bitmap_write_index] <= bitmap_bits;
   end
 
   always_ff @(posedge clk) begin
@@ -166,7 +198,6 @@ module dl_frame_build #(
     if (rst) begin
       state <= IDLE;
       header_index <= 2'd3;
-      crc <= 32'hFFFF_FFFF;
       payload_seen <= '0;
       count_n <= '0;
       count_m <= '0;
@@ -187,7 +218,6 @@ module dl_frame_build #(
         delay_re[i] <= '0;
       end
     end else begin
-      if (crc_take) crc <= crc_word(crc, word_data);
       if (link_down && state != IDLE && !discard) begin
         discard <= 1'b1;
         frame_dropped <= 1'b1;
@@ -210,8 +240,11 @@ module dl_frame_build #(
           default: pack_hold <= '0;
         endcase
         payload_seen <= payload_seen + 10'd1;
-        bitmap_bits <= {bitmap_bits[30:0], delay_candidate[2]};
+        // each flag goes straight to its place in the word, so a partial
+        // word is already aligned when it is flushed
+        bitmap_bits[~bitmap_fill[4:0]] <= delay_candidate[2];
         if (bitmap_fill == 6'd31) begin
+          bitmap_bits <= '0;
           bitmap_fill <= '0;
           bitmap_write_index <= bitmap_write_index + 5'd1;
         end else begin
@@ -221,7 +254,6 @@ module dl_frame_build #(
 
       case (state)
         IDLE: begin
-          if (!crc_take) crc <= 32'hFFFF_FFFF;
           payload_seen <= '0;
           pack_phase <= '0;
           bitmap_bits <= '0;
@@ -290,6 +322,8 @@ module dl_frame_build #(
       $error("dl_frame_build: %0d payload REs against a header count of %0d", payload_seen, count_n);
     if (!rst && eq_valid && state != BODY)
       $error("dl_frame_build: RE outside a symbol");
+    if (!rst && state == IDLE && !crc_clear && crc != 32'hFFFF_FFFF)
+      $error("dl_frame_build: crc not preset between frames");
   end
 `endif
 

@@ -15,3 +15,43 @@ ERROR: Max frequency for clock     'clk': 145.88 MHz (FAIL at 150.00 MHz)
 ```
 
 The unit meets the 112.5 MHz core clock and misses the 150 MHz unit target by 4 MHz. Splitting the CRC into a data term computed a cycle ahead and a register term would remove one level; it has not been tried. A stand-alone run of six symbols and a drop frame (a throwaway testbench, not kept) gave the model's frames word for word, and the top-level short case passes with this version.
+
+## CRC and bitmap, 150 MHz reached
+
+The CRC register was built from the bit-serial loop of `crc_word` and took its preset through the data input (the IDLE branch and the reset), so synthesis left a chain of seven LUTs from the CRC register back into itself (base, seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_build.crc_TRELLIS_FF_Q_1.Q
+Info:    routing  0.12  6.86 Net rst_n_LUT4_C_D_LUT4_D_Z_LUT4_C_Z[12] (25,7) -> (25,7)
+Info: 1.84 ns logic, 5.02 ns routing
+```
+
+Two changes, each keeping the frames bit for bit:
+
+- The CRC update is written as 32 parities of `crc ^ word` over a fixed matrix, computed from `crc_word` at elaboration. With a word as wide as the register the update depends only on that XOR, and each bit takes 12 to 17 of its bits, which is three LUT levels as a balanced tree. The preset moved out of the data path: a flop (`crc_clear`), high in the cycle that sends the CRC word and during reset, presets the register at the end of that cycle, and the register then holds until the first header word of the next frame. In the netlist all 32 CRC flip-flops take the preset on LSR (REGSET SET) and `crc_take` on CE, so the data input sees only the XOR tree. A simulation check flags a CRC register that is not preset between frames.
+- The CRC change alone (v1 below) left the core clock at 145.4 and 148.0 MHz, now limited by the bitmap flush, which shifted the partial bitmap word left by `32 - bitmap_fill` (a 32-bit barrel shifter after a carry chain) into the LUT RAM write port. Each candidate flag is now written straight to its position in the word (`bitmap_bits[~bitmap_fill]`), and the word is cleared after every full write, so a partial word is already aligned when it is flushed.
+
+The worst core path is now the FIFO level into `dl_ready` (1.79 ns logic, 3.21 ns routing), and the worst tx_sclk path the unregistered read of the crossing FIFO's EBR into the lane serializer (4.26 ns clock-to-output).
+
+| Version | LUT4 (TRELLIS_COMB) | FF | EBR | Seed | core clk | tx_sclk |
+|---|---|---|---|---|---|---|
+| base, four-phase packer (above) | 1,117 | 500 | 4 | 1 | 145.88 MHz | 169.23 MHz |
+| base | 1,117 | 500 | 4 | 2 | 152.04 MHz | 156.47 MHz |
+| v1, CRC matrix and preset from a flop | 1,063 | 501 | 4 | 1 | 145.37 MHz | 162.15 MHz |
+| v1 | 1,063 | 501 | 4 | 2 | 147.97 MHz | 158.10 MHz |
+| v2, v1 and the bitmap written in place | 922 | 502 | 4 | 1 | 200.24 MHz | 162.92 MHz |
+| v2 | 922 | 502 | 4 | 2 | 199.20 MHz | 165.23 MHz |
+| v2 | 922 | 502 | 4 | 3 | 191.75 MHz | 161.19 MHz |
+
+All runs are `flow/ooc.sh dl_framer SEED` with `rtl/common/reset_sync.sv`, `sync_bits.sv`, `async_fifo.sv` and the three files of `rtl/dl/`, on the working tree at 6149952 with this change (base: the committed `rtl/dl/`). The base runs fail on seed 1 and pass on seed 2, so the old figure of 145.9 MHz was one seed of a unit that sat at the target.
+
+The frames were checked by the unit testbench of the framer, `make -C tb/unit/dl` (`tb/unit/dl/tb_dl_framer.sv`). `make_vectors.py` writes 53 frames with the model's frame writer (`build_decoder_frame`, `build_drop_frame`): 47 symbols whose payload sizes cover every packing phase and bitmap fill, from 0 to 768 REs, with and without candidates, and 6 drop frames. The testbench drives them into `dl_framer` with gaps in the RE stream and between symbols, so that `dl_ready` also holds symbols back, deserializes the lanes at tx_sclk and compares every frame with the model byte for byte.
+
+```
+tb_dl_framer: 55 passed, 0 failed        (v2, rtl/dl as changed)
+tb_dl_framer: 55 passed, 0 failed        (base, committed rtl/dl)
+tb_dl_framer: 54 passed, 1 failed        (one byte of expected frame 5 changed)
+tb_dl_framer: 22 passed, 33 failed       (v2 with the bitmap bit order reversed)
+```
+
+Not run here: resets of either domain in the unit testbench (the top-level cases cover the tx reset), and the full image's place and route with this change.

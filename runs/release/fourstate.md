@@ -44,3 +44,27 @@ Between the first and second runs the signal list grew by the nets between the u
 The failing first run is the check seen to fail. A call without RTL files fails as well (`fourstate: FAIL: no RTL files given`).
 
 Not checked: data signals, and any signal deeper than the unit tops. The run covers 35 us after reset with idle inputs only, so no frame, descriptor or register access reaches the core.
+
+## Fourth run, LOCK set at time zero in the model
+
+`sim/ehxplll.sv` now declares `locked` without a value and sets it to 0 in an initial block, the one-line change tried in the second run. LOCK therefore falls from X to 0 at time zero, and every reset synchronizer behind it sees its asynchronous reset before the PLL locks. `reset_sync` keeps no initial value. `make fourstate BUILD=build/mdio` on the working tree at 6149952, with the uncommitted RTL of other changes (the MDIO master in the host port among them), passed:
+
+```
+fourstate_signals: 249 signals, 8 ports and 241 in 39 unit tops
+fourstate: PASS: 249 signals known at 30000 samples between 4.7 and 34.7 us
+```
+
+The same elaborated netlist and harness, compiled with the committed `sim/ehxplll.sv` in place of the changed one and nothing else, failed as before:
+
+```
+fourstate: unknown port dl_data from 4.709 us
+fourstate: unknown port mdc from 4.709 us
+fourstate: FAIL: 169 of 249 signals X or Z between 4.7 and 34.7 us
+```
+
+| Run | RTL | EHXPLLL LOCK at time zero | Result |
+|---|---|---|---|
+| fourth, `make fourstate` | working tree at 6149952 | assigned low (changed model) | 249 of 249 known |
+| fourth, committed model | same elaborated netlist | declared low | 169 of 249 unknown |
+
+Elaboration took under a minute, the Icarus compile 7 minutes and the run 1 minute. The signal list grew from 168 to 249 with the trace capture, part 2 and MDIO logic of the working tree. The primitive tests pass with the changed model, `make -C tb prim` and `make -C tb prim-icarus` (delayf 13, gearing 65, ehxplll 19 and io 8 passed, 0 failed, in both simulators). The coverage of the run is unchanged: idle inputs only, 35 us after reset, control signals of the unit tops.
