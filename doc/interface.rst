@@ -233,7 +233,11 @@ Frames from the image leave in this order of priority: UCI reports, then
 part 2 reports, with the carriers served in turn from the one after the
 carrier last served in each class, then the register answer, then events,
 then trace frames. A frame is started only while 1,100 bytes of the
-2,048-byte transmit FIFO are free. At most one register answer waits to be
+2,048-byte transmit FIFO are free. While the host link is down (STATUS bit
+12 low) no UCI report or part 2 report is started, so the UCI units keep
+discarding whole reports as their queues fill and count the gap, and a
+part 2 report waits in its carrier. Register answers, events and trace
+frames are still sent and are lost on the dead link. At most one register answer waits to be
 sent. Each carrier holds one event, and an event that finds its carrier's
 event still waiting is lost and counted in EVENTS_LOST. No frame is longer
 than 1,074 bytes on the wire (a part 2 report or a trace frame with
@@ -284,8 +288,7 @@ counter is read whole.
 
 All 16 address bits are decoded. An unmapped address reads 0 and ignores
 writes. For reads in the per-carrier block (0x100 to 0x1FF), address bits
-1 and 0 are ignored and the unused words 0x134 to 0x13C of each block
-read 0.
+1 and 0 are ignored.
 
 Register behaviour
 ------------------
@@ -352,18 +355,31 @@ starting at a symbol boundary. The host reads the capture as trace frames.
      - none
      - the capture stays armed and records nothing
 
-Writing TRACE_CONTROL with bit 0 set while it was clear arms a capture.
-The carrier, point, start mode and start slot of TRACE_CONTROL and the
-length of TRACE_LENGTH (a value of 0 or above 4,096 gives 4,096 words)
-are taken at that moment, and later writes that keep bit 0 set change
-nothing until the next capture. An armed capture starts with the first
-word of the next symbol at the point, or, with bit 12 set, with the first
-word of symbol 0 of the start slot. It records every word of the point
-until the length is reached, and then the buffer is sent as trace frames,
-one after the other at the lowest priority. After the last frame the
-capture is done and stays done until bit 0 is cleared and set again.
+Writing TRACE_CONTROL with bit 0 set while it was clear arms a capture. The
+carrier, point, start mode and start slot of TRACE_CONTROL and the length
+of TRACE_LENGTH (a value of 0 or above 4,096 gives 4,096 words) are taken
+at that moment, and later writes that keep bit 0 set change nothing until
+the next capture. An armed capture starts with the first word of the next
+symbol at the point, or, with bit 12 set, with the first word of symbol 0
+of the start slot. At point 2 a symbol starts with its first soft bits, and
+with bit 12 set the capture starts with the first soft bits of the start
+slot, whichever symbol carries them. A capture armed after those first soft
+bits have passed starts with the next symbol of the start slot that carries
+soft bits. A symbol that starts less than 10 core cycles after the arming
+write can be passed over, because the tap of the new carrier and point
+settles in that time. The capture records every word of the point until the
+length is reached, and when the length is reached with the first of the two
+words of a cycle, the second is dropped. The buffer is then sent as trace
+frames, one after the other at the lowest priority. After the last frame
+the capture is done and stays done until bit 0 is cleared and set again.
+
 Clearing bit 0 stops a capture or a read-out at once, except that a trace
-frame being written is finished.
+frame being written is finished. A frame is being written from the cycle in
+which the host port takes it, and a frame that is offered but not yet taken
+is withdrawn. TRACE_STATUS shows idle from the moment bit 0 is cleared, and
+the words captured keep their count until the next arm. A capture armed
+again while the last frame of the stopped one is still being written starts
+no earlier than the first symbol after that frame has ended.
 
 A trace frame (type 0x20, carrier of the capture in the message header)
 carries up to 256 words after an 8-byte header, most significant byte
@@ -372,13 +388,19 @@ first:
 ======== ==================================================================
 Bytes    Field
 ======== ==================================================================
-0, 1     capture number, 0 for the first capture after a core reset
+0, 1     capture number, 0 for the first capture after a core reset and
+         one more at every later arm, so that a capture stopped before its
+         read-out leaves a gap
 2, 3     index of the frame's first word in the capture
 4, 5     words in the capture
 6        point
 7        bit 0 last frame of the capture
 8 ...    the words
 ======== ==================================================================
+
+Every frame carries 256 words except the last, which carries the rest (1
+to 256), so frame k starts with word 256k and its body is 8 bytes plus 4
+bytes a word.
 
 TRACE_STATUS gives the state (0 idle, 1 armed, 2 capturing, 3 sending, 4
 done) and the words captured so far. Register reads and writes are served
@@ -390,19 +412,201 @@ frame. A core reset clears the capture and TRACE_CONTROL.
 MDIO management
 ---------------
 
-The MDIO master sends clause 22 frames to the PHY: 32 preamble ones, start
-01, the operation (10 read, 01 write), 5-bit PHY address, 5-bit register
-address, turnaround and 16 data bits. MDC runs at the core clock divided
-by 48 (2.34 MHz, 427 ns), within the PHY's limit of 2.5 MHz, and only while
-a transaction runs. The image changes MDIO half a period after the rising
-edge of MDC and samples read data just before the next rising edge, which
-leaves the PHY the 300 ns of output delay that clause 22 allows.
+The image reads and writes the registers of the Ethernet PHY through the
+management interface of IEEE 802.3, clause 22. The master (``mdio_master``)
+runs in the core clock domain and drives the ``mdc`` and ``mdio`` pins of
+bank 4. A start pulse from the host port sends one frame, and ``busy`` is
+high until the frame and the idle bit period after it are over.
 
-A write to MDIO_COMMAND starts a transaction. MDIO_STATUS bit 31 is set
-from the write until the frame is complete, about 64 MDC periods (27.3
-us). After a read, bits 15:0 hold the data and bit 30 is set when the PHY
-did not drive the second turnaround bit low. A write that arrives while
-bit 31 is set is ignored and sets bit 29.
+Frame
+~~~~~
+
+Every frame has the layout of the standard's management frame structure
+(clause 22.2.4.5), most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 38 38
+
+   * - Field
+     - Bits
+     - Read
+     - Write
+   * - preamble
+     - 32
+     - ones, driven by the image
+     - ones, driven by the image
+   * - start
+     - 2
+     - 01
+     - 01
+   * - operation
+     - 2
+     - 10
+     - 01
+   * - PHY address
+     - 5
+     - ``phy_address``
+     - ``phy_address``
+   * - register address
+     - 5
+     - ``reg_address``
+     - ``reg_address``
+   * - turnaround
+     - 2
+     - released by the image, the PHY drives the second bit low
+     - 10, driven by the image
+   * - data
+     - 16
+     - driven by the PHY
+     - ``write_data``, driven by the image
+   * - idle
+     - 1 period
+     - released, MDC low
+     - released, MDC low
+
+MDIO is released between frames. A pull-up holds the released line high.
+The pin has its own pull-up (PULLMODE=UP), and a pull-up on the board is
+assumed as well, because the turnaround check and the recovery clocks
+below read the released line as ones.
+
+The master ports are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``start``
+     - in
+     - 1
+     - starts a frame in a cycle where ``busy`` is low, ignored otherwise
+   * - ``write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read, taken with ``start``
+   * - ``phy_address``, ``reg_address``
+     - in
+     - 5, 5
+     - taken with ``start``
+   * - ``write_data``
+     - in
+     - 16
+     - taken with ``start``
+   * - ``busy``
+     - out
+     - 1
+     - high from the cycle after a taken start until the frame is over
+   * - ``read_data``
+     - out
+     - 16
+     - data of the last read, valid from the fall of ``busy``
+   * - ``read_error``
+     - out
+     - 1
+     - the second turnaround bit of the last read was high, so no PHY
+       answered at that address and ``read_data`` is the released line
+   * - ``mdc``, ``mdio_out``, ``mdio_oe``
+     - out
+     - 1 each
+     - to the pins through ``rgmii_io``
+   * - ``mdio_in``
+     - in
+     - 1
+     - from the pin, synchronized by two core flip-flops
+
+``read_data`` and ``read_error`` keep their values until the next read
+ends. A write leaves them unchanged.
+
+MDC and timing
+~~~~~~~~~~~~~~
+
+MDC is the core clock divided by 48 (``DIVIDE`` = 24 core cycles per half
+period), 2.34 MHz. Its period of 426.7 ns and its high and low times of
+213.3 ns meet the standard's 2.5 MHz, 400 ns and 160 ns (clause 22.2.2.13).
+MDC runs only inside a frame and is low otherwise.
+
+A frame takes 130 half periods from the start to the fall of ``busy``,
+which is 3,120 core cycles or 27.7 us.
+
+The image changes MDIO in the cycle in which MDC falls, so the data that
+it drives has 213 ns of setup and hold at the rising edge, against 10 ns
+in the standard (clause 22.3.4).
+
+The PHY drives each read bit 0 to 300 ns after the rising edge of MDC that
+ends the bit before it. The master samples the synchronized MDIO in the
+cycle in which it raises MDC. The two synchronizer stages make the value a
+pin value of two core cycles earlier, so the pin is sampled 17.8 ns before
+the rising edge and 408.9 ns after the edge before it.
+
+=================================================== ========
+Sample window of a read bit                         Value
+=================================================== ========
+latest valid data after the earlier rising edge     300 ns
+sample after the earlier rising edge                408.9 ns
+earliest change after the sampling rising edge      0 ns
+sample before the sampling rising edge              17.8 ns
+=================================================== ========
+
+The margin is 108.9 ns against the PHY's longest delay and 17.8 ns against
+its shortest. The output delay of MDC and the input delay of MDIO add to
+the short margin and come off the long one. The pins have no budget in the
+I/O timing, because these margins are far larger than any pad or board
+delay.
+
+Start while busy
+~~~~~~~~~~~~~~~~
+
+A start in a cycle in which ``busy`` is high is ignored, and so are the
+request inputs with it. It is not queued. A start in the first cycle in
+which ``busy`` is low is taken, so frames can follow each other with only
+the idle bit period between them. The host port must therefore wait for
+``busy`` to fall before it issues the next request and before it reads
+``read_data``.
+
+Reset
+~~~~~
+
+A core reset stops MDC low at once, releases MDIO and clears ``busy``. A
+PHY that was inside a frame stays there, because it moves on only with
+MDC. The first frame after every core reset is therefore preceded by 32
+MDC periods with MDIO released, which runs such a frame out and takes
+1,536 core cycles more (41.4 us for the whole first frame). A read that was
+cut finishes on the released line. A write that was cut completes with
+ones in the data bits that it had not yet sent, and the PHY writes that
+value to its register. A reset during the high time of MDC can make that
+high time shorter than 160 ns. The PHY has already sampled at the rising
+edge before it.
+
+Verification
+~~~~~~~~~~~~
+
+The unit testbench (``make -C tb/unit/mdio``) runs the master in Verilator
+against two PHY models (``tb/tb_mdio_phy.sv``) on one pulled-up net, at
+PHY addresses 1 and 19. The PHY model answers a read of its own address
+after a delay that the test sets between 0 and 300 ns, keeps 32 registers,
+flags a malformed frame (short preamble, wrong start, operation or write
+turnaround), and checks an MDC period of at least 400 ns, high and low
+times of at least 160 ns and 10 ns of setup and hold of the data driven by
+the master. The testbench checks the data of every read against a copy of
+the registers, the length of every frame, that the master never drives
+while a PHY does, a read of an absent PHY, starts while busy, frames back
+to back, an access in the first cycle after reset and a core reset in the
+data bits of a write and of a read.
+
+Registers
+~~~~~~~~~
+
+A write to MDIO_COMMAND starts a frame with its PHY address, register
+address, operation (bit 26, 1 for a write) and write data. MDIO_STATUS bit
+31 is ``busy``, set from the write until the frame is over (27.7 us, or
+41.4 us for the first frame after a core reset). After a read, bits 15:0
+hold ``read_data`` and bit 30 ``read_error``. A write to MDIO_COMMAND that
+arrives while bit 31 is set is ignored and sets bit 29, which clears when
+the next frame starts.
 
 When requests meet
 ------------------
@@ -454,8 +658,9 @@ the RTL does now where it differs or is not yet built.
      - as specified
    * - host reset (CONTROL bit 4) during a report or a descriptor
      - A report being written is sent again whole after the reset.
-       Reports already in the transmit FIFO are lost whole and counted as
-       a gap. The descriptor frame is lost, and the next frame is parsed
+       Reports already in the transmit FIFO are lost whole. Their carriers
+       released them when they were written, so they are not counted as a
+       gap. The descriptor frame is lost, and the next frame is parsed
        from its start.
      - as specified
    * - register read while a register answer waits
@@ -472,17 +677,33 @@ the RTL does now where it differs or is not yet built.
        frame starts at a symbol boundary. The reader is never held back.
      - as specified, but the lost frames are not counted in any register
    * - host link loss in the middle of a report
-     - The report is lost whole. Reports are discarded whole while the link
-       is down or the queue is full, oldest first. REPORT_GAPS counts them,
-       and the next report carries the gap flag and count.
-     - as specified. The fall of the link state resets the host domains
-       once, and while the link stays down the host port takes no report,
-       so the UCI units discard them whole as their queues fill.
+     - The fall of the link state resets the host domains once, which cuts
+       the report, and it stays queued in its carrier. While the link is
+       down the host port takes no report, so the UCI units discard whole
+       reports, oldest first, as their queues fill. The next report sent
+       carries the gap flag and count, and REPORT_GAPS adds the count.
+       When the link returns, the reports still queued (up to four per
+       carrier) are sent, and those of slots that ended more than 250 us
+       before are late. The HARQ-ACK deadline holds for the slots whose
+       reports become ready while the link is up.
+     - as specified
    * - descriptor rejected while an event frame waits
      - Each carrier holds one event. A reject or refusal that finds its
        carrier's event waiting gets no event frame and is counted in
-       EVENTS_LOST as well as in DESC_REJECTED or PART2_REFUSED. Events of
-       different carriers in one cycle are all sent.
+       EVENTS_LOST as well as in DESC_REJECTED or PART2_REFUSED. An event
+       that arrives in the cycle in which the waiting one starts to be
+       sent is still counted as lost, and one that arrives later becomes
+       the new waiting event. Events of different carriers
+       in one cycle are all sent, the carriers in turn.
+     - as specified
+   * - descriptor reject and part 2 refusal of one carrier in one cycle
+     - The reject becomes the event, and the refusal is counted in
+       EVENTS_LOST.
+     - as specified
+   * - report withdrawn while its frame is written
+     - The frame is abandoned and not sent. Its gap count is not added to
+       REPORT_GAPS, and the report that is offered next is sent in its
+       place.
      - as specified
    * - part 2 request after the slot's buffer is reused
      - Refused with an event, reason 4 (expired).
