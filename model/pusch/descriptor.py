@@ -164,7 +164,9 @@ class Descriptor:
 
         control = sum(run.count for run in self.runs if run.cls in (HARQ_ACK, CSI_PART1))
         total = sum(run.count for run in self.runs)
-        if control * self.qm > 1024 or total * self.qm > 2048:
+        part2 = max((sum(run.count for run in self.runs if run.cls == CSI_PART2 and run.size == size)
+                     for size in range(4)), default=0)
+        if control * self.qm > 1024 or (control + part2) * self.qm > 1024 or total * self.qm > 2048:
             return TOO_MANY_SOFT_BITS
 
         if carrier is not None and self.carrier != carrier:

@@ -88,7 +88,11 @@ BAD = [
     ("two HARQ-ACK runs", dict(runs=_runs((1, Run(0, 0, 3, 4, 50, 0)))), dsc.DUPLICATE_RUN),
     ("two part 2 runs of one size", dict(runs=_runs((3, Run(2, 0, 4, 3, 16, 2)))), dsc.DUPLICATE_RUN),
     ("control above 1024", dict(runs=_runs((1, Run(1, 0, 3, 1, 237, 0)))), dsc.TOO_MANY_SOFT_BITS),
-    ("all runs above 2048", dict(runs=_runs((3, Run(2, 1, 4, 1, 349, 0)))), dsc.TOO_MANY_SOFT_BITS),
+    ("all runs above 2048", dict(modulation=0, runs=_runs((2, Run(2, 0, 4, 1, 400, 0)), (3, Run(2, 1, 4, 1, 300, 0)))
+                                 + [Run(2, 2, 4, 1, 255, 0)]), dsc.TOO_MANY_SOFT_BITS),
+    ("control and largest part 2 size above 1024", dict(runs=_runs((3, Run(2, 1, 4, 1, 187, 0)))),
+     dsc.TOO_MANY_SOFT_BITS),
+    ("part 2 size summed over symbols", dict(runs=good().runs + [Run(2, 0, 5, 1, 43, 0)]), dsc.TOO_MANY_SOFT_BITS),
     ("other carrier", dict(carrier=1), dsc.WRONG_CARRIER),
     ("current slot", dict(slot=CURRENT), dsc.SLOT_OUT_OF_WINDOW),
     ("nine slots ahead", dict(slot=(CURRENT + 9) % 65536), dsc.SLOT_OUT_OF_WINDOW),
@@ -104,7 +108,18 @@ def test_check_rejects(label, changes, reason):
 
 
 def test_limits_are_inclusive():
-    edge = dataclasses.replace(good(), runs=_runs((1, Run(1, 0, 3, 1, 236, 0)), (3, Run(2, 1, 4, 1, 112, 0))))
+    # HARQ-ACK and CSI part 1 alone at 1,024 soft bits
+    edge = dataclasses.replace(good(), runs=_runs((1, Run(1, 0, 3, 1, 236, 0)))[:2])
+    assert edge.check(CURRENT, carrier=2) == dsc.ACCEPTED
+    # with the largest part 2 size at 1,024, the smaller size not counted
+    edge = dataclasses.replace(good(), runs=_runs((3, Run(2, 1, 4, 1, 186, 0))))
+    assert edge.check(CURRENT, carrier=2) == dsc.ACCEPTED
+    edge = dataclasses.replace(good(), runs=good().runs + [Run(2, 0, 5, 1, 42, 0)])
+    assert edge.check(CURRENT, carrier=2) == dsc.ACCEPTED
+    # all runs at 2,048
+    edge = dataclasses.replace(good(), modulation=0, runs=_runs((2, Run(2, 0, 4, 1, 400, 0)),
+                                                              (3, Run(2, 1, 4, 1, 300, 0)))
+                               + [Run(2, 2, 4, 1, 254, 0)])
     assert edge.check(CURRENT, carrier=2) == dsc.ACCEPTED
     assert dataclasses.replace(good(), slot=(CURRENT + 8) % 65536).check(CURRENT, carrier=2) == dsc.ACCEPTED
     assert dataclasses.replace(good(), runs=_runs((0, Run(0, 0, 3, 767, 1, 3)))).check(CURRENT) == dsc.ACCEPTED

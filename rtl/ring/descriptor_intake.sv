@@ -31,19 +31,25 @@ module descriptor_intake #(
   input  logic        finish_lost,
   output logic        replace_guard,
 
-  // decoded fields of every buffer
+  // slot of every buffer, and the decoded fields of the buffers that three readers select
   output logic [15:0] buffer_slot [5],
-  output logic [3:0]  buffer_first_symbol [5],
-  output logic [3:0]  buffer_num_symbols [5],
-  output logic [13:0] buffer_dmrs_mask [5],
-  output logic        buffer_comb [5],
-  output logic        buffer_data_on_dmrs [5],
-  output logic [1:0]  buffer_modulation [5],
-  output logic [13:0] buffer_ptrs_mask [5],
-  output logic [5:0]  buffer_ptrs_offset [5],
-  output logic [1:0]  buffer_ptrs_spacing [5],
-  output logic [9:0]  buffer_ack_res [5],
-  output logic [9:0]  buffer_csi1_res [5],
+  input  logic [2:0]  retire_buffer,
+  output logic [15:0] retire_slot,
+  input  logic [2:0]  head_buffer,
+  output logic [3:0]  head_first_symbol,
+  output logic [3:0]  head_num_symbols,
+  output logic [13:0] head_dmrs_mask,
+  output logic        head_comb,
+  output logic        head_data_on_dmrs,
+  output logic [1:0]  head_modulation,
+  output logic [13:0] head_ptrs_mask,
+  output logic [5:0]  head_ptrs_offset,
+  output logic [1:0]  head_ptrs_spacing,
+  output logic [9:0]  head_ack_res,
+  output logic [9:0]  head_csi1_res,
+  input  logic [2:0]  marker_buffer,
+  output logic        marker_comb,
+  output logic [13:0] marker_dmrs_mask,
 
   // run table read port, data two cycles after the address
   input  logic [9:0]  table_rd_addr,
@@ -83,8 +89,10 @@ module descriptor_intake #(
   logic [1:0]  modulation;
   logic        length_bad;
   logic [9:1]  fail;
-  logic [15:0] control_sum;
-  logic [15:0] total_sum;
+  logic [10:0] control_sum;
+  logic [11:0] total_sum;
+  logic [3:0]  part2_written;
+  logic        part2_over;
   logic [9:0]  ack_sum;
   logic [9:0]  csi1_sum;
   logic        comb;
@@ -94,7 +102,7 @@ module descriptor_intake #(
   logic [1:0]  ptrs_spacing;
   logic [2:0]  dmrs_before;
   logic [15:0] slot_value;
-  logic [5:0]  occupied [14];
+  logic [15:0] occupied_valid;
   logic [3:0]  presence_symbol;
 
   // the run table holds per buffer and symbol the six run words and a symbol row, and the DM-RS
@@ -239,19 +247,88 @@ module descriptor_intake #(
   wire run_symbol_ok  = (run_symbol < 4'd14) && pusch_mask[run_symbol] && !dmrs_mask[run_symbol];
   wire run_bad = (run_class == 2'd3) || !run_symbol_ok || (run_spacing == 10'd0) || (run_spacing > 10'd767)
                  || (run_number == 10'd0) || (run_number > 10'd768) || (10'(run_offset) >= run_spacing);
-  wire run_duplicate = (run_class != 2'd3) && (run_symbol < 4'd14) && occupied[run_symbol][run_type];
 
-  // soft-bit limits of 1,024 and 2,048 as RE counts for Qm = 2, 4, 6 or 8
-  logic [15:0] control_limit;
-  logic [15:0] total_limit;
+  // runs seen per symbol and kind, a LUT RAM row per symbol that counts only once written in this
+  // descriptor. The presence cycles read the rows in symbol order.
+  logic [5:0] occupied [16];
+  wire  [3:0] occupied_symbol = (state == PRESENCE) ? presence_symbol : run_symbol;
+  wire  [5:0] occupied_read   = occupied_valid[occupied_symbol] ? occupied[occupied_symbol] : 6'd0;
+  wire        run_listed      = run_class != 2'd3 && run_symbol < 4'd14;
+
+  always_ff @(posedge clk) begin
+    if (state == RECEIVE && word_valid && at_runs && !runs_done && run_listed)
+      occupied[run_symbol] <= occupied_read | 6'(7'd1 << run_type);
+  end
+
+  wire run_duplicate = run_listed && occupied_read[run_type];
+
+  // soft-bit limits of 1,024 and 2,048 as RE counts for Qm = 2, 4, 6 or 8. The total keeps its
+  // top bit once set, since a count that reaches it is above every limit. The other sums are
+  // exact in 11 bits whenever the total passes.
+  logic [9:0]  control_limit;
+  logic [10:0] total_limit;
 
   always_comb begin
     case (modulation)
-      2'd0:    begin control_limit = 16'd512; total_limit = 16'd1024; end
-      2'd1:    begin control_limit = 16'd256; total_limit = 16'd512;  end
-      2'd2:    begin control_limit = 16'd170; total_limit = 16'd341;  end
-      default: begin control_limit = 16'd128; total_limit = 16'd256;  end
+      2'd0:    begin control_limit = 10'd512; total_limit = 11'd1024; end
+      2'd1:    begin control_limit = 10'd256; total_limit = 11'd512;  end
+      2'd2:    begin control_limit = 10'd170; total_limit = 11'd341;  end
+      default: begin control_limit = 10'd128; total_limit = 11'd256;  end
     endcase
+  end
+
+  wire [11:0] total_next   = {1'b0, total_sum[10:0]} + 12'(run_number);
+
+  // A part 2 report of one size follows the HARQ-ACK and CSI part 1 report of its slot, so
+  // together they must fit the soft bits of one report. The RE count of each size is kept in LUT
+  // RAM. A run is added a cycle after its word, and the sizes are read one a cycle from the
+  // second presence cycle on, after the last addition. A size without runs reads 0, which checks
+  // HARQ-ACK and CSI part 1 alone.
+  logic [10:0] part2_sum [4];
+  logic        part2_add;
+  logic [9:0]  part2_number;
+  logic [1:0]  part2_size;
+  logic        part2_kept;
+  logic        part2_load;
+  logic        part2_check;
+  logic [10:0] part2_value;
+  logic [11:0] part2_room;
+
+  wire        part2_run  = state == RECEIVE && word_valid && at_runs && !runs_done && run_class == 2'd2;
+  wire [1:0]  size_next  = (state == PRESENCE) ? presence_symbol[1:0] : run_size;
+  wire [10:0] part2_read = part2_kept ? part2_sum[part2_size] : 11'd0;
+  wire [10:0] part2_next = part2_read + 11'(part2_number);
+
+  always_ff @(posedge clk) begin
+    if (part2_add) part2_sum[part2_size] <= part2_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part2_add     <= 1'b0;
+      part2_size    <= '0;
+      part2_kept    <= 1'b0;
+      part2_written <= '0;
+      part2_load    <= 1'b0;
+      part2_check   <= 1'b0;
+      part2_over    <= 1'b0;
+    end else begin
+      part2_add   <= part2_run;
+      part2_size  <= size_next;
+      part2_kept  <= part2_written[size_next] || (part2_add && part2_size == size_next);
+      if (state == IDLE) part2_written <= '0;
+      else if (part2_add) part2_written[part2_size] <= 1'b1;
+      part2_load  <= state == PRESENCE && presence_symbol < 4'd4;
+      part2_check <= part2_load;
+      if (state == IDLE) part2_over <= 1'b0;
+      else if (part2_check && $signed({1'b0, part2_value}) > $signed(part2_room)) part2_over <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part2_number <= run_number;
+    part2_value  <= part2_read;
+    part2_room   <= 12'(control_limit) - 12'(control_sum);
   end
 
   wire [15:0] slot_ahead = slot_value - current_slot;
@@ -266,7 +343,7 @@ module descriptor_intake #(
 
   always_ff @(posedge clk) begin
     final_fail <= fail;
-    final_fail[TOO_MANY_SOFT_BITS] <= fail[TOO_MANY_SOFT_BITS] || control_sum > control_limit || total_sum > total_limit;
+    final_fail[TOO_MANY_SOFT_BITS] <= fail[TOO_MANY_SOFT_BITS] || part2_over || total_sum > 12'(total_limit);
     final_fail[SLOT_OUT_OF_WINDOW] <= slot_out_of_window;
   end
 
@@ -276,6 +353,38 @@ module descriptor_intake #(
     if (length_bad) verdict = BAD_LENGTH;
     else if (verdict == 4'd0 && !has_buffer) verdict = NO_BUFFER;
   end
+
+  // Decoded fields in LUT RAM, one word per buffer, written when W1, W2 and the verdict are
+  // handled. The slot queue head and the slot writer each read their own copy.
+  logic [25:0] w1_fields [8];
+  logic [14:0] w1_marker [8];
+  logic [21:0] w2_fields [8];
+  logic [19:0] uci_fields [8];
+  logic [15:0] slot_copy [8];
+
+  wire receiving = state == RECEIVE && word_valid && has_buffer;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && word_valid && word_first && choice_valid) slot_copy[free_buffer] <= w0_slot;
+    if (receiving && at_w1) begin
+      w1_fields[buffer] <= {w1_first, w1_length, w1_dmrs, word[9], word[8], word[7:6]};
+      w1_marker[buffer] <= {word[9], w1_dmrs};
+    end
+    if (receiving && at_w2) w2_fields[buffer] <= {w2_ptrs_mask, w2_offset, w2_spacing};
+    if (state == VERDICT && has_buffer) uci_fields[buffer] <= {ack_sum, csi1_sum};
+  end
+
+  assign {head_first_symbol, head_num_symbols, head_dmrs_mask, head_comb, head_data_on_dmrs, head_modulation}
+    = w1_fields[head_buffer];
+  assign {head_ptrs_mask, head_ptrs_offset, head_ptrs_spacing} = w2_fields[head_buffer];
+  assign {head_ack_res, head_csi1_res} = uci_fields[head_buffer];
+  assign retire_slot = slot_copy[retire_buffer];
+  assign {marker_comb, marker_dmrs_mask} = w1_marker[marker_buffer];
+
+  // presence_symbol stays below 14 while it indexes the masks
+  wire presence_pusch = pusch_mask[presence_symbol];
+  wire presence_dmrs  = dmrs_mask[presence_symbol];
+  wire presence_ptrs  = ptrs_mask[presence_symbol];
 
   // word handling
   always_ff @(posedge clk or negedge rst_n) begin
@@ -313,7 +422,7 @@ module descriptor_intake #(
       replaced        <= '0;
       slot_value      <= '0;
       presence_symbol <= '0;
-      for (int s = 0; s < 14; s++) occupied[s] <= '0;
+      occupied_valid  <= '0;
       alloc           <= 1'b0;
       alloc_buffer    <= '0;
       finish          <= 1'b0;
@@ -328,20 +437,7 @@ module descriptor_intake #(
       table_wr_en     <= 1'b0;
       table_wr_addr   <= '0;
       table_wr_data   <= '0;
-      for (int b = 0; b < BUFFERS; b++) begin
-        buffer_ack_res[b]      <= '0;
-        buffer_csi1_res[b]     <= '0;
-        buffer_slot[b]         <= '0;
-        buffer_first_symbol[b] <= '0;
-        buffer_num_symbols[b]  <= '0;
-        buffer_dmrs_mask[b]    <= '0;
-        buffer_comb[b]         <= 1'b0;
-        buffer_data_on_dmrs[b] <= 1'b0;
-        buffer_modulation[b]   <= '0;
-        buffer_ptrs_mask[b]    <= '0;
-        buffer_ptrs_offset[b]  <= '0;
-        buffer_ptrs_spacing[b] <= '0;
-      end
+      for (int b = 0; b < BUFFERS; b++) buffer_slot[b] <= '0;
     end else begin
       alloc       <= 1'b0;
       finish      <= 1'b0;
@@ -387,7 +483,7 @@ module descriptor_intake #(
             total_sum   <= '0;
             ack_sum     <= '0;
             csi1_sum    <= '0;
-            for (int s = 0; s < 14; s++) occupied[s] <= '0;
+            occupied_valid <= '0;
             presence_symbol <= '0;
             dmrs_before <= '0;
             has_buffer  <= choice_valid;
@@ -427,16 +523,6 @@ module descriptor_intake #(
               w1_no_symbols <= (w1_length == 4'd0);
               w1_end_seen   <= w1_end;
               fail_pending[BAD_RUN] <= (w1_runs > 6'd32);
-              for (int b = 0; b < BUFFERS; b++) begin
-                if (has_buffer && buffer == 3'(b)) begin
-                  buffer_first_symbol[b] <= w1_first;
-                  buffer_num_symbols[b]  <= w1_length;
-                  buffer_dmrs_mask[b]    <= w1_dmrs;
-                  buffer_comb[b]         <= word[9];
-                  buffer_data_on_dmrs[b] <= word[8];
-                  buffer_modulation[b]   <= word[7:6];
-                end
-              end
             end
 
             if (at_w2) begin
@@ -445,13 +531,6 @@ module descriptor_intake #(
               ptrs_spacing <= w2_spacing;
               fail_pending[BAD_PTRS_MASK]   <= w2_bad_mask;
               fail_pending[BAD_PTRS_OFFSET] <= w2_bad_offset;
-              for (int b = 0; b < BUFFERS; b++) begin
-                if (has_buffer && buffer == 3'(b)) begin
-                  buffer_ptrs_mask[b]    <= w2_ptrs_mask;
-                  buffer_ptrs_offset[b]  <= w2_offset;
-                  buffer_ptrs_spacing[b] <= w2_spacing;
-                end
-              end
             end
 
             // DM-RS states go to row 15 of the buffer
@@ -469,18 +548,17 @@ module descriptor_intake #(
                 runs_done <= (run_count == 6'd1);
                 fail_pending[BAD_RUN]       <= run_bad;
                 fail_pending[DUPLICATE_RUN] <= run_duplicate;
-                if (run_class != 2'd3 && run_symbol < 4'd14) begin
-                  for (int t = 0; t < 14; t++)
-                    for (int u = 0; u < 6; u++)
-                      if (run_symbol == 4'(t) && run_type == 3'(u)) occupied[t][u] <= 1'b1;
+                if (run_listed) begin
+                  occupied_valid[run_symbol] <= 1'b1;
                   table_wr_en   <= has_buffer;
                   table_wr_addr <= {buffer, run_symbol, run_type};
                   table_wr_data <= word[30:0];
                 end
-                if (run_class == 2'd0 || run_class == 2'd1) control_sum <= control_sum + 16'(run_number);
+                if (run_class == 2'd0 || run_class == 2'd1)
+                  control_sum <= control_sum + 11'(run_number);
                 if (run_class == 2'd0) ack_sum <= ack_sum + run_number;
                 if (run_class == 2'd1) csi1_sum <= csi1_sum + run_number;
-                total_sum <= total_sum + 16'(run_number);
+                total_sum <= {total_sum[11] || total_next[11], total_next[10:0]};
               end
             end
 
@@ -493,19 +571,15 @@ module descriptor_intake #(
         end
 
         // symbol rows replace whatever an earlier descriptor left in the buffer and carry what
-        // the slot writer needs of each symbol, so the masks shift down a symbol a cycle
+        // the slot writer needs of each symbol, one symbol a cycle
         PRESENCE: begin
           table_wr_en     <= has_buffer;
           table_wr_addr   <= {buffer, presence_symbol, 3'd7};
           table_wr_data   <= {10'd0, ptrs_spacing, ptrs_offset, data_on_dmrs, comb, dmrs_before[1:0],
-                              ptrs_mask[0] && (ptrs_spacing == 2'd1 || ptrs_spacing == 2'd2), dmrs_mask[0],
-                              pusch_mask[0], occupied[0]};
+                              presence_ptrs && (ptrs_spacing == 2'd1 || ptrs_spacing == 2'd2), presence_dmrs,
+                              presence_pusch, occupied_read};
           presence_symbol <= presence_symbol + 4'd1;
-          pusch_mask      <= pusch_mask >> 1;
-          dmrs_mask       <= dmrs_mask >> 1;
-          ptrs_mask       <= ptrs_mask >> 1;
-          dmrs_before     <= dmrs_before + 3'(dmrs_mask[0]);
-          for (int t = 0; t < 13; t++) occupied[t] <= occupied[t + 1];
+          dmrs_before     <= dmrs_before + 3'(presence_dmrs);
           if (presence_symbol == 4'd13) state <= VERDICT;
         end
 
@@ -519,12 +593,6 @@ module descriptor_intake #(
           finish_reason   <= verdict;
           finish_buffer   <= buffer;
           finish_replace  <= replacing;
-          for (int b = 0; b < BUFFERS; b++) begin
-            if (has_buffer && buffer == 3'(b)) begin
-              buffer_ack_res[b]  <= ack_sum;
-              buffer_csi1_res[b] <= csi1_sum;
-            end
-          end
         end
 
         default: state <= IDLE;

@@ -26,6 +26,8 @@ module slot_classifier (
   output logic        out_re,
   output logic [23:0] out_data,
   output logic [2:0]  out_class,
+  output logic        out_payload,
+  output logic        out_candidate,
   output logic        out_first,
   output logic        out_end,
   output logic        out_good,
@@ -409,11 +411,15 @@ module slot_classifier (
     if (!rst_n) begin
       for (int k = 2; k <= LAST; k++) stage[k] <= '0;
       out_class <= '0;
+      out_payload <= 1'b0;
+      out_candidate <= 1'b0;
     end else begin
       stage[2] <= stage[1];
       stage[3] <= stage[2];
       for (int k = 4; k <= LAST; k++) stage[k] <= next[k];
       out_class <= final_class;
+      out_payload <= final_class == 3'd1 || final_class == 3'd6;
+      out_candidate <= final_class == 3'd6;
     end
   end
 

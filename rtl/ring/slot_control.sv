@@ -6,6 +6,8 @@ module slot_control (
   input  logic         w_re,
   input  logic [23:0]  w_data,
   input  logic [2:0]   w_class,
+  input  logic         w_payload,
+  input  logic         w_candidate,
   input  logic         w_first,
   input  logic         w_end,
   input  logic         w_good,
@@ -41,17 +43,13 @@ module slot_control (
   output logic         finish_lost,
   input  logic         replace_guard,
   input  logic [15:0]  buffer_slot [5],
-  input  logic [3:0]   buffer_first_symbol [5],
-  input  logic [3:0]   buffer_num_symbols [5],
-  input  logic [13:0]  buffer_dmrs_mask [5],
-  input  logic         buffer_comb [5],
-  input  logic         buffer_data_on_dmrs [5],
-  input  logic [1:0]   buffer_modulation [5],
-  input  logic [13:0]  buffer_ptrs_mask [5],
-  input  logic [5:0]   buffer_ptrs_offset [5],
-  input  logic [1:0]   buffer_ptrs_spacing [5],
-  input  logic [9:0]   buffer_ack_res [5],
-  input  logic [9:0]   buffer_csi1_res [5],
+  output logic [2:0]   retire_buffer,
+  input  logic [15:0]  retire_slot,
+  output logic [2:0]   head_buffer,
+  input  logic [9:0]   head_ack_res,
+  input  logic [9:0]   head_csi1_res,
+  input  logic         marker_comb,
+  input  logic [13:0]  marker_dmrs_mask,
   output logic [4:0]   buffer_free,
   output logic [4:0]   buffer_ready,
   output logic [4:0]   buffer_active,
@@ -81,15 +79,6 @@ module slot_control (
   output logic         slot_valid,
   output logic [15:0]  slot_number,
   output logic [3:0]   slot_reason,
-  output logic [3:0]   slot_first_symbol,
-  output logic [3:0]   slot_num_symbols,
-  output logic [13:0]  slot_dmrs_mask,
-  output logic         slot_comb,
-  output logic         slot_data_on_dmrs,
-  output logic [1:0]   slot_modulation,
-  output logic [13:0]  slot_ptrs_mask,
-  output logic [5:0]   slot_ptrs_offset,
-  output logic [1:0]   slot_ptrs_spacing,
   output logic [279:0] slot_counts,
   output logic [9:0]   slot_ack_res,
   output logic [9:0]   slot_csi1_res,
@@ -338,14 +327,16 @@ module slot_control (
   wire        start_after   = queued_moved ? pre_later_held : after_early;
   wire        start_adjoins = queued_moved ? pre_next_held : adjoins_early;
   wire        descriptor_ok = |(claim_select & claim_ready);
-  // a running timer starts only a later slot, and a later slot is never continued, so the test of
-  // continued is needed only while the timer is stopped or reverts
-  wire        start         = pre_start_word
-                              && (running ? (revert_marker || start_after) : !(held_live && same_frame));
+  // A running timer follows a later slot. Any other slot (a radio unit restart) starts the timer
+  // afresh and provisionally, as after reset, so the carrier never waits for numbers it left
+  // behind. A symbol 0 marker continues a held slot only before the first frame end after reset,
+  // when the timer is stopped, so the test of continued is needed only then.
+  wire        follows       = running_mid && start_after;
+  wire        start         = pre_start_word && (running || !(held_live && same_frame));
   wire        start_claim   = start && descriptor_ok;
-  wire        start_trial   = start && !descriptor_ok && !running_mid;
-  wire        start_missing = start && !descriptor_ok && running_mid;
-  wire        start_range   = start && running_mid && !start_adjoins;
+  wire        start_trial   = start && !descriptor_ok && !follows;
+  wire        start_missing = start && !descriptor_ok && follows;
+  wire        start_range   = start && follows && !start_adjoins;
 
   // boundary range, up to the slot that ends
   wire        boundary_held  = link_drop || grace_drop || overrun;
@@ -519,7 +510,7 @@ module slot_control (
         if (boundary_now) cur <= cur + 16'd1;
       end
 
-      run_set          <= start && !running_mid;
+      run_set          <= start && !follows;
       running_base     <= running && !revert;
       provisional_base <= provisional && !revert && !end_good;
 
@@ -559,8 +550,8 @@ module slot_control (
           k      <= k + 10'd1;
           k_open <= (k != 10'd767);
         end
-        if (write_now && (w_class == 3'd1 || w_class == 3'd6)) count_n <= count_n + 10'd1;
-        if (write_now && w_class == 3'd6) count_m <= count_m + 10'd1;
+        if (write_now && w_payload) count_n <= count_n + 10'd1;
+        if (write_now && w_candidate) count_m <= count_m + 10'd1;
       end
 
       if (!w_link || (w_end && w_abort)) outage <= 1'b1;
@@ -584,24 +575,29 @@ module slot_control (
   end
 
   // stale buffers, one buffer tested a cycle against the current slot. The slot of the buffer in
-  // turn is taken a cycle ahead, which is safe because a ready buffer keeps its slot.
+  // turn is taken a cycle ahead, which is safe because a ready buffer keeps its slot. A buffer
+  // outside 0 to 8 slots ahead is either behind the timer or left from the numbering before a
+  // restart.
   logic [2:0]         retire_turn;
   logic [2:0]         retire_next;
-  logic [15:0]        retire_slot;
+  logic [15:0]        retire_slot_seen;
   logic [BUFFERS-1:0] retire;
+
+  assign retire_buffer = retire_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      retire_turn <= '0;
-      retire_next <= 3'd1;
-      retire_slot <= '0;
-      retire      <= '0;
+      retire_turn      <= '0;
+      retire_next      <= 3'd1;
+      retire_slot_seen <= '0;
+      retire           <= '0;
     end else begin
-      retire_turn <= retire_next;
-      retire_next <= (retire_next == 3'(BUFFERS - 1)) ? 3'd0 : retire_next + 3'd1;
-      retire_slot <= buffer_slot[retire_next];
+      retire_turn      <= retire_next;
+      retire_next      <= (retire_next == 3'(BUFFERS - 1)) ? 3'd0 : retire_next + 3'd1;
+      retire_slot_seen <= retire_slot;
       for (int b = 0; b < BUFFERS; b++)
-        retire[b] <= running && !provisional && retire_turn == 3'(b) && buffer_ready[b] && later(cur, retire_slot);
+        retire[b] <= running && !provisional && retire_turn == 3'(b) && buffer_ready[b]
+                    && retire_slot_seen - cur > 16'd8;
     end
   end
 
@@ -703,8 +699,8 @@ module slot_control (
       // a first marker that does not start or continue the slot ends it, so the fields may
       // follow every marker
       if (w_first && w_link) begin
-        wr_comb      <= buffer_comb[w_buffer];
-        wr_dmrs_mask <= buffer_dmrs_mask[w_buffer];
+        wr_comb      <= marker_comb;
+        wr_dmrs_mask <= marker_dmrs_mask;
         wr_parity    <= w_slot[0];
       end
     end
@@ -851,17 +847,9 @@ module slot_control (
   assign slot_valid        = head_valid && (!head_good || counts_ready);
   assign slot_number       = in_range ? range_slot : head.slot;
   assign slot_reason       = in_range ? (head.range_link_lost ? LINK_LOST : FRAME_LOST) : head.reason;
-  assign slot_first_symbol = buffer_first_symbol[head.buffer];
-  assign slot_num_symbols  = buffer_num_symbols[head.buffer];
-  assign slot_dmrs_mask    = buffer_dmrs_mask[head.buffer];
-  assign slot_comb         = buffer_comb[head.buffer];
-  assign slot_data_on_dmrs = buffer_data_on_dmrs[head.buffer];
-  assign slot_modulation   = buffer_modulation[head.buffer];
-  assign slot_ptrs_mask    = buffer_ptrs_mask[head.buffer];
-  assign slot_ptrs_offset  = buffer_ptrs_offset[head.buffer];
-  assign slot_ptrs_spacing = buffer_ptrs_spacing[head.buffer];
-  assign slot_ack_res      = head_good ? buffer_ack_res[head.buffer] : '0;
-  assign slot_csi1_res     = head_good ? buffer_csi1_res[head.buffer] : '0;
+  assign head_buffer   = head.buffer;
+  assign slot_ack_res  = head_good ? head_ack_res : '0;
+  assign slot_csi1_res = head_good ? head_csi1_res : '0;
 
   // counters, from the entry written to the queue
   logic [15:0] dropped_now;
@@ -901,7 +889,8 @@ module slot_control (
   wire same_frame_now = w_slot == held_slot && w_symbol == symbol_now;
   wire revert_now = provisional && !end_good && (link_drop || end_abort || end_bad || first_drop);
   wire after_now = (held || held_push_last || held_push_before) ? pre_later_held : pre_later_queued;
-  wire start_now = first_ok && !continued && w_symbol == 4'd0 && (!(running && !revert_now) || after_now);
+  wire start_now = first_ok && w_symbol == 4'd0 && (running || !continued);
+  wire follows_now = running && !revert_now && after_now;
   wire boundary_allowed = !w_first && !w_end && !missing_pending && !peek_first && !peek_first_early
                           && !event_start;
 
@@ -917,6 +906,8 @@ module slot_control (
       assert (end_fail == (end_abort || end_bad)) else $error("end failure flag");
       assert (!w_first || same_frame == same_frame_now) else $error("frame continuation decided ahead differs");
       assert (start == start_now) else $error("slot start differs from its word");
+      assert (!start || follows == follows_now) else $error("timer follow decided ahead differs");
+      assert (!(start && continued)) else $error("a marker both starts and continues a slot");
       assert (!boundary_now || boundary_allowed) else $error("boundary next to a marker");
       assert (!start_claim || state[w_buffer] == READY) else $error("claim of buffer %0d, not ready", w_buffer);
       assert (!overrun || allow_overrun)

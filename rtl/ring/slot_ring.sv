@@ -87,17 +87,14 @@ module slot_ring #(
   logic        replace_guard;
 
   logic [15:0] buffer_slot [5];
-  logic [3:0]  buffer_first_symbol [5];
-  logic [3:0]  buffer_num_symbols [5];
-  logic [13:0] buffer_dmrs_mask [5];
-  logic        buffer_comb [5];
-  logic        buffer_data_on_dmrs [5];
-  logic [1:0]  buffer_modulation [5];
-  logic [13:0] buffer_ptrs_mask [5];
-  logic [5:0]  buffer_ptrs_offset [5];
-  logic [1:0]  buffer_ptrs_spacing [5];
-  logic [9:0]  buffer_ack_res [5];
-  logic [9:0]  buffer_csi1_res [5];
+  logic [2:0]  retire_buffer;
+  logic [15:0] retire_slot;
+  logic [2:0]  head_buffer;
+  logic [9:0]  head_ack_res;
+  logic [9:0]  head_csi1_res;
+  logic        marker_comb;
+  logic [13:0] marker_dmrs_mask;
+  logic [2:0]  w_buffer;
 
   logic [9:0]  table_rd_addr;
   logic [30:0] table_rd_data;
@@ -110,14 +107,18 @@ module slot_ring #(
     .buffer_free, .buffer_ready,
     .alloc, .alloc_buffer, .finish, .finish_accept, .finish_buffer, .finish_replace, .finish_replaced,
     .finish_lost, .replace_guard,
-    .buffer_slot, .buffer_first_symbol, .buffer_num_symbols,
-    .buffer_dmrs_mask, .buffer_comb, .buffer_data_on_dmrs, .buffer_modulation,
-    .buffer_ptrs_mask, .buffer_ptrs_offset, .buffer_ptrs_spacing, .buffer_ack_res, .buffer_csi1_res,
+    .buffer_slot, .retire_buffer, .retire_slot, .head_buffer,
+    .head_first_symbol(slot_first_symbol), .head_num_symbols(slot_num_symbols), .head_dmrs_mask(slot_dmrs_mask),
+    .head_comb(slot_comb), .head_data_on_dmrs(slot_data_on_dmrs), .head_modulation(slot_modulation),
+    .head_ptrs_mask(slot_ptrs_mask), .head_ptrs_offset(slot_ptrs_offset), .head_ptrs_spacing(slot_ptrs_spacing),
+    .head_ack_res, .head_csi1_res, .marker_buffer(w_buffer), .marker_comb, .marker_dmrs_mask,
     .table_rd_addr, .table_rd_data);
 
   logic        w_re;
   logic [23:0] w_data;
   logic [2:0]  w_class;
+  logic        w_payload;
+  logic        w_candidate;
   logic        w_first;
   logic        w_end;
   logic        w_good;
@@ -126,7 +127,6 @@ module slot_ring #(
   logic        w_link;
   logic [15:0] w_slot;
   logic [3:0]  w_symbol;
-  logic [2:0]  w_buffer;
   logic [1:0]  w_dmrs_index;
   logic [30:0] w_dmrs_state;
   logic        peek_first;
@@ -148,7 +148,8 @@ module slot_ring #(
     .frame_end, .frame_good, .frame_abort, .carrier_locked, .clock_alive,
     .buffer_active, .buffer_slot,
     .table_rd_addr, .table_rd_data,
-    .out_re(w_re), .out_data(w_data), .out_class(w_class), .out_first(w_first),
+    .out_re(w_re), .out_data(w_data), .out_class(w_class), .out_payload(w_payload),
+    .out_candidate(w_candidate), .out_first(w_first),
     .out_end(w_end), .out_good(w_good), .out_abort(w_abort), .out_incomplete(w_incomplete),
     .out_link(w_link), .out_slot(w_slot), .out_symbol(w_symbol), .out_buffer(w_buffer),
     .out_dmrs_index(w_dmrs_index), .out_dmrs_state(w_dmrs_state),
@@ -161,22 +162,19 @@ module slot_ring #(
 
   slot_control u_control (
     .clk, .rst_n,
-    .w_re, .w_data, .w_class, .w_first, .w_end, .w_good, .w_abort, .w_incomplete, .w_link,
-    .w_slot, .w_symbol, .w_buffer, .w_dmrs_index, .w_dmrs_state,
+    .w_re, .w_data, .w_class, .w_payload, .w_candidate, .w_first, .w_end, .w_good, .w_abort, .w_incomplete,
+    .w_link, .w_slot, .w_symbol, .w_buffer, .w_dmrs_index, .w_dmrs_state,
     .peek_first, .peek_first_early, .peek_first_earlier, .peek_slot, .peek_buffer, .peek_hit, .peek_symbol,
     .peek_end, .peek_good, .peek_abort, .peek_incomplete, .peek_link,
     .alloc, .alloc_buffer, .finish, .finish_accept, .finish_buffer, .finish_replace, .finish_replaced,
     .finish_lost, .replace_guard,
-    .buffer_slot, .buffer_first_symbol, .buffer_num_symbols, .buffer_dmrs_mask, .buffer_comb,
-    .buffer_data_on_dmrs, .buffer_modulation, .buffer_ptrs_mask, .buffer_ptrs_offset,
-    .buffer_ptrs_spacing, .buffer_ack_res, .buffer_csi1_res,
+    .buffer_slot, .retire_buffer, .retire_slot, .head_buffer, .head_ack_res, .head_csi1_res, .marker_comb,
+    .marker_dmrs_mask,
     .buffer_free, .buffer_ready, .buffer_active, .timer_running, .current_slot,
     .ring_wr_en, .ring_wr_addr, .ring_wr_data,
     .wr_valid, .wr_re, .wr_class, .wr_k, .wr_symbol, .wr_parity, .wr_dmrs_index, .wr_dmrs_state,
     .wr_slot_start, .wr_comb, .wr_dmrs_mask, .wr_slot_abort,
-    .slot_valid, .slot_number, .slot_reason, .slot_first_symbol, .slot_num_symbols,
-    .slot_dmrs_mask, .slot_comb, .slot_data_on_dmrs, .slot_modulation, .slot_ptrs_mask,
-    .slot_ptrs_offset, .slot_ptrs_spacing, .slot_counts, .slot_ack_res, .slot_csi1_res, .slot_pop,
+    .slot_valid, .slot_number, .slot_reason, .slot_counts, .slot_ack_res, .slot_csi1_res, .slot_pop,
     .reader_position, .reader_active,
     .slots_dropped, .desc_stale, .last_drop);
 

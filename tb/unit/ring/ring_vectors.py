@@ -72,6 +72,14 @@ def build(out, corrupt=False, corrupt_uci=False, seed=1, scenario="main"):
     index = {name: i for i, name in enumerate(names)}
     if scenario == "revert":
         return build_revert(Path(out), kinds, names, index)
+    if scenario == "restart_back":
+        return build_restart(Path(out), kinds, names, index, -100)
+    if scenario == "restart_forward":
+        return build_restart(Path(out), kinds, names, index, 40000)
+    if scenario == "restart_revert":
+        return build_restart(Path(out), kinds, names, index, -100, first_bad=True)
+    if scenario == "repeat":
+        return build_repeat(Path(out), kinds, names, index)
 
     def desc(name, slot, **changes):
         d = kinds[name]
@@ -104,6 +112,8 @@ def build(out, corrupt=False, corrupt_uci=False, seed=1, scenario="main"):
     # before the first slot the timer is not running, so no window check applies
     t = 1000
     good = kinds["a"]
+    # RE counts that pass 2,048 and come back below 1,024 in an 11-bit sum
+    large = ((3, 700), (4, 700), (5, 700), (6, 100))
     bad = {
         "short": (desc("a", 90).encode()[:-1], dsc.BAD_LENGTH),
         "symbols": (desc("a", 90, first_symbol=10, num_symbols=6).encode(), dsc.BAD_SYMBOLS),
@@ -113,6 +123,18 @@ def build(out, corrupt=False, corrupt_uci=False, seed=1, scenario="main"):
         "run": (desc("a", 90, runs=good.runs + [Run(0, 0, 11, 3, 3, 0)]).encode(), dsc.BAD_RUN),
         "duplicate": (desc("a", 90, runs=good.runs + [Run(0, 0, 3, 5, 5, 0)]).encode(), dsc.DUPLICATE_RUN),
         "softbits": (desc("a", 90, modulation=3, runs=[Run(0, 0, 3, 2, 130, 0)]).encode(), dsc.TOO_MANY_SOFT_BITS),
+        "control count past 2,048 and back": (
+            desc("a", 90, modulation=0, runs=[Run(0, 0, s, 1, n, 0) for s, n in large]).encode(),
+            dsc.TOO_MANY_SOFT_BITS),
+        "part 2 count past 2,048 and back": (
+            desc("a", 90, modulation=0, runs=[Run(2, 1, s, 1, n, 0) for s, n in large]).encode(),
+            dsc.TOO_MANY_SOFT_BITS),
+        "part 2 size": (desc("a", 90, runs=good.runs[:2] + [Run(2, 0, 4, 1, 187, 0)]).encode(),
+                        dsc.TOO_MANY_SOFT_BITS),
+        "part 2 size over symbols": (
+            desc("a", 90, runs=good.runs[:2] + [Run(2, 0, 4, 1, 100, 0), Run(2, 0, 5, 1, 87, 0),
+                                                Run(2, 1, 4, 1, 150, 0)]).encode(),
+            dsc.TOO_MANY_SOFT_BITS),
         "carrier": (desc("a", 90, carrier=1).encode(), dsc.WRONG_CARRIER),
     }
     for note, (words, reason) in bad.items():
@@ -323,7 +345,7 @@ def write(out, kinds, names, sends, frames, queue, starts, stalls, stale, corrup
     accepted = sum(1 for s in sends if s[2] == 0)
     rejected = len(sends) - accepted
     dropped = sum(1 for q in queue if q[1] != 0)
-    last = max((q for q in queue if q[1] != 0), key=lambda q: q[0])
+    last = ([q for q in queue if q[1] != 0] or [(0, 0)])[-1]
     out.mkdir(parents=True, exist_ok=True)
     (out / "classes.hex").write_text("".join(f"{c:x}\n" for c in classes))
     (out / "counts.hex").write_text("".join(f"{c:05x}\n" for c in counts))
@@ -367,6 +389,95 @@ def build_revert(out, kinds, names, index):
     frames.append((at(201, 0) + 27000, "X", 0, 0, 0))
     queue = [(200, 1, -1, -1, -1), (201, 0, index["b"], -1, -1)]
     starts = [(200, index["a"]), (201, index["b"])]
+    return write(out, kinds, names, sends, frames, queue, starts, [], 0)
+
+
+def build_restart(out, kinds, names, index, jump, first_bad=False):
+    # The radio unit restarts after slot 203 and carries on with the next slot time numbered 204 +
+    # jump. That slot restarts the timer and is dropped for want of a descriptor. The descriptors
+    # for 204 and 205 held from the old numbering are retired, one sent for the old numbering
+    # after the restart is out of the window, and the slots after the first renumbered one are good.
+    # When the first frame of the restart fails its CRC, the timer stops as after reset and the
+    # slot is not queued. The descriptors then wait for the next start, so the one sent for 206
+    # finds no free buffer, and 204 and 205 are retired once the next slot has started.
+    def desc(name, slot):
+        d = kinds[name]
+        fields = {f: getattr(d, f) for f in d.__dataclass_fields__}
+        fields.update(slot=slot % 65536)
+        return Descriptor(**fields)
+
+    first = 200
+    start = 20000
+
+    def at(time_slot, symbol):
+        return start + round((time_slot - first) * SLOT_CYCLES) + round(symbol * SYMBOL_CYCLES)
+
+    def number(time_slot):
+        return time_slot if time_slot < 204 else (time_slot + jump) % 65536
+
+    layout = {200: "a", 201: "b", 202: "c", 203: "f", 205: "e", 206: "a", 207: "b"}
+    sends = [(1000, desc("a", 200).encode(), 0, "descriptor 200"),
+             (1200, desc("b", 201).encode(), 0, "descriptor 201"),
+             (at(201, 1), desc("c", 202).encode(), 0, "descriptor 202"),
+             (at(202, 1), desc("f", 203).encode(), 0, "descriptor 203"),
+             (at(203, 1), desc("e", 204).encode(), 0, "descriptor 204, old numbering"),
+             (at(203, 5), desc("a", 205).encode(), 0, "descriptor 205, old numbering"),
+             (at(204, 3), desc("a", 206).encode(), 11 if first_bad else dsc.SLOT_OUT_OF_WINDOW,
+              "descriptor 206, old numbering")]
+    for time_slot in (204, 205, 206):
+        sends.append((at(time_slot, 1), desc(layout[time_slot + 1], number(time_slot + 1)).encode(), 0,
+                      f"descriptor {number(time_slot + 1)}"))
+
+    frames = [(500, "L", 0, 0, 1)]
+    queue = []
+    starts = []
+    for time_slot in range(200, 208):
+        frames += [(at(time_slot, s), "B" if first_bad and time_slot == 204 and s == 0 else "F",
+                    number(time_slot), s, 0) for s in range(14)]
+        if time_slot == 204:
+            if not first_bad:
+                queue.append((number(time_slot), 1, -1, -1, -1))
+        else:
+            queue.append((number(time_slot), 0, index[layout[time_slot]], -1, -1))
+            starts.append((number(time_slot), index[layout[time_slot]]))
+    frames.append((at(207, 0) + 27000, "X", 0, 0, 0))
+    return write(out, kinds, names, sends, frames, queue, starts, [], 2)
+
+
+def build_repeat(out, kinds, names, index):
+    # The radio unit sends symbol 0 of slot 203 again in place of symbol 6. The repeat restarts
+    # the timer at 203, so 203 is dropped for the cut frame sequence and again for want of a
+    # descriptor, and the descriptors held for 204 and 205 stay in use.
+    def desc(name, slot):
+        d = kinds[name]
+        fields = {f: getattr(d, f) for f in d.__dataclass_fields__}
+        fields.update(slot=slot)
+        return Descriptor(**fields)
+
+    first = 200
+    start = 20000
+
+    def at(slot, symbol):
+        return start + round((slot - first) * SLOT_CYCLES) + round(symbol * SYMBOL_CYCLES)
+
+    layout = {200: "a", 201: "b", 202: "c", 203: "f", 204: "e", 205: "a"}
+    sends = [(1000, desc("a", 200).encode(), 0, "descriptor 200"),
+             (1200, desc("b", 201).encode(), 0, "descriptor 201"),
+             (at(201, 1), desc("c", 202).encode(), 0, "descriptor 202"),
+             (at(202, 1), desc("f", 203).encode(), 0, "descriptor 203"),
+             (at(203, 1), desc("e", 204).encode(), 0, "descriptor 204"),
+             (at(203, 3), desc("a", 205).encode(), 0, "descriptor 205")]
+    frames = [(500, "L", 0, 0, 1)]
+    queue = []
+    starts = []
+    for slot in range(200, 206):
+        frames += [(at(slot, s), "F", slot, 0 if slot == 203 and s == 6 else s, 0) for s in range(14)]
+        starts.append((slot, index[layout[slot]]))
+        if slot == 203:
+            queue += [(203, 3, -1, -1, -1), (203, 1, -1, -1, -1)]
+        else:
+            queue.append((slot, 0, index[layout[slot]], -1, -1))
+    frames.append((at(205, 0) + 27000, "X", 0, 0, 0))
     return write(out, kinds, names, sends, frames, queue, starts, [], 0)
 
 

@@ -7,7 +7,7 @@ import pytest
 from ring_vectors import build
 
 ROOT = Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "ring2"
+BUILD = ROOT / "build" / "ring"
 RTL = sorted(str(p) for p in (ROOT / "rtl" / "ring").glob("*.sv"))
 TB = str(ROOT / "tb" / "unit" / "ring" / "tb_slot_ring.sv")
 SIM = BUILD / "obj" / "tb_slot_ring"
@@ -50,6 +50,15 @@ def test_first_frame_lost_and_repeated(simulator):
     result = simulate(simulator, vectors)
     output = result.stdout + result.stderr
     assert result.returncode == 0 and "PASS slot_ring: 2 queue entries" in output, output
+
+
+@pytest.mark.parametrize("scenario,entries", [("restart_back", 8), ("restart_forward", 8), ("restart_revert", 7),
+                                              ("repeat", 7)])
+def test_radio_unit_restart(simulator, scenario, entries):
+    vectors = build(BUILD / f"vectors_{scenario}", scenario=scenario)
+    result = simulate(simulator, vectors)
+    output = result.stdout + result.stderr
+    assert result.returncode == 0 and f"PASS slot_ring: {entries} queue entries" in output, output
 
 
 def test_overrun_assertion_stops_the_run(simulator):

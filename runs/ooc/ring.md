@@ -2,45 +2,94 @@
 
 The unit `slot_ring` (one carrier: descriptor intake, slot classifier, slot control with timer and
 queue, ring memory) was synthesized alone and placed and routed out of context at 150 MHz, a third
-above the 112.5 MHz core clock. Yosys 0.69 and nextpnr-ecp5 0.11.1 were run from the checkout root:
+above the 112.5 MHz core clock, with `flow/ooc.sh` (Yosys 0.69, nextpnr-ecp5 0.11.1) from a folder
+holding a link to `rtl/`:
 
 ```
-yosys -p "read_slang -D SYNTHESIS rtl/ring/ring_memory.sv rtl/ring/descriptor_intake.sv \
-  rtl/ring/slot_classifier.sv rtl/ring/slot_control.sv rtl/ring/slot_ring.sv --top slot_ring; \
-  synth_ecp5 -nowidelut -top slot_ring -json build/ring2/final/slot_ring.json; stat"
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-  --json build/ring2/final/slot_ring.json --freq 150 --seed N
+sh flow/ooc.sh slot_ring N rtl/ring/ring_memory.sv rtl/ring/descriptor_intake.sv \
+  rtl/ring/slot_classifier.sv rtl/ring/slot_control.sv rtl/ring/slot_ring.sv
 ```
+
+The LUTs of each submodule were counted with the same synthesis and `read_slang --keep-hierarchy`
+and `synth_ecp5 -noflatten`, which maps each module alone and so gives slightly different totals
+from the flattened run.
 
 ## Result
 
-| Figure | Value |
-|---|---|
-| LUT4 (Yosys) | 2,261 |
-| CCU2C (Yosys) | 364 |
-| TRELLIS_COMB (nextpnr, LUT4 and carry halves) | 3,365 |
-| TRELLIS_FF | 2,665 |
-| DP16KD | 21 (18 ring, 2 run table, 1 symbol counts) |
-| TRELLIS_DPR16X4 | 23 (classifier delay line, slot queue) |
-| Fmax, seeds 1, 2, 3 | 173.0, 173.4, 161.1 MHz |
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (Yosys, flattened) | 2,261 | 1,765 |
+| CCU2C (Yosys) | 364 | 375 |
+| TRELLIS_DPR16X4 | 23 | 54 |
+| TRELLIS_COMB (nextpnr, LUT4, carry halves and LUT RAM) | 3,365 | 3,089 |
+| TRELLIS_FF | 2,665 | 2,294 |
+| DP16KD | 21 | 21 |
+| Fmax seed 1, 2, 3 (MHz) | 165.0, 173.4 | 156.1, 155.8, 163.7 |
 
-The 150 MHz target is met on all three seeds.
+"Before" is the RTL of the last commit, run again with the same script. "After" includes the
+restart of the slot numbering and the part 2 soft-bit check as well as the changes below.
 
 ```
-Info:               DP16KD:      21/    208    10%
-Info:           TRELLIS_FF:    2665/  83640     3%
-Info:         TRELLIS_COMB:    3365/  83640     4%
-Info:         TRELLIS_RAMW:      23/  10455     0%
-Info: Max frequency for clock 'clk': 173.01 MHz (PASS at 150.00 MHz)
-Info: Max frequency for clock 'clk': 173.40 MHz (PASS at 150.00 MHz)
-Info: Max frequency for clock 'clk': 161.06 MHz (PASS at 150.00 MHz)
+Info:         TRELLIS_COMB:    3089/  83640     3%
+Info:         TRELLIS_RAMW:      54/  10455     0%
+Info: Max frequency for clock 'clk': 156.08 MHz (PASS at 150.00 MHz)
+Info: Max frequency for clock 'clk': 155.79 MHz (PASS at 150.00 MHz)
 ```
 
-The worst paths that remain are the stale-buffer test of the current slot (seed 1, 1.93 ns logic
-and 3.85 ns routing), the run table EBR output into its register (seed 2, 4.26 ns clock to output
-and 1.50 ns routing) and the 16-bit slot comparisons made a word ahead (seed 3).
+## Where the LUTs go
 
-## Before and after
+| Module | LUT4 before | CCU2C before | LUT4 after | CCU2C after | DPR16X4 after |
+|---|---|---|---|---|---|
+| slot_control | 1,021 | 178 | 726 | 184 | 11 |
+| descriptor_intake | 795 | 82 | 604 | 87 | 31 |
+| slot_classifier | 396 | 72 | 394 | 72 | 12 |
+| ring_memory | 66 | 0 | 66 | 0 | 0 |
+| slot_ring (two 32-bit counters) | 3 | 32 | 3 | 32 | 0 |
+
+Before the change the largest single item was the slot queue head, which selected 68 bits of
+decoded descriptor fields among the five buffers' flip-flops with a 5:1 multiplexer (about 270
+LUT4). The next were the intake's run presence matrix (14 symbols by 6 run kinds in flip-flops,
+set by a decoder, shifted during the presence cycles and read by an 84:1 multiplexer, about 200
+LUT4) and the stale-buffer test's 5:1 selection of a buffer slot. What remains is mostly the
+classifier's six UCI run counters (about 400 LUT4 and carry halves, one counter set per pipeline
+stage), the buffer state machine, the queue entry and range arithmetic on 16-bit slot numbers,
+the ten 16-bit slot comparisons of the buffer lookups and five 32-bit register-map counters
+(80 CCU2C).
+
+## Changes for area
+
+1. The decoded fields of each buffer (W1 fields, PT-RS fields, HARQ-ACK and CSI part 1 RE
+   counts) are written into LUT RAM, one word per buffer, at the moments the flip-flops were
+   written. The queue head reads one copy with its buffer index and the slot writer reads the
+   comb and DM-RS mask from a second copy with the marker's buffer index.
+2. A LUT RAM copy of each buffer's slot number serves the stale-buffer test. The flip-flops stay
+   for the parallel comparisons of the buffer lookups.
+3. The run presence matrix is a LUT RAM row per symbol with a valid flag per row, cleared by the
+   first word. The presence cycles read the rows and the PUSCH, DM-RS and PT-RS masks by symbol
+   index instead of shifting them.
+4. The check of HARQ-ACK, CSI part 1 and the largest part 2 size keeps the count of each part 2
+   size in LUT RAM and checks the sizes one a cycle during the presence cycles, with the
+   addition a cycle after its run word and a bypass for two runs of one size in a row. A first
+   version with four parallel sums and adders cost 78 LUT4 and 69 CCU2C. The total RE count
+   keeps a sticky top bit, so the sums are 11 and 12 bits wide instead of 16.
+5. The classifier registers the payload and candidate flags of each RE with its class, which
+   takes one LUT level off the count enables behind `write_now`.
+
+The outputs are unchanged wherever they are qualified. LUT RAM is not cleared by the core reset,
+so the head fields of a dropped slot whose buffer was never written since the reset, and the
+comb and DM-RS mask sampled at a marker without a descriptor, can show older values where the
+flip-flops showed 0. No consumer uses them in those cases. The unit testbench (11 tests) and the
+top-level short case pass with the changes.
+
+## Timing
+
+The worst path on every seed now runs from the slot writer's take and claim flags through
+`re_take`, `re_write` and `write_now` into the enables of the symbol counts, five LUT levels
+with up to 2 ns of routing in one hop. With the class decode still in that path, seed 2 of the
+intermediate RTL reached only 143.3 MHz (seed 1 158.4); step 5 brought both seeds to 155.8 and
+156.1 MHz.
+
+## Earlier timing work
 
 The earlier record synthesized without `-nowidelut`, so the earlier RTL was run again with it.
 Each row below is one synthesis and its place and route.
@@ -57,7 +106,7 @@ Each row below is one synthesis and its place and route.
 | stale-buffer slot taken a cycle ahead | 2,252 | 364 | 2,668 | 21 | 152.0 | 150.3 | 154.8 |
 | ring rows cleared by the EBR read reset | 2,261 | 364 | 2,665 | 21 | 173.0 | 173.4 | 161.1 |
 
-## Cause and fix
+### Cause and fix
 
 With the earlier RTL the worst path on every seed ran from the classifier's output word through the
 end-of-frame outcome and the first-marker decision into the held-slot registers, 11 LUT levels
@@ -105,7 +154,15 @@ port stages and the registered tests above. The second run table EBR holds the f
 - Paths from the input ports and to the output ports are not timed out of context. The RE stream
   and the descriptor words now go straight into registers, except that `desc_ready` depends
   combinationally on `desc_first` and the descriptor slot is compared with the five buffers before
-  its register. The head fields of the slot queue and `ring_rd_data` (an OR of six rows) leave
-  without a register.
-- The unit takes 2,261 LUT4 and 364 carry cells against an estimate of about 2,200 LUTs, and 21
-  EBRs against 22.
+  its register. The head fields of the slot queue (now read from LUT RAM) and `ring_rd_data` (an
+  OR of six rows) leave without a register.
+- The unit still takes 3,089 TRELLIS_COMB (1,765 LUT4, 375 carry cells and 54 LUT RAMs) against
+  an estimate of about 2,200 LUTs, and 21 EBRs against 22. The rest sits in logic that has no
+  table or register file behind it (see where the LUTs go).
+- The record's earlier figures for the RTL before this change (173.0, 173.4 and 161.1 MHz) came
+  from a Yosys run without `--single-unit`. The same RTL through `flow/ooc.sh` gave the figures
+  in the before column, so the two columns compare like with like.
+- The margin fell from 165.0 and 173.4 MHz to about 156 MHz on seeds 1 and 2 (0.25 ns of
+  slack). The worst path is the take and write logic of the slot writer, which the LUT RAM moved
+  about in placement without lengthening it. No seed below 150 MHz was seen with the final RTL,
+  but three seeds are few, and seed 3 of the RTL before the change was not run again.
