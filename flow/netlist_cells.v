@@ -1,8 +1,7 @@
 `timescale 1ps/1ps
 
-// the ECP5 simulation library of Yosys has no MULT18X18D, and synth_ecp5 maps
-// only combinational multipliers into it, so this model covers that use alone
-// and stops the simulation on any other
+// the ECP5 simulation library of Yosys has no MULT18X18D, so this model
+// covers the two ways the design uses it and stops the simulation on any other
 module MULT18X18D (
   input
     A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0, B17, B16, B15,
@@ -49,22 +48,45 @@ module MULT18X18D (
   parameter MULT_BYPASS = "DISABLED";
   parameter RESETMODE = "SYNC";
 
-  initial
-    if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE" ||
-        REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE" || MULT_BYPASS != "DISABLED")
-      $fatal(1, "MULT18X18D %m: only the combinational multiplier is modelled");
+  // the combinational multiplier, or operands and product registered on
+  // CLK0 with CE0 and a synchronous RST0 (the use of mult_reg)
+  localparam REGISTERED = REG_INPUTA_CLK == "CLK0";
+
+  initial begin
+    if (REGISTERED ? (REG_INPUTB_CLK != "CLK0" || REG_OUTPUT_CLK != "CLK0" || REG_INPUTA_CE != "CE0" ||
+                      REG_INPUTB_CE != "CE0" || REG_OUTPUT_CE != "CE0" || RESETMODE != "SYNC")
+                   : (REG_INPUTB_CLK != "NONE" || REG_OUTPUT_CLK != "NONE"))
+      $fatal(1, "MULT18X18D %m: only the combinational and the fully registered multiplier are modelled");
+    if (REG_INPUTC_CLK != "NONE" || REG_PIPELINE_CLK != "NONE" || MULT_BYPASS != "DISABLED")
+      $fatal(1, "MULT18X18D %m: C input, pipeline register and bypass are not modelled");
+  end
 
   always @(SOURCEA or SOURCEB)
     if (SOURCEA || SOURCEB) $fatal(1, "MULT18X18D %m: shift inputs are not modelled");
 
-  wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-  wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+  wire [17:0] a_in = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+  wire [17:0] b_in = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
   wire [17:0] c = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0};
+  reg  [17:0] a_q, b_q;
+  reg  [35:0] p_q;
+  wire [17:0] a = REGISTERED ? a_q : a_in;
+  wire [17:0] b = REGISTERED ? b_q : b_in;
   wire signed [18:0] a_ext = {SIGNEDA & a[17], a};
   wire signed [18:0] b_ext = {SIGNEDB & b[17], b};
   wire signed [37:0] product = a_ext * b_ext;
 
-  assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
+  always @(posedge CLK0)
+    if (RST0) begin
+      a_q <= 18'd0;
+      b_q <= 18'd0;
+      p_q <= 36'd0;
+    end else if (CE0) begin
+      a_q <= a_in;
+      b_q <= b_in;
+      p_q <= product[35:0];
+    end
+
+  assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = REGISTERED ? p_q : product[35:0];
   assign SIGNEDP = SIGNEDA | SIGNEDB;
   assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0} = a;
   assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0} = b;
