@@ -23,6 +23,7 @@ def run(command, timeout=600):
 
 @pytest.fixture(scope="module")
 def simulator():
+    BUILD.mkdir(parents=True, exist_ok=True)
     result = run(["verilator", "--binary", "--timing", "--assert", *WAIVERS, "-j", "2",
                   "--top-module", "tb_slot_ring", "-Mdir", str(BUILD / "obj"), "-o", "tb_slot_ring", *RTL, TB])
     assert result.returncode == 0, result.stdout + result.stderr
