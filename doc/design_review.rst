@@ -215,11 +215,13 @@ carries it. A test marked "planned" does not exist yet.
        waits, a frame dropped for a full receive FIFO and decoder-link
        frames lost in a tx reset leave no trace.
      - low
-     - One pending event per carrier, and a counter for each loss. The
-       RTL counts the receive FIFO drops in HOST_FRAMES_BAD. It still
-       holds one event only and does not count the frames lost in a tx
-       reset, both listed as known limits.
-     - planned
+     - One pending event per carrier, and a counter for each loss. In the
+       RTL: receive FIFO drops in HOST_FRAMES_BAD, events in EVENTS_LOST,
+       and each carrier's decoder-link frames lost in a tx reset in
+       DL_FRAMES_LOST.
+     - ``tb/unit/host/tb_host_port.sv`` (two refusals of one carrier, a
+       reject and a refusal in one cycle, EVENTS_LOST of 2).
+       DL_FRAMES_LOST at the top level planned.
    * - 24
      - A replacement descriptor that is rejected has already overwritten
        the accepted one for the same slot, which is then dropped with
@@ -248,27 +250,36 @@ carries it. A test marked "planned" does not exist yet.
        symbol 0 frame of such a slot starts a slot, so the carrier drops
        every slot until a core reset and never relocks.
      - high
-     - Planned: a good symbol 0 frame of a slot that is not later than
-       the last slot queued restarts the slot timer provisionally, as at
-       start-up. Not in the RTL.
-     - planned (slot number jump back at the slot ring)
+     - A symbol 0 frame of a slot that is not later than the last slot
+       queued restarts the slot timer provisionally, as at start-up, and
+       the window check follows the new number at once. Once confirmed,
+       ready descriptors outside 0 to 8 slots ahead are retired as stale.
+       In the RTL and the specification.
+     - ``tb/unit/ring/test_slot_ring.py`` ``test_radio_unit_restart``
+       (jumps back by 100 and forward by 40,000 with good slots from the
+       second renumbered slot, a restart frame that fails its CRC, a
+       repeated symbol 0 frame)
    * - 28
      - RGMII link down for ten slots. The host domains are reset once at
        the fall, and then the reports drain to the PHY and are lost
        without a gap count.
      - medium
-     - Planned: the transmit side holds back UCI reports while the link
-       is down, so that the UCI units discard them whole and count the
-       gap. Not in the RTL.
-     - planned (RGMII link loss held for ten slots)
+     - The host port starts no report while the link is down, so that the
+       UCI units discard them whole and count the gap. In the RTL.
+     - ``tb/unit/host/tb_host_port.sv`` (a report held for 20 us of link
+       down, sent when the link returns). ``tests/cases/host_down.json``
+       at the top level passes its gap checks and fails the deadline of
+       the four reports of the slot that ended about 250 us before the
+       link returned, which are sent 3 to 5 us late.
    * - 29
      - A report withdrawn (``report_discard``) or cut by a host_tx reset
        after its gap count was written adds that count to REPORT_GAPS, and
        the next report adds it again.
      - low
-     - Planned: REPORT_GAPS adds the gap count of a report only when the
-       report is committed. Not in the RTL.
-     - planned
+     - REPORT_GAPS adds the gap count of a report only when its end
+       marker is written to the transmit FIFO. In the RTL.
+     - ``tb/unit/host/tb_host_port.sv`` (a report withdrawn after 400
+       bytes, REPORT_GAPS without its gap count)
 
    * - 30
      - The first place and route of the whole image. One reset synchronizer

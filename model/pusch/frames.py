@@ -35,7 +35,6 @@ REPORT_HEADER = 12
 STATUS_DROP = 0x01
 STATUS_GAP = 0x02
 PART2_HEADER = 8
-PART2_EXPIRED = 0x04
 
 CLASS_DATA = 1
 CLASS_CANDIDATE = 6
@@ -265,8 +264,10 @@ def register_read_message(sequence, addresses):
 
 
 def register_data_message(sequence, pairs):
+    if not 1 <= len(pairs) <= 4:
+        raise FrameError("a register answer carries one to four entries")
     body = b"".join(_register_entry(a) + struct.pack(">I", d & 0xFFFFFFFF) for a, d in pairs)
-    return message(MSG_REGISTER_DATA, 0, sequence, body)
+    return message(MSG_REGISTER_DATA, len(pairs), sequence, body)
 
 
 def register_pairs(body, count):
@@ -279,14 +280,15 @@ def register_pairs(body, count):
 
 
 def part2_request_message(carrier, sequence, slot, size):
-    if not 0 <= size <= 3:
-        raise FrameError("part 2 size out of range")
+    # a size above 3 is sent as it is, and the image refuses it
+    if not 0 <= size <= 255:
+        raise FrameError("part 2 size outside a byte")
     return message(MSG_PART2_REQUEST, carrier, sequence, struct.pack(">HBB", slot & 0xFFFF, size, 0))
 
 
 def parse_part2_request(body):
     slot, size, reserved = struct.unpack(">HBB", bytes(body[:4]))
-    if size > 3 or reserved:
+    if reserved:
         raise FrameError("bad part 2 request")
     return {"slot": slot, "size": size}
 
@@ -328,10 +330,56 @@ def parse_report_body(body):
             "candidates": candidates}
 
 
-def part2_report_body(slot, size, soft, expired=False):
-    soft_bytes = b"" if expired else _soft_bytes(soft)
-    status = PART2_EXPIRED if expired else 0
-    return struct.pack(">HBBHH", slot & 0xFFFF, status, size, len(soft_bytes), 0) + soft_bytes
+def part2_report_body(slot, size, soft):
+    soft_bytes = _soft_bytes(soft)
+    return struct.pack(">HBBHH", slot & 0xFFFF, size, 0, len(soft_bytes), 0) + soft_bytes
+
+
+def parse_part2_report_body(body):
+    body = bytes(body)
+    if len(body) < PART2_HEADER:
+        raise FrameError("part 2 report shorter than its header")
+    slot, size, reserved, count, spare = struct.unpack(">HBBHH", body[:PART2_HEADER])
+    if reserved or spare or size > 3 or len(body) < PART2_HEADER + count or any(body[PART2_HEADER + count:]):
+        raise FrameError("part 2 report length does not match its count")
+    soft = np.frombuffer(body[PART2_HEADER:PART2_HEADER + count], dtype=np.int8).astype(np.int64)
+    return {"slot": slot, "size": size, "soft": soft}
+
+
+# events and trace frames
+
+EVENT_BODY = 6
+EVENT_DESCRIPTOR_REJECTED = 1
+EVENT_PART2_REFUSED = 2
+TRACE_HEADER = 8
+TRACE_FRAME_WORDS = 256
+
+
+def event_body(code, carrier, reason, slot):
+    if code not in (EVENT_DESCRIPTOR_REJECTED, EVENT_PART2_REFUSED) or not 0 <= reason <= 15:
+        raise FrameError("bad event code or reason")
+    return struct.pack(">BBBBH", code, carrier & 3, reason, 0, slot & 0xFFFF)
+
+
+def parse_event_body(body):
+    code, carrier, reason, reserved, slot = struct.unpack(">BBBBH", bytes(body[:EVENT_BODY]))
+    if code not in (EVENT_DESCRIPTOR_REJECTED, EVENT_PART2_REFUSED) or reserved or carrier > 3:
+        raise FrameError("bad event")
+    return {"code": code, "carrier": carrier, "reason": reason, "slot": slot}
+
+
+def trace_bodies(capture, point, words):
+    # one frame per 256 words, each with the capture number, its first word's index and the capture length
+    words = [w & 0xFFFFFFFF for w in words]
+    if not 1 <= len(words) <= 4096:
+        raise FrameError("a capture holds 1 to 4,096 words")
+    bodies = []
+    for first in range(0, len(words), TRACE_FRAME_WORDS):
+        chunk = words[first:first + TRACE_FRAME_WORDS]
+        last = first + TRACE_FRAME_WORDS >= len(words)
+        header = struct.pack(">HHHBB", capture & 0xFFFF, first, len(words), point, int(last))
+        bodies.append(header + b"".join(struct.pack(">I", w) for w in chunk))
+    return bodies
 
 
 # ethernet

@@ -6,7 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import channel, fixed, frames, gold, harq, nrmap
+from . import channel, fixed, frames, gold, harq, nrmap, part2
 from .classify import ACK, CSI1, CSI2, DATA, DMRS, PTRS, classify
 from .descriptor import Descriptor
 
@@ -162,10 +162,29 @@ def slot_stimulus(case, carrier, index):
     return {"slot": slot, "desc": desc, "payload": payload, "ack_sequence": ack_sequence, "y": y}
 
 
+# the request timing of the part 2 model holds only where slots follow each other undisturbed
+PART2_FAULTS = ("bad_crc", "no_descriptor", "tx_reset")
+
+
+def part2_requests(case):
+    requests = case.get("part2_requests", [])
+    if requests and any(f["type"] not in PART2_FAULTS for f in case.get("faults", [])):
+        raise ValueError("part 2 requests need a case without link, clock or reset faults")
+    for request in requests:
+        # a request of at_slot t is sent with the host records of slot t + 1, which must exist
+        if not 2 <= request["at_slot"] <= case["slots"] - 2:
+            raise ValueError(f"part 2 request at slot {request['at_slot']} outside 2 to {case['slots'] - 2}")
+        if not 0 <= request["carrier"] < CARRIERS or not 0 <= request["size"] <= 255:
+            raise ValueError(f"bad part 2 request {request}")
+    return requests
+
+
 def run_case(case, out):
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
     drops = _deterministic_drops(case)
+    requests = part2_requests(case)
+    trackers = [part2.Carrier(case["first_slot"]) for _ in range(CARRIERS)]
     bad_frames = {(f["carrier"], f["slot"], f.get("symbol", 0)) for f in case.get("faults", [])
                   if f["type"] == "bad_crc"}
     uci_scale = case.get("uci_scale", 32)
@@ -173,7 +192,7 @@ def run_case(case, out):
     fh = [[] for _ in range(CARRIERS)]
     dl = [[] for _ in range(CARRIERS)]
     uci = [[] for _ in range(CARRIERS)]
-    host = []
+    host = {}
     sequence = 0
     for index in range(case["slots"]):
         slot = (case["first_slot"] + index) & 0xFFFF
@@ -191,31 +210,47 @@ def run_case(case, out):
             reason = drops.get((carrier, index), 0)
             if reason != DROP_NO_DESCRIPTOR:
                 message = frames.descriptor_message(carrier, sequence, desc.encode())
-                host.append(f"{slot} {frames.ethernet_frame(message).hex()}")
+                host.setdefault(index, []).append(f"{slot} {frames.ethernet_frame(message).hex()}")
                 sequence += 1
 
             if reason:
                 drop = frames.build_drop_frame(carrier, slot, reason)
                 dl[carrier].append(f"{slot} {frames.DROP_SYMBOL} {drop.hex()}")
                 uci[carrier].append(f"{slot} {frames.report_body(slot, [], [], drop_reason=reason).hex()}")
+                trackers[carrier].add_slot(index, None)
                 continue
             result = fixed.process_slot(y, desc, uci_scale=uci_scale)
+            trackers[carrier].add_slot(index, result)
             for symbol, frame in enumerate(frames.decoder_frames(carrier, slot, result)):
                 dl[carrier].append(f"{slot} {symbol} {frame.hex()}")
             uci[carrier].append(f"{slot} {frames.slot_report_body(slot, result).hex()}")
         print(f"slot {index + 1}/{case['slots']}", file=sys.stderr)
 
+    # part 2 requests follow the descriptors that go out in the same slot
+    for request in requests:
+        index = request["at_slot"] + 1
+        number = (case["first_slot"] + index) & 0xFFFF
+        target = (case["first_slot"] + request["slot"]) & 0xFFFF
+        message = frames.part2_request_message(request["carrier"], sequence, target, request["size"])
+        host.setdefault(index, []).append(f"{number} {frames.ethernet_frame(message).hex()}")
+        sequence += 1
+    reports, events = part2.outcomes(requests, trackers)
+
     for carrier in range(CARRIERS):
         (out / f"fh_c{carrier}.txt").write_text("\n".join(fh[carrier]) + "\n")
         (out / f"dl_c{carrier}.txt").write_text("\n".join(dl[carrier]) + "\n")
         (out / f"uci_c{carrier}.txt").write_text("\n".join(uci[carrier]) + "\n")
-    (out / "host.txt").write_text("\n".join(host) + "\n")
+        (out / f"p2_c{carrier}.txt").write_text(
+            "".join(f"{trackers[carrier].number(index)} {body.hex()}\n" for index, body in reports[carrier]))
+    (out / "events.txt").write_text("".join(f"{carrier} {body.hex()}\n" for carrier, body in events))
+    (out / "host.txt").write_text("\n".join(line for index in sorted(host) for line in host[index]) + "\n")
 
     record = {key: case[key] for key in ("slots", "first_slot", "seed", "snr_db") if key in case}
     record["faults"] = case.get("faults", [])
     record["ppm"] = case.get("ppm", [0.0, 0.0])
     record["uci_scale"] = uci_scale
     record["windows"] = fault_windows(case)
+    record["part2_requests"] = len(requests)
     (out / "case.json").write_text(json.dumps(record, indent=2) + "\n")
     return record
 

@@ -163,3 +163,24 @@ def test_stripe_lanes():
     frame = frames.build_drop_frame(0, 0, 1)
     lanes = frames.stripe(frame)
     assert [lane[:2] for lane in lanes] == [bytes([0xF6, 0x28])] * 4
+
+
+def test_event_and_answer_layout():
+    body = frames.event_body(frames.EVENT_PART2_REFUSED, 3, 5, 0xBEEF)
+    assert body == bytes([0x02, 0x03, 0x05, 0x00, 0xBE, 0xEF])
+    assert frames.parse_event_body(body) == {"code": 2, "carrier": 3, "reason": 5, "slot": 0xBEEF}
+    reject = frames.message(frames.MSG_EVENT, 2, 13, frames.event_body(frames.EVENT_DESCRIPTOR_REJECTED, 2, 9, 0x1234))
+    assert reject == bytes([0x30, 2, 0, 13, 0x01, 0x02, 0x09, 0x00, 0x12, 0x34])
+    with pytest.raises(frames.FrameError):
+        frames.parse_event_body(bytes([0x03, 0, 0, 0, 0, 0]))
+    answer = frames.register_data_message(4, [(0x0034, 0x1000), (0x0138, 7)])
+    assert answer[:4] == bytes([0x83, 2, 0, 4])
+    assert answer[4:] == bytes.fromhex("0034000000001000" "0138000000000007")
+
+
+def test_trace_bodies():
+    bodies = frames.trace_bodies(1, 2, list(range(300)))
+    assert len(bodies) == 2
+    assert bodies[0][:8] == bytes([0, 1, 0, 0, 0x01, 0x2C, 2, 0]) and len(bodies[0]) == 8 + 1024
+    assert bodies[1][:8] == bytes([0, 1, 0x01, 0x00, 0x01, 0x2C, 2, 1]) and len(bodies[1]) == 8 + 4 * 44
+    assert bodies[1][8:12] == bytes([0, 0, 1, 0])

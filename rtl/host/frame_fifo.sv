@@ -93,33 +93,43 @@ module frame_fifo #(
 
   sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_rd_to_wr (.clk(wr_clk), .rst_n(wr_run_n), .d(rd_gray), .q(wr_rd_gray));
 
-  // read side, first word falls through after one cycle
+  // read side, first word falls through after one cycle. The written
+  // pointer is decoded into a register and compared once more into one,
+  // so empty is a cycle late and only ever errs towards empty.
   logic [ADDR_WIDTH:0] rd_wr_gray;
   logic [ADDR_WIDTH:0] rd_wr_pointer;
+  logic [ADDR_WIDTH:0] rd_pointer_plus;
   logic                rd_available;
+  wire                 rd_step = rd_en && rd_available;
 
   sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_wr_to_rd (.clk(rd_clk), .rst_n(rd_run_n), .d(wr_committed_gray), .q(rd_wr_gray));
 
   always_ff @(posedge rd_clk or negedge rd_run_n) begin
-    if (!rd_run_n) rd_wr_pointer <= '0;
-    else rd_wr_pointer <= from_gray(rd_wr_gray);
+    if (!rd_run_n) begin
+      rd_wr_pointer <= '0;
+      rd_available <= 1'b0;
+    end else begin
+      rd_wr_pointer <= from_gray(rd_wr_gray);
+      rd_available <= rd_step ? (rd_wr_pointer != rd_pointer_plus) : (rd_wr_pointer != rd_pointer);
+    end
   end
 
-  assign rd_available = rd_run_n && (rd_wr_pointer != rd_pointer);
   assign rd_empty = !rd_available;
   assign rd_resetting = !rd_run_n;
 
   always_ff @(posedge rd_clk) begin
-    rd_data <= memory[rd_pointer[ADDR_WIDTH-1:0] + {{(ADDR_WIDTH-1){1'b0}}, rd_en && rd_available}];
+    rd_data <= memory[rd_step ? rd_pointer_plus[ADDR_WIDTH-1:0] : rd_pointer[ADDR_WIDTH-1:0]];
   end
 
   always_ff @(posedge rd_clk or negedge rd_run_n) begin
     if (!rd_run_n) begin
       rd_pointer <= '0;
+      rd_pointer_plus <= (ADDR_WIDTH+1)'(1);
       rd_gray <= '0;
-    end else if (rd_en && rd_available) begin
-      rd_pointer <= rd_pointer + 1'b1;
-      rd_gray <= to_gray(rd_pointer + 1'b1);
+    end else if (rd_step) begin
+      rd_pointer <= rd_pointer_plus;
+      rd_pointer_plus <= rd_pointer_plus + 1'b1;
+      rd_gray <= to_gray(rd_pointer_plus);
     end
   end
 

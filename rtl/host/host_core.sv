@@ -1,4 +1,6 @@
-module host_core (
+module host_core #(
+  parameter int TRACE_BYTE_LATENCY = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -15,6 +17,7 @@ module host_core (
   output logic        tx_rollback,
   input  logic [11:0] tx_free,
   input  logic        tx_resetting,
+  input  logic        host_link_up,
 
   // descriptors
   output logic [3:0]  desc_valid,
@@ -22,8 +25,17 @@ module host_core (
   output logic        desc_first,
   output logic        desc_last,
   input  logic [3:0]  desc_ready,
+  input  logic [3:0]  desc_accept,
   input  logic [3:0]  desc_reject,
   input  logic [3:0]  desc_reason [4],
+
+  // part 2 requests
+  output logic [3:0]  part2_valid,
+  output logic [15:0] part2_slot,
+  output logic [7:0]  part2_size,
+  input  logic [3:0]  part2_refuse,
+  input  logic [3:0]  part2_refuse_reason [4],
+  input  logic [15:0] part2_refuse_slot [4],
 
   // register bus
   output logic        reg_write,
@@ -32,8 +44,9 @@ module host_core (
   output logic [31:0] reg_write_data,
   input  logic [31:0] reg_read_data,
 
-  // uci reports
+  // uci and part 2 reports
   input  logic [3:0]  report_ready,
+  input  logic [3:0]  report_part2,
   input  logic [10:0] report_length [4],
   output logic [10:0] report_index,
   input  logic [7:0]  report_byte [4],
@@ -41,22 +54,38 @@ module host_core (
   input  logic [3:0]  report_discard,
   output logic [31:0] report_gaps,
 
+  // trace frames
+  input  logic        trace_ready,
+  input  logic [1:0]  trace_carrier,
+  input  logic [10:0] trace_length,
+  output logic [10:0] trace_index,
+  input  logic [7:0]  trace_byte,
+  output logic        trace_start,
+  output logic        trace_done,
+  output logic        trace_cut,
+
   input  logic [47:0] mac_address,
   input  logic [47:0] host_mac_address,
-  output logic [31:0] frames_ignored
+  output logic [31:0] frames_ignored,
+  output logic [31:0] events_lost
 );
 
   localparam logic [15:0] ETHERTYPE = 16'h88B5;
-  localparam int BODY_START = 18;
 
   localparam logic [7:0] MSG_DESCRIPTOR = 8'h01;
   localparam logic [7:0] MSG_REG_WRITE = 8'h02;
   localparam logic [7:0] MSG_REG_READ = 8'h03;
   localparam logic [7:0] MSG_REG_READ_DATA = 8'h83;
-  localparam logic [7:0] MSG_EVENT = 8'h30;
   localparam logic [7:0] MSG_UCI_REPORT = 8'h10;
+  localparam logic [7:0] MSG_PART2_REQUEST = 8'h11;
+  localparam logic [7:0] MSG_PART2_REPORT = 8'h12;
+  localparam logic [7:0] MSG_TRACE = 8'h20;
+  localparam logic [7:0] MSG_EVENT = 8'h30;
 
-  typedef enum logic [2:0] {S_HEADER, S_BODY, S_SKIP, S_FORWARD, S_READ, S_SEND} state_t;
+  localparam logic [7:0] EVENT_REJECT = 8'h01;
+  localparam logic [7:0] EVENT_REFUSAL = 8'h02;
+
+  typedef enum logic [2:0] {S_HEADER, S_BODY, S_SKIP, S_FORWARD, S_READ} state_t;
   state_t state;
 
   logic [10:0] index;
@@ -114,23 +143,8 @@ module host_core (
 
   wire forward_step = (state == S_FORWARD) && desc_ready[carrier];
 
-  // tx frame builder
-  typedef enum logic [1:0] {T_IDLE, T_BUSY} tx_state_t;
-  tx_state_t   tx_state;
-  logic [10:0] tx_index;
-  logic [10:0] tx_length;
-  logic [7:0]  tx_message;
-  logic [1:0]  tx_carrier;
-  logic [15:0] tx_sequence;
-  logic [7:0]  tx_body [32];
-  logic        tx_request;
-  logic [7:0]  tx_request_message;
-  logic [1:0]  tx_request_carrier;
-  logic [10:0] tx_request_length;
-  logic [7:0]  event_body [8];
-  logic        event_pending;
-  logic [1:0]  event_carrier;
-  logic [3:0]  event_reason;
+  // frame builder handshakes with the parser
+  logic answer_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,22 +170,13 @@ module host_core (
       reg_address <= '0;
       reg_write_data <= '0;
       frames_ignored <= '0;
-      event_pending <= 1'b0;
-      event_carrier <= '0;
-      event_reason <= '0;
+      part2_valid <= '0;
+      part2_slot <= '0;
+      part2_size <= '0;
     end else begin
       reg_write <= 1'b0;
       reg_read <= 1'b0;
-
-      // descriptor rejects become events
-      for (int c = 0; c < 4; c++) begin
-        if (desc_reject[c] && !event_pending) begin
-          event_pending <= 1'b1;
-          event_carrier <= 2'(c);
-          event_reason <= desc_reason[c];
-        end
-      end
-      if (tx_request && tx_state == T_IDLE && tx_request_message == MSG_EVENT) event_pending <= 1'b0;
+      part2_valid <= '0;
 
       // a reset of the receive side ends the frame being parsed
       if (rx_resetting && (state == S_BODY || state == S_SKIP || (state == S_HEADER && index != 11'd0))) begin
@@ -199,6 +204,8 @@ module host_core (
               end else if (message == MSG_REG_READ && read_count != 5'd0) begin
                 read_index <= '0;
                 state <= S_READ;
+              end else if (message == MSG_PART2_REQUEST) begin
+                part2_valid[carrier] <= 1'b1;
               end
             end else if (state == S_HEADER) begin
               // destination, source, type and message header
@@ -213,17 +220,23 @@ module host_core (
                 carrier <= data[1:0];
                 entries <= data;
               end
+              // the entries of a waiting register answer are kept until it is sent
               if (index == 11'd17) begin
                 word_count <= '0;
-                read_count <= '0;
                 entry_count <= '0;
-                if ((address_ok || broadcast) && ethertype == ETHERTYPE && !(read_pending && message == MSG_REG_READ))
+                if ((address_ok || broadcast) && ethertype == ETHERTYPE && !(read_pending && message == MSG_REG_READ)) begin
                   state <= S_BODY;
-                else state <= S_SKIP;
+                  if (message == MSG_REG_READ) read_count <= '0;
+                end else state <= S_SKIP;
               end
             end else begin
               // body words, most significant byte first
               word <= {word[15:0], data};
+              if (message == MSG_PART2_REQUEST) begin
+                if (index == 11'd18) part2_slot[15:8] <= data;
+                if (index == 11'd19) part2_slot[7:0] <= data;
+                if (index == 11'd20) part2_size <= data;
+              end
               if (index[1:0] == 2'd1) begin
                 case (message)
                   MSG_DESCRIPTOR: begin
@@ -278,7 +291,6 @@ module host_core (
           reg_read <= (read_index < read_count);
           reg_address <= read_address[read_index[1:0]];
           read_index <= read_index + 5'd1;
-          if (read_index >= 5'd3) read_data[2'(read_index - 5'd3)] <= reg_read_data;
           if (read_index == read_count + 5'd2) begin
             read_pending <= 1'b1;
             state <= S_HEADER;
@@ -288,167 +300,448 @@ module host_core (
         default: state <= S_HEADER;
       endcase
 
-      if (read_pending && tx_request && tx_state == T_IDLE && tx_request_message == MSG_REG_READ_DATA)
-        read_pending <= 1'b0;
+      if (answer_taken) read_pending <= 1'b0;
     end
   end
 
-  // sources: uci reports first, then register data, then events
-  logic [1:0] report_turn;
-  logic       report_request;
-  logic [1:0] report_carrier;
+  // read data is taken two cycles after each strobe, in the order of the strobes
+  logic [1:0] read_strobe;
+  logic [1:0] read_fill;
 
-  always_comb begin
-    report_request = 1'b0;
-    report_carrier = report_turn;
-    for (int step = 3; step >= 0; step--) begin
-      if (report_ready[2'(32'(report_turn) + step)]) begin
-        report_request = 1'b1;
-        report_carrier = 2'(32'(report_turn) + step);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_strobe <= '0;
+      read_fill <= '0;
+    end else begin
+      read_strobe <= {read_strobe[0], reg_read};
+      if (state != S_READ) read_fill <= '0;
+      else if (read_strobe[1]) read_fill <= read_fill + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_strobe[1]) read_data[read_fill] <= reg_read_data;
+  end
+
+  // slots of the descriptors sent to each carrier and not yet answered.
+  // The ring answers a descriptor before it takes the first word of the
+  // next, so no more than two are outstanding.
+  logic [15:0] sent_slot [4][2];
+  logic [1:0]  sent_count [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        sent_count[c] <= '0;
+        sent_slot[c][0] <= '0;
+        sent_slot[c][1] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        logic push;
+        logic pop;
+        push = forward_step && forward_index == 6'd0 && carrier == 2'(c);
+        pop = (desc_accept[c] || desc_reject[c]) && sent_count[c] != 2'd0;
+        if (pop) sent_slot[c][0] <= sent_slot[c][1];
+        if (push) begin
+          if (sent_count[c] == 2'd0 || (sent_count[c] == 2'd1 && pop)) sent_slot[c][0] <= staging[0][15:0];
+          else sent_slot[c][1] <= staging[0][15:0];
+        end
+        if (push && !pop && sent_count[c] != 2'd2) sent_count[c] <= sent_count[c] + 2'd1;
+        else if (pop && !push) sent_count[c] <= sent_count[c] - 2'd1;
       end
     end
   end
 
+  // one event held per carrier, later ones counted as lost
+  logic [3:0]  event_pending;
+  logic [7:0]  event_code [4];
+  logic [3:0]  event_reason [4];
+  logic [15:0] event_slot [4];
+  logic [3:0]  event_taken;
+  logic [3:0]  events_dropped;
+  logic [3:0]  events_dropped_q;
+
+  // a reject and a refusal of one carrier in one cycle keep the reject
   always_comb begin
-    tx_request = 1'b0;
-    tx_request_message = '0;
-    tx_request_carrier = '0;
-    tx_request_length = '0;
-    if (report_request) begin
-      tx_request = 1'b1;
-      tx_request_message = MSG_UCI_REPORT;
-      tx_request_carrier = report_carrier;
-      tx_request_length = report_length[report_carrier];
-    end else if (read_pending && state != S_READ) begin
-      tx_request = 1'b1;
-      tx_request_message = MSG_REG_READ_DATA;
-      tx_request_length = {5'h0, read_count[2:0], 3'b000};
-    end else if (event_pending) begin
-      tx_request = 1'b1;
-      tx_request_message = MSG_EVENT;
-      tx_request_carrier = event_carrier;
-      tx_request_length = 11'd4;
+    events_dropped = '0;
+    for (int c = 0; c < 4; c++) begin
+      events_dropped = events_dropped + 4'(desc_reject[c]) + 4'(part2_refuse[c]);
+      if ((desc_reject[c] || part2_refuse[c]) && !(event_pending[c] && !event_taken[c]))
+        events_dropped = events_dropped - 4'd1;
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) event_body[i] = '0;
-    event_body[0] = 8'h01;
-    event_body[1] = {6'h0, event_carrier};
-    event_body[2] = {4'h0, event_reason};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_pending <= '0;
+      events_dropped_q <= '0;
+      events_lost <= '0;
+      for (int c = 0; c < 4; c++) begin
+        event_code[c] <= '0;
+        event_reason[c] <= '0;
+        event_slot[c] <= '0;
+      end
+    end else begin
+      events_dropped_q <= events_dropped;
+      events_lost <= events_lost + 32'(events_dropped_q);
+      for (int c = 0; c < 4; c++) begin
+        if (event_taken[c]) event_pending[c] <= 1'b0;
+        if (!(event_pending[c] && !event_taken[c])) begin
+          if (desc_reject[c]) begin
+            event_pending[c] <= 1'b1;
+            event_code[c] <= EVENT_REJECT;
+            event_reason[c] <= desc_reason[c];
+            event_slot[c] <= sent_slot[c][0];
+          end else if (part2_refuse[c]) begin
+            event_pending[c] <= 1'b1;
+            event_code[c] <= EVENT_REFUSAL;
+            event_reason[c] <= part2_refuse_reason[c];
+            event_slot[c] <= part2_refuse_slot[c];
+          end
+        end
+      end
+    end
   end
 
-  // frame bytes: addresses, type, message header, body, padding to 60
-  logic [7:0] tx_byte;
-  logic [7:0] report_byte_q;
-  wire        tx_report = (tx_message == MSG_UCI_REPORT);
-  wire [10:0] body_index = tx_index - 11'(BODY_START);
+  // frame sources in order of priority, registered and chosen three cycles ahead of the start
+  typedef enum logic [2:0] {K_UCI, K_PART2, K_ANSWER, K_EVENT, K_TRACE} kind_t;
 
-  // a register answer carries its entry count in place of the carrier
-  wire        tx_entries = (tx_message == MSG_REG_READ_DATA);
+  function automatic logic [1:0] next_in_turn(input logic [3:0] offer, input logic [1:0] turn);
+    logic [1:0] pick;
+    pick = turn;
+    for (int step = 3; step >= 0; step--)
+      if (offer[2'(32'(turn) + step)]) pick = 2'(32'(turn) + step);
+    return pick;
+  endfunction
 
-  always_comb begin
-    tx_byte = 8'h00;
-    if (tx_index < 11'd6) tx_byte = host_mac_address[47 - 8 * tx_index[2:0] -: 8];
-    else if (tx_index < 11'd12) tx_byte = mac_address[47 - 8 * (32'(tx_index) - 6) -: 8];
-    else if (tx_index == 11'd12) tx_byte = ETHERTYPE[15:8];
-    else if (tx_index == 11'd13) tx_byte = ETHERTYPE[7:0];
-    else if (tx_index == 11'd14) tx_byte = tx_message;
-    else if (tx_index == 11'd15) tx_byte = tx_entries ? 8'(tx_length >> 3) : {6'h0, tx_carrier};
-    else if (tx_index == 11'd16) tx_byte = tx_sequence[15:8];
-    else if (tx_index == 11'd17) tx_byte = tx_sequence[7:0];
-    else if (body_index < tx_length) tx_byte = tx_report ? report_byte_q : tx_body[body_index[4:0]];
+  logic [1:0] uci_turn;
+  logic [1:0] part2_turn;
+  logic [1:0] event_turn;
+
+  logic [3:0] uci_offer;
+  logic [3:0] part2_offer;
+  logic       answer_offer;
+  logic [3:0] event_offer;
+  logic       trace_offer;
+  logic [1:0] discard_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      uci_offer <= '0;
+      part2_offer <= '0;
+      answer_offer <= 1'b0;
+      event_offer <= '0;
+      trace_offer <= 1'b0;
+      discard_seen <= '0;
+    end else begin
+      uci_offer <= report_ready & ~report_part2 & {4{host_link_up}};
+      part2_offer <= report_ready & report_part2 & {4{host_link_up}};
+      answer_offer <= read_pending && state != S_READ;
+      event_offer <= event_pending;
+      trace_offer <= trace_ready;
+      discard_seen <= {discard_seen[0], |report_discard};
+    end
   end
 
-  // report bytes come a cycle after their index and are registered once more
-  logic [10:0] frame_end;
+  logic        choice_valid;
+  kind_t       choice_kind;
+  logic [1:0]  choice_carrier;
+  logic [10:0] choice_length;
+
+  logic        pick_valid;
+  kind_t       pick_kind;
+  logic [1:0]  pick_carrier;
+  logic [10:0] pick_length;
+  logic [7:0]  pick_message;
+  logic [10:0] pick_body_end;
+  logic [10:0] pick_frame_last;
+  logic        pick_body_to_end;
+  logic [3:0]  pick_hot;
+  logic        pick_report;
+  logic        pick_part2;
+  logic        pick_trace;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choice_valid <= 1'b0;
+      choice_kind <= K_UCI;
+      choice_carrier <= '0;
+      choice_length <= '0;
+      pick_valid <= 1'b0;
+      pick_kind <= K_UCI;
+      pick_carrier <= '0;
+      pick_length <= '0;
+      pick_message <= '0;
+      pick_body_end <= '0;
+      pick_frame_last <= '0;
+      pick_body_to_end <= 1'b0;
+      pick_hot <= '0;
+      pick_report <= 1'b0;
+      pick_part2 <= 1'b0;
+      pick_trace <= 1'b0;
+    end else begin
+      choice_valid <= 1'b1;
+      choice_carrier <= '0;
+      if (|uci_offer) begin
+        choice_kind <= K_UCI;
+        choice_carrier <= next_in_turn(uci_offer, uci_turn);
+        choice_length <= report_length[next_in_turn(uci_offer, uci_turn)];
+      end else if (|part2_offer) begin
+        choice_kind <= K_PART2;
+        choice_carrier <= next_in_turn(part2_offer, part2_turn);
+        choice_length <= report_length[next_in_turn(part2_offer, part2_turn)];
+      end else if (answer_offer) begin
+        choice_kind <= K_ANSWER;
+        choice_length <= {5'h0, read_count[2:0], 3'b000};
+      end else if (|event_offer) begin
+        choice_kind <= K_EVENT;
+        choice_carrier <= next_in_turn(event_offer, event_turn);
+        choice_length <= 11'd6;
+      end else if (trace_offer) begin
+        choice_kind <= K_TRACE;
+        choice_carrier <= trace_carrier;
+        choice_length <= trace_length;
+      end else begin
+        choice_valid <= 1'b0;
+      end
+
+      // bytes 0 to 17 are the header, the body follows, and short frames are padded to 60
+      pick_valid <= choice_valid;
+      pick_kind <= choice_kind;
+      pick_carrier <= choice_carrier;
+      pick_length <= choice_length;
+      case (choice_kind)
+        K_UCI: pick_message <= MSG_UCI_REPORT;
+        K_PART2: pick_message <= MSG_PART2_REPORT;
+        K_ANSWER: pick_message <= MSG_REG_READ_DATA;
+        K_EVENT: pick_message <= MSG_EVENT;
+        default: pick_message <= MSG_TRACE;
+      endcase
+      pick_body_end <= choice_length + 11'd17;
+      pick_frame_last <= (choice_length > 11'd42) ? choice_length + 11'd17 : 11'd59;
+      pick_body_to_end <= (choice_length >= 11'd42);
+      pick_hot <= 4'b0001 << choice_carrier;
+      pick_report <= choice_kind == K_UCI || choice_kind == K_PART2;
+      pick_part2 <= choice_kind == K_PART2;
+      pick_trace <= choice_kind == K_TRACE;
+    end
+  end
+
+  // the offer is checked again as the frame starts, because the choice is
+  // three cycles old; a withdrawal in those cycles holds the start until the choice has seen it
+  wire [3:0] pick_offered = pick_hot & report_ready & ~report_discard & ~(report_part2 ^ {4{pick_part2}});
+  wire       pick_still = pick_report ? |pick_offered && discard_seen == 2'b00 : pick_trace ? trace_ready : 1'b1;
+
+  // frame builder: header and short bodies from shift registers, report and
+  // trace bodies from the byte streams, each byte chosen from registered state
+  typedef enum logic [2:0] {T_IDLE, T_HEADER, T_BODY, T_PAD, T_END, T_SETTLE} tx_state_t;
+  tx_state_t   tx_state;
+  kind_t       tx_kind;
+  logic [1:0]  tx_carrier;
+  logic [10:0] tx_position;
+  logic [10:0] tx_body_end;
+  logic [10:0] tx_frame_last;
+  logic        tx_body_to_end;
+  logic        tx_stream;
+  logic [15:0] tx_sequence;
+  logic [7:0]  header_shift [18];
+  logic [7:0]  body_shift [32];
+  logic [1:0]  settle;
+  logic        room;
+  logic [7:0]  stream_byte [5];
+  logic [7:0]  stream_q;
   logic [15:0] gap_count;
-  logic        gap_add;
+  logic        tx_has_body;
+  logic [3:0]  tx_hot;
+  logic        tx_report;
+  logic        tx_part2;
+
+  wire offer_lost = tx_report && |(tx_hot & (report_discard | ~report_ready | (report_part2 ^ {4{tx_part2}})));
+  wire tx_busy = (tx_state == T_HEADER || tx_state == T_BODY || tx_state == T_PAD || tx_state == T_END);
+  wire start = tx_state == T_IDLE && pick_valid && room && pick_still;
+
+  assign answer_taken = start && pick_kind == K_ANSWER;
+  assign trace_start = start && pick_kind == K_TRACE;
+
+  // a carrier's event is released in the cycle after its frame starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) event_taken <= '0;
+    else event_taken <= {4{start && pick_kind == K_EVENT}} & pick_hot;
+  end
+
+  // a report is done in the cycle that writes its end marker, unless it is withdrawn or cut then
+  assign report_done = {4{tx_state == T_END && tx_report && !offer_lost && !tx_resetting}} & tx_hot;
+
+  assign trace_done = tx_state == T_END && tx_kind == K_TRACE && !tx_resetting;
+
+  // stream bytes come a cycle after their index, are registered at the host
+  // port and then selected, so the index leads the written byte by three cycles
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) stream_byte[c] <= report_byte[c];
+    stream_byte[4] <= trace_byte;
+    stream_q <= stream_byte[(tx_kind == K_TRACE) ? 3'd4 : {1'b0, tx_carrier}];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_index <= '0;
-      report_byte_q <= '0;
+      trace_index <= '0;
+      room <= 1'b0;
     end else begin
-      report_index <= (tx_state == T_BUSY) ? tx_index - 11'(BODY_START - 3) : 11'd0;
-      report_byte_q <= report_byte[tx_carrier];
+      report_index <= tx_position - 11'd14;
+      trace_index <= tx_position - 11'(15 - TRACE_BYTE_LATENCY);
+      room <= tx_free >= 12'd1100;
     end
-  end
-
-  always_comb begin
-    report_done = '0;
-    if (tx_state == T_BUSY && tx_report && tx_index == frame_end && !tx_resetting && !report_discard[tx_carrier])
-      report_done[tx_carrier] = 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_state <= T_IDLE;
-      tx_index <= '0;
-      tx_length <= '0;
-      tx_message <= '0;
+      tx_kind <= K_UCI;
       tx_carrier <= '0;
+      tx_position <= '0;
+      tx_body_end <= '0;
+      tx_frame_last <= '0;
+      tx_body_to_end <= 1'b0;
+      tx_stream <= 1'b0;
       tx_sequence <= '0;
       tx_wr_en <= 1'b0;
       tx_wr_data <= '0;
       tx_commit <= 1'b0;
       tx_rollback <= 1'b0;
-      report_turn <= '0;
+      trace_cut <= 1'b0;
+      uci_turn <= '0;
+      part2_turn <= '0;
+      event_turn <= '0;
       report_gaps <= '0;
-      frame_end <= 11'd60;
       gap_count <= '0;
-      gap_add <= 1'b0;
-      for (int i = 0; i < 32; i++) tx_body[i] <= '0;
+      settle <= '0;
+      tx_has_body <= 1'b0;
+      tx_hot <= '0;
+      tx_report <= 1'b0;
+      tx_part2 <= 1'b0;
     end else begin
       tx_wr_en <= 1'b0;
       tx_commit <= 1'b0;
       tx_rollback <= 1'b0;
-      if (gap_add) begin
-        report_gaps <= report_gaps + {16'h0, gap_count};
-        gap_add <= 1'b0;
-      end
+      trace_cut <= 1'b0;
+      tx_position <= tx_position + 11'd1;
+
+      if (tx_busy && tx_resetting) begin
+        // the transmit fifo cleared the frame; a report stays offered and is sent again
+        tx_state <= T_SETTLE;
+        settle <= '0;
+        trace_cut <= (tx_kind == K_TRACE);
+      end else if (tx_busy && offer_lost) begin
+        tx_rollback <= 1'b1;
+        tx_state <= T_SETTLE;
+        settle <= '0;
+      end else
       case (tx_state)
+        // the frame's settings follow the choice until it starts
         T_IDLE: begin
-          if (tx_request && tx_free >= 12'd1100) begin
-            tx_state <= T_BUSY;
-            tx_index <= '0;
-            tx_length <= tx_request_length;
-            frame_end <= (11'(BODY_START) + tx_request_length > 11'd60) ? 11'(BODY_START) + tx_request_length : 11'd60;
-            tx_message <= tx_request_message;
-            tx_carrier <= tx_request_carrier;
-            if (tx_request_message == MSG_UCI_REPORT) report_turn <= tx_request_carrier + 2'd1;
-            for (int i = 0; i < 32; i++) begin
-              if (tx_request_message == MSG_EVENT) tx_body[i] <= (i < 8) ? event_body[i] : 8'h00;
-              else tx_body[i] <= (i[2] == 1'b0) ? ((i[1:0] == 2'd0) ? read_address[i[4:3]][15:8] :
-                                                   (i[1:0] == 2'd1) ? read_address[i[4:3]][7:0] : 8'h00)
-                                                 : read_data[i[4:3]][31 - 8 * i[1:0] -: 8];
-            end
+          tx_kind <= pick_kind;
+          tx_carrier <= pick_carrier;
+          tx_hot <= pick_hot;
+          tx_report <= pick_report;
+          tx_part2 <= pick_part2;
+          tx_body_end <= pick_body_end;
+          tx_frame_last <= pick_frame_last;
+          tx_body_to_end <= pick_body_to_end;
+          tx_has_body <= pick_length != 11'd0;
+          tx_stream <= pick_report || pick_trace;
+          if (start) begin
+            tx_state <= T_HEADER;
+            tx_position <= '0;
+            case (pick_kind)
+              K_UCI: uci_turn <= pick_carrier + 2'd1;
+              K_PART2: part2_turn <= pick_carrier + 2'd1;
+              K_EVENT: event_turn <= pick_carrier + 2'd1;
+              default: ;
+            endcase
           end
         end
-        T_BUSY: begin
-          tx_wr_en <= !tx_resetting;
-          // the transmit fifo cleared the frame, or the report went away, so drop the rest
-          if (tx_resetting) begin
-            tx_state <= T_IDLE;
-          end else if (tx_report && report_discard[tx_carrier]) begin
-            tx_wr_en <= 1'b0;
-            tx_rollback <= 1'b1;
-            tx_state <= T_IDLE;
-          end else if (tx_index == frame_end) begin
-            tx_wr_data <= 9'h100;
-            tx_commit <= 1'b1;
-            tx_sequence <= tx_sequence + 16'd1;
-            tx_state <= T_IDLE;
-          end else begin
-            tx_wr_data <= {1'b0, tx_byte};
-            tx_index <= tx_index + 11'd1;
-            if (tx_report && body_index == 11'd4) gap_count[15:8] <= tx_byte;
-            if (tx_report && body_index == 11'd5) gap_count[7:0] <= tx_byte;
-            gap_add <= tx_report && body_index == 11'd5;
-          end
+
+        T_HEADER: begin
+          tx_wr_en <= 1'b1;
+          tx_wr_data <= {1'b0, header_shift[0]};
+          if (tx_position == 11'd17) tx_state <= tx_has_body ? T_BODY : T_PAD;
         end
+
+        T_BODY: begin
+          tx_wr_en <= 1'b1;
+          tx_wr_data <= {1'b0, tx_stream ? stream_q : body_shift[0]};
+          if (tx_kind == K_UCI && (tx_position == 11'd22 || tx_position == 11'd23))
+            gap_count <= {gap_count[7:0], stream_q};
+          if (tx_position == tx_body_end) tx_state <= tx_body_to_end ? T_END : T_PAD;
+        end
+
+        T_PAD: begin
+          tx_wr_en <= 1'b1;
+          tx_wr_data <= 9'h000;
+          if (tx_position == tx_frame_last) tx_state <= T_END;
+        end
+
+        T_END: begin
+          tx_wr_en <= 1'b1;
+          tx_wr_data <= 9'h100;
+          tx_commit <= 1'b1;
+          tx_sequence <= tx_sequence + 16'd1;
+          if (tx_kind == K_UCI) report_gaps <= report_gaps + {16'h0, gap_count};
+          tx_state <= T_SETTLE;
+          settle <= '0;
+        end
+
+        // the choice and the free space catch up with the frame just written
+        T_SETTLE: begin
+          settle <= settle + 2'd1;
+          if (settle == 2'd3) tx_state <= T_IDLE;
+        end
+
         default: tx_state <= T_IDLE;
       endcase
+
+    end
+  end
+
+  // header and short body, loaded until a frame starts
+  always_ff @(posedge clk) begin
+    if (tx_state == T_IDLE) begin
+      for (int i = 0; i < 6; i++) begin
+        header_shift[i] <= host_mac_address[47 - 8 * i -: 8];
+        header_shift[6 + i] <= mac_address[47 - 8 * i -: 8];
+      end
+      header_shift[12] <= ETHERTYPE[15:8];
+      header_shift[13] <= ETHERTYPE[7:0];
+      header_shift[14] <= pick_message;
+      // a register answer carries its entry count in place of the carrier
+      header_shift[15] <= (pick_kind == K_ANSWER) ? {5'h0, read_count[2:0]} : {6'h0, pick_carrier};
+      header_shift[16] <= tx_sequence[15:8];
+      header_shift[17] <= tx_sequence[7:0];
+      for (int i = 0; i < 32; i++) begin
+        if (pick_kind == K_EVENT) begin
+          case (i)
+            0: body_shift[i] <= event_code[pick_carrier];
+            1: body_shift[i] <= {6'h0, pick_carrier};
+            2: body_shift[i] <= {4'h0, event_reason[pick_carrier]};
+            4: body_shift[i] <= event_slot[pick_carrier][15:8];
+            5: body_shift[i] <= event_slot[pick_carrier][7:0];
+            default: body_shift[i] <= 8'h00;
+          endcase
+        end else begin
+          body_shift[i] <= (i[2] == 1'b0) ? ((i[1:0] == 2'd0) ? read_address[i[4:3]][15:8] :
+                                             (i[1:0] == 2'd1) ? read_address[i[4:3]][7:0] : 8'h00)
+                                           : read_data[i[4:3]][31 - 8 * i[1:0] -: 8];
+        end
+      end
+    end else begin
+      if (tx_state == T_HEADER) begin
+        for (int i = 0; i < 17; i++) header_shift[i] <= header_shift[i + 1];
+      end
+      if (tx_state == T_BODY) begin
+        for (int i = 0; i < 31; i++) body_shift[i] <= body_shift[i + 1];
+      end
     end
   end
 

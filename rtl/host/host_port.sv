@@ -1,4 +1,6 @@
-module host_port (
+module host_port #(
+  parameter int TRACE_BYTE_LATENCY = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        por_rst_n,
@@ -21,8 +23,17 @@ module host_port (
   output logic        desc_first,
   output logic        desc_last,
   input  logic [3:0]  desc_ready,
+  input  logic [3:0]  desc_accept,
   input  logic [3:0]  desc_reject,
   input  logic [3:0]  desc_reason [4],
+
+  // part 2 requests to the carriers
+  output logic [3:0]  part2_valid,
+  output logic [15:0] part2_slot,
+  output logic [7:0]  part2_size,
+  input  logic [3:0]  part2_refuse,
+  input  logic [3:0]  part2_refuse_reason [4],
+  input  logic [15:0] part2_refuse_slot [4],
 
   // status and registers
   input  logic [2:0]  pll_locked,
@@ -39,13 +50,29 @@ module host_port (
   output logic        soft_host_reset,
   output logic [7:0]  uci_scale,
 
-  // uci reports
+  // uci and part 2 reports
   input  logic [3:0]  report_ready,
+  input  logic [3:0]  report_part2,
   input  logic [10:0] report_length [4],
   output logic [10:0] report_index,
   input  logic [7:0]  report_byte [4],
   output logic [3:0]  report_done,
-  input  logic [3:0]  report_discard
+  input  logic [3:0]  report_discard,
+
+  // trace taps, registered in each carrier
+  output logic [1:0]  trace_point,
+  input  logic [3:0]  tap_valid,
+  input  logic [1:0]  tap_words [4],
+  input  logic [63:0] tap_data [4],
+  input  logic [3:0]  tap_symbol_start,
+  input  logic [3:0]  tap_symbol [4],
+  input  logic [15:0] tap_slot [4],
+
+  // phy management
+  output logic        mdc,
+  output logic        mdio_out,
+  output logic        mdio_oe,
+  input  logic        mdio_in
 );
 
   // receive mac
@@ -98,6 +125,7 @@ module host_port (
   logic [31:0] host_frames_bad;
   logic [31:0] host_frames_ignored;
   logic [31:0] report_gaps;
+  logic [31:0] events_lost;
 
   pulse_sync u_bad_sync (
     .src_clk(host_rx_clk), .src_rst_n(host_rx_rst_n), .src_pulse(rx_frame_bad), .src_busy(),
@@ -133,23 +161,100 @@ module host_port (
   logic [31:0] reg_read_data;
   logic [47:0] mac_address;
   logic [47:0] host_mac_address;
+  logic        trace_ready;
+  logic [1:0]  trace_carrier;
+  logic [10:0] trace_length;
+  logic [10:0] trace_index;
+  logic [7:0]  trace_byte;
+  logic        trace_start;
+  logic        trace_done;
+  logic        trace_cut;
 
-  host_core u_core (
+  host_core #(.TRACE_BYTE_LATENCY(TRACE_BYTE_LATENCY)) u_core (
     .clk, .rst_n,
     .rx_empty, .rx_resetting, .rx_data(rx_rd_data), .rx_rd_en,
-    .tx_wr_en, .tx_wr_data, .tx_commit, .tx_rollback, .tx_free, .tx_resetting,
-    .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready, .desc_reject, .desc_reason,
+    .tx_wr_en, .tx_wr_data, .tx_commit, .tx_rollback, .tx_free, .tx_resetting, .host_link_up,
+    .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready, .desc_accept, .desc_reject, .desc_reason,
+    .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
     .reg_write, .reg_read, .reg_address, .reg_write_data, .reg_read_data,
-    .report_ready, .report_length, .report_index, .report_byte, .report_done, .report_discard, .report_gaps,
-    .mac_address, .host_mac_address, .frames_ignored(host_frames_ignored));
+    .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_done, .report_discard,
+    .report_gaps,
+    .trace_ready, .trace_carrier, .trace_length, .trace_index, .trace_byte, .trace_start, .trace_done, .trace_cut,
+    .mac_address, .host_mac_address, .frames_ignored(host_frames_ignored), .events_lost);
+
+  // the cleared bits of TRACE_CONTROL are only read back
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] trace_control;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [12:0] trace_length_words;
+  logic        trace_arm;
+  logic [2:0]  trace_state;
+  logic [12:0] trace_words;
+  logic        mdio_start;
+  logic        mdio_write;
+  logic [4:0]  mdio_phy_address;
+  logic [4:0]  mdio_reg_address;
+  logic [15:0] mdio_write_data;
+  logic        mdio_busy;
+  logic        mdio_read_error;
+  logic [15:0] mdio_read_data;
 
   host_regs u_regs (
     .clk, .rst_n,
     .reg_write, .reg_read, .reg_address, .reg_write_data, .reg_read_data,
     .pll_locked(pll_locked_core), .phy_interrupt, .clock_alive, .carrier_locked, .host_link_up,
-    .report_gaps, .host_frames_bad, .host_frames_ignored, .carrier_read,
+    .report_gaps, .host_frames_bad, .host_frames_ignored, .events_lost, .carrier_read,
+    .trace_state, .trace_words, .mdio_busy, .mdio_read_error, .mdio_read_data,
     .soft_core_reset, .soft_rx_reset, .soft_tx_reset, .soft_host_reset,
-    .uci_scale, .mac_address, .host_mac_address, .trace_control());
+    .uci_scale, .mac_address, .host_mac_address, .trace_control, .trace_length(trace_length_words), .trace_arm,
+    .mdio_start, .mdio_write, .mdio_phy_address, .mdio_reg_address, .mdio_write_data);
+
+  // phy management
+  mdio_master #(.DIVIDE(24)) u_mdio (
+    .clk, .rst_n,
+    .start(mdio_start), .write(mdio_write), .phy_address(mdio_phy_address), .reg_address(mdio_reg_address),
+    .write_data(mdio_write_data), .busy(mdio_busy), .read_data(mdio_read_data), .read_error(mdio_read_error),
+    .mdc, .mdio_out, .mdio_oe, .mdio_in);
+
+  // trace tap of the captured carrier, selected through a register
+  logic [1:0]  trace_tap_carrier;
+  logic        trace_tap_valid;
+  logic [1:0]  trace_tap_words;
+  logic [63:0] trace_tap_data;
+  logic        trace_tap_symbol_start;
+  logic [3:0]  trace_tap_symbol;
+  logic [15:0] trace_tap_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_tap_valid <= 1'b0;
+      trace_tap_words <= '0;
+      trace_tap_symbol_start <= 1'b0;
+    end else begin
+      trace_tap_valid <= tap_valid[trace_tap_carrier];
+      trace_tap_words <= tap_words[trace_tap_carrier];
+      trace_tap_symbol_start <= tap_symbol_start[trace_tap_carrier];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trace_tap_data <= tap_data[trace_tap_carrier];
+    trace_tap_symbol <= tap_symbol[trace_tap_carrier];
+    trace_tap_slot <= tap_slot[trace_tap_carrier];
+  end
+
+  trace_capture u_trace (
+    .clk, .rst_n,
+    .arm(trace_arm), .enable(trace_control[0]), .control_carrier(trace_control[5:4]),
+    .control_point(trace_control[9:8]), .control_at_slot(trace_control[12]), .control_slot(trace_control[31:16]),
+    .control_length(trace_length_words), .state(trace_state), .words_captured(trace_words),
+    .capture_carrier(trace_tap_carrier), .capture_point(trace_point),
+    .tap_valid(trace_tap_valid), .tap_words(trace_tap_words), .tap_data(trace_tap_data),
+    .tap_symbol_start(trace_tap_symbol_start), .tap_symbol(trace_tap_symbol), .tap_slot(trace_tap_slot),
+    .frame_ready(trace_ready), .frame_length(trace_length), .frame_index(trace_index), .frame_byte(trace_byte),
+    .frame_start(trace_start), .frame_done(trace_done), .frame_cut(trace_cut));
+
+  assign trace_carrier = trace_tap_carrier;
 
   // transmit frame fifo and mac
   logic       tx_empty;

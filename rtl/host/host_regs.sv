@@ -16,7 +16,13 @@ module host_regs (
   input  logic [31:0] report_gaps,
   input  logic [31:0] host_frames_bad,
   input  logic [31:0] host_frames_ignored,
+  input  logic [31:0] events_lost,
   input  logic [31:0] carrier_read [4],
+  input  logic [2:0]  trace_state,
+  input  logic [12:0] trace_words,
+  input  logic        mdio_busy,
+  input  logic        mdio_read_error,
+  input  logic [15:0] mdio_read_data,
 
   output logic        soft_core_reset,
   output logic [1:0]  soft_rx_reset,
@@ -25,11 +31,22 @@ module host_regs (
   output logic [7:0]  uci_scale,
   output logic [47:0] mac_address,
   output logic [47:0] host_mac_address,
-  output logic [31:0] trace_control
+  output logic [31:0] trace_control,
+  output logic [12:0] trace_length,
+  output logic        trace_arm,
+  output logic        mdio_start,
+  output logic        mdio_write,
+  output logic [4:0]  mdio_phy_address,
+  output logic [4:0]  mdio_reg_address,
+  output logic [15:0] mdio_write_data
 );
 
   localparam logic [31:0] ID = 32'h5053_4348;
   localparam logic [31:0] VERSION = 32'h0001_0000;
+
+  // a transaction runs from the accepted write until the master is idle again
+  logic mdio_ignored;
+  wire  mdio_running = mdio_busy || mdio_start;
 
   // writes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -42,11 +59,22 @@ module host_regs (
       mac_address <= 48'h0200_0000_0001;
       host_mac_address <= 48'hFFFF_FFFF_FFFF;
       trace_control <= '0;
+      trace_length <= 13'h1000;
+      trace_arm <= 1'b0;
+      mdio_start <= 1'b0;
+      mdio_write <= 1'b0;
+      mdio_phy_address <= '0;
+      mdio_reg_address <= '0;
+      mdio_write_data <= '0;
+      mdio_ignored <= 1'b0;
     end else begin
       soft_core_reset <= 1'b0;
       soft_rx_reset <= '0;
       soft_tx_reset <= 1'b0;
       soft_host_reset <= 1'b0;
+      trace_arm <= 1'b0;
+      mdio_start <= 1'b0;
+      if (mdio_start) mdio_ignored <= 1'b0;
       if (reg_write) begin
         case (reg_address)
           16'h0008: begin
@@ -60,7 +88,21 @@ module host_regs (
           16'h0018: mac_address[47:32] <= reg_write_data[15:0];
           16'h001C: host_mac_address[31:0] <= reg_write_data;
           16'h0020: host_mac_address[47:32] <= reg_write_data[15:0];
-          16'h0024: trace_control <= reg_write_data & 32'h0000_0031;
+          16'h0024: begin
+            trace_control <= reg_write_data & 32'hFFFF_1331;
+            trace_arm <= reg_write_data[0] && !trace_control[0];
+          end
+          16'h0034: trace_length <= reg_write_data[12:0];
+          16'h003C: begin
+            if (mdio_running) mdio_ignored <= 1'b1;
+            else begin
+              mdio_start <= 1'b1;
+              mdio_write <= reg_write_data[26];
+              mdio_phy_address <= reg_write_data[25:21];
+              mdio_reg_address <= reg_write_data[20:16];
+              mdio_write_data <= reg_write_data[15:0];
+            end
+          end
           default: ;
         endcase
       end
@@ -72,38 +114,50 @@ module host_regs (
   logic        read_carrier;
   logic [1:0]  read_carrier_index;
   logic        read_pending;
-  logic [31:0] read_global;
+
+  // the first cycle decodes the address, the second selects the word
+  logic [31:0] global_word [18];
+  logic        read_known;
+  logic [4:0]  read_word;
+
+  always_comb begin
+    for (int i = 0; i < 18; i++) global_word[i] = '0;
+    global_word[0] = ID;
+    global_word[1] = VERSION;
+    global_word[3] = {18'h0, phy_interrupt, host_link_up, carrier_locked, 2'b00, clock_alive, 1'b0, pll_locked};
+    global_word[4] = {24'h0, uci_scale};
+    global_word[5] = mac_address[31:0];
+    global_word[6] = {16'h0, mac_address[47:32]};
+    global_word[7] = host_mac_address[31:0];
+    global_word[8] = {16'h0, host_mac_address[47:32]};
+    global_word[9] = trace_control;
+    global_word[10] = report_gaps;
+    global_word[11] = host_frames_bad;
+    global_word[12] = host_frames_ignored;
+    global_word[13] = {19'h0, trace_length};
+    global_word[14] = {3'h0, trace_words, 13'h0, trace_state};
+    global_word[16] = {mdio_running, mdio_read_error, mdio_ignored, 13'h0, mdio_read_data};
+    global_word[17] = events_lost;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_carrier <= 1'b0;
       read_carrier_index <= '0;
       read_pending <= 1'b0;
-      read_global <= '0;
+      read_known <= 1'b0;
+      read_word <= '0;
       reg_read_data <= '0;
     end else begin
       read_pending <= reg_read;
       if (reg_read) begin
-        read_carrier <= (reg_address >= 16'h0100 && reg_address < 16'h0200);
+        read_carrier <= reg_address[15:8] == 8'h01;
         read_carrier_index <= reg_address[7:6];
-        read_global <= '0;
-        case (reg_address)
-          16'h0000: read_global <= ID;
-          16'h0004: read_global <= VERSION;
-          16'h000C: read_global <= {18'h0, phy_interrupt, host_link_up, carrier_locked, 2'b00, clock_alive, 1'b0, pll_locked};
-          16'h0010: read_global <= {24'h0, uci_scale};
-          16'h0014: read_global <= mac_address[31:0];
-          16'h0018: read_global <= {16'h0, mac_address[47:32]};
-          16'h001C: read_global <= host_mac_address[31:0];
-          16'h0020: read_global <= {16'h0, host_mac_address[47:32]};
-          16'h0024: read_global <= trace_control;
-          16'h0028: read_global <= report_gaps;
-          16'h002C: read_global <= host_frames_bad;
-          16'h0030: read_global <= host_frames_ignored;
-          default: ;
-        endcase
+        read_known <= reg_address[15:7] == 9'h0 && reg_address[1:0] == 2'b00 && reg_address[6:2] < 5'd18;
+        read_word <= reg_address[6:2];
       end
-      if (read_pending) reg_read_data <= read_carrier ? carrier_read[read_carrier_index] : read_global;
+      if (read_pending) reg_read_data <= read_carrier ? carrier_read[read_carrier_index]
+                                       : read_known ? global_word[read_word] : 32'h0;
     end
   end
 

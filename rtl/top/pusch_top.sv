@@ -112,10 +112,17 @@ module pusch_top (
   logic        desc_first;
   logic        desc_last;
   logic [3:0]  desc_ready;
+  logic [3:0]  desc_accept;
   logic [3:0]  desc_reject;
   logic [3:0]  desc_reason [4];
+  logic [3:0]  part2_valid;
+  logic [15:0] part2_slot;
+  logic [7:0]  part2_size;
+  logic [3:0]  part2_refuse;
+  logic [3:0]  part2_refuse_reason [4];
+  logic [15:0] part2_refuse_slot [4];
   logic [3:0]  carrier_locked;
-  logic [31:0] carrier_counters [4][13];
+  logic [31:0] carrier_counters [4][16];
   logic [31:0] carrier_read [4];
   // only the counter index of the register address reaches the carriers
   /* verilator lint_off UNUSEDSIGNAL */
@@ -123,17 +130,29 @@ module pusch_top (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  uci_scale;
   logic [3:0]  report_ready;
+  logic [3:0]  report_part2;
   logic [10:0] report_length [4];
   logic [10:0] report_index;
   logic [7:0]  report_byte [4];
   logic [3:0]  report_done;
   logic [3:0]  report_discard;
+  logic [1:0]  trace_point;
+  logic [3:0]  tap_valid;
+  logic [1:0]  tap_words [4];
+  logic [63:0] tap_data [4];
+  logic [3:0]  tap_symbol_start;
+  logic [3:0]  tap_symbol [4];
+  logic [15:0] tap_slot [4];
+  logic        mdc_out;
+  logic        mdio_out;
+  logic        mdio_oe;
+  logic        mdio_in;
 
   rgmii_io u_rgmii_io (
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .host_rx_clk, .rx_data, .rx_dv, .rx_err,
     .host_tx_clk, .host_tx90_clk, .tx_data, .tx_en, .tx_err,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .mdc_out(1'b0), .mdio_out(1'b0), .mdio_oe(1'b0), .mdio_in(), .mdc, .mdio);
+    .mdc_out, .mdio_out, .mdio_oe, .mdio_in, .mdc, .mdio);
 
   logic host_core_rst_n;
 
@@ -143,11 +162,14 @@ module pusch_top (
     .clk(core_clk), .rst_n(host_core_rst_n), .por_rst_n,
     .host_rx_clk, .host_rx_rst_n, .rx_data, .rx_dv, .rx_err,
     .host_tx_clk, .host_tx_rst_n, .tx_data, .tx_en, .tx_err,
-    .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready, .desc_reject, .desc_reason,
+    .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready, .desc_accept, .desc_reject, .desc_reason,
+    .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
     .pll_locked({host_locked, tx_locked, core_locked}), .phy_int_n, .clock_alive(pair_clock_alive),
     .carrier_locked, .carrier_read, .reg_address, .host_link_up, .host_link_lost,
     .soft_core_reset, .soft_rx_reset, .soft_tx_reset, .soft_host_reset, .uci_scale,
-    .report_ready, .report_length, .report_index, .report_byte, .report_done, .report_discard);
+    .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_done, .report_discard,
+    .trace_point, .tap_valid, .tap_words, .tap_data, .tap_symbol_start, .tap_symbol, .tap_slot,
+    .mdc(mdc_out), .mdio_out, .mdio_oe, .mdio_in);
 
   // carriers
   for (genvar c = 0; c < 4; c++) begin : g_carrier
@@ -201,6 +223,8 @@ module pusch_top (
     logic         wr_comb;
     logic [13:0]  wr_dmrs_mask;
     logic         wr_slot_abort;
+    logic [3:0]   wr_sizes;
+    logic [15:0]  wr_slot;
     logic         slot_valid;
     logic [15:0]  slot_number;
     logic [3:0]   slot_reason;
@@ -252,7 +276,7 @@ module pusch_top (
       .carrier_locked(carrier_locked[c]), .clock_alive,
       .desc_valid(ring_desc_valid), .desc_word(ring_desc_word), .desc_first(ring_desc_first),
       .desc_last(ring_desc_last), .desc_ready(ring_desc_ready),
-      .desc_accept(), .desc_reject(desc_reject[c]), .desc_reason(desc_reason[c]),
+      .desc_accept(desc_accept[c]), .desc_reject(desc_reject[c]), .desc_reason(desc_reason[c]),
       .wr_valid, .wr_re, .wr_class, .wr_k, .wr_symbol, .wr_parity, .wr_dmrs_index, .wr_dmrs_state,
       .wr_slot_start, .wr_comb, .wr_dmrs_mask, .wr_slot_abort,
       .slot_valid, .slot_number, .slot_reason, .slot_first_symbol(), .slot_num_symbols(),
@@ -312,24 +336,47 @@ module pusch_top (
       .eq_valid, .eq_re, .eq_class, .eq_k, .eq_symbol, .eq_slot, .eq_symbol_start,
       .eq_count_n, .eq_count_m, .eq_symbol_end, .eq_drop, .eq_reason, .dl_ready);
 
-    // uci demapper and reports
+    // uci demapper, reports and part 2 requests
+    logic        part2_queued;
+    logic        trace_valid;
+    logic [3:0]  trace_qm;
+    logic [63:0] trace_bits;
+
     uci_demap u_uci (
       .clk(core_clk), .rst_n(carrier_rst_n),
       .eq_valid, .eq_re, .eq_class, .eq_k, .eq_symbol, .eq_slot, .eq_symbol_start, .eq_symbol_end,
       .eq_drop, .eq_reason, .slot_modulation, .slot_ack_res, .slot_csi1_res, .uci_scale,
-      .report_ready(report_ready[c]), .report_length(report_length[c]), .report_index,
-      .report_byte(report_byte[c]), .report_done(report_done[c]), .report_discard(report_discard[c]));
+      .wr_valid, .wr_class, .wr_sizes, .wr_slot, .wr_slot_start,
+      .part2_valid(part2_valid[c]), .part2_slot, .part2_size, .part2_refuse(part2_refuse[c]),
+      .part2_refuse_reason(part2_refuse_reason[c]), .part2_refuse_slot(part2_refuse_slot[c]), .part2_queued,
+      .report_ready(report_ready[c]), .report_part2(report_part2[c]), .report_length(report_length[c]),
+      .report_index, .report_byte(report_byte[c]), .report_done(report_done[c]),
+      .report_discard(report_discard[c]),
+      .trace_valid, .trace_qm, .trace_bits);
+
+    assign wr_sizes = '0;
+    assign wr_slot = re_slot;
+
+    // trace tap of this carrier, registered before the host selects it
+    trace_tap u_tap (
+      .clk(core_clk), .rst_n(carrier_rst_n), .point(trace_point),
+      .wr_valid, .wr_re, .wr_class, .wr_k, .wr_symbol, .re_slot,
+      .eq_valid, .eq_re, .eq_class, .eq_k, .eq_symbol, .eq_slot,
+      .trace_valid, .trace_qm, .trace_bits,
+      .tap_valid(tap_valid[c]), .tap_words(tap_words[c]), .tap_data(tap_data[c]),
+      .tap_symbol_start(tap_symbol_start[c]), .tap_symbol(tap_symbol[c]), .tap_slot(tap_slot[c]));
 
     // decoder-link framer
     logic [15:0] framer_lane_d;
     logic        dl_fifo_overflow;
+    logic        dl_frame_dropped;
 
     dl_framer #(.CARRIER(c)) u_framer (
       .clk(core_clk), .rst_n(carrier_rst_n),
       .eq_valid, .eq_re, .eq_class, .eq_symbol, .eq_slot, .eq_symbol_start,
       .eq_count_n, .eq_count_m, .eq_symbol_end, .eq_drop, .eq_reason, .dl_ready,
       .tx_sclk, .tx_rst_n, .lane_d(framer_lane_d),
-      .frame_dropped(), .fifo_overflow(dl_fifo_overflow));
+      .frame_dropped(dl_frame_dropped), .fifo_overflow(dl_fifo_overflow));
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_dl_lane
       assign dl_lane_d[4*c + lane] = framer_lane_d[4*lane +: 4];
@@ -337,10 +384,22 @@ module pusch_top (
 
     // counters
     logic [31:0] slots_read;
+    logic [31:0] dl_frames_lost;
+    logic [31:0] part2_reports;
+    logic [31:0] part2_refused;
 
     always_ff @(posedge core_clk or negedge carrier_rst_n) begin
-      if (!carrier_rst_n) slots_read <= '0;
-      else if (slot_pop && slot_reason == 4'd0) slots_read <= slots_read + 32'd1;
+      if (!carrier_rst_n) begin
+        slots_read <= '0;
+        dl_frames_lost <= '0;
+        part2_reports <= '0;
+        part2_refused <= '0;
+      end else begin
+        if (slot_pop && slot_reason == 4'd0) slots_read <= slots_read + 32'd1;
+        if (dl_frame_dropped) dl_frames_lost <= dl_frames_lost + 32'd1;
+        if (part2_queued) part2_reports <= part2_reports + 32'd1;
+        if (part2_refuse[c]) part2_refused <= part2_refused + 32'd1;
+      end
     end
 
 `ifndef SYNTHESIS
@@ -356,14 +415,15 @@ module pusch_top (
 
     always_ff @(posedge core_clk or negedge carrier_rst_n) begin
       if (!carrier_rst_n) counter_read <= '0;
-      else counter_read <= (reg_address[5:2] < 4'd13) ? carrier_counters[c][reg_address[5:2]] : 32'h0;
+      else counter_read <= carrier_counters[c][reg_address[5:2]];
     end
 
     assign carrier_read[c] = counter_read;
 
     assign carrier_counters[c] = '{frames_good, frames_bad, frames_aborted, lane_faults, relocks,
                                    slots_read, slots_dropped, desc_accepted, desc_rejected, desc_stale,
-                                   {28'h0, lane_status}, fifo_overflows, last_drop};
+                                   {28'h0, lane_status}, fifo_overflows, last_drop, dl_frames_lost,
+                                   part2_reports, part2_refused};
   end
 
   // board

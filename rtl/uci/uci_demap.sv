@@ -20,13 +20,37 @@ module uci_demap (
   input  logic [9:0]  slot_csi1_res,
   input  logic [7:0]  uci_scale,
 
+  // write stream of the slot writer, for the part 2 sizes of each candidate
+  input  logic        wr_valid,
+  input  logic [2:0]  wr_class,
+  input  logic [3:0]  wr_sizes,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] wr_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        wr_slot_start,
+
+  // part 2 requests
+  input  logic        part2_valid,
+  input  logic [15:0] part2_slot,
+  input  logic [7:0]  part2_size,
+  output logic        part2_refuse,
+  output logic [3:0]  part2_refuse_reason,
+  output logic [15:0] part2_refuse_slot,
+  output logic        part2_queued,
+
   // host port
   output logic        report_ready,
+  output logic        report_part2,
   output logic [10:0] report_length,
   input  logic [10:0] report_index,
   output logic [7:0]  report_byte,
   input  logic        report_done,
-  output logic        report_discard
+  output logic        report_discard,
+
+  // trace point 2
+  output logic        trace_valid,
+  output logic [3:0]  trace_qm,
+  output logic [63:0] trace_bits
 );
 
   logic [1:0]       write_en;
@@ -34,6 +58,7 @@ module uci_demap (
   logic [1:0][8:0]  write_address;
   logic [1:0][35:0] write_data;
   logic [8:0]       read_address;
+  logic [8:0]       report_address;
   logic [1:0][35:0] read_data;
 
   logic        event_claim;
@@ -45,26 +70,87 @@ module uci_demap (
   logic [11:0] event_ack_bytes;
   logic [11:0] event_csi1_bytes;
   logic [11:0] event_candidate_bytes;
+  logic [10:0] event_candidates;
+  logic [1:0]  event_modulation;
+  logic [3:0]  event_over;
+
+  logic [1:0]  size_read_slot;
+  logic [9:0]  size_read_index;
+  logic [3:0]  size_read_data;
+  logic        mask_write;
+  logic [8:0]  mask_address;
+  logic        mask_lane;
+  logic [7:0]  mask_data;
+
+  uci_size_store u_size_store (
+    .clk, .rst_n,
+    .wr_valid, .wr_class, .wr_sizes, .wr_slot(wr_slot[1:0]), .wr_slot_start,
+    .read_slot(size_read_slot), .read_index(size_read_index), .read_sizes(size_read_data));
 
   uci_soft_bits u_soft_bits (
     .clk, .rst_n,
     .eq_valid, .eq_re, .eq_class, .eq_k, .eq_symbol, .eq_slot,
     .eq_symbol_start, .eq_symbol_end, .eq_drop, .eq_reason,
     .slot_modulation, .slot_ack_res, .slot_csi1_res, .uci_scale,
+    .size_read_slot, .size_read_index, .size_read_data,
     .write_en, .write_lanes, .write_address, .write_data,
     .event_claim, .event_complete, .event_drop, .event_half, .event_slot, .event_reason,
-    .event_ack_bytes, .event_csi1_bytes, .event_candidate_bytes);
+    .event_ack_bytes, .event_csi1_bytes, .event_candidate_bytes,
+    .event_candidates, .event_modulation, .event_over,
+    .mask_write, .mask_address, .mask_lane, .mask_data,
+    .trace_valid, .trace_qm, .trace_bits);
 
   uci_buffer u_buffer (
     .clk,
     .write_en, .write_lanes, .write_address, .write_data,
     .read_address, .read_data);
 
+  logic        uci_ready;
+  logic [10:0] uci_length;
+  logic [7:0]  uci_byte;
+  logic        uci_discard;
+
   uci_report u_report (
     .clk, .rst_n,
     .event_claim, .event_complete, .event_drop, .event_half, .event_slot, .event_reason,
     .event_ack_bytes, .event_csi1_bytes, .event_candidate_bytes,
-    .read_address, .read_data,
-    .report_ready, .report_length, .report_index, .report_byte, .report_done, .report_discard);
+    .read_address(report_address), .read_data,
+    .report_ready(uci_ready), .report_length(uci_length), .report_index, .report_byte(uci_byte),
+    .report_done, .report_discard(uci_discard));
+
+  logic        copy_read;
+  logic [8:0]  copy_address;
+  logic        part2_ready;
+  logic [10:0] part2_length;
+  logic [7:0]  part2_byte;
+
+  uci_part2 u_part2 (
+    .clk, .rst_n,
+    .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
+    .part2_queued,
+    .event_claim, .event_complete, .event_drop, .event_half, .event_slot,
+    .event_ack_bytes, .event_csi1_bytes, .event_candidates, .event_modulation, .event_over,
+    .mask_write, .mask_address, .mask_lane, .mask_data,
+    .uci_ready, .copy_read, .copy_address, .read_data,
+    .report_index, .part2_ready, .part2_length, .part2_byte, .part2_done(report_done && report_part2));
+
+  // the buffer port serves the offered UCI report, and the part 2 copy only while there is none
+  assign read_address = (copy_read && !uci_ready) ? copy_address : report_address;
+
+  // UCI reports are offered ahead of the part 2 report
+  logic part2_offered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) part2_offered <= 1'b0;
+    else part2_offered <= report_part2;
+  end
+
+  assign report_ready = uci_ready || part2_ready;
+  assign report_part2 = part2_ready && !uci_ready;
+  assign report_length = uci_ready ? uci_length : part2_length;
+  assign report_byte = part2_offered ? part2_byte : uci_byte;
+
+  // a UCI report that arrives while the part 2 report is offered withdraws it until the UCI reports have left
+  assign report_discard = uci_discard || (part2_offered && uci_ready && part2_ready);
 
 endmodule

@@ -29,6 +29,11 @@ module uci_soft_bits
   input  logic [9:0]        slot_csi1_res,
   input  logic [7:0]        uci_scale,
 
+  // size sets of the candidates, read by candidate index
+  output logic [1:0]        size_read_slot,
+  output logic [9:0]        size_read_index,
+  input  logic [3:0]        size_read_data,
+
   // buffer write ports
   output logic [1:0]        write_en,
   output logic [1:0][3:0]   write_lanes,
@@ -44,7 +49,21 @@ module uci_soft_bits
   output logic [3:0]        event_reason,
   output logic [11:0]       event_ack_bytes,
   output logic [11:0]       event_csi1_bytes,
-  output logic [11:0]       event_candidate_bytes
+  output logic [11:0]       event_candidate_bytes,
+  output logic [10:0]       event_candidates,
+  output logic [1:0]        event_modulation,
+  output logic [3:0]        event_over,
+
+  // size sets of the candidates as written, by buffer half and index, two candidates a byte
+  output logic              mask_write,
+  output logic [8:0]        mask_address,
+  output logic              mask_lane,
+  output logic [7:0]        mask_data,
+
+  // soft bits of each RE as written
+  output logic              trace_valid,
+  output logic [3:0]        trace_qm,
+  output logic [63:0]       trace_bits
 );
 
   localparam logic [2:0] CLASS_ACK  = 3'd4;
@@ -175,6 +194,31 @@ module uci_soft_bits
     xq0 <= eq_re[11:0];
   end
 
+  // candidate index in the slot, which addresses the size set that the slot writer stored
+  logic [10:0] candidate_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_next <= '0;
+      size_read_slot <= '0;
+      size_read_index <= '0;
+    end else begin
+      if (slot_start) candidate_next <= '0;
+      else if (eq_valid && eq_class == CLASS_CSI2 && !candidate_next[10]) candidate_next <= candidate_next + 11'd1;
+      size_read_slot <= eq_slot[1:0];
+      size_read_index <= candidate_next[9:0];
+    end
+  end
+
+  // size sets follow the stream from stage 1
+  logic [3:0] sizes2, sizes3, sizes4;
+
+  always_ff @(posedge clk) begin
+    sizes2 <= size_read_data;
+    sizes3 <= sizes2;
+    sizes4 <= sizes3;
+  end
+
   // stages 1 to 5 carry the markers and their contexts, and the last stage reads only the slot fields
   marker_t  mark1, mark2, mark3, mark4;
   context_t context1, context2, context3, context4;
@@ -243,6 +287,12 @@ module uci_soft_bits
   logic [11:0] candidate_bytes;
   logic [10:0] address5;
   logic        store5;
+  logic [10:0] candidate_index;
+  logic [9:0]  candidate5;
+  logic        candidate_valid5;
+  logic [3:0]  sizes5;
+  logic [11:0] size_bytes [4];
+  logic signed [13:0] room;
 
   wire [3:0]  bits4 = bits_per_re(context4.modulation);
   wire [11:0] pointer4 = pointer[mark4.kind];
@@ -253,19 +303,38 @@ module uci_soft_bits
       candidate_bytes <= '0;
       address5 <= '0;
       store5 <= 1'b0;
+      candidate_index <= '0;
+      candidate5 <= '0;
+      candidate_valid5 <= 1'b0;
+      sizes5 <= '0;
+      for (int z = 0; z < 4; z++) size_bytes[z] <= '0;
+      room <= '0;
     end else begin
       store5 <= 1'b0;
+      candidate_valid5 <= 1'b0;
       if (mark4.start) begin
         pointer[0] <= '0;
         pointer[1] <= context4.ack_bytes;
         pointer[2] <= context4.ack_bytes + context4.csi1_bytes;
         candidate_bytes <= '0;
+        candidate_index <= '0;
+        for (int z = 0; z < 4; z++) size_bytes[z] <= '0;
+        room <= 14'sd1024 - $signed({2'b00, context4.ack_bytes}) - $signed({2'b00, context4.csi1_bytes});
       end else if (mark4.re) begin
         // the intake limits a slot to 2,048 soft bits, so this only keeps a faulty stream inside its half
         address5 <= pointer4[10:0];
         store5 <= !pointer4[11];
         pointer[mark4.kind] <= pointer4 + 12'(bits4);
-        if (mark4.kind == 2'd2) candidate_bytes <= candidate_bytes + 12'(bits4);
+        if (mark4.kind == 2'd2) begin
+          candidate_bytes <= candidate_bytes + 12'(bits4);
+          candidate5 <= candidate_index[9:0];
+          candidate_valid5 <= !candidate_index[10];
+          sizes5 <= sizes4;
+          if (!candidate_index[10]) candidate_index <= candidate_index + 11'd1;
+          for (int z = 0; z < 4; z++) begin
+            if (sizes4[z]) size_bytes[z] <= size_bytes[z] + 12'(bits4);
+          end
+        end
       end
     end
   end
@@ -277,6 +346,7 @@ module uci_soft_bits
 
   logic [71:0] lane_data;
   logic [7:0]  lane_enable;
+  logic [3:0]  previous_sizes;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -302,6 +372,17 @@ module uci_soft_bits
       event_ack_bytes <= '0;
       event_csi1_bytes <= '0;
       event_candidate_bytes <= '0;
+      event_candidates <= '0;
+      event_modulation <= '0;
+      event_over <= '0;
+      mask_write <= 1'b0;
+      mask_address <= '0;
+      mask_lane <= 1'b0;
+      mask_data <= '0;
+      previous_sizes <= '0;
+      trace_valid <= 1'b0;
+      trace_qm <= '0;
+      trace_bits <= '0;
     end else begin
       write_data <= lane_data;
       write_lanes <= lane_enable;
@@ -318,6 +399,21 @@ module uci_soft_bits
       event_ack_bytes <= mark5.drop ? 12'd0 : context5.ack_bytes;
       event_csi1_bytes <= mark5.drop ? 12'd0 : context5.csi1_bytes;
       event_candidate_bytes <= mark5.drop ? 12'd0 : candidate_bytes;
+      event_candidates <= mark5.drop ? 11'd0 : candidate_index;
+      event_modulation <= context5.modulation;
+      // room is what the UCI report leaves of the 1,024 soft bits of a slot
+      for (int z = 0; z < 4; z++) event_over[z] <= !mark5.drop && $signed({2'b00, size_bytes[z]}) > room;
+
+      // an even candidate clears the upper half of its byte, which the odd one after it then fills
+      mask_write <= candidate_valid5;
+      mask_address <= {context5.half, candidate5[9:2]};
+      mask_lane <= candidate5[1];
+      mask_data <= candidate5[0] ? {sizes5, previous_sizes} : {4'd0, sizes5};
+      if (candidate_valid5) previous_sizes <= sizes5;
+
+      trace_valid <= store5;
+      trace_qm <= bits5;
+      for (int b = 0; b < 8; b++) trace_bits[63 - 8 * b -: 8] <= (4'(b) < bits5) ? soft5[b] : 8'h00;
     end
   end
 

@@ -1,11 +1,16 @@
 """Equalized stream and expected UCI reports for the uci_demap testbench, from the fixed-point model.
 
 stream.txt holds one record a line: "0 slot modulation ack_res csi1_res scale" followed by
-14 x 768 lines "x class" (x as I and Q, 6 hex digits), "1 slot reason 0 0 0" for a drop and
-"2 hold 0 0 0 0" to stop (1) or resume (0) taking reports and "3 symbol 0 0 0 0" to cut the
-next slot inside that symbol by a core reset. reports.txt holds, for every report
-that the host must take, "slot length candidates" followed by the body bytes and the candidate
-soft bits that must sit in the buffer, one hex byte a line.
+14 x 768 lines "x class sizes" (x as I and Q, 6 hex digits, sizes the part 2 size set that the
+slot writer gives the RE), "1 slot reason 0 0 0" for a drop, "2 hold 0 0 0 0" to stop (1) or
+resume (0) taking reports, "3 symbol 0 0 0 0" to cut the next slot inside that symbol by a core
+reset, "4 slot size symbol 0 0" for a part 2 request sent after the REs of that symbol of the next
+slot (or at once for symbol 15) and "5 0 0 0 0 0" to wait until no part 2 request is held.
+reports.txt holds, for every report that the host must take, "slot length candidates" followed by
+the body bytes and the candidate soft bits that must sit in the buffer, one hex byte a line.
+part2.txt holds every part 2 report as "slot length" and its body bytes, refusals.txt every
+refused request as "reason slot", and trace.txt the soft bits of every UCI RE of the slots that
+are not cut, "slot count" and then "qm bytes" a line.
 """
 
 import argparse
@@ -15,7 +20,7 @@ from pathlib import Path
 
 import numpy as np
 
-from pusch import fixed, frames, gold, nrmap
+from pusch import fixed, frames, gold, nrmap, part2
 from pusch.classify import DMRS, PTRS, UNUSED, classify
 from pusch.descriptor import CSI_PART1, CSI_PART2, HARQ_ACK, Descriptor, Run
 from pusch.vectors import qam
@@ -26,14 +31,14 @@ MODULATIONS = {"QPSK": 0, "16QAM": 1, "64QAM": 2, "256QAM": 3}
 QUEUE_DEPTH = 4
 
 
-def descriptor(slot, modulation, dmrs=(2, 11), ptrs=False, runs=None, ack=0, csi1=0, csi2=()):
+def descriptor(slot, modulation, dmrs=(2, 11), ptrs=False, runs=None, ack=0, csi1=0, csi2=(), check=True):
     desc = Descriptor(carrier=0, slot=slot, first_symbol=0, num_symbols=14, dmrs_mask=nrmap.mask(dmrs), comb=0,
                       data_on_dmrs=0, modulation=MODULATIONS[modulation],
                       ptrs_mask=nrmap.mask(nrmap.ptrs_symbols(0, 14, list(dmrs), 2)) if ptrs else 0,
                       ptrs_offset=0, ptrs_spacing_code=1 if ptrs else 0,
                       dmrs_states=[gold.x2_state(1000 + 7 * d + slot) for d in range(4)], runs=[])
     desc = nrmap.with_uci(desc, ack, csi1, list(csi2)) if runs is None else Descriptor(**dict(vars(desc), runs=runs))
-    if desc.check() != 0:
+    if check and desc.check() != 0:
         raise ValueError(f"slot {slot}: descriptor check {desc.check()}")
     return desc
 
@@ -63,8 +68,8 @@ def synthesize(desc, rng, snr_db, turn):
 
 
 def burst_runs():
-    # 184 UCI REs back to back on symbol 3, the peak write rate at 256QAM
-    return [Run(HARQ_ACK, 0, 3, 1, 24, 0), Run(CSI_PART1, 0, 3, 1, 100, 0),
+    # 149 UCI REs within the first 184 subcarriers of symbol 3, the peak write rate at 256QAM
+    return [Run(HARQ_ACK, 0, 3, 1, 24, 0), Run(CSI_PART1, 0, 3, 1, 30, 0),
             Run(CSI_PART2, 0, 3, 1, 60, 0), Run(CSI_PART2, 1, 3, 2, 65, 1)]
 
 
@@ -75,14 +80,15 @@ SLOTS = [
     {"modulation": "QPSK", "ack": 64, "csi1": 200, "csi2": (100, 150), "scale": 32, "snr": 18.0},
     {"modulation": "16QAM", "ack": 40, "csi1": 100, "csi2": (60, 90), "scale": 200, "snr": 22.0, "ptrs": True},
     {"drop": 3},
-    {"modulation": "64QAM", "ack": 30, "csi1": 100, "csi2": (50, 80), "scale": 7, "snr": 26.0},
+    {"modulation": "64QAM", "ack": 30, "csi1": 100, "csi2": (20, 35), "scale": 7, "snr": 26.0},
     {"modulation": "256QAM", "runs": "burst", "scale": 32, "snr": 30.0},
     {"modulation": "QPSK", "ack": 8, "csi1": 20, "scale": 255, "snr": 10.0, "hold": "start"},
-    {"modulation": "16QAM", "ack": 12, "csi1": 0, "scale": 1, "snr": 20.0},
+    {"modulation": "16QAM", "ack": 12, "csi1": 0, "scale": 1, "snr": 20.0, "requests": [(3, [(-1, 0)])]},
     {"modulation": "64QAM", "ack": 0, "csi1": 30, "csi2": (20,), "scale": 64, "snr": 20.0},
-    {"modulation": "256QAM", "ack": 10, "csi1": 40, "scale": 32, "snr": 30.0, "hold": "end"},
+    {"modulation": "256QAM", "ack": 10, "csi1": 40, "scale": 32, "snr": 30.0, "hold": "end",
+     "requests": [(2, [(-1, 0)])]},
     {"drop": 1},
-    {"modulation": "256QAM", "ack": 30, "csi1": 90, "csi2": (40, 60), "scale": 40, "snr": 28.0},
+    {"modulation": "256QAM", "ack": 30, "csi1": 50, "csi2": (40, 45), "scale": 40, "snr": 28.0},
     {"drop": 4, "hold": "start"},
     {"drop": 5},
     {"drop": 2},
@@ -92,6 +98,22 @@ SLOTS = [
     {"modulation": "16QAM", "ack": 20, "csi1": 30, "csi2": (10,), "scale": 32, "snr": 20.0, "reset": 5},
     {"drop": 2},
     {"modulation": "64QAM", "ack": 16, "csi1": 50, "csi2": (30,), "scale": 90, "snr": 24.0},
+    # part 2: the review case (16QAM, 16 CSI part 1 REs, 720 free REs, sizes of 144 and 240 REs)
+    {"modulation": "16QAM", "ptrs": True, "ack": 0, "csi1": 16, "csi2": (144, 240), "scale": 32, "snr": 22.0},
+    {"modulation": "QPSK", "ack": 10, "csi1": 20, "csi2": (100, 60, 140, 0), "scale": 48, "snr": 14.0,
+     "requests": [(4, [(-1, 1), (-1, 0), (0, 0), (-1, 4), (-2, 0)])]},
+    {"modulation": "64QAM", "ack": 6, "csi1": 20, "csi2": (30, 45, 20, 60), "scale": 32, "snr": 24.0,
+     "requests": [(2, [(-1, 3), (-1, 2)])]},
+    {"drop": 3},
+    {"modulation": "256QAM", "ack": 8, "csi1": 16, "csi2": (24, 40, 32, 10), "scale": 20, "snr": 30.0,
+     "requests": [(1, [(-1, 0), (-2, 2), (-2, 3), (-3, 0)])]},
+    {"modulation": "16QAM", "ptrs": True, "ack": 0, "csi1": 16, "csi2": (144, 240), "scale": 60, "snr": 18.0,
+     "after": [[(0, 0), (-1, 1)], [(-1, 1), (-1, 3)]]},
+    {"modulation": "QPSK", "ack": 0, "csi1": 100, "csi2": (200, 150, 0, 90), "scale": 32, "snr": 12.0},
+    # beyond the check on the descriptor, so the request is refused for its soft bits
+    {"modulation": "QPSK", "ack": 100, "csi1": 300, "csi2": (200,), "scale": 32, "snr": 12.0, "unchecked": True,
+     "requests": [(12, [(-1, 1)])], "after": [[(0, 0), (-1, 0)]]},
+    {"modulation": "16QAM", "ack": 4, "csi1": 8, "scale": 32, "snr": 20.0},
 ]
 
 
@@ -105,18 +127,118 @@ def slot_stream(slot, desc, result, scale):
     for s in range(14):
         for k in range(768):
             xi, xq = (int(v) & 0xFFF for v in result.x[s, k])
-            lines.append(f"{(xi << 12) | xq:06x} {int(classes[s, k])}")
+            lines.append(f"{(xi << 12) | xq:06x} {int(classes[s, k])} {int(result.sizes[s, k]):x}")
     return lines
+
+
+def trace_lines(slot, result, scale):
+    # soft bits of every UCI RE in stream order, as the demapper writes them
+    s, k = np.nonzero(np.isin(result.classes, (4, 5, 6)))
+    D = fixed.distances(result.x[s, k, 0], result.x[s, k, 1], result.qm)
+    soft = fixed.sat(fixed.rshr(D * scale, 8), 127).astype(np.int64)
+    lines = [f"{slot} {len(s)}"]
+    lines += [f"{result.qm} " + "".join(hexbyte(b) for b in row) for row in soft]
+    return lines
+
+
+def later(a, b):
+    difference = (a - b) & 0xFFFF
+    return difference != 0 and difference < 0x8000
+
+
+class UnitPart2:
+    """The request checks of the UCI unit, event by event, as the testbench meets them."""
+
+    def __init__(self):
+        self.reset()
+        self.reports = []
+        self.refusals = []
+
+    def reset(self):
+        self.halves = [None, None]
+        self.last = None
+        self.known_after = None
+        self.held = False
+        self.pending = None
+
+    def claim(self, half):
+        if self.halves[half] is not None:
+            self.known_after = self.halves[half]["slot"]
+        self.halves[half] = None
+        if self.pending is not None and self.pending["half"] == half and not self.pending["copied"]:
+            self.refusals.append((part2.EXPIRED, self.pending["slot"]))
+            self.pending = None
+            self.held = False
+
+    def complete(self, slot, half=None, result=None):
+        if self.last is None:
+            self.known_after = (slot - 1) & 0xFFFF
+        self.last = slot
+        if result is not None:
+            self.halves[half] = {"slot": slot, "result": result, "served": False}
+
+    def request(self, slot, size, holding):
+        found = [h for h in (0, 1) if self.halves[h] is not None and self.halves[h]["slot"] == slot]
+        if size > 3:
+            reason = part2.SIZE_RANGE
+        elif self.last is None or later(slot, self.last):
+            reason = part2.NOT_QUEUED
+        elif not found:
+            reason = part2.DROPPED if later(slot, self.known_after) else part2.EXPIRED
+        elif self.halves[found[0]]["served"]:
+            reason = part2.REPEATED
+        else:
+            entry = self.halves[found[0]]
+            result = entry["result"]
+            bits = part2.soft_bits(result, size)
+            if len(result.soft["ack"]) + len(result.soft["csi1"]) + len(bits) > part2.REPORT_LIMIT:
+                reason = part2.TOO_MANY
+            elif self.held:
+                reason = part2.BUSY
+            else:
+                entry["served"] = True
+                self.held = True
+                self.pending = {"half": found[0], "slot": slot, "copied": False,
+                                "body": frames.part2_report_body(slot, size, bits)}
+                if not holding:
+                    self.copied()
+                return
+        self.refusals.append((reason, slot))
+
+    def copied(self):
+        if self.pending is not None and not self.pending["copied"]:
+            self.pending["copied"] = True
+            self.reports.append(self.pending["body"])
+
+    def wait(self):
+        self.held = False
+        self.pending = None
+
+
+def requests_now(stream, unit, slot, requests, holding):
+    # a request names its slot relative to the slot record it belongs to
+    if not holding:
+        stream.append("5 0 0 0 0 0")
+        unit.wait()
+    for offset, size in requests:
+        target = (slot + offset) & 0xFFFF
+        stream.append(f"4 {target} {size} 15 0 0")
+        unit.request(target, size, holding)
+    # the next slot claims a buffer half, so it waits for the copy of a request served here
+    if not holding:
+        stream.append("5 0 0 0 0 0")
+        unit.wait()
 
 
 def build(out, seed, corrupt):
     out.mkdir(parents=True, exist_ok=True)
-    stream, taken = [], []
+    stream, taken, trace = [], [], []
     queue = []
     holding = False
     half = 0
     lost = 0
     expected_discards = 0
+    unit = UnitPart2()
     for index, entry in enumerate(SLOTS):
         slot = (FIRST_SLOT + index) & 0xFFFF
         if entry.get("hold") == "start":
@@ -126,10 +248,12 @@ def build(out, seed, corrupt):
         if "drop" in entry:
             stream.append(f"1 {slot} {entry['drop']} 0 0 0")
             report = [slot, bytearray(frames.report_body(slot, [], [], drop_reason=entry["drop"])), [], None]
+            unit.complete(slot)
         else:
             runs = burst_runs() if entry.get("runs") == "burst" else None
             desc = descriptor(slot, entry["modulation"], ptrs=entry.get("ptrs", False), runs=runs,
-                              ack=entry.get("ack", 0), csi1=entry.get("csi1", 0), csi2=entry.get("csi2", ()))
+                              ack=entry.get("ack", 0), csi1=entry.get("csi1", 0), csi2=entry.get("csi2", ()),
+                              check=not entry.get("unchecked", False))
             rng = np.random.default_rng([seed, index])
             y = synthesize(desc, rng, entry["snr"], turn=0.3 * index)
             result = fixed.process_slot(y, desc, uci_scale=entry["scale"])
@@ -138,8 +262,22 @@ def build(out, seed, corrupt):
                 stream.append(f"3 {entry['reset']} 0 0 0 0")
                 stream += slot_stream(slot, desc, result, entry["scale"])
                 queue, half, lost = [], 0, 0
+                unit.reset()
                 continue
+
+            # requests sent while the slot is read, after the REs of one symbol
+            if "requests" in entry and not holding:
+                stream.append("5 0 0 0 0 0")
+                unit.wait()
+            unit.claim(half)
+            for symbol, requests in entry.get("requests", []):
+                for offset, size in requests:
+                    target = (slot + offset) & 0xFFFF
+                    stream.append(f"4 {target} {size} {symbol} 0 0")
+                    unit.request(target, size, holding)
             stream += slot_stream(slot, desc, result, entry["scale"])
+            trace += trace_lines(slot, result, entry["scale"])
+            unit.complete(slot, half, result)
             report = [slot, bytearray(frames.slot_report_body(slot, result)), list(result.soft["csi2"]), half]
 
             # the slot takes the next buffer half, and a report still queued there is lost with all older ones
@@ -157,6 +295,11 @@ def build(out, seed, corrupt):
         if entry.get("hold") == "end":
             stream.append("2 0 0 0 0 0")
             holding = False
+            if unit.pending is not None:
+                stream.append("5 0 0 0 0 0")
+            unit.copied()
+        for requests in entry.get("after", []):
+            requests_now(stream, unit, slot, requests, holding)
         if not holding and queue:
             # the gap count goes into the first report taken after a loss
             if lost:
@@ -175,9 +318,21 @@ def build(out, seed, corrupt):
         lines += [hexbyte(b) for b in body]
         lines += [hexbyte(c) for c in candidates]
 
+    if corrupt and unit.reports:
+        body = bytearray(unit.reports[0])
+        body[20] ^= 0x01
+        unit.reports[0] = bytes(body)
+    part2_lines = []
+    for body in unit.reports:
+        part2_lines.append(f"{int.from_bytes(body[:2], 'big')} {len(body)}")
+        part2_lines += [hexbyte(b) for b in body]
+
     (out / "stream.txt").write_text("\n".join(stream) + "\n")
     (out / "reports.txt").write_text("\n".join(lines) + "\n")
-    (out / "summary.txt").write_text(f"{len(taken)} {expected_discards}\n")
+    (out / "summary.txt").write_text(f"{len(taken)} {expected_discards} {len(unit.reports)} {len(unit.refusals)}\n")
+    (out / "part2.txt").write_text("\n".join(part2_lines) + "\n")
+    (out / "refusals.txt").write_text("".join(f"{reason} {slot}\n" for reason, slot in unit.refusals))
+    (out / "trace.txt").write_text("\n".join(trace) + "\n")
     return len(taken), expected_discards
 
 

@@ -13,8 +13,10 @@ BUILD = ROOT / "build" / "uci"
 
 RTL = [
     "rtl/uci/uci_buffer.sv",
+    "rtl/uci/uci_size_store.sv",
     "rtl/uci/uci_soft_bits.sv",
     "rtl/uci/uci_report.sv",
+    "rtl/uci/uci_part2.sv",
     "rtl/uci/uci_demap.sv",
 ]
 
@@ -28,12 +30,10 @@ def need(tool):
         pytest.fail(f"{tool} is not installed")
 
 
-@pytest.fixture(scope="module")
-def testbench():
+def build_testbench(folder, sources):
     need("verilator")
-    folder = BUILD / "sim"
     # absolute paths, so that the testbench waivers of the shared configuration match
-    sources = [str(ROOT / path) for path in RTL] + [str(HERE / "tb_uci_demap.sv")]
+    sources = [str(path) for path in sources] + [str(HERE / "tb_uci_demap.sv")]
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "--timescale", "1ns/1ps", "-Wall",
                "-Irtl/common", str(HERE / "lint.vlt"), str(ROOT / "tb" / "verilator.vlt"),
                "-Mdir", str(folder), "--top-module", "tb_uci_demap", "-o", "tb_uci_demap", *sources]
@@ -42,6 +42,11 @@ def testbench():
     if result.returncode != 0 or not binary.exists():
         pytest.fail("testbench build failed:\n" + result.stdout[-3000:] + result.stderr[-3000:])
     return binary
+
+
+@pytest.fixture(scope="module")
+def testbench():
+    return build_testbench(BUILD / "sim", [ROOT / path for path in RTL])
 
 
 def make_vectors(folder, *extra):
@@ -66,6 +71,10 @@ def simulate(binary, folder, *plusargs):
                          line)
         if match:
             summary.update(zip(("reports", "bytes", "candidates", "discards", "errors"), map(int, match.groups())))
+        match = re.match(r"tb: (\d+) part 2 reports, (\d+) withdrawn and taken again, (\d+) refusals, "
+                         r"(\d+) trace groups", line)
+        if match:
+            summary.update(zip(("part2", "withdrawn", "refusals", "trace"), map(int, match.groups())))
     if "errors" not in summary:
         pytest.fail("testbench gave no summary:\n" + result.stdout[-3000:] + result.stderr[-3000:])
     summary["passed"] = result.returncode == 0 and "tb: PASS" in lines and "%Error" not in result.stdout
@@ -73,8 +82,7 @@ def simulate(binary, folder, *plusargs):
 
 
 def expected_counts(folder):
-    reports, discards = map(int, (folder / "summary.txt").read_text().split())
-    return reports, discards
+    return tuple(map(int, (folder / "summary.txt").read_text().split()))
 
 
 def test_lint():
@@ -87,13 +95,30 @@ def test_lint():
 def test_reports_bit_exact(testbench, vectors):
     summary = simulate(testbench, vectors)
     assert summary["passed"], summary["log"]
-    reports, discards = expected_counts(vectors)
+    reports, discards, part2, refusals = expected_counts(vectors)
     assert (summary["reports"], summary["discards"]) == (reports, discards)
-    assert summary["bytes"] > 4000 and summary["candidates"] > 3000
+    assert (summary["part2"], summary["refusals"]) == (part2, refusals)
+    assert summary["bytes"] > 4000 and summary["candidates"] > 3000 and summary["trace"] > 3000
+    # a UCI report queued while the host waited on a part 2 report withdrew it once
+    assert summary["withdrawn"] >= 1
+
+
+def test_part2_plan_covers_every_reason_and_size(vectors):
+    refusals = (vectors / "refusals.txt").read_text().split()
+    assert sorted(set(map(int, refusals[0::2]))) == [1, 2, 3, 4, 5, 6, 7]
+    headers = [line.split() for line in (vectors / "part2.txt").read_text().splitlines() if " " in line]
+    assert len(headers) == expected_counts(vectors)[2]
+    # the review case: sizes of 240 and 144 REs at 16QAM, each reported whole
+    assert {"968", "584"} <= {length for _, length in headers}
 
 
 def test_reports_bit_exact_at_one_re_a_cycle(testbench, vectors):
     summary = simulate(testbench, vectors, "+no_bubbles")
+    assert summary["passed"], summary["log"]
+
+
+def test_part2_reports_taken_at_once(testbench, vectors):
+    summary = simulate(testbench, vectors, "+part2_delay=0")
     assert summary["passed"], summary["log"]
 
 
@@ -111,8 +136,9 @@ def test_four_state(vectors):
     soft_bits = (ROOT / "rtl/uci/uci_soft_bits.sv").read_text().replace('`include "pusch_tables.svh"', "")
     (folder / "uci_soft_bits.sv").write_text(soft_bits)
     (folder / "timescale.cf").write_text("+timescale+1ns/1ps\n")
-    sources = [folder / "thresholds_pkg.sv", ROOT / RTL[0], folder / "uci_soft_bits.sv", ROOT / RTL[2], ROOT / RTL[3],
-               HERE / "tb_uci_demap.sv"]
+    sources = [folder / "thresholds_pkg.sv"]
+    sources += [folder / "uci_soft_bits.sv" if path.endswith("uci_soft_bits.sv") else ROOT / path for path in RTL]
+    sources.append(HERE / "tb_uci_demap.sv")
     result = run(["iverilog", "-g2012", "-c", str(folder / "timescale.cf"), "-o", str(folder / "tb.vvp"),
                   *map(str, sources)], timeout=600)
     if result.returncode != 0:
@@ -125,5 +151,21 @@ def test_corrupted_expectation_is_caught(testbench):
     bad = make_vectors(BUILD / "vectors_corrupt", "--corrupt")
     summary = simulate(testbench, bad)
     assert not summary["passed"]
-    assert summary["errors"] == 1
+    assert summary["errors"] == 2
     assert "slot 65533 byte 17 got 4b expected 4a" in summary["log"]
+    assert "slot 4 part 2 byte 20 got 6a expected 6b" in summary["log"]
+
+
+def test_planted_fault_is_caught(vectors):
+    # every candidate read with the size set of the first of its pair
+    source = (ROOT / "rtl/uci/uci_part2.sv").read_text()
+    line = "sizes = store_q[9 * (j / 2) + 4 * (j % 2) +: 4];"
+    if source.count(line) != 1:
+        pytest.fail("planted-fault line not found in uci_part2.sv")
+    folder = BUILD / "planted"
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "uci_part2.sv").write_text(source.replace(line, line.replace(" + 4 * (j % 2)", "")))
+    sources = [folder / "uci_part2.sv" if path.endswith("uci_part2.sv") else ROOT / path for path in RTL]
+    summary = simulate(build_testbench(folder / "sim", sources), vectors)
+    assert not summary["passed"]
+    assert "part 2" in summary["log"]

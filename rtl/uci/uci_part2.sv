@@ -1,0 +1,454 @@
+module uci_part2 (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // part 2 requests from the host port
+  input  logic              part2_valid,
+  input  logic [15:0]       part2_slot,
+  input  logic [7:0]        part2_size,
+  output logic              part2_refuse,
+  output logic [3:0]        part2_refuse_reason,
+  output logic [15:0]       part2_refuse_slot,
+  output logic              part2_queued,
+
+  // slot events from the demapper
+  input  logic              event_claim,
+  input  logic              event_complete,
+  input  logic              event_drop,
+  input  logic              event_half,
+  input  logic [15:0]       event_slot,
+  input  logic [11:0]       event_ack_bytes,
+  input  logic [11:0]       event_csi1_bytes,
+  input  logic [10:0]       event_candidates,
+  input  logic [1:0]        event_modulation,
+  input  logic [3:0]        event_over,
+
+  // size sets of the candidates, two to a byte
+  input  logic              mask_write,
+  input  logic [8:0]        mask_address,
+  input  logic              mask_lane,
+  input  logic [7:0]        mask_data,
+
+  // buffer read port, lent while no UCI report is offered
+  input  logic              uci_ready,
+  output logic              copy_read,
+  output logic [8:0]        copy_address,
+  input  logic [1:0][35:0]  read_data,
+
+  // the part 2 report
+  input  logic [10:0]       report_index,
+  output logic              part2_ready,
+  output logic [10:0]       part2_length,
+  output logic [7:0]        part2_byte,
+  input  logic              part2_done
+);
+
+  localparam logic [10:0] HEADER_BYTES = 11'd8;
+
+  localparam logic [3:0] SIZE_RANGE  = 4'd1;
+  localparam logic [3:0] NOT_QUEUED  = 4'd2;
+  localparam logic [3:0] DROPPED     = 4'd3;
+  localparam logic [3:0] EXPIRED     = 4'd4;
+  localparam logic [3:0] REPEATED    = 4'd5;
+  localparam logic [3:0] TOO_MANY    = 4'd6;
+  localparam logic [3:0] BUSY        = 4'd7;
+
+  function automatic logic later(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    return (difference != 16'd0) && !difference[15];
+  endfunction
+
+  // the two buffer halves, each valid from its slot's report until another slot claims it
+  logic        half_valid [2];
+  logic [15:0] half_slot [2];
+  logic        half_served [2];
+  logic [11:0] half_base [2];
+  logic [10:0] half_candidates [2];
+  logic [1:0]  half_modulation [2];
+  logic [3:0]  half_over [2];
+
+  // the last slot reported, and the newest slot that is no longer known (the last one whose
+  // half was claimed again, or the slot before the first report)
+  logic        last_valid;
+  logic [15:0] last_slot;
+  logic [15:0] known_after;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int h = 0; h < 2; h++) begin
+        half_valid[h] <= 1'b0;
+        half_slot[h] <= '0;
+        half_base[h] <= '0;
+        half_candidates[h] <= '0;
+        half_modulation[h] <= '0;
+        half_over[h] <= '0;
+      end
+      last_valid <= 1'b0;
+      last_slot <= '0;
+      known_after <= '0;
+    end else begin
+      if (event_claim) begin
+        half_valid[event_half] <= 1'b0;
+        if (half_valid[event_half]) known_after <= half_slot[event_half];
+      end
+      if (event_complete) begin
+        last_valid <= 1'b1;
+        last_slot <= event_slot;
+        if (!last_valid) known_after <= event_slot - 16'd1;
+        if (!event_drop) begin
+          half_valid[event_half] <= 1'b1;
+          half_slot[event_half] <= event_slot;
+          half_base[event_half] <= event_ack_bytes + event_csi1_bytes;
+          half_candidates[event_half] <= event_candidates;
+          half_modulation[event_half] <= event_modulation;
+          half_over[event_half] <= event_over;
+        end
+      end
+    end
+  end
+
+  // request checks in two steps. The slot comparisons are registered against the state of
+  // the cycle after the request, and the reason is formed from them a cycle later. A claim of
+  // the slot's half in that second cycle cuts the copy a cycle after it starts, before it has
+  // read the buffer.
+  logic        request;
+  logic [15:0] request_slot;
+  logic [7:0]  request_size;
+  logic        held;
+  logic        copy_abort;
+
+  logic        check;
+  logic [15:0] check_slot;
+  logic [1:0]  check_size;
+  logic        check_range;
+  logic        check_unqueued;
+  logic        check_known;
+  logic [1:0]  check_hit;
+  logic [1:0]  check_served;
+  logic [1:0]  check_over;
+
+  logic        found;
+  logic        found_half;
+  logic [15:0] known_now;
+  logic [3:0]  reason;
+
+  always_comb begin
+    known_now = (event_claim && half_valid[event_half]) ? half_slot[event_half] : known_after;
+    found = |check_hit;
+    found_half = check_hit[1];
+    if (check_range) reason = SIZE_RANGE;
+    else if (check_unqueued) reason = NOT_QUEUED;
+    else if (!found) reason = check_known ? DROPPED : EXPIRED;
+    else if (check_served[found_half]) reason = REPEATED;
+    else if (check_over[found_half]) reason = TOO_MANY;
+    else if (held) reason = BUSY;
+    else reason = 4'd0;
+  end
+
+  wire accept = check && reason == 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check <= 1'b0;
+      check_slot <= '0;
+      check_size <= '0;
+      check_range <= 1'b0;
+      check_unqueued <= 1'b0;
+      check_known <= 1'b0;
+      check_hit <= '0;
+      check_served <= '0;
+      check_over <= '0;
+    end else begin
+      check <= request;
+      check_slot <= request_slot;
+      check_size <= request_size[1:0];
+      check_range <= request_size > 8'd3;
+      check_unqueued <= !last_valid || later(request_slot, last_slot);
+      check_known <= later(request_slot, known_now);
+      for (int h = 0; h < 2; h++) begin
+        check_hit[h] <= half_valid[h] && half_slot[h] == request_slot && !(event_claim && event_half == 1'(h));
+        check_served[h] <= half_served[h];
+        check_over[h] <= half_over[h][request_size[1:0]];
+      end
+    end
+  end
+
+  // copy of the selected soft bits into the part 2 store, two bytes a cycle
+  typedef enum logic [2:0] {IDLE, MASK, LOAD, CHOOSE, BYTES, FINISH, READY} copy_state_t;
+
+  copy_state_t copy_state;
+  logic        copy_half;
+  logic [1:0]  copy_size;
+  logic [15:0] copy_slot;
+  logic [2:0]  copy_steps;
+  logic [10:0] copy_count;
+  logic [10:0] candidate;
+  logic [10:0] left;
+  logic [3:0]  group;
+  logic [11:0] source;
+  logic [2:0]  step;
+  logic [10:0] written;
+  logic        deferred;
+  logic        claimed_at_accept;
+  logic [3:0]  deferred_reason;
+  logic [15:0] deferred_slot;
+
+  // store reads and writes of the copy (port B), and the bytes on their way from the buffer
+  logic        store_read;
+  logic [9:0]  store_address_b;
+  logic [1:0]  store_write_b;
+  logic [17:0] store_data_b;
+  logic [17:0] store_q;
+  logic        fetched;
+  logic [1:0]  fetched_lane;
+  logic        moving;
+  logic [15:0] moving_bytes;
+  logic [8:0]  moving_index;
+
+  // a store row holds the size sets of four candidates of one half, and the store output is
+  // registered once more, as the candidates of the requested size, before the copy uses it
+  logic [3:0] group_read;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [3:0] sizes;
+      sizes = store_q[9 * (j / 2) + 4 * (j % 2) +: 4];
+      group_read[j] = sizes[copy_size];
+    end
+  end
+
+  wire selected = group[candidate[1:0]];
+  wire last = left == 11'd1;
+  wire        claimed = event_claim && event_half == copy_half;
+  wire        copying = copy_state != IDLE && copy_state != READY;
+  wire        lost_port = uci_ready && copying;
+  wire [35:0] fetched_group = read_data[fetched_lane[1]];
+
+  assign copy_abort = copying && (claimed || claimed_at_accept);
+  assign copy_read = copy_state == BYTES;
+  assign copy_address = {copy_half, source[10:3]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      request_slot <= '0;
+      request_size <= '0;
+      held <= 1'b0;
+      for (int h = 0; h < 2; h++) half_served[h] <= 1'b0;
+      part2_refuse <= 1'b0;
+      part2_refuse_reason <= '0;
+      part2_refuse_slot <= '0;
+      part2_queued <= 1'b0;
+      deferred <= 1'b0;
+      claimed_at_accept <= 1'b0;
+      deferred_reason <= '0;
+      deferred_slot <= '0;
+      copy_state <= IDLE;
+      copy_half <= 1'b0;
+      copy_size <= '0;
+      copy_slot <= '0;
+      copy_steps <= '0;
+      copy_count <= '0;
+      candidate <= '0;
+      left <= '0;
+      group <= '0;
+      source <= '0;
+      step <= '0;
+      written <= '0;
+      fetched <= 1'b0;
+      fetched_lane <= '0;
+      moving <= 1'b0;
+      moving_bytes <= '0;
+      moving_index <= '0;
+    end else begin
+      part2_refuse <= 1'b0;
+      part2_queued <= 1'b0;
+
+      request <= part2_valid;
+      if (part2_valid) begin
+        request_slot <= part2_slot;
+        request_size <= part2_size;
+      end
+
+      if (event_claim) half_served[event_half] <= 1'b0;
+      claimed_at_accept <= accept && event_claim && event_half == found_half;
+
+      // two bytes fetched from the buffer are written two cycles after their read
+      fetched <= copy_read && !lost_port && !claimed;
+      fetched_lane <= source[2:1];
+      moving <= fetched;
+      if (fetched) begin
+        moving_bytes <= {fetched_group[9 * {fetched_lane[0], 1'b1} +: 8], fetched_group[9 * {fetched_lane[0], 1'b0} +: 8]};
+        moving_index <= written[9:1];
+        written <= written + 11'd2;
+      end
+
+      // a refusal that meets a cut copy leaves a cycle after it
+      if (copy_abort) begin
+        held <= 1'b0;
+        part2_refuse <= 1'b1;
+        part2_refuse_reason <= EXPIRED;
+        part2_refuse_slot <= copy_slot;
+        if (check && reason != 4'd0) begin
+          deferred <= 1'b1;
+          deferred_reason <= reason;
+          deferred_slot <= check_slot;
+        end
+      end else if (deferred) begin
+        deferred <= 1'b0;
+        part2_refuse <= 1'b1;
+        part2_refuse_reason <= deferred_reason;
+        part2_refuse_slot <= deferred_slot;
+      end else if (check && reason != 4'd0) begin
+        part2_refuse <= 1'b1;
+        part2_refuse_reason <= reason;
+        part2_refuse_slot <= check_slot;
+      end
+
+      if (accept) begin
+        held <= 1'b1;
+        if (!(event_claim && event_half == found_half)) half_served[found_half] <= 1'b1;
+        if (half_candidates[found_half] == 11'd0) copy_state <= FINISH;
+        else copy_state <= MASK;
+        copy_half <= found_half;
+        copy_size <= check_size;
+        copy_slot <= check_slot;
+        copy_steps <= 3'(half_modulation[found_half]);
+        copy_count <= half_candidates[found_half];
+        candidate <= '0;
+        left <= half_candidates[found_half];
+        source <= half_base[found_half];
+        written <= '0;
+      end else if (copy_abort) begin
+        copy_state <= IDLE;
+      end else if (lost_port) begin
+        // a UCI report takes the buffer port, so the copy starts again once the reports have left
+        if (copy_count == 11'd0) copy_state <= FINISH;
+        else copy_state <= MASK;
+        candidate <= '0;
+        left <= copy_count;
+        source <= half_base[copy_half];
+        written <= '0;
+        fetched <= 1'b0;
+        moving <= 1'b0;
+      end else begin
+        case (copy_state)
+          // the store port waits for a write of the bytes in flight
+          MASK: if (!moving) copy_state <= LOAD;
+          LOAD: begin
+            group <= group_read;
+            copy_state <= CHOOSE;
+          end
+          CHOOSE: begin
+            step <= '0;
+            if (selected) begin
+              copy_state <= BYTES;
+            end else begin
+              candidate <= candidate + 11'd1;
+              left <= left - 11'd1;
+              source <= source + {8'd0, copy_steps + 3'd1, 1'b0};
+              if (last) copy_state <= FINISH;
+              else if (candidate[1:0] == 2'd3) copy_state <= MASK;
+            end
+          end
+          BYTES: begin
+            source <= source + 12'd2;
+            step <= step + 3'd1;
+            if (step == copy_steps) begin
+              candidate <= candidate + 11'd1;
+              left <= left - 11'd1;
+              if (last) copy_state <= FINISH;
+              else if (candidate[1:0] == 2'd3) copy_state <= MASK;
+              else copy_state <= CHOOSE;
+            end
+          end
+          FINISH: begin
+            if (!fetched && !moving) begin
+              copy_state <= READY;
+              part2_queued <= 1'b1;
+            end
+          end
+          READY: begin
+            if (part2_done) begin
+              copy_state <= IDLE;
+              held <= 1'b0;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // part 2 store: size sets of both halves in the low 512 rows and the report's soft bits in the
+  // high 512 rows, two a row
+  always_comb begin
+    store_read = 1'b0;
+    store_write_b = '0;
+    store_address_b = {1'b1, 9'(11'(report_index - HEADER_BYTES) >> 1)};
+    store_data_b = {1'b0, moving_bytes[15:8], 1'b0, moving_bytes[7:0]};
+    if (moving) begin
+      store_address_b = {1'b1, moving_index};
+      store_write_b = 2'b11;
+    end else if (copy_state == MASK) begin
+      store_read = 1'b1;
+      store_address_b = {1'b0, copy_half, candidate[9:2]};
+    end else if (copy_state == READY) begin
+      store_read = 1'b1;
+    end
+  end
+
+  (* no_rw_check *) logic [17:0] store [1024];
+
+  // port A takes the size sets from the demapper, port B the copy and the host
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (mask_write && mask_lane == 1'(lane)) store[{1'b0, mask_address}][9 * lane +: 9] <= {1'b0, mask_data};
+      if (store_write_b[lane]) store[store_address_b][9 * lane +: 9] <= store_data_b[9 * lane +: 9];
+    end
+    if (store_read) store_q <= store[store_address_b];
+  end
+
+  // report bytes, one cycle after the index as on the UCI report
+  assign part2_ready = copy_state == READY;
+  assign part2_length = HEADER_BYTES + written;
+
+  logic       header_q;
+  logic [7:0] header_byte_q;
+  logic       lane_q;
+
+  always_ff @(posedge clk) begin
+    header_q <= report_index < HEADER_BYTES;
+    lane_q <= report_index[0];
+    case (report_index[2:0])
+      3'd0:    header_byte_q <= copy_slot[15:8];
+      3'd1:    header_byte_q <= copy_slot[7:0];
+      3'd2:    header_byte_q <= {6'd0, copy_size};
+      3'd4:    header_byte_q <= {5'd0, written[10:8]};
+      3'd5:    header_byte_q <= written[7:0];
+      default: header_byte_q <= 8'h00;
+    endcase
+  end
+
+  assign part2_byte = header_q ? header_byte_q : store_q[9 * lane_q +: 8];
+
+`ifndef SYNTHESIS
+  logic armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) armed <= 1'b0;
+    else armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed) begin
+      assert (!(part2_valid && (request || check))) else $error("uci_part2: request while the last one waits");
+      assert (!(check && reason != 4'd0 && deferred)) else $error("uci_part2: two refusals deferred");
+      assert (!(fetched && written[10])) else $error("uci_part2: part 2 report beyond 1,024 soft bits");
+      assert (!(part2_done && !part2_ready)) else $error("uci_part2: part 2 report taken while none is offered");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,500 @@
+`timescale 1ps/1ps
+
+module tb_host_port;
+
+  typedef byte unsigned bytes_t[$];
+
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("tb_host_port: FAIL %s at %0t", what, $time);
+    end
+  endfunction
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic host_rx_clk = 1'b0;
+  logic host_tx_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic host_rx_rst_n = 1'b0;
+  logic host_tx_rst_n = 1'b0;
+
+  always #4444 clk = !clk;
+  always #4000 host_rx_clk = !host_rx_clk;
+  always #4010 host_tx_clk = !host_tx_clk;
+
+  // device under test
+  logic [7:0]  rx_data = 8'h0D;
+  logic        rx_dv = 1'b0;
+  logic [7:0]  tx_data;
+  logic        tx_en;
+  logic        tx_err;
+  logic [3:0]  desc_valid;
+  logic [31:0] desc_word;
+  logic        desc_first;
+  logic        desc_last;
+  logic [3:0]  desc_accept = '0;
+  logic [3:0]  desc_reject = '0;
+  logic [3:0]  desc_reason [4];
+  logic [3:0]  part2_valid;
+  logic [15:0] part2_slot;
+  logic [7:0]  part2_size;
+  logic [3:0]  part2_refuse = '0;
+  logic [3:0]  part2_refuse_reason [4];
+  logic [15:0] part2_refuse_slot [4];
+  logic [31:0] carrier_read [4];
+  logic [15:0] reg_address;
+  logic        host_link_up;
+  logic        host_link_lost;
+  logic [3:0]  report_ready;
+  logic [3:0]  report_part2;
+  logic [10:0] report_length [4];
+  logic [10:0] report_index;
+  logic [7:0]  report_byte [4];
+  logic [3:0]  report_done;
+  logic [3:0]  report_discard = '0;
+  logic [1:0]  trace_point;
+  logic [3:0]  tap_valid = '0;
+  logic [1:0]  tap_words [4];
+  logic [63:0] tap_data [4];
+  logic [3:0]  tap_symbol_start = '0;
+  logic [3:0]  tap_symbol [4];
+  logic [15:0] tap_slot [4];
+  logic        mdc;
+  logic        mdio_out;
+  logic        mdio_oe;
+
+  host_port dut (
+    .clk, .rst_n, .por_rst_n(rst_n),
+    .host_rx_clk, .host_rx_rst_n, .rx_data, .rx_dv, .rx_err(1'b0),
+    .host_tx_clk, .host_tx_rst_n, .tx_data, .tx_en, .tx_err,
+    .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready(4'hF), .desc_accept, .desc_reject, .desc_reason,
+    .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
+    .pll_locked(3'b111), .phy_int_n(1'b1), .clock_alive(2'b11), .carrier_locked(4'hF), .carrier_read,
+    .reg_address, .host_link_up, .host_link_lost,
+    .soft_core_reset(), .soft_rx_reset(), .soft_tx_reset(), .soft_host_reset(), .uci_scale(),
+    .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_done, .report_discard,
+    .trace_point, .tap_valid, .tap_words, .tap_data, .tap_symbol_start, .tap_symbol, .tap_slot,
+    .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1));
+
+  for (genvar c = 0; c < 4; c++) begin : g_read
+    assign carrier_read[c] = 32'hC0DE_0000 | 32'(c);
+  end
+
+  // ethernet fcs
+  function automatic logic [31:0] fcs_of(input bytes_t frame);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    foreach (frame[i]) begin
+      crc = crc ^ 32'(frame[i]);
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  // host to image
+  bytes_t rx_queue[$];
+  bit     link_state = 1'b1;
+
+  task automatic send(input byte unsigned kind, input byte unsigned second, input bytes_t body);
+    bytes_t frame;
+    logic [31:0] fcs;
+    frame = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02, 8'h88, 8'hB5,
+              kind, second, 8'h00, 8'h01};
+    foreach (body[i]) frame.push_back(body[i]);
+    while (frame.size() < 60) frame.push_back(8'h00);
+    fcs = fcs_of(frame);
+    for (int i = 0; i < 4; i++) frame.push_back(fcs[8 * i +: 8]);
+    rx_queue.push_back(frame);
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge host_rx_clk);
+      if (rx_queue.size() != 0) begin
+        bytes_t frame;
+        frame = rx_queue.pop_front();
+        for (int i = 0; i < 8; i++) begin
+          rx_dv <= 1'b1;
+          rx_data <= (i == 7) ? 8'hD5 : 8'h55;
+          @(posedge host_rx_clk);
+        end
+        foreach (frame[i]) begin
+          rx_data <= frame[i];
+          @(posedge host_rx_clk);
+        end
+        rx_dv <= 1'b0;
+        for (int i = 0; i < 12; i++) begin
+          rx_data <= link_state ? 8'h0D : 8'h0C;
+          @(posedge host_rx_clk);
+        end
+      end else begin
+        rx_dv <= 1'b0;
+        rx_data <= link_state ? 8'h0D : 8'h0C;
+      end
+    end
+  end
+
+  // image to host
+  bytes_t tx_frames[$];
+  int     sequence_expected = 0;
+
+  initial begin
+    bytes_t raw;
+    forever begin
+      @(posedge host_tx_clk);
+      if (tx_en) raw.push_back(tx_data);
+      else if (raw.size() != 0) begin
+        bytes_t frame;
+        logic [31:0] fcs;
+        frame = {};
+        check(raw.size() >= 72 && raw[7] == 8'hD5, "preamble and length");
+        for (int i = 8; i < raw.size() - 4; i++) frame.push_back(raw[i]);
+        fcs = {raw[raw.size() - 1], raw[raw.size() - 2], raw[raw.size() - 3], raw[raw.size() - 4]};
+        check(fcs == fcs_of(frame), "frame check sequence");
+        if (fcs != fcs_of(frame)) begin
+          $write("tb_host_port: frame of %0d bytes:", raw.size());
+          foreach (raw[i]) $write(" %02x", raw[i]);
+          $display("");
+        end
+        check({frame[16], frame[17]} == 16'(sequence_expected), "sequence number");
+        sequence_expected++;
+        tx_frames.push_back(frame);
+        raw = {};
+      end
+    end
+  end
+
+  task automatic wait_frame(output bytes_t frame, input int timeout_us);
+    realtime limit;
+    limit = $realtime + timeout_us * 1.0e6;
+    while (tx_frames.size() == 0 && $realtime < limit) @(posedge clk);
+    if (tx_frames.size() == 0) begin
+      frame = {};
+      check(1'b0, "a frame from the image");
+    end else frame = tx_frames.pop_front();
+  endtask
+
+  function automatic bytes_t body_of(input bytes_t frame, input int length);
+    bytes_t body;
+    for (int i = 18; i < 18 + length && i < frame.size(); i++) body.push_back(frame[i]);
+    return body;
+  endfunction
+
+  // register access
+  task automatic write_registers(input logic [15:0] address [$], input logic [31:0] value [$]);
+    bytes_t body;
+    foreach (address[i]) begin
+      body.push_back(address[i][15:8]);
+      body.push_back(address[i][7:0]);
+      body.push_back(8'h00);
+      body.push_back(8'h00);
+      for (int b = 3; b >= 0; b--) body.push_back(value[i][8 * b +: 8]);
+    end
+    send(8'h02, byte'(address.size()), body);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    bytes_t frame;
+    send(8'h03, 8'd1, '{address[15:8], address[7:0], 8'h00, 8'h00});
+    wait_frame(frame, 50);
+    value = 'x;
+    if (frame.size() >= 26) begin
+      check(frame[14] == 8'h83 && frame[15] == 8'd1, "register answer header");
+      check({frame[18], frame[19]} == address, "register answer address");
+      value = {frame[22], frame[23], frame[24], frame[25]};
+    end
+  endtask
+
+  // four carriers' report offers: a queue of reports each, read a cycle after the index
+  bytes_t report_body [4][$];
+  bit     report_is_part2 [4][$];
+  int     reports_done [4] = '{0, 0, 0, 0};
+
+  for (genvar c = 0; c < 4; c++) begin : g_carrier
+    always_comb begin
+      report_ready[c] = report_body[c].size() != 0;
+      report_part2[c] = report_ready[c] && report_is_part2[c][0];
+      report_length[c] = report_ready[c] ? 11'(report_body[c][0].size()) : 11'd0;
+    end
+
+    always_ff @(posedge clk) begin
+      report_byte[c] <= (report_ready[c] && report_index < 11'(report_body[c][0].size()))
+                        ? report_body[c][0][report_index] : 8'hEE;
+      if (report_done[c]) begin
+        check(report_ready[c], "report done while one is offered");
+        void'(report_body[c].pop_front());
+        void'(report_is_part2[c].pop_front());
+        reports_done[c]++;
+      end
+    end
+  end
+
+  function automatic bytes_t uci_report(input logic [15:0] slot, input logic [15:0] gaps, input int soft_bits);
+    bytes_t body;
+    body = '{slot[15:8], slot[7:0], (gaps != 0) ? 8'h02 : 8'h00, 8'h00, gaps[15:8], gaps[7:0],
+             8'h00, byte'(soft_bits), 8'h00, 8'h00, 8'h00, 8'h00};
+    for (int i = 0; i < soft_bits; i++) body.push_back(byte'(i * 7 + slot));
+    return body;
+  endfunction
+
+  function automatic bytes_t part2_report(input logic [15:0] slot, input byte unsigned size, input int soft_bits);
+    bytes_t body;
+    body = '{slot[15:8], slot[7:0], size, 8'h00, byte'(soft_bits >> 8), byte'(soft_bits), 8'h00, 8'h00};
+    for (int i = 0; i < soft_bits; i++) body.push_back(byte'(i * 3 + 1));
+    return body;
+  endfunction
+
+  // descriptor words seen by each carrier
+  logic [31:0] desc_words [4][$];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      if (desc_valid[c]) desc_words[c].push_back(desc_word);
+  end
+
+  logic [3:0]  part2_seen = '0;
+  logic [15:0] part2_seen_slot;
+  logic [7:0]  part2_seen_size;
+
+  always_ff @(posedge clk) begin
+    if (part2_valid != 4'h0) begin
+      part2_seen <= part2_valid;
+      part2_seen_slot <= part2_slot;
+      part2_seen_size <= part2_size;
+    end
+  end
+
+  task automatic idle_us(input real us);
+    #(us * 1.0e6);
+  endtask
+
+  function automatic bit frames_equal(input bytes_t a, input bytes_t b);
+    if (a.size() != b.size()) return 1'b0;
+    foreach (a[i]) if (a[i] != b[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // trace tap of carrier 2, point 1: one RE a cycle, symbol starts every 16 REs
+  int tap_count = 0;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      tap_words[c] <= 2'd1;
+      tap_symbol[c] <= 4'(tap_count / 16);
+      tap_slot[c] <= 16'd77;
+      tap_data[c] <= {32'(tap_count) | 32'hAB00_0000, 32'h0};
+      tap_valid[c] <= (c == 2) && trace_point == 2'd1;
+      tap_symbol_start[c] <= (c == 2) && trace_point == 2'd1 && tap_count % 16 == 0;
+    end
+    tap_count <= tap_count + 1;
+  end
+
+  initial begin
+    bytes_t      frame;
+    bytes_t      expected;
+    logic [31:0] value;
+
+    for (int c = 0; c < 4; c++) begin
+      desc_reason[c] = '0;
+      part2_refuse_reason[c] = '0;
+      part2_refuse_slot[c] = '0;
+    end
+
+    #100000;
+    rst_n = 1'b1;
+    host_rx_rst_n = 1'b1;
+    host_tx_rst_n = 1'b1;
+    idle_us(2);
+    check(host_link_up, "link up from the in-band status");
+
+    // registers and their reset values
+    read_register(16'h0000, value);
+    check(value == 32'h5053_4348, "ID");
+    read_register(16'h0034, value);
+    check(value == 32'h0000_1000, "TRACE_LENGTH reset value");
+    write_registers('{16'h0034, 16'h0024}, '{32'hFFFF_FABC, 32'hFFFF_FFF2});
+    read_register(16'h0034, value);
+    check(value == 32'h0000_1ABC, "TRACE_LENGTH keeps bits 12:0");
+    read_register(16'h0024, value);
+    check(value == 32'hFFFF_1330, "TRACE_CONTROL keeps its fields");
+    read_register(16'h0138, value);
+    check(value == 32'hC0DE_0000, "carrier block read through the carrier");
+    read_register(16'h01FC, value);
+    check(value == 32'hC0DE_0003, "carrier 3 block");
+
+    // reports: UCI reports of all carriers ahead of part 2 reports, in turn
+    report_body[0].push_back(part2_report(16'h0101, 8'd2, 5));
+    report_is_part2[0].push_back(1'b1);
+    report_body[2].push_back(uci_report(16'h0202, 16'd0, 30));
+    report_is_part2[2].push_back(1'b0);
+    report_body[1].push_back(uci_report(16'h0303, 16'd3, 1));
+    report_is_part2[1].push_back(1'b0);
+    expected = report_body[1][0];
+    wait_frame(frame, 20);
+    check(frame[14] == 8'h10 && frame[15] == 8'd1, "first the UCI report of carrier 1");
+    check(frame.size() == 60 && frames_equal(body_of(frame, expected.size()), expected), "UCI report body");
+    check(frame.size() == 60 && frame[18 + expected.size()] == 8'h00 && frame[59] == 8'h00, "padding");
+    expected = report_body[2][0];
+    wait_frame(frame, 20);
+    check(frame[14] == 8'h10 && frame[15] == 8'd2, "then the UCI report of carrier 2");
+    check(frames_equal(body_of(frame, expected.size()), expected), "UCI report body of carrier 2");
+    expected = report_body[0][0];
+    wait_frame(frame, 20);
+    check(frame[14] == 8'h12 && frame[15] == 8'd0, "part 2 report last");
+    check(frames_equal(body_of(frame, expected.size()), expected), "part 2 report body");
+    read_register(16'h0028, value);
+    check(value == 32'd3, "REPORT_GAPS adds the gap of a report sent");
+
+    // a long report withdrawn while it is written is dropped, and its gap not added
+    report_body[3].push_back(uci_report(16'h0404, 16'd5, 1000));
+    report_is_part2[3].push_back(1'b0);
+    wait (report_index == 11'd400);
+    @(negedge clk);
+    report_body[3][0] = uci_report(16'h0405, 16'd1, 50);
+    report_discard[3] <= 1'b1;
+    @(negedge clk);
+    report_discard[3] <= 1'b0;
+    expected = report_body[3][0];
+    wait_frame(frame, 30);
+    check(frame[14] == 8'h10 && frame[15] == 8'd3 && frames_equal(body_of(frame, expected.size()), expected),
+          "the report that replaced a withdrawn one");
+    idle_us(1);
+    check(tx_frames.size() == 0, "nothing of the withdrawn report");
+    read_register(16'h0028, value);
+    check(value == 32'd4, "REPORT_GAPS without the withdrawn report's gap");
+
+    // a long part 2 report, then a UCI report arriving while it waits goes first
+    report_body[1].push_back(part2_report(16'h0505, 8'd1, 1024));
+    report_is_part2[1].push_back(1'b1);
+    wait_frame(frame, 30);
+    check(frame.size() == 18 + 8 + 1024 && frame[14] == 8'h12, "part 2 report of 1,024 soft bits");
+    check(frames_equal(body_of(frame, 1032), part2_report(16'h0505, 8'd1, 1024)), "long part 2 report body");
+
+    // descriptor reject gives an event with the slot of W0
+    send(8'h01, 8'd2, '{8'h80, 8'h00, 8'h12, 8'h34, 8'h0E, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h03,
+                       8'h00, 8'h00, 8'h00, 8'h04, 8'h00, 8'h00, 8'h00, 8'h05, 8'h00, 8'h00, 8'h00, 8'h06,
+                       8'h00, 8'h00, 8'h00, 8'h07});
+    wait (desc_words[2].size() == 7);
+    check(desc_words[2][0] == 32'h8000_1234 && desc_words[2][6] == 32'h7, "descriptor words forwarded");
+    repeat (20) @(negedge clk);
+    desc_reason[2] <= 4'd9;
+    desc_reject[2] <= 1'b1;
+    @(negedge clk);
+    desc_reject[2] <= 1'b0;
+    wait_frame(frame, 20);
+    check(frame[14] == 8'h30 && frame[15] == 8'd2, "event frame of carrier 2");
+    check(frames_equal(body_of(frame, 8), '{8'h01, 8'h02, 8'h09, 8'h00, 8'h12, 8'h34, 8'h00, 8'h00}),
+          "descriptor reject event body");
+
+    // part 2 request, and a refusal event
+    send(8'h11, 8'd3, '{8'hBE, 8'hEF, 8'h02, 8'h00});
+    wait (part2_seen != 4'h0);
+    check(part2_seen == 4'b1000 && part2_seen_slot == 16'hBEEF && part2_seen_size == 8'd2, "part 2 request pulse");
+    @(negedge clk);
+    part2_refuse_reason[3] <= 4'd5;
+    part2_refuse_slot[3] <= 16'hBEEF;
+    part2_refuse[3] <= 1'b1;
+    @(negedge clk);
+    part2_refuse[3] <= 1'b0;
+    wait_frame(frame, 20);
+    check(frame[14] == 8'h30 && frame[15] == 8'd3, "event frame of carrier 3");
+    check(frames_equal(body_of(frame, 6), '{8'h02, 8'h03, 8'h05, 8'h00, 8'hBE, 8'hEF}), "refusal event body");
+
+    // one event waits per carrier; a reject and a refusal together keep the reject
+    @(negedge clk);
+    part2_refuse_reason[1] <= 4'd7;
+    part2_refuse_slot[1] <= 16'h0011;
+    part2_refuse[1] <= 1'b1;
+    @(negedge clk);
+    part2_refuse_slot[1] <= 16'h0022;
+    @(negedge clk);
+    part2_refuse[1] <= 1'b0;
+    desc_reject[0] <= 1'b1;
+    part2_refuse[0] <= 1'b1;
+    @(negedge clk);
+    desc_reject[0] <= 1'b0;
+    part2_refuse[0] <= 1'b0;
+    wait_frame(frame, 20);
+    check(frame[14] == 8'h30 && frame[18] == 8'h02 && frame[15] == 8'd1 && frame[23] == 8'h11,
+          "the first of two refusals is sent");
+    wait_frame(frame, 20);
+    check(frame[14] == 8'h30 && frame[18] == 8'h01 && frame[15] == 8'd0, "the reject of carrier 0 is sent");
+    idle_us(2);
+    check(tx_frames.size() == 0, "no other event");
+    read_register(16'h0044, value);
+    check(value == 32'd2, "EVENTS_LOST");
+
+    // no report is taken while the link is down
+    link_state = 1'b0;
+    idle_us(1);
+    check(!host_link_up, "link down from the in-band status");
+    report_body[2].push_back(uci_report(16'h0606, 16'd0, 4));
+    report_is_part2[2].push_back(1'b0);
+    idle_us(20);
+    check(reports_done[2] == 1 && tx_frames.size() == 0, "report held while the link is down");
+    link_state = 1'b1;
+    wait_frame(frame, 20);
+    check(frame[14] == 8'h10 && frame[15] == 8'd2 && reports_done[2] == 2, "report sent once the link is up");
+
+    // a register answer waiting behind reports keeps its entries while other frames arrive
+    for (int c = 0; c < 3; c++) begin
+      report_body[c].push_back(uci_report(16'h0700 + 16'(c), 16'd0, 1000));
+      report_is_part2[c].push_back(1'b0);
+    end
+    send(8'h03, 8'd2, '{8'h00, 8'h34, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    write_registers('{16'h0010}, '{32'h0000_0021});
+    for (int c = 0; c < 3; c++) begin
+      wait_frame(frame, 50);
+      check(frame[14] == 8'h10 && frame.size() == 18 + 1012, "long UCI report ahead of the answer");
+    end
+    wait_frame(frame, 50);
+    check(frame[14] == 8'h83 && frame[15] == 8'd2, "waiting answer keeps its entry count");
+    check(frame.size() >= 34 && {frame[22], frame[23], frame[24], frame[25]} == 32'h0000_1ABC
+          && {frame[30], frame[31], frame[32], frame[33]} == 32'h5053_4348, "waiting answer keeps its data");
+
+    // mdio: a command while one runs is ignored
+    write_registers('{16'h003C, 16'h003C}, '{32'h0464_1234, 32'h0464_5678});
+    read_register(16'h0040, value);
+    check(value[31] && value[29], "MDIO_STATUS busy and command ignored");
+    idle_us(40);
+    read_register(16'h0040, value);
+    check(!value[31] && value[29], "MDIO write complete");
+    write_registers('{16'h003C}, '{32'h0062_0000});
+    idle_us(40);
+    read_register(16'h0040, value);
+    check(value == 32'h4000_FFFF, "MDIO read with no PHY is a read error");
+
+    // trace: carrier 2, point 1, six words from a symbol start
+    write_registers('{16'h0034, 16'h0024}, '{32'd6, 32'h0000_0120});
+    write_registers('{16'h0024}, '{32'h0000_0121});
+    wait_frame(frame, 50);
+    check(frame[14] == 8'h20 && frame[15] == 8'd2, "trace frame of carrier 2");
+    check(frame.size() >= 18 + 32 && frame[18 + 4] == 8'h00 && frame[18 + 5] == 8'd6 && frame[18 + 6] == 8'd1
+          && frame[18 + 7] == 8'd1, "trace frame header");
+    if (frame.size() >= 18 + 32) begin
+      for (int i = 0; i < 6; i++) begin
+        logic [31:0] word;
+        word = {frame[26 + 4 * i], frame[27 + 4 * i], frame[28 + 4 * i], frame[29 + 4 * i]};
+        check(word[31:24] == 8'hAB && word[3:0] == 4'(i) && (i != 0 || word[3:0] == 4'd0), "trace word");
+      end
+    end
+    read_register(16'h0038, value);
+    check(value == {3'h0, 13'd6, 13'h0, 3'd4}, "TRACE_STATUS done with six words");
+
+    $display("tb_host_port: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(20.0e9);
+    $display("tb_host_port: FAIL time-out");
+    $display("tb_host_port: %0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

@@ -1,19 +1,38 @@
 # Host port out of context
 
-`host_port` (RGMII MAC receive and transmit, both frame FIFOs, parser, register file and frame builder) was synthesized with `synth_ecp5 -nowidelut` and placed and routed alone with `flow/ooc.sh host_port 1 ...`, which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 150 --seed 1`. All three clocks are held to 150 MHz, above the 125 MHz of the two host clocks.
+`host_port` (RGMII MAC receive and transmit, both frame FIFOs, parser, register file, frame builder, MDIO master and trace capture) was synthesized with `synth_ecp5 -nowidelut` and placed and routed alone with `flow/ooc.sh host_port 1 ...`, which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 150 --seed 1`. All three clocks are held to 150 MHz, above the 125 MHz of the two host clocks. The file list is `rtl/common/reset_sync.sv`, `sync_bits.sv`, `pulse_sync.sv` and `rtl/host/eth_crc_pkg.sv`, `frame_fifo.sv`, `mac_rx.sv`, `mac_tx.sv`, `host_regs.sv`, `host_core.sv`, `mdio_master.sv`, `trace_capture.sv`, `host_port.sv` (the last three rows; the earlier rows had no MDIO master and no trace capture).
 
-| Version | LUT (TRELLIS_COMB) | core clk | host_rx | host_tx |
-|---|---|---|---|---|
-| first | 3,882 | 94.8 MHz | 111.7 MHz | 121.2 MHz |
-| Gray pointers decoded into registers, full raised two entries early | 3,922 | 94.6 MHz | 159.2 MHz | 125.6 MHz |
-| transmit CRC a byte behind the data, gap sum and frame end registered, received bytes through a register | 3,901 | 110.8 MHz | 163.2 MHz | 143.9 MHz |
+| Version | LUT (TRELLIS_COMB) | EBR | core clk | host_rx | host_tx |
+|---|---|---|---|---|---|
+| first | 3,882 | | 94.8 MHz | 111.7 MHz | 121.2 MHz |
+| Gray pointers decoded into registers, full raised two entries early | 3,922 | | 94.6 MHz | 159.2 MHz | 125.6 MHz |
+| transmit CRC a byte behind the data, gap sum and frame end registered, received bytes through a register | 3,901 | | 110.8 MHz | 163.2 MHz | 143.9 MHz |
+| the same version, run again on this tree | 2,600 | 2 | 114.9 MHz | 150.1 MHz | 136.7 MHz |
+| frame builder rebuilt, parts 2, events, MDIO and trace added | 3,956 | 10 | 120.5 MHz | 231.8 MHz | 147.8 MHz |
+| the same with the trace capture replaced by a stand-in that only registers its outputs | 3,398 | 2 | 157.9 MHz | 191.4 MHz | 142.5 MHz |
 
-The first version decoded the synchronized Gray pointers combinationally in front of the full and empty tests, which set the receive and transmit clock paths. Those now meet their 125 MHz clocks with margin. The worst core path left runs from the transmit FIFO's free-space register through the frame builder's body-index compare and byte select into the written byte:
+The frame builder used to form each transmitted byte from the frame index in the cycle it was written: the index was compared against the header fields, the body length and the padding limit, and the byte was selected from the MAC addresses, the message header, a 32-byte body array or the report stream. That path, from the transmit FIFO's free-space register through the compares into the written byte, set the core clock. The builder now keeps its state in registers that are decided a cycle ahead. The 18 header bytes and a short body (register answer or event) are loaded into shift registers while the builder is idle, and the phase of the frame (header, body, padding, end marker) is a state that changes on equality with lengths computed when the source was chosen. The free-space test is a register. Report and trace bytes are registered at the host port before they are selected, so the byte index leads the written byte by three cycles. The choice of the next source is made from registered offers and registered twice more before the frame starts, and the offer is checked again in the start cycle. A withdrawal (`report_discard`) in the two cycles before a start holds the start, because the choice would still carry the withdrawn report's length.
+
+Three more paths were found on the way and fixed: the register read decoded the 16-bit address and selected among twenty words in one cycle (now the address is decoded into a word number first), the receive FIFO's read address was the read pointer plus the read enable through a carry chain (now a registered pointer plus one is selected), and the parser's capture of register read data depended on its state decode (now the data is taken in the order of the read strobes). The lost-event count was taken in the cycle of a frame start (now the event is released a cycle after its frame starts and the count goes through a register).
+
+With the trace capture in place, the core clock is limited inside it, by the unregistered output of the trace buffer EBRs (4.26 ns clock to output) and the byte select behind it into the host port's stream register:
 
 ```
-ERROR: Max frequency for clock 'host_tx_clk': 143.88 MHz (FAIL at 150.00 MHz)
-Info: Max frequency for clock 'host_rx_clk': 163.21 MHz (PASS at 150.00 MHz)
-ERROR: Max frequency for clock         'clk': 110.82 MHz (FAIL at 150.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source u_trace.even_bank.0.1.DOB7
+Info:      setup  0.00  8.30 Source u_core.stream_byte[4].DI
+Info: 4.98 ns logic, 3.31 ns routing
+ERROR: Max frequency for clock 'host_tx_clk': 147.78 MHz (FAIL at 150.00 MHz)
+Info: Max frequency for clock 'host_rx_clk': 231.80 MHz (PASS at 150.00 MHz)
+ERROR: Max frequency for clock         'clk': 120.54 MHz (FAIL at 150.00 MHz)
 ```
 
-The core clock figure is below both the 150 MHz unit target and the 112.5 MHz clock itself. The planned fix is to build each transmitted byte one cycle ahead from registered selects (a body counter of its own and a registered in-body flag) instead of from the frame index. It has not been made yet. The top-level short case passes with this version.
+With the trace capture replaced by a stand-in, the rest of the host port meets 150 MHz on the core clock. Its worst path, mostly routing, ends at the enable of the parser's register write data:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_mdio.turnaround_bit.Q
+Info:      setup  0.00  6.33 Source u_core.reg_write_data.CE
+Info: 1.48 ns logic, 4.86 ns routing
+Info: Max frequency for clock         'clk': 157.93 MHz (PASS at 150.00 MHz)
+```
+
+The unit as a whole therefore still misses 150 MHz on the core clock, now inside the trace capture. That path needs the EBR output register in the trace capture, which gives `frame_byte` two cycles after `frame_index`; `host_core` takes that latency as its `TRACE_BYTE_LATENCY` parameter (1 now). host_tx stays below 150 MHz in some runs, from the transmit FIFO's EBR output (without its output register) into the MAC's CRC and byte select, and meets its 125 MHz with margin in every run. Only seed 1 was run for each row. The top-level short case passes with this version (`tb_top: 365 passed, 0 failed`), and the host port's own testbench (`tb/unit/host/run.sh`) gives `tb_host_port: 169 passed, 0 failed`.

@@ -1,60 +1,67 @@
 # uci_demap out of context
 
 The unit was timed alone at 150 MHz, a third above the core clock, as one carrier's full-size
-`uci_demap`: the soft-bit pipeline `uci_soft_bits`, the two-EBR slot buffer `uci_buffer` and the
-report queue `uci_report`. Yosys 0.69 synthesized it and nextpnr-ecp5 0.11.1 placed and routed it.
-`tb/unit/uci/ooc.sh` runs these commands from the checkout root (`SEED=n` picks the seed).
+`uci_demap`: the soft-bit pipeline `uci_soft_bits`, the two-EBR slot buffer `uci_buffer`, the
+report queue `uci_report`, and for CSI part 2 the size store `uci_size_store` and the request
+handling, copy and part 2 store of `uci_part2`. `tb/unit/uci/ooc.sh` runs `flow/ooc.sh` on these
+files (`SEED=n` picks the seed), that is Yosys 0.69 with `synth_ecp5 -nowidelut` and
+nextpnr-ecp5 0.11.1:
 
 ```
-yosys -p "read_slang -Irtl/common rtl/uci/uci_buffer.sv rtl/uci/uci_soft_bits.sv \
-  rtl/uci/uci_report.sv rtl/uci/uci_demap.sv --top uci_demap; \
-  synth_ecp5 -top uci_demap -json build/uci/ooc/uci_demap.json"
+yosys -p "read_slang -D SYNTHESIS --single-unit -Irtl/common <files> --top uci_demap; \
+  synth_ecp5 -nowidelut -top uci_demap -json uci_demap.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 150 --seed 1 \
-  --json build/uci/ooc/uci_demap.json --report build/uci/ooc/report.json
+  --json uci_demap.json --report report.json
 ```
+
+The runs below were made on the working tree of commit cf311b9 with the part 2 changes, and the
+figures before them come from the same commands on the unit as committed there.
 
 ## Result
 
-All three seeds meet 150 MHz on one netlist.
+All three seeds meet 150 MHz after the part 2 changes, with a margin of 0.2% to 3%.
 
-| Seed | LUT (TRELLIS_COMB) | FF | EBR | MULT18X18D | Fmax | At 150 MHz |
-|---|---|---|---|---|---|---|
-| 1 | 1,624 | 1,456 | 2 | 4 | 167.9 MHz | meets |
-| 2 | 1,624 | 1,456 | 2 | 4 | 177.4 MHz | meets |
-| 3 | 1,624 | 1,456 | 2 | 4 | 181.5 MHz | meets |
+| Unit | Seed | LUT4 + CCU2C | TRELLIS_COMB | FF | EBR | MULT18X18D | Fmax |
+|---|---|---|---|---|---|---|---|
+| before | 1 | 1,077 + 216 | 1,629 | 1,456 | 2 | 4 | 164.8 MHz |
+| before | 2 | | | | | | 172.2 MHz |
+| before | 3 | | | | | | 164.5 MHz |
+| after | 1 | 1,737 + 358 | 2,669 | 2,037 | 4 | 4 | 154.8 MHz |
+| after | 2 | | | | | | 150.3 MHz |
+| after | 3 | | | | | | 154.2 MHz |
 
 ```
-Info:               DP16KD:       2/    208     0%
-Info:           MULT18X18D:       4/    156     2%
-Info:           TRELLIS_FF:    1456/  83640     1%
-Info:         TRELLIS_COMB:    1624/  83640     1%
-Info: Max frequency for clock 'clk': 167.93 MHz (PASS at 150.00 MHz)
+Info:               DP16KD:       4/    208     1%
+Info:           TRELLIS_FF:    2037/  83640     2%
+Info:         TRELLIS_COMB:    2669/  83640     3%
+Info: Max frequency for clock 'clk': 150.33 MHz (PASS at 150.00 MHz)
 ```
 
-Yosys counts 1,072 LUT4 and 216 carry cells, which is 1,504 LUT4 against the budget of 1,500.
-TRELLIS_COMB adds the PFU multiplexers and route-through cells. Each EBR is used as a 512 x 36
-pseudo dual-port block with byte enables, and the four multipliers (x_i and x_q times the scale,
-two thresholds times the scale) have fabric registers on their inputs and outputs. Most of the
-flip-flops carry the slot context and the soft bytes down the seven-stage pipeline.
+The part 2 path costs about 660 LUT4, 140 carry cells and 580 flip-flops: the four per-size
+byte counters and their limit compares, the request checks with their 16-bit slot compares, the
+copy state machine with its counters, the part 2 header and the trace register (73 flip-flops).
+The unit is now at 2,450 LUT4 equivalents against the architecture's 1,500. The two new EBRs are
+the size store (4,096 x 4) and the part 2 store (1,024 x 18, true dual port).
 
-On seeds 1 and 2 the critical path runs from the registered claim through the queue control into
-the saturating gap counter of the report queue (5.95 ns and 5.64 ns). On seed 3 it is the threshold
-multiplier of the setup stage, from its input register to its output register.
+On seed 2 the worst path runs from the unregistered output of the part 2 store through the size
+selection into the register of four selected candidates (6.65 ns), and on seed 1 from the UCI
+buffer output through the lane selection into the copy's byte register.
 
 ## Fixes on the way
 
-Four runs failed before the figures above.
+Four runs on seed 1 failed or met with no margin before the figures above.
 
 | Run | Fmax | Critical path | Fix |
 |---|---|---|---|
-| first | 130.5 MHz | report queue: claim and take through the offered-report multiplexer into the gap count and the header byte register | report events registered once more on entry to the queue |
-| second | 116.4 MHz | queue scan for the report of a claimed buffer half, then the length adder | queue position of each half's report kept in registers, report length stored with the report, `report_ready` registered |
-| third | 142.2 MHz | rounding increment of a soft bit before its saturation compare | saturation read from the bits of the scaled distance, beside the increment (checked against the formula for every 21-bit input) |
-| fourth, seeds 1 to 3 | 161.9, 153.0, 146.3 MHz | region pointer multiplexer, add and bound compare into the pointer clock enables | bound compare replaced by the pointer's bit 11, a 2,048-soft-bit overrun left to a testbench assertion |
+| first | 105.4 MHz | part 2 store output through the size selection into the copy state and counters | size sets of four candidates registered before the copy decides on them, a down-counter for the last candidate |
+| second | 106.0 MHz | request slot through the 16-bit serial compares and the refusal order into the loads of the copy | request checks split over two cycles, comparisons registered first |
+| third | 148.4 MHz | HARQ-ACK, CSI part 1 and part 2 byte sums into the limit flag | room left by the UCI report formed once a slot, one compare per size |
+| fourth, seeds 1 to 3 | 151.4, 150.7, 139.1 MHz | claim event through the found half and the refusal order into the copy loads | a claim in the cycle of the decision cuts the copy a cycle later instead of entering the decision, served and limit flags registered with the comparisons |
 
 ## Not checked
 
-The output paths are not timed here. `report_byte` leaves the EBR output through the lane
-multiplexer with no register, because the host read port has a latency of one cycle, and
-`report_index` reaches the EBR address through a subtractor. Both paths must be read from the full
-image's report, with the host port registering `report_byte` at once. Hold was not examined.
+The output paths are not timed here. `report_byte` leaves the EBR outputs through the lane and
+offer multiplexers with no register, because the host read port has a latency of one cycle, and
+`report_index` reaches both EBR addresses through subtractors. Both paths must be read from the
+full image's report. The margin of seed 2 is 0.3 MHz, so the full image may need the part 2
+store's output register. Hold was not examined.
