@@ -30,10 +30,16 @@ case := short
 vectors := $(build)/vectors/$(case)
 plusargs :=
 run_timeout := 3600
+threads := 1
 rtl := $(wildcard $(root)/rtl/*/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(root)/rtl/*/*.sv))
-tb_sources := $(addprefix $(root)/tb/,tb_pkg.sv tb_fh_source.sv tb_dl_sink.sv tb_rgmii_phy.sv tb_scenario.sv tb_top.sv)
+tb_sources := $(addprefix $(root)/tb/,tb_pkg.sv tb_fh_source.sv tb_dl_sink.sv tb_rgmii_phy.sv tb_mdio_phy.sv \
+    tb_scenario.sv tb_top.sv)
+model_sources := $(wildcard $(root)/model/pusch/*.py)
 
-.PHONY: top full vectors
+# cases of make ci, each a few slots, run side by side on one build
+ci_cases := short stall lane_fault_boundary reset_core reset_rx0 reset_rx1 reset_tx reset_host_access reset_host_pll
+
+.PHONY: top full vectors ci-cases
 
 top: $(build)/top/$(case).pass
 full:
@@ -41,20 +47,28 @@ full:
 
 vectors: $(vectors)/plan.txt
 
-$(vectors)/case.json: $(root)/tests/cases/$(case).json $(wildcard $(root)/model/pusch/*.py)
-	cd $(root)/model && python3 -m pusch.vectors $< $(vectors)
+ci-cases: $(foreach name,$(ci_cases),$(build)/top/$(name).pass)
+	@for name in $(ci_cases); do tail -n 1 $(build)/top/$$name.log | sed "s/^tb_top:/$$name:/"; done
 
-$(vectors)/plan.txt: $(vectors)/case.json $(root)/tb/case_plan.py
-	python3 $(root)/tb/case_plan.py $< > $@
+$(build)/vectors/%/case.json: $(root)/tests/cases/%.json $(model_sources)
+	mkdir -p $(build)/vectors
+	cd $(root)/model && python3 -m pusch.vectors $< $(build)/vectors/$* > $(build)/vectors/$*.log 2>&1 \
+	    || (tail -n 20 $(build)/vectors/$*.log; false)
+
+$(build)/vectors/%/plan.txt: $(build)/vectors/%/case.json $(root)/tb/case_plan.py
+	PYTHONPATH=$(root)/model python3 $(root)/tb/case_plan.py $< $(root)/tests/cases/$*.json > $@
+
+.PRECIOUS: $(build)/vectors/%/case.json $(build)/vectors/%/plan.txt
 
 $(build)/top/obj/tb_top: $(rtl) $(models) $(tb_sources) $(root)/tb/tb_top_main.cpp $(root)/tb/verilator.vlt
 	mkdir -p $(build)/top
-	verilator --cc --exe --build --timing --assert -Wall -Wno-fatal -O3 -j 2 -MAKEFLAGS OPT_FAST=-O2 --top-module tb_top \
+	verilator --cc --exe --build --timing --assert -Wall -Wno-fatal -O3 --threads $(threads) -j 2 \
+	    -MAKEFLAGS OPT_FAST=-O2 --top-module tb_top \
 	    -I$(root)/rtl/common -Mdir $(build)/top/obj -o tb_top \
 	    $(root)/tb/verilator.vlt $(models) $(rtl) $(tb_sources) $(root)/tb/tb_top_main.cpp
 
-$(build)/top/$(case).pass: $(build)/top/obj/tb_top $(vectors)/plan.txt
-	timeout $(run_timeout) $< +vectors=$(vectors) $(plusargs) > $(build)/top/$(case).log 2>&1 \
-	    || (tail -n 40 $(build)/top/$(case).log; false)
-	tail -n 1 $(build)/top/$(case).log | grep -E '^tb_top: [0-9]+ passed, 0 failed$$'
+$(build)/top/%.pass: $(build)/top/obj/tb_top $(build)/vectors/%/plan.txt
+	timeout $(run_timeout) $< +vectors=$(build)/vectors/$* $(plusargs) > $(build)/top/$*.log 2>&1 \
+	    || (tail -n 40 $(build)/top/$*.log; false)
+	tail -n 1 $(build)/top/$*.log | grep -E '^tb_top: [0-9]+ passed, 0 failed$$'
 	touch $@

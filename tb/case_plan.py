@@ -1,16 +1,65 @@
 #!/usr/bin/env python3
 import json
 import sys
+from pathlib import Path
 
 RESETS = {"core_reset": "core", "rx_reset": "rx", "tx_reset": "tx", "host_reset": "host"}
 RELOCK_SLOTS = 10
 
+# what else than a CONTROL bit may reset each domain
+SOURCES = {"core_reset": ("control", "pin", "pll"), "rx_reset": ("control",), "tx_reset": ("control", "pll"),
+           "host_reset": ("control", "pll")}
+
+
+TRACE_WORDS = 4096
+
+
+def trace_words(description, fault):
+    """Words of a capture from symbol 0 of the fault's slot on, as the model gives them."""
+    import numpy as np
+
+    from pusch import fixed
+    from pusch.classify import ACK, CSI1, CSI2
+    from pusch.vectors import slot_stimulus
+
+    carrier, point, length = fault["carrier"], fault["point"], fault["length"]
+    drops = {(f["carrier"], f["slot"]) for f in description.get("faults", [])
+             if f["type"] in ("bad_crc", "no_descriptor")}
+    words = []
+    index = fault["slot"]
+    while len(words) < length:
+        if index >= description["slots"]:
+            sys.exit(f"case_plan.py: the trace of {length} words runs past the last slot")
+        if (carrier, index) in drops:
+            index += 1
+            continue
+        stimulus = slot_stimulus(description, carrier, index)
+        result = fixed.process_slot(stimulus["y"], stimulus["desc"], uci_scale=description.get("uci_scale", 32))
+        if point in (0, 1):
+            grid = stimulus["y"] if point == 0 else result.x
+            for symbol in range(14):
+                for k in range(768):
+                    i, q = (int(v) & 0xFFF for v in grid[symbol, k])
+                    words.append((k == 0) << 31 | symbol << 27 | int(result.classes[symbol, k]) << 24 | i << 12 | q)
+        else:
+            qm = result.qm
+            for symbol, k in zip(*np.nonzero(np.isin(result.classes, (ACK, CSI1, CSI2)))):
+                xi, xq = result.x[symbol, k, 0], result.x[symbol, k, 1]
+                distance = fixed.distances(np.array([xi]), np.array([xq]), qm).reshape(-1)
+                soft = [int(b) & 0xFF for b in fixed.sat(fixed.rshr(distance * result.debug["uci_scale"], 8), 127)]
+                soft += [0] * (-len(soft) % 4)
+                for w in range(0, len(soft), 4):
+                    words.append(soft[w] << 24 | soft[w + 1] << 16 | soft[w + 2] << 8 | soft[w + 3])
+        index += 1
+    return words[:length]
+
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: case_plan.py <case folder>/case.json")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: case_plan.py <case folder>/case.json [tests/cases/<case>.json]")
     with open(sys.argv[1]) as f:
         case = json.load(f)
+    description = json.loads(Path(sys.argv[2]).read_text()) if len(sys.argv) == 3 else None
 
     print(f"slots {case['slots']}")
     print(f"first_slot {case['first_slot']}")
@@ -21,11 +70,20 @@ def main():
         kind = fault["type"]
         if kind == "clock_cut":
             print(f"clock_cut {fault['pair']} {fault['slot']} {fault.get('symbol', 0)} {float(fault['duration_us'])}")
+            if fault.get("access", False):
+                print(f"event rx{fault['pair']}_access {fault['slot']} {fault.get('symbol', 0)} 0 0.0")
         elif kind == "lane_slip":
             print(f"lane_slip {fault['carrier']} {fault['slot']}")
         elif kind in RESETS:
             name = f"rx{fault['pair']}" if kind == "rx_reset" else RESETS[kind]
-            print(f"event {name} {fault['slot']} {fault.get('symbol', 0)} 0 0.0")
+            source = fault.get("source", "control")
+            if source not in SOURCES[kind]:
+                sys.exit(f"case_plan.py: {kind} has no source {source}")
+            if source != "control":
+                name = f"{name}_{source}"
+            elif kind == "host_reset" and fault.get("access", False):
+                name = "host_access"
+            print(f"event {name} {fault['slot']} {fault.get('symbol', 0)} 0 {float(fault.get('duration_us', 0.0))}")
         elif kind == "link_loss":
             print(f"event link_loss {fault['slot']} {fault.get('symbol', 0)} 0 {float(fault['duration_us'])}")
         elif kind == "stall":
@@ -35,8 +93,29 @@ def main():
             first = (case["first_slot"] + fault["slot"]) & 0xFFFF
             print(f"garble {fault['carrier']} {fault['slot']} {fault['symbol']} {fault['symbols']}")
             print(f"window {fault['carrier']} {first} {(first + RELOCK_SLOTS) & 0xFFFF} {first}")
+        elif kind == "register_write":
+            print(f"write {fault['slot']} {fault.get('symbol', 0)} {fault['address']} {fault['value']}")
+        elif kind in ("parser_cut", "host_tx_cut", "busy_tx"):
+            print(f"event {kind} {fault['slot']} {fault.get('symbol', 0)} 0 {float(fault.get('duration_us', 0.0))}")
+        elif kind == "slot_jump":
+            print(f"slot_jump {fault['pair']} {fault['slot']} {fault['delta']}")
+        elif kind == "register_map":
+            print("registers")
+        elif kind == "trace":
+            if description is None:
+                sys.exit("case_plan.py: a trace needs the case description")
+            length = fault["length"]
+            if not 1 <= length <= TRACE_WORDS:
+                sys.exit(f"case_plan.py: trace length {length}")
+            words = trace_words(description, fault)
+            (Path(sys.argv[1]).parent / "trace.txt").write_text("".join(f"{w:08x}\n" for w in words))
+            print(f"trace {fault['carrier']} {fault['point']} {fault['slot']} {length} {fault['at_slot']} "
+                  f"{fault.get('at_symbol', 0)}")
         elif kind not in ("bad_crc", "no_descriptor"):
             sys.exit(f"case_plan.py: fault type {kind} has no testbench support")
+
+    if case.get("part2_requests", 0):
+        print(f"part2 {case['part2_requests']}")
 
     # a window without a required drop names slot -1
     for window in case.get("windows", []):

@@ -1,9 +1,9 @@
 `timescale 1ps/1ps
 
-// Decoder-link receiver of one carrier. Each lane is sampled half a bit after
-// every edge of the pair's forwarded clock and finds its own frame start on
-// an idle byte and the first two sync bytes, so lane skew needs no training.
-// One idle byte is all that separates frames sent back to back.
+// Decoder-link receiver of one carrier. Each lane takes one bit at every edge
+// of the pair's forwarded clock and finds its own frame start on an idle byte
+// and the first two sync bytes, so lane skew needs no training. One idle byte
+// is all that separates frames sent back to back.
 module tb_dl_sink #(
     parameter int CARRIER = 0
 ) (
@@ -13,7 +13,10 @@ module tb_dl_sink #(
 
     import tb_pkg::*;
 
-    real sample_ps = 833.0;
+    // The clock is edge-aligned and the models have no output delay, so the bit
+    // launched with an edge is read in that edge's own time step. A delay (in ps)
+    // samples later instead, at the cost of a time step per edge.
+    real sample_ps = 0.0;
 
     initial void'($value$plusargs("dl_sample_ps=%f", sample_ps));
 
@@ -122,7 +125,8 @@ module tb_dl_sink #(
 
         @(dl_clk);
         clock_edge();
-        #(sample_ps);
+        if (sample_ps > 0.0)
+            #(sample_ps);
         sample = dl_data;
         for (int l = 0; l < 4; l++) begin
             history[l] = {history[l][30:0], sample[l]};

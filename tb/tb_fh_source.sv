@@ -26,6 +26,15 @@ module tb_fh_source #(
     int  whole [8];
     real fraction [8];
 
+    // Lanes are grouped by their fraction of a bit. A group without one follows
+    // its clock edge at once, and a delayed group wakes only when one of its
+    // lanes changes, because every distinct time step costs a full evaluation.
+    localparam int MAX_GROUPS = 8;
+
+    int  group_count = 0;
+    real group_fraction [MAX_GROUPS];
+    bit  [7:0] group_lanes [MAX_GROUPS];
+
     initial begin
         real skew_ps;
         real lane_skew [8];
@@ -56,6 +65,21 @@ module tb_fh_source #(
             lane_skew[l] = skew_ps + phase_ps;
             whole[l] = int'($floor(lane_skew[l] / FRONTHAUL_UNIT_PS));
             fraction[l] = lane_skew[l] - whole[l] * FRONTHAUL_UNIT_PS;
+            if (fraction[l] <= 0.5)
+                fraction[l] = 0.0;
+        end
+        for (int l = 0; l < 8; l++) begin
+            int g;
+
+            g = 0;
+            while (g < group_count && group_fraction[g] != fraction[l])
+                g++;
+            if (g == group_count) begin
+                group_fraction[g] = fraction[l];
+                group_lanes[g] = 8'h00;
+                group_count++;
+            end
+            group_lanes[g][l] = 1'b1;
         end
         $display("tb_top: pair %0d lane skew in ps %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f", PAIR,
                  lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3],
@@ -102,14 +126,36 @@ module tb_fh_source #(
         int     record_symbol;
 
         if (index < 0 || index >= slots)
-            return lead_frame(carrier, slot_number(index), symbol);
+            return lead_frame(carrier, wire_number(carrier, index), symbol);
         if (!read_record(files[carrier % 2], 1, slot, record_symbol, frame) ||
             slot != slot_number(index) || record_symbol != symbol) begin
             fail($sformatf("fronthaul vectors of carrier %0d out of step at slot %0d symbol %0d",
                            carrier, slot_number(index), symbol));
-            return lead_frame(carrier, slot_number(index), symbol);
+            return lead_frame(carrier, wire_number(carrier, index), symbol);
         end
+        if (jumped(carrier, index))
+            return renumbered(frame, wire_number(carrier, index));
         return frame;
+    endfunction
+
+    // lane-byte time of the next symbol start from lane-byte time j on
+    function automatic longint next_symbol_byte(input longint j, input bit byte_start);
+        longint position;
+        int     offset;
+        int     symbol;
+
+        position = j - longint'(train_slots) * LANE_BYTES_PER_SLOT;
+        if (position < 0)
+            return j + 1;
+        offset = int'(position % LANE_BYTES_PER_SLOT);
+        symbol = offset * 14 / LANE_BYTES_PER_SLOT;
+        if (symbol < 13 && offset >= symbol_start(symbol + 1))
+            symbol++;
+        if (byte_start && offset == symbol_start(symbol))
+            return j;
+        if (symbol == 13)
+            return j + (LANE_BYTES_PER_SLOT - offset);
+        return j + (symbol_start(symbol + 1) - offset);
     endfunction
 
     // lane bytes for lane-byte time j of carrier slot position
@@ -191,6 +237,8 @@ module tb_fh_source #(
         real         edge_ps;
         real         unit_ps;
         longint      count;
+        longint      bit_base;
+        longint      byte_jump;
         byte unsigned lane_byte [8];
 
         fh_clk = 1'b0;
@@ -201,6 +249,8 @@ module tb_fh_source #(
         edge_ps = start_ps;
         unit_ps = FRONTHAUL_UNIT_PS;
         count = 0;
+        bit_base = 0;
+        byte_jump = 0;
         forever begin
             if (count % 4096 == 0)
                 unit_ps = FRONTHAUL_UNIT_PS / (1.0 + 1.0e-6 * (pair_ppm[PAIR] +
@@ -214,12 +264,24 @@ module tb_fh_source #(
                 fh_clk = ~fh_clk;
             end
 
-            if (count % 8 == 0)
-                fetch(count / 8, lane_byte);
+            // An access after a pair reset starts the next symbol's frame on this
+            // edge, cutting the frame in progress. Later frames keep their spacing.
+            if (fh_restart[PAIR]) begin
+                fh_restart[PAIR] = 1'b0;
+                byte_jump = next_symbol_byte((count - bit_base) / 8 + byte_jump, (count - bit_base) % 8 == 0);
+                bit_base = count;
+                access_landed(DOMAIN_RX0 + PAIR, $realtime, 4.0 * unit_ps);
+            end
+
+            if ((count - bit_base) % 8 == 0)
+                fetch((count - bit_base) / 8 + byte_jump, lane_byte);
             for (int l = 0; l < 8; l++) begin
-                history[l] = {history[l][14:0], lane_byte[l][7 - count % 8]};
+                history[l] = {history[l][14:0], lane_byte[l][7 - (count - bit_base) % 8]};
                 next_bit[l] = history[l][whole[l]];
             end
+            for (int g = 0; g < group_count; g++)
+                if (group_fraction[g] == 0.0)
+                    fh_data = (fh_data & ~group_lanes[g]) | (next_bit & group_lanes[g]);
             -> edge_done;
 
             count++;
@@ -227,16 +289,20 @@ module tb_fh_source #(
         end
     end
 
-    // each lane follows its clock edge after its fraction of a bit
-    for (genvar l = 0; l < 8; l++) begin : g_lane
-        always begin
-            logic value;
+    for (genvar g = 0; g < MAX_GROUPS; g++) begin : g_group
+        initial begin
+            logic [7:0] value;
 
-            @(edge_done);
-            value = next_bit[l];
-            if (fraction[l] > 0.5)
-                #(fraction[l]);
-            fh_data[l] = value;
+            #1;
+            if (g < group_count && group_fraction[g] > 0.0)
+                forever begin
+                    @(edge_done);
+                    value = next_bit;
+                    if (((value ^ fh_data) & group_lanes[g]) != 8'h00) begin
+                        #(group_fraction[g]);
+                        fh_data = (fh_data & ~group_lanes[g]) | (value & group_lanes[g]);
+                    end
+                end
         end
     end
 

@@ -12,6 +12,7 @@ package tb_pkg;
     localparam real SLOT_PS = 125.0e6;
     localparam real REPORT_DEADLINE_PS = 250.0e6;
     localparam real DL_BREAK_PS = 5000.0;
+    localparam real CORE_PERIOD_PS = 1.0e6 / 112.5;
 
     // run settings
     string vectors = "";
@@ -66,6 +67,20 @@ package tb_pkg;
             $display("tb_top: further failures not shown");
     endfunction
 
+    // port guards: cycles seen in reset and transfers taken there, by kind of port
+    localparam int GUARD_FIFO = 0;
+    localparam int GUARD_MAC = 1;
+    localparam int GUARD_DESCRIPTOR = 2;
+    localparam int GUARD_KINDS = 3;
+
+    longint guard_cycles [GUARD_KINDS] = '{0, 0, 0};
+    int     guard_failures [GUARD_KINDS] = '{0, 0, 0};
+
+    function automatic void guard_fail(input int kind, input string what);
+        guard_failures[kind]++;
+        fail(what);
+    endfunction
+
     // slot arithmetic on 16-bit slot numbers
     function automatic int slot_number(input int index);
         return (first_slot + index) & 16'hffff;
@@ -77,6 +92,33 @@ package tb_pkg;
 
     function automatic bit in_case(input int number);
         return slot_index(number) < slots;
+    endfunction
+
+    // A radio unit restart: from slot index jump_index on, the carriers of
+    // jump_pair carry slot numbers moved by jump_delta on every link. Records
+    // keep the case's own numbers, and frames are mapped at the pins.
+    int jump_pair = -1;
+    int jump_index = 0;
+    int jump_delta = 0;
+
+    function automatic bit jumped(input int carrier, input int index);
+        return carrier / 2 == jump_pair && index >= jump_index;
+    endfunction
+
+    function automatic int wire_number(input int carrier, input int index);
+        return (first_slot + index + (jumped(carrier, index) ? jump_delta : 0)) & 16'hffff;
+    endfunction
+
+    // the case's number of a slot number seen at the pins
+    function automatic int case_number(input int carrier, input int number);
+        int index;
+
+        if (carrier / 2 != jump_pair)
+            return number;
+        index = (number - jump_delta - first_slot) & 16'hffff;
+        if (index >= jump_index && index < slots + 16)
+            return (number - jump_delta) & 16'hffff;
+        return number;
     endfunction
 
     // frame CRC, CRC-32 without reflection or final inversion
@@ -192,6 +234,210 @@ package tb_pkg;
             while (read_record(file, 0, slot, symbol, frame))
                 expected_report[c][slot] = frame;
             $fclose(file);
+
+            // part 2 reports in the order the carrier sends them, checked where the model wrote them
+            file = $fopen($sformatf("%s/p2_c%0d.txt", vectors, c), "r");
+            if (file == 0) begin
+                if (part2_requests > 0)
+                    fail($sformatf("the case has %0d part 2 requests and no file %s/p2_c%0d.txt", part2_requests,
+                                   vectors, c));
+                continue;
+            end
+            part2_checked = 1'b1;
+            while (read_record(file, 0, slot, symbol, frame)) begin
+                expected_part2[c].push_back(frame);
+                expected_part2_slot[c].push_back(slot);
+            end
+            $fclose(file);
+        end
+
+        // events of refused part 2 requests, in request order for each carrier
+        file = $fopen({vectors, "/events.txt"}, "r");
+        if (file == 0) begin
+            if (part2_requests > 0)
+                fail($sformatf("the case has %0d part 2 requests and no file %s/events.txt", part2_requests, vectors));
+        end else begin
+            int carrier;
+
+            events_checked = 1'b1;
+            while (read_record(file, 0, carrier, symbol, frame))
+                if (carrier < 0 || carrier >= CARRIERS)
+                    fail($sformatf("events.txt names carrier %0d", carrier));
+                else
+                    expected_events[carrier].push_back(frame);
+            $fclose(file);
+        end
+
+        for (int c = 0; c < CARRIERS; c++) begin
+            if (corrupt("part2") && expected_part2[c].size() > 0) begin
+                int last;
+
+                last = expected_part2[c][0].size() - 1;
+                expected_part2[c][0][last] = expected_part2[c][0][last] ^ 8'h01;
+                $display("tb_top: last byte of the first expected part 2 report of carrier %0d spoiled", c);
+                break;
+            end
+            if (corrupt("event") && expected_events[c].size() > 0) begin
+                expected_events[c][0][2] = expected_events[c][0][2] ^ 8'h01;
+                $display("tb_top: reason of the first expected event of carrier %0d spoiled", c);
+                break;
+            end
+        end
+    endfunction
+
+    // +corrupt=<record> spoils one expected record, to see its check fail
+    function automatic bit corrupt(input string what);
+        string text;
+
+        return $value$plusargs("corrupt=%s", text) && text == what;
+    endfunction
+
+    // part 2 reports and events
+    int     part2_requests = 0;
+    bit     part2_checked = 1'b0;
+    bit     events_checked = 1'b0;
+    frame_t expected_part2 [CARRIERS][$];
+    int     expected_part2_slot [CARRIERS][$];
+    frame_t expected_events [CARRIERS][$];
+    int     part2_seen = 0;
+    int     events_seen = 0;
+
+    // the body starts with the expected bytes and the rest is padding
+    function automatic bit body_matches(input frame_t got, input frame_t want);
+        if (got.size() < want.size())
+            return 1'b0;
+        for (int i = 0; i < got.size(); i++)
+            if (got[i] != ((i < want.size()) ? want[i] : 8'h00))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic void part2_received(input int carrier, input frame_t body);
+        part2_seen++;
+        if (!part2_checked) begin
+            fail($sformatf("carrier %0d part 2 report of slot %0d without expected reports", carrier, {body[0], body[1]}));
+        end else if (carrier >= CARRIERS || expected_part2[carrier].size() == 0) begin
+            fail($sformatf("carrier %0d sent an unexpected part 2 report: %s", carrier, to_hex(body, 16)));
+        end else if (body_matches(body, expected_part2[carrier][0])) begin
+            pass();
+            void'(expected_part2[carrier].pop_front());
+            void'(expected_part2_slot[carrier].pop_front());
+        end else begin
+            fail($sformatf("carrier %0d part 2 report differs from the model", carrier));
+            $display("tb_top:   got  %s", to_hex(body));
+            $display("tb_top:   want %s", to_hex(expected_part2[carrier][0]));
+            void'(expected_part2[carrier].pop_front());
+            void'(expected_part2_slot[carrier].pop_front());
+        end
+    endfunction
+
+    // an event that the model expects is checked, others fail unless a reset allows them
+    function automatic bit event_expected(input int carrier, input frame_t body);
+        events_seen++;
+        if (!events_checked || carrier >= CARRIERS || expected_events[carrier].size() == 0)
+            return 1'b0;
+        if (body_matches(body, expected_events[carrier][0])) begin
+            pass();
+        end else begin
+            fail($sformatf("carrier %0d event differs from the model", carrier));
+            $display("tb_top:   got  %s", to_hex(body, 16));
+            $display("tb_top:   want %s", to_hex(expected_events[carrier][0]));
+        end
+        void'(expected_events[carrier].pop_front());
+        return 1'b1;
+    endfunction
+
+    // trace capture of one carrier and point, from symbol 0 of a slot
+    int        trace_carrier = -1;
+    int        trace_point = 0;
+    int        trace_slot = 0;
+    int        trace_length = 0;
+    bit [31:0] expected_trace[$];
+    int        trace_words_seen = 0;
+    int        trace_frames_seen = 0;
+    bit        trace_last_seen = 1'b0;
+
+    function automatic void load_trace();
+        int        file;
+        string     line;
+        bit [31:0] word;
+
+        file = $fopen({vectors, "/trace.txt"}, "r");
+        if (file == 0) begin
+            fail($sformatf("no file %s/trace.txt for the trace", vectors));
+            return;
+        end
+        while ($fgets(line, file) > 0)
+            if ($sscanf(line, "%h", word) == 1)
+                expected_trace.push_back(word);
+        $fclose(file);
+        if (corrupt("trace") && expected_trace.size() > 100) begin
+            expected_trace[100] = expected_trace[100] ^ 32'h1;
+            $display("tb_top: expected trace word 100 spoiled");
+        end
+        if (expected_trace.size() != trace_length)
+            fail($sformatf("trace.txt holds %0d words for a capture of %0d", expected_trace.size(), trace_length));
+    endfunction
+
+    // frames in order, each with up to 256 words, the last one flagged
+    function automatic void trace_received(input int carrier, input frame_t frame, input frame_t body);
+        int index;
+        int total;
+        int count;
+        int wrong;
+
+        trace_frames_seen++;
+        if (trace_carrier < 0) begin
+            fail($sformatf("trace frame of carrier %0d without a capture", carrier));
+            return;
+        end
+        index = {body[2], body[3]};
+        total = {body[4], body[5]};
+        count = (total - index < 256) ? total - index : 256;
+        if (carrier != trace_carrier || {body[0], body[1]} != 0 || total != trace_length || body[6] != trace_point ||
+            index != trace_words_seen || body[7] != ((index + count == total) ? 8'h01 : 8'h00) || trace_last_seen) begin
+            fail($sformatf("trace frame header %s of carrier %0d, expected capture 0 at word %0d of %0d, point %0d",
+                           to_hex(body, 8), carrier, trace_words_seen, trace_length, trace_point));
+            return;
+        end
+        if (body.size() < 8 + 4 * count) begin
+            fail($sformatf("trace frame at word %0d carries %0d bytes for %0d words", index, body.size(), count));
+            return;
+        end
+        for (int i = 8 + 4 * count; i < body.size(); i++)
+            if (body[i] != 8'h00)
+                fail($sformatf("trace frame at word %0d has %0d bytes after its words", index, body.size() - 8 - 4 * count));
+        wrong = 0;
+        for (int w = 0; w < count; w++) begin
+            bit [31:0] word;
+
+            word = {body[8 + 4 * w], body[9 + 4 * w], body[10 + 4 * w], body[11 + 4 * w]};
+            if (index + w >= expected_trace.size() || word != expected_trace[index + w]) begin
+                if (wrong < 4)
+                    $display("tb_top: trace word %0d is %08x, the model gives %08x", index + w, word,
+                             (index + w < expected_trace.size()) ? expected_trace[index + w] : 0);
+                wrong++;
+            end
+        end
+        if (wrong == 0)
+            pass();
+        else
+            fail($sformatf("%0d of %0d trace words from word %0d differ from the model", wrong, count, index));
+        trace_words_seen += count;
+        trace_last_seen = body[7][0];
+    endfunction
+
+    function automatic void part2_final_checks();
+        if (trace_carrier >= 0 && (trace_words_seen != trace_length || !trace_last_seen))
+            fail($sformatf("%0d of %0d trace words received in %0d frames", trace_words_seen, trace_length,
+                           trace_frames_seen));
+        for (int c = 0; c < CARRIERS; c++) begin
+            if (expected_part2[c].size() > 0)
+                fail($sformatf("carrier %0d: %0d part 2 reports missing, the first of slot %0d", c,
+                               expected_part2[c].size(), expected_part2_slot[c][0]));
+            if (expected_events[c].size() > 0)
+                fail($sformatf("carrier %0d: %0d events missing, the first %s", c, expected_events[c].size(),
+                               to_hex(expected_events[c][0])));
         end
     endfunction
 
@@ -294,8 +540,16 @@ package tb_pkg;
     localparam int EVENT_TX_RESET = 3;
     localparam int EVENT_HOST_RESET = 4;
     localparam int EVENT_LINK_LOSS = 5;
+    localparam int EVENT_CORE_PIN = 6;
+    localparam int EVENT_CORE_PLL = 7;
+    localparam int EVENT_RX0_ACCESS = 8;
+    localparam int EVENT_RX1_ACCESS = 9;
+    localparam int EVENT_TX_PLL = 10;
+    localparam int EVENT_HOST_ACCESS = 11;
+    localparam int EVENT_HOST_PLL = 12;
 
     int  event_kind[$];
+    int  events_done = 0;
     int  event_slot[$];
     int  event_symbol[$];
     int  event_count[$];
@@ -309,9 +563,51 @@ package tb_pkg;
             "tx": return EVENT_TX_RESET;
             "host": return EVENT_HOST_RESET;
             "link_loss": return EVENT_LINK_LOSS;
+            "core_pin": return EVENT_CORE_PIN;
+            "core_pll": return EVENT_CORE_PLL;
+            "rx0_access": return EVENT_RX0_ACCESS;
+            "rx1_access": return EVENT_RX1_ACCESS;
+            "tx_pll": return EVENT_TX_PLL;
+            "host_access": return EVENT_HOST_ACCESS;
+            "host_pll": return EVENT_HOST_PLL;
+            "trace": return EVENT_TRACE;
+            "parser_cut": return EVENT_PARSER_CUT;
+            "host_tx_cut": return EVENT_HOST_TX_CUT;
+            "busy_tx": return EVENT_BUSY_TX;
             default: return -1;
         endcase
     endfunction
+
+    // register writes of the plan, as events with an address and data
+    localparam int EVENT_WRITE = 13;
+    localparam int EVENT_TRACE = 14;
+    localparam int EVENT_PARSER_CUT = 15;
+    localparam int EVENT_HOST_TX_CUT = 16;
+    localparam int EVENT_BUSY_TX = 17;
+
+    int        event_address[$];
+    bit [31:0] event_data[$];
+
+    function automatic void add_write_event(input int slot, input int symbol, input int address, input bit [31:0] data);
+        event_kind.push_back(EVENT_WRITE);
+        event_slot.push_back(slot);
+        event_symbol.push_back(symbol);
+        event_count.push_back(event_address.size());
+        event_duration_us.push_back(0.0);
+        event_address.push_back(address);
+        event_data.push_back(data);
+    endfunction
+
+    bit register_map_test = 1'b0;
+
+    // MDIO at the pins: frames after their preamble, start bits first
+    bit [31:0] mdio_frames[$];
+    bit [31:0] mdio_word = 32'h0;
+    int        mdio_bits = -1;
+    int        mdio_ones = 0;
+    real       mdc_last_rise_ps = -1.0;
+    real       mdc_shortest_ps = 1.0e12;
+    int        mdc_edges = 0;
 
     function automatic void add_event(input string name, input int slot, input int symbol, input int count,
                                       input real duration_us);
@@ -366,10 +662,62 @@ package tb_pkg;
                 add_allowance(ALLOW_RELOCK, c, slot, slot + 10, slot, REASON_3_4);
     endfunction
 
+    // Resets of one domain. An armed access is launched when the domain's own
+    // synchronized reset is seen to rise, so that its first beat reaches the
+    // port in the first cycle after the release.
+    localparam int DOMAIN_CORE = 0;
+    localparam int DOMAIN_RX0 = 1;
+    localparam int DOMAIN_RX1 = 2;
+    localparam int DOMAIN_TX = 3;
+    localparam int DOMAIN_HOST_RX = 4;
+    localparam int DOMAIN_HOST_TX = 5;
+    localparam int DOMAINS = 6;
+
+    bit  access_armed [DOMAINS];
+    real release_ps [DOMAINS];
+    int  releases_seen [DOMAINS];
+    int  accesses_launched [DOMAINS];
+    bit  pin_reset = 1'b0;
+    bit  fh_restart [2] = '{1'b0, 1'b0};
+
+    function automatic string domain_name(input int domain);
+        case (domain)
+            DOMAIN_CORE: return "core";
+            DOMAIN_RX0: return "rx pair 0";
+            DOMAIN_RX1: return "rx pair 1";
+            DOMAIN_TX: return "tx";
+            DOMAIN_HOST_RX: return "host_rx";
+            default: return "host_tx";
+        endcase
+    endfunction
+
+    // The first beat of an access must be taken by the port's first clock edge
+    // after the release: later than the release and at most one period after it.
+    function automatic void access_landed(input int domain, input real taken_ps, input real period_ps);
+        real after;
+
+        after = taken_ps - release_ps[domain];
+        accesses_launched[domain]++;
+        if (after > 0.0 && after <= period_ps + 1.0) begin
+            pass();
+            $display("tb_top: %s access taken %0.0f ps after the release, first cycle of %0.0f ps at %0t",
+                     domain_name(domain), after, period_ps, $time);
+        end else begin
+            fail($sformatf("%s access taken %0.0f ps after the release, outside the first cycle of %0.0f ps",
+                           domain_name(domain), after, period_ps));
+        end
+    endfunction
+
     // host frames queued ahead of the descriptors and the PHY's link state
     logic [8:0] urgent_bytes[$];
     bit         host_link_up = 1'b1;
     bit         host_reset_armed = 1'b0;
+    bit         host_line_hold = 1'b0;
+    bit         parser_cut_armed = 1'b0;
+    real        link_blip_at = -1.0;
+    bit         access_now = 1'b0;
+    int         access_domain = 0;
+    logic [8:0] access_bytes[$];
     real        host_cut_until = -1.0;
     real        event_frames_until = -1.0;
     int         host_frames_cut = 0;
@@ -401,13 +749,53 @@ package tb_pkg;
     endfunction
 
     // message to the image, the second header byte being the carrier or the entry count
+    bit [47:0] image_mac = 48'h0200_0000_0001;
+
     function automatic frame_t host_message(input byte unsigned kind, input byte unsigned second);
         frame_t frame;
 
-        frame = {8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02,
-                 8'h88, 8'hb5, kind, second, 8'h00, 8'h00};
+        frame = {};
+        for (int i = 5; i >= 0; i--)
+            frame.push_back(image_mac[8 * i +: 8]);
+        frame = {frame, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02, 8'h88, 8'hb5, kind, second, 8'h00, 8'h00};
         return frame;
     endfunction
+
+    // register messages with up to four entries, for the register scenarios
+    function automatic frame_t register_writes(input int address[$], input bit [31:0] value[$]);
+        frame_t frame;
+
+        frame = host_message(8'h02, 8'(address.size()));
+        foreach (address[i]) begin
+            frame.push_back(byte'(address[i] >> 8));
+            frame.push_back(byte'(address[i]));
+            frame.push_back(8'h00);
+            frame.push_back(8'h00);
+            for (int b = 3; b >= 0; b--)
+                frame.push_back(value[i][8 * b +: 8]);
+        end
+        return with_fcs(frame);
+    endfunction
+
+    function automatic frame_t register_reads(input int address[$]);
+        frame_t frame;
+
+        frame = host_message(8'h03, 8'(address.size()));
+        foreach (address[i]) begin
+            frame.push_back(byte'(address[i] >> 8));
+            frame.push_back(byte'(address[i]));
+            frame.push_back(8'h00);
+            frame.push_back(8'h00);
+        end
+        return with_fcs(frame);
+    endfunction
+
+    // the last register answer, for the scenario that waits for it
+    int        register_answers_seen = 0;
+    bit        register_test_running = 1'b0;
+    int        answer_address[$];
+    bit [31:0] answer_value[$];
+    bit [47:0] answer_destination;
 
     function automatic frame_t register_write(input int address, input bit [31:0] value);
         frame_t frame;
@@ -560,6 +948,23 @@ package tb_pkg;
         return 1'b1;
     endfunction
 
+    // a frame with another slot number and its CRC made again, when the CRC was good
+    function automatic frame_t renumbered(input frame_t frame, input int number);
+        frame_t    result;
+        bit [31:0] crc;
+
+        result = frame;
+        if (frame_crc(frame, 8, frame.size() - 5) !=
+            {frame[frame.size() - 4], frame[frame.size() - 3], frame[frame.size() - 2], frame[frame.size() - 1]})
+            return frame;
+        result[10] = byte'(number >> 8);
+        result[11] = byte'(number);
+        crc = frame_crc(result, 8, result.size() - 5);
+        for (int i = 0; i < 4; i++)
+            result[result.size() - 4 + i] = crc[31 - 8 * i -: 8];
+        return result;
+    endfunction
+
     function automatic void dl_frame_received(input int carrier, input frame_t frame);
         int        slot;
         int        symbol;
@@ -569,6 +974,8 @@ package tb_pkg;
         bit [31:0] crc;
 
         frames_seen++;
+        if (jump_pair >= 0 && case_number(carrier, {frame[10], frame[11]}) != {frame[10], frame[11]})
+            frame = renumbered(frame, case_number(carrier, {frame[10], frame[11]}));
         slot = {frame[10], frame[11]};
         symbol = frame[9];
         key = slot * 16 + symbol;
@@ -628,14 +1035,23 @@ package tb_pkg;
         end
     endfunction
 
+    // gap counts of every report received, for REPORT_GAPS
+    longint gap_sum = 0;
+    int     events_lost_expected = 0;
+
     // UCI report check, body from the slot number on
     int reports_ignored = 0;
+    int reports_received = 0;
 
     function automatic void report_received(input int carrier, input frame_t body);
         int  slot;
         real latency;
 
-        slot = {body[0], body[1]};
+        slot = case_number(carrier, {body[0], body[1]});
+        body[0] = byte'(slot >> 8);
+        body[1] = byte'(slot);
+        gap_sum += {body[4], body[5]};
+        reports_received++;
         if (seen_report[carrier].exists(slot)) begin
             fail($sformatf("carrier %0d report of slot %0d sent twice", carrier, slot));
             return;
@@ -697,6 +1113,7 @@ package tb_pkg;
                 fail($sformatf("carrier %0d: %0d expected frames missing", c, missing));
         end
         scenario_checks(last_index);
+        part2_final_checks();
     endfunction
 
     // every expected frame of the slot seen, a drop frame only where the model has one
@@ -731,6 +1148,21 @@ package tb_pkg;
             fail($sformatf("carrier %0d did not resume by slot %0d", carrier, slot_number(last + 1)));
     endfunction
 
+    // expected decoder-link frames missing in the tx reset windows of a carrier
+    function automatic int tx_frames_lost(input int carrier);
+        int lost;
+
+        lost = 0;
+        foreach (allow_kind[i])
+            if (allow_kind[i] == ALLOW_TX && allow_carrier[i] == carrier)
+                for (int j = allow_first[i]; j <= allow_last[i]; j++)
+                    for (int symbol = 0; symbol < 14; symbol++)
+                        if (expected_dl[carrier].exists(slot_number(j) * 16 + symbol) &&
+                            !seen_dl[carrier].exists(slot_number(j) * 16 + symbol))
+                            lost++;
+        return lost;
+    endfunction
+
     function automatic void scenario_checks(input int last_index);
         int lost;
 
@@ -753,6 +1185,8 @@ package tb_pkg;
                     pass();
             end
         end
+        if (events_done < event_kind.size())
+            fail($sformatf("%0d of %0d scenario events completed", events_done, event_kind.size()));
         if (answers_id < answers_expected)
             fail($sformatf("%0d of %0d register reads after a reset answered", answers_id, answers_expected));
         if (answers_straddling > 0)
@@ -806,6 +1240,23 @@ package tb_pkg;
                     void'($sscanf(line, "%s %s %d %d %d %f", key, name, a, b, c, r));
                     add_event(name, a, b, c, r);
                 end
+                "write": begin
+                    void'($sscanf(line, "%s %d %d %d %d", key, a, b, c, d));
+                    add_write_event(a, b, c, d);
+                end
+                "registers": register_map_test = 1'b1;
+                "slot_jump": begin
+                    void'($sscanf(line, "%s %d %d %d", key, jump_pair, jump_index, jump_delta));
+                    for (int k = 2 * jump_pair; k < 2 * jump_pair + 2; k++)
+                        add_allowance(ALLOW_RELOCK, k, jump_index - 1, jump_index + 10, NO_SLOT, 32'h3a);
+                end
+                "trace": begin
+                    void'($sscanf(line, "%s %d %d %d %d %d %d", key, trace_carrier, trace_point, trace_slot,
+                                  trace_length, a, b));
+                    add_event("trace", a, b, 0, 0.0);
+                    load_trace();
+                end
+                "part2": void'($sscanf(line, "%s %d", key, part2_requests));
                 "window": begin
                     void'($sscanf(line, "%s %d %d %d %d", key, a, b, c, d));
                     windows.push_back('{carrier: a, first: b, last: c, must_drop: d});

@@ -56,6 +56,10 @@ module tb_rgmii_phy (
     int         idle_count = 12;
     bit         link_state = 1'b1;
     bit         sending_urgent = 1'b0;
+    bit         sending_access = 1'b0;
+
+    // marks the point in the byte stream where the link status falls
+    localparam logic [8:0] LINK_BLIP = 9'h0ee;
 
     initial begin
         int released;
@@ -89,6 +93,43 @@ module tb_rgmii_phy (
                     void'(host_frames.pop_front());
                     frames_sent++;
                     continue;
+                end
+
+                // A long descriptor frame followed at once by a fall of the link status, so
+                // that host_rx is reset while the parser reads the frame.
+                if (parser_cut_armed && host_frames[0].frame[14] == 8'h01) begin
+                    frame_t stretched;
+
+                    stretched = padded(host_frames[0].frame, 400);
+                    for (int i = 0; i < 7; i++)
+                        line_bytes.push_back(9'h155);
+                    line_bytes.push_back(9'h1d5);
+                    foreach (stretched[i])
+                        line_bytes.push_back({1'b1, stretched[i]});
+                    line_bytes.push_back(LINK_BLIP);
+                    for (int i = 0; i < 11; i++)
+                        line_bytes.push_back(9'h0dd);
+                    descriptor_lost(stretched);
+                    parser_cut_armed = 1'b0;
+                    $display("tb_top: link status falls after a descriptor of slot %0d at %0t", host_frames[0].slot,
+                             $time);
+                    void'(host_frames.pop_front());
+                    frames_sent++;
+                    continue;
+                end
+
+                // descriptors follow a radio unit restart in their slot numbers
+                if (host_frames[0].frame[14] == 8'h01 && host_frames[0].frame.size() > 22 &&
+                    jumped(host_frames[0].frame[15] & 3, slot_index({host_frames[0].frame[20], host_frames[0].frame[21]}))) begin
+                    frame_t moved;
+                    int     number;
+
+                    number = wire_number(host_frames[0].frame[15] & 3,
+                                         slot_index({host_frames[0].frame[20], host_frames[0].frame[21]}));
+                    moved = host_frames[0].frame;
+                    moved[20] = byte'(number >> 8);
+                    moved[21] = byte'(number);
+                    host_frames[0].frame = padded(moved, moved.size());
                 end
 
                 for (int i = 0; i < 7; i++)
@@ -168,6 +209,9 @@ module tb_rgmii_phy (
         bit [31:0] value;
 
         register_answers++;
+        answer_address = {};
+        answer_value = {};
+        answer_destination = {frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]};
 
         // Without a valid entry count, an all-zero entry after the first is taken for padding.
         entries = frame[15];
@@ -180,6 +224,10 @@ module tb_rgmii_phy (
             value = {frame[i + 4], frame[i + 5], frame[i + 6], frame[i + 7]};
             if (i > 18 && address == 0 && value == 0)
                 break;
+            answer_address.push_back(address);
+            answer_value.push_back(value);
+            if (register_test_running)
+                continue;
             if (address == 16'h0000) begin
                 answers_id++;
                 if (value == 32'h50534348)
@@ -196,6 +244,7 @@ module tb_rgmii_phy (
                     fail($sformatf("carrier %0d crossing FIFO overflowed %0d times", (address - 16'h12c) / 64, value));
             end
         end
+        register_answers_seen++;
     endfunction
 
     // receive pins, one nibble every half period
@@ -221,14 +270,36 @@ module tb_rgmii_phy (
                         flush_line();
                     $display("tb_top: host link %s at %0t", link_state ? "up" : "down", $time);
                 end
+
+                // an access after a reset starts on the first edge after the release
+                if (access_now) begin
+                    access_now = 1'b0;
+                    if (current[8])
+                        fail($sformatf("host line busy when the %s access was due", domain_name(access_domain)));
+                    sending_access = 1'b1;
+                    access_landed(access_domain, $realtime + ((access_domain == DOMAIN_HOST_RX) ? clock_delay_ps : 0.0),
+                                  (access_domain == DOMAIN_HOST_RX) ? 2.0 * half_ps : CORE_PERIOD_PS);
+                end
+                if (sending_access && access_bytes.size() == 0)
+                    sending_access = 1'b0;
+
                 if (idle_count >= 12)
                     sending_urgent = urgent_bytes.size() > 0;
-                if (!link_state)
+                if (sending_access)
+                    current = access_bytes.pop_front();
+                else if (!link_state)
                     current = 9'h0cc;
                 else if (sending_urgent)
                     current = (urgent_bytes.size() > 0) ? urgent_bytes.pop_front() : 9'h0dd;
+                else if (host_line_hold && idle_count >= 12)
+                    current = 9'h0dd;
                 else
                     current = (line_bytes.size() > 0) ? line_bytes.pop_front() : 9'h0dd;
+                if (current == LINK_BLIP) begin
+                    current = 9'h0dd;
+                    host_link_up = 1'b0;
+                    link_blip_at = $realtime;
+                end
                 idle_count = current[8] ? 0 : idle_count + 1;
                 rxd = current[3:0];
             end else begin
@@ -343,16 +414,30 @@ module tb_rgmii_phy (
             end
             8'h83:
                 register_answer(frame);
-            8'h30:
-                if ($realtime <= event_frames_until)
-                    $display("tb_top: event frame from the image during a reset, code %0d carrier %0d reason %0d",
-                             frame[18], frame[19], frame[20]);
-                else
-                    fail($sformatf("event frame from the image, code %0d carrier %0d reason %0d",
-                                   frame[18], frame[19], frame[20]));
+            8'h12, 8'h30, 8'h20: begin
+                frame_t body;
+
+                for (int i = 18; i < frame.size() - 4; i++)
+                    body.push_back(frame[i]);
+                if (frame[14] == 8'h12)
+                    part2_received(frame[15], body);
+                else if (frame[14] == 8'h20)
+                    trace_received(frame[15], frame, body);
+                else if (!event_expected(frame[19], body))
+                    unexpected_event(frame);
+            end
             default:
                 $display("tb_top: host frame of type %02x at %0t", frame[14], $time);
         endcase
+    endfunction
+
+    function automatic void unexpected_event(input frame_t frame);
+        if ($realtime <= event_frames_until || (jump_pair >= 0 && frame[19] / 2 == jump_pair))
+            $display("tb_top: event frame from the image during a reset, code %0d carrier %0d reason %0d",
+                     frame[18], frame[19], frame[20]);
+        else
+            fail($sformatf("event frame from the image, code %0d carrier %0d reason %0d", frame[18], frame[19],
+                           frame[20]));
     endfunction
 
 endmodule

@@ -47,8 +47,10 @@ module tb_scenario;
         end
 
         // events run one after the other, in plan order
-        for (int i = 0; i < event_kind.size(); i++)
+        for (int i = 0; i < event_kind.size(); i++) begin
             run_event(i);
+            events_done++;
+        end
     end
 
     task automatic run_event(input int e);
@@ -59,27 +61,606 @@ module tb_scenario;
         symbol = event_symbol[e];
         wait (fh_index > slot || (fh_index == slot && fh_symbol >= symbol));
         case (event_kind[e])
-            EVENT_CORE_RESET: core_reset(slot, symbol);
+            EVENT_CORE_RESET: core_reset(slot, symbol, "control", 0.0);
+            EVENT_CORE_PIN: core_reset(slot, symbol, "pin", event_duration_us[e]);
+            EVENT_CORE_PLL: core_reset(slot, symbol, "pll", event_duration_us[e]);
             EVENT_RX0_RESET: rx_reset(0, slot, symbol);
             EVENT_RX1_RESET: rx_reset(1, slot, symbol);
-            EVENT_TX_RESET: tx_reset(slot, symbol);
+            EVENT_RX0_ACCESS: arm(DOMAIN_RX0);
+            EVENT_RX1_ACCESS: arm(DOMAIN_RX1);
+            EVENT_TX_RESET: tx_reset(slot, symbol, 1'b0, 0.0);
+            EVENT_TX_PLL: tx_reset(slot, symbol, 1'b1, event_duration_us[e]);
             EVENT_HOST_RESET: host_reset(slot, symbol);
+            EVENT_HOST_ACCESS: host_access_reset(slot, symbol);
+            EVENT_HOST_PLL: host_pll(slot, symbol, event_duration_us[e]);
             EVENT_LINK_LOSS: link_loss(slot, symbol, event_duration_us[e]);
+            EVENT_TRACE: trace_capture();
+            EVENT_PARSER_CUT: parser_cut(slot, symbol);
+            EVENT_HOST_TX_CUT: host_tx_cut(slot, symbol, event_duration_us[e]);
+            EVENT_BUSY_TX: busy_tx(slot, symbol);
+            EVENT_WRITE: begin
+                $display("tb_top: register %03x written with %08x in slot %0d symbol %0d at %0t",
+                         event_address[event_count[e]], event_data[event_count[e]], slot_number(slot), symbol, $time);
+                host_send(register_write(event_address[event_count[e]], event_data[event_count[e]]));
+            end
             default: fail($sformatf("scenario %0d has no task", event_kind[e]));
         endcase
     endtask
 
-    // The frame written behind the reset is still arriving when the reset lands, so it
-    // must go unanswered, and a read sent afterwards must be answered.
-    task automatic core_reset(input int slot, input int symbol);
-        $display("tb_top: core soft reset in slot %0d symbol %0d at %0t", slot_number(slot), symbol, $time);
+    localparam bit [31:0] ALL = 32'hffff_ffff;
+
+    // register map at the top level, before the fronthaul carries slots
+    initial begin
+        #(11.0e6);
+        if (register_map_test)
+            register_map();
+    end
+
+    // reads of up to four registers in one frame, waiting for the answer
+    task automatic read_registers(input int address[$], output bit [31:0] value[$], output bit answered);
+        int seen;
+
+        seen = register_answers_seen;
+        host_send(register_reads(address));
+        for (int t = 0; t < 500 && register_answers_seen == seen; t++)
+            #(100_000);
+        answered = register_answers_seen != seen;
+        value = answer_value;
+        if (answered) begin
+            bit agree;
+
+            agree = answer_address.size() == address.size();
+            foreach (address[i])
+                agree = agree && i < answer_address.size() && answer_address[i] == address[i];
+            if (!agree)
+                fail($sformatf("register answer names other addresses than its read of %03x", address[0]));
+        end
+    endtask
+
+    // every address of the list read and checked under its mask
+    task automatic check_registers(input string what, input int address[$], input bit [31:0] mask[$],
+                                   input bit [31:0] want[$]);
+        for (int first = 0; first < address.size(); first += 4) begin
+            int        group[$];
+            bit [31:0] value[$];
+            bit        answered;
+
+            for (int i = first; i < first + 4 && i < address.size(); i++)
+                group.push_back(address[i]);
+            read_registers(group, value, answered);
+            if (!answered) begin
+                fail($sformatf("%s: no answer to the read of %p", what, group));
+                continue;
+            end
+            foreach (group[i])
+                if (i >= value.size())
+                    fail($sformatf("%s: %03x missing from the answer", what, group[i]));
+                else if ((value[i] & mask[first + i]) == (want[first + i] & mask[first + i]))
+                    pass();
+                else
+                    fail($sformatf("%s: %03x reads %08x, expected %08x under mask %08x", what, group[i], value[i],
+                                   want[first + i], mask[first + i]));
+        end
+    endtask
+
+    // Register map of the specification: reset values, what each writable
+    // register keeps, read-only and unmapped addresses that ignore writes, and
+    // the MAC addresses taking effect with the next frame.
+    task automatic register_map();
+        int        address[$];
+        bit [31:0] mask[$];
+        bit [31:0] want[$];
+        bit [31:0] ones[$];
+        bit [31:0] value[$];
+        bit        answered;
+        int        ignored_before;
+
+        $display("tb_top: register map test at %0t", $time);
+        register_test_running = 1'b1;
+        host_line_hold = 1'b1;
+
+        // reset values; STATUS shows the three PLLs locked, the host link up and
+        // no PHY interrupt, and the counters are 0 before any frame
+        address = {'h000, 'h004, 'h008, 'h00c, 'h010, 'h014, 'h018, 'h01c, 'h020, 'h024, 'h028, 'h02c, 'h030,
+                   'h034, 'h038, 'h03c, 'h040, 'h044, 'h048, 'h0fc, 'h200, 'hfffc};
+        mask = {ALL, ALL, ALL, 32'hffff_f0cf, ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL,
+                ALL, ALL, ALL, 32'he000_0000, ALL, ALL, ALL, ALL, ALL};
+        want = {32'h5053_4348, 32'h0001_0000, 0, 32'h0000_1007, 32'h20, 32'h1, 32'h0200, ALL, 32'hffff, 0, 0, 0, 0,
+                32'h1000, 0, 0, 0, 0, 0, 0, 0, 0};
+        if (corrupt("register"))
+            want[4] = 32'h21;
+        for (int c = 0; c < CARRIERS; c++)
+            for (int offset = 0; offset < 64; offset += 4) begin
+                address.push_back('h100 + 64 * c + offset);
+                mask.push_back((offset == 'h28) ? 32'hffff_fff0 : ALL);
+                want.push_back(0);
+            end
+        check_registers("reset value", address, mask, want);
+
+        // address bits 1 and 0 are ignored in the carrier blocks
+        check_registers("carrier block byte address", {'h103, 'h16d, 'h1b2, 'h1fe}, {ALL, ALL, 32'hffff_fff0, ALL},
+                        {0, 0, 0, 0});
+
+        // all ones written everywhere but CONTROL, MDIO_COMMAND and the trace enable
+        address = {'h000, 'h004, 'h00c, 'h010, 'h014, 'h018, 'h01c, 'h020, 'h024, 'h028, 'h02c, 'h030, 'h034,
+                   'h038, 'h040, 'h044, 'h048, 'h104, 'h1bc, 'h200};
+        ones = {};
+        foreach (address[i])
+            ones.push_back((address[i] == 'h024) ? 32'hffff_fffe : ALL);
+        for (int first = 0; first < address.size(); first += 4) begin
+            int        group[$];
+            bit [31:0] data[$];
+
+            for (int i = first; i < first + 4 && i < address.size(); i++) begin
+                group.push_back(address[i]);
+                data.push_back(ones[i]);
+            end
+            host_send(register_writes(group, data));
+
+            // the image answers the broadcast address as well as its own
+            if (address[first] == 'h014)
+                image_mac = 48'hffff_ffff_ffff;
+        end
+        mask = {ALL, ALL, 32'hffff_f0cf, ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL,
+                ALL, 32'he000_0000, ALL, ALL, ALL, ALL, ALL};
+        want = {32'h5053_4348, 32'h0001_0000, 32'h0000_1007, 32'hff, ALL, 32'hffff, ALL, 32'hffff, 32'hffff_1330, 0,
+                0, 0, 32'h1fff, 0, 0, 0, 0, 0, 0, 0};
+        check_registers("written with ones", address, mask, want);
+
+        // the image keeps the new MAC address and ignores frames to the old one
+        ignored_before = -1;
+        read_registers({'h030}, value, answered);
+        if (answered)
+            ignored_before = value[0];
+        image_mac = 48'h0200_0000_0001;
+        read_registers({'h000}, value, answered);
+        if (answered)
+            fail("a frame to the old MAC address was answered after MAC_ADDRESS changed");
+        else
+            pass();
+        image_mac = 48'hffff_ffff_ffff;
+        read_registers({'h030}, value, answered);
+        if (answered && ignored_before >= 0 && value[0] == ignored_before + 1)
+            pass();
+        else
+            fail($sformatf("HOST_FRAMES_IGNORED %0d after %0d, one frame to the old address expected",
+                           answered ? value[0] : -1, ignored_before));
+        if (answered && answer_destination == 48'hffff_ffff_ffff)
+            pass();
+        else
+            fail($sformatf("register answer sent to %012x, not to HOST_MAC", answer_destination));
+
+        // reset values back, and the answers go to the new host address
+        host_send(register_writes({'h010, 'h014, 'h018, 'h024}, {32'h20, 32'h1, 32'h0200, 0}));
+        image_mac = 48'h0200_0000_0001;
+        host_send(register_writes({'h01c, 'h020, 'h034}, {32'h0c0d_0e0f, 32'h0a0b, 32'h1000}));
+        read_registers({'h01c, 'h020}, value, answered);
+        if (answered && answer_destination == 48'h0a0b_0c0d_0e0f)
+            pass();
+        else
+            fail($sformatf("register answer sent to %012x after HOST_MAC was written", answer_destination));
+        host_send(register_writes({'h01c, 'h020}, {ALL, 32'hffff}));
+        check_registers("restored", {'h010, 'h014, 'h018, 'h01c, 'h020, 'h024, 'h034},
+                        {ALL, ALL, ALL, ALL, ALL, ALL, ALL}, {32'h20, 32'h1, 32'h0200, ALL, 32'hffff, 0, 32'h1000});
+
+        mdio_test();
+        host_line_hold = 1'b0;
+        register_test_running = 1'b0;
+        $display("tb_top: register map test done at %0t", $time);
+    endtask
+
+    // A capture armed through TRACE_LENGTH and TRACE_CONTROL, and TRACE_STATUS
+    // read until it is done, so that some reads fall inside the capture.
+    task automatic trace_capture();
+        bit [31:0] value[$];
+        bit        answered;
+        int        during;
+        int        state;
+
+        $display("tb_top: trace of carrier %0d point %0d from slot %0d, %0d words, armed at %0t", trace_carrier,
+                 trace_point, slot_number(trace_slot), trace_length, $time);
+        host_send(register_writes({'h034, 'h024}, {32'(trace_length), 32'h1 | (trace_carrier << 4) |
+                                   (trace_point << 8) | (1 << 12) | (slot_number(trace_slot) << 16)}));
+        during = 0;
+        state = 0;
+        for (int t = 0; t < 2000 && state != 4; t++) begin
+            read_registers({'h038, 'h024}, value, answered);
+            if (!answered || value.size() < 2) begin
+                fail("no answer to a read of TRACE_STATUS");
+                break;
+            end
+            if (value[0][2:0] < state && !(state == 4))
+                fail($sformatf("TRACE_STATUS went from state %0d back to %0d", state, value[0][2:0]));
+            state = value[0][2:0];
+            if (state == 2 && value[0][28:16] > 0 && value[0][28:16] < trace_length)
+                during++;
+            if (value[1] != (32'h1 | (trace_carrier << 4) | (trace_point << 8) | (1 << 12) |
+                             (slot_number(trace_slot) << 16)))
+                fail($sformatf("TRACE_CONTROL reads %08x during the capture", value[1]));
+            #(5.0e6);
+        end
+        if (state == 4 && value[0][28:16] == trace_length)
+            pass();
+        else
+            fail($sformatf("TRACE_STATUS %08x at the end of the capture", value[0]));
+        if (during > 0)
+            pass();
+        else
+            fail("no register read answered while the capture was running");
+        $display("tb_top: %0d register reads answered during the capture, done at %0t", during, $time);
+    endtask
+
+    // Loss counters at the end of a run. REPORT_GAPS adds the gap counts of the
+    // reports sent, which equal those received unless a host frame was cut on the
+    // wire, EVENTS_LOST counts the events the scenarios made the image drop, and
+    // DL_FRAMES_LOST counts the decoder-link frames lost to tx resets, less those
+    // already in the crossing FIFO or on the lanes (two frames and the one sent).
+    task automatic loss_counters();
+        bit [31:0] value[$];
+        bit        answered;
+        int        lost [CARRIERS];
+
+        register_test_running = 1'b1;
+        read_registers({'h028, 'h044}, value, answered);
+        if (!answered || value.size() < 2) begin
+            fail("no answer to the read of REPORT_GAPS and EVENTS_LOST");
+        end else begin
+            if (value[0] == gap_sum || (host_frames_cut > 0 && value[0] >= gap_sum))
+                pass();
+            else
+                fail($sformatf("REPORT_GAPS %0d, the reports received carried %0d, %0d host frames cut", value[0],
+                               gap_sum, host_frames_cut));
+            if (value[1] == events_lost_expected)
+                pass();
+            else
+                fail($sformatf("EVENTS_LOST %0d, expected %0d", value[1], events_lost_expected));
+            $display("tb_top: REPORT_GAPS %0d against %0d carried, EVENTS_LOST %0d", value[0], gap_sum, value[1]);
+        end
+
+        for (int c = 0; c < CARRIERS; c++)
+            lost[c] = tx_frames_lost(c);
+        read_registers({'h134, 'h174, 'h1b4, 'h1f4}, value, answered);
+        if (!answered || value.size() < 4) begin
+            fail("no answer to the read of DL_FRAMES_LOST");
+        end else begin
+            for (int c = 0; c < CARRIERS; c++)
+                if (value[c] <= lost[c] && lost[c] - value[c] <= 3)
+                    pass();
+                else
+                    fail($sformatf("carrier %0d DL_FRAMES_LOST %0d for %0d frames lost to tx resets", c, value[c],
+                                   lost[c]));
+            $display("tb_top: DL_FRAMES_LOST %0d %0d %0d %0d for %0d %0d %0d %0d frames lost", value[0], value[1],
+                     value[2], value[3], lost[0], lost[1], lost[2], lost[3]);
+        end
+        register_test_running = 1'b0;
+    endtask
+
+    // host_rx reset by a fall of the link status while the parser reads a long
+    // descriptor frame. The frame is lost whole, the register read on the first
+    // host_rx edge after the release is answered, and no register changed.
+    task automatic parser_cut(input int slot, input int symbol);
+        bit [31:0] value[$];
+        bit        answered;
+
+        $display("tb_top: parser cut armed in slot %0d symbol %0d at %0t", slot_number(slot), symbol, $time);
+        for (int c = 0; c < CARRIERS; c++)
+            add_allowance(ALLOW_HOST, c, slot - 1, slot + 1, NO_SLOT, 0);
+        host_cut_until = $realtime + 150.0e6;
+        answers_expected++;
+        arm_host(DOMAIN_HOST_RX, register_read(16'h0000, 64));
+        parser_cut_armed = 1'b1;
+        wait (!parser_cut_armed);
+        wait (link_blip_at >= 0.0);
+        #(200_000);
+        host_link_up = 1'b1;
+        while (access_armed[DOMAIN_HOST_RX] || access_now || access_bytes.size() > 0)
+            #(100_000);
+        #(5.0e6);
+        register_test_running = 1'b1;
+        read_registers({'h010, 'h014, 'h01c, 'h024}, value, answered);
+        register_test_running = 1'b0;
+        if (answered && value.size() == 4 && value[0] == 32'h20 && value[1] == 32'h1 && value[2] == 32'hffff_ffff &&
+            value[3] == 0)
+            pass();
+        else
+            fail("registers changed by a frame cut in the parser");
+    endtask
+
+    // host_tx reset by a host PLL unlock while a UCI report that carries a gap
+    // count is written into the transmit FIFO. The report is sent again whole,
+    // and its gap count is added to REPORT_GAPS once (checked at the end).
+    task automatic host_tx_cut(input int slot, input int symbol, input real duration_us);
+
+        $display("tb_top: host_tx cut armed in slot %0d symbol %0d at %0t", slot_number(slot), symbol, $time);
+        wait_report_write(1'b1);
+        $display("tb_top: host PLL unlock while a report with a gap count is written at %0t", $time);
+        for (int c = 0; c < CARRIERS; c++)
+            add_allowance(ALLOW_HOST, c, slot - 1, slot + 1, NO_SLOT, 0);
+        host_cut_until = $realtime + 30.0e6;
+        arm(DOMAIN_HOST_TX);
+        pll_unlock(2, duration_us);
+    endtask
+
+    // until a UCI report is being written into the transmit FIFO, from its
+    // message type byte; bit 8 of a FIFO byte marks the last of a frame
+    task automatic wait_report_write(input bit with_gap);
+        int index;
+        bit report;
+        bit gap;
+
+        index = 0;
+        report = 1'b0;
+        gap = 1'b0;
+        forever begin
+            @(negedge dut.core_clk);
+            if (dut.u_host_port.tx_wr_en) begin
+                if (index == 14)
+                    report = dut.u_host_port.tx_wr_data[7:0] == 8'h10;
+                if (index == 22 || index == 23)
+                    gap = gap || dut.u_host_port.tx_wr_data[7:0] != 8'h00;
+                if (report && ((!with_gap && index == 14) || (gap && index == 23)))
+                    break;
+                index = dut.u_host_port.tx_wr_data[8] ? 0 : index + 1;
+            end
+        end
+    endtask
+
+    // Frames that meet a register answer waiting behind UCI reports: a second
+    // read is skipped and counted, while a register write and two descriptors
+    // are taken. The second reject finds the first event waiting and is lost.
+    task automatic busy_tx(input int slot, input int symbol);
+        bit [31:0] value[$];
+        bit        answered;
+        bit [31:0] ignored;
+        bit [31:0] rejected;
+        int        number;
+
+        register_test_running = 1'b1;
+        read_registers({'h030, 'h120}, value, answered);
+        register_test_running = 1'b0;
+        ignored = answered ? value[0] : 0;
+        rejected = answered ? value[1] : 0;
+        wait_report_write(1'b0);
+        number = slot_number(slot + 3);
+        $display("tb_top: frames behind a waiting register answer from %0t", $time);
+        answers_expected++;
+        host_send(register_read(16'h0000, 64));
+        host_send(register_read(16'h0004, 64));
+        host_send(register_write(16'h0034, 32'h123));
+        host_send(bad_descriptor(0, number));
+        host_send(bad_descriptor(0, number));
+        events_checked = 1'b1;
+        expected_events[0].push_back({8'h01, 8'h00, 8'h08, 8'h00, 8'(number >> 8), 8'(number)});
+        events_lost_expected++;
+        #(60.0e6);
+        register_test_running = 1'b1;
+        read_registers({'h030, 'h120, 'h034}, value, answered);
+        register_test_running = 1'b0;
+        if (!answered || value.size() < 3)
+            fail("no answer to the reads after the waiting register answer");
+        else begin
+            expect_value("HOST_FRAMES_IGNORED after a read behind a waiting answer", value[0] - ignored, 1);
+            expect_value("DESC_REJECTED of carrier 0 after two bad descriptors", value[1] - rejected, 2);
+            expect_value("TRACE_LENGTH written behind a waiting answer", value[2], 'h123);
+        end
+        host_send(register_write(16'h0034, 32'h1000));
+    endtask
+
+    // a descriptor for carrier 0 whose W0 names carrier 1, rejected with reason 8
+    function automatic frame_t bad_descriptor(input int carrier, input int number);
+        frame_t    frame;
+        bit [31:0] words [7];
+
+        words = '{32'h4000_0000 | number, 32'h0e00_1000, 0, 0, 0, 0, 0};
+        frame = host_message(8'h01, 8'(carrier));
+        foreach (words[i])
+            for (int b = 3; b >= 0; b--)
+                frame.push_back(words[i][8 * b +: 8]);
+        return with_fcs(frame);
+    endfunction
+
+    // MDIO_COMMAND and MDIO_STATUS with the PHY model on mdc and mdio
+    function automatic bit [31:0] mdio_command(input bit write, input int phy, input int register, input int data);
+        return {5'h0, write, 5'(phy), 5'(register), 16'(data)};
+    endfunction
+
+    task automatic mdio_status(output bit [31:0] status);
+        bit [31:0] value[$];
+        bit        answered;
+
+        read_registers({'h040}, value, answered);
+        status = answered ? value[0] : 32'hdead_dead;
+        if (!answered)
+            fail("no answer to the read of MDIO_STATUS");
+    endtask
+
+    task automatic mdio_wait(output bit [31:0] status);
+        status = 32'h8000_0000;
+        for (int t = 0; t < 40 && status[31]; t++)
+            mdio_status(status);
+        if (status[31])
+            fail("MDIO_STATUS busy after 40 reads");
+    endtask
+
+    task automatic mdio_test();
+        bit [31:0] status;
+        int        written;
+        int        read;
+        int        other;
+
+        written = tb_top.mdio_phy.frames_written;
+        read = tb_top.mdio_phy.frames_read;
+        other = tb_top.mdio_phy.frames_other;
+        mdio_frames = {};
+
+        // a write, and a read started while it runs, which is ignored
+        host_send(register_writes({'h03c}, {mdio_command(1'b1, 1, 4, 'ha5c3)}));
+        mdio_status(status);
+        expect_bits("MDIO_STATUS after a write command", status, 32'h8000_0000, 32'h8000_0000);
+        host_send(register_writes({'h03c}, {mdio_command(1'b0, 1, 2, 0)}));
+        mdio_status(status);
+        expect_bits("MDIO_STATUS after a command while busy", status, 32'ha000_0000, 32'ha000_0000);
+        mdio_wait(status);
+        expect_bits("MDIO_STATUS after the write", status, 32'he000_0000, 32'h2000_0000);
+        expect_value("PHY register 4 after the write", tb_top.mdio_phy.registers[4], 'ha5c3);
+
+        // reads of the written register and of an identifier register, the ignored flag cleared
+        host_send(register_writes({'h03c}, {mdio_command(1'b0, 1, 4, 0)}));
+        mdio_status(status);
+        expect_bits("MDIO_STATUS when the next command starts", status, 32'ha000_0000, 32'h8000_0000);
+        mdio_wait(status);
+        expect_bits("MDIO_STATUS after reading register 4", status, 32'he000_ffff, 32'h0000_a5c3);
+        host_send(register_writes({'h03c}, {mdio_command(1'b0, 1, 2, 0)}));
+        mdio_wait(status);
+        expect_bits("MDIO_STATUS after reading register 2", status, 32'he000_ffff,
+                    {16'h0, 3'b101, 5'd1, 3'b010, 5'd2});
+
+        // nobody answers at address 7, so the turnaround stays high
+        host_send(register_writes({'h03c}, {mdio_command(1'b0, 7, 2, 0)}));
+        mdio_wait(status);
+        expect_bits("MDIO_STATUS after reading an absent PHY", status, 32'h4000_0000, 32'h4000_0000);
+
+        expect_value("frames written to the PHY", tb_top.mdio_phy.frames_written - written, 1);
+        expect_value("frames read from the PHY", tb_top.mdio_phy.frames_read - read, 2);
+        expect_value("frames to another PHY address", tb_top.mdio_phy.frames_other - other, 1);
+        expect_value("MDIO frames with a timing error", tb_top.mdio_phy.timing_errors, 0);
+        expect_value("malformed MDIO frames", tb_top.mdio_phy.malformed, 0);
+        expect_value("MDIO frames on the pins", mdio_frames.size(), 4);
+        if (mdio_frames.size() > 0)
+            expect_value("first MDIO frame on the pins", mdio_frames[0], {2'b01, 2'b01, 5'd1, 5'd4, 2'b10, 16'ha5c3});
+        if (mdc_shortest_ps < 400_000.0 || mdc_edges == 0)
+            fail($sformatf("MDC period %0.1f ns over %0d edges, the PHY allows 400 ns", mdc_shortest_ps / 1000.0, mdc_edges));
+        else
+            pass();
+        $display("tb_top: MDC shortest period %0.1f ns over %0d rising edges", mdc_shortest_ps / 1000.0, mdc_edges);
+        #(2.0e6);
+        if (tb_top.mdc)
+            fail("MDC high with no transaction");
+    endtask
+
+    function automatic void expect_bits(input string what, input bit [31:0] value, input bit [31:0] mask,
+                                        input bit [31:0] want);
+        if ((value & mask) == want)
+            pass();
+        else
+            fail($sformatf("%s reads %08x, expected %08x under mask %08x", what, value, want, mask));
+    endfunction
+
+    function automatic void expect_value(input string what, input longint value, input longint want);
+        if (value == want)
+            pass();
+        else
+            fail($sformatf("%s: %0h, expected %0h", what, value, want));
+    endfunction
+
+    // releases of each domain's synchronized reset
+    function automatic void released(input int domain);
+        release_ps[domain] = $realtime;
+        releases_seen[domain]++;
+        if (!access_armed[domain])
+            return;
+
+        // +corrupt=access moves the release a cycle early, so the access misses its first cycle
+        if (corrupt("access"))
+            release_ps[domain] = $realtime - ((domain == DOMAIN_RX0 || domain == DOMAIN_RX1) ? 6667.0 : 8889.0);
+        access_armed[domain] = 1'b0;
+        case (domain)
+            DOMAIN_CORE, DOMAIN_HOST_RX: begin
+                access_domain = domain;
+                access_now = 1'b1;
+            end
+            DOMAIN_RX0, DOMAIN_RX1: fh_restart[domain - DOMAIN_RX0] = 1'b1;
+            default: watch_first_cycle(domain);
+        endcase
+    endfunction
+
+    always @(posedge dut.host_core_rst_n) released(DOMAIN_CORE);
+    always @(posedge dut.pair_rx_rst_n[0]) released(DOMAIN_RX0);
+    always @(posedge dut.pair_rx_rst_n[1]) released(DOMAIN_RX1);
+    always @(posedge dut.tx_rst_n) released(DOMAIN_TX);
+    always @(posedge dut.host_rx_rst_n) released(DOMAIN_HOST_RX);
+    always @(posedge dut.host_tx_rst_n) released(DOMAIN_HOST_TX);
+
+    // The image drives the decoder link and the RGMII transmit pins itself, so
+    // the first cycle after their release is checked to carry no frame: no
+    // decoder-link clock break and TX_EN low.
+    bit first_cycle_due [DOMAINS];
+
+    function automatic void watch_first_cycle(input int domain);
+        first_cycle_due[domain] = 1'b1;
+    endfunction
+
+    always @(posedge dut.host_tx_clk)
+        if (first_cycle_due[DOMAIN_HOST_TX]) begin
+            first_cycle_due[DOMAIN_HOST_TX] = 1'b0;
+            access_landed(DOMAIN_HOST_TX, $realtime, 8000.0);
+            if (tb_top.rgmii_tx_ctl)
+                fail("host_tx sends a frame in the first cycle after its release");
+        end
+
+    always @(posedge dut.tx_sclk)
+        if (first_cycle_due[DOMAIN_TX]) begin
+            first_cycle_due[DOMAIN_TX] = 1'b0;
+            access_landed(DOMAIN_TX, $realtime, 1.0e6 / 150.0);
+        end
+
+    task automatic arm(input int domain);
+        access_armed[domain] = 1'b1;
+        $display("tb_top: %s access armed at %0t", domain_name(domain), $time);
+    endtask
+
+    // an access frame goes out on the first host_rx edge after the release
+    task automatic arm_host(input int domain, input frame_t frame);
+        access_bytes = {};
+        for (int i = 0; i < 7; i++)
+            access_bytes.push_back(9'h155);
+        access_bytes.push_back(9'h1d5);
+        foreach (frame[i])
+            access_bytes.push_back({1'b1, frame[i]});
+        for (int i = 0; i < 12; i++)
+            access_bytes.push_back(9'h0dd);
+        arm(domain);
+    endtask
+
+    // PLL unlock, the model's lock output held low
+    task automatic pll_unlock(input int which, input real duration_us);
+        case (which)
+            0: force dut.u_clock_gen.core_pll.locked = 1'b0;
+            1: force dut.u_clock_gen.tx_pll.locked = 1'b0;
+            default: force dut.u_clock_gen.host_pll.locked = 1'b0;
+        endcase
+        #(duration_us * 1.0e6);
+        case (which)
+            0: release dut.u_clock_gen.core_pll.locked;
+            1: release dut.u_clock_gen.tx_pll.locked;
+            default: release dut.u_clock_gen.host_pll.locked;
+        endcase
+    endtask
+
+    // A core reset from the register, the pin or the PLL. The access at the core
+    // release is a register read that reaches the pins while host_rx is still held,
+    // so it must go unanswered, and a read sent later must be answered.
+    task automatic core_reset(input int slot, input int symbol, input string source, input real duration_us);
+        $display("tb_top: core reset by %s in slot %0d symbol %0d at %0t", source, slot_number(slot), symbol, $time);
         for (int c = 0; c < CARRIERS; c++)
             add_allowance(ALLOW_CORE, c, slot - 1, slot + 10, NO_SLOT, 32'h1a);
-        dl_break_until = $realtime + 30.0e6;
-        host_cut_until = $realtime + 30.0e6;
+        dl_break_until = $realtime + 30.0e6 + duration_us * 1.0e6;
+        host_cut_until = $realtime + 30.0e6 + duration_us * 1.0e6;
         event_frames_until = $realtime + 11 * SLOT_PS;
-        host_send(register_write(16'h0008, 32'h1));
-        host_send(register_read(16'h0004, 400));
+        host_line_hold = 1'b1;
+        arm_host(DOMAIN_CORE, register_read(16'h0004, 64));
+        case (source)
+            "pin": begin
+                pin_reset = 1'b1;
+                #(duration_us * 1.0e6);
+                pin_reset = 1'b0;
+            end
+            "pll": pll_unlock(0, duration_us);
+            default: host_send(register_write(16'h0008, 32'h1));
+        endcase
+        while (access_armed[DOMAIN_CORE] || access_now || access_bytes.size() > 0)
+            #(100_000);
+        host_line_hold = 1'b0;
         #(10.0e6);
         answers_expected++;
         host_send(register_read(16'h0000, 64));
@@ -89,24 +670,30 @@ module tb_scenario;
         $display("tb_top: rx pair %0d reset in slot %0d symbol %0d at %0t", pair, slot_number(slot), symbol, $time);
         for (int c = 2 * pair; c < 2 * pair + 2; c++)
             add_allowance(ALLOW_RELOCK, c, slot, slot + 10, slot, REASON_3_4);
+        arm(DOMAIN_RX0 + pair);
         host_send(register_write(16'h0008, 32'h2 << pair));
     endtask
 
     // Timed from a frame start on carrier 0, so the reset lands in the middle of a
     // decoder-link frame on the pins and of the one being built behind it.
-    task automatic tx_reset(input int slot, input int symbol);
+    task automatic tx_reset(input int slot, input int symbol, input bit by_pll, input real duration_us);
         int starts;
         int cuts;
 
         starts = dl_frame_starts[0];
         wait (dl_frame_starts[0] != starts);
         #(tx_reset_delay_us * 1.0e6);
-        $display("tb_top: tx reset in slot %0d symbol %0d at %0t", slot_number(slot), symbol, $time);
+        $display("tb_top: tx reset by %s in slot %0d symbol %0d at %0t", by_pll ? "PLL unlock" : "control",
+                 slot_number(slot), symbol, $time);
         for (int c = 0; c < CARRIERS; c++)
             add_allowance(ALLOW_TX, c, slot - 2, slot - 1, NO_SLOT, 0);
         cuts = dl_cuts;
-        dl_break_until = $realtime + 20.0e6;
-        host_send(register_write(16'h0008, 32'h8));
+        dl_break_until = $realtime + 20.0e6 + duration_us * 1.0e6;
+        arm(DOMAIN_TX);
+        if (by_pll)
+            pll_unlock(1, duration_us);
+        else
+            host_send(register_write(16'h0008, 32'h8));
         #(20.0e6);
         if (dl_cuts == cuts)
             fail($sformatf("tx reset in slot %0d cut no decoder-link frame", slot_number(slot)));
@@ -122,6 +709,37 @@ module tb_scenario;
         for (int c = 0; c < CARRIERS; c++)
             add_allowance(ALLOW_HOST, c, slot - 2, slot, NO_SLOT, 0);
         host_cut_until = $realtime + 30.0e6;
+        #(10.0e6);
+        answers_expected++;
+        host_send(register_read(16'h0000, 64));
+    endtask
+
+    // CONTROL bit 4 in mid-traffic, and a register read on the first host_rx edge
+    // after the release, which must be answered.
+    task automatic host_access_reset(input int slot, input int symbol);
+        $display("tb_top: host reset in slot %0d symbol %0d at %0t", slot_number(slot), symbol, $time);
+        for (int c = 0; c < CARRIERS; c++)
+            add_allowance(ALLOW_HOST, c, slot - 2, slot + 1, NO_SLOT, 0);
+        host_cut_until = $realtime + 30.0e6;
+        host_line_hold = 1'b1;
+        answers_expected++;
+        arm_host(DOMAIN_HOST_RX, register_read(16'h0000, 64));
+        arm(DOMAIN_HOST_TX);
+        host_send(register_write(16'h0008, 32'h10));
+        while (access_armed[DOMAIN_HOST_RX] || access_now || access_bytes.size() > 0)
+            #(100_000);
+        host_line_hold = 1'b0;
+    endtask
+
+    // host PLL unlock resets host_tx alone
+    task automatic host_pll(input int slot, input int symbol, input real duration_us);
+        $display("tb_top: host PLL unlock in slot %0d symbol %0d for %0.1f us at %0t", slot_number(slot), symbol,
+                 duration_us, $time);
+        for (int c = 0; c < CARRIERS; c++)
+            add_allowance(ALLOW_HOST, c, slot - 2, slot + 1 + int'($ceil(duration_us * 1.0e6 / SLOT_PS)), NO_SLOT, 0);
+        host_cut_until = $realtime + 30.0e6 + duration_us * 1.0e6;
+        arm(DOMAIN_HOST_TX);
+        pll_unlock(2, duration_us);
         #(10.0e6);
         answers_expected++;
         host_send(register_read(16'h0000, 64));

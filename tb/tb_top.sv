@@ -77,7 +77,7 @@ module tb_top;
 
     // board oscillator and reset
     logic ref_clk = 1'b0;
-    logic reset_n = 1'b0;
+    logic reset_n;
 
     initial begin
         real half_ps;
@@ -90,10 +90,14 @@ module tb_top;
         end
     end
 
+    logic power_on = 1'b0;
+
     initial begin
         #(1_000_000);
-        reset_n = 1'b1;
+        power_on = 1'b1;
     end
+
+    assign reset_n = power_on && !pin_reset;
 
     // device
     wire        phy_reset_n;
@@ -134,7 +138,53 @@ module tb_top;
         .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd)
     );
 
+    tb_mdio_phy mdio_phy (.mdc, .mdio);
+
     tb_scenario scenario ();
+
+    // MDIO frames and MDC periods at the pins
+    always @(posedge mdc) begin
+        logic sample;
+
+        sample = (mdio !== 1'b0);
+        if (mdc_last_rise_ps >= 0.0 && $realtime - mdc_last_rise_ps < 1.0e6) begin
+            if ($realtime - mdc_last_rise_ps < mdc_shortest_ps)
+                mdc_shortest_ps = $realtime - mdc_last_rise_ps;
+        end
+        mdc_last_rise_ps = $realtime;
+        mdc_edges++;
+        if (mdio_bits < 0) begin
+            if (sample) begin
+                mdio_ones++;
+            end else begin
+                if (mdio_ones >= 32) begin
+                    mdio_bits = 1;
+                    mdio_word = 32'h0;
+                end
+                mdio_ones = 0;
+            end
+        end else begin
+            mdio_word = {mdio_word[30:0], sample};
+            mdio_bits++;
+            if (mdio_bits == 32) begin
+                mdio_frames.push_back(mdio_word);
+                mdio_bits = -1;
+            end
+        end
+    end
+
+    // The slot ring's descriptor intake holds desc_ready low while its carrier is
+    // in reset, and no descriptor word is handed over on the way to it.
+    for (genvar c = 0; c < 4; c++) begin : g_descriptor_guard
+        always @(posedge dut.core_clk)
+            if (!dut.g_carrier[c].carrier_rst_n) begin
+                guard_cycles[GUARD_DESCRIPTOR]++;
+                if (dut.g_carrier[c].ring_desc_ready)
+                    guard_fail(GUARD_DESCRIPTOR, $sformatf("carrier %0d ring desc_ready high in reset", c));
+                if (dut.desc_valid[c] && dut.desc_ready[c])
+                    guard_fail(GUARD_DESCRIPTOR, $sformatf("carrier %0d descriptor word taken in reset", c));
+            end
+    end
 
     // led[1] shows every carrier locked
     always @(led[1])
@@ -153,12 +203,14 @@ module tb_top;
                 #(SLOT_PS);
                 $display("tb_top: %0.0f us, %0d frames, %0d passed, %0d failed", $realtime / 1.0e6,
                          frames_seen, passed, failed);
+                $fflush;
             end
 
             // overflow counters read over the host link
             if (!loopback) begin
                 phy.read_overflow_counters();
                 #(20_000_000);
+                scenario.loss_counters();
                 if (phy.register_answers == 0)
                     fail("no answer to the register read");
             end
@@ -185,22 +237,121 @@ module tb_top;
         end
         if (frames_seen == 0)
             fail("no decoder-link frame seen");
+        $display("tb_top: port guards, %0d fifo, %0d mac and %0d descriptor port cycles in reset, %0d transfers taken",
+                 guard_cycles[GUARD_FIFO], guard_cycles[GUARD_MAC], guard_cycles[GUARD_DESCRIPTOR],
+                 guard_failures[GUARD_FIFO] + guard_failures[GUARD_MAC] + guard_failures[GUARD_DESCRIPTOR]);
         assertion_errors = tb_assertion_errors();
         if (assertion_errors > 0)
             $display("tb_top: FAIL %0d assertion failures in the design", assertion_errors);
         $display("tb_top: %0d frames, %0d ignored, %0d allowed drops, %0d reports ignored, %0d host frames sent",
                  frames_seen, dl_ignored, dl_allowed_drops, reports_ignored, phy.frames_sent);
-        $display("tb_top: %0d passed, %0d failed", passed, failed + assertion_errors);
         finished = 1;
         tb_set_result(failed + assertion_errors);
+        $display("tb_top: %0d passed, %0d failed", passed, failed + assertion_errors);
     endtask
+
+    // a run stopped early with +stop_us, to time the testbench, fails
+    initial begin
+        real stop_us;
+
+        if ($value$plusargs("stop_us=%f", stop_us)) begin
+            #(stop_us * 1.0e6);
+            $finish;
+        end
+    end
 
     // the harness ends the run once the result is set
     final
         if (!finished) begin
             $display("tb_top: ended before the end of the run");
-            $display("tb_top: %0d passed, %0d failed", passed, failed + 1);
             tb_set_result(failed + 1);
+            $display("tb_top: %0d passed, %0d failed", passed, failed + 1);
         end
 
 endmodule
+
+// No port takes a transfer while the logic behind it is in reset. Each check
+// counts the port cycles it saw in reset, so that a run shows it was exercised.
+module tb_fifo_guard (
+    input logic wr_clk,
+    input logic wr_rst_n,
+    input logic wr_en,
+    input logic wr_full,
+    input logic rd_clk,
+    input logic rd_rst_n,
+    input logic rd_en,
+    input logic rd_empty
+);
+
+    import tb_pkg::*;
+
+    always @(posedge wr_clk)
+        if (!wr_rst_n || !rd_rst_n) begin
+            guard_cycles[GUARD_FIFO]++;
+            if (wr_en && !wr_full)
+                guard_fail(GUARD_FIFO, $sformatf("%m write accepted in reset"));
+        end
+
+    always @(posedge rd_clk)
+        if (!wr_rst_n || !rd_rst_n) begin
+            guard_cycles[GUARD_FIFO]++;
+            if (rd_en && !rd_empty)
+                guard_fail(GUARD_FIFO, $sformatf("%m read accepted in reset"));
+        end
+
+endmodule
+
+module tb_frame_fifo_guard (
+    input logic wr_clk,
+    input logic wr_rst_n,
+    input logic wr_en,
+    input logic wr_resetting,
+    input logic rd_clk,
+    input logic rd_rst_n,
+    input logic rd_en,
+    input logic rd_empty
+);
+
+    import tb_pkg::*;
+
+    // the frame fifo drops writes while its write side is in reset, so only the
+    // read side has a handshake to check
+    always @(posedge wr_clk)
+        if (!wr_rst_n || !rd_rst_n) begin
+            guard_cycles[GUARD_FIFO]++;
+            if (wr_en && !wr_resetting)
+                guard_fail(GUARD_FIFO, $sformatf("%m write taken in reset"));
+        end
+
+    always @(posedge rd_clk)
+        if (!wr_rst_n || !rd_rst_n) begin
+            guard_cycles[GUARD_FIFO]++;
+            if (rd_en && !rd_empty)
+                guard_fail(GUARD_FIFO, $sformatf("%m read accepted in reset"));
+        end
+
+endmodule
+
+module tb_mac_guard (
+    input logic clk,
+    input logic rst_n,
+    input logic taken
+);
+
+    import tb_pkg::*;
+
+    always @(posedge clk)
+        if (!rst_n) begin
+            guard_cycles[GUARD_MAC]++;
+            if (taken)
+                guard_fail(GUARD_MAC, $sformatf("%m moved a byte in reset"));
+        end
+
+endmodule
+
+bind async_fifo tb_fifo_guard guard (
+    .wr_clk, .wr_rst_n, .wr_en, .wr_full, .rd_clk, .rd_rst_n, .rd_en, .rd_empty);
+bind frame_fifo tb_frame_fifo_guard guard (
+    .wr_clk, .wr_rst_n, .wr_en, .wr_resetting, .rd_clk, .rd_rst_n, .rd_en, .rd_empty);
+bind mac_rx tb_mac_guard guard (.clk, .rst_n, .taken(fifo_wr_en));
+bind mac_tx tb_mac_guard guard (.clk, .rst_n, .taken(tx_en || fifo_rd_en));

@@ -2,40 +2,120 @@
 
 Each case is `make -C tb top case=NAME`, with the vectors written by the
 model from `tests/cases/NAME.json`. The testbench checks every decoder-link
-frame and UCI report against the model, the order of frames, drop frames
-byte for byte with their allowed reasons, that every carrier resumes whole
-slots after its fault, and the RTL assertions. Only the short case runs in
-CI. The cases were first run at commit fb4afef with the testbench of that
-day; those that failed then were run again after the fix.
+frame, UCI report, part 2 report and event against the model, the order of
+frames, drop frames byte for byte with their allowed reasons, that every
+carrier resumes whole slots after its fault, the RTL assertions, and at the
+end of every run REPORT_GAPS, EVENTS_LOST and DL_FRAMES_LOST against what
+it saw. `make ci` runs the cases of `ci_cases` in `tb/Makefile` side by
+side on one build (`make -C tb ci-cases -j4`).
 
-| Case | What happens | fb4afef | Later run |
+## Resets of one domain
+
+Each reset is taken alone in mid-traffic. The testbench watches the
+domain's own synchronized reset in the design and launches the access on
+the port's first clock edge after the release, and it fails the run unless
+the first beat is taken within that cycle. Bound checkers on every crossing
+FIFO and both MACs, and a check of the slot ring's descriptor ready, count
+the port cycles spent in reset and fail on any transfer taken there.
+
+| Domain | Reset by | Access in the first cycle | Case |
 |---|---|---|---|
-| short | six slots, bad CRC, missing descriptor, tx reset mid-frame | 358 passed, 0 failed | 358 passed, 0 failed at a5af557 (CI) |
-| reset_tx | two host-requested tx resets | 512 passed, 0 failed | |
-| reset_rx | pair 0 reset, then pair 1 | 1052 passed, 0 failed | |
-| clock_cut_12 | forwarded clock 0 cut in symbol 12 for 100 us | 1014 passed, 0 failed | |
-| clock_cut_13 | the same in symbol 13 | 1014 passed, 0 failed | |
-| lane_fault_boundary | bad CRCs on symbols 13 and 0 | 989 passed, 0 failed | |
-| stall | the radio unit sends idle only for 3 and 1 symbols | 1014 passed, 0 failed | |
-| reset_core | core soft reset in mid-traffic | 864 passed, 2 failed | 866 passed, 0 failed at d7945b8 |
-| reset_host | host soft reset during a descriptor | 501 passed, 2 failed | 503 passed, 0 failed at a5af557 |
-| link_loss | RGMII in-band link down for 20 us | 459 passed, 2 failed | 461 passed, 0 failed at a5af557 |
-| host_down | RGMII link down for 1,250 us | 415 passed, 6 failed | 417 passed, 4 failed at a5af557 |
+| core | CONTROL bit 0, reset_n pin, core PLL unlock | register read at the RGMII pins, which must go unanswered because host_rx is still held, then a read that must be answered | reset_core, reset_core_pin, reset_core_pll |
+| rx pair p | CONTROL bit 1 + p, loss of forwarded clock | the radio unit starts its next frame on the first edge after the release | reset_rx0, reset_rx1, reset_rx0_clock |
+| tx | CONTROL bit 3, transmit PLL unlock | the image drives the port; the first tx_sclk cycle is checked, and later frames whole | reset_tx, reset_tx_pll |
+| host_rx and host_tx | CONTROL bit 4 | register read on the first host_rx edge, answered | reset_host_access |
+| host_tx alone | host PLL unlock | TX_EN low in the first host_tx cycle, a read answered later | reset_host_pll |
 
-The two failures of reset_core, reset_host and link_loss were one design
-fault: a register read took its data one cycle early, so each entry of an
-answer carried the value of the previous read, and after a reset the ID
-read 0. It was fixed in d7945b8.
+PLL unlock holds the model's lock output low by a force from the
+testbench, so the models in `sim/` are unchanged.
 
-host_down still fails at a5af557, on its four gap checks alone: the first UCI report after the link returns has
-no gap flag and a gap count of 0, although eleven reports were lost while
-the link was down. The host domains are reset once when the link falls,
-and the reports of the outage drain to the PHY and are lost uncounted
-(review table, row 28). The decoder link stayed bit-exact on all four
-carriers, and the ten slots without a descriptor each left as a reason-1
-drop frame. The fix (the transmit side holds back UCI reports while the
-link is down, so that the UCI units discard them whole and count the gap)
-is not made yet.
+## Results
 
-Not run: the 250 us clock cut of `clock_cut.json` (40 slots), the lane
-fault of `lane_fault.json` and the 200-slot `full.json`.
+Runs of the working tree, not committed, on a machine shared with other
+jobs. "a9cc0ff" is the RTL of that commit with the new testbench, "live"
+the RTL of the uncommitted working tree at 20:36 or 20:49 UTC. The nine CI
+cases on a9cc0ff took 13 min 15 s with `-j4` (33 min of CPU).
+
+| Case | What happens | RTL | Result |
+|---|---|---|---|
+| short | six slots, bad CRC, missing descriptor, tx reset mid-frame | a9cc0ff | 359 passed, 0 failed |
+| stall | the radio unit sends idle only for 3 and 1 symbols | a9cc0ff | 1014 passed, 0 failed |
+| lane_fault_boundary | bad CRCs on symbols 13 and 0 | a9cc0ff | 989 passed, 0 failed |
+| reset_core | core soft reset, first-cycle access | a9cc0ff | 867 passed, 0 failed |
+| reset_rx0 | pair 0 reset, frame on the first edge | a9cc0ff | 849 passed, 0 failed |
+| reset_rx1 | pair 1 reset, frame on the first edge | a9cc0ff | 849 passed, 0 failed |
+| reset_tx | two tx resets | a9cc0ff | 515 passed, 0 failed |
+| reset_host_access | host reset, read on the first host_rx edge | a9cc0ff | 519 passed, 0 failed |
+| reset_host_pll | host PLL unlock, host_tx alone | a9cc0ff | 518 passed, 0 failed |
+
+These nine ran with the testbench before the end-of-run loss counters and
+the scenario completion check were added. reset_core_pin and the
+ci-cases target on the live RTL were not run.
+
+| Case | What happens | RTL | Result |
+|---|---|---|---|
+| reset_core_pll | core PLL unlock for 5 us | live | 809 passed, 0 failed |
+| reset_tx_pll | transmit PLL unlock for 3 us | live | 521 passed, 0 failed |
+| reset_rx0_clock | forwarded clock 0 cut for 20 us, frame on the first edge | live | 919 passed, 0 failed |
+| short | as above | live | 365 passed, 0 failed |
+| registers | every register read, written and read back, MAC addresses, MDIO | live | 403 passed, 0 failed |
+| part2 | 13 part 2 requests | live | 437 passed, 6 failed |
+| trace_received | carrier 1, point 0, 4,096 words from slot 5102 | live | 348 passed, 0 failed |
+| trace_equalized | carrier 2, point 1, 1,000 words | live | 336 passed, 0 failed |
+| trace_soft_bits | carrier 0, point 2, 400 words over two slots | live | 398 passed, 0 failed |
+| parser_cut | link status falls while the parser reads a descriptor | live | 341 passed, 0 failed |
+| busy_tx | read, read, write and two bad descriptors behind a waiting answer | live | 463 passed, 0 failed |
+| host_tx_cut | link down 700 us, then host PLL unlock while a report is written | live | 436 passed, 4 failed |
+| host_down | RGMII link down for 1,250 us | live | 447 passed, 4 failed |
+| slot_jump_back | pair 0 slot numbers jump back by 100 | live | 1008 passed, 0 failed |
+| slot_jump_forward | pair 0 slot numbers jump forward by 40,000 | live | 1008 passed, 0 failed |
+| uci_scale_write | UCI_SCALE written in slot 2 symbol 6 | live | 378 passed, 16 failed |
+
+The six part 2 failures are reports that arrive with a soft-bit count of 0
+where the model has 216 and more. host_down and host_tx_cut fail only on
+the HARQ-ACK deadline: while the link is down the reports wait in the UCI
+queues, and the oldest of them leaves 253 to 330 us after its slot once
+the link is back. The gap counts and REPORT_GAPS agree in both (12 against
+12 in host_tx_cut). uci_scale_write fails because the model applies one
+UCI_SCALE to the whole case; the image used the new value from slot 5002.
+In host_tx_cut the unlock hit a report without a gap count; the case now
+waits for a report that carries one, and that version was not run.
+
+## Checks seen to fail
+
+| Check | Bad input | Result |
+|---|---|---|
+| port guards | copy of a9cc0ff whose crossing FIFO reports not full in reset and whose framer keeps writing in a tx reset | short: 361 passed, 111 failed, "u_framer.u_fifo.guard write accepted in reset" |
+| first-cycle access | `+corrupt=access` moves the release a cycle early | reset_tx_pll: 520 passed, 1 failed |
+| register map | `+corrupt=register` expects UCI_SCALE 0x21 | registers: 402 passed, 1 failed |
+| trace words | `+corrupt=trace` spoils expected word 100 | trace_received: 347 passed, 1 failed |
+| events | `+corrupt=event` spoils the reason of the first expected event | part2: "carrier 0 event differs from the model" |
+| part 2 reports | the live RTL | part2: 6 failed |
+| MDIO, REPORT_GAPS, EVENTS_LOST, DL_FRAMES_LOST, scenario completion, slot jumps, busy_tx, parser_cut | none | not seen to fail |
+
+## Testbench speed
+
+Short case, 1,770 us simulated (13 slots with training, lead and tail), on
+the a9cc0ff RTL, timed by the harness (`tb_top: speed` line). The machine
+carried a load of 20 to 30 during every run, so CPU seconds compare better
+than wall time.
+
+| Testbench | Time steps | CPU | Wall | us a wall second |
+|---|---|---|---|---|
+| a9cc0ff | 15,829,748 | 167 s | 213 s | 8.3 |
+| lanes grouped by sub-bit delay, decoder link read at the clock edge | 13,121,239 | 144 s | 189 s | 9.4 |
+| the same with a 400 ps sub-bit grid (not kept) | 13,367,976 | 147 s | 157 s | 11.3 |
+| the same, `--threads 4`, first 500 us | 3,818,132 | 256 s | 77 s | 6.5 |
+| the same, one thread, first 500 us | 3,818,132 | 44 s | 52 s | 9.6 |
+| whole-bit lane skews only (`+sub_bit=0`), first 500 us | 2,362,841 | 31 s | 39 s | 13.0 |
+
+Each time step costs about 11 us of CPU whatever happens in it, because
+Verilator evaluates the trigger and active regions of the whole design,
+so the gain comes from fewer distinct edge times. The fronthaul lanes with
+a sub-bit delay and the DELAYF outputs behind them make about 3,000 of the
+7,400 time steps a microsecond. Threads make the run slower, and `+sub_bit=0`
+would change the lane skews that the interface specifies for the
+testbench, so neither is used. The kept testbench on the live RTL took 13,174,320
+time steps and 136 s of CPU for the same case. At 10 us a wall second the
+200-slot case
+(25.9 ms with training, lead and tail) takes about 45 minutes.
