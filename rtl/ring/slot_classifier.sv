@@ -28,6 +28,7 @@ module slot_classifier (
   output logic [2:0]  out_class,
   output logic        out_payload,
   output logic        out_candidate,
+  output logic [3:0]  out_sizes,
   output logic        out_first,
   output logic        out_end,
   output logic        out_good,
@@ -78,6 +79,7 @@ module slot_classifier (
     logic harq;
     logic csi1;
     logic candidate;
+    logic [3:0] sizes;
     logic incomplete;
   } word_t;
 
@@ -348,6 +350,7 @@ module slot_classifier (
 
   for (genvar r = 0; r < 6; r++) begin : g_run
     localparam int K = RUN_STAGE + r;
+    localparam int SIZE = r < 2 ? 0 : r - 2;
 
     always_comb begin
       if (r == 0)      run_domain[r] = stage[K].re && stage[K].eligible;
@@ -379,7 +382,10 @@ module slot_classifier (
       next[K + 1] = stage[K];
       if (r == 0)      next[K + 1].harq = run_hit[r];
       else if (r == 1) next[K + 1].csi1 = run_hit[r];
-      else             next[K + 1].candidate = stage[K].candidate || run_hit[r];
+      else begin
+        next[K + 1].candidate = stage[K].candidate || run_hit[r];
+        next[K + 1].sizes[SIZE] = run_hit[r];
+      end
       if (stage[K].end_mark && run_left[r] != 10'd0) next[K + 1].incomplete = 1'b1;
     end
   end
@@ -430,6 +436,7 @@ module slot_classifier (
   assign out_abort      = stage[LAST].cut;
   assign out_incomplete = stage[LAST].incomplete;
   assign out_link       = stage[LAST].link;
+  assign out_sizes      = stage[LAST].sizes;
   assign {out_data, out_slot, out_symbol, out_buffer} = payload;
 
 endmodule

@@ -33,6 +33,8 @@ module slot_ring #(
   output logic [9:0]   wr_k,
   output logic [3:0]   wr_symbol,
   output logic         wr_parity,
+  output logic [15:0]  wr_slot,
+  output logic [3:0]   wr_sizes,
   output logic [1:0]   wr_dmrs_index,
   output logic [30:0]  wr_dmrs_state,
   output logic         wr_slot_start,
@@ -119,6 +121,7 @@ module slot_ring #(
   logic [2:0]  w_class;
   logic        w_payload;
   logic        w_candidate;
+  logic [3:0]  w_sizes;
   logic        w_first;
   logic        w_end;
   logic        w_good;
@@ -149,7 +152,7 @@ module slot_ring #(
     .buffer_active, .buffer_slot,
     .table_rd_addr, .table_rd_data,
     .out_re(w_re), .out_data(w_data), .out_class(w_class), .out_payload(w_payload),
-    .out_candidate(w_candidate), .out_first(w_first),
+    .out_candidate(w_candidate), .out_sizes(w_sizes), .out_first(w_first),
     .out_end(w_end), .out_good(w_good), .out_abort(w_abort), .out_incomplete(w_incomplete),
     .out_link(w_link), .out_slot(w_slot), .out_symbol(w_symbol), .out_buffer(w_buffer),
     .out_dmrs_index(w_dmrs_index), .out_dmrs_state(w_dmrs_state),
@@ -182,6 +185,13 @@ module slot_ring #(
     .clk,
     .wr_en(ring_wr_en), .wr_addr(ring_wr_addr), .wr_data(ring_wr_data),
     .rd_en(ring_rd_en), .rd_addr(ring_rd_addr), .rd_data(ring_rd_data));
+
+  // slot number and part 2 sizes beside the write stream. A written RE always belongs to the
+  // held slot, so the slot number of its frame is the descriptor's.
+  always_ff @(posedge clk) begin
+    wr_slot  <= w_slot;
+    wr_sizes <= w_sizes;
+  end
 
   // descriptor counters
   always_ff @(posedge clk or negedge rst_n) begin

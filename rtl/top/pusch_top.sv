@@ -277,7 +277,8 @@ module pusch_top (
       .desc_valid(ring_desc_valid), .desc_word(ring_desc_word), .desc_first(ring_desc_first),
       .desc_last(ring_desc_last), .desc_ready(ring_desc_ready),
       .desc_accept(desc_accept[c]), .desc_reject(desc_reject[c]), .desc_reason(desc_reason[c]),
-      .wr_valid, .wr_re, .wr_class, .wr_k, .wr_symbol, .wr_parity, .wr_dmrs_index, .wr_dmrs_state,
+      .wr_valid, .wr_re, .wr_class, .wr_k, .wr_symbol, .wr_parity, .wr_slot, .wr_sizes, .wr_dmrs_index,
+      .wr_dmrs_state,
       .wr_slot_start, .wr_comb, .wr_dmrs_mask, .wr_slot_abort,
       .slot_valid, .slot_number, .slot_reason, .slot_first_symbol(), .slot_num_symbols(),
       .slot_dmrs_mask(), .slot_comb, .slot_data_on_dmrs(), .slot_modulation, .slot_ptrs_mask,
@@ -354,8 +355,6 @@ module pusch_top (
       .report_discard(report_discard[c]),
       .trace_valid, .trace_qm, .trace_bits);
 
-    assign wr_sizes = '0;
-    assign wr_slot = re_slot;
 
     // trace tap of this carrier, registered before the host selects it
     trace_tap u_tap (

@@ -87,12 +87,13 @@ def build(out, corrupt=False, corrupt_uci=False, seed=1, scenario="main"):
         fields.update(slot=slot, **changes)
         return Descriptor(**fields)
 
-    # classes, counts, HARQ-ACK and CSI part 1 sizes and DM-RS states of every layout
-    classes, counts, sizes, states = [], [], [], []
+    # classes, part 2 size sets, counts, HARQ-ACK and CSI part 1 sizes and DM-RS states of every layout
+    classes, sets, counts, sizes, states = [], [], [], [], []
     for name in names:
         result = classify(kinds[name])
         assert result.malformed == (name == "m")
         classes += [int(c) for c in result.classes.reshape(-1)]
+        sets += [int(z) for z in result.sizes.reshape(-1)]
         counts += [(int(m) << 10) | int(n) for n, m in result.counts]
         sizes.append([int((result.classes == ACK).sum()), int((result.classes == CSI1).sum())])
         states += list(kinds[name].dmrs_states)
@@ -315,6 +316,7 @@ def build(out, corrupt=False, corrupt_uci=False, seed=1, scenario="main"):
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "classes.hex").write_text("".join(f"{c:x}\n" for c in classes))
+    (out / "size_sets.hex").write_text("".join(f"{z:x}\n" for z in sets))
     (out / "counts.hex").write_text("".join(f"{c:05x}\n" for c in counts))
     (out / "sizes.hex").write_text("".join(f"{(csi1 << 10) | ack:05x}\n" for ack, csi1 in sizes))
     (out / "states.hex").write_text("".join(f"{s:08x}\n" for s in states))
@@ -333,10 +335,11 @@ def build(out, corrupt=False, corrupt_uci=False, seed=1, scenario="main"):
 
 
 def write(out, kinds, names, sends, frames, queue, starts, stalls, stale, corrupt_sizes=None):
-    classes, counts, sizes, states = [], [], [], []
+    classes, sets, counts, sizes, states = [], [], [], [], []
     for name in names:
         result = classify(kinds[name])
         classes += [int(c) for c in result.classes.reshape(-1)]
+        sets += [int(z) for z in result.sizes.reshape(-1)]
         counts += [(int(m) << 10) | int(n) for n, m in result.counts]
         sizes.append([int((result.classes == ACK).sum()), int((result.classes == CSI1).sum())])
         states += list(kinds[name].dmrs_states)
@@ -348,6 +351,7 @@ def write(out, kinds, names, sends, frames, queue, starts, stalls, stale, corrup
     last = ([q for q in queue if q[1] != 0] or [(0, 0)])[-1]
     out.mkdir(parents=True, exist_ok=True)
     (out / "classes.hex").write_text("".join(f"{c:x}\n" for c in classes))
+    (out / "size_sets.hex").write_text("".join(f"{z:x}\n" for z in sets))
     (out / "counts.hex").write_text("".join(f"{c:05x}\n" for c in counts))
     (out / "sizes.hex").write_text("".join(f"{(csi1 << 10) | ack:05x}\n" for ack, csi1 in sizes))
     (out / "states.hex").write_text("".join(f"{s:08x}\n" for s in states))

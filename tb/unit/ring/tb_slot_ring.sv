@@ -38,6 +38,8 @@ module tb_slot_ring;
   logic [9:0]   wr_k;
   logic [3:0]   wr_symbol;
   logic         wr_parity;
+  logic [15:0]  wr_slot;
+  logic [3:0]   wr_sizes;
   logic [1:0]   wr_dmrs_index;
   logic [30:0]  wr_dmrs_state;
   logic         wr_slot_start;
@@ -78,6 +80,7 @@ module tb_slot_ring;
 
   // expected values from the model
   logic [3:0]  classes [LAYOUTS * RES];
+  logic [3:0]  size_sets [LAYOUTS * RES];
   logic [19:0] counts [LAYOUTS * 14];
   logic [19:0] sizes [LAYOUTS];
   logic [31:0] states [LAYOUTS * 4];
@@ -160,6 +163,7 @@ module tb_slot_ring;
     int     argument;
     if (!$value$plusargs("vectors=%s", vectors)) $fatal(1, "no +vectors");
     $readmemh({vectors, "/classes.hex"}, classes);
+    $readmemh({vectors, "/size_sets.hex"}, size_sets);
     $readmemh({vectors, "/counts.hex"}, counts);
     $readmemh({vectors, "/sizes.hex"}, sizes);
     $readmemh({vectors, "/states.hex"}, states);
@@ -218,6 +222,8 @@ module tb_slot_ring;
   int start_slot = -1;
   int start_layout = -1;
   int written = 0;
+  int candidates = 0;
+  int shared = 0;
 
   initial begin
     wait (rst_n);
@@ -245,6 +251,14 @@ module tb_slot_ring;
           if (wr_class != classes[index][2:0])
             fail($sformatf("slot %0d symbol %0d k %0d written class %0d, model %0d", start_slot,
                            wr_symbol, wr_k, wr_class, classes[index]));
+          if (wr_sizes != size_sets[index])
+            fail($sformatf("slot %0d symbol %0d k %0d written part 2 sizes %b, model %b", start_slot,
+                           wr_symbol, wr_k, wr_sizes, size_sets[index]));
+          if (int'(wr_slot) != start_slot)
+            fail($sformatf("slot %0d symbol %0d k %0d written with slot number %0d", start_slot, wr_symbol,
+                           wr_k, wr_slot));
+          if (size_sets[index] != 4'd0) candidates++;
+          if ($countones(size_sets[index]) > 1) shared++;
           if (wr_re != pattern(start_slot, int'(wr_symbol), int'(wr_k)))
             fail($sformatf("slot %0d symbol %0d k %0d RE data", start_slot, wr_symbol, wr_k));
           if (wr_class == 3'd2 && wr_dmrs_state != states[start_layout * 4 + int'(wr_dmrs_index)][30:0])
@@ -368,7 +382,8 @@ module tb_slot_ring;
                      desc_stale, slots_dropped, last_drop, accepted, rejected, stale, dropped, last));
     if (written == 0) fail("no RE written");
     if (errors != 0) $fatal(1, "FAIL slot_ring: %0d errors", errors);
-    $display("PASS slot_ring: %0d queue entries, %0d REs written", queue_seen, written);
+    $display("PASS slot_ring: %0d queue entries, %0d REs written, %0d candidates, %0d in more than one size",
+             queue_seen, written, candidates, shared);
     $finish;
   end
 

@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 from pathlib import Path
 
@@ -7,10 +8,9 @@ import pytest
 from ring_vectors import build
 
 ROOT = Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "ring"
+BUILD = Path(os.environ.get("RING_BUILD", ROOT / "build" / "ring"))
 RTL = sorted(str(p) for p in (ROOT / "rtl" / "ring").glob("*.sv"))
 TB = str(ROOT / "tb" / "unit" / "ring" / "tb_slot_ring.sv")
-SIM = BUILD / "obj" / "tb_slot_ring"
 
 # the testbench itself uses loose widths and nonblocking assignments in initial blocks
 WAIVERS = ["-Wno-fatal", "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "-Wno-INITIALDLY", "-Wno-TIMESCALEMOD"]
@@ -21,13 +21,17 @@ def run(command, timeout=600):
                           env={**os.environ, "TMPDIR": "/tmp"})
 
 
+def compile_testbench(folder, sources):
+    folder.mkdir(parents=True, exist_ok=True)
+    result = run(["verilator", "--binary", "--timing", "--assert", *WAIVERS, "-j", "2",
+                  "--top-module", "tb_slot_ring", "-Mdir", str(folder), "-o", "tb_slot_ring", *sources, TB])
+    assert result.returncode == 0, result.stdout + result.stderr
+    return folder / "tb_slot_ring"
+
+
 @pytest.fixture(scope="module")
 def simulator():
-    BUILD.mkdir(parents=True, exist_ok=True)
-    result = run(["verilator", "--binary", "--timing", "--assert", *WAIVERS, "-j", "2",
-                  "--top-module", "tb_slot_ring", "-Mdir", str(BUILD / "obj"), "-o", "tb_slot_ring", *RTL, TB])
-    assert result.returncode == 0, result.stdout + result.stderr
-    return SIM
+    return compile_testbench(BUILD / "obj", RTL)
 
 
 def simulate(simulator, vectors, *plusargs):
@@ -44,6 +48,9 @@ def test_slots_descriptors_and_drops(simulator):
     result = simulate(simulator, vectors, "+ring_overrun_allowed")
     output = result.stdout + result.stderr
     assert result.returncode == 0 and "PASS slot_ring: 25 queue entries" in output, output
+    # the size sets are checked on candidates of every part 2 size, some shared by two sizes
+    found = re.search(r"(\d+) candidates, (\d+) in more than one size", output)
+    assert found and int(found[1]) > 0 and int(found[2]) > 0, output
 
 
 def test_first_frame_lost_and_repeated(simulator):
@@ -84,6 +91,37 @@ def test_wrong_expected_uci_size_is_caught(simulator):
     output = result.stdout + result.stderr
     assert result.returncode != 0, output
     assert "slot 100 HARQ-ACK REs 28, model 29" in output, output
+
+
+# planted faults in copies of the RTL, each caught by the write stream checks
+MUTANTS = {
+    "sizes_reversed": ("slot_classifier.sv", "next[K + 1].sizes[SIZE] = run_hit[r];",
+                       "next[K + 1].sizes[3 - SIZE] = run_hit[r];",
+                       "slot 100 symbol 4 k 1 written part 2 sizes 1000, model 0001"),
+    "slot_from_input": ("slot_ring.sv", "wr_slot  <= w_slot;", "wr_slot  <= re_slot;",
+                        "slot 121 symbol 13 k 758 written with slot number 122"),
+}
+
+
+@pytest.mark.parametrize("name", sorted(MUTANTS))
+def test_planted_write_stream_fault_is_caught(name):
+    file, original, planted, message = MUTANTS[name]
+    folder = BUILD / f"mutant_{name}"
+    folder.mkdir(parents=True, exist_ok=True)
+    sources = []
+    for path in RTL:
+        text = Path(path).read_text()
+        if Path(path).name == file:
+            assert text.count(original) == 1, f"{original} not found once in {file}"
+            text = text.replace(original, planted)
+        copy = folder / Path(path).name
+        copy.write_text(text)
+        sources.append(str(copy))
+    simulator = compile_testbench(folder / "obj", sources)
+    result = simulate(simulator, build(BUILD / "vectors"), "+ring_overrun_allowed")
+    output = result.stdout + result.stderr
+    assert result.returncode != 0, output
+    assert message in output and "PASS" not in output, output
 
 
 def test_ring_is_exactly_eighteen_ebrs():
