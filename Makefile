@@ -17,7 +17,7 @@ DEVICE := --85k --package CABGA554 --speed 8
 SEED ?= 1
 THREADS ?= 4
 
-.PHONY: all ci full test-model pins lint sim synth pack pnr seeds bitstream errorrate mutants clean
+.PHONY: all ci full test-model pins generated lint sim synth pack pnr seeds bitstream errorrate mutants clean
 
 all: ci
 
@@ -30,16 +30,24 @@ pins:
 	$(PYTHON) flow/test_check_pins.py
 	$(PYTHON) flow/check_constraints.py
 
+MUTANT_JOBS ?= 4
+
 mutants:
-	$(PYTHON) flow/mutants.py run
+	$(PYTHON) flow/mutants.py run --jobs $(MUTANT_JOBS)
+
+# generated table header against its generator
+generated:
+	$(PYTHON) -m pusch.tables --check
 
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timing -I$(CURDIR)/rtl/common $(CURDIR)/flow/lint.vlt \
 	  $(addprefix $(CURDIR)/,$(SIM_MODELS) $(RTL)) --top-module $(TOP)
 
-# top-level testbench, short case
+# top-level testbench, the short case and the fault cases side by side on one build
+TB_JOBS ?= 4
+
 sim:
-	$(MAKE) -C tb top case=short
+	$(MAKE) -C tb ci-cases -j$(TB_JOBS)
 
 # synthesis and packing
 $(BUILD)/synth/$(TOP).json: $(RTL) $(RTL_INCLUDES) flow/synth.ys
@@ -76,7 +84,12 @@ bitstream: pnr
 errorrate:
 	$(PYTHON) -m pusch.errorrate --out runs/errorrate
 
-ci: test-model pins lint sim synth pack mutants
+# the stages side by side, each stage's output kept together
+CI_STAGES := test-model pins generated lint sim pack mutants
+
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j$(words $(CI_STAGES)) $(CI_STAGES)
+	@echo "ci: $(words $(CI_STAGES)) passed, 0 failed"
 
 # release runs, outside CI
 full: full-runs

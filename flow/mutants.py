@@ -5,9 +5,10 @@ draw: picks lines of the named files at random and, for each, one fault from
 the fixed list of operators that applies to the line. New rows are appended
 to tests/mutants.json; rows are never removed or redrawn.
 
-run: copies the tree, plants one fault at a time and runs the row's check,
-which must fail. A fault that cannot be planted (its line gone, its operator
-no longer applying) stops the run, as does a fault that survives.
+run: copies the tree once for each fault, plants it and runs the row's check,
+which must fail, with --jobs copies checked side by side. A fault that cannot
+be planted (its line gone, its operator no longer applying) stops the run, as
+does a fault that survives.
 """
 import argparse
 import difflib
@@ -17,6 +18,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -99,42 +101,53 @@ def copy_tree(target):
                     ignore=shutil.ignore_patterns("build", "__pycache__", ".pytest_cache"))
 
 
+def plant(row):
+    target = ROOT / "build" / "mutants" / row["id"]
+    copy_tree(target)
+    path = target / row["file"]
+    if not path.exists():
+        sys.exit(f"mutants: {row['id']}: file {row['file']} is gone")
+    lines = path.read_text().splitlines()
+    index = find_line(lines, row["line"])
+    if index is None:
+        sys.exit(f"mutants: {row['id']}: line not found in {row['file']}")
+    mutated = apply_operator(lines[index], row["operator"])
+    if mutated is None:
+        sys.exit(f"mutants: {row['id']}: operator {row['operator']} no longer applies")
+    lines[index] = mutated
+    path.write_text("\n".join(lines) + "\n")
+    print(f"{row['id']}: {row['file']}:{index + 1} {row['operator']}: {mutated.strip()}", flush=True)
+    return target
+
+
+def check(row, target):
+    result = subprocess.run(row["check"], shell=True, cwd=target,
+                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    if result.returncode == 0:
+        print(f"{row['id']}: SURVIVED ({row['check']} passed)", flush=True)
+        return False
+    print(f"{row['id']}: caught by {row['check']}", flush=True)
+    shutil.rmtree(target)
+    return True
+
+
 def run(args):
     if not TABLE.exists():
         sys.exit("mutants: no table")
     rows = json.loads(TABLE.read_text())
     wanted = set(args.only) if args.only else None
-    caught = survived = 0
+    selected = []
     for row in rows:
         if wanted and row["id"] not in wanted:
             continue
         if row.get("equivalent"):
             print(f"{row['id']}: listed as equivalent ({row['equivalent']}), not run")
             continue
-        target = ROOT / "build" / "mutants" / row["id"]
-        copy_tree(target)
-        path = target / row["file"]
-        if not path.exists():
-            sys.exit(f"mutants: {row['id']}: file {row['file']} is gone")
-        lines = path.read_text().splitlines()
-        index = find_line(lines, row["line"])
-        if index is None:
-            sys.exit(f"mutants: {row['id']}: line not found in {row['file']}")
-        mutated = apply_operator(lines[index], row["operator"])
-        if mutated is None:
-            sys.exit(f"mutants: {row['id']}: operator {row['operator']} no longer applies")
-        lines[index] = mutated
-        path.write_text("\n".join(lines) + "\n")
-        print(f"{row['id']}: {row['file']}:{index + 1} {row['operator']}: {mutated.strip()}", flush=True)
-        result = subprocess.run(row["check"], shell=True, cwd=target,
-                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-        if result.returncode == 0:
-            print(f"{row['id']}: SURVIVED ({row['check']} passed)")
-            survived += 1
-        else:
-            print(f"{row['id']}: caught by {row['check']}")
-            caught += 1
-            shutil.rmtree(target)
+        selected.append((row, plant(row)))
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda item: check(*item), selected))
+    caught = sum(results)
+    survived = len(results) - caught
     print(f"mutants: {caught} passed, {survived} failed")
     if survived or caught == 0:
         sys.exit(1)
@@ -150,6 +163,7 @@ def main():
     draw_parser.add_argument("files", nargs="+")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
