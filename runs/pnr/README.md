@@ -111,3 +111,43 @@ every path that leaves its band) is not applied by any constraint yet.
 | seed 1, router1 | commit fb4afef | placement estimate core_clk 60 MHz; stopped in routing after 45 minutes |
 | seed 1, router2, 6 threads | commit 4f1ad1d | placement estimate core_clk 64.3 MHz; router2 overuse fell to about 1,600 wires by iteration 23 and then grew again to over 5,000 by iteration 42, after 85 minutes; stopped |
 | placement only (`--no-route`), seed 1 | commit 4f1ad1d | nextpnr writes no critical paths without routing, so it told nothing |
+
+## Four seeds of a9cc0ff with the per-carrier resets
+
+The netlist of the head at a9cc0ff (per-carrier and host-port reset release,
+descriptor register slices, registered counter reads) was synthesized once
+and placed and routed on seeds 1 to 4 side by side, each with
+`--placer static --router router2 --threads 2` and the same command as
+`make pnr` otherwise. 70,163 of 83,640 LUT sites (83%), 134 DP16KD, 112
+MULT18X18D.
+
+| Seed | Placement estimate core | Routed core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx | Time | Router |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 74.4 MHz | 73.4 MHz | 122.3 | 113.1 | 156.1 | 155.2 | 124.7 | 54 min | converged at iteration 82 |
+| 2 | 73.4 MHz | 72.7 MHz | 108.3 | 116.5 | 116.2 | 158.0 | 123.0 | 55 min | converged at iteration 99 |
+| 3 | 70.2 MHz | not routed | | | | | | stopped | overuse 1,647 at iteration 25, 6,055 at 50 |
+| 4 | 64.3 MHz | not routed | | | | | | stopped | overuse 4,723 at iteration 20, 11,700 at 35 |
+
+The reset fix removed the 12.1 ns reset route, but core_clk did not move,
+because the next paths were as long. Seed 1's worst core path (13.6 ns) runs
+from the host port's transmit request through a carrier's report header
+logic and back, with `report_done` depending on `report_discard` in the same
+cycle. Seed 2's (13.75 ns) is a squarer of the equalizer whose multiplier
+has no register of its own:
+
+```
+routing 5.11  hi0_TRELLIS_FF_Q_11 (98,57) -> hi0_MULT18X18D_B9.A8 (54,58)
+logic   3.07  hi0_MULT18X18D_B9 (54,58) -> P32
+routing 5.17  -> hi_sq1_TRELLIS_FF_Q_12.M (100,60)
+```
+
+Both carriers and the host port were again spread over the die, and seeds 3
+and 4 diverged in router2 with overuse growing after iteration 25. The
+receive clocks' worst paths stay inside one carrier's deskew and deframer
+logic (2.2 ns of logic, 6 to 7 ns of routing).
+
+What followed: `mult_reg` puts the operands and the product of every
+multiplier in the DSP block's own registers; the report offer between the
+carriers and the host port is registered at both ends; the floorplan is
+applied as region constraints; LUTs are taken out of the reader, estimator
+and receive lanes.
