@@ -113,6 +113,8 @@ def fault_windows(case):
     windows = []
     first = case["first_slot"]
     for fault in case.get("faults", []):
+        if fault["type"] not in ("clock_cut", "lane_slip"):
+            continue
         start = fault["slot"]
         if fault["type"] == "clock_cut":
             carriers = [2 * fault["pair"], 2 * fault["pair"] + 1]
@@ -127,6 +129,15 @@ def fault_windows(case):
                         "first_slot": (first + start) & 0xFFFF, "must_drop": [(first + start) & 0xFFFF],
                         "last_slot": (first + min(last, case["slots"] - 1)) & 0xFFFF, "reasons": [3, 4]})
     return windows
+
+
+def slot_scale(case, index, scale):
+    # the reader samples UCI_SCALE at the start of a slot's read, about a symbol
+    # after the slot's last frame, so a write in any symbol of slot k applies from k
+    for fault in case.get("faults", []):
+        if fault["type"] == "register_write" and fault["address"] == 0x10 and fault["slot"] <= index:
+            scale = fault["value"] & 0xFF
+    return scale
 
 
 def _deterministic_drops(case):
@@ -219,7 +230,7 @@ def run_case(case, out):
                 uci[carrier].append(f"{slot} {frames.report_body(slot, [], [], drop_reason=reason).hex()}")
                 trackers[carrier].add_slot(index, None)
                 continue
-            result = fixed.process_slot(y, desc, uci_scale=uci_scale)
+            result = fixed.process_slot(y, desc, uci_scale=slot_scale(case, index, uci_scale))
             trackers[carrier].add_slot(index, result)
             for symbol, frame in enumerate(frames.decoder_frames(carrier, slot, result)):
                 dl[carrier].append(f"{slot} {symbol} {frame.hex()}")

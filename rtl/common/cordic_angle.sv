@@ -24,48 +24,72 @@ module cordic_angle
 
   typedef enum logic [2:0] {IDLE, MAGNITUDE, NORMALIZE, PREPARE, ROTATE, FINISH} state_t;
 
-  state_t                         state;
-  logic signed [WIDTH-1:0]        x_in;
-  logic signed [WIDTH-1:0]        y_in;
+  state_t                          state;
+  logic signed [WIDTH-1:0]         x_in;
+  logic signed [WIDTH-1:0]         y_in;
   logic        [WIDTH-1:NORM_BITS] excess;
-  logic signed [ROTATE_WIDTH-1:0] x_rot;
-  logic signed [ROTATE_WIDTH-1:0] y_rot;
-  logic        [15:0]             z;
-  logic        [3:0]              step;
-  logic                           is_zero;
+  logic signed [ROTATE_WIDTH-1:0]  x_rot;
+  logic signed [ROTATE_WIDTH-1:0]  y_rot;
+  logic        [15:0]              z;
+  logic        [4:0]               tick;
+  logic                            negative;
+  logic                            is_zero;
 
-  function automatic logic [WIDTH-1:0] abs_value(input logic signed [WIDTH-1:0] v);
-    return v[WIDTH-1] ? WIDTH'(-v) : WIDTH'(v);
+  // only the magnitude bits above the kept 20 decide the normalization, and the +1 of a negation
+  // reaches them only when the bits below are all zero
+  function automatic logic [WIDTH-1:NORM_BITS] magnitude_high(input logic signed [WIDTH-1:0] v);
+    return (v[WIDTH-1:NORM_BITS] ^ {(WIDTH-NORM_BITS){v[WIDTH-1]}})
+           + (WIDTH-NORM_BITS)'(v[WIDTH-1] && v[NORM_BITS-1:0] == '0);
   endfunction
-
-  logic [WIDTH-1:NORM_BITS] magnitude;
-
-  assign magnitude = (WIDTH-NORM_BITS)'((abs_value(x_in) | abs_value(y_in)) >> NORM_BITS);
-
-  // a rotation step takes two cycles, the shifts are registered ahead of the adders
-  logic signed [ROTATE_WIDTH-1:0] x_shifted;
-  logic signed [ROTATE_WIDTH-1:0] y_shifted;
-  logic                           add_phase;
-
-  always_ff @(posedge clk) begin
-    x_shifted <= x_rot >>> step;
-    y_shifted <= y_rot >>> step;
-  end
 
   assign busy = (state != IDLE);
 
-  // the start vector is formed every cycle so the rotation adder is the only one on x_rot and y_rot
-  logic signed [ROTATE_WIDTH-1:0] x_start;
-  logic signed [ROTATE_WIDTH-1:0] y_start;
-  logic                           start_negative;
+  // One shifter and one adder serve both coordinates. In rotation cycle t the shifter forms
+  // S = (t[1] ^ t[0] ? x : y) >>> t[4:1], which the adder uses in cycle t + 1, so a step takes
+  // two cycles as the pair of chains x -> S -> y -> S -> x interleave: cycles 4k and 4k + 1
+  // update x, cycles 4k + 2 and 4k + 3 update y. The start values enter as 0 plus or minus S
+  // (y in PREPARE, x in cycle 0). The sign of y that decides a step is the live one in odd
+  // cycles and the one of the cycle before in even cycles, which is held as the subtract flag.
+  // Every select of the shared datapath is registered a cycle ahead, so only the operands
+  // reach the adder and the shifter.
+  typedef enum logic [1:0] {FROM_Y_IN, FROM_X_IN, FROM_Y, FROM_X} source_t;
+
+  source_t                        source;
+  logic [3:0]                     amount;
+  logic                           base_zero;
+  logic                           to_y;
+  logic                           write_rot;
+  logic                           use_live;
+  logic                           held_sub;
+  logic signed [ROTATE_WIDTH-1:0] shifter_in;
+  logic signed [ROTATE_WIDTH-1:0] shifted;
+  logic signed [ROTATE_WIDTH-1:0] adder_base;
+  logic signed [ROTATE_WIDTH-1:0] adder_out;
+  logic                           adder_sub;
+  logic [4:0]                     tick_next;
+
+  always_comb begin
+    case (source)
+      FROM_X:    shifter_in = x_rot;
+      FROM_Y:    shifter_in = y_rot;
+      FROM_X_IN: shifter_in = ROTATE_WIDTH'($signed(x_in[NORM_BITS:0]));
+      default:   shifter_in = ROTATE_WIDTH'($signed(y_in[NORM_BITS:0]));
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    start_negative <= x_in[WIDTH-1];
-    x_start        <= x_in[WIDTH-1] ? -ROTATE_WIDTH'($signed(x_in[NORM_BITS:0]))
-                                    : ROTATE_WIDTH'($signed(x_in[NORM_BITS:0]));
-    y_start        <= x_in[WIDTH-1] ? -ROTATE_WIDTH'($signed(y_in[NORM_BITS:0]))
-                                    : ROTATE_WIDTH'($signed(y_in[NORM_BITS:0]));
+    shifted <= shifter_in >>> amount;
   end
+
+  assign adder_base = base_zero ? '0 : (to_y ? y_rot : x_rot);
+  assign adder_sub  = use_live ? (y_rot[ROTATE_WIDTH-1] ^ to_y) : held_sub;
+
+  always_comb begin
+    if (adder_sub) adder_out = adder_base - shifted;
+    else adder_out = adder_base + shifted;
+  end
+
+  assign tick_next = tick + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,13 +100,25 @@ module cordic_angle
       x_rot     <= '0;
       y_rot     <= '0;
       z         <= '0;
-      step      <= '0;
-      add_phase <= 1'b0;
+      tick      <= '0;
+      negative  <= 1'b0;
       is_zero   <= 1'b0;
       done      <= 1'b0;
       angle     <= '0;
+      source    <= FROM_Y_IN;
+      amount    <= '0;
+      base_zero <= 1'b0;
+      to_y      <= 1'b0;
+      write_rot <= 1'b0;
+      use_live  <= 1'b0;
+      held_sub  <= 1'b0;
     end else begin
       done <= 1'b0;
+      if (write_rot) begin
+        if (to_y) y_rot <= adder_out;
+        else x_rot <= adder_out;
+      end
+
       case (state)
         IDLE: begin
           if (start) begin
@@ -92,47 +128,55 @@ module cordic_angle
           end
         end
 
-        // only the magnitude bits above the kept 20 decide the normalization
         MAGNITUDE: begin
-          excess  <= magnitude;
-          is_zero <= (x_in == '0) && (y_in == '0);
-          state   <= NORMALIZE;
+          excess <= magnitude_high(x_in) | magnitude_high(y_in);
+          state  <= NORMALIZE;
         end
 
-        // one bit a cycle until the larger magnitude fits in 20 bits
+        // one bit a cycle until the larger magnitude fits in 20 bits, the last cycle loads y into S
         NORMALIZE: begin
           if (excess != '0) begin
             x_in   <= x_in >>> 1;
             y_in   <= y_in >>> 1;
             excess <= excess >> 1;
           end else begin
-            state <= PREPARE;
+            negative  <= x_in[WIDTH-1];
+            is_zero   <= (x_in[NORM_BITS:0] == '0) && (y_in[NORM_BITS:0] == '0);
+            source    <= FROM_X_IN;
+            base_zero <= 1'b1;
+            to_y      <= 1'b1;
+            write_rot <= 1'b1;
+            held_sub  <= x_in[WIDTH-1];
+            state     <= PREPARE;
           end
         end
 
+        // y takes its start value and S takes x
         PREPARE: begin
-          step      <= '0;
-          add_phase <= 1'b0;
-          x_rot   <= x_start;
-          y_rot   <= y_start;
-          z       <= start_negative ? 16'd32768 : 16'd0;
-          state   <= ROTATE;
+          z      <= negative ? 16'd32768 : 16'd0;
+          tick   <= '0;
+          source <= FROM_Y;
+          to_y   <= 1'b0;
+          state  <= ROTATE;
         end
 
         ROTATE: begin
-          add_phase <= !add_phase;
-          if (add_phase) begin
-            if (!y_rot[ROTATE_WIDTH-1]) begin
-              x_rot <= x_rot + y_shifted;
-              y_rot <= y_rot - x_shifted;
-              z     <= z + ATAN[step];
-            end else begin
-              x_rot <= x_rot - y_shifted;
-              y_rot <= y_rot + x_shifted;
-              z     <= z - ATAN[step];
-            end
-            step <= step + 4'd1;
-            if (step == 4'd15) state <= FINISH;
+          tick      <= tick_next;
+          source    <= (tick_next[1] ^ tick_next[0]) ? FROM_X : FROM_Y;
+          amount    <= tick_next[4:1];
+          base_zero <= 1'b0;
+          to_y      <= tick_next[1];
+          use_live  <= tick_next[0];
+          held_sub  <= y_rot[ROTATE_WIDTH-1] ^ tick_next[1];
+          if (tick[0]) begin
+            z <= y_rot[ROTATE_WIDTH-1] ? z - ATAN[tick[4:1]] : z + ATAN[tick[4:1]];
+          end
+          if (tick == 5'd31) begin
+            source    <= FROM_Y_IN;
+            amount    <= '0;
+            write_rot <= 1'b0;
+            use_live  <= 1'b0;
+            state     <= FINISH;
           end
         end
 

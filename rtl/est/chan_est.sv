@@ -78,12 +78,22 @@ module chan_est (
     .slot_mask, .slot_comb, .slot_phi, .info_we, .info_parity,
     .est_done, .est_parity);
 
-  // estimate store, one EBR per DM-RS index holding both parities
+  // estimate store, one EBR per DM-RS index holding both parities; an odd cycle reads the
+  // address of the even cycle before again, except where bank 0 serves the correlation
+  logic [8:0] held_raddr;
+  logic [8:0] interp_raddr;
+
+  always_ff @(posedge clk) begin
+    if (!tick) held_raddr <= store_raddr;
+  end
+
+  assign interp_raddr = tick ? held_raddr : store_raddr;
+
   for (genvar d = 0; d < 4; d++) begin : g_bank
     est_bank u_bank (
       .clk,
       .we(store_we[d]), .waddr(store_waddr), .wdata(store_wdata),
-      .raddr((d == 0 && corr_rd_en) ? corr_rd_addr : store_raddr),
+      .raddr((d == 0 && corr_rd_en) ? corr_rd_addr : interp_raddr),
       .rdata(store_rdata[d]));
   end
 

@@ -105,6 +105,7 @@ module est_read
   logic signed [15:0] phase_cos;
   logic signed [15:0] phase_sin;
   logic [1:0]         phase_count;
+  // the sines are kept negated, as the weights use minus phi
   logic signed [15:0] cos_a;
   logic signed [15:0] sin_a;
   logic signed [15:0] cos_b;
@@ -196,12 +197,12 @@ module est_read
           // on a DM-RS symbol, index a is the symbol's own DM-RS index
           sym_phi     <= on_dmrs ? phase_angle : 16'd0;
           cos_a       <= phase_cos;
-          sin_a       <= phase_sin;
+          sin_a       <= -phase_sin;
           phase_start <= 1'b1;
           phase_angle <= phi_pick;
         end else begin
           cos_b <= phase_cos;
-          sin_b <= phase_sin;
+          sin_b <= -phase_sin;
         end
       end
 
@@ -475,12 +476,11 @@ module est_read
   logic               select_valid;
   kind_t              select_kind;
   logic [1:0]         select_slot;
-  logic signed [17:0] estimate_a_re;
-  logic signed [17:0] estimate_a_im;
-  logic signed [17:0] estimate_b_re;
-  logic signed [17:0] estimate_b_im;
-  logic signed [17:0] held_b_re;
-  logic signed [17:0] held_b_im;
+  logic signed [17:0] estimate_re;
+  logic signed [17:0] estimate_im;
+  kind_t              pair_kind;
+  kind_t              operand_kind;
+  logic [1:0]         bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) select_valid <= 1'b0;
@@ -492,40 +492,29 @@ module est_read
     select_slot <= read_slot;
   end
 
-  // the store output is registered one level up, E_b waits a cycle for the second half
-  always_comb begin
-    case (select_kind)
-      KIND_WEIGHT_A: begin
-        estimate_a_re = 18'(cos_a);
-        estimate_a_im = -18'(sin_a);
-        estimate_b_re = '0;
-        estimate_b_im = '0;
-      end
-      KIND_WEIGHT_B: begin
-        estimate_a_re = '0;
-        estimate_a_im = '0;
-        estimate_b_re = 18'(cos_b);
-        estimate_b_im = -18'(sin_b);
-      end
-      default: begin
-        estimate_a_re = store_rdata[index_a][35:18];
-        estimate_a_im = store_rdata[index_a][17:0];
-        estimate_b_re = store_rdata[index_b][35:18];
-        estimate_b_im = store_rdata[index_b][17:0];
-      end
-    endcase
-  end
+  // the store output is registered one level up, and the store is read again with the same
+  // address in the odd cycle, so E_b comes from the store in the cycle after E_a; bank 0 may
+  // hold a correlation read by then, but it is E_b only where W_b is 0
+  assign pair_kind = select_valid ? select_kind : operand_kind;
+  assign bank      = select_valid ? index_a : index_b;
 
-  always_ff @(posedge clk) begin
-    if (select_valid) begin
-      held_b_re <= estimate_b_re;
-      held_b_im <= estimate_b_im;
+  always_comb begin
+    estimate_re = '0;
+    estimate_im = '0;
+    if (pair_kind == KIND_H) begin
+      estimate_re = store_rdata[bank][35:18];
+      estimate_im = store_rdata[bank][17:0];
+    end else if (select_valid && pair_kind == KIND_WEIGHT_A) begin
+      estimate_re = 18'(cos_a);
+      estimate_im = 18'(sin_a);
+    end else if (!select_valid && pair_kind == KIND_WEIGHT_B) begin
+      estimate_re = 18'(cos_b);
+      estimate_im = 18'(sin_b);
     end
   end
 
   // multiplier operands, registered for the DSP input registers
   logic               operand_valid;
-  kind_t              operand_kind;
   logic [1:0]         operand_slot;
   logic               second_valid;
   kind_t              second_kind;
@@ -550,17 +539,10 @@ module est_read
     operand_slot <= select_slot;
     second_kind  <= operand_kind;
     second_slot  <= operand_slot;
-    if (select_valid) begin
-      operand_w_re <= 18'(weight_a_re);
-      operand_w_im <= 18'(weight_a_im);
-      operand_e_re <= estimate_a_re;
-      operand_e_im <= estimate_a_im;
-    end else begin
-      operand_w_re <= 18'(weight_b_re);
-      operand_w_im <= 18'(weight_b_im);
-      operand_e_re <= held_b_re;
-      operand_e_im <= held_b_im;
-    end
+    operand_w_re <= select_valid ? 18'(weight_a_re) : 18'(weight_b_re);
+    operand_w_im <= select_valid ? 18'(weight_a_im) : 18'(weight_b_im);
+    operand_e_re <= estimate_re;
+    operand_e_im <= estimate_im;
   end
 
   logic signed [35:0] product_rr;
@@ -607,8 +589,8 @@ module est_read
     round_slot <= second_slot;
     sum_kind   <= round_kind;
     sum_slot   <= round_slot;
-    round_re   <= pair_re + 36'sd8192;
-    round_im   <= pair_im + 36'sd8192;
+    round_re   <= {pair_re[35:13] + 23'd1, pair_re[12:0]};
+    round_im   <= {pair_im[35:13] + 23'd1, pair_im[12:0]};
   end
 
   assign total_re = round_re + pair_re;
@@ -689,8 +671,9 @@ module est_read
                       + (span_fraction[0] ? 21'(span_step) : 21'sd0);
     scaled_step_im <= (span_fraction[1] ? 21'(span_step_im) <<< 1 : 21'sd0)
                       + (span_fraction[0] ? 21'(span_step_im) : 21'sd0);
-    scaled_low     <= (21'(span_low) <<< 2) + 21'sd2;
-    scaled_low_im  <= (21'(span_low_im) <<< 2) + 21'sd2;
+    // 4 H(g) plus the rounding 2, which only sets bit 1
+    scaled_low     <= {span_low[17], span_low, 2'b10};
+    scaled_low_im  <= {span_low_im[17], span_low_im, 2'b10};
 
     h_re <= 18'(sum_h_re >>> 2);
     h_im <= 18'(sum_h_im >>> 2);
@@ -699,24 +682,17 @@ module est_read
   assign sum_h_re = scaled_low + scaled_step;
   assign sum_h_im = scaled_low_im + scaled_step_im;
 
-  // reference bits of DM-RS index 0, both parities, in LUT RAM
-  logic [3:0] ref_table [2 * GROUPS];
-  logic [8:0] ref_write_address;
-  logic [8:0] ref_read_address;
-
-  assign ref_write_address = ref_parity ? 9'(GROUPS) + 9'(ref_group) : 9'(ref_group);
-  assign ref_read_address  = parity ? 9'(GROUPS) + 9'(ref_m[8:1]) : 9'(ref_m[8:1]);
-
-  always_ff @(posedge clk) begin
-    if (ref_we) ref_table[ref_write_address] <= ref_wdata;
-  end
-
+  // reference bits of DM-RS index 0, both parities, in one EBR read every cycle, so ref_bits
+  // follows ref_m by two cycles; a write lands in a set the reader does not use
+  (* no_rw_check *) logic [3:0] ref_table [512];
   logic [3:0] ref_word;
-
-  assign ref_word = ref_table[ref_read_address];
+  logic       ref_odd;
 
   always_ff @(posedge clk) begin
-    ref_bits <= ref_m[0] ? ref_word[3:2] : ref_word[1:0];
+    if (ref_we) ref_table[{ref_parity, ref_group}] <= ref_wdata;
+    ref_word <= ref_table[{parity, ref_m[8:1]}];
+    ref_odd  <= ref_m[0];
+    ref_bits <= ref_odd ? ref_word[3:2] : ref_word[1:0];
   end
 
 `ifndef SYNTHESIS

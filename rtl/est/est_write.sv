@@ -426,7 +426,6 @@ module est_write
   end
 
   logic               term_valid;
-  logic               term_first;
   logic               term_last;
   tag_t               term_tag;
   logic signed [35:0] term_re;
@@ -440,7 +439,6 @@ module est_write
   always_ff @(posedge clk) begin
     term_re    <= product_rr + product_ii;
     term_im    <= product_ir - product_ri;
-    term_first <= product_first;
     term_last  <= product_last;
     term_tag   <= product_tag;
   end
@@ -455,12 +453,19 @@ module est_write
     else        sum_complete <= term_valid && term_last && alive(term_tag.generation);
   end
 
+  // The sums are cleared while the first term of a symbol is still a product, which uses the
+  // flip-flops' synchronous reset instead of a multiplexer. Terms come at most every second
+  // cycle (the queue drains on odd cycles), so no term is added in the cycle of the clear, and
+  // the angle unit has taken the previous sums in that cycle.
   always_ff @(posedge clk) begin
-    if (term_valid) begin
-      sum_re  <= (term_first ? 40'sd0 : sum_re) + 40'(term_re);
-      sum_im  <= (term_first ? 40'sd0 : sum_im) + 40'(term_im);
-      sum_tag <= term_tag;
+    if (product_valid && product_first) begin
+      sum_re <= '0;
+      sum_im <= '0;
+    end else if (term_valid) begin
+      sum_re <= sum_re + 40'(term_re);
+      sum_im <= sum_im + 40'(term_im);
     end
+    if (term_valid) sum_tag <= term_tag;
   end
 
   // phase of each DM-RS symbol against the first
@@ -513,6 +518,8 @@ module est_write
     assert (!(queue_push && queue_write - queue_read == 3'(QUEUE_DEPTH)))
       else $error("correlation queue overflow");
     assert (!(sum_complete && angle_busy)) else $error("DM-RS phase requested while the angle unit is busy");
+    assert (!(product_valid && product_first && term_valid))
+      else $error("correlation term added in the cycle its sums are cleared");
     assert (!(tail && group_valid)) else $error("group sum collides with the last smoothed estimate");
   end
 `endif

@@ -35,8 +35,10 @@ module reader_equalizer
   end
 
   // stage 0, multiplier inputs
-  logic signed [11:0] yi0, yq0;
-  logic signed [15:0] cos0, sin0;
+  // Each multiplier of a complex product has operand registers of its own, so that each can be
+  // placed at its DSP. The second set has a reset only to keep synthesis from merging the copies.
+  logic signed [11:0] yi0, yq0, yi0_copy, yq0_copy;
+  logic signed [15:0] cos0, sin0, cos0_copy, sin0_copy;
   logic signed [17:0] hr0, hi0;
 
   always_ff @(posedge clk) begin
@@ -48,45 +50,69 @@ module reader_equalizer
     hi0  <= in_h[17:0];
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      yi0_copy  <= '0;
+      yq0_copy  <= '0;
+      cos0_copy <= '0;
+      sin0_copy <= '0;
+    end else begin
+      yi0_copy  <= in_y[23:12];
+      yq0_copy  <= in_y[11:0];
+      cos0_copy <= rot_cos;
+      sin0_copy <= rot_sin;
+    end
+  end
+
   // stage 1, derotation and power products
-  logic signed [27:0] yi_cos1, yq_sin1, yq_cos1, yi_sin1;
+  logic signed [26:0] yi_cos1, yq_sin1, yq_cos1, yi_sin1;
   logic signed [35:0] hr_sq1, hi_sq1;
   logic signed [17:0] hr1, hi1;
 
   always_ff @(posedge clk) begin
     yi_cos1 <= yi0 * cos0;
     yq_sin1 <= yq0 * sin0;
-    yq_cos1 <= yq0 * cos0;
-    yi_sin1 <= yi0 * sin0;
+    yq_cos1 <= yq0_copy * cos0_copy;
+    yi_sin1 <= yi0_copy * sin0_copy;
     hr_sq1  <= hr0 * hr0;
     hi_sq1  <= hi0 * hi0;
     hr1     <= hr0;
     hi1     <= hi0;
   end
 
-  // stage 2, y' and den
-  logic signed [28:0] rot_re, rot_im;
+  // stage 2, y' and den; the rounding 2^13 is added from bit 13 up, and the sums only need the
+  // bits that reach bit 26
+  logic [13:0]        round_re, round_im;
   logic signed [12:0] yr2, yq2;
   logic [35:0]        den2;
   logic signed [17:0] hr2, hi2;
 
-  assign rot_re = 29'(yi_cos1) + 29'(yq_sin1) + 29'sd8192;
-  assign rot_im = 29'(yq_cos1) - 29'(yi_sin1) + 29'sd8192;
+  assign round_re = 14'(27'(yi_cos1 + yq_sin1) >> 13) + 14'd1;
+  assign round_im = 14'(27'(yq_cos1 - yi_sin1) >> 13) + 14'd1;
 
   always_ff @(posedge clk) begin
-    yr2  <= 13'(rot_re >>> 14);
-    yq2  <= 13'(rot_im >>> 14);
+    yr2  <= 13'(round_re >> 1);
+    yq2  <= 13'(round_im >> 1);
     den2 <= 36'(hr_sq1) + 36'(hi_sq1);
     hr2  <= hr1;
     hi2  <= hi1;
   end
 
   // stage 3, leading zeros of den
+  // a balanced tree of halves, since a priority chain over 36 bits does not fit the cycle;
+  // the marker bit below den gives 36 for den = 0
   function automatic logic [5:0] leading_zeros(input logic [35:0] v);
-    logic [5:0] count;
-    count = 6'd36;
-    for (int i = 0; i < 36; i++) if (v[i]) count = 6'(35 - i);
-    return count;
+    logic [63:0] empty;
+    logic [5:0]  count [64];
+    empty = ~{v, 1'b1, 27'd0};
+    for (int bit_index = 0; bit_index < 64; bit_index++) count[bit_index] = '0;
+    for (int level = 0; level < 6; level++) begin
+      for (int b = 0; b < (64 >> (level + 1)); b++) begin
+        count[b] = empty[2*b+1] ? (count[2*b] | 6'(1 << level)) : count[2*b+1];
+        empty[b] = empty[2*b+1] && empty[2*b];
+      end
+    end
+    return count[0];
   endfunction
 
   logic [35:0]        den3;
@@ -113,17 +139,23 @@ module reader_equalizer
   logic signed [12:0] yr4, yq4;
   logic signed [17:0] hr4, hi4;
 
-  // constant table of s1 and t = s2 + 3 = n - 1 - s1 over n, kept off the carry chains
-  always_comb begin
-    shift1_3 = '0;
-    shift2_3 = '0;
+  // constant table of s1 and t = s2 + 3 = n - 1 - s1 over the leading zeros 36 - n, indexed
+  // directly so that it maps to six-input functions and not to a chain of compares
+  typedef logic [8:0] shift_table_t [64];
+
+  function automatic shift_table_t make_shift_table();
+    shift_table_t table_value;
+    for (int z = 0; z < 64; z++) table_value[z] = '0;
     for (int n = 1; n <= 36; n++) begin
-      if (zeros3 == 6'(36 - n)) begin
-        shift1_3 = (n >= 15) ? 4'(((n + 1) >> 1) - 7) : 4'd0;
-        shift2_3 = (n >= 15) ? 5'(n - 1 - (((n + 1) >> 1) - 7)) : 5'(n - 1);
-      end
+      table_value[36 - n] = (n >= 15) ? {4'(((n + 1) >> 1) - 7), 5'(n - 1 - (((n + 1) >> 1) - 7))}
+                                      : {4'd0, 5'(n - 1)};
     end
-  end
+    return table_value;
+  endfunction
+
+  localparam shift_table_t SHIFT_TABLE = make_shift_table();
+
+  assign {shift1_3, shift2_3} = SHIFT_TABLE[zeros3];
 
   always_ff @(posedge clk) begin
     // the leading one of the 10-bit mantissa is dropped, it only offsets the table
@@ -213,10 +245,10 @@ module reader_equalizer
 
   // stage 8, p with a floor shift
   logic signed [30:0] pr_wide, pi_wide;
-  logic signed [17:0] pr8, pi8;
+  logic signed [17:0] pr8, pi8, pr8_copy, pi8_copy;
   logic        zero8;
   logic [4:0]  shift2_8;
-  logic signed [12:0] yr8, yq8;
+  logic signed [12:0] yr8, yq8, yr8_copy, yq8_copy;
 
   assign pr_wide = 31'(hr_recip7) >>> shift1_7;
   assign pi_wide = 31'(hi_recip7) >>> shift1_7;
@@ -230,6 +262,21 @@ module reader_equalizer
     yq8      <= yq7;
   end
 
+  // operand copies as in stage 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pr8_copy <= '0;
+      pi8_copy <= '0;
+      yr8_copy <= '0;
+      yq8_copy <= '0;
+    end else begin
+      pr8_copy <= 18'(pr_wide);
+      pi8_copy <= 18'(pi_wide);
+      yr8_copy <= yr7;
+      yq8_copy <= yq7;
+    end
+  end
+
   // stage 9, q products
   logic signed [30:0] yr_pr9, yq_pi9, yr_pi9, yq_pr9;
   logic        zero9;
@@ -238,8 +285,8 @@ module reader_equalizer
   always_ff @(posedge clk) begin
     yr_pr9   <= yr8 * pr8;
     yq_pi9   <= yq8 * pi8;
-    yr_pi9   <= yr8 * pi8;
-    yq_pr9   <= yq8 * pr8;
+    yr_pi9   <= yr8_copy * pi8_copy;
+    yq_pr9   <= yq8_copy * pr8_copy;
     zero9    <= zero8;
     shift2_9 <= shift2_8;
   end
@@ -256,41 +303,69 @@ module reader_equalizer
     shift2_10 <= shift2_9;
   end
 
-  // stage 11, q shifted so that a final +1 and halving gives rshr(q, s2)
-  logic signed [35:0] xr11, xi11;
+  // stage 11, the low 13 bits of v = {q, 4'b0} >>> s2 + 3, so that a final +1 and halving gives
+  // rshr(q, s2), and whether v fits 13 bits at all, which holds when q fits 9 + s2 + 3 bits;
+  // the upper bits of v are never formed
+  function automatic logic [5:0] highest_change(input logic [23:0] upper);
+    logic [31:0] change;
+    logic [4:0]  index [32];
+    logic        found [32];
+    change = {9'd0, upper[22:0] ^ {23{upper[23]}}};
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      index[bit_index] = '0;
+      found[bit_index] = change[bit_index];
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int b = 0; b < (32 >> (level + 1)); b++) begin
+        index[b] = found[2*b+1] ? (index[2*b+1] | 5'(1 << level)) : index[2*b];
+        found[b] = found[2*b+1] || found[2*b];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  function automatic logic fits(input logic [23:0] upper, input logic [4:0] shift);
+    logic [5:0] change;
+    change = highest_change(upper);
+    return !change[5] || change[4:0] < shift;
+  endfunction
+
+  logic signed [12:0] xr11, xi11;
+  logic        fits_r11, fits_i11;
+  logic        sign_r11, sign_i11;
   logic        zero11;
 
   always_ff @(posedge clk) begin
-    xr11   <= $signed({qr10, 4'b0}) >>> shift2_10;
-    xi11   <= $signed({qi10, 4'b0}) >>> shift2_10;
-    zero11 <= zero10;
+    xr11     <= 13'($signed({qr10, 4'b0}) >>> shift2_10);
+    xi11     <= 13'($signed({qi10, 4'b0}) >>> shift2_10);
+    fits_r11 <= fits(qr10[31:8], shift2_10);
+    fits_i11 <= fits(qi10[31:8], shift2_10);
+    sign_r11 <= qr10[31];
+    sign_i11 <= qi10[31];
+    zero11   <= zero10;
   end
 
-  // stage 12, clamp so that the halving lands on -2047 to 2047
-  function automatic logic signed [12:0] clamp(input logic signed [35:0] v);
-    if (v > 36'sd4094) return 13'sd4094;
-    if (v < -36'sd4095) return -13'sd4095;
-    return 13'(v);
+  // stage 12, rounding, then the halving saturated to -2047 to 2047; of the values that fit,
+  // only 4095 and -4096 round beyond, and either has the sign of q
+  function automatic logic signed [11:0] round_half(input logic signed [12:0] v, input logic fit,
+                                                    input logic negative);
+    if (!fit || v == 13'sd4095 || v == -13'sd4096) return negative ? -12'sd2047 : 12'sd2047;
+    return 12'((14'(v) + 14'sd1) >>> 1);
   endfunction
 
-  logic signed [12:0] xr12, xi12;
+  logic signed [11:0] xr12, xi12;
   logic        zero12;
 
   always_ff @(posedge clk) begin
-    xr12   <= clamp(xr11);
-    xi12   <= clamp(xi11);
+    xr12   <= round_half(xr11, fits_r11, sign_r11);
+    xi12   <= round_half(xi11, fits_i11, sign_i11);
     zero12 <= zero11;
   end
 
-  // stage 13, rounding and zero channel
-  logic signed [13:0] xr_round, xi_round;
-
-  assign xr_round = 14'(xr12) + 14'sd1;
-  assign xi_round = 14'(xi12) + 14'sd1;
-
+  // stage 13, zero channel
   always_ff @(posedge clk) begin
     if (zero12) out_x <= '0;
-    else out_x <= {12'(xr_round >>> 1), 12'(xi_round >>> 1)};
+    else out_x <= {xr12, xi12};
   end
 
   assign out_valid = tag[LATENCY-1][4];

@@ -15,46 +15,48 @@ module reader_fifo #(
 
   localparam int ADDR_WIDTH = $clog2(DEPTH);
 
-  (* ram_style = "distributed" *) logic [WIDTH-1:0] store [DEPTH];
+  // the EBR output is a stage of its own, so that its clock-to-out only reaches the head register
+  // and the pop decision drives only enables; a push and a read never meet on one address
+  (* no_rw_check *) logic [WIDTH-1:0] store [2**ADDR_WIDTH];
 
-  // each pointer is an address and a lap bit, so that load only enables registers and feeds no adder
-  logic [ADDR_WIDTH-1:0] write_address;
-  logic [ADDR_WIDTH-1:0] read_address;
-  logic                  write_lap;
-  logic                  read_lap;
-  logic                  load;
+  logic [ADDR_WIDTH:0]  write_pointer;
+  logic [ADDR_WIDTH:0]  read_pointer;
+  logic                 stored;
+  logic                 read_valid;
+  logic [WIDTH-1:0]     read_data;
+  logic                 move;
+  logic                 fetch;
 
-  assign load = ((write_address != read_address) || (write_lap != read_lap)) && (!head_valid || pop);
+  assign stored = (write_pointer != read_pointer);
+  assign move   = read_valid && (!head_valid || pop);
+  assign fetch  = stored && (!read_valid || move);
 
   always_ff @(posedge clk) begin
-    if (push) store[write_address] <= push_data;
-    if (load) head_data <= store[read_address];
+    if (push) store[write_pointer[ADDR_WIDTH-1:0]] <= push_data;
+    if (fetch) read_data <= store[read_pointer[ADDR_WIDTH-1:0]];
+    if (move) head_data <= read_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_address <= '0;
-      read_address  <= '0;
-      write_lap     <= 1'b0;
-      read_lap      <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      read_valid    <= 1'b0;
       head_valid    <= 1'b0;
     end else begin
-      if (push) begin
-        write_address <= (write_address == ADDR_WIDTH'(DEPTH - 1)) ? '0 : write_address + 1'b1;
-        if (write_address == ADDR_WIDTH'(DEPTH - 1)) write_lap <= !write_lap;
-      end
-      if (load) begin
-        read_address <= (read_address == ADDR_WIDTH'(DEPTH - 1)) ? '0 : read_address + 1'b1;
-        if (read_address == ADDR_WIDTH'(DEPTH - 1)) read_lap <= !read_lap;
-      end
-      if (load) head_valid <= 1'b1;
+      if (push) write_pointer <= write_pointer + 1'b1;
+      if (fetch) read_pointer <= read_pointer + 1'b1;
+      if (fetch) read_valid <= 1'b1;
+      else if (move) read_valid <= 1'b0;
+      if (move) head_valid <= 1'b1;
       else if (pop) head_valid <= 1'b0;
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    assert (!(push && write_address == read_address && write_lap != read_lap)) else $error("reader_fifo: overflow");
+    assert (!(push && write_pointer == {!read_pointer[ADDR_WIDTH], read_pointer[ADDR_WIDTH-1:0]}))
+      else $error("reader_fifo: overflow");
     assert (!(pop && !head_valid)) else $error("reader_fifo: pop while empty");
   end
 `endif

@@ -25,8 +25,8 @@ module reader_phase (
   // z(k) from the reference signs, multiplier inputs
   logic signed [11:0] yi, yq;
   logic signed [12:0] zr_next, zi_next;
-  logic signed [12:0] zr, zi;
-  logic signed [17:0] hr, hi;
+  logic signed [12:0] zr, zi, zr_copy, zi_copy;
+  logic signed [17:0] hr, hi, hr_copy, hi_copy;
   logic               z_valid, z_last;
 
   assign yi = sample_y[23:12];
@@ -41,6 +41,22 @@ module reader_phase (
     hi <= sample_h[17:0];
   end
 
+  // the second multiplier of each pair has operand registers of its own, so that each can be
+  // placed at its DSP; the reset only keeps synthesis from merging the copies
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zr_copy <= '0;
+      zi_copy <= '0;
+      hr_copy <= '0;
+      hi_copy <= '0;
+    end else begin
+      zr_copy <= zr_next;
+      zi_copy <= zi_next;
+      hr_copy <= sample_h[35:18];
+      hi_copy <= sample_h[17:0];
+    end
+  end
+
   // P(k) = z conj(H)
   logic signed [30:0] zr_hr, zi_hi, zi_hr, zr_hi;
   logic               product_valid, product_last;
@@ -48,8 +64,8 @@ module reader_phase (
   always_ff @(posedge clk) begin
     zr_hr <= zr * hr;
     zi_hi <= zi * hi;
-    zi_hr <= zi * hr;
-    zr_hi <= zr * hi;
+    zi_hr <= zi_copy * hr_copy;
+    zr_hi <= zr_copy * hi_copy;
   end
 
   logic signed [31:0] p_re, p_im;
@@ -72,8 +88,6 @@ module reader_phase (
       product_last  <= 1'b0;
       p_valid       <= 1'b0;
       p_last        <= 1'b0;
-      sum_re        <= '0;
-      sum_im        <= '0;
       sum_done      <= 1'b0;
     end else begin
       z_valid       <= sample_valid;
@@ -83,13 +97,18 @@ module reader_phase (
       p_valid       <= product_valid;
       p_last        <= product_last;
       sum_done      <= p_last;
-      if (cpe_request) begin
-        sum_re <= '0;
-        sum_im <= '0;
-      end else if (p_valid) begin
-        sum_re <= sum_re + SUM_WIDTH'(p_re);
-        sum_im <= sum_im + SUM_WIDTH'(p_im);
-      end
+    end
+  end
+
+  // cleared by each CPE request before any sample, so the sums need no reset and the clear
+  // uses the flip-flops' synchronous reset instead of a multiplexer
+  always_ff @(posedge clk) begin
+    if (cpe_request) begin
+      sum_re <= '0;
+      sum_im <= '0;
+    end else if (p_valid) begin
+      sum_re <= sum_re + SUM_WIDTH'(p_re);
+      sum_im <= sum_im + SUM_WIDTH'(p_im);
     end
   end
 

@@ -91,6 +91,7 @@ module symbol_reader #(
 
   issue_state_t state;
   logic [3:0]   symbol;
+  logic [13:0]  symbol_select;
   logic [9:0]   k;
   logic [4:0]   ptrs_left;
   logic         ptrs_wait;
@@ -125,12 +126,27 @@ module symbol_reader #(
 
   wire        slot_parity = slot_number[0];
   wire [3:0]  position_next = position_base + symbol;
-  wire [9:0]  count_n = slot_counts[20 * symbol +: 10];
-  wire [9:0]  count_m = slot_counts[20 * symbol + 10 +: 10];
+  logic [9:0] count_n;
+  logic [9:0] count_m;
   wire [9:0]  ptrs_spacing = (slot_ptrs_spacing == 2'd1) ? 10'd24 : 10'd48;
   wire        ptrs_enabled = (slot_ptrs_spacing == 2'd1) || (slot_ptrs_spacing == 2'd2);
   logic       ptrs_listed;
   wire        symbol_ptrs = ptrs_listed && !sym_is_dmrs;
+
+  // 768 times the ring position, as 3 p shifted by 8
+  function automatic logic [13:0] ring_base(input logic [3:0] position);
+    return {6'({1'b0, position, 1'b0} + {2'b0, position}), 8'd0};
+  endfunction
+
+  // the counts of the symbol come from a one-hot select, an and-or is cheaper than a 14-way mux
+  always_comb begin
+    count_n = '0;
+    count_m = '0;
+    for (int i = 0; i < 14; i++) begin
+      count_n |= slot_counts[20 * i +: 10] & {10{symbol_select[i]}};
+      count_m |= slot_counts[20 * i + 10 +: 10] & {10{symbol_select[i]}};
+    end
+  end
 
   // buffer events, a symbol's end goes in behind its last RE and ahead of anything else
   assign ready_taken = (state == WAIT_READY) && sym_ready && !ready_holdoff;
@@ -154,6 +170,7 @@ module symbol_reader #(
     if (!rst_n) begin
       state            <= IDLE;
       symbol           <= '0;
+      symbol_select    <= '0;
       k                <= '0;
       ptrs_left        <= '0;
       ptrs_wait        <= 1'b0;
@@ -220,6 +237,7 @@ module symbol_reader #(
             parity_in_use[slot_parity] <= 1'b1;
             slot_begin <= 1'b1;
             symbol     <= '0;
+            symbol_select <= 14'd1;
             state      <= SYM_START;
           end
         end
@@ -229,8 +247,8 @@ module symbol_reader #(
           sym_parity      <= slot_parity;
           sym_index       <= symbol;
           reader_position <= position_next;
-          symbol_base     <= {position_next, 10'd0} - {2'd0, position_next, 8'd0};
-          ptrs_listed     <= ptrs_enabled && slot_ptrs_mask[symbol];
+          symbol_base     <= ring_base(position_next);
+          ptrs_listed     <= ptrs_enabled && |(slot_ptrs_mask & symbol_select);
           ready_holdoff   <= 1'b1;
           state           <= WAIT_READY;
         end
@@ -294,11 +312,12 @@ module symbol_reader #(
               state <= SLOT_DRAIN;
             end else begin
               symbol          <= symbol + 4'd1;
+              symbol_select   <= symbol_select << 1;
               sym_start       <= 1'b1;
               sym_index       <= symbol + 4'd1;
               reader_position <= position_next + 4'd1;
-              symbol_base     <= {position_next + 4'd1, 10'd0} - {2'd0, position_next + 4'd1, 8'd0};
-              ptrs_listed     <= ptrs_enabled && slot_ptrs_mask[symbol + 4'd1];
+              symbol_base     <= ring_base(position_next + 4'd1);
+              ptrs_listed     <= ptrs_enabled && |(slot_ptrs_mask & (symbol_select << 1));
               ready_holdoff   <= 1'b1;
               state           <= WAIT_READY;
             end
@@ -328,7 +347,7 @@ module symbol_reader #(
   logic [H_LATENCY:1] tag_valid;
   logic [H_LATENCY:1] tag_ptrs;
   logic [H_LATENCY:1] tag_last;
-  logic [9:0]         tag_k [1:H_LATENCY-2];
+  logic [9:0]         tag_k [1:H_LATENCY-3];
   logic               issue_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -347,13 +366,28 @@ module symbol_reader #(
 
   always_ff @(posedge clk) begin
     tag_k[1] <= h_k;
-    for (int i = 2; i <= H_LATENCY - 2; i++) tag_k[i] <= tag_k[i-1];
+    for (int i = 2; i <= H_LATENCY - 3; i++) tag_k[i] <= tag_k[i-1];
   end
 
-  assign tag_busy = h_req || (tag_valid != '0);
-  assign tag_settled = !h_req && (tag_valid[H_LATENCY-1:1] == '0);
+  // the wide or of the tags is taken a cycle early, on the stages that shift into place
+  logic tags_quiet;
+  logic tags_empty;
 
-  // the ring read and the reference bits are requested late, so that they land with H at stage H_LATENCY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tags_quiet <= 1'b1;
+      tags_empty <= 1'b1;
+    end else begin
+      tags_quiet <= !h_req && (tag_valid[H_LATENCY-2:1] == '0);
+      tags_empty <= !h_req && (tag_valid[H_LATENCY-1:1] == '0);
+    end
+  end
+
+  assign tag_busy = h_req || !tags_empty;
+  assign tag_settled = !h_req && tags_quiet;
+
+  // the ring read and the reference bits are requested late, so that they land with H at stage H_LATENCY;
+  // both answer two cycles after their request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_rd_en   <= 1'b0;
@@ -362,7 +396,7 @@ module symbol_reader #(
     end else begin
       ring_rd_en   <= tag_valid[H_LATENCY-3];
       ring_rd_addr <= symbol_base + 14'(tag_k[H_LATENCY-3]);
-      ref_m        <= 9'((tag_k[H_LATENCY-2] - 10'(slot_comb)) >> 1);
+      ref_m        <= 9'((tag_k[H_LATENCY-3] - 10'(slot_comb)) >> 1);
     end
   end
 

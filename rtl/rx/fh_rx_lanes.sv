@@ -343,6 +343,9 @@ module fh_rx_lanes #(
     // Events of one kind are hundreds of cycles apart, while the six pending
     // flags drain one every cycle and the count is read one cycle before it
     // is written back, so no event is lost or counted from a stale value.
+    // The incrementer reads a copy of the counts in LUT RAM instead of a
+    // six-way mux of the count registers. That copy is not cleared by reset,
+    // so a count not written since reset reads as 0 through its flag.
     logic [5:0]                     events;
     logic [5:0]                     pending;
     logic [5:0]                     grant;
@@ -351,6 +354,9 @@ module fh_rx_lanes #(
     logic                           update;
     logic [COUNTER_WIDTH-1:0]       update_value;
     logic [5:0][COUNTER_WIDTH-1:0] counts;
+    logic [5:0]                     written;
+    logic [COUNTER_WIDTH-1:0]       count_copy [8];
+    logic [COUNTER_WIDTH-1:0]       count_next;
 
     assign events = {overflow_core, carrier_locked && !locked_prev, lane_fault_core, frame_abort,
                      frame_end && !frame_good, frame_end && frame_good};
@@ -361,21 +367,30 @@ module fh_rx_lanes #(
             if (pending[i]) select = 3'(i);
     end
 
-    assign grant = pending & (6'd1 << select);
+    assign grant      = pending & (6'd1 << select);
+    assign count_next = update_value + 1'b1;
+
+    always_ff @(posedge core_clk) begin
+        if (update) count_copy[update_select] <= count_next;
+        if (!written[select]) update_value <= '0;
+        else                  update_value <= count_copy[select];
+    end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             pending       <= '0;
             update        <= 1'b0;
             update_select <= '0;
-            update_value  <= '0;
             counts        <= '0;
+            written       <= '0;
         end else begin
             pending       <= (pending & ~grant) | events;
             update        <= |pending;
             update_select <= select;
-            update_value  <= counts[select];
-            if (update) counts[update_select] <= update_value + 1'b1;
+            if (update) begin
+                counts[update_select]  <= count_next;
+                written[update_select] <= 1'b1;
+            end
         end
     end
 

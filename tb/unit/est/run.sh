@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-build=build/est
+build=${BUILD:-build/est}
 export PYTHONPATH=$PWD/model
 
 python3 tb/unit/est/schedule_bound.py

@@ -350,7 +350,7 @@ module tb_chan_est;
       if (s == 0) begin
         for (int m = 0; m < 384; m++) begin
           ref_m = 9'(m);
-          @(negedge clk);
+          repeat (2) @(negedge clk);
           checks_ref++;
           if (ref_bits !== expect_ref[n][m])
             fail($sformatf("ref_bits slot %0d m %0d got %0d expected %0d", n, m, ref_bits, expect_ref[n][m]));

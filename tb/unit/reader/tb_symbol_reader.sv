@@ -44,6 +44,7 @@ module tb_symbol_reader;
   logic [17:0]  h_im;
   logic [8:0]   ref_m;
   logic [1:0]   ref_bits;
+  logic [1:0]   ref_word;
   logic [1:0]   parity_in_use;
   logic         eq_valid;
   logic [23:0]  eq_re;
@@ -136,7 +137,8 @@ module tb_symbol_reader;
     else if (h_nearest) h_pipe[1] <= {1'b1, hg_file[weight_slot * 14 * 192 + 192 * weight_symbol + group]};
     else h_pipe[1] <= {1'b1, h_file[weight_slot * SLOT_RES + 768 * weight_symbol + int'(h_k)]};
     for (int i = 2; i <= H_LATENCY; i++) h_pipe[i] <= rst_n ? h_pipe[i-1] : '0;
-    ref_bits <= ref_file[est_set[sym_parity] * 384 + int'(ref_m)];
+    ref_word <= ref_file[est_set[sym_parity] * 384 + int'(ref_m)];
+    ref_bits <= ref_word;
   end
 
   assign h_valid = h_pipe[H_LATENCY][36];

@@ -9,7 +9,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "reader"
+BUILD = Path(os.environ.get("READER_BUILD", ROOT / "build" / "reader"))
 
 RTL = [
     "rtl/est/chan_est_pkg.sv",

@@ -3,7 +3,7 @@
 # SIM=verilator needs a DELAYF model whose delay acts as a transport delay in Verilator (DELAYF_MODEL=...)
 set -e
 cd "$(dirname "$0")/../../.."
-build=build/rx
+build=${BUILD:-build/rx}
 PYTHONPATH=model python3 tb/unit/rx/make_frames.py $build/vectors
 
 sources="sim/eclksyncb.sv sim/eclkbridgecs.sv sim/clkdivf.sv ${DELAYF_MODEL:-sim/delayf.sv} sim/iddrx2f.sv

@@ -1,5 +1,116 @@
 # Channel estimator, out-of-context timing
 
+`chan_est` of one carrier was synthesized and placed alone with `flow/ooc.sh` (Yosys 0.69 with
+`-nowidelut`, nextpnr-ecp5 0.11.1) at 150 MHz, a third above the 112.5 MHz core clock, from a
+folder holding a copy of `rtl/`. The unit now takes 2,818 LUT sites against 4,101 before, with
+two more EBRs, and meets 150 MHz on both seeds run.
+
+```
+sh flow/ooc.sh chan_est N rtl/est/chan_est_pkg.sv rtl/common/cordic_angle.sv \
+  rtl/common/phase_table.sv rtl/est/est_bank.sv rtl/est/est_write.sv rtl/est/est_read.sv \
+  rtl/est/chan_est.sv
+```
+
+## Result
+
+"Before" is the RTL of commit cf311b9 (these files are as at a9cc0ff), run again with the same
+script. The LUT RAM figure counts TRELLIS_RAMW, one per 16 x 4 block, and each block also takes
+about six LUT sites of TRELLIS_COMB.
+
+| Figure | Before | After |
+|---|---|---|
+| TRELLIS_COMB (LUT sites, a CCU2C counts two) | 4,101 | 2,818 |
+| TRELLIS_FF | 2,586 | 2,474 |
+| TRELLIS_RAMW | 57 | 33 |
+| DP16KD | 4 | 6 |
+| MULT18X18D | 8 | 8 |
+| Fmax clk, seed 1 | 158.91 MHz | 165.37 MHz |
+| Fmax clk, seed 2 | 155.50 MHz | 154.68 MHz |
+
+```
+Info:               DP16KD:       6/    208     2%
+Info:           MULT18X18D:       8/    156     5%
+Info:           TRELLIS_FF:    2474/  83640     2%
+Info:         TRELLIS_COMB:    2818/  83640     3%
+Info:         TRELLIS_RAMW:      33/  10455     0%
+Info: Max frequency for clock 'clk': 165.37 MHz (PASS at 150.00 MHz)
+```
+
+Per module, in Yosys LUT4 plus two per CCU2C with `--best-effort-hierarchy` and
+`synth_ecp5 -noflatten`:
+
+| Module | Before | After |
+|---|---|---|
+| `cordic_angle` (40 bits) | 859 | 586 |
+| `phase_table` | 439 | 13 and one EBR |
+| `est_read` | 1,570 and 44 LUT RAM blocks | 1,219, 20 LUT RAM blocks and one EBR |
+| `est_write` | 705 and 13 LUT RAM blocks | 627 and 13 LUT RAM blocks |
+| `chan_est` | 11 | 20 |
+
+## Steps
+
+| Step | Change | COMB | FF | EBR | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| 0 | before | 4,101 | 2,586 | 4 | 158.91 | 155.50 |
+| 1 | sine table and reference bits in EBR | 3,397 | 2,562 | 6 | 164.77 | 168.32 |
+| 2 | CORDIC with one shifter and one adder | 3,097 | 2,491 | 6 | 149.86 | 151.68 |
+| 3 | CORDIC selects registered a cycle ahead | 3,122 | 2,502 | 6 | 158.76 | 157.21 |
+| 4 | E_b read from the store in the odd cycle | 2,888 | 2,475 | 6 | 160.67 | not run |
+| 5 | rounding constants added without carry chains | 2,887 | 2,475 | 6 | 168.92 | 163.21 |
+| 6 | correlation sums cleared by the synchronous reset | 2,818 | 2,474 | 6 | 165.37 | 154.68 |
+
+1. `phase_table` held the quarter-wave sine as LUT logic, with a fold of the index and a
+   negation of the value (439 LUTs). It now reads the full 1,024-entry SIN table from one EBR,
+   cosine on one port and sine on the other, and keeps its five-cycle latency.
+2. The reference bits of DM-RS index 0 (both parities) were 24 LUT RAM blocks with a read
+   multiplexer. They are now one EBR of 512 x 4, addressed by parity and group. The EBR read is
+   registered, so `ref_bits` follows `ref_m` by two cycles instead of one, and the symbol reader
+   presents `ref_m` one cycle earlier. No port changed.
+3. `cordic_angle` used two barrel shifters and two adders for the x and y updates and two
+   negators for the start vector. One shifter and one adder now serve both: in rotation cycle t
+   the shifter forms x or y shifted right by t / 2, and the adder uses it in the next cycle, so
+   two chains of dependent steps interleave and a step still takes two cycles. The start values
+   are formed as 0 plus or minus the shifted input by the same adder. The magnitude test of the
+   normalization takes only the bits above bit 20 of the absolute values, with the +1 of the
+   negation entering only when the low 20 bits are zero. The latency is unchanged (57 cycles at
+   most), and the selects are registered a cycle ahead (step 3), because at step 2 the control
+   decode in front of the adder limited seed 1 to 149.86 MHz.
+4. The time interpolation needs E_a and E_b of the same group in consecutive cycles. Both were
+   selected from the four registered bank outputs in one cycle, with E_b held for the next. The
+   store is now read again with the same address in the odd cycle after an interpolation read,
+   so E_b comes from the bank outputs a cycle later through the same 4:1 selection. Bank 0 may
+   hold a correlation read in that cycle, but it is E_b only where W_b is 0. The sines are kept
+   negated, which saves one negator.
+5. The rounding constant of the time interpolation is added from bit 13 up, and 4 H(g) + 2 is
+   formed by wiring. Yosys had already reduced most of this, so the step saved one LUT.
+6. The 40-bit correlation sums started each symbol through a multiplexer in front of the adder
+   (term or sum plus term). They are now cleared in the cycle before the first term, while it
+   is still a product, which the flip-flops' synchronous reset does. Terms come at most every
+   second cycle, because the correlation queue drains on odd cycles, so no term is added in the
+   cycle of the clear, and the angle unit takes the previous sums in that same cycle. An
+   assertion in `est_write` checks that no term meets a clear. The worst path of seed 2 is now
+   the request run compare into the group queue enables (6.47 ns), which the earlier record
+   also found.
+
+The outputs are bit-exact and the port timing is unchanged except for `ref_bits`. The unit
+testbench (`tb/unit/est/run.sh`) passes: 9,216 request patterns of the scheduling model, 4,000
+CORDIC cases and all 65,536 phase angles, and three runs of `tb_chan_est` (96,435 H values each),
+with est_done at most 58 cycles after the last DM-RS RE and sym_ready at most 31 cycles after
+sym_start, as before. A further 80,000 CORDIC cases (10 seeds at 40 and at 37 bits, with every
+power-of-two magnitude from 2^20 up) were run with a copy of `tb_cordic_phase` in the build
+folder. The symbol reader's tests with the estimator and the top-level short case pass.
+
+Two checks were seen to fail on a bad input: `tb_chan_est` with the old one-cycle wait for
+`ref_bits` reported mismatches from m = 2, and a copy of `chan_est` without the held odd-cycle
+address gave 20 mismatches of the nearest-group estimates.
+
+## Not checked
+
+Only seeds 1 and 2 were run, and step 4 only on seed 1. Hold was not examined. The band-crossing
+paths between the DSP and EBR rows are timed only in the full image.
+
+## Earlier record
+
 `chan_est` was synthesized alone with Yosys 0.69 and placed and routed alone with nextpnr-ecp5
 0.11.1 on the LFE5U-85F, speed grade 8, CABGA554, at 150 MHz, a third above the 112.5 MHz core
 clock. The unit meets 150 MHz with 168.3 MHz on the default seed. Its logic is 29% above the
@@ -16,7 +127,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 150 --js
 `--single-unit` is needed because every file that uses the generated tables includes their
 header, and slang would otherwise see the package once per file.
 
-## Results
+### Results
 
 | Resource | Used | Estimate per carrier |
 |---|---|---|
@@ -50,7 +161,7 @@ Synthesized alone, `cordic_angle` (40 bits) takes 609 LUT4 and 126 CCU2C, most o
 of the difference to the estimate. The 57 LUT RAMs hold the reference bits of DM-RS index 0
 (24), the interpolation group results and group queue, and the correlation queue.
 
-## Timing closure
+### Timing closure
 
 The first complete version reached 97.8 MHz. Each run fixed the critical path that the one
 before it reported. Placement varies by several percent from one run to the next, which is why
@@ -74,7 +185,7 @@ run 5 is slower than run 4 and run 10 slower than run 9.
 | 14 | 167.11 MHz | multiplier operand register through the MULT18X18D (5.98 ns) | met, then H_LATENCY 17 to 18 so that normal requests may follow the last nearest-group request in the next cycle |
 | 15 | 168.32 MHz | correlation multiplier operand register through the MULT18X18D (5.94 ns) | final |
 
-## Not checked
+### Not checked
 
 Only the default placer seed was run. The full-image paths between the DSP and EBR rows, and
 the placement of this unit in its carrier band, are not covered. Hold time is not reported

@@ -1,5 +1,134 @@
 # symbol_reader out of context
 
+One carrier's `symbol_reader` (equalizer, PT-RS phase unit, symbol buffer, `cordic_angle` at 37
+bits and `phase_table`) was synthesized and placed alone with `flow/ooc.sh` (Yosys 0.69 with
+`-nowidelut`, nextpnr-ecp5 0.11.1) at 150 MHz, a third above the core clock, from a folder
+holding a copy of `rtl/`. With the script's `-nowidelut` the unit as committed missed 150 MHz on
+both seeds. It now takes 2,618 LUT sites against 4,537, with three more EBRs, and meets 150 MHz
+on the four seeds run.
+
+```
+sh flow/ooc.sh symbol_reader N rtl/est/chan_est_pkg.sv rtl/common/cordic_angle.sv \
+  rtl/common/phase_table.sv rtl/reader/reader_fifo.sv rtl/reader/reader_equalizer.sv \
+  rtl/reader/reader_phase.sv rtl/reader/symbol_reader.sv
+```
+
+## Result
+
+"Before" is the RTL of commit cf311b9 (these files are as at a9cc0ff), run again with the same
+script.
+
+| Figure | Before | After |
+|---|---|---|
+| TRELLIS_COMB (LUT sites, a CCU2C counts two) | 4,537 | 2,618 |
+| TRELLIS_FF | 2,630 | 2,687 |
+| TRELLIS_RAMW (LUT RAM blocks) | 102 | 0 |
+| DP16KD | 1 | 4 |
+| MULT18X18D | 16 | 16 |
+| Fmax clk, seeds 1 and 2 | 135.23, 135.87 MHz (fail) | 165.15, 161.03 MHz |
+| Fmax clk, seeds 3 and 4 | not run | 151.98, 168.07 MHz |
+
+```
+Info:               DP16KD:       4/    208     1%
+Info:           MULT18X18D:      16/    156    10%
+Info:           TRELLIS_FF:    2687/  83640     3%
+Info:         TRELLIS_COMB:    2618/  83640     3%
+Info:         TRELLIS_RAMW:       0/  10455     0%
+Info: Max frequency for clock 'clk': 165.15 MHz (PASS at 150.00 MHz)
+```
+
+Per module, in Yosys LUT4 plus two per CCU2C with `--best-effort-hierarchy` and
+`synth_ecp5 -noflatten`:
+
+| Module | Before | After |
+|---|---|---|
+| `cordic_angle` (37 bits) | 815 | 572 |
+| `phase_table` | 439 | 13 and one EBR |
+| `reader_equalizer` | 1,269 | 1,017 |
+| `reader_fifo` (symbol buffer) | 304 and 102 LUT RAM blocks | 30 and two EBRs |
+| `reader_phase` | 396 | 322 |
+| `symbol_reader` | 595 | 547 |
+
+The four EBRs hold the reciprocal table, the sine table and the symbol buffer (two EBRs of
+512 x 36 for the 65-bit entries, of which 128 are addressed).
+
+## Steps
+
+| Step | Change | COMB | FF | EBR | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| 0 | before | 4,537 | 2,630 | 1 | 135.23 | 135.87 |
+| 1 | sine table and symbol buffer in EBR, leading zeros as a tree | 3,229 | 2,606 | 4 | 171.97 | 153.05 |
+| 2 | shift counts read from a table indexed by the leading zeros | 3,223 | 2,606 | 4 | 164.42 | 168.35 |
+| 3 | equalizer output from 13 bits and a fit flag | 3,120 | 2,552 | 4 | 145.67 | 155.40 |
+| 4 | CORDIC with one shifter and one adder | 2,849 | 2,481 | 4 | 156.74 | 158.23 |
+| 5 | counts by one-hot symbol select, CORDIC selects registered | 2,812 | 2,505 | 4 | 154.06 | 149.59 |
+| 6 | request tags reduced a cycle early | 2,813 | 2,507 | 4 | 164.37 | not run |
+| 7 | derotation rounding from bit 13 | 2,735 | 2,507 | 4 | 158.83 | 147.49 |
+| 8 | multiplier operands registered once per multiplier | 2,732 | 2,625 | 4 | 162.79 | 163.29 |
+| 9 | PT-RS correlation sums cleared by the synchronous reset | 2,672 | 2,625 | 4 | 152.25 | 141.10 |
+| 10 | operand copies in the PT-RS correlation, saturation by two compares | 2,618 | 2,687 | 4 | 165.15 | 161.03 |
+
+1. The 96-entry symbol buffer was 102 LUT RAM blocks with a 6:1 read multiplexer on 65 bits. It
+   is now two EBRs. The EBR output is a stage of its own ahead of the head register, so the pop
+   decision drives only enables and the EBR clock-to-out ends at a register. An entry pushed
+   into the empty buffer reaches the head one cycle later than before. The room rule in the
+   reader is unchanged (94 entries). `phase_table` is the one of the estimator record. The
+   leading-zero count of the 36-bit den was a priority chain of 12 LUTs, the critical path of
+   both seeds before, and is now a tree of halves.
+2. The table of s1 and t over the leading zeros was a chain of compares, which became the next
+   critical path. It is now a constant table indexed by the count.
+3. The output stage shifted all 36 bits of {q, 0000} by t and compared the result with the
+   clamp limits. Only the low 13 bits are now shifted, and whether the shifted value fits 13
+   bits is taken from the highest bit of q that differs from its sign (q fits 9 + t bits). The
+   rounding then saturates to -2047 and 2047, which gives the same result as the clamp to
+   -4095 and 4094 followed by the rounding.
+4. `cordic_angle` as in the estimator record.
+5. The symbol's N and M counts came from a 14:1 multiplexer on 20 bits. They now come from an
+   and-or with a one-hot symbol register. 768 times the ring position is 3 p shifted by 8.
+6. The or of 17 request tags that ends a symbol fed the symbol state enables in the same cycle,
+   the critical path of seed 2 at step 5. It is now registered from the stages that shift into
+   place.
+7. The rounding 2^13 of the derotation was a third adder operand. It is now an increment from
+   bit 13, and the sums are 27 bits wide.
+8. At steps 3 and 7 one seed failed on a multiplier path: an operand register shared by two
+   multipliers, 1.6 ns of routing into the MULT18X18D, 3.07 ns in it and 1.8 ns out (6.78 ns).
+   The derotation and q products now have a copy of their operand registers for the second
+   multiplier of each pair. The copies carry a reset so that Yosys does not merge them. This
+   costs 118 flip-flops and no LUTs. Step 8 met 150 MHz on seeds 1 to 4 (162.79, 163.29,
+   158.25 and 161.42 MHz).
+9. The 37-bit PT-RS correlation sums had an asynchronous reset, so their clear at each CPE
+   request was a multiplexer in front of the registers. Each CPE request clears them before
+   any sample arrives, so they need no reset, and the clear now uses the synchronous reset.
+10. After step 9, seed 2 failed at 141.10 MHz on a PT-RS correlation multiplier whose operand
+   register fed two multipliers (1.75 ns in, 1.88 ns out), so those operands are copied as in
+   step 8 (62 flip-flops). The output saturation of step 3 was reduced at the same time: of the
+   values that fit 13 bits, only 4095 and -4096 round beyond 2047, so two compares replace the
+   range checks after the increment. All 8,192 values of v were compared with the clamp of the
+   model's order of operations in Python.
+
+With step 10 seeds 3 and 4 reached 151.98 and 168.07 MHz. The worst path is the fit flag of
+step 3 (6.05 and 6.21 ns) on seeds 1 and 2, a derotation multiplier (6.58 ns) on seed 3 and
+the H R multiplier (5.95 ns) on seed 4.
+
+The outputs are bit-exact. Apart from the buffer latency, the only change at the ports is that
+`ref_m` is presented one cycle earlier, because the estimator answers it in two cycles. The
+unit tests (`tb/unit/reader/test_symbol_reader.py`, 9 tests) pass: lint, the equalizer corner
+cases (20,090), bit-exact at full rate (read period at most 891 cycles, and 882 with the
+estimator as recorded before), behind the decoder link, reset in mid-slot, fast estimator,
+H_LATENCY 4, with the channel estimator, and the corrupted expectation that must be caught. Six
+further sets of 65,090 equalizer cases (seeds 5 to 10) were run with the equalizer testbench. A
+copy of the equalizer with the fit compare off by one (`<=` for `<`) gave 2,144 errors in
+20,090 cases.
+
+## Not checked
+
+Hold was not examined. The band-crossing paths between the DSP and EBR rows are timed only in
+the full image. Step 6 was run on seed 1 only. The multiplier paths stay close to the limit
+(6.58 ns on seed 3), because the inferred MULT18X18D uses neither its input nor its output
+registers, so other seeds may fall below 150 MHz.
+
+## Earlier record
+
 The unit was timed alone at 150 MHz, a third above the core clock, as one carrier's full-size
 `symbol_reader` with its equalizer, PT-RS phase unit, 96-entry symbol buffer and the shared
 `cordic_angle` and `phase_table`, with `H_LATENCY` taken from the channel estimator (16 cycles).
@@ -14,7 +143,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 150 --se
   --json build/reader/ooc/symbol_reader.json
 ```
 
-## Result
+### Result
 
 | Seed | LUT (TRELLIS_COMB) | FF | EBR | MULT18X18D | Fmax | At 150 MHz |
 |---|---|---|---|---|---|---|
@@ -43,7 +172,7 @@ The one EBR holds the reciprocal table. The 16 multipliers are 4 for the PT-RS c
 the derotation, 2 for |H|^2, 2 for H R and 4 for y' p, all within 18 x 18 with registered inputs
 and outputs in fabric.
 
-## Critical path
+### Critical path
 
 | Seed | Path | Delay |
 |---|---|---|
@@ -53,7 +182,7 @@ and outputs in fabric.
 Both are single-stage paths with registers at each end, so the next step would be the DSP and EBR
 output registers, which the inferred flow does not use.
 
-## Runs that failed
+### Runs that failed
 
 Earlier runs failed at 150 MHz. Each was followed by the change in the last column.
 
@@ -70,7 +199,7 @@ The two-cycle CORDIC step lengthened the PT-RS phase to 70 cycles, so the 64-ent
 and stalled the reads for 11 cycles on every PT-RS symbol (900 cycles a symbol against 889). The
 buffer was deepened to 96 entries, which removed the stall.
 
-## Not checked
+### Not checked
 
 The band-crossing paths between the DSP and EBR rows are timed only in the full image, and hold
 was not examined here. Only seeds 1 and 2 were run.

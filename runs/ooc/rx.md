@@ -1,5 +1,74 @@
 # Receive lanes, out-of-context timing
 
+The receive unit of one carrier (`fh_rx_lanes`) was synthesized and placed alone with
+`flow/ooc.sh` (Yosys 0.69 with `-nowidelut`, nextpnr-ecp5 0.11.1) at 150 MHz from a folder
+holding a copy of `rtl/`. The script's `--freq 150` applies to both clocks, rx_sclk and
+core_clk. The unit now takes 1,834 LUT sites against 1,928 and meets 150 MHz on both clocks and
+both seeds run.
+
+```
+sh flow/ooc.sh fh_rx_lanes N rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+  rtl/common/pulse_sync.sv rtl/common/async_fifo.sv rtl/rx/fh_rx_pkg.sv \
+  rtl/rx/fh_rx_lane_trainer.sv rtl/rx/fh_rx_eye_tracker.sv rtl/rx/fh_rx_train_control.sv \
+  rtl/rx/fh_rx_deskew.sv rtl/rx/fh_rx_deframer.sv rtl/rx/fh_rx_unpack.sv rtl/rx/fh_rx_lanes.sv
+```
+
+## Result
+
+"Before" is the RTL of commit cf311b9 (these files are as at a9cc0ff), run again with the same
+script.
+
+| Figure | Before | After |
+|---|---|---|
+| TRELLIS_COMB (LUT sites, a CCU2C counts two) | 1,928 | 1,834 |
+| TRELLIS_FF | 1,323 | 1,329 |
+| TRELLIS_RAMW (LUT RAM blocks) | 0 | 8 |
+| DP16KD | 1 | 1 |
+| MULT18X18D | 0 | 0 |
+| Fmax rx_sclk, seeds 1 and 2 | 165.86, 159.52 MHz | 155.26, 152.32 MHz |
+| Fmax core_clk, seeds 1 and 2 | 168.95, 163.24 MHz | 157.65, 165.62 MHz |
+
+```
+Info:           TRELLIS_FF:    1329/  83640     1%
+Info:         TRELLIS_COMB:    1834/  83640     2%
+Info:         TRELLIS_RAMW:       8/  10455     0%
+Info: Max frequency for clock  'rx_sclk': 155.26 MHz (PASS at 150.00 MHz)
+Info: Max frequency for clock 'core_clk': 157.65 MHz (PASS at 150.00 MHz)
+```
+
+## Change
+
+The six 32-bit register-map counters share one incrementer, which read the count to be
+incremented through a 6:1 multiplexer of the count registers (about 140 LUT4 of the 197 in
+`fh_rx_lanes` itself). The incrementer now reads a copy of the counts in LUT RAM (eight 16 x 4
+blocks), written with the count registers. The count registers stay, because the register map
+reads all six in parallel. LUT RAM is not cleared by the core reset, so a flag per counter,
+cleared by the reset and set by the first write, makes a count that has not been written since
+the reset read as 0. The module fell from 229 to 88 LUT4 plus two per CCU2C, and the unit by 94
+LUT sites once the LUT RAM is counted.
+
+No rx_sclk logic changed. The lower rx_sclk figures come from placement: on seed 2 the worst
+rx_sclk path runs from the deskew word through seven LUT levels of the deframer's word compares
+and state into the FIFO data register (1.65 ns logic, 4.91 ns routing). The worst core_clk path
+on seed 1 starts at the crossing FIFO's EBR output (4.10 ns clock-to-out), as before.
+
+The other blocks were examined for LUTs that an EBR or LUT RAM could take, and none was
+changed: the CRC needs 16 bits a cycle, the deskew and unpacker multiplexers are narrow, and the
+eye tracker's lane registers are cleared by `sweep_clear`, so LUT RAM would need the same flag
+scheme for less than 40 LUTs.
+
+The unit testbench (`tb/unit/rx/run.sh`, Icarus) passes with the figures of the earlier run:
+relock after the lane slip, the clock restart, the pair reset and the core reset in mid-frame,
+FRAMES_GOOD and FRAMES_BAD equal to the frames checked since the last core reset, and frames
+bit-exact (55 and 70 in all, 8 and 8 since the last core reset). The top-level short case
+passes.
+
+## Not checked
+
+Hold, the I/O cells and the Gray pointer bound are not covered by these runs, as before.
+
+## Earlier record
+
 The receive unit of one carrier (`fh_rx_lanes`: four lane trainers, eye tracker, training control, deskew, deframer with CRC-32, crossing FIFO, unpacker and register counters) and the pair logic (`fh_rx_pair`: clock monitor, edge-clock restart, pair reset) were synthesized and placed alone. Both clocks were constrained to 150 MHz, which is a third above the 112.5 MHz core clock and the nominal rate of rx_sclk. The I/O cells of `fh_rx_io` are not part of these runs.
 
 Commands, with `FILES` standing for the sources under `rtl/rx/` and the four CDC cells in `rtl/common/`:
@@ -12,7 +81,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
 
 `ooc_clocks.py` holds `ctx.addClock("rx_sclk", 150)` and `ctx.addClock("core_clk", 150)`. An LPF with `FREQUENCY NET` is refused in out-of-context mode ("IO 'rx_sclk' is unconstrained in LPF"), and the allow-unconstrained option was not used.
 
-## Results
+### Results
 
 | Run | Synthesis | Seed | TRELLIS_COMB | TRELLIS_FF | DP16KD | rx_sclk Fmax | core_clk Fmax |
 |---|---|---|---|---|---|---|---|
@@ -33,7 +102,7 @@ Info: Max delay posedge rx_sclk  -> posedge core_clk: 1.88 ns
 
 Every seed meets 150 MHz on both clocks. The rx_sclk margin is 6 to 11%. The worst core path starts at the FIFO's EBR output (4.26 ns clock-to-out without the output register) and ends in the unpacker's skid buffer. The worst rx_sclk path runs from the training control's window budget into its cursor register. The crossing paths are synchronizer and reset-release paths of 1.1 to 1.9 ns, and the Gray pointer bound of the architecture has to be read from the routed full image.
 
-## Area against the estimate
+### Area against the estimate
 
 The unit is 1,928 LUT4 slots against the estimate of 1,100 per carrier (75% over), with one EBR as planned. The synthesis breakdown (`-nowidelut`, LUT4 plus two per CCU2C) is below. The pair logic adds 111 per carrier pair.
 
@@ -50,7 +119,7 @@ The unit is 1,928 LUT4 slots against the estimate of 1,100 per carrier (75% over
 
 Nothing was removed to reach the estimate. The CRC alone needs about 200 LUTs at 16 bits a cycle, because a word arrives every second rx_sclk cycle, and the six 32-bit counters of the register map need about 100 even behind one shared incrementer.
 
-## Changes made during the runs
+### Changes made during the runs
 
 | Step | COMB | rx_sclk | core_clk | Cause and fix |
 |---|---|---|---|---|
@@ -63,6 +132,6 @@ Nothing was removed to reach the estimate. The CRC alone needs about 200 LUTs at
 
 The default wide-LUT mapping (`abc9` with PFU multiplexers) mapped the mux-heavy blocks three times larger than `-nowidelut` in yosys's count (a two-entry skid buffer of 72 bits took 295 LUT4 against 79). The final unit is only 5% larger with the default mapping, but the full-image flow should compare both.
 
-## Not checked
+### Not checked
 
 Hold was not reported separately, because out-of-context runs have no I/O timing. The I/O cells, the edge clock and the IDDRX2F capture window are not part of these runs. The Gray-coded pointer delays were not bounded here.
