@@ -1137,6 +1137,9 @@ package tb_pkg;
         resumed = 1'b0;
         for (int i = first; i <= last; i++)
             if (slot_whole(carrier, slot_number(i))) begin
+                if (!resumed && i > first)
+                    $display("tb_top: carrier %0d whole again from slot %0d, %0d slots after the fault slot %0d",
+                             carrier, slot_number(i), i - first, slot_number(first));
                 resumed = resumed || i > first;
             end else if (resumed) begin
                 fail($sformatf("carrier %0d slot %0d lost after the carrier had resumed", carrier, slot_number(i)));
