@@ -317,8 +317,9 @@ on a core reset, soft or not. No other reset touches the registers.
   of the carrier's lock, including the first one after reset.
 - REPORT_GAPS adds up the gap counts carried in the UCI reports sent, so a
   discarded report is counted when the next report of its carrier leaves.
-  A gap count is added once, when its report has been written whole to the
-  transmit FIFO, so a report that is cut and sent again adds it once.
+  A gap count is added once, when the carrier takes its report after the
+  report has been written whole to the transmit FIFO, so a report that is
+  cut and sent again adds it once.
 - DL_FRAMES_LOST counts the decoder-link frames of the carrier that the
   framer dropped whole while the tx domain was in reset.
 
@@ -658,8 +659,9 @@ the RTL does now where it differs or is not yet built.
      - as specified
    * - host reset (CONTROL bit 4) during a report or a descriptor
      - A report being written is sent again whole after the reset.
-       Reports already in the transmit FIFO are lost whole. Their carriers
-       released them when they were written, so they are not counted as a
+       Reports already in the transmit FIFO are lost whole, and so is a
+       report whose carrier takes it in the cycles in which the reset
+       starts. Their carriers released them, so they are not counted as a
        gap. The descriptor frame is lost, and the next frame is parsed
        from its start.
      - as specified
@@ -700,10 +702,12 @@ the RTL does now where it differs or is not yet built.
      - The reject becomes the event, and the refusal is counted in
        EVENTS_LOST.
      - as specified
-   * - report withdrawn while its frame is written
+   * - report withdrawn while its frame is written, or after it is
+       written and before its carrier has taken it
      - The frame is abandoned and not sent. Its gap count is not added to
        REPORT_GAPS, and the report that is offered next is sent in its
-       place.
+       place. A withdrawal in the cycle in which the carrier would take
+       the report counts as coming first.
      - as specified
    * - part 2 request after the slot's buffer is reused
      - Refused with an event, reason 4 (expired).

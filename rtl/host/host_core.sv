@@ -1,5 +1,5 @@
 module host_core #(
-  parameter int TRACE_BYTE_LATENCY = 1
+  parameter int TRACE_BYTE_LATENCY = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -50,8 +50,10 @@ module host_core #(
   input  logic [10:0] report_length [4],
   output logic [10:0] report_index,
   input  logic [7:0]  report_byte [4],
+  output logic [3:0]  report_start,
   output logic [3:0]  report_done,
   input  logic [3:0]  report_discard,
+  input  logic [3:0]  report_taken,
   output logic [31:0] report_gaps,
 
   // trace frames
@@ -419,6 +421,29 @@ module host_core #(
   logic [1:0] part2_turn;
   logic [1:0] event_turn;
 
+  // the carriers are across the die, so their report signals enter registers before any logic
+  logic [3:0]  ready_q;
+  logic [3:0]  part2_q;
+  logic [3:0]  discard_q;
+  logic [3:0]  taken_q;
+  logic [10:0] length_q [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+      part2_q <= '0;
+      discard_q <= '0;
+      taken_q <= '0;
+      for (int c = 0; c < 4; c++) length_q[c] <= '0;
+    end else begin
+      ready_q <= report_ready;
+      part2_q <= report_part2;
+      discard_q <= report_discard;
+      taken_q <= report_taken;
+      length_q <= report_length;
+    end
+  end
+
   logic [3:0] uci_offer;
   logic [3:0] part2_offer;
   logic       answer_offer;
@@ -435,12 +460,12 @@ module host_core #(
       trace_offer <= 1'b0;
       discard_seen <= '0;
     end else begin
-      uci_offer <= report_ready & ~report_part2 & {4{host_link_up}};
-      part2_offer <= report_ready & report_part2 & {4{host_link_up}};
+      uci_offer <= ready_q & ~part2_q & {4{host_link_up}};
+      part2_offer <= ready_q & part2_q & {4{host_link_up}};
       answer_offer <= read_pending && state != S_READ;
       event_offer <= event_pending;
       trace_offer <= trace_ready;
-      discard_seen <= {discard_seen[0], |report_discard};
+      discard_seen <= {discard_seen[0], |discard_q};
     end
   end
 
@@ -486,11 +511,11 @@ module host_core #(
       if (|uci_offer) begin
         choice_kind <= K_UCI;
         choice_carrier <= next_in_turn(uci_offer, uci_turn);
-        choice_length <= report_length[next_in_turn(uci_offer, uci_turn)];
+        choice_length <= length_q[next_in_turn(uci_offer, uci_turn)];
       end else if (|part2_offer) begin
         choice_kind <= K_PART2;
         choice_carrier <= next_in_turn(part2_offer, part2_turn);
-        choice_length <= report_length[next_in_turn(part2_offer, part2_turn)];
+        choice_length <= length_q[next_in_turn(part2_offer, part2_turn)];
       end else if (answer_offer) begin
         choice_kind <= K_ANSWER;
         choice_length <= {5'h0, read_count[2:0], 3'b000};
@@ -530,12 +555,12 @@ module host_core #(
 
   // the offer is checked again as the frame starts, because the choice is
   // three cycles old; a withdrawal in those cycles holds the start until the choice has seen it
-  wire [3:0] pick_offered = pick_hot & report_ready & ~report_discard & ~(report_part2 ^ {4{pick_part2}});
+  wire [3:0] pick_offered = pick_hot & ready_q & ~discard_q & ~(part2_q ^ {4{pick_part2}});
   wire       pick_still = pick_report ? |pick_offered && discard_seen == 2'b00 : pick_trace ? trace_ready : 1'b1;
 
   // frame builder: header and short bodies from shift registers, report and
   // trace bodies from the byte streams, each byte chosen from registered state
-  typedef enum logic [2:0] {T_IDLE, T_HEADER, T_BODY, T_PAD, T_END, T_SETTLE} tx_state_t;
+  typedef enum logic [2:0] {T_IDLE, T_HEADER, T_BODY, T_PAD, T_WAIT, T_END, T_SETTLE} tx_state_t;
   tx_state_t   tx_state;
   kind_t       tx_kind;
   logic [1:0]  tx_carrier;
@@ -556,9 +581,13 @@ module host_core #(
   logic [3:0]  tx_hot;
   logic        tx_report;
   logic        tx_part2;
+  logic        tx_cut;
 
-  wire offer_lost = tx_report && |(tx_hot & (report_discard | ~report_ready | (report_part2 ^ {4{tx_part2}})));
+  // a report frame is abandoned on any withdrawal from its start until its carrier has taken it
+  wire offer_lost = tx_report && |(tx_hot & (discard_q | ~ready_q | (part2_q ^ {4{tx_part2}})));
+  wire answered = |(tx_hot & taken_q);
   wire tx_busy = (tx_state == T_HEADER || tx_state == T_BODY || tx_state == T_PAD || tx_state == T_END);
+  wire tx_reading = tx_state == T_HEADER || tx_state == T_BODY || tx_state == T_PAD;
   wire start = tx_state == T_IDLE && pick_valid && room && pick_still;
 
   assign answer_taken = start && pick_kind == K_ANSWER;
@@ -570,13 +599,11 @@ module host_core #(
     else event_taken <= {4{start && pick_kind == K_EVENT}} & pick_hot;
   end
 
-  // a report is done in the cycle that writes its end marker, unless it is withdrawn or cut then
-  assign report_done = {4{tx_state == T_END && tx_report && !offer_lost && !tx_resetting}} & tx_hot;
-
   assign trace_done = tx_state == T_END && tx_kind == K_TRACE && !tx_resetting;
 
-  // stream bytes come a cycle after their index, are registered at the host
-  // port and then selected, so the index leads the written byte by three cycles
+  // A report byte comes four cycles after its index (the carrier registers the index, the buffer
+  // output and the byte), enters a register here and is then selected, so the index leads the
+  // written byte by six cycles. Trace bytes come TRACE_BYTE_LATENCY cycles after their index.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) stream_byte[c] <= report_byte[c];
     stream_byte[4] <= trace_byte;
@@ -589,7 +616,7 @@ module host_core #(
       trace_index <= '0;
       room <= 1'b0;
     end else begin
-      report_index <= tx_position - 11'd14;
+      report_index <= tx_position - 11'd11;
       trace_index <= tx_position - 11'(15 - TRACE_BYTE_LATENCY);
       room <= tx_free >= 12'd1100;
     end
@@ -621,19 +648,24 @@ module host_core #(
       tx_hot <= '0;
       tx_report <= 1'b0;
       tx_part2 <= 1'b0;
+      tx_cut <= 1'b0;
+      report_start <= '0;
+      report_done <= '0;
     end else begin
       tx_wr_en <= 1'b0;
       tx_commit <= 1'b0;
       tx_rollback <= 1'b0;
       trace_cut <= 1'b0;
+      report_start <= '0;
+      report_done <= '0;
       tx_position <= tx_position + 11'd1;
 
-      if (tx_busy && tx_resetting) begin
-        // the transmit fifo cleared the frame; a report stays offered and is sent again
+      if (tx_busy && (tx_resetting || tx_cut)) begin
+        // the transmit fifo cleared the frame; a report not yet taken stays offered and is sent again
         tx_state <= T_SETTLE;
         settle <= '0;
         trace_cut <= (tx_kind == K_TRACE);
-      end else if (tx_busy && offer_lost) begin
+      end else if (tx_reading && offer_lost) begin
         tx_rollback <= 1'b1;
         tx_state <= T_SETTLE;
         settle <= '0;
@@ -651,9 +683,11 @@ module host_core #(
           tx_body_to_end <= pick_body_to_end;
           tx_has_body <= pick_length != 11'd0;
           tx_stream <= pick_report || pick_trace;
+          tx_cut <= 1'b0;
           if (start) begin
             tx_state <= T_HEADER;
             tx_position <= '0;
+            if (pick_report) report_start <= pick_hot;
             case (pick_kind)
               K_UCI: uci_turn <= pick_carrier + 2'd1;
               K_PART2: part2_turn <= pick_carrier + 2'd1;
@@ -674,13 +708,36 @@ module host_core #(
           tx_wr_data <= {1'b0, tx_stream ? stream_q : body_shift[0]};
           if (tx_kind == K_UCI && (tx_position == 11'd22 || tx_position == 11'd23))
             gap_count <= {gap_count[7:0], stream_q};
-          if (tx_position == tx_body_end) tx_state <= tx_body_to_end ? T_END : T_PAD;
+          if (tx_position == tx_body_end) begin
+            if (!tx_body_to_end) tx_state <= T_PAD;
+            else if (tx_report) begin
+              tx_state <= T_WAIT;
+              report_done <= tx_hot;
+            end else tx_state <= T_END;
+          end
         end
 
         T_PAD: begin
           tx_wr_en <= 1'b1;
           tx_wr_data <= 9'h000;
-          if (tx_position == tx_frame_last) tx_state <= T_END;
+          if (tx_position == tx_frame_last) begin
+            tx_state <= tx_report ? T_WAIT : T_END;
+            report_done <= {4{tx_report}} & tx_hot;
+          end
+        end
+
+        // The frame is committed only once its carrier has taken the report. A withdrawal that
+        // arrives first rolls it back, and the carrier then drops the done.
+        T_WAIT: begin
+          if (tx_resetting) tx_cut <= 1'b1;
+          if (answered) begin
+            if (tx_kind == K_UCI) report_gaps <= report_gaps + {16'h0, gap_count};
+            tx_state <= T_END;
+          end else if (offer_lost) begin
+            tx_rollback <= 1'b1;
+            tx_state <= T_SETTLE;
+            settle <= '0;
+          end
         end
 
         T_END: begin
@@ -688,7 +745,6 @@ module host_core #(
           tx_wr_data <= 9'h100;
           tx_commit <= 1'b1;
           tx_sequence <= tx_sequence + 16'd1;
-          if (tx_kind == K_UCI) report_gaps <= report_gaps + {16'h0, gap_count};
           tx_state <= T_SETTLE;
           settle <= '0;
         end
@@ -744,5 +800,45 @@ module host_core #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  logic       armed;
+  logic       lost_seen;
+  logic       taken_seen;
+  logic [3:0] waited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      lost_seen <= 1'b0;
+      taken_seen <= 1'b0;
+      waited <= '0;
+    end else begin
+      armed <= 1'b1;
+      if (start) begin
+        lost_seen <= 1'b0;
+        taken_seen <= 1'b0;
+      end else if ((tx_reading || (tx_state == T_WAIT && !taken_seen)) && tx_report) begin
+        if (|(tx_hot & (discard_q | ~ready_q | (part2_q ^ {4{tx_part2}})))) lost_seen <= 1'b1;
+        if (tx_state == T_WAIT && |(tx_hot & taken_q)) taken_seen <= 1'b1;
+      end
+      waited <= (tx_state == T_WAIT) ? waited + 4'd1 : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed) begin
+      assert (!(start && pick_report && length_q[pick_carrier] != pick_length))
+        else $error("host_core: report frame started from a stale offer of carrier %0d", pick_carrier);
+      assert (!(tx_commit && tx_report && lost_seen))
+        else $error("host_core: report frame of carrier %0d committed after a withdrawal", tx_carrier);
+      assert (!(tx_commit && tx_report && !taken_seen))
+        else $error("host_core: report frame of carrier %0d committed before report_taken", tx_carrier);
+      assert (!(|taken_q && !(tx_state == T_WAIT && taken_q == tx_hot)))
+        else $error("host_core: report_taken %b without a done waiting", taken_q);
+      assert (waited < 4'd8) else $error("host_core: no answer to report_done of carrier %0d", tx_carrier);
+    end
+  end
+`endif
 
 endmodule

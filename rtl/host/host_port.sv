@@ -1,5 +1,5 @@
 module host_port #(
-  parameter int TRACE_BYTE_LATENCY = 1
+  parameter int TRACE_BYTE_LATENCY = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -56,8 +56,10 @@ module host_port #(
   input  logic [10:0] report_length [4],
   output logic [10:0] report_index,
   input  logic [7:0]  report_byte [4],
+  output logic [3:0]  report_start,
   output logic [3:0]  report_done,
   input  logic [3:0]  report_discard,
+  input  logic [3:0]  report_taken,
 
   // trace taps, registered in each carrier
   output logic [1:0]  trace_point,
@@ -177,8 +179,8 @@ module host_port #(
     .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready, .desc_accept, .desc_reject, .desc_reason,
     .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
     .reg_write, .reg_read, .reg_address, .reg_write_data, .reg_read_data,
-    .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_done, .report_discard,
-    .report_gaps,
+    .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_start, .report_done,
+    .report_discard, .report_taken, .report_gaps,
     .trace_ready, .trace_carrier, .trace_length, .trace_index, .trace_byte, .trace_start, .trace_done, .trace_cut,
     .mac_address, .host_mac_address, .frames_ignored(host_frames_ignored), .events_lost);
 
@@ -216,32 +218,39 @@ module host_port #(
     .write_data(mdio_write_data), .busy(mdio_busy), .read_data(mdio_read_data), .read_error(mdio_read_error),
     .mdc, .mdio_out, .mdio_oe, .mdio_in);
 
-  // trace tap of the captured carrier, selected through a register
+  // every carrier's tap enters registers of its own, because the carriers are across the die,
+  // and the captured carrier is selected behind them
   logic [1:0]  trace_tap_carrier;
-  logic        trace_tap_valid;
-  logic [1:0]  trace_tap_words;
-  logic [63:0] trace_tap_data;
-  logic        trace_tap_symbol_start;
-  logic [3:0]  trace_tap_symbol;
-  logic [15:0] trace_tap_slot;
+  logic [3:0]  tap_valid_q;
+  logic [1:0]  tap_words_q [4];
+  logic [63:0] tap_data_q [4];
+  logic [3:0]  tap_symbol_start_q;
+  logic [3:0]  tap_symbol_q [4];
+  logic [15:0] tap_slot_q [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trace_tap_valid <= 1'b0;
-      trace_tap_words <= '0;
-      trace_tap_symbol_start <= 1'b0;
+      tap_valid_q <= '0;
+      tap_symbol_start_q <= '0;
     end else begin
-      trace_tap_valid <= tap_valid[trace_tap_carrier];
-      trace_tap_words <= tap_words[trace_tap_carrier];
-      trace_tap_symbol_start <= tap_symbol_start[trace_tap_carrier];
+      tap_valid_q <= tap_valid;
+      tap_symbol_start_q <= tap_symbol_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    trace_tap_data <= tap_data[trace_tap_carrier];
-    trace_tap_symbol <= tap_symbol[trace_tap_carrier];
-    trace_tap_slot <= tap_slot[trace_tap_carrier];
+    tap_words_q <= tap_words;
+    tap_data_q <= tap_data;
+    tap_symbol_q <= tap_symbol;
+    tap_slot_q <= tap_slot;
   end
+
+  wire        trace_tap_valid = tap_valid_q[trace_tap_carrier];
+  wire [1:0]  trace_tap_words = tap_words_q[trace_tap_carrier];
+  wire [63:0] trace_tap_data = tap_data_q[trace_tap_carrier];
+  wire        trace_tap_symbol_start = tap_symbol_start_q[trace_tap_carrier];
+  wire [3:0]  trace_tap_symbol = tap_symbol_q[trace_tap_carrier];
+  wire [15:0] trace_tap_slot = tap_slot_q[trace_tap_carrier];
 
   trace_capture u_trace (
     .clk, .rst_n,

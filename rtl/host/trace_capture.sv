@@ -232,17 +232,29 @@ module trace_capture #(
     odd_read <= odd_bank[read_address];
   end
 
-  // frame header
-  logic       header_q;
-  logic       bank_q;
-  logic [1:0] lane_q;
-  logic [7:0] header_byte_q;
+  // The buffer output is registered once more before the byte select, because its clock to output
+  // is about half a cycle. A byte therefore comes two cycles after its index.
+  logic [31:0] even_word;
+  logic [31:0] odd_word;
 
   always_ff @(posedge clk) begin
-    header_q <= frame_index[10:3] == 8'd0;
-    bank_q <= frame_index[2];
-    lane_q <= frame_index[1:0];
-    case (frame_index[2:0])
+    even_word <= even_read;
+    odd_word <= odd_read;
+  end
+
+  // frame header
+  logic [10:0] index_q;
+  logic        header_q;
+  logic        bank_q;
+  logic [1:0]  lane_q;
+  logic [7:0]  header_byte_q;
+
+  always_ff @(posedge clk) begin
+    index_q <= frame_index;
+    header_q <= index_q[10:3] == 8'd0;
+    bank_q <= index_q[2];
+    lane_q <= index_q[1:0];
+    case (index_q[2:0])
       3'd0:    header_byte_q <= read_number[15:8];
       3'd1:    header_byte_q <= read_number[7:0];
       3'd2:    header_byte_q <= {4'h0, frame_number};
@@ -254,7 +266,7 @@ module trace_capture #(
     endcase
   end
 
-  wire [31:0] word = bank_q ? odd_read : even_read;
+  wire [31:0] word = bank_q ? odd_word : even_word;
 
   assign frame_byte = header_q ? header_byte_q : word[31 - 8 * 32'(lane_q) -: 8];
 

@@ -44,8 +44,10 @@ module uci_demap (
   output logic [10:0] report_length,
   input  logic [10:0] report_index,
   output logic [7:0]  report_byte,
+  input  logic        report_start,
   input  logic        report_done,
   output logic        report_discard,
+  output logic        report_taken,
 
   // trace point 2
   output logic        trace_valid,
@@ -105,24 +107,43 @@ module uci_demap (
     .write_en, .write_lanes, .write_address, .write_data,
     .read_address, .read_data);
 
+  // the host port is across the die, so its signals are registered on arrival
+  logic [10:0] index_q;
+  logic        start_q;
+  logic        done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      start_q <= report_start;
+      done_q <= report_done;
+    end
+  end
+
+  always_ff @(posedge clk) index_q <= report_index;
+
   logic        uci_ready;
   logic [10:0] uci_length;
   logic [7:0]  uci_byte;
   logic        uci_discard;
+  logic        take_uci;
 
   uci_report u_report (
     .clk, .rst_n,
     .event_claim, .event_complete, .event_drop, .event_half, .event_slot, .event_reason,
     .event_ack_bytes, .event_csi1_bytes, .event_candidate_bytes,
     .read_address(report_address), .read_data,
-    .report_ready(uci_ready), .report_length(uci_length), .report_index, .report_byte(uci_byte),
-    .report_done, .report_discard(uci_discard));
+    .report_ready(uci_ready), .report_length(uci_length), .report_index(index_q), .report_byte(uci_byte),
+    .report_done(take_uci), .report_discard(uci_discard));
 
   logic        copy_read;
   logic [8:0]  copy_address;
   logic        part2_ready;
   logic [10:0] part2_length;
   logic [7:0]  part2_byte;
+  logic        take_part2;
 
   uci_part2 u_part2 (
     .clk, .rst_n,
@@ -132,25 +153,99 @@ module uci_demap (
     .event_ack_bytes, .event_csi1_bytes, .event_candidates, .event_modulation, .event_over,
     .mask_write, .mask_address, .mask_lane, .mask_data,
     .uci_ready, .copy_read, .copy_address, .read_data,
-    .report_index, .part2_ready, .part2_length, .part2_byte, .part2_done(report_done && report_part2));
+    .report_index(index_q), .part2_ready, .part2_length, .part2_byte, .part2_done(take_part2));
 
   // the buffer port serves the offered UCI report, and the part 2 copy only while there is none
   assign read_address = (copy_read && !uci_ready) ? copy_address : report_address;
 
-  // UCI reports are offered ahead of the part 2 report
-  logic part2_offered;
+  // UCI reports are offered ahead of the part 2 report. A UCI byte comes two cycles after its
+  // index and a part 2 byte one, so the part 2 byte is registered once more and the kind of the
+  // offer follows the index.
+  logic       part2_offered;
+  logic       part2_selected;
+  logic [7:0] part2_byte_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) part2_offered <= 1'b0;
-    else part2_offered <= report_part2;
-  end
+  always_ff @(posedge clk) part2_byte_q <= part2_byte;
 
-  assign report_ready = uci_ready || part2_ready;
-  assign report_part2 = part2_ready && !uci_ready;
-  assign report_length = uci_ready ? uci_length : part2_length;
-  assign report_byte = part2_offered ? part2_byte : uci_byte;
+  wire        offer_ready = uci_ready || part2_ready;
+  wire        offer_part2 = part2_ready && !uci_ready;
+  wire [10:0] offer_length = uci_ready ? uci_length : part2_length;
+  wire [7:0]  offer_byte = part2_selected ? part2_byte_q : uci_byte;
 
   // a UCI report that arrives while the part 2 report is offered withdraws it until the UCI reports have left
-  assign report_discard = uci_discard || (part2_offered && uci_ready && part2_ready);
+  wire withdraw = uci_discard || (part2_offered && uci_ready && part2_ready);
+
+  // A done is taken only when the offer has not been withdrawn since the host's last start, because
+  // the host may have chosen the report before the withdrawal reached it. The host then sees the
+  // discard and rolls the frame back, so a dropped done needs no answer.
+  logic withdrawn;
+
+  wire take = done_q && offer_ready && !withdrawn && !withdraw;
+
+  assign take_uci = take && !offer_part2;
+  assign take_part2 = take && offer_part2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part2_offered <= 1'b0;
+      part2_selected <= 1'b0;
+      withdrawn <= 1'b0;
+      report_ready <= 1'b0;
+      report_part2 <= 1'b0;
+      report_length <= '0;
+      report_discard <= 1'b0;
+      report_taken <= 1'b0;
+    end else begin
+      part2_offered <= offer_part2;
+      part2_selected <= part2_offered;
+      withdrawn <= (withdrawn && !start_q) || withdraw;
+      report_ready <= offer_ready;
+      report_part2 <= offer_part2;
+      report_length <= offer_length;
+      report_discard <= withdraw;
+      report_taken <= take;
+    end
+  end
+
+  always_ff @(posedge clk) report_byte <= offer_byte;
+
+`ifndef SYNTHESIS
+  logic        armed;
+  logic        was_ready;
+  logic        was_part2;
+  logic [10:0] was_length;
+  logic        was_taken;
+  logic        started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      was_ready <= 1'b0;
+      was_part2 <= 1'b0;
+      was_length <= '0;
+      was_taken <= 1'b0;
+      started <= 1'b0;
+    end else begin
+      armed <= 1'b1;
+      was_ready <= offer_ready;
+      was_part2 <= offer_part2;
+      was_length <= offer_length;
+      was_taken <= take;
+      if (start_q) started <= 1'b1;
+      else if (done_q) started <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed) begin
+      assert (!(was_ready && !was_taken && !withdraw
+                && (!offer_ready || offer_part2 != was_part2 || offer_length != was_length)))
+        else $error("uci_demap: offer changed without report_discard");
+      assert (!((take_uci || take_part2) && (withdrawn || withdraw)))
+        else $error("uci_demap: done taken for a withdrawn report");
+      assert (!(done_q && !started)) else $error("uci_demap: report_done without report_start");
+    end
+  end
+`endif
 
 endmodule

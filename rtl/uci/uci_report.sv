@@ -164,9 +164,21 @@ module uci_report (
     endcase
   end
 
-  wire [35:0] group = read_data[lane_q[2]];
+  // The buffer output is registered before the byte select, because its clock to output is about
+  // half a cycle. A byte therefore comes two cycles after its index.
+  logic [35:0] group_q;
+  logic        header_q2;
+  logic [7:0]  header_byte_q2;
+  logic [1:0]  lane_q2;
 
-  assign report_byte = header_q ? header_byte_q : group[9 * lane_q[1:0] +: 8];
+  always_ff @(posedge clk) begin
+    group_q <= read_data[lane_q[2]];
+    header_q2 <= header_q;
+    header_byte_q2 <= header_byte_q;
+    lane_q2 <= lane_q[1:0];
+  end
+
+  assign report_byte = header_q2 ? header_byte_q2 : group_q[9 * lane_q2 +: 8];
 
 `ifndef SYNTHESIS
   logic armed;

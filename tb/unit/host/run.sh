@@ -14,4 +14,7 @@ verilator --binary --timing --assert -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-li
     --top-module tb_host_port -Mdir $build/obj $sources
 [ -n "$NO_RUN" ] && exit 0
 $build/obj/Vtb_host_port "$@" | tee $build/tb_host_port.log
-tail -n 1 $build/tb_host_port.log | grep -q ' 0 failed$'
+
+# an assertion or a missing summary fails the run
+if grep -q "%Error" $build/tb_host_port.log; then exit 1; fi
+grep '^tb_host_port: [0-9]* passed, [0-9]* failed$' $build/tb_host_port.log | tail -n 1 | grep -q ' 0 failed$'

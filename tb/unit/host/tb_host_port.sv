@@ -55,8 +55,10 @@ module tb_host_port;
   logic [10:0] report_length [4];
   logic [10:0] report_index;
   logic [7:0]  report_byte [4];
+  logic [3:0]  report_start;
   logic [3:0]  report_done;
-  logic [3:0]  report_discard = '0;
+  logic [3:0]  report_discard;
+  logic [3:0]  report_taken;
   logic [1:0]  trace_point;
   logic [3:0]  tap_valid = '0;
   logic [1:0]  tap_words [4];
@@ -77,7 +79,8 @@ module tb_host_port;
     .pll_locked(3'b111), .phy_int_n(1'b1), .clock_alive(2'b11), .carrier_locked(4'hF), .carrier_read,
     .reg_address, .host_link_up, .host_link_lost,
     .soft_core_reset(), .soft_rx_reset(), .soft_tx_reset(), .soft_host_reset(), .uci_scale(),
-    .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_done, .report_discard,
+    .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_start, .report_done,
+    .report_discard, .report_taken,
     .trace_point, .tap_valid, .tap_words, .tap_data, .tap_symbol_start, .tap_symbol, .tap_slot,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1));
 
@@ -210,28 +213,59 @@ module tb_host_port;
     end
   endtask
 
-  // four carriers' report offers: a queue of reports each, read a cycle after the index
-  bytes_t report_body [4][$];
-  bit     report_is_part2 [4][$];
-  int     reports_done [4] = '{0, 0, 0, 0};
+  // four carriers' report offers as a carrier gives them: index, start and done are registered on
+  // arrival, a byte takes three more registers, and every output leaves a register. The test changes
+  // an offer by hand with a pulse on withdraw.
+  bytes_t      report_body [4][$];
+  bit          report_is_part2 [4][$];
+  int          reports_done [4] = '{0, 0, 0, 0};
+  int          dones_dropped [4] = '{0, 0, 0, 0};
+  logic [3:0]  withdraw = '0;
+  logic [10:0] index_q = '0;
+  logic [3:0]  start_q = '0;
+  logic [3:0]  done_q = '0;
+  logic [3:0]  withdrawn = '0;
+  logic [7:0]  byte_mid [4];
+  logic [7:0]  byte_late [4];
+
+  always_ff @(posedge clk) begin
+    index_q <= report_index;
+    start_q <= report_start;
+    done_q <= report_done;
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_carrier
-    always_comb begin
-      report_ready[c] = report_body[c].size() != 0;
-      report_part2[c] = report_ready[c] && report_is_part2[c][0];
-      report_length[c] = report_ready[c] ? 11'(report_body[c][0].size()) : 11'd0;
-    end
-
     always_ff @(posedge clk) begin
-      report_byte[c] <= (report_ready[c] && report_index < 11'(report_body[c][0].size()))
-                        ? report_body[c][0][report_index] : 8'hEE;
-      if (report_done[c]) begin
-        check(report_ready[c], "report done while one is offered");
-        void'(report_body[c].pop_front());
-        void'(report_is_part2[c].pop_front());
-        reports_done[c]++;
+      automatic bit present = report_body[c].size() != 0;
+      byte_mid[c] <= (present && index_q < 11'(report_body[c][0].size())) ? report_body[c][0][index_q] : 8'hEE;
+      byte_late[c] <= byte_mid[c];
+      report_byte[c] <= byte_late[c];
+      report_ready[c] <= present;
+      report_part2[c] <= present && report_is_part2[c][0];
+      report_length[c] <= present ? 11'(report_body[c][0].size()) : 11'd0;
+      report_discard[c] <= withdraw[c];
+      report_taken[c] <= 1'b0;
+      withdrawn[c] <= (withdrawn[c] && !start_q[c]) || withdraw[c];
+      if (done_q[c]) begin
+        if (present && !withdrawn[c] && !withdraw[c]) begin
+          report_taken[c] <= 1'b1;
+          reports_done[c]++;
+          pop[c] = 1'b1;
+        end else dones_dropped[c]++;
       end
     end
+  end
+
+  // the carriers' queues move after every carrier's outputs are formed
+  logic [3:0] pop = '0;
+
+  always @(negedge clk) begin
+    for (int c = 0; c < 4; c++)
+      if (pop[c]) begin
+        void'(report_body[c].pop_front());
+        void'(report_is_part2[c].pop_front());
+        pop[c] = 1'b0;
+      end
   end
 
   function automatic bytes_t uci_report(input logic [15:0] slot, input logic [15:0] gaps, input int soft_bits);
@@ -298,6 +332,7 @@ module tb_host_port;
     bytes_t      frame;
     bytes_t      expected;
     logic [31:0] value;
+    int          taken_before;
 
     for (int c = 0; c < 4; c++) begin
       desc_reason[c] = '0;
@@ -356,9 +391,9 @@ module tb_host_port;
     wait (report_index == 11'd400);
     @(negedge clk);
     report_body[3][0] = uci_report(16'h0405, 16'd1, 50);
-    report_discard[3] <= 1'b1;
+    withdraw[3] <= 1'b1;
     @(negedge clk);
-    report_discard[3] <= 1'b0;
+    withdraw[3] <= 1'b0;
     expected = report_body[3][0];
     wait_frame(frame, 30);
     check(frame[14] == 8'h10 && frame[15] == 8'd3 && frames_equal(body_of(frame, expected.size()), expected),
@@ -374,6 +409,60 @@ module tb_host_port;
     wait_frame(frame, 30);
     check(frame.size() == 18 + 8 + 1024 && frame[14] == 8'h12, "part 2 report of 1,024 soft bits");
     check(frames_equal(body_of(frame, 1032), part2_report(16'h0505, 8'd1, 1024)), "long part 2 report body");
+
+    // a report withdrawn as its frame starts, before the carrier has seen the start: the carrier
+    // would take the done, so the host port must abandon the frame on the discard
+    report_body[2].push_back(uci_report(16'h0900, 16'd7, 100));
+    report_is_part2[2].push_back(1'b0);
+    @(negedge clk iff report_start[2]);
+    report_body[2][0] = uci_report(16'h0901, 16'd0, 40);
+    withdraw[2] <= 1'b1;
+    @(negedge clk);
+    withdraw[2] <= 1'b0;
+    expected = report_body[2][0];
+    wait_frame(frame, 30);
+    check(frame[14] == 8'h10 && frame[15] == 8'd2 && frames_equal(body_of(frame, expected.size()), expected),
+          "the report offered after a withdrawal at the start");
+    idle_us(1);
+    check(tx_frames.size() == 0, "nothing of the report withdrawn at the start");
+
+    // a report withdrawn after its done has left the host port, in the cycle before the carrier
+    // takes the done and in that cycle: the done is dropped, the frame rolled back, and the report
+    // offered next is sent in its place
+    for (int delay = 0; delay < 2; delay++) begin
+      report_body[1].push_back(uci_report(16'h0A00 + 16'(delay), 16'd9, 200));
+      report_is_part2[1].push_back(1'b0);
+      @(negedge clk iff report_done[1]);
+      repeat (delay) @(negedge clk);
+      report_body[1][0] = uci_report(16'h0A10 + 16'(delay), 16'd0, 30);
+      withdraw[1] <= 1'b1;
+      @(negedge clk);
+      withdraw[1] <= 1'b0;
+      expected = report_body[1][0];
+      wait_frame(frame, 30);
+      check(frame[14] == 8'h10 && frame[15] == 8'd1 && frames_equal(body_of(frame, expected.size()), expected),
+            $sformatf("the report offered after a withdrawal in the done window (%0d)", delay));
+      idle_us(1);
+      check(tx_frames.size() == 0 && dones_dropped[1] == delay + 1,
+            $sformatf("the withdrawn report's done dropped (%0d, %0d frames, %0d dropped)", delay, tx_frames.size(),
+                      dones_dropped[1]));
+    end
+    read_register(16'h0028, value);
+    check(value == 32'd4, $sformatf("REPORT_GAPS %0d without the gaps of reports withdrawn in the done window", value));
+
+    // reports of one carrier back to back, each offer following the take of the one before
+    report_body[0].push_back(uci_report(16'h0B00, 16'd0, 1));
+    report_body[0].push_back(uci_report(16'h0B01, 16'd0, 700));
+    report_body[0].push_back(uci_report(16'h0B02, 16'd0, 60));
+    report_body[0].push_back(part2_report(16'h0B00, 8'd0, 3));
+    for (int i = 0; i < 4; i++) report_is_part2[0].push_back(i == 3);
+    for (int i = 0; i < 4; i++) begin
+      expected = (i == 3) ? part2_report(16'h0B00, 8'd0, 3) : uci_report(16'h0B00 + 16'(i), 16'd0, (i == 0) ? 1 : (i == 1) ? 700 : 60);
+      wait_frame(frame, 30);
+      check(frame[14] == ((i == 3) ? 8'h12 : 8'h10) && frame[15] == 8'd0
+            && frames_equal(body_of(frame, expected.size()), expected), "reports of one carrier back to back");
+      check(frame.size() == ((18 + expected.size() > 60) ? 18 + expected.size() : 60), "back to back frame length");
+    end
 
     // descriptor reject gives an event with the slot of W0
     send(8'h01, 8'd2, '{8'h80, 8'h00, 8'h12, 8'h34, 8'h0E, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h03,
@@ -433,13 +522,14 @@ module tb_host_port;
     link_state = 1'b0;
     idle_us(1);
     check(!host_link_up, "link down from the in-band status");
+    taken_before = reports_done[2];
     report_body[2].push_back(uci_report(16'h0606, 16'd0, 4));
     report_is_part2[2].push_back(1'b0);
     idle_us(20);
-    check(reports_done[2] == 1 && tx_frames.size() == 0, "report held while the link is down");
+    check(reports_done[2] == taken_before && tx_frames.size() == 0, "report held while the link is down");
     link_state = 1'b1;
     wait_frame(frame, 20);
-    check(frame[14] == 8'h10 && frame[15] == 8'd2 && reports_done[2] == 2, "report sent once the link is up");
+    check(frame[14] == 8'h10 && frame[15] == 8'd2 && reports_done[2] == taken_before + 1, "report sent once the link is up");
 
     // a register answer waiting behind reports keeps its entries while other frames arrive
     for (int c = 0; c < 3; c++) begin

@@ -4,6 +4,7 @@ module tb_trace;
 
   localparam int SETTLE = 8;
   localparam int BODY_START = 18;
+  localparam int BYTE_LATENCY = 2;
   localparam int TIMEOUT = 200_000;
 
   logic clk = 1'b0;
@@ -189,7 +190,7 @@ module tb_trace;
   assign frame_cut = cut_now;
 
   always @(posedge clk) begin
-    frame_index <= host_busy ? 11'(tx_index - (BODY_START - 3)) : 11'd0;
+    frame_index <= host_busy ? 11'(tx_index - (BODY_START - 2 - BYTE_LATENCY)) : 11'd0;
     byte_q <= frame_byte;
     if (frame_start) reading <= 1'b1;
     if (frame_done || frame_cut) reading <= 1'b0;

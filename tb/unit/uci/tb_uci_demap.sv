@@ -37,8 +37,10 @@ module tb_uci_demap;
   logic [10:0] report_length;
   logic [10:0] report_index = '0;
   logic [7:0]  report_byte;
+  logic        report_start = 1'b0;
   logic        report_done = 1'b0;
   logic        report_discard;
+  logic        report_taken;
 
   logic        trace_valid;
   logic [3:0]  trace_qm;
@@ -67,6 +69,9 @@ module tb_uci_demap;
   bit    host_busy = 1'b0;
   bit    bubbles = 1'b1;
   int    part2_delay = 1500;
+  bit    late_done = 1'b0;
+  bit    no_start = 1'b0;
+  int    late_dropped = 0;
 
   localparam longint SLOT_CYCLES = 14063;
   longint cycle = 0;
@@ -274,7 +279,7 @@ module tb_uci_demap;
     int code, slot, length, candidates;
     logic [7:0] expected [$];
     logic [7:0] value;
-    int base, address, offer;
+    int base, address, offer, result;
 
     code = $fscanf(report_file, "%d %d %d\n", slot, length, candidates);
     if (code != 3) begin
@@ -312,25 +317,40 @@ module tb_uci_demap;
       candidates_checked++;
     end
 
-    // the byte of index i is there one cycle after the index
-    for (int i = 0; i <= length; i++) begin
+    // the byte of index i is there four cycles after the index
+    for (int i = 0; i < length + 4; i++) begin
       @(negedge clk);
-      if (i > 0) begin
-        if (report_discard || !report_ready || report_part2) begin
-          fail($sformatf("slot %0d report withdrawn while read", slot));
-          return;
-        end
-        if (report_byte !== expected[i - 1])
-          fail($sformatf("slot %0d byte %0d got %02x expected %02x", slot, i - 1, report_byte, expected[i - 1]));
+      report_start <= (i == 0) && !no_start;
+      if (i > 0 && (report_discard || !report_ready || report_part2)) begin
+        fail($sformatf("slot %0d report withdrawn while read", slot));
+        return;
+      end
+      if (i >= 4) begin
+        if (report_byte !== expected[i - 4])
+          fail($sformatf("slot %0d byte %0d got %02x expected %02x", slot, i - 4, report_byte, expected[i - 4]));
         bytes_checked++;
       end
       if (i < length) report_index <= 11'(i);
     end
+    answer(1'b0, result);
+    if (result != 1) fail($sformatf("slot %0d report not taken (%0d)", slot, result));
+    else reports_taken++;
+  endtask
+
+  // done, then the carrier's answer: 1 taken, 0 withdrawn first, -1 none
+  task automatic answer(input bit part2, output int result);
     @(negedge clk);
     report_done <= 1'b1;
     @(negedge clk);
     report_done <= 1'b0;
-    reports_taken++;
+    result = -1;
+    for (int i = 0; i < 8 && result < 0; i++) begin
+      @(negedge clk);
+      if (report_taken) result = 1;
+      else if (report_discard || !report_ready || report_part2 != part2) result = 0;
+    end
+    // the offer after the take is shown a cycle after report_taken
+    @(negedge clk);
   endtask
 
   // part 2 reports, which a UCI report may withdraw until the host has taken them
@@ -338,8 +358,21 @@ module tb_uci_demap;
   int         part2_length_expected;
   logic [7:0] part2_expected [$];
 
+  // a done sent after a withdrawal, as one already on its way, is dropped by the carrier; the
+  // withdrawal must be seen two cycles after the start or later, or it came before the start
+  task automatic drop_late_done();
+    report_done <= 1'b1;
+    @(negedge clk);
+    report_done <= 1'b0;
+    for (int j = 0; j < 6; j++) begin
+      @(negedge clk);
+      if (report_taken) fail($sformatf("slot %0d done taken after a withdrawal", part2_slot_expected));
+    end
+    late_dropped++;
+  endtask
+
   task automatic take_part2();
-    int code;
+    int code, result;
     logic [7:0] value;
 
     if (part2_slot_expected < 0) begin
@@ -360,9 +393,13 @@ module tb_uci_demap;
       end
     end
 
+    // with late_done the frame is started before the wait, so that a withdrawal in it meets a done
     for (int i = 0; i < part2_delay; i++) begin
       @(negedge clk);
+      report_start <= (i == 0) && late_done && !no_start;
       if (report_discard || !report_part2) begin
+        report_start <= 1'b0;
+        if (late_done && i >= 2) drop_late_done();
         part2_withdrawn++;
         return;
       end
@@ -371,23 +408,28 @@ module tb_uci_demap;
       fail($sformatf("slot %0d part 2 length %0d expected %0d", part2_slot_expected, report_length,
                      part2_length_expected));
 
-    for (int i = 0; i <= part2_length_expected; i++) begin
+    for (int i = 0; i < part2_length_expected + 4; i++) begin
       @(negedge clk);
-      if (report_discard || !report_part2) begin
+      report_start <= (i == 0) && !no_start;
+      if (i > 0 && (report_discard || !report_part2)) begin
+        if (late_done && i >= 2) drop_late_done();
         part2_withdrawn++;
         return;
       end
-      if (i > 0) begin
-        if (report_byte !== part2_expected[i - 1])
-          fail($sformatf("slot %0d part 2 byte %0d got %02x expected %02x", part2_slot_expected, i - 1,
-                         report_byte, part2_expected[i - 1]));
+      if (i >= 4) begin
+        if (report_byte !== part2_expected[i - 4])
+          fail($sformatf("slot %0d part 2 byte %0d got %02x expected %02x", part2_slot_expected, i - 4,
+                         report_byte, part2_expected[i - 4]));
         bytes_checked++;
       end
       if (i < part2_length_expected) report_index <= 11'(i);
     end
-    report_done <= 1'b1;
-    @(negedge clk);
-    report_done <= 1'b0;
+    answer(1'b1, result);
+    if (result == 0) begin
+      part2_withdrawn++;
+      return;
+    end
+    if (result < 0) fail($sformatf("slot %0d part 2 report not taken", part2_slot_expected));
     part2_slot_expected = -1;
     part2_taken++;
   endtask
@@ -458,6 +500,8 @@ module tb_uci_demap;
     if (!$value$plusargs("vectors=%s", folder)) $fatal(1, "tb: +vectors=<folder> missing");
     if ($test$plusargs("no_bubbles")) bubbles = 1'b0;
     void'($value$plusargs("part2_delay=%d", part2_delay));
+    if ($test$plusargs("late_done")) late_done = 1'b1;
+    if ($test$plusargs("no_start")) no_start = 1'b1;
     cut_symbol = -1;
     report_file = $fopen({folder, "/reports.txt"}, "r");
     part2_file = $fopen({folder, "/part2.txt"}, "r");
@@ -532,6 +576,7 @@ module tb_uci_demap;
              reports_taken, bytes_checked, candidates_checked, discards, errors);
     $display("tb: %0d part 2 reports, %0d withdrawn and taken again, %0d refusals, %0d trace groups",
              part2_taken, part2_withdrawn, refusals_seen, trace_checked);
+    $display("tb: %0d dones after a withdrawal dropped", late_dropped);
     if (errors == 0) $display("tb: PASS");
     else $display("tb: FAIL");
     $finish;

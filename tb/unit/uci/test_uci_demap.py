@@ -9,7 +9,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "uci"
+BUILD = Path(os.environ.get("UCI_BUILD", ROOT / "build" / "uci"))
 
 RTL = [
     "rtl/uci/uci_buffer.sv",
@@ -32,6 +32,7 @@ def need(tool):
 
 def build_testbench(folder, sources):
     need("verilator")
+    folder.mkdir(parents=True, exist_ok=True)
     # absolute paths, so that the testbench waivers of the shared configuration match
     sources = [str(path) for path in sources] + [str(HERE / "tb_uci_demap.sv")]
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "--timescale", "1ns/1ps", "-Wall",
@@ -71,6 +72,9 @@ def simulate(binary, folder, *plusargs):
                          line)
         if match:
             summary.update(zip(("reports", "bytes", "candidates", "discards", "errors"), map(int, match.groups())))
+        match = re.match(r"tb: (\d+) dones after a withdrawal dropped", line)
+        if match:
+            summary["late"] = int(match.group(1))
         match = re.match(r"tb: (\d+) part 2 reports, (\d+) withdrawn and taken again, (\d+) refusals, "
                          r"(\d+) trace groups", line)
         if match:
@@ -169,3 +173,27 @@ def test_planted_fault_is_caught(vectors):
     summary = simulate(build_testbench(folder / "sim", sources), vectors)
     assert not summary["passed"]
     assert "part 2" in summary["log"]
+
+
+def test_done_after_withdrawal_is_dropped(testbench, vectors):
+    # the host sends report_done after every withdrawal of a part 2 report it reads, as if the
+    # done had left just before the report_discard arrived
+    summary = simulate(testbench, vectors, "+late_done")
+    assert summary["passed"], summary["log"]
+    assert summary["late"] >= 1
+
+
+def test_taken_withdrawn_report_is_caught(vectors):
+    # the carrier takes every done, withdrawn or not
+    source = (ROOT / "rtl/uci/uci_demap.sv").read_text()
+    line = "wire take = done_q && offer_ready && !withdrawn && !withdraw;"
+    if source.count(line) != 1:
+        pytest.fail("planted-fault line not found in uci_demap.sv")
+    folder = BUILD / "planted_take"
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "uci_demap.sv").write_text(source.replace(line, "wire take = done_q && offer_ready;"))
+    sources = [folder / "uci_demap.sv" if path.endswith("uci_demap.sv") else ROOT / path for path in RTL]
+    binary = build_testbench(folder / "sim", sources)
+    result = run([str(binary), f"+vectors={vectors}", "+late_done"], timeout=600)
+    assert result.returncode != 0 or "tb: PASS" not in result.stdout
+    assert "done taken for a withdrawn report" in result.stdout + result.stderr

@@ -36,3 +36,46 @@ Info: Max frequency for clock         'clk': 157.93 MHz (PASS at 150.00 MHz)
 ```
 
 The unit as a whole therefore still misses 150 MHz on the core clock, now inside the trace capture. That path needs the EBR output register in the trace capture, which gives `frame_byte` two cycles after `frame_index`; `host_core` takes that latency as its `TRACE_BYTE_LATENCY` parameter (1 now). host_tx stays below 150 MHz in some runs, from the transmit FIFO's EBR output (without its output register) into the MAC's CRC and byte select, and meets its 125 MHz with margin in every run. Only seed 1 was run for each row. The top-level short case passes with this version (`tb_top: 365 passed, 0 failed`), and the host port's own testbench (`tb/unit/host/run.sh`) gives `tb_host_port: 169 passed, 0 failed`.
+
+## Report port and trace tap registered at both ends
+
+In the full image each carrier has a horizontal band of its own and the host port sits at the bottom right, so a signal between a carrier and the host port crosses up to three quarters of the die. The routed image of cf311b9 had its worst core path (13.6 ns) from `host_core` through `uci_report`'s header byte logic and back, because `report_done` was formed from `report_discard` in the same cycle and the carrier formed `report_byte` from `report_index` without a register. The report port now leaves a register and enters a register at both ends. The host port registers `report_ready`, `report_part2`, `report_length`, `report_byte`, `report_discard` and the new `report_taken` on arrival, and the carrier registers `report_index`, the new `report_start` and `report_done` on arrival, its UCI buffer output, and its outputs on the way out. The latency this adds is handled by a take handshake (`report_done` asks, `report_taken` answers, and the frame is committed only on the answer), whose rules are given with the report port in the specification. The host port also takes every carrier's trace tap into registers of its own before the carrier select, and the trace buffer's EBR output is registered before the byte select, so `frame_byte` comes two cycles after `frame_index` and `TRACE_BYTE_LATENCY` is 2.
+
+The runs below used the same command and file list as the rows above, with the build folder changed, on the working tree after 087a11a with this change. The first row is the committed 087a11a files run again in the same way. The second group of rows is an intermediate version in which the carrier's UCI buffer output was not yet registered (the host port differs only in the index lead).
+
+| Version | Seed | LUT (TRELLIS_COMB) | FF | EBR | core clk | host_rx | host_tx |
+|---|---|---|---|---|---|---|---|
+| 087a11a, run again | 1 | 3,956 | 2,648 | 10 | 120.5 MHz | 231.8 MHz | 147.8 MHz |
+| report port and trace tap registered, trace buffer output registered, index lead 5 | 1 | 3,974 | 3,068 | 10 | 167.8 MHz | 181.4 MHz | 138.9 MHz |
+| the same | 2 | 3,974 | 3,068 | 10 | 159.1 MHz | 211.3 MHz | 153.5 MHz |
+| the same | 3 | 3,974 | 3,068 | 10 | 164.2 MHz | 199.4 MHz | 151.0 MHz |
+| final, index lead 6 | 1 | 3,968 | 3,068 | 10 | 168.4 MHz | 211.8 MHz | 143.4 MHz |
+| the same | 2 | 3,968 | 3,068 | 10 | 159.6 MHz | 208.7 MHz | 142.4 MHz |
+
+The core clock meets 150 MHz on every seed run. The 420 more flip-flops are mostly the four carriers' tap registers (88 bits each). The trace buffer's output register stays in the fabric (`REGMODE_B` NOREG in the netlist), right after the EBR. The worst core paths now run through the parser into the enables of its staging RAM, its read-address registers or the trace capture's length registers, mostly routing (final version, seed 2):
+
+```
+Info:   clk-to-q  0.40  0.40 Source clock_alive_..._TRELLIS_FF_Q_2.Q
+Info:      setup  0.27  6.27 Source u_core.staging.0.30$DPRAM_COMB3.WRE
+Info: 1.74 ns logic, 4.53 ns routing
+Info: Max frequency for clock         'clk': 159.59 MHz (PASS at 150.00 MHz)
+```
+
+host_tx is unchanged in logic and varies with the placement. It misses 150 MHz on three of the five runs (138.9 to 143.4 MHz) and meets its 125 MHz on all of them, limited as before by the transmit FIFO's EBR output (without its output register) into the MAC's byte select:
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_tx_fifo.memory.0.0.DOB8
+Info:      setup  0.00  7.20 Source tx_data_TRELLIS_FF_Q_6.DI
+Info: 4.80 ns logic, 2.39 ns routing
+ERROR: Max frequency for clock 'host_tx_clk': 138.93 MHz (FAIL at 150.00 MHz)
+```
+
+The carrier end of the port was timed with `uci_demap` alone (file list of `tb/unit/uci/ooc.sh`, seed 1). With the carrier's byte output registered but its UCI buffer output not yet, the new register exposed the path from the buffer EBR through the lane, header and offer selects (5 LUT levels after 4.26 ns clock to output, 8.63 ns, 115.8 MHz), which had been an untimed output path. With the buffer output registered the unit reaches 156.8 MHz, limited by the part 2 copy's fetch from the same EBR (6.38 ns):
+
+```
+Info:   clk-to-q  4.10  4.10 Source u_buffer.g_bank[0].memory.0.0.DOA5
+Info:      setup  0.00  6.38 Source u_part2.moving_bytes_TRELLIS_FF_Q_13.DI
+Info: Max frequency for clock 'clk': 156.76 MHz (PASS at 150.00 MHz)
+```
+
+The input and output ports of an out-of-context run carry no timing, so the routes between the carriers and the host port are not timed here. They must be read from the full image's report. Hold was not examined, and `uci_demap` was run on one seed only. The host port testbench (`sh tb/unit/host/run.sh`) gives `tb_host_port: 201 passed, 0 failed` with the final version. Its pass check used to compare the last line of the log, which is Verilator's own report, so the script failed every run. It now reads the summary line and fails on any `%Error`.

@@ -55,3 +55,21 @@ frame offer has the one-cycle latency of a UCI report. The host port must
 register `frame_byte` at once, and both paths must be read from the full
 image's report, as must the route from the host port's tap register into
 this module. Hold was not examined.
+
+## Output register
+
+The EBR output fed the header and byte select and, in the host port, the stream register without a register of its own (4.26 ns clock to output), which limited the host port's core clock to 120.5 MHz out of context (`runs/ooc/host_port.md`). Both banks' outputs are now registered right after the EBRs, and the header fields from a registered index, so `frame_byte` comes two cycles after `frame_index`. Yosys keeps the register in the fabric (`REGMODE_B` NOREG). The runs used the command above with the build folder changed, on the working tree after 087a11a.
+
+| Seed | LUT (TRELLIS_COMB) | FF | EBR | Fmax | At 150 MHz |
+|---|---|---|---|---|---|
+| 1 | 467 | 398 | 8 | 196.8 MHz | meets |
+| 2 | 467 | 398 | 8 | 190.4 MHz | meets |
+
+```
+Info:   clk-to-q  0.40  0.40 Source tap_words_q_..._TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  5.25 Source words_captured_TRELLIS_FF_Q_5.DI
+Info: 2.02 ns logic, 3.23 ns routing
+Info: Max frequency for clock 'clk': 190.37 MHz (PASS at 150.00 MHz)
+```
+
+The trace testbench (`sh tb/unit/trace/run.sh`) reads bytes two cycles after the index and gives `tb_trace: 404 passed, 0 failed`. The unchanged module (one cycle) run against it gives `tb_trace: 143 passed, 255 failed`. Seed 3 was not run.
