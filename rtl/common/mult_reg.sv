@@ -24,6 +24,8 @@ module mult_reg #(
   assign a_full = 18'(a);
   assign b_full = 18'(b);
 
+  // the cascade inputs SRIA and SRIB stay open, since they have no route from the fabric and
+  // a tie to 0 makes routing fail
   MULT18X18D #(
     .REG_INPUTA_CLK("CLK0"), .REG_INPUTA_CE("CE0"), .REG_INPUTA_RST("RST0"),
     .REG_INPUTB_CLK("CLK0"), .REG_INPUTB_CE("CE0"), .REG_INPUTB_RST("RST0"),
@@ -46,12 +48,6 @@ module mult_reg #(
     .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
     .CE0(enable), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
     .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
-    .SRIA17(1'b0), .SRIA16(1'b0), .SRIA15(1'b0), .SRIA14(1'b0), .SRIA13(1'b0), .SRIA12(1'b0),
-    .SRIA11(1'b0), .SRIA10(1'b0), .SRIA9(1'b0), .SRIA8(1'b0), .SRIA7(1'b0), .SRIA6(1'b0),
-    .SRIA5(1'b0), .SRIA4(1'b0), .SRIA3(1'b0), .SRIA2(1'b0), .SRIA1(1'b0), .SRIA0(1'b0),
-    .SRIB17(1'b0), .SRIB16(1'b0), .SRIB15(1'b0), .SRIB14(1'b0), .SRIB13(1'b0), .SRIB12(1'b0),
-    .SRIB11(1'b0), .SRIB10(1'b0), .SRIB9(1'b0), .SRIB8(1'b0), .SRIB7(1'b0), .SRIB6(1'b0),
-    .SRIB5(1'b0), .SRIB4(1'b0), .SRIB3(1'b0), .SRIB2(1'b0), .SRIB1(1'b0), .SRIB0(1'b0),
     .P35(p_full[35]), .P34(p_full[34]), .P33(p_full[33]), .P32(p_full[32]), .P31(p_full[31]),
     .P30(p_full[30]), .P29(p_full[29]), .P28(p_full[28]), .P27(p_full[27]), .P26(p_full[26]),
     .P25(p_full[25]), .P24(p_full[24]), .P23(p_full[23]), .P22(p_full[22]), .P21(p_full[21]),

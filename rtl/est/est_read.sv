@@ -513,16 +513,14 @@ module est_read
     end
   end
 
-  // multiplier operands, registered for the DSP input registers
+  // complex products, operands and products registered in the DSP
   logic               operand_valid;
   logic [1:0]         operand_slot;
   logic               second_valid;
   kind_t              second_kind;
   logic [1:0]         second_slot;
-  logic signed [17:0] operand_w_re;
-  logic signed [17:0] operand_w_im;
-  logic signed [17:0] operand_e_re;
-  logic signed [17:0] operand_e_im;
+  logic signed [17:0] weight_re;
+  logic signed [17:0] weight_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -539,23 +537,20 @@ module est_read
     operand_slot <= select_slot;
     second_kind  <= operand_kind;
     second_slot  <= operand_slot;
-    operand_w_re <= select_valid ? 18'(weight_a_re) : 18'(weight_b_re);
-    operand_w_im <= select_valid ? 18'(weight_a_im) : 18'(weight_b_im);
-    operand_e_re <= estimate_re;
-    operand_e_im <= estimate_im;
   end
+
+  assign weight_re = select_valid ? 18'(weight_a_re) : 18'(weight_b_re);
+  assign weight_im = select_valid ? 18'(weight_a_im) : 18'(weight_b_im);
 
   logic signed [35:0] product_rr;
   logic signed [35:0] product_ii;
   logic signed [35:0] product_ri;
   logic signed [35:0] product_ir;
 
-  always_ff @(posedge clk) begin
-    product_rr <= operand_w_re * operand_e_re;
-    product_ii <= operand_w_im * operand_e_im;
-    product_ri <= operand_w_re * operand_e_im;
-    product_ir <= operand_w_im * operand_e_re;
-  end
+  mult_reg u_product_rr (.clk, .enable(1'b1), .a(weight_re), .b(estimate_re), .p(product_rr));
+  mult_reg u_product_ii (.clk, .enable(1'b1), .a(weight_im), .b(estimate_im), .p(product_ii));
+  mult_reg u_product_ri (.clk, .enable(1'b1), .a(weight_re), .b(estimate_im), .p(product_ri));
+  mult_reg u_product_ir (.clk, .enable(1'b1), .a(weight_im), .b(estimate_re), .p(product_ir));
 
   logic signed [35:0] pair_re;
   logic signed [35:0] pair_im;

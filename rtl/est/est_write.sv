@@ -381,10 +381,6 @@ module est_write
   logic               operand_first;
   logic               operand_last;
   tag_t               operand_tag;
-  logic signed [17:0] own_re;
-  logic signed [17:0] own_im;
-  logic signed [17:0] base_re;
-  logic signed [17:0] base_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) operand_valid <= 1'b0;
@@ -392,10 +388,6 @@ module est_write
   end
 
   always_ff @(posedge clk) begin
-    own_re        <= read_e[35:18];
-    own_im        <= read_e[17:0];
-    base_re       <= corr_rd_data[35:18];
-    base_im       <= corr_rd_data[17:0];
     operand_first <= read_first;
     operand_last  <= read_last;
     operand_tag   <= read_tag;
@@ -410,16 +402,18 @@ module est_write
   logic signed [35:0] product_ir;
   logic signed [35:0] product_ri;
 
+  // operands and products registered in the DSP
+  mult_reg u_product_rr (.clk, .enable(1'b1), .a(read_e[35:18]), .b(corr_rd_data[35:18]), .p(product_rr));
+  mult_reg u_product_ii (.clk, .enable(1'b1), .a(read_e[17:0]), .b(corr_rd_data[17:0]), .p(product_ii));
+  mult_reg u_product_ir (.clk, .enable(1'b1), .a(read_e[17:0]), .b(corr_rd_data[35:18]), .p(product_ir));
+  mult_reg u_product_ri (.clk, .enable(1'b1), .a(read_e[35:18]), .b(corr_rd_data[17:0]), .p(product_ri));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) product_valid <= 1'b0;
     else        product_valid <= operand_valid;
   end
 
   always_ff @(posedge clk) begin
-    product_rr    <= own_re * base_re;
-    product_ii    <= own_im * base_im;
-    product_ir    <= own_im * base_re;
-    product_ri    <= own_re * base_im;
     product_first <= operand_first;
     product_last  <= operand_last;
     product_tag   <= operand_tag;

@@ -34,50 +34,29 @@ module reader_equalizer
     end
   end
 
-  // stage 0, multiplier inputs
-  // Each multiplier of a complex product has operand registers of its own, so that each can be
-  // placed at its DSP. The second set has a reset only to keep synthesis from merging the copies.
-  logic signed [11:0] yi0, yq0, yi0_copy, yq0_copy;
-  logic signed [15:0] cos0, sin0, cos0_copy, sin0_copy;
-  logic signed [17:0] hr0, hi0;
-
-  always_ff @(posedge clk) begin
-    yi0  <= in_y[23:12];
-    yq0  <= in_y[11:0];
-    cos0 <= rot_cos;
-    sin0 <= rot_sin;
-    hr0  <= in_h[35:18];
-    hi0  <= in_h[17:0];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      yi0_copy  <= '0;
-      yq0_copy  <= '0;
-      cos0_copy <= '0;
-      sin0_copy <= '0;
-    end else begin
-      yi0_copy  <= in_y[23:12];
-      yq0_copy  <= in_y[11:0];
-      cos0_copy <= rot_cos;
-      sin0_copy <= rot_sin;
-    end
-  end
-
-  // stage 1, derotation and power products
-  logic signed [26:0] yi_cos1, yq_sin1, yq_cos1, yi_sin1;
+  // stages 0 and 1, derotation and power products, operands and products registered in the DSP
+  logic signed [27:0] yi_cos1, yq_sin1, yq_cos1, yi_sin1;
   logic signed [35:0] hr_sq1, hi_sq1;
-  logic signed [17:0] hr1, hi1;
+  logic signed [17:0] hr0, hi0, hr1, hi1;
+
+  mult_reg #(.A_WIDTH(12), .B_WIDTH(16)) u_yi_cos (
+    .clk, .enable(1'b1), .a(in_y[23:12]), .b(rot_cos), .p(yi_cos1));
+  mult_reg #(.A_WIDTH(12), .B_WIDTH(16)) u_yq_sin (
+    .clk, .enable(1'b1), .a(in_y[11:0]), .b(rot_sin), .p(yq_sin1));
+  mult_reg #(.A_WIDTH(12), .B_WIDTH(16)) u_yq_cos (
+    .clk, .enable(1'b1), .a(in_y[11:0]), .b(rot_cos), .p(yq_cos1));
+  mult_reg #(.A_WIDTH(12), .B_WIDTH(16)) u_yi_sin (
+    .clk, .enable(1'b1), .a(in_y[23:12]), .b(rot_sin), .p(yi_sin1));
+  mult_reg #(.A_WIDTH(18), .B_WIDTH(18)) u_hr_sq (
+    .clk, .enable(1'b1), .a(in_h[35:18]), .b(in_h[35:18]), .p(hr_sq1));
+  mult_reg #(.A_WIDTH(18), .B_WIDTH(18)) u_hi_sq (
+    .clk, .enable(1'b1), .a(in_h[17:0]), .b(in_h[17:0]), .p(hi_sq1));
 
   always_ff @(posedge clk) begin
-    yi_cos1 <= yi0 * cos0;
-    yq_sin1 <= yq0 * sin0;
-    yq_cos1 <= yq0_copy * cos0_copy;
-    yi_sin1 <= yi0_copy * sin0_copy;
-    hr_sq1  <= hr0 * hr0;
-    hi_sq1  <= hi0 * hi0;
-    hr1     <= hr0;
-    hi1     <= hi0;
+    hr0 <= in_h[35:18];
+    hi0 <= in_h[17:0];
+    hr1 <= hr0;
+    hi1 <= hi0;
   end
 
   // stage 2, y' and den; the rounding 2^13 is added from bit 13 up, and the sums only need the
@@ -187,6 +166,7 @@ module reader_equalizer
 
   logic [17:0] recip5;
   logic        recip_top5;
+  logic        recip_normal5;
   logic        zero5;
   logic [3:0]  shift1_5;
   logic [4:0]  shift2_5;
@@ -194,99 +174,71 @@ module reader_equalizer
   logic signed [17:0] hr5, hi5;
 
   always_ff @(posedge clk) begin
-    recip5     <= recip_rom[mantissa4];
-    recip_top5 <= (mantissa4 == 9'd0);
-    zero5      <= zero4;
-    shift1_5   <= shift1_4;
-    shift2_5   <= shift2_4;
-    yr5        <= yr4;
-    yq5        <= yq4;
-    hr5        <= hr4;
-    hi5        <= hi4;
+    recip5        <= recip_rom[mantissa4];
+    recip_top5    <= (mantissa4 == 9'd0);
+    recip_normal5 <= (mantissa4 != 9'd0);
+    zero5         <= zero4;
+    shift1_5      <= shift1_4;
+    shift2_5      <= shift2_4;
+    yr5           <= yr4;
+    yq5           <= yq4;
+    hr5           <= hr4;
+    hi5           <= hi4;
   end
 
-  // stage 6, multiplier inputs R and -R
-  logic signed [11:0] recip6;
-  logic signed [11:0] recip_neg6;
-  logic        zero6;
-  logic [3:0]  shift1_6;
-  logic [4:0]  shift2_6;
-  logic signed [12:0] yr6, yq6;
-  logic signed [17:0] hr6, hi6;
-
-  always_ff @(posedge clk) begin
-    recip6     <= recip_top5 ? 12'sd1024 : $signed({3'b001, recip5[17:9]});
-    recip_neg6 <= $signed({3'b110, recip5[8:0]});
-    zero6      <= zero5;
-    shift1_6   <= shift1_5;
-    shift2_6   <= shift2_5;
-    yr6        <= yr5;
-    yq6        <= yq5;
-    hr6        <= hr5;
-    hi6        <= hi5;
-  end
-
-  // stage 7, H scaled by the reciprocal
+  // stages 6 and 7, H scaled by R and -R
+  logic signed [11:0] recip5_value;
+  logic signed [11:0] recip_neg5_value;
   logic signed [29:0] hr_recip7, hi_recip7;
-  logic        zero7;
-  logic [3:0]  shift1_7;
-  logic [4:0]  shift2_7;
-  logic signed [12:0] yr7, yq7;
+  logic        zero6, zero7;
+  logic [3:0]  shift1_6, shift1_7;
+  logic [4:0]  shift2_6, shift2_7;
+  logic signed [12:0] yr6, yq6, yr7, yq7;
+
+  // R = 1024 is entry 0, whose low bits are 0, so bits 10 and 9 of R come from registers of their
+  // own and the EBR output reaches the multiplier without logic
+  assign recip5_value     = $signed({1'b0, recip_top5, recip_normal5, recip5[17:9]});
+  assign recip_neg5_value = $signed({3'b110, recip5[8:0]});
+
+  mult_reg #(.A_WIDTH(18), .B_WIDTH(12)) u_hr_recip (
+    .clk, .enable(1'b1), .a(hr5), .b(recip5_value), .p(hr_recip7));
+  mult_reg #(.A_WIDTH(18), .B_WIDTH(12)) u_hi_recip (
+    .clk, .enable(1'b1), .a(hi5), .b(recip_neg5_value), .p(hi_recip7));
 
   always_ff @(posedge clk) begin
-    hr_recip7 <= hr6 * recip6;
-    hi_recip7 <= hi6 * recip_neg6;
-    zero7     <= zero6;
-    shift1_7  <= shift1_6;
-    shift2_7  <= shift2_6;
-    yr7       <= yr6;
-    yq7       <= yq6;
+    zero6    <= zero5;
+    shift1_6 <= shift1_5;
+    shift2_6 <= shift2_5;
+    yr6      <= yr5;
+    yq6      <= yq5;
+    zero7    <= zero6;
+    shift1_7 <= shift1_6;
+    shift2_7 <= shift2_6;
+    yr7      <= yr6;
+    yq7      <= yq6;
   end
 
-  // stage 8, p with a floor shift
+  // stages 8 and 9, p with a floor shift into the q products
   logic signed [30:0] pr_wide, pi_wide;
-  logic signed [17:0] pr8, pi8, pr8_copy, pi8_copy;
-  logic        zero8;
-  logic [4:0]  shift2_8;
-  logic signed [12:0] yr8, yq8, yr8_copy, yq8_copy;
+  logic signed [30:0] yr_pr9, yq_pi9, yr_pi9, yq_pr9;
+  logic        zero8, zero9;
+  logic [4:0]  shift2_8, shift2_9;
 
   assign pr_wide = 31'(hr_recip7) >>> shift1_7;
   assign pi_wide = 31'(hi_recip7) >>> shift1_7;
 
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yr_pr (
+    .clk, .enable(1'b1), .a(yr7), .b(18'(pr_wide)), .p(yr_pr9));
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yq_pi (
+    .clk, .enable(1'b1), .a(yq7), .b(18'(pi_wide)), .p(yq_pi9));
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yr_pi (
+    .clk, .enable(1'b1), .a(yr7), .b(18'(pi_wide)), .p(yr_pi9));
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yq_pr (
+    .clk, .enable(1'b1), .a(yq7), .b(18'(pr_wide)), .p(yq_pr9));
+
   always_ff @(posedge clk) begin
-    pr8      <= 18'(pr_wide);
-    pi8      <= 18'(pi_wide);
     zero8    <= zero7;
     shift2_8 <= shift2_7;
-    yr8      <= yr7;
-    yq8      <= yq7;
-  end
-
-  // operand copies as in stage 0
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pr8_copy <= '0;
-      pi8_copy <= '0;
-      yr8_copy <= '0;
-      yq8_copy <= '0;
-    end else begin
-      pr8_copy <= 18'(pr_wide);
-      pi8_copy <= 18'(pi_wide);
-      yr8_copy <= yr7;
-      yq8_copy <= yq7;
-    end
-  end
-
-  // stage 9, q products
-  logic signed [30:0] yr_pr9, yq_pi9, yr_pi9, yq_pr9;
-  logic        zero9;
-  logic [4:0]  shift2_9;
-
-  always_ff @(posedge clk) begin
-    yr_pr9   <= yr8 * pr8;
-    yq_pi9   <= yq8 * pi8;
-    yr_pi9   <= yr8_copy * pi8_copy;
-    yq_pr9   <= yq8_copy * pr8_copy;
     zero9    <= zero8;
     shift2_9 <= shift2_8;
   end

@@ -22,11 +22,9 @@ module reader_phase (
 
   localparam int SUM_WIDTH = 37;
 
-  // z(k) from the reference signs, multiplier inputs
+  // z(k) from the reference signs
   logic signed [11:0] yi, yq;
   logic signed [12:0] zr_next, zi_next;
-  logic signed [12:0] zr, zi, zr_copy, zi_copy;
-  logic signed [17:0] hr, hi, hr_copy, hi_copy;
   logic               z_valid, z_last;
 
   assign yi = sample_y[23:12];
@@ -34,39 +32,18 @@ module reader_phase (
   assign zr_next = (sample_ref[0] ? -13'(yi) : 13'(yi)) + (sample_ref[1] ? -13'(yq) : 13'(yq));
   assign zi_next = (sample_ref[0] ? -13'(yq) : 13'(yq)) - (sample_ref[1] ? -13'(yi) : 13'(yi));
 
-  always_ff @(posedge clk) begin
-    zr <= zr_next;
-    zi <= zi_next;
-    hr <= sample_h[35:18];
-    hi <= sample_h[17:0];
-  end
-
-  // the second multiplier of each pair has operand registers of its own, so that each can be
-  // placed at its DSP; the reset only keeps synthesis from merging the copies
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      zr_copy <= '0;
-      zi_copy <= '0;
-      hr_copy <= '0;
-      hi_copy <= '0;
-    end else begin
-      zr_copy <= zr_next;
-      zi_copy <= zi_next;
-      hr_copy <= sample_h[35:18];
-      hi_copy <= sample_h[17:0];
-    end
-  end
-
-  // P(k) = z conj(H)
+  // P(k) = z conj(H), operands and products registered in the DSP
   logic signed [30:0] zr_hr, zi_hi, zi_hr, zr_hi;
   logic               product_valid, product_last;
 
-  always_ff @(posedge clk) begin
-    zr_hr <= zr * hr;
-    zi_hi <= zi * hi;
-    zi_hr <= zi_copy * hr_copy;
-    zr_hi <= zr_copy * hi_copy;
-  end
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_zr_hr (
+    .clk, .enable(1'b1), .a(zr_next), .b(sample_h[35:18]), .p(zr_hr));
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_zi_hi (
+    .clk, .enable(1'b1), .a(zi_next), .b(sample_h[17:0]), .p(zi_hi));
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_zi_hr (
+    .clk, .enable(1'b1), .a(zi_next), .b(sample_h[35:18]), .p(zi_hr));
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_zr_hi (
+    .clk, .enable(1'b1), .a(zr_next), .b(sample_h[17:0]), .p(zr_hi));
 
   logic signed [31:0] p_re, p_im;
   logic               p_valid, p_last;

@@ -17,8 +17,8 @@ verilator --binary --assert -Irtl/common --top-module tb_cordic_phase --Mdir $bu
 $build/obj_cordic_phase/Vtb_cordic_phase +vectors=$build/vectors
 
 verilator --binary --assert -Irtl/common --top-module tb_chan_est --Mdir $build/obj_chan_est \
-  rtl/est/chan_est_pkg.sv rtl/common/cordic_angle.sv rtl/common/phase_table.sv rtl/est/est_bank.sv \
-  rtl/est/est_write.sv rtl/est/est_read.sv rtl/est/chan_est.sv tb/unit/est/tb_chan_est.sv > $build/verilate_chan_est.log
+  rtl/est/chan_est_pkg.sv rtl/common/cordic_angle.sv rtl/common/phase_table.sv rtl/common/mult_reg.sv \
+  rtl/est/est_bank.sv rtl/est/est_write.sv rtl/est/est_read.sv rtl/est/chan_est.sv tb/unit/est/tb_chan_est.sv > $build/verilate_chan_est.log
 $build/obj_chan_est/Vtb_chan_est +vectors=$build/vectors
 $build/obj_chan_est/Vtb_chan_est +vectors=$build/vectors +symbol_gap=0
 $build/obj_chan_est/Vtb_chan_est +vectors=$build/vectors_wrap +symbol_gap=3

@@ -9,4 +9,4 @@ mkdir -p $build
 iverilog -g2012 -D SYNTHESIS -o $build/tb_mult_reg.vvp flow/netlist_cells.v rtl/common/mult_reg.sv tb/unit/mult/tb_mult_reg.sv
 vvp -n $build/tb_mult_reg.vvp > $build/run.log 2>&1 || { cat $build/run.log; exit 1; }
 cat $build/run.log
-tail -n 1 $build/run.log | grep -q '^tb_mult_reg: [0-9]* passed, 0 failed$'
+grep '^tb_mult_reg: ' $build/run.log | tail -n 1 | grep -q '^tb_mult_reg: [0-9]* passed, 0 failed$'

@@ -15,6 +15,7 @@ RTL = [
     "rtl/est/chan_est_pkg.sv",
     "rtl/common/cordic_angle.sv",
     "rtl/common/phase_table.sv",
+    "rtl/common/mult_reg.sv",
     "rtl/reader/reader_fifo.sv",
     "rtl/reader/reader_equalizer.sv",
     "rtl/reader/reader_phase.sv",
@@ -115,7 +116,8 @@ def test_equalizer_corner_cases():
     folder = BUILD / "sim_equalizer"
     result = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Irtl/common",
                   "-Mdir", str(folder), "--top-module", "tb_reader_equalizer", "-o", "tb_reader_equalizer",
-                  "rtl/reader/reader_equalizer.sv", str(HERE / "tb_reader_equalizer.sv")], timeout=900)
+                  "rtl/common/mult_reg.sv", "rtl/reader/reader_equalizer.sv",
+                  str(HERE / "tb_reader_equalizer.sv")], timeout=900)
     assert result.returncode == 0, result.stderr[-3000:]
     result = run([str(folder / "tb_reader_equalizer"), f"+cases={cases}"], timeout=600)
     assert result.returncode == 0 and "tb: PASS" in result.stdout, result.stdout[-3000:]

@@ -1,17 +1,79 @@
 # Channel estimator, out-of-context timing
 
-`chan_est` of one carrier was synthesized and placed alone with `flow/ooc.sh` (Yosys 0.69 with
-`-nowidelut`, nextpnr-ecp5 0.11.1) at 150 MHz, a third above the 112.5 MHz core clock, from a
-folder holding a copy of `rtl/`. The unit now takes 2,818 LUT sites against 4,101 before, with
-two more EBRs, and meets 150 MHz on both seeds run.
+`chan_est` of one carrier is synthesized and placed alone with `flow/ooc.sh` (Yosys 0.69 with
+`-nowidelut`, nextpnr-ecp5 0.11.1) at 150 MHz, a third above the 112.5 MHz core clock. Every
+multiplier is now a `mult_reg` with its operand and product registers in the DSP block. The unit
+takes 2,808 LUT sites and 2,098 flip-flops and meets 150 MHz on both seeds run (163.72 and
+167.50 MHz).
 
 ```
 sh flow/ooc.sh chan_est N rtl/est/chan_est_pkg.sv rtl/common/cordic_angle.sv \
-  rtl/common/phase_table.sv rtl/est/est_bank.sv rtl/est/est_write.sv rtl/est/est_read.sv \
-  rtl/est/chan_est.sv
+  rtl/common/phase_table.sv rtl/common/mult_reg.sv rtl/est/est_bank.sv rtl/est/est_write.sv \
+  rtl/est/est_read.sv rtl/est/chan_est.sv -v $(yosys-config --datdir)/ecp5/cells_bb.v
 ```
 
-## Result
+The script does not read the cell library, so the MULT18X18D of `mult_reg` is named on the
+command line with `-v`, which `read_slang` takes as a library file.
+
+## DSP registers
+
+Yosys infers the MULT18X18D with none of its registers, and in the routed full image a path
+through an unregistered multiplier 44 columns from its fabric registers took 13.75 ns. The
+eight products of the unit are now `mult_reg` instances. Each one's operands are the D inputs of
+the old operand registers and its output is the old product register, so the latency and the
+port timing are unchanged. The netlist has `REG_INPUTA_CLK`, `REG_INPUTB_CLK` and
+`REG_OUTPUT_CLK` at `CLK0` on all 8 MULT18X18D (checked in the JSON of both seeds).
+
+| Multipliers | Operands into the DSP input registers |
+|---|---|
+| time interpolation in `est_read` (4) | the W_a or W_b select and the estimate select (registered store output, or the sines) |
+| DM-RS phase correlation in `est_write` (4) | `read_e` from the correlation queue, and `corr_rd_data` straight from bank 0 |
+
+`mult_reg` first tied the cascade inputs SRIA and SRIB to 0. Routing then failed
+(`Failed to find a route for arc 122 of net $PACKER_GND_NET`), because those pins have no route
+from the fabric. They are now left open, and the unit routes.
+
+| Figure | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 2,818 | 2,808 |
+| TRELLIS_FF | 2,474 | 2,098 |
+| TRELLIS_RAMW | 33 | 33 |
+| DP16KD | 6 | 6 |
+| MULT18X18D | 8 | 8 |
+| Fmax clk, seed 1 | 165.37 MHz | 163.72 MHz |
+| Fmax clk, seed 2 | 154.68 MHz | 167.50 MHz |
+
+"Before" is the committed RTL (0f4d46d) run again with the same script and seeds.
+
+| Run | Worst path | Delay |
+|---|---|---|
+| before, seed 1 | request run compare to the group queue enables | 6.05 ns |
+| before, seed 2 | the same path | 6.47 ns |
+| after, seed 1 | bank 0 EBR output into a correlation multiplier | 6.11 ns |
+| after, seed 2 | the same path | 5.97 ns |
+
+```
+Info:   clk-to-q  4.26  4.26 Source g_bank[0].u_bank.memory.0.0.DOB10
+Info:    routing  1.80  6.07 Net store_rdata[136] (44,22) -> (49,10)
+Info:      setup  0.04  6.11 Source u_write.u_product_rr.u_mult.B10
+Info: Max frequency for clock 'clk': 163.72 MHz (PASS at 150.00 MHz)
+```
+
+The bank 0 output had gone to fabric operand registers and now goes to the DSP input registers
+of the correlation, from EBR row 22 to DSP row 10. The EBR output register is still not
+inferred, so this path carries the 4.26 ns clock-to-out. In the full image it has a whole core
+cycle, but it is the path to watch where the estimator's EBRs and multipliers sit in different
+rows.
+
+The outputs stay bit-exact. `tb/unit/est/run.sh` passes: 9,216 request patterns, 69,536 CORDIC
+and phase cases and three runs of `tb_chan_est` (96,435 H values each), with est_done at most
+58 cycles after the last DM-RS RE and sym_ready at most 31 cycles after sym_start, as before.
+The symbol reader's test with the estimator passes too. Hold was not examined, and only seeds 1
+and 2 were run.
+
+## Tables and buffers out of LUTs
+
+### Result
 
 "Before" is the RTL of commit cf311b9 (these files are as at a9cc0ff), run again with the same
 script. The LUT RAM figure counts TRELLIS_RAMW, one per 16 x 4 block, and each block also takes
@@ -47,7 +109,7 @@ Per module, in Yosys LUT4 plus two per CCU2C with `--best-effort-hierarchy` and
 | `est_write` | 705 and 13 LUT RAM blocks | 627 and 13 LUT RAM blocks |
 | `chan_est` | 11 | 20 |
 
-## Steps
+### Steps
 
 | Step | Change | COMB | FF | EBR | Seed 1 | Seed 2 |
 |---|---|---|---|---|---|---|
@@ -104,7 +166,7 @@ Two checks were seen to fail on a bad input: `tb_chan_est` with the old one-cycl
 `ref_bits` reported mismatches from m = 2, and a copy of `chan_est` without the held odd-cycle
 address gave 20 mismatches of the nearest-group estimates.
 
-## Not checked
+### Not checked
 
 Only seeds 1 and 2 were run, and step 4 only on seed 1. Hold was not examined. The band-crossing
 paths between the DSP and EBR rows are timed only in the full image.

@@ -1,19 +1,96 @@
 # symbol_reader out of context
 
 One carrier's `symbol_reader` (equalizer, PT-RS phase unit, symbol buffer, `cordic_angle` at 37
-bits and `phase_table`) was synthesized and placed alone with `flow/ooc.sh` (Yosys 0.69 with
-`-nowidelut`, nextpnr-ecp5 0.11.1) at 150 MHz, a third above the core clock, from a folder
-holding a copy of `rtl/`. With the script's `-nowidelut` the unit as committed missed 150 MHz on
-both seeds. It now takes 2,618 LUT sites against 4,537, with three more EBRs, and meets 150 MHz
-on the four seeds run.
+bits and `phase_table`) is synthesized and placed alone with `flow/ooc.sh` (Yosys 0.69 with
+`-nowidelut`, nextpnr-ecp5 0.11.1) at 150 MHz, a third above the core clock. Every multiplier
+is now a `mult_reg` with its operand and product registers in the DSP block. The unit takes
+2,611 LUT sites and 1,785 flip-flops and meets 150 MHz on the four seeds run (153.99 MHz at
+worst).
 
 ```
 sh flow/ooc.sh symbol_reader N rtl/est/chan_est_pkg.sv rtl/common/cordic_angle.sv \
-  rtl/common/phase_table.sv rtl/reader/reader_fifo.sv rtl/reader/reader_equalizer.sv \
-  rtl/reader/reader_phase.sv rtl/reader/symbol_reader.sv
+  rtl/common/phase_table.sv rtl/common/mult_reg.sv rtl/reader/reader_fifo.sv \
+  rtl/reader/reader_equalizer.sv rtl/reader/reader_phase.sv rtl/reader/symbol_reader.sv \
+  -v $(yosys-config --datdir)/ecp5/cells_bb.v
 ```
 
-## Result
+The script does not read the cell library, so the MULT18X18D of `mult_reg` is named on the
+command line with `-v`, which `read_slang` takes as a library file.
+
+## DSP registers
+
+The routed full image had a core path from a fabric register through 5.1 ns of routing into an
+unregistered MULT18X18D and 5.2 ns back. Yosys infers the multiplier with none of its
+registers, so the fabric operand and product registers only stood in for them. The 16 products
+are now `mult_reg` instances. Each one's operands are the D inputs of the old operand registers
+and its output is the old product register, so the latency (14 cycles in the equalizer) and
+the port timing are unchanged. The netlist has `REG_INPUTA_CLK`, `REG_INPUTB_CLK` and
+`REG_OUTPUT_CLK` at `CLK0` on all 16 MULT18X18D (checked in the JSON of all four seeds).
+
+| Multipliers | Operands into the DSP input registers |
+|---|---|
+| derotation (4) and abs(H)^2 (2) | `in_y`, `rot_cos`, `rot_sin` and `in_h` by wiring |
+| H R and H (-R) (2) | `hr5`, `hi5` and the reciprocal EBR output |
+| q products (4) | `yr7`, `yq7` and the floor shift of the H R product by s1 |
+| PT-RS correlation (4) | z(k) from the reference signs and `sample_h` |
+
+The operand copies that steps 8 and 10 below had added for the second multiplier of each pair
+are gone with the fabric operand registers, because each DSP block has input registers of its
+own. `hr0` and `hi0` stay for the H pipeline.
+
+In the first run the reciprocal R still passed through its select (1024 for entry 0) between
+the EBR and the DSP: 4.10 ns of EBR clock-to-out, one LUT and 1.42 ns of routing from EBR row 22
+to DSP row 10 (6.53 ns on seed 1, 6.43 ns on seed 2). Entry 0 holds 0 in its low nine bits, so
+bits 10 and 9 of R now come from two flip-flops loaded with the EBR read (`recip_top5`,
+`recip_normal5`), and the EBR output reaches the multiplier by wiring alone.
+
+`mult_reg` first tied the cascade inputs SRIA and SRIB to 0. Routing then failed on both units
+(`Failed to find a route for arc 695 of net $PACKER_GND_NET`), because those pins have no route
+from the fabric. They are now left open. The constant C inputs stay tied, as in Yosys' own
+mapping.
+
+| Figure | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 2,618 | 2,611 |
+| TRELLIS_FF | 2,687 | 1,785 |
+| DP16KD | 4 | 4 |
+| MULT18X18D | 16 | 16 |
+| Fmax clk, seed 1 | 165.15 MHz | 171.88 MHz |
+| Fmax clk, seed 2 | 161.03 MHz | 153.99 MHz |
+| Fmax clk, seeds 3 and 4 | not run | 158.43, 159.62 MHz |
+| R select in front of the DSP, seeds 1 and 2 | | 153.02, 155.62 MHz |
+
+"Before" is the committed RTL (0f4d46d) run again with the same script and seeds.
+
+| Run | Worst path | Delay |
+|---|---|---|
+| before, seed 1 | `qi10` through the fit test to `fits_i11` | 6.05 ns |
+| before, seed 2 | `qr10` through the fit test to `fits_r11` | 6.21 ns |
+| after, seed 1 | H R product register through the s1 shift into a q multiplier | 5.82 ns |
+| after, seed 2 | the same path, H R in DSP row 34 and the q products in row 10 | 6.49 ns |
+| after, seed 3 | the same path from H (-R) | 6.31 ns |
+| after, seed 4 | reciprocal EBR output into the H (-R) multiplier | 6.26 ns |
+
+```
+Info:   clk-to-q  0.58  0.58 Source u_equalizer.u_hr_recip.u_mult.P20
+Info:    routing  1.74  2.32 Net u_equalizer.hr_recip7[20] (63,34) -> (63,17)
+Info:    routing  1.27  6.45 Net u_equalizer.pr_wide[9] (67,13) -> (70,10)
+Info:      setup  0.04  6.49 Source u_equalizer.u_yr_pr.u_mult.B9
+Info: Max frequency for clock 'clk': 153.99 MHz (PASS at 150.00 MHz)
+```
+
+The floor shift is four levels of LUTs between two DSP blocks, so it depends on the placer
+keeping both pairs in one DSP row. If it fails on another seed, the shift can take a register
+stage of its own at the cost of one cycle of equalizer latency. That was not done.
+
+The outputs stay bit-exact. All 9 unit tests of `tb/unit/reader/test_symbol_reader.py` pass
+(`9 passed in 76.49s`), among them the 20,090 equalizer corner cases, full rate, reset in
+mid-slot, H_LATENCY 4 and the run with the channel estimator. Hold was not examined. Seeds 3
+and 4 were run after the change only.
+
+## Tables and buffers out of LUTs
+
+### Result
 
 "Before" is the RTL of commit cf311b9 (these files are as at a9cc0ff), run again with the same
 script.
@@ -52,7 +129,7 @@ Per module, in Yosys LUT4 plus two per CCU2C with `--best-effort-hierarchy` and
 The four EBRs hold the reciprocal table, the sine table and the symbol buffer (two EBRs of
 512 x 36 for the 65-bit entries, of which 128 are addressed).
 
-## Steps
+### Steps
 
 | Step | Change | COMB | FF | EBR | Seed 1 | Seed 2 |
 |---|---|---|---|---|---|---|
@@ -120,7 +197,7 @@ further sets of 65,090 equalizer cases (seeds 5 to 10) were run with the equaliz
 copy of the equalizer with the fit compare off by one (`<=` for `<`) gave 2,144 errors in
 20,090 cases.
 
-## Not checked
+### Not checked
 
 Hold was not examined. The band-crossing paths between the DSP and EBR rows are timed only in
 the full image. Step 6 was run on seed 1 only. The multiplier paths stay close to the limit
