@@ -7,7 +7,7 @@ shift 2
 build=build/ooc/$top/seed$seed
 mkdir -p $build
 
-TMPDIR=/tmp yosys -q -l $build/synth.log -p "read_slang -D SYNTHESIS --single-unit -Irtl/common $* --top $top; \
+TMPDIR=/tmp yosys -q -l $build/synth.log -p "read_slang -D SYNTHESIS --single-unit -Irtl/common $* --top $top -v $(yosys-config --datdir)/ecp5/cells_bb.v; \
     synth_ecp5 -nowidelut -top $top -json $build/$top.json; tee -o $build/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 150 --seed $seed \
