@@ -39,7 +39,11 @@ model_sources := $(wildcard $(root)/model/pusch/*.py)
 # cases of make ci, each a few slots, run side by side on one build
 ci_cases := short stall lane_fault_boundary reset_core reset_rx0 reset_rx1 reset_tx reset_host_access reset_host_pll
 
-.PHONY: top full vectors ci-cases
+# every case of tests/cases except the long runs, which have their own records
+long_cases := full drift
+all_cases := $(filter-out $(long_cases),$(basename $(notdir $(wildcard $(root)/tests/cases/*.json))))
+
+.PHONY: top full vectors ci-cases all-cases
 
 top: $(build)/top/$(case).pass
 full:
@@ -49,6 +53,11 @@ vectors: $(vectors)/plan.txt
 
 ci-cases: $(foreach name,$(ci_cases),$(build)/top/$(name).pass)
 	@for name in $(ci_cases); do tail -n 1 $(build)/top/$$name.log | sed "s/^tb_top:/$$name:/"; done
+
+# a failing case stops nothing, and the table lists it
+all-cases:
+	-$(MAKE) -f $(lastword $(MAKEFILE_LIST)) -k $(foreach name,$(all_cases),$(build)/top/$(name).pass)
+	python3 $(root)/tb/cases_table.py $(build)/top $(all_cases)
 
 $(build)/vectors/%/case.json: $(root)/tests/cases/%.json $(model_sources)
 	mkdir -p $(build)/vectors
