@@ -64,16 +64,21 @@ pack: synth
 	  $(addprefix --lpf ,$(LPF)) --pack-only --log $(BUILD)/synth/pack.log
 
 # place and route, outside CI
+FLOORPLAN ?= flow/floorplan.py
+FLOORPLAN_SCOPE ?= hard
+
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(PYTHON) flow/run_cached.py $(BUILD)/pnr/seed$(SEED)/stamp $(BUILD)/synth/$(TOP).json $(LPF) -- \
-	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json $(addprefix --lpf ,$(LPF)) \
+	$(PYTHON) flow/run_cached.py $(BUILD)/pnr/seed$(SEED)/stamp $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) -- \
+	  env FLOORPLAN_SCOPE=$(FLOORPLAN_SCOPE) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json $(addprefix --lpf ,$(LPF)) \
+	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	    --placer static --router router2 --threads $(THREADS) --seed $(SEED) \
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config \
 	    --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	    --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+	$(if $(FLOORPLAN),$(PYTHON) flow/check_floorplan.py $(BUILD)/pnr/seed$(SEED)/routed.json)
 	$(PYTHON) flow/report_pnr.py $(BUILD)/pnr/seed$(SEED)
 
 seeds: seeds-summary

@@ -474,16 +474,62 @@ single-bit synchronizer input.
      - reset synchronizer
      - 8.0 ns
    * - ref (PLLs)
-     - core, tx_sclk, host_tx
+     - core, host_tx
      - PLL lock
      - reset synchronizer, two flops for STATUS
-     - 8.889 ns
+     - none, the lock output has no launching clock
 
 The host_tx90 clock drives only the TXC output register, whose data inputs
-are constant, so it has no crossing. The bounds are read from the routed
-full image. Because nextpnr takes no maximum-delay constraint between
-clocks, each bound is checked against the net delays that the router
-reports, and that check has not yet been run on the full image.
+are constant, so it has no crossing.
+
+Crossing check
+~~~~~~~~~~~~~~
+
+nextpnr takes no maximum-delay or false-path constraint between clocks, so
+the crossings are checked on the routed image by ``flow/check_crossings.py``
+(``make crossings``, on the committed seed). The script finds every
+crossing in the routed netlist: each flip-flop, I/O register or EBR port
+whose input, traced back through LUTs only, reaches a register of another
+clock, a PLL lock output or an input pin, and each EBR whose two ports run
+on different clocks. Every crossing must match a row of the reviewed list
+``flow/crossings.txt`` (kind, source clock, destination clock, count and
+instance pattern), and every row must match exactly its count. Each kind
+then has its own rule.
+
+.. list-table:: Crossing rules
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Kind
+     - Structure in the routed netlist
+     - Routed bound
+   * - gray, sync, pulse
+     - first flop of a two-flop synchronizer, with one source and nothing
+       but routing between the source register and the first flop (an
+       input pin or a PLL lock may pass one LUT), feeding a second flop of
+       its own clock
+     - one destination period
+   * - reset
+     - reset synchronizer entered on its asynchronous reset, LUTs allowed
+       because they only combine reset requests
+     - one destination period
+   * - ebr
+     - asynchronous FIFO data through an EBR, read only after its Gray
+       pointer has crossed
+     - none
+   * - static
+     - I/O cell control from the core, changed in steps of 8 core cycles
+     - none
+
+The routed delay of a crossing is the report's worst cross-clock path of
+its pair of clocks. nextpnr reports one path for each ordered pair of
+clocks, and one from "<async>" for input pins and PLL lock outputs. Every
+crossing of a pair is at most that long, so a pair whose worst path is
+within the destination period bounds all its crossings, and for a
+Gray-coded bus the skew between its bits as well. When the worst path is
+longer than the bound, the crossing at its end fails, and the other
+crossings of the pair fail as undecided, because the report gives no
+second path. A missing report section or cross-clock path fails the check.
 
 Interface timing budgets
 ------------------------
@@ -559,8 +605,9 @@ global buffer) and the global network (assumed 0.5 to 1.5 ns), the PHY
 delays RXC internally (setup and hold of 1.2 ns each at the PHY, RGMII
 version 2.0), and a fixed DELAYG of 116 taps (2.9 ns, at an assumed 25 ps
 step) delays the data. Over the assumed ranges the worst setup margin is
-0.098 ns and the worst hold margin 0.102 ns. The global network delay of
-the full image has still to be confirmed.
+0.098 ns and the worst hold margin 0.102 ns in the pin-plan design. The
+full image routed RXC differently and misses the hold margin (see the
+figures of the routed image below).
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -589,3 +636,247 @@ margin, setup and hold                        0.5 ns,   arithmetic
 ============================================= ========= ==========================
 
 MDC and MDIO run far below the fabric clocks and have no budget.
+
+Figures of the routed image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/budgets_routed.py`` recomputes the budgets above from a routed image
+and writes the table below, which names the run it was made from. It runs
+inside nextpnr on the routed design (``nextpnr-ecp5 --85k --package
+CABGA554 --speed 8 --json routed.json --lpf constraints/pins.lpf --lpf
+constraints/timing.lpf --run flow/budgets_routed.py``) and fails when a net
+is missing or unrouted or a margin is gone. nextpnr gives no delay inside
+the edge clock trees, the global network and the dedicated paths of the
+I/O cells, so those figures are 0 ns or equal for every pin, and the
+assumptions above stand in for them.
+
+On the run below the RGMII receive budget fails. The route from the RXC
+pad to its global buffer took 2.321 ns, against 1.998 ns in the pin-plan
+design, which leaves a hold margin of -0.271 ns at 116 taps, and even the
+largest DELAYG setting (127 taps) leaves only 0.004 ns. The RXC route
+therefore has to be fixed in place, or the receive inputs moved to a
+host-trimmed DELAYF, before the budget can hold on the full image.
+
+.. include:: budgets_routed.rst
+
+Floorplan
+---------
+
+Each carrier is placed in a horizontal band of the die between its
+fronthaul pins on the left and its decoder-link pins on the right, with its
+receive lanes at the left edge of the band and its transmit lanes at the
+right edge. The host port sits in the bottom right corner beside bank 4.
+The floorplan is applied by ``flow/floorplan.py``, a script that nextpnr
+runs before placement (``--pre-place``). It constrains cells by the
+hierarchical name of their unit to regions of tiles, at one of three scopes
+(``FLOORPLAN_SCOPE``): ``all`` (bands, I/O edges, host port, multipliers
+and EBRs), ``edges`` (all but the bands) and ``hard`` (multipliers and EBRs
+only). ``make pnr`` uses ``hard``, because nextpnr does not legalise the
+wider scopes in useful time (see the placer below), so the bands of logic
+follow only from the multipliers, EBRs and pins that anchor them.
+``flow/check_floorplan.py`` fails if a constrained cell of the placed or
+routed design lies outside its region.
+
+Device
+~~~~~~
+
+The figures below were read from the chip database through the nextpnr
+Python API (nextpnr-ecp5 0.11.1) and agree with the architecture.
+
+================================== ===========================================
+Figure                             Value
+================================== ===========================================
+tile grid                          x 0 to 126, y 0 to 95 (y grows downwards)
+logic rows                         y 2 to 93, less the DSP and EBR rows, 85
+                                   rows of 984 LUTs (83,640)
+MULT18X18D rows                    y 10, 34 and 58, 52 each, x 4 to 119
+DP16KD rows                        y 22, 46, 70 and 82, 52 each, x 4 to 120
+fronthaul pins, carriers 0 to 3    left edge, y 17 to 20, 38 to 41, 50 to 53
+                                   and 71 to 74
+decoder-link pins, carriers 0 to 3 right edge, y 11 to 20, 35 to 44, 50 to 71
+                                   and 77 to 86
+RGMII pins                         bottom edge, x 107 to 121
+================================== ===========================================
+
+Band sizes
+~~~~~~~~~~
+
+The netlist is measured after packing, where one LUT site holds one
+TRELLIS_COMB cell and each LUT RAM write port takes two more. Counted by the
+floorplan script in the packed netlist of commit a9cc0ff, a carrier needs
+15,499 to 15,666 LUT sites and 11,284 to 11,343 flip-flops, and the host
+port with its RGMII cells 3,766 LUT sites. The whole image takes 66,309
+of 83,640 LUT sites (79%), so regions that together cover the die can each
+be filled to about 80% and no further.
+
+Four equal bands of 85 / 4 = 21.25 logic rows hold 20,910 LUT sites each.
+A carrier fills 75% of one, but the bottom band with the host port inside
+it would be filled to (15,499 + 3,766) / 20,910 = 92%. With the figures of
+the earlier routed run (16,800 LUT sites a carrier and 3,900 for the host
+port) the bands were 80% and 99% full. The bands therefore differ from
+the architecture's equal bands in three ways:
+
+- The bottom band is taller (30 rows) and holds the host port's region,
+  which the carrier may share.
+- Neighbouring bands overlap by two rows, so the placer can even out the
+  fill at the borders.
+- The host port's ten EBRs, the trace buffer among them, sit in row 82
+  beside its logic instead of row 70, because row 70 holds carrier 2's
+  EBRs. Carrier 2's band has only row 46 inside it, which carrier 1 uses.
+
+A region's fill counts the cells of every region nested in it.
+
+====================== ====================== ========== ======== =====
+Region                 Tiles (x, y)           LUT sites  Used     Fill
+====================== ====================== ========== ======== =====
+carrier 0              0 to 125, 0 to 24      20,664     15,645   76%
+carrier 1              0 to 125, 22 to 47     22,632     15,666   69%
+carrier 2              0 to 125, 45 to 67     20,664     15,513   75%
+carrier 3, host port   0 to 125, 66 to 95     25,584     19,265   75%
+host port              60 to 116, 82 to 95    5,016      3,766    75%
+receive lanes          0 to 19 of the band    3,024 to   1,661 to 44 to
+                                              3,744      1,715    57%
+transmit lanes, framer 104 to 125 of the band 3,528 to   909 to   21 to
+                                              4,368      939      27%
+====================== ====================== ========== ======== =====
+
+Carrier 3's region also holds the tiles x 57 to 125, y 52 to 65 (7,072 LUT
+sites) next to its multipliers, and the region of carrier 2's UCI
+demapper the rows y 33 to 44 (10,824 LUT sites) next to its own. The
+figures above were printed before these two areas were added.
+
+The script refuses to constrain, and the run stops, when a region holds
+fewer sites of a type than its cells need or fills more than 80% of its
+LUT sites.
+
+Multipliers and EBRs
+~~~~~~~~~~~~~~~~~~~~
+
+Each carrier takes 28 multipliers and 37 EBRs. The multipliers follow the
+architecture's per-row table, and row 58 is full.
+
+.. list-table:: Multipliers by DSP row
+   :header-rows: 1
+
+   * - DSP row
+     - Carrier 0
+     - Carrier 1
+     - Carrier 2
+     - Carrier 3
+     - Used
+   * - 10
+     - 28
+     -
+     -
+     -
+     - 28 of 52
+   * - 34
+     -
+     - 28
+     - 4 (UCI demapper)
+     -
+     - 32 of 52
+   * - 58
+     -
+     -
+     - 24 (x 4 to 54)
+     - 28 (x 58 to 119)
+     - 52 of 52
+
+============ ==========================================================
+EBR row      Units
+============ ==========================================================
+22           carrier 0
+46           carrier 1
+70           carrier 2, and carrier 3 beyond its 40 sites of row 82
+82           carrier 3 (x up to 95), host port (x 60 to 116)
+============ ==========================================================
+
+The receive FIFO's EBR of each carrier is held to x 0 to 19 and the
+framer's four EBRs to x 104 to 125 of the carrier's EBR rows. Carrier 3's
+region reaches up to its multipliers over the right half of carrier 2's
+band (x 57 to 125, y 52 to 65), and carrier 2's UCI demapper reaches up
+to row 34 over carrier 1's band (y 33 to 44). These shared areas are not
+counted twice in the fill above, so the fill of the die as a whole (79%)
+is the figure that bounds them.
+
+In the netlist of commit a9cc0ff the multipliers use none of their own
+input, pipeline or output registers (no MULT18X18D has a clock connected),
+so the architecture's rule that a path leaving its band is registered at
+both ends in the DSP block was not met there, and the paths to and from the
+multipliers of carrier 3 and of carrier 2's UCI demapper cross 8 to 11 rows
+between fabric registers and the multiplier. The multiplier with registered
+operands and product (``mult_reg``) came later and has not been measured
+here.
+
+Cells that packing creates (the feed-in and feed-out cells of carry
+chains) take the region of their neighbours, and every cell of a carry
+chain takes one region, because the placers place a chain from its first
+cell.
+
+Placer
+~~~~~~
+
+nextpnr-ecp5 0.11.1 on this machine runs Python scripts, and both of its
+analytic placers respect region constraints in the placement they return:
+on a test design of two units, each constrained to a rectangle, the static
+and the heap placer placed all 738 constrained cells inside their regions.
+A region that holds no bel of a constrained cell's type makes both placers
+search without end, so the script checks every region's capacity first.
+The static placer does not hold every cell to its region in the annealing
+that follows legalisation, so a few cells can end up just outside one
+(see the run with the host port below), which ``flow/check_floorplan.py``
+reports.
+
+Neither placer handles the bands on the full image. The static placer
+solves and spreads without regard to regions and applies them only in its
+strict legalisation and in the annealing that follows, where cells far
+from their region are moved one random probe at a time. The heap placer's
+strict legalisation searches a window centred on the spread position and
+at most half a region wide, so it cannot bring back a cell that spreading
+has moved out of its region (nextpnr issue 1784).
+
+.. list-table:: Placement runs of the full image, 2 threads, placement only
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Placer and scope
+     - Cells constrained
+     - Result
+   * - heap, all regions
+     - 114,093
+     - stopped with "Unable to find legal placement" for a carry feed-in
+       cell of the host port after 25 minutes, on both attempts
+   * - static, all regions
+     - 114,093
+     - strict legalisation unfinished after 53 minutes, stopped
+   * - static, all regions, bands 8 rows wider
+     - 113,523
+     - strict legalisation unfinished after 34 minutes, stopped
+   * - static, edges, host port and hard blocks (``FLOORPLAN_SCOPE=edges``)
+     - 23,186
+     - strict legalisation unfinished after 26 minutes, stopped
+   * - static, host port, multipliers and EBRs (``FLOORPLAN_SCOPE=host``)
+     - 6,692
+     - placed in 27 minutes, but 26 host port cells lay up to two tiles
+       outside its corner. The host port's paths to the four carriers then
+       cross the die, and the estimate after placement fell to 60.0 MHz on
+       core_clk
+   * - static, multipliers and EBRs (``FLOORPLAN_SCOPE=hard``)
+     - 270
+     - placed in 22 minutes with every constrained cell inside its region.
+       The share of logic cells inside the band was 89%, 84%, 47% and 98%
+       for carriers 0 to 3, and 14% of the host port's cells sat in its
+       corner. Estimated after placement: core_clk 78.3 MHz, rx_sclk 146.0
+       and 123.2 MHz, tx_sclk 170.4 MHz
+
+The whole unconstrained placement of the first run took 18 minutes on 6
+threads. The runs were made on the netlist of commit a9cc0ff.
+
+``make pnr`` therefore uses the static placer with ``FLOORPLAN_SCOPE=hard``.
+The multipliers and EBRs then follow the per-row tables above, and the
+pins and hard blocks pull carriers 0, 1 and 3 into their bands, while
+carrier 2 shares the lower half of the die with carrier 3 and the host port
+sits in the middle, where its connections to all four carriers meet. The
+bands of logic (``FLOORPLAN_SCOPE=all``) remain the plan once a placer can
+legalise them.

@@ -5,7 +5,7 @@ TB_SOURCES = $(shell MAKEFLAGS= $(MAKE) -s -C tb --no-print-directory --eval 'pr
 SHORT_VECTORS := $(RELEASE)/tb/vectors/short
 RUN_TIMEOUT ?= 7200
 
-.PHONY: full-runs full-tb coverage netlist-smoke fourstate seeds-summary
+.PHONY: full-runs full-tb coverage netlist-smoke fourstate seeds-summary crossings
 
 # vectors of the short case
 $(SHORT_VECTORS)/plan.txt: tests/cases/short.json $(wildcard model/pusch/*.py) tb/case_plan.py
@@ -67,4 +67,10 @@ seeds-summary: $(addprefix seed-,$(SEEDS))
 	$(PYTHON) flow/report_pnr.py --summary --committed 1 $(addprefix $(BUILD)/pnr/seed,$(SEEDS)) \
 	  | tee $(RELEASE)/seeds.txt
 
-full-runs: errorrate full-tb coverage netlist-smoke fourstate seeds-summary bitstream
+# clock crossings of the committed seed against the reviewed list
+crossings: seed-1
+	mkdir -p $(RELEASE)
+	$(PYTHON) flow/test_check_crossings.py
+	$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed1 --out $(RELEASE)/crossings.txt
+
+full-runs: errorrate full-tb coverage netlist-smoke fourstate seeds-summary crossings bitstream
