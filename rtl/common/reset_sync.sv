@@ -8,7 +8,9 @@ module reset_sync #(
 
     (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
-    always_ff @(posedge clk or negedge async_rst_n) begin
+    // kept, so that synthesis does not merge the synchronizers of different
+    // units into one flop whose reset net then spans the die
+    (* keep *) always_ff @(posedge clk or negedge async_rst_n) begin
         if (!async_rst_n) chain <= '0;
         else              chain <= {chain[STAGES-2:0], 1'b1};
     end

@@ -285,10 +285,18 @@ module fh_rx_lanes #(
     logic       overflow_busy;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // the lane status leaves a flop, so the synchronizer's first stage sees routing only
+    logic [3:0] aligned_status;
+
+    always_ff @(posedge rx_sclk or negedge rx_rst_n) begin
+        if (!rx_rst_n) aligned_status <= '0;
+        else           aligned_status <= aligned & {4{trained}};
+    end
+
     sync_bits #(.WIDTH(5)) u_status_sync (
         .clk  (core_clk),
         .rst_n(core_rst_n),
-        .d    ({lanes_ready, aligned & {4{trained}}}),
+        .d    ({lanes_ready, aligned_status}),
         .q    ({lanes_ready_core, aligned_core})
     );
 
