@@ -1043,6 +1043,26 @@ package tb_pkg;
     int reports_ignored = 0;
     int reports_received = 0;
 
+    // report latency after the slot's last element, in 10 us bins
+    real latency_worst = 0.0;
+    real latency_sum = 0.0;
+    int  latency_count = 0;
+    int  latency_bins [30];
+
+    function automatic void latency_summary();
+        string text;
+
+        if (latency_count == 0)
+            return;
+        $display("tb_top: report latency over %0d reports, worst %0.1f us, mean %0.1f us", latency_count,
+                 latency_worst / 1.0e6, latency_sum / latency_count / 1.0e6);
+        text = "";
+        foreach (latency_bins[i])
+            if (latency_bins[i] != 0)
+                text = {text, $sformatf(" %0d-%0d us: %0d,", 10 * i, 10 * i + 10, latency_bins[i])};
+        $display("tb_top: report latency bins%s", text);
+    endfunction
+
     function automatic void report_received(input int carrier, input frame_t body);
         int  slot;
         real latency;
@@ -1070,6 +1090,11 @@ package tb_pkg;
             end
             if (slot_end_ps[carrier].exists(slot)) begin
                 latency = $realtime - slot_end_ps[carrier][slot];
+                latency_count++;
+                latency_sum += latency;
+                if (latency > latency_worst)
+                    latency_worst = latency;
+                latency_bins[latency >= 290.0e6 ? 29 : int'($floor(latency / 10.0e6))]++;
                 if (latency <= REPORT_DEADLINE_PS)
                     pass();
                 else
@@ -1086,6 +1111,8 @@ package tb_pkg;
     function automatic void final_checks(input int last_index);
         int number;
         int missing;
+
+        latency_summary();
 
         for (int c = 0; c < CARRIERS; c++) begin
             missing = 0;
