@@ -151,3 +151,37 @@ multiplier in the DSP block's own registers; the report offer between the
 carriers and the host port is registered at both ends; the floorplan is
 applied as region constraints; LUTs are taken out of the reader, estimator
 and receive lanes.
+
+## Two seeds of 2a974ad: fewer LUTs, registered multipliers, no floorplan
+
+The netlist of 2a974ad (reader, estimator and receive lanes out of LUTs,
+every reader and estimator multiplier in `mult_reg`, the report offer
+registered at both ends, part 2, trace and MDIO built) was placed and
+routed on seeds 1 and 2 with `--placer static --router router2 --threads 3`
+and no region constraint. 62,938 LUT sites (75%, was 83%), 170 DP16KD, 112
+MULT18X18D. Both seeds routed, router2 converging at iterations 55 and 68
+in about 7.5 minutes; each run took 22 to 25 minutes.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx |
+|---|---|---|---|---|---|---|
+| 1 | 71.2 MHz | 107.4 | 101.0 | 116.3 | 149.0 | 135.8 |
+| 2 | 71.2 MHz | 116.3 | 120.8 | 154.3 | 134.1 | 135.7 |
+
+Seed 1's worst core path is a reset again: synthesis had merged the four
+carriers' and the host port's identical reset synchronizers into one flop
+(`g_carrier[3].u_carrier_reset`), whose net reached carrier 0's descriptor
+slice 12.9 ns away. The synchronizer flops are kept since edaa436. Seed 2's
+is inside carrier 2's equalizer, from one multiplier's output register
+through four LUTs of the floor shift to the next multiplier's input, with
+the two multipliers in rows 58 and 34 and the LUTs at the far right of the
+die (12.7 ns of routing in 14.1 ns):
+
+```
+clk-to-q 0.58  u_hi_recip.u_mult (27,58) P5
+routing  7.49  -> u_yq_pi.b_LUT4 (108,76)
+routing  3.60  -> u_yr_pi.u_mult B5 (83,34)
+```
+
+The host clocks now meet 125 MHz on both seeds; the receive and transmit
+geared clocks and the core do not. With the carriers' logic free to spread
+over the die, any path between two hard blocks can cross it.
