@@ -234,11 +234,15 @@ part 2 reports, with the carriers served in turn from the one after the
 carrier last served in each class, then the register answer, then events,
 then trace frames. A frame is started only while 1,100 bytes of the
 2,048-byte transmit FIFO are free. While the host link is down (STATUS bit
-12 low) no UCI report or part 2 report is started, so the UCI units keep
-discarding whole reports as their queues fill and count the gap, and a
-part 2 report waits in its carrier. Register answers, events and trace
-frames are still sent and are lost on the dead link. At most one register answer waits to be
-sent. Each carrier holds one event, and an event that finds its carrier's
+12 low) no UCI report or part 2 report is started, and every carrier
+discards whole every UCI report that it holds or queues and counts each in
+its gap count, so no report waits through the outage. The first UCI report
+sent after the link returns carries the gap flag and count, and it was
+queued after the link returned, so it meets the HARQ-ACK deadline. A part 2
+report is discarded as well and is not counted in the gap. Register
+answers, events and trace frames are still sent and are lost on the dead
+link. At most one register answer waits to be sent. Each carrier holds one
+event, and an event that finds its carrier's
 event still waiting is lost and counted in EVENTS_LOST. No frame is longer
 than 1,074 bytes on the wire (a part 2 report or a trace frame with
 preamble and gap), so a UCI report waits at most for one such frame and
@@ -680,14 +684,17 @@ the RTL does now where it differs or is not yet built.
      - as specified, but the lost frames are not counted in any register
    * - host link loss in the middle of a report
      - The fall of the link state resets the host domains once, which cuts
-       the report, and it stays queued in its carrier. While the link is
-       down the host port takes no report, so the UCI units discard whole
-       reports, oldest first, as their queues fill. The next report sent
-       carries the gap flag and count, and REPORT_GAPS adds the count.
-       When the link returns, the reports still queued (up to four per
-       carrier) are sent, and those of slots that ended more than 250 us
-       before are late. The HARQ-ACK deadline holds for the slots whose
-       reports become ready while the link is up.
+       the report. From the second core cycle after the fall of STATUS bit
+       12 until the second after its rise, every carrier discards whole the
+       reports it holds, the cut one included, and every report queued
+       meanwhile, and counts each in its gap count. A part 2 report is
+       discarded without a count, a part 2 copy in progress is refused with
+       reason 4, and a part 2 request for a slot reported before or during
+       the outage is refused with reason 4. The first report sent after the
+       link returns carries the gap flag and count, and REPORT_GAPS adds
+       the count. It was queued after the link returned, so it meets the
+       HARQ-ACK deadline. A report already taken into the transmit FIFO
+       when the link falls is lost and not counted, as with a host reset.
      - as specified
    * - descriptor rejected while an event frame waits
      - Each carrier holds one event. A reject or refusal that finds its

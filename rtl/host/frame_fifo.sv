@@ -1,5 +1,6 @@
 module frame_fifo #(
-  parameter int ADDR_WIDTH = 11
+  parameter int ADDR_WIDTH = 11,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic       wr_clk,
   input  logic       wr_rst_n,
@@ -93,14 +94,15 @@ module frame_fifo #(
 
   sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_rd_to_wr (.clk(wr_clk), .rst_n(wr_run_n), .d(rd_gray), .q(wr_rd_gray));
 
-  // read side, first word falls through after one cycle. The written
+  // read side, the first word falls through after one cycle. The written
   // pointer is decoded into a register and compared once more into one,
-  // so empty is a cycle late and only ever errs towards empty.
+  // so available is a cycle late and only ever errs towards empty.
   logic [ADDR_WIDTH:0] rd_wr_gray;
   logic [ADDR_WIDTH:0] rd_wr_pointer;
   logic [ADDR_WIDTH:0] rd_pointer_plus;
   logic                rd_available;
-  wire                 rd_step = rd_en && rd_available;
+  logic [8:0]          memory_data;
+  logic                rd_step;
 
   sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_wr_to_rd (.clk(rd_clk), .rst_n(rd_run_n), .d(wr_committed_gray), .q(rd_wr_gray));
 
@@ -114,11 +116,10 @@ module frame_fifo #(
     end
   end
 
-  assign rd_empty = !rd_available;
   assign rd_resetting = !rd_run_n;
 
   always_ff @(posedge rd_clk) begin
-    rd_data <= memory[rd_step ? rd_pointer_plus[ADDR_WIDTH-1:0] : rd_pointer[ADDR_WIDTH-1:0]];
+    memory_data <= memory[rd_step ? rd_pointer_plus[ADDR_WIDTH-1:0] : rd_pointer[ADDR_WIDTH-1:0]];
   end
 
   always_ff @(posedge rd_clk or negedge rd_run_n) begin
@@ -131,6 +132,32 @@ module frame_fifo #(
       rd_pointer_plus <= rd_pointer_plus + 1'b1;
       rd_gray <= to_gray(rd_pointer_plus);
     end
+  end
+
+  // The output register takes the memory word whenever it is empty or read, so the memory's
+  // clock to output ends in a register and the reader still gets a word every cycle.
+  if (OUTPUT_REGISTER) begin : g_output
+    logic       output_valid;
+    logic [8:0] output_data;
+
+    assign rd_step = rd_available && (!output_valid || rd_en);
+
+    always_ff @(posedge rd_clk or negedge rd_run_n) begin
+      if (!rd_run_n) output_valid <= 1'b0;
+      else if (rd_step) output_valid <= 1'b1;
+      else if (rd_en) output_valid <= 1'b0;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_step) output_data <= memory_data;
+    end
+
+    assign rd_empty = !output_valid;
+    assign rd_data = output_data;
+  end else begin : g_direct
+    assign rd_step = rd_en && rd_available;
+    assign rd_empty = !rd_available;
+    assign rd_data = memory_data;
   end
 
 endmodule

@@ -134,16 +134,57 @@ module host_core #(
 
   assign rx_rd_en = fetch;
 
-  // descriptor words go out one a cycle to the named carrier
-  always_comb begin
-    desc_valid = '0;
-    desc_valid[carrier] = (state == S_FORWARD);
-    desc_word = staging[forward_index];
-    desc_first = (forward_index == 6'd0);
-    desc_last = (forward_index == forward_count - 6'd1);
+  // The carriers are across the die, so their descriptor and event signals enter registers before
+  // any logic and the descriptor words leave registers.
+  logic [3:0]  ready_in;
+  logic [3:0]  accept_in;
+  logic [3:0]  reject_in;
+  logic [3:0]  reason_in [4];
+  logic [3:0]  refuse_in;
+  logic [3:0]  refuse_reason_in [4];
+  logic [15:0] refuse_slot_in [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_in <= '0;
+      accept_in <= '0;
+      reject_in <= '0;
+      refuse_in <= '0;
+    end else begin
+      ready_in <= desc_ready;
+      accept_in <= desc_accept;
+      reject_in <= desc_reject;
+      refuse_in <= part2_refuse;
+    end
   end
 
-  wire forward_step = (state == S_FORWARD) && desc_ready[carrier];
+  always_ff @(posedge clk) begin
+    reason_in <= desc_reason;
+    refuse_reason_in <= part2_refuse_reason;
+    refuse_slot_in <= part2_refuse_slot;
+  end
+
+  // The carrier's skid buffer holds two words and its ready is two cycles old here, so a word
+  // goes out only when none went in the two cycles before, and a word is never sent into a full buffer.
+  logic [1:0] forward_recent;
+
+  wire forward_step = (state == S_FORWARD) && ready_in[carrier] && forward_recent == 2'b00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_recent <= '0;
+      desc_valid <= '0;
+      desc_word <= '0;
+      desc_first <= 1'b0;
+      desc_last <= 1'b0;
+    end else begin
+      forward_recent <= {forward_recent[0], forward_step};
+      desc_valid <= {3'b000, forward_step} << carrier;
+      desc_word <= staging[forward_index];
+      desc_first <= forward_index == 6'd0;
+      desc_last <= forward_index == forward_count - 6'd1;
+    end
+  end
 
   // frame builder handshakes with the parser
   logic answer_taken;
@@ -289,11 +330,11 @@ module host_core #(
 
         S_READ: begin
           // one read a cycle; address and strobe are registered here and the
-          // register file takes two cycles, so the data arrives three cycles on
+          // register file takes three cycles, so the data arrives four cycles on
           reg_read <= (read_index < read_count);
           reg_address <= read_address[read_index[1:0]];
           read_index <= read_index + 5'd1;
-          if (read_index == read_count + 5'd2) begin
+          if (read_index == read_count + 5'd3) begin
             read_pending <= 1'b1;
             state <= S_HEADER;
           end
@@ -306,8 +347,8 @@ module host_core #(
     end
   end
 
-  // read data is taken two cycles after each strobe, in the order of the strobes
-  logic [1:0] read_strobe;
+  // read data is taken three cycles after each strobe, in the order of the strobes
+  logic [2:0] read_strobe;
   logic [1:0] read_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -315,14 +356,14 @@ module host_core #(
       read_strobe <= '0;
       read_fill <= '0;
     end else begin
-      read_strobe <= {read_strobe[0], reg_read};
+      read_strobe <= {read_strobe[1:0], reg_read};
       if (state != S_READ) read_fill <= '0;
-      else if (read_strobe[1]) read_fill <= read_fill + 2'd1;
+      else if (read_strobe[2]) read_fill <= read_fill + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_strobe[1]) read_data[read_fill] <= reg_read_data;
+    if (read_strobe[2]) read_data[read_fill] <= reg_read_data;
   end
 
   // slots of the descriptors sent to each carrier and not yet answered.
@@ -343,7 +384,7 @@ module host_core #(
         logic push;
         logic pop;
         push = forward_step && forward_index == 6'd0 && carrier == 2'(c);
-        pop = (desc_accept[c] || desc_reject[c]) && sent_count[c] != 2'd0;
+        pop = (accept_in[c] || reject_in[c]) && sent_count[c] != 2'd0;
         if (pop) sent_slot[c][0] <= sent_slot[c][1];
         if (push) begin
           if (sent_count[c] == 2'd0 || (sent_count[c] == 2'd1 && pop)) sent_slot[c][0] <= staging[0][15:0];
@@ -368,8 +409,8 @@ module host_core #(
   always_comb begin
     events_dropped = '0;
     for (int c = 0; c < 4; c++) begin
-      events_dropped = events_dropped + 4'(desc_reject[c]) + 4'(part2_refuse[c]);
-      if ((desc_reject[c] || part2_refuse[c]) && !(event_pending[c] && !event_taken[c]))
+      events_dropped = events_dropped + 4'(reject_in[c]) + 4'(refuse_in[c]);
+      if ((reject_in[c] || refuse_in[c]) && !(event_pending[c] && !event_taken[c]))
         events_dropped = events_dropped - 4'd1;
     end
   end
@@ -390,16 +431,16 @@ module host_core #(
       for (int c = 0; c < 4; c++) begin
         if (event_taken[c]) event_pending[c] <= 1'b0;
         if (!(event_pending[c] && !event_taken[c])) begin
-          if (desc_reject[c]) begin
+          if (reject_in[c]) begin
             event_pending[c] <= 1'b1;
             event_code[c] <= EVENT_REJECT;
-            event_reason[c] <= desc_reason[c];
+            event_reason[c] <= reason_in[c];
             event_slot[c] <= sent_slot[c][0];
-          end else if (part2_refuse[c]) begin
+          end else if (refuse_in[c]) begin
             event_pending[c] <= 1'b1;
             event_code[c] <= EVENT_REFUSAL;
-            event_reason[c] <= part2_refuse_reason[c];
-            event_slot[c] <= part2_refuse_slot[c];
+            event_reason[c] <= refuse_reason_in[c];
+            event_slot[c] <= refuse_slot_in[c];
           end
         end
       end

@@ -60,6 +60,7 @@ module host_port #(
   output logic [3:0]  report_done,
   input  logic [3:0]  report_discard,
   input  logic [3:0]  report_taken,
+  output logic        report_flush,
 
   // trace taps, registered in each carrier
   output logic [1:0]  trace_point,
@@ -115,6 +116,12 @@ module host_port #(
   end
 
   assign host_link_lost = link_was_up && !host_link_up;
+
+  // the carriers discard their reports while the link is down, registered for the route across the die
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) report_flush <= 1'b0;
+    else report_flush <= !host_link_up;
+  end
 
   // status inputs from other domains and the board
   logic [2:0] pll_locked_core;
@@ -270,7 +277,7 @@ module host_port #(
   logic [8:0] tx_rd_data;
   logic       tx_rd_en;
 
-  frame_fifo #(.ADDR_WIDTH(11)) u_tx_fifo (
+  frame_fifo #(.ADDR_WIDTH(11), .OUTPUT_REGISTER(1'b1)) u_tx_fifo (
     .wr_clk(clk), .wr_rst_n(rst_n), .wr_en(tx_wr_en), .wr_data(tx_wr_data),
     .wr_commit(tx_commit), .wr_rollback(tx_rollback), .wr_free(tx_free), .wr_resetting(tx_resetting),
     .rd_clk(host_tx_clk), .rd_rst_n(host_tx_rst_n), .rd_en(tx_rd_en), .rd_data(tx_rd_data), .rd_empty(tx_empty),

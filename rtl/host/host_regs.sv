@@ -109,11 +109,16 @@ module host_regs (
     end
   end
 
-  // reads take two cycles: the carriers register their own counter for the
-  // address first, so no counter route crosses the die into a wide mux
+  // Reads take three cycles. The carriers register their own counter for the address first and the
+  // word enters a register here, so no counter route crosses the die into a wide mux.
   logic        read_carrier;
   logic [1:0]  read_carrier_index;
   logic        read_pending;
+  logic        read_select;
+  logic        select_carrier;
+  logic [1:0]  select_index;
+  logic [31:0] select_global;
+  logic [31:0] carrier_read_q [4];
 
   // the first cycle decodes the address, the second selects the word
   logic [31:0] global_word [18];
@@ -140,24 +145,35 @@ module host_regs (
     global_word[17] = events_lost;
   end
 
+  always_ff @(posedge clk) carrier_read_q <= carrier_read;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_carrier <= 1'b0;
       read_carrier_index <= '0;
       read_pending <= 1'b0;
+      read_select <= 1'b0;
+      select_carrier <= 1'b0;
+      select_index <= '0;
+      select_global <= '0;
       read_known <= 1'b0;
       read_word <= '0;
       reg_read_data <= '0;
     end else begin
       read_pending <= reg_read;
+      read_select <= read_pending;
       if (reg_read) begin
         read_carrier <= reg_address[15:8] == 8'h01;
         read_carrier_index <= reg_address[7:6];
         read_known <= reg_address[15:7] == 9'h0 && reg_address[1:0] == 2'b00 && reg_address[6:2] < 5'd18;
         read_word <= reg_address[6:2];
       end
-      if (read_pending) reg_read_data <= read_carrier ? carrier_read[read_carrier_index]
-                                       : read_known ? global_word[read_word] : 32'h0;
+      if (read_pending) begin
+        select_carrier <= read_carrier;
+        select_index <= read_carrier_index;
+        select_global <= read_known ? global_word[read_word] : 32'h0;
+      end
+      if (read_select) reg_read_data <= select_carrier ? carrier_read_q[select_index] : select_global;
     end
   end
 

@@ -138,6 +138,7 @@ module pusch_top (
   logic [3:0]  report_done;
   logic [3:0]  report_discard;
   logic [3:0]  report_taken;
+  logic        report_flush;
   logic [1:0]  trace_point;
   logic [3:0]  tap_valid;
   logic [1:0]  tap_words [4];
@@ -170,7 +171,7 @@ module pusch_top (
     .carrier_locked, .carrier_read, .reg_address, .host_link_up, .host_link_lost,
     .soft_core_reset, .soft_rx_reset, .soft_tx_reset, .soft_host_reset, .uci_scale,
     .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_start, .report_done,
-    .report_discard, .report_taken,
+    .report_discard, .report_taken, .report_flush,
     .trace_point, .tap_valid, .tap_words, .tap_data, .tap_symbol_start, .tap_symbol, .tap_slot,
     .mdc(mdc_out), .mdio_out, .mdio_oe, .mdio_in);
 
@@ -355,7 +356,7 @@ module pusch_top (
       .part2_refuse_reason(part2_refuse_reason[c]), .part2_refuse_slot(part2_refuse_slot[c]), .part2_queued,
       .report_ready(report_ready[c]), .report_part2(report_part2[c]), .report_length(report_length[c]),
       .report_index, .report_byte(report_byte[c]), .report_start(report_start[c]), .report_done(report_done[c]),
-      .report_discard(report_discard[c]), .report_taken(report_taken[c]),
+      .report_discard(report_discard[c]), .report_taken(report_taken[c]), .report_flush,
       .trace_valid, .trace_qm, .trace_bits);
 
 

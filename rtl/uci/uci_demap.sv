@@ -48,6 +48,7 @@ module uci_demap (
   input  logic        report_done,
   output logic        report_discard,
   output logic        report_taken,
+  input  logic        report_flush,
 
   // trace point 2
   output logic        trace_valid,
@@ -112,13 +113,17 @@ module uci_demap (
   logic        start_q;
   logic        done_q;
 
+  logic        flush_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b0;
       done_q <= 1'b0;
+      flush_q <= 1'b0;
     end else begin
       start_q <= report_start;
       done_q <= report_done;
+      flush_q <= report_flush;
     end
   end
 
@@ -133,7 +138,7 @@ module uci_demap (
   uci_report u_report (
     .clk, .rst_n,
     .event_claim, .event_complete, .event_drop, .event_half, .event_slot, .event_reason,
-    .event_ack_bytes, .event_csi1_bytes, .event_candidate_bytes,
+    .event_ack_bytes, .event_csi1_bytes, .event_candidate_bytes, .flush(flush_q),
     .read_address(report_address), .read_data,
     .report_ready(uci_ready), .report_length(uci_length), .report_index(index_q), .report_byte(uci_byte),
     .report_done(take_uci), .report_discard(uci_discard));
@@ -150,7 +155,7 @@ module uci_demap (
     .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
     .part2_queued,
     .event_claim, .event_complete, .event_drop, .event_half, .event_slot,
-    .event_ack_bytes, .event_csi1_bytes, .event_candidates, .event_modulation, .event_over,
+    .event_ack_bytes, .event_csi1_bytes, .event_candidates, .event_modulation, .event_over, .flush(flush_q),
     .mask_write, .mask_address, .mask_lane, .mask_data,
     .uci_ready, .copy_read, .copy_address, .read_data,
     .report_index(index_q), .part2_ready, .part2_length, .part2_byte, .part2_done(take_part2));
@@ -172,8 +177,11 @@ module uci_demap (
   wire [10:0] offer_length = uci_ready ? uci_length : part2_length;
   wire [7:0]  offer_byte = part2_selected ? part2_byte_q : uci_byte;
 
-  // a UCI report that arrives while the part 2 report is offered withdraws it until the UCI reports have left
-  wire withdraw = uci_discard || (part2_offered && uci_ready && part2_ready);
+  // A UCI report that arrives while the part 2 report is offered withdraws it until the UCI reports
+  // have left. A part 2 report offered while the host link is down is discarded.
+  logic part2_flushed;
+
+  wire withdraw = uci_discard || (part2_offered && uci_ready && part2_ready) || part2_flushed;
 
   // A done is taken only when the offer has not been withdrawn since the host's last start, because
   // the host may have chosen the report before the withdrawal reached it. The host then sees the
@@ -189,6 +197,7 @@ module uci_demap (
     if (!rst_n) begin
       part2_offered <= 1'b0;
       part2_selected <= 1'b0;
+      part2_flushed <= 1'b0;
       withdrawn <= 1'b0;
       report_ready <= 1'b0;
       report_part2 <= 1'b0;
@@ -198,6 +207,7 @@ module uci_demap (
     end else begin
       part2_offered <= offer_part2;
       part2_selected <= part2_offered;
+      part2_flushed <= flush_q && offer_part2 && !take;
       withdrawn <= (withdrawn && !start_q) || withdraw;
       report_ready <= offer_ready;
       report_part2 <= offer_part2;
@@ -216,10 +226,12 @@ module uci_demap (
   logic [10:0] was_length;
   logic        was_taken;
   logic        started;
+  logic        flush_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
+      flush_held <= 1'b0;
       was_ready <= 1'b0;
       was_part2 <= 1'b0;
       was_length <= '0;
@@ -227,6 +239,7 @@ module uci_demap (
       started <= 1'b0;
     end else begin
       armed <= 1'b1;
+      flush_held <= flush_q;
       was_ready <= offer_ready;
       was_part2 <= offer_part2;
       was_length <= offer_length;
@@ -244,6 +257,7 @@ module uci_demap (
       assert (!((take_uci || take_part2) && (withdrawn || withdraw)))
         else $error("uci_demap: done taken for a withdrawn report");
       assert (!(done_q && !started)) else $error("uci_demap: report_done without report_start");
+      assert (!(flush_held && flush_q && offer_ready)) else $error("uci_demap: report offered while the host link is down");
     end
   end
 `endif

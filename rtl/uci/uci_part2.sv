@@ -23,6 +23,9 @@ module uci_part2 (
   input  logic [1:0]        event_modulation,
   input  logic [3:0]        event_over,
 
+  // host link down
+  input  logic              flush,
+
   // size sets of the candidates, two to a byte
   input  logic              mask_write,
   input  logic [8:0]        mask_address,
@@ -104,6 +107,13 @@ module uci_part2 (
           half_modulation[event_half] <= event_modulation;
           half_over[event_half] <= event_over;
         end
+      end
+
+      // the reports of both halves are discarded while the host link is down, so their slots expire
+      if (flush) begin
+        for (int h = 0; h < 2; h++) half_valid[h] <= 1'b0;
+        if (event_complete) known_after <= event_slot;
+        else if (last_valid) known_after <= last_slot;
       end
     end
   end
@@ -220,7 +230,7 @@ module uci_part2 (
 
   wire selected = group[candidate[1:0]];
   wire last = left == 11'd1;
-  wire        claimed = event_claim && event_half == copy_half;
+  wire        claimed = (event_claim && event_half == copy_half) || flush;
   wire        copying = copy_state != IDLE && copy_state != READY;
   wire        lost_port = uci_ready && copying;
   wire [35:0] fetched_group = read_data[fetched_lane[1]];
@@ -272,7 +282,7 @@ module uci_part2 (
       end
 
       if (event_claim) half_served[event_half] <= 1'b0;
-      claimed_at_accept <= accept && event_claim && event_half == found_half;
+      claimed_at_accept <= accept && ((event_claim && event_half == found_half) || flush);
 
       // two bytes fetched from the buffer are written two cycles after their read
       fetched <= copy_read && !lost_port && !claimed;
@@ -370,7 +380,7 @@ module uci_part2 (
             end
           end
           READY: begin
-            if (part2_done) begin
+            if (part2_done || flush) begin
               copy_state <= IDLE;
               held <= 1'b0;
             end

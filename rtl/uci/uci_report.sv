@@ -13,6 +13,9 @@ module uci_report (
   input  logic [11:0]       event_csi1_bytes,
   input  logic [11:0]       event_candidate_bytes,
 
+  // host link down, every report discarded
+  input  logic              flush,
+
   // buffer read port
   output logic [8:0]        read_address,
   input  logic [1:0][35:0]  read_data,
@@ -79,7 +82,8 @@ module uci_report (
 
   wire take = report_done && report_ready;
 
-  // a claimed half takes its queued report with it, and every older report too
+  // A claimed half takes its queued report with it, and every older report too. While the host
+  // link is down every queued report and the one arriving are discarded.
   logic [1:0] offset [2];
   logic [2:0] claimed;
   logic [2:0] removed;
@@ -89,13 +93,17 @@ module uci_report (
   always_comb begin
     for (int h = 0; h < 2; h++) offset[h] = position[h] - head;
     claimed = (claim && queued[claim_half]) ? 3'(offset[claim_half]) + 3'd1 : 3'd0;
-    removed = (take && claimed == 3'd0) ? 3'd1 : claimed;
-    overflow = complete && used == 3'(DEPTH) && removed == 3'd0;
+    removed = flush ? used : (take && claimed == 3'd0) ? 3'd1 : claimed;
+    overflow = complete && (flush || (used == 3'(DEPTH) && removed == 3'd0));
     lost = removed - 3'(take) + 3'(overflow);
   end
 
+  // the gap count follows a cycle behind the queue, to keep the take out of its adder
+  logic [2:0] lost_q;
+  logic       take_q;
+
   wire [2:0]  advance = removed + 3'(overflow);
-  wire [16:0] gaps_sum = {1'b0, gaps} + 17'(lost);
+  wire [16:0] gaps_sum = {1'b0, gaps} + 17'(lost_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,6 +111,8 @@ module uci_report (
       tail <= '0;
       used <= '0;
       gaps <= '0;
+      lost_q <= '0;
+      take_q <= 1'b0;
       queued <= '0;
       for (int h = 0; h < 2; h++) position[h] <= '0;
       report_ready <= 1'b0;
@@ -113,7 +123,9 @@ module uci_report (
       head <= head + 2'(advance);
       used <= used - advance + 3'(complete);
       report_ready <= (used - advance + 3'(complete)) != 3'd0;
-      if (take) gaps <= 16'(lost);
+      lost_q <= lost;
+      take_q <= take;
+      if (take_q) gaps <= 16'(lost_q);
       else gaps <= gaps_sum[16] ? 16'hFFFF : gaps_sum[15:0];
 
       for (int h = 0; h < 2; h++) begin
@@ -122,7 +134,7 @@ module uci_report (
       if (complete) begin
         queue[tail] <= arriving;
         tail <= tail + 2'd1;
-        if (arriving.reason == 4'd0) begin
+        if (arriving.reason == 4'd0 && !flush) begin
           queued[arriving.half] <= 1'b1;
           position[arriving.half] <= tail;
         end

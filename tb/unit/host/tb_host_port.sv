@@ -50,6 +50,7 @@ module tb_host_port;
   logic [15:0] reg_address;
   logic        host_link_up;
   logic        host_link_lost;
+  logic        report_flush;
   logic [3:0]  report_ready;
   logic [3:0]  report_part2;
   logic [10:0] report_length [4];
@@ -80,7 +81,7 @@ module tb_host_port;
     .reg_address, .host_link_up, .host_link_lost,
     .soft_core_reset(), .soft_rx_reset(), .soft_tx_reset(), .soft_host_reset(), .uci_scale(),
     .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_start, .report_done,
-    .report_discard, .report_taken,
+    .report_discard, .report_taken, .report_flush,
     .trace_point, .tap_valid, .tap_words, .tap_data, .tap_symbol_start, .tap_symbol, .tap_slot,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1));
 
@@ -522,6 +523,7 @@ module tb_host_port;
     link_state = 1'b0;
     idle_us(1);
     check(!host_link_up, "link down from the in-band status");
+    check(report_flush, "report_flush while the link is down");
     taken_before = reports_done[2];
     report_body[2].push_back(uci_report(16'h0606, 16'd0, 4));
     report_is_part2[2].push_back(1'b0);
@@ -530,6 +532,7 @@ module tb_host_port;
     link_state = 1'b1;
     wait_frame(frame, 20);
     check(frame[14] == 8'h10 && frame[15] == 8'd2 && reports_done[2] == taken_before + 1, "report sent once the link is up");
+    check(!report_flush, "report_flush low once the link is up");
 
     // a register answer waiting behind reports keeps its entries while other frames arrive
     for (int c = 0; c < 3; c++) begin

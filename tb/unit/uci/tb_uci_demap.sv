@@ -41,6 +41,7 @@ module tb_uci_demap;
   logic        report_done = 1'b0;
   logic        report_discard;
   logic        report_taken;
+  logic        report_flush = 1'b0;
 
   logic        trace_valid;
   logic [3:0]  trace_qm;

@@ -79,3 +79,39 @@ Info: Max frequency for clock 'clk': 156.76 MHz (PASS at 150.00 MHz)
 ```
 
 The input and output ports of an out-of-context run carry no timing, so the routes between the carriers and the host port are not timed here. They must be read from the full image's report. Hold was not examined, and `uci_demap` was run on one seed only. The host port testbench (`sh tb/unit/host/run.sh`) gives `tb_host_port: 201 passed, 0 failed` with the final version. Its pass check used to compare the last line of the log, which is Verilator's own report, so the script failed every run. It now reads the summary line and fails on any `%Error`.
+
+## Transmit FIFO output registered, descriptor port registered
+
+The full routed image gave host_tx 123.0 to 124.7 MHz, below its 125 MHz, and the out-of-context runs above 142 to 143 MHz. Both were limited by the transmit FIFO's EBR output (4.26 ns clock to output, no output register) feeding the MAC's end-marker test, CRC and byte select. `frame_fifo` now has an `OUTPUT_REGISTER` parameter, set for the transmit FIFO only. A fabric register behind the EBR is loaded whenever it is empty or read, and the EBR read address advances with that load, so the MAC still gets a word every cycle and the byte stream is unchanged. The receive FIFO is built as before.
+
+In the same change the descriptor port of `host_core` was registered at the host port end. `desc_valid`, `desc_word`, `desc_first` and `desc_last` were decoded from the parser state and the staging RAM, and `desc_ready` fed the forward step directly. They now leave and enter registers, with at most one word every three cycles because the carrier's two-entry skid buffer shows its ready two cycles late. `desc_accept`, `desc_reject`, `desc_reason`, the part 2 refusals and `carrier_read` also enter registers before any logic, which adds one cycle to a register read. `report_flush` leaves a register.
+
+Same command and file list as above, run by hand with the build folder in a folder of its own, on the working tree after a655864 with this change.
+
+| Version | Seed | LUT (TRELLIS_COMB) | FF | EBR | core clk | host_rx | host_tx |
+|---|---|---|---|---|---|---|---|
+| final of the section above | 1 | 3,968 | 3,068 | 10 | 168.4 MHz | 211.8 MHz | 143.4 MHz |
+| the same | 2 | 3,968 | 3,068 | 10 | 159.6 MHz | 208.7 MHz | 142.4 MHz |
+| transmit FIFO output registered, descriptor port registered | 1 | 3,969 | 3,395 | 10 | 156.0 MHz | 193.4 MHz | 180.0 MHz |
+| the same | 2 | 3,969 | 3,395 | 10 | 162.7 MHz | 200.9 MHz | 188.1 MHz |
+
+host_tx now ends at the new register, one route behind the EBR (seed 1):
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_tx_fifo.memory.0.0.DOB8
+Info:      setup  0.00  5.56 Source u_tx_fifo.g_output.output_data_TRELLIS_FF_Q_8.M
+Info: 4.26 ns logic, 1.29 ns routing
+Info: Max frequency for clock 'host_tx_clk': 179.99 MHz (PASS at 150.00 MHz)
+```
+
+The core clock stays above 150 MHz and is still limited by routing from the parser into the staging RAM's write enable (seed 1, 6.41 ns, 4.67 ns of it routing) or into the MDIO command enables (seed 2). The 327 more flip-flops are the registered carrier inputs (mostly the four `carrier_read` words and the part 2 refusal slots) and the descriptor output. The full image was not run with this change, so the routed host_tx figure is still open. Hold was not examined.
+
+The carrier end was run again with the file list of `tb/unit/uci/ooc.sh` (seed 1, build folder of its own), because `uci_demap` now takes `report_flush`. With the flush added to the queue control of `uci_report` the unit fell to 116.1 MHz, from `done_q` through the withdrawal and take logic into the gap-count adder (8.61 ns, 5.58 ns of it routing). The gap count now follows the queue a cycle later, from a registered loss count and take, which takes the adder out of that path. The host port reads the gap bytes long after the offer it starts from, so the cycle changes no report.
+
+| Version | Seed | core clk |
+|---|---|---|
+| a655864 files, run again | 1 | 156.8 MHz |
+| report_flush in the queue control | 1 | 116.1 MHz |
+| the same, gap count a cycle behind | 1 | 152.1 MHz |
+
+The last run is limited, as before, by the part 2 copy's fetch from the buffer EBR (6.57 ns). Only seed 1 was run for `uci_demap`.
