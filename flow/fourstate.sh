@@ -22,9 +22,10 @@ yosys -q -l "$out/yosys.log" \
 
 python3 flow/fourstate_signals.py "$out/pusch_top_elaborated.json" "$out"
 
-# primitives from sim/, as in the top-level testbench
+# primitives from sim/, as in the top-level testbench, and the registered
+# multiplier of mult_reg from the netlist models
 iverilog -g2012 -o "$out/fourstate.vvp" -I"$out" -s fourstate_tb \
-  flow/fourstate_tb.sv "$out/pusch_top_elaborated.v" sim/*.sv 2>&1 | tee "$out/iverilog.log" \
+  flow/fourstate_tb.sv "$out/pusch_top_elaborated.v" sim/*.sv flow/netlist_cells.v 2>&1 | tee "$out/iverilog.log" \
   || { echo "fourstate: FAIL: Icarus could not compile the design"; exit 1; }
 
 # extra plusargs, such as +dump_us=0.3 for a trace of the first signals to go unknown
