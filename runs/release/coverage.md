@@ -12,6 +12,7 @@ Short case: 6 slots from 65533, pairs at +50 and -50 ppm. Both runs took about 6
 |---|---|---|---|---|---|---|
 | first, working tree at bffbd22 | 206 passed, 7 failed | 3,597 | 3,389 | 94.2% | 86.0% | failed (testbench) |
 | second, working tree at d7945b8 | 358 passed, 0 failed | 3,715 | 3,541 | 95.3% | 83.0% | passed |
+| third, commit d955c94 | 365 passed, 0 failed | 4,689 | 4,276 | 91.2% | not read | passed |
 
 ```
 coverage: PASS: 95.3% of the RTL lines run, at least 90%
@@ -41,3 +42,11 @@ Besides the first run, `flow/coverage.py` was run on altered copies of the lcov 
 | no lcov file | `FAIL: [Errno 2] No such file or directory` |
 
 Not covered by this figure: expression, branch and toggle coverage, and the fault cases (`clock_cut`, `lane_fault`), which the short case does not run.
+
+The third run, at d955c94, covers the part 2, trace and MDIO RTL, which the
+short case exercises only in part, so the share fell to 91.2%. Least covered
+files then: `mdio_master.sv` 35.2% (35 lines), `uci_part2.sv` 62.1% (88),
+`skid_buffer.sv` 64.7% (6), `trace_tap.sv` 68.7% (26), `trace_capture.sv`
+69.5% (36), `host_regs.sv` 81.1% (18). Those units run in the `registers`,
+`part2` and `trace_*` cases, which the figure does not include because it
+is taken from the short case alone.
