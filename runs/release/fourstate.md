@@ -68,3 +68,16 @@ fourstate: FAIL: 169 of 249 signals X or Z between 4.7 and 34.7 us
 | fourth, committed model | same elaborated netlist | declared low | 169 of 249 unknown |
 
 Elaboration took under a minute, the Icarus compile 7 minutes and the run 1 minute. The signal list grew from 168 to 249 with the trace capture, part 2 and MDIO logic of the working tree. The primitive tests pass with the changed model, `make -C tb prim` and `make -C tb prim-icarus` (delayf 13, gearing 65, ehxplll 19 and io 8 passed, 0 failed, in both simulators). The coverage of the run is unchanged: idle inputs only, 35 us after reset, control signals of the unit tops.
+
+## Fifth run, commit d955c94
+
+With every multiplier in `mult_reg`, the elaborated netlist instantiates
+MULT18X18D, which Icarus did not know (`Unknown module type: MULT18X18D`,
+"Icarus could not compile the design"). `flow/fourstate.sh` now also reads
+`flow/netlist_cells.v`, whose MULT18X18D model covers the registered use.
+With that change and the RTL of d955c94:
+
+```
+fourstate_signals: 275 signals, 8 ports and 267 in 39 unit tops
+fourstate: PASS: 275 signals known at 30000 samples between 4.7 and 34.7 us
+```
