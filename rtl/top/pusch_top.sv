@@ -184,6 +184,20 @@ module pusch_top (
 
     reset_sync u_carrier_reset (.clk(core_clk), .async_rst_n(core_rst_n), .sync_rst_n(carrier_rst_n));
 
+    // and each unit of the carrier its own, so that no reset net spans more than
+    // one unit; core_rst_n is released synchronously, so all leave reset together
+    logic lanes_rst_n;
+    logic est_rst_n;
+    logic reader_rst_n;
+    logic uci_rst_n;
+    logic framer_rst_n;
+
+    reset_sync u_lanes_reset (.clk(core_clk), .async_rst_n(core_rst_n), .sync_rst_n(lanes_rst_n));
+    reset_sync u_est_reset (.clk(core_clk), .async_rst_n(core_rst_n), .sync_rst_n(est_rst_n));
+    reset_sync u_reader_reset (.clk(core_clk), .async_rst_n(core_rst_n), .sync_rst_n(reader_rst_n));
+    reset_sync u_uci_reset (.clk(core_clk), .async_rst_n(core_rst_n), .sync_rst_n(uci_rst_n));
+    reset_sync u_framer_reset (.clk(core_clk), .async_rst_n(core_rst_n), .sync_rst_n(framer_rst_n));
+
     // receive lanes
     logic        re_valid;
     logic [23:0] re_data;
@@ -208,7 +222,7 @@ module pusch_top (
       .lane_q(lane_q[4*c +: 4]), .delay_cflag(delay_cflag[4*c +: 4]),
       .align_wd(align_wd[4*c +: 4]), .delay_loadn(delay_loadn[4*c +: 4]),
       .delay_move(delay_move[4*c +: 4]), .delay_direction(delay_direction[4*c +: 4]),
-      .core_clk, .core_rst_n(carrier_rst_n), .pair_hold(pair_hold[PAIR]), .pair_clock_alive(pair_clock_alive[PAIR]),
+      .core_clk, .core_rst_n(lanes_rst_n), .pair_hold(pair_hold[PAIR]), .pair_clock_alive(pair_clock_alive[PAIR]),
       .re_valid, .re_data, .re_first, .re_slot, .re_symbol, .frame_end, .frame_good, .frame_abort,
       .carrier_locked(carrier_locked[c]), .clock_alive,
       .frames_good, .frames_bad, .frames_aborted, .lane_faults, .relocks, .fifo_overflows,
@@ -310,7 +324,7 @@ module pusch_top (
     logic [1:0]   parity_in_use;
 
     chan_est u_est (
-      .clk(core_clk), .rst_n(carrier_rst_n),
+      .clk(core_clk), .rst_n(est_rst_n),
       .wr_valid, .wr_re, .wr_class, .wr_k, .wr_symbol, .wr_parity, .wr_dmrs_index, .wr_dmrs_state,
       .wr_slot_start, .wr_comb, .wr_dmrs_mask, .wr_slot_abort,
       .est_done, .est_parity, .sym_start, .sym_parity, .sym_index, .sym_ready, .sym_is_dmrs, .sym_phi,
@@ -332,7 +346,7 @@ module pusch_top (
     logic         dl_ready;
 
     symbol_reader u_reader (
-      .clk(core_clk), .rst_n(carrier_rst_n),
+      .clk(core_clk), .rst_n(reader_rst_n),
       .slot_valid, .slot_number, .slot_reason, .slot_comb, .slot_ptrs_mask, .slot_ptrs_offset,
       .slot_ptrs_spacing, .slot_counts, .slot_pop,
       .ring_rd_en, .ring_rd_addr, .ring_rd_data, .reader_position, .reader_active,
@@ -348,7 +362,7 @@ module pusch_top (
     logic [63:0] trace_bits;
 
     uci_demap u_uci (
-      .clk(core_clk), .rst_n(carrier_rst_n),
+      .clk(core_clk), .rst_n(uci_rst_n),
       .eq_valid, .eq_re, .eq_class, .eq_k, .eq_symbol, .eq_slot, .eq_symbol_start, .eq_symbol_end,
       .eq_drop, .eq_reason, .slot_modulation, .slot_ack_res, .slot_csi1_res, .uci_scale,
       .wr_valid, .wr_class, .wr_sizes, .wr_slot, .wr_slot_start,
@@ -375,7 +389,7 @@ module pusch_top (
     logic        dl_frame_dropped;
 
     dl_framer #(.CARRIER(c)) u_framer (
-      .clk(core_clk), .rst_n(carrier_rst_n),
+      .clk(core_clk), .rst_n(framer_rst_n),
       .eq_valid, .eq_re, .eq_class, .eq_symbol, .eq_slot, .eq_symbol_start,
       .eq_count_n, .eq_count_m, .eq_symbol_end, .eq_drop, .eq_reason, .dl_ready,
       .tx_sclk, .tx_rst_n, .lane_d(framer_lane_d),
