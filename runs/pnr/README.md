@@ -15,8 +15,8 @@ with no allow-fail or allow-unconstrained option. nextpnr 0.11.1 placed in
 four clocks missed. No bitstream, netlist or log is kept here. The picture
 `placement_seed2.png` shows which carrier (carrier 0 red, 1 blue, 2 green,
 3 orange, host port purple) has most cells in each tile; EBR and DSP tiles
-are drawn darker. It was made by `flow/placement_png.py` from the routed
-design.
+are drawn darker. That picture was replaced by `placement.png` of the run
+of d955c94 below.
 
 ## Utilization
 
@@ -185,3 +185,50 @@ routing  3.60  -> u_yr_pi.u_mult B5 (83,34)
 The host clocks now meet 125 MHz on both seeds; the receive and transmit
 geared clocks and the core do not. With the carriers' logic free to spread
 over the die, any path between two hard blocks can cross it.
+
+## Four seeds of d955c94 with the hard blocks in their rows
+
+`make -j4 seeds-summary THREADS=2` at d955c94 (the synchronizers kept, the
+host port's edges registered, the link-down discard), which runs
+`make pnr` with `flow/floorplan.py` in its default scope: each carrier's
+multipliers and EBRs constrained to its rows of the floorplan, the logic
+free. `flow/check_floorplan.py` found every constrained cell in its
+region. 63,109 LUT sites (75.5%), 170 DP16KD, 112 MULT18X18D. All four
+seeds routed; the whole target took 38 minutes with the four side by side.
+No hold violation was reported on any seed.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx |
+|---|---|---|---|---|---|---|
+| 1 | 86.9 MHz | 117.2 | 115.1 | 168.8 | 155.2 | 160.1 |
+| 2 | 83.4 MHz | 116.8 | 109.6 | 170.4 | 152.3 | 168.4 |
+| 3 | 85.4 MHz | 117.7 | 106.3 | 164.8 | 158.7 | 169.5 |
+| 4 | 78.4 MHz | 117.5 | 112.0 | 167.6 | 157.2 | 155.4 |
+
+```
+report_pnr: FAIL: the committed seed 1 does not meet every clock
+```
+
+tx_sclk, host_rx and host_tx are met on every seed, core_clk and both
+rx_sclk are not. The picture `placement.png` (seed 1) shows the carriers in
+rough bands from the top (carrier 0 red, 1 blue, 2 green, 3 orange) once
+their hard blocks are held in their rows, but carriers 2 and 3 mix in the
+lower half and the host port (purple) sits mid-die, not beside bank 4.
+The worst core paths are all long routes inside one carrier or between a
+carrier and its own reset:
+
+| Seed | Worst core path | Total | Routing |
+|---|---|---|---|
+| 1 | carrier 1 reset synchronizer to a slot classifier flop, (92,29) to (18,28) | 11.50 ns | 10.64 ns |
+| 2 | carrier 3 ring EBR output to the phase estimator's multiplier, (70,69) to (101,58) | 11.99 ns | 10.15 ns |
+| 3 | carrier 2 framer to the UCI soft-bit context, (101,68) to (32,36) | 11.70 ns | 9.85 ns |
+| 4 | carrier 1 reset synchronizer to its counter register, (120,37) to (37,52) | 12.76 ns | 11.90 ns |
+
+The receive clocks' worst paths stay in the deskew and lanes-ready logic of
+one carrier (8.5 to 8.7 ns, 2.2 ns of it logic), placed up to 10 columns
+from the pins.
+
+What followed: every unit of a carrier releases its own reset (9f65c91).
+The bands themselves, which would bound every route inside a carrier,
+could not be placed: with band regions the static placer was still
+legalising after 26 to 53 minutes and heap failed to place a carry chain
+(see the floorplan section of the specification).
