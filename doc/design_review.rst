@@ -58,17 +58,21 @@ carries it. A test marked "planned" does not exist yet.
      - A reset clears both ends of every FIFO it touches, and the far end
        is released last. Framers restart at a frame boundary.
      - ``tb/unit/rx/tb_fh_rx.sv`` (pair reset and core reset in
-       mid-traffic, frames bit-exact after each). tx, host_rx and host_tx
-       resets with a first-cycle access planned.
+       mid-traffic). Top level, each with the port's access in exactly the
+       first cycle after release and guards on every port in reset:
+       ``reset_core``, ``reset_core_pin``, ``reset_core_pll``, ``reset_rx0``,
+       ``reset_rx1``, ``reset_rx0_clock``, ``reset_tx``, ``reset_tx_pll``,
+       ``reset_host``, ``reset_host_access``, ``reset_host_pll`` (passed at
+       d955c94, runs/release/acceptance.md).
    * - 5
      - Forwarded clock 0 cut at 12.5 T after the reader had started at
        12 T, so symbols 0 and 1 left unflagged.
      - high
      - The reader starts a slot after its last CRC. A dropped slot is
        never read and leaves one header-only frame.
-     - ``tb/unit/ring/tb_slot_ring.sv`` (clock lost in symbol 5, every
-       slot of the outage dropped with reason 4). ``tests/cases/clock_cut.json``
-       (cut in symbol 12) at the top level planned.
+     - ``tb/unit/ring/tb_slot_ring.sv`` (clock lost in symbol 5).
+       Top level ``clock_cut`` (250 us from symbol 12), ``clock_cut_12``,
+       ``clock_cut_13`` and ``lane_fault_boundary``, passed at d955c94.
    * - 6
      - Host link down for more than four slots. The report queue stalls
        the reader, and the ring is overwritten on all carriers.
@@ -77,24 +81,30 @@ carries it. A test marked "planned" does not exist yet.
        oldest first, and the gap is counted and flagged. In the RTL, see
        row 28.
      - ``tb/unit/uci/test_uci_demap.py`` (reports lost to a claimed
-       buffer half and to a full queue, with their gap counts). Link loss
-       held for ten slots planned.
+       buffer half and to a full queue). Top level ``host_down`` (link
+       down for 1,250 us, gap counted, every report in time) and
+       ``host_tx_cut``, passed at d955c94.
    * - 7
      - Forwarded clock 1 returns after 250 us. The alive toggle sat in the
        reset domain and never moved again.
      - high
      - Clock monitor and CLKDIVF outside the rx reset. Restart after the
        toggle has run, with the timeout masked.
-     - ``tb/unit/rx/tb_fh_rx.sv`` (clock stopped for 20 us mid-frame,
-       both carriers locked 137.8 us after its return).
-       ``tests/cases/clock_cut.json`` (250 us) at the top level planned.
+     - ``tb/unit/rx/tb_fh_rx.sv`` (clock stopped for 20 us mid-frame).
+       Top level ``clock_cut`` (250 us) and ``clock_cut_slot`` (125 us),
+       whole slots again 1 to 2 slots after the clock returned, the other
+       pair bit-exact, passed at d955c94.
    * - 8
      - Carrier 2 needs 56 multipliers of row 34's 52, and an unregistered
        EBR to multiplier path over 36 rows takes 9.3 ns against 8.89 ns.
      - medium
      - Per-row multiplier table with row 58 full. Every band-crossing
        DSP-to-EBR path is registered at both ends.
-     - ``make pnr`` on the full image, planned
+     - runs/pnr: the multipliers and EBRs of each carrier are held in
+       their rows by flow/floorplan.py, and every multiplier of the reader
+       and estimator has its operand and product registers in the DSP
+       block. Open: core_clk is not met (86.9 MHz at best), so the
+       band-crossing paths are not shown to meet 112.5 MHz.
    * - 9
      - Any ring shape other than 2048 x 9 was said to cost 24 EBRs, but
        4096 x 4 costs 21.
@@ -115,9 +125,9 @@ carries it. A test marked "planned" does not exist yet.
        marks the outage.
      - high
      - Per-carrier slot timer.
-     - ``tb/unit/ring/tb_slot_ring.sv`` (forwarded clock lost from slot 107
-       to slot 112). ``tests/cases/clock_cut.json`` at the top level
-       planned.
+     - ``tb/unit/ring/tb_slot_ring.sv`` (forwarded clock lost from slot
+       107 to slot 112). Top level ``clock_cut`` and ``clock_cut_slot``,
+       passed at d955c94.
    * - 12
      - CPE of symbols without PT-RS (time density 2 or 4) undefined.
      - medium
@@ -130,9 +140,13 @@ carries it. A test marked "planned" does not exist yet.
        UCI fits (16QAM, 1,344 soft bits).
      - medium
      - Candidates stay in the UCI buffer and are sent on a part 2 request.
-       The limit of 1,024 applies to a report. The RTL keeps and counts
-       the candidates, and the part 2 request and report are not built.
-     - planned (part 2 request and report)
+       The 1,024 soft bits bound everything reported for a slot. In the
+       RTL.
+     - ``tb/unit/uci/test_uci_demap.py`` (the 16QAM case of 336
+       candidates reported whole for sizes of 144 and 240 REs). Top level
+       ``part2`` (the same case on three carriers, requests of four
+       carriers in one slot, late, repeated and out-of-range requests),
+       passed at d955c94.
    * - 14
      - The decoder-link framer sends a frame only when it is whole in its
        1,024-word FIFO. A data-only frame then takes 1,074 cycles and the
@@ -158,8 +172,8 @@ carries it. A test marked "planned" does not exist yet.
      - The first word of the symbol 0 frame of every new slot re-phases
        the timer, which runs free only while frames are missing. In the
        RTL and the specification.
-     - ``tb/tb_top.sv`` short case (pairs at +50 and -50 ppm, 6 slots).
-       A run of many slots at a large offset planned.
+     - Top level ``drift``: 1,000 slots at +50 and -50 ppm with no slot
+       dropped, passed at d4f8e03 (runs/release/acceptance.md).
    * - 17
      - A slot number jumps without the matching time (radio unit
        restart). The new slot lands on ring positions and an estimate set
@@ -178,7 +192,7 @@ carries it. A test marked "planned" does not exist yet.
      - high
      - The parser returns to a frame start whenever the receive frame FIFO
        is in reset. In the RTL.
-     - planned
+     - Top level ``parser_cut``, passed at d955c94.
    * - 19
      - host_tx reset while a frame is built. The tail written after the
        release is committed and sent as a frame.
@@ -186,7 +200,7 @@ carries it. A test marked "planned" does not exist yet.
      - The builder abandons a frame during which the FIFO write side was
        in reset, and a report cut that way is sent again whole. In the
        RTL.
-     - planned
+     - Top level ``host_tx_cut``, passed at d955c94.
    * - 20
      - A register answer waits for transmit space. Every frame received
        meanwhile, descriptors too, is skipped, and slots drop for want of
@@ -194,14 +208,18 @@ carries it. A test marked "planned" does not exist yet.
      - medium
      - While an answer waits, only register read frames are skipped (and
        counted in HOST_FRAMES_IGNORED). In the RTL.
-     - planned
+     - Top level ``busy_tx``, passed at d955c94.
    * - 21
      - A part 2 report of one size can carry up to 2,048 soft bits, but an
        Ethernet frame holds 1,488 after the message and part 2 headers.
      - medium
-     - A part 2 report longer than 1,024 soft bits is split over two
-       frames. The part 2 report is not built.
-     - planned
+     - The 1,024 soft bits bound everything reported for one slot, and a
+       descriptor whose HARQ-ACK, CSI part 1 and largest part 2 size exceed
+       them is rejected (reason 7), so a part 2 report always fits one
+       frame. In the RTL.
+     - ``model/tests/test_link_part2.py``, ``tb/unit/uci`` (the largest
+       part 2 report, 968 bytes of body). Top level ``part2``, passed at
+       d955c94.
    * - 22
      - The model's register messages put the address in bytes 2 and 3 of
        an entry, the specification and RTL in bytes 0 and 1.
@@ -219,9 +237,11 @@ carries it. A test marked "planned" does not exist yet.
        RTL: receive FIFO drops in HOST_FRAMES_BAD, events in EVENTS_LOST,
        and each carrier's decoder-link frames lost in a tx reset in
        DL_FRAMES_LOST.
-     - ``tb/unit/host/tb_host_port.sv`` (two refusals of one carrier, a
-       reject and a refusal in one cycle, EVENTS_LOST of 2).
-       DL_FRAMES_LOST at the top level planned.
+     - ``tb/unit/host/tb_host_port.sv`` (EVENTS_LOST). Top level
+       ``busy_tx`` (EVENTS_LOST of 1) and ``reset_tx`` (DL_FRAMES_LOST
+       against the frames missing at the decoder link, up to 3 fewer
+       allowed for frames already in the FIFO), passed at d955c94. A receive FIFO drop at
+       the top level is not tested.
    * - 24
      - A replacement descriptor that is rejected has already overwritten
        the accepted one for the same slot, which is then dropped with
@@ -238,57 +258,58 @@ carries it. A test marked "planned" does not exist yet.
      - medium
      - The RGMII in-band link status drives the host reset request on
        each fall. In the RTL, see row 28 for the reports.
-     - planned (RGMII link loss held for ten slots)
+     - Top level ``host_down`` and ``link_loss``, passed at d955c94.
    * - 26
      - STATUS reads the three PLL lock outputs with no synchronizer.
      - low
      - Two-flop synchronizers into the core clock. In the RTL.
-     - planned (clock crossing list check on the full image)
+     - runs/pnr/crossings.md: the synchronizers are listed by
+       flow/check_crossings.py on the routed image of d955c94. Open: the
+       check fails on that image (core to rx_sclk pairs over their bound,
+       not on this row).
    * - 27
      - The radio unit restarts with a slot number earlier than the last
        slot queued (or 32,768 or more later). While the timer runs, no
        symbol 0 frame of such a slot starts a slot, so the carrier drops
        every slot until a core reset and never relocks.
      - high
-     - A symbol 0 frame of a slot that is not later than the last slot
-       queued restarts the slot timer provisionally, as at start-up, and
-       the window check follows the new number at once. Once confirmed,
-       ready descriptors outside 0 to 8 slots ahead are retired as stale.
-       In the RTL and the specification.
-     - ``tb/unit/ring/test_slot_ring.py`` ``test_radio_unit_restart``
-       (jumps back by 100 and forward by 40,000 with good slots from the
-       second renumbered slot, a restart frame that fails its CRC, a
-       repeated symbol 0 frame)
+     - A good symbol 0 frame of a slot that is not later than the last
+       slot queued restarts the slot timer provisionally, as at start-up.
+       In the RTL.
+     - ``tb/unit/ring/test_slot_ring.py`` ``test_radio_unit_restart``.
+       Top level ``slot_jump_back`` and ``slot_jump_forward``, passed at
+       d955c94.
    * - 28
      - RGMII link down for ten slots. The host domains are reset once at
        the fall, and then the reports drain to the PHY and are lost
        without a gap count.
      - medium
-     - The host port starts no report while the link is down, so that the
-       UCI units discard them whole and count the gap. In the RTL.
-     - ``tb/unit/host/tb_host_port.sv`` (a report held for 20 us of link
-       down, sent when the link returns). ``tests/cases/host_down.json``
-       at the top level passes its gap checks and fails the deadline of
-       the four reports of the slot that ended about 250 us before the
-       link returned, which are sent 3 to 5 us late.
+     - While the link is down the host port raises report_flush and every
+       UCI unit discards the reports it holds and queues, counted in the
+       gap. In the RTL.
+     - ``tb/unit/host/tb_host_port.sv``. Top level ``host_down`` (link
+       down for 1,250 us, 44 reports discarded and counted, every report
+       sent within the deadline), passed at d955c94.
    * - 29
      - A report withdrawn (``report_discard``) or cut by a host_tx reset
        after its gap count was written adds that count to REPORT_GAPS, and
        the next report adds it again.
      - low
-     - REPORT_GAPS adds the gap count of a report only when its end
-       marker is written to the transmit FIFO. In the RTL.
-     - ``tb/unit/host/tb_host_port.sv`` (a report withdrawn after 400
-       bytes, REPORT_GAPS without its gap count)
-
+     - REPORT_GAPS adds the gap count of a report only when the carrier
+       has taken it as sent. In the RTL.
+     - ``tb/unit/host/tb_host_port.sv``. Top level ``host_tx_cut``
+       (REPORT_GAPS equal to the gap counts carried), passed at d955c94.
    * - 30
      - The first place and route of the whole image. One reset synchronizer
        released the core reset of about 45,000 registers, and the reset
        route across the die (12.1 ns) limited core_clk to 77.2 MHz.
      - high
-     - Each carrier and the host port release their own reset from their
-       own synchronizer.
-     - runs/pnr (a new run of the fixed design is planned)
+     - Each unit of a carrier and the host port release their own reset
+       from their own synchronizer, kept apart in synthesis.
+     - runs/pnr: four seeds of d955c94, no reset path among the worst
+       core paths of seeds 2 and 3; seeds 1 and 4 still have one inside a
+       carrier, fixed in 9f65c91 (a synchronizer per unit), not yet placed
+       and routed.
    * - 31
      - The descriptor ready of the slot ring depended on the descriptor
        word without a register, so the handshake with the host port made a
@@ -297,8 +318,10 @@ carries it. A test marked "planned" does not exist yet.
      - medium
      - Two register slices per carrier on the descriptor path, and each
        carrier registers its own counter before the host port selects.
-     - tb/tb_top.sv short case; runs/pnr (planned)
+     - ``tb/tb_top.sv`` short case and every case at d955c94; runs/pnr
+       (no descriptor or counter path among the worst core paths of the
+       four seeds of d955c94).
 
-The model tests (143), the unit testbenches and the top-level short case
-(358 passed, 0 failed) pass. Of the fault cases, ``host_down`` fails on
-row 28; the others passed when last run (runs/faults).
+The model tests (154), the unit testbenches and all 33 top-level cases of
+``tests/cases`` pass at d955c94 (runs/release/acceptance.md). Rows 8 and 26
+stay open on the routed timing.
