@@ -5,8 +5,8 @@ demultiplexer for the LFE5U-85F, speed grade 8, CABGA554. For each of four
 carriers it takes 86 M RE/s of frequency-domain REs from the radio unit on
 four LVDS lanes, estimates the channel and each symbol's common phase
 error, equalizes, forwards the data REs to the decoder card on four LVDS
-lanes and sends HARQ-ACK and CSI part 1 soft bits to the L2 host over
-RGMII. The core runs at 112.5 MHz.
+lanes and sends HARQ-ACK, CSI part 1 and CSI part 2 soft bits to the L2
+host over RGMII. The core runs at 112.5 MHz.
 
 The reference manual is `doc/specification.rst` (with the budgets and the
 pin plan it includes), what is seen at the ports is in
@@ -28,9 +28,13 @@ pin plan it includes), what is seen at the ports is in
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls after installing what
-it needs. It runs the model tests, the pin-plan and clock-constraint
-checks, lint, the top-level testbench on the short case, synthesis of the
-whole design, packing for the device and the planted faults.
+it needs. It runs side by side the model tests, the pin-plan and
+clock-constraint checks, the check of the generated table header against
+its generator, lint, the top-level testbench on the short case and eight
+fault cases (a stall, a CRC error, a lane fault across a slot boundary and
+each domain's reset with its first-cycle access, all with drifting
+clocks) on one build, synthesis of the whole design with packing for the
+device, and the planted faults.
 
 Outside CI:
 
@@ -43,6 +47,8 @@ Outside CI:
 | `make netlist-smoke` | the top-level testbench on the synthesized netlist |
 | `make fourstate` | an Icarus run of the elaborated RTL after reset, failing on any unknown control output |
 | `make -C tb top case=NAME` | one case of `tests/cases/` in the top-level testbench |
+| `make -C tb all-cases -j5` | every case but the two long runs on one build, with a table of outcomes |
+| `make crossings` | the clock crossings of seed 1 against `flow/crossings.txt`, with their routed bounds |
 | `make bitstream` | the packed bitstream of one seed |
 | `make full` | all the release runs above, with the 200-slot run |
 
@@ -51,87 +57,97 @@ that take long are skipped when the content of their inputs is unchanged.
 
 ## Status
 
-Each figure below names the run record it comes from. Records in `runs/`
-name the commit they were made at.
+Each figure below names the record it comes from; records in `runs/` name
+the commit they were made at. The function figures are from d955c94, the
+timing figures from d955c94 and earlier commits as named.
 
 ### Met
 
-- The fixed-point model and its floating-point twin follow the
-  specification stage by stage, and 143 model tests pass
-  (`make test-model`).
-- Over the phase-noise channel the fixed-point model's 1% HARQ-ACK points
-  lie within 0.01 dB of the twin's, for a 2-bit and an 11-bit payload
-  (`runs/errorrate/README.md`).
-- The pin plan is frozen since its first commit and was accepted by a
-  place-and-route run of a top level with every port and I/O cell, every
-  clock met on seeds 1 to 3 (`runs/pinplan/README.md`). `make pins` fails
-  on any changed pin, bank or I/O standard and on a clock constraint off
-  its specified frequency.
-- Every unit of the datapath is built at full size for four carriers.
-  The receive lanes, slot ring, estimator, reader and UCI demapper have
-  their own testbenches, bit-exact with the model where the model defines
-  the output (`tb/unit/*`); the decoder-link framer and the host port are
-  tested in the top-level testbench only.
-- The top-level testbench's short case (six slots on four carriers, with
-  drifting forwarded clocks, lane skew, a bad CRC, a missing descriptor
-  and a tx reset in mid-frame) passes bit-exact at the pins: `tb_top: 358
-  passed, 0 failed`. No FIFO overflow, ring overtake or estimate-set
-  assertion fired, and the slowest UCI report arrived 115 us after its
-  slot's last element against the 250 us deadline.
-- Timed alone at 150 MHz (`runs/ooc/`): receive lanes (159.6 MHz on the
-  worst of three seeds), slot ring (161.1), channel estimator (168.3),
-  symbol reader (162.4) and UCI demapper (167.9).
-- Line coverage of the RTL by the short case is 95.3% (3,541 of 3,715
-  lines), and the synthesized netlist passes the short case bit-exact
-  (358 passed, 0 failed) under Yosys's ECP5 cell models and the project's
-  models of the I/O primitives, DP16KD and MULT18X18D
-  (`runs/release/coverage.md`, `runs/release/netlist.md`).
-- The planted faults of `tests/mutants.json` (a moved pin, a lowered clock
-  constraint and two faults in the decoder-link framer) are each caught
-  by their check in `make ci`.
+- The whole function is built at full size for four carriers: receive
+  lanes, slot ring with the slot timer and its restart on a slot number
+  jumping back, estimator, reader with PT-RS CPE and equalizer, UCI
+  demapper with CSI part 2 requests and reports, decoder-link framer, host
+  port with register bus, events, loss counters, trace capture and MDIO.
+- 154 model tests pass (`make test-model`). Over the phase-noise channel
+  the fixed-point model's 1% HARQ-ACK points lie within 0.01 dB of the
+  twin's (`runs/errorrate/README.md`).
+- The pin plan is unchanged since its first commit (`make pins`).
+- All 33 top-level cases of `tests/cases` pass at d955c94, among them every
+  domain's reset alone with its first-cycle access, every register, MDIO
+  with a PHY model, trace captures of three points, CSI part 2 requests of
+  four carriers in one slot with late, repeated and out-of-range requests,
+  the host link down for ten slots, and slot numbers jumping back and far
+  ahead (`runs/release/acceptance.md`).
+- 200 slots on four carriers at rate, bit-exact at the decoder link and in
+  every report, with no FIFO overflow and the slowest of 800 HARQ-ACK
+  reports 117.3 us after its slot's last element (`tb_top: 12810 passed,
+  0 failed`, d955c94).
+- Forwarded clock 0 cut for 250 us and for one slot mid-slot: carriers 0
+  and 1 drop and flag their slots and are whole again 1 to 2 slots after
+  the clock returns, carriers 2 and 3 bit-exact throughout. A lane fault of
+  carrier 1: whole again 2 slots after the fault slot, the others
+  bit-exact (d955c94).
+- 1,000 slots with the pairs at +50 and -50 ppm without a dropped slot
+  (`tb_top: 64010 passed, 0 failed`, d4f8e03, run with whole-bit lane
+  skews).
+- Unit testbenches, bit-exact with the model where it defines the output:
+  receive lanes, slot ring, estimator, reader, UCI demapper with part 2,
+  decoder-link framer, host port, trace capture, MDIO master and the
+  registered multiplier (`tb/unit/*`).
+- Every unit meets 150 MHz alone (`runs/ooc/`): receive lanes 152.3 MHz
+  rx_sclk and 157.7 MHz core on the worse of two seeds, slot ring 154.3,
+  estimator 163.7, reader 154.0, UCI demapper 150.3, decoder-link framer
+  191.8 core and 161.2 tx_sclk, host port 156.0 core, 193.4 host_rx and
+  180.0 host_tx, trace capture 174.5, MDIO master 234.6.
+- Line coverage of the RTL by the short case is 91.2% (d955c94,
+  `runs/release/coverage.md`), and the four-state Icarus run shows all 275
+  watched control signals known after reset (d955c94,
+  `runs/release/fourstate.md`).
+- The planted faults of `tests/mutants.json` (a moved pin, a lowered
+  clock constraint, two faults in the decoder-link framer and one each in
+  the part 2, trace and MDIO RTL) are each caught by their check.
+- CI took 14.5 minutes on a clean checkout of 49d9b7b, on a loaded
+  machine.
+- The host clocks and tx_sclk meet their frequencies on all four seeds of
+  d955c94, and no seed reports a hold violation (`runs/pnr/README.md`).
 
 ### Open
 
-- Timing closure. The whole image was placed and routed once, at commit
-  4f1ad1d (`runs/pnr/README.md`): core_clk reached 77.2 MHz against
-  112.5, rx_sclk 105.9 and 110.7 MHz and tx_sclk 131.6 MHz against 150;
-  host_rx (144.4 MHz) and host_tx (131.3 MHz) met 125 MHz, with no hold
-  violation. 69,676 of 83,640 LUT sites (83%), 134 EBRs and 112
-  multipliers are used. The core clock was limited by one reset net for
-  the whole die; that and two other die-crossing paths are fixed in later
-  commits but not yet placed and routed. The carriers are spread over the
-  die because the architecture's floorplan is not yet constrained.
-- Resource use is above the architecture's estimates: 69,676 LUT sites in
-  the routed run against 54,700 LUTs. The receive lanes (1,928 per carrier against 1,100), the
-  slot ring (3,150 against 2,200), the estimator (4,120 against 3,200) and
-  the reader (4,612 against 4,000) are over (`runs/ooc/`).
-- The decoder-link framer reaches 145.9 MHz and the host port 110.8 MHz
-  (core clock) out of context, short of 150 MHz (`runs/ooc/dl_framer.md`,
-  `runs/ooc/host_port.md`).
-- Of the fault cases in `tests/cases/`, the host link held down for ten
-  slots (`host_down`) fails (417 passed, 4 failed): the first report after
-  the link returns carries no gap flag although eleven reports were lost.
-  The other fault cases (each domain's reset alone, link loss, clock cuts
-  in symbols 12 and 13, a lane fault across a slot boundary, a stall)
-  passed at the commits named in `runs/faults/README.md`; they run with
-  `make -C tb top case=NAME`, not in CI. The 250 us clock cut, the lane
-  fault case and the 200-slot case were not run.
-- CSI part 2 reports (part 2 requests) are not built; the candidate soft
-  bits are kept in the UCI buffer (specification, "Reports").
-- MDIO management is not built; the pins are driven idle.
-- The four-state run fails: 106 of 168 watched signals are unknown after
-  reset, because the PLL model in `sim/ehxplll.sv` leaves LOCK without an
-  initial event, so the reset synchronizers go from unknown straight to 1.
-  Setting LOCK in an initial block gave 164 of 164 known in a test copy;
-  the change is not made (`runs/release/fourstate.md`).
-- The four-seed run was never judged: no seed of the full image finished
-  routing under `make seeds-summary` with router1, and the one routed
-  seed (above) was made with `make pnr SEED=2` after the change to
-  router2. The 200-slot run was not run.
-- Icarus cannot compile the generated table header, so the four-state run
-  uses Yosys-elaborated RTL and a harness of its own
-  (`runs/release/icarus_tables.md`).
-- CI took 32 minutes on a clean checkout of a5af557 against the aim of
-  20, mostly synthesis and the Verilator builds of the testbench and of
-  the two planted RTL faults.
+- Timing closure. The best routed core_clk is 86.9 MHz (seed 1 of
+  d955c94) against 112.5 MHz, and rx_sclk[0] and rx_sclk[1] reach 117.7 and
+  115.1 MHz at best against 150; `make seeds-summary` fails on every seed.
+  Four runs, each after a fix of the cause found in the one before
+  (`runs/pnr/README.md`): per-carrier resets (73 MHz), fewer LUTs and
+  registered multipliers (71 MHz, the reset synchronizers merged by
+  synthesis), kept synchronizers with the hard blocks held in their rows
+  (78 to 87 MHz), and a synchronizer per unit (9f65c91, being routed when
+  this was written). What limits the core is the length of routes inside a
+  carrier whose logic spreads over the die: the architecture's carrier
+  bands could not be placed, because with band regions the static placer
+  did not finish legalising in 26 to 53 minutes and the heap placer failed
+  on a carry chain.
+- The clock-crossing check fails on seed 1 of d955c94: all 468 crossings
+  are listed, but the core reset reaches each receive pair's monitor
+  synchronizer 7.3 ns after its launch against 6.67 ns, which leaves the
+  other crossings of those two pairs undecided (`runs/pnr/crossings.md`).
+- The RGMII receive budget fails on the routed image: the RXC insertion
+  delay is 2.32 ns instead of the 2.00 ns of the pin-plan run, which leaves
+  -0.271 ns of hold margin at the DELAYG setting of 116 taps; the best
+  setting, 127 taps, leaves 0.004 ns (`doc/budgets_routed.rst`).
+- LUT use is 63,109 LUT sites (75.5%) against the architecture's estimate
+  of 54,700 LUTs.
+- The netlist smoke test was last passed at an earlier commit
+  (`runs/release/netlist.md`); it was not run on the netlist of d955c94.
+- The drift run used whole-bit lane skews to halve its two-hour run time,
+  and was made at d4f8e03, before the timing changes of the RTL.
+- Known weaknesses: a forward jump of the slot number by 1 to 32,767 slots
+  is followed, not restarted, so a corrupted slot field can queue many
+  drops; the slot being written at a restart is reported twice; the part 2
+  copy takes up to 23 us, which leaves the host 74 us after the UCI report
+  instead of 97; descriptor words are forwarded every third cycle, which
+  was not tried against the 526-byte receive FIFO limit; a report already
+  in the transmit FIFO when the link falls is lost without a gap count; a
+  receive FIFO drop is not tested at the top level; coverage is measured
+  on the short case alone, which runs the MDIO master at 35% and the
+  part 2 unit at 62% of their lines.
 - The design review rows still open are listed in `doc/design_review.rst`.
