@@ -96,9 +96,9 @@ timing figures from d955c94 and earlier commits as named.
   registered multiplier (`tb/unit/*`).
 - Every unit meets 150 MHz alone (`runs/ooc/`): receive lanes 152.3 MHz
   rx_sclk and 157.7 MHz core on the worse of two seeds, slot ring 154.3,
-  estimator 163.7, reader 154.0, UCI demapper 150.3, decoder-link framer
+  estimator 163.7, reader 154.0, UCI demapper 152.1 (one seed), decoder-link framer
   191.8 core and 161.2 tx_sclk, host port 156.0 core, 193.4 host_rx and
-  180.0 host_tx, trace capture 174.5, MDIO master 234.6.
+  180.0 host_tx, trace capture 190.4, MDIO master 234.6 (one seed).
 - Line coverage of the RTL by the short case is 91.2% (d955c94,
   `runs/release/coverage.md`), and the four-state Icarus run shows all 275
   watched control signals known after reset (d955c94,

@@ -65,3 +65,14 @@ offer multiplexers with no register, because the host read port has a latency of
 `report_index` reaches both EBR addresses through subtractors. Both paths must be read from the
 full image's report. The margin of seed 2 is 0.3 MHz, so the full image may need the part 2
 store's output register. Hold was not examined.
+
+## Report handshake and link-down discard
+
+The same flow on `uci_demap` after the report offer was registered at both
+ends (a655864) gave 156.8 MHz on seed 1; registering the carrier's byte
+output first had exposed the buffer EBR to the byte register at 115.8 MHz,
+so the UCI buffer output is registered in `uci_report` too. Adding the
+link-down discard (d955c94) dropped it to 116.1 MHz through the path into
+the gap-count adder; with the gap count moved a cycle behind the queue the
+committed version reached 152.1 MHz on seed 1. Seed 2 of that version was
+not run.
