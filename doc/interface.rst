@@ -680,8 +680,9 @@ the RTL does now where it differs or is not yet built.
      - as specified
    * - tx reset in the middle of a frame
      - The frame is lost whole, the lanes restart with idle, and the next
-       frame starts at a symbol boundary. The reader is never held back.
-     - as specified, but the lost frames are not counted in any register
+       frame starts at a symbol boundary. The reader is never held back,
+       and each carrier counts the frames it dropped in DL_FRAMES_LOST.
+     - as specified
    * - host link loss in the middle of a report
      - The fall of the link state resets the host domains once, which cuts
        the report. From the second core cycle after the fall of STATUS bit

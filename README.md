@@ -106,8 +106,9 @@ timing figures from d955c94 and earlier commits as named.
 - The planted faults of `tests/mutants.json` (a moved pin, a lowered
   clock constraint, two faults in the decoder-link framer and one each in
   the part 2, trace and MDIO RTL) are each caught by their check.
-- CI took 14.5 minutes on a clean checkout of 49d9b7b, on a loaded
-  machine.
+- CI took 12.7 minutes on a clean checkout of f6adaa1 with an empty HOME
+  (`ci: 7 passed, 0 failed`), on a machine shared with four
+  place-and-route runs.
 - The host clocks and tx_sclk meet their frequencies on all four seeds of
   d955c94, and no seed reports a hold violation (`runs/pnr/README.md`).
 
