@@ -59,7 +59,8 @@ that take long are skipped when the content of their inputs is unchanged.
 
 Each figure below names the record it comes from; records in `runs/` name
 the commit they were made at. The function figures are from d955c94, the
-timing figures from d955c94 and earlier commits as named.
+routed timing from 9f65c91 and d955c94 as named. The commits after
+9f65c91 change documents, records and the four-state script only.
 
 ### Met
 
@@ -110,23 +111,25 @@ timing figures from d955c94 and earlier commits as named.
   (`ci: 7 passed, 0 failed`), on a machine shared with four
   place-and-route runs.
 - The host clocks and tx_sclk meet their frequencies on all four seeds of
-  d955c94, and no seed reports a hold violation (`runs/pnr/README.md`).
+  d955c94 and of 9f65c91, every seed finishes routing, and no seed reports
+  a hold violation (`runs/pnr/README.md`).
 
 ### Open
 
-- Timing closure. The best routed core_clk is 86.9 MHz (seed 1 of
-  d955c94) against 112.5 MHz, and rx_sclk[0] and rx_sclk[1] reach 117.7 and
-  115.1 MHz at best against 150; `make seeds-summary` fails on every seed.
-  Four runs, each after a fix of the cause found in the one before
-  (`runs/pnr/README.md`): per-carrier resets (73 MHz), fewer LUTs and
-  registered multipliers (71 MHz, the reset synchronizers merged by
-  synthesis), kept synchronizers with the hard blocks held in their rows
-  (78 to 87 MHz), and a synchronizer per unit (9f65c91, being routed when
-  this was written). What limits the core is the length of routes inside a
-  carrier whose logic spreads over the die: the architecture's carrier
-  bands could not be placed, because with band regions the static placer
-  did not finish legalising in 26 to 53 minutes and the heap placer failed
-  on a carry chain.
+- Timing closure. The best routed core_clk is 89.2 MHz (seed 2 of
+  9f65c91; 82.6 MHz on the committed seed 1) against 112.5 MHz, and
+  rx_sclk[0] and rx_sclk[1] reach 127.9 and 116.3 MHz at best against 150;
+  `make seeds-summary` fails on every seed. Five runs, each after a fix of
+  the cause found in the one before (`runs/pnr/README.md`): per-carrier
+  resets (73 MHz), fewer LUTs and registered multipliers (71 MHz, the reset
+  synchronizers merged by synthesis), kept synchronizers with the hard
+  blocks held in their rows (78 to 87 MHz), and a synchronizer per unit
+  (83 to 89 MHz). What limits the core is the length of routes inside a
+  carrier whose logic spreads over the die, now mostly from a ring EBR's
+  unregistered output to a phase-estimator multiplier in another row: the
+  architecture's carrier bands could not be placed, because with band
+  regions the static placer did not finish legalising in 26 to 53 minutes
+  and the heap placer failed on a carry chain.
 - The clock-crossing check fails on seed 1 of d955c94: all 468 crossings
   are listed, but the core reset reaches each receive pair's monitor
   synchronizer 7.3 ns after its launch against 6.67 ns, which leaves the

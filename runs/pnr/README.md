@@ -232,3 +232,38 @@ The bands themselves, which would bound every route inside a carrier,
 could not be placed: with band regions the static placer was still
 legalising after 26 to 53 minutes and heap failed to place a carry chain
 (see the floorplan section of the specification).
+
+## Four seeds of 9f65c91 with a reset synchronizer per unit
+
+`make -j4 seeds-summary THREADS=2` at 9f65c91, the same flow as above with
+every unit of a carrier releasing its own reset. 63,187 LUT sites (75%).
+All four seeds routed (router2 converged at iterations 73 to 104) in 40
+minutes side by side, with no hold violation on any seed.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx |
+|---|---|---|---|---|---|---|
+| 1 | 82.6 MHz | 117.6 | 116.3 | 169.3 | 149.9 | 181.4 |
+| 2 | 89.2 MHz | 127.9 | 111.3 | 165.6 | 149.6 | 170.9 |
+| 3 | 85.8 MHz | 108.5 | 99.9 | 161.1 | 157.8 | 164.1 |
+| 4 | 86.9 MHz | 118.5 | 111.7 | 164.9 | 138.9 | 176.1 |
+
+```
+report_pnr: FAIL: the committed seed 1 does not meet every clock
+```
+
+No reset path is among the worst core paths any more. Two of the four are
+the same kind of route, from a ring EBR's unregistered output across to a
+multiplier of the phase estimator in another row, and the other two stay
+inside one unit:
+
+| Seed | Worst core path | Total | Routing |
+|---|---|---|---|
+| 1 | carrier 3 ring EBR row 69 to the phase estimator multiplier in row 58 | 12.11 ns | 9.60 ns |
+| 2 | carrier 2 estimator read, (10,83) to (5,81) | 11.21 ns | 9.20 ns |
+| 3 | carrier 1 ring EBR row 45 to the phase estimator multiplier in row 34 | 11.65 ns | 9.29 ns |
+| 4 | carrier 1 UCI buffer address to the report take logic | 11.51 ns | 9.31 ns |
+
+The next step is the one the architecture names for this: the ring's EBR
+output register and a register stage before the phase estimator's
+multipliers, since these paths run between an EBR row and a DSP row. It
+was not made in this run.
