@@ -60,7 +60,7 @@ that take long are skipped when the content of their inputs is unchanged.
 Each figure below names the record it comes from; records in `runs/` name
 the commit they were made at. The function figures are from d955c94, the
 routed timing from 9f65c91 and d955c94 as named. The commits after
-9f65c91 change documents, records and the four-state script only.
+9f65c91 change documents, records and the crossing list only.
 
 ### Met
 
