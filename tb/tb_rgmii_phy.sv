@@ -15,10 +15,12 @@ module tb_rgmii_phy (
     import tb_pkg::*;
 
     // The PHY delays RXC by about 2 ns inside, and the RXC route to the capture
-    // cells adds 2.898 ns in the routed design that the simulation does not
-    // have. Both are put on the RXC pin, so the data pins keep PHY timing.
+    // cells adds 3.271 ns in the routed image (2.321 ns to the global buffer,
+    // 1.0 ns of global network, less 0.050 ns of data route) that the
+    // simulation does not have. Both are put on the RXC pin, so the data pins
+    // keep PHY timing.
     real ppm = 30.0;
-    real clock_delay_ps = 2000.0 + 2898.0;
+    real clock_delay_ps = 2000.0 + 3271.0;
     real start_ps = 10.0e6;
 
     initial begin

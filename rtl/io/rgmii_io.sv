@@ -1,5 +1,5 @@
 module rgmii_io #(
-    parameter int RX_DELAY_TAPS = 116
+    parameter int RX_DELAY_TAPS = 127
 ) (
     input  logic       rgmii_rxc,
     input  logic       rgmii_rx_ctl,

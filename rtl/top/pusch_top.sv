@@ -87,8 +87,14 @@ module pusch_top (
       assign lane_q[8*p + lane] = pair_lane_q[lane];
     end
 
+    // the pair's own copy of the core reset, so that the reset entering its rx_sclk
+    // synchronizers starts next to the pair and not across the die
+    logic pair_rst_n;
+
+    reset_sync u_pair_reset (.clk(core_clk), .async_rst_n(core_rst_n), .sync_rst_n(pair_rst_n));
+
     fh_rx_pair u_pair (
-      .core_clk, .core_rst_n, .reset_request(soft_rx_reset[p]),
+      .core_clk, .core_rst_n(pair_rst_n), .reset_request(soft_rx_reset[p]),
       .rx_sclk(rx_sclk[p]), .eclk_stop, .div_reset, .lane_reset,
       .rx_rst_n(pair_rx_rst_n[p]), .pair_hold(pair_hold[p]), .clock_alive(pair_clock_alive[p]));
   end
