@@ -65,6 +65,9 @@ def main():
     parser.add_argument("--depth", type=int, default=3, help="hierarchy levels that name a unit")
     parser.add_argument("--paths", type=int, default=1, help="paths printed per unit")
     parser.add_argument("--match", default="", help="only endpoints whose name contains this")
+    parser.add_argument("--by", choices=("name", "source"), default="name",
+                        help="group by instance name, or by the RTL file of the endpoint register "
+                             "(names of cells follow nets and can point to another unit)")
     args = parser.parse_args()
 
     with open(args.json) as handle:
@@ -198,7 +201,11 @@ def main():
     by_unit = collections.defaultdict(list)
     for excess, time, clock, name, port, bit in endpoints:
         if excess > 0 and args.match in name:
-            by_unit[(unit_of(name, args.depth), clock)].append((excess, time, name, port, bit))
+            if args.by == "source":
+                group = cells[name]["attributes"].get("src", "?").split("|")[0].split(":")[0]
+            else:
+                group = unit_of(name, args.depth)
+            by_unit[(group, clock)].append((excess, time, name, port, bit))
 
     print("logic_depth: %d endpoints, %d above %.0f%% of their period (net %.2f ns a hop)"
           % (len(endpoints), sum(len(v) for v in by_unit.values()), 100 * args.share, NET))
