@@ -84,10 +84,12 @@ module cordic_angle
   assign adder_base = base_zero ? '0 : (to_y ? y_rot : x_rot);
   assign adder_sub  = use_live ? (y_rot[ROTATE_WIDTH-1] ^ to_y) : held_sub;
 
-  always_comb begin
-    if (adder_sub) adder_out = adder_base - shifted;
-    else adder_out = adder_base + shifted;
-  end
+  // a subtraction adds the inverted operand with a carry in, written as one carry chain one bit
+  // wider, so the sign decision passes one LUT level before the chain and no mux after it
+  logic [ROTATE_WIDTH:0] adder_wide;
+
+  assign adder_wide = {adder_base, 1'b1} + {shifted ^ {ROTATE_WIDTH{adder_sub}}, adder_sub};
+  assign adder_out  = adder_wide[ROTATE_WIDTH:1];
 
   assign tick_next = tick + 5'd1;
 
