@@ -288,6 +288,13 @@ accepts a transfer while the logic behind it is in reset. FIFO write sides
 report full and read sides report empty, the descriptor intake holds
 ``desc_ready`` low, and the receive MAC ignores the pins.
 
+Inside the core domain the release is copied by a two-flop synchronizer
+for each unit of each carrier, for the host port and for each receive
+pair, each asserted asynchronously by the core reset. The copies leave
+reset on the same cycle, two cycles after the core reset, and no reset net
+spans more than one unit. The pair's copy also enters the rx_sclk
+synchronizers of the pair, so that crossing starts beside the pair.
+
 .. list-table:: Reset of one domain alone
    :header-rows: 1
    :widths: 10 20 40 30
@@ -603,11 +610,11 @@ The receive budget is derived in the section on the RGMII receive budget.
 RXC reaches the capture cells through general routing (1.998 ns from pad to
 global buffer) and the global network (assumed 0.5 to 1.5 ns), the PHY
 delays RXC internally (setup and hold of 1.2 ns each at the PHY, RGMII
-version 2.0), and a fixed DELAYG of 116 taps (2.9 ns, at an assumed 25 ps
-step) delays the data. Over the assumed ranges the worst setup margin is
-0.098 ns and the worst hold margin 0.102 ns in the pin-plan design. The
-full image routed RXC differently and misses the hold margin (see the
-figures of the routed image below).
+version 2.0), and a fixed DELAYG delays the data. In the pin-plan design
+(1.998 ns of RXC route) 116 taps gave a worst setup margin of 0.098 ns and
+a worst hold margin of 0.102 ns over the assumed ranges. The full image
+routes RXC in 2.321 ns, so it uses 127 taps (3.175 ns), the limit of the
+DELAYG, and the margins follow from the figures of the routed image below.
 
 RGMII transmit
 ~~~~~~~~~~~~~~

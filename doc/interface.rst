@@ -764,7 +764,8 @@ unit or the PHY.
 - The PHY model sends the in-band status 0xD (link up, 1,000 Mb/s, full
   duplex) on RXD between frames.
 - The simulated RXC reaches the capture cells with no insertion delay,
-  while the DELAYG model delays the data by 116 taps of 25 ps. The PHY
-  model therefore delays RXC by 2.0 ns (its own delay) and 2.898 ns more,
-  which is the routed RXC delay of 1.998 ns and an assumed 1.0 ns of
-  global network, less the 0.100 ns route of the data inputs.
+  while the DELAYG model delays the data by 127 taps of 25 ps. The PHY
+  model therefore delays RXC by 2.0 ns (its own delay) and 3.271 ns more,
+  which is the routed RXC delay of 2.321 ns to the global buffer and an
+  assumed 1.0 ns of global network, less the 0.050 ns route of the data
+  inputs.
