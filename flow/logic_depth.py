@@ -18,7 +18,10 @@ import sys
 # out-of-context one
 NET = 0.9
 CARRY_NET = 0.0
-CLOCK_TO_Q = {"TRELLIS_FF": 0.4, "DP16KD": 3.0, "MULT18X18D": 0.6, "TRELLIS_DPR16X4": 0.4}
+# the EBR figure is nextpnr's clock-to-output of a DP16KD read port without its output register
+# assumed, not yet read from a routed report
+EBR_OUTREG_TO_Q = 1.0
+CLOCK_TO_Q = {"TRELLIS_FF": 0.4, "DP16KD": 4.26, "MULT18X18D": 0.58, "TRELLIS_DPR16X4": 0.4}
 THROUGH = {
     ("LUT4", None): 0.18,
     ("CCU2C", "FCO"): 0.35,
@@ -127,6 +130,8 @@ def main():
         cell = cells[name]
         kind = cell["type"]
         if is_start(name, port):
+            if kind == "DP16KD" and cell["parameters"].get("REGMODE_" + port[2], "NOREG") == "OUTREG":
+                return EBR_OUTREG_TO_Q, None
             return CLOCK_TO_Q[kind], None
         worst, worst_bit = 0.0, None
         for input_port, bits in cell["connections"].items():
