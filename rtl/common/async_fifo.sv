@@ -41,25 +41,48 @@ module async_fifo #(
         return value ^ (value >> 1);
     endfunction
 
+    // every bit is its own parity, so no bit waits for the one above it
     function automatic logic [ADDR_WIDTH:0] from_gray(input logic [ADDR_WIDTH:0] gray);
         logic [ADDR_WIDTH:0] value;
-        value[ADDR_WIDTH] = gray[ADDR_WIDTH];
-        for (int i = ADDR_WIDTH - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+        for (int i = 0; i <= ADDR_WIDTH; i++) value[i] = ^(gray >> i);
         return value;
     endfunction
 
     logic [WIDTH-1:0] memory [DEPTH];
 
+    // Each pointer compare is kept as one flag per pair of bits, so that a
+    // full or empty flag is two levels of logic after those flags.
+    localparam int PAIRS = (ADDR_WIDTH + 2) / 2;
+
+    function automatic logic [PAIRS-1:0] pairs_equal(input logic [ADDR_WIDTH:0] a, input logic [ADDR_WIDTH:0] b);
+        logic [2*PAIRS-1:0] wide_a;
+        logic [2*PAIRS-1:0] wide_b;
+        logic [PAIRS-1:0]   result;
+        wide_a = (2 * PAIRS)'(a);
+        wide_b = (2 * PAIRS)'(b);
+        for (int i = 0; i < PAIRS; i++) result[i] = wide_a[2*i +: 2] == wide_b[2*i +: 2];
+        return result;
+    endfunction
+
     logic [ADDR_WIDTH:0] wr_gray;
     logic [ADDR_WIDTH:0] rd_gray;
 
     // write side
+    // The full flag is registered. It compares the pointer after this cycle's
+    // write with the read pointer synchronized one cycle earlier, so it is
+    // exact or late to clear by one cycle, never late to set.
     logic [ADDR_WIDTH:0] wr_pointer;
+    logic [ADDR_WIDTH:0] wr_pointer_next;
+    logic [ADDR_WIDTH:0] wr_gray_next;
+    (* keep *) logic [PAIRS-1:0] wr_full_now;
+    (* keep *) logic [PAIRS-1:0] wr_full_after;
     logic [ADDR_WIDTH:0] wr_rd_gray;
+    logic [ADDR_WIDTH:0] wr_rd_gray_full;
     logic [ADDR_WIDTH:0] wr_rd_pointer;
+    logic                wr_full_flag;
     logic                wr_accept;
 
-    assign wr_accept = wr_en && !wr_full;
+    assign wr_accept = wr_en && wr_run_n && !wr_full_flag;
 
     always_ff @(posedge wr_clk) begin
         if (wr_accept) memory[wr_pointer[ADDR_WIDTH-1:0]] <= wr_data;
@@ -67,11 +90,15 @@ module async_fifo #(
 
     always_ff @(posedge wr_clk or negedge wr_run_n) begin
         if (!wr_run_n) begin
-            wr_pointer <= '0;
-            wr_gray    <= '0;
+            wr_pointer      <= '0;
+            wr_pointer_next <= (ADDR_WIDTH + 1)'(1);
+            wr_gray         <= '0;
+            wr_gray_next    <= to_gray((ADDR_WIDTH + 1)'(1));
         end else if (wr_accept) begin
-            wr_pointer <= wr_pointer + 1'b1;
-            wr_gray    <= to_gray(wr_pointer + 1'b1);
+            wr_pointer      <= wr_pointer_next;
+            wr_pointer_next <= wr_pointer_next + 1'b1;
+            wr_gray         <= wr_gray_next;
+            wr_gray_next    <= to_gray(wr_pointer_next + 1'b1);
         end
     end
 
@@ -79,19 +106,37 @@ module async_fifo #(
         .clk(wr_clk), .rst_n(wr_run_n), .d(rd_gray), .q(wr_rd_gray));
 
     // full when the pointers differ in their top two Gray bits only
-    assign wr_rd_pointer = from_gray(wr_rd_gray);
-    assign wr_level      = wr_pointer - wr_rd_pointer;
-    assign wr_full       = !wr_run_n ||
-                           (wr_gray == {~wr_rd_gray[ADDR_WIDTH:ADDR_WIDTH-1], wr_rd_gray[ADDR_WIDTH-2:0]});
-    assign wr_overflow   = wr_run_n && wr_en && wr_full;
+    assign wr_rd_gray_full = {~wr_rd_gray[ADDR_WIDTH:ADDR_WIDTH-1], wr_rd_gray[ADDR_WIDTH-2:0]};
+    assign wr_full_now     = pairs_equal(wr_gray, wr_rd_gray_full);
+    assign wr_full_after   = pairs_equal(wr_gray_next, wr_rd_gray_full);
+
+    always_ff @(posedge wr_clk or negedge wr_run_n) begin
+        if (!wr_run_n) begin
+            wr_full_flag  <= 1'b0;
+            wr_rd_pointer <= '0;
+        end else begin
+            wr_full_flag  <= wr_accept ? &wr_full_after : &wr_full_now;
+            wr_rd_pointer <= from_gray(wr_rd_gray);
+        end
+    end
+
+    assign wr_full     = !wr_run_n || wr_full_flag;
+    assign wr_level    = wr_pointer - wr_rd_pointer;
+    assign wr_overflow = wr_run_n && wr_en && wr_full_flag;
 
     // read side
+    // The empty flag is registered in the same way.
     logic [ADDR_WIDTH:0] rd_pointer;
+    logic [ADDR_WIDTH:0] rd_pointer_next;
+    logic [ADDR_WIDTH:0] rd_gray_next;
+    (* keep *) logic [PAIRS-1:0] rd_empty_now;
+    (* keep *) logic [PAIRS-1:0] rd_empty_after;
     logic [ADDR_WIDTH:0] rd_wr_gray;
     logic [ADDR_WIDTH:0] rd_wr_pointer;
+    logic                rd_empty_flag;
     logic                rd_accept;
 
-    assign rd_accept = rd_en && !rd_empty;
+    assign rd_accept = rd_en && rd_run_n && !rd_empty_flag;
 
     always_ff @(posedge rd_clk) begin
         if (rd_accept) rd_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
@@ -99,14 +144,18 @@ module async_fifo #(
 
     always_ff @(posedge rd_clk or negedge rd_run_n) begin
         if (!rd_run_n) begin
-            rd_pointer <= '0;
-            rd_gray    <= '0;
-            rd_valid   <= 1'b0;
+            rd_pointer      <= '0;
+            rd_pointer_next <= (ADDR_WIDTH + 1)'(1);
+            rd_gray         <= '0;
+            rd_gray_next    <= to_gray((ADDR_WIDTH + 1)'(1));
+            rd_valid        <= 1'b0;
         end else begin
             rd_valid <= rd_accept;
             if (rd_accept) begin
-                rd_pointer <= rd_pointer + 1'b1;
-                rd_gray    <= to_gray(rd_pointer + 1'b1);
+                rd_pointer      <= rd_pointer_next;
+                rd_pointer_next <= rd_pointer_next + 1'b1;
+                rd_gray         <= rd_gray_next;
+                rd_gray_next    <= to_gray(rd_pointer_next + 1'b1);
             end
         end
     end
@@ -114,8 +163,20 @@ module async_fifo #(
     sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_wr_to_rd (
         .clk(rd_clk), .rst_n(rd_run_n), .d(wr_gray), .q(rd_wr_gray));
 
-    assign rd_wr_pointer = from_gray(rd_wr_gray);
-    assign rd_level      = rd_wr_pointer - rd_pointer;
-    assign rd_empty      = !rd_run_n || (rd_gray == rd_wr_gray);
+    assign rd_empty_now   = pairs_equal(rd_gray, rd_wr_gray);
+    assign rd_empty_after = pairs_equal(rd_gray_next, rd_wr_gray);
+
+    always_ff @(posedge rd_clk or negedge rd_run_n) begin
+        if (!rd_run_n) begin
+            rd_empty_flag <= 1'b1;
+            rd_wr_pointer <= '0;
+        end else begin
+            rd_empty_flag <= rd_accept ? &rd_empty_after : &rd_empty_now;
+            rd_wr_pointer <= from_gray(rd_wr_gray);
+        end
+    end
+
+    assign rd_empty = !rd_run_n || rd_empty_flag;
+    assign rd_level = rd_wr_pointer - rd_pointer;
 
 endmodule

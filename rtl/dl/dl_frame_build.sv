@@ -21,7 +21,7 @@ module dl_frame_build #(
   output logic        word_valid,
   output logic [31:0] word_data,
   output logic        word_last,
-  input  logic [11:0] fifo_free,
+  input  logic        fifo_room,
   input  logic        link_down,
 
   output logic        frame_dropped
@@ -54,10 +54,21 @@ module dl_frame_build #(
 
   localparam logic [1023:0] CRC_ROWS = crc_matrix();
 
-  typedef enum logic [2:0] {IDLE, BODY, FLUSH, BITMAP, CRC_WAIT, CRC} state_t;
+  // one-hot, so that every decision reads a single state flop
+  typedef enum logic [5:0] {
+    IDLE = 6'b000001, BODY = 6'b000010, FLUSH = 6'b000100, BITMAP = 6'b001000,
+    CRC_WAIT = 6'b010000, CRC = 6'b100000
+  } state_t;
   state_t state;
 
-  logic [1:0]   header_index;
+  wire in_idle = state[0];
+  wire in_body = state[1];
+  wire in_flush = state[2];
+  wire in_bitmap = state[3];
+  wire in_crc_wait = state[4];
+  wire in_crc = state[5];
+
+  logic [2:0]   header_pending;
   logic [31:0]  header_word [3];
   logic [31:0]  crc;
   logic [9:0]   payload_seen;
@@ -67,9 +78,9 @@ module dl_frame_build #(
   logic         header_only;
 
   // a symbol starts only while a whole frame fits, then its REs come at full rate
-  assign dl_ready = (state == IDLE) && (fifo_free >= 12'd640);
+  assign dl_ready = in_idle && fifo_room;
 
-  wire header_busy = (header_index != 2'd3);
+  wire header_busy = header_pending[0];
 
   // payload REs wait three cycles so the header words go out first
   logic [2:0]  delay_keep;
@@ -77,35 +88,30 @@ module dl_frame_build #(
   logic [2:0]  delay_end;
   logic [23:0] delay_re [3];
 
-  wire         keep_now = eq_valid && (state == BODY) && (eq_class == CLASS_DATA || eq_class == CLASS_CAND);
+  wire         keep_now = eq_valid && in_body && (eq_class == CLASS_DATA || eq_class == CLASS_CAND);
   wire         late_keep = delay_keep[2];
   wire [23:0]  late_re = delay_re[2];
   wire         late_end = delay_end[2];
 
   // four REs make three words
+  // The held bytes and the new RE's bytes are placed by the phase alone and
+  // masked afterwards, so no select waits for another.
   logic [1:0]  pack_phase;
   logic [23:0] pack_hold;
   logic        pack_emit;
-  logic [31:0] pack_word;
+  (* keep *) logic [31:0] pack_word;
+  logic [31:0] pack_held;
+  logic [31:0] pack_new;
 
   always_comb begin
-    pack_emit = 1'b0;
-    pack_word = 32'h0;
-    if (late_keep) begin
-      case (pack_phase)
-        2'd1: begin pack_emit = 1'b1; pack_word = {pack_hold, late_re[23:16]}; end
-        2'd2: begin pack_emit = 1'b1; pack_word = {pack_hold[23:8], late_re[23:8]}; end
-        2'd3: begin pack_emit = 1'b1; pack_word = {pack_hold[23:16], late_re}; end
-        default: ;
-      endcase
-    end else if (state == FLUSH && pack_phase != 2'd0) begin
-      pack_emit = 1'b1;
-      case (pack_phase)
-        2'd1: pack_word = {pack_hold, 8'h0};
-        2'd2: pack_word = {pack_hold[23:8], 16'h0};
-        default: pack_word = {pack_hold[23:16], 24'h0};
-      endcase
-    end
+    case (pack_phase)
+      2'd1: begin pack_held = {pack_hold, 8'h0}; pack_new = {24'h0, late_re[23:16]}; end
+      2'd2: begin pack_held = {pack_hold[23:8], 16'h0}; pack_new = {16'h0, late_re[23:8]}; end
+      2'd3: begin pack_held = {pack_hold[23:16], 24'h0}; pack_new = {8'h0, late_re}; end
+      default: begin pack_held = 32'h0; pack_new = 32'h0; end
+    endcase
+    pack_emit = (late_keep || in_flush) && pack_phase != 2'd0;
+    pack_word = ((late_keep || in_flush) ? pack_held : 32'h0) | (late_keep ? pack_new : 32'h0);
   end
 
   // candidate bitmap, 32 payload REs a word
@@ -121,31 +127,13 @@ module dl_frame_build #(
   logic [31:0] emit_data;
   logic        emit_last;
 
+  wire body = in_body || in_flush;
+
   always_comb begin
-    emit = 1'b0;
-    emit_data = 32'h0;
-    emit_last = 1'b0;
-    case (state)
-      BODY, FLUSH: begin
-        if (header_busy) begin
-          emit = 1'b1;
-          emit_data = header_word[header_index];
-        end else if (pack_emit) begin
-          emit = 1'b1;
-          emit_data = pack_word;
-        end
-      end
-      BITMAP: begin
-        emit = 1'b1;
-        emit_data = bitmap_memory[bitmap_index];
-      end
-      CRC: begin
-        emit = 1'b1;
-        emit_data = crc;
-        emit_last = 1'b1;
-      end
-      default: ;
-    endcase
+    emit = (body && (header_busy || pack_emit)) || in_bitmap || in_crc;
+    emit_last = in_crc;
+    emit_data = ({32{body && header_busy}} & header_word[0]) | ({32{body && !header_busy}} & pack_word) |
+                ({32{in_bitmap}} & bitmap_memory[bitmap_index]) | ({32{in_crc}} & crc);
   end
 
   // the word leaves through a register and the CRC takes it from there, so
@@ -171,15 +159,43 @@ module dl_frame_build #(
     else crc_take <= emit && !emit_last;
   end
 
+  // Each bit is the parity of up to 17 sum bits. The sum and the parity of
+  // every four of them are kept, so that synthesis cannot chain the parities
+  // of different bits, and a bit is four levels of logic after word_data.
+  function automatic logic [5119:0] crc_chunks();
+    logic [5119:0] masks;
+    int            seen;
+    masks = '0;
+    for (int row = 0; row < 32; row++) begin
+      seen = 0;
+      for (int j = 0; j < 32; j++)
+        if (CRC_ROWS[32*row + j]) begin
+          masks[32*(5*row + seen/4) + j] = 1'b1;
+          seen++;
+        end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [5119:0] CRC_CHUNKS = crc_chunks();
+
+  (* keep *) logic [31:0] crc_sum;
+  (* keep *) logic [4:0]  crc_part [32];
+
+  assign crc_sum = crc ^ word_data;
+
   always_comb begin
-    for (int i = 0; i < 32; i++) crc_next[i] = ^(CRC_ROWS[32*i +: 32] & (crc ^ word_data));
+    for (int i = 0; i < 32; i++) begin
+      for (int k = 0; k < 5; k++) crc_part[i][k] = ^(CRC_CHUNKS[32*(5*i + k) +: 32] & crc_sum);
+      crc_next[i] = ^crc_part[i];
+    end
   end
 
   // the register is preset in the cycle that sends the crc word, from a flop,
   // so that the preset reaches the flops' set input and not their data input
   always_ff @(posedge clk) begin
     if (rst) crc_clear <= 1'b1;
-    else crc_clear <= state == CRC_WAIT;
+    else crc_clear <= in_crc_wait;
   end
 
   always_ff @(posedge clk) begin
@@ -189,7 +205,7 @@ module dl_frame_build #(
 
   always_ff @(posedge clk) begin
     if (late_keep && bitmap_fill == 6'd31) bitmap_memory[bitmap_write_index] <= {bitmap_bits[31:1], delay_candidate[2]};
-    else if (state == FLUSH && !late_keep && bitmap_fill != 6'd0 && bitmap_fill != 6'd32)
+    else if (in_flush && !late_keep && bitmap_fill != 6'd0 && bitmap_fill != 6'd32)
       bitmap_memory[bitmap_write_index] <= bitmap_bits;
   end
 
@@ -197,7 +213,7 @@ module dl_frame_build #(
     frame_dropped <= 1'b0;
     if (rst) begin
       state <= IDLE;
-      header_index <= 2'd3;
+      header_pending <= '0;
       payload_seen <= '0;
       count_n <= '0;
       count_m <= '0;
@@ -218,15 +234,19 @@ module dl_frame_build #(
         delay_re[i] <= '0;
       end
     end else begin
-      if (link_down && state != IDLE && !discard) begin
+      if (link_down && !in_idle && !discard) begin
         discard <= 1'b1;
         frame_dropped <= 1'b1;
       end
-      if (emit && header_busy && (state == BODY || state == FLUSH)) header_index <= header_index + 2'd1;
+      if (body && header_busy) begin
+        header_word[0] <= header_word[1];
+        header_word[1] <= header_word[2];
+        header_pending <= header_pending >> 1;
+      end
 
       delay_keep <= {delay_keep[1:0], keep_now};
       delay_candidate <= {delay_candidate[1:0], eq_class == CLASS_CAND};
-      delay_end <= {delay_end[1:0], eq_symbol_end && state == BODY};
+      delay_end <= {delay_end[1:0], eq_symbol_end && in_body};
       delay_re[0] <= eq_re;
       delay_re[1] <= delay_re[0];
       delay_re[2] <= delay_re[1];
@@ -252,8 +272,8 @@ module dl_frame_build #(
         end
       end
 
-      case (state)
-        IDLE: begin
+      unique case (1'b1)
+        in_idle: begin
           payload_seen <= '0;
           pack_phase <= '0;
           bitmap_bits <= '0;
@@ -267,7 +287,7 @@ module dl_frame_build #(
             count_n <= '0;
             count_m <= '0;
             header_only <= 1'b1;
-            header_index <= 2'd0;
+            header_pending <= 3'b111;
             discard <= link_down;
             if (link_down) frame_dropped <= 1'b1;
             state <= FLUSH;
@@ -279,18 +299,18 @@ module dl_frame_build #(
             count_m <= eq_count_m;
             bitmap_words <= 5'((eq_count_n + 10'd31) >> 5);
             header_only <= 1'b0;
-            header_index <= 2'd0;
+            header_pending <= 3'b111;
             discard <= link_down;
             if (link_down) frame_dropped <= 1'b1;
             state <= BODY;
           end
         end
 
-        BODY: begin
+        in_body: begin
           if (late_end) state <= FLUSH;
         end
 
-        FLUSH: begin
+        in_flush: begin
           // the partial word and the partial bitmap word leave in this cycle
           if (!header_busy) begin
             pack_phase <= '0;
@@ -298,16 +318,16 @@ module dl_frame_build #(
           end
         end
 
-        BITMAP: begin
+        in_bitmap: begin
           bitmap_index <= bitmap_index + 5'd1;
           if (bitmap_index + 5'd1 == bitmap_words) state <= CRC_WAIT;
         end
 
-        CRC_WAIT: begin
+        in_crc_wait: begin
           state <= CRC;
         end
 
-        CRC: begin
+        in_crc: begin
           state <= IDLE;
         end
 
@@ -318,11 +338,11 @@ module dl_frame_build #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst && state == CRC && payload_seen != count_n)
+    if (!rst && in_crc && payload_seen != count_n)
       $error("dl_frame_build: %0d payload REs against a header count of %0d", payload_seen, count_n);
-    if (!rst && eq_valid && state != BODY)
+    if (!rst && eq_valid && !in_body)
       $error("dl_frame_build: RE outside a symbol");
-    if (!rst && state == IDLE && !crc_clear && crc != 32'hFFFF_FFFF)
+    if (!rst && in_idle && !crc_clear && crc != 32'hFFFF_FFFF)
       $error("dl_frame_build: crc not preset between frames");
   end
 `endif

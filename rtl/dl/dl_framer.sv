@@ -40,13 +40,14 @@ module dl_framer #(
   logic        word_last;
   logic        fifo_full;
   logic [11:0] fifo_level;
-  logic [11:0] fifo_free;
 
   // room for two whole frames, so one is sent while the next is built; the
-  // figure is a cycle old, which the 34 words of slack above a frame cover
+  // level is a cycle old, which the 34 words of slack above a frame cover
+  logic fifo_room;
+
   always_ff @(posedge clk or negedge core_run_n) begin
-    if (!core_run_n) fifo_free <= '0;
-    else fifo_free <= 12'd2048 - fifo_level;
+    if (!core_run_n) fifo_room <= 1'b0;
+    else fifo_room <= fifo_level <= 12'(2048 - 640);
   end
 
   dl_frame_build #(.CARRIER(CARRIER)) u_build (
@@ -55,7 +56,7 @@ module dl_framer #(
     .eq_symbol_start, .eq_count_n, .eq_count_m, .eq_symbol_end,
     .eq_drop, .eq_reason, .dl_ready,
     .word_valid, .word_data, .word_last,
-    .fifo_free, .link_down(!core_run_n),
+    .fifo_room, .link_down(!core_run_n),
     .frame_dropped);
 
   // crossing fifo
@@ -76,6 +77,7 @@ module dl_framer #(
   logic [FRAME_COUNT_WIDTH-1:0] frames_seen_gray;
   logic [FRAME_COUNT_WIDTH-1:0] frames_seen;
   logic [FRAME_COUNT_WIDTH-1:0] frames_sent;
+  logic [FRAME_COUNT_WIDTH-1:0] frames_sent_gray;
   logic                         frame_taken;
 
   always_ff @(posedge clk or negedge core_run_n) begin
@@ -91,17 +93,28 @@ module dl_framer #(
   sync_bits #(.WIDTH(FRAME_COUNT_WIDTH)) u_frames_sync (
     .clk(tx_sclk), .rst_n(tx_run_n), .d(frames_written_gray), .q(frames_seen_gray));
 
+  // the counts are compared in Gray code, so nothing is decoded on this side,
+  // and two bits at a time, so the compare stays two levels deep
   logic frame_ready;
+  (* keep *) logic [FRAME_COUNT_WIDTH/2-1:0] frames_differ;
+
+  for (genvar pair = 0; pair < FRAME_COUNT_WIDTH / 2; pair++) begin : g_differ
+    assign frames_differ[pair] = frames_seen[2*pair +: 2] != frames_sent_gray[2*pair +: 2];
+  end
 
   always_ff @(posedge tx_sclk or negedge tx_run_n) begin
     if (!tx_run_n) begin
       frames_seen <= '0;
       frames_sent <= '0;
+      frames_sent_gray <= '0;
       frame_ready <= 1'b0;
     end else begin
-      for (int i = FRAME_COUNT_WIDTH - 1; i >= 0; i--) frames_seen[i] <= ^(frames_seen_gray >> i);
-      if (frame_taken) frames_sent <= frames_sent + 1'b1;
-      frame_ready <= (frames_seen != frames_sent) && !frame_taken;
+      frames_seen <= frames_seen_gray;
+      if (frame_taken) begin
+        frames_sent <= frames_sent + 1'b1;
+        frames_sent_gray <= (frames_sent + 1'b1) ^ ((frames_sent + 1'b1) >> 1);
+      end
+      frame_ready <= |frames_differ && !frame_taken;
     end
   end
 

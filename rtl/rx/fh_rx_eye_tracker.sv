@@ -14,11 +14,11 @@ module fh_rx_eye_tracker #(
     output logic [3:0]      eye_open
 );
 
-    // one lane every two cycles after each point, read then update
+    // one lane every four cycles after each point: read, compute, write
     logic [3:0]      pass_held;
     logic [3:0][1:0] key_held;
     logic [6:0]      point_tap;
-    logic [2:0]      step;
+    logic [3:0]      step;
     logic [1:0]      lane;
 
     logic [3:0][6:0] range_start;
@@ -26,7 +26,7 @@ module fh_rx_eye_tracker #(
     logic [3:0][1:0] range_key;
     logic [3:0][5:0] best_length;
 
-    assign lane = step[2:1];
+    assign lane = step[3:2];
 
     // read stage
     logic       read_pass;
@@ -35,20 +35,17 @@ module fh_rx_eye_tracker #(
     logic [5:0] read_length;
     logic [5:0] read_best;
 
-    // update stage
+    // compute stage
     // A range that grows by one point is the new widest when its old length
     // already equals the widest, so no sum sits in front of the compare.
-    logic [5:0]  next_length;
-    logic [6:0]  next_start;
-    logic        widest;
-    logic [6:0]  half_span;
-    logic [6:0]  next_centre;
+    logic [5:0] next_length;
+    logic [6:0] next_start;
+    logic       widest;
+    logic [6:0] next_centre;
+    logic       next_open;
+    logic [6:0] half_span;
 
-    assign next_length = !read_pass ? 6'd0 : read_extend ? read_length + 1'b1 : 6'd1;
-    assign next_start  = read_extend ? read_start : point_tap;
-    assign widest      = read_pass && (read_extend ? read_length >= read_best : read_best == '0);
-    assign half_span   = 7'(32'(read_length) * TAP_STEP / 2);
-    assign next_centre = read_extend ? read_start + half_span : point_tap;
+    assign half_span = 7'(32'(read_length) * TAP_STEP / 2);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -62,6 +59,11 @@ module fh_rx_eye_tracker #(
             read_start   <= '0;
             read_length  <= '0;
             read_best    <= '0;
+            next_length  <= '0;
+            next_start   <= '0;
+            widest       <= 1'b0;
+            next_centre  <= '0;
+            next_open    <= 1'b0;
             range_start  <= '0;
             range_length <= '0;
             range_key    <= '0;
@@ -81,23 +83,33 @@ module fh_rx_eye_tracker #(
             busy      <= 1'b1;
         end else if (busy) begin
             step <= step + 1'b1;
-            if (!step[0]) begin
-                read_pass   <= pass_held[lane];
-                read_extend <= range_length[lane] != '0 && key_held[lane] == range_key[lane];
-                read_start  <= range_start[lane];
-                read_length <= range_length[lane];
-                read_best   <= best_length[lane];
-            end else begin
-                range_start[lane]  <= next_start;
-                range_length[lane] <= next_length;
-                range_key[lane]    <= key_held[lane];
-                if (widest) begin
-                    best_length[lane] <= next_length;
-                    centre[lane]      <= next_centre;
-                    eye_open[lane]    <= next_length >= 6'(MIN_POINTS);
+            unique case (step[1:0])
+                2'd0: begin
+                    read_pass   <= pass_held[lane];
+                    read_extend <= range_length[lane] != '0 && key_held[lane] == range_key[lane];
+                    read_start  <= range_start[lane];
+                    read_length <= range_length[lane];
+                    read_best   <= best_length[lane];
                 end
-                if (step == 3'd7) busy <= 1'b0;
-            end
+                2'd1: begin
+                    next_length <= !read_pass ? 6'd0 : read_extend ? read_length + 1'b1 : 6'd1;
+                    next_start  <= read_extend ? read_start : point_tap;
+                    widest      <= read_pass && (read_extend ? read_length >= read_best : read_best == '0);
+                    next_centre <= read_extend ? read_start + half_span : point_tap;
+                    next_open   <= read_pass && (read_extend ? 32'(read_length) + 1 >= MIN_POINTS : MIN_POINTS <= 1);
+                end
+                2'd2: begin
+                    range_start[lane]  <= next_start;
+                    range_length[lane] <= next_length;
+                    range_key[lane]    <= key_held[lane];
+                    if (widest) begin
+                        best_length[lane] <= next_length;
+                        centre[lane]      <= next_centre;
+                        eye_open[lane]    <= next_open;
+                    end
+                end
+                default: if (step == 4'd15) busy <= 1'b0;
+            endcase
         end
     end
 

@@ -33,43 +33,64 @@ module fh_rx_lane_trainer
     // idle check
     // A window passes when it is a rotation of the idle byte and equals the
     // window two cycles earlier, so one rotation holds for the whole run.
+    // The upper nibble of each rotation is matched a cycle early on the
+    // nibble before it, and the compare with the earlier window is split by
+    // nibble in the same way, so the verdict is a few levels after the flops.
     logic [3:0] nibble;
     logic [3:0] nibble_prev;
-    logic [7:0] window;
-    logic [7:0] window_d1;
-    logic [7:0] window_d2;
-    // bit 2 of the rotation index is not kept, because the two nibble
-    // pairings of one bit alignment differ by a rotation of four
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [3:0] rotation;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0] nibble_prev2;
     logic [7:0] window_q;
+    logic       window_idle;
     logic       phase_q;
     logic       ok;
     logic [1:0] key;
+    logic [7:0] upper_match;
+    logic [7:0] hit;
+    logic       nibble_same;
+    logic       nibble_same_prev;
+    logic [2:0] rotation;
 
-    assign window   = {nibble_prev, nibble};
-    assign rotation = idle_rotation(window);
+    function automatic logic [3:0] upper_nibble(input int r);
+        return 4'(rotate_left(IDLE_BYTE, r) >> 4);
+    endfunction
+
+    function automatic logic [3:0] lower_nibble(input int r);
+        return 4'(rotate_left(IDLE_BYTE, r));
+    endfunction
+
+    always_comb begin
+        rotation = '0;
+        for (int r = 0; r < 8; r++) begin
+            hit[r] = upper_match[r] && nibble == lower_nibble(r);
+            rotation |= hit[r] ? 3'(r) : 3'd0;
+        end
+    end
+
+    assign nibble_same = nibble == nibble_prev2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            nibble      <= '0;
-            nibble_prev <= '0;
-            window_d1   <= '0;
-            window_d2   <= '0;
-            window_q    <= '0;
-            phase_q     <= 1'b0;
-            ok          <= 1'b0;
-            key         <= '0;
+            nibble           <= '0;
+            nibble_prev      <= '0;
+            nibble_prev2     <= '0;
+            upper_match      <= '0;
+            nibble_same_prev <= 1'b1;
+            window_q         <= '0;
+            window_idle      <= 1'b0;
+            phase_q          <= 1'b0;
+            ok               <= 1'b0;
+            key              <= '0;
         end else begin
-            nibble      <= {q[0], q[1], q[2], q[3]};
-            nibble_prev <= nibble;
-            window_d1   <= window;
-            window_d2   <= window_d1;
-            window_q    <= window;
-            phase_q     <= phase;
-            ok          <= rotation[3] && (window == window_d2);
-            key         <= rotation[1:0];
+            nibble           <= {q[0], q[1], q[2], q[3]};
+            nibble_prev      <= nibble;
+            nibble_prev2     <= nibble_prev;
+            for (int r = 0; r < 8; r++) upper_match[r] <= nibble == upper_nibble(r);
+            nibble_same_prev <= nibble_same;
+            window_q         <= {nibble_prev, nibble};
+            window_idle      <= hit[0];
+            phase_q          <= phase;
+            ok               <= |hit && nibble_same && nibble_same_prev;
+            key              <= rotation[1:0];
         end
     end
 
@@ -159,7 +180,7 @@ module fh_rx_lane_trainer
                     align_timer <= align_timer + 1'b1;
                     if (!ok) begin
                         align_state <= A_WAIT;
-                    end else if (window_q == IDLE_BYTE) begin
+                    end else if (window_idle) begin
                         byte_phase  <= phase_q;
                         aligned     <= 1'b1;
                         align_state <= A_DONE;

@@ -140,6 +140,9 @@ module fh_rx_lanes #(
     logic        deskew_failed;
     logic [31:0] word;
     logic        word_valid;
+    logic        word_idle;
+    logic        word_sync_first;
+    logic        word_sync_second;
     logic        deframe_enable;
     logic        fifo_write;
     logic [35:0] fifo_write_data;
@@ -158,7 +161,10 @@ module fh_rx_lanes #(
         .done      (deskew_done),
         .failed    (deskew_failed),
         .word      (word),
-        .word_valid(word_valid)
+        .word_valid(word_valid),
+        .word_idle       (word_idle),
+        .word_sync_first (word_sync_first),
+        .word_sync_second(word_sync_second)
     );
 
     fh_rx_deframer #(.CARRIER(CARRIER), .SYNC_TIMEOUT(SYNC_TIMEOUT)) u_deframer (
@@ -167,6 +173,9 @@ module fh_rx_lanes #(
         .enable    (deframe_enable),
         .word      (word),
         .word_valid(word_valid),
+        .word_idle       (word_idle),
+        .word_sync_first (word_sync_first),
+        .word_sync_second(word_sync_second),
         .fifo_write(fifo_write),
         .fifo_data (fifo_write_data),
         .fifo_full (fifo_full),

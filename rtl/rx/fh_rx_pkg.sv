@@ -32,11 +32,16 @@ package fh_rx_pkg;
     endfunction
 
     // index of the idle rotation that a window shows, valid with the flag
+    // The eight rotations of the idle byte differ, so at most one matches
+    // and the index is an OR of the matches rather than a priority chain.
     function automatic logic [3:0] idle_rotation(input logic [7:0] window);
         logic [3:0] result;
+        logic       match;
         result = 4'b0000;
-        for (int r = 0; r < 8; r++)
-            if (window == rotate_left(IDLE_BYTE, r)) result = {1'b1, 3'(r)};
+        for (int r = 0; r < 8; r++) begin
+            match = window == rotate_left(IDLE_BYTE, r);
+            result |= {match, match ? 3'(r) : 3'd0};
+        end
         return result;
     endfunction
 

@@ -37,54 +37,214 @@ module fh_rx_train_control #(
 );
 
     localparam int LAST_TAP = TAPS - 1;
+    localparam int LOAD_TIME = 3;
+    localparam int POINT_TIME = 3;
+    localparam int AGE = SETTLE > LOAD_TIME ? SETTLE : LOAD_TIME;
 
-    typedef enum logic [3:0] {
-        S_IDLE, S_LOAD, S_MOVE, S_SETTLE_HOME, S_WAIT_GAP, S_NEXT_POINT, S_SETTLE_POINT,
-        S_RUN_POINT, S_COMMIT, S_SWEEP_DONE, S_CENTRE_LOAD, S_CENTRE_MOVE, S_ALIGN, S_DONE
+    // one-hot, so that every transition reads one state flop and registered flags
+    typedef enum logic [14:0] {
+        S_IDLE         = 15'h0001,
+        S_LOAD         = 15'h0002,
+        S_MOVE_START   = 15'h0004,
+        S_MOVE         = 15'h0008,
+        S_SETTLE_HOME  = 15'h0010,
+        S_WAIT_GAP     = 15'h0020,
+        S_NEXT_POINT   = 15'h0040,
+        S_SETTLE_POINT = 15'h0080,
+        S_RUN_POINT    = 15'h0100,
+        S_COMMIT       = 15'h0200,
+        S_SWEEP_DONE   = 15'h0400,
+        S_CENTRE_LOAD  = 15'h0800,
+        S_CENTRE_MOVE  = 15'h1000,
+        S_ALIGN        = 15'h2000,
+        S_DONE         = 15'h4000
     } state_t;
 
-    state_t      state;
-    state_t      after_move;
+    // the idle and done flops are never read, both states only wait
+    /* verilator lint_off UNUSEDSIGNAL */
+    state_t state;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire in_load         = state[1];
+    wire in_move_start   = state[2];
+    wire in_move         = state[3];
+    wire in_settle_home  = state[4];
+    wire in_wait_gap     = state[5];
+    wire in_next_point   = state[6];
+    wire in_settle_point = state[7];
+    wire in_run_point    = state[8];
+    wire in_commit       = state[9];
+    wire in_sweep_done   = state[10];
+    wire in_centre_load  = state[11];
+    wire in_centre_move  = state[12];
+    wire in_align        = state[13];
+
+    logic        after_point;
     logic [6:0]  position;
     logic [6:0]  target;
     logic [6:0]  home;
     logic [6:0]  last_good;
     logic        window_good;
-    logic [11:0] timer;
     logic [7:0]  window_time;
     logic        window_open;
     logic        move_high;
-    logic [6:0]  distance;
-    logic [9:0]  point_end;
-    logic        point_fits;
 
-    // window budget, registered in two steps
-    // A point costs its moves, the settling time, the run and the cycles of
-    // bookkeeping around it. The sum is two cycles old when it is used, so
-    // the constant carries those two cycles too.
+    // time in the short timed states
+    // A state's own flop and its copy from the cycle before show that it was
+    // not entered in this cycle, and age[k] is set exactly k cycles after the
+    // last entry into any timed state, so state, copy and age[k] together
+    // mean that the state has lasted k cycles.
+    logic [5:0]     timed;
+    logic [5:0]     timed_before;
+    logic           entered;
+    logic [AGE:1]   age;
+
+    assign timed   = {in_load, in_settle_home, in_next_point, in_settle_point, in_run_point, in_centre_load};
+    assign entered = |(timed & ~timed_before);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            distance  <= '0;
-            point_end <= '0;
+            timed_before <= '0;
+            age          <= '0;
         end else begin
-            distance  <= cursor - position;
-            point_end <= 10'(window_time) + 10'({distance, 1'b0}) + 10'(SETTLE + RUN + 8);
+            timed_before <= start ? 6'b0 : timed;
+            age          <= {age[AGE-1:1] & {(AGE - 1){!entered}}, entered};
         end
     end
 
-    assign point_fits = point_end <= 10'(WINDOW);
+    // The decisions below are kept as nets of their own, so that synthesis
+    // does not fold them into one deep cone with the state.
+    (* keep *) logic load_done;
+    (* keep *) logic settle_home_done;
+    (* keep *) logic next_point_done;
+    (* keep *) logic settle_point_done;
+    (* keep *) logic run_point_done;
+    (* keep *) logic centre_load_done;
+
+    assign load_done         = in_load && timed_before[5] && age[LOAD_TIME];
+    assign settle_home_done  = in_settle_home && timed_before[4] && age[SETTLE];
+    assign next_point_done   = in_next_point && timed_before[3] && age[POINT_TIME];
+    assign settle_point_done = in_settle_point && timed_before[2] && age[SETTLE - 1];
+    assign run_point_done    = in_run_point && timed_before[1] && age[RUN - 1];
+    assign centre_load_done  = in_centre_load && timed_before[0] && age[LOAD_TIME];
+
+    // time in the gap wait and in the alignment, with its flags a cycle ahead
+    logic [11:0] wait_time;
+    logic        waited;
+    logic        wait_timeout;
+    logic        align_timeout;
+    wire         long_wait = (in_wait_gap || in_align) && !start;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wait_time     <= '0;
+            waited        <= 1'b0;
+            wait_timeout  <= 1'b0;
+            align_timeout <= 1'b0;
+        end else begin
+            wait_time     <= long_wait ? wait_time + 1'b1 : 12'd0;
+            waited        <= long_wait && wait_time != 12'd0;
+            wait_timeout  <= long_wait && wait_time == 12'(WAIT_TIMEOUT - 1);
+            align_timeout <= long_wait && wait_time == 12'hFFE;
+        end
+    end
+
+    // lane flags gathered in a flop, a cycle late
+    logic gap_any;
+    logic clean_any;
+    logic aligned_all;
+    logic failed_any;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gap_any     <= 1'b0;
+            clean_any   <= 1'b0;
+            aligned_all <= 1'b0;
+            failed_any  <= 1'b0;
+        end else begin
+            gap_any     <= |gap_start;
+            clean_any   <= |clean;
+            aligned_all <= &aligned;
+            failed_any  <= |align_failed;
+        end
+    end
+
+    // decisions on stable registers, a cycle old when used
+    logic       cursor_home;
+    logic       home_low;
+    logic [6:0] home_next;
+    logic       cursor_last;
+    logic       point_fits;
+    logic       at_target;
+    logic       arrive;
+    logic       move_down;
+    logic [6:0] target_up;
+    logic [6:0] target_down;
+    (* keep *) logic target_match;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cursor_home <= 1'b0;
+            home_low    <= 1'b0;
+            home_next   <= '0;
+            cursor_last <= 1'b0;
+            target_up   <= '0;
+            target_down <= '0;
+            move_down   <= 1'b0;
+            arrive      <= 1'b0;
+            at_target   <= 1'b0;
+        end else begin
+            cursor_home <= cursor == home;
+            home_low    <= home < 7'(LAST_TAP - HOME_STEP);
+            home_next   <= home + 7'(HOME_STEP);
+            cursor_last <= 32'(cursor) + TAP_STEP > LAST_TAP;
+            target_up   <= target + 1'b1;
+            target_down <= target - 1'b1;
+            move_down   <= target < position;
+            arrive      <= position == (move_down ? target_up : target_down);
+            at_target   <= (in_move || in_centre_move) && move_high ? arrive : target_match;
+        end
+    end
+
+    assign target_match = position == target;
+
+    // window budget, registered in three steps
+    // A point costs its moves, the settling time, the run and the cycles of
+    // bookkeeping around it. The sum is three cycles old when it is used, so
+    // the constant carries those cycles too.
+    logic [6:0] distance;
+    logic [9:0] point_end;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            distance   <= '0;
+            point_end  <= '0;
+            point_fits <= 1'b0;
+        end else begin
+            distance   <= cursor - position;
+            point_end  <= 10'(window_time) + 10'({distance, 1'b0}) + 10'(SETTLE + RUN + 10);
+            point_fits <= point_end <= 10'(WINDOW);
+        end
+    end
+
+    (* keep *) logic gap_found;
+    (* keep *) logic wait_expired;
+    (* keep *) logic sweep_end;
+
+    assign gap_found    = in_wait_gap && waited && (gap_any || (wait_timeout && clean_any));
+    assign wait_expired = in_wait_gap && wait_timeout;
+    assign sweep_end    = cursor_last || |delay_cflag;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state           <= S_IDLE;
-            after_move      <= S_IDLE;
+            after_point     <= 1'b0;
             position        <= '0;
             target          <= '0;
             home            <= '0;
             cursor          <= '0;
             last_good       <= '0;
             window_good     <= 1'b0;
-            timer           <= '0;
             window_time     <= '0;
             window_open     <= 1'b0;
             move_high       <= 1'b0;
@@ -105,25 +265,23 @@ module fh_rx_train_control #(
             point_check    <= 1'b0;
             point_commit   <= 1'b0;
             delay_loadn    <= '1;
-            timer          <= timer + 1'b1;
             if (window_open && window_time != 8'hFF) window_time <= window_time + 1'b1;
 
             if (start) begin
                 state        <= S_LOAD;
-                timer        <= '0;
                 trained      <= 1'b0;
                 align_enable <= 1'b0;
                 delay_move   <= '0;
+                move_high    <= 1'b0;
                 window_open  <= 1'b0;
             end else begin
-                case (state)
-                    S_IDLE: ;
-
+                unique case (1'b1)
                     // every delay line back to tap 0
-                    S_LOAD: begin
+                    in_load: begin
                         delay_loadn     <= '0;
                         delay_move      <= '0;
                         delay_direction <= '0;
+                        move_high       <= 1'b0;
                         position        <= '0;
                         home            <= '0;
                         cursor          <= '0;
@@ -131,131 +289,124 @@ module fh_rx_train_control #(
                         align_enable    <= 1'b0;
                         window_open     <= 1'b0;
                         sweep_clear     <= 1'b1;
-                        if (timer == 12'd3) begin
-                            timer       <= '0;
-                            after_move  <= S_SETTLE_HOME;
-                            state       <= S_MOVE;
+                        if (load_done) begin
+                            after_point <= 1'b0;
+                            state       <= S_MOVE_START;
                         end
                     end
 
+                    // the target compares settle for a cycle
+                    in_move_start: state <= S_MOVE;
+
                     // step all lanes together, one tap each two cycles
-                    S_MOVE: begin
-                        timer <= '0;
+                    in_move: begin
                         if (move_high) begin
                             delay_move <= '0;
                             move_high  <= 1'b0;
-                            position   <= delay_direction[0] ? position - 1'b1 : position + 1'b1;
-                        end else if (position != target) begin
+                            position   <= move_down ? position - 1'b1 : position + 1'b1;
+                        end else if (!at_target) begin
                             delay_move      <= '1;
-                            delay_direction <= {4{target < position}};
+                            delay_direction <= {4{move_down}};
                             move_high       <= 1'b1;
                         end else begin
-                            state <= after_move;
+                            if (after_point) state <= S_SETTLE_POINT;
+                            else             state <= S_SETTLE_HOME;
                         end
                     end
 
-                    S_SETTLE_HOME: begin
-                        if (timer == 12'(SETTLE)) begin
+                    in_settle_home: begin
+                        if (settle_home_done) begin
                             wait_arm <= 1'b1;
-                            timer    <= '0;
                             state    <= S_WAIT_GAP;
                         end
                     end
 
                     // the gap after a frame, seen on any lane at the home tap
-                    S_WAIT_GAP: begin
-                        if (timer > 12'd1 && (|gap_start || (timer == 12'(WAIT_TIMEOUT) && |clean))) begin
+                    in_wait_gap: begin
+                        if (gap_found) begin
                             window_open <= 1'b1;
                             window_time <= '0;
                             window_good <= 1'b0;
-                            timer       <= '0;
                             state       <= S_NEXT_POINT;
-                        end else if (timer == 12'(WAIT_TIMEOUT)) begin
-                            if (cursor == home && home < 7'(LAST_TAP - HOME_STEP)) begin
-                                home   <= home + 7'(HOME_STEP);
-                                cursor <= home + 7'(HOME_STEP);
-                                target <= home + 7'(HOME_STEP);
-                                after_move <= S_SETTLE_HOME;
-                                state  <= S_MOVE;
+                        end else if (wait_expired) begin
+                            if (cursor_home && home_low) begin
+                                home        <= home_next;
+                                cursor      <= home_next;
+                                target      <= home_next;
+                                after_point <= 1'b0;
+                                state       <= S_MOVE_START;
                             end else begin
-                                timer          <= '0;
-                                state          <= S_LOAD;
+                                state <= S_LOAD;
                             end
                         end
                     end
 
                     // test the next point if the window still holds it
-                    S_NEXT_POINT: begin
+                    in_next_point: begin
                         target <= cursor;
-                        if (timer == 12'd2) begin
+                        if (next_point_done) begin
                             if (point_fits) begin
-                                after_move <= S_SETTLE_POINT;
-                                state      <= S_MOVE;
+                                after_point <= 1'b1;
+                                state       <= S_MOVE_START;
                             end else begin
                                 window_open <= 1'b0;
                                 if (window_good) home <= last_good;
                                 target      <= window_good ? last_good : home;
-                                after_move  <= S_SETTLE_HOME;
-                                state       <= S_MOVE;
+                                after_point <= 1'b0;
+                                state       <= S_MOVE_START;
                             end
                         end
                     end
 
-                    S_SETTLE_POINT: begin
-                        if (timer == 12'(SETTLE - 1)) begin
+                    in_settle_point: begin
+                        if (settle_point_done) begin
                             point_start <= 1'b1;
-                            timer       <= '0;
                             state       <= S_RUN_POINT;
                         end
                     end
 
-                    S_RUN_POINT: begin
+                    in_run_point: begin
                         point_check <= 1'b1;
-                        if (timer == 12'(RUN - 1)) state <= S_COMMIT;
+                        if (run_point_done) state <= S_COMMIT;
                     end
 
-                    S_COMMIT: begin
+                    in_commit: begin
                         point_commit <= 1'b1;
                         if (|point_pass) begin
                             last_good   <= cursor;
                             window_good <= 1'b1;
                         end
-                        if (32'(cursor) + TAP_STEP > LAST_TAP || |delay_cflag) begin
+                        if (sweep_end) begin
                             window_open <= 1'b0;
                             state       <= S_SWEEP_DONE;
                         end else begin
                             cursor <= cursor + 7'(TAP_STEP);
-                            timer  <= '0;
                             state  <= S_NEXT_POINT;
                         end
                     end
 
-                    S_SWEEP_DONE: begin
-                        timer <= '0;
-                        if (tracker_busy) begin
-                            state <= S_SWEEP_DONE;
-                        end else if (&eye_open) begin
-                            state <= S_CENTRE_LOAD;
-                        end else begin
-                            state          <= S_LOAD;
-                        end
+                    // the tracker takes the last point before the eye is read
+                    in_sweep_done: begin
+                        if (tracker_busy || point_commit) state <= S_SWEEP_DONE;
+                        else if (&eye_open)               state <= S_CENTRE_LOAD;
+                        else                              state <= S_LOAD;
                     end
 
                     // each lane climbs from tap 0 to its own centre
-                    S_CENTRE_LOAD: begin
+                    in_centre_load: begin
                         delay_loadn     <= '0;
                         delay_direction <= '0;
                         position        <= '0;
-                        if (timer == 12'd3) state <= S_CENTRE_MOVE;
+                        target          <= 7'(LAST_TAP);
+                        if (centre_load_done) state <= S_CENTRE_MOVE;
                     end
 
-                    S_CENTRE_MOVE: begin
-                        timer <= '0;
+                    in_centre_move: begin
                         if (move_high) begin
                             delay_move <= '0;
                             move_high  <= 1'b0;
                             position   <= position + 1'b1;
-                        end else if (position != 7'(LAST_TAP)) begin
+                        end else if (!at_target) begin
                             for (int lane = 0; lane < 4; lane++)
                                 delay_move[lane] <= position < centre[lane];
                             move_high <= 1'b1;
@@ -265,19 +416,16 @@ module fh_rx_train_control #(
                         end
                     end
 
-                    S_ALIGN: begin
-                        if (&aligned) begin
+                    in_align: begin
+                        if (aligned_all) begin
                             trained <= 1'b1;
                             state   <= S_DONE;
-                        end else if (|align_failed || timer == '1) begin
-                            timer          <= '0;
-                            state          <= S_LOAD;
+                        end else if (failed_any || align_timeout) begin
+                            state <= S_LOAD;
                         end
                     end
 
-                    S_DONE: ;
-
-                    default: state <= S_IDLE;
+                    default: ;
                 endcase
             end
         end

@@ -309,14 +309,14 @@ module tb_fh_rx;
 
     always @(posedge rx_sclk)
         if (trace && g_carrier[0].u_lanes.u_deskew.state == 1 && g_carrier[0].u_lanes.u_deskew.strobe &&
-            (|g_carrier[0].u_lanes.u_deskew.marker || g_carrier[0].u_lanes.u_deskew.failed))
+            (|g_carrier[0].u_lanes.u_deskew.marker_now || g_carrier[0].u_lanes.u_deskew.failed))
             $display("tb_fh_rx: %0t deskew marker %b found %b count %0d failed %b",
-                     $time, g_carrier[0].u_lanes.u_deskew.marker, g_carrier[0].u_lanes.u_deskew.found,
+                     $time, g_carrier[0].u_lanes.u_deskew.marker_now, g_carrier[0].u_lanes.u_deskew.found,
                      g_carrier[0].u_lanes.u_deskew.count, g_carrier[0].u_lanes.u_deskew.failed);
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_trace
         always @(posedge rx_sclk)
-            if (trace && g_carrier[0].u_lanes.u_train.state == 9)
+            if (trace && g_carrier[0].u_lanes.u_train.state == 15'h0400)
                 $display("tb_fh_rx: %0t lane %0d eye open %b centre %0d", $time, lane,
                          g_carrier[0].u_lanes.eye_open[lane], g_carrier[0].u_lanes.centre[lane]);
     end
