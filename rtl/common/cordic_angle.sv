@@ -28,6 +28,9 @@ module cordic_angle
   logic signed [WIDTH-1:0]         x_in;
   logic signed [WIDTH-1:0]         y_in;
   logic        [WIDTH-1:NORM_BITS] excess;
+  logic                            excess_nonzero;
+  logic                            x_low_zero;
+  logic                            y_low_zero;
   logic signed [ROTATE_WIDTH-1:0]  x_rot;
   logic signed [ROTATE_WIDTH-1:0]  y_rot;
   logic        [15:0]              z;
@@ -36,10 +39,17 @@ module cordic_angle
   logic                            is_zero;
 
   // only the magnitude bits above the kept 20 decide the normalization, and the +1 of a negation
-  // reaches them only when the bits below are all zero
-  function automatic logic [WIDTH-1:NORM_BITS] magnitude_high(input logic signed [WIDTH-1:0] v);
+  // reaches them only when the bits below are all zero, which is registered with the input
+  function automatic logic [WIDTH-1:NORM_BITS] magnitude_high(input logic signed [WIDTH-1:0] v,
+                                                               input logic low_zero);
     return (v[WIDTH-1:NORM_BITS] ^ {(WIDTH-NORM_BITS){v[WIDTH-1]}})
-           + (WIDTH-NORM_BITS)'(v[WIDTH-1] && v[NORM_BITS-1:0] == '0);
+           + (WIDTH-NORM_BITS)'(v[WIDTH-1] && low_zero);
+  endfunction
+
+  // the same magnitude is nonzero without its adder: the inverted bits of a negative value have
+  // a clear top bit, so the +1 never wraps them to zero
+  function automatic logic high_nonzero(input logic signed [WIDTH-1:0] v, input logic low_zero);
+    return v[WIDTH-1:NORM_BITS] != {(WIDTH-NORM_BITS){v[WIDTH-1]}} || (v[WIDTH-1] && low_zero);
   endfunction
 
   assign busy = (state != IDLE);
@@ -87,9 +97,10 @@ module cordic_angle
   // a subtraction adds the inverted operand with a carry in, written as one carry chain one bit
   // wider, so the sign decision passes one LUT level before the chain and no mux after it
   logic [ROTATE_WIDTH:0] adder_wide;
+  logic                  adder_unused;
 
   assign adder_wide = {adder_base, 1'b1} + {shifted ^ {ROTATE_WIDTH{adder_sub}}, adder_sub};
-  assign adder_out  = adder_wide[ROTATE_WIDTH:1];
+  assign {adder_out, adder_unused} = adder_wide;
 
   assign tick_next = tick + 5'd1;
 
@@ -99,6 +110,9 @@ module cordic_angle
       x_in      <= '0;
       y_in      <= '0;
       excess    <= '0;
+      excess_nonzero <= 1'b0;
+      x_low_zero <= 1'b0;
+      y_low_zero <= 1'b0;
       x_rot     <= '0;
       y_rot     <= '0;
       z         <= '0;
@@ -126,21 +140,25 @@ module cordic_angle
           if (start) begin
             x_in  <= x;
             y_in  <= y;
+            x_low_zero <= x[NORM_BITS-1:0] == '0;
+            y_low_zero <= y[NORM_BITS-1:0] == '0;
             state <= MAGNITUDE;
           end
         end
 
         MAGNITUDE: begin
-          excess <= magnitude_high(x_in) | magnitude_high(y_in);
+          excess <= magnitude_high(x_in, x_low_zero) | magnitude_high(y_in, y_low_zero);
+          excess_nonzero <= high_nonzero(x_in, x_low_zero) || high_nonzero(y_in, y_low_zero);
           state  <= NORMALIZE;
         end
 
         // one bit a cycle until the larger magnitude fits in 20 bits, the last cycle loads y into S
         NORMALIZE: begin
-          if (excess != '0) begin
+          if (excess_nonzero) begin
             x_in   <= x_in >>> 1;
             y_in   <= y_in >>> 1;
             excess <= excess >> 1;
+            excess_nonzero <= excess[WIDTH-1:NORM_BITS+1] != '0;
           end else begin
             negative  <= x_in[WIDTH-1];
             is_zero   <= (x_in[NORM_BITS:0] == '0) && (y_in[NORM_BITS:0] == '0);
