@@ -1,6 +1,7 @@
 module est_read
   import chan_est_pkg::H_LATENCY;
   import chan_est_pkg::GROUPS;
+  import chan_est_pkg::count_mod4;
 (
   input  logic               clk,
   input  logic               rst_n,
@@ -48,39 +49,57 @@ module est_read
   typedef enum logic [3:0] {IDLE, DECODE, COUNT, SELECT, START, PREPARE, ISSUE_A, ISSUE_B, FINISH} state_t;
   state_t state;
 
-  logic [13:0] mask;
+  // the mask is taken at sym_start, which is safe because slot information is never written to a
+  // parity in use
+  logic [13:0] start_mask;
   logic [13:0] through;
+  logic [13:0] position;
   logic [13:0] up_to;
-  logic [13:0] below;
   logic [13:0] above;
   logic        on_dmrs;
-  logic [2:0]  count_up_to;
-  logic [3:0]  first_above;
-  logic [3:0]  last_up_to;
-  logic [2:0]  dmrs_count;
+  logic [1:0]  dmrs_count;
   logic [3:0]  next_dmrs;
   logic [3:0]  last_dmrs;
   logic        none_below;
   logic        none_above;
 
-  assign mask = slot_mask[parity];
+  assign start_mask = slot_mask[sym_parity];
 
   always_comb begin
-    for (int i = 0; i < 14; i++) through[i] = (4'(i) <= symbol);
+    for (int i = 0; i < 14; i++) through[i] = (4'(i) <= sym_index);
   end
 
+  // last DM-RS symbol up to the symbol and first one after it, each from two halves of the mask
+  logic [1:0] count_up_to;
+  logic [2:0] last_low;
+  logic [2:0] last_high;
+  logic       any_high_up_to;
+  logic [2:0] first_low;
+  logic [2:0] first_high;
+  logic       any_low_above;
+  logic       any_high_above;
+
+  assign count_up_to = count_mod4(up_to);
+
   always_comb begin
-    count_up_to = '0;
-    first_above = '0;
-    last_up_to  = '0;
-    for (int i = 0; i < 14; i++) begin
-      count_up_to = count_up_to + 3'(up_to[i]);
-      if (up_to[i]) last_up_to = 4'(i);
+    last_low   = '0;
+    last_high  = '0;
+    first_low  = '0;
+    first_high = '0;
+    for (int i = 0; i < 7; i++) begin
+      if (up_to[i])     last_low  = 3'(i);
+      if (up_to[i + 7]) last_high = 3'(i);
     end
-    for (int i = 13; i >= 0; i--) begin
-      if (above[i]) first_above = 4'(i);
+    for (int i = 6; i >= 0; i--) begin
+      if (above[i])     first_low  = 3'(i);
+      if (above[i + 7]) first_high = 3'(i);
     end
   end
+
+  logic [2:0]  last_low_q;
+  logic [2:0]  last_high_q;
+  logic [2:0]  first_low_q;
+  logic [2:0]  first_high_q;
 
   logic [1:0]  index_a;
   logic [1:0]  index_b;
@@ -148,15 +167,6 @@ module est_read
       symbol       <= '0;
       comb         <= 1'b0;
       sym_ready    <= 1'b0;
-      up_to        <= '0;
-      below        <= '0;
-      above        <= '0;
-      on_dmrs      <= 1'b0;
-      dmrs_count   <= '0;
-      next_dmrs    <= '0;
-      last_dmrs    <= '0;
-      none_below   <= 1'b0;
-      none_above   <= 1'b0;
       sym_is_dmrs  <= 1'b0;
       sym_phi      <= '0;
       index_a      <= '0;
@@ -219,22 +229,11 @@ module est_read
         IDLE: ;
 
         DECODE: begin
-          comb    <= slot_comb[parity];
-          up_to   <= mask & through;
-          below   <= mask & through & ~(14'd1 << symbol);
-          above   <= mask & ~through;
-          on_dmrs <= mask[symbol];
-          state   <= COUNT;
+          comb  <= slot_comb[parity];
+          state <= COUNT;
         end
 
-        COUNT: begin
-          dmrs_count <= count_up_to;
-          next_dmrs  <= first_above;
-          last_dmrs  <= last_up_to;
-          none_below <= (below == '0);
-          none_above <= (above == '0);
-          state      <= SELECT;
-        end
+        COUNT: state <= SELECT;
 
         SELECT: begin
           sym_is_dmrs <= on_dmrs;
@@ -243,12 +242,12 @@ module est_read
             index_b <= 2'd0;
             between <= 1'b0;
           end else if (none_above) begin
-            index_a <= 2'(dmrs_count - 3'd1);
-            index_b <= 2'(dmrs_count - 3'd1);
+            index_a <= dmrs_count - 2'd1;
+            index_b <= dmrs_count - 2'd1;
             between <= 1'b0;
           end else begin
-            index_a <= 2'(dmrs_count - 3'd1);
-            index_b <= 2'(dmrs_count);
+            index_a <= dmrs_count - 2'd1;
+            index_b <= dmrs_count;
             between <= 1'b1;
           end
           offset <= symbol - last_dmrs;
@@ -302,6 +301,50 @@ module est_read
     end
   end
 
+  // DM-RS neighbours of the symbol, held from sym_start, so the two stages after it run freely
+  // and are read in COUNT and SELECT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position       <= '0;
+      up_to          <= '0;
+      above          <= '0;
+      on_dmrs        <= 1'b0;
+      none_below     <= 1'b0;
+      none_above     <= 1'b0;
+      dmrs_count     <= '0;
+      last_low_q     <= '0;
+      last_high_q    <= '0;
+      first_low_q    <= '0;
+      first_high_q   <= '0;
+      any_high_up_to <= 1'b0;
+      any_low_above  <= 1'b0;
+      any_high_above <= 1'b0;
+      last_dmrs      <= '0;
+      next_dmrs      <= '0;
+    end else begin
+      if (sym_start) begin
+        position <= 14'd1 << sym_index;
+        up_to    <= start_mask & through;
+        above    <= start_mask & ~through;
+      end
+
+      on_dmrs        <= (up_to & position) != '0;
+      none_below     <= (up_to & ~position) == '0;
+      none_above     <= (above == '0);
+      dmrs_count     <= count_up_to;
+      last_low_q     <= last_low;
+      last_high_q    <= last_high;
+      first_low_q    <= first_low;
+      first_high_q   <= first_high;
+      any_high_up_to <= (up_to[13:7] != '0);
+      any_low_above  <= (above[6:0] != '0);
+      any_high_above <= (above[13:7] != '0);
+
+      last_dmrs <= any_high_up_to ? 4'(last_high_q) + 4'd7 : 4'(last_low_q);
+      next_dmrs <= any_low_above ? 4'(first_low_q) : (any_high_above ? 4'(first_high_q) + 4'd7 : 4'd0);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) weight_b_done <= 1'b0;
     else        weight_b_done <= sum_valid && sum_kind == KIND_WEIGHT_B;
@@ -317,50 +360,59 @@ module est_read
     else        request_valid <= h_req;
   end
 
-  always_ff @(posedge clk) begin
-    request_k       <= h_k;
-    request_nearest <= h_nearest;
-  end
-
-  // range checks compare k with constants, in parallel with the subtractions
-  logic [9:0] u;
-  logic [7:0] near_group;
+  // k + 1 - comb gives the nearest group and k - 1 - comb the lower tap, k + 3 - comb the upper
+  // one, so each tap takes one adder; the range checks compare k with constants as it is taken
+  logic [9:0] step_low;
+  logic [9:0] step_high;
   logic       before_first;
   logic       past_last;
   logic       near_last;
+  logic       force_first;
+  logic       force_last;
+  logic       interpolate;
 
-  assign u             = request_k - 10'd1 - 10'(comb);
-  assign near_group    = request_k[9:2] + 8'(!comb && request_k[1:0] == 2'b11);
-  assign before_first  = request_k < 10'd1 + 10'(comb);
-  assign past_last     = request_k >= 10'd765 + 10'(comb);
-  assign near_last     = request_k >= 10'd763 + 10'(comb);
+  assign before_first = comb ? h_k < 10'd2 : h_k < 10'd1;
+  assign past_last    = comb ? h_k >= 10'd766 : h_k >= 10'd765;
+  assign near_last    = comb ? h_k >= 10'd764 : h_k >= 10'd763;
+
+  always_ff @(posedge clk) begin
+    request_k       <= h_k;
+    request_nearest <= h_nearest;
+    step_low        <= h_nearest ? 10'(!comb) : {9'h1ff, !comb};
+    step_high       <= h_nearest ? 10'(!comb) : {8'h00, 1'b1, !comb};
+    force_first     <= !h_nearest && before_first;
+    force_last      <= h_nearest ? near_last : past_last;
+    interpolate     <= !h_nearest && !before_first && !past_last;
+  end
+
+  logic [9:0] sum_low;
+  logic [7:0] sum_high;
+
+  assign sum_low  = request_k + step_low;
+  assign sum_high = 8'((request_k + step_high) >> 2);
 
   logic [7:0] tap_low;
   logic [7:0] tap_high;
   logic [1:0] tap_fraction;
 
   always_comb begin
-    if (request_nearest) begin
-      tap_low      = near_last ? LAST_GROUP : near_group;
-      tap_high     = tap_low;
-      tap_fraction = '0;
-    end else if (before_first) begin
-      tap_low      = '0;
-      tap_high     = '0;
-      tap_fraction = '0;
-    end else if (past_last) begin
-      tap_low      = LAST_GROUP;
-      tap_high     = LAST_GROUP;
-      tap_fraction = '0;
+    if (force_first) begin
+      tap_low  = '0;
+      tap_high = '0;
+    end else if (force_last) begin
+      tap_low  = LAST_GROUP;
+      tap_high = LAST_GROUP;
     end else begin
-      tap_low      = u[9:2];
-      tap_high     = u[9:2] + 8'd1;
-      tap_fraction = u[1:0];
+      tap_low  = sum_low[9:2];
+      tap_high = sum_high;
     end
+    tap_fraction = interpolate ? sum_low[1:0] : 2'd0;
   end
 
+  // high is low + 1 where they differ
   logic       decoded_valid;
   logic       decoded_nearest;
+  logic       decoded_distinct;
   logic [7:0] low;
   logic [7:0] high;
   logic [1:0] fraction;
@@ -371,19 +423,72 @@ module est_read
   end
 
   always_ff @(posedge clk) begin
-    decoded_nearest <= request_nearest;
-    low             <= tap_low;
-    high            <= tap_high;
-    fraction        <= tap_fraction;
+    decoded_nearest  <= request_nearest;
+    decoded_distinct <= interpolate;
+    low              <= tap_low;
+    high             <= tap_high;
+    fraction         <= tap_fraction;
   end
 
-  // group queue, one slot per entry of the result buffer
+  // groups of the previous request, compared a cycle before the queue acts on the result
+  logic       run_valid;
+  logic       run_distinct;
+  logic [7:0] run_low;
+  logic [7:0] run_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_valid    <= 1'b0;
+      run_distinct <= 1'b0;
+      run_low      <= '0;
+      run_high     <= '0;
+    end else if (sym_start) begin
+      run_valid <= 1'b0;
+    end else if (decoded_valid) begin
+      run_valid    <= !decoded_nearest;
+      run_distinct <= decoded_distinct;
+      run_low      <= low;
+      run_high     <= high;
+    end
+  end
+
+  // the request in the tap stage can reuse groups only behind a request of the same run
+  logic       may_keep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)             may_keep <= 1'b0;
+    else if (sym_start)     may_keep <= 1'b0;
+    else if (decoded_valid) may_keep <= !request_nearest && !decoded_nearest;
+    else                    may_keep <= !request_nearest && run_valid;
+  end
+
+  logic       match_valid;
+  logic       keep_both;
+  logic       keep_high;
+  logic       distinct;
+  logic [7:0] match_low;
+  logic [7:0] match_high;
+  logic [1:0] match_fraction;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) match_valid <= 1'b0;
+    else        match_valid <= decoded_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    keep_both      <= may_keep && low == run_low && decoded_distinct == run_distinct;
+    keep_high      <= may_keep && low == run_high && (decoded_distinct || run_distinct);
+    distinct       <= decoded_distinct;
+    match_low      <= low;
+    match_high     <= high;
+    match_fraction <= fraction;
+  end
+
+  // group queue, one slot per entry of the result buffer; a nearest-group request has
+  // high equal to low, so it pushes its group alone
   logic [7:0] queue_group [4];
   logic [2:0] queue_write;
   logic [2:0] queue_read;
-  logic       run_valid;
-  logic [7:0] run_low;
-  logic [7:0] run_high;
   logic [1:0] run_low_slot;
   logic [1:0] run_high_slot;
 
@@ -393,25 +498,17 @@ module est_read
   logic [1:0] slot_high;
 
   always_comb begin
-    push_low  = 1'b0;
-    push_high = 1'b0;
-    slot_low  = queue_write[1:0];
-    slot_high = queue_write[1:0];
-    if (decoded_valid) begin
-      if (decoded_nearest) begin
-        push_low = 1'b1;
-      end else if (run_valid && low == run_low && high == run_high) begin
-        slot_low  = run_low_slot;
-        slot_high = run_high_slot;
-      end else if (run_valid && low == run_high) begin
-        slot_low  = run_high_slot;
-        push_high = (high != low);
-        slot_high = (high != low) ? queue_write[1:0] : run_high_slot;
-      end else begin
-        push_low  = 1'b1;
-        push_high = (high != low);
-        slot_high = (high != low) ? queue_write[1:0] + 2'd1 : queue_write[1:0];
-      end
+    push_low  = match_valid && !keep_both && !keep_high;
+    push_high = match_valid && !keep_both && distinct;
+    if (keep_both) begin
+      slot_low  = run_low_slot;
+      slot_high = run_high_slot;
+    end else if (keep_high) begin
+      slot_low  = run_high_slot;
+      slot_high = distinct ? queue_write[1:0] : run_high_slot;
+    end else begin
+      slot_low  = queue_write[1:0];
+      slot_high = distinct ? queue_write[1:0] + 2'd1 : queue_write[1:0];
     end
   end
 
@@ -421,20 +518,12 @@ module est_read
     if (!rst_n) begin
       queue_write   <= '0;
       queue_read    <= '0;
-      run_valid     <= 1'b0;
-      run_low       <= '0;
-      run_high      <= '0;
       run_low_slot  <= '0;
       run_high_slot <= '0;
     end else begin
       queue_write <= queue_write + 3'(push_low) + 3'(push_high);
       if (queue_pop) queue_read <= queue_read + 3'd1;
-      if (sym_start) begin
-        run_valid <= 1'b0;
-      end else if (decoded_valid) begin
-        run_valid     <= !decoded_nearest;
-        run_low       <= low;
-        run_high      <= high;
+      if (match_valid) begin
         run_low_slot  <= slot_low;
         run_high_slot <= slot_high;
       end
@@ -442,11 +531,11 @@ module est_read
   end
 
   always_ff @(posedge clk) begin
-    if (push_low && !push_high) queue_group[queue_write[1:0]] <= low;
-    if (!push_low && push_high) queue_group[queue_write[1:0]] <= high;
+    if (push_low && !push_high) queue_group[queue_write[1:0]] <= match_low;
+    if (!push_low && push_high) queue_group[queue_write[1:0]] <= match_high;
     if (push_low && push_high) begin
-      queue_group[queue_write[1:0]]        <= low;
-      queue_group[queue_write[1:0] + 2'd1] <= high;
+      queue_group[queue_write[1:0]]        <= match_low;
+      queue_group[queue_write[1:0] + 2'd1] <= match_high;
     end
   end
 
@@ -619,63 +708,71 @@ module est_read
     if (!rst_n) begin
       for (int i = 0; i < DELAY; i++) pending[i] <= '0;
     end else begin
-      pending[0] <= '{valid: decoded_valid, fraction: fraction, slot_low: slot_low, slot_high: slot_high};
+      pending[0] <= '{valid: match_valid, fraction: match_fraction, slot_low: slot_low, slot_high: slot_high};
       for (int i = 1; i < DELAY; i++) pending[i] <= pending[i-1];
     end
   end
 
-  // frequency interpolation, rshr((4 - f) H(g) + f H(g + 1), 2)
+  // frequency interpolation, rshr((4 - f) H(g) + f H(g + 1), 2), formed as 4 H(g) + 2 + f D with
+  // D = H(g + 1) - H(g); for f of 2 or 3 the first terms are 2 (H(g) + H(g + 1) + 1), so the last
+  // stage is a single addition
   pending_t           taps;
   logic               span_valid;
   logic [1:0]         span_fraction;
-  logic signed [17:0] span_low;
-  logic signed [18:0] span_step;
-  logic               scaled_valid;
-  logic signed [20:0] scaled_step;
-  logic signed [20:0] scaled_low;
+  logic signed [17:0] span_low_re;
+  logic signed [17:0] span_low_im;
+  logic signed [18:0] span_step_re;
+  logic signed [18:0] span_step_im;
+  logic signed [18:0] span_pair_re;
+  logic signed [18:0] span_pair_im;
+  logic signed [17:0] tap_re_low;
+  logic signed [17:0] tap_im_low;
+  logic signed [17:0] tap_re_high;
+  logic signed [17:0] tap_im_high;
 
-  assign taps = pending[DELAY-1];
+  assign taps        = pending[DELAY-1];
+  assign tap_re_low  = group_re[taps.slot_low];
+  assign tap_im_low  = group_im[taps.slot_low];
+  assign tap_re_high = group_re[taps.slot_high];
+  assign tap_im_high = group_im[taps.slot_high];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      span_valid   <= 1'b0;
-      scaled_valid <= 1'b0;
-      h_valid      <= 1'b0;
+      span_valid <= 1'b0;
+      h_valid    <= 1'b0;
     end else begin
-      span_valid   <= taps.valid;
-      scaled_valid <= span_valid;
-      h_valid      <= scaled_valid;
+      span_valid <= taps.valid;
+      h_valid    <= span_valid;
     end
   end
 
-  logic signed [20:0] sum_h_re;
-  logic signed [20:0] sum_h_im;
-  logic signed [18:0] span_step_im;
-  logic signed [17:0] span_low_im;
-  logic signed [20:0] scaled_step_im;
-  logic signed [20:0] scaled_low_im;
-
+  // H(g) + H(g + 1) + 1 as H(g + 1) - ~H(g)
   always_ff @(posedge clk) begin
     span_fraction <= taps.fraction;
-    span_low      <= group_re[taps.slot_low];
-    span_low_im   <= group_im[taps.slot_low];
-    span_step     <= 19'(group_re[taps.slot_high]) - 19'(group_re[taps.slot_low]);
-    span_step_im  <= 19'(group_im[taps.slot_high]) - 19'(group_im[taps.slot_low]);
+    span_low_re   <= tap_re_low;
+    span_low_im   <= tap_im_low;
+    span_step_re  <= 19'(tap_re_high) - 19'(tap_re_low);
+    span_step_im  <= 19'(tap_im_high) - 19'(tap_im_low);
+    span_pair_re  <= 19'(tap_re_high) - 19'(~tap_re_low);
+    span_pair_im  <= 19'(tap_im_high) - 19'(~tap_im_low);
+  end
 
-    scaled_step    <= (span_fraction[1] ? 21'(span_step) <<< 1 : 21'sd0)
-                      + (span_fraction[0] ? 21'(span_step) : 21'sd0);
-    scaled_step_im <= (span_fraction[1] ? 21'(span_step_im) <<< 1 : 21'sd0)
-                      + (span_fraction[0] ? 21'(span_step_im) : 21'sd0);
-    // 4 H(g) plus the rounding 2, which only sets bit 1
-    scaled_low     <= {span_low[17], span_low, 2'b10};
-    scaled_low_im  <= {span_low_im[17], span_low_im, 2'b10};
+  logic signed [20:0] base_re;
+  logic signed [20:0] base_im;
+  logic signed [20:0] sum_h_re;
+  logic signed [20:0] sum_h_im;
 
+  assign base_re  = span_fraction[1] ? {span_pair_re[18], span_pair_re, 1'b0}
+                                     : {span_low_re[17], span_low_re, 2'b10};
+  assign base_im  = span_fraction[1] ? {span_pair_im[18], span_pair_im, 1'b0}
+                                     : {span_low_im[17], span_low_im, 2'b10};
+  assign sum_h_re = base_re + (span_fraction[0] ? 21'(span_step_re) : 21'sd0);
+  assign sum_h_im = base_im + (span_fraction[0] ? 21'(span_step_im) : 21'sd0);
+
+  always_ff @(posedge clk) begin
     h_re <= 18'(sum_h_re >>> 2);
     h_im <= 18'(sum_h_im >>> 2);
   end
-
-  assign sum_h_re = scaled_low + scaled_step;
-  assign sum_h_im = scaled_low_im + scaled_step_im;
 
   // reference bits of DM-RS index 0, both parities, in one EBR read every cycle, so ref_bits
   // follows ref_m by two cycles; a write lands in a set the reader does not use
@@ -703,19 +800,28 @@ module est_read
   int unsigned round_sequence, sum_sequence;
   int unsigned low_sequence, high_sequence;
   int          requests_in_flight;
+  logic        model_nearest;
+  logic        model_same;
+  logic        model_shift;
+
+  always_ff @(posedge clk) begin
+    model_nearest <= decoded_nearest;
+    model_same    <= run_valid && low == run_low && high == run_high;
+    model_shift   <= run_valid && low == run_high;
+  end
 
   always_comb begin
     low_sequence  = push_count;
     high_sequence = push_count;
-    if (decoded_valid && !decoded_nearest) begin
-      if (run_valid && low == run_low && high == run_high) begin
+    if (match_valid && !model_nearest) begin
+      if (model_same) begin
         low_sequence  = run_low_sequence;
         high_sequence = run_high_sequence;
-      end else if (run_valid && low == run_high) begin
+      end else if (model_shift) begin
         low_sequence  = run_high_sequence;
-        high_sequence = (high != low) ? push_count : run_high_sequence;
+        high_sequence = (match_high != match_low) ? push_count : run_high_sequence;
       end else begin
-        high_sequence = (high != low) ? push_count + 1 : push_count;
+        high_sequence = (match_high != match_low) ? push_count + 1 : push_count;
       end
     end
   end
@@ -727,7 +833,7 @@ module est_read
       for (int i = 0; i < 4; i++) entry_sequence[i] <= 32'hffffffff;
     end else begin
       push_count <= push_count + 32'(push_low) + 32'(push_high);
-      if (decoded_valid) begin
+      if (match_valid) begin
         run_low_sequence  <= low_sequence;
         run_high_sequence <= high_sequence;
       end
@@ -751,7 +857,7 @@ module est_read
   always_comb begin
     requests_in_flight = 0;
     for (int i = 0; i < DELAY; i++) requests_in_flight += int'(pending[i].valid);
-    requests_in_flight += int'(request_valid) + int'(decoded_valid) + int'(span_valid) + int'(scaled_valid);
+    requests_in_flight += int'(request_valid) + int'(decoded_valid) + int'(match_valid) + int'(span_valid);
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 module est_write
   import pusch_tables_pkg::X1_NC;
   import chan_est_pkg::GROUPS;
+  import chan_est_pkg::count_mod4;
 (
   input  logic               clk,
   input  logic               rst_n,
@@ -68,26 +69,17 @@ module est_write
   logic [1:0]  generation;
   logic [3:0]  dead;
 
-  function automatic logic [1:0] count_minus_one(input logic [13:0] mask);
-    logic [2:0] count;
-    count = '0;
-    for (int i = 0; i < 14; i++) count = count + 3'(mask[i]);
-    return 2'(count - 3'd1);
-  endfunction
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_active  <= 1'b0;
       pending_mask <= '0;
       pending_comb <= 1'b0;
-      last_index   <= '0;
       generation   <= '0;
       dead         <= '0;
     end else if (wr_slot_start) begin
       slot_active  <= 1'b1;
       pending_mask <= wr_dmrs_mask;
       pending_comb <= wr_comb;
-      last_index   <= count_minus_one(wr_dmrs_mask);
       generation   <= generation + 2'd1;
       dead[generation + 2'd1] <= 1'b0;
     end else if (wr_slot_abort) begin
@@ -101,12 +93,22 @@ module est_write
     return !dead[slot];
   endfunction
 
+  // the last DM-RS index follows the mask a cycle later, and the first DM-RS RE of a slot meets
+  // it in the code stage, two cycles after wr_slot_start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) last_index <= '0;
+    else        last_index <= count_mod4(pending_mask) - 2'd1;
+  end
+
   // input register
   logic        in_valid;
+  logic        in_first;
   logic [11:0] in_i;
   logic [11:0] in_q;
   logic [8:0]  in_m;
-  tag_t        in_tag;
+  logic [1:0]  in_generation;
+  logic        in_parity;
+  logic [1:0]  in_dmrs;
   logic [30:0] in_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,12 +117,14 @@ module est_write
   end
 
   always_ff @(posedge clk) begin
-    in_i     <= wr_re[23:12];
-    in_q     <= wr_re[11:0];
-    in_m     <= wr_k[9:1];
-    in_tag   <= '{generation: generation, last_dmrs: wr_dmrs_index == last_index,
-                  parity: wr_parity, dmrs: wr_dmrs_index};
-    in_state <= wr_dmrs_state;
+    in_i          <= wr_re[23:12];
+    in_q          <= wr_re[11:0];
+    in_m          <= wr_k[9:1];
+    in_first      <= wr_k[9:1] == '0;
+    in_generation <= generation;
+    in_parity     <= wr_parity;
+    in_dmrs       <= wr_dmrs_index;
+    in_state      <= wr_dmrs_state;
   end
 
   // gold sequence, two bits per DM-RS RE
@@ -129,8 +133,8 @@ module est_write
   logic [30:0] x1_now;
   logic [30:0] x2_now;
 
-  assign x1_now = (in_m == '0) ? X1_NC : x1;
-  assign x2_now = (in_m == '0) ? in_state : x2;
+  assign x1_now = in_first ? X1_NC : x1;
+  assign x2_now = in_first ? in_state : x2;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -157,7 +161,8 @@ module est_write
     code_i   <= in_i;
     code_q   <= in_q;
     code_m   <= in_m;
-    code_tag <= in_tag;
+    code_tag <= '{generation: in_generation, last_dmrs: in_dmrs == last_index,
+                  parity: in_parity, dmrs: in_dmrs};
   end
 
   // slot information, recorded after the first DM-RS RE of the slot
@@ -170,8 +175,8 @@ module est_write
         slot_comb[p] <= 1'b0;
       end
     end else begin
-      info_we     <= in_valid && in_m == '0 && in_tag.dmrs == 2'd0 && alive(in_tag.generation);
-      info_parity <= in_tag.parity;
+      info_we     <= in_valid && in_first && in_dmrs == 2'd0 && alive(in_generation);
+      info_parity <= in_parity;
       if (info_we) begin
         slot_mask[info_parity] <= pending_mask;
         slot_comb[info_parity] <= pending_comb;
@@ -358,7 +363,8 @@ module est_write
   assign corr_rd_en   = queue_pop;
   assign corr_rd_addr = {queue_tag[head].parity, queue_group[head]};
 
-  // complex multiply-accumulate of E_d(g) conj(E_0(g))
+  // complex multiply-accumulate of E_d(g) conj(E_0(g)); the store output is registered before
+  // it goes to the multipliers, and each product pair is added into the sums in one stage
   logic        read_valid;
   logic        read_first;
   logic        read_last;
@@ -377,6 +383,26 @@ module est_write
     read_last  <= queue_last[head];
   end
 
+  logic        fetch_valid;
+  logic        fetch_first;
+  logic        fetch_last;
+  tag_t        fetch_tag;
+  logic [35:0] fetch_e;
+  logic [35:0] fetch_reference;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) fetch_valid <= 1'b0;
+    else        fetch_valid <= read_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_e         <= read_e;
+    fetch_reference <= corr_rd_data;
+    fetch_first     <= read_first;
+    fetch_last      <= read_last;
+    fetch_tag       <= read_tag;
+  end
+
   logic               operand_valid;
   logic               operand_first;
   logic               operand_last;
@@ -384,17 +410,16 @@ module est_write
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) operand_valid <= 1'b0;
-    else        operand_valid <= read_valid;
+    else        operand_valid <= fetch_valid;
   end
 
   always_ff @(posedge clk) begin
-    operand_first <= read_first;
-    operand_last  <= read_last;
-    operand_tag   <= read_tag;
+    operand_first <= fetch_first;
+    operand_last  <= fetch_last;
+    operand_tag   <= fetch_tag;
   end
 
   logic               product_valid;
-  logic               product_first;
   logic               product_last;
   tag_t               product_tag;
   logic signed [35:0] product_rr;
@@ -403,10 +428,10 @@ module est_write
   logic signed [35:0] product_ri;
 
   // operands and products registered in the DSP
-  mult_reg u_product_rr (.clk, .enable(1'b1), .a(read_e[35:18]), .b(corr_rd_data[35:18]), .p(product_rr));
-  mult_reg u_product_ii (.clk, .enable(1'b1), .a(read_e[17:0]), .b(corr_rd_data[17:0]), .p(product_ii));
-  mult_reg u_product_ir (.clk, .enable(1'b1), .a(read_e[17:0]), .b(corr_rd_data[35:18]), .p(product_ir));
-  mult_reg u_product_ri (.clk, .enable(1'b1), .a(read_e[35:18]), .b(corr_rd_data[17:0]), .p(product_ri));
+  mult_reg u_product_rr (.clk, .enable(1'b1), .a(fetch_e[35:18]), .b(fetch_reference[35:18]), .p(product_rr));
+  mult_reg u_product_ii (.clk, .enable(1'b1), .a(fetch_e[17:0]), .b(fetch_reference[17:0]), .p(product_ii));
+  mult_reg u_product_ir (.clk, .enable(1'b1), .a(fetch_e[17:0]), .b(fetch_reference[35:18]), .p(product_ir));
+  mult_reg u_product_ri (.clk, .enable(1'b1), .a(fetch_e[35:18]), .b(fetch_reference[17:0]), .p(product_ri));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) product_valid <= 1'b0;
@@ -414,52 +439,38 @@ module est_write
   end
 
   always_ff @(posedge clk) begin
-    product_first <= operand_first;
-    product_last  <= operand_last;
-    product_tag   <= operand_tag;
+    product_last <= operand_last;
+    product_tag  <= operand_tag;
   end
 
-  logic               term_valid;
-  logic               term_last;
-  tag_t               term_tag;
   logic signed [35:0] term_re;
   logic signed [35:0] term_im;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) term_valid <= 1'b0;
-    else        term_valid <= product_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    term_re    <= product_rr + product_ii;
-    term_im    <= product_ir - product_ri;
-    term_last  <= product_last;
-    term_tag   <= product_tag;
-  end
-
   logic signed [39:0] sum_re;
   logic signed [39:0] sum_im;
   logic               sum_complete;
   tag_t               sum_tag;
 
+  assign term_re = product_rr + product_ii;
+  assign term_im = product_ir - product_ri;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) sum_complete <= 1'b0;
-    else        sum_complete <= term_valid && term_last && alive(term_tag.generation);
+    else        sum_complete <= product_valid && product_last && alive(product_tag.generation);
   end
 
-  // The sums are cleared while the first term of a symbol is still a product, which uses the
+  // The sums are cleared while the first term of a symbol is still an operand, which uses the
   // flip-flops' synchronous reset instead of a multiplexer. Terms come at most every second
   // cycle (the queue drains on odd cycles), so no term is added in the cycle of the clear, and
   // the angle unit has taken the previous sums in that cycle.
   always_ff @(posedge clk) begin
-    if (product_valid && product_first) begin
+    if (operand_valid && operand_first) begin
       sum_re <= '0;
       sum_im <= '0;
-    end else if (term_valid) begin
+    end else if (product_valid) begin
       sum_re <= sum_re + 40'(term_re);
       sum_im <= sum_im + 40'(term_im);
     end
-    if (term_valid) sum_tag <= term_tag;
+    if (product_valid) sum_tag <= product_tag;
   end
 
   // phase of each DM-RS symbol against the first
@@ -512,7 +523,7 @@ module est_write
     assert (!(queue_push && queue_write - queue_read == 3'(QUEUE_DEPTH)))
       else $error("correlation queue overflow");
     assert (!(sum_complete && angle_busy)) else $error("DM-RS phase requested while the angle unit is busy");
-    assert (!(product_valid && product_first && term_valid))
+    assert (!(operand_valid && operand_first && product_valid))
       else $error("correlation term added in the cycle its sums are cleared");
     assert (!(tail && group_valid)) else $error("group sum collides with the last smoothed estimate");
   end

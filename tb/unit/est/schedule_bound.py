@@ -2,9 +2,9 @@
 
 Checks, for request patterns that keep to the estimate port's request rules, that every group
 result is in its entry of the four-entry result buffer when the request reads it and has not
-been overwritten by a later group. The stage timing follows est_read: a request in cycle t is
-decoded in t + 2, its groups can issue from t + 3 on even cycles only, a group issued in cycle i
-is readable from i + 7 and the request reads the buffer in t + H_LATENCY - 3.
+been overwritten by a later group. The stage timing follows est_read: a request in cycle t
+reaches the group queue in t + 3, its groups can issue from t + 4 on even cycles only, a group
+issued in cycle i is readable from i + 7 and the request reads the buffer in t + H_LATENCY - 2.
 """
 import argparse
 import itertools
@@ -39,7 +39,7 @@ def schedule(requests, comb, parity):
             continue
         k, nearest = times[t]
         low, high = taps(k, nearest, comb)
-        ready = t + 3
+        ready = t + 4
         if nearest:
             queue.append((sequence, ready))
             needs.append((t, [sequence]))
@@ -75,9 +75,9 @@ def check(requests, comb, parity, latency):
     for t, groups in needs:
         for g in groups:
             earlier = g - ENTRIES
-            if earlier >= 0 and (earlier not in issued or issued[earlier] > t + 2):
+            if earlier >= 0 and (earlier not in issued or issued[earlier] > t + 3):
                 return f"group queue full when the request in cycle {t} pushes group {g}"
-        read = t + latency - 3
+        read = t + latency - 2
         for g in groups:
             if g not in issued or issued[g] + 7 > read:
                 return f"group {g} of the request in cycle {t} is not ready"
