@@ -21,11 +21,10 @@ module descriptor_intake #(
   // buffer states, from the slot control
   input  logic [4:0]  buffer_free,
   input  logic [4:0]  buffer_ready,
-  output logic        alloc,
-  output logic [2:0]  alloc_buffer,
+  output logic [4:0]  alloc_pick,
   output logic        finish,
   output logic        finish_accept,
-  output logic [2:0]  finish_buffer,
+  output logic [4:0]  finish_pick,
   output logic        finish_replace,
   output logic [2:0]  finish_replaced,
   input  logic        finish_lost,
@@ -80,6 +79,7 @@ module descriptor_intake #(
   logic        runs_done;
   logic [9:1]  fail_pending;
   logic [2:0]  buffer;
+  logic [4:0]  buffer_pick;
   logic        has_buffer;
   logic        replacing;
   logic [2:0]  replaced;
@@ -120,14 +120,18 @@ module descriptor_intake #(
   end
 
   // words wait a cycle in an input register, with the slot of a first word already compared with
-  // every buffer. A word that ends a descriptor holds the next one back until it is handled.
+  // every ready buffer and the fields of a W1 or run word decoded. A word that ends a descriptor
+  // holds the next one back until it is handled.
   wire take = desc_valid && desc_ready;
 
   logic        word_valid;
   logic [31:0] word;
   logic        word_first;
   logic        word_last;
-  logic [4:0]  word_match;
+  logic [4:0]  word_target;
+  logic [13:0] word_pusch;
+  logic [5:0]  word_type;
+  logic        word_listed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) word_valid <= 1'b0;
@@ -139,13 +143,17 @@ module descriptor_intake #(
       word       <= desc_word;
       word_first <= desc_first;
       word_last  <= desc_last;
-      for (int b = 0; b < BUFFERS; b++) word_match[b] <= (buffer_slot[b] == desc_word[15:0]);
+      for (int b = 0; b < BUFFERS; b++) word_target[b] <= buffer_ready[b] && buffer_slot[b] == desc_word[15:0];
+      word_type   <= 6'(7'd1 << ((desc_word[31:30] == 2'd2) ? 3'd2 + 3'(desc_word[29:28])
+                                                              : 3'(desc_word[31:30])));
+      word_listed <= desc_word[31:30] != 2'd3 && desc_word[27:24] < 4'd14;
+      for (int s = 0; s < 14; s++)
+        word_pusch[s] <= 5'(s) >= 5'(desc_word[31:28]) && 5'(s) < 5'(desc_word[31:28]) + 5'(desc_word[27:24]);
     end
   end
 
   // the buffer to be replaced is kept from the slot writer from the cycle before the verdict
   // to the hand-over, so the slot control can see the hand-over coming
-  assign replace_guard = replacing && ((state == PRESENCE && presence_symbol == 4'd13) || state == VERDICT);
   assign finish_replaced = replaced;
 
   // a new descriptor cut into an open one closes the open one first
@@ -176,40 +184,43 @@ module descriptor_intake #(
   // descriptor it would have replaced untouched. Four buffers hold accepted descriptors at most, and
   // the fifth is the spare that a replacement fills.
   // the buffer states are taken a cycle old. A buffer freed in that cycle is only chosen later,
-  // and a replacement target claimed in that cycle is caught at the hand-over.
-  logic [4:0] free_seen;
-  logic [4:0] ready_seen;
+  // and a replacement target claimed in that cycle is caught at the hand-over. A free buffer
+  // stays free until this intake allocates it, so its slot number may be written before the
+  // verdict on room.
   logic       room_seen;
+  logic       free_found;
+  logic [2:0] free_buffer;
+  logic [4:0] free_pick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_seen  <= '0;
-      ready_seen <= '0;
-      room_seen  <= 1'b0;
+      room_seen   <= 1'b0;
+      free_found  <= 1'b0;
+      free_buffer <= '0;
+      free_pick   <= '0;
     end else begin
-      free_seen  <= buffer_free;
-      ready_seen <= buffer_ready;
-      room_seen  <= 3'(buffer_free[0]) + 3'(buffer_free[1]) + 3'(buffer_free[2]) + 3'(buffer_free[3])
-                    + 3'(buffer_free[4]) >= 3'd2;
+      room_seen   <= 3'(buffer_free[0]) + 3'(buffer_free[1]) + 3'(buffer_free[2]) + 3'(buffer_free[3])
+                     + 3'(buffer_free[4]) >= 3'd2;
+      free_found  <= |buffer_free;
+      free_buffer <= '0;
+      free_pick   <= '0;
+      for (int b = BUFFERS - 1; b >= 0; b--) begin
+        if (buffer_free[b]) begin
+          free_buffer <= 3'(b);
+          free_pick   <= 5'(1) << b;
+        end
+      end
     end
   end
 
-  logic       free_found;
-  logic [2:0] free_buffer;
   logic       target_found;
   logic [2:0] target_buffer;
 
   always_comb begin
-    free_found = 1'b0;
-    free_buffer = 3'd0;
     target_found = 1'b0;
     target_buffer = 3'd0;
     for (int b = BUFFERS - 1; b >= 0; b--) begin
-      if (free_seen[b]) begin
-        free_found = 1'b1;
-        free_buffer = 3'(b);
-      end
-      if (ready_seen[b] && word_match[b]) begin
+      if (word_target[b]) begin
         target_found = 1'b1;
         target_buffer = 3'(b);
       end
@@ -218,8 +229,9 @@ module descriptor_intake #(
 
   wire choice_valid = free_found && (target_found || room_seen);
 
-  // checks of W1, made a cycle after the word from the masks it left
-  logic [13:0] w1_pusch;
+  // checks of W1, made a cycle after the word from the masks it left. The PUSCH symbols of a W1
+  // are decoded as the word is taken.
+  wire  [13:0] w1_pusch = word_pusch;
   logic [2:0]  dmrs_count;
   logic        w1_checking;
   logic        w1_no_symbols;
@@ -228,7 +240,6 @@ module descriptor_intake #(
   wire [4:0] w1_end = 5'(w1_first) + 5'(w1_length);
 
   always_comb begin
-    for (int s = 0; s < 14; s++) w1_pusch[s] = (5'(s) >= 5'(w1_first)) && (5'(s) < w1_end);
     dmrs_count = '0;
     for (int s = 0; s < 14; s++) dmrs_count += 3'(dmrs_mask[s]);
   end
@@ -248,19 +259,39 @@ module descriptor_intake #(
   wire run_bad = (run_class == 2'd3) || !run_symbol_ok || (run_spacing == 10'd0) || (run_spacing > 10'd767)
                  || (run_number == 10'd0) || (run_number > 10'd768) || (10'(run_offset) >= run_spacing);
 
-  // runs seen per symbol and kind, a LUT RAM row per symbol that counts only once written in this
-  // descriptor. The presence cycles read the rows in symbol order.
+  // Runs seen per symbol and kind, a LUT RAM row per symbol that counts only once written in this
+  // descriptor. The runs and the presence cycles read their own copy of the rows. Whether the row
+  // of a word was written is looked up as the word is taken, and the presence cycles shift the
+  // flags out in symbol order.
   logic [5:0] occupied [16];
-  wire  [3:0] occupied_symbol = (state == PRESENCE) ? presence_symbol : run_symbol;
-  wire  [5:0] occupied_read   = occupied_valid[occupied_symbol] ? occupied[occupied_symbol] : 6'd0;
-  wire        run_listed      = run_class != 2'd3 && run_symbol < 4'd14;
+  logic [5:0] occupied_copy [16];
+  logic       run_written;
+
+  wire        run_listed    = word_listed;
+  wire        occupied_set  = state == RECEIVE && word_valid && at_runs && !runs_done && run_listed;
+  wire        occupied_clear = state == IDLE && word_valid && word_first;
+  wire [5:0]  occupied_read = run_written ? occupied[run_symbol] : 6'd0;
+  wire [5:0]  occupied_next = occupied_read | word_type;
+  wire [5:0]  presence_read = occupied_valid[0] ? occupied_copy[presence_symbol] : 6'd0;
 
   always_ff @(posedge clk) begin
-    if (state == RECEIVE && word_valid && at_runs && !runs_done && run_listed)
-      occupied[run_symbol] <= occupied_read | 6'(7'd1 << run_type);
+    if (occupied_set) begin
+      occupied[run_symbol]      <= occupied_next;
+      occupied_copy[run_symbol] <= occupied_next;
+    end
   end
 
-  wire run_duplicate = run_listed && occupied_read[run_type];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_written      <= 1'b0;
+    end else begin
+      if (take)
+        run_written <= !occupied_clear && (occupied_valid[desc_word[27:24]]
+                                           || occupied_set && run_symbol == desc_word[27:24]);
+    end
+  end
+
+  wire run_duplicate = run_listed && (occupied_read & word_type) != 6'd0;
 
   // soft-bit limits of 1,024 and 2,048 as RE counts for Qm = 2, 4, 6 or 8. The total keeps its
   // top bit once set, since a count that reaches it is above every limit. The other sums are
@@ -291,6 +322,8 @@ module descriptor_intake #(
   logic        part2_kept;
   logic        part2_load;
   logic        part2_check;
+  logic        part2_compare;
+  logic        part2_above;
   logic [10:0] part2_value;
   logic [11:0] part2_room;
 
@@ -311,6 +344,7 @@ module descriptor_intake #(
       part2_written <= '0;
       part2_load    <= 1'b0;
       part2_check   <= 1'b0;
+      part2_compare <= 1'b0;
       part2_over    <= 1'b0;
     end else begin
       part2_add   <= part2_run;
@@ -319,39 +353,67 @@ module descriptor_intake #(
       if (state == IDLE) part2_written <= '0;
       else if (part2_add) part2_written[part2_size] <= 1'b1;
       part2_load  <= state == PRESENCE && presence_symbol < 4'd4;
-      part2_check <= part2_load;
+      part2_check   <= part2_load;
+      part2_compare <= part2_check;
       if (state == IDLE) part2_over <= 1'b0;
-      else if (part2_check && $signed({1'b0, part2_value}) > $signed(part2_room)) part2_over <= 1'b1;
+      else if (part2_compare && part2_above) part2_over <= 1'b1;
     end
   end
+
+  // the room less the value is negative exactly when the value is above the room
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [12:0] part2_margin = {part2_room[11], part2_room} - {2'b00, part2_value};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     part2_number <= run_number;
     part2_value  <= part2_read;
     part2_room   <= 12'(control_limit) - 12'(control_sum);
+    part2_above  <= part2_margin[12];
   end
 
-  wire [15:0] slot_ahead = slot_value - current_slot;
-  wire slot_out_of_window = timer_running && (slot_ahead == 16'd0 || slot_ahead > 16'd8);
+  // 1 to 8 slots ahead is a difference less one below 8. The borrow of the low bit takes the one
+  // off in the same carry chain.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [16:0] slot_ahead_less_one = {slot_value, 1'b0} - {current_slot, 1'b1};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire slot_out_of_window = timer_running && slot_ahead_less_one[16:1] > 16'd7;
 
   // verdict, the lowest failing check in the order of the specification, from the checks of
-  // the last presence cycle
-  logic [9:1] final_fail;
+  // the last presence cycle. The checks before the slot window are encoded as they are
+  // registered, and the total is settled well before then, so its test may lag a cycle.
+  logic [8:1] final_fail;
+  logic       final_any;
+  logic [3:0] final_first;
+  logic       window_fail;
   logic [3:0] verdict;
   logic [3:0] finish_reason;
   logic       answer_due;
+  logic       total_over;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [12:0] total_margin = {2'b00, total_limit} - {1'b0, total_sum};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    final_fail = fail[8:1];
+    final_fail[TOO_MANY_SOFT_BITS] = fail[TOO_MANY_SOFT_BITS] || part2_over || total_over;
+  end
 
   always_ff @(posedge clk) begin
-    final_fail <= fail;
-    final_fail[TOO_MANY_SOFT_BITS] <= fail[TOO_MANY_SOFT_BITS] || part2_over || total_sum > 12'(total_limit);
-    final_fail[SLOT_OUT_OF_WINDOW] <= slot_out_of_window;
+    total_over  <= total_margin[12];
+    final_any   <= |final_fail;
+    final_first <= '0;
+    for (int r = 8; r >= 1; r--) if (final_fail[r]) final_first <= 4'(r);
+    window_fail <= slot_out_of_window;
   end
 
   always_comb begin
-    verdict = 4'd0;
-    for (int r = 9; r >= 1; r--) if (final_fail[r]) verdict = 4'(r);
-    if (length_bad) verdict = BAD_LENGTH;
-    else if (verdict == 4'd0 && !has_buffer) verdict = NO_BUFFER;
+    if (length_bad)       verdict = BAD_LENGTH;
+    else if (final_any)   verdict = final_first;
+    else if (window_fail) verdict = SLOT_OUT_OF_WINDOW;
+    else if (!has_buffer) verdict = NO_BUFFER;
+    else                  verdict = 4'd0;
   end
 
   // Decoded fields in LUT RAM, one word per buffer, written when W1, W2 and the verdict are
@@ -365,7 +427,7 @@ module descriptor_intake #(
   wire receiving = state == RECEIVE && word_valid && has_buffer;
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && word_valid && word_first && choice_valid) slot_copy[free_buffer] <= w0_slot;
+    if (state == IDLE && word_valid && word_first) slot_copy[free_buffer] <= w0_slot;
     if (receiving && at_w1) begin
       w1_fields[buffer] <= {w1_first, w1_length, w1_dmrs, word[9], word[8], word[7:6]};
       w1_marker[buffer] <= {word[9], w1_dmrs};
@@ -381,10 +443,12 @@ module descriptor_intake #(
   assign retire_slot = slot_copy[retire_buffer];
   assign {marker_comb, marker_dmrs_mask} = w1_marker[marker_buffer];
 
-  // presence_symbol stays below 14 while it indexes the masks
-  wire presence_pusch = pusch_mask[presence_symbol];
-  wire presence_dmrs  = dmrs_mask[presence_symbol];
-  wire presence_ptrs  = ptrs_mask[presence_symbol];
+  // the masks and the row flags shift out in symbol order in the presence cycles, after their
+  // last use by the checks. The PT-RS mask is cleared with the others at a first word, which
+  // only changes the rows of a descriptor cut before W2, and that one is rejected.
+  wire presence_pusch = pusch_mask[0];
+  wire presence_dmrs  = dmrs_mask[0];
+  wire presence_ptrs  = ptrs_mask[0];
 
   // word handling
   always_ff @(posedge clk or negedge rst_n) begin
@@ -423,14 +487,15 @@ module descriptor_intake #(
       slot_value      <= '0;
       presence_symbol <= '0;
       occupied_valid  <= '0;
-      alloc           <= 1'b0;
-      alloc_buffer    <= '0;
+      alloc_pick      <= '0;
+      buffer_pick     <= '0;
       finish          <= 1'b0;
       finish_accept   <= 1'b0;
-      finish_buffer   <= '0;
+      finish_pick     <= '0;
       finish_replace  <= 1'b0;
       finish_reason   <= '0;
       answer_due      <= 1'b0;
+      replace_guard   <= 1'b0;
       desc_accept     <= 1'b0;
       desc_reject     <= 1'b0;
       desc_reason     <= '0;
@@ -439,7 +504,8 @@ module descriptor_intake #(
       table_wr_data   <= '0;
       for (int b = 0; b < BUFFERS; b++) buffer_slot[b] <= '0;
     end else begin
-      alloc       <= 1'b0;
+      alloc_pick  <= '0;
+      finish_pick <= '0;
       finish      <= 1'b0;
       desc_accept <= 1'b0;
       desc_reject <= 1'b0;
@@ -453,6 +519,9 @@ module descriptor_intake #(
         fail_pending[BAD_SYMBOLS] <= w1_bad_symbols;
         fail_pending[BAD_DMRS]    <= w1_bad_dmrs;
       end
+
+      // the guard covers the last presence cycle and the verdict
+      replace_guard <= replacing && state == PRESENCE && presence_symbol >= 4'd12;
 
       // the answer follows the buffer hand-over, which a slot start can still pre-empt
       answer_due <= 1'b0;
@@ -479,6 +548,7 @@ module descriptor_intake #(
             run_count   <= '0;
             pusch_mask  <= '0;
             dmrs_mask   <= '0;
+            ptrs_mask   <= '0;
             control_sum <= '0;
             total_sum   <= '0;
             ack_sum     <= '0;
@@ -488,14 +558,14 @@ module descriptor_intake #(
             dmrs_before <= '0;
             has_buffer  <= choice_valid;
             buffer      <= free_buffer;
+            buffer_pick <= free_pick;
             replacing   <= choice_valid && target_found;
             replaced    <= target_buffer;
             if (choice_valid) begin
-              alloc        <= 1'b1;
-              alloc_buffer <= free_buffer;
+              alloc_pick   <= free_pick;
             end
             for (int b = 0; b < BUFFERS; b++)
-              if (choice_valid && free_buffer == 3'(b)) buffer_slot[b] <= w0_slot;
+              if (free_pick[b]) buffer_slot[b] <= w0_slot;
           end
         end
 
@@ -577,8 +647,12 @@ module descriptor_intake #(
           table_wr_addr   <= {buffer, presence_symbol, 3'd7};
           table_wr_data   <= {10'd0, ptrs_spacing, ptrs_offset, data_on_dmrs, comb, dmrs_before[1:0],
                               presence_ptrs && (ptrs_spacing == 2'd1 || ptrs_spacing == 2'd2), presence_dmrs,
-                              presence_pusch, occupied_read};
+                              presence_pusch, presence_read};
           presence_symbol <= presence_symbol + 4'd1;
+          pusch_mask      <= pusch_mask >> 1;
+          dmrs_mask       <= dmrs_mask >> 1;
+          ptrs_mask       <= ptrs_mask >> 1;
+          occupied_valid  <= occupied_valid >> 1;
           dmrs_before     <= dmrs_before + 3'(presence_dmrs);
           if (presence_symbol == 4'd13) state <= VERDICT;
         end
@@ -591,7 +665,7 @@ module descriptor_intake #(
           finish          <= has_buffer;
           finish_accept   <= (verdict == 4'd0);
           finish_reason   <= verdict;
-          finish_buffer   <= buffer;
+          finish_pick     <= has_buffer ? buffer_pick : 5'd0;
           finish_replace  <= replacing;
         end
 
@@ -599,5 +673,45 @@ module descriptor_intake #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // lookups made as a word is taken against the same lookups in the word's own cycle
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checking <= 1'b0;
+    else checking <= 1'b1;
+  end
+
+  // the masks and row flags as the presence cycles began
+  logic [13:0] pusch_held;
+  logic [13:0] dmrs_held;
+  logic [13:0] ptrs_held;
+  logic [13:0] written_held;
+
+  always_ff @(posedge clk) begin
+    if (state == PRESENCE && presence_symbol == 4'd0) begin
+      pusch_held   <= pusch_mask;
+      dmrs_held    <= dmrs_mask;
+      ptrs_held    <= ptrs_mask;
+      written_held <= occupied_valid[13:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (!word_valid || run_written == occupied_valid[run_symbol])
+        else $error("run row flag of symbol %0d taken ahead differs", run_symbol);
+      assert (state != PRESENCE || presence_symbol == 4'd0
+              || {presence_pusch, presence_dmrs, presence_ptrs, occupied_valid[0]}
+                 == {pusch_held[presence_symbol], dmrs_held[presence_symbol], ptrs_held[presence_symbol],
+                     written_held[presence_symbol]})
+        else $error("mask bits of presence symbol %0d differ", presence_symbol);
+      assert (replace_guard
+              == (replacing && ((state == PRESENCE && presence_symbol == 4'd13) || state == VERDICT)))
+        else $error("replace guard taken ahead differs");
+    end
+  end
+`endif
 
 endmodule

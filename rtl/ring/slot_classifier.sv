@@ -176,7 +176,8 @@ module slot_classifier (
   // moves the moment a descriptor is seen by a cycle, because the slot control checks the buffer
   // state again when the marker reaches it.
   logic [4:0] active;
-  logic [4:0] match;
+  logic [4:0] match_low;
+  logic [4:0] match_high;
   logic       lookup_hit;
   logic [2:0] lookup_buffer;
 
@@ -186,14 +187,17 @@ module slot_classifier (
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 5; b++) match[b] <= (buffer_slot[b] == port_slot);
+    for (int b = 0; b < 5; b++) begin
+      match_low[b]  <= buffer_slot[b][7:0] == port_slot[7:0];
+      match_high[b] <= buffer_slot[b][15:8] == port_slot[15:8];
+    end
   end
 
   always_comb begin
     lookup_hit = 1'b0;
     lookup_buffer = 3'd0;
     for (int b = 4; b >= 0; b--) begin
-      if (active[b] && match[b]) begin
+      if (active[b] && match_low[b] && match_high[b]) begin
         lookup_hit = 1'b1;
         lookup_buffer = 3'(b);
       end
@@ -260,14 +264,16 @@ module slot_classifier (
     else delay_pointer <= delay_pointer + 4'd1;
   end
 
-  // stage 3, symbol row, subcarrier position, DM-RS and PT-RS
+  // stage 3, symbol row, subcarrier position, DM-RS and PT-RS. The PT-RS subcarriers are counted
+  // down from the offset, one spacing less one between them.
   logic       active_pusch;
   logic       active_dmrs;
   logic       active_ptrs;
   logic       active_comb;
-  logic [5:0] active_step;
+  logic [5:0] ptrs_gap;
   logic [9:0] subcarrier;
-  logic [9:0] ptrs_next;
+  logic [5:0] ptrs_wait;
+  logic       ptrs_here;
   logic [5:0] presence;
   logic [1:0] row_dmrs_index;
   logic       row_data_on_dmrs;
@@ -278,9 +284,10 @@ module slot_classifier (
       active_dmrs      <= 1'b0;
       active_ptrs      <= 1'b0;
       active_comb      <= 1'b0;
-      active_step      <= '0;
+      ptrs_gap         <= '0;
       subcarrier       <= '0;
-      ptrs_next        <= '0;
+      ptrs_wait        <= '0;
+      ptrs_here        <= 1'b0;
       presence         <= '0;
       row_dmrs_index   <= '0;
       row_data_on_dmrs <= 1'b0;
@@ -292,12 +299,14 @@ module slot_classifier (
       row_dmrs_index   <= table_rd_data[10:9];
       active_comb      <= table_rd_data[11];
       row_data_on_dmrs <= table_rd_data[12];
-      ptrs_next        <= 10'(table_rd_data[18:13]);
-      active_step      <= (table_rd_data[20:19] == 2'd1) ? 6'd24 : 6'd48;
+      ptrs_wait        <= table_rd_data[18:13];
+      ptrs_here        <= table_rd_data[18:13] == 6'd0;
+      ptrs_gap         <= (table_rd_data[20:19] == 2'd1) ? 6'd23 : 6'd47;
       subcarrier       <= '0;
     end else if (stage[3].re) begin
       subcarrier <= subcarrier + 10'd1;
-      if (subcarrier == ptrs_next) ptrs_next <= ptrs_next + 10'(active_step);
+      ptrs_wait  <= ptrs_here ? ptrs_gap : ptrs_wait - 6'd1;
+      ptrs_here  <= !ptrs_here && ptrs_wait == 6'd1;
     end
   end
 
@@ -334,8 +343,8 @@ module slot_classifier (
       next[4].pusch       = active_pusch;
       next[4].dmrs_symbol = active_dmrs;
       next[4].dmrs_re     = active_dmrs && (subcarrier[0] == active_comb);
-      next[4].ptrs        = active_ptrs && (subcarrier == ptrs_next);
-      next[4].eligible    = active_pusch && !active_dmrs && !(active_ptrs && subcarrier == ptrs_next);
+      next[4].ptrs        = active_ptrs && ptrs_here;
+      next[4].eligible    = active_pusch && !active_dmrs && !(active_ptrs && ptrs_here);
     end
   end
 
@@ -345,6 +354,9 @@ module slot_classifier (
   logic [9:0]  run_wait  [6];
   logic [9:0]  run_step  [6];
   logic [9:0]  run_left  [6];
+  logic [5:0]  run_due;
+  logic [5:0]  run_step_one;
+  logic [5:0]  run_done;
   logic [5:0]  run_hit;
   logic [5:0]  run_domain;
 
@@ -356,24 +368,34 @@ module slot_classifier (
       if (r == 0)      run_domain[r] = stage[K].re && stage[K].eligible;
       else if (r == 1) run_domain[r] = stage[K].re && stage[K].eligible && !stage[K].harq;
       else             run_domain[r] = stage[K].re && stage[K].eligible && !stage[K].harq && !stage[K].csi1;
-      run_hit[r] = run_domain[r] && (run_wait[r] == 10'd1) && (run_left[r] != 10'd0);
+      run_hit[r] = run_domain[r] && run_due[r] && !run_done[r];
     end
 
+    // run_due, run_step_one and run_done stand for a wait of 1, a step of 1 and no RE left
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        run_wait[r] <= '0;
-        run_step[r] <= '0;
-        run_left[r] <= '0;
+        run_wait[r]     <= '0;
+        run_step[r]     <= '0;
+        run_left[r]     <= '0;
+        run_due[r]      <= 1'b0;
+        run_step_one[r] <= 1'b0;
+        run_done[r]     <= 1'b1;
       end else if (stage[K].first) begin
-        run_wait[r] <= 10'(table_rd_data[3:0]) + 10'd1;
-        run_step[r] <= table_rd_data[23:14];
-        run_left[r] <= presence[r] ? table_rd_data[13:4] : 10'd0;
+        run_wait[r]     <= 10'(table_rd_data[3:0]) + 10'd1;
+        run_step[r]     <= table_rd_data[23:14];
+        run_left[r]     <= presence[r] ? table_rd_data[13:4] : 10'd0;
+        run_due[r]      <= table_rd_data[3:0] == 4'd0;
+        run_step_one[r] <= table_rd_data[23:14] == 10'd1;
+        run_done[r]     <= !presence[r] || table_rd_data[13:4] == 10'd0;
       end else if (run_domain[r]) begin
         if (run_hit[r]) begin
           run_wait[r] <= run_step[r];
           run_left[r] <= run_left[r] - 10'd1;
+          run_due[r]  <= run_step_one[r];
+          run_done[r] <= run_left[r] == 10'd1;
         end else begin
           run_wait[r] <= run_wait[r] - 10'd1;
+          run_due[r]  <= run_wait[r] == 10'd2;
         end
       end
     end
@@ -386,7 +408,7 @@ module slot_classifier (
         next[K + 1].candidate = stage[K].candidate || run_hit[r];
         next[K + 1].sizes[SIZE] = run_hit[r];
       end
-      if (stage[K].end_mark && run_left[r] != 10'd0) next[K + 1].incomplete = 1'b1;
+      if (stage[K].end_mark && !run_done[r]) next[K + 1].incomplete = 1'b1;
     end
   end
 
@@ -428,6 +450,39 @@ module slot_classifier (
       out_candidate <= final_class == 3'd6;
     end
   end
+
+`ifndef SYNTHESIS
+  // run and PT-RS flags against the counters they stand for
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checking <= 1'b0;
+    else checking <= 1'b1;
+  end
+
+  // PT-RS position as a subcarrier number
+  logic [9:0] ptrs_reference;
+
+  always_ff @(posedge clk) begin
+    if (stage[3].first) ptrs_reference <= 10'(table_rd_data[18:13]);
+    else if (stage[3].re && subcarrier == ptrs_reference)
+      ptrs_reference <= ptrs_reference + 10'(ptrs_gap) + 10'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && stage[3].re)
+      assert (ptrs_here == (subcarrier == ptrs_reference))
+        else $error("PT-RS count differs at subcarrier %0d", subcarrier);
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking)
+      for (int r = 0; r < 6; r++)
+        assert (run_due[r] == (run_wait[r] == 10'd1) && run_done[r] == (run_left[r] == 10'd0)
+                && run_step_one[r] == (run_step[r] == 10'd1))
+          else $error("run %0d flags differ from its counters", r);
+  end
+`endif
 
   assign out_re         = stage[LAST].re;
   assign out_first      = stage[LAST].first;

@@ -33,11 +33,10 @@ module slot_control (
   input  logic         peek_link,
 
   // descriptor intake
-  input  logic         alloc,
-  input  logic [2:0]   alloc_buffer,
+  input  logic [4:0]   alloc_pick,
   input  logic         finish,
   input  logic         finish_accept,
-  input  logic [2:0]   finish_buffer,
+  input  logic [4:0]   finish_pick,
   input  logic         finish_replace,
   input  logic [2:0]   finish_replaced,
   output logic         finish_lost,
@@ -92,12 +91,6 @@ module slot_control (
   output logic [31:0]  last_drop
 );
 
-  localparam logic [2:0] FREE    = 3'd0;
-  localparam logic [2:0] FILLING = 3'd1;
-  localparam logic [2:0] READY   = 3'd2;
-  localparam logic [2:0] WRITING = 3'd3;
-  localparam logic [2:0] QUEUED  = 3'd4;
-
   localparam logic [3:0] NO_DESCRIPTOR = 4'd1;
   localparam logic [3:0] MALFORMED     = 4'd2;
   localparam logic [3:0] FRAME_LOST    = 4'd3;
@@ -105,13 +98,6 @@ module slot_control (
   localparam logic [3:0] OVERRUN       = 4'd5;
 
   localparam int BUFFERS = 5;
-
-  // a 16-bit difference from 1 to 32,767
-  function automatic logic later(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] difference;
-    difference = a - b;
-    return (difference != 16'd0) && !difference[15];
-  endfunction
 
   function automatic logic [3:0] ring_position(input logic [2:0] slot, input logic [3:0] symbol);
     return symbol - {slot, 1'b0};
@@ -128,22 +114,31 @@ module slot_control (
   logic        half;
   logic        boundary_due;
   logic [15:0] queued_through;
+  logic [15:0] queued_following;
   logic        held_base;
   logic        nd_base;
   logic        claim_set;
   logic        trial_set;
   logic [15:0] held_slot;
+  logic [15:0] held_following;
   logic [2:0]  held_buffer;
   logic [3:0]  expected_symbol;
   logic        take_base;
   logic        take_set;
   logic [3:0]  frame_symbol;
+  logic        frame_last;
   logic [9:0]  k;
   logic        k_open;
   logic [9:0]  count_n;
   logic [9:0]  count_m;
+  logic        written_payload;
+  logic        written_candidate;
   logic        outage;
-  logic [2:0]  state [BUFFERS];
+  logic [BUFFERS-1:0] free_state;
+  logic [BUFFERS-1:0] filling_state;
+  logic [BUFFERS-1:0] ready_state;
+  logic [BUFFERS-1:0] writing_state;
+  logic [BUFFERS-1:0] queued_state;
   logic        missing_pending;
   logic [15:0] missing_slot;
   logic        position_unread;
@@ -176,9 +171,21 @@ module slot_control (
   logic        end_kill;
   logic        end_fail;
 
+  // causes of a held slot's drop, encoded into its reason a cycle later
+  typedef struct packed {
+    logic link;
+    logic grace;
+    logic overrun;
+    logic bad;
+    logic malformed;
+    logic nodesc;
+    logic first;
+    logic outage;
+  } causes_t;
+
   // events of the word, taken one cycle later for the queue and queued_through
   logic        event_held_push;
-  logic [3:0]  event_held_reason;
+  causes_t     event_held_causes;
   logic [15:0] event_held_slot;
   logic [2:0]  event_held_buffer;
   logic        event_start;
@@ -191,7 +198,8 @@ module slot_control (
   logic        event_queue;
   logic        event_free;
   logic        event_claim;
-  logic [2:0]  event_buffer;
+  logic [4:0]  event_held_hit;
+  logic [4:0]  event_buffer_hit;
 
   // queue entries, a slot followed by a range of dropped slots up to slot + span
   typedef struct packed {
@@ -200,6 +208,7 @@ module slot_control (
     logic [2:0]  buffer;
     logic [15:0] span;
     logic        single;
+    logic        good;
     logic        span_one;
     logic        range_link_lost;
   } entry_t;
@@ -231,6 +240,9 @@ module slot_control (
   logic [3:0]  store_reason;
   logic [2:0]  store_buffer;
   logic        store_link_lost;
+  logic        store_single;
+  logic        store_good;
+  logic        store_span_one;
 
   wire running       = running_base || run_set;
   wire provisional   = provisional_base || run_set;
@@ -239,12 +251,11 @@ module slot_control (
   wire take          = take_base || take_set;
 
   assign queue_full = (write_pointer[3:0] == read_pointer[3:0]) && (write_pointer[4] != read_pointer[4]);
-  assign head_good  = head_valid && !in_range && head.reason == 4'd0;
+  assign head_good  = head_valid && !in_range && head.good;
   assign pop_now    = slot_pop && slot_valid;
 
   // word events, evaluated side by side
   wire lost_reason_link = outage;
-  wire [3:0] lost_reason = outage ? LINK_LOST : FRAME_LOST;
 
   // a boundary waits for a word with no marker near it, and for the word after a first marker
   wire link_drop    = !w_link && held;
@@ -280,9 +291,9 @@ module slot_control (
       end_good      <= ahead_good;
       end_nodesc    <= ahead_good && no_descriptor;
       end_malformed <= ahead_good && !no_descriptor && peek_incomplete;
-      end_complete  <= ahead_used && frame_symbol == 4'd13;
-      end_continue  <= ahead_used && frame_symbol != 4'd13;
-      end_kill      <= ahead_take && !(ahead_used && frame_symbol != 4'd13);
+      end_complete  <= ahead_used && frame_last;
+      end_continue  <= ahead_used && !frame_last;
+      end_kill      <= ahead_take && !(ahead_used && !frame_last);
       end_fail      <= ahead_take && !(!peek_abort && peek_good);
     end
   end
@@ -299,18 +310,20 @@ module slot_control (
   wire revert   = provisional && (end_fail || (!end_good && (link_drop || overrun || first_drop)));
   wire held_push = (drop_any && !revert) || end_complete || end_nodesc;
 
-  logic [3:0] held_reason;
+  wire causes_t held_causes = '{link: link_drop || end_abort, grace: grace_drop, overrun: overrun,
+                                bad: end_bad, malformed: end_malformed, nodesc: end_nodesc,
+                                first: first_drop, outage: outage};
 
-  always_comb begin
-    if (link_drop || end_abort)  held_reason = LINK_LOST;
-    else if (grace_drop)         held_reason = lost_reason;
-    else if (overrun)            held_reason = OVERRUN;
-    else if (end_bad)            held_reason = FRAME_LOST;
-    else if (end_malformed)      held_reason = MALFORMED;
-    else if (end_nodesc)         held_reason = NO_DESCRIPTOR;
-    else if (first_drop)         held_reason = lost_reason;
-    else                         held_reason = 4'd0;
-  end
+  function automatic logic [3:0] reason_of(input causes_t causes);
+    if (causes.link)           return LINK_LOST;
+    else if (causes.grace)     return causes.outage ? LINK_LOST : FRAME_LOST;
+    else if (causes.overrun)   return OVERRUN;
+    else if (causes.bad)       return FRAME_LOST;
+    else if (causes.malformed) return MALFORMED;
+    else if (causes.nodesc)    return NO_DESCRIPTOR;
+    else if (causes.first)     return causes.outage ? LINK_LOST : FRAME_LOST;
+    else                       return 4'd0;
+  endfunction
 
   // slot comparisons are made a word ahead from registered state, and queued_through follows its
   // word by a cycle. The two words before a first marker are never first markers and hold no
@@ -344,10 +357,22 @@ module slot_control (
   wire        boundary_after = (boundary_held || held_push_last) ? pre_boundary_held : boundary_early;
   wire        boundary_range = boundary_now && !held_stays && boundary_after;
 
-  wire [15:0] ahead_queued = peek_slot - queued_through;
-  wire [15:0] ahead_held   = peek_slot - held_slot;
-  wire        later_queued = (ahead_queued != 16'd0) && !ahead_queued[15];
-  wire        later_held   = (ahead_held != 16'd0) && !ahead_held[15];
+  // equality is tested apart from the sign of the difference, and the slot after each number is
+  // kept beside it, so that no test waits for a carry chain and a wide zero test in turn
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [15:0] ahead_queued   = peek_slot - queued_through;
+  wire [15:0] ahead_held     = peek_slot - held_slot;
+  wire [15:0] behind_held    = cur - held_slot;
+  wire [15:0] behind_queued  = cur - queued_through;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        same_held      = peek_slot == held_slot;
+  wire        current_held   = cur == held_slot;
+  wire        later_queued   = peek_slot != queued_through && !ahead_queued[15];
+  wire        later_held     = !same_held && !ahead_held[15];
+  wire        next_queued    = peek_slot == queued_following;
+  wire        next_held      = peek_slot == held_following;
+  wire        current_after_held   = !current_held && !behind_held[15];
+  wire        current_after_queued = cur != queued_through && !behind_queued[15];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,18 +394,18 @@ module slot_control (
     end else begin
       pre_later_queued    <= later_queued;
       pre_later_held      <= later_held;
-      pre_next_held       <= (ahead_held == 16'd1);
+      pre_next_held       <= next_held;
       after_early         <= held_push_last ? later_held : later_queued;
-      adjoins_early       <= held_push_last ? (ahead_held == 16'd1) : (ahead_queued == 16'd1);
-      boundary_early      <= held_push_last ? later(cur, held_slot) : later(cur, queued_through);
-      pre_boundary_held   <= later(cur, held_slot);
+      adjoins_early       <= held_push_last ? next_held : next_queued;
+      boundary_early      <= held_push_last ? current_after_held : current_after_queued;
+      pre_boundary_held   <= current_after_held;
       held_push_last      <= held_push;
       held_push_before    <= held_push_last;
-      pre_same_expected   <= (peek_slot == held_slot) && (peek_symbol == expected_symbol);
-      pre_same_next       <= (peek_slot == held_slot) && (peek_symbol == frame_symbol + 4'd1);
+      pre_same_expected   <= same_held && (peek_symbol == expected_symbol);
+      pre_same_next       <= same_held && (peek_symbol == frame_symbol + 4'd1);
       pre_start_word      <= peek_first && peek_link && (peek_symbol == 4'd0);
       end_continue_last   <= end_continue;
-      pre_held_current    <= (held_slot == cur);
+      pre_held_current    <= current_held;
       boundary_quiet      <= !peek_first && !peek_end && !peek_first_early && !peek_first_earlier && !w_first
                              && !event_start_missing;
     end
@@ -409,13 +434,16 @@ module slot_control (
   end
 
   always_ff @(posedge clk) begin
-    event_held_reason <= held_reason;
+    event_held_causes <= held_causes;
     event_held_slot   <= held_slot;
     event_held_buffer <= held_buffer;
     event_slot        <= w_slot;
     event_cur         <= cur;
     event_link_lost   <= lost_reason_link;
-    event_buffer      <= w_buffer;
+    for (int b = 0; b < 5; b++) begin
+      event_held_hit[b]   <= held_buffer == 3'(b);
+      event_buffer_hit[b] <= w_buffer == 3'(b);
+    end
   end
 
   logic        entry_valid;
@@ -433,11 +461,11 @@ module slot_control (
       entry_last   = missing_slot;
     end else if (event_held_push) begin
       entry_slot   = event_held_slot;
-      entry_reason = event_held_reason;
+      entry_reason = reason_of(event_held_causes);
       entry_buffer = event_held_buffer;
       entry_last   = event_start_range ? event_slot - 16'd1 : (event_boundary_range ? event_cur : event_held_slot);
     end else begin
-      entry_slot   = queued_through + 16'd1;
+      entry_slot   = queued_following;
       entry_reason = event_link_lost ? LINK_LOST : FRAME_LOST;
       entry_last   = event_start_range ? event_slot - 16'd1 : event_cur;
     end
@@ -458,6 +486,11 @@ module slot_control (
   end
 
   wire [13:0] timer_limit = half ? 14'd14062 : 14'd14061;
+
+  wire        queued_moves = event_start || event_boundary_range || event_held_push;
+  wire [15:0] queued_value = event_start_missing ? event_slot
+                             : event_start ? event_slot - 16'd1
+                             : event_boundary_range ? event_cur : event_held_slot;
   wire [5:0]  position_times_three = {2'b00, write_position} + {1'b0, write_position, 1'b0};
 
   // registers of the slot writer and timer
@@ -471,16 +504,19 @@ module slot_control (
       half            <= 1'b0;
       boundary_due    <= 1'b0;
       queued_through  <= '0;
+      queued_following <= 16'd1;
       held_base       <= 1'b0;
       nd_base         <= 1'b0;
       claim_set       <= 1'b0;
       trial_set       <= 1'b0;
       held_slot       <= '0;
+      held_following  <= 16'd1;
       held_buffer     <= '0;
       expected_symbol <= '0;
       take_base       <= 1'b0;
       take_set        <= 1'b0;
       frame_symbol    <= '0;
+      frame_last      <= 1'b0;
       k               <= '0;
       k_open          <= 1'b1;
       count_n         <= '0;
@@ -515,10 +551,10 @@ module slot_control (
       provisional_base <= provisional && !revert && !end_good;
 
       // slots queued so far
-      if (event_start_missing) queued_through <= event_slot;
-      else if (event_start) queued_through <= event_slot - 16'd1;
-      else if (event_boundary_range) queued_through <= event_cur;
-      else if (event_held_push) queued_through <= event_held_slot;
+      if (queued_moves) begin
+        queued_through   <= queued_value;
+        queued_following <= queued_value + 16'd1;
+      end
 
       missing_pending <= event_start_missing;
       if (event_start_missing) missing_slot <= event_slot;
@@ -531,13 +567,17 @@ module slot_control (
       nd_base   <= no_descriptor && !(drop_any || end_complete || end_nodesc);
       if (w_first) begin
         held_slot   <= w_slot;
+        held_following <= w_slot + 16'd1;
         held_buffer <= w_buffer;
       end
 
       take_set  <= continued || start_claim || start_trial;
       take_base <= take && !(w_end || link_drop || grace_drop || overrun);
 
-      if (w_first) frame_symbol <= w_symbol;
+      if (w_first) begin
+        frame_symbol <= w_symbol;
+        frame_last   <= w_symbol == 4'd13;
+      end
       if (end_continue) expected_symbol <= frame_symbol + 4'd1;
 
       if (w_first) begin
@@ -550,8 +590,8 @@ module slot_control (
           k      <= k + 10'd1;
           k_open <= (k != 10'd767);
         end
-        if (write_now && w_payload) count_n <= count_n + 10'd1;
-        if (write_now && w_candidate) count_m <= count_m + 10'd1;
+        if (ring_wr_en && written_payload) count_n <= count_n + 10'd1;
+        if (ring_wr_en && written_candidate) count_m <= count_m + 10'd1;
       end
 
       if (!w_link || (w_end && w_abort)) outage <= 1'b1;
@@ -563,7 +603,7 @@ module slot_control (
   // write position in that cycle is seen one RE late. The assertion on the EBR write is exact.
   // Every first marker loads the write position, so the test follows the marker whatever the
   // decision.
-  wire [3:0] head_base   = ring_position(head.slot[2:0], 4'd0);
+  logic [3:0] head_base;
   wire [3:0] read_offset = reader_active ? reader_position - head_base : 4'd0;
   wire       head_unread = head_good && (reader_active || !head_started);
   wire [3:0] next_position = w_first ? marker_position : write_position;
@@ -610,73 +650,108 @@ module slot_control (
     else for (int b = 0; b < BUFFERS; b++) pop_free[b] <= pop_now && head_good && head.buffer == 3'(b);
   end
 
-  // an accepted replacement takes over from the buffer it replaces in one cycle, unless the slot
-  // writer claimed that buffer before the guard closed it. Claims are blocked for the two
-  // cycles before the hand-over, so the state now is the state that the hand-over meets.
-  wire target_ok = state[finish_replaced] == READY;
-  wire swap      = finish && finish_accept && finish_replace && target_ok;
-
-  assign finish_lost = finish && finish_accept && finish_replace && !target_ok;
-
-  logic [2:0] state_next [BUFFERS];
-  logic       stale_next;
+  // buffer events, one flag per buffer
+  logic [BUFFERS-1:0] alloc_hit;
+  logic [BUFFERS-1:0] finish_hit;
+  logic [BUFFERS-1:0] claim_hit;
+  logic [BUFFERS-1:0] queue_hit;
+  logic [BUFFERS-1:0] free_hit;
+  logic [BUFFERS-1:0] replaced_hit;
 
   always_comb begin
-    stale_next = 1'b0;
     for (int b = 0; b < BUFFERS; b++) begin
-      state_next[b] = state[b];
-      if (alloc && alloc_buffer == 3'(b)) begin
-        state_next[b] = FILLING;
-      end else if (finish && finish_buffer == 3'(b)) begin
-        state_next[b] = (finish_accept && !finish_lost) ? READY : FREE;
-      end else if (swap && finish_replaced == 3'(b)) begin
-        state_next[b] = FREE;
-      end else if (event_claim && event_buffer == 3'(b)) begin
-        state_next[b] = WRITING;
-      end else if (event_queue && event_held_buffer == 3'(b)) begin
-        state_next[b] = QUEUED;
-      end else if (event_free && event_held_buffer == 3'(b)) begin
-        state_next[b] = FREE;
-      end else if (pop_free[b]) begin
-        state_next[b] = FREE;
-      end else if (retire[b] && state[b] == READY) begin
-        state_next[b] = FREE;
-        stale_next = 1'b1;
-      end
+      alloc_hit[b]  = alloc_pick[b];
+      finish_hit[b] = finish_pick[b];
+      claim_hit[b]  = event_claim && event_buffer_hit[b];
+      queue_hit[b]  = event_queue && event_held_hit[b];
+      free_hit[b]   = event_free && event_held_hit[b];
     end
+  end
+
+  // the replaced buffer is named from the first word on, so its decode may run a cycle behind
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) replaced_hit <= '0;
+    else for (int b = 0; b < BUFFERS; b++) replaced_hit[b] <= finish_replaced == 3'(b);
+  end
+
+  // an accepted replacement takes over from the buffer it replaces in one cycle, unless the slot
+  // writer claimed that buffer before the guard closed it. Claims are blocked for the two
+  // cycles before the hand-over, so the state now is the state that the hand-over meets. That
+  // state is worked out a cycle ahead, when no descriptor finishes.
+  logic target_ok;
+
+  wire [BUFFERS-1:0] ready_kept = ready_state & ~alloc_hit & ~claim_hit & ~queue_hit & ~free_hit & ~pop_free
+                                  & ~retire;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) target_ok <= 1'b0;
+    else target_ok <= |(ready_kept & replaced_hit);
+  end
+
+  wire replacing_now = finish && finish_accept && finish_replace;
+  wire swap          = replacing_now && target_ok;
+
+  assign finish_lost = replacing_now && !target_ok;
+
+  // next state, one-hot per buffer
+  logic [BUFFERS-1:0] free_next;
+  logic [BUFFERS-1:0] filling_next;
+  logic [BUFFERS-1:0] ready_next;
+  logic [BUFFERS-1:0] writing_next;
+  logic [BUFFERS-1:0] queued_next;
+  logic [BUFFERS-1:0] stale_hit;
+  logic               stale_next;
+
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      logic other;
+      other = swap && replaced_hit[b] || claim_hit[b] || queue_hit[b] || free_hit[b] || pop_free[b]
+              || retire[b] && ready_state[b];
+      stale_hit[b]    = !alloc_hit[b] && !finish_hit[b] && !(swap && replaced_hit[b]) && !claim_hit[b]
+                        && !queue_hit[b] && !free_hit[b] && !pop_free[b] && retire[b] && ready_state[b];
+      filling_next[b] = alloc_hit[b] || !finish_hit[b] && !other && filling_state[b];
+      ready_next[b]   = !alloc_hit[b] && (finish_hit[b] ? finish_accept && !finish_lost
+                                                        : !other && ready_state[b]);
+      writing_next[b] = !alloc_hit[b] && !finish_hit[b] && !(swap && replaced_hit[b])
+                        && (claim_hit[b] || !queue_hit[b] && !free_hit[b] && !pop_free[b] && writing_state[b]);
+      queued_next[b]  = !alloc_hit[b] && !finish_hit[b] && !(swap && replaced_hit[b]) && !claim_hit[b]
+                        && (queue_hit[b] || !free_hit[b] && !pop_free[b] && queued_state[b]);
+      free_next[b]    = !alloc_hit[b] && (finish_hit[b] ? !(finish_accept && !finish_lost)
+                                        : swap && replaced_hit[b] || !claim_hit[b] && !queue_hit[b]
+                                          && (free_hit[b] || pop_free[b] || retire[b] && ready_state[b]
+                                              || free_state[b]));
+    end
+    stale_next = |stale_hit;
   end
 
   // the buffer of the next word is checked a cycle ahead against the next buffer state. The
   // buffer under the replace guard is not claimed, so two buffers never hold the same slot while
   // the slot writer may use either, and the hand-over test needs only the state before it.
-  logic [BUFFERS-1:0] claimable_next;
-
-  always_comb begin
-    for (int b = 0; b < BUFFERS; b++)
-      claimable_next[b] = state_next[b] == READY && !(replace_guard && finish_replaced == 3'(b));
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < BUFFERS; b++) state[b] <= FREE;
-      stale_now    <= 1'b0;
-      claim_ready  <= '0;
-      claim_select <= '0;
+      free_state    <= '1;
+      filling_state <= '0;
+      ready_state   <= '0;
+      writing_state <= '0;
+      queued_state  <= '0;
+      stale_now     <= 1'b0;
+      claim_ready   <= '0;
+      claim_select  <= '0;
     end else begin
-      for (int b = 0; b < BUFFERS; b++) state[b] <= state_next[b];
-      stale_now    <= stale_next;
-      claim_ready  <= claimable_next;
+      free_state    <= free_next;
+      filling_state <= filling_next;
+      ready_state   <= ready_next;
+      writing_state <= writing_next;
+      queued_state  <= queued_next;
+      stale_now     <= stale_next;
+      claim_ready   <= ready_next & ~({BUFFERS{replace_guard}} & replaced_hit);
       for (int b = 0; b < BUFFERS; b++) claim_select[b] <= peek_hit && peek_buffer == 3'(b);
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < BUFFERS; b++) begin
-      buffer_free[b]   = (state[b] == FREE);
-      buffer_ready[b]  = (state[b] == READY) && !(event_claim && event_buffer == 3'(b));
-      buffer_active[b] = (state[b] == READY) || (state[b] == WRITING);
-    end
-  end
+  assign buffer_free   = free_state;
+  assign buffer_ready  = ready_state & ~claim_hit;
+  assign buffer_active = ready_state | writing_state;
 
   assign timer_running = running;
   assign current_slot  = cur;
@@ -709,6 +784,8 @@ module slot_control (
   always_ff @(posedge clk) begin
     ring_wr_addr  <= {position_times_three + 6'(k[9:8]), k[7:0]};
     ring_wr_data  <= {w_data, w_class};
+    written_payload   <= w_payload;
+    written_candidate <= w_candidate;
     wr_re         <= w_data;
     wr_class      <= w_class;
     wr_k          <= k;
@@ -717,14 +794,18 @@ module slot_control (
     wr_dmrs_state <= w_dmrs_state;
   end
 
-  // symbol counts, one 20-bit word per buffer and symbol
+  // symbol counts, one 20-bit word per buffer and symbol. The counters follow the registered ring
+  // write a cycle behind, so the word before an end marker is added as the counts are stored.
+  wire [9:0] count_n_now = count_n + 10'(ring_wr_en && written_payload);
+  wire [9:0] count_m_now = count_m + 10'(ring_wr_en && written_candidate);
+
   (* no_rw_check, ram_style = "block" *) logic [19:0] counts_memory [128];
   logic [6:0]  counts_rd_addr;
   logic [19:0] counts_read;
   logic [19:0] counts_rd_data;
 
   always_ff @(posedge clk) begin
-    if (end_complete || end_continue) counts_memory[{held_buffer, frame_symbol}] <= {count_m, count_n};
+    if (end_complete || end_continue) counts_memory[{held_buffer, frame_symbol}] <= {count_m_now, count_n_now};
     counts_read    <= counts_memory[counts_rd_addr];
     counts_rd_data <= counts_read;
   end
@@ -749,6 +830,9 @@ module slot_control (
     store_slot      <= push_slot;
     store_last      <= push_last;
     store_span      <= push_last - push_slot;
+    store_single    <= push_last == push_slot;
+    store_good      <= push_reason == 4'd0;
+    store_span_one  <= push_last == push_slot + 16'd1;
     store_reason    <= push_reason;
     store_buffer    <= push_buffer;
     store_link_lost <= push_link_lost;
@@ -757,7 +841,7 @@ module slot_control (
   always_ff @(posedge clk) begin
     if (store_valid)
       queue[write_pointer[3:0]] <= '{slot: store_slot, reason: store_reason, buffer: store_buffer, span: store_span,
-                                     single: store_span == 16'd0, span_one: store_span == 16'd1,
+                                     single: store_single, good: store_good, span_one: store_span_one,
                                      range_link_lost: store_link_lost};
   end
 
@@ -772,6 +856,7 @@ module slot_control (
       read_pointer  <= '0;
       head_valid    <= 1'b0;
       head          <= '0;
+      head_base     <= '0;
       in_range      <= 1'b0;
       range_slot    <= '0;
       range_left    <= '0;
@@ -780,6 +865,7 @@ module slot_control (
       if (store_valid) write_pointer <= write_pointer + 5'd1;
       if (head_load) begin
         head         <= queue[read_pointer[3:0]];
+        head_base    <= ring_position(queue[read_pointer[3:0]].slot[2:0], 4'd0);
         read_pointer <= read_pointer + 5'd1;
         head_valid   <= 1'b1;
       end else if (head_done) begin
@@ -822,19 +908,18 @@ module slot_control (
       if (pop_now) head_started <= 1'b0;
       else if (head_good && reader_active) head_started <= 1'b1;
 
-      if (pop_now && head_good) begin
-        counts_ready <= 1'b0;
-      end else if (head_good && !counts_ready && !loading) begin
+      // a good head is popped only with its counts ready, so never while they load
+      if (pop_now && head_good) counts_ready <= 1'b0;
+      else if (loading && load_count == 5'd15) counts_ready <= 1'b1;
+
+      if (head_good && !counts_ready && !loading) begin
         loading     <= 1'b1;
         load_symbol <= '0;
         load_count  <= '0;
       end else if (loading) begin
         if (load_symbol != 4'd13) load_symbol <= load_symbol + 4'd1;
         load_count <= load_count + 5'd1;
-        if (load_count == 5'd15) begin
-          loading      <= 1'b0;
-          counts_ready <= 1'b1;
-        end
+        if (load_count == 5'd15) loading <= 1'b0;
       end
     end
   end
@@ -864,7 +949,7 @@ module slot_control (
       dropped_now   <= store_valid ? store_span + ((store_reason != 4'd0) ? 16'd1 : 16'd0) : 16'd0;
       slots_dropped <= slots_dropped + 32'(dropped_now);
       desc_stale    <= desc_stale + 32'(stale_now);
-      if (store_valid && store_span != 16'd0)
+      if (store_valid && !store_single)
         last_drop <= {store_last, 12'd0, store_link_lost ? LINK_LOST : FRAME_LOST};
       else if (store_valid && store_reason != 4'd0)
         last_drop <= {store_slot, 12'd0, store_reason};
@@ -879,6 +964,20 @@ module slot_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) checking <= 1'b0;
     else checking <= 1'b1;
+  end
+
+  // symbol counts counted in the word itself
+  logic [9:0] reference_n;
+  logic [9:0] reference_m;
+
+  always_ff @(posedge clk) begin
+    if (w_first) begin
+      reference_n <= '0;
+      reference_m <= '0;
+    end else begin
+      if (write_now && w_payload) reference_n <= reference_n + 10'd1;
+      if (write_now && w_candidate) reference_m <= reference_m + 10'd1;
+    end
   end
 
   // the outcomes registered a word ahead against the same outcomes from the word itself
@@ -909,7 +1008,18 @@ module slot_control (
       assert (!start || follows == follows_now) else $error("timer follow decided ahead differs");
       assert (!(start && continued)) else $error("a marker both starts and continues a slot");
       assert (!boundary_now || boundary_allowed) else $error("boundary next to a marker");
-      assert (!start_claim || state[w_buffer] == READY) else $error("claim of buffer %0d, not ready", w_buffer);
+      assert (!start_claim || ready_state[w_buffer]) else $error("claim of buffer %0d, not ready", w_buffer);
+      assert (!(end_complete || end_continue) || {count_m_now, count_n_now} == {reference_m, reference_n})
+        else $error("symbol counts %0d and %0d, counted in the word %0d and %0d", count_n_now, count_m_now,
+                    reference_n, reference_m);
+      assert (!(pop_now && head_good && (loading || !counts_ready)))
+        else $error("good head popped while its counts load");
+      assert (head_base == ring_position(head.slot[2:0], 4'd0) && frame_last == (frame_symbol == 4'd13))
+        else $error("registered head base or last symbol flag differs");
+      assert (queued_following == queued_through + 16'd1 && held_following == held_slot + 16'd1)
+        else $error("slot after the queued or held slot differs");
+      assert (!finish || target_ok == ready_state[finish_replaced])
+        else $error("hand-over state of buffer %0d worked out ahead differs", finish_replaced);
       assert (!overrun || allow_overrun)
         else $error("ring write to position %0d overtakes the reader", write_position);
       assert (!(ring_wr_en && reader_active && ring_wr_addr / 14'd768 == 14'(reader_position)) || allow_overrun)

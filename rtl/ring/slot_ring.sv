@@ -78,11 +78,10 @@ module slot_ring #(
   logic [4:0]  buffer_free;
   logic [4:0]  buffer_ready;
   logic [4:0]  buffer_active;
-  logic        alloc;
-  logic [2:0]  alloc_buffer;
+  logic [4:0]  alloc_pick;
   logic        finish;
   logic        finish_accept;
-  logic [2:0]  finish_buffer;
+  logic [4:0]  finish_pick;
   logic        finish_replace;
   logic [2:0]  finish_replaced;
   logic        finish_lost;
@@ -107,7 +106,7 @@ module slot_ring #(
     .desc_accept, .desc_reject, .desc_reason,
     .timer_running, .current_slot,
     .buffer_free, .buffer_ready,
-    .alloc, .alloc_buffer, .finish, .finish_accept, .finish_buffer, .finish_replace, .finish_replaced,
+    .alloc_pick, .finish, .finish_accept, .finish_pick, .finish_replace, .finish_replaced,
     .finish_lost, .replace_guard,
     .buffer_slot, .retire_buffer, .retire_slot, .head_buffer,
     .head_first_symbol(slot_first_symbol), .head_num_symbols(slot_num_symbols), .head_dmrs_mask(slot_dmrs_mask),
@@ -169,7 +168,7 @@ module slot_ring #(
     .w_link, .w_slot, .w_symbol, .w_buffer, .w_dmrs_index, .w_dmrs_state,
     .peek_first, .peek_first_early, .peek_first_earlier, .peek_slot, .peek_buffer, .peek_hit, .peek_symbol,
     .peek_end, .peek_good, .peek_abort, .peek_incomplete, .peek_link,
-    .alloc, .alloc_buffer, .finish, .finish_accept, .finish_buffer, .finish_replace, .finish_replaced,
+    .alloc_pick, .finish, .finish_accept, .finish_pick, .finish_replace, .finish_replaced,
     .finish_lost, .replace_guard,
     .buffer_slot, .retire_buffer, .retire_slot, .head_buffer, .head_ack_res, .head_csi1_res, .marker_comb,
     .marker_dmrs_mask,
