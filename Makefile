@@ -54,7 +54,7 @@ $(BUILD)/synth/$(TOP).json: $(RTL) $(RTL_INCLUDES) flow/synth.ys
 	mkdir -p $(BUILD)/synth
 	$(PYTHON) flow/run_cached.py $(BUILD)/synth/stamp $(RTL) $(RTL_INCLUDES) flow/synth.ys -- \
 	  yosys -q -l $(BUILD)/synth/yosys.log \
-	    -p "read_slang -D SYNTHESIS --single-unit -Irtl/common $(RTL) --top $(TOP) -v $(CELLS_BB); script flow/synth.ys; write_json $(BUILD)/synth/$(TOP).json; tee -o $(BUILD)/synth/stat.txt stat"
+	    -p "read_slang -D SYNTHESIS --single-unit --best-effort-hierarchy -Irtl/common $(RTL) --top $(TOP) -v $(CELLS_BB); script flow/synth.ys; write_json $(BUILD)/synth/$(TOP).json; tee -o $(BUILD)/synth/stat.txt stat"
 	$(PYTHON) flow/report_synth.py $(BUILD)/synth/stat.txt
 
 synth: $(BUILD)/synth/$(TOP).json
