@@ -159,9 +159,10 @@ module dl_frame_build #(
     else crc_take <= emit && !emit_last;
   end
 
-  // Each bit is the parity of up to 17 sum bits. The sum and the parity of
-  // every four of them are kept, so that synthesis cannot chain the parities
-  // of different bits, and a bit is four levels of logic after word_data.
+  // Each bit is the parity of up to 17 sum bits, written as five parities
+  // of four. The sum is kept, so that synthesis maps the parities from it
+  // and shares them between bits, and a bit stays a few levels of logic
+  // after word_data.
   function automatic logic [5119:0] crc_chunks();
     logic [5119:0] masks;
     int            seen;
@@ -180,7 +181,7 @@ module dl_frame_build #(
   localparam logic [5119:0] CRC_CHUNKS = crc_chunks();
 
   (* keep *) logic [31:0] crc_sum;
-  (* keep *) logic [4:0]  crc_part [32];
+  logic [4:0]  crc_part [32];
 
   assign crc_sum = crc ^ word_data;
 

@@ -21,6 +21,7 @@ module dl_lane_tx (
   logic        phase;
   logic [31:0] byte_word;
   logic        last_word;
+  logic [32:0] fetched;
 
   // one byte a lane every two cycles, most significant bit first on D0
   always_comb begin
@@ -31,7 +32,12 @@ module dl_lane_tx (
     end
   end
 
-  assign rd_en = !phase && (state == S_SYNC2 || (state == S_DATA && !last_word));
+  // The FIFO word passes a register after the RAM before it is used, so each
+  // word is requested in the cycle before the one in which it was needed,
+  // when the word before it is loaded, and its end flag decides the request.
+  wire loading = state == S_SYNC2 || (state == S_DATA && !last_word);
+
+  assign rd_en = phase && (state == S_SYNC1 || (loading && !fetched[32]));
 
   always_ff @(posedge sclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -39,9 +45,11 @@ module dl_lane_tx (
       phase <= 1'b0;
       byte_word <= {4{IDLE_BYTE}};
       last_word <= 1'b0;
+      fetched <= '0;
       frame_taken <= 1'b0;
     end else begin
       phase <= ~phase;
+      fetched <= rd_data;
       frame_taken <= 1'b0;
       if (phase) begin
         case (state)
@@ -64,8 +72,8 @@ module dl_lane_tx (
               frame_taken <= 1'b1;
               state <= S_IDLE;
             end else begin
-              byte_word <= rd_data[31:0];
-              last_word <= rd_data[32];
+              byte_word <= fetched[31:0];
+              last_word <= fetched[32];
               state <= S_DATA;
             end
           end

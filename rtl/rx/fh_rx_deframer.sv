@@ -12,6 +12,9 @@ module fh_rx_deframer
     input  logic        word_idle,
     input  logic        word_sync_first,
     input  logic        word_sync_second,
+    input  logic        word_other,
+    input  logic        word_not_second,
+    input  logic [15:0] word_half,
 
     output logic        fifo_write,
     output logic [35:0] fifo_data,
@@ -22,19 +25,9 @@ module fh_rx_deframer
 );
 
     // one-hot, so that every decision reads one state flop
-    typedef enum logic [8:0] {
-        F_OFF       = 9'h001,
-        F_WAIT_IDLE = 9'h002,
-        F_HUNT      = 9'h004,
-        F_SYNC      = 9'h008,
-        F_HEADER_0  = 9'h010,
-        F_HEADER_1  = 9'h020,
-        F_PAYLOAD   = 9'h040,
-        F_CHECK     = 9'h080,
-        F_VERDICT   = 9'h100
-    } state_t;
+    localparam logic [8:0] F_OFF = 9'h001;
 
-    state_t      state;
+    logic [8:0]  state;
 
     wire in_off       = state[0];
     wire in_wait_idle = state[1];
@@ -63,8 +56,10 @@ module fh_rx_deframer
     // The upper half of a word enters the crc one cycle after the word and
     // the lower half one cycle later, so the crc of a frame is complete one
     // cycle after its crc word has arrived. A step is written as the
-    // register term and a data term, and the data term of each half is
-    // registered with the word, so the register sees two levels of parity.
+    // register term and a data term. The word holds for two cycles, so the
+    // data term of the upper half is registered in the word's first cycle
+    // and that of the lower half in its second, each from a half word that
+    // the deskew registers, and the register sees two levels of parity.
     function automatic logic [1023:0] crc_register_rows();
         logic [1023:0] rows;
         logic [31:0]   column;
@@ -96,17 +91,12 @@ module fh_rx_deframer
 
     logic        crc_upper;
     logic        crc_step;
-    (* keep *) logic [31:0] upper_term;
-    (* keep *) logic [31:0] lower_term;
     (* keep *) logic [31:0] crc_held;
     logic        crc_preset;
     logic [31:0] crc_term;
-    logic [31:0] crc_low_term;
     logic        low_pending;
 
-    assign crc_upper  = word_valid && (in_header_0 || in_header_1 || in_payload);
-    assign upper_term = crc_data_term(word[31:16]);
-    assign lower_term = crc_data_term(word[15:0]);
+    assign crc_upper = word_valid && (in_header_0 || in_header_1 || in_payload);
 
     always_comb begin
         for (int i = 0; i < 32; i++) crc_held[i] = ^(CRC_ROWS[32*i +: 32] & crc);
@@ -114,21 +104,15 @@ module fh_rx_deframer
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            crc_term     <= '0;
-            crc_low_term <= '0;
-            crc_step     <= 1'b0;
-            crc_preset   <= 1'b0;
-            low_pending  <= 1'b0;
+            crc_term    <= '0;
+            crc_step    <= 1'b0;
+            crc_preset  <= 1'b0;
+            low_pending <= 1'b0;
         end else begin
             low_pending <= crc_upper;
             crc_step    <= crc_upper || low_pending;
             crc_preset  <= word_valid && in_sync;
-            if (crc_upper) begin
-                crc_term     <= upper_term;
-                crc_low_term <= lower_term;
-            end else if (low_pending) begin
-                crc_term <= crc_low_term;
-            end
+            crc_term    <= crc_data_term(word_half);
         end
     end
 
@@ -141,15 +125,23 @@ module fh_rx_deframer
     end
 
     // frame state
-    // The crc compare is kept as one flag per two bits, so that the verdict
-    // is two levels after those flags.
+    // The next state is written per one-hot bit, and the FIFO word is loaded
+    // in every cycle with fields that only matter when it is written, so no
+    // register waits on the whole priority of abort, disable and state.
     logic        sync_error;
     logic        sync_seen;
     logic        timeout;
     logic        frame_end;
     logic        crc_good;
     logic        abort;
+    logic        halt;
+    logic        frame_ok;
+    logic        verdict_good;
+    logic        word_state;
+    logic        word_step;
+    logic [3:0]  word_tag;
     (* keep *) logic [15:0] crc_match;
+    (* keep *) logic [3:0]  crc_quad;
     (* keep *) logic        header_fields;
     (* keep *) logic        count_ok;
 
@@ -157,13 +149,27 @@ module fh_rx_deframer
         assign crc_match[pair] = crc_received[2*pair +: 2] == crc[2*pair +: 2];
     end
 
-    assign crc_good      = &crc_match;
-    assign header_fields = word[31:28] == 4'd1 && word[25:24] == CARRIER && word[23:16] < 8'd14;
+    for (genvar quad = 0; quad < 4; quad++) begin : g_quad
+        assign crc_quad[quad] = &crc_match[4*quad +: 4];
+    end
+
+    assign crc_good      = &crc_quad;
+    assign verdict_good  = crc_good && frame_ok;
+    assign header_fields = word[31:28] == 4'd1 && word[25:24] == CARRIER && word[23:20] == 4'd0 && word[19:17] != 3'b111;
     assign count_ok      = word[31:16] == 16'(RE_COUNT);
     assign sync_seen  = word_valid && in_sync && word_sync_second;
-    assign sync_error = word_valid && ((in_hunt && !word_idle && !word_sync_first) || (in_sync && !word_sync_second));
+    assign sync_error = (in_hunt && word_other) || (in_sync && word_not_second);
     assign frame_end  = in_verdict;
+    assign halt       = !enable || lane_fault;
     assign abort      = !enable && in_frame;
+    assign word_state = in_header_0 || in_header_1 || in_payload;
+    assign word_step  = word_valid && word_state;
+
+    always_comb begin
+        word_tag = TAG_PAYLOAD;
+        if (in_header_0) word_tag = TAG_HEADER_0;
+        if (in_header_1) word_tag = TAG_HEADER_1;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -172,72 +178,81 @@ module fh_rx_deframer
             count_last   <= 1'b0;
             header_good  <= 1'b0;
             overflowed   <= 1'b0;
+            frame_ok     <= 1'b0;
             fifo_write   <= 1'b0;
             fifo_data    <= '0;
             frame_done   <= 1'b0;
             crc_received <= '0;
         end else begin
-            fifo_write <= 1'b0;
-            frame_done <= 1'b0;
-            count_last <= count == 10'(PAYLOAD_WORDS - 1);
-            if (fifo_write && fifo_full) overflowed <= 1'b1;
+            // next state
+            state[0] <= halt;
+            state[1] <= !halt && (in_off || (in_wait_idle && !(word_valid && word_idle)));
+            state[2] <= !halt && (in_verdict || (in_wait_idle && word_valid && word_idle) ||
+                                  (in_hunt && !(word_valid && word_sync_first)) ||
+                                  (in_sync && word_valid && !word_sync_second));
+            state[3] <= !halt && ((in_hunt && word_valid && word_sync_first) || (in_sync && !word_valid));
+            state[4] <= !halt && ((in_sync && word_valid && word_sync_second) || (in_header_0 && !word_valid));
+            state[5] <= !halt && (in_header_0 ? word_valid : in_header_1 && !word_valid);
+            state[6] <= !halt && (in_header_1 ? word_valid : in_payload && !(word_valid && count_last));
+            state[7] <= !halt && (in_payload ? word_valid && count_last : in_check && !word_valid);
+            state[8] <= !halt && in_check && word_valid;
 
-            if (abort) begin
-                fifo_write <= 1'b1;
-                fifo_data  <= {TAG_ABORT, 32'h0};
-                state      <= F_OFF;
-            end else if (!enable || lane_fault) begin
-                state <= F_OFF;
-            end else if (in_off) begin
-                state <= F_WAIT_IDLE;
-            end else if (in_verdict) begin
-                fifo_write <= 1'b1;
-                fifo_data  <= {(crc_good && header_good && !overflowed) ? TAG_GOOD : TAG_BAD, 32'h0};
-                frame_done <= 1'b1;
-                state      <= F_HUNT;
-            end else if (word_valid) begin
-                unique case (1'b1)
-                    in_wait_idle: if (word_idle) state <= F_HUNT;
-                    in_hunt:      if (word_sync_first) state <= F_SYNC;
-                    in_sync:      if (word_sync_second) state <= F_HEADER_0;
-                                  else state <= F_HUNT;
-                    in_header_0: begin
-                        fifo_write  <= 1'b1;
-                        fifo_data   <= {TAG_HEADER_0, word};
-                        overflowed  <= 1'b0;
-                        header_good <= header_fields;
-                        state       <= F_HEADER_1;
-                    end
-                    in_header_1: begin
-                        fifo_write <= 1'b1;
-                        fifo_data  <= {TAG_HEADER_1, word};
-                        if (!count_ok) header_good <= 1'b0;
-                        count      <= '0;
-                        state      <= F_PAYLOAD;
-                    end
-                    in_payload: begin
-                        fifo_write <= 1'b1;
-                        fifo_data  <= {TAG_PAYLOAD, word};
-                        count      <= count + 1'b1;
-                        if (count_last) state <= F_CHECK;
-                    end
-                    in_check: begin
-                        crc_received <= word;
-                        state        <= F_VERDICT;
-                    end
-                    default: ;
-                endcase
-            end
+            // FIFO word
+            fifo_write <= abort || (!halt && (in_verdict || word_step));
+            frame_done <= !halt && in_verdict;
+            fifo_data[31:0] <= word & {32{enable && word_state}};
+            if (!enable)         fifo_data[35:32] <= TAG_ABORT;
+            else if (in_verdict) fifo_data[35:32] <= verdict_good ? TAG_GOOD : TAG_BAD;
+            else                 fifo_data[35:32] <= word_tag;
+
+            // frame fields, read only at the verdict
+            if (word_valid && in_check) crc_received <= word;
+            if (word_valid && in_header_0) header_good <= header_fields;
+            if (word_valid && in_header_1 && !count_ok) header_good <= 1'b0;
+            if (word_valid && in_header_0)   overflowed <= 1'b0;
+            else if (fifo_write && fifo_full) overflowed <= 1'b1;
+            frame_ok <= header_good && !overflowed;
+
+            // payload words
+            count_last <= count == 10'(PAYLOAD_WORDS - 1);
+            if (!in_payload)     count <= '0;
+            else if (word_valid) count <= count + 1'b1;
         end
     end
 
     // lane fault, two symbols in a row without a sync word or with a bad crc
     // A symbol whose frame passes its crc clears the streak even when its
     // header is wrong, because the lanes delivered it intact. The timeout
-    // flag is registered from the watchdog's next value.
-    logic watch_clear;
+    // flag is registered from the watchdog's next value. The watch runs one
+    // cycle behind the words on registered copies of its events and of the
+    // enable, so none of its decisions sits behind the state decode or the
+    // crc compare, and the fault leaves one cycle later.
+    logic seen_late;
+    logic error_late;
+    logic verdict_late;
+    logic crc_good_late;
+    logic enable_late;
+    logic halt_late;
+    logic missed;
 
-    assign watch_clear = !enable || lane_fault || sync_seen || (sync_error && !flagged) || timeout;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seen_late     <= 1'b0;
+            error_late    <= 1'b0;
+            verdict_late  <= 1'b0;
+            crc_good_late <= 1'b0;
+            enable_late   <= 1'b0;
+        end else begin
+            seen_late     <= sync_seen;
+            error_late    <= sync_error;
+            verdict_late  <= frame_end;
+            crc_good_late <= crc_good;
+            enable_late   <= enable;
+        end
+    end
+
+    assign halt_late = !enable_late || lane_fault;
+    assign missed    = !seen_late && ((error_late && !flagged) || timeout);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -248,25 +263,25 @@ module fh_rx_deframer
             lane_fault <= 1'b0;
         end else begin
             lane_fault <= 1'b0;
-            timeout    <= !watch_clear && watchdog == 11'(SYNC_TIMEOUT - 1);
-            if (!enable || lane_fault) begin
+            timeout    <= !(halt_late || seen_late || missed) && watchdog == 11'(SYNC_TIMEOUT - 1);
+            if (halt_late) begin
                 watchdog <= '0;
                 flagged  <= 1'b0;
                 streak   <= '0;
             end else begin
                 watchdog <= watchdog + 1'b1;
-                if (sync_seen) begin
+                if (seen_late) begin
                     watchdog <= '0;
                     flagged  <= 1'b0;
-                end else if ((sync_error && !flagged) || timeout) begin
+                end else if (missed) begin
                     watchdog <= '0;
-                    flagged  <= sync_error;
+                    flagged  <= error_late;
                     streak   <= streak + 1'b1;
                     if (streak == 2'd1) lane_fault <= 1'b1;
                 end
 
-                if (frame_end) begin
-                    if (crc_good) streak <= '0;
+                if (verdict_late) begin
+                    if (crc_good_late) streak <= '0;
                     else begin
                         streak <= streak + 1'b1;
                         if (streak == 2'd1) lane_fault <= 1'b1;

@@ -16,7 +16,10 @@ module fh_rx_deskew
     output logic            word_valid,
     output logic            word_idle,
     output logic            word_sync_first,
-    output logic            word_sync_second
+    output logic            word_sync_second,
+    output logic            word_other,
+    output logic            word_not_second,
+    output logic [15:0]     word_half
 );
 
     // every lane is sampled on the same strobe
@@ -179,18 +182,31 @@ module fh_rx_deskew
     end
 
     // aligned word, lane 0 in the top byte, with its flags
+    // The stages and the delays hold from one strobe to the next, so each
+    // lane's flags are selected and registered in the cycle before the
+    // strobe. The valid word that is neither idle nor the first sync byte,
+    // and the one that is not the second sync byte, are flagged with the
+    // word, so the deframer's sync error is one level after its flops. The
+    // half word holds the upper half of a word in its first cycle and the
+    // lower half in its second, ready for the deframer's crc.
     logic [3:0] word_idle_lanes;
     logic [3:0] word_first_lanes;
     logic [3:0] word_second_lanes;
 
-    always_comb begin
-        for (int lane = 0; lane < 4; lane++) begin
-            word_idle_lanes[lane]   = (delay[lane] == 2'd0) ? idle0[lane] :
-                                      (delay[lane] == 2'd1) ? idle1[lane] : idle2[lane];
-            word_first_lanes[lane]  = (delay[lane] == 2'd0) ? first0[lane] :
-                                      (delay[lane] == 2'd1) ? first1[lane] : first2[lane];
-            word_second_lanes[lane] = (delay[lane] == 2'd0) ? second0[lane] :
-                                      (delay[lane] == 2'd1) ? second1[lane] : second2[lane];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_idle_lanes   <= '0;
+            word_first_lanes  <= '0;
+            word_second_lanes <= '0;
+        end else begin
+            for (int lane = 0; lane < 4; lane++) begin
+                word_idle_lanes[lane]   <= (delay[lane] == 2'd0) ? idle0[lane] :
+                                           (delay[lane] == 2'd1) ? idle1[lane] : idle2[lane];
+                word_first_lanes[lane]  <= (delay[lane] == 2'd0) ? first0[lane] :
+                                           (delay[lane] == 2'd1) ? first1[lane] : first2[lane];
+                word_second_lanes[lane] <= (delay[lane] == 2'd0) ? second0[lane] :
+                                           (delay[lane] == 2'd1) ? second1[lane] : second2[lane];
+            end
         end
     end
 
@@ -200,13 +216,22 @@ module fh_rx_deskew
             word_idle        <= 1'b0;
             word_sync_first  <= 1'b0;
             word_sync_second <= 1'b0;
+            word_other       <= 1'b0;
+            word_not_second  <= 1'b0;
+            word_half        <= '0;
             word_valid       <= 1'b0;
         end else begin
-            word_valid <= strobe && state == D_RUN;
+            word_half <= word[15:0];
+            word_valid      <= strobe && state == D_RUN;
+            word_other      <= strobe && state == D_RUN && !(&word_idle_lanes) && !(&word_first_lanes);
+            word_not_second <= strobe && state == D_RUN && !(&word_second_lanes);
             if (strobe) begin
                 for (int lane = 0; lane < 4; lane++)
                     word[31 - 8 * lane -: 8] <= (delay[lane] == 2'd0) ? stage0[lane] :
                                                 (delay[lane] == 2'd1) ? stage1[lane] : stage2[lane];
+                for (int lane = 0; lane < 2; lane++)
+                    word_half[15 - 8 * lane -: 8] <= (delay[lane] == 2'd0) ? stage0[lane] :
+                                                     (delay[lane] == 2'd1) ? stage1[lane] : stage2[lane];
                 word_idle        <= &word_idle_lanes;
                 word_sync_first  <= &word_first_lanes;
                 word_sync_second <= &word_second_lanes;

@@ -14,7 +14,9 @@ module fh_rx_eye_tracker #(
     output logic [3:0]      eye_open
 );
 
-    // one lane every four cycles after each point: read, compute, write
+    // one lane every four cycles after each point: wait, read, compute, write
+    // Each lane's range flag and key match are registered from stable
+    // values, so the read takes one flag per lane through the lane select.
     logic [3:0]      pass_held;
     logic [3:0][1:0] key_held;
     logic [6:0]      point_tap;
@@ -25,8 +27,22 @@ module fh_rx_eye_tracker #(
     logic [3:0][5:0] range_length;
     logic [3:0][1:0] range_key;
     logic [3:0][5:0] best_length;
+    logic [3:0]      range_live;
+    logic [3:0]      key_match;
 
     assign lane = step[3:2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            range_live <= '0;
+            key_match  <= '0;
+        end else begin
+            for (int l = 0; l < 4; l++) begin
+                range_live[l] <= range_length[l] != '0;
+                key_match[l]  <= key_held[l] == range_key[l];
+            end
+        end
+    end
 
     // read stage
     logic       read_pass;
@@ -84,21 +100,22 @@ module fh_rx_eye_tracker #(
         end else if (busy) begin
             step <= step + 1'b1;
             unique case (step[1:0])
-                2'd0: begin
+                2'd1: begin
                     read_pass   <= pass_held[lane];
-                    read_extend <= range_length[lane] != '0 && key_held[lane] == range_key[lane];
+                    read_extend <= range_live[lane] && key_match[lane];
                     read_start  <= range_start[lane];
                     read_length <= range_length[lane];
                     read_best   <= best_length[lane];
                 end
-                2'd1: begin
+                2'd2: begin
                     next_length <= !read_pass ? 6'd0 : read_extend ? read_length + 1'b1 : 6'd1;
                     next_start  <= read_extend ? read_start : point_tap;
                     widest      <= read_pass && (read_extend ? read_length >= read_best : read_best == '0);
                     next_centre <= read_extend ? read_start + half_span : point_tap;
                     next_open   <= read_pass && (read_extend ? 32'(read_length) + 1 >= MIN_POINTS : MIN_POINTS <= 1);
                 end
-                2'd2: begin
+                2'd3: begin
+                    if (step == 4'd15) busy <= 1'b0;
                     range_start[lane]  <= next_start;
                     range_length[lane] <= next_length;
                     range_key[lane]    <= key_held[lane];
@@ -108,7 +125,7 @@ module fh_rx_eye_tracker #(
                         eye_open[lane]    <= next_open;
                     end
                 end
-                default: if (step == 4'd15) busy <= 1'b0;
+                default: ;
             endcase
         end
     end

@@ -33,9 +33,9 @@ module fh_rx_lane_trainer
     // idle check
     // A window passes when it is a rotation of the idle byte and equals the
     // window two cycles earlier, so one rotation holds for the whole run.
-    // The upper nibble of each rotation is matched a cycle early on the
-    // nibble before it, and the compare with the earlier window is split by
-    // nibble in the same way, so the verdict is a few levels after the flops.
+    // The upper nibbles of the eight rotations differ, so the nibble before
+    // names the rotation and the lower nibble that must follow, both
+    // registered, and the verdict is a nibble compare after the flops.
     logic [3:0] nibble;
     logic [3:0] nibble_prev;
     logic [3:0] nibble_prev2;
@@ -44,11 +44,13 @@ module fh_rx_lane_trainer
     logic       phase_q;
     logic       ok;
     logic [1:0] key;
-    logic [7:0] upper_match;
-    logic [7:0] hit;
+    logic       upper_any;
+    logic       upper_zero;
+    logic [3:0] lower_expected;
+    logic [1:0] rotation;
+    logic       hit;
     logic       nibble_same;
     logic       nibble_same_prev;
-    logic [2:0] rotation;
 
     function automatic logic [3:0] upper_nibble(input int r);
         return 4'(rotate_left(IDLE_BYTE, r) >> 4);
@@ -58,14 +60,7 @@ module fh_rx_lane_trainer
         return 4'(rotate_left(IDLE_BYTE, r));
     endfunction
 
-    always_comb begin
-        rotation = '0;
-        for (int r = 0; r < 8; r++) begin
-            hit[r] = upper_match[r] && nibble == lower_nibble(r);
-            rotation |= hit[r] ? 3'(r) : 3'd0;
-        end
-    end
-
+    assign hit         = upper_any && nibble == lower_expected;
     assign nibble_same = nibble == nibble_prev2;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -73,7 +68,10 @@ module fh_rx_lane_trainer
             nibble           <= '0;
             nibble_prev      <= '0;
             nibble_prev2     <= '0;
-            upper_match      <= '0;
+            upper_any        <= 1'b0;
+            upper_zero       <= 1'b0;
+            lower_expected   <= '0;
+            rotation         <= '0;
             nibble_same_prev <= 1'b1;
             window_q         <= '0;
             window_idle      <= 1'b0;
@@ -81,16 +79,27 @@ module fh_rx_lane_trainer
             ok               <= 1'b0;
             key              <= '0;
         end else begin
-            nibble           <= {q[0], q[1], q[2], q[3]};
-            nibble_prev      <= nibble;
-            nibble_prev2     <= nibble_prev;
-            for (int r = 0; r < 8; r++) upper_match[r] <= nibble == upper_nibble(r);
+            nibble       <= {q[0], q[1], q[2], q[3]};
+            nibble_prev  <= nibble;
+            nibble_prev2 <= nibble_prev;
+
+            upper_any      <= 1'b0;
+            lower_expected <= '0;
+            rotation       <= '0;
+            for (int r = 0; r < 8; r++)
+                if (nibble == upper_nibble(r)) begin
+                    upper_any      <= 1'b1;
+                    lower_expected <= lower_nibble(r);
+                    rotation       <= 2'(r);
+                end
+            upper_zero <= nibble == upper_nibble(0);
+
             nibble_same_prev <= nibble_same;
             window_q         <= {nibble_prev, nibble};
-            window_idle      <= hit[0];
+            window_idle      <= upper_zero && nibble == lower_nibble(0);
             phase_q          <= phase;
-            ok               <= |hit && nibble_same && nibble_same_prev;
-            key              <= rotation[1:0];
+            ok               <= hit && nibble_same && nibble_same_prev;
+            key              <= hit ? rotation : 2'd0;
         end
     end
 
@@ -153,6 +162,35 @@ module fh_rx_lane_trainer
     logic [2:0]   pulses;
     logic         byte_phase;
 
+    // each compare is registered from the values that lead to it, so the
+    // state reads one flop for it
+    logic         run_ready;
+    logic         run_long;
+
+    // the run reaches the alignment length one cycle later, written without a carry chain
+    always_comb begin
+        run_long = 1'b0;
+        for (int value = ALIGN_RUN - 1; value <= HOME_RUN; value++)
+            if (run == RUN_BITS'(value)) run_long = 1'b1;
+    end
+    logic         test_second;
+    logic         settle_end;
+    logic         pulses_done;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_ready   <= 1'b0;
+            test_second <= 1'b0;
+            settle_end  <= 1'b0;
+            pulses_done <= 1'b0;
+        end else begin
+            run_ready   <= ok && run_long;
+            test_second <= align_state == A_TEST && align_timer == 4'd0;
+            settle_end  <= align_state == A_SETTLE && align_timer == 4'd11;
+            pulses_done <= pulses == 3'd4;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             align_state  <= A_WAIT;
@@ -174,7 +212,7 @@ module fh_rx_lane_trainer
             case (align_state)
                 A_WAIT: begin
                     align_timer <= '0;
-                    if (ok && run >= RUN_BITS'(ALIGN_RUN)) align_state <= A_TEST;
+                    if (ok && run_ready) align_state <= A_TEST;
                 end
                 A_TEST: begin
                     align_timer <= align_timer + 1'b1;
@@ -184,8 +222,8 @@ module fh_rx_lane_trainer
                         byte_phase  <= phase_q;
                         aligned     <= 1'b1;
                         align_state <= A_DONE;
-                    end else if (align_timer == 4'd1) begin
-                        if (pulses == 3'd4) begin
+                    end else if (test_second) begin
+                        if (pulses_done) begin
                             align_failed <= 1'b1;
                             align_state  <= A_DONE;
                         end else begin
@@ -198,7 +236,7 @@ module fh_rx_lane_trainer
                 end
                 A_SETTLE: begin
                     align_timer <= align_timer + 1'b1;
-                    if (align_timer == 4'd12) align_state <= A_WAIT;
+                    if (settle_end) align_state <= A_WAIT;
                 end
                 default: ;
             endcase

@@ -143,6 +143,9 @@ module fh_rx_lanes #(
     logic        word_idle;
     logic        word_sync_first;
     logic        word_sync_second;
+    logic        word_other;
+    logic        word_not_second;
+    logic [15:0] word_half;
     logic        deframe_enable;
     logic        fifo_write;
     logic [35:0] fifo_write_data;
@@ -164,7 +167,10 @@ module fh_rx_lanes #(
         .word_valid(word_valid),
         .word_idle       (word_idle),
         .word_sync_first (word_sync_first),
-        .word_sync_second(word_sync_second)
+        .word_sync_second(word_sync_second),
+        .word_other      (word_other),
+        .word_not_second (word_not_second),
+        .word_half       (word_half)
     );
 
     fh_rx_deframer #(.CARRIER(CARRIER), .SYNC_TIMEOUT(SYNC_TIMEOUT)) u_deframer (
@@ -176,6 +182,9 @@ module fh_rx_lanes #(
         .word_idle       (word_idle),
         .word_sync_first (word_sync_first),
         .word_sync_second(word_sync_second),
+        .word_other      (word_other),
+        .word_not_second (word_not_second),
+        .word_half       (word_half),
         .fifo_write(fifo_write),
         .fifo_data (fifo_write_data),
         .fifo_full (fifo_full),
@@ -362,7 +371,8 @@ module fh_rx_lanes #(
     // is written back, so no event is lost or counted from a stale value.
     // The incrementer reads a copy of the counts in LUT RAM instead of a
     // six-way mux of the count registers. That copy is not cleared by reset,
-    // so a count not written since reset reads as 0 through its flag.
+    // so a count not written since reset reads as 0 through its flag, taken
+    // through the one-hot grant rather than the encoded select.
     logic [5:0]                     events;
     logic [5:0]                     pending;
     logic [5:0]                     grant;
@@ -384,13 +394,16 @@ module fh_rx_lanes #(
             if (pending[i]) select = 3'(i);
     end
 
-    assign grant      = pending & (6'd1 << select);
+    always_comb begin
+        for (int i = 0; i < 6; i++) grant[i] = pending[i] && !(|(pending & ((6'd1 << i) - 6'd1)));
+    end
+
     assign count_next = update_value + 1'b1;
 
     always_ff @(posedge core_clk) begin
         if (update) count_copy[update_select] <= count_next;
-        if (!written[select]) update_value <= '0;
-        else                  update_value <= count_copy[select];
+        if (|(grant & ~written)) update_value <= '0;
+        else                     update_value <= count_copy[select];
     end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -42,29 +42,11 @@ module fh_rx_train_control #(
     localparam int AGE = SETTLE > LOAD_TIME ? SETTLE : LOAD_TIME;
 
     // one-hot, so that every transition reads one state flop and registered flags
-    typedef enum logic [14:0] {
-        S_IDLE         = 15'h0001,
-        S_LOAD         = 15'h0002,
-        S_MOVE_START   = 15'h0004,
-        S_MOVE         = 15'h0008,
-        S_SETTLE_HOME  = 15'h0010,
-        S_WAIT_GAP     = 15'h0020,
-        S_NEXT_POINT   = 15'h0040,
-        S_SETTLE_POINT = 15'h0080,
-        S_RUN_POINT    = 15'h0100,
-        S_COMMIT       = 15'h0200,
-        S_SWEEP_DONE   = 15'h0400,
-        S_CENTRE_LOAD  = 15'h0800,
-        S_CENTRE_MOVE  = 15'h1000,
-        S_ALIGN        = 15'h2000,
-        S_DONE         = 15'h4000
-    } state_t;
+    localparam logic [14:0] S_IDLE = 15'h0001;
 
-    // the idle and done flops are never read, both states only wait
-    /* verilator lint_off UNUSEDSIGNAL */
-    state_t state;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [14:0] state;
 
+    wire in_idle         = state[0];
     wire in_load         = state[1];
     wire in_move_start   = state[2];
     wire in_move         = state[3];
@@ -78,6 +60,7 @@ module fh_rx_train_control #(
     wire in_centre_load  = state[11];
     wire in_centre_move  = state[12];
     wire in_align        = state[13];
+    wire in_done         = state[14];
 
     logic        after_point;
     logic [6:0]  position;
@@ -129,49 +112,66 @@ module fh_rx_train_control #(
     assign centre_load_done  = in_centre_load && timed_before[0] && age[LOAD_TIME];
 
     // time in the gap wait and in the alignment, with its flags a cycle ahead
+    // The count limits are compared one count early, so each flag is the
+    // compare of this cycle's count. The gap flag joins them with the lane
+    // flags of the cycle before, and the wait state reads one flop for it.
     logic [11:0] wait_time;
-    logic        waited;
+    logic        waiting;
+    logic        at_limit;
+    logic        at_align_limit;
+    logic        gap_ready;
     logic        wait_timeout;
     logic        align_timeout;
+    logic        failed_any;
+    logic        aligned_all;
+    logic        cflag_any;
     wire         long_wait = (in_wait_gap || in_align) && !start;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wait_time     <= '0;
-            waited        <= 1'b0;
-            wait_timeout  <= 1'b0;
-            align_timeout <= 1'b0;
+            wait_time      <= '0;
+            waiting        <= 1'b0;
+            at_limit       <= 1'b0;
+            at_align_limit <= 1'b0;
+            gap_ready      <= 1'b0;
+            wait_timeout   <= 1'b0;
+            align_timeout  <= 1'b0;
+            aligned_all    <= 1'b0;
+            failed_any     <= 1'b0;
+            cflag_any      <= 1'b0;
         end else begin
-            wait_time     <= long_wait ? wait_time + 1'b1 : 12'd0;
-            waited        <= long_wait && wait_time != 12'd0;
-            wait_timeout  <= long_wait && wait_time == 12'(WAIT_TIMEOUT - 1);
-            align_timeout <= long_wait && wait_time == 12'hFFE;
+            wait_time      <= long_wait ? wait_time + 1'b1 : 12'd0;
+            waiting        <= long_wait;
+            at_limit       <= long_wait && wait_time == 12'(WAIT_TIMEOUT - 2);
+            at_align_limit <= long_wait && wait_time == 12'hFFD;
+            gap_ready      <= long_wait && waiting && (|gap_start || (at_limit && |clean));
+            wait_timeout   <= long_wait && at_limit;
+            align_timeout  <= long_wait && at_align_limit;
+            aligned_all    <= &aligned;
+            failed_any     <= |align_failed;
+            cflag_any      <= |delay_cflag;
         end
     end
 
-    // lane flags gathered in a flop, a cycle late
-    logic gap_any;
-    logic clean_any;
-    logic aligned_all;
-    logic failed_any;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            gap_any     <= 1'b0;
-            clean_any   <= 1'b0;
-            aligned_all <= 1'b0;
-            failed_any  <= 1'b0;
-        end else begin
-            gap_any     <= |gap_start;
-            clean_any   <= |clean;
-            aligned_all <= &aligned;
-            failed_any  <= |align_failed;
-        end
-    end
+    // the direction compare is written as two-bit groups, so that synthesis
+    // does not share one subtraction between it and the equality flags below
+    function automatic logic below(input logic [6:0] a, input logic [6:0] b);
+        logic [7:0] x;
+        logic [7:0] y;
+        logic [3:0] less;
+        logic [3:1] same;
+        x = {1'b0, a};
+        y = {1'b0, b};
+        for (int k = 0; k < 4; k++)
+            less[k] = (!x[2*k+1] && y[2*k+1]) || (x[2*k+1] == y[2*k+1] && !x[2*k] && y[2*k]);
+        for (int k = 1; k < 4; k++)
+            same[k] = x[2*k +: 2] == y[2*k +: 2];
+        return less[3] || (same[3] && less[2]) || (same[3] && same[2] && less[1]) ||
+               (same[3] && same[2] && same[1] && less[0]);
+    endfunction
 
     // decisions on stable registers, a cycle old when used
-    logic       cursor_home;
-    logic       home_low;
+    logic       home_movable;
     logic [6:0] home_next;
     logic       cursor_last;
     logic       point_fits;
@@ -180,12 +180,11 @@ module fh_rx_train_control #(
     logic       move_down;
     logic [6:0] target_up;
     logic [6:0] target_down;
-    (* keep *) logic target_match;
+    (* keep *) logic [3:0] target_pairs;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cursor_home <= 1'b0;
-            home_low    <= 1'b0;
+            home_movable <= 1'b0;
             home_next   <= '0;
             cursor_last <= 1'b0;
             target_up   <= '0;
@@ -194,19 +193,23 @@ module fh_rx_train_control #(
             arrive      <= 1'b0;
             at_target   <= 1'b0;
         end else begin
-            cursor_home <= cursor == home;
-            home_low    <= home < 7'(LAST_TAP - HOME_STEP);
+            home_movable <= cursor == home && home < 7'(LAST_TAP - HOME_STEP);
             home_next   <= home + 7'(HOME_STEP);
             cursor_last <= 32'(cursor) + TAP_STEP > LAST_TAP;
             target_up   <= target + 1'b1;
             target_down <= target - 1'b1;
-            move_down   <= target < position;
+            move_down   <= below(target, position);
             arrive      <= position == (move_down ? target_up : target_down);
-            at_target   <= (in_move || in_centre_move) && move_high ? arrive : target_match;
+            at_target   <= (in_move || in_centre_move) && move_high ? arrive : &target_pairs;
         end
     end
 
-    assign target_match = position == target;
+    wire [7:0] position_wide = {1'b0, position};
+    wire [7:0] target_wide   = {1'b0, target};
+
+    for (genvar pair = 0; pair < 4; pair++) begin : g_target
+        assign target_pairs[pair] = position_wide[2*pair +: 2] == target_wide[2*pair +: 2];
+    end
 
     // window budget, registered in three steps
     // A point costs its moves, the settling time, the run and the cycles of
@@ -231,21 +234,12 @@ module fh_rx_train_control #(
     (* keep *) logic wait_expired;
     (* keep *) logic sweep_end;
 
-    assign gap_found    = in_wait_gap && waited && (gap_any || (wait_timeout && clean_any));
+    assign gap_found    = in_wait_gap && gap_ready;
     assign wait_expired = in_wait_gap && wait_timeout;
-    assign sweep_end    = cursor_last || |delay_cflag;
+    assign sweep_end    = cursor_last || cflag_any;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state           <= S_IDLE;
-            after_point     <= 1'b0;
-            position        <= '0;
-            target          <= '0;
-            home            <= '0;
-            cursor          <= '0;
-            last_good       <= '0;
-            window_good     <= 1'b0;
-            window_time     <= '0;
             window_open     <= 1'b0;
             move_high       <= 1'b0;
             trained         <= 1'b0;
@@ -265,10 +259,8 @@ module fh_rx_train_control #(
             point_check    <= 1'b0;
             point_commit   <= 1'b0;
             delay_loadn    <= '1;
-            if (window_open && window_time != 8'hFF) window_time <= window_time + 1'b1;
 
             if (start) begin
-                state        <= S_LOAD;
                 trained      <= 1'b0;
                 align_enable <= 1'b0;
                 delay_move   <= '0;
@@ -282,152 +274,151 @@ module fh_rx_train_control #(
                         delay_move      <= '0;
                         delay_direction <= '0;
                         move_high       <= 1'b0;
-                        position        <= '0;
-                        home            <= '0;
-                        cursor          <= '0;
-                        target          <= '0;
                         align_enable    <= 1'b0;
                         window_open     <= 1'b0;
                         sweep_clear     <= 1'b1;
-                        if (load_done) begin
-                            after_point <= 1'b0;
-                            state       <= S_MOVE_START;
-                        end
                     end
-
-                    // the target compares settle for a cycle
-                    in_move_start: state <= S_MOVE;
 
                     // step all lanes together, one tap each two cycles
                     in_move: begin
                         if (move_high) begin
                             delay_move <= '0;
                             move_high  <= 1'b0;
-                            position   <= move_down ? position - 1'b1 : position + 1'b1;
                         end else if (!at_target) begin
                             delay_move      <= '1;
                             delay_direction <= {4{move_down}};
                             move_high       <= 1'b1;
-                        end else begin
-                            if (after_point) state <= S_SETTLE_POINT;
-                            else             state <= S_SETTLE_HOME;
                         end
                     end
 
-                    in_settle_home: begin
-                        if (settle_home_done) begin
-                            wait_arm <= 1'b1;
-                            state    <= S_WAIT_GAP;
-                        end
-                    end
+                    in_settle_home: if (settle_home_done) wait_arm <= 1'b1;
 
                     // the gap after a frame, seen on any lane at the home tap
                     in_wait_gap: begin
-                        if (gap_found) begin
-                            window_open <= 1'b1;
-                            window_time <= '0;
-                            window_good <= 1'b0;
-                            state       <= S_NEXT_POINT;
-                        end else if (wait_expired) begin
-                            if (cursor_home && home_low) begin
-                                home        <= home_next;
-                                cursor      <= home_next;
-                                target      <= home_next;
-                                after_point <= 1'b0;
-                                state       <= S_MOVE_START;
-                            end else begin
-                                state <= S_LOAD;
-                            end
-                        end
+                        if (gap_found) window_open <= 1'b1;
                     end
 
                     // test the next point if the window still holds it
                     in_next_point: begin
-                        target <= cursor;
-                        if (next_point_done) begin
-                            if (point_fits) begin
-                                after_point <= 1'b1;
-                                state       <= S_MOVE_START;
-                            end else begin
-                                window_open <= 1'b0;
-                                if (window_good) home <= last_good;
-                                target      <= window_good ? last_good : home;
-                                after_point <= 1'b0;
-                                state       <= S_MOVE_START;
-                            end
-                        end
+                        if (next_point_done && !point_fits) window_open <= 1'b0;
                     end
 
                     in_settle_point: begin
-                        if (settle_point_done) begin
-                            point_start <= 1'b1;
-                            state       <= S_RUN_POINT;
-                        end
+                        if (settle_point_done) point_start <= 1'b1;
                     end
 
                     in_run_point: begin
                         point_check <= 1'b1;
-                        if (run_point_done) state <= S_COMMIT;
                     end
 
                     in_commit: begin
                         point_commit <= 1'b1;
-                        if (|point_pass) begin
-                            last_good   <= cursor;
-                            window_good <= 1'b1;
-                        end
-                        if (sweep_end) begin
-                            window_open <= 1'b0;
-                            state       <= S_SWEEP_DONE;
-                        end else begin
-                            cursor <= cursor + 7'(TAP_STEP);
-                            state  <= S_NEXT_POINT;
-                        end
-                    end
-
-                    // the tracker takes the last point before the eye is read
-                    in_sweep_done: begin
-                        if (tracker_busy || point_commit) state <= S_SWEEP_DONE;
-                        else if (&eye_open)               state <= S_CENTRE_LOAD;
-                        else                              state <= S_LOAD;
+                        if (sweep_end) window_open <= 1'b0;
                     end
 
                     // each lane climbs from tap 0 to its own centre
                     in_centre_load: begin
                         delay_loadn     <= '0;
                         delay_direction <= '0;
-                        position        <= '0;
-                        target          <= 7'(LAST_TAP);
-                        if (centre_load_done) state <= S_CENTRE_MOVE;
                     end
 
                     in_centre_move: begin
                         if (move_high) begin
                             delay_move <= '0;
                             move_high  <= 1'b0;
-                            position   <= position + 1'b1;
                         end else if (!at_target) begin
                             for (int lane = 0; lane < 4; lane++)
                                 delay_move[lane] <= position < centre[lane];
                             move_high <= 1'b1;
                         end else begin
                             align_enable <= 1'b1;
-                            state        <= S_ALIGN;
                         end
                     end
 
-                    in_align: begin
-                        if (aligned_all) begin
-                            trained <= 1'b1;
-                            state   <= S_DONE;
-                        end else if (failed_any || align_timeout) begin
-                            state <= S_LOAD;
-                        end
-                    end
+                    in_align: if (aligned_all) trained <= 1'b1;
 
                     default: ;
                 endcase
             end
+        end
+    end
+
+    // next state, one flop at a time
+    // Every term is a state flop and a flag that is itself a flop or one
+    // LUT after flops, so no state bit waits on another bit's decision.
+    wire move_done   = !move_high && at_target;
+    wire expire_move = in_wait_gap && !gap_ready && wait_timeout && home_movable;
+    wire window_end  = next_point_done && !point_fits;
+    wire sweep_ready = in_sweep_done && !tracker_busy && !point_commit;
+    wire align_lost  = !aligned_all && (failed_any || align_timeout);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= S_IDLE;
+        end else begin
+            state[0]  <= !start && in_idle;
+            state[1]  <= start || (in_load && !load_done) || (wait_expired && !gap_ready && !home_movable) ||
+                         (sweep_ready && !(&eye_open)) || (in_align && align_lost);
+            state[2]  <= !start && (load_done || expire_move || next_point_done);
+            state[3]  <= !start && (in_move_start || (in_move && !move_done));
+            state[4]  <= !start && ((in_move && move_done && !after_point) || (in_settle_home && !settle_home_done));
+            state[5]  <= !start && (settle_home_done || (in_wait_gap && !gap_ready && !wait_timeout));
+            state[6]  <= !start && (gap_found || (in_next_point && !next_point_done) || (in_commit && !sweep_end));
+            state[7]  <= !start && ((in_move && move_done && after_point) || (in_settle_point && !settle_point_done));
+            state[8]  <= !start && (settle_point_done || (in_run_point && !run_point_done));
+            state[9]  <= !start && run_point_done;
+            state[10] <= !start && ((in_commit && sweep_end) || (in_sweep_done && (tracker_busy || point_commit)));
+            state[11] <= !start && ((sweep_ready && &eye_open) || (in_centre_load && !centre_load_done));
+            state[12] <= !start && (centre_load_done || (in_centre_move && !move_done));
+            state[13] <= !start && ((in_centre_move && move_done) || (in_align && !aligned_all && !align_lost));
+            state[14] <= !start && ((in_align && aligned_all) || in_done);
+        end
+    end
+
+    // sweep registers
+    // Each is written from its own few state flops and flags. A start is
+    // left out because the load state that follows rewrites all of them
+    // before any is read, and the window flag is cleared at every gap before
+    // the last good tap is used.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)                                   window_time <= '0;
+        else if (gap_found)                           window_time <= '0;
+        else if (window_open && window_time != 8'hFF) window_time <= window_time + 1'b1;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position    <= '0;
+            target      <= '0;
+            home        <= '0;
+            cursor      <= '0;
+            last_good   <= '0;
+            window_good <= 1'b0;
+            after_point <= 1'b0;
+        end else begin
+            if (in_load || in_centre_load)                   position <= '0;
+            else if ((in_move || in_centre_move) && move_high) position <= move_down ? position - 1'b1 : position + 1'b1;
+
+            if (in_load)            target <= '0;
+            else if (expire_move)   target <= home_next;
+            else if (in_next_point) target <= !window_end ? cursor : window_good ? last_good : home;
+            else if (in_centre_load) target <= 7'(LAST_TAP);
+
+            if (in_load)                          home <= '0;
+            else if (expire_move)                 home <= home_next;
+            else if (window_end && window_good)   home <= last_good;
+
+            if (in_load)                   cursor <= '0;
+            else if (expire_move)          cursor <= home_next;
+            else if (in_commit && !sweep_end) cursor <= cursor + 7'(TAP_STEP);
+
+            if (in_commit && |point_pass) last_good <= cursor;
+
+            if (gap_found)                     window_good <= 1'b0;
+            else if (in_commit && |point_pass) window_good <= 1'b1;
+
+            if (in_load || expire_move) after_point <= 1'b0;
+            else if (next_point_done)   after_point <= point_fits;
         end
     end
 

@@ -29,35 +29,66 @@ module fh_rx_unpack
     logic        spare_valid;
     logic [3:0]  head_tag;
     logic        pop;
-    logic [1:0]  held_next;
+    logic        second_re;
+    logic        in_frame;
 
-    assign head_tag  = head[35:32];
-    assign held_next = 2'(head_valid) + 2'(spare_valid) - 2'(pop);
-    assign fifo_read = !fifo_empty && !flush && (3'(held_next) + 3'(fifo_valid) <= 3'd1);
+    // A read is taken while at most one entry stays held after this cycle,
+    // counting the word in flight. The head carries a flag for the header
+    // tag, decoded as it is loaded, so that the pop which frees the head is
+    // one LUT after the flops and enters the read in the last LUT. The flag
+    // is kept as two flops, one loaded from the FIFO and one from the spare,
+    // so that the RAM output sees a single LUT before its flop. The deframer
+    // writes tags 1 to 6 only, so the header tag is the one whose upper three
+    // bits are clear, and the decode leaves a LUT input for the load select.
+    logic header_direct;
+    logic header_moved;
+    logic head_leaves;
+    logic room_now;
+    logic room_after_pop;
+    logic fifo_header;
+    logic spare_header;
+    (* keep *) logic load_head;
+    (* keep *) logic load_spare;
+
+    assign head_tag       = head[35:32];
+    assign fifo_header    = fifo_data[35:33] == TAG_HEADER_0[3:1];
+    assign spare_header   = spare[35:33] == TAG_HEADER_0[3:1];
+    assign head_leaves    = !second_re && !((header_direct || header_moved) && in_frame);
+    assign room_now       = !head_valid || (!spare_valid && !fifo_valid);
+    assign room_after_pop = !(spare_valid && fifo_valid);
+    assign pop            = head_valid && !flush && head_leaves;
+    assign fifo_read      = !fifo_empty && !flush && (room_now || (room_after_pop && head_leaves));
+    assign load_head      = fifo_valid && (!head_valid || (pop && !spare_valid));
+    assign load_spare     = fifo_valid && !(!head_valid || (pop && !spare_valid));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head        <= '0;
-            spare       <= '0;
-            head_valid  <= 1'b0;
-            spare_valid <= 1'b0;
+            head          <= '0;
+            spare         <= '0;
+            header_direct <= 1'b0;
+            header_moved  <= 1'b0;
+            head_valid    <= 1'b0;
+            spare_valid   <= 1'b0;
         end else if (flush) begin
             head_valid  <= 1'b0;
             spare_valid <= 1'b0;
         end else begin
             if (pop) begin
-                head        <= spare;
-                head_valid  <= spare_valid;
-                spare_valid <= 1'b0;
+                head          <= spare;
+                header_direct <= 1'b0;
+                header_moved  <= spare_header;
+                head_valid    <= spare_valid;
+                spare_valid   <= 1'b0;
             end
-            if (fifo_valid) begin
-                if (!head_valid || (pop && !spare_valid)) begin
-                    head       <= fifo_data;
-                    head_valid <= 1'b1;
-                end else begin
-                    spare       <= fifo_data;
-                    spare_valid <= 1'b1;
-                end
+            if (load_head) begin
+                head          <= fifo_data;
+                header_direct <= fifo_header;
+                header_moved  <= 1'b0;
+                head_valid    <= 1'b1;
+            end
+            if (load_spare) begin
+                spare       <= fifo_data;
+                spare_valid <= 1'b1;
             end
         end
     end
@@ -74,9 +105,7 @@ module fh_rx_unpack
     logic        re_valid_q;
     logic        frame_end_q;
     logic [1:0]  word_phase;
-    logic        second_re;
     logic [23:0] rest;
-    logic        in_frame;
     logic        first_pending;
     logic [9:0]  re_count;
     logic        take_payload;
@@ -89,23 +118,15 @@ module fh_rx_unpack
         header_start = 1'b0;
         truncated    = 1'b0;
         finish       = 1'b0;
-        pop          = 1'b0;
         if (head_valid && !flush && !second_re) begin
             case (head_tag)
                 TAG_HEADER_0: begin
                     truncated    = in_frame;
                     header_start = !in_frame;
-                    pop          = !in_frame;
                 end
-                TAG_PAYLOAD: begin
-                    take_payload = in_frame;
-                    pop          = 1'b1;
-                end
-                TAG_GOOD, TAG_BAD, TAG_ABORT: begin
-                    finish = in_frame;
-                    pop    = 1'b1;
-                end
-                default: pop = 1'b1;
+                TAG_PAYLOAD: take_payload = in_frame;
+                TAG_GOOD, TAG_BAD, TAG_ABORT: finish = in_frame;
+                default: ;
             endcase
         end
     end
@@ -133,54 +154,58 @@ module fh_rx_unpack
             frame_good  <= 1'b0;
             frame_abort <= 1'b0;
 
+            // the tag decodes already exclude a flush and a second RE, and
+            // exclude each other, so each step is written on its own
             if (flush || truncated) begin
                 frame_abort <= in_frame;
                 in_frame    <= 1'b0;
                 second_re   <= 1'b0;
-            end else if (second_re) begin
+            end
+
+            if (second_re && !flush) begin
                 re_valid_q <= 1'b1;
                 re_data   <= rest;
                 re_count  <= re_count + 1'b1;
                 second_re <= 1'b0;
-            end else begin
-                if (take_payload) begin
-                    re_valid_q    <= 1'b1;
-                    re_first      <= first_pending;
-                    first_pending <= 1'b0;
-                    re_count      <= re_count + 1'b1;
-                    word_phase    <= (word_phase == 2'd2) ? 2'd0 : word_phase + 1'b1;
-                    case (word_phase)
-                        2'd0: begin
-                            re_data    <= head[31:8];
-                            rest[23:16] <= head[7:0];
-                        end
-                        2'd1: begin
-                            re_data    <= {rest[23:16], head[31:16]};
-                            rest[23:8] <= head[15:0];
-                        end
-                        default: begin
-                            re_data   <= {rest[23:8], head[31:24]};
-                            rest      <= head[23:0];
-                            second_re <= 1'b1;
-                        end
-                    endcase
-                end
+            end
 
-                if (header_start) begin
-                    in_frame      <= 1'b1;
-                    first_pending <= 1'b1;
-                    word_phase    <= '0;
-                    re_count      <= '0;
-                    re_slot       <= head[15:0];
-                    re_symbol     <= head[19:16];
-                end
+            if (take_payload) begin
+                re_valid_q    <= 1'b1;
+                re_first      <= first_pending;
+                first_pending <= 1'b0;
+                re_count      <= re_count + 1'b1;
+                word_phase    <= (word_phase == 2'd2) ? 2'd0 : word_phase + 1'b1;
+                case (word_phase)
+                    2'd0: begin
+                        re_data    <= head[31:8];
+                        rest[23:16] <= head[7:0];
+                    end
+                    2'd1: begin
+                        re_data    <= {rest[23:16], head[31:16]};
+                        rest[23:8] <= head[15:0];
+                    end
+                    default: begin
+                        re_data   <= {rest[23:8], head[31:24]};
+                        rest      <= head[23:0];
+                        second_re <= 1'b1;
+                    end
+                endcase
+            end
 
-                if (finish) begin
-                    in_frame    <= 1'b0;
-                    frame_end_q <= head_tag != TAG_ABORT;
-                    frame_good  <= head_tag == TAG_GOOD && re_count == 10'(RE_COUNT);
-                    frame_abort <= head_tag == TAG_ABORT;
-                end
+            if (header_start) begin
+                in_frame      <= 1'b1;
+                first_pending <= 1'b1;
+                word_phase    <= '0;
+                re_count      <= '0;
+                re_slot       <= head[15:0];
+                re_symbol     <= head[19:16];
+            end
+
+            if (finish) begin
+                in_frame    <= 1'b0;
+                frame_end_q <= head_tag != TAG_ABORT;
+                frame_good  <= head_tag == TAG_GOOD && re_count == 10'(RE_COUNT);
+                frame_abort <= head_tag == TAG_ABORT;
             end
         end
     end
