@@ -173,7 +173,7 @@ def main():
         started = time.monotonic()
         build_log = out / "build.log"
         run(["verilator", "--cc", "--exe", "--build", "--timing", "--assert", "-Wno-fatal", "-O3",
-             "-j", "2", "-MAKEFLAGS", "OPT_FAST=-O1", "--top-module", "tb_top", "-DNO_INCLUDES",
+             "-j", "2", "-MAKEFLAGS", "OPT_FAST=-O1", "--top-module", "tb_top", "-DNO_INCLUDES", "-DNETLIST",
              "-Mdir", out / "obj", "-o", "tb_top", f"-I{library.parent}",
              "tb/verilator.vlt", waivers, OWN_MODELS, *sorted((ROOT / "sim").glob("*.sv")), netlist,
              "-v", library, "-v", library.parent.parent / "simcells.v", *tb_sources(), "tb/tb_top_main.cpp"],

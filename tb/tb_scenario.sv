@@ -391,6 +391,10 @@ module tb_scenario;
         index = 0;
         report = 1'b0;
         gap = 1'b0;
+`ifdef NETLIST
+        // the synthesized netlist keeps no host-port hierarchy to watch
+        $fatal(1, "wait_report_write needs the RTL");
+`else
         forever begin
             @(negedge dut.core_clk);
             if (dut.u_host_port.tx_wr_en) begin
@@ -403,6 +407,7 @@ module tb_scenario;
                 index = dut.u_host_port.tx_wr_data[8] ? 0 : index + 1;
             end
         end
+`endif
     endtask
 
     // Frames that meet a register answer waiting behind UCI reports: a second
@@ -624,6 +629,9 @@ module tb_scenario;
 
     // PLL unlock, the model's lock output held low
     task automatic pll_unlock(input int which, input real duration_us);
+`ifdef NETLIST
+        $fatal(1, "pll_unlock needs the RTL");
+`else
         case (which)
             0: force dut.u_clock_gen.core_pll.locked = 1'b0;
             1: force dut.u_clock_gen.tx_pll.locked = 1'b0;
@@ -635,6 +643,7 @@ module tb_scenario;
             1: release dut.u_clock_gen.tx_pll.locked;
             default: release dut.u_clock_gen.host_pll.locked;
         endcase
+`endif
     endtask
 
     // A core reset from the register, the pin or the PLL. The access at the core

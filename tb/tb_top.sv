@@ -175,6 +175,7 @@ module tb_top;
 
     // The slot ring's descriptor intake holds desc_ready low while its carrier is
     // in reset, and no descriptor word is handed over on the way to it.
+`ifndef NETLIST
     for (genvar c = 0; c < 4; c++) begin : g_descriptor_guard
         always @(posedge dut.core_clk)
             if (!dut.g_carrier[c].carrier_rst_n) begin
@@ -185,6 +186,7 @@ module tb_top;
                     guard_fail(GUARD_DESCRIPTOR, $sformatf("carrier %0d descriptor word taken in reset", c));
             end
     end
+`endif
 
     // led[1] shows every carrier locked
     always @(led[1])
@@ -349,9 +351,11 @@ module tb_mac_guard (
 
 endmodule
 
+`ifndef NETLIST
 bind async_fifo tb_fifo_guard guard (
     .wr_clk, .wr_rst_n, .wr_en, .wr_full, .rd_clk, .rd_rst_n, .rd_en, .rd_empty);
 bind frame_fifo tb_frame_fifo_guard guard (
     .wr_clk, .wr_rst_n, .wr_en, .wr_resetting, .rd_clk, .rd_rst_n, .rd_en, .rd_empty);
 bind mac_rx tb_mac_guard guard (.clk, .rst_n, .taken(fifo_wr_en));
 bind mac_tx tb_mac_guard guard (.clk, .rst_n, .taken(tx_en || fifo_rd_en));
+`endif
