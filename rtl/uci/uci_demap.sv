@@ -190,8 +190,9 @@ module uci_demap (
 
   wire take = done_q && offer_ready && !withdrawn && !withdraw;
 
-  assign take_uci = take && !offer_part2;
-  assign take_part2 = take && offer_part2;
+  // the UCI report is offered whenever one waits, so the ready flags alone choose the take
+  assign take_uci = take && uci_ready;
+  assign take_part2 = take && !uci_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

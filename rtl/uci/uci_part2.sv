@@ -56,11 +56,14 @@ module uci_part2 (
   localparam logic [3:0] TOO_MANY    = 4'd6;
   localparam logic [3:0] BUSY        = 4'd7;
 
+  // the zero test compares the operands, so that it runs beside the subtraction
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic later(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] difference;
     difference = a - b;
-    return (difference != 16'd0) && !difference[15];
+    return (a != b) && !difference[15];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // the two buffer halves, each valid from its slot's report until another slot claims it
   logic        half_valid [2];
@@ -118,10 +121,10 @@ module uci_part2 (
     end
   end
 
-  // request checks in two steps. The slot comparisons are registered against the state of
-  // the cycle after the request, and the reason is formed from them a cycle later. A claim of
-  // the slot's half in that second cycle cuts the copy a cycle after it starts, before it has
-  // read the buffer.
+  // Request checks in three steps. The slot comparisons are registered against the state of
+  // the cycle after the request, the reason is formed from them and registered a cycle later,
+  // and the verdict acts in the third cycle. A claim of the slot's half in the second or third
+  // cycle cuts the copy in the cycle after the verdict, before it has read the buffer.
   logic        request;
   logic [15:0] request_slot;
   logic [7:0]  request_size;
@@ -133,20 +136,25 @@ module uci_part2 (
   logic [1:0]  check_size;
   logic        check_range;
   logic        check_unqueued;
-  logic        check_known;
+  logic        check_known_after;
+  logic [1:0]  check_known_half;
+  logic        check_claimed;
+  logic        check_claimed_half;
   logic [1:0]  check_hit;
   logic [1:0]  check_served;
   logic [1:0]  check_over;
 
+  // the newest slot no longer known is the one whose half a claim in the first cycle takes,
+  // so each candidate is compared and the choice made in the second cycle
   logic        found;
   logic        found_half;
-  logic [15:0] known_now;
+  logic        check_known;
   logic [3:0]  reason;
 
   always_comb begin
-    known_now = (event_claim && half_valid[event_half]) ? half_slot[event_half] : known_after;
     found = |check_hit;
     found_half = check_hit[1];
+    check_known = check_claimed ? check_known_half[check_claimed_half] : check_known_after;
     if (check_range) reason = SIZE_RANGE;
     else if (check_unqueued) reason = NOT_QUEUED;
     else if (!found) reason = check_known ? DROPPED : EXPIRED;
@@ -156,7 +164,36 @@ module uci_part2 (
     else reason = 4'd0;
   end
 
-  wire accept = check && reason == 4'd0;
+  logic        verdict;
+  logic        verdict_accept;
+  logic [3:0]  verdict_reason;
+  logic [15:0] verdict_slot;
+  logic        verdict_half;
+  logic [1:0]  verdict_size;
+  logic        verdict_claimed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict <= 1'b0;
+      verdict_accept <= 1'b0;
+      verdict_reason <= '0;
+      verdict_slot <= '0;
+      verdict_half <= 1'b0;
+      verdict_size <= '0;
+      verdict_claimed <= 1'b0;
+    end else begin
+      verdict <= check;
+      verdict_accept <= check && reason == 4'd0;
+      verdict_reason <= reason;
+      verdict_slot <= check_slot;
+      verdict_half <= found_half;
+      verdict_size <= check_size;
+      verdict_claimed <= (event_claim && event_half == found_half) || flush;
+    end
+  end
+
+  wire accept = verdict_accept;
+  wire refuse = verdict && !verdict_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,7 +202,10 @@ module uci_part2 (
       check_size <= '0;
       check_range <= 1'b0;
       check_unqueued <= 1'b0;
-      check_known <= 1'b0;
+      check_known_after <= 1'b0;
+      check_known_half <= '0;
+      check_claimed <= 1'b0;
+      check_claimed_half <= 1'b0;
       check_hit <= '0;
       check_served <= '0;
       check_over <= '0;
@@ -175,8 +215,11 @@ module uci_part2 (
       check_size <= request_size[1:0];
       check_range <= request_size > 8'd3;
       check_unqueued <= !last_valid || later(request_slot, last_slot);
-      check_known <= later(request_slot, known_now);
+      check_known_after <= later(request_slot, known_after);
+      check_claimed <= event_claim && half_valid[event_half];
+      check_claimed_half <= event_half;
       for (int h = 0; h < 2; h++) begin
+        check_known_half[h] <= later(request_slot, half_slot[h]);
         check_hit[h] <= half_valid[h] && half_slot[h] == request_slot && !(event_claim && event_half == 1'(h));
         check_served[h] <= half_served[h];
         check_over[h] <= half_over[h][request_size[1:0]];
@@ -185,16 +228,19 @@ module uci_part2 (
   end
 
   // copy of the selected soft bits into the part 2 store, two bytes a cycle
-  typedef enum logic [2:0] {IDLE, MASK, LOAD, CHOOSE, BYTES, FINISH, READY} copy_state_t;
+  typedef enum logic [2:0] {IDLE, START, MASK, LOAD, CHOOSE, BYTES, FINISH, READY} copy_state_t;
 
   copy_state_t copy_state;
   logic        copy_half;
   logic [1:0]  copy_size;
   logic [15:0] copy_slot;
   logic [2:0]  copy_steps;
-  logic [10:0] copy_count;
+  logic [3:0]  copy_stride;
+  logic        copy_empty;
+  logic [11:0] copy_base;
+  logic [11:0] copy_countdown;
   logic [10:0] candidate;
-  logic [10:0] left;
+  logic [11:0] countdown;
   logic [3:0]  group;
   logic [11:0] source;
   logic [2:0]  step;
@@ -204,6 +250,19 @@ module uci_part2 (
   logic [3:0]  deferred_reason;
   logic [15:0] deferred_slot;
 
+  // the accepted half's figures, taken in every cycle and used in the one after an accept
+  logic [10:0] start_count;
+  logic        start_empty;
+  logic [11:0] start_base;
+  logic [1:0]  start_modulation;
+
+  always_ff @(posedge clk) begin
+    start_count <= half_candidates[verdict_half];
+    start_empty <= half_candidates[verdict_half] == 11'd0;
+    start_base <= half_base[verdict_half];
+    start_modulation <= half_modulation[verdict_half];
+  end
+
   // store reads and writes of the copy (port B), and the bytes on their way from the buffer
   logic        store_read;
   logic [9:0]  store_address_b;
@@ -212,6 +271,9 @@ module uci_part2 (
   logic [17:0] store_q;
   logic        fetched;
   logic [1:0]  fetched_lane;
+  logic [1:0][35:0] fetched_data;
+  logic        paired;
+  logic [1:0]  paired_lane;
   logic        moving;
   logic [15:0] moving_bytes;
   logic [8:0]  moving_index;
@@ -228,12 +290,15 @@ module uci_part2 (
     end
   end
 
-  wire selected = group[candidate[1:0]];
-  wire last = left == 11'd1;
+  // countdown is the candidates left less two, so that the last candidate is its sign
+  wire        selected = group[candidate[1:0]];
+  wire        last = countdown[11];
   wire        claimed = (event_claim && event_half == copy_half) || flush;
   wire        copying = copy_state != IDLE && copy_state != READY;
   wire        lost_port = uci_ready && copying;
-  wire [35:0] fetched_group = read_data[fetched_lane[1]];
+  wire [35:0] paired_group = fetched_data[paired_lane[1]];
+
+  always_ff @(posedge clk) fetched_data <= read_data;
 
   assign copy_abort = copying && (claimed || claimed_at_accept);
   assign copy_read = copy_state == BYTES;
@@ -250,6 +315,7 @@ module uci_part2 (
       part2_refuse_reason <= '0;
       part2_refuse_slot <= '0;
       part2_queued <= 1'b0;
+      part2_ready <= 1'b0;
       deferred <= 1'b0;
       claimed_at_accept <= 1'b0;
       deferred_reason <= '0;
@@ -259,15 +325,20 @@ module uci_part2 (
       copy_size <= '0;
       copy_slot <= '0;
       copy_steps <= '0;
-      copy_count <= '0;
+      copy_stride <= '0;
+      copy_empty <= 1'b0;
+      copy_base <= '0;
+      copy_countdown <= '0;
       candidate <= '0;
-      left <= '0;
+      countdown <= '0;
       group <= '0;
       source <= '0;
       step <= '0;
       written <= '0;
       fetched <= 1'b0;
       fetched_lane <= '0;
+      paired <= 1'b0;
+      paired_lane <= '0;
       moving <= 1'b0;
       moving_bytes <= '0;
       moving_index <= '0;
@@ -282,14 +353,17 @@ module uci_part2 (
       end
 
       if (event_claim) half_served[event_half] <= 1'b0;
-      claimed_at_accept <= accept && ((event_claim && event_half == found_half) || flush);
+      claimed_at_accept <= accept && (verdict_claimed || (event_claim && event_half == verdict_half) || flush);
 
-      // two bytes fetched from the buffer are written two cycles after their read
+      // Two bytes fetched from the buffer are written three cycles after their read. The buffer
+      // output is registered before the byte select, because its clock to output is about half a cycle.
       fetched <= copy_read && !lost_port && !claimed;
       fetched_lane <= source[2:1];
-      moving <= fetched;
-      if (fetched) begin
-        moving_bytes <= {fetched_group[9 * {fetched_lane[0], 1'b1} +: 8], fetched_group[9 * {fetched_lane[0], 1'b0} +: 8]};
+      paired <= fetched;
+      paired_lane <= fetched_lane;
+      moving <= paired;
+      if (paired) begin
+        moving_bytes <= {paired_group[9 * {paired_lane[0], 1'b1} +: 8], paired_group[9 * {paired_lane[0], 1'b0} +: 8]};
         moving_index <= written[9:1];
         written <= written + 11'd2;
       end
@@ -300,50 +374,69 @@ module uci_part2 (
         part2_refuse <= 1'b1;
         part2_refuse_reason <= EXPIRED;
         part2_refuse_slot <= copy_slot;
-        if (check && reason != 4'd0) begin
+        if (refuse) begin
           deferred <= 1'b1;
-          deferred_reason <= reason;
-          deferred_slot <= check_slot;
+          deferred_reason <= verdict_reason;
+          deferred_slot <= verdict_slot;
         end
       end else if (deferred) begin
         deferred <= 1'b0;
         part2_refuse <= 1'b1;
         part2_refuse_reason <= deferred_reason;
         part2_refuse_slot <= deferred_slot;
-      end else if (check && reason != 4'd0) begin
+      end else if (refuse) begin
         part2_refuse <= 1'b1;
-        part2_refuse_reason <= reason;
-        part2_refuse_slot <= check_slot;
+        part2_refuse_reason <= verdict_reason;
+        part2_refuse_slot <= verdict_slot;
+      end
+
+      // the request is latched while no copy is held, and the copy starts a cycle after the accept
+      if (verdict && !held) begin
+        copy_half <= verdict_half;
+        copy_size <= verdict_size;
+        copy_slot <= verdict_slot;
       end
 
       if (accept) begin
         held <= 1'b1;
-        if (!(event_claim && event_half == found_half)) half_served[found_half] <= 1'b1;
-        if (half_candidates[found_half] == 11'd0) copy_state <= FINISH;
-        else copy_state <= MASK;
-        copy_half <= found_half;
-        copy_size <= check_size;
-        copy_slot <= check_slot;
-        copy_steps <= 3'(half_modulation[found_half]);
-        copy_count <= half_candidates[found_half];
-        candidate <= '0;
-        left <= half_candidates[found_half];
-        source <= half_base[found_half];
-        written <= '0;
-      end else if (copy_abort) begin
+        if (!verdict_claimed && !(event_claim && event_half == verdict_half)) half_served[verdict_half] <= 1'b1;
+      end
+
+      // the offer flag is set only in READY, which no abort, start or restart can meet
+      if (part2_ready && (part2_done || flush)) begin
+        part2_ready <= 1'b0;
+        held <= 1'b0;
+      end
+
+      // an accept comes only while no copy is held, so it only leaves IDLE
+      if (copy_abort) begin
         copy_state <= IDLE;
+      end else if (copy_state == START) begin
+        copy_steps <= 3'(start_modulation);
+        copy_stride <= {1'b0, 3'(start_modulation) + 3'd1} << 1;
+        copy_empty <= start_empty;
+        copy_base <= start_base;
+        copy_countdown <= {1'b0, start_count} - 12'd2;
+        if (start_empty) copy_state <= FINISH;
+        else copy_state <= MASK;
+        candidate <= '0;
+        countdown <= {1'b0, start_count} - 12'd2;
+        source <= start_base;
+        written <= '0;
       end else if (lost_port) begin
         // a UCI report takes the buffer port, so the copy starts again once the reports have left
-        if (copy_count == 11'd0) copy_state <= FINISH;
+        if (copy_empty) copy_state <= FINISH;
         else copy_state <= MASK;
         candidate <= '0;
-        left <= copy_count;
-        source <= half_base[copy_half];
+        countdown <= copy_countdown;
+        source <= copy_base;
         written <= '0;
         fetched <= 1'b0;
+        paired <= 1'b0;
         moving <= 1'b0;
       end else begin
         case (copy_state)
+          IDLE: if (accept) copy_state <= START;
           // the store port waits for a write of the bytes in flight
           MASK: if (!moving) copy_state <= LOAD;
           LOAD: begin
@@ -351,40 +444,36 @@ module uci_part2 (
             copy_state <= CHOOSE;
           end
           CHOOSE: begin
-            step <= '0;
+            step <= copy_steps;
             if (selected) begin
               copy_state <= BYTES;
             end else begin
               candidate <= candidate + 11'd1;
-              left <= left - 11'd1;
-              source <= source + {8'd0, copy_steps + 3'd1, 1'b0};
+              countdown <= countdown - 12'd1;
+              source <= source + 12'(copy_stride);
               if (last) copy_state <= FINISH;
               else if (candidate[1:0] == 2'd3) copy_state <= MASK;
             end
           end
           BYTES: begin
             source <= source + 12'd2;
-            step <= step + 3'd1;
-            if (step == copy_steps) begin
+            step <= step - 3'd1;
+            if (step == 3'd0) begin
               candidate <= candidate + 11'd1;
-              left <= left - 11'd1;
+              countdown <= countdown - 12'd1;
               if (last) copy_state <= FINISH;
               else if (candidate[1:0] == 2'd3) copy_state <= MASK;
               else copy_state <= CHOOSE;
             end
           end
           FINISH: begin
-            if (!fetched && !moving) begin
+            if (!fetched && !paired && !moving) begin
               copy_state <= READY;
+              part2_ready <= 1'b1;
               part2_queued <= 1'b1;
             end
           end
-          READY: begin
-            if (part2_done || flush) begin
-              copy_state <= IDLE;
-              held <= 1'b0;
-            end
-          end
+          READY: if (part2_done || flush) copy_state <= IDLE;
           default: ;
         endcase
       end
@@ -421,8 +510,8 @@ module uci_part2 (
   end
 
   // report bytes, one cycle after the index as on the UCI report
-  assign part2_ready = copy_state == READY;
-  assign part2_length = HEADER_BYTES + written;
+  // the length is written a cycle behind the copy, which has stopped writing before it offers
+  always_ff @(posedge clk) part2_length <= HEADER_BYTES + written;
 
   logic       header_q;
   logic [7:0] header_byte_q;
@@ -453,10 +542,12 @@ module uci_part2 (
 
   always_ff @(posedge clk) begin
     if (armed) begin
-      assert (!(part2_valid && (request || check))) else $error("uci_part2: request while the last one waits");
-      assert (!(check && reason != 4'd0 && deferred)) else $error("uci_part2: two refusals deferred");
-      assert (!(fetched && written[10])) else $error("uci_part2: part 2 report beyond 1,024 soft bits");
+      assert (!(part2_valid && (request || check || verdict))) else $error("uci_part2: request while the last one waits");
+      assert (!(refuse && deferred)) else $error("uci_part2: two refusals deferred");
+      assert (!(paired && written[10])) else $error("uci_part2: part 2 report beyond 1,024 soft bits");
       assert (!(part2_done && !part2_ready)) else $error("uci_part2: part 2 report taken while none is offered");
+      assert (part2_ready == (copy_state == READY)) else $error("uci_part2: offer flag out of step with the copy");
+      assert (held == (copy_state != IDLE)) else $error("uci_part2: request held without a copy");
     end
   end
 `endif

@@ -49,6 +49,7 @@ module uci_report (
   logic        complete;
   logic        claim_half;
   summary_t    arriving;
+  logic        arriving_good;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,6 +57,7 @@ module uci_report (
       complete <= 1'b0;
       claim_half <= 1'b0;
       arriving <= '0;
+      arriving_good <= 1'b0;
     end else begin
       claim <= event_claim;
       complete <= event_complete;
@@ -67,6 +69,7 @@ module uci_report (
       arriving.ack_bytes <= event_ack_bytes;
       arriving.csi1_bytes <= event_csi1_bytes;
       arriving.candidate_bytes <= event_candidate_bytes;
+      arriving_good <= !event_drop || event_reason == 4'd0;
     end
   end
 
@@ -75,34 +78,91 @@ module uci_report (
   logic [1:0]  head, tail;
   logic [2:0]  used;
   logic [15:0] gaps;
+  logic        gaps_nonzero;
 
-  // the queue position of the report that holds each buffer half
+  // the queue position of the report that holds each buffer half, and which of two is older
   logic [1:0]  queued;
   logic [1:0]  position [2];
+  logic        older_half;
 
-  wire take = report_done && report_ready;
+  // the demapper gives the done only for an offered report
+  wire take = report_done;
 
   // A claimed half takes its queued report with it, and every older report too. While the host
-  // link is down every queued report and the one arriving are discarded.
-  logic [1:0] offset [2];
-  logic [2:0] claimed;
-  logic [2:0] removed;
-  logic       overflow;
-  logic [2:0] lost;
+  // link is down every queued report and the one arriving are discarded. The next state is formed
+  // for both values of the take, which arrives late from the host port's done, and chosen last.
+  wire       hit = claim && queued[claim_half];
+  wire [1:0] target = position[claim_half];
+  wire [1:0] reach = target - head;
+  wire [1:0] after_target = target + 2'd1;
+  wire       full = used[2];
+  wire       good = arriving_good && !flush;
+
+  logic [1:0] head_idle, head_take;
+  logic [2:0] used_idle, used_take;
+  logic       ready_idle, ready_take;
+  logic [2:0] lost_idle, lost_take;
+  logic       discard_idle, discard_take;
+  logic [1:0] queued_idle, queued_take;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) offset[h] = position[h] - head;
-    claimed = (claim && queued[claim_half]) ? 3'(offset[claim_half]) + 3'd1 : 3'd0;
-    removed = flush ? used : (take && claimed == 3'd0) ? 3'd1 : claimed;
-    overflow = complete && (flush || (used == 3'(DEPTH) && removed == 3'd0));
-    lost = removed - 3'(take) + 3'(overflow);
+    if (flush) begin
+      head_idle = tail + 2'(complete);
+      head_take = head_idle;
+      used_idle = '0;
+      used_take = '0;
+      ready_idle = 1'b0;
+      ready_take = 1'b0;
+      lost_idle = used + 3'(complete);
+      lost_take = lost_idle - 3'd1;
+      discard_idle = report_ready || complete;
+      discard_take = used != 3'd1 || complete;
+      queued_idle = '0;
+      queued_take = '0;
+    end else if (hit) begin
+      // the take is one of the reports removed, so it only lowers the loss
+      head_idle = after_target;
+      head_take = after_target;
+      used_idle = {1'b0, tail - after_target};
+      used_take = used_idle;
+      ready_idle = tail != after_target;
+      ready_take = ready_idle;
+      lost_idle = {1'b0, reach} + 3'd1;
+      lost_take = {1'b0, reach};
+      discard_idle = 1'b1;
+      discard_take = target != head;
+      for (int h = 0; h < 2; h++) queued_idle[h] = 1'(h) != claim_half && queued[h] && older_half == claim_half;
+      queued_take = queued_idle;
+    end else begin
+      // a report arriving at a full queue pushes the oldest out unless the take makes room
+      head_idle = head + 2'(complete && full);
+      head_take = head + 2'd1;
+      used_idle = complete ? (full ? used : used + 3'd1) : used;
+      used_take = complete ? used : used - 3'd1;
+      ready_idle = complete || report_ready;
+      ready_take = complete || used != 3'd1;
+      lost_idle = 3'(complete && full);
+      lost_take = '0;
+      discard_idle = complete && full;
+      discard_take = 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        queued_idle[h] = queued[h] && !(complete && full && position[h] == head);
+        queued_take[h] = queued[h] && position[h] != head;
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (complete && good && arriving.half == 1'(h)) begin
+        queued_idle[h] = 1'b1;
+        queued_take[h] = 1'b1;
+      end
+    end
   end
 
   // the gap count follows a cycle behind the queue, to keep the take out of its adder
-  logic [2:0] lost_q;
+  logic [2:0] lost_idle_q, lost_take_q;
   logic       take_q;
 
-  wire [2:0]  advance = removed + 3'(overflow);
+  wire [2:0]  lost_q = take_q ? lost_take_q : lost_idle_q;
   wire [16:0] gaps_sum = {1'b0, gaps} + 17'(lost_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,45 +171,61 @@ module uci_report (
       tail <= '0;
       used <= '0;
       gaps <= '0;
-      lost_q <= '0;
+      gaps_nonzero <= 1'b0;
+      lost_idle_q <= '0;
+      lost_take_q <= '0;
       take_q <= 1'b0;
       queued <= '0;
       for (int h = 0; h < 2; h++) position[h] <= '0;
+      older_half <= 1'b0;
       report_ready <= 1'b0;
       report_discard <= 1'b0;
       for (int i = 0; i < DEPTH; i++) queue[i] <= '0;
     end else begin
-      report_discard <= (lost != 3'd0);
-      head <= head + 2'(advance);
-      used <= used - advance + 3'(complete);
-      report_ready <= (used - advance + 3'(complete)) != 3'd0;
-      lost_q <= lost;
+      head <= take ? head_take : head_idle;
+      used <= take ? used_take : used_idle;
+      report_ready <= take ? ready_take : ready_idle;
+      queued <= take ? queued_take : queued_idle;
+      report_discard <= take ? discard_take : discard_idle;
+      lost_idle_q <= lost_idle;
+      lost_take_q <= lost_take;
       take_q <= take;
-      if (take_q) gaps <= 16'(lost_q);
-      else gaps <= gaps_sum[16] ? 16'hFFFF : gaps_sum[15:0];
-
-      for (int h = 0; h < 2; h++) begin
-        if (queued[h] && 3'(offset[h]) < advance) queued[h] <= 1'b0;
+      if (take_q) begin
+        gaps <= 16'(lost_q);
+        gaps_nonzero <= lost_q != 3'd0;
+      end else begin
+        gaps <= gaps_sum[16] ? 16'hFFFF : gaps_sum[15:0];
+        gaps_nonzero <= gaps_nonzero || lost_q != 3'd0;
       end
+
       if (complete) begin
         queue[tail] <= arriving;
         tail <= tail + 2'd1;
-        if (arriving.reason == 4'd0 && !flush) begin
-          queued[arriving.half] <= 1'b1;
+        if (good) begin
           position[arriving.half] <= tail;
+          older_half <= !arriving.half;
         end
       end
     end
   end
 
+  // The header bytes and the buffer half are read from a copy of the head entry a cycle behind
+  // the queue. A changed offer therefore reaches report_byte a cycle later than its length, never
+  // earlier, and the host port starts no frame that soon after a change.
+  /* verilator lint_off UNUSEDSIGNAL */
   summary_t offered;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign offered = queue[head];
-  assign report_length = offered.length;
+  summary_t head_entry;
+
+  assign head_entry = queue[head];
+  assign report_length = head_entry.length;
+
+  always_ff @(posedge clk) offered <= head_entry;
 
   // header bytes and the soft-bit lane are chosen one cycle ahead of the EBR data
   wire [10:0] soft_index = report_index - HEADER_BYTES;
-  wire [7:0]  status = {offered.reason, 2'b00, gaps != 16'd0, offered.reason != 4'd0};
+  wire [7:0]  status = {offered.reason, 2'b00, gaps_nonzero, offered.reason != 4'd0};
 
   logic       header_q;
   logic [7:0] header_byte_q;
@@ -203,6 +279,11 @@ module uci_report (
   always_ff @(posedge clk) begin
     if (armed) begin
       assert (!(event_drop && event_reason == 4'd0)) else $error("uci_report: drop without a reason");
+      assert (!(claim && complete)) else $error("uci_report: claim and report in one cycle");
+      assert (!(report_done && !report_ready)) else $error("uci_report: done without an offer");
+      assert (report_ready == (used != 3'd0)) else $error("uci_report: offer out of step with the queue");
+      assert (!(queued == 2'b11 && 2'(position[older_half] - head) > 2'(position[!older_half] - head)))
+        else $error("uci_report: older half out of step with the queue");
       assert (!(event_complete && 12'(event_ack_bytes) + 12'(event_csi1_bytes) > 12'd1024))
         else $error("uci_report: report of slot %0d beyond 1,024 soft bits", event_slot);
     end

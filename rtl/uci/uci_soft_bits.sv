@@ -291,8 +291,7 @@ module uci_soft_bits
   logic [9:0]  candidate5;
   logic        candidate_valid5;
   logic [3:0]  sizes5;
-  logic [11:0] size_bytes [4];
-  logic signed [13:0] room;
+  logic signed [14:0] room [4];
 
   wire [3:0]  bits4 = bits_per_re(context4.modulation);
   wire [11:0] pointer4 = pointer[mark4.kind];
@@ -307,8 +306,7 @@ module uci_soft_bits
       candidate5 <= '0;
       candidate_valid5 <= 1'b0;
       sizes5 <= '0;
-      for (int z = 0; z < 4; z++) size_bytes[z] <= '0;
-      room <= '0;
+      for (int z = 0; z < 4; z++) room[z] <= '0;
     end else begin
       store5 <= 1'b0;
       candidate_valid5 <= 1'b0;
@@ -318,8 +316,8 @@ module uci_soft_bits
         pointer[2] <= context4.ack_bytes + context4.csi1_bytes;
         candidate_bytes <= '0;
         candidate_index <= '0;
-        for (int z = 0; z < 4; z++) size_bytes[z] <= '0;
-        room <= 14'sd1024 - $signed({2'b00, context4.ack_bytes}) - $signed({2'b00, context4.csi1_bytes});
+        for (int z = 0; z < 4; z++)
+          room[z] <= 15'sd1024 - $signed({3'b000, context4.ack_bytes}) - $signed({3'b000, context4.csi1_bytes});
       end else if (mark4.re) begin
         // the intake limits a slot to 2,048 soft bits, so this only keeps a faulty stream inside its half
         address5 <= pointer4[10:0];
@@ -332,7 +330,7 @@ module uci_soft_bits
           sizes5 <= sizes4;
           if (!candidate_index[10]) candidate_index <= candidate_index + 11'd1;
           for (int z = 0; z < 4; z++) begin
-            if (sizes4[z]) size_bytes[z] <= size_bytes[z] + 12'(bits4);
+            if (sizes4[z]) room[z] <= room[z] - $signed({11'd0, bits4});
           end
         end
       end
@@ -401,8 +399,9 @@ module uci_soft_bits
       event_candidate_bytes <= mark5.drop ? 12'd0 : candidate_bytes;
       event_candidates <= mark5.drop ? 11'd0 : candidate_index;
       event_modulation <= context5.modulation;
-      // room is what the UCI report leaves of the 1,024 soft bits of a slot
-      for (int z = 0; z < 4; z++) event_over[z] <= !mark5.drop && $signed({2'b00, size_bytes[z]}) > room;
+      // room starts at what the UCI report leaves of the 1,024 soft bits of a slot, and each size
+      // takes its candidates' bytes from it
+      for (int z = 0; z < 4; z++) event_over[z] <= !mark5.drop && room[z][14];
 
       // an even candidate clears the upper half of its byte, which the odd one after it then fills
       mask_write <= candidate_valid5;
