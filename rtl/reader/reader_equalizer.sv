@@ -20,7 +20,7 @@ module reader_equalizer
   output logic [23:0]        out_x
 );
 
-  localparam int LATENCY = 14;
+  localparam int LATENCY = 15;
 
   // valid, end marker and class ride along the whole pipeline
   logic [4:0] tag [LATENCY];
@@ -77,46 +77,86 @@ module reader_equalizer
     hi2  <= hi1;
   end
 
-  // stage 3, leading zeros of den
-  // a balanced tree of halves, since a priority chain over 36 bits does not fit the cycle;
-  // the marker bit below den gives 36 for den = 0
-  function automatic logic [5:0] leading_zeros(input logic [35:0] v);
-    logic [63:0] empty;
-    logic [5:0]  count [64];
-    empty = ~{v, 1'b1, 27'd0};
-    for (int bit_index = 0; bit_index < 64; bit_index++) count[bit_index] = '0;
-    for (int level = 0; level < 6; level++) begin
-      for (int b = 0; b < (64 >> (level + 1)); b++) begin
-        count[b] = empty[2*b+1] ? (count[2*b] | 6'(1 << level)) : count[2*b+1];
-        empty[b] = empty[2*b+1] && empty[2*b];
-      end
-    end
-    return count[0];
-  endfunction
+  // stages 3 to 5 normalize den in three steps, so that no output of a step depends on more than
+  // about 16 bits: the 13 bits from the leading nonzero nibble of each group of three nibbles,
+  // the leading group, then the leading one inside the nibble
 
-  logic [35:0]        den3;
-  logic [5:0]         zeros3;
+  // stage 3, leading nibble of each group
+  logic [8:0]         nibble_set;
+  logic [47:0]        den_padded;
+  logic [2:0]         group_set3;
+  logic [12:0]        group_window3 [3];
+  logic [1:0]         group_nibble3 [3];
   logic signed [12:0] yr3, yq3;
   logic signed [17:0] hr3, hi3;
 
-  always_ff @(posedge clk) begin
-    den3   <= den2;
-    zeros3 <= leading_zeros(den2);
-    yr3    <= yr2;
-    yq3    <= yq2;
-    hr3    <= hr2;
-    hi3    <= hi2;
+  assign den_padded = {den2, 12'd0};
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) nibble_set[i] = |den2[4*i +: 4];
   end
 
-  // stage 4, mantissa and shift counts
-  logic [3:0]  shift1_3;
-  logic [4:0]  shift2_3;
-  logic [8:0]  mantissa4;
-  logic        zero4;
-  logic [3:0]  shift1_4;
-  logic [4:0]  shift2_4;
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 3; g++) begin
+      group_set3[g] <= |nibble_set[3*g +: 3];
+      if (nibble_set[3*g+2]) begin
+        group_window3[g] <= den_padded[4*(3*g+2) + 3 +: 13];
+        group_nibble3[g] <= 2'd2;
+      end else if (nibble_set[3*g+1]) begin
+        group_window3[g] <= den_padded[4*(3*g+1) + 3 +: 13];
+        group_nibble3[g] <= 2'd1;
+      end else begin
+        group_window3[g] <= den_padded[4*(3*g) + 3 +: 13];
+        group_nibble3[g] <= 2'd0;
+      end
+    end
+    yr3  <= yr2;
+    yq3  <= yq2;
+    hr3  <= hr2;
+    hi3  <= hi2;
+  end
+
+  // stage 4, the leading nibble and the 9 bits below it, and the nibbles above it
+  logic [12:0]        window4;
+  logic [3:0]         above4;
+  logic               zero4;
   logic signed [12:0] yr4, yq4;
   logic signed [17:0] hr4, hi4;
+
+  always_ff @(posedge clk) begin
+    if (group_set3[2]) begin
+      window4 <= group_window3[2];
+      above4  <= 4'd2 - 4'(group_nibble3[2]);
+    end else if (group_set3[1]) begin
+      window4 <= group_window3[1];
+      above4  <= 4'd5 - 4'(group_nibble3[1]);
+    end else begin
+      window4 <= group_window3[0];
+      above4  <= 4'd8 - 4'(group_nibble3[0]);
+    end
+    zero4 <= (group_set3 == '0);
+    yr4   <= yr3;
+    yq4   <= yq3;
+    hr4   <= hr3;
+    hi4   <= hi3;
+  end
+
+  // stage 5, reciprocal in block RAM and shift counts
+  // R runs from 513 to 1024, so an entry holds bits 10 to 0 of R and the low 9 bits of 1024 - R,
+  // and both R and -R follow from the EBR output by wiring alone, since its clock-to-out leaves no
+  // room for an adder
+  typedef logic [19:0] recip_table_t [512];
+
+  function automatic recip_table_t pack_recip();
+    recip_table_t table_value;
+    for (int j = 0; j < 512; j++) table_value[j] = {RECIP[j], 9'(11'd1024 - RECIP[j])};
+    return table_value;
+  endfunction
+
+  localparam recip_table_t RECIP_PACKED = pack_recip();
+
+  logic [19:0] recip_rom [512];
+  assign recip_rom = RECIP_PACKED;
 
   // constant table of s1 and t = s2 + 3 = n - 1 - s1 over the leading zeros 36 - n, indexed
   // directly so that it maps to six-input functions and not to a chain of compares
@@ -134,39 +174,30 @@ module reader_equalizer
 
   localparam shift_table_t SHIFT_TABLE = make_shift_table();
 
-  assign {shift1_3, shift2_3} = SHIFT_TABLE[zeros3];
+  // the mantissa is the 9 bits below the leading one, whose leading one is dropped since it only
+  // offsets the table; it addresses the EBR without a register of its own, the EBR registers it
+  logic [1:0]  inner_zeros;
+  logic [8:0]  mantissa;
+  logic [3:0]  shift1_next;
+  logic [4:0]  shift2_next;
 
-  always_ff @(posedge clk) begin
-    // the leading one of the 10-bit mantissa is dropped, it only offsets the table
-    mantissa4 <= 9'((den3 << zeros3) >> 26);
-    zero4     <= (zeros3 == 6'd36);
-    shift1_4  <= shift1_3;
-    shift2_4  <= shift2_3;
-    yr4       <= yr3;
-    yq4       <= yq3;
-    hr4       <= hr3;
-    hi4       <= hi3;
+  always_comb begin
+    casez (window4[12:9])
+      4'b1???: inner_zeros = 2'd0;
+      4'b01??: inner_zeros = 2'd1;
+      4'b001?: inner_zeros = 2'd2;
+      default: inner_zeros = 2'd3;
+    endcase
+    case (inner_zeros)
+      2'd0:    mantissa = window4[11:3];
+      2'd1:    mantissa = window4[10:2];
+      2'd2:    mantissa = window4[9:1];
+      default: mantissa = window4[8:0];
+    endcase
+    {shift1_next, shift2_next} = SHIFT_TABLE[{above4, inner_zeros}];
   end
 
-  // stage 5, reciprocal in block RAM
-  // R runs from 513 to 1024, so an entry holds the low 9 bits of R and of 1024 - R, and both R and -R
-  // follow from the EBR output by wiring alone, since its clock-to-out leaves no room for an adder
-  typedef logic [17:0] recip_table_t [512];
-
-  function automatic recip_table_t pack_recip();
-    recip_table_t table_value;
-    for (int j = 0; j < 512; j++) table_value[j] = {9'(RECIP[j]), 9'(11'd1024 - RECIP[j])};
-    return table_value;
-  endfunction
-
-  localparam recip_table_t RECIP_PACKED = pack_recip();
-
-  logic [17:0] recip_rom [512];
-  assign recip_rom = RECIP_PACKED;
-
-  logic [17:0] recip5;
-  logic        recip_top5;
-  logic        recip_normal5;
+  logic [19:0] recip5;
   logic        zero5;
   logic [3:0]  shift1_5;
   logic [4:0]  shift2_5;
@@ -174,12 +205,10 @@ module reader_equalizer
   logic signed [17:0] hr5, hi5;
 
   always_ff @(posedge clk) begin
-    recip5        <= recip_rom[mantissa4];
-    recip_top5    <= (mantissa4 == 9'd0);
-    recip_normal5 <= (mantissa4 != 9'd0);
+    recip5        <= recip_rom[mantissa];
     zero5         <= zero4;
-    shift1_5      <= shift1_4;
-    shift2_5      <= shift2_4;
+    shift1_5      <= shift1_next;
+    shift2_5      <= shift2_next;
     yr5           <= yr4;
     yq5           <= yq4;
     hr5           <= hr4;
@@ -195,9 +224,7 @@ module reader_equalizer
   logic [4:0]  shift2_6, shift2_7;
   logic signed [12:0] yr6, yq6, yr7, yq7;
 
-  // R = 1024 is entry 0, whose low bits are 0, so bits 10 and 9 of R come from registers of their
-  // own and the EBR output reaches the multiplier without logic
-  assign recip5_value     = $signed({1'b0, recip_top5, recip_normal5, recip5[17:9]});
+  assign recip5_value     = $signed({1'b0, recip5[19:9]});
   assign recip_neg5_value = $signed({3'b110, recip5[8:0]});
 
   mult_reg #(.A_WIDTH(18), .B_WIDTH(12)) u_hr_recip (
@@ -218,106 +245,117 @@ module reader_equalizer
     yq7      <= yq6;
   end
 
-  // stages 8 and 9, p with a floor shift into the q products
+  // stage 8, p as the floor shift of the products by s1; it is registered between the two
+  // multipliers, which can sit in different DSP rows
   logic signed [30:0] pr_wide, pi_wide;
-  logic signed [30:0] yr_pr9, yq_pi9, yr_pi9, yq_pr9;
-  logic        zero8, zero9;
-  logic [4:0]  shift2_8, shift2_9;
+  logic signed [17:0] pr8, pi8;
+  logic signed [12:0] yr8, yq8;
+  logic        zero8;
+  logic [4:0]  shift2_8;
 
   assign pr_wide = 31'(hr_recip7) >>> shift1_7;
   assign pi_wide = 31'(hi_recip7) >>> shift1_7;
 
-  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yr_pr (
-    .clk, .enable(1'b1), .a(yr7), .b(18'(pr_wide)), .p(yr_pr9));
-  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yq_pi (
-    .clk, .enable(1'b1), .a(yq7), .b(18'(pi_wide)), .p(yq_pi9));
-  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yr_pi (
-    .clk, .enable(1'b1), .a(yr7), .b(18'(pi_wide)), .p(yr_pi9));
-  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yq_pr (
-    .clk, .enable(1'b1), .a(yq7), .b(18'(pr_wide)), .p(yq_pr9));
-
   always_ff @(posedge clk) begin
+    pr8      <= 18'(pr_wide);
+    pi8      <= 18'(pi_wide);
+    yr8      <= yr7;
+    yq8      <= yq7;
     zero8    <= zero7;
     shift2_8 <= shift2_7;
-    zero9    <= zero8;
-    shift2_9 <= shift2_8;
   end
 
-  // stage 10, q
-  logic signed [31:0] qr10, qi10;
-  logic        zero10;
-  logic [4:0]  shift2_10;
+  // stages 9 and 10, the q products, and t = s2 + 3 split into t[4:2] as a thermometer and t[1:0]
+  logic signed [30:0] yr_pr10, yq_pi10, yr_pi10, yq_pr10;
+  logic        zero9, zero10;
+  logic [4:0]  shift2_9, shift2_10;
+  logic [6:1]  coarse10;
+
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yr_pr (
+    .clk, .enable(1'b1), .a(yr8), .b(pr8), .p(yr_pr10));
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yq_pi (
+    .clk, .enable(1'b1), .a(yq8), .b(pi8), .p(yq_pi10));
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yr_pi (
+    .clk, .enable(1'b1), .a(yr8), .b(pi8), .p(yr_pi10));
+  mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_yq_pr (
+    .clk, .enable(1'b1), .a(yq8), .b(pr8), .p(yq_pr10));
 
   always_ff @(posedge clk) begin
-    qr10      <= 32'(yr_pr9) - 32'(yq_pi9);
-    qi10      <= 32'(yr_pi9) + 32'(yq_pr9);
+    zero9     <= zero8;
+    shift2_9  <= shift2_8;
     zero10    <= zero9;
     shift2_10 <= shift2_9;
+    for (int j = 1; j <= 6; j++) coarse10[j] <= (shift2_9[4:2] >= 3'(j));
   end
 
-  // stage 11, the low 13 bits of v = {q, 4'b0} >>> s2 + 3, so that a final +1 and halving gives
-  // rshr(q, s2), and whether v fits 13 bits at all, which holds when q fits 9 + s2 + 3 bits;
-  // the upper bits of v are never formed
-  function automatic logic [5:0] highest_change(input logic [23:0] upper);
-    logic [31:0] change;
-    logic [4:0]  index [32];
-    logic        found [32];
-    change = {9'd0, upper[22:0] ^ {23{upper[23]}}};
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      index[bit_index] = '0;
-      found[bit_index] = change[bit_index];
-    end
-    for (int level = 0; level < 5; level++) begin
-      for (int b = 0; b < (32 >> (level + 1)); b++) begin
-        index[b] = found[2*b+1] ? (index[2*b+1] | 5'(1 << level)) : index[2*b];
-        found[b] = found[2*b+1] || found[2*b];
-      end
-    end
-    return {found[0], index[0]};
-  endfunction
-
-  function automatic logic fits(input logic [23:0] upper, input logic [4:0] shift);
-    logic [5:0] change;
-    change = highest_change(upper);
-    return !change[5] || change[4:0] < shift;
-  endfunction
-
-  logic signed [12:0] xr11, xi11;
-  logic        fits_r11, fits_i11;
-  logic        sign_r11, sign_i11;
+  // stage 11, q, and the mask of the bits of q above 8 + t, which must all equal its sign for q to
+  // fit 9 + t bits; each mask bit is one four-input function of the registers before it
+  logic signed [31:0] qr11, qi11;
+  logic [22:0] above_mask11;
   logic        zero11;
+  logic [4:0]  shift2_11;
 
   always_ff @(posedge clk) begin
-    xr11     <= 13'($signed({qr10, 4'b0}) >>> shift2_10);
-    xi11     <= 13'($signed({qi10, 4'b0}) >>> shift2_10);
-    fits_r11 <= fits(qr10[31:8], shift2_10);
-    fits_i11 <= fits(qi10[31:8], shift2_10);
-    sign_r11 <= qr10[31];
-    sign_i11 <= qi10[31];
-    zero11   <= zero10;
+    qr11      <= 32'(yr_pr10) - 32'(yq_pi10);
+    qi11      <= 32'(yr_pi10) + 32'(yq_pr10);
+    for (int i = 0; i < 23; i++) begin
+      above_mask11[i] <= !coarse10[i / 4 + 1]
+                         && ((i >= 4 && !coarse10[i / 4]) || shift2_10[1:0] <= 2'(i % 4));
+    end
+    zero11    <= zero10;
+    shift2_11 <= shift2_10;
   end
 
-  // stage 12, rounding, then the halving saturated to -2047 to 2047; of the values that fit,
-  // only 4095 and -4096 round beyond, and either has the sign of q
+  // stages 12 and 13 take the low 13 bits of v = {q, 4'b0} >>> t in a shift by a multiple of four
+  // and a shift by 0 to 3, so that a final +1 and halving gives rshr(q, s2); the fit test is
+  // split the same way, by groups of four bits of q, and the upper bits of v are never formed
+  logic [15:0] wr12, wi12;
+  logic [5:0]  misfit_r12, misfit_i12;
+  logic        sign_r12, sign_i12;
+  logic [1:0]  fine12;
+  logic        zero12;
+  wire  [23:0] mask_padded = {1'b0, above_mask11};
+
+  always_ff @(posedge clk) begin
+    wr12 <= 16'($signed({qr11, 4'b0}) >>> {shift2_11[4:2], 2'b00});
+    wi12 <= 16'($signed({qi11, 4'b0}) >>> {shift2_11[4:2], 2'b00});
+    for (int g = 0; g < 6; g++) begin
+      misfit_r12[g] <= |((qr11[8 + 4*g +: 4] ^ {4{qr11[31]}}) & mask_padded[4*g +: 4]);
+      misfit_i12[g] <= |((qi11[8 + 4*g +: 4] ^ {4{qi11[31]}}) & mask_padded[4*g +: 4]);
+    end
+    sign_r12 <= qr11[31];
+    sign_i12 <= qi11[31];
+    fine12   <= shift2_11[1:0];
+    zero12   <= zero11;
+  end
+
+  logic signed [12:0] xr13, xi13;
+  logic        fits_r13, fits_i13;
+  logic        sign_r13, sign_i13;
+  logic        zero13;
+
+  always_ff @(posedge clk) begin
+    xr13     <= 13'($signed(wr12) >>> fine12);
+    xi13     <= 13'($signed(wi12) >>> fine12);
+    fits_r13 <= (misfit_r12 == '0);
+    fits_i13 <= (misfit_i12 == '0);
+    sign_r13 <= sign_r12;
+    sign_i13 <= sign_i12;
+    zero13   <= zero12;
+  end
+
+  // stage 14, rounding, then the halving saturated to -2047 to 2047; of the values that fit,
+  // only 4095 and -4096 round beyond, and either has the sign of q. A zero channel clears the
+  // output through the flip-flops' synchronous reset
   function automatic logic signed [11:0] round_half(input logic signed [12:0] v, input logic fit,
                                                     input logic negative);
     if (!fit || v == 13'sd4095 || v == -13'sd4096) return negative ? -12'sd2047 : 12'sd2047;
     return 12'((14'(v) + 14'sd1) >>> 1);
   endfunction
 
-  logic signed [11:0] xr12, xi12;
-  logic        zero12;
-
   always_ff @(posedge clk) begin
-    xr12   <= round_half(xr11, fits_r11, sign_r11);
-    xi12   <= round_half(xi11, fits_i11, sign_i11);
-    zero12 <= zero11;
-  end
-
-  // stage 13, zero channel
-  always_ff @(posedge clk) begin
-    if (zero12) out_x <= '0;
-    else out_x <= {xr12, xi12};
+    if (zero13) out_x <= '0;
+    else out_x <= {round_half(xr13, fits_r13, sign_r13), round_half(xi13, fits_i13, sign_i13)};
   end
 
   assign out_valid = tag[LATENCY-1][4];

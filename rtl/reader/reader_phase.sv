@@ -22,28 +22,35 @@ module reader_phase (
 
   localparam int SUM_WIDTH = 37;
 
-  // z(k) from the reference signs
+  // z(k) from the reference signs, registered with H so that the ring word meets no adder on its
+  // way to the DSP rows
   logic signed [11:0] yi, yq;
-  logic signed [12:0] zr_next, zi_next;
+  logic signed [12:0] zr, zi;
+  logic        [35:0] z_h;
   logic               z_valid, z_last;
 
   assign yi = sample_y[23:12];
   assign yq = sample_y[11:0];
-  assign zr_next = (sample_ref[0] ? -13'(yi) : 13'(yi)) + (sample_ref[1] ? -13'(yq) : 13'(yq));
-  assign zi_next = (sample_ref[0] ? -13'(yq) : 13'(yq)) - (sample_ref[1] ? -13'(yi) : 13'(yi));
+
+  always_ff @(posedge clk) begin
+    zr  <= (sample_ref[0] ? -13'(yi) : 13'(yi)) + (sample_ref[1] ? -13'(yq) : 13'(yq));
+    zi  <= (sample_ref[0] ? -13'(yq) : 13'(yq)) - (sample_ref[1] ? -13'(yi) : 13'(yi));
+    z_h <= sample_h;
+  end
 
   // P(k) = z conj(H), operands and products registered in the DSP
   logic signed [30:0] zr_hr, zi_hi, zi_hr, zr_hi;
+  logic               operand_valid, operand_last;
   logic               product_valid, product_last;
 
   mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_zr_hr (
-    .clk, .enable(1'b1), .a(zr_next), .b(sample_h[35:18]), .p(zr_hr));
+    .clk, .enable(1'b1), .a(zr), .b(z_h[35:18]), .p(zr_hr));
   mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_zi_hi (
-    .clk, .enable(1'b1), .a(zi_next), .b(sample_h[17:0]), .p(zi_hi));
+    .clk, .enable(1'b1), .a(zi), .b(z_h[17:0]), .p(zi_hi));
   mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_zi_hr (
-    .clk, .enable(1'b1), .a(zi_next), .b(sample_h[35:18]), .p(zi_hr));
+    .clk, .enable(1'b1), .a(zi), .b(z_h[35:18]), .p(zi_hr));
   mult_reg #(.A_WIDTH(13), .B_WIDTH(18)) u_zr_hi (
-    .clk, .enable(1'b1), .a(zr_next), .b(sample_h[17:0]), .p(zr_hi));
+    .clk, .enable(1'b1), .a(zr), .b(z_h[17:0]), .p(zr_hi));
 
   logic signed [31:0] p_re, p_im;
   logic               p_valid, p_last;
@@ -61,6 +68,8 @@ module reader_phase (
     if (!rst_n) begin
       z_valid       <= 1'b0;
       z_last        <= 1'b0;
+      operand_valid <= 1'b0;
+      operand_last  <= 1'b0;
       product_valid <= 1'b0;
       product_last  <= 1'b0;
       p_valid       <= 1'b0;
@@ -69,8 +78,10 @@ module reader_phase (
     end else begin
       z_valid       <= sample_valid;
       z_last        <= sample_valid & sample_last;
-      product_valid <= z_valid;
-      product_last  <= z_last;
+      operand_valid <= z_valid;
+      operand_last  <= z_last;
+      product_valid <= operand_valid;
+      product_last  <= operand_last;
       p_valid       <= product_valid;
       p_last        <= product_last;
       sum_done      <= p_last;
@@ -151,7 +162,8 @@ module reader_phase (
   always_ff @(posedge clk) begin
     assert (!(table_done && rot_valid && !rot_take))
       else $error("reader_phase: rotation overwritten before use");
-    assert (!(cpe_request && (angle_busy || sum_done || z_valid || product_valid || p_valid)))
+    assert (!(cpe_request && (angle_busy || sum_done || z_valid || operand_valid || product_valid
+                               || p_valid)))
       else $error("reader_phase: CPE requested while a measurement is in flight");
     assert (!(slot_begin && cpe_request))
       else $error("reader_phase: slot start and CPE request together");

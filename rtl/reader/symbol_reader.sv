@@ -84,12 +84,15 @@ module symbol_reader #(
     end
   end
 
-  // issue side
+  // issue side, one-hot so that every decision below reads its state from one flip-flop
   typedef enum logic [3:0] {
-    IDLE, POP_GAP, WAIT_EST, SYM_START, WAIT_READY, PTRS, RE_START, RE_ISSUE, RE_DRAIN, SLOT_DRAIN, SLOT_END
+    IDLE, DROP, POP_GAP, WAIT_EST, SYM_START, WAIT_READY, PTRS, RE_START, RE_ISSUE, RE_DRAIN, SYM_NEXT,
+    SLOT_DRAIN, SLOT_END
   } issue_state_t;
 
-  issue_state_t state;
+  localparam int STATES = 13;
+
+  logic [STATES-1:0] state;
   logic [3:0]   symbol;
   logic [13:0]  symbol_select;
   logic [9:0]   k;
@@ -98,7 +101,7 @@ module symbol_reader #(
   logic [1:0]   gap;
   logic         ready_holdoff;
   logic [13:0]  symbol_base;
-  logic [3:0]   position_base;
+  logic [19:0]  symbol_counts;
   logic [COUNT_WIDTH-1:0] buffer_issued;
   logic [COUNT_WIDTH-1:0] buffer_popped;
   logic         buffer_room;
@@ -125,9 +128,6 @@ module symbol_reader #(
   logic         slot_begin;
 
   wire        slot_parity = slot_number[0];
-  wire [3:0]  position_next = position_base + symbol;
-  logic [9:0] count_n;
-  logic [9:0] count_m;
   wire [9:0]  ptrs_spacing = (slot_ptrs_spacing == 2'd1) ? 10'd24 : 10'd48;
   wire        ptrs_enabled = (slot_ptrs_spacing == 2'd1) || (slot_ptrs_spacing == 2'd2);
   logic       ptrs_listed;
@@ -138,37 +138,62 @@ module symbol_reader #(
     return {6'({1'b0, position, 1'b0} + {2'b0, position}), 8'd0};
   endfunction
 
-  // the counts of the symbol come from a one-hot select, an and-or is cheaper than a 14-way mux
-  always_comb begin
-    count_n = '0;
-    count_m = '0;
-    for (int i = 0; i < 14; i++) begin
-      count_n |= slot_counts[20 * i +: 10] & {10{symbol_select[i]}};
-      count_m |= slot_counts[20 * i + 10 +: 10] & {10{symbol_select[i]}};
+  // the counts of the symbol and the PT-RS flag of the one after it come from the one-hot select in
+  // two registered steps, pairs of symbols first; they follow the symbol two cycles late, which
+  // the holdoff of WAIT_READY and RE_START cover
+  logic [19:0] pair_counts [7];
+  logic [6:0]  pair_ptrs;
+  logic [19:0] counts_any;
+  logic        ptrs_following;
+  wire  [13:0] select_following = symbol_select << 1;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 7; j++) begin
+      pair_counts[j] <= (slot_counts[40 * j +: 20] & {20{symbol_select[2 * j]}})
+                        | (slot_counts[40 * j + 20 +: 20] & {20{symbol_select[2 * j + 1]}});
+      pair_ptrs[j]   <= |(slot_ptrs_mask[2 * j +: 2] & select_following[2 * j +: 2]);
     end
+    symbol_counts  <= {counts_any[9:0], counts_any[19:10]};
+    ptrs_following <= ptrs_enabled && (pair_ptrs != '0);
+  end
+
+  always_comb begin
+    counts_any = '0;
+    for (int j = 0; j < 7; j++) counts_any |= pair_counts[j];
+  end
+
+  // the last PT-RS request is known in the waiting cycle before it
+  logic ptrs_final;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) ptrs_final <= 1'b0;
+    else ptrs_final <= state[PTRS] && ptrs_wait && (ptrs_left == 5'd0);
   end
 
   // buffer events, a symbol's end goes in behind its last RE and ahead of anything else
-  assign ready_taken = (state == WAIT_READY) && sym_ready && !ready_holdoff;
-  assign ptrs_done = (state == PTRS) && !ptrs_wait && (ptrs_left == 5'd0);
-  assign issue_ptrs = (state == PTRS) && !ptrs_wait;
-  assign issue_re = (state == RE_ISSUE) && buffer_room;
+  assign ready_taken = state[WAIT_READY] && sym_ready && !ready_holdoff;
+  assign ptrs_done = ptrs_final;
+  assign issue_ptrs = state[PTRS] && !ptrs_wait;
+  assign issue_re = state[RE_ISSUE] && buffer_room;
   assign end_push = end_pending && buffer_room && !re_push;
-  assign start_push = !end_pending && buffer_room
-                      && ((ready_taken && !symbol_ptrs) || ptrs_done || state == RE_START);
-  assign drop_push = (state == IDLE) && slot_valid && (slot_reason != 4'd0) && buffer_room && !end_pending;
+  assign start_push = !end_pending && buffer_room && (ptrs_done || state[RE_START]);
+  assign drop_push = state[DROP] && buffer_room && !end_pending;
   assign event_push = end_push || start_push || drop_push;
 
   // the entry is chosen by registered state alone, to keep it off the push decision
   always_comb begin
     if (end_pending) event_entry = {ENTRY_END, 63'd0};
-    else if (state == IDLE) event_entry = {ENTRY_DROP, 43'd0, slot_reason, slot_number};
-    else event_entry = {ENTRY_START, 23'd0, count_n, count_m, symbol, slot_number};
+    else if (state[DROP]) event_entry = {ENTRY_DROP, 43'd0, slot_reason, slot_number};
+    else event_entry = {ENTRY_START, 23'd0, symbol_counts, symbol, slot_number};
   end
+
+  function automatic logic [STATES-1:0] go(input issue_state_t next);
+    return STATES'(1) << next;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= IDLE;
+      state            <= go(IDLE);
       symbol           <= '0;
       symbol_select    <= '0;
       k                <= '0;
@@ -176,8 +201,6 @@ module symbol_reader #(
       ptrs_wait        <= 1'b0;
       gap              <= '0;
       ready_holdoff    <= 1'b0;
-      symbol_base      <= '0;
-      position_base    <= '0;
       end_pending      <= 1'b0;
       ptrs_listed      <= 1'b0;
       slot_pop         <= 1'b0;
@@ -206,55 +229,59 @@ module symbol_reader #(
       slot_begin       <= 1'b0;
       if (end_push) end_pending <= 1'b0;
 
-      case (state)
-        IDLE: begin
+      unique case (1'b1)
+        state[IDLE]: begin
           if (slot_valid) begin
-            position_base <= 4'd0 - {slot_number[2:0], 1'b0};
             if (slot_reason != 4'd0) begin
-              if (drop_push) begin
-                slot_pop         <= 1'b1;
-                pop_parity_clear <= 1'b1;
-                pop_parity       <= slot_parity;
-                gap              <= 2'd2;
-                state            <= POP_GAP;
-              end
+              state <= go(DROP);
             end else begin
               reader_active   <= 1'b1;
               reader_position <= 4'd0 - {slot_number[2:0], 1'b0};
-              state           <= WAIT_EST;
+              state           <= go(WAIT_EST);
             end
           end
         end
 
-        // the queue head moves on after the pop
-        POP_GAP: begin
-          gap <= gap - 2'd1;
-          if (gap == 2'd0) state <= IDLE;
+        // a dropped slot is popped once its drop event is buffered; the head stays until it is
+        // popped, so the decision of IDLE stands
+        state[DROP]: begin
+          if (drop_push) begin
+            slot_pop         <= 1'b1;
+            pop_parity_clear <= 1'b1;
+            pop_parity       <= slot_parity;
+            gap              <= 2'd2;
+            state            <= go(POP_GAP);
+          end
         end
 
-        WAIT_EST: begin
+        // the queue head moves on after the pop
+        state[POP_GAP]: begin
+          gap <= gap - 2'd1;
+          if (gap == 2'd0) state <= go(IDLE);
+        end
+
+        state[WAIT_EST]: begin
           if (est_seen[slot_parity]) begin
             parity_in_use[slot_parity] <= 1'b1;
             slot_begin <= 1'b1;
             symbol     <= '0;
             symbol_select <= 14'd1;
-            state      <= SYM_START;
+            state      <= go(SYM_START);
           end
         end
 
-        SYM_START: begin
+        // the ring position of symbol 0 was set at the queue head
+        state[SYM_START]: begin
           sym_start       <= 1'b1;
           sym_parity      <= slot_parity;
           sym_index       <= symbol;
-          reader_position <= position_next;
-          symbol_base     <= ring_base(position_next);
-          ptrs_listed     <= ptrs_enabled && |(slot_ptrs_mask & symbol_select);
+          ptrs_listed     <= ptrs_enabled && slot_ptrs_mask[0];
           ready_holdoff   <= 1'b1;
-          state           <= WAIT_READY;
+          state           <= go(WAIT_READY);
         end
 
         // sym_ready of the previous symbol may still be high in the cycle after sym_start
-        WAIT_READY: begin
+        state[WAIT_READY]: begin
           ready_holdoff <= 1'b0;
           if (ready_taken) begin
             cpe_request <= 1'b1;
@@ -265,16 +292,16 @@ module symbol_reader #(
             ptrs_wait   <= 1'b0;
             if (symbol_ptrs) begin
               k     <= 10'(slot_ptrs_offset);
-              state <= PTRS;
+              state <= go(PTRS);
             end else begin
               k     <= '0;
-              state <= start_push ? RE_ISSUE : RE_START;
+              state <= go(RE_START);
             end
           end
         end
 
         // nearest-group requests go out every second cycle
-        PTRS: begin
+        state[PTRS]: begin
           ptrs_wait <= !ptrs_wait;
           if (issue_ptrs) begin
             h_req     <= 1'b1;
@@ -284,71 +311,77 @@ module symbol_reader #(
             ptrs_left <= ptrs_left - 5'd1;
             if (ptrs_done) begin
               k     <= '0;
-              state <= start_push ? RE_ISSUE : RE_START;
+              state <= start_push ? go(RE_ISSUE) : go(RE_START);
             end
           end
         end
 
-        RE_START: begin
-          if (start_push) state <= RE_ISSUE;
+        state[RE_START]: begin
+          if (start_push) state <= go(RE_ISSUE);
         end
 
-        RE_ISSUE: begin
+        state[RE_ISSUE]: begin
           if (issue_re) begin
             h_req     <= 1'b1;
             h_k       <= k;
             h_nearest <= 1'b0;
             k         <= k + 10'd1;
-            if (k == 10'd767) state <= RE_DRAIN;
+            if (k == 10'd767) state <= go(RE_DRAIN);
           end
         end
 
         // the next symbol starts once the estimator has answered every request, the ring reads
         // and the end of the symbol may still be on their way
-        RE_DRAIN: begin
+        state[RE_DRAIN]: begin
           if (tag_settled) begin
             end_pending <= 1'b1;
-            if (symbol == 4'd13) begin
-              state <= SLOT_DRAIN;
-            end else begin
-              symbol          <= symbol + 4'd1;
-              symbol_select   <= symbol_select << 1;
-              sym_start       <= 1'b1;
-              sym_index       <= symbol + 4'd1;
-              reader_position <= position_next + 4'd1;
-              symbol_base     <= ring_base(position_next + 4'd1);
-              ptrs_listed     <= ptrs_enabled && |(slot_ptrs_mask & (symbol_select << 1));
-              ready_holdoff   <= 1'b1;
-              state           <= WAIT_READY;
-            end
+            state       <= symbol_select[13] ? go(SLOT_DRAIN) : go(SYM_NEXT);
           end
         end
 
-        SLOT_DRAIN: begin
-          if (!tag_busy && !end_pending) state <= SLOT_END;
+        state[SYM_NEXT]: begin
+          symbol          <= symbol + 4'd1;
+          symbol_select   <= symbol_select << 1;
+          sym_start       <= 1'b1;
+          sym_index       <= symbol + 4'd1;
+          reader_position <= reader_position + 4'd1;
+          ptrs_listed     <= ptrs_following;
+          ready_holdoff   <= 1'b1;
+          state           <= go(WAIT_READY);
         end
 
-        SLOT_END: begin
+        state[SLOT_DRAIN]: begin
+          if (!tag_busy && !end_pending) state <= go(SLOT_END);
+        end
+
+        state[SLOT_END]: begin
           slot_pop                   <= 1'b1;
           pop_parity_clear           <= 1'b1;
           pop_parity                 <= slot_parity;
           parity_in_use[slot_parity] <= 1'b0;
           reader_active              <= 1'b0;
           gap                        <= 2'd2;
-          state                      <= POP_GAP;
+          state                      <= go(POP_GAP);
         end
 
-        default: state <= IDLE;
+        default: state <= go(IDLE);
       endcase
     end
   end
 
+  // the base of the symbol's ring position, a cycle behind the position, which moves at least
+  // two cycles ahead of the symbol's first ring read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) symbol_base <= '0;
+    else symbol_base <= ring_base(reader_position);
+  end
+
   // request tags, stage i is i cycles after the request
-  logic [H_LATENCY:1] tag_valid;
-  logic [H_LATENCY:1] tag_ptrs;
-  logic [H_LATENCY:1] tag_last;
-  logic [9:0]         tag_k [1:H_LATENCY-3];
-  logic               issue_last;
+  logic [H_LATENCY:1]        tag_valid;
+  logic [H_LATENCY:1]        tag_ptrs;
+  logic [H_LATENCY:1]        tag_last;
+  logic [H_LATENCY-3:1][9:0] tag_k;
+  logic                      issue_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,7 +390,7 @@ module symbol_reader #(
       tag_last   <= '0;
       issue_last <= 1'b0;
     end else begin
-      issue_last <= issue_ptrs && (ptrs_left == 5'd0);
+      issue_last <= ptrs_done;
       tag_valid  <= {tag_valid[H_LATENCY-1:1], h_req};
       tag_ptrs   <= {tag_ptrs[H_LATENCY-1:1], h_nearest};
       tag_last   <= {tag_last[H_LATENCY-1:1], issue_last};
@@ -369,38 +402,51 @@ module symbol_reader #(
     for (int i = 2; i <= H_LATENCY - 3; i++) tag_k[i] <= tag_k[i-1];
   end
 
-  // the wide or of the tags is taken a cycle early, on the stages that shift into place
-  logic tags_quiet;
-  logic tags_empty;
+  // the wide or of the tags is taken a cycle early, on the stages that shift into place, in two
+  // halves
+  localparam int TAG_HALF = H_LATENCY / 2;
+
+  logic tags_low;
+  logic tags_high_quiet;
+  logic tags_high_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tags_quiet <= 1'b1;
-      tags_empty <= 1'b1;
+      tags_low        <= 1'b0;
+      tags_high_quiet <= 1'b0;
+      tags_high_empty <= 1'b0;
     end else begin
-      tags_quiet <= !h_req && (tag_valid[H_LATENCY-2:1] == '0);
-      tags_empty <= !h_req && (tag_valid[H_LATENCY-1:1] == '0);
+      tags_low        <= h_req || (tag_valid[TAG_HALF-1:1] != '0);
+      tags_high_quiet <= (tag_valid[H_LATENCY-2:TAG_HALF] != '0);
+      tags_high_empty <= (tag_valid[H_LATENCY-1:TAG_HALF] != '0);
     end
   end
 
-  assign tag_busy = h_req || !tags_empty;
-  assign tag_settled = !h_req && tags_quiet;
+  assign tag_busy = h_req || tags_low || tags_high_empty;
+  assign tag_settled = !h_req && !tags_low && !tags_high_quiet;
 
   // the ring read and the reference bits are requested late, so that they land with H at stage H_LATENCY;
-  // both answer two cycles after their request
+  // both answer two cycles after their request, and the ring word takes a register of its own
+  // before any logic, so the ring is read a cycle earlier
+  wire [H_LATENCY:0]        stage_valid = {tag_valid, h_req};
+  wire [H_LATENCY-3:0][9:0] stage_k = {tag_k, h_k};
+  logic [26:0]              ring_word;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_rd_en   <= 1'b0;
       ring_rd_addr <= '0;
       ref_m        <= '0;
     end else begin
-      ring_rd_en   <= tag_valid[H_LATENCY-3];
-      ring_rd_addr <= symbol_base + 14'(tag_k[H_LATENCY-3]);
-      ref_m        <= 9'((tag_k[H_LATENCY-3] - 10'(slot_comb)) >> 1);
+      ring_rd_en   <= stage_valid[H_LATENCY-4];
+      ring_rd_addr <= symbol_base + 14'(stage_k[H_LATENCY-4]);
+      ref_m        <= 9'((stage_k[H_LATENCY-3] - 10'(slot_comb)) >> 1);
     end
   end
 
-  wire [26:0] aligned_ring = ring_rd_data;
+  always_ff @(posedge clk) ring_word <= ring_rd_data;
+
+  wire [26:0] aligned_ring = ring_word;
   wire [1:0]  aligned_ref = ref_bits;
   wire        aligned_valid = tag_valid[H_LATENCY];
   wire        aligned_ptrs = tag_ptrs[H_LATENCY];
@@ -454,10 +500,10 @@ module symbol_reader #(
     end
   end
 
-  // equalizer side
+  // equalizer side, one-hot as well
   typedef enum logic [1:0] {OUT_IDLE, OUT_START, OUT_STREAM, OUT_DROP} out_state_t;
 
-  out_state_t  out_state;
+  logic [3:0]  out_state;
   logic        pipe_busy;
   logic [1:0]  head_type;
   logic        eq_in_valid;
@@ -475,8 +521,8 @@ module symbol_reader #(
     rot_take = 1'b0;
     eq_in_valid = 1'b0;
     eq_in_end = 1'b0;
-    case (out_state)
-      OUT_IDLE: if (head_valid && !pipe_busy) begin
+    unique case (1'b1)
+      out_state[OUT_IDLE]: if (head_valid && !pipe_busy) begin
         if (head_type == ENTRY_START && rot_valid) begin
           buffer_pop = 1'b1;
           rot_take = 1'b1;
@@ -484,7 +530,7 @@ module symbol_reader #(
           buffer_pop = 1'b1;
         end
       end
-      OUT_STREAM: if (head_valid) begin
+      out_state[OUT_STREAM]: if (head_valid) begin
         buffer_pop = 1'b1;
         eq_in_valid = (head_type == ENTRY_RE);
         eq_in_end = (head_type == ENTRY_END);
@@ -495,7 +541,7 @@ module symbol_reader #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_state  <= OUT_IDLE;
+      out_state  <= 4'(1) << OUT_IDLE;
       pipe_busy  <= 1'b0;
       symbol_cos <= '0;
       symbol_sin <= '0;
@@ -511,7 +557,7 @@ module symbol_reader #(
       if (pipe_valid) eq_k <= eq_k + 10'd1;
 
       // the header follows the buffer head while nothing is in flight, so that it needs no pop decision
-      if (out_state == OUT_IDLE && !pipe_busy) begin
+      if (out_state[OUT_IDLE] && !pipe_busy) begin
         symbol_cos <= rot_cos;
         symbol_sin <= rot_sin;
         eq_count_n <= head_entry[39:30];
@@ -521,17 +567,17 @@ module symbol_reader #(
         else eq_reason <= head_entry[19:16];
       end
 
-      case (out_state)
-        OUT_IDLE: begin
-          if (buffer_pop) out_state <= (head_type == ENTRY_START) ? OUT_START : OUT_DROP;
+      unique case (1'b1)
+        out_state[OUT_IDLE]: begin
+          if (buffer_pop) out_state <= 4'(1) << ((head_type == ENTRY_START) ? OUT_START : OUT_DROP);
         end
-        OUT_START: begin
+        out_state[OUT_START]: begin
           eq_k <= '0;
-          if (dl_ready) out_state <= OUT_STREAM;
+          if (dl_ready) out_state <= 4'(1) << OUT_STREAM;
         end
-        OUT_STREAM: if (eq_in_end) out_state <= OUT_IDLE;
-        OUT_DROP: if (dl_ready) out_state <= OUT_IDLE;
-        default: out_state <= OUT_IDLE;
+        out_state[OUT_STREAM]: if (eq_in_end) out_state <= 4'(1) << OUT_IDLE;
+        out_state[OUT_DROP]: if (dl_ready) out_state <= 4'(1) << OUT_IDLE;
+        default: out_state <= 4'(1) << OUT_IDLE;
       endcase
     end
   end
@@ -544,8 +590,8 @@ module symbol_reader #(
     .out_valid(pipe_valid), .out_end(pipe_end), .out_class(pipe_class), .out_x(pipe_x));
 
   // a symbol start or a drop is offered only while the link is ready, the REs behind it are not held
-  assign eq_symbol_start = (out_state == OUT_START) && dl_ready;
-  assign eq_drop         = (out_state == OUT_DROP) && dl_ready;
+  assign eq_symbol_start = out_state[OUT_START] && dl_ready;
+  assign eq_drop         = out_state[OUT_DROP] && dl_ready;
   assign eq_valid        = pipe_valid;
   assign eq_re           = pipe_x;
   assign eq_class        = pipe_class;
@@ -563,7 +609,7 @@ module symbol_reader #(
     assert (!running || h_valid == tag_valid[H_LATENCY])
       else $error("symbol_reader: h_valid is not H_LATENCY cycles after h_req");
     assert (!(re_push && event_push)) else $error("symbol_reader: buffer written twice");
-    assert (!(head_valid && out_state == OUT_IDLE && (head_type == ENTRY_RE || head_type == ENTRY_END)))
+    assert (!(head_valid && out_state[OUT_IDLE] && (head_type == ENTRY_RE || head_type == ENTRY_END)))
       else $error("symbol_reader: RE outside a symbol");
     assert (!(est_done && parity_in_use[est_parity]))
       else $error("symbol_reader: estimates announced for a set in use");
