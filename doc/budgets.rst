@@ -13,15 +13,16 @@ the slot's last RE, and the reader starts the slot by 14.1 T.
 The reader spends on each symbol the longer of its own read time and the
 time the decoder link needs for the symbol's frame. Its own read time is
 
-``W + 2 N_PTRS + 768 + H_LATENCY + 1`` cycles,
+``W + 2 N_PTRS + 768 + H_LATENCY + 2`` cycles,
 
 where W is the time from ``sym_start`` to ``sym_ready``, N_PTRS the PT-RS
 REs of the symbol (two cycles each), 768 the RE requests at one a cycle,
-H_LATENCY (18) the wait for the last answer, and one cycle the next
-``sym_start``. With the estimator's W of at most 31 and 32 PT-RS REs that
-is 882 cycles, and the reader testbench with the estimator measured 882
-as its worst read period and 12,335 cycles from the first read of a slot
-to its last equalized RE. The testbench limit is 904 cycles a symbol. The
+H_LATENCY (18) the wait for the last answer, and two cycles the registered
+decision and the next ``sym_start``. A symbol without PT-RS takes one cycle
+more before its first request. With the estimator's W of at most 31 and 32
+PT-RS REs that is 883 cycles, and the reader testbench with the estimator
+measured 883 as its worst read period and 12,341 cycles from the first
+read of a slot to its last equalized RE. The testbench limit is 904 cycles a symbol. The
 decoder link carries 4 x 600 Mb/s / 32 bits = 75 M words/s. The largest
 frame of 606 words and the idle word that must follow it take 607 / 75 M =
 8.093 us, which is 910.5 cycles or 0.906 T. The budget therefore takes

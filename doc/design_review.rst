@@ -164,7 +164,7 @@ carries it. A test marked "planned" does not exist yet.
      - low
      - Figures corrected in the slot timing budget.
      - ``tb/unit/reader/test_symbol_reader.py`` (read period at most 904
-       cycles, 882 measured with the estimator)
+       cycles, 883 measured with the estimator)
    * - 16
      - Slot timer phased only by the first good frame. At 50 ppm it
        drifts 0.70 cycles a slot, half a slot after 10,000 slots (1.25 s).
