@@ -33,10 +33,24 @@ module frame_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [ADDR_WIDTH:0] from_gray(input logic [ADDR_WIDTH:0] gray);
+  // A synchronized pointer is decoded in two registered steps of one LUT each, so that no
+  // synthesis can turn the decode into a chain through all its bits. The first step takes each
+  // bit's XOR with the bits above it in its group of four, the second adds the groups above.
+  function automatic logic [ADDR_WIDTH:0] gray_groups(input logic [ADDR_WIDTH:0] gray);
+    logic [ADDR_WIDTH:0] partial;
+    for (int i = 0; i <= ADDR_WIDTH; i++) begin
+      partial[i] = 1'b0;
+      for (int j = i; j <= ADDR_WIDTH && j < i / 4 * 4 + 4; j++) partial[i] ^= gray[j];
+    end
+    return partial;
+  endfunction
+
+  function automatic logic [ADDR_WIDTH:0] groups_to_binary(input logic [ADDR_WIDTH:0] partial);
     logic [ADDR_WIDTH:0] value;
-    value[ADDR_WIDTH] = gray[ADDR_WIDTH];
-    for (int i = ADDR_WIDTH - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i <= ADDR_WIDTH; i++) begin
+      value[i] = partial[i];
+      for (int j = i / 4 * 4 + 4; j <= ADDR_WIDTH; j += 4) value[i] ^= partial[j];
+    end
     return value;
   endfunction
 
@@ -49,24 +63,33 @@ module frame_fifo #(
   logic [ADDR_WIDTH:0] wr_committed;
   logic [ADDR_WIDTH:0] wr_committed_gray;
   logic [ADDR_WIDTH:0] wr_rd_gray;
+  logic [ADDR_WIDTH:0] wr_rd_groups;
   logic [ADDR_WIDTH:0] wr_rd_pointer;
   logic [ADDR_WIDTH:0] wr_level;
   logic                wr_full;
   logic                wr_accept;
 
-  // the read pointer is decoded into a register, so full is a cycle late and
-  // is raised two entries early
-  assign wr_resetting = !wr_run_n;
+  // the read pointer is decoded through two registers, so full is a cycle late and
+  // is raised two entries early; the older read pointer only errs towards full
+
+  // the status outputs leave registers, because the units mapped apart from this one cannot
+  // fold an inverter into their own logic; resetting ends a cycle after the reset is released
+  always_ff @(posedge wr_clk or negedge wr_run_n) begin
+    if (!wr_run_n) wr_resetting <= 1'b1;
+    else wr_resetting <= 1'b0;
+  end
   assign wr_level = wr_pointer - wr_rd_pointer;
   assign wr_accept = wr_en && wr_run_n && !wr_full;
 
   always_ff @(posedge wr_clk or negedge wr_run_n) begin
     if (!wr_run_n) begin
+      wr_rd_groups <= '0;
       wr_rd_pointer <= '0;
       wr_full <= 1'b1;
       wr_free <= '0;
     end else begin
-      wr_rd_pointer <= from_gray(wr_rd_gray);
+      wr_rd_groups <= gray_groups(wr_rd_gray);
+      wr_rd_pointer <= groups_to_binary(wr_rd_groups);
       wr_full <= (wr_level >= (ADDR_WIDTH+1)'(DEPTH - 2));
       wr_free <= (ADDR_WIDTH+1)'(DEPTH) - wr_level;
     end
@@ -95,9 +118,10 @@ module frame_fifo #(
   sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_rd_to_wr (.clk(wr_clk), .rst_n(wr_run_n), .d(rd_gray), .q(wr_rd_gray));
 
   // read side, the first word falls through after one cycle. The written
-  // pointer is decoded into a register and compared once more into one,
-  // so available is a cycle late and only ever errs towards empty.
+  // pointer is decoded through two registers and compared once more into one,
+  // so available is late and only ever errs towards empty.
   logic [ADDR_WIDTH:0] rd_wr_gray;
+  logic [ADDR_WIDTH:0] rd_wr_groups;
   logic [ADDR_WIDTH:0] rd_wr_pointer;
   logic [ADDR_WIDTH:0] rd_pointer_plus;
   logic                rd_available;
@@ -106,17 +130,27 @@ module frame_fifo #(
 
   sync_bits #(.WIDTH(ADDR_WIDTH + 1)) u_wr_to_rd (.clk(rd_clk), .rst_n(rd_run_n), .d(wr_committed_gray), .q(rd_wr_gray));
 
+  // the read enable comes from another unit's logic, so the compares are kept apart from it and
+  // only the last LUT before the register sees it
+  (* keep *) wire rd_more = rd_wr_pointer != rd_pointer;
+  (* keep *) wire rd_more_after = rd_wr_pointer != rd_pointer_plus;
+
   always_ff @(posedge rd_clk or negedge rd_run_n) begin
     if (!rd_run_n) begin
+      rd_wr_groups <= '0;
       rd_wr_pointer <= '0;
       rd_available <= 1'b0;
     end else begin
-      rd_wr_pointer <= from_gray(rd_wr_gray);
-      rd_available <= rd_step ? (rd_wr_pointer != rd_pointer_plus) : (rd_wr_pointer != rd_pointer);
+      rd_wr_groups <= gray_groups(rd_wr_gray);
+      rd_wr_pointer <= groups_to_binary(rd_wr_groups);
+      rd_available <= rd_step ? rd_more_after : rd_more;
     end
   end
 
-  assign rd_resetting = !rd_run_n;
+  always_ff @(posedge rd_clk or negedge rd_run_n) begin
+    if (!rd_run_n) rd_resetting <= 1'b1;
+    else rd_resetting <= 1'b0;
+  end
 
   always_ff @(posedge rd_clk) begin
     memory_data <= memory[rd_step ? rd_pointer_plus[ADDR_WIDTH-1:0] : rd_pointer[ADDR_WIDTH-1:0]];
@@ -138,25 +172,40 @@ module frame_fifo #(
   // clock to output ends in a register and the reader still gets a word every cycle.
   if (OUTPUT_REGISTER) begin : g_output
     logic       output_valid;
+    logic       output_empty;
     logic [8:0] output_data;
 
     assign rd_step = rd_available && (!output_valid || rd_en);
 
     always_ff @(posedge rd_clk or negedge rd_run_n) begin
-      if (!rd_run_n) output_valid <= 1'b0;
-      else if (rd_step) output_valid <= 1'b1;
-      else if (rd_en) output_valid <= 1'b0;
+      if (!rd_run_n) begin
+        output_valid <= 1'b0;
+        output_empty <= 1'b1;
+      end else if (rd_step) begin
+        output_valid <= 1'b1;
+        output_empty <= 1'b0;
+      end else if (rd_en) begin
+        output_valid <= 1'b0;
+        output_empty <= 1'b1;
+      end
     end
 
     always_ff @(posedge rd_clk) begin
       if (rd_step) output_data <= memory_data;
     end
 
-    assign rd_empty = !output_valid;
+    assign rd_empty = output_empty;
     assign rd_data = output_data;
   end else begin : g_direct
+    logic rd_none;
+
+    always_ff @(posedge rd_clk or negedge rd_run_n) begin
+      if (!rd_run_n) rd_none <= 1'b1;
+      else rd_none <= rd_step ? !rd_more_after : !rd_more;
+    end
+
     assign rd_step = rd_en && rd_available;
-    assign rd_empty = !rd_available;
+    assign rd_empty = rd_none;
     assign rd_data = memory_data;
   end
 

@@ -48,6 +48,48 @@ module host_regs (
   logic mdio_ignored;
   wire  mdio_running = mdio_busy || mdio_start;
 
+  // A write entry's address is parsed four bytes ahead of its data, so the address is decoded in
+  // two registered steps before the strobe and the write itself only gates an enable.
+  logic       address_low_page;
+  logic [5:0] address_word;
+  logic write_control;
+  logic write_uci_scale;
+  logic write_mac_low;
+  logic write_mac_high;
+  logic write_host_low;
+  logic write_host_high;
+  logic write_trace_control;
+  logic write_trace_length;
+  logic write_mdio_command;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_low_page <= 1'b1;
+      address_word <= '0;
+      write_control <= 1'b0;
+      write_uci_scale <= 1'b0;
+      write_mac_low <= 1'b0;
+      write_mac_high <= 1'b0;
+      write_host_low <= 1'b0;
+      write_host_high <= 1'b0;
+      write_trace_control <= 1'b0;
+      write_trace_length <= 1'b0;
+      write_mdio_command <= 1'b0;
+    end else begin
+      address_low_page <= reg_address[15:8] == 8'h00 && reg_address[1:0] == 2'b00;
+      address_word <= reg_address[7:2];
+      write_control <= address_low_page && address_word == 6'h02;
+      write_uci_scale <= address_low_page && address_word == 6'h04;
+      write_mac_low <= address_low_page && address_word == 6'h05;
+      write_mac_high <= address_low_page && address_word == 6'h06;
+      write_host_low <= address_low_page && address_word == 6'h07;
+      write_host_high <= address_low_page && address_word == 6'h08;
+      write_trace_control <= address_low_page && address_word == 6'h09;
+      write_trace_length <= address_low_page && address_word == 6'h0D;
+      write_mdio_command <= address_low_page && address_word == 6'h0F;
+    end
+  end
+
   // writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,36 +117,31 @@ module host_regs (
       trace_arm <= 1'b0;
       mdio_start <= 1'b0;
       if (mdio_start) mdio_ignored <= 1'b0;
-      if (reg_write) begin
-        case (reg_address)
-          16'h0008: begin
-            soft_core_reset <= reg_write_data[0];
-            soft_rx_reset <= reg_write_data[2:1];
-            soft_tx_reset <= reg_write_data[3];
-            soft_host_reset <= reg_write_data[4];
-          end
-          16'h0010: uci_scale <= reg_write_data[7:0];
-          16'h0014: mac_address[31:0] <= reg_write_data;
-          16'h0018: mac_address[47:32] <= reg_write_data[15:0];
-          16'h001C: host_mac_address[31:0] <= reg_write_data;
-          16'h0020: host_mac_address[47:32] <= reg_write_data[15:0];
-          16'h0024: begin
-            trace_control <= reg_write_data & 32'hFFFF_1331;
-            trace_arm <= reg_write_data[0] && !trace_control[0];
-          end
-          16'h0034: trace_length <= reg_write_data[12:0];
-          16'h003C: begin
-            if (mdio_running) mdio_ignored <= 1'b1;
-            else begin
-              mdio_start <= 1'b1;
-              mdio_write <= reg_write_data[26];
-              mdio_phy_address <= reg_write_data[25:21];
-              mdio_reg_address <= reg_write_data[20:16];
-              mdio_write_data <= reg_write_data[15:0];
-            end
-          end
-          default: ;
-        endcase
+      if (reg_write && write_control) begin
+        soft_core_reset <= reg_write_data[0];
+        soft_rx_reset <= reg_write_data[2:1];
+        soft_tx_reset <= reg_write_data[3];
+        soft_host_reset <= reg_write_data[4];
+      end
+      if (reg_write && write_uci_scale) uci_scale <= reg_write_data[7:0];
+      if (reg_write && write_mac_low) mac_address[31:0] <= reg_write_data;
+      if (reg_write && write_mac_high) mac_address[47:32] <= reg_write_data[15:0];
+      if (reg_write && write_host_low) host_mac_address[31:0] <= reg_write_data;
+      if (reg_write && write_host_high) host_mac_address[47:32] <= reg_write_data[15:0];
+      if (reg_write && write_trace_control) begin
+        trace_control <= reg_write_data & 32'hFFFF_1331;
+        trace_arm <= reg_write_data[0] && !trace_control[0];
+      end
+      if (reg_write && write_trace_length) trace_length <= reg_write_data[12:0];
+      if (reg_write && write_mdio_command) begin
+        if (mdio_running) mdio_ignored <= 1'b1;
+        else begin
+          mdio_start <= 1'b1;
+          mdio_write <= reg_write_data[26];
+          mdio_phy_address <= reg_write_data[25:21];
+          mdio_reg_address <= reg_write_data[20:16];
+          mdio_write_data <= reg_write_data[15:0];
+        end
       end
     end
   end
@@ -120,13 +157,16 @@ module host_regs (
   logic [31:0] select_global;
   logic [31:0] carrier_read_q [4];
 
-  // the first cycle decodes the address, the second selects the word
-  logic [31:0] global_word [18];
-  logic        read_known;
-  logic [4:0]  read_word;
+  // the first cycle takes one word of each group of four and decodes the address in parts, the
+  // second selects the group
+  logic [31:0] global_word [20];
+  logic [31:0] group_word [5];
+  logic        read_low_page;
+  logic        read_word_known;
+  logic [2:0]  read_group;
 
   always_comb begin
-    for (int i = 0; i < 18; i++) global_word[i] = '0;
+    for (int i = 0; i < 20; i++) global_word[i] = '0;
     global_word[0] = ID;
     global_word[1] = VERSION;
     global_word[3] = {18'h0, phy_interrupt, host_link_up, carrier_locked, 2'b00, clock_alive, 1'b0, pll_locked};
@@ -147,6 +187,11 @@ module host_regs (
 
   always_ff @(posedge clk) carrier_read_q <= carrier_read;
 
+  always_ff @(posedge clk) begin
+    if (reg_read)
+      for (int g = 0; g < 5; g++) group_word[g] <= global_word[4 * g + 32'(reg_address[3:2])];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_carrier <= 1'b0;
@@ -156,8 +201,9 @@ module host_regs (
       select_carrier <= 1'b0;
       select_index <= '0;
       select_global <= '0;
-      read_known <= 1'b0;
-      read_word <= '0;
+      read_low_page <= 1'b0;
+      read_word_known <= 1'b0;
+      read_group <= '0;
       reg_read_data <= '0;
     end else begin
       read_pending <= reg_read;
@@ -165,16 +211,36 @@ module host_regs (
       if (reg_read) begin
         read_carrier <= reg_address[15:8] == 8'h01;
         read_carrier_index <= reg_address[7:6];
-        read_known <= reg_address[15:7] == 9'h0 && reg_address[1:0] == 2'b00 && reg_address[6:2] < 5'd18;
-        read_word <= reg_address[6:2];
+        read_low_page <= reg_address[15:7] == 9'h0;
+        read_word_known <= reg_address[1:0] == 2'b00 && reg_address[6:2] < 5'd18;
+        read_group <= reg_address[6:4];
       end
       if (read_pending) begin
         select_carrier <= read_carrier;
         select_index <= read_carrier_index;
-        select_global <= read_known ? global_word[read_word] : 32'h0;
+        select_global <= (read_low_page && read_word_known) ? group_word[read_group] : 32'h0;
       end
       if (read_select) reg_read_data <= select_carrier ? carrier_read_q[select_index] : select_global;
     end
   end
+
+`ifndef SYNTHESIS
+  logic        armed;
+  logic [15:0] address_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) armed <= 1'b0;
+    else armed <= 1'b1;
+  end
+
+  logic [15:0] address_older;
+
+  always_ff @(posedge clk) begin
+    address_before <= reg_address;
+    address_older <= address_before;
+    if (armed) assert (!(reg_write && (reg_address != address_before || reg_address != address_older)))
+      else $error("host_regs: write to 0x%04x whose address was not held two cycles before", reg_address);
+  end
+`endif
 
 endmodule

@@ -21,14 +21,30 @@ module mac_rx (
 
   localparam int MAX_FRAME = 1522;
 
-  typedef enum logic [1:0] {S_WAIT, S_PREAMBLE, S_DATA, S_DROP} state_t;
+  typedef enum logic [2:0] {S_WAIT, S_PREAMBLE, S_DATA, S_CHECK, S_DROP} state_t;
   state_t state;
 
   logic [31:0] crc;
   logic [7:0]  delay [4];
   logic [2:0]  delay_count;
   logic [10:0] length;
+  logic        length_full;
   logic        error_seen;
+
+  // the frame is judged a cycle after its end, from compares that were registered
+  // while the last byte went into the CRC
+  logic crc_good;
+  logic length_good;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_good <= 1'b0;
+      length_good <= 1'b0;
+    end else begin
+      crc_good <= crc == ETH_CRC_RESIDUE;
+      length_good <= length >= 11'd64;
+    end
+  end
 
   // bytes leave four behind, so the FCS never reaches the fifo
   always_ff @(posedge clk or negedge rst_n) begin
@@ -37,6 +53,7 @@ module mac_rx (
       crc <= '1;
       delay_count <= '0;
       length <= '0;
+      length_full <= 1'b0;
       error_seen <= 1'b0;
       fifo_wr_en <= 1'b0;
       fifo_wr_data <= '0;
@@ -61,6 +78,7 @@ module mac_rx (
           crc <= '1;
           delay_count <= '0;
           length <= '0;
+          length_full <= 1'b0;
           error_seen <= rx_err;
           if (!rx_dv) state <= S_WAIT;
           else if (rx_data == 8'hD5) begin
@@ -81,25 +99,29 @@ module mac_rx (
               fifo_wr_data <= {1'b0, delay[3]};
             end
             if (rx_err) error_seen <= 1'b1;
-            if (length != 11'(MAX_FRAME)) length <= length + 11'd1;
-            else begin
+            if (!length_full) begin
+              length <= length + 11'd1;
+              length_full <= length == 11'(MAX_FRAME - 1);
+            end else begin
               fifo_rollback <= 1'b1;
               frame_bad <= 1'b1;
               state <= S_DROP;
             end
+          end else state <= S_CHECK;
+        end
+
+        // end of frame: the byte before the FCS is already in the fifo
+        S_CHECK: begin
+          if (crc_good && !error_seen && length_good) begin
+            fifo_wr_en <= 1'b1;
+            fifo_wr_data <= 9'h100;
+            fifo_commit <= 1'b1;
+            frame_good <= 1'b1;
           end else begin
-            // end of frame: the byte before the FCS is already in the fifo
-            if (crc == ETH_CRC_RESIDUE && !error_seen && length >= 11'd64) begin
-              fifo_wr_en <= 1'b1;
-              fifo_wr_data <= 9'h100;
-              fifo_commit <= 1'b1;
-              frame_good <= 1'b1;
-            end else begin
-              fifo_rollback <= 1'b1;
-              frame_bad <= 1'b1;
-            end
-            state <= S_WAIT;
+            fifo_rollback <= 1'b1;
+            frame_bad <= 1'b1;
           end
+          state <= S_WAIT;
         end
 
         S_DROP: begin

@@ -18,10 +18,6 @@ module mac_tx (
 
   logic [3:0]  count;
   logic [31:0] crc;
-  logic [31:0] crc_next;
-  logic        data_sent;
-
-  assign crc_next = data_sent ? eth_crc_byte(crc, tx_data) : crc;
 
   // frames in the fifo are whole, so the data never runs dry once started
   assign fifo_rd_en = (state == S_DATA) && !fifo_empty;
@@ -34,7 +30,6 @@ module mac_tx (
       crc <= '1;
       tx_data <= '0;
       tx_en <= 1'b0;
-      data_sent <= 1'b0;
     end else begin
       case (state)
         S_IDLE: begin
@@ -42,7 +37,6 @@ module mac_tx (
           tx_data <= '0;
           count <= '0;
           crc <= '1;
-          data_sent <= 1'b0;
           if (!fifo_empty) state <= S_PREAMBLE;
         end
 
@@ -50,23 +44,19 @@ module mac_tx (
           tx_en <= 1'b1;
           count <= count + 4'd1;
           tx_data <= (count == 4'd7) ? 8'hD5 : 8'h55;
-          data_sent <= 1'b0;
           if (count == 4'd7) state <= S_DATA;
         end
 
-        // the CRC trails the data by a byte, so the fifo output only feeds a
-        // register and the select of the first FCS byte
+        // the fifo output is a register, so each byte enters the CRC as it is taken
         S_DATA: begin
           if (fifo_rd_data[8]) begin
-            tx_data <= ~crc_next[7:0];
-            crc <= crc_next;
+            tx_data <= ~crc[7:0];
             count <= 4'd1;
             state <= S_FCS;
           end else begin
             tx_data <= fifo_rd_data[7:0];
-            crc <= crc_next;
+            crc <= eth_crc_byte(crc, fifo_rd_data[7:0]);
           end
-          data_sent <= !fifo_rd_data[8];
         end
 
         S_FCS: begin

@@ -37,7 +37,12 @@ module mdio_master #(
   logic                   recovered;
   logic [5:0]             recovery_left;
 
-  wire half_end = half_count == COUNT_WIDTH'(DIVIDE - 1);
+  // compares of the counters, each kept in a register that moves with its counter
+  logic half_end;
+  logic recovery_done;
+  logic at_turnaround;
+  logic past_turnaround;
+  logic at_frame_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,14 +59,23 @@ module mdio_master #(
       read_shift <= '0;
       recovered <= 1'b0;
       recovery_left <= '0;
+      half_end <= 1'b0;
+      recovery_done <= 1'b1;
+      at_turnaround <= 1'b0;
+      past_turnaround <= 1'b0;
+      at_frame_end <= 1'b0;
       read_data <= '0;
       read_error <= 1'b0;
     end else if (!busy) begin
       if (start) begin
         busy <= 1'b1;
         half_count <= '0;
+        half_end <= 1'b0;
         high_half <= 1'b0;
         bit_index <= '0;
+        at_turnaround <= 1'b0;
+        past_turnaround <= 1'b0;
+        at_frame_end <= 1'b0;
         write_frame <= write;
         frame <= {31'h7FFF_FFFF, 2'b01, write ? 2'b01 : 2'b10, phy_address, reg_address,
                   write ? 2'b10 : 2'b11, write ? write_data : 16'hFFFF};
@@ -72,29 +86,31 @@ module mdio_master #(
         // clocks with mdio released to run that frame out
         recovered <= 1'b1;
         recovery_left <= recovered ? 6'd0 : 6'd32;
+        recovery_done <= recovered;
         mdio_oe <= recovered;
       end
     end else begin
       half_count <= half_end ? '0 : half_count + 1'b1;
+      half_end <= !half_end && half_count == COUNT_WIDTH'(DIVIDE - 2);
 
       if (half_end) begin
         high_half <= !high_half;
 
         // rising edge, the pin value is two cycles older than mdc
         if (!high_half) begin
-          if (bit_index != 7'(FRAME_BITS)) mdc <= 1'b1;
-          if (recovery_left == '0 && bit_index == 7'(TURNAROUND_LAST)) turnaround_bit <= mdio_sync;
-          if (recovery_left == '0 && bit_index > 7'(TURNAROUND_LAST) && bit_index != 7'(FRAME_BITS))
-            read_shift <= {read_shift[14:0], mdio_sync};
+          if (!at_frame_end) mdc <= 1'b1;
+          if (recovery_done && at_turnaround) turnaround_bit <= mdio_sync;
+          if (recovery_done && past_turnaround && !at_frame_end) read_shift <= {read_shift[14:0], mdio_sync};
         end
 
         // falling edge, next bit
         if (high_half) begin
           mdc <= 1'b0;
-          if (recovery_left != '0) begin
+          if (!recovery_done) begin
             recovery_left <= recovery_left - 6'd1;
+            recovery_done <= recovery_left == 6'd1;
             mdio_oe <= recovery_left == 6'd1;
-          end else if (bit_index == 7'(FRAME_BITS)) begin
+          end else if (at_frame_end) begin
             busy <= 1'b0;
             if (!write_frame) begin
               read_data <= read_shift;
@@ -102,6 +118,9 @@ module mdio_master #(
             end
           end else begin
             bit_index <= bit_index + 7'd1;
+            at_turnaround <= bit_index == 7'(TURNAROUND_LAST - 1);
+            past_turnaround <= bit_index >= 7'(TURNAROUND_LAST);
+            at_frame_end <= bit_index == 7'(FRAME_BITS - 1);
             frame <= {frame[61:0], 1'b1};
             mdio_out <= frame[62];
             mdio_oe <= bit_index + 7'd1 < (write_frame ? 7'(FRAME_BITS) : 7'(TURNAROUND_FIRST));

@@ -5,6 +5,8 @@ module tb_trace;
   localparam int SETTLE = 8;
   localparam int BODY_START = 18;
   localparam int BYTE_LATENCY = 2;
+  // cycles from a word at the tap inputs to the capture's decision on it
+  localparam int CAPTURE_LATENCY = 2;
   localparam int TIMEOUT = 200_000;
 
   logic clk = 1'b0;
@@ -285,11 +287,11 @@ module tb_trace;
     expected_start = -1;
     expected_last = -1;
     if (point == 3) return;
-    for (longint c = armed_at + SETTLE + 1; c + 1 < history.size() && expected.size() < count; c++) begin
+    for (longint c = armed_at + SETTLE + 1; c + CAPTURE_LATENCY < history.size() && expected.size() < count; c++) begin
       record_t entry = history[c];
       if (!entry.valid || entry.words == 2'd0) continue;
       if (!started) begin
-        if (!entry.start || history[c + 1].reading) continue;
+        if (!entry.start || history[c + CAPTURE_LATENCY].reading) continue;
         if (at_slot && !(entry.slot == 16'(slot) && (entry.symbol == 4'd0 || point == 2))) continue;
         started = 1'b1;
         expected_start = c;
@@ -425,7 +427,8 @@ module tb_trace;
     check_frames("point 0", first, frames, number, 0, 1000);
     check_source("point 0", 1, 0);
     check(states_since(armed_at) == "01234", $sformatf("point 0: states %s", states_since(armed_at)));
-    check(history[expected_start + 2].state == 3'd2 && history[expected_start + 1].state == 3'd1,
+    check(history[expected_start + CAPTURE_LATENCY + 1].state == 3'd2
+          && history[expected_start + CAPTURE_LATENCY].state == 3'd1,
           "point 0: capturing from the cycle after the first word");
     check(words_captured == 13'd1000, "point 0: words captured");
     check(state == 3'd4 && !frame_ready, "point 0: done after the last frame");
