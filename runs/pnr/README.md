@@ -267,3 +267,85 @@ The next step is the one the architecture names for this: the ring's EBR
 output register and a register stage before the phase estimator's
 multipliers, since these paths run between an EBR row and a DSP row. It
 was not made in this run.
+
+## Simulated annealing placer with the carrier bands
+
+The static and heap placers could not legalise the bands (above), so the
+third placer of nextpnr-ecp5, simulated annealing (`--placer sa`), which
+keeps every move inside a cell's region, was tried on the netlist of
+9f65c91 with `FLOORPLAN_SCOPE=all`. The first attempt stopped in the
+pre-place script because the host port's region was filled to 82.4% of its
+LUT sites, above the script's 80% limit; the second, with
+`FLOORPLAN_MAX_FILL=0.86`, reached "initial placement placed 99500/109758
+cells" within four minutes and printed nothing more in the next 24 minutes,
+so it was stopped. The initial placement puts each constrained cell on a
+free bel of its region at random, and with the bands filled to 75% and the
+host port to 82% it no longer finds one. No band placement was obtained
+with any of the three placers.
+
+## Logic depth of the routed paths
+
+Every worst core path of the runs above was deep logic inside one unit, 9
+to 11 LUT levels, each hop 0.5 to 1.2 ns of routing on the full device
+(the same units reach 150 MHz out of context, where hops are short).
+nextpnr reports only the worst path of each clock, so two scripts now give
+the whole picture. `flow/logic_depth.py` times every endpoint of the
+synthesized netlist with 0.9 ns a hop and the cell delays of the routed
+reports (4.26 ns for an EBR read without output register, which nextpnr
+printed), and lists the endpoints above 85% of their period by unit.
+`flow/routed_paths.py` does the same on a routed image with the routed net
+delays that `flow/route_delays.py` writes from inside nextpnr. On the four
+seeds of 9f65c91 it agrees with nextpnr's worst path within 2% and lists
+617 to 717 failing core endpoints a seed, and 73 to 242 on each rx_sclk.
+
+Each unit was then rewritten for depth (receive lanes and framer, estimator,
+ring, UCI, reader, host port and trace taps), each against its unit
+testbench and the top-level cases, keeping the model bit-exact.
+
+The synthesized netlist also showed why the depth was spread over every
+unit: abc9 mapped the whole image as one module, its best delay was 6,997
+units (`ABC: A: Del = 6997.00`), and its area recovery then let every other
+path grow to that depth. `flow/synth.ys` now maps each unit on its own
+(`read_slang --best-effort-hierarchy`, `synth_ecp5 -noflatten`, then
+`flatten`). On the same RTL (ec2416a) the largest per-module delay fell to
+4,034, the endpoints above 85% of their period from 3,649 to 2,873, and
+LUT4 cells rose 3.5% (42,863 to 44,372).
+
+## Four seeds of f29b829: receive lanes, estimator, ring and per-unit mapping
+
+`make -j4 seeds-summary THREADS=2` at f29b829, with the receive lanes,
+framer, estimator, ring and CORDIC rewritten for depth and the per-unit
+mapping, but the UCI unit, reader and host port not yet. Synthesis took 7
+minutes and the four seeds 28 to 30 minutes side by side. 65,975 LUT sites
+(78.9%), 47,724 flip-flops, 170 DP16KD, 112 MULT18X18D; no hold violation.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx | Failing core endpoints |
+|---|---|---|---|---|---|---|---|
+| 1 | 65.6 MHz | 158.9 | 159.7 | 156.2 | 183.7 | 171.1 | 566 |
+| 2 | 78.4 MHz | 152.4 | 150.6 | 162.7 | 204.8 | 145.8 | 392 |
+| 3 | 79.9 MHz | 180.2 | 147.1 | 153.6 | 195.7 | 175.0 | 411 |
+| 4 | 78.0 MHz | 157.6 | 135.9 | 157.1 | 171.7 | 163.5 | 639 |
+
+Both receive clocks met 150 MHz on seeds 1 and 2 (99.9 to 127.9 MHz
+before), and the transmit and host clocks on all four. The core fell,
+because its worst paths are now in the units not yet rewritten: the ring
+word into the reader's phase multipliers (15.3 ns on seed 1), the UCI part
+2 request checks into a wide clock enable whose net took 5.8 ns
+(`found_half` to `source`, 12.76 ns on seed 2), and the reader's
+equalized-stream handshake through the framer's `dl_ready` into the UCI
+soft-bit context enables. `routed_paths.py` on seed 2:
+
+```
+rtl/uci/uci_part2.sv          core_clk    8 endpoints, worst slack  -3.87 ns
+rtl/common/mult_reg.sv        core_clk  269 endpoints, worst slack  -3.54 ns
+rtl/uci/uci_report.sv         core_clk   18 endpoints, worst slack  -1.38 ns
+rtl/uci/uci_soft_bits.sv      core_clk   61 endpoints, worst slack  -0.96 ns
+```
+
+The core reset copy of each receive pair brought the core to rx_sclk
+crossings to 3.4 to 4.8 ns on the four seeds (7.1 to 7.3 ns before, against 6.67 ns). The
+crossing check itself failed on names, because per-unit mapping names a
+synchronizer's second flop after its output (`sync_rst_n`) instead of
+`chain`, and it found the synchronizers that synthesis had merged before
+(each FIFO's write-side reset and the pulse synchronizers' resets) as
+unlisted.
