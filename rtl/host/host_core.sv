@@ -340,7 +340,7 @@ module host_core #(
       read_count <= '0;
       read_full <= 1'b0;
       read_index <= '0;
-      read_end <= 5'd3;
+      read_end <= 5'd4;
       read_pending <= 1'b0;
       reg_write <= 1'b0;
       reg_read <= 1'b0;
@@ -354,7 +354,7 @@ module host_core #(
       reg_read <= 1'b0;
       part2_valid <= '0;
       staging_write <= 1'b0;
-      read_end <= read_count + 5'd3;
+      read_end <= read_count + 5'd4;
 
       // position in the frame
       if (restart) begin
@@ -487,7 +487,7 @@ module host_core #(
       end
 
       // one read a cycle; address and strobe are registered here and the
-      // register file takes three cycles, so the data arrives four cycles on
+      // register file takes four cycles, so the data arrives five cycles on
       if (in_read) begin
         reg_read <= (read_index < read_count);
         reg_address <= read_address[read_index[1:0]];
@@ -509,8 +509,8 @@ module host_core #(
     else if (ignored) frames_ignored <= frames_ignored + 32'd1;
   end
 
-  // read data is taken three cycles after each strobe, in the order of the strobes
-  logic [2:0] read_strobe;
+  // read data is taken four cycles after each strobe, in the order of the strobes
+  logic [3:0] read_strobe;
   logic [1:0] read_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -518,14 +518,14 @@ module host_core #(
       read_strobe <= '0;
       read_fill <= '0;
     end else begin
-      read_strobe <= {read_strobe[1:0], reg_read};
+      read_strobe <= {read_strobe[2:0], reg_read};
       if (!in_read) read_fill <= '0;
-      else if (read_strobe[2]) read_fill <= read_fill + 2'd1;
+      else if (read_strobe[3]) read_fill <= read_fill + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_strobe[2]) read_data[read_fill] <= reg_read_data;
+    if (read_strobe[3]) read_data[read_fill] <= reg_read_data;
   end
 
   // slots of the descriptors sent to each carrier and not yet answered.

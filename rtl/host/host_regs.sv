@@ -156,6 +156,10 @@ module host_regs (
   logic [1:0]  select_index;
   logic [31:0] select_global;
   logic [31:0] carrier_read_q [4];
+  logic        read_late;
+  logic        late_carrier;
+  logic [1:0]  late_index;
+  logic [31:0] late_global;
 
   // the first cycle takes one word of each group of four and decodes the address in parts, the
   // second selects the group
@@ -204,6 +208,10 @@ module host_regs (
       read_low_page <= 1'b0;
       read_word_known <= 1'b0;
       read_group <= '0;
+      read_late <= 1'b0;
+      late_carrier <= 1'b0;
+      late_index <= '0;
+      late_global <= '0;
       reg_read_data <= '0;
     end else begin
       read_pending <= reg_read;
@@ -220,7 +228,13 @@ module host_regs (
         select_index <= read_carrier_index;
         select_global <= (read_low_page && read_word_known) ? group_word[read_group] : 32'h0;
       end
-      if (read_select) reg_read_data <= select_carrier ? carrier_read_q[select_index] : select_global;
+      read_late <= read_select;
+      if (read_select) begin
+        late_carrier <= select_carrier;
+        late_index <= select_index;
+        late_global <= select_global;
+      end
+      if (read_late) reg_read_data <= late_carrier ? carrier_read_q[late_index] : late_global;
     end
   end
 

@@ -350,6 +350,23 @@ module pusch_top (
     logic         eq_drop;
     logic [3:0]   eq_reason;
     logic         dl_ready;
+    logic         framer_ready;
+
+    // The framer's ready comes from the decoder-link side of the die, so the reader
+    // takes it a cycle late. Ready falls only on a start or drop of the reader, and
+    // the reader never sends two of them in consecutive cycles, so the late copy is
+    // never high when the live one is low at an event. The assertion checks it.
+    always_ff @(posedge core_clk or negedge reader_rst_n) begin
+      if (!reader_rst_n) dl_ready <= 1'b0;
+      else dl_ready <= framer_ready;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk) begin
+      assert (!((eq_symbol_start || eq_drop) && !framer_ready))
+        else $error("carrier %0d: reader event while the framer is not ready", c);
+    end
+`endif
 
     symbol_reader u_reader (
       .clk(core_clk), .rst_n(reader_rst_n),
@@ -397,7 +414,7 @@ module pusch_top (
     dl_framer #(.CARRIER(c)) u_framer (
       .clk(core_clk), .rst_n(framer_rst_n),
       .eq_valid, .eq_re, .eq_class, .eq_symbol, .eq_slot, .eq_symbol_start,
-      .eq_count_n, .eq_count_m, .eq_symbol_end, .eq_drop, .eq_reason, .dl_ready,
+      .eq_count_n, .eq_count_m, .eq_symbol_end, .eq_drop, .eq_reason, .dl_ready(framer_ready),
       .tx_sclk, .tx_rst_n, .lane_d(framer_lane_d),
       .frame_dropped(dl_frame_dropped), .fifo_overflow(dl_fifo_overflow));
 
@@ -433,12 +450,19 @@ module pusch_top (
     end
 `endif
 
-    // the carrier's own counter for the register address, registered here
+    // the carrier's own counter for the register address. The address crosses
+    // the die from the host port, so it is registered here before the select.
+    logic [3:0]  counter_select;
     logic [31:0] counter_read;
 
     always_ff @(posedge core_clk or negedge carrier_rst_n) begin
-      if (!carrier_rst_n) counter_read <= '0;
-      else counter_read <= carrier_counters[c][reg_address[5:2]];
+      if (!carrier_rst_n) begin
+        counter_select <= '0;
+        counter_read <= '0;
+      end else begin
+        counter_select <= reg_address[5:2];
+        counter_read <= carrier_counters[c][counter_select];
+      end
     end
 
     assign carrier_read[c] = counter_read;
