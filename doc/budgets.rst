@@ -658,12 +658,15 @@ the edge clock trees, the global network and the dedicated paths of the
 I/O cells, so those figures are 0 ns or equal for every pin, and the
 assumptions above stand in for them.
 
-On the run below the RGMII receive budget fails. The route from the RXC
-pad to its global buffer took 2.321 ns, against 1.998 ns in the pin-plan
-design, which leaves a hold margin of -0.271 ns at 116 taps, and even the
-largest DELAYG setting (127 taps) leaves only 0.004 ns. The RXC route
-therefore has to be fixed in place, or the receive inputs moved to a
-host-trimmed DELAYF, before the budget can hold on the full image.
+On the run below, the route from the RXC pad to its global buffer took
+2.321 ns on every seed of 9f65c91 and 445dc50, against 1.998 ns in the
+pin-plan design. At the 116 taps of that design the hold margin was
+-0.271 ns, so the image now uses 127 taps, the DELAYG limit, which leaves
+0.196 ns of setup margin and 0.004 ns of hold margin. The budget holds, but
+only just and only over the assumptions, and any longer RXC route or
+global network delay takes the hold margin below zero; a host-trimmed
+DELAYF in the same delay cell, or an RXC route fixed in place, is the
+remedy if the board needs it.
 
 .. include:: budgets_routed.rst
 
