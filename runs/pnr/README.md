@@ -349,3 +349,43 @@ synchronizer's second flop after its output (`sync_rst_n`) instead of
 `chain`, and it found the synchronizers that synthesis had merged before
 (each FIFO's write-side reset and the pulse synchronizers' resets) as
 unlisted.
+
+## Four seeds of 445dc50: every unit rewritten for depth
+
+`make -j4 seeds-summary THREADS=2` at 445dc50, with the UCI unit, reader,
+host port and trace taps rewritten as well. 65,209 LUT sites (78%), 43,496
+LUT4 cells after synthesis, 170 DP16KD, 112 MULT18X18D. Seeds 2 and 4
+placed in about 20 minutes and routed in 8 (router2 converged); no hold
+violation.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx | Failing core endpoints | Result |
+|---|---|---|---|---|---|---|---|---|
+| 1 | | | | | | | | router2 overuse 1,549 at iteration 90 and 2,388 at 94, stopped |
+| 2 | 94.8 MHz | 146.3 | 176.1 | 157.1 | 213.3 | 170.4 | 138 | routed |
+| 3 | | | | | | | | static placer still spreading after 45 minutes (penalty 2,829 at iteration 3,368), stopped |
+| 4 | 98.5 MHz | 179.1 | 164.6 | 165.8 | 204.7 | 187.2 | 124 | routed |
+
+```
+report_pnr: FAIL: the committed seed 1 does not meet every clock
+```
+
+Seed 4 meets every clock but the core, seed 2 every clock but the core and
+rx_sclk[0] (146.3 MHz, three eye-tracker endpoints). The failing core
+endpoints fell from 617 to 717 a seed at 9f65c91 to 124 and 138, and what
+is left, from `routed_paths.py`:
+
+| Group | Seed 2 | Seed 4 | Cause |
+|---|---|---|---|
+| `uci_soft_bits.sv` | 88, -1.66 ns | 68, -1.27 ns | the framer's `fifo_room` (x 116 to 119) through `dl_ready`, the reader's `eq_symbol_start` and the UCI slot start into the wide context enables, 2.8 to 3.2 ns for the first route and 2.8 to 3.0 ns for the enable net |
+| `mult_reg.sv` | 38, -1.26 ns | 8, -0.97 ns | the estimator's selected estimate into its product multipliers, three LUT levels with 3.5 and 2.5 ns routes to the DSP row |
+| `fh_rx_unpack.sv` | 6, -0.02 ns | 44, -0.63 ns | the pair's hold flag from beside the pins (x 2 to 3) 5.0 ns to carrier 3's unpacker |
+| `cordic_angle.sv` | 1, -0.25 ns | 1, -0.58 ns | the CORDIC shifter, six LUT levels |
+| `uci_part2.sv`, `uci_report.sv` | 3, -0.44 ns | 2, -0.32 ns | the UCI buffer EBR's output (4.26 ns) with a 4.7 ns route, and the part 2 abort decision into a wide enable |
+| `pusch_top.sv` | 1, -0.26 ns | | the register address from the host port into a carrier's counter select, 5.4 ns of route |
+
+The crossing check passes on seeds 2 and 4 once the list names the
+synchronizers that per-unit mapping keeps apart (`runs/pnr/crossings.md`),
+and the routed budgets hold with 127 taps on the RGMII receive inputs. The
+picture `placement.png` (seed 4) shows carriers 0 and 1 in their bands at
+the top, carriers 2 and 3 side by side in the lower half, and the host port
+in the middle.
