@@ -55,3 +55,7 @@ tb_dl_framer: 22 passed, 33 failed       (v2 with the bitmap bit order reversed)
 ```
 
 Not run here: resets of either domain in the unit testbench (the top-level cases cover the tx reset), and the full image's place and route with this change.
+
+## Logic depth pass, d6e9455
+
+The framer was rewritten for logic depth (one-hot state, registered room flag, each FIFO word read through a register in the lane serializer) and timed alone at 200 MHz on tx_sclk and 150 MHz on the core clock, seed 1: 826 LUT sites (786 before), 619 flip-flops, tx_sclk 175.7 MHz (164.7 before), core clock 208.8 MHz (198.3 before). The tx_sclk limit is the FIFO EBR's clock-to-output of 4.26 ns without its output register and the route to the first register; the output register is not used, because synthesis does not infer it and the netlist smoke test's EBR model does not cover it.

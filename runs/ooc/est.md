@@ -252,3 +252,7 @@ run 5 is slower than run 4 and run 10 slower than run 9.
 Only the default placer seed was run. The full-image paths between the DSP and EBR rows, and
 the placement of this unit in its carrier band, are not covered. Hold time is not reported
 separately by this nextpnr version.
+
+## Logic depth pass, ec2416a
+
+The estimator was rewritten for logic depth (the group-queue comparison in its own stage with an adder per tap, the DM-RS mask split at the symbol start, balanced count and priority encoders, the correlation operands registered after the store EBR), with H_LATENCY kept at 18 and est_done within 58 cycles. Alone at 150 MHz, seed 1: 163.6 MHz (163.6 before, now limited by `cordic_angle`), 1,649 LUT4 cells (1,642 before); endpoints above the estimate's 7.56 ns went from 79 to 0 in `est_read` and `est_write`.

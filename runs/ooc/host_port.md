@@ -115,3 +115,7 @@ The carrier end was run again with the file list of `tb/unit/uci/ooc.sh` (seed 1
 | the same, gap count a cycle behind | 1 | 152.1 MHz |
 
 The last run is limited, as before, by the part 2 copy's fetch from the buffer EBR (6.57 ns). Only seed 1 was run for `uci_demap`.
+
+## Logic depth pass, 445dc50
+
+The host port and the trace taps were rewritten for logic depth (report-port arrivals acted on a cycle after their registers, frame FIFO pointers decoded through two registers, the MAC verdict a cycle after the frame, the register address held two cycles before the strobe, taps and capture registered). Alone at 150 MHz, seed 1: core 176.2 MHz (151.7 before), host_rx 222.6 MHz (206.2), host_tx 187.6 MHz (184.8); 3,896 LUT sites (3,988 before), 3,856 flip-flops. A trace tap alone, inputs registered in a wrapper: 263.0 MHz (163.3 before).

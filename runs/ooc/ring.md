@@ -166,3 +166,7 @@ port stages and the registered tests above. The second run table EBR holds the f
   slack). The worst path is the take and write logic of the slot writer, which the LUT RAM moved
   about in placement without lengthening it. No seed below 150 MHz was seen with the final RTL,
   but three seeds are few, and seed 3 of the RTL before the change was not run again.
+
+## Logic depth pass, a5be473
+
+The slot ring was rewritten for logic depth (one-hot buffer states with per-buffer event flags, registered free-buffer choice and decodes at word take, down-counters with registered due and done flags, registered next slot, drop causes and head flags). Alone at 150 MHz, seed 1: 179.0 MHz (154.3 before), 3,189 LUT sites (3,077 before), 2,413 flip-flops; endpoints above 7.6 ns in the estimate 216 -> 29, none above 8.0 ns. The 29 left are the slot writer's per-word decision loop, which takes an RE every cycle with no ready and cannot be pipelined without changing its behaviour per word.

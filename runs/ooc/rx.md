@@ -135,3 +135,15 @@ The default wide-LUT mapping (`abc9` with PFU multiplexers) mapped the mux-heavy
 ### Not checked
 
 Hold was not reported separately, because out-of-context runs have no I/O timing. The I/O cells, the edge clock and the IDDRX2F capture window are not part of these runs. The Gray-coded pointer delays were not bounded here.
+
+## Logic depth pass, a5be473 to d6e9455
+
+The receive lanes were rewritten for logic depth (registered FIFO full and empty, one-hot training control from registered flags, deskew flags carried with the bytes, matrix CRC in the deframer, the eye tracker on a four-cycle round), in two rounds committed at 273ee1e and d6e9455, and timed alone with rx_sclk at 200 MHz and the core clock at 150 MHz, seed 1.
+
+| Version | LUT sites | FF | rx_sclk | core clk | endpoints over the rx_sclk estimate |
+|---|---|---|---|---|---|
+| before (9f65c91) | 1,649 | 1,339 | 164.5 MHz | 163.2 MHz | 285 |
+| 273ee1e | 1,786 | 1,570 | 197.7 MHz | 159.3 MHz | 80 |
+| d6e9455 | 1,687 | 1,601 | 239.9 MHz | 156.6 MHz | 0 (worst 5.62 ns) |
+
+The estimate is `flow/logic_depth.py` at 85% of the period. Only seed 1 was placed.

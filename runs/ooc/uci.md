@@ -76,3 +76,7 @@ link-down discard (d955c94) dropped it to 116.1 MHz through the path into
 the gap-count adder; with the gap count moved a cycle behind the queue the
 committed version reached 152.1 MHz on seed 1. Seed 2 of that version was
 not run.
+
+## Logic depth pass, ac8d481
+
+The UCI unit was rewritten for logic depth (the report queue's next state formed for both outcomes of the take, part 2 request checks over three registered cycles, the buffer output registered before the byte select, part 2 room counted down to a sign bit). Alone at 150 MHz, seed 1: 165.8 MHz (152.1 before), 1,823 LUT4 cells (1,819 before), 2,334 flip-flops; endpoints above 7.56 ns in the estimate 101 -> 0, worst 7.32 ns.
