@@ -103,8 +103,12 @@ carries it. A test marked "planned" does not exist yet.
      - runs/pnr: the multipliers and EBRs of each carrier are held in
        their rows by flow/floorplan.py, and every multiplier of the reader
        and estimator has its operand and product registers in the DSP
-       block. Open: core_clk is not met (86.9 MHz at best), so the
-       band-crossing paths are not shown to meet 112.5 MHz.
+       block. Open: core_clk is not met (98.5 MHz at best, seed 4 of
+       445dc50), so the band-crossing paths are not shown to meet
+       112.5 MHz. On that seed 8 of the 124 failing core endpoints are
+       multiplier inputs (the estimator's selected estimate into its
+       product multipliers, three LUT levels, -0.97 ns); no EBR-to-multiplier
+       path is among them.
    * - 9
      - Any ring shape other than 2048 x 9 was said to cost 24 EBRs, but
        4096 x 4 costs 21.
@@ -264,9 +268,10 @@ carries it. A test marked "planned" does not exist yet.
      - low
      - Two-flop synchronizers into the core clock. In the RTL.
      - runs/pnr/crossings.md: the synchronizers are listed by
-       flow/check_crossings.py on the routed image of d955c94. Open: the
-       check fails on that image (core to rx_sclk pairs over their bound,
-       not on this row).
+       flow/check_crossings.py, which passes on seeds 2 and 4 of 445dc50
+       (all 468 crossings listed and bounded). Open: seed 1 of that commit
+       did not route, so ``make crossings`` on the committed seed has no
+       image.
    * - 27
      - The radio unit restarts with a slot number earlier than the last
        slot queued (or 32,768 or more later). While the timer runs, no
@@ -306,10 +311,10 @@ carries it. A test marked "planned" does not exist yet.
      - high
      - Each unit of a carrier and the host port release their own reset
        from their own synchronizer, kept apart in synthesis.
-     - runs/pnr: four seeds of d955c94, no reset path among the worst
-       core paths of seeds 2 and 3; seeds 1 and 4 still have one inside a
-       carrier, fixed in 9f65c91 (a synchronizer per unit), not yet placed
-       and routed.
+     - runs/pnr: no reset path among the failing core endpoints of the
+       routed seeds of 9f65c91 and 445dc50 (flow/routed_paths.py), except
+       one seed of 9f65c91 whose core reset reached a framer synchronizer
+       in 10.65 ns.
    * - 31
      - The descriptor ready of the slot ring depended on the descriptor
        word without a register, so the handshake with the host port made a
@@ -319,8 +324,9 @@ carries it. A test marked "planned" does not exist yet.
      - Two register slices per carrier on the descriptor path, and each
        carrier registers its own counter before the host port selects.
      - ``tb/tb_top.sv`` short case and every case at d955c94; runs/pnr
-       (no descriptor or counter path among the worst core paths of the
-       four seeds of d955c94).
+       (no descriptor path among the failing core endpoints of seeds 2 and
+       4 of 445dc50, and the counter select missed by 0.26 ns on seed 2,
+       since registered in each carrier).
 
 The model tests (154), the unit testbenches and all 33 top-level cases of
 ``tests/cases`` pass at d955c94 (runs/release/acceptance.md). Rows 8 and 26
