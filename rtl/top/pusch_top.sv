@@ -223,12 +223,27 @@ module pusch_top (
     logic [3:0]  lane_status;
     logic        rx_fifo_overflow;
 
+    // the pair's hold and clock state cross the die from the pair's monitor beside
+    // its pins, so each carrier takes them a cycle late from its own register
+    logic lanes_pair_hold;
+    logic lanes_clock_alive;
+
+    always_ff @(posedge core_clk or negedge lanes_rst_n) begin
+      if (!lanes_rst_n) begin
+        lanes_pair_hold <= 1'b1;
+        lanes_clock_alive <= 1'b0;
+      end else begin
+        lanes_pair_hold <= pair_hold[PAIR];
+        lanes_clock_alive <= pair_clock_alive[PAIR];
+      end
+    end
+
     fh_rx_lanes #(.CARRIER(2'(c))) u_lanes (
       .rx_sclk(rx_sclk[PAIR]), .rx_rst_n(pair_rx_rst_n[PAIR]),
       .lane_q(lane_q[4*c +: 4]), .delay_cflag(delay_cflag[4*c +: 4]),
       .align_wd(align_wd[4*c +: 4]), .delay_loadn(delay_loadn[4*c +: 4]),
       .delay_move(delay_move[4*c +: 4]), .delay_direction(delay_direction[4*c +: 4]),
-      .core_clk, .core_rst_n(lanes_rst_n), .pair_hold(pair_hold[PAIR]), .pair_clock_alive(pair_clock_alive[PAIR]),
+      .core_clk, .core_rst_n(lanes_rst_n), .pair_hold(lanes_pair_hold), .pair_clock_alive(lanes_clock_alive),
       .re_valid, .re_data, .re_first, .re_slot, .re_symbol, .frame_end, .frame_good, .frame_abort,
       .carrier_locked(carrier_locked[c]), .clock_alive,
       .frames_good, .frames_bad, .frames_aborted, .lane_faults, .relocks, .fifo_overflows,
@@ -378,6 +393,49 @@ module pusch_top (
       .eq_valid, .eq_re, .eq_class, .eq_k, .eq_symbol, .eq_slot, .eq_symbol_start,
       .eq_count_n, .eq_count_m, .eq_symbol_end, .eq_drop, .eq_reason, .dl_ready);
 
+    // The demapper takes the equalized stream and the head of the slot queue a cycle
+    // late, all together, so its wide context enables start at a register near it and
+    // not at the framer's ready. It only reads the stream, so nothing else moves.
+    logic        uci_eq_valid;
+    logic [23:0] uci_eq_re;
+    logic [2:0]  uci_eq_class;
+    logic [9:0]  uci_eq_k;
+    logic [3:0]  uci_eq_symbol;
+    logic [15:0] uci_eq_slot;
+    logic        uci_eq_symbol_start;
+    logic        uci_eq_symbol_end;
+    logic        uci_eq_drop;
+    logic [3:0]  uci_eq_reason;
+    logic [1:0]  uci_slot_modulation;
+    logic [9:0]  uci_slot_ack_res;
+    logic [9:0]  uci_slot_csi1_res;
+
+    always_ff @(posedge core_clk or negedge uci_rst_n) begin
+      if (!uci_rst_n) begin
+        uci_eq_valid <= 1'b0;
+        uci_eq_symbol_start <= 1'b0;
+        uci_eq_symbol_end <= 1'b0;
+        uci_eq_drop <= 1'b0;
+      end else begin
+        uci_eq_valid <= eq_valid;
+        uci_eq_symbol_start <= eq_symbol_start;
+        uci_eq_symbol_end <= eq_symbol_end;
+        uci_eq_drop <= eq_drop;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      uci_eq_re <= eq_re;
+      uci_eq_class <= eq_class;
+      uci_eq_k <= eq_k;
+      uci_eq_symbol <= eq_symbol;
+      uci_eq_slot <= eq_slot;
+      uci_eq_reason <= eq_reason;
+      uci_slot_modulation <= slot_modulation;
+      uci_slot_ack_res <= slot_ack_res;
+      uci_slot_csi1_res <= slot_csi1_res;
+    end
+
     // uci demapper, reports and part 2 requests
     logic        part2_queued;
     logic        trace_valid;
@@ -386,8 +444,11 @@ module pusch_top (
 
     uci_demap u_uci (
       .clk(core_clk), .rst_n(uci_rst_n),
-      .eq_valid, .eq_re, .eq_class, .eq_k, .eq_symbol, .eq_slot, .eq_symbol_start, .eq_symbol_end,
-      .eq_drop, .eq_reason, .slot_modulation, .slot_ack_res, .slot_csi1_res, .uci_scale,
+      .eq_valid(uci_eq_valid), .eq_re(uci_eq_re), .eq_class(uci_eq_class), .eq_k(uci_eq_k),
+      .eq_symbol(uci_eq_symbol), .eq_slot(uci_eq_slot), .eq_symbol_start(uci_eq_symbol_start),
+      .eq_symbol_end(uci_eq_symbol_end), .eq_drop(uci_eq_drop), .eq_reason(uci_eq_reason),
+      .slot_modulation(uci_slot_modulation), .slot_ack_res(uci_slot_ack_res),
+      .slot_csi1_res(uci_slot_csi1_res), .uci_scale,
       .wr_valid, .wr_class, .wr_sizes, .wr_slot, .wr_slot_start,
       .part2_valid(part2_valid[c]), .part2_slot, .part2_size, .part2_refuse(part2_refuse[c]),
       .part2_refuse_reason(part2_refuse_reason[c]), .part2_refuse_slot(part2_refuse_slot[c]), .part2_queued,
