@@ -10,6 +10,10 @@ module uci_buffer (
   output logic [1:0][35:0]  read_data
 );
 
+  // The EBR output is registered once here, next to the memory, because its clock to output is
+  // about half a cycle. Read data therefore comes two cycles after its address.
+  logic [1:0][35:0] memory_data;
+
   // bank 0 holds the even four-byte groups of both slot buffers and bank 1 the odd ones,
   // so that the eight soft bits of one RE always land in two different EBRs
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -20,8 +24,10 @@ module uci_buffer (
         if (write_en[bank] && write_lanes[bank][lane])
           memory[write_address[bank]][9 * lane +: 9] <= write_data[bank][9 * lane +: 9];
       end
-      read_data[bank] <= memory[read_address];
+      memory_data[bank] <= memory[read_address];
     end
   end
+
+  always_ff @(posedge clk) read_data <= memory_data;
 
 endmodule

@@ -76,6 +76,8 @@ module uci_demap (
   logic [10:0] event_candidates;
   logic [1:0]  event_modulation;
   logic [3:0]  event_over;
+  logic        claim_ahead;
+  logic        claim_ahead_half;
 
   logic [1:0]  size_read_slot;
   logic [9:0]  size_read_index;
@@ -99,7 +101,7 @@ module uci_demap (
     .write_en, .write_lanes, .write_address, .write_data,
     .event_claim, .event_complete, .event_drop, .event_half, .event_slot, .event_reason,
     .event_ack_bytes, .event_csi1_bytes, .event_candidate_bytes,
-    .event_candidates, .event_modulation, .event_over,
+    .event_candidates, .event_modulation, .event_over, .claim_ahead, .claim_ahead_half,
     .mask_write, .mask_address, .mask_lane, .mask_data,
     .trace_valid, .trace_qm, .trace_bits);
 
@@ -155,7 +157,8 @@ module uci_demap (
     .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
     .part2_queued,
     .event_claim, .event_complete, .event_drop, .event_half, .event_slot,
-    .event_ack_bytes, .event_csi1_bytes, .event_candidates, .event_modulation, .event_over, .flush(flush_q),
+    .event_ack_bytes, .event_csi1_bytes, .event_candidates, .event_modulation, .event_over,
+    .claim_ahead, .claim_ahead_half, .flush(flush_q),
     .mask_write, .mask_address, .mask_lane, .mask_data,
     .uci_ready, .copy_read, .copy_address, .read_data,
     .report_index(index_q), .part2_ready, .part2_length, .part2_byte, .part2_done(take_part2));

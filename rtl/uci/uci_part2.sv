@@ -22,6 +22,8 @@ module uci_part2 (
   input  logic [10:0]       event_candidates,
   input  logic [1:0]        event_modulation,
   input  logic [3:0]        event_over,
+  input  logic              claim_ahead,
+  input  logic              claim_ahead_half,
 
   // host link down
   input  logic              flush,
@@ -246,7 +248,8 @@ module uci_part2 (
   logic [2:0]  step;
   logic [10:0] written;
   logic        deferred;
-  logic        claimed_at_accept;
+  logic        claim_copy;
+  logic        copy_cut;
   logic [3:0]  deferred_reason;
   logic [15:0] deferred_slot;
 
@@ -271,7 +274,6 @@ module uci_part2 (
   logic [17:0] store_q;
   logic        fetched;
   logic [1:0]  fetched_lane;
-  logic [1:0][35:0] fetched_data;
   logic        paired;
   logic [1:0]  paired_lane;
   logic        moving;
@@ -293,14 +295,18 @@ module uci_part2 (
   // countdown is the candidates left less two, so that the last candidate is its sign
   wire        selected = group[candidate[1:0]];
   wire        last = countdown[11];
-  wire        claimed = (event_claim && event_half == copy_half) || flush;
-  wire        copying = copy_state != IDLE && copy_state != READY;
+  wire        claimed = claim_copy || flush;
+  logic       copying;
   wire        lost_port = uci_ready && copying;
-  wire [35:0] paired_group = fetched_data[paired_lane[1]];
+  wire [35:0] paired_group = read_data[paired_lane[1]];
 
-  always_ff @(posedge clk) fetched_data <= read_data;
+  // The claim of the copy's half is compared a cycle ahead, against the half the copy will hold,
+  // to keep the abort, which enables most of the copy registers, one LUT from its registers.
+  wire copy_half_next = (verdict && !held) ? verdict_half : copy_half;
+  wire claim_next = claim_ahead && claim_ahead_half == copy_half_next;
+  wire cut_at_accept = accept && (verdict_claimed || (event_claim && event_half == verdict_half) || flush);
 
-  assign copy_abort = copying && (claimed || claimed_at_accept);
+  assign copy_abort = copying && (copy_cut || flush);
   assign copy_read = copy_state == BYTES;
   assign copy_address = {copy_half, source[10:3]};
 
@@ -317,10 +323,12 @@ module uci_part2 (
       part2_queued <= 1'b0;
       part2_ready <= 1'b0;
       deferred <= 1'b0;
-      claimed_at_accept <= 1'b0;
+      claim_copy <= 1'b0;
+      copy_cut <= 1'b0;
       deferred_reason <= '0;
       deferred_slot <= '0;
       copy_state <= IDLE;
+      copying <= 1'b0;
       copy_half <= 1'b0;
       copy_size <= '0;
       copy_slot <= '0;
@@ -353,10 +361,10 @@ module uci_part2 (
       end
 
       if (event_claim) half_served[event_half] <= 1'b0;
-      claimed_at_accept <= accept && (verdict_claimed || (event_claim && event_half == verdict_half) || flush);
+      claim_copy <= claim_next;
+      copy_cut <= claim_next || cut_at_accept;
 
-      // Two bytes fetched from the buffer are written three cycles after their read. The buffer
-      // output is registered before the byte select, because its clock to output is about half a cycle.
+      // two bytes fetched from the buffer are written three cycles after their read
       fetched <= copy_read && !lost_port && !claimed;
       fetched_lane <= source[2:1];
       paired <= fetched;
@@ -411,6 +419,7 @@ module uci_part2 (
       // an accept comes only while no copy is held, so it only leaves IDLE
       if (copy_abort) begin
         copy_state <= IDLE;
+        copying <= 1'b0;
       end else if (copy_state == START) begin
         copy_steps <= 3'(start_modulation);
         copy_stride <= {1'b0, 3'(start_modulation) + 3'd1} << 1;
@@ -436,7 +445,12 @@ module uci_part2 (
         moving <= 1'b0;
       end else begin
         case (copy_state)
-          IDLE: if (accept) copy_state <= START;
+          IDLE: begin
+            if (accept) begin
+              copy_state <= START;
+              copying <= 1'b1;
+            end
+          end
           // the store port waits for a write of the bytes in flight
           MASK: if (!moving) copy_state <= LOAD;
           LOAD: begin
@@ -469,6 +483,7 @@ module uci_part2 (
           FINISH: begin
             if (!fetched && !paired && !moving) begin
               copy_state <= READY;
+              copying <= 1'b0;
               part2_ready <= 1'b1;
               part2_queued <= 1'b1;
             end
@@ -548,6 +563,8 @@ module uci_part2 (
       assert (!(part2_done && !part2_ready)) else $error("uci_part2: part 2 report taken while none is offered");
       assert (part2_ready == (copy_state == READY)) else $error("uci_part2: offer flag out of step with the copy");
       assert (held == (copy_state != IDLE)) else $error("uci_part2: request held without a copy");
+      assert (copying == (copy_state != IDLE && copy_state != READY)) else $error("uci_part2: copy flag out of step");
+      assert (claim_copy == (event_claim && event_half == copy_half)) else $error("uci_part2: claim lookahead out of step");
     end
   end
 `endif

@@ -252,21 +252,20 @@ module uci_report (
     endcase
   end
 
-  // The buffer output is registered before the byte select, because its clock to output is about
-  // half a cycle. A byte therefore comes two cycles after its index.
-  logic [35:0] group_q;
+  // buffer data comes two cycles after its address, so a byte two cycles after its index
   logic        header_q2;
   logic [7:0]  header_byte_q2;
-  logic [1:0]  lane_q2;
+  logic [2:0]  lane_q2;
+  logic [35:0] group;
 
   always_ff @(posedge clk) begin
-    group_q <= read_data[lane_q[2]];
     header_q2 <= header_q;
     header_byte_q2 <= header_byte_q;
-    lane_q2 <= lane_q[1:0];
+    lane_q2 <= lane_q;
   end
 
-  assign report_byte = header_q2 ? header_byte_q2 : group_q[9 * lane_q2 +: 8];
+  assign group = read_data[lane_q2[2]];
+  assign report_byte = header_q2 ? header_byte_q2 : group[9 * lane_q2[1:0] +: 8];
 
 `ifndef SYNTHESIS
   logic armed;

@@ -54,6 +54,10 @@ module uci_soft_bits
   output logic [1:0]        event_modulation,
   output logic [3:0]        event_over,
 
+  // the claim and its half a cycle before event_claim
+  output logic              claim_ahead,
+  output logic              claim_ahead_half,
+
   // size sets of the candidates as written, by buffer half and index, two candidates a byte
   output logic              mask_write,
   output logic [8:0]        mask_address,
@@ -354,6 +358,9 @@ module uci_soft_bits
       lane_enable[lane] = (4'(index) < bits5);
     end
   end
+
+  assign claim_ahead = mark5.start;
+  assign claim_ahead_half = context5.half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
