@@ -345,10 +345,9 @@ module est_read
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) weight_b_done <= 1'b0;
-    else        weight_b_done <= sum_valid && sum_kind == KIND_WEIGHT_B;
-  end
+  // taken as the weight is written, which keeps sym_ready within 31 cycles of sym_start with
+  // the operand register in front of the multipliers
+  assign weight_b_done = sum_valid && sum_kind == KIND_WEIGHT_B;
 
   // request decode
   logic       request_valid;
@@ -512,17 +511,25 @@ module est_read
     end
   end
 
-  logic queue_pop;
+  logic       queue_pop;
+  logic       queue_empty;
+  logic [2:0] write_next;
+  logic [2:0] read_next;
+
+  assign write_next = queue_write + 3'(push_low) + 3'(push_high);
+  assign read_next  = queue_read + 3'(queue_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write   <= '0;
       queue_read    <= '0;
+      queue_empty   <= 1'b1;
       run_low_slot  <= '0;
       run_high_slot <= '0;
     end else begin
-      queue_write <= queue_write + 3'(push_low) + 3'(push_high);
-      if (queue_pop) queue_read <= queue_read + 3'd1;
+      queue_write <= write_next;
+      queue_read  <= read_next;
+      queue_empty <= write_next == read_next;
       if (match_valid) begin
         run_low_slot  <= slot_low;
         run_high_slot <= slot_high;
@@ -539,13 +546,20 @@ module est_read
     end
   end
 
-  // issue on even cycles, the odd ones belong to the DM-RS phase correlation
+  // issue on even cycles, the odd ones belong to the DM-RS phase correlation; an empty queue
+  // issues the group that is pushed in the same cycle, which makes up for the operand register
+  // in front of the multipliers
+  logic [7:0] issue_group;
+
+  // the queue is empty while the weights are issued, as h_req waits for sym_ready, so the pop
+  // leaves out weight_issue (asserted below)
   assign weight_issue = !tick && (state == ISSUE_A || state == ISSUE_B);
-  assign queue_pop    = !tick && !weight_issue && queue_write != queue_read;
+  assign queue_pop    = !tick && (!queue_empty || push_low || push_high);
   assign issue_valid  = weight_issue || queue_pop;
   assign issue_kind   = weight_issue ? (state == ISSUE_A ? KIND_WEIGHT_A : KIND_WEIGHT_B) : KIND_H;
   assign issue_slot   = queue_read[1:0];
-  assign store_raddr  = {parity, queue_group[queue_read[1:0]]};
+  assign issue_group  = !queue_empty ? queue_group[queue_read[1:0]] : (keep_high ? match_high : match_low);
+  assign store_raddr  = {parity, issue_group};
 
   // time interpolation pipeline, W_a E_a in the first cycle and W_b E_b in the second
   logic        read_valid;
@@ -602,44 +616,63 @@ module est_read
     end
   end
 
-  // complex products, operands and products registered in the DSP
+  // complex products, operands registered in the fabric and again in the DSP, products in the DSP
   logic               operand_valid;
   logic [1:0]         operand_slot;
+  logic               multiply_valid;
+  kind_t              multiply_kind;
+  logic [1:0]         multiply_slot;
   logic               second_valid;
   kind_t              second_kind;
   logic [1:0]         second_slot;
   logic signed [17:0] weight_re;
   logic signed [17:0] weight_im;
+  logic signed [17:0] operand_weight_re;
+  logic signed [17:0] operand_weight_im;
+  logic signed [17:0] operand_estimate_re;
+  logic signed [17:0] operand_estimate_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_valid <= 1'b0;
-      second_valid  <= 1'b0;
+      operand_valid  <= 1'b0;
+      multiply_valid <= 1'b0;
+      second_valid   <= 1'b0;
     end else begin
-      operand_valid <= select_valid;
-      second_valid  <= operand_valid;
+      operand_valid  <= select_valid;
+      multiply_valid <= operand_valid;
+      second_valid   <= multiply_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_kind <= select_kind;
-    operand_slot <= select_slot;
-    second_kind  <= operand_kind;
-    second_slot  <= operand_slot;
+    operand_kind  <= select_kind;
+    operand_slot  <= select_slot;
+    multiply_kind <= operand_kind;
+    multiply_slot <= operand_slot;
+    second_kind   <= multiply_kind;
+    second_slot   <= multiply_slot;
   end
 
   assign weight_re = select_valid ? 18'(weight_a_re) : 18'(weight_b_re);
   assign weight_im = select_valid ? 18'(weight_a_im) : 18'(weight_b_im);
+
+  // the DSP row is far from the selection, so only a register drives the route to it
+  always_ff @(posedge clk) begin
+    operand_weight_re   <= weight_re;
+    operand_weight_im   <= weight_im;
+    operand_estimate_re <= estimate_re;
+    operand_estimate_im <= estimate_im;
+  end
 
   logic signed [35:0] product_rr;
   logic signed [35:0] product_ii;
   logic signed [35:0] product_ri;
   logic signed [35:0] product_ir;
 
-  mult_reg u_product_rr (.clk, .enable(1'b1), .a(weight_re), .b(estimate_re), .p(product_rr));
-  mult_reg u_product_ii (.clk, .enable(1'b1), .a(weight_im), .b(estimate_im), .p(product_ii));
-  mult_reg u_product_ri (.clk, .enable(1'b1), .a(weight_re), .b(estimate_im), .p(product_ri));
-  mult_reg u_product_ir (.clk, .enable(1'b1), .a(weight_im), .b(estimate_re), .p(product_ir));
+  mult_reg u_product_rr (.clk, .enable(1'b1), .a(operand_weight_re), .b(operand_estimate_re), .p(product_rr));
+  mult_reg u_product_ii (.clk, .enable(1'b1), .a(operand_weight_im), .b(operand_estimate_im), .p(product_ii));
+  mult_reg u_product_ri (.clk, .enable(1'b1), .a(operand_weight_re), .b(operand_estimate_im), .p(product_ri));
+  mult_reg u_product_ir (.clk, .enable(1'b1), .a(operand_weight_im), .b(operand_estimate_re), .p(product_ir));
 
   logic signed [35:0] pair_re;
   logic signed [35:0] pair_im;
@@ -796,7 +829,7 @@ module est_read
   int unsigned expect_low [DELAY];
   int unsigned expect_high [DELAY];
   int unsigned issue_sequence;
-  int unsigned read_sequence, select_sequence, operand_sequence, second_sequence;
+  int unsigned read_sequence, select_sequence, operand_sequence, multiply_sequence, second_sequence;
   int unsigned round_sequence, sum_sequence;
   int unsigned low_sequence, high_sequence;
   int          requests_in_flight;
@@ -844,12 +877,13 @@ module est_read
         expect_high[i] <= expect_high[i-1];
       end
       if (queue_pop) issue_sequence <= issue_sequence + 1;
-      read_sequence    <= issue_sequence;
-      select_sequence  <= read_sequence;
-      operand_sequence <= select_sequence;
-      second_sequence  <= operand_sequence;
-      round_sequence   <= second_sequence;
-      sum_sequence     <= round_sequence;
+      read_sequence     <= issue_sequence;
+      select_sequence   <= read_sequence;
+      operand_sequence  <= select_sequence;
+      multiply_sequence <= operand_sequence;
+      second_sequence   <= multiply_sequence;
+      round_sequence    <= second_sequence;
+      sum_sequence      <= round_sequence;
       if (sum_valid && sum_kind == KIND_H) entry_sequence[sum_slot] <= sum_sequence;
     end
   end
@@ -871,6 +905,13 @@ module est_read
     assert (!(h_req && (!sym_ready || sym_start))) else $error("h_req before sym_ready");
     assert (!(sym_start && (requests_in_flight != 0 || h_req))) else $error("sym_start while H requests are in flight");
     assert (!(sym_start && state != IDLE)) else $error("sym_start before the previous sym_ready");
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (queue_empty == (queue_write == queue_read)) else $error("group queue empty flag wrong");
+      assert (!(weight_issue && queue_pop)) else $error("group issue during the weight update");
+    end
   end
 `endif
 

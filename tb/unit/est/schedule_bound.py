@@ -3,8 +3,9 @@
 Checks, for request patterns that keep to the estimate port's request rules, that every group
 result is in its entry of the four-entry result buffer when the request reads it and has not
 been overwritten by a later group. The stage timing follows est_read: a request in cycle t
-reaches the group queue in t + 3, its groups can issue from t + 4 on even cycles only, a group
-issued in cycle i is readable from i + 7 and the request reads the buffer in t + H_LATENCY - 2.
+reaches the group queue in t + 3, its groups can issue from t + 3 on even cycles only (an empty
+queue passes a group on in the cycle it is pushed), a group issued in cycle i is readable from
+i + 8 and the request reads the buffer in t + H_LATENCY - 2.
 """
 import argparse
 import itertools
@@ -39,7 +40,7 @@ def schedule(requests, comb, parity):
             continue
         k, nearest = times[t]
         low, high = taps(k, nearest, comb)
-        ready = t + 4
+        ready = t + 3
         if nearest:
             queue.append((sequence, ready))
             needs.append((t, [sequence]))
@@ -79,10 +80,10 @@ def check(requests, comb, parity, latency):
                 return f"group queue full when the request in cycle {t} pushes group {g}"
         read = t + latency - 2
         for g in groups:
-            if g not in issued or issued[g] + 7 > read:
+            if g not in issued or issued[g] + 8 > read:
                 return f"group {g} of the request in cycle {t} is not ready"
             later = g + ENTRIES
-            if later in issued and issued[later] + 7 <= read:
+            if later in issued and issued[later] + 8 <= read:
                 return f"group {g} of the request in cycle {t} is overwritten"
     return None
 
