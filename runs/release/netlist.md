@@ -24,6 +24,7 @@ The DP16KD model covers what `synth_ecp5` produces (from Yosys's `brams_map_16kd
 | first | working tree at bffbd22, one slot | Yosys library (no behaviour) | 0 passed, 10 failed |
 | second | working tree at d7945b8, whole case | Yosys library (no behaviour) | 0 passed, 30 failed |
 | third, `make netlist-smoke` | the same | `flow/netlist_cells.v` | 358 passed, 0 failed |
+| fourth, `make netlist-smoke` | f29b829, per-unit mapping, testbench at 102148c | `flow/netlist_cells.v` | stopped at time 0: `DP16KD ...u_est.u_read.ref_table.0.0: widths 4 and 4 are not modelled` |
 
 The third run passes, bit-exact on every decoder-link frame and UCI report of the short case, the same count as the RTL run of the same tree:
 
@@ -56,3 +57,20 @@ The Verilator build takes 17 to 23 minutes with two compile jobs and 5.7 GB. The
 | a testbench source list that lacked `tb_scenario.sv` | `FAIL: verilator failed ... Cannot find file containing module: 'tb_scenario'` |
 
 The testbench sources are now read from `tb/Makefile`. The run has no timing (zero-delay cells), so it checks function only.
+
+## Run of f29b829
+
+Since the third run the testbench gained probes, forces and guard binds
+into the RTL hierarchy (the host port's transmit FIFO writes, the PLL lock
+outputs, the descriptor intake's ready and the FIFO and MAC guards), which
+the flattened netlist does not have, so the build stopped on 18 unresolved
+references. They are now left out when `NETLIST` is defined, which
+`flow/netlist_smoke.py` does; the cases that use them (PLL unlock, the
+report-write wait) stop with a message on the netlist. The build then took
+1,195 s, and the run stopped at once in the DP16KD model: the estimator's
+reference table is now a 4-bit wide EBR, which the model does not cover.
+Extending the model to the 1, 2 and 4-bit widths needs the packing of
+narrow words into the INITVAL rows that synthesis uses, checked against
+the RTL as the other widths were; that was not done, so the smoke test is
+open.
+
