@@ -839,7 +839,7 @@ that follows legalisation, so a few cells can end up just outside one
 (see the run with the host port below), which ``flow/check_floorplan.py``
 reports.
 
-Neither placer handles the bands on the full image. The static placer
+None of the three placers handles the bands on the full image. The static placer
 solves and spreads without regard to regions and applies them only in its
 strict legalisation and in the annealing that follows, where cells far
 from their region are moved one random probe at a time. The heap placer's
@@ -864,6 +864,11 @@ has moved out of its region (nextpnr issue 1784).
    * - static, all regions, bands 8 rows wider
      - 113,523
      - strict legalisation unfinished after 34 minutes, stopped
+   * - simulated annealing (``--placer sa``), all regions, host port
+       filled to 82%
+     - 114,093
+     - initial placement stopped at 99,500 of 109,758 cells and printed
+       nothing more in 24 minutes, stopped (netlist of 9f65c91)
    * - static, edges, host port and hard blocks (``FLOORPLAN_SCOPE=edges``)
      - 23,186
      - strict legalisation unfinished after 26 minutes, stopped
