@@ -866,7 +866,7 @@ has moved out of its region (nextpnr issue 1784).
      - strict legalisation unfinished after 34 minutes, stopped
    * - simulated annealing (``--placer sa``), all regions, host port
        filled to 82%
-     - 114,093
+     - 109,068
      - initial placement stopped at 99,500 of 109,758 cells and printed
        nothing more in 24 minutes, stopped (netlist of 9f65c91)
    * - static, edges, host port and hard blocks (``FLOORPLAN_SCOPE=edges``)
