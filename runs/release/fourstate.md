@@ -81,3 +81,13 @@ With that change and the RTL of d955c94:
 fourstate_signals: 275 signals, 8 ports and 267 in 39 unit tops
 fourstate: PASS: 275 signals known at 30000 samples between 4.7 and 34.7 us
 ```
+
+## Sixth run, commit da8e33a
+
+`make fourstate` on the RTL after the logic depth pass of every unit, with
+no change to the script:
+
+```
+fourstate_signals: 287 signals, 8 ports and 279 in 39 unit tops
+fourstate: PASS: 287 signals known at 30000 samples between 4.7 and 34.7 us
+```
