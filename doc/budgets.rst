@@ -659,7 +659,7 @@ I/O cells, so those figures are 0 ns or equal for every pin, and the
 assumptions above stand in for them.
 
 On the run below, the route from the RXC pad to its global buffer took
-2.321 ns on every seed of 9f65c91 and 445dc50, against 1.998 ns in the
+2.321 ns on every seed of 9f65c91, 445dc50 and da8e33a, against 1.998 ns in the
 pin-plan design. At the 116 taps of that design the hold margin was
 -0.271 ns, so the image now uses 127 taps, the DELAYG limit, which leaves
 0.196 ns of setup margin and 0.004 ns of hold margin. The budget holds, but

@@ -389,3 +389,61 @@ and the routed budgets hold with 127 taps on the RGMII receive inputs. The
 picture `placement.png` (seed 4) shows carriers 0 and 1 in their bands at
 the top, carriers 2 and 3 side by side in the lower half, and the host port
 in the middle.
+
+## Four seeds of da8e33a: cross-unit registers, every clock met on seed 3
+
+The routed paths of 445dc50 ran between units, so the next changes added
+registers at those boundaries, each with the cycle it costs absorbed or
+asserted: the reader takes the framer's `dl_ready` a cycle late (safe
+because the reader never sends two events in consecutive cycles; an
+assertion checks that no event meets a low live ready, and a planted
+always-high copy set it off on three carriers), the UCI takes the equalized
+stream and the slot queue head from registers beside it, each carrier
+registers its pair's hold and clock state and the register address before
+its counter select (register reads take one cycle more), the estimator's
+multiplier operands come from a fabric register, and the UCI buffer's read
+data passes one register beside its EBR.
+
+`make -j4 seeds-summary THREADS=2` at da8e33a: synthesis 9 minutes, the
+four seeds 25 to 27 minutes side by side, router2 converging at iterations
+50 to 98 (293 to 454 s). 64,917 LUT sites (77.6%), 51,466 flip-flops
+(61.5%), 170 DP16KD, 112 MULT18X18D. No hold violation on any seed.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 100.4 MHz | 169.4 | 157.7 | 154.1 | 204.3 | 181.4 | core missed |
+| 2 | 110.9 MHz | 176.0 | 144.1 | 162.7 | 178.9 | 174.4 | core and rx_sclk[1] missed |
+| 3 | 114.1 MHz | 174.9 | 161.3 | 167.3 | 186.6 | 159.9 | every clock met |
+| 4 | 90.1 MHz | 184.4 | 161.1 | 150.6 | 209.5 | 156.7 | core missed |
+
+```
+   3  every clock met
+report_pnr: FAIL: the committed seed 1 does not meet every clock
+```
+
+Seed 3 meets every clock with hold; the committed seed 1 does not. Its
+worst core path is the estimator's store read address from logic at the
+left edge (11,71) to a bank EBR at (69,70), 4.17 ns for the last route:
+
+```
+Info:    routing  2.32  5.44 Net g_carrier[2].u_est.interp_raddr[7] (7,77) -> (11,71)
+Info:    routing  4.17  9.79 Net g_carrier[2].u_est.corr_rd_en_LUT4_C_Z[7] (11,71) -> (69,70)
+Info:      setup  0.17  9.96 Source g_carrier[2].u_est.g_bank[0].u_bank.memory.0.0.ADB12
+Info: 1.29 ns logic, 8.67 ns routing
+```
+
+`routed_paths.py` lists 9 failing core endpoints on seed 1, 12 on seed 2
+and 9 on seed 4, all long single routes: EBR addresses and the reader's
+ring read address to EBRs across a row (9.36 ns on one), the estimator's
+`select_valid` fanout (6.17 ns), and 11 endpoints of the UCI report unit on seed 2. On
+seed 3 it lists 8 endpoints over where nextpnr reports 114.1 MHz; its cell
+delays (multiplier output, carry chain) are estimates and read about 6%
+slow on these paths, so nextpnr's figure is the one recorded. The next
+step would be address registers placed with their EBRs (one copy per EBR
+column, kept apart in synthesis) and a register on the estimator's select
+fanout; they were not made.
+
+The crossing check passes on seeds 1, 2 and 3 and fails on seed 4, where
+the core to tx_sclk pair's worst path, a framer FIFO reset synchronizer, is
+6.670 ns against 6.666 ns. The routed budgets of seed 3 hold
+(`doc/budgets_routed.rst`), and `placement.png` now shows seed 3.
