@@ -103,12 +103,10 @@ carries it. A test marked "planned" does not exist yet.
      - runs/pnr: the multipliers and EBRs of each carrier are held in
        their rows by flow/floorplan.py, and every multiplier of the reader
        and estimator has its operand and product registers in the DSP
-       block. Open: core_clk is not met (98.5 MHz at best, seed 4 of
-       445dc50), so the band-crossing paths are not shown to meet
-       112.5 MHz. On that seed 8 of the 124 failing core endpoints are
-       multiplier inputs (the estimator's selected estimate into its
-       product multipliers, three LUT levels, -0.97 ns); no EBR-to-multiplier
-       path is among them.
+       block, and the estimator's operands are registered in fabric
+       before them. Seed 3 of da8e33a meets core_clk (114.1 MHz) and every
+       other clock. Open: the committed seed 1 does not (100.4 MHz, limited
+       by an EBR address route across its row, not by a multiplier path).
    * - 9
      - Any ring shape other than 2048 x 9 was said to cost 24 EBRs, but
        4096 x 4 costs 21.
@@ -268,10 +266,10 @@ carries it. A test marked "planned" does not exist yet.
      - low
      - Two-flop synchronizers into the core clock. In the RTL.
      - runs/pnr/crossings.md: the synchronizers are listed by
-       flow/check_crossings.py, which passes on seeds 2 and 4 of 445dc50
-       (all 468 crossings listed and bounded). Open: seed 1 of that commit
-       did not route, so ``make crossings`` on the committed seed has no
-       image.
+       flow/check_crossings.py, which passes on seeds 1, 2 and 3 of
+       da8e33a (all 468 crossings listed and bounded). Open: the committed
+       seed 1 misses core_clk, so the image the check passes on is not yet
+       a closed one, and seed 4 fails the check by 4 ps.
    * - 27
      - The radio unit restarts with a slot number earlier than the last
        slot queued (or 32,768 or more later). While the timer runs, no
@@ -329,5 +327,5 @@ carries it. A test marked "planned" does not exist yet.
        since registered in each carrier).
 
 The model tests (154), the unit testbenches and all 33 top-level cases of
-``tests/cases`` pass at d955c94 (runs/release/acceptance.md). Rows 8 and 26
-stay open on the routed timing.
+``tests/cases`` pass at da8e33a (runs/release/acceptance.md). Rows 8 and 26
+stay open on the routed timing of the committed seed.

@@ -49,6 +49,8 @@ Outside CI:
 | `make -C tb top case=NAME` | one case of `tests/cases/` in the top-level testbench |
 | `make -C tb all-cases -j5` | every case but the two long runs on one build, with a table of outcomes |
 | `make crossings` | the clock crossings of seed 1 against `flow/crossings.txt`, with their routed bounds |
+| `python3 flow/logic_depth.py build/synth/pusch_top.json` | the estimated delay of every endpoint of the synthesized netlist, listed by unit above 85% of its period |
+| `flow/route_delays.py`, then `python3 flow/routed_paths.py build/pnr/seedn` | every failing endpoint of a routed image with its routed path (the first runs inside nextpnr on `routed.json`, see its header) |
 | `make bitstream` | the packed bitstream of one seed |
 | `make full` | all the release runs above, with the 200-slot run |
 
@@ -58,9 +60,9 @@ that take long are skipped when the content of their inputs is unchanged.
 ## Status
 
 Each figure below names the record it comes from; records in `runs/` name
-the commit they were made at. The function figures are from d955c94, the
-routed timing from 9f65c91 and d955c94 as named. The commits after
-9f65c91 change documents, records and the crossing list only.
+the commit they were made at. The function and routed timing figures are
+from da8e33a, the head of the RTL; the commits after it change documents
+and records only.
 
 ### Met
 
@@ -73,77 +75,84 @@ routed timing from 9f65c91 and d955c94 as named. The commits after
   the fixed-point model's 1% HARQ-ACK points lie within 0.01 dB of the
   twin's (`runs/errorrate/README.md`).
 - The pin plan is unchanged since its first commit (`make pins`).
-- All 33 top-level cases of `tests/cases` pass at d955c94, among them every
+- All 33 top-level cases of `tests/cases` pass at da8e33a, among them every
   domain's reset alone with its first-cycle access, every register, MDIO
   with a PHY model, trace captures of three points, CSI part 2 requests of
   four carriers in one slot with late, repeated and out-of-range requests,
-  the host link down for ten slots, and slot numbers jumping back and far
-  ahead (`runs/release/acceptance.md`).
-- 200 slots on four carriers at rate, bit-exact at the decoder link and in
-  every report, with no FIFO overflow and the slowest of 800 HARQ-ACK
-  reports 117.3 us after its slot's last element (`tb_top: 12810 passed,
-  0 failed`, d955c94).
-- Forwarded clock 0 cut for 250 us and for one slot mid-slot: carriers 0
-  and 1 drop and flag their slots and are whole again 1 to 2 slots after
-  the clock returns, carriers 2 and 3 bit-exact throughout. A lane fault of
-  carrier 1: whole again 2 slots after the fault slot, the others
-  bit-exact (d955c94).
-- 1,000 slots with the pairs at +50 and -50 ppm without a dropped slot
-  (`tb_top: 64010 passed, 0 failed`, d4f8e03, run with whole-bit lane
-  skews).
-- Unit testbenches, bit-exact with the model where it defines the output:
-  receive lanes, slot ring, estimator, reader, UCI demapper with part 2,
-  decoder-link framer, host port, trace capture, MDIO master and the
-  registered multiplier (`tb/unit/*`).
-- Every unit meets 150 MHz alone (`runs/ooc/`): receive lanes 152.3 MHz
-  rx_sclk and 157.7 MHz core on the worse of two seeds, slot ring 154.3,
-  estimator 163.7, reader 154.0, UCI demapper 152.1 (one seed), decoder-link framer
-  191.8 core and 161.2 tx_sclk, host port 156.0 core, 193.4 host_rx and
-  180.0 host_tx, trace capture 190.4, MDIO master 234.6 (one seed).
-- Line coverage of the RTL by the short case is 91.2% (d955c94,
-  `runs/release/coverage.md`), and the four-state Icarus run shows all 275
-  watched control signals known after reset (d955c94,
-  `runs/release/fourstate.md`).
+  the host link down for ten slots, clock cuts, lane faults and slot
+  numbers jumping back and far ahead (`runs/release/acceptance.md`).
+- Unit testbenches pass at da8e33a, bit-exact with the model where it
+  defines the output: receive lanes and their FIFO, slot ring, estimator
+  with the CORDIC, reader, UCI demapper with part 2, decoder-link framer,
+  host port, trace capture, MDIO master and the registered multiplier
+  (`tb/unit/*`).
 - The planted faults of `tests/mutants.json` (a moved pin, a lowered
   clock constraint, two faults in the decoder-link framer and one each in
-  the part 2, trace and MDIO RTL) are each caught by their check.
-- CI took 12.7 minutes on a clean checkout of f6adaa1 with an empty HOME
-  (`ci: 7 passed, 0 failed`), on a machine shared with four
-  place-and-route runs.
-- The host clocks and tx_sclk meet their frequencies on all four seeds of
-  d955c94 and of 9f65c91, every seed finishes routing, and no seed reports
-  a hold violation (`runs/pnr/README.md`).
+  the part 2, trace and MDIO RTL) are each caught at da8e33a
+  (`mutants: 7 passed, 0 failed`).
+- The four-state Icarus run shows all 287 watched control signals known
+  after reset (da8e33a, `runs/release/fourstate.md`).
+- Every unit meets 150 MHz alone on its core clock after the logic depth
+  pass (`runs/ooc/`, seed 1): receive lanes 156.6 MHz core and 239.9 MHz
+  rx_sclk, slot ring 179.0, estimator 172.6, reader 174.6, UCI 160.4,
+  decoder-link framer 208.8 core and 175.7 tx_sclk, host port 176.2 core,
+  222.6 host_rx and 187.6 host_tx, trace tap 263.0.
+- Every clock of the routed image is met, hold included, on seed 3 of
+  da8e33a: core_clk 114.1, rx_sclk[0] 174.9, rx_sclk[1] 161.3, tx_sclk
+  167.3, host_rx 186.6 and host_tx 159.9 MHz (`make -j4 seeds-summary`,
+  "3  every clock met", `runs/pnr/README.md`). tx_sclk, host_rx and
+  host_tx are met on every seed that routed since 9f65c91, both rx_sclk
+  clocks on seeds 1, 3 and 4 of da8e33a, and no seed reports a hold
+  violation. All four seeds of da8e33a routed in 25 to 27 minutes side by
+  side.
+- The clock-crossing check passes on seeds 1, 2 and 3 of da8e33a: all 468
+  crossings listed and within their routed bounds, the core to rx_sclk
+  crossings at 3.0 to 4.6 ns against 6.67 ns since each receive pair takes
+  its own copy of the core reset (`runs/pnr/crossings.md`). It fails on
+  seed 4, whose worst core to tx_sclk path is 6.670 ns against 6.666 ns.
+- The routed interface budgets hold on seed 3 of da8e33a
+  (`doc/budgets_routed.rst`): RGMII receive 0.196 ns of setup and 0.004 ns
+  of hold margin at 127 DELAYG taps, RGMII transmit 1.50 and 1.34 ns at the
+  PHY against 1.0 ns.
+- CI runs the model tests, pin checks, generated-header check, lint, nine
+  top-level cases on one build, synthesis with packing and the planted
+  faults side by side (see the CI record in the commit log of this
+  README).
 
 ### Open
 
-- Timing closure. The best routed core_clk is 89.2 MHz (seed 2 of
-  9f65c91; 82.6 MHz on the committed seed 1) against 112.5 MHz, and
-  rx_sclk[0] and rx_sclk[1] reach 127.9 and 116.3 MHz at best against 150;
-  `make seeds-summary` fails on every seed. Five runs, each after a fix of
-  the cause found in the one before (`runs/pnr/README.md`): per-carrier
-  resets (73 MHz), fewer LUTs and registered multipliers (71 MHz, the reset
-  synchronizers merged by synthesis), kept synchronizers with the hard
-  blocks held in their rows (78 to 87 MHz), and a synchronizer per unit
-  (83 to 89 MHz). What limits the core is the length of routes inside a
-  carrier whose logic spreads over the die, now mostly from a ring EBR's
-  unregistered output to a phase-estimator multiplier in another row: the
-  architecture's carrier bands could not be placed, because with band
-  regions the static placer did not finish legalising in 26 to 53 minutes
-  and the heap placer failed on a carry chain.
-- The clock-crossing check fails on seed 1 of d955c94: all 468 crossings
-  are listed, but the core reset reaches each receive pair's monitor
-  synchronizer 7.3 ns after its launch against 6.67 ns, which leaves the
-  other crossings of those two pairs undecided (`runs/pnr/crossings.md`).
-- The RGMII receive budget fails on the routed image: the RXC insertion
-  delay is 2.32 ns instead of the 2.00 ns of the pin-plan run, which leaves
-  -0.271 ns of hold margin at the DELAYG setting of 116 taps; the best
-  setting, 127 taps, leaves 0.004 ns (`doc/budgets_routed.rst`).
-- LUT use is 63,109 LUT sites (75.5%) against the architecture's estimate
-  of 54,700 LUTs.
-- The netlist smoke test was last passed at an earlier commit
-  (`runs/release/netlist.md`); it was not run on the netlist of d955c94.
-- The drift run used whole-bit lane skews to halve its two-hour run time,
-  and was made at d4f8e03, before the timing changes of the RTL.
+- Timing closure is not complete. Every clock is met, hold included, on
+  seed 3 of da8e33a (core_clk 114.1 MHz, rx_sclk 174.9 and 161.3 MHz,
+  tx_sclk 167.3 MHz), but not on
+  the committed seed 1 (core_clk 100.4 MHz, every other clock met), so
+  `make seeds-summary` fails on seed 1; seeds 2 and 4 reach 110.9 and
+  90.1 MHz. Each run followed the cause its predecessor showed
+  (`runs/pnr/README.md`): per-carrier resets, fewer LUTs and registered
+  multipliers, kept synchronizers with the hard blocks in their rows, a
+  synchronizer per unit (83 to 89 MHz), then a logic depth pass of every
+  unit with per-unit LUT mapping (94.8 and 98.5 MHz on seeds 2 and 4 of
+  445dc50, failing core endpoints 617 to 717 a seed down to 124 to 138).
+  The registers added at the unit boundaries then took the failing core
+  endpoints to 9 to 12 a seed (da8e33a). What is left is long single
+  routes from address and select registers to EBRs across a row (up to
+  9.4 ns) and the estimator's select fanout; address registers placed with
+  their EBRs would be the next step, and were not made.
+- The architecture's carrier bands could not be placed: the static
+  placer did not finish legalising, the heap placer failed on a carry
+  chain, and the annealing placer stopped in its initial placement. Only
+  the multipliers and EBRs are held in their rows, and carriers 2 and 3
+  share the lower half of the die with the host port in the middle.
+- LUT use is 64,917 LUT sites (77.6%) at da8e33a, against the
+  architecture's estimate of 54,700 LUTs.
+- The RGMII receive hold margin of 0.004 ns rests on the assumed global
+  network delay and tap size; 127 taps is the DELAYG limit, so a longer
+  RXC route cannot be compensated without a host-trimmed DELAYF.
+- The netlist smoke test builds on the netlist again but stops in the
+  flow's EBR model, which does not cover the 4-bit wide EBR of the
+  estimator's reference table (`runs/release/netlist.md`).
+- Not rerun after the logic depth pass: the 200-slot run, the clock cut,
+  lane fault and drift acceptance runs (`runs/release/acceptance.md`,
+  d955c94 and d4f8e03) and line coverage (91.2% at d955c94).
 - Known weaknesses: a forward jump of the slot number by 1 to 32,767 slots
   is followed, not restarted, so a corrupted slot field can queue many
   drops; the slot being written at a restart is reported twice; the part 2
@@ -152,6 +161,7 @@ routed timing from 9f65c91 and d955c94 as named. The commits after
   was not tried against the 526-byte receive FIFO limit; a report already
   in the transmit FIFO when the link falls is lost without a gap count; a
   receive FIFO drop is not tested at the top level; coverage is measured
-  on the short case alone, which runs the MDIO master at 35% and the
-  part 2 unit at 62% of their lines.
+  on the short case alone. The receive and host FIFOs' full and empty
+  flags are a cycle more pessimistic since they are registered, and
+  several interface latencies moved by a cycle (specification).
 - The design review rows still open are listed in `doc/design_review.rst`.
