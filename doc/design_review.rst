@@ -267,9 +267,9 @@ carries it. A test marked "planned" does not exist yet.
      - Two-flop synchronizers into the core clock. In the RTL.
      - runs/pnr/crossings.md: the synchronizers are listed by
        flow/check_crossings.py, which passes on seeds 1, 2 and 3 of
-       da8e33a (all 468 crossings listed and bounded). Open: the committed
-       seed 1 misses core_clk, so the image the check passes on is not yet
-       a closed one, and seed 4 fails the check by 4 ps.
+       da8e33a (all 468 crossings listed and bounded), seed 3 meeting every
+       clock. Seed 4 fails the check by 4 ps on a core to tx_sclk reset
+       crossing, not on this row.
    * - 27
      - The radio unit restarts with a slot number earlier than the last
        slot queued (or 32,768 or more later). While the timer runs, no
@@ -327,5 +327,5 @@ carries it. A test marked "planned" does not exist yet.
        since registered in each carrier).
 
 The model tests (154), the unit testbenches and all 33 top-level cases of
-``tests/cases`` pass at da8e33a (runs/release/acceptance.md). Rows 8 and 26
-stay open on the routed timing of the committed seed.
+``tests/cases`` pass at da8e33a (runs/release/acceptance.md). Row 8 stays open on the
+routed timing of the committed seed.
