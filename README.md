@@ -114,10 +114,9 @@ and records only.
   (`doc/budgets_routed.rst`): RGMII receive 0.196 ns of setup and 0.004 ns
   of hold margin at 127 DELAYG taps, RGMII transmit 1.50 and 1.34 ns at the
   PHY against 1.0 ns.
-- CI runs the model tests, pin checks, generated-header check, lint, nine
-  top-level cases on one build, synthesis with packing and the planted
-  faults side by side (see the CI record in the commit log of this
-  README).
+- CI took 11.6 minutes on a clean checkout of a1574b9 with an empty HOME
+  (`ci: 7 passed, 0 failed`), on a machine shared with four
+  place-and-route runs; the commits after it change documents only.
 
 ### Open
 
