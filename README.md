@@ -115,8 +115,8 @@ and records only.
   of hold margin at 127 DELAYG taps, RGMII transmit 1.50 and 1.34 ns at the
   PHY against 1.0 ns.
 - CI took 11.6 minutes on a clean checkout of a1574b9 with an empty HOME
-  (`ci: 7 passed, 0 failed`), on a machine shared with four
-  place-and-route runs; the commits after it change documents only.
+  (`ci: 7 passed, 0 failed`); the commits after it change documents
+  only.
 
 ### Open
 
