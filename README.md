@@ -61,8 +61,9 @@ that take long are skipped when the content of their inputs is unchanged.
 
 Each figure below names the record it comes from; records in `runs/` name
 the commit they were made at. The function and routed timing figures are
-from da8e33a, the head of the RTL; the commits after it change documents
-and records only.
+from da8e33a, the head of the RTL, and the out-of-context figures from the
+commits that `runs/ooc/` names for each unit; the commits after da8e33a
+change documents and records only.
 
 ### Met
 
@@ -122,10 +123,9 @@ and records only.
 
 - Timing closure is not complete. Every clock is met, hold included, on
   seed 3 of da8e33a (core_clk 114.1 MHz, rx_sclk 174.9 and 161.3 MHz,
-  tx_sclk 167.3 MHz), but not on
-  the committed seed 1 (core_clk 100.4 MHz, every other clock met), so
-  `make seeds-summary` fails on seed 1; seeds 2 and 4 reach 110.9 and
-  90.1 MHz. Each run followed the cause its predecessor showed
+  tx_sclk 167.3 MHz), but not on the committed seed 1 (core_clk
+  100.4 MHz, every other clock met), so `make seeds-summary` fails on
+  seed 1; seeds 2 and 4 reach 110.9 and 90.1 MHz. Each run followed the cause its predecessor showed
   (`runs/pnr/README.md`): per-carrier resets, fewer LUTs and registered
   multipliers, kept synchronizers with the hard blocks in their rows, a
   synchronizer per unit (83 to 89 MHz), then a logic depth pass of every
