@@ -72,7 +72,7 @@ pnr: synth
 	$(PYTHON) flow/run_cached.py $(BUILD)/pnr/seed$(SEED)/stamp $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) -- \
 	  env FLOORPLAN_SCOPE=$(FLOORPLAN_SCOPE) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json $(addprefix --lpf ,$(LPF)) \
 	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
-	    --placer static --router router2 --threads $(THREADS) --seed $(SEED) \
+	    --placer static --router router2 --tmg-ripup --threads $(THREADS) --seed $(SEED) \
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config \
 	    --write $(BUILD)/pnr/seed$(SEED)/routed.json \

@@ -477,9 +477,25 @@ module est_read
     else        match_valid <= decoded_valid;
   end
 
+  // low == run_high is registered with low, from the value run_high takes in the same edge, so
+  // that the bank address of an empty queue waits on one compare flop; the simulation checks it
+  // against the direct compare below
   logic       keep_high_next;
+  logic       low_is_run_high;
 
-  assign keep_high_next = may_keep && low == run_high && (decoded_distinct || run_distinct);
+  always_ff @(posedge clk) begin
+    low_is_run_high <= tap_low == ((decoded_valid && !sym_start) ? high : run_high);
+  end
+
+  assign keep_high_next = may_keep && low_is_run_high && (decoded_distinct || run_distinct);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (may_keep)
+      assert (low_is_run_high == (low == run_high))
+        else $error("est_read: registered low == run_high %0b, direct compare %0b", low_is_run_high, low == run_high);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     keep_both      <= may_keep && low == run_low && decoded_distinct == run_distinct;

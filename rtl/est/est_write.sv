@@ -310,9 +310,33 @@ module est_write
   logic [7:0]         e_group;
   tag_t               e_tag;
 
+  // The liveness of an estimate and its correlation push are registered with it, from the next
+  // value of the dead flags, so that the push, which enables the bank 0 read address, leaves a
+  // flop; alive(e_tag.generation) in the cycle after equals the registered value, which the
+  // simulation checks below.
+  tag_t       smooth_tag;
+  logic [3:0] dead_next;
+  logic       e_alive;
+  logic       e_push;
+
+  assign smooth_tag = tail ? tail_tag : group_tag;
+
+  always_comb begin
+    dead_next = dead;
+    if (wr_slot_start)      dead_next[generation + 2'd1] = 1'b0;
+    else if (wr_slot_abort) dead_next[generation] = 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) e_valid <= 1'b0;
-    else        e_valid <= smooth_valid;
+    if (!rst_n) begin
+      e_valid <= 1'b0;
+      e_alive <= 1'b0;
+      e_push  <= 1'b0;
+    end else begin
+      e_valid <= smooth_valid;
+      e_alive <= !dead_next[smooth_tag.generation];
+      e_push  <= smooth_valid && !dead_next[smooth_tag.generation] && smooth_tag.dmrs != 2'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -320,13 +344,24 @@ module est_write
     e_im    <= 17'(before_im) + (17'(centre_im) <<< 1) + next_im;
     e_last  <= tail;
     e_group <= tail ? 8'(GROUPS - 1) : group_index - 8'd1;
-    e_tag   <= tail ? tail_tag : group_tag;
+    e_tag   <= smooth_tag;
   end
 
   // store write
   logic e_write;
 
-  assign e_write = e_valid && alive(e_tag.generation);
+  assign e_write = e_valid && e_alive;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (e_valid) begin
+      assert (e_alive == alive(e_tag.generation))
+        else $error("est_write: registered liveness %0b, dead flags give %0b", e_alive, alive(e_tag.generation));
+      assert (e_push == (alive(e_tag.generation) && e_tag.dmrs != 2'd0))
+        else $error("est_write: registered correlation push %0b differs from the dead flags", e_push);
+    end
+  end
+`endif
 
   always_comb begin
     store_we = '0;
@@ -351,17 +386,25 @@ module est_write
   logic [1:0]  head;
 
   assign head        = queue_read[1:0];
-  assign queue_push  = e_write && e_tag.dmrs != 2'd0;
-  assign queue_empty = (queue_write == queue_read);
+  assign queue_push  = e_push;
   assign queue_pop   = tick && !queue_empty;
+
+  // the empty flag is a register of its own, from the pointers' next values
+  logic [2:0] queue_write_next;
+  logic [2:0] queue_read_next;
+
+  assign queue_write_next = queue_write + 3'(queue_push);
+  assign queue_read_next  = queue_read + 3'(queue_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= '0;
       queue_read  <= '0;
+      queue_empty <= 1'b1;
     end else begin
-      if (queue_push) queue_write <= queue_write + 3'd1;
-      if (queue_pop)  queue_read  <= queue_read + 3'd1;
+      queue_write <= queue_write_next;
+      queue_read  <= queue_read_next;
+      queue_empty <= queue_write_next == queue_read_next;
     end
   end
 

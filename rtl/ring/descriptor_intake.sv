@@ -355,11 +355,12 @@ module descriptor_intake #(
   wire [11:0] total_next   = {1'b0, total_sum[10:0]} + 12'(run_number);
 
   // A part 2 report of one size follows the HARQ-ACK and CSI part 1 report of its slot, so
-  // together they must fit the soft bits of one report. The RE count of each size is kept in LUT
-  // RAM. A run is added a cycle after its word, and the sizes are read one a cycle from the
-  // second presence cycle on, after the last addition. A size without runs reads 0, which checks
+  // together they must fit the soft bits of one report. The RE count of each size is kept in
+  // flops rather than LUT RAM, so that the read, add and write of one cycle stay in one place. A
+  // run is added a cycle after its word, and the sizes are read one a cycle from the second
+  // presence cycle on, after the last addition. A size without runs reads 0, which checks
   // HARQ-ACK and CSI part 1 alone.
-  logic [10:0] part2_sum [4];
+  logic [3:0][10:0] part2_sum;
   logic        part2_add;
   logic [9:0]  part2_number;
   logic [1:0]  part2_size;
@@ -377,7 +378,8 @@ module descriptor_intake #(
   wire [10:0] part2_next = part2_read + 11'(part2_number);
 
   always_ff @(posedge clk) begin
-    if (part2_add) part2_sum[part2_size] <= part2_next;
+    for (int size = 0; size < 4; size++)
+      if (part2_add && part2_size == 2'(size)) part2_sum[size] <= part2_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

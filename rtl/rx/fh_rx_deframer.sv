@@ -174,23 +174,30 @@ module fh_rx_deframer
 
     // crc check, a cycle early
     // The crc word arrives in the cycle in which the last step is loaded, so
-    // each pair of its bits is compared with the value being loaded and
-    // registered, and the verdict reads only the registered pairs. Words
-    // alternate with idle cycles, so that step is always taken in the crc
-    // word's cycle, which the simulation checks below.
-    logic [15:0] crc_match;
-    (* keep *) logic [3:0] crc_quad;
+    // each of its bits is compared with the value being loaded and
+    // registered, and the verdict reads only the registered bits. A bit's
+    // compare is its row's second parity level with the word bit in place of
+    // the preset, which is low in that cycle, so the compare is no deeper
+    // than the register's own load. Words alternate with idle cycles, so
+    // that step is always taken in the crc word's cycle, which the
+    // simulation checks below.
+    (* keep *) logic [31:0] crc_bit_ok;
+    (* keep *) logic [7:0]  crc_quad;
+    (* keep *) logic [1:0]  crc_half;
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) crc_match <= '0;
+        if (!rst_n) crc_bit_ok <= '0;
         else
-            for (int pair = 0; pair < 16; pair++)
-                crc_match[pair] <= crc_next[2*pair +: 2] == word[2*pair +: 2];
+            for (int row = 0; row < 32; row++)
+                crc_bit_ok[row] <= !(^{crc_group[row], CRC_GROUP_MASKS[33 * ((GROUPS + 1) * row + GROUPS) +: 33]
+                                       & {crc_term[row], row < 16 ? crc_rows_low : crc_rows_high}, word[row]});
     end
 
-    for (genvar quad = 0; quad < 4; quad++) begin : g_quad
-        assign crc_quad[quad] = &crc_match[4*quad +: 4];
+    for (genvar quad = 0; quad < 8; quad++) begin : g_quad
+        assign crc_quad[quad] = &crc_bit_ok[4*quad +: 4];
     end
+
+    assign crc_half = {&crc_quad[7:4], &crc_quad[3:0]};
 
     // frame state
     // The next state is written per one-hot bit, and the FIFO word is loaded
@@ -212,7 +219,7 @@ module fh_rx_deframer
     (* keep *) logic        header_fields;
     (* keep *) logic        count_ok;
 
-    assign crc_good      = &crc_quad;
+    assign crc_good      = &crc_half;
     assign header_fields = word[31:28] == 4'd1 && word[25:24] == CARRIER && word[23:20] == 4'd0 && word[19:17] != 3'b111;
     assign count_ok      = word[31:16] == 16'(RE_COUNT);
     assign sync_seen  = word_valid && in_sync && word_sync_second;

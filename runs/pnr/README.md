@@ -583,3 +583,116 @@ not renewed from this run. Not made, for the next run: the CRC registers
 and parity groups of each receive deframer held beside each other (a
 region of their own, or a register between the groups and the match),
 and the estimator's bank address enable decoded a cycle ahead.
+
+## Four seeds of the CRC bit compare and estimator push register
+
+The worktree after ed8fbfa with two changes from the failing paths of
+f901a53: each receive deframer compares its CRC word bit by bit at the
+second parity level of each row, registers the 32 bit results and joins
+them in the verdict cycle (the compare was a third LUT level after the
+parity, behind a 5.21 ns route on seed 1); the estimator's write stage
+registers the liveness of each smoothed estimate and its correlation push
+from the next value of the dead flags, and its queue's empty flag is a
+register, so the bank 0 read address enable leaves flops (it was four LUT
+levels behind `wr_slot_abort`, -1.09 ns on seed 4). Same flow as f901a53
+(static placer, router2, EBRs fixed). `make -j4 seeds-summary THREADS=2`:
+synthesis 4 minutes and the four seeds 14 minutes side by side on this
+machine. 65,472 LUT sites (78.3%), 54,873 flip-flops (65.6%), 170 DP16KD,
+112 MULT18X18D. No hold violation.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx | Failing endpoints (`routed_paths.py`) |
+|---|---|---|---|---|---|---|---|
+| 1 | 115.8 MHz | 157.5 | 171.9 | 129.6 | 166.1 | 178.4 | 8 tx_sclk |
+| 2 | 110.6 MHz | 163.0 | 131.9 | 168.2 | 175.2 | 186.9 | 1 core, 4 rx_sclk[1] |
+| 3 | 109.9 MHz | 151.8 | 123.5 | 156.9 | 184.0 | 183.4 | 3 core, 9 rx_sclk[1] |
+| 4 | 90.2 MHz | 171.5 | 126.3 | 146.2 | 189.2 | 197.1 | 8 core, 3 rx_sclk[1], 1 tx_sclk |
+
+Seed 1 met the core and both receive clocks for the first time and missed
+tx_sclk: carrier 2's framer FIFO read-side reset synchronizer was placed
+at (96, 2), 65 rows from its FIFO, and its reset took 4.54 ns of route to
+the read pointers. The other seeds show the same kind of stray cell in
+the receive lanes (a lane trainer flop of carrier 3 at (73, 9), its
+deskew at (15, 86)) and the receive CRC's single long routes again
+(4.63 ns over three tiles on seed 4). Seed 4's core path is the
+descriptor intake's part 2 sums in LUT RAM, placed 24 columns from their
+adder (read, add and write in one cycle, 11.09 ns); `routed_paths.py`
+does not time LUT RAM write data and gave -0.42 ns for it, so nextpnr's
+figure is the one recorded.
+
+## Timing-driven rip-up in router2
+
+nextpnr's router2 has a timing-driven rip-up option (`--tmg-ripup`),
+never used here before. The netlist of f901a53 was routed again with it
+on seeds 1 and 4, everything else as in the run of f901a53, so that the
+placement is the same and only the router differs:
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx |
+|---|---|---|---|---|---|---|
+| 1, without | 110.0 MHz | 174.1 | 132.1 | 166.0 | 183.4 | 183.1 |
+| 1, with `--tmg-ripup` | 112.0 MHz | 183.1 | 156.1 | 166.0 | 183.4 | 183.1 |
+| 4, without | 100.3 MHz | 195.0 | 141.2 | 160.3 | 177.4 | 183.8 |
+| 4, with `--tmg-ripup` | 110.8 MHz | 192.9 | 153.4 | 172.2 | 187.9 | 183.8 |
+
+The worst paths of both seeds were single routes that detour round
+congested tiles, which is what the rip-up re-routes. The flow now routes
+with `--tmg-ripup`.
+
+## Receive lanes, framers and host port in regions (`FLOORPLAN_SCOPE=edges`)
+
+On the netlist of the CRC bit compare run above, the lanes of each
+carrier were held to the left edge of their band, the framers to the
+right edge and the host port beside bank 4 (`FLOORPLAN_SCOPE=edges`),
+against the stray cells of that run. The regions were filled to 60 to 66%
+of their LUT sites. All four seeds reached the static placer's strict
+legalisation within 10 minutes and were still in it 15 minutes later; they
+were stopped. No placement was obtained.
+
+## Four seeds with timing-driven rip-up, estimator compare and part 2 sums in flops
+
+The tree of the CRC bit compare run with two more changes and the router
+option above: the estimator's read stage registers `low == run_high` with
+`low`, from the value `run_high` takes at the same edge, so the bank
+address of an empty queue waits on one compare flop instead of an 8-bit
+compare and four more LUT levels (-0.20 to -0.22 ns on seeds 1, 2 and 4 of
+f901a53); the descriptor intake keeps its four part 2 sums in flip-flops
+instead of LUT RAM (the 11.09 ns path of seed 4 above). `make -j4
+seeds-summary THREADS=2`, static placer, router2 with `--tmg-ripup`, EBRs
+fixed. 65,578 LUT sites (78%), no hold violation on any seed. Router2
+took 225 to 261 s on seeds 2 to 4 and 1,958 s on seed 1, where two arcs
+failed their slack in every iteration and the rip-up ran to its limit of
+1,500 iterations.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 117.6 MHz | 165.5 | 125.2 | 149.2 | 191.0 | 184.2 | rx_sclk[1] and tx_sclk missed |
+| 2 | 111.6 MHz | 182.8 | 160.7 | 161.2 | 193.8 | 186.8 | core missed |
+| 3 | 117.3 MHz | 185.6 | 150.3 | 155.0 | 182.0 | 188.8 | every clock met |
+| 4 | 112.3 MHz | 161.9 | 150.9 | 154.1 | 155.2 | 180.3 | core missed |
+
+```
+   1  rx_sclk[1] setup; tx_sclk setup; clock 'rx_sclk[1]' setup; clock 'tx_sclk' setup
+   2  core_clk setup; clock 'core_clk' setup
+   3  every clock met
+   4  core_clk setup; clock 'core_clk' setup
+```
+
+Seed 3 meets every clock with hold. The misses of the others have two
+causes. On seeds 2 and 4 the worst core path is the CORDIC's shifter in
+the estimator (carriers 3 and 0): the coordinate select and the 16-way
+shift are six LUT levels into `shifted`. On seed 1 both misses are single
+flip-flops placed far from everything they connect to: a deskew register
+of carrier 3 at (68, 36) with its neighbours at (7, 84), whose reset took
+4.51 ns of route, and carrier 2's framer FIFO read-side reset synchronizer
+at (91, 24), 3.78 ns from its reset gate at (121, 72):
+
+```
+Info:    routing  4.51  7.70 Net g_carrier[3].u_lanes.u_deskew.rst_n_LUT4_D_Z (22,87) -> (68,36)
+Info:      setup  0.29  7.99 Source g_carrier[3].u_lanes.u_deskew.held_TRELLIS_FF_Q_15.LSR
+Info:    routing  3.78  6.42 Net g_carrier[2].u_framer.u_fifo.u_rd_reset.async_rst_n_LUT4_D_Z (121,72) -> (91,24)
+```
+
+The same kind of stray flip-flop caused the tx_sclk miss of seed 1 in the
+CRC bit compare run and the receive misses of its seed 3. A flip-flop
+whose clock, reset and enable set finds no free slice near its spread
+position is put by the static placer's legalisation on the nearest slice
+that takes it, which can be half the die away.
