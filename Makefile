@@ -17,7 +17,7 @@ DEVICE := --85k --package CABGA554 --speed 8
 SEED ?= 1
 THREADS ?= 4
 
-.PHONY: all ci full test-model pins generated lint sim synth pack pnr seeds bitstream errorrate mutants clean
+.PHONY: all ci full test-model pins generated lint sim synth pack pnr seeds bitstream errorrate mutants clean repair-test
 
 all: ci
 
@@ -66,12 +66,14 @@ pack: synth
 # place and route, outside CI
 FLOORPLAN ?= flow/floorplan.py
 FLOORPLAN_SCOPE ?= hard
+# flip-flops that legalisation left far from all their neighbours are moved back before routing
+REPAIR ?= flow/repair_strays.py
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(PYTHON) flow/run_cached.py $(BUILD)/pnr/seed$(SEED)/stamp $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) -- \
+	$(PYTHON) flow/run_cached.py $(BUILD)/pnr/seed$(SEED)/stamp $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) $(REPAIR) -- \
 	  env FLOORPLAN_SCOPE=$(FLOORPLAN_SCOPE) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json $(addprefix --lpf ,$(LPF)) \
-	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
+	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) $(if $(REPAIR),--pre-route $(REPAIR)) \
 	    --placer static --router router2 --tmg-ripup --threads $(THREADS) --seed $(SEED) \
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config \
@@ -82,6 +84,10 @@ pnr: synth
 	$(PYTHON) flow/report_pnr.py $(BUILD)/pnr/seed$(SEED)
 
 seeds: seeds-summary
+
+# the stray flip-flop repair on a small design, with flip-flops planted far away
+repair-test:
+	BUILD=$(BUILD) sh flow/repair_test/run.sh
 
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit

@@ -61,10 +61,15 @@ module cordic_angle
   // (y in PREPARE, x in cycle 0). The sign of y that decides a step is the live one in odd
   // cycles and the one of the cycle before in even cycles, which is held as the subtract flag.
   // Every select of the shared datapath is registered a cycle ahead, so only the operands
-  // reach the adder and the shifter.
+  // reach the adder and the shifter. The coordinate that the shifter takes in a rotation cycle
+  // is always the one the adder wrote in the cycle before, so the shifter reads a copy of the
+  // adder's output, loaded with it, and needs no select of its own: the copy takes y_in before
+  // the last normalization cycle, x_in in it, and the adder's output from PREPARE on, which the
+  // simulation checks against the select it replaces.
   typedef enum logic [1:0] {FROM_Y_IN, FROM_X_IN, FROM_Y, FROM_X} source_t;
 
   source_t                        source;
+  logic signed [ROTATE_WIDTH-1:0] shift_source;
   logic [3:0]                     amount;
   logic                           base_zero;
   logic                           to_y;
@@ -88,8 +93,16 @@ module cordic_angle
   end
 
   always_ff @(posedge clk) begin
-    shifted <= shifter_in >>> amount;
+    shifted <= shift_source >>> amount;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (state == NORMALIZE && !excess_nonzero || state == PREPARE || state == ROTATE)
+      assert (shift_source == shifter_in)
+        else $error("cordic_angle: shifter source %0d, select gives %0d", shift_source, shifter_in);
+  end
+`endif
 
   assign adder_base = base_zero ? '0 : (to_y ? y_rot : x_rot);
   assign adder_sub  = use_live ? (y_rot[ROTATE_WIDTH-1] ^ to_y) : held_sub;
@@ -128,11 +141,13 @@ module cordic_angle
       write_rot <= 1'b0;
       use_live  <= 1'b0;
       held_sub  <= 1'b0;
+      shift_source <= '0;
     end else begin
       done <= 1'b0;
       if (write_rot) begin
         if (to_y) y_rot <= adder_out;
         else x_rot <= adder_out;
+        shift_source <= adder_out;
       end
 
       case (state)
@@ -147,6 +162,7 @@ module cordic_angle
         end
 
         MAGNITUDE: begin
+          shift_source <= ROTATE_WIDTH'($signed(y_in[NORM_BITS:0]));
           excess <= magnitude_high(x_in, x_low_zero) | magnitude_high(y_in, y_low_zero);
           excess_nonzero <= high_nonzero(x_in, x_low_zero) || high_nonzero(y_in, y_low_zero);
           state  <= NORMALIZE;
@@ -155,11 +171,13 @@ module cordic_angle
         // one bit a cycle until the larger magnitude fits in 20 bits, the last cycle loads y into S
         NORMALIZE: begin
           if (excess_nonzero) begin
+            shift_source <= ROTATE_WIDTH'($signed(y_in[NORM_BITS+1:1]));
             x_in   <= x_in >>> 1;
             y_in   <= y_in >>> 1;
             excess <= excess >> 1;
             excess_nonzero <= excess[WIDTH-1:NORM_BITS+1] != '0;
           end else begin
+            shift_source <= ROTATE_WIDTH'($signed(x_in[NORM_BITS:0]));
             negative  <= x_in[WIDTH-1];
             is_zero   <= (x_in[NORM_BITS:0] == '0) && (y_in[NORM_BITS:0] == '0);
             source    <= FROM_X_IN;
