@@ -662,7 +662,8 @@ I/O cells, so those figures are 0 ns or equal for every pin, and the
 assumptions above stand in for them.
 
 On the run below, the route from the RXC pad to its global buffer took
-2.321 ns on every seed of 9f65c91, 445dc50 and da8e33a, against 1.998 ns in the
+2.321 ns on every seed of 9f65c91, 445dc50 and da8e33a and on seed 1 of
+a08913c, against 1.998 ns in the
 pin-plan design. At the 116 taps of that design the hold margin was
 -0.271 ns, so the image now uses 127 taps, the DELAYG limit, which leaves
 0.196 ns of setup margin and 0.004 ns of hold margin. The budget holds, but
@@ -921,6 +922,11 @@ has moved out of its region (nextpnr issue 1784).
    * - static, edges, host port and hard blocks (``FLOORPLAN_SCOPE=edges``)
      - 23,186
      - strict legalisation unfinished after 26 minutes, stopped
+   * - static, edges, host port and hard blocks, EBRs fixed, netlist of
+       the CRC bit compare run of ``runs/pnr``
+     - 29,580
+     - strict legalisation reached within 10 minutes on four seeds and
+       unfinished 15 minutes later, stopped
    * - static, host port, multipliers and EBRs (``FLOORPLAN_SCOPE=host``)
      - 6,692
      - placed in 27 minutes, but 26 host port cells lay up to two tiles
@@ -938,7 +944,26 @@ has moved out of its region (nextpnr issue 1784).
 The whole unconstrained placement of the first run took 18 minutes on 6
 threads. The runs were made on the netlist of commit a9cc0ff.
 
-``make pnr`` therefore uses the static placer with ``FLOORPLAN_SCOPE=hard``.
+``make pnr`` therefore uses the static placer with ``FLOORPLAN_SCOPE=hard``,
+and routes with router2 and its timing-driven rip-up (``--tmg-ripup``),
+which re-routes the arcs that fail their slack in each iteration for up to
+1,500 iterations. On the same placement of f901a53 the rip-up raised
+core_clk from 110.0 to 112.0 MHz on seed 1 and from 100.3 to 110.8 MHz on
+seed 4, and rx_sclk[1] from 132.1 to 156.1 and 141.2 to 153.4 MHz
+(``runs/pnr``).
+
+Without regions for the logic, the static placer's legalisation puts a
+flip-flop whose clock, reset and enable set finds no free slice near its
+spread position on the nearest slice that takes it, which was up to 100
+tiles from every cell it connects to (a deskew register of carrier 3 at
+(68, 36) with its neighbours at (7, 84), and a framer FIFO reset
+synchronizer at (91, 24) with its FIFO at (120, 70)). Before routing,
+``flow/repair_strays.py`` (``--pre-route``) moves every flip-flop whose
+nearest neighbour is more than 12 tiles away to the free flip-flop site
+nearest the median of its neighbours that the architecture accepts for
+its slice (``isBelLocationValid``), searching up to 12 tiles from it. A
+register between two distant places keeps a neighbour close by on one
+side and is not moved. No LUT, carry chain, RAM or hard block moves.
 The multipliers and EBRs then follow the per-row tables above, and the
 pins and hard blocks pull carriers 0, 1 and 3 into their bands, while
 carrier 2 shares the lower half of the die with carrier 3 and the host port

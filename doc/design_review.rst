@@ -104,9 +104,10 @@ carries it. A test marked "planned" does not exist yet.
        their rows by flow/floorplan.py, and every multiplier of the reader
        and estimator has its operand and product registers in the DSP
        block, and the estimator's operands are registered in fabric
-       before them. Seed 3 of da8e33a meets core_clk (114.1 MHz) and every
-       other clock. Open: the committed seed 1 does not (100.4 MHz, limited
-       by an EBR address route across its row, not by a multiplier path).
+       before them. Seeds 1 and 4 of a08913c meet core_clk (114.7 and
+       117.7 MHz) and every other clock, hold included (``make
+       seeds-summary``, runs/pnr); no multiplier path is among the worst
+       core paths of its four seeds.
    * - 9
      - Any ring shape other than 2048 x 9 was said to cost 24 EBRs, but
        4096 x 4 costs 21.
@@ -266,10 +267,9 @@ carries it. A test marked "planned" does not exist yet.
      - low
      - Two-flop synchronizers into the core clock. In the RTL.
      - runs/pnr/crossings.md: the synchronizers are listed by
-       flow/check_crossings.py, which passes on seeds 1, 2 and 3 of
-       da8e33a (all 468 crossings listed and bounded), seed 3 meeting every
-       clock. Seed 4 fails the check by 4 ps on a core to tx_sclk reset
-       crossing, not on this row.
+       flow/check_crossings.py, which passes on seeds 1 and 4 of a08913c
+       (all 468 crossings listed and bounded), both meeting every clock;
+       seeds 2 and 3 were not checked.
    * - 27
      - The radio unit restarts with a slot number earlier than the last
        slot queued (or 32,768 or more later). While the timer runs, no
@@ -312,7 +312,10 @@ carries it. A test marked "planned" does not exist yet.
      - runs/pnr: no reset path among the failing core endpoints of the
        routed seeds of 9f65c91 and 445dc50 (flow/routed_paths.py), except
        one seed of 9f65c91 whose core reset reached a framer synchronizer
-       in 10.65 ns.
+       in 10.65 ns. With a copy of the core reset beside each carrier,
+       pair and the host port, core_clk is met on seeds 1 and 4 of a08913c
+       (114.7 and 117.7 MHz) and no reset path fails on any of its four
+       seeds.
    * - 31
      - The descriptor ready of the slot ring depended on the descriptor
        word without a register, so the handshake with the host port made a
@@ -324,8 +327,9 @@ carries it. A test marked "planned" does not exist yet.
      - ``tb/tb_top.sv`` short case and every case at d955c94; runs/pnr
        (no descriptor path among the failing core endpoints of seeds 2 and
        4 of 445dc50, and the counter select missed by 0.26 ns on seed 2,
-       since registered in each carrier).
+       since registered in each carrier). No descriptor or counter path
+       fails on the four seeds of a08913c (flow/routed_paths.py).
 
 The model tests (154), the unit testbenches and all 33 top-level cases of
-``tests/cases`` pass at da8e33a (runs/release/acceptance.md). Row 8 stays open on the
-routed timing of the committed seed.
+``tests/cases`` pass at da8e33a (runs/release/acceptance.md). The committed
+seed 1 of a08913c meets every clock, hold included (runs/pnr).

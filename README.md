@@ -41,7 +41,8 @@ Outside CI:
 | Command | What it does |
 |---|---|
 | `make errorrate` | HARQ-ACK error rate against SNR, fixed-point and floating-point, into `runs/errorrate` |
-| `make pnr SEED=n` | place and route of the whole image with nextpnr-ecp5 (`--placer static --router router2`), report and picture in `build/pnr/seedn` |
+| `make pnr SEED=n` | place and route of the whole image with nextpnr-ecp5 (`--placer static --router router2 --tmg-ripup`, the floorplan script before placement and the stray flip-flop repair before routing), report and picture in `build/pnr/seedn` |
+| `make repair-test` | the stray flip-flop repair on a small design with eight flip-flops planted far away |
 | `make -j2 seeds-summary` | seeds 1 to 4; seed 1 and one other must meet every clock, hold included |
 | `make coverage` | line coverage of the short case, at least 90% of the RTL lines |
 | `make netlist-smoke` | the top-level testbench on the synthesized netlist |
@@ -60,15 +61,32 @@ that take long are skipped when the content of their inputs is unchanged.
 ## Status
 
 Each figure below names the record it comes from; records in `runs/` name
-the commit they were made at. The head of the RTL is f901a53. At f901a53
-all unit testbenches and all 33 top-level cases passed, and its four
-routed seeds are recorded in `runs/pnr/README.md`. The planted-fault,
-four-state and routed-budget figures below are from da8e33a and were not
-rerun on f901a53; the out-of-context figures come from the commits that
+the commit they were made at. The head of the RTL and of the flow is
+a08913c. At a08913c the unit testbenches of the estimator, reader, slot
+ring and receive lanes and all 33 top-level cases passed, and its four
+routed seeds are recorded in `runs/pnr/README.md`. The planted-fault and
+four-state figures below are from da8e33a (CI runs the planted faults on
+every commit); the out-of-context figures come from the commits that
 `runs/ooc/` names for each unit.
 
 ### Met
 
+- Every clock of the routed image is met, hold included, on the committed
+  seed 1 and on seed 4 of a08913c: `make seeds-summary` reports
+  "report_pnr: PASS: committed seed 1 meets every clock, and so does seed
+  4". Seed 1: core_clk 114.7 MHz against 112.5, rx_sclk[0] 175.4 and
+  rx_sclk[1] 153.2 MHz against 150, tx_sclk 160.5 MHz, host_rx 168.0 and
+  host_tx 195.8 MHz against 125. Seeds 2 and 3 miss by one endpoint each
+  (core_clk 112.2 MHz, rx_sclk[1] 149.8 MHz). No seed reports a hold
+  violation. The four seeds routed in 21 minutes side by side, with no
+  allow-fail or ignore option (`runs/pnr/README.md`).
+- The clock-crossing check passes on seeds 1 and 4 of a08913c (468
+  crossings, all listed and bounded; `runs/pnr/crossings.md`); seeds 2 and
+  3 were not checked.
+- The routed interface budgets hold on seed 1 of a08913c
+  (`doc/budgets_routed.rst`): RGMII receive 0.196 ns of setup and 0.004 ns
+  of hold margin at 127 DELAYG taps, RGMII transmit 1.50 and 1.34 ns at the
+  PHY against 1.0 ns, with the assumed figures marked as assumptions.
 - The whole function is built at full size for four carriers: receive
   lanes, slot ring with the slot timer and its restart on a slot number
   jumping back, estimator, reader with PT-RS CPE and equalizer, UCI
@@ -78,77 +96,54 @@ rerun on f901a53; the out-of-context figures come from the commits that
   the fixed-point model's 1% HARQ-ACK points lie within 0.01 dB of the
   twin's (`runs/errorrate/README.md`).
 - The pin plan is unchanged since its first commit (`make pins`).
-- All 33 top-level cases of `tests/cases` pass at f901a53 (`make -C tb
+- All 33 top-level cases of `tests/cases` pass at a08913c (`make -C tb
   all-cases`, "cases: 33 passed, 0 failed"), among them every
   domain's reset alone with its first-cycle access, every register, MDIO
   with a PHY model, trace captures of three points, CSI part 2 requests of
   four carriers in one slot with late, repeated and out-of-range requests,
   the host link down for ten slots, clock cuts, lane faults and slot
   numbers jumping back and far ahead (`runs/release/acceptance.md`).
-- Unit testbenches pass at f901a53, bit-exact with the model where it
-  defines the output: receive lanes and their FIFO, slot ring, estimator
-  with the CORDIC, reader, UCI demapper with part 2, decoder-link framer,
-  host port, trace capture, MDIO master and the registered multiplier
-  (`tb/unit/*`).
+- Unit testbenches pass, bit-exact with the model where it defines the
+  output: receive lanes and their FIFO, slot ring, estimator with the
+  CORDIC and reader at a08913c; UCI demapper with part 2, decoder-link
+  framer, host port, trace capture, MDIO master and the registered
+  multiplier at f901a53, whose RTL a08913c does not change (`tb/unit/*`).
 - The planted faults of `tests/mutants.json` (a moved pin, a lowered
   clock constraint, two faults in the decoder-link framer and one each in
-  the part 2, trace and MDIO RTL) are each caught at da8e33a
-  (`mutants: 7 passed, 0 failed`).
+  the part 2, trace and MDIO RTL) are each caught (`mutants: 7 passed, 0
+  failed`, a stage of CI).
 - The four-state Icarus run shows all 287 watched control signals known
   after reset (da8e33a, `runs/release/fourstate.md`).
 - Every unit meets 150 MHz alone on its core clock after the logic depth
   pass (`runs/ooc/`, seed 1): receive lanes 156.6 MHz core and 239.9 MHz
-  rx_sclk, slot ring 179.0, estimator 172.6, reader 174.6, UCI 160.4,
+  rx_sclk, slot ring 179.0, estimator 179.1 and reader 169.2 (both at
+  a08913c), UCI 160.4,
   decoder-link framer 208.8 core and 175.7 tx_sclk, host port 176.2 core,
   222.6 host_rx and 187.6 host_tx, trace tap 263.0.
-- Every clock of the routed image was met, hold included, on seed 3 of
-  da8e33a (core_clk 114.1 MHz), an earlier RTL; no seed of f901a53 meets
-  every clock (see Open). tx_sclk, host_rx and host_tx are met on all four
-  seeds of f901a53, rx_sclk[0] on all four, and no seed reports a hold
-  violation. The four seeds of f901a53 routed in about 30 minutes side by
-  side.
-- The clock-crossing check passes on seeds 1 and 3 of f901a53 (468
-  crossings, all listed and bounded; seeds 2 and 4 not checked), and on
-  seeds 2, 3 and 4 of the run before it (`runs/pnr/README.md`).
-- The routed interface budgets hold on seed 3 of da8e33a
-  (`doc/budgets_routed.rst`): RGMII receive 0.196 ns of setup and 0.004 ns
-  of hold margin at 127 DELAYG taps, RGMII transmit 1.50 and 1.34 ns at the
-  PHY against 1.0 ns.
 - CI took 12.4 minutes on a clean checkout of f901a53 with an empty HOME
-  (`ci: 7 passed, 0 failed`); the commits after it change documents and
-  records only.
+  (`ci: 7 passed, 0 failed`).
 
 ### Open
 
-- Timing closure is not complete. On the four seeds of f901a53 core_clk
-  reaches 110.0, 108.2, 108.6 and 100.3 MHz against 112.5, and rx_sclk[1]
-  132.1, 148.2, 168.0 and 141.2 MHz against 150, so `make seeds-summary`
-  fails on seed 1 and on every other seed (`runs/pnr/README.md`). The
-  failing endpoints are few (2 to 7 core endpoints a seed on the run
-  before f901a53), and most are one route of 3.5 to 6.4 ns between tiles a
-  few columns apart where carriers 2 and 3 share the lower half of the
-  die, and the receive CRC of carrier 2 on rx_sclk[1]. Seed 1 of f901a53
-  has 2 failing core endpoints (the estimator's bank address enable) and
-  9 on rx_sclk[1] (carrier 2's receive CRC). Each run followed
-  the cause its predecessor showed: per-carrier resets, fewer LUTs and
-  registered multipliers, kept synchronizers with the hard blocks in their
-  rows, a synchronizer per unit, a logic depth pass of every unit,
-  registers at the unit boundaries (every clock met on seed 3 of
-  da8e33a), EBRs fixed in per-unit windows, registers beside every ring
-  EBR, core reset copies per carrier, and the descriptor intake and UCI
-  paths of the last run. What limits it now is congestion in the lower
-  half of the die rather than logic depth.
-- The crossing check failed on seed 1 of the run before f901a53: the
-  core to tx_sclk path into carrier 2's framer FIFO read-side reset
-  synchronizer was 7.176 ns against 6.666 ns. Nothing bounds that route
-  but placement, so a seed can miss it again.
+- Seeds 2 and 3 of a08913c each miss one clock by one endpoint (the UCI
+  report's ready flag of carrier 2, -0.03 ns; carrier 3's deskew done
+  flag, -0.02 ns). Timing closure rests on single routes in the lower half
+  of the die, where carriers 2 and 3 and the host port meet, so a change
+  anywhere in the netlist can move a seed either way; a commit that
+  changes the RTL needs `make seeds-summary` again.
+- The stray flip-flop repair leaves 62 to 137 flip-flops a seed where
+  they are, with no valid site within half their distance to their
+  neighbours, and it moves a register placed between two distant groups
+  of users towards the median of its neighbours when none is within 12
+  tiles; it was tested on a small design with planted strays
+  (`make repair-test`) and by the four seeds of a08913c, not proven.
 - The architecture's carrier bands could not be placed: the static
   placer did not finish legalising, the heap placer failed on a carry
   chain, and the annealing placer stopped in its initial placement. Only
   the multipliers and EBRs are held in their rows, and carriers 2 and 3
   share the lower half of the die with the host port in the middle.
-- LUT use is 65,223 of 83,640 LUT sites (78%) on seed 1 of f901a53, against the
-  architecture's estimate of 54,700 LUTs.
+- LUT use is 65,520 of 83,640 LUT sites (78.3%) on seed 1 of a08913c,
+  against the architecture's estimate of 54,700 LUTs.
 - The RGMII receive hold margin of 0.004 ns rests on the assumed global
   network delay and tap size; 127 taps is the DELAYG limit, so a longer
   RXC route cannot be compensated without a host-trimmed DELAYF.
@@ -168,5 +163,13 @@ rerun on f901a53; the out-of-context figures come from the commits that
   receive FIFO drop is not tested at the top level; coverage is measured
   on the short case alone. The receive and host FIFOs' full and empty
   flags are a cycle more pessimistic since they are registered, and
-  several interface latencies moved by a cycle (specification).
+  several interface latencies moved by a cycle (specification). The
+  estimator's registered liveness of an estimate equals the dead flags by
+  construction and an assertion checks it, but no testbench aborts a slot
+  in the cycle an estimate is smoothed: a copy that read the dead flags a
+  cycle late passed the estimator testbench. `flow/routed_paths.py` does
+  not time the write data of LUT RAM (it read -0.42 ns where nextpnr read
+  11.09 ns on one seed), so nextpnr's report is the figure for such paths.
+  A seed whose timing-driven rip-up cannot clear every failing arc routes
+  for the full 1,500 iterations, about 35 minutes.
 - The design review rows still open are listed in `doc/design_review.rst`.

@@ -256,3 +256,12 @@ separately by this nextpnr version.
 ## Logic depth pass, ec2416a
 
 The estimator was rewritten for logic depth (the group-queue comparison in its own stage with an adder per tap, the DM-RS mask split at the symbol start, balanced count and priority encoders, the correlation operands registered after the store EBR), with H_LATENCY kept at 18 and est_done within 58 cycles. Alone at 150 MHz, seed 1: 163.6 MHz (163.6 before, now limited by `cordic_angle`), 1,649 LUT4 cells (1,642 before); endpoints above the estimate's 7.56 ns went from 79 to 0 in `est_read` and `est_write`.
+
+## a08913c: registered push and compare, CORDIC shifter source
+
+With the liveness and correlation push of each estimate registered, the
+`low == run_high` compare registered and the CORDIC's shifter reading a
+copy of its adder's output, `chan_est` alone at 150 MHz (same command)
+takes 2,872 LUT sites and 2,324 flip-flops and reaches 179.05 MHz on seed
+1 and 180.57 MHz on seed 2. The worst path of seed 1 starts at the
+reference table EBR's output (4.26 ns clock-to-out).

@@ -284,3 +284,9 @@ was not examined here. Only seeds 1 and 2 were run.
 ## Logic depth pass, cd7d7b3
 
 The reader was rewritten for logic depth (the ring word read a stage earlier and registered before arithmetic, z(k) registered before the PT-RS multipliers, the equalizer's normalization in three registered steps with a 512 x 20 reciprocal table, one-hot control; equalizer 15 cycles). Alone at 150 MHz, seed 1: 174.6 MHz (171.9 before), 2,516 LUT sites (2,611 before), 2,187 flip-flops; no endpoint of the reader's own files above 7.6 ns in the estimate. The limit alone is the reciprocal EBR's output into the H.R multiplier's input register.
+
+## a08913c: CORDIC shifter source
+
+With the CORDIC's shifter reading a copy of its adder's output,
+`symbol_reader` alone at 150 MHz (same command) takes 2,453 LUT sites and
+2,208 flip-flops and reaches 169.23 MHz on seed 1 and 171.73 MHz on seed 2.

@@ -642,10 +642,13 @@ with `--tmg-ripup`.
 On the netlist of the CRC bit compare run above, the lanes of each
 carrier were held to the left edge of their band, the framers to the
 right edge and the host port beside bank 4 (`FLOORPLAN_SCOPE=edges`),
-against the stray cells of that run. The regions were filled to 60 to 66%
-of their LUT sites. All four seeds reached the static placer's strict
-legalisation within 10 minutes and were still in it 15 minutes later; they
-were stopped. No placement was obtained.
+against the stray cells of that run. The pre-place script constrained
+29,580 cells: the lanes' regions were filled to 53 to 66% of their LUT
+sites, the framers' to 24 to 30% and the host port's to 79.6%. All four
+seeds reached the static placer's strict legalisation within 10 minutes
+and were still in it 15 minutes later; they were stopped. No placement was
+obtained, as with the same scope on the netlist of a9cc0ff (floorplan
+section of the budgets).
 
 ## Four seeds with timing-driven rip-up, estimator compare and part 2 sums in flops
 
@@ -696,3 +699,91 @@ CRC bit compare run and the receive misses of its seed 3. A flip-flop
 whose clock, reset and enable set finds no free slice near its spread
 position is put by the static placer's legalisation on the nearest slice
 that takes it, which can be half the die away.
+
+## Stray flip-flops moved back before routing, on the same placements
+
+`flow/repair_strays.py` runs inside nextpnr before routing
+(`--pre-route`): every group of flip-flops (those that connect to each
+other in one tile) whose nearest neighbour outside the group is more than
+12 tiles away is moved to the valid free flip-flop sites nearest the
+median of those neighbours. Seeds 1, 2 and 4 of the netlist of the run
+above were placed and routed again with its first form (single flip-flops
+only, search within 12 tiles), everything else the same, so that the
+placement before the repair was that of the run above. Its printed lines
+went to a discarded standard output and were not read.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx |
+|---|---|---|---|---|---|---|
+| 1, without | 117.6 MHz | 165.5 | 125.2 | 149.2 | 191.0 | 184.2 |
+| 1, with | 119.3 MHz | 171.1 | 153.0 | 149.6 | 194.6 | 184.2 |
+| 2, without | 111.6 MHz | 182.8 | 160.7 | 161.2 | 193.8 | 186.8 |
+| 2, with | 121.2 MHz | 167.7 | 154.3 | 163.4 | 181.5 | 166.2 |
+| 4, without | 112.3 MHz | 161.9 | 150.9 | 154.1 | 155.2 | 180.3 |
+| 4, with | 113.2 MHz | 190.3 | 171.3 | 158.6 | 192.4 | 192.4 |
+
+Seeds 2 and 4 met every clock and seed 1 every clock but tx_sclk, by
+0.02 ns: carrier 2's framer FIFO read-side reset synchronizer, whose two
+flip-flops sat together at (91, 24), each the other's nearest neighbour,
+so the single-flip-flop form left them. The committed form takes such
+flip-flops as a group, leaves a group with a flip-flop fed on DI (from the
+LUT of its own slice, constants included, which it cannot leave), searches
+up to 30 tiles and moves a flip-flop only if that halves its distance to
+the median. `make repair-test` plants eight flip-flops of a small design
+in a far tile and fails unless all eight come back and the design routes;
+with the repair turned off (`REPAIR_STRAY_DISTANCE=1000`) it failed with
+"8 flip-flops planted, 0 moved back".
+
+## Four seeds of a08913c: every clock met on seeds 1 and 4
+
+a08913c adds to the tree of the rip-up run the CORDIC shifter change
+(the shifter reads a copy of the adder's output, loaded with it, instead
+of a four-way select; six LUT levels into `shifted` were the worst core
+path of seeds 2 and 4 of that run) and the committed stray repair. `make
+-j4 seeds-summary THREADS=2` on this machine: synthesis 4 minutes, the
+four seeds 21 minutes side by side (router2 230 to 337 s). 65,520 of
+83,640 LUT sites (78.3%), 55,221 flip-flops (66.0%), 170 DP16KD, 112
+MULT18X18D. The repair found 313 to 456 groups a seed and moved 311 to
+449 flip-flops; 62 to 137 stayed, with no valid site close enough. No
+hold violation on any seed.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 114.7 MHz | 175.4 | 153.2 | 160.5 | 168.0 | 195.8 | every clock met |
+| 2 | 112.2 MHz | 179.2 | 161.4 | 166.4 | 177.8 | 191.9 | core missed by 0.03 ns |
+| 3 | 117.0 MHz | 177.4 | 149.8 | 162.3 | 193.1 | 186.3 | rx_sclk[1] missed by 0.01 ns |
+| 4 | 117.7 MHz | 156.2 | 172.3 | 163.5 | 186.0 | 174.7 | every clock met |
+
+```
+seed  result
+   1  every clock met
+   2  core_clk setup; clock 'core_clk' setup
+   3  rx_sclk[1] setup; clock 'rx_sclk[1]' setup
+   4  every clock met
+report_pnr: PASS: committed seed 1 meets every clock, and so does seed 4
+```
+
+The worst core path of seed 1, 8.72 ns against 8.89 ns, is a route of
+6.57 ns from the UCI soft-bit scaling of carrier 2 into its adder:
+
+```
+Info:    routing  6.57  6.97 Net g_carrier[2].u_uci.u_soft_bits.scaled_i1[11] (35,33) -> (69,43)
+Info:      setup  0.00  8.72 Source g_carrier[2].u_uci.u_soft_bits.soft2_TRELLIS_FF_Q_15.DI
+```
+
+The misses of seeds 2 and 3 are one endpoint each (`routed_paths.py`): the
+UCI report's ready flag of carrier 2 (-0.03 ns, a 4.41 ns route) and
+carrier 3's deskew done flag (-0.02 ns). The crossing check passes on
+seeds 1 and 4 (468 crossings, all listed and bounded; seeds 2 and 3 not
+checked). The routed budgets of seed 1 (`doc/budgets_routed.rst`) have
+the same figures as on seed 3 of da8e33a. `placement.png` is seed 1 of
+this run: carriers 0 to 3 from the top in red, blue, green and orange;
+the host port (purple) still in the middle of the die, not beside bank 4.
+
+Before this run, the same netlist was placed and routed once while the
+repair script was being rewritten, so its seeds ran intermediate forms
+of it (groups searched within 12 tiles, without the halving limit; no
+seed printed a group left for a DI input): seed 4
+met every clock, seed 3 missed core_clk at 112.4 MHz, seeds 1 and 2 missed
+rx_sclk[1] (144.1 and 134.3 MHz, each with timing-driven rip-up running to
+its 1,500-iteration limit, 2,069 and 2,088 s of router2). That run does
+not stand for the committed flow and is kept here only as a record.

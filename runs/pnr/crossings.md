@@ -1,77 +1,77 @@
 # Clock crossings of the routed image
 
 `python3 flow/check_crossings.py RUN --out crossings.txt` (the body of
-`make crossings`) on seed 3 of da8e33a (`runs/pnr/README.md`), the seed
-that meets every clock. Every one of the 468 crossing flops and EBRs of the
-netlist matches a row of `flow/crossings.txt`, every row its count, and
-every routed pair is within its bound. Seeds 1 and 2 of the same commit
-pass as well, as did seeds 2 and 4 of 445dc50. Seed 4 of da8e33a fails:
-the worst core to tx_sclk path, into a framer FIFO's read-side reset
-synchronizer, is 6.670 ns against 6.666 ns, which leaves the other
-crossings of that pair undecided.
+`make crossings`) on seed 1 of a08913c (`runs/pnr/README.md`), which meets
+every clock. Every one of the 468 crossing flops and EBRs of the netlist
+matches a row of `flow/crossings.txt`, every row its count, and every
+routed pair is within its bound. Seed 4 of a08913c, which also meets every
+clock, passes as well; seeds 2 and 3 were not checked. Of earlier runs,
+seeds 1 and 3 of f901a53 passed, and seed 1 of the run before f901a53 and
+seed 4 of da8e33a failed on a core to tx_sclk path into a framer FIFO's
+read-side reset synchronizer (7.176 and 6.670 ns against 6.666 ns).
 
 ```
 kind    from         to           count  worst ns  bound ns  pattern
-gray    rx_sclk[0]   core_clk        20     4.786     8.888  g_carrier[*].u_lanes.u_fifo.u_wr_to_rd.*
-gray    rx_sclk[1]   core_clk        20     6.711     8.888  g_carrier[*].u_lanes.u_fifo.u_wr_to_rd.*
-gray    core_clk     rx_sclk[0]      20     4.641     6.666  g_carrier[*].u_lanes.u_fifo.u_rd_to_wr.*
-gray    core_clk     rx_sclk[1]      20     3.029     6.666  g_carrier[*].u_lanes.u_fifo.u_rd_to_wr.*
+gray    rx_sclk[0]   core_clk        20     4.986     8.888  g_carrier[*].u_lanes.u_fifo.u_wr_to_rd.*
+gray    rx_sclk[1]   core_clk        20     5.520     8.888  g_carrier[*].u_lanes.u_fifo.u_wr_to_rd.*
+gray    core_clk     rx_sclk[0]      20     4.556     6.666  g_carrier[*].u_lanes.u_fifo.u_rd_to_wr.*
+gray    core_clk     rx_sclk[1]      20     5.871     6.666  g_carrier[*].u_lanes.u_fifo.u_rd_to_wr.*
 ebr     rx_sclk[0]   core_clk         2         -         -  g_carrier[*].u_lanes.u_fifo.memory*
 ebr     rx_sclk[1]   core_clk         2         -         -  g_carrier[*].u_lanes.u_fifo.memory*
-reset   rx_sclk[0]   core_clk         4     4.786     8.888  g_carrier[*].u_lanes.u_fifo.u_rd_reset.*
-reset   rx_sclk[1]   core_clk         4     6.711     8.888  g_carrier[*].u_lanes.u_fifo.u_rd_reset.*
-sync    rx_sclk[0]   core_clk        10     4.786     8.888  g_carrier[*].u_lanes.u_status_sync.*
-sync    rx_sclk[1]   core_clk        10     6.711     8.888  g_carrier[*].u_lanes.u_status_sync.*
-pulse   rx_sclk[0]   core_clk         2     4.786     8.888  g_carrier[*].u_lanes.u_fault_sync.u_to_dst.*
-pulse   rx_sclk[1]   core_clk         2     6.711     8.888  g_carrier[*].u_lanes.u_fault_sync.u_to_dst.*
-pulse   core_clk     rx_sclk[0]       2     4.641     6.666  g_carrier[*].u_lanes.u_fault_sync.u_to_src.*
-pulse   core_clk     rx_sclk[1]       2     3.029     6.666  g_carrier[*].u_lanes.u_fault_sync.u_to_src.*
-pulse   rx_sclk[0]   core_clk         2     4.786     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_to_dst.*
-pulse   rx_sclk[1]   core_clk         2     6.711     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_to_dst.*
-pulse   core_clk     rx_sclk[0]       2     4.641     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_to_src.*
-pulse   core_clk     rx_sclk[1]       2     3.029     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_to_src.*
-reset   rx_sclk[0]   core_clk         4     4.786     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_dst_reset.*
-reset   rx_sclk[1]   core_clk         4     6.711     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_dst_reset.*
-reset   core_clk     rx_sclk[0]       4     4.641     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_src_reset.*
-reset   core_clk     rx_sclk[1]       4     3.029     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_src_reset.*
-reset   rx_sclk[0]   core_clk         4     4.786     8.888  g_carrier[*].u_lanes.u_fault_sync.u_dst_reset.*
-reset   rx_sclk[1]   core_clk         4     6.711     8.888  g_carrier[*].u_lanes.u_fault_sync.u_dst_reset.*
-reset   core_clk     rx_sclk[0]       4     4.641     6.666  g_carrier[*].u_lanes.u_fault_sync.u_src_reset.*
-reset   core_clk     rx_sclk[1]       4     3.029     6.666  g_carrier[*].u_lanes.u_fault_sync.u_src_reset.*
-reset   core_clk     rx_sclk[0]       4     4.641     6.666  g_carrier[*].u_lanes.u_fifo.u_wr_reset.*
-reset   core_clk     rx_sclk[1]       4     3.029     6.666  g_carrier[*].u_lanes.u_fifo.u_wr_reset.*
-sync    rx_sclk[0]   core_clk         1     4.786     8.888  g_pair[0].u_pair.u_alive_sync.*
-sync    rx_sclk[1]   core_clk         1     6.711     8.888  g_pair[1].u_pair.u_alive_sync.*
-reset   core_clk     rx_sclk[0]       2     4.641     6.666  g_pair[0].u_pair.u_monitor_reset.*
-reset   core_clk     rx_sclk[1]       2     3.029     6.666  g_pair[1].u_pair.u_monitor_reset.*
-reset   core_clk     rx_sclk[0]       2     4.641     6.666  g_pair[0].u_pair.u_rx_reset.*
-reset   core_clk     rx_sclk[1]       2     3.029     6.666  g_pair[1].u_pair.u_rx_reset.*
+reset   rx_sclk[0]   core_clk         4     4.986     8.888  g_carrier[*].u_lanes.u_fifo.u_rd_reset.*
+reset   rx_sclk[1]   core_clk         4     5.520     8.888  g_carrier[*].u_lanes.u_fifo.u_rd_reset.*
+sync    rx_sclk[0]   core_clk        10     4.986     8.888  g_carrier[*].u_lanes.u_status_sync.*
+sync    rx_sclk[1]   core_clk        10     5.520     8.888  g_carrier[*].u_lanes.u_status_sync.*
+pulse   rx_sclk[0]   core_clk         2     4.986     8.888  g_carrier[*].u_lanes.u_fault_sync.u_to_dst.*
+pulse   rx_sclk[1]   core_clk         2     5.520     8.888  g_carrier[*].u_lanes.u_fault_sync.u_to_dst.*
+pulse   core_clk     rx_sclk[0]       2     4.556     6.666  g_carrier[*].u_lanes.u_fault_sync.u_to_src.*
+pulse   core_clk     rx_sclk[1]       2     5.871     6.666  g_carrier[*].u_lanes.u_fault_sync.u_to_src.*
+pulse   rx_sclk[0]   core_clk         2     4.986     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_to_dst.*
+pulse   rx_sclk[1]   core_clk         2     5.520     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_to_dst.*
+pulse   core_clk     rx_sclk[0]       2     4.556     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_to_src.*
+pulse   core_clk     rx_sclk[1]       2     5.871     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_to_src.*
+reset   rx_sclk[0]   core_clk         4     4.986     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_dst_reset.*
+reset   rx_sclk[1]   core_clk         4     5.520     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_dst_reset.*
+reset   core_clk     rx_sclk[0]       4     4.556     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_src_reset.*
+reset   core_clk     rx_sclk[1]       4     5.871     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_src_reset.*
+reset   rx_sclk[0]   core_clk         4     4.986     8.888  g_carrier[*].u_lanes.u_fault_sync.u_dst_reset.*
+reset   rx_sclk[1]   core_clk         4     5.520     8.888  g_carrier[*].u_lanes.u_fault_sync.u_dst_reset.*
+reset   core_clk     rx_sclk[0]       4     4.556     6.666  g_carrier[*].u_lanes.u_fault_sync.u_src_reset.*
+reset   core_clk     rx_sclk[1]       4     5.871     6.666  g_carrier[*].u_lanes.u_fault_sync.u_src_reset.*
+reset   core_clk     rx_sclk[0]       4     4.556     6.666  g_carrier[*].u_lanes.u_fifo.u_wr_reset.*
+reset   core_clk     rx_sclk[1]       4     5.871     6.666  g_carrier[*].u_lanes.u_fifo.u_wr_reset.*
+sync    rx_sclk[0]   core_clk         1     4.986     8.888  g_pair[0].u_pair.u_alive_sync.*
+sync    rx_sclk[1]   core_clk         1     5.520     8.888  g_pair[1].u_pair.u_alive_sync.*
+reset   core_clk     rx_sclk[0]       2     4.556     6.666  g_pair[0].u_pair.u_monitor_reset.*
+reset   core_clk     rx_sclk[1]       2     5.871     6.666  g_pair[1].u_pair.u_monitor_reset.*
+reset   core_clk     rx_sclk[0]       2     4.556     6.666  g_pair[0].u_pair.u_rx_reset.*
+reset   core_clk     rx_sclk[1]       2     5.871     6.666  g_pair[1].u_pair.u_rx_reset.*
 static  core_clk     rx_sclk[0]       8         -         -  fh_data[*]$tr_io$IOL
 static  core_clk     rx_sclk[1]       8         -         -  fh_data[*]$tr_io$IOL
-gray    core_clk     tx_sclk         48     6.207     6.666  g_carrier[*].u_framer.u_fifo.u_wr_to_rd.*
-gray    tx_sclk      core_clk        48     6.127     8.888  g_carrier[*].u_framer.u_fifo.u_rd_to_wr.*
-gray    core_clk     tx_sclk         40     6.207     6.666  g_carrier[*].u_framer.u_frames_sync.*
+gray    core_clk     tx_sclk         48     4.599     6.666  g_carrier[*].u_framer.u_fifo.u_wr_to_rd.*
+gray    tx_sclk      core_clk        48     5.450     8.888  g_carrier[*].u_framer.u_fifo.u_rd_to_wr.*
+gray    core_clk     tx_sclk         40     4.599     6.666  g_carrier[*].u_framer.u_frames_sync.*
 ebr     core_clk     tx_sclk         16         -         -  g_carrier[*].u_framer.u_fifo.memory*
-reset   core_clk     tx_sclk          8     6.207     6.666  g_carrier[*].u_framer.u_fifo.u_rd_reset.*
-reset   tx_sclk      core_clk         8     6.127     8.888  g_carrier[*].u_framer.u_fifo.u_wr_reset.*
-reset   tx_sclk      core_clk         8     6.127     8.888  g_carrier[*].u_framer.u_core_run.*
-reset   core_clk     tx_sclk          8     6.207     6.666  g_carrier[*].u_framer.u_tx_run.*
-gray    rgmii_rxc    core_clk        12     4.391     8.888  u_host_port.u_rx_fifo.u_wr_to_rd.*
-gray    core_clk     rgmii_rxc       12     5.152     8.000  u_host_port.u_rx_fifo.u_rd_to_wr.*
+reset   core_clk     tx_sclk          8     4.599     6.666  g_carrier[*].u_framer.u_fifo.u_rd_reset.*
+reset   tx_sclk      core_clk         8     5.450     8.888  g_carrier[*].u_framer.u_fifo.u_wr_reset.*
+reset   tx_sclk      core_clk         8     5.450     8.888  g_carrier[*].u_framer.u_core_run.*
+reset   core_clk     tx_sclk          8     4.599     6.666  g_carrier[*].u_framer.u_tx_run.*
+gray    rgmii_rxc    core_clk        12     2.977     8.888  u_host_port.u_rx_fifo.u_wr_to_rd.*
+gray    core_clk     rgmii_rxc       12     5.616     8.000  u_host_port.u_rx_fifo.u_rd_to_wr.*
 ebr     rgmii_rxc    core_clk         1         -         -  u_host_port.u_rx_fifo.memory*
-reset   rgmii_rxc    core_clk         2     4.391     8.888  u_host_port.u_rx_fifo.u_rd_reset.*
-reset   core_clk     rgmii_rxc        2     5.152     8.000  u_host_port.u_rx_fifo.u_wr_reset.*
-gray    core_clk     host_tx_clk     12     5.322     8.000  u_host_port.u_tx_fifo.u_wr_to_rd.*
-gray    host_tx_clk  core_clk        12     2.331     8.888  u_host_port.u_tx_fifo.u_rd_to_wr.*
+reset   rgmii_rxc    core_clk         2     2.977     8.888  u_host_port.u_rx_fifo.u_rd_reset.*
+reset   core_clk     rgmii_rxc        2     5.616     8.000  u_host_port.u_rx_fifo.u_wr_reset.*
+gray    core_clk     host_tx_clk     12     5.311     8.000  u_host_port.u_tx_fifo.u_wr_to_rd.*
+gray    host_tx_clk  core_clk        12     2.456     8.888  u_host_port.u_tx_fifo.u_rd_to_wr.*
 ebr     core_clk     host_tx_clk      1         -         -  u_host_port.u_tx_fifo.memory*
-reset   core_clk     host_tx_clk      2     5.322     8.000  u_host_port.u_tx_fifo.u_rd_reset.*
-reset   host_tx_clk  core_clk         2     2.331     8.888  u_host_port.u_tx_fifo.u_wr_reset.*
-sync    rgmii_rxc    core_clk         1     4.391     8.888  u_host_port.u_link_sync.*
-reset   core_clk     rgmii_rxc        2     5.152     8.000  u_host_port.u_link_reset.*
-pulse   rgmii_rxc    core_clk         1     4.391     8.888  u_host_port.u_bad_sync.u_to_dst.*
-pulse   core_clk     rgmii_rxc        1     5.152     8.000  u_host_port.u_bad_sync.u_to_src.*
-reset   core_clk     rgmii_rxc        2     5.152     8.000  u_host_port.u_bad_sync.u_src_reset.*
-reset   rgmii_rxc    core_clk         2     4.391     8.888  u_host_port.u_bad_sync.u_dst_reset.*
+reset   core_clk     host_tx_clk      2     5.311     8.000  u_host_port.u_tx_fifo.u_rd_reset.*
+reset   host_tx_clk  core_clk         2     2.456     8.888  u_host_port.u_tx_fifo.u_wr_reset.*
+sync    rgmii_rxc    core_clk         1     2.977     8.888  u_host_port.u_link_sync.*
+reset   core_clk     rgmii_rxc        2     5.616     8.000  u_host_port.u_link_reset.*
+pulse   rgmii_rxc    core_clk         1     2.977     8.888  u_host_port.u_bad_sync.u_to_dst.*
+pulse   core_clk     rgmii_rxc        1     5.616     8.000  u_host_port.u_bad_sync.u_to_src.*
+reset   core_clk     rgmii_rxc        2     5.616     8.000  u_host_port.u_bad_sync.u_src_reset.*
+reset   rgmii_rxc    core_clk         2     2.977     8.888  u_host_port.u_bad_sync.u_dst_reset.*
 sync    pin          core_clk         1         -         -  u_host_port.u_status_sync.*
 sync    pin          core_clk         1         -         -  u_host_port.u_mdio.u_mdio_sync.*
 sync    pll_lock     core_clk         3         -         -  u_host_port.u_status_sync.*
@@ -81,10 +81,9 @@ reset   pll_lock     core_clk         2         -         -  u_reset_ctrl.u_pin.
 reset   pin          core_clk         2         -         -  u_reset_ctrl.u_pin.*
 reset   pll_lock     core_clk         2         -         -  u_reset_ctrl.u_tx_seq.*
 reset   pll_lock     host_tx_clk      2         -         -  u_reset_ctrl.u_host_tx.*
-reset   core_clk     tx_sclk          2     6.207     6.666  u_reset_ctrl.u_tx.*
-reset   core_clk     rgmii_rxc        2     5.152     8.000  u_reset_ctrl.u_host_rx.*
-reset   core_clk     host_tx_clk      2     5.322     8.000  u_reset_ctrl.u_host_tx.*
-check_crossings: PASS: 468 crossings, all listed and bounded
+reset   core_clk     tx_sclk          2     4.599     6.666  u_reset_ctrl.u_tx.*
+reset   core_clk     rgmii_rxc        2     5.616     8.000  u_reset_ctrl.u_host_rx.*
+reset   core_clk     host_tx_clk      2     5.311     8.000  u_reset_ctrl.u_host_tx.*
 ```
 
 Two changes made it pass. Each receive pair now takes its own copy of the
@@ -92,7 +91,7 @@ core reset, released two cycles after it by a synchronizer beside the pair,
 so the pair's monitor and rx reset synchronizers are entered from nearby:
 the worst core to rx_sclk path, 7.29 and 7.07 ns at d955c94 against
 6.67 ns, was 3.4 to 4.8 ns on the four seeds of f29b829, 3.4 and 3.5 ns
-on seed 2 of 445dc50 and 4.6 and 3.0 ns on seed 3 here. And the list follows the per-unit mapping of synthesis, which
+on seed 2 of 445dc50, 4.6 and 3.0 ns on seed 3 of da8e33a and 4.6 and 5.9 ns on seed 1 of a08913c. And the list follows the per-unit mapping of synthesis, which
 names a synchronizer's second flop after its output and no longer merges
 synchronizers with the same inputs: the receive FIFO's write-side reset,
 the pulse synchronizers' own resets, the framer's transmit run and the pin
