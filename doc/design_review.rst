@@ -331,5 +331,6 @@ carries it. A test marked "planned" does not exist yet.
        fails on the four seeds of a08913c (flow/routed_paths.py).
 
 The model tests (154), the unit testbenches and all 33 top-level cases of
-``tests/cases`` pass at da8e33a (runs/release/acceptance.md). The committed
-seed 1 of a08913c meets every clock, hold included (runs/pnr).
+``tests/cases`` pass at da8e33a, and all 33 cases again on the RTL of
+a08913c (runs/release/acceptance.md). The committed seed 1 of a08913c meets
+every clock, hold included (runs/pnr).

@@ -64,10 +64,9 @@ Each figure below names the record it comes from; records in `runs/` name
 the commit they were made at. The head of the RTL and of the flow is
 a08913c. At a08913c the unit testbenches of the estimator, reader, slot
 ring and receive lanes and all 33 top-level cases passed, and its four
-routed seeds are recorded in `runs/pnr/README.md`. The planted-fault and
-four-state figures below are from da8e33a (CI runs the planted faults on
-every commit); the out-of-context figures come from the commits that
-`runs/ooc/` names for each unit.
+routed seeds are recorded in `runs/pnr/README.md`. CI runs the planted
+faults on every commit; the out-of-context figures come from the commits
+that `runs/ooc/` names for each unit.
 
 ### Met
 
@@ -113,15 +112,16 @@ every commit); the out-of-context figures come from the commits that
   the part 2, trace and MDIO RTL) are each caught (`mutants: 7 passed, 0
   failed`, a stage of CI).
 - The four-state Icarus run shows all 287 watched control signals known
-  after reset (da8e33a, `runs/release/fourstate.md`).
+  after reset (RTL of a08913c, `runs/release/fourstate.md`).
 - Every unit meets 150 MHz alone on its core clock after the logic depth
   pass (`runs/ooc/`, seed 1): receive lanes 156.6 MHz core and 239.9 MHz
   rx_sclk, slot ring 179.0, estimator 179.1 and reader 169.2 (both at
   a08913c), UCI 160.4,
   decoder-link framer 208.8 core and 175.7 tx_sclk, host port 176.2 core,
   222.6 host_rx and 187.6 host_tx, trace tap 263.0.
-- CI took 12.4 minutes on a clean checkout of f901a53 with an empty HOME
-  (`ci: 7 passed, 0 failed`).
+- CI took 11.3 minutes on a clean checkout of d6d0c0c (the records of
+  a08913c) with an empty HOME (`ci: 7 passed, 0 failed`); the commit after
+  it changes records and documents only.
 
 ### Open
 

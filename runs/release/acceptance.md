@@ -154,3 +154,50 @@ events over shorter runs.
 | uci_scale_write | passed | 394 passed, 0 failed |  |
 
 cases: 33 passed, 0 failed
+
+## Every case of tests/cases at a08913c
+
+`make -C tb all-cases -j3` on one build of the RTL of a08913c (estimator
+push and compare registers, CRC bit compare, part 2 sums in flops, CORDIC
+shifter source), on a machine shared with place-and-route runs. The
+200-slot, clock-cut, lane-fault and drift runs above were not repeated;
+the clock-cut, lane-fault and reset cases below cover the same events over
+shorter runs.
+
+| Case | Result | Closing line | First failure |
+|---|---|---|---|
+| busy_tx | passed | 463 passed, 0 failed |  |
+| clock_cut | passed | 2440 passed, 0 failed |  |
+| clock_cut_12 | passed | 1020 passed, 0 failed |  |
+| clock_cut_13 | passed | 1020 passed, 0 failed |  |
+| clock_cut_slot | passed | 2492 passed, 0 failed |  |
+| host_down | passed | 427 passed, 0 failed |  |
+| host_tx_cut | passed | 412 passed, 0 failed |  |
+| lane_fault | passed | 2545 passed, 0 failed |  |
+| lane_fault_boundary | passed | 995 passed, 0 failed |  |
+| link_loss | passed | 467 passed, 0 failed |  |
+| parser_cut | passed | 341 passed, 0 failed |  |
+| part2 | passed | 443 passed, 0 failed |  |
+| registers | passed | 403 passed, 0 failed |  |
+| reset_core | passed | 873 passed, 0 failed |  |
+| reset_core_pin | passed | 809 passed, 0 failed |  |
+| reset_core_pll | passed | 809 passed, 0 failed |  |
+| reset_host | passed | 509 passed, 0 failed |  |
+| reset_host_access | passed | 525 passed, 0 failed |  |
+| reset_host_pll | passed | 524 passed, 0 failed |  |
+| reset_rx | passed | 1060 passed, 0 failed |  |
+| reset_rx0 | passed | 855 passed, 0 failed |  |
+| reset_rx0_clock | passed | 919 passed, 0 failed |  |
+| reset_rx1 | passed | 855 passed, 0 failed |  |
+| reset_tx | passed | 522 passed, 0 failed |  |
+| reset_tx_pll | passed | 522 passed, 0 failed |  |
+| short | passed | 366 passed, 0 failed |  |
+| slot_jump_back | passed | 1008 passed, 0 failed |  |
+| slot_jump_forward | passed | 1008 passed, 0 failed |  |
+| stall | passed | 1020 passed, 0 failed |  |
+| trace_equalized | passed | 336 passed, 0 failed |  |
+| trace_received | passed | 348 passed, 0 failed |  |
+| trace_soft_bits | passed | 398 passed, 0 failed |  |
+| uci_scale_write | passed | 394 passed, 0 failed |  |
+
+cases: 33 passed, 0 failed

@@ -91,3 +91,14 @@ no change to the script:
 fourstate_signals: 287 signals, 8 ports and 279 in 39 unit tops
 fourstate: PASS: 287 signals known at 30000 samples between 4.7 and 34.7 us
 ```
+
+## Seventh run, RTL of a08913c
+
+`make fourstate` on the RTL of a08913c (estimator push and compare
+registers, CRC bit compare, part 2 sums in flops, CORDIC shifter source),
+with no change to the script:
+
+```
+fourstate_signals: 287 signals, 8 ports and 279 in 39 unit tops
+fourstate: PASS: 287 signals known at 30000 samples between 4.7 and 34.7 us
+```
