@@ -267,9 +267,9 @@ carries it. A test marked "planned" does not exist yet.
      - low
      - Two-flop synchronizers into the core clock. In the RTL.
      - runs/pnr/crossings.md: the synchronizers are listed by
-       flow/check_crossings.py, which passes on seeds 1 and 4 of a08913c
-       (all 468 crossings listed and bounded), both meeting every clock;
-       seeds 2 and 3 were not checked.
+       flow/check_crossings.py, which passes on all four seeds of a08913c
+       (all 468 crossings listed and bounded), seeds 1 and 4 meeting every
+       clock.
    * - 27
      - The radio unit restarts with a slot number earlier than the last
        slot queued (or 32,768 or more later). While the timer runs, no

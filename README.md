@@ -79,9 +79,8 @@ that `runs/ooc/` names for each unit.
   (core_clk 112.2 MHz, rx_sclk[1] 149.8 MHz). No seed reports a hold
   violation. The four seeds routed in 21 minutes side by side, with no
   allow-fail or ignore option (`runs/pnr/README.md`).
-- The clock-crossing check passes on seeds 1 and 4 of a08913c (468
-  crossings, all listed and bounded; `runs/pnr/crossings.md`); seeds 2 and
-  3 were not checked.
+- The clock-crossing check passes on all four seeds of a08913c (468
+  crossings, all listed and bounded; `runs/pnr/crossings.md`).
 - The routed interface budgets hold on seed 1 of a08913c
   (`doc/budgets_routed.rst`): RGMII receive 0.196 ns of setup and 0.004 ns
   of hold margin at 127 DELAYG taps, RGMII transmit 1.50 and 1.34 ns at the
@@ -120,8 +119,9 @@ that `runs/ooc/` names for each unit.
   decoder-link framer 208.8 core and 175.7 tx_sclk, host port 176.2 core,
   222.6 host_rx and 187.6 host_tx, trace tap 263.0.
 - CI took 11.3 minutes on a clean checkout of d6d0c0c (the records of
-  a08913c) with an empty HOME (`ci: 7 passed, 0 failed`); the commit after
-  it changes records and documents only.
+  a08913c) and 12.5 minutes on 7d90437, each with an empty HOME (`ci: 7
+  passed, 0 failed`); the commits after a08913c change records and
+  documents only.
 
 ### Open
 

@@ -773,8 +773,7 @@ Info:      setup  0.00  8.72 Source g_carrier[2].u_uci.u_soft_bits.soft2_TRELLIS
 The misses of seeds 2 and 3 are one endpoint each (`routed_paths.py`): the
 UCI report's ready flag of carrier 2 (-0.03 ns, a 4.41 ns route) and
 carrier 3's deskew done flag (-0.02 ns). The crossing check passes on
-seeds 1 and 4 (468 crossings, all listed and bounded; seeds 2 and 3 not
-checked). The routed budgets of seed 1 (`doc/budgets_routed.rst`) have
+all four seeds (468 crossings, all listed and bounded). The routed budgets of seed 1 (`doc/budgets_routed.rst`) have
 the same figures as on seed 3 of da8e33a. `placement.png` is seed 1 of
 this run: carriers 0 to 3 from the top in red, blue, green and orange;
 the host port (purple) still in the middle of the die, not beside bank 4.

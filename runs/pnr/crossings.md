@@ -4,11 +4,11 @@
 `make crossings`) on seed 1 of a08913c (`runs/pnr/README.md`), which meets
 every clock. Every one of the 468 crossing flops and EBRs of the netlist
 matches a row of `flow/crossings.txt`, every row its count, and every
-routed pair is within its bound. Seed 4 of a08913c, which also meets every
-clock, passes as well; seeds 2 and 3 were not checked. Of earlier runs,
-seeds 1 and 3 of f901a53 passed, and seed 1 of the run before f901a53 and
-seed 4 of da8e33a failed on a core to tx_sclk path into a framer FIFO's
-read-side reset synchronizer (7.176 and 6.670 ns against 6.666 ns).
+routed pair is within its bound. Seeds 2, 3 and 4 of a08913c pass as
+well. Of earlier runs, seeds 1 and 3 of f901a53 passed, and seed 1 of the
+run before f901a53 and seed 4 of da8e33a failed on a core to tx_sclk path
+into a framer FIFO's read-side reset synchronizer (7.176 and 6.670 ns
+against 6.666 ns).
 
 ```
 kind    from         to           count  worst ns  bound ns  pattern
