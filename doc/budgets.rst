@@ -619,6 +619,9 @@ version 2.0), and a fixed DELAYG delays the data. In the pin-plan design
 a worst hold margin of 0.102 ns over the assumed ranges. The full image
 routes RXC in 2.321 ns, so it uses 127 taps (3.175 ns), the limit of the
 DELAYG, and the margins follow from the figures of the routed image below.
+A PLL on RXC would remove the global network delay, but its clock cannot
+follow the duty cycle of the PHY's RXC, so no PHY mode leaves 0.25 ns on
+both sides and it is not used (section on the receive clock through a PLL).
 
 RGMII transmit
 ~~~~~~~~~~~~~~

@@ -186,3 +186,22 @@ The worst case over the assumed range is 0.098 ns of setup margin and 0.102 ns o
 The margin is thin and rests on figures that the tools do not check. Each 0.1 ns of global network delay beyond 1.5 ns, and each picosecond of tap error (116 ps of skew per picosecond), comes straight off it. Another 11 taps remain before the DELAYG limit of 127. Because DELAYF occupies the same delay cell as DELAYG, the receive inputs can move to a host-trimmed DELAYF without any change of pin, which is the fallback if the board shows errors. The global network delay of the full image must be confirmed, and ``flow/pinplan_rgmii.py`` can run on the full image unchanged.
 
 The full image routes RXC from its pad to the global buffer in 2.321 ns on all four seeds of 9f65c91, 0.323 ns more than the pin-plan design, and 116 taps then leave a hold margin of −0.271 ns. The image therefore uses 127 taps, the best setting for that route, which leaves 0.196 ns of setup margin and 0.004 ns of hold margin over the same assumptions (the figures of the routed image in the budgets document). With the DELAYG at its limit, any longer RXC route or global network delay takes the hold margin below zero, and only a host-trimmed DELAYF or a shorter RXC route can restore it.
+
+Receive clock through a PLL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global network delay would drop out of the budget if RXC drove a PLL whose feedback returns through the global network, because the PLL then aligns the clock at the capture cells with its own CLKI input whatever that delay is. The spare lower right PLL (X124/Y94, next to bank 4) can take RXC through general routing. In the routed pin-plan design RXC reaches its CLKI in 1.443 ns on seeds 1 to 3, with the feedback taken from the global net of CLKOP through its own DCCA and the host PLL moved to the lower left site. A DELAYG of 54 taps (1.350 ns) on the data would then match the clock route at both corners, and nextpnr derives the 125 MHz constraint of the PLL outputs from the one on ``rgmii_rxc``.
+
+The image does not use this scheme, because the PLL output has a duty cycle of its own, while the PHY launches data on both edges of an RXC whose duty cycle can lie anywhere from 45% to 55% (RGMII v2.0, gigabit duty cycle). The falling capture edge therefore sits up to 0.4 ns away from the PHY's falling edge, which the direct clock follows. The table gives the best margin over that range for a PLL clock of exactly 50% duty, before any error of the PLL is counted. The capture instant is taken after the rising RXC edge at the pins, with the same PHY, board and capture figures as above.
+
+================= =================================== =============== ===========
+PHY receive delay Capture clock                       Capture instant Best margin
+================= =================================== =============== ===========
+on                the fed-back PLL output             0 ns            0.20 ns
+off               a 90° output, with the feedback on  2.0 ns          0.50 ns
+                  a second global net
+================= =================================== =============== ===========
+
+With the receive delay on, the rising-edge nibble keeps the ±0.6 ns of the direct clock, but the falling-edge nibble is centred on a PHY edge 3.6 to 4.4 ns after the rising one and is sampled at 4.0 ns. With the receive delay off, the rising-edge nibble is valid from 0.6 ns to 3.0 ns at 45% duty, and the falling-edge nibble from 5.0 ns to 7.4 ns at 55% duty, so a capture at 2.0 ns and at 6.0 ns leaves 0.5 ns beyond the 0.5 ns of setup and hold on each side.
+
+The 90° clock cannot be the fed-back one, since the PLL aligns whatever returns on CLKFB with CLKI, so capture and feedback need two global nets. For that structure the transmit budget already assumes 0.1 ns of phase error of the 90° output and 0.2 ns of skew between two global nets of one PLL at the bank 4 cells, which take 0.3 ns of the 0.5 ns. The static phase error of the loop, the PLL output jitter and the duty cycle of the PLL output (another 0.08 ns at the 48% that the transmit budget assumes) come on top. Neither mode therefore reaches a margin of 0.25 ns on both sides, and the scheme would use the last PLL of the device. A margin of that size needs the data delay trimmed on the board against the real clock path, with DELAYF cells in place of the DELAYG cells on the same pins.

@@ -101,3 +101,31 @@ RXC leaves its pad (X110 at first, X107 now), runs west along row 94 on general 
 * Cross-domain paths are reported as maximum delays only (all are reset synchronizers or two-flop synchronizers of single bits here). The log shows no hold figures, and none were checked.
 * The board oscillator reaches the core and host PLLs through general routing (3.6 ns and 6.8 ns). The jitter this adds was not assessed.
 * Pin timing of the LVDS lanes was not analysed. Receive lanes are trained by DELAYF and ALIGNWD, and the decoder card is assumed to align its lanes the same way.
+
+## Receive PLL on RXC
+
+This run checked whether a PLL on RXC, with its feedback through the global network, could take the global network delay out of the RGMII receive budget. It was made on bbb64d8 (RTL of a08913c) with a change that was not committed: `clock_gen` gained a fourth EHXPLLL at X124/Y94/EHXPLL_LR with RXC on CLKI (CLKI_DIV 1, CLKFB_DIV 1, CLKOP_DIV 5, VCO 625 MHz), CLKOS at 90° as the host_rx clock, CLKOP through an instantiated DCCA back to CLKFB (FEEDBK_PATH "CLKOP"), and the host PLL moved to X2/Y94/EHXPLL_LL; `rgmii_io` took host_rx_clk as an input and the pin-plan top wired it. The design was built with the Yosys command of `flow/pinplan.mk` and routed on seeds 1 to 3 with the same nextpnr options, with a post-route script in place of `flow/pinplan_rgmii.py` that printed `ctx.getNetinfoRouteDelay` for every user of the RXC, feedback and data nets.
+
+```
+Info:     Input frequency of PLL 'clocks.host_rx_pll' is constrained to 125.0 MHz
+Info:     Derived frequency constraint of 125.0 MHz for net host_rx_clk
+Info:     promoting clock net clocks.host_rx_feedback to global network
+Info: 	             EHXPLLL:       4/      4   100%
+Info: Max frequency for clock '$glbnet$host_rx_clk': 407.50 MHz (PASS at 125.00 MHz)
+NET rgmii_rxc$TRELLIS_IO_IN clocks.host_rx_pll CLKI X124/Y94/EHXPLL_LR 1.443
+NET clocks.host_rx_feedback  user clocks.host_rx_pll CLKFB 0.000
+NET host_rx_clk  user $gbuf$host_rx_clk CLKI DCCA 0.150
+NET rgmii_rx_ctl$TRELLIS_IO_IN rgmii_rx_ctl$tr_io$IOL DI X107/Y95/SIOLOGICB 0.100
+```
+
+nextpnr accepted RXC on general routing into the lower right PLL and the global feedback net into CLKFB, and every clock was met on all three seeds. The RXC route to CLKI was 1.443 ns on each seed, so 54 DELAYG taps would match it.
+
+| | Clock at the capture cells | RXC route | DELAYG taps | Best margin, before PLL errors |
+|---|---|---|---|---|
+| image (a08913c, seed 1) | RXC through DCCA and the global network | 2.321 ns to the DCCA | 127 | 0.196 ns setup, 0.004 ns hold |
+| probe, receive delay on | fed-back PLL output | 1.443 ns to CLKI | 54 | 0.20 ns |
+| probe, receive delay off | 90° PLL output | 1.443 ns to CLKI | 54 | 0.50 ns, 0.20 ns after the transmit budget's 0.1 ns phase error and 0.2 ns skew between two global nets |
+
+The change was not kept. The PLL regenerates RXC at its own duty cycle, so the falling-edge capture no longer follows the PHY's RXC, whose duty cycle may be 45% to 55%, and neither PHY mode leaves 0.25 ns (derivation in the RGMII receive budget of doc/pins.rst). The image stays at 127 taps on the direct clock.
+
+Not checked: nextpnr reports the global route into CLKFB as zero, like every global route, so the feedback path was not timed. Lock, reset and simulation of the receive PLL were not taken further.
