@@ -73,4 +73,76 @@ crossings: seed-1
 	$(PYTHON) flow/test_check_crossings.py
 	$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed1 --out $(RELEASE)/crossings.txt
 
-full-runs: errorrate full-tb coverage netlist-smoke fourstate seeds-summary crossings bitstream
+# Every release run leaves a record with its commit, command, wall time and closing lines, and
+# a run that fails stops none of the others. The runs share one single-threaded testbench
+# build, made first, because a multithreaded build ran the short case three times slower on a
+# loaded machine.
+RECORDS := $(RELEASE)/records
+RUN := $(PYTHON) flow/release_run.py
+CASES_TB := $(abspath $(RELEASE)/tb)
+CASE_JOBS ?= 4
+SEPARATE_CASES := clock_cut clock_cut_slot lane_fault
+LONG_CASES := full drift
+ALL_CASE_NAMES := $(sort $(basename $(notdir $(wildcard tests/cases/*.json))))
+# the longest runs first, since make starts them in this order
+RELEASE_RUNS := drift seeds slots200 netlist-smoke cases coverage errorrate $(SEPARATE_CASES) fourstate crossings \
+  bitstream
+
+.PHONY: full-build-tb release-errorrate release-slots200 release-drift release-cases release-summary \
+  $(addprefix release-,$(SEPARATE_CASES)) release-coverage release-netlist-smoke release-fourstate release-seeds \
+  release-crossings release-bitstream
+
+# what several runs share is made once, before them
+full-build-tb:
+	$(MAKE) -C tb build=$(CASES_TB) $(CASES_TB)/top/obj/tb_top
+	$(MAKE) $(SHORT_VECTORS)/plan.txt synth
+
+release-errorrate:
+	$(RUN) errorrate $(RECORDS) -- $(MAKE) errorrate
+
+release-slots200: full-build-tb
+	$(RUN) slots200 $(RECORDS) -- $(MAKE) -C tb build=$(CASES_TB) top case=full run_timeout=36000
+
+release-drift: full-build-tb
+	$(RUN) drift $(RECORDS) -- $(MAKE) -C tb build=$(CASES_TB) top case=drift run_timeout=36000
+
+$(addprefix release-,$(SEPARATE_CASES)): release-%: full-build-tb
+	$(RUN) $* $(RECORDS) -- $(MAKE) -C tb build=$(CASES_TB) top case=$*
+
+release-cases: full-build-tb
+	$(RUN) cases $(RECORDS) -- $(MAKE) -C tb build=$(CASES_TB) all-cases -j$(CASE_JOBS) \
+	  long_cases="$(LONG_CASES) $(SEPARATE_CASES)"
+
+release-coverage: full-build-tb
+	$(RUN) coverage $(RECORDS) -- $(MAKE) coverage
+
+release-netlist-smoke: full-build-tb
+	$(RUN) netlist-smoke $(RECORDS) -- $(MAKE) netlist-smoke
+
+release-fourstate:
+	$(RUN) fourstate $(RECORDS) -- $(MAKE) fourstate
+
+release-seeds: full-build-tb
+	$(RUN) seeds $(RECORDS) -- $(MAKE) seeds-summary THREADS=2 -j4
+
+release-crossings: release-seeds
+	$(RUN) crossings $(RECORDS) -- $(MAKE) crossings
+
+release-bitstream: release-seeds
+	$(RUN) bitstream $(RECORDS) -- $(MAKE) bitstream SEED=1
+
+# every case of tests/cases in one table, the long runs among them
+release-summary:
+	mkdir -p $(RELEASE)
+	status=0; \
+	$(PYTHON) flow/release_summary.py $(RECORDS) $(RELEASE_RUNS) > $(RELEASE)/summary.md || status=1; \
+	echo >> $(RELEASE)/summary.md; \
+	$(PYTHON) tb/cases_table.py $(CASES_TB)/top $(ALL_CASE_NAMES) >> $(RELEASE)/summary.md || status=1; \
+	cat $(RELEASE)/summary.md; \
+	exit $$status
+
+FULL_JOBS ?= 6
+
+full-runs:
+	-$(MAKE) -k -j$(FULL_JOBS) $(addprefix release-,$(RELEASE_RUNS))
+	$(MAKE) release-summary
