@@ -680,20 +680,32 @@ remedy if the board needs it.
 Floorplan
 ---------
 
-Each carrier is placed in a horizontal band of the die between its
-fronthaul pins on the left and its decoder-link pins on the right, with its
-receive lanes at the left edge of the band and its transmit lanes at the
-right edge. The host port sits in the bottom right corner beside bank 4.
-The floorplan is applied by ``flow/floorplan.py``, a script that nextpnr
-runs before placement (``--pre-place``). It constrains cells by the
-hierarchical name of their unit to regions of tiles, at one of three scopes
-(``FLOORPLAN_SCOPE``): ``all`` (bands, I/O edges, host port, multipliers
-and EBRs), ``edges`` (all but the bands) and ``hard`` (multipliers and EBRs
-only). ``make pnr`` uses ``hard``, because nextpnr does not legalise the
-wider scopes in useful time (see the placer below), so the bands of logic
-follow only from the multipliers, EBRs and pins that anchor them.
+The architecture places each carrier in a horizontal band of the die
+between its fronthaul pins on the left and its decoder-link pins on the
+right, with the host port beside bank 4. The flow applies less than that.
+``flow/floorplan.py``, which nextpnr runs before placement
+(``--pre-place``), holds only the multipliers and EBRs in their rows and
+column windows (``FLOORPLAN_SCOPE=hard``), and the pins and these hard
+blocks pull the logic of each unit towards them. Before routing,
+``flow/repair_strays.py`` (``--pre-route``) moves back the flip-flops that
+legalisation left far from every cell they connect to. The bands and the
+host port's corner are described below as planned and tried, because no
+placer of nextpnr legalised them on the full image in useful time.
 ``flow/check_floorplan.py`` fails if a constrained cell of the placed or
 routed design lies outside its region.
+
+Where the units land
+~~~~~~~~~~~~~~~~~~~~
+
+The table below is written by ``flow/unit_placement.py`` from the routed
+image of the committed seed. The pins and the hard blocks keep carriers 0
+and 1 in the upper half of the die, each in its own band, while carriers 2
+and 3 share the lower half. The host port does not sit beside bank 4. Its
+logic lies in the middle of the die (about x 57 to 85, y 41 to 85), where
+its connections to all four carriers meet, and only its RGMII cells stay at
+the pins.
+
+.. include:: placement_routed.rst
 
 Device
 ~~~~~~
@@ -961,15 +973,22 @@ spread position on the nearest slice that takes it, which was up to 100
 tiles from every cell it connects to (a deskew register of carrier 3 at
 (68, 36) with its neighbours at (7, 84), and a framer FIFO reset
 synchronizer at (91, 24) with its FIFO at (120, 70)). Before routing,
-``flow/repair_strays.py`` (``--pre-route``) moves every flip-flop whose
-nearest neighbour is more than 12 tiles away to the free flip-flop site
-nearest the median of its neighbours that the architecture accepts for
-its slice (``isBelLocationValid``), searching up to 12 tiles from it. A
-register between two distant places keeps a neighbour close by on one
-side and is not moved. No LUT, carry chain, RAM or hard block moves.
-The multipliers and EBRs then follow the per-row tables above, and the
-pins and hard blocks pull carriers 0, 1 and 3 into their bands, while
-carrier 2 shares the lower half of the die with carrier 3 and the host port
-sits in the middle, where its connections to all four carriers meet. The
-bands of logic (``FLOORPLAN_SCOPE=all``) remain the plan once a placer can
-legalise them.
+``flow/repair_strays.py`` takes the flip-flops that connect to each other
+within one tile as a group and moves every group whose nearest neighbour
+outside it is more than 12 tiles away. Each of its flip-flops goes to the
+free flip-flop site nearest the median of those neighbours that the
+architecture accepts for its slice (``isBelLocationValid``), within 30
+tiles of the median and within half the distance it has to go. A group
+with no such site stays where it is, as does a flip-flop fed from its
+slice's own LUT. No LUT, carry chain, RAM or hard block moves. A register
+placed between two distant groups of users is moved towards the median of
+its neighbours when none of them is within 12 tiles. ``make repair-test``
+runs the repair on a small design with eight flip-flops planted far away.
+
+Bands as planned
+~~~~~~~~~~~~~~~~
+
+The bands of logic (``FLOORPLAN_SCOPE=all``) and the host port's corner
+(``FLOORPLAN_SCOPE=edges`` and ``host``) remain in ``flow/floorplan.py``
+with the sizes given under band sizes. They are not applied, because no
+placer legalised them in the runs of the table above.
