@@ -31,6 +31,10 @@ testbench, so the models in `sim/` are unchanged.
 
 ## Results
 
+History: runs of the working tree of that day. Every case below passes at
+d955c94, da8e33a and a08913c (`runs/release/acceptance.md`), among them
+part2, host_down, uci_scale_write and the later version of host_tx_cut.
+
 Runs of the working tree, not committed, on a machine shared with other
 jobs. "a9cc0ff" is the RTL of that commit with the new testbench, "live"
 the RTL of the uncommitted working tree at 20:36 or 20:49 UTC. The nine CI
@@ -82,6 +86,9 @@ In host_tx_cut the unlock hit a report without a gap count; the case now
 waits for a report that carries one, and that version was not run.
 
 ## Checks seen to fail
+
+History: the part 2 row is the live RTL of that day, whose failures were
+fixed before d955c94.
 
 | Check | Bad input | Result |
 |---|---|---|

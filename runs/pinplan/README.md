@@ -1,5 +1,7 @@
 # Pin-plan place and route
 
+History: made at 43f812b with 116 DELAYG taps on the RGMII receive inputs. The pin-plan design now takes the image's 127 taps from `rgmii_io` and fails its budget (section on the run at 127 taps below).
+
 This run placed and routed `flow/pinplan_top.sv`, a top level with every port of `pusch_top`, every I/O cell wrapper of `rtl/io/`, all three PLLs, both receive edge clock domains, the transmit edge clock across banks 2 and 3 and the RGMII DDR cells, with a PRBS generator per transmit lane, a PRBS checker per receive lane and two-flop synchronizers into the core domain. It accepted the pin plan in `constraints/pins.lpf` with the clocks of `constraints/timing.lpf` and packed to a bitstream. No bitstream, netlist or log is kept here.
 
 Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1, ecppack from the same Trellis installation.
@@ -129,3 +131,21 @@ nextpnr accepted RXC on general routing into the lower right PLL and the global 
 The change was not kept. The PLL regenerates RXC at its own duty cycle, so the falling-edge capture no longer follows the PHY's RXC, whose duty cycle may be 45% to 55%, and neither PHY mode leaves 0.25 ns (derivation in the RGMII receive budget of doc/pins.rst). The image stays at 127 taps on the direct clock.
 
 Not checked: nextpnr reports the global route into CLKFB as zero, like every global route, so the feedback path was not timed. Lock, reset and simulation of the receive PLL were not taken further.
+
+## Run at 127 taps
+
+Since 62b22c5 `rgmii_io` sets 127 taps, the setting for the 2.321 ns RXC route of the routed image, and `flow/pinplan_top.sv` takes that default. `make -f flow/pinplan.mk SEED=1 build/io/pinplan.bit` at 93268ed routed and met every clock (core_clk 250.2 MHz), and then the post-route budget stopped the run before packing:
+
+```
+RGMII BUDGET rxc pad to global buffer input: 1.998 ns
+RGMII BUDGET configured taps 127: setup margin -0.177 ns, hold margin 0.377 ns
+RGMII BUDGET best taps 116: setup margin 0.098 ns, hold margin 0.102 ns
+RGMII BUDGET FAIL: no margin at 127 taps
+```
+
+| | DELAYG taps | Worst setup | Worst hold | Result |
+|---|---|---|---|---|
+| 43f812b | 116 | 0.098 ns | 0.102 ns | packed |
+| 93268ed | 127 | −0.177 ns | 0.377 ns | stopped in the budget |
+
+The pin plan itself is unchanged (`make pins`). The image's own budget at 127 taps is computed on the routed image by `flow/budgets_routed.py`. The pin-plan run passes again only once its top level sets the tap count for its own route, which was not done here.

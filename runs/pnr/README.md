@@ -1,5 +1,9 @@
 # Place and route of the whole image
 
+History: made at 4f1ad1d. `placement.png` now shows seed 1 of a08913c,
+and the carrier bands of the planned fixes could not be placed (sections
+below from d955c94 on).
+
 The netlist of commit 4f1ad1d was synthesized with `make synth` (Yosys 0.69,
 `read_slang`, `synth_ecp5 -nowidelut`) and placed and routed with
 `make pnr SEED=2 THREADS=6`, which runs
@@ -188,6 +192,9 @@ over the die, any path between two hard blocks can cross it.
 
 ## Four seeds of d955c94 with the hard blocks in their rows
 
+History: made at d955c94. `placement.png` now shows seed 1 of a08913c
+(last section).
+
 `make -j4 seeds-summary THREADS=2` at d955c94 (the synchronizers kept, the
 host port's edges registered, the link-down discard), which runs
 `make pnr` with `flow/floorplan.py` in its default scope: each carrier's
@@ -352,6 +359,9 @@ unlisted.
 
 ## Four seeds of 445dc50: every unit rewritten for depth
 
+History: made at 445dc50. `placement.png` and the routed budgets now come
+from seed 1 of a08913c (last section).
+
 `make -j4 seeds-summary THREADS=2` at 445dc50, with the UCI unit, reader,
 host port and trace taps rewritten as well. 65,209 LUT sites (78%), 43,496
 LUT4 cells after synthesis, 170 DP16KD, 112 MULT18X18D. Seeds 2 and 4
@@ -391,6 +401,9 @@ the top, carriers 2 and 3 side by side in the lower half, and the host port
 in the middle.
 
 ## Four seeds of da8e33a: cross-unit registers, every clock met on seed 3
+
+History: made at da8e33a. `placement.png` and `doc/budgets_routed.rst` now
+come from seed 1 of a08913c (last section).
 
 The routed paths of 445dc50 ran between units, so the next changes added
 registers at those boundaries, each with the cycle it costs absorbed or

@@ -5,7 +5,7 @@
 - slang elaborates the RTL and Yosys writes it back as plain Verilog after `proc`, `memory_collect` and a bit-level split of `$bwmux`, with every register and memory left uninitialised;
 - `flow/fourstate_tb.sv` is a small Icarus harness that drives the 25 MHz oscillator, reset_n (low for 1 us), both forwarded clocks with the idle byte on every lane, and an idle RGMII receive side with in-band status "link up".
 
-The primitives come from `sim/`, as in the RTL runs. After phy_reset_n rises (the synchronized pin reset, which the core reset follows two cycles later) and 2 us more, the harness samples every nanosecond for 30 us, a little over three symbols. It checks the control outputs (dl_data, dl_clk, rgmii_tx_ctl, rgmii_txc, rgmii_txd, phy_reset_n, led, mdc) and every signal named `*valid`, `*ready` or `*state` in pusch_top or directly inside one of its instances (the unit tops, named `u_*`), 168 signals in the current RTL. `wr_dmrs_state` and `out_dmrs_state` are data and left out.
+The primitives come from `sim/`, as in the RTL runs. After phy_reset_n rises (the synchronized pin reset, which the core reset follows two cycles later) and 2 us more, the harness samples every nanosecond for 30 us, a little over three symbols. It checks the control outputs (dl_data, dl_clk, rgmii_tx_ctl, rgmii_txc, rgmii_txd, phy_reset_n, led, mdc) and every signal named `*valid`, `*ready` or `*state` in pusch_top or directly inside one of its instances (the unit tops, named `u_*`), 168 signals in the RTL of d7945b8 (287 at a08913c). `wr_dmrs_state` and `out_dmrs_state` are data and left out.
 
 Because processes become muxes, an X on a select gives X where an RTL `if` would take the else branch, so the run is more pessimistic than an RTL simulation would be. Registers without a reset start as X in both.
 
@@ -26,6 +26,9 @@ A run with a trace of every signal from the core reset release (`FOURSTATE_PLUSA
 The cause is the power-up of the simulation, not the reset logic. The harness declared reset_n low and the EHXPLLL model declares LOCK low (`logic locked = 1'b0`). A declaration's initial value makes no event, so `reset_n & core_locked` is 0 from time zero without a falling edge, and the model's output clocks only start at lock. The synchronizer chains in `reset_sync` therefore never see their asynchronous reset or a clock edge while reset is asserted, and go from X straight to 1 when the PLL locks. On the device every flip-flop starts at its reset value after configuration, so the hole exists only in four-state simulation.
 
 ## Second run, power-up events
+
+History: the one-line model change of this run was committed later, and
+`make fourstate` passes from the fourth run on.
 
 The harness now drives reset_n low from an initial block. A copy of `sim/ehxplll.sv` in the build folder assigned `locked` in an initial block instead of in its declaration, with nothing else changed.
 

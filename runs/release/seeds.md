@@ -34,6 +34,10 @@ For hold, nextpnr takes the minimum delays of the speed-grade model (a clock-to-
 
 ## Full image, first attempt
 
+History: made on the working tree before d7945b8. The full image has
+been routed since, and `make seeds-summary` passes at a08913c
+(`runs/pnr/README.md`).
+
 The netlist was synthesized from the working tree of the day (Yosys took 15 minutes). nextpnr placed it in about 30 minutes (1,111 s of it SA refinement), on seeds 1 and 2 side by side.
 
 ```
