@@ -129,8 +129,8 @@ has finished symbol j by (14.1 + 0.906 (j + 1)) T, so the margin is
 
 The smallest margin is 998 cycles, at symbol 0. The reader finishes slot n
 at 26.79 T, 1.21 T before slot n+1 is complete at 28 T. With the
-store-and-forward transmit side described above the margin for the largest
-frames is (0.771 - 0.129 j) T, which turns negative at symbol 6.
+1,024-word transmit FIFO of the first design the margin for the largest
+frames was (0.771 - 0.129 j) T, which turns negative at symbol 6.
 
 The position formula assumes that consecutive slots carry consecutive slot
 numbers 14 T apart. A slot number that jumps without the matching time
@@ -181,9 +181,9 @@ margin                                                               82.4 us
 ================================================== ================= =========
 
 The 53.4 us follows from three rules of the host port. First, the transmit
-order puts UCI reports ahead of register answers and events (and of part 2
-reports and trace records once they are built), so only a frame already
-in the transmit FIFO can be ahead of them. Second, a frame is started only
+order puts UCI reports ahead of part 2 reports, register answers, events
+and trace frames, so only a frame already in the transmit FIFO can be
+ahead of them. Second, a frame is started only
 while 1,100 bytes of the 2,048-byte FIFO are free, so at most one frame of
 full size (1,514 bytes and the end mark) is ahead. Third, the report
 writer streams into the FIFO at one byte a core cycle (112.5 MB/s against
@@ -316,7 +316,9 @@ synchronizers of the pair, so that crossing starts beside the pair.
        FIFO is emptied at both ends.
      - ``tb/unit/rx/tb_fh_rx.sv`` (start-up and a core reset in
        mid-frame, both carriers relock and the frames after it are
-       bit-exact). First-cycle access planned in the top-level testbench.
+       bit-exact). Top level ``reset_core``, ``reset_core_pin`` and
+       ``reset_core_pll``, each with a register read in the first cycle
+       after the release.
    * - rx pair p
      - loss of forwarded clock p, CONTROL bit 1 + p
      - Clears the lanes, trainers and deframers of carriers 2p and 2p+1
@@ -325,7 +327,9 @@ synchronizers of the pair, so that crossing starts beside the pair.
        with reason 4 until relock. The alive toggle and CLKDIVF stay out
        of this reset. The other pair is untouched.
      - ``tb/unit/rx/tb_fh_rx.sv`` (clock stopped for 20 us mid-frame, pair
-       reset in mid-traffic). First-cycle access planned.
+       reset in mid-traffic). Top level ``reset_rx0``, ``reset_rx1`` and
+       ``reset_rx0_clock`` with a frame on the first edge after the
+       release, and ``reset_rx``.
    * - tx
      - transmit PLL unlock, CONTROL bit 3 (held 32 cycles)
      - Stops the edge clock, resets CLKDIVF and the serializers, and clears
@@ -333,21 +337,24 @@ synchronizers of the pair, so that crossing starts beside the pair.
        ``dl_ready`` high and drop whole frames until release, so the reader
        never stalls. Lanes restart with idle and the next frame starts at
        a symbol boundary.
-     - planned
+     - Top level ``reset_tx`` and ``reset_tx_pll``, the first tx_sclk
+       cycle after the release checked
    * - host_rx
      - a fall of the RGMII in-band link status (once per fall), CONTROL
        bit 4, each held 32 cycles
      - Clears the receive MAC and both ends of the receive frame FIFO.
        A frame not yet committed, and any committed frame not yet parsed,
        is lost.
-     - planned
+     - Top level ``reset_host_access`` (register read on the first host_rx
+       edge), ``reset_host``, ``link_loss`` and ``parser_cut``
    * - host_tx
      - the same as host_rx, and host PLL unlock
      - Clears the transmit MAC and both ends of the transmit frame FIFO.
        Frames already committed to the FIFO are lost and not counted. A
        report that is being written is cut, stays at the head of its
        carrier's queue and is sent again whole after the release.
-     - planned
+     - Top level ``reset_host_pll`` (TX_EN low in the first host_tx
+       cycle) and ``host_tx_cut``
 
 Clock and reset plan
 --------------------
@@ -611,9 +618,9 @@ RGMII receive
 ~~~~~~~~~~~~~
 
 The receive budget is derived in the section on the RGMII receive budget.
-RXC reaches the capture cells through general routing (1.998 ns from pad to
-global buffer) and the global network (assumed 0.5 to 1.5 ns), the PHY
-delays RXC internally (setup and hold of 1.2 ns each at the PHY, RGMII
+RXC reaches the capture cells through general routing to a global buffer
+and the global network (assumed 0.5 to 1.5 ns), the PHY delays RXC
+internally (setup and hold of 1.2 ns each at the PHY, RGMII
 version 2.0), and a fixed DELAYG delays the data. In the pin-plan design
 (1.998 ns of RXC route) 116 taps gave a worst setup margin of 0.098 ns and
 a worst hold margin of 0.102 ns over the assumed ranges. The full image

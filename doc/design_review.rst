@@ -106,8 +106,9 @@ carries it. A test marked "planned" does not exist yet.
        block, and the estimator's operands are registered in fabric
        before them. Seeds 1 and 4 of a08913c meet core_clk (114.7 and
        117.7 MHz) and every other clock, hold included (``make
-       seeds-summary``, runs/pnr); no multiplier path is among the worst
-       core paths of its four seeds.
+       seeds-summary``, runs/pnr). The worst core path of seed 1 (8.72 ns
+       against 8.89 ns) runs from the product register of carrier 2's UCI
+       scaling beside DSP row 34 to its adder, 6.57 ns of it one route.
    * - 9
      - Any ring shape other than 2048 x 9 was said to cost 24 EBRs, but
        4096 x 4 costs 21.

@@ -126,7 +126,7 @@ The 90° output of the host PLL is CLKOS with the same divider as CLKOP and a ph
 RGMII receive budget
 --------------------
 
-Bank 4 has no PCLK pin, so RXC is carried from its pad through general routing to a global buffer (DCCA) and from there on the global network to the IDDRX1F cells of RXD and RX_CTL. The clock therefore reaches the capture cells later than the data. The design asks the PHY to delay RXC internally (RGMII-ID on the receive side) and delays the five data inputs by a fixed DELAYG of 116 taps, so the capture edge falls near the centre of the window that the PHY guarantees. The rising edge captures RXD[3:0] and RX_DV, the falling edge RXD[7:4] and RX_DV xor RX_ER, and both are presented on the next rising edge of host_rx.
+Bank 4 has no PCLK pin, so RXC is carried from its pad through general routing to a global buffer (DCCA) and from there on the global network to the IDDRX1F cells of RXD and RX_CTL. The clock therefore reaches the capture cells later than the data. The design asks the PHY to delay RXC internally (RGMII-ID on the receive side) and delays the five data inputs by a fixed DELAYG of 127 taps, so the capture edge falls inside the window that the PHY guarantees. The budget below is derived first on the pin-plan design and then for the longer RXC route of the routed image. The rising edge captures RXD[3:0] and RX_DV, the falling edge RXD[7:4] and RX_DV xor RX_ER, and both are presented on the next rising edge of host_rx.
 
 The PHY must be configured with its receive clock delay on and its transmit clock delay off, because the FPGA launches TXC from the 90° host clock.
 
@@ -183,9 +183,9 @@ fast (0.6) 1.5 ns +0.299 ns     0.899 ns     0.301 ns
 
 The worst case over the assumed range is 0.098 ns of setup margin and 0.102 ns of hold margin at 116 taps, which is also the tap count with the largest worst-case margin. With the PHY receive delay off, the window is the 3.6 ns shortest half period (45% duty cycle) less ±0.5 ns of PHY skew (RGMII v2.0, TskewT). The best tap count is then 31, which cancels less of the corner spread of the clock path, and it leaves −0.126 ns over the same assumptions, so that mode is not used. Capture on the other edge needs a negative data delay in either PHY mode and is not used either.
 
-The margin is thin and rests on figures that the tools do not check. Each 0.1 ns of global network delay beyond 1.5 ns, and each picosecond of tap error (116 ps of skew per picosecond), comes straight off it. Another 11 taps remain before the DELAYG limit of 127. Because DELAYF occupies the same delay cell as DELAYG, the receive inputs can move to a host-trimmed DELAYF without any change of pin, which is the fallback if the board shows errors. The global network delay of the full image must be confirmed, and ``flow/pinplan_rgmii.py`` can run on the full image unchanged.
+The margin is thin and rests on figures that the tools do not check. Each 0.1 ns of global network delay beyond 1.5 ns, and each picosecond of tap error (116 ps of skew per picosecond), comes straight off it. Because DELAYF occupies the same delay cell as DELAYG, the receive inputs can move to a host-trimmed DELAYF without any change of pin, which is the fallback if the board shows errors. The global network delay is not modelled by nextpnr and must be confirmed on the board.
 
-The full image routes RXC from its pad to the global buffer in 2.321 ns on all four seeds of 9f65c91, 0.323 ns more than the pin-plan design, and 116 taps then leave a hold margin of −0.271 ns. The image therefore uses 127 taps, the best setting for that route, which leaves 0.196 ns of setup margin and 0.004 ns of hold margin over the same assumptions (the figures of the routed image in the budgets document). With the DELAYG at its limit, any longer RXC route or global network delay takes the hold margin below zero, and only a host-trimmed DELAYF or a shorter RXC route can restore it.
+The full image routes RXC from its pad to the global buffer in 2.321 ns on all four seeds of 9f65c91, 0.323 ns more than the pin-plan design, and 116 taps then leave a hold margin of −0.271 ns. The image therefore uses 127 taps, the best setting for that route, which leaves 0.196 ns of setup margin and 0.004 ns of hold margin over the same assumptions (the figures of the routed image in the budgets document). With the DELAYG at its limit, any longer RXC route or global network delay takes the hold margin below zero, and only a host-trimmed DELAYF or a shorter RXC route can restore it. The pin-plan design takes the same 127 taps from ``rgmii_io``, which its shorter route does not suit, so ``flow/pinplan_rgmii.py`` now reports a setup margin of −0.177 ns there and fails the pin-plan run.
 
 Receive clock through a PLL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,7 +53,7 @@ Outside CI:
 | `python3 flow/logic_depth.py build/synth/pusch_top.json` | the estimated delay of every endpoint of the synthesized netlist, listed by unit above 85% of its period |
 | `flow/route_delays.py`, then `python3 flow/routed_paths.py build/pnr/seedn` | every failing endpoint of a routed image with its routed path (the first runs inside nextpnr on `routed.json`, see its header) |
 | `make bitstream` | the packed bitstream of one seed |
-| `make full` | all the release runs above, with the 200-slot run |
+| `make full` | every release run above, with the 200-slot, drift, clock-cut and lane-fault runs, each leaving a record of its commit, command, wall time and closing lines, and a table of all outcomes |
 
 `build/` is not committed. It may be a link to a folder elsewhere; stages
 that take long are skipped when the content of their inputs is unchanged.
@@ -61,8 +61,10 @@ that take long are skipped when the content of their inputs is unchanged.
 ## Status
 
 Each figure below names the record it comes from; records in `runs/` name
-the commit they were made at. The head of the RTL and of the flow is
-a08913c. At a08913c the unit testbenches of the estimator, reader, slot
+the commit they were made at. The head of the RTL is a08913c. The flow
+changed after it only in the release runs of `make full` and the script
+that writes the placement table, neither of which changes the image. At
+a08913c the unit testbenches of the estimator, reader, slot
 ring and receive lanes and all 33 top-level cases passed, and its four
 routed seeds are recorded in `runs/pnr/README.md`. CI runs the planted
 faults on every commit; the out-of-context figures come from the commits
@@ -115,13 +117,13 @@ that `runs/ooc/` names for each unit.
 - Every unit meets 150 MHz alone on its core clock after the logic depth
   pass (`runs/ooc/`, seed 1): receive lanes 156.6 MHz core and 239.9 MHz
   rx_sclk, slot ring 179.0, estimator 179.1 and reader 169.2 (both at
-  a08913c), UCI 160.4,
+  a08913c), UCI 165.8,
   decoder-link framer 208.8 core and 175.7 tx_sclk, host port 176.2 core,
   222.6 host_rx and 187.6 host_tx, trace tap 263.0.
 - CI took 11.3 minutes on a clean checkout of d6d0c0c (the records of
   a08913c) and 12.5 minutes on 7d90437, each with an empty HOME (`ci: 7
-  passed, 0 failed`); the commits after a08913c change records and
-  documents only.
+  passed, 0 failed`); the commits after a08913c change records,
+  documents and the release-run scripts only, none of which CI runs.
 
 ### Open
 
@@ -150,15 +152,22 @@ that `runs/ooc/` names for each unit.
 - The netlist smoke test builds on the netlist again but stops in the
   flow's EBR model, which does not cover the 4-bit wide EBR of the
   estimator's reference table (`runs/release/netlist.md`).
-- Not rerun after the logic depth pass: the 200-slot run, the clock cut,
-  lane fault and drift acceptance runs (`runs/release/acceptance.md`,
-  d955c94 and d4f8e03) and line coverage (91.2% at d955c94).
+- Not rerun after the logic depth pass: the 200-slot and drift runs
+  (d955c94 and d4f8e03) and line coverage (91.2% at d955c94). The
+  clock-cut and lane-fault cases pass at a08913c among all 33 cases, but
+  their relock times were last read at d955c94
+  (`runs/release/acceptance.md`).
+- The pin-plan run (`make -f flow/pinplan.mk`) no longer passes. The
+  pin-plan design takes the image's 127 DELAYG taps, which on its shorter
+  RXC route (1.998 ns) leave -0.177 ns of setup margin, so the run stops
+  with "RGMII BUDGET FAIL: no margin at 127 taps"
+  (`runs/pinplan/README.md`).
 - Known weaknesses: a forward jump of the slot number by 1 to 32,767 slots
   is followed, not restarted, so a corrupted slot field can queue many
   drops; the slot being written at a restart is reported twice; the part 2
-  copy takes up to 23 us, which leaves the host 74 us after the UCI report
-  instead of 97; descriptor words are forwarded every third cycle, which
-  was not tried against the 526-byte receive FIFO limit; a report already
+  copy takes up to 23 us, which leaves the host about 60 us after the UCI
+  report instead of 83; descriptor words are forwarded every third cycle,
+  which was not tried against the 526-byte receive FIFO limit; a report already
   in the transmit FIFO when the link falls is lost without a gap count; a
   receive FIFO drop is not tested at the top level; coverage is measured
   on the short case alone. The receive and host FIFOs' full and empty
