@@ -96,8 +96,8 @@ module MULT18X18D (
 endmodule
 
 // the DP16KD of the ECP5 library of Yosys declares parameters and ports but no
-// behaviour, so this model covers the ways synth_ecp5 uses the block: equal widths
-// of 9 or 18 on both ports, or 36 with port A writing and port B reading, no
+// behaviour, so this model covers the ways synth_ecp5 uses the block: widths of
+// 1, 2, 4, 9 or 18 on each port, or 36 with port A writing and port B reading, no
 // output register and chip selects tied to their decode value
 module DP16KD (
   input
@@ -265,9 +265,13 @@ module DP16KD (
     load(8'h3F, INITVAL_3F);
   end
 
+  function automatic bit narrow_or_18(input integer width);
+    narrow_or_18 = width == 1 || width == 2 || width == 4 || width == 9 || width == 18;
+  endfunction
+
   initial begin
-    if (!((DATA_WIDTH_A == 9 && DATA_WIDTH_B == 9) || (DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) ||
-          (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)))
+    if (!(DATA_WIDTH_A == 36 ? narrow_or_18(DATA_WIDTH_B) || DATA_WIDTH_B == 36
+                             : narrow_or_18(DATA_WIDTH_A) && narrow_or_18(DATA_WIDTH_B)))
       $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
     if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
       $fatal(1, "DP16KD %m: output registers are not modelled");
@@ -293,30 +297,39 @@ module DP16KD (
   reg [17:0] wide_low = 18'd0;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
-    (DATA_WIDTH_A == 36) ? wide_low : out_a;
+    (DATA_WIDTH_B == 36) ? wide_low : out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
 
-  // port B only ever reads in what synth_ecp5 writes
-  always @(WEB)
-    if (WEB === 1'b1) $fatal(1, "DP16KD %m: writes on port B are not modelled");
-
-  // a row with the 9-bit bytes enabled by mask replaced
-  function automatic [17:0] merge(input [17:0] old, input [17:0] value, input [1:0] mask);
-    merge = {mask[1] ? value[17:9] : old[17:9], mask[0] ? value[8:0] : old[8:0]};
+  // A row holds two 9-bit halves. A word narrower than 9 bits sits in one half,
+  // packed from its bit 0, and bit 8 of each half stays unused. Address bits 13:4
+  // pick the row, and the bits below pick the word (3 at 9 bits, 3:2 at 4 bits,
+  // 3:1 at 2 bits, 3:0 at 1 bit).
+  function automatic integer offset_of(input integer width, input [13:0] address);
+    integer per_half, word;
+    per_half = (width >= 9) ? 1 : 8 / width;
+    word = (width == 9) ? address[3] : (width == 4) ? address[3:2] : (width == 2) ? address[3:1] : address[3:0];
+    offset_of = (word / per_half) * 9 + (word % per_half) * width;
   endfunction
 
-  // rows come from address bits 13:4. At 9 bits bit 3 picks the half, at 18 bits
-  // bits 1:0 enable the bytes of a write
-  function automatic [1:0] mask_of(input [13:0] address);
-    mask_of = (DATA_WIDTH_A == 9) ? (address[3] ? 2'b10 : 2'b01) : address[1:0];
+  function automatic [17:0] read_word(input integer width, input [13:0] address, input [17:0] row);
+    read_word = (width == 18) ? row : (row >> offset_of(width, address)) & ((18'd1 << width) - 18'd1);
   endfunction
 
-  function automatic [17:0] pick(input [13:0] address, input [17:0] row);
-    pick = (DATA_WIDTH_A == 9) ? {9'd0, address[3] ? row[17:9] : row[8:0]} : row;
+  // at 18 bits address bits 1:0 enable the 9-bit bytes of a write
+  function automatic [17:0] write_word(input integer width, input [13:0] address, input [17:0] row,
+                                       input [17:0] value);
+    reg [17:0] mask;
+    if (width == 18)
+      mask = {{9{address[1]}}, {9{address[0]}}};
+    else
+      mask = ((18'd1 << width) - 18'd1) << offset_of(width, address);
+    write_word = (row & ~mask) | ((width == 18 ? value : value << offset_of(width, address)) & mask);
   endfunction
 
-  wire [17:0] placed_a = (DATA_WIDTH_A == 9) ? {data_a[8:0], data_a[8:0]} : data_a;
-  wire [17:0] merged_a = merge(rows[address_a[13:4]], placed_a, mask_of(address_a));
+  wire [17:0] row_a = rows[address_a[13:4]];
+  wire [17:0] row_b = rows[address_b[13:4]];
+  wire [17:0] merged_a = write_word(DATA_WIDTH_A, address_a, row_a, data_a);
+  wire [17:0] merged_b = write_word(DATA_WIDTH_B, address_b, row_b, data_b);
 
   // port A, or the write side at 36 bits
   always @(posedge clock_a or posedge async_a) begin
@@ -324,18 +337,18 @@ module DP16KD (
       out_a <= 18'd0;
     end else if (DATA_WIDTH_A == 36) begin
       if (CEA && WEA) begin
-        rows[{address_a[13:5], 1'b0}] <= merge(rows[{address_a[13:5], 1'b0}], data_a, address_a[1:0]);
-        rows[{address_a[13:5], 1'b1}] <= merge(rows[{address_a[13:5], 1'b1}], data_b, address_a[3:2]);
+        rows[{address_a[13:5], 1'b0}] <= write_word(18, {12'd0, address_a[1:0]}, rows[{address_a[13:5], 1'b0}], data_a);
+        rows[{address_a[13:5], 1'b1}] <= write_word(18, {12'd0, address_a[3:2]}, rows[{address_a[13:5], 1'b1}], data_b);
       end
     end else if (RESETMODE == "SYNC" && RSTA) begin
       out_a <= 18'd0;
     end else if (CEA) begin
       if (WEA) begin
         rows[address_a[13:4]] <= merged_a;
-        if (WRITEMODE_A == "READBEFOREWRITE") out_a <= pick(address_a, rows[address_a[13:4]]);
-        else if (WRITEMODE_A == "WRITETHROUGH") out_a <= pick(address_a, merged_a);
+        if (WRITEMODE_A == "READBEFOREWRITE") out_a <= read_word(DATA_WIDTH_A, address_a, row_a);
+        else if (WRITEMODE_A == "WRITETHROUGH") out_a <= read_word(DATA_WIDTH_A, address_a, merged_a);
       end else begin
-        out_a <= pick(address_a, rows[address_a[13:4]]);
+        out_a <= read_word(DATA_WIDTH_A, address_a, row_a);
       end
     end
   end
@@ -349,8 +362,12 @@ module DP16KD (
       if (DATA_WIDTH_B == 36) begin
         wide_low <= rows[{address_b[13:5], 1'b0}];
         out_b <= rows[{address_b[13:5], 1'b1}];
+      end else if (WEB) begin
+        rows[address_b[13:4]] <= merged_b;
+        if (WRITEMODE_B == "READBEFOREWRITE") out_b <= read_word(DATA_WIDTH_B, address_b, row_b);
+        else if (WRITEMODE_B == "WRITETHROUGH") out_b <= read_word(DATA_WIDTH_B, address_b, merged_b);
       end else begin
-        out_b <= pick(address_b, rows[address_b[13:4]]);
+        out_b <= read_word(DATA_WIDTH_B, address_b, row_b);
       end
     end
   end
