@@ -138,16 +138,106 @@ module tb_chan_est;
   bit release_with_start = 1'b0;
   int resets = 0;
 
-  task automatic write_slot(int n, int abort_symbol = -1, int abort_k = 0, bit by_reset = 1'b0);
+  function automatic logic [35:0] bank_entry(int b, logic parity, int g);
+    case (b)
+      0: return dut.g_bank[0].u_bank.memory[{parity, 8'(g)}];
+      1: return dut.g_bank[1].u_bank.memory[{parity, 8'(g)}];
+      2: return dut.g_bank[2].u_bank.memory[{parity, 8'(g)}];
+      default: return dut.g_bank[3].u_bank.memory[{parity, 8'(g)}];
+    endcase
+  endfunction
+
+  int cuts = 0;
+  int checks_cut = 0;
+
+  // A cut aborts the slot cut_offset cycles after the cycle in which E(cut_group) of DM-RS index
+  // cut_dmrs is smoothed. E(g) is smoothed four cycles after the RE m = 2g + 3 is offered, when
+  // G(g + 1) is complete, and E(191) five cycles after the RE m = 383.
+  int cut_dmrs = -1;
+  int cut_group = 0;
+  int cut_offset = 0;
+  int cut_since = -1;
+  int cut_latency = 0;
+  int cut_missed = 0;
+  logic [35:0] cut_before [4][192];
+
+  function automatic bit cut_due();
+    return cut_dmrs >= 0 && cut_since == cut_latency + cut_offset;
+  endfunction
+
+  task automatic cut_step();
+    @(negedge clk);
+    if (cut_since >= 0) begin
+      cut_since++;
+      if (cut_since == cut_latency && !dut.u_write.smooth_valid) cut_missed++;
+    end
+  endtask
+
+  // An estimate smoothed before the abort cycle is stored, and one smoothed in that cycle or
+  // later is not. E(190) is smoothed a cycle before E(191), other neighbours four cycles apart.
+  task automatic cut_slot(int n, int fd);
+    wr_valid = 1'b0;
+    wr_slot_abort = 1'b1;
+    cut_step();
+    wr_slot_abort = 1'b0;
+    $fclose(fd);
+    repeat (12) cut_step();
+    cut_since = -1;
+    cuts++;
+    for (int b = 0; b < $countones(slot_mask[n]); b++) begin
+      for (int g = 0; g < 192; g++) begin
+        bit stored;
+        logic [35:0] seen, wanted;
+        if (b != cut_dmrs) stored = b < cut_dmrs;
+        else if (g == cut_group) stored = cut_offset > 0;
+        else if (cut_group == 191 && g == 190) stored = cut_offset >= 0;
+        else stored = g < cut_group;
+        seen = bank_entry(b, slot_parity[n], g);
+        wanted = stored ? expect_e[n][b][g] : cut_before[b][g];
+        checks_cut++;
+        if (seen !== wanted)
+          fail($sformatf("cut %0d of slot %0d (d %0d g %0d offset %0d): E d %0d g %0d got %h, %s %h", cuts, n,
+                         cut_dmrs, cut_group, cut_offset, b, g, seen, stored ? "expected" : "kept", wanted));
+      end
+    end
+  endtask
+
+  // idle cycles of the stream, ended early by a cut that falls due
+  task automatic idle_stream(int n, int fd, int cycles, output bit cut);
+    cut = 1'b0;
+    for (int j = 0; j < cycles; j++) begin
+      if (cut_due()) begin
+        cut_slot(n, fd);
+        cut = 1'b1;
+        return;
+      end
+      cut_step();
+    end
+  endtask
+
+  task automatic write_slot(int n, int abort_symbol = -1, int abort_k = 0, bit by_reset = 1'b0,
+                            int dmrs = -1, int group = 0, int offset = 0);
     int fd;
     logic [3:0] s, cls, d;
     logic [9:0] k;
     logic [23:0] re;
     logic [31:0] state;
     logic [3:0] last_dmrs;
+    logic [9:0] cut_k;
+    bit         cut;
     for (int i = 0; i < 14; i++) if (slot_mask[n][i]) last_dmrs = 4'(i);
     fd = $fopen({vector_dir, "/", slot_name[n], "_stream.txt"}, "r");
     if (fd == 0) $fatal(1, "missing stream of %s", slot_name[n]);
+    cut_dmrs = dmrs;
+    cut_group = group;
+    cut_offset = offset;
+    cut_since = -1;
+    cut_latency = (cut_group == 191) ? 5 : 4;
+    cut_k = 10'(2 * ((cut_group == 191) ? 383 : 2 * cut_group + 3) + int'(slot_comb[n]));
+    if (cut_dmrs >= 0) begin
+      for (int b = 0; b < 4; b++)
+        for (int g = 0; g < 192; g++) cut_before[b][g] = bank_entry(b, slot_parity[n], g);
+    end
 
     if (release_with_start) begin
       rst_n = 1'b1;
@@ -155,7 +245,7 @@ module tb_chan_est;
     end else begin
       @(negedge clk);
     end
-    if (abort_symbol < 0) slot_start_cycle[n] = cycle;
+    if (abort_symbol < 0 && cut_dmrs < 0) slot_start_cycle[n] = cycle;
     wr_slot_start = 1'b1;
     wr_comb       = slot_comb[n];
     wr_dmrs_mask  = slot_mask[n];
@@ -164,6 +254,10 @@ module tb_chan_est;
 
     for (int sym = 0; sym < 14; sym++) begin
       for (int i = 0; i < 768; i++) begin
+        if (cut_due()) begin
+          cut_slot(n, fd);
+          return;
+        end
         if ($fscanf(fd, "%h %h %h %h %h %h\n", s, k, cls, re, d, state) != 6)
           $fatal(1, "short stream in %s", slot_name[n]);
         if (s != 4'(sym) || k != 10'(i)) $fatal(1, "stream out of order in %s", slot_name[n]);
@@ -175,8 +269,9 @@ module tb_chan_est;
         wr_parity     = slot_parity[n];
         wr_dmrs_index = d[1:0];
         wr_dmrs_state = state[30:0];
-        @(negedge clk);
-        if (s == last_dmrs && i == 767 && abort_symbol < 0) last_dmrs_re_cycle[n] = cycle;
+        if (cut_dmrs >= 0 && cls == 4'd2 && d == 4'(cut_dmrs) && k == cut_k) cut_since = 0;
+        cut_step();
+        if (s == last_dmrs && i == 767 && abort_symbol < 0 && cut_dmrs < 0) last_dmrs_re_cycle[n] = cycle;
         if (sym == abort_symbol && i == abort_k) begin
           wr_valid = 1'b0;
           if (by_reset) begin
@@ -195,12 +290,17 @@ module tb_chan_est;
         // an occasional bubble inside a frame
         if ((i % 97) == 13 && (sym % 3) == 1) begin
           wr_valid = 1'b0;
-          @(negedge clk);
+          idle_stream(n, fd, 1, cut);
+          if (cut) return;
         end
       end
       wr_valid = 1'b0;
-      if (sym != 13) repeat (symbol_gap) @(negedge clk);
+      if (sym != 13) begin
+        idle_stream(n, fd, symbol_gap, cut);
+        if (cut) return;
+      end
     end
+    if (cut_dmrs >= 0) fail($sformatf("cut of slot %0d never came", n));
     last_re_cycle[n] = cycle;
     $fclose(fd);
     write_done[n] = 1'b1;
@@ -211,8 +311,19 @@ module tb_chan_est;
     write_slot(1, 11, 300, 1'b1);
     for (int n = 0; n < slot_count; n++) begin
       if (n >= 2) while (!read_done[n-2]) @(negedge clk);
-      // before slot 5, the stream of slot 7 is dropped in its second DM-RS symbol
+      // before slot 5, the stream of slot 7 is dropped around the smoothing of one estimate,
+      // in, just before and just after its cycle, then in its second DM-RS symbol
       if (n == 5 && slot_count > 7 && slot_parity[7] == slot_parity[5]) begin
+        write_slot(7, .dmrs(0), .group(100), .offset(0));
+        repeat (slot_gap) @(negedge clk);
+        write_slot(7, .dmrs(1), .group(37), .offset(-1));
+        repeat (slot_gap) @(negedge clk);
+        write_slot(7, .dmrs(1), .group(37), .offset(1));
+        repeat (slot_gap) @(negedge clk);
+        write_slot(7, .dmrs(2), .group(191), .offset(-1));
+        repeat (slot_gap) @(negedge clk);
+        write_slot(7, .dmrs(2), .group(191), .offset(0));
+        repeat (slot_gap) @(negedge clk);
         write_slot(7, 3, 400);
         aborted_slots++;
         repeat (slot_gap) @(negedge clk);
@@ -242,12 +353,7 @@ module tb_chan_est;
         for (int d = 0; d < $countones(slot_mask[n]); d++) begin
           for (int g = 0; g < 192; g++) begin
             logic [35:0] stored;
-            case (d)
-              0: stored = dut.g_bank[0].u_bank.memory[{slot_parity[n], 8'(g)}];
-              1: stored = dut.g_bank[1].u_bank.memory[{slot_parity[n], 8'(g)}];
-              2: stored = dut.g_bank[2].u_bank.memory[{slot_parity[n], 8'(g)}];
-              default: stored = dut.g_bank[3].u_bank.memory[{slot_parity[n], 8'(g)}];
-            endcase
+            stored = bank_entry(d, slot_parity[n], g);
             checks_e++;
             if (stored !== expect_e[n][d][g])
               fail($sformatf("E slot %0d d %0d g %0d got %h expected %h", n, d, g, stored, expect_e[n][d][g]));
@@ -400,7 +506,10 @@ module tb_chan_est;
              worst_done_after_last_re, aborted_slots);
     $display("%0d est_done pulses came after the next slot had started", overlapped_done);
     $display("slowest sym_ready: %0d cycles after sym_start, %0d reset in mid-slot", slowest_ready, resets);
+    $display("%0d aborts around a smoothed estimate, %0d store entries checked after them", cuts, checks_cut);
     if (aborted_slots == 0) fail("the aborted slot was not written");
+    if (cuts != 5) fail($sformatf("%0d of 5 aborts around a smoothed estimate were made", cuts));
+    if (cut_missed != 0) fail($sformatf("%0d aborts missed the cycle of the smoothing they aim at", cut_missed));
     if (resets == 0) fail("the reset in mid-slot did not happen");
     if (overlapped_done == 0 && symbol_gap >= 236) fail("no est_done overlapped the next slot");
     if (checks_h == 0 || checks_e == 0) fail("nothing was checked");
