@@ -106,6 +106,14 @@ that `runs/ooc/` names for each unit.
   CORDIC and reader at a08913c; UCI demapper with part 2, decoder-link
   framer, host port, trace capture, MDIO master and the registered
   multiplier at f901a53, whose RTL a08913c does not change (`tb/unit/*`).
+  Since 0328d3c the estimator testbench also aborts a slot in, just before
+  and just after the cycle in which an estimate is smoothed, and the RTL
+  of a08913c passes it.
+- The netlist smoke test passes on the synthesized netlist of a08913c
+  with the same count as the RTL (`make netlist-smoke`, "366 passed, 0
+  failed"). Its EBR model covers the 1, 2 and 4-bit widths and writes on
+  port B, checked against nine synthesized memories of widths 1 to 36
+  (`bash tb/unit/ebr/run.sh`, `runs/release/netlist.md`).
 - The planted faults of `tests/mutants.json` (a moved pin, a lowered
   clock constraint, two faults in the decoder-link framer and one each in
   the part 2, trace and MDIO RTL) are each caught (`mutants: 7 passed, 0
@@ -147,9 +155,6 @@ that `runs/ooc/` names for each unit.
 - The RGMII receive hold margin of 0.004 ns rests on the assumed global
   network delay and tap size; 127 taps is the DELAYG limit, so a longer
   RXC route cannot be compensated without a host-trimmed DELAYF.
-- The netlist smoke test builds on the netlist again but stops in the
-  flow's EBR model, which does not cover the 4-bit wide EBR of the
-  estimator's reference table (`runs/release/netlist.md`).
 - Not rerun after the logic depth pass: the 200-slot run, the clock cut,
   lane fault and drift acceptance runs (`runs/release/acceptance.md`,
   d955c94 and d4f8e03) and line coverage (91.2% at d955c94).
@@ -164,11 +169,9 @@ that `runs/ooc/` names for each unit.
   on the short case alone. The receive and host FIFOs' full and empty
   flags are a cycle more pessimistic since they are registered, and
   several interface latencies moved by a cycle (specification). The
-  estimator's registered liveness of an estimate equals the dead flags by
-  construction and an assertion checks it, but no testbench aborts a slot
-  in the cycle an estimate is smoothed: a copy that read the dead flags a
-  cycle late passed the estimator testbench. `flow/routed_paths.py` does
-  not time the write data of LUT RAM (it read -0.42 ns where nextpnr read
+  netlist EBR model follows the data layout of Yosys's DP16KD mapping for
+  the narrow widths, which was not checked on the device.
+  `flow/routed_paths.py` does not time the write data of LUT RAM (it read -0.42 ns where nextpnr read
   11.09 ns on one seed), so nextpnr's report is the figure for such paths.
   A seed whose timing-driven rip-up cannot clear every failing arc routes
   for the full 1,500 iterations, about 35 minutes.

@@ -15,7 +15,7 @@ Every cell type in the netlist gets exactly one model, and `flow/netlist_smoke.p
 
 `cells_sim.v` includes `cells_io.vh` (IB, OB, BB, ILVDS, OLVDS and their variants, all also in `sim/`) and `cells_ff.vh` unless `NO_INCLUDES` is defined. With the define, `sim/` and the library share no name. The library's DP16KD has parameters and ports but no behaviour, and it has no MULT18X18D at all, so `flow/netlist_cells.v` provides both. Verilator keeps a declaration from an ordinary source file over one from a library file and reports the pair as MODDUP. The script checks that DP16KD is the only such pair, with the flow's model as the one kept, and stops on any other overlap.
 
-The DP16KD model covers what `synth_ecp5` produces (from Yosys's `brams_map_16kd.v`): equal widths of 9 or 18 bits on both ports, or 36 bits with port A writing and port B reading, no output register, chip selects tied low, synchronous or asynchronous output reset, and read-before-write. It stops the simulation on anything else, including a write on port B. It was compared with the RTL it came from: a test module with a 2,048 x 9 memory with synchronous output reset, a 1,024 x 18 memory with byte enables, a 512 x 36 memory with four byte enables and asynchronous output reset, and a 1,024 x 18 ROM, synthesized with `synth_ecp5` into four DP16KD, ran 40,000 random cycles next to its RTL in Verilator with no difference. The same netlist with the library's DP16KD differed on every cycle. The MULT18X18D model was compared with a direct product on 20,000 random operands with all four signedness settings, in Verilator and Icarus, with no difference.
+Until b493a21 the DP16KD model covered what `synth_ecp5` produced (from Yosys's `brams_map_16kd.v`): equal widths of 9 or 18 bits on both ports, or 36 bits with port A writing and port B reading, no output register, chip selects tied low, synchronous or asynchronous output reset, and read-before-write. It stopped the simulation on anything else, including a write on port B. The narrow widths it gained since are described under the run of b493a21. It was compared with the RTL it came from: a test module with a 2,048 x 9 memory with synchronous output reset, a 1,024 x 18 memory with byte enables, a 512 x 36 memory with four byte enables and asynchronous output reset, and a 1,024 x 18 ROM, synthesized with `synth_ecp5` into four DP16KD, ran 40,000 random cycles next to its RTL in Verilator with no difference. The same netlist with the library's DP16KD differed on every cycle. The MULT18X18D model was compared with a direct product on 20,000 random operands with all four signedness settings, in Verilator and Icarus, with no difference.
 
 ## Runs
 
@@ -25,6 +25,7 @@ The DP16KD model covers what `synth_ecp5` produces (from Yosys's `brams_map_16kd
 | second | working tree at d7945b8, whole case | Yosys library (no behaviour) | 0 passed, 30 failed |
 | third, `make netlist-smoke` | the same | `flow/netlist_cells.v` | 358 passed, 0 failed |
 | fourth, `make netlist-smoke` | f29b829, per-unit mapping, testbench at 102148c | `flow/netlist_cells.v` | stopped at time 0: `DP16KD ...u_est.u_read.ref_table.0.0: widths 4 and 4 are not modelled` |
+| fifth, `make netlist-smoke` | RTL of a08913c, flow and testbench of b493a21 | `flow/netlist_cells.v` with narrow widths | 366 passed, 0 failed |
 
 The third run passes, bit-exact on every decoder-link frame and UCI report of the short case, the same count as the RTL run of the same tree:
 
@@ -74,3 +75,75 @@ narrow words into the INITVAL rows that synthesis uses, checked against
 the RTL as the other widths were; that was not done, so the smoke test is
 open.
 
+## Run of b493a21
+
+The DP16KD model now takes each port at 1, 2, 4, 9 or 18 bits, in any
+pairing, or port A at 36 bits with port B at any width, and port B may
+write. Mixed widths are needed even for a ROM, because Yosys leaves the
+unused port of a narrow memory at 18 bits with its clock enable low. The
+netlist of a08913c holds 170 DP16KD:
+
+| Widths A, B | Count | Memories |
+|---|---|---|
+| 4, 4 | 8 | the estimator's reference tables and the UCI size stores |
+| 9, 9 | 98 | 72 of them with synchronous output reset |
+| 18, 18 | 20 | 4 with writes on both ports (the UCI part 2 stores) |
+| 36, 36 | 44 | port A writing, port B reading |
+
+A row of the model is 18 bits, two 9-bit halves, which is also how the
+INITVAL rows are laid out (16 rows of 20 bits, of which the low 18 are
+used). A 9-bit word fills a half. A narrower word is packed from bit 0 of
+a half, so bit 8 of each half stays unused, and four 4-bit, eight 2-bit or
+sixteen 1-bit words share a row. Address bits 13:4 pick the row, and the
+word in the row is picked by bit 3 at 9 bits, bits 3:2 at 4 bits, bits 3:1
+at 2 bits and bits 3:0 at 1 bit. This is the layout in which Yosys's
+DP16KD mapping writes a memory's initial contents into INITVAL and connects
+the address (ADA1 and ADA0 tied low at 4 bits, ADA0 at 2 bits), read from
+a ROM of known contents at each width. Where narrow words sit in the
+silicon was not checked, because the bitstream database describes the EBR's
+configuration bits but not the layout of its data.
+
+`bash tb/unit/ebr/run.sh` checks the model against the RTL that
+`synth_ecp5` maps onto it. Nine memories are synthesized into one DP16KD
+each, and the run stops if the widths of port A differ from those listed
+below. The netlist then runs next to its RTL in Verilator, reading every
+address once with writes off and then for 40,000 random cycles of reads,
+writes and resets.
+
+| Memory | Widths A, B | Kind |
+|---|---|---|
+| 16,384 x 1 | 1, 18 | ROM |
+| 8,192 x 2 | 2, 2 | one write, one read port |
+| 4,096 x 4 | 4, 18 | single port, read before write, output reset in the fabric |
+| 512 x 4 | 4, 4 | no initial contents, as the reference table |
+| 4,096 x 4 | 4, 4 | a write on each port |
+| 2,048 x 9 | 9, 9 | one write, one read port |
+| 1,024 x 18 | 18, 18 | ROM |
+| 1,024 x 18 | 18, 18 | a write on each port with 9-bit lanes, as the part 2 store |
+| 512 x 36 | 36, 36 | four byte enables |
+
+| Model | Result |
+|---|---|
+| `flow/netlist_cells.v` at b493a21 | `tb_ebr_widths: 507456 passed, 0 failed` |
+| narrow words packed without the unused bit 8 | `tb_ebr_widths: 470099 passed, 37357 failed` (the 1, 2 and 4-bit memories) |
+| the 4-bit word picked by address bits 1:0 | `tb_ebr_widths: 415936 passed, 91520 failed` |
+| `flow/netlist_cells.v` at bbb64d8 | stopped at time 0, `widths 4 and 18 are not modelled` |
+
+`make netlist-smoke` then passed on the netlist of a08913c, with the same
+count as the RTL run of the short case at a08913c (366 passed, 0 failed):
+
+```
+netlist_smoke: built in 738 s
+netlist_smoke: ran in 444 s
+tb_top: 332 frames, 28 ignored, 0 allowed drops, 28 reports ignored, 23 host frames sent
+tb_top: speed 1777 us simulated in 444 s wall and 441 s cpu, 4.00 us a wall second, 13158586 time steps
+tb_top: 366 passed, 0 failed
+netlist_smoke: PASS: 366 passed, 0 failed
+```
+
+Synthesis took 4 min 12 s, and `make netlist-smoke` 19 min 53 s in all,
+with two compile jobs. Note what the model still leaves out. A write from
+both ports to one row in the same cycle keeps the later one, where the
+device gives an undefined word, and the testbench keeps its two write
+ports apart. The synchronous output reset was not exercised at the narrow
+widths, because Yosys put that reset in the fabric. The run has no timing.
