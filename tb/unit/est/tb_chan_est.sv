@@ -150,7 +150,7 @@ module tb_chan_est;
   int cuts = 0;
   int checks_cut = 0;
 
-  // A cut aborts the slot cut_offset cycles after the cycle in which E(cut_group) of DM-RS index
+  // a cut aborts the slot cut_offset cycles after the cycle in which E(cut_group) of DM-RS index
   // cut_dmrs is smoothed. E(g) is smoothed four cycles after the RE m = 2g + 3 is offered, when
   // G(g + 1) is complete, and E(191) five cycles after the RE m = 383.
   int cut_dmrs = -1;
@@ -173,7 +173,7 @@ module tb_chan_est;
     end
   endtask
 
-  // An estimate smoothed before the abort cycle is stored, and one smoothed in that cycle or
+  // an estimate smoothed before the abort cycle is stored, and one smoothed in that cycle or
   // later is not. E(190) is smoothed a cycle before E(191), other neighbours four cycles apart.
   task automatic cut_slot(int n, int fd);
     wr_valid = 1'b0;
