@@ -180,7 +180,9 @@ module pusch_top (
     logic [10:0] tx_count;
     logic       mdc_out, mdio_out, mdio_oe, mdio_in;
 
-    rgmii_io host_io (
+    // the pin-plan design routes RXC in 1.998 ns against the image's 2.321 ns, so it needs
+    // fewer taps than the image's default
+    rgmii_io #(.RX_DELAY_TAPS(116)) host_io (
         .rgmii_rxc    (rgmii_rxc),
         .rgmii_rx_ctl (rgmii_rx_ctl),
         .rgmii_rxd    (rgmii_rxd),

@@ -162,11 +162,6 @@ that `runs/ooc/` names for each unit.
   clock-cut and lane-fault cases pass at a08913c among all 33 cases, but
   their relock times were last read at d955c94
   (`runs/release/acceptance.md`).
-- The pin-plan run (`make -f flow/pinplan.mk`) no longer passes. The
-  pin-plan design takes the image's 127 DELAYG taps, which on its shorter
-  RXC route (1.998 ns) leave -0.177 ns of setup margin, so the run stops
-  with "RGMII BUDGET FAIL: no margin at 127 taps"
-  (`runs/pinplan/README.md`).
 - Known weaknesses: a forward jump of the slot number by 1 to 32,767 slots
   is followed, not restarted, so a corrupted slot field can queue many
   drops; the slot being written at a restart is reported twice; the part 2

@@ -149,3 +149,12 @@ RGMII BUDGET FAIL: no margin at 127 taps
 | 93268ed | 127 | −0.177 ns | 0.377 ns | stopped in the budget |
 
 The pin plan itself is unchanged (`make pins`). The image's own budget at 127 taps is computed on the routed image by `flow/budgets_routed.py`. The pin-plan run passes again only once its top level sets the tap count for its own route, which was not done here.
+
+## Run with 116 taps in the pin-plan top level
+
+`flow/pinplan_top.sv` now sets `RX_DELAY_TAPS` to 116 for its own 1.998 ns RXC route, while the image keeps the default of 127 for its 2.321 ns route. `make -f flow/pinplan.mk SEED=1` at e8d1e73 with that change routed, met every clock, passed its budget and packed:
+
+```
+RGMII BUDGET configured taps 116: setup margin 0.098 ns, hold margin 0.102 ns
+check_pins: PASS: 58 pins match commit 43f812be776d, every pusch_top port placed once
+```
