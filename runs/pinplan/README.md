@@ -152,7 +152,7 @@ The pin plan itself is unchanged (`make pins`). The image's own budget at 127 ta
 
 ## Run with 116 taps in the pin-plan top level
 
-`flow/pinplan_top.sv` now sets `RX_DELAY_TAPS` to 116 for its own 1.998 ns RXC route, while the image keeps the default of 127 for its 2.321 ns route. `make -f flow/pinplan.mk SEED=1` at e8d1e73 with that change routed, met every clock, passed its budget and packed:
+`flow/pinplan_top.sv` now sets `RX_DELAY_TAPS` to 116 for its own 1.998 ns RXC route, while the image keeps the default of 127 for its 2.321 ns route. `make -f flow/pinplan.mk SEED=1` on the flow of a54a60e routed, met every clock, passed its budget and packed:
 
 ```
 RGMII BUDGET configured taps 116: setup margin 0.098 ns, hold margin 0.102 ns
