@@ -13,6 +13,14 @@ SOURCES = {"core_reset": ("control", "pin", "pll"), "rx_reset": ("control",), "t
 
 TRACE_WORDS = 4096
 
+# a padded descriptor frame this long leaves more than the 526 bytes in the receive FIFO that a
+# frame may find at its start, for longer than the next three descriptor frames take
+RX_DROP_LENGTH = 1000
+
+# a UCI report taken into the transmit FIFO when the link falls: bit 0 one that carries a gap
+# count, bit 1 one that waits behind a frame on the wire, bit 2 one that leaves at once
+FIFO_REPORT_MODES = {"with_gap": 1, "waiting": 2, "leaving": 4}
+
 
 def trace_words(description, fault):
     """Words of a capture from symbol 0 of the fault's slot on, as the model gives them."""
@@ -54,12 +62,68 @@ def trace_words(description, fault):
     return words[:length]
 
 
+def long_runs(desc, wanted):
+    """Runs spread over every PUSCH symbol outside the DM-RS, a few REs each, so that a valid
+    descriptor carries the most run entries the specification allows."""
+    from pusch.descriptor import CSI_PART1, CSI_PART2, HARQ_ACK, MAX_RUNS, Descriptor, Run
+
+    if not 1 <= wanted <= MAX_RUNS:
+        sys.exit(f"case_plan.py: uci_runs {wanted} is not 1 to {MAX_RUNS}")
+    symbols = [s for s in range(desc.first_symbol, desc.first_symbol + desc.num_symbols)
+               if s not in desc.dmrs_symbols]
+    kinds = [(HARQ_ACK, 0, 37, 1), (CSI_PART1, 0, 29, 2)] + [(CSI_PART2, z, 23 + 2 * z, 3) for z in range(4)]
+    runs = [Run(cls, size, s, spacing, 4, offset) for cls, size, spacing, offset in kinds for s in symbols]
+    if len(runs) < wanted:
+        sys.exit(f"case_plan.py: {len(symbols)} symbols give {len(runs)} runs, fewer than {wanted}")
+    fields = dict(vars(desc))
+    fields["runs"] = sorted(runs[:wanted], key=lambda run: (run.symbol, run.cls, run.size))
+    return Descriptor(**fields)
+
+
+def write_long_vectors(description, folder):
+    """The model places UCI by NR's rule, which gives a few runs a slot, so the vectors of a case
+    with "uci_runs" in its patterns are written again with descriptors of that many runs."""
+    from pusch import vectors
+
+    plain = vectors.pattern_descriptor
+
+    def with_long_runs(pattern, carrier, slot, cell_id):
+        desc = plain(pattern, carrier, slot, cell_id)
+        return long_runs(desc, pattern["uci_runs"]) if "uci_runs" in pattern else desc
+
+    vectors.pattern_descriptor = with_long_runs
+    try:
+        vectors.run_case(description, folder)
+    finally:
+        vectors.pattern_descriptor = plain
+
+
+def check_dmrs_power(description):
+    """W2 bit 9 must follow "dmrs_power_db" in every pattern, so that a model without the key
+    stops the case here instead of writing vectors at 0 dB."""
+    from pusch import vectors
+
+    for number, pattern in enumerate(description["patterns"]):
+        power = pattern.get("dmrs_power_db", 0)
+        if power not in (0, 3):
+            sys.exit(f"case_plan.py: pattern {number} has dmrs_power_db {power}, not 0 or 3")
+        words = vectors.pattern_descriptor(pattern, 0, description["first_slot"], 101).encode()
+        if (words[2] >> 9) & 1 != (power == 3):
+            sys.exit(f"case_plan.py: pattern {number} at {power} dB gives W2 bit 9 = {(words[2] >> 9) & 1}, "
+                     "the model does not take dmrs_power_db")
+
+
 def main():
     if len(sys.argv) not in (2, 3):
         sys.exit("usage: case_plan.py <case folder>/case.json [tests/cases/<case>.json]")
     with open(sys.argv[1]) as f:
         case = json.load(f)
     description = json.loads(Path(sys.argv[2]).read_text()) if len(sys.argv) == 3 else None
+    if description is not None:
+        if any("dmrs_power_db" in pattern for pattern in description["patterns"]):
+            check_dmrs_power(description)
+        if any("uci_runs" in pattern for pattern in description["patterns"]):
+            write_long_vectors(description, Path(sys.argv[1]).parent)
 
     print(f"slots {case['slots']}")
     print(f"first_slot {case['first_slot']}")
@@ -111,6 +175,21 @@ def main():
             (Path(sys.argv[1]).parent / "trace.txt").write_text("".join(f"{w:08x}\n" for w in words))
             print(f"trace {fault['carrier']} {fault['point']} {fault['slot']} {length} {fault['at_slot']} "
                   f"{fault.get('at_symbol', 0)}")
+        elif kind == "report_in_fifo":
+            mode = FIFO_REPORT_MODES.get(fault.get("report", "leaving"))
+            if mode is None:
+                sys.exit(f"case_plan.py: report_in_fifo has no report kind {fault['report']}")
+            print(f"event report_in_fifo {fault['slot']} {fault.get('symbol', 0)} {mode} {float(fault['duration_us'])}")
+            print("gaps_exact")
+        elif kind == "descriptor_reads":
+            print("burst_reads")
+            print("host_frames_bad 0")
+            print("descriptors_counted")
+        elif kind == "rx_fifo_drop":
+            followers = fault.get("followers", 3)
+            print(f"rx_drop {fault['slot']} {fault.get('length', RX_DROP_LENGTH)} {followers}")
+            print(f"host_frames_bad {followers}")
+            print("descriptors_counted")
         elif kind not in ("bad_crc", "no_descriptor"):
             sys.exit(f"case_plan.py: fault type {kind} has no testbench support")
 

@@ -574,6 +574,7 @@ package tb_pkg;
             "parser_cut": return EVENT_PARSER_CUT;
             "host_tx_cut": return EVENT_HOST_TX_CUT;
             "busy_tx": return EVENT_BUSY_TX;
+            "report_in_fifo": return EVENT_REPORT_IN_FIFO;
             default: return -1;
         endcase
     endfunction
@@ -584,6 +585,7 @@ package tb_pkg;
     localparam int EVENT_PARSER_CUT = 15;
     localparam int EVENT_HOST_TX_CUT = 16;
     localparam int EVENT_BUSY_TX = 17;
+    localparam int EVENT_REPORT_IN_FIFO = 18;
 
     int        event_address[$];
     bit [31:0] event_data[$];
@@ -1035,8 +1037,9 @@ package tb_pkg;
         end
     endfunction
 
-    // gap counts of every report received, for REPORT_GAPS
+    // gap counts of every report received, for REPORT_GAPS, and of the case's reports per carrier
     longint gap_sum = 0;
+    int     gaps_carried [CARRIERS] = '{0, 0, 0, 0};
     int     events_lost_expected = 0;
 
     // UCI report check, body from the slot number on
@@ -1077,6 +1080,7 @@ package tb_pkg;
             return;
         end
         if (expected_report[carrier].exists(slot)) begin
+            gaps_carried[carrier] += {body[4], body[5]};
             report_gap_check(carrier, body);
             seen_report[carrier][slot] = 1'b1;
             if (same_report(body, expected_report[carrier][slot]))
@@ -1106,6 +1110,68 @@ package tb_pkg;
             fail($sformatf("carrier %0d sent an unexpected report for slot %0d", carrier, slot));
         end
     endfunction
+
+    // Reports taken into the transmit FIFO when the link fell, by carrier, slot and the gap
+    // count each carried. REPORT_GAPS must then equal the gap counts received exactly.
+    bit gaps_exact = 1'b0;
+    int fifo_lost_carrier[$];
+    int fifo_lost_slot[$];
+    int fifo_lost_gap[$];
+
+    // Every report that the model expects and that never arrived before the carrier's last
+    // report must be counted in the gap counts of the reports received.
+    function automatic void gap_accounting(input int last_index);
+        for (int c = 0; c < CARRIERS; c++) begin
+            int expected;
+            int received;
+            int missing;
+
+            expected = 0;
+            received = 0;
+            missing = 0;
+            for (int i = 0; i < last_index; i++) begin
+                if (!expected_report[c].exists(slot_number(i)) || allowance(ALLOW_CORE, c, slot_number(i)))
+                    continue;
+                expected++;
+                if (seen_report[c].exists(slot_number(i)))
+                    received++;
+                else if (i < last_report_index[c])
+                    missing++;
+            end
+            $display("tb_top: carrier %0d: %0d reports expected, %0d received, %0d lost before the last one, %0d in gap counts",
+                     c, expected, received, missing, gaps_carried[c]);
+            if (missing == gaps_carried[c])
+                pass();
+            else
+                fail($sformatf("carrier %0d lost %0d reports and its reports counted %0d", c, missing, gaps_carried[c]));
+        end
+
+        foreach (fifo_lost_carrier[i]) begin
+            int c;
+            int index;
+
+            c = fifo_lost_carrier[i];
+            index = signed_index(fifo_lost_slot[i]);
+            if (seen_report[c].exists(fifo_lost_slot[i]))
+                fail($sformatf("carrier %0d report of slot %0d arrived although the link fell at its commit", c,
+                               fifo_lost_slot[i]));
+            else if (last_report_index[c] == NO_SLOT || last_report_index[c] <= index)
+                fail($sformatf("carrier %0d sent no report after the report of slot %0d lost in the transmit FIFO", c,
+                               fifo_lost_slot[i]));
+            else
+                pass();
+        end
+    endfunction
+
+    // descriptor intake: register reads between the descriptor frames of a release, a padded
+    // frame ahead of descriptors that must find the receive FIFO too full, and the counters
+    bit burst_reads = 1'b0;
+    int rx_drop_index = NO_SLOT;
+    int rx_drop_length = 0;
+    int rx_drop_followers = 0;
+    int host_frames_bad_expected = -1;
+    bit descriptors_counted = 1'b0;
+    int descriptors_sent [CARRIERS] = '{0, 0, 0, 0};
 
     // every expected frame and report seen once, or the slot dropped where allowed
     function automatic void final_checks(input int last_index);
@@ -1141,7 +1207,10 @@ package tb_pkg;
         end
         scenario_checks(last_index);
         part2_final_checks();
+        if (gaps_exact)
+            gap_accounting(last_index);
     endfunction
+
 
     // every expected frame of the slot seen, a drop frame only where the model has one
     function automatic bit slot_whole(input int carrier, input int number);
@@ -1287,6 +1356,11 @@ package tb_pkg;
                     load_trace();
                 end
                 "part2": void'($sscanf(line, "%s %d", key, part2_requests));
+                "gaps_exact": gaps_exact = 1'b1;
+                "burst_reads": burst_reads = 1'b1;
+                "descriptors_counted": descriptors_counted = 1'b1;
+                "host_frames_bad": void'($sscanf(line, "%s %d", key, host_frames_bad_expected));
+                "rx_drop": void'($sscanf(line, "%s %d %d %d", key, rx_drop_index, rx_drop_length, rx_drop_followers));
                 "window": begin
                     void'($sscanf(line, "%s %d %d %d %d", key, a, b, c, d));
                     windows.push_back('{carrier: a, first: b, last: c, must_drop: d});

@@ -36,6 +36,7 @@ module tb_rgmii_phy (
 
     host_frame_t host_frames[$];
     int          frames_sent = 0;
+    int          burst_reads_sent = 0;
 
     initial begin
         int          file;
@@ -65,8 +66,11 @@ module tb_rgmii_phy (
 
     initial begin
         int released;
+        int followers;
+        bit descriptor;
 
         released = host_due;
+        followers = 0;
         forever begin
             wait (host_due != released);
             released = host_due;
@@ -134,15 +138,37 @@ module tb_rgmii_phy (
                     host_frames[0].frame = padded(moved, moved.size());
                 end
 
-                for (int i = 0; i < 7; i++)
-                    line_bytes.push_back(9'h155);
-                line_bytes.push_back(9'h1d5);
-                foreach (host_frames[0].frame[i])
-                    line_bytes.push_back({1'b1, host_frames[0].frame[i]});
-                for (int i = 0; i < 12; i++)
-                    line_bytes.push_back(9'h0dd);
+                // A padded descriptor leaves more in the receive FIFO than a frame may find at its
+                // start, so the descriptor frames right behind it are dropped whole.
+                if (host_frames[0].frame[14] == 8'h01 && followers > 0) begin
+                    push_frame(host_frames[0].frame);
+                    descriptor_lost(host_frames[0].frame);
+                    followers--;
+                    void'(host_frames.pop_front());
+                    frames_sent++;
+                    continue;
+                end
+                if (host_frames[0].frame[14] == 8'h01 && slot_index(host_frames[0].slot) == rx_drop_index) begin
+                    host_frames[0].frame = padded(host_frames[0].frame, rx_drop_length);
+                    followers = rx_drop_followers;
+                    rx_drop_index = NO_SLOT;
+                    $display("tb_top: descriptor of carrier %0d slot %0d padded to %0d bytes, %0d frames follow at %0t",
+                             host_frames[0].frame[15] & 3, host_frames[0].slot, rx_drop_length, followers, $time);
+                end
+
+                descriptor = host_frames[0].frame[14] == 8'h01;
+                if (descriptor)
+                    descriptors_sent[host_frames[0].frame[15] & 3]++;
+                push_frame(host_frames[0].frame);
                 void'(host_frames.pop_front());
                 frames_sent++;
+
+                // a register read between two descriptor frames of one release
+                if (burst_reads && descriptor && host_frames.size() > 0 && host_frames[0].frame[14] == 8'h01 &&
+                    slot_index(host_frames[0].slot) <= released) begin
+                    push_frame(register_reads({'h02c, 'h11c, 'h15c, 'h19c}));
+                    burst_reads_sent++;
+                end
             end
         end
     end
@@ -357,7 +383,10 @@ module tb_rgmii_phy (
                 frame_cut_allowed = frame_cut_allowed || $realtime <= host_cut_until;
                 tx_frame.push_back({txd, low_nibble});
             end else if (tx_frame.size() > 0) begin
-                if (!whole_link || !link_state) begin
+                if ((!whole_link || !link_state) && gaps_exact && whole_frame(tx_frame)) begin
+                    $display("tb_top: host frame of %0d bytes left whole as the link fell at %0t", tx_frame.size(), $time);
+                    host_frame_received(tx_frame, 1'b0);
+                end else if (!whole_link || !link_state) begin
                     $display("tb_top: host frame of %0d bytes lost on the dead link at %0t", tx_frame.size(), $time);
                     host_frames_cut++;
                 end else begin
@@ -367,6 +396,21 @@ module tb_rgmii_phy (
             end
         end
     end
+
+    // A frame that the image sent to its end carries its FCS, and one cut by a reset does not.
+    // Where the gap counts must add up exactly, such a frame counts as received although the
+    // PHY's link had already fallen.
+    function automatic bit whole_frame(input frame_t raw);
+        int last;
+
+        last = raw.size() - 1;
+        if (raw.size() < 8 + 64)
+            return 1'b0;
+        for (int i = 0; i < 7; i++)
+            if (raw[i] != 8'h55)
+                return 1'b0;
+        return raw[7] == 8'hd5 && ethernet_crc(raw, 8, last - 4) == {raw[last], raw[last - 1], raw[last - 2], raw[last - 3]};
+    endfunction
 
     function automatic void host_frame_received(input frame_t raw, input bit cut_allowed);
         frame_t    frame;

@@ -78,6 +78,7 @@ module tb_scenario;
             EVENT_PARSER_CUT: parser_cut(slot, symbol);
             EVENT_HOST_TX_CUT: host_tx_cut(slot, symbol, event_duration_us[e]);
             EVENT_BUSY_TX: busy_tx(slot, symbol);
+            EVENT_REPORT_IN_FIFO: report_in_fifo(slot, symbol, event_count[e], event_duration_us[e]);
             EVENT_WRITE: begin
                 $display("tb_top: register %03x written with %08x in slot %0d symbol %0d at %0t",
                          event_address[event_count[e]], event_data[event_count[e]], slot_number(slot), symbol, $time);
@@ -305,7 +306,7 @@ module tb_scenario;
         if (!answered || value.size() < 2) begin
             fail("no answer to the read of REPORT_GAPS and EVENTS_LOST");
         end else begin
-            if (value[0] == gap_sum || (host_frames_cut > 0 && value[0] >= gap_sum))
+            if (value[0] == gap_sum || (!gaps_exact && host_frames_cut > 0 && value[0] >= gap_sum))
                 pass();
             else
                 fail($sformatf("REPORT_GAPS %0d, the reports received carried %0d, %0d host frames cut", value[0],
@@ -332,6 +333,29 @@ module tb_scenario;
             $display("tb_top: DL_FRAMES_LOST %0d %0d %0d %0d for %0d %0d %0d %0d frames lost", value[0], value[1],
                      value[2], value[3], lost[0], lost[1], lost[2], lost[3]);
         end
+
+        if (host_frames_bad_expected >= 0) begin
+            read_registers({'h02c}, value, answered);
+            if (!answered || value.size() < 1) begin
+                fail("no answer to the read of HOST_FRAMES_BAD");
+            end else begin
+                expect_value("HOST_FRAMES_BAD", value[0], host_frames_bad_expected);
+                $display("tb_top: HOST_FRAMES_BAD %0d, expected %0d, %0d register reads sent inside bursts", value[0],
+                         host_frames_bad_expected, tb_top.phy.burst_reads_sent);
+            end
+        end
+        if (descriptors_counted)
+            for (int c = 0; c < CARRIERS; c++) begin
+                read_registers({'h11c + 64 * c, 'h120 + 64 * c}, value, answered);
+                if (!answered || value.size() < 2) begin
+                    fail($sformatf("no answer to the read of carrier %0d DESC_ACCEPTED", c));
+                    continue;
+                end
+                expect_value($sformatf("carrier %0d DESC_ACCEPTED", c), value[0], descriptors_sent[c]);
+                expect_value($sformatf("carrier %0d DESC_REJECTED", c), value[1], 0);
+                $display("tb_top: carrier %0d DESC_ACCEPTED %0d DESC_REJECTED %0d for %0d descriptors delivered", c,
+                         value[0], value[1], descriptors_sent[c]);
+            end
         register_test_running = 1'b0;
     endtask
 
@@ -406,6 +430,71 @@ module tb_scenario;
                     break;
                 index = dut.u_host_port.tx_wr_data[8] ? 0 : index + 1;
             end
+        end
+`endif
+    endtask
+
+    // In-band link fall while a UCI report is in the transmit FIFO, leaving it or waiting behind a
+    // frame on the wire. The report is lost, and its carrier's next report must count it.
+    task automatic report_in_fifo(input int slot, input int symbol, input int mode, input real duration_us);
+        int    carrier;
+        int    number;
+        int    gap;
+        string where;
+
+        $display("tb_top: link fall at a report commit armed in slot %0d symbol %0d, mode %0d, at %0t",
+                 slot_number(slot), symbol, mode, $time);
+        wait_report_commit(mode, carrier, number, gap);
+        fifo_lost_carrier.push_back(carrier);
+        fifo_lost_slot.push_back(number);
+        fifo_lost_gap.push_back(gap);
+        where = tb_top.rgmii_tx_ctl ? "waits behind a frame on the wire" : "is leaving";
+        $display("tb_top: host link falls while carrier %0d report of slot %0d (gap count %0d) %s at %0t", carrier,
+                 number, gap, where, $time);
+        for (int c = 0; c < CARRIERS; c++)
+            add_allowance(ALLOW_HOST, c, signed_index(number) - 1,
+                          fh_index + int'($ceil(duration_us * 1.0e6 / SLOT_PS)) + 1, NO_SLOT, 0);
+        host_cut_until = $realtime + 30.0e6;
+        link_down_for(duration_us);
+    endtask
+
+    // The next UCI report committed to the transmit FIFO, with a gap count for mode bit 0, behind
+    // a frame on the wire for bit 1 and with the wire idle for bit 2, while the PHY's receive line
+    // is idle so that the link state can fall at once. The PHY sends nothing new while a report
+    // is written.
+    task automatic wait_report_commit(input int mode, output int carrier, output int number, output int gap);
+        frame_t written;
+        bit     aligned;
+
+        aligned = 1'b0;
+`ifdef NETLIST
+        $fatal(1, "wait_report_commit needs the RTL");
+`else
+        forever begin
+            @(negedge dut.core_clk);
+            if (dut.u_host_port.tx_rollback || dut.u_host_port.tx_resetting) begin
+                written = {};
+                aligned = 1'b1;
+            end else if (dut.u_host_port.tx_wr_en && !dut.u_host_port.tx_wr_data[8] && aligned) begin
+                written.push_back(dut.u_host_port.tx_wr_data[7:0]);
+            end
+            host_line_hold = written.size() > 14 && written[14] == 8'h10;
+            if (!dut.u_host_port.tx_commit)
+                continue;
+            if (aligned && written.size() >= 24 && written[14] == 8'h10) begin
+                carrier = written[15];
+                number = {written[18], written[19]};
+                gap = {written[22], written[23]};
+                if ((!mode[0] || gap > 0) && (!mode[1] || tb_top.rgmii_tx_ctl) && (!mode[2] || !tb_top.rgmii_tx_ctl) &&
+                    tb_top.phy.idle_count >= 12 &&
+                    !tb_top.phy.sending_urgent && !tb_top.phy.sending_access) begin
+                    host_line_hold = 1'b0;
+                    break;
+                end
+            end
+            written = {};
+            aligned = 1'b1;
+            host_line_hold = 1'b0;
         end
 `endif
     endtask
@@ -760,6 +849,10 @@ module tb_scenario;
                  duration_us, $time);
         for (int c = 0; c < CARRIERS; c++)
             add_allowance(ALLOW_HOST, c, slot - 1, slot + int'($ceil(duration_us * 1.0e6 / SLOT_PS)) + 1, NO_SLOT, 0);
+        link_down_for(duration_us);
+    endtask
+
+    task automatic link_down_for(input real duration_us);
         host_link_up = 1'b0;
         #(duration_us * 1.0e6);
         host_link_up = 1'b1;

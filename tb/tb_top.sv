@@ -188,6 +188,16 @@ module tb_top;
     end
 `endif
 
+    // receive FIFO fill at each frame start, against the 526 bytes that the specification allows
+    int rx_fill_worst = 0;
+
+`ifndef NETLIST
+    always @(negedge dut.u_host_port.host_rx_clk)
+        if (dut.u_host_port.u_mac_rx.state == 1 && dut.u_host_port.rx_dv && dut.u_host_port.rx_data == 8'hd5 &&
+            2048 - int'(dut.u_host_port.rx_fifo_free) > rx_fill_worst)
+            rx_fill_worst = 2048 - int'(dut.u_host_port.rx_fifo_free);
+`endif
+
     // led[1] shows every carrier locked
     always @(led[1])
         $display("tb_top: all carriers %s at %0.1f us", led[1] ? "locked" : "not locked", $realtime / 1.0e6);
@@ -247,6 +257,7 @@ module tb_top;
             $display("tb_top: FAIL %0d assertion failures in the design", assertion_errors);
         $display("tb_top: %0d frames, %0d ignored, %0d allowed drops, %0d reports ignored, %0d host frames sent",
                  frames_seen, dl_ignored, dl_allowed_drops, reports_ignored, phy.frames_sent);
+        $display("tb_top: receive FIFO held at most %0d bytes at a frame start", rx_fill_worst);
         finished = 1;
         tb_set_result(failed + assertion_errors);
         $display("tb_top: %0d passed, %0d failed", passed, failed + assertion_errors);
