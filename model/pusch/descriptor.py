@@ -63,6 +63,7 @@ class Descriptor:
     ptrs_mask: int = 0
     ptrs_offset: int = 0
     ptrs_spacing_code: int = 0
+    dmrs_boost: int = 0
     dmrs_states: list = field(default_factory=lambda: [0, 0, 0, 0])
     runs: list = field(default_factory=list)
 
@@ -102,7 +103,8 @@ class Descriptor:
             | _field(self.data_on_dmrs, 1, "data_on_dmrs") << 8 | _field(self.modulation, 2, "modulation") << 6
             | len(self.runs),
             _field(self.ptrs_mask, 14, "ptrs_mask") << 18 | _field(self.ptrs_offset, 6, "ptrs_offset") << 12
-            | _field(self.ptrs_spacing_code, 2, "ptrs_spacing_code") << 10,
+            | _field(self.ptrs_spacing_code, 2, "ptrs_spacing_code") << 10
+            | _field(self.dmrs_boost, 1, "dmrs_boost") << 9,
         ]
         words += [_field(state, 31, "dmrs_state") for state in states[:4]]
         words += [run.encode() for run in self.runs]
@@ -123,6 +125,7 @@ class Descriptor:
             dmrs_mask=(w1 >> 10) & 0x3FFF, comb=(w1 >> 9) & 1, data_on_dmrs=(w1 >> 8) & 1,
             modulation=(w1 >> 6) & 3,
             ptrs_mask=(w2 >> 18) & 0x3FFF, ptrs_offset=(w2 >> 12) & 0x3F, ptrs_spacing_code=(w2 >> 10) & 3,
+            dmrs_boost=(w2 >> 9) & 1,
             dmrs_states=[w & 0x7FFFFFFF for w in words[3:7]],
             runs=[Run.decode(w) for w in words[HEADER_WORDS:HEADER_WORDS + count]],
         )

@@ -9,6 +9,10 @@ from .tables import ATAN, COS, RECIP, SIN, SOFT_THRESHOLDS
 GROUPS = 192
 UNITY = 16384
 
+# 181 / 256 for 1/sqrt(2), 0.011% low, for a DM-RS sent 3 dB above the data
+BOOST_SCALE = 181
+BOOST_SHIFT = 8
+
 
 @dataclass
 class SlotResult:
@@ -100,6 +104,8 @@ def estimate(y, desc, ref):
 
     group = ls[:, 0::2] + ls[:, 1::2]
     _fits(group, 15, "G")
+    if desc.dmrs_boost:
+        group = rshr(group * BOOST_SCALE, BOOST_SHIFT)
     padded = np.concatenate([group[:, :1], group, group[:, -1:]], axis=1)
     smooth = padded[:, :-2] + 2 * padded[:, 1:-1] + padded[:, 2:]
     _fits(smooth, 17, "E")

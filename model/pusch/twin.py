@@ -39,6 +39,8 @@ def estimate(y, desc, ref):
     count = len(symbols)
     ls = y[symbols, desc.comb::2] * np.conj(ref[:count])
     group = ls[:, 0::2] + ls[:, 1::2]
+    if desc.dmrs_boost:
+        group = group / math.sqrt(2)
     padded = np.concatenate([group[:, :1], group, group[:, -1:]], axis=1)
     E = np.zeros((4, GROUPS), dtype=complex)
     E[:count] = padded[:, :-2] + 2 * padded[:, 1:-1] + padded[:, 2:]

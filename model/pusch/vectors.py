@@ -44,6 +44,13 @@ def dmrs_init(slot, symbol, cell_id):
     return ((1 << 17) * (14 * slot_in_frame + symbol + 1) * (2 * cell_id + 1) + 2 * cell_id) % (1 << 31)
 
 
+def dmrs_boost(pattern):
+    power = pattern.get("dmrs_power_db", 0)
+    if power not in (0, 3):
+        raise ValueError(f"dmrs_power_db {power} is neither 0 nor 3")
+    return int(power == 3)
+
+
 def pattern_descriptor(pattern, carrier, slot, cell_id):
     first = pattern["first_symbol"]
     length = pattern["num_symbols"]
@@ -65,7 +72,7 @@ def pattern_descriptor(pattern, carrier, slot, cell_id):
     desc = Descriptor(carrier=carrier, slot=slot & 0xFFFF, first_symbol=first, num_symbols=length,
                       dmrs_mask=nrmap.mask(dmrs), comb=comb, data_on_dmrs=int(pattern.get("data_on_dmrs", 0)),
                       modulation=MODULATIONS[pattern["modulation"]], ptrs_mask=ptrs_mask, ptrs_offset=offset,
-                      ptrs_spacing_code=code, dmrs_states=states, runs=[])
+                      ptrs_spacing_code=code, dmrs_boost=dmrs_boost(pattern), dmrs_states=states, runs=[])
     return nrmap.with_uci(desc, pattern.get("ack_res", 0), pattern.get("csi1_res", 0), pattern.get("csi2_res", []))
 
 
@@ -95,11 +102,13 @@ def transmit(desc, rng, cell_id, ack_payload):
     sequence = harq.scrambling_sequence(harq.scrambling_init(cell_id), raw.size)
     grid[symbols, subcarriers] = qam(harq.scramble(raw, sequence), qm)
 
+    # the PT-RS keeps the power of the data when the DM-RS is boosted
     reference = None
+    amplitude = math.sqrt(2) if desc.dmrs_boost else 1.0
     for d, s in enumerate(desc.dmrs_symbols):
         c = gold.sequence(desc.dmrs_states[d], 768).reshape(-1, 2).astype(np.float64)
         value = ((1 - 2 * c[:, 0]) + 1j * (1 - 2 * c[:, 1])) / math.sqrt(2)
-        grid[s, desc.comb::2] = value
+        grid[s, desc.comb::2] = amplitude * value
         if d == 0:
             reference = value
     ptrs = np.nonzero(classes == PTRS)
