@@ -13,6 +13,7 @@ module chan_est (
   input  logic [30:0]        wr_dmrs_state,
   input  logic               wr_slot_start,
   input  logic               wr_comb,
+  input  logic               wr_dmrs_boost,
   input  logic [13:0]        wr_dmrs_mask,
   input  logic               wr_slot_abort,
 
@@ -70,7 +71,7 @@ module chan_est (
   est_write u_write (
     .clk, .rst_n,
     .wr_valid, .wr_re, .wr_class, .wr_k, .wr_parity, .wr_dmrs_index, .wr_dmrs_state,
-    .wr_slot_start, .wr_comb, .wr_dmrs_mask, .wr_slot_abort,
+    .wr_slot_start, .wr_comb, .wr_dmrs_boost, .wr_dmrs_mask, .wr_slot_abort,
     .store_we, .store_waddr, .store_wdata,
     .ref_we, .ref_parity, .ref_group, .ref_wdata,
     .tick, .corr_rd_en_next, .corr_rd_addr_next, .corr_rd_data(store_rdata[0]),

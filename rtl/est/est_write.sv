@@ -20,6 +20,7 @@ module est_write
   input  logic [30:0]        wr_dmrs_state,
   input  logic               wr_slot_start,
   input  logic               wr_comb,
+  input  logic               wr_dmrs_boost,
   input  logic [13:0]        wr_dmrs_mask,
   input  logic               wr_slot_abort,
 
@@ -66,6 +67,7 @@ module est_write
   logic        slot_active;
   logic [13:0] pending_mask;
   logic        pending_comb;
+  logic        pending_boost;
   logic [1:0]  last_index;
   logic [1:0]  generation;
   logic [3:0]  dead;
@@ -75,12 +77,14 @@ module est_write
       slot_active  <= 1'b0;
       pending_mask <= '0;
       pending_comb <= 1'b0;
+      pending_boost <= 1'b0;
       generation   <= '0;
       dead         <= '0;
     end else if (wr_slot_start) begin
       slot_active  <= 1'b1;
       pending_mask <= wr_dmrs_mask;
       pending_comb <= wr_comb;
+      pending_boost <= wr_dmrs_boost;
       generation   <= generation + 2'd1;
       dead[generation + 2'd1] <= 1'b0;
     end else if (wr_slot_abort) begin
@@ -108,6 +112,7 @@ module est_write
   logic [11:0] in_q;
   logic [8:0]  in_m;
   logic [1:0]  in_generation;
+  logic        in_boost;
   logic        in_parity;
   logic [1:0]  in_dmrs;
   logic [30:0] in_state;
@@ -123,6 +128,7 @@ module est_write
     in_m          <= wr_k[9:1];
     in_first      <= wr_k[9:1] == '0;
     in_generation <= generation;
+    in_boost      <= pending_boost;
     in_parity     <= wr_parity;
     in_dmrs       <= wr_dmrs_index;
     in_state      <= wr_dmrs_state;
@@ -149,6 +155,7 @@ module est_write
   logic [1:0]         code;
   logic [1:0]         code_now;
   logic [8:0]         code_m;
+  logic               code_boost;
   tag_t               code_tag;
 
   // signed terms of the LS estimate, each negated by its reference bit
@@ -171,6 +178,7 @@ module est_write
     term_q_a <= code_now[0] ? -14'(signed'(in_q)) : 14'(signed'(in_q));
     term_i_b <= code_now[1] ? -14'(signed'(in_i)) : 14'(signed'(in_i));
     code_m   <= in_m;
+    code_boost <= in_boost;
     code_tag <= '{generation: in_generation, last_dmrs: in_dmrs == last_index,
                   parity: in_parity, dmrs: in_dmrs};
   end
@@ -200,6 +208,7 @@ module est_write
   logic signed [13:0] ls_im;
   logic [1:0]         ls_code;
   logic [8:0]         ls_m;
+  logic               ls_boost;
   tag_t               ls_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,6 +221,7 @@ module est_write
     ls_im   <= term_q_a - term_i_b;
     ls_code <= code;
     ls_m    <= code_m;
+    ls_boost <= code_boost;
     ls_tag  <= code_tag;
   end
 
@@ -232,6 +242,7 @@ module est_write
   logic signed [14:0] group_re;
   logic signed [14:0] group_im;
   logic [7:0]         group_index;
+  logic               group_boost;
   tag_t               group_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -243,6 +254,7 @@ module est_write
     group_re    <= 15'(even_re) + 15'(ls_re);
     group_im    <= 15'(even_im) + 15'(ls_im);
     group_index <= ls_m[8:1];
+    group_boost <= ls_boost;
     group_tag   <= ls_tag;
   end
 
@@ -256,6 +268,62 @@ module est_write
     ref_parity <= ls_tag.parity;
     ref_group  <= ls_m[8:1];
     ref_wdata  <= {ls_code, even_code};
+  end
+
+  // DM-RS power scaling. 181 G / 256 is formed as G - 75 G / 256 with 75 G = 16 (5 G) - 5 G, and
+  // bit 7 of -75 G is the rounding carry. Without the boost 5 G is held at 0 by the flip-flops'
+  // synchronous reset, which returns G unchanged with the same latency.
+  logic               partial_valid;
+  logic signed [17:0] five_re;
+  logic signed [17:0] five_im;
+  logic signed [14:0] partial_re;
+  logic signed [14:0] partial_im;
+  logic [7:0]         partial_index;
+  tag_t               partial_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) partial_valid <= 1'b0;
+    else        partial_valid <= group_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!group_boost) begin
+      five_re <= '0;
+      five_im <= '0;
+    end else begin
+      five_re <= (18'(group_re) <<< 2) + 18'(group_re);
+      five_im <= (18'(group_im) <<< 2) + 18'(group_im);
+    end
+    partial_re    <= group_re;
+    partial_im    <= group_im;
+    partial_index <= group_index;
+    partial_tag   <= group_tag;
+  end
+
+  logic signed [14:0] reduce_re;
+  logic signed [14:0] reduce_im;
+  logic               round_re;
+  logic               round_im;
+
+  assign {reduce_re, round_re} = 16'((22'(five_re) - (22'(five_re) <<< 4)) >>> 7);
+  assign {reduce_im, round_im} = 16'((22'(five_im) - (22'(five_im) <<< 4)) >>> 7);
+
+  logic               scaled_valid;
+  logic signed [14:0] scaled_re;
+  logic signed [14:0] scaled_im;
+  logic [7:0]         scaled_index;
+  tag_t               scaled_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) scaled_valid <= 1'b0;
+    else        scaled_valid <= partial_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    scaled_re    <= partial_re + reduce_re + 15'(round_re);
+    scaled_im    <= partial_im + reduce_im + 15'(round_im);
+    scaled_index <= partial_index;
+    scaled_tag   <= partial_tag;
   end
 
   // [1 2 1] smoothing, E(g - 1) is formed when G(g) arrives and E(191) one cycle after G(191)
@@ -274,32 +342,32 @@ module est_write
   logic tail_re;
   logic tail_im;
 
-  assign smooth_valid = (group_valid && group_index != '0) || tail;
-  assign next_re = tail_re ? 17'(centre_re) : 17'(group_re);
-  assign next_im = tail_im ? 17'(centre_im) : 17'(group_im);
+  assign smooth_valid = (scaled_valid && scaled_index != '0) || tail;
+  assign next_re = tail_re ? 17'(centre_re) : 17'(scaled_re);
+  assign next_im = tail_im ? 17'(centre_im) : 17'(scaled_im);
 
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) tail <= 1'b0;
-    else        tail <= group_valid && group_index == 8'(GROUPS - 1);
+    else        tail <= scaled_valid && scaled_index == 8'(GROUPS - 1);
   end
 
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) tail_re <= 1'b0;
-    else        tail_re <= group_valid && group_index == 8'(GROUPS - 1);
+    else        tail_re <= scaled_valid && scaled_index == 8'(GROUPS - 1);
   end
 
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) tail_im <= 1'b0;
-    else        tail_im <= group_valid && group_index == 8'(GROUPS - 1);
+    else        tail_im <= scaled_valid && scaled_index == 8'(GROUPS - 1);
   end
 
   always_ff @(posedge clk) begin
-    if (group_valid) begin
-      before_re <= (group_index == '0) ? group_re : centre_re;
-      before_im <= (group_index == '0) ? group_im : centre_im;
-      centre_re <= group_re;
-      centre_im <= group_im;
-      tail_tag  <= group_tag;
+    if (scaled_valid) begin
+      before_re <= (scaled_index == '0) ? scaled_re : centre_re;
+      before_im <= (scaled_index == '0) ? scaled_im : centre_im;
+      centre_re <= scaled_re;
+      centre_im <= scaled_im;
+      tail_tag  <= scaled_tag;
     end
   end
 
@@ -319,7 +387,7 @@ module est_write
   logic       e_alive;
   logic       e_push;
 
-  assign smooth_tag = tail ? tail_tag : group_tag;
+  assign smooth_tag = tail ? tail_tag : scaled_tag;
 
   always_comb begin
     dead_next = dead;
@@ -343,7 +411,7 @@ module est_write
     e_re    <= 17'(before_re) + (17'(centre_re) <<< 1) + next_re;
     e_im    <= 17'(before_im) + (17'(centre_im) <<< 1) + next_im;
     e_last  <= tail;
-    e_group <= tail ? 8'(GROUPS - 1) : group_index - 8'd1;
+    e_group <= tail ? 8'(GROUPS - 1) : scaled_index - 8'd1;
     e_tag   <= smooth_tag;
   end
 
@@ -602,7 +670,7 @@ module est_write
     assert (!(sum_complete && angle_busy)) else $error("DM-RS phase requested while the angle unit is busy");
     assert (!(product_valid && product_first && term_valid))
       else $error("correlation term added in the cycle its sums are cleared");
-    assert (!(tail && group_valid)) else $error("group sum collides with the last smoothed estimate");
+    assert (!(tail && scaled_valid)) else $error("group sum collides with the last smoothed estimate");
   end
 `endif
 

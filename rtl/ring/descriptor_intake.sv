@@ -49,6 +49,7 @@ module descriptor_intake #(
   input  logic [2:0]  marker_buffer,
   output logic        marker_comb,
   output logic [13:0] marker_dmrs_mask,
+  output logic        marker_dmrs_boost,
 
   // run table read port, data two cycles after the address
   input  logic [9:0]  table_rd_addr,
@@ -217,6 +218,7 @@ module descriptor_intake #(
   wire [13:0] w2_ptrs_mask = word[31:18];
   wire [5:0]  w2_offset    = word[17:12];
   wire [1:0]  w2_spacing   = word[11:10];
+  wire        w2_dmrs_boost = word[9];
   wire [1:0]  run_class    = word[31:30];
   wire [1:0]  run_size     = word[29:28];
   wire [3:0]  run_symbol   = word[27:24];
@@ -478,6 +480,7 @@ module descriptor_intake #(
   // handled. The slot queue head and the slot writer each read their own copy.
   logic [25:0] w1_fields [8];
   logic [14:0] w1_marker [8];
+  logic        w2_marker [8];
   logic [21:0] w2_fields [8];
   logic [19:0] uci_fields [8];
   logic [15:0] slot_copy [8];
@@ -490,7 +493,10 @@ module descriptor_intake #(
       w1_fields[buffer] <= {w1_first, w1_length, w1_dmrs, word[9], word[8], word[7:6]};
       w1_marker[buffer] <= {word[9], w1_dmrs};
     end
-    if (receiving && at_w2) w2_fields[buffer] <= {w2_ptrs_mask, w2_offset, w2_spacing};
+    if (receiving && at_w2) begin
+      w2_fields[buffer] <= {w2_ptrs_mask, w2_offset, w2_spacing};
+      w2_marker[buffer] <= w2_dmrs_boost;
+    end
     if (state == VERDICT && has_buffer) uci_fields[buffer] <= {ack_sum, csi1_sum};
   end
 
@@ -500,6 +506,7 @@ module descriptor_intake #(
   assign {head_ack_res, head_csi1_res} = uci_fields[head_buffer];
   assign retire_slot = slot_copy[retire_buffer];
   assign {marker_comb, marker_dmrs_mask} = w1_marker[marker_buffer];
+  assign marker_dmrs_boost = w2_marker[marker_buffer];
 
   // the masks and the row flags shift out in symbol order in the presence cycles, after their
   // last use by the checks. The PT-RS mask is cleared with the others at a first word, which

@@ -39,6 +39,7 @@ module slot_ring #(
   output logic [30:0]  wr_dmrs_state,
   output logic         wr_slot_start,
   output logic         wr_comb,
+  output logic         wr_dmrs_boost,
   output logic [13:0]  wr_dmrs_mask,
   output logic         wr_slot_abort,
 
@@ -95,6 +96,7 @@ module slot_ring #(
   logic [9:0]  head_csi1_res;
   logic        marker_comb;
   logic [13:0] marker_dmrs_mask;
+  logic        marker_dmrs_boost;
   logic [2:0]  w_buffer;
 
   logic [9:0]  table_rd_addr;
@@ -113,7 +115,7 @@ module slot_ring #(
     .head_comb(slot_comb), .head_data_on_dmrs(slot_data_on_dmrs), .head_modulation(slot_modulation),
     .head_ptrs_mask(slot_ptrs_mask), .head_ptrs_offset(slot_ptrs_offset), .head_ptrs_spacing(slot_ptrs_spacing),
     .head_ack_res, .head_csi1_res, .marker_buffer(w_buffer), .marker_comb, .marker_dmrs_mask,
-    .table_rd_addr, .table_rd_data);
+    .marker_dmrs_boost, .table_rd_addr, .table_rd_data);
 
   logic        w_re;
   logic [23:0] w_data;
@@ -191,6 +193,12 @@ module slot_ring #(
   always_ff @(posedge clk) begin
     wr_slot  <= w_slot;
     wr_sizes <= w_sizes;
+  end
+
+  // DM-RS power ratio, taken at the first marker of a slot as the slot control takes wr_comb
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                wr_dmrs_boost <= 1'b0;
+    else if (w_first && w_link) wr_dmrs_boost <= marker_dmrs_boost;
   end
 
   // descriptor counters

@@ -274,6 +274,7 @@ module pusch_top (
     logic [30:0]  wr_dmrs_state;
     logic         wr_slot_start;
     logic         wr_comb;
+    logic         wr_dmrs_boost;
     logic [13:0]  wr_dmrs_mask;
     logic         wr_slot_abort;
     logic [3:0]   wr_sizes;
@@ -332,7 +333,7 @@ module pusch_top (
       .desc_accept(desc_accept[c]), .desc_reject(desc_reject[c]), .desc_reason(desc_reason[c]),
       .wr_valid, .wr_re, .wr_class, .wr_k, .wr_symbol, .wr_parity, .wr_slot, .wr_sizes, .wr_dmrs_index,
       .wr_dmrs_state,
-      .wr_slot_start, .wr_comb, .wr_dmrs_mask, .wr_slot_abort,
+      .wr_slot_start, .wr_comb, .wr_dmrs_boost, .wr_dmrs_mask, .wr_slot_abort,
       .slot_valid, .slot_number, .slot_reason, .slot_first_symbol(), .slot_num_symbols(),
       .slot_dmrs_mask(), .slot_comb, .slot_data_on_dmrs(), .slot_modulation, .slot_ptrs_mask,
       .slot_ptrs_offset, .slot_ptrs_spacing, .slot_counts, .slot_ack_res, .slot_csi1_res, .slot_pop,
@@ -361,7 +362,7 @@ module pusch_top (
     chan_est u_est (
       .clk(core_clk), .rst_n(est_rst_n),
       .wr_valid, .wr_re, .wr_class, .wr_k, .wr_symbol, .wr_parity, .wr_dmrs_index, .wr_dmrs_state,
-      .wr_slot_start, .wr_comb, .wr_dmrs_mask, .wr_slot_abort,
+      .wr_slot_start, .wr_comb, .wr_dmrs_boost, .wr_dmrs_mask, .wr_slot_abort,
       .est_done, .est_parity, .sym_start, .sym_parity, .sym_index, .sym_ready, .sym_is_dmrs, .sym_phi,
       .h_req, .h_k, .h_nearest, .h_valid, .h_re(h_re), .h_im(h_im), .ref_m, .ref_bits, .parity_in_use);
 

@@ -37,6 +37,8 @@ def slot_grid(rng, desc, drift):
         symbols = (rng.choice([-1, 1], size=SUBCARRIERS) + 1j * rng.choice([-1, 1], size=SUBCARRIERS)) / np.sqrt(2)
         noise = (rng.normal(size=SUBCARRIERS) + 1j * rng.normal(size=SUBCARRIERS)) * 0.03
         grid[s] = amplitude * response * np.exp(1j * (phase + drift * s)) * (symbols + noise)
+    if desc.dmrs_boost:
+        grid[desc.dmrs_symbols, desc.comb::2] *= np.sqrt(2)
     y = np.stack([np.rint(grid.real), np.rint(grid.imag)], axis=-1).astype(np.int64)
     return np.clip(y, -2047, 2047)
 
@@ -61,6 +63,7 @@ def main(argv):
         desc = Descriptor(
             carrier=0, slot=slot, first_symbol=first, num_symbols=length,
             dmrs_mask=sum(1 << s for s in dmrs), comb=comb, data_on_dmrs=number % 2,
+            dmrs_boost=1 - number % 2,
             ptrs_mask=sum(1 << s for s in ptrs), ptrs_offset=offset, ptrs_spacing_code=spacing,
             dmrs_states=[int(v) for v in rng.integers(0, 1 << 31, size=4)])
         drift = rng.uniform(-0.4, 0.4)
@@ -99,13 +102,13 @@ def main(argv):
                 bits = debug["ref0"][m]
                 f.write(f"R {m:03x} {int(bits[0]) | int(bits[1]) << 1:x}\n")
 
-        slots.append({"name": name, "slot": slot, "parity": slot & 1, "comb": comb,
+        slots.append({"name": name, "slot": slot, "parity": slot & 1, "comb": comb, "boost": desc.dmrs_boost,
                       "mask": desc.dmrs_mask, "dmrs": list(desc.dmrs_symbols),
                       "dmrs_res": int((classes == DMRS).sum())})
 
     with open(args.out / "slots.txt", "w") as f:
         for entry in slots:
-            f.write(f"{entry['name']} {entry['parity']:x} {entry['comb']:x} {entry['mask']:04x}\n")
+            f.write(f"{entry['name']} {entry['parity']:x} {entry['comb']:x} {entry['mask']:04x} {entry['boost']:x}\n")
     (args.out / "slots.json").write_text(json.dumps(slots, indent=1) + "\n")
     return 0
 

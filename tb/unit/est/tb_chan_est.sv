@@ -21,6 +21,7 @@ module tb_chan_est;
   logic [30:0] wr_dmrs_state = '0;
   logic        wr_slot_start = 1'b0;
   logic        wr_comb = 1'b0;
+  logic        wr_dmrs_boost = 1'b0;
   logic [13:0] wr_dmrs_mask = '0;
   logic        wr_slot_abort = 1'b0;
   logic        est_done;
@@ -51,6 +52,7 @@ module tb_chan_est;
   string       slot_name [MAX_SLOTS];
   logic        slot_parity [MAX_SLOTS];
   logic        slot_comb [MAX_SLOTS];
+  logic        slot_boost [MAX_SLOTS];
   logic [13:0] slot_mask [MAX_SLOTS];
 
   logic [35:0] expect_e [MAX_SLOTS][4][192];
@@ -78,14 +80,15 @@ module tb_chan_est;
   task automatic load_case();
     int fd, code;
     string name;
-    logic [3:0] parity, comb;
+    logic [3:0] parity, comb, boost;
     logic [15:0] mask;
     fd = $fopen({vector_dir, "/slots.txt"}, "r");
     if (fd == 0) $fatal(1, "missing %s/slots.txt", vector_dir);
-    while ($fscanf(fd, "%s %h %h %h\n", name, parity, comb, mask) == 4) begin
+    while ($fscanf(fd, "%s %h %h %h %h\n", name, parity, comb, mask, boost) == 5) begin
       slot_name[slot_count]   = name;
       slot_parity[slot_count] = parity[0];
       slot_comb[slot_count]   = comb[0];
+      slot_boost[slot_count]  = boost[0];
       slot_mask[slot_count]   = mask[13:0];
       slot_count++;
     end
@@ -158,6 +161,7 @@ module tb_chan_est;
     if (abort_symbol < 0) slot_start_cycle[n] = cycle;
     wr_slot_start = 1'b1;
     wr_comb       = slot_comb[n];
+    wr_dmrs_boost = slot_boost[n];
     wr_dmrs_mask  = slot_mask[n];
     @(negedge clk);
     wr_slot_start = 1'b0;
@@ -400,6 +404,13 @@ module tb_chan_est;
              worst_done_after_last_re, aborted_slots);
     $display("%0d est_done pulses came after the next slot had started", overlapped_done);
     $display("slowest sym_ready: %0d cycles after sym_start, %0d reset in mid-slot", slowest_ready, resets);
+    begin
+      int boosted;
+      boosted = 0;
+      for (int n = 0; n < slot_count; n++) boosted += int'(slot_boost[n]);
+      $display("%0d of %0d slots with the DM-RS 3 dB above the data", boosted, slot_count);
+      if (boosted == 0) fail("no slot with the DM-RS 3 dB above the data");
+    end
     if (aborted_slots == 0) fail("the aborted slot was not written");
     if (resets == 0) fail("the reset in mid-slot did not happen");
     if (overlapped_done == 0 && symbol_gap >= 236) fail("no est_done overlapped the next slot");

@@ -23,6 +23,7 @@ module tb_reader_with_est;
   logic [30:0]  wr_dmrs_state = '0;
   logic         wr_slot_start = 1'b0;
   logic         wr_comb = 1'b0;
+  logic         wr_dmrs_boost = 1'b0;
   logic [13:0]  wr_dmrs_mask = '0;
   logic         wr_slot_abort = 1'b0;
 

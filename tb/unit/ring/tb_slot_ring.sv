@@ -44,6 +44,7 @@ module tb_slot_ring;
   logic [30:0]  wr_dmrs_state;
   logic         wr_slot_start;
   logic         wr_comb;
+  logic         wr_dmrs_boost;
   logic [13:0]  wr_dmrs_mask;
   logic         wr_slot_abort;
 
