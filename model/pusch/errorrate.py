@@ -200,7 +200,7 @@ def write_record(out, points, summary, config, note="", previous=None):
         "is a diagnostic only, the twin's soft bits saturated to the signed byte of the report.",
         "",
         f"Command: `{config.get('command', 'python3 -m pusch.errorrate --out runs/errorrate')}`, "
-        f"{config['workers']} workers, {config['runtime_s']:.0f} s.",
+        f"{config['workers']} worker{'s' if config['workers'] != 1 else ''}, {config['runtime_s']:.0f} s.",
         "",
         "| Payload | DM-RS (dB) | ACK REs | Fixed 1% SNR (dB) | Float 1% SNR (dB) | Gap (dB) | Result "
         "| Float saturated (dB) |",
