@@ -265,3 +265,44 @@ copy of its adder's output, `chan_est` alone at 150 MHz (same command)
 takes 2,872 LUT sites and 2,324 flip-flops and reaches 179.05 MHz on seed
 1 and 180.57 MHz on seed 2. The worst path of seed 1 starts at the
 reference table EBR's output (4.26 ns clock-to-out).
+
+## DM-RS power scaling, 827be7b
+
+With descriptor W2 bit 9 set, `est_write` scales each group sum by 181/256 before the
+smoothing. The scaling adds two register stages, so `est_done` now comes up to 61 cycles after
+the last DM-RS RE (59 before). Alone at 150 MHz with the command above, the unit meets 150 MHz
+on both seeds.
+
+| Figure | a08913c | 827be7b |
+|---|---|---|
+| TRELLIS_COMB (LUT sites) | 2,872 | 2,997 |
+| TRELLIS_FF | 2,324 | 2,455 |
+| TRELLIS_RAMW | 33 | 33 |
+| DP16KD | 6 | 6 |
+| MULT18X18D | 8 | 8 |
+| Fmax clk, seed 1 | 179.05 MHz | 172.59 MHz |
+| Fmax clk, seed 2 | 180.57 MHz | 174.89 MHz |
+
+The first version formed 160 G, 20 G and G + 128 in one stage and their sum in the next, with
+multiplexers that gave 256 G, 0 and 128 when bit 9 was clear. It took 3,111 LUT sites and 2,483
+flip-flops (180.60 MHz on seed 1), most of the growth in those multiplexers. The committed form
+is G - 75 G / 256: the first stage registers 5 G, held at 0 by the flip-flops' synchronous
+reset when bit 9 is clear, and the second adds the upper bits of 5 G - 16 (5 G) with bit 7 as
+the rounding carry. That saved 114 LUT sites and 28 flip-flops against the first version.
+
+Neither worst path touches the new stages. Both start at an EBR output with its 4.26 ns
+clock-to-out, the sine table on seed 1 and estimate bank 0 on seed 2:
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_read.u_phase.wave.0.0.DOB6
+Info:    routing  1.53  5.79 Net u_read.u_phase.wave_sin[6] (28,22) -> (27,6)
+Info: Max frequency for clock 'clk': 172.59 MHz (PASS at 150.00 MHz)
+Info:    routing  1.62  5.72 Net g_bank[0].u_bank.read_word[12] (53,22) -> (53,8)
+Info: Max frequency for clock 'clk': 174.89 MHz (PASS at 150.00 MHz)
+```
+
+The unit testbench (`tb/unit/est/run.sh`) passes bit-exact with five of its nine slots
+boosted. A copy of `est_write` without the 4 G term of the imaginary part gave 59,250
+mismatches, and tying the boost input to 0 gave mismatches from the first estimate of the
+first boosted slot. Hold was not examined, and the full image was not placed and routed with
+this change.
