@@ -1,91 +1,102 @@
+import dataclasses
 import math
 
 import numpy as np
 import pytest
 
-from pusch import fixed, twin, vectors
-from pusch.classify import DATA, DMRS
-from pusch.descriptor import Descriptor
+from pusch import channel, fixed, twin, vectors
+from pusch.classify import ACK, CSI1, DATA, DMRS, PTRS
+from pusch.descriptor import ACCEPTED, check_words
+from pusch.tables import NOMINAL_SCALE
+from test_dsp_descriptor import good
 
-# The model does not take the pattern key yet, so these tests run and fail. Once it does,
-# strict mode turns their pass into a failure until the mark is removed.
-unsupported = pytest.mark.xfail(strict=True, raises=AssertionError,
-                                reason="the model does not take dmrs_power_db (W2 bit 9) yet")
+CELL_ID = 101
+SLOT = 9
 
 PATTERN = {"mapping": "A", "first_symbol": 0, "num_symbols": 14, "additional_positions": 1, "typea_position": 2,
-           "comb": 0, "data_on_dmrs": 0, "modulation": "16QAM", "ptrs_time_density": 1,
-           "ptrs_frequency_density": 24, "ack_bits": 2, "ack_res": 8, "csi1_res": 16, "csi2_res": []}
-
-# noise-free apart from quantization, and no frequency offset
-CASE = {"slots": 1, "first_slot": 4800, "seed": 3, "snr_db": 300.0, "frequency_offset_hz": [0.0] * 4,
-        "cell_ids": [101, 102, 103, 104]}
-
-# the estimator's 1/sqrt(2) is within 0.1% and rounds once more, which moves an equalized
-# RE by a few LSBs where the channel is weak
-MOST_LSB = 4
-MEAN_LSB = 0.5
+           "comb": 1, "data_on_dmrs": 0, "modulation": "64QAM", "ptrs_time_density": 1,
+           "ptrs_frequency_density": 24, "ack_bits": 0, "ack_res": 12, "csi1_res": 30, "csi2_res": []}
 
 
-def stimulus(power_db, seed=3):
-    case = dict(CASE, seed=seed, patterns=[dict(PATTERN, dmrs_power_db=power_db)])
-    return vectors.slot_stimulus(case, 0, 0)
+def test_bit9_carried():
+    for boost in (0, 1):
+        desc = dataclasses.replace(good(), dmrs_boost=boost)
+        words = desc.encode()
+        assert (words[2] >> 9) & 1 == boost
+        assert words[2] & ~(1 << 9) == good().encode()[2]
+        assert words[1] == good().encode()[1]
+        assert type(desc).decode(words) == desc
 
 
-def rms(values):
-    return math.sqrt(float(np.mean(np.asarray(values, dtype=np.float64) ** 2)))
+def test_bit9_not_checked_against_bit8():
+    for data_on_dmrs in (0, 1):
+        desc = dataclasses.replace(good(), data_on_dmrs=data_on_dmrs, dmrs_boost=1)
+        assert desc.check(65534, carrier=2) == ACCEPTED
+        assert check_words(desc.encode(), 65534, carrier=2) == ACCEPTED
 
 
-def complex_grid(y):
-    return y[..., 0] + 1j * y[..., 1]
+def test_pattern_key():
+    assert vectors.pattern_descriptor(PATTERN, 0, SLOT, CELL_ID).dmrs_boost == 0
+    assert vectors.pattern_descriptor(dict(PATTERN, dmrs_power_db=0), 0, SLOT, CELL_ID).dmrs_boost == 0
+    desc = vectors.pattern_descriptor(dict(PATTERN, dmrs_power_db=3), 0, SLOT, CELL_ID)
+    assert desc.dmrs_boost == 1 and (desc.encode()[2] >> 9) & 1 == 1
+    with pytest.raises(ValueError):
+        vectors.pattern_descriptor(dict(PATTERN, dmrs_power_db=6), 0, SLOT, CELL_ID)
 
 
-def without_power_bit(desc):
-    words = desc.encode()
-    words[2] &= ~(1 << 9)
-    return Descriptor.decode(words)
+def test_scale_constant():
+    error = fixed.BOOST_SCALE / (1 << fixed.BOOST_SHIFT) * math.sqrt(2) - 1
+    assert abs(error) <= 0.001
 
 
-@unsupported
-def test_power_bit_in_descriptor():
-    assert (stimulus(3)["desc"].encode()[2] >> 9) & 1 == 1
-    assert (stimulus(0)["desc"].encode()[2] >> 9) & 1 == 0
+def received(power_db, modulation="64QAM", seed=5):
+    desc = vectors.pattern_descriptor(dict(PATTERN, modulation=modulation, dmrs_power_db=power_db), 0, SLOT, CELL_ID)
+    rng = np.random.default_rng(seed)
+    grid, _ = vectors.transmit(desc, rng, CELL_ID, [])
+    medium = channel.Channel(300.0, frequency_offset=0.0, phase_noise=False)
+    rx = medium.apply(grid, SLOT, rng)
+    return desc, grid, rx, channel.quantize(rx, channel.agc_scale(300.0))
 
 
-@unsupported
-def test_stimulus_raises_dmrs_only():
-    low, high = stimulus(0), stimulus(3)
-    classes = fixed.classify(low["desc"])[0]
-    ratio = rms(high["y"][classes == DMRS]) / rms(low["y"][classes == DMRS])
-    assert abs(ratio - math.sqrt(2)) < 0.01 * math.sqrt(2)
-    data = classes == DATA
-    assert np.array_equal(high["y"][data], low["y"][data])
+def test_stimulus_power():
+    plain = received(0)[1]
+    desc, boosted, _, _ = received(3)
+    classes = fixed.classify(desc)[0]
+    dmrs = classes == DMRS
+    assert np.allclose(np.abs(plain[dmrs]) ** 2, 1.0) and np.allclose(np.abs(boosted[dmrs]) ** 2, 2.0)
+    others = ~dmrs
+    assert np.array_equal(plain[others], boosted[others])
+    assert np.allclose(np.abs(boosted[classes == PTRS]) ** 2, 1.0)
 
 
-@unsupported
-@pytest.mark.parametrize("seed", [3, 4])
-def test_fixed_point_data_unchanged(seed):
-    low, high = stimulus(0, seed), stimulus(3, seed)
-    assert (high["desc"].encode()[2] >> 9) & 1 == 1
-    data = fixed.classify(low["desc"])[0] == DATA
-    x_low = fixed.process_slot(low["y"], low["desc"]).x[data]
-    x_high = fixed.process_slot(high["y"], high["desc"]).x[data]
-    difference = np.abs(x_high - x_low)
-    assert difference.max() <= MOST_LSB
-    assert difference.mean() <= MEAN_LSB
-    assert abs(rms(x_high) / rms(x_low) - 1.0) < 0.002
+@pytest.mark.parametrize("modulation", ["16QAM", "64QAM", "256QAM"])
+def test_boosted_slot_equalizes_like_plain(modulation):
+    desc, grid, _, y = received(0, modulation)
+    boosted_desc, _, _, boosted_y = received(3, modulation)
+    plain = fixed.process_slot(y, desc)
+    boosted = fixed.process_slot(boosted_y, boosted_desc)
 
-    # the same slot read without the power bit comes out 1/sqrt(2) too small, so the
-    # comparison above does see the compensation
-    x_plain = fixed.process_slot(high["y"], without_power_bit(high["desc"])).x[data]
-    assert abs(rms(x_plain) / rms(x_low) - 1 / math.sqrt(2)) < 0.005
+    payload = np.isin(plain.classes, (DATA, ACK, CSI1))
+    sent = np.stack([grid.real, grid.imag], axis=-1) * NOMINAL_SCALE
+    assert np.abs(boosted.x - plain.x)[payload].max() <= 4
+    error = np.sqrt(np.mean((boosted.x - sent)[payload] ** 2))
+    assert error < np.sqrt(np.mean((plain.x - sent)[payload] ** 2)) + 0.05
+    assert abs(np.mean((boosted.x - plain.x)[payload])) < 0.2
+    for key in ("ack", "csi1"):
+        assert boosted.soft[key].size and np.abs(boosted.soft[key].astype(int) - plain.soft[key]).max() <= 1
+    theta = (boosted.debug["theta"] - plain.debug["theta"] + 32768) % 65536 - 32768
+    assert np.abs(theta).max() <= 64
 
 
-@unsupported
-def test_twin_data_unchanged():
-    low, high = stimulus(0), stimulus(3)
-    assert (high["desc"].encode()[2] >> 9) & 1 == 1
-    data = fixed.classify(low["desc"])[0] == DATA
-    x_low = twin.process_slot(complex_grid(low["y"]), low["desc"]).x[data]
-    x_high = twin.process_slot(complex_grid(high["y"]), high["desc"]).x[data]
-    assert abs(rms(x_high) / rms(x_low) - 1.0) < 0.002
-    assert np.abs(x_high - x_low).max() <= 0.01 * rms(x_low)
+def test_twin_divides_exactly():
+    desc, grid, rx, _ = received(0)
+    boosted_desc, _, boosted_rx, _ = received(3)
+    scale = channel.agc_scale(300.0)
+    plain = twin.process_slot(rx * scale, desc)
+    boosted = twin.process_slot(boosted_rx * scale, boosted_desc)
+    payload = np.isin(plain.classes, (DATA, ACK, CSI1))
+    assert np.allclose(boosted.debug["E"], plain.debug["E"], rtol=0, atol=1e-6)
+    assert np.allclose(boosted.x[payload], plain.x[payload], rtol=0, atol=1e-6)
+
+    fx = fixed.process_slot(channel.quantize(boosted_rx, scale), boosted_desc)
+    assert np.abs(fx.x - boosted.x)[payload].max() <= 8

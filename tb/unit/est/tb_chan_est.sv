@@ -21,6 +21,7 @@ module tb_chan_est;
   logic [30:0] wr_dmrs_state = '0;
   logic        wr_slot_start = 1'b0;
   logic        wr_comb = 1'b0;
+  logic        wr_dmrs_boost = 1'b0;
   logic [13:0] wr_dmrs_mask = '0;
   logic        wr_slot_abort = 1'b0;
   logic        est_done;
@@ -51,6 +52,7 @@ module tb_chan_est;
   string       slot_name [MAX_SLOTS];
   logic        slot_parity [MAX_SLOTS];
   logic        slot_comb [MAX_SLOTS];
+  logic        slot_boost [MAX_SLOTS];
   logic [13:0] slot_mask [MAX_SLOTS];
 
   logic [35:0] expect_e [MAX_SLOTS][4][192];
@@ -78,14 +80,15 @@ module tb_chan_est;
   task automatic load_case();
     int fd, code;
     string name;
-    logic [3:0] parity, comb;
+    logic [3:0] parity, comb, boost;
     logic [15:0] mask;
     fd = $fopen({vector_dir, "/slots.txt"}, "r");
     if (fd == 0) $fatal(1, "missing %s/slots.txt", vector_dir);
-    while ($fscanf(fd, "%s %h %h %h\n", name, parity, comb, mask) == 4) begin
+    while ($fscanf(fd, "%s %h %h %h %h\n", name, parity, comb, mask, boost) == 5) begin
       slot_name[slot_count]   = name;
       slot_parity[slot_count] = parity[0];
       slot_comb[slot_count]   = comb[0];
+      slot_boost[slot_count]  = boost[0];
       slot_mask[slot_count]   = mask[13:0];
       slot_count++;
     end
@@ -151,8 +154,8 @@ module tb_chan_est;
   int checks_cut = 0;
 
   // a cut aborts the slot cut_offset cycles after the cycle in which E(cut_group) of DM-RS index
-  // cut_dmrs is smoothed. E(g) is smoothed four cycles after the RE m = 2g + 3 is offered, when
-  // G(g + 1) is complete, and E(191) five cycles after the RE m = 383.
+  // cut_dmrs is smoothed. E(g) is smoothed six cycles after the RE m = 2g + 3 is offered, when
+  // G(g + 1) is complete and scaled, and E(191) seven cycles after the RE m = 383.
   int cut_dmrs = -1;
   int cut_group = 0;
   int cut_offset = 0;
@@ -232,7 +235,7 @@ module tb_chan_est;
     cut_group = group;
     cut_offset = offset;
     cut_since = -1;
-    cut_latency = (cut_group == 191) ? 5 : 4;
+    cut_latency = (cut_group == 191) ? 7 : 6;
     cut_k = 10'(2 * ((cut_group == 191) ? 383 : 2 * cut_group + 3) + int'(slot_comb[n]));
     if (cut_dmrs >= 0) begin
       for (int b = 0; b < 4; b++)
@@ -248,6 +251,7 @@ module tb_chan_est;
     if (abort_symbol < 0 && cut_dmrs < 0) slot_start_cycle[n] = cycle;
     wr_slot_start = 1'b1;
     wr_comb       = slot_comb[n];
+    wr_dmrs_boost = slot_boost[n];
     wr_dmrs_mask  = slot_mask[n];
     @(negedge clk);
     wr_slot_start = 1'b0;
@@ -507,6 +511,13 @@ module tb_chan_est;
     $display("%0d est_done pulses came after the next slot had started", overlapped_done);
     $display("slowest sym_ready: %0d cycles after sym_start, %0d reset in mid-slot", slowest_ready, resets);
     $display("%0d aborts around a smoothed estimate, %0d store entries checked after them", cuts, checks_cut);
+    begin
+      int boosted;
+      boosted = 0;
+      for (int n = 0; n < slot_count; n++) boosted += int'(slot_boost[n]);
+      $display("%0d of %0d slots with the DM-RS 3 dB above the data", boosted, slot_count);
+      if (boosted == 0) fail("no slot with the DM-RS 3 dB above the data");
+    end
     if (aborted_slots == 0) fail("the aborted slot was not written");
     if (cuts != 5) fail($sformatf("%0d of 5 aborts around a smoothed estimate were made", cuts));
     if (cut_missed != 0) fail($sformatf("%0d aborts missed the cycle of the smoothing they aim at", cut_missed));
