@@ -17,6 +17,7 @@ module host_core #(
   output logic        tx_rollback,
   input  logic [11:0] tx_free,
   input  logic        tx_resetting,
+  input  logic        frame_left,
   input  logic        host_link_up,
 
   // descriptors
@@ -787,13 +788,14 @@ module host_core #(
   // The parts known a cycle ahead are registered.
   logic start_gate;
   logic discard_clear;
+  logic lost_counting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_gate <= 1'b0;
       discard_clear <= 1'b0;
     end else begin
-      start_gate <= choice_valid && tx_free >= 12'd1100;
+      start_gate <= choice_valid && tx_free >= 12'd1100 && !lost_counting;
       discard_clear <= !discard_before && !(|discard_q);
     end
   end
@@ -816,7 +818,6 @@ module host_core #(
   logic        at_header_end;
   logic        at_body_end;
   logic        at_frame_end;
-  logic        at_gap_count;
   logic        tx_body_to_end;
   logic        tx_stream;
   logic [15:0] tx_sequence;
@@ -825,7 +826,13 @@ module host_core #(
   logic [1:0]  settle;
   logic [7:0]  stream_byte [5];
   logic [7:0]  stream_q;
-  logic [15:0] gap_count;
+  logic [7:0]  stream_delay [3];
+  logic [4:0]  gap_step;
+  logic [15:0] lost_count [4];
+  logic [15:0] lost_selected;
+  logic        lost_flag;
+  logic [16:0] gap_sum;
+  logic [15:0] carried;
   logic        tx_has_body;
   logic [3:0]  tx_hot;
   logic        tx_report;
@@ -872,27 +879,25 @@ module host_core #(
       at_header_end <= 1'b0;
       at_body_end <= 1'b0;
       at_frame_end <= 1'b0;
-      at_gap_count <= 1'b0;
     end else if (tx_idle) begin
       tx_position <= '0;
       at_header_end <= 1'b0;
       at_body_end <= 1'b0;
       at_frame_end <= 1'b0;
-      at_gap_count <= 1'b0;
     end else begin
       tx_position <= tx_position + 11'd1;
       at_header_end <= tx_position == 11'd16;
       at_body_end <= tx_position == tx_body_before;
       at_frame_end <= tx_position == tx_frame_before;
-      at_gap_count <= tx_position == 11'd21 || tx_position == 11'd22;
     end
   end
 
   assign trace_done = tx_end && tx_trace && !tx_resetting;
 
   // A report byte comes four cycles after its index (the carrier registers the index, the buffer
-  // output and the byte), enters a register here and is then selected, so the index leads the
-  // written byte by six cycles. Trace bytes come TRACE_BYTE_LATENCY cycles after their index.
+  // output and the byte), enters a register here, is selected and passes three more registers,
+  // so the index leads the written byte by nine cycles. Trace bytes come TRACE_BYTE_LATENCY
+  // cycles after their index.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) stream_byte[c] <= report_byte[c];
     stream_byte[4] <= trace_byte;
@@ -904,10 +909,41 @@ module host_core #(
       report_index <= '0;
       trace_index <= '0;
     end else begin
-      report_index <= tx_position - 11'd11;
-      trace_index <= tx_position - 11'(15 - TRACE_BYTE_LATENCY);
+      report_index <= tx_position - 11'd8;
+      trace_index <= tx_position - 11'(12 - TRACE_BYTE_LATENCY);
     end
   end
+
+  // The reports that the carrier lost in the transmit FIFO are added into the gap flag and count
+  // of its next UCI report as they pass. The delay registers give the bytes 4 and 5 of the body
+  // two cycles before byte 4 is written, so the sum and its saturation are registered.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) gap_step <= '0;
+    else if (tx_idle) gap_step <= '0;
+    else gap_step <= {gap_step[3:0], tx_header && at_header_end};
+  end
+
+  always_ff @(posedge clk) begin
+    if (tx_header && at_header_end) lost_selected <= lost_count[tx_carrier];
+    if (gap_step[0]) lost_flag <= lost_selected != 16'd0;
+    if (gap_step[2]) gap_sum <= 17'({stream_delay[0], stream_q}) + 17'(lost_selected);
+    if (gap_step[3]) carried <= gap_sum[16] ? 16'hFFFF : gap_sum[15:0];
+
+    stream_delay[0] <= stream_q;
+    stream_delay[1] <= stream_delay[0];
+    if (tx_uci && gap_step[1]) stream_delay[2] <= stream_delay[1] | {6'h0, lost_flag, 1'b0};
+    else if (tx_uci && gap_step[3]) stream_delay[2] <= gap_sum[16] ? 8'hFF : gap_sum[15:8];
+    else if (tx_uci && gap_step[4]) stream_delay[2] <= gap_sum[16] ? 8'hFF : gap_sum[7:0];
+    else stream_delay[2] <= stream_delay[1];
+  end
+
+  // frames between the builder and the pins, for the gap counts of reports sent and lost
+  frame_ledger u_ledger (
+    .clk, .rst_n,
+    .frame_end(tx_end), .frame_cut(tx_abandon), .frame_uci(tx_uci), .frame_carrier(tx_carrier),
+    .frame_gap(carried), .frame_left, .tx_resetting,
+    .take(tx_wait && answered && tx_uci), .take_carrier(tx_carrier), .take_count(lost_selected),
+    .lost_count, .counting(lost_counting), .report_gaps);
 
   // the frame's settings follow the choice until it starts
   always_ff @(posedge clk or negedge rst_n) begin
@@ -948,13 +984,11 @@ module host_core #(
     if (!rst_n) begin
       tx_wr_en <= 1'b0;
       tx_wr_data <= '0;
-      gap_count <= '0;
     end else begin
       tx_wr_en <= tx_reading || (tx_end && !tx_abandon);
       tx_wr_data <= tx_header ? {1'b0, header_shift[0]}
-                  : tx_body ? {1'b0, tx_stream ? stream_q : body_shift[0]}
+                  : tx_body ? {1'b0, tx_stream ? stream_delay[2] : body_shift[0]}
                   : {tx_end, 8'h00};
-      if (tx_body && tx_uci && at_gap_count) gap_count <= {gap_count[7:0], stream_q};
     end
   end
 
@@ -997,7 +1031,6 @@ module host_core #(
       uci_turn <= '0;
       part2_turn <= '0;
       event_turn <= '0;
-      report_gaps <= '0;
       tx_cut <= 1'b0;
       report_start <= '0;
       report_done <= '0;
@@ -1017,7 +1050,6 @@ module host_core #(
       // The frame is committed only once its carrier has taken the report. A withdrawal that
       // arrives first rolls it back, and the carrier then drops the done.
       report_done <= {4{frame_written && tx_report}} & tx_hot;
-      if (tx_wait && answered && tx_uci) report_gaps <= report_gaps + {16'h0, gap_count};
       if (tx_idle) tx_cut <= 1'b0;
       else if (tx_wait && tx_resetting) tx_cut <= 1'b1;
     end

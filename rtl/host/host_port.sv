@@ -164,6 +164,7 @@ module host_port #(
   logic        tx_rollback;
   logic        tx_resetting;
   logic [11:0] tx_free;
+  logic        frame_left;
   logic        reg_write;
   logic        reg_read;
   logic [31:0] reg_write_data;
@@ -182,7 +183,7 @@ module host_port #(
   host_core #(.TRACE_BYTE_LATENCY(TRACE_BYTE_LATENCY)) u_core (
     .clk, .rst_n,
     .rx_empty, .rx_resetting, .rx_data(rx_rd_data), .rx_rd_en,
-    .tx_wr_en, .tx_wr_data, .tx_commit, .tx_rollback, .tx_free, .tx_resetting, .host_link_up,
+    .tx_wr_en, .tx_wr_data, .tx_commit, .tx_rollback, .tx_free, .tx_resetting, .frame_left, .host_link_up,
     .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready, .desc_accept, .desc_reject, .desc_reason,
     .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
     .reg_write, .reg_read, .reg_address, .reg_write_data, .reg_read_data,
@@ -283,9 +284,37 @@ module host_port #(
     .rd_clk(host_tx_clk), .rd_rst_n(host_tx_rst_n), .rd_en(tx_rd_en), .rd_data(tx_rd_data), .rd_empty(tx_empty),
     .rd_resetting());
 
+  logic frame_sent;
+
   mac_tx u_mac_tx (
     .clk(host_tx_clk), .rst_n(host_tx_rst_n),
     .fifo_empty(tx_empty), .fifo_rd_data(tx_rd_data), .fifo_rd_en(tx_rd_en),
-    .tx_data, .tx_en, .tx_err);
+    .tx_data, .tx_en, .tx_err, .frame_sent);
+
+  // Each frame sent flips a toggle that only the core reset clears, so a link fall cannot take
+  // back a frame that left. The toggle moves at most once in 84 host_tx cycles.
+  logic sent_rst_n;
+  logic sent_toggle;
+  logic sent_toggle_core;
+  logic sent_seen;
+
+  reset_sync u_sent_reset (.clk(host_tx_clk), .async_rst_n(rst_n), .sync_rst_n(sent_rst_n));
+
+  always_ff @(posedge host_tx_clk or negedge sent_rst_n) begin
+    if (!sent_rst_n) sent_toggle <= 1'b0;
+    else if (frame_sent) sent_toggle <= !sent_toggle;
+  end
+
+  sync_bits u_sent_sync (.clk, .rst_n, .d(sent_toggle), .q(sent_toggle_core));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_seen <= 1'b0;
+      frame_left <= 1'b0;
+    end else begin
+      sent_seen <= sent_toggle_core;
+      frame_left <= sent_toggle_core != sent_seen;
+    end
+  end
 
 endmodule

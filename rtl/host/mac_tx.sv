@@ -8,7 +8,8 @@ module mac_tx (
 
   output logic [7:0] tx_data,
   output logic       tx_en,
-  output logic       tx_err
+  output logic       tx_err,
+  output logic       frame_sent
 );
 
   import eth_crc_pkg::*;
@@ -30,7 +31,10 @@ module mac_tx (
       crc <= '1;
       tx_data <= '0;
       tx_en <= 1'b0;
+      frame_sent <= 1'b0;
     end else begin
+      frame_sent <= 1'b0;
+
       case (state)
         S_IDLE: begin
           tx_en <= 1'b0;
@@ -62,8 +66,11 @@ module mac_tx (
         S_FCS: begin
           tx_data <= ~crc[8*count +: 8];
           count <= count + 4'd1;
+          // frame_sent is high while the last byte is on tx_data, and the output cells take that
+          // byte on the edge that ends the pulse. A reset before that edge clears both.
           if (count == 4'd3) begin
             count <= '0;
+            frame_sent <= 1'b1;
             state <= S_GAP;
           end
         end

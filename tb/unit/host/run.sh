@@ -5,8 +5,8 @@ cd "$(dirname "$0")/../../.."
 build=${BUILD:-build/host/unit}
 mkdir -p $build
 
-sources="rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv
-    rtl/host/eth_crc_pkg.sv rtl/host/frame_fifo.sv rtl/host/mac_rx.sv rtl/host/mac_tx.sv rtl/host/host_regs.sv
+sources="rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/common/skid_buffer.sv
+    rtl/host/eth_crc_pkg.sv rtl/host/frame_fifo.sv rtl/host/mac_rx.sv rtl/host/mac_tx.sv rtl/host/host_regs.sv rtl/host/frame_ledger.sv
     ${HOST_CORE:-rtl/host/host_core.sv} rtl/host/mdio_master.sv rtl/host/trace_capture.sv rtl/host/host_port.sv
     tb/unit/host/tb_host_port.sv"
 

@@ -37,6 +37,7 @@ module tb_host_port;
   logic [31:0] desc_word;
   logic        desc_first;
   logic        desc_last;
+  logic [3:0]  desc_ready;
   logic [3:0]  desc_accept = '0;
   logic [3:0]  desc_reject = '0;
   logic [3:0]  desc_reason [4];
@@ -75,7 +76,7 @@ module tb_host_port;
     .clk, .rst_n, .por_rst_n(rst_n),
     .host_rx_clk, .host_rx_rst_n, .rx_data, .rx_dv, .rx_err(1'b0),
     .host_tx_clk, .host_tx_rst_n, .tx_data, .tx_en, .tx_err,
-    .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready(4'hF), .desc_accept, .desc_reject, .desc_reason,
+    .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready, .desc_accept, .desc_reject, .desc_reason,
     .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
     .pll_locked(3'b111), .phy_int_n(1'b1), .clock_alive(2'b11), .carrier_locked(4'hF), .carrier_read,
     .reg_address, .host_link_up, .host_link_lost,
@@ -143,9 +144,15 @@ module tb_host_port;
     end
   end
 
-  // image to host
-  bytes_t tx_frames[$];
-  int     sequence_expected = 0;
+  // image to host. While a host reset is expected, a frame cut on the wire is counted and
+  // skipped, and the sequence numbers of frames lost in the FIFO are skipped as well.
+  bytes_t  tx_frames[$];
+  int      sequence_expected = 0;
+  bit      cut_allowed = 1'b0;
+  bit      sequence_resync = 1'b0;
+  int      frames_cut = 0;
+  longint  gap_received = 0;
+  event    frame_ended;
 
   initial begin
     bytes_t raw;
@@ -156,22 +163,58 @@ module tb_host_port;
         bytes_t frame;
         logic [31:0] fcs;
         frame = {};
-        check(raw.size() >= 72 && raw[7] == 8'hD5, "preamble and length");
-        for (int i = 8; i < raw.size() - 4; i++) frame.push_back(raw[i]);
-        fcs = {raw[raw.size() - 1], raw[raw.size() - 2], raw[raw.size() - 3], raw[raw.size() - 4]};
-        check(fcs == fcs_of(frame), "frame check sequence");
-        if (fcs != fcs_of(frame)) begin
-          $write("tb_host_port: frame of %0d bytes:", raw.size());
-          foreach (raw[i]) $write(" %02x", raw[i]);
-          $display("");
+        if (raw.size() >= 12)
+          for (int i = 8; i < raw.size() - 4; i++) frame.push_back(raw[i]);
+        fcs = (raw.size() >= 12) ? {raw[raw.size() - 1], raw[raw.size() - 2], raw[raw.size() - 3], raw[raw.size() - 4]}
+                                 : 32'h0;
+        if (cut_allowed && (raw.size() < 72 || fcs != fcs_of(frame))) begin
+          frames_cut++;
+          $display("tb_host_port: frame cut on the wire after %0d bytes at %0t", raw.size(), $time);
+        end else begin
+          check(raw.size() >= 72 && raw[7] == 8'hD5, "preamble and length");
+          check(fcs == fcs_of(frame), "frame check sequence");
+          if (fcs != fcs_of(frame)) begin
+            $write("tb_host_port: frame of %0d bytes:", raw.size());
+            foreach (raw[i]) $write(" %02x", raw[i]);
+            $display("");
+          end
+          if (sequence_resync) sequence_expected = {frame[16], frame[17]};
+          sequence_resync = 1'b0;
+          check({frame[16], frame[17]} == 16'(sequence_expected), "sequence number");
+          sequence_expected++;
+          if (frame[14] == 8'h10) gap_received += {frame[22], frame[23]};
+          tx_frames.push_back(frame);
         end
-        check({frame[16], frame[17]} == 16'(sequence_expected), "sequence number");
-        sequence_expected++;
-        tx_frames.push_back(frame);
         raw = {};
+        -> frame_ended;
       end
     end
   end
+
+  // a host reset as the reset controller gives it: asserted from a core register for 32 core
+  // cycles and released through each domain's synchronizer
+  task automatic host_reset();
+    cut_allowed = 1'b1;
+    sequence_resync = 1'b1;
+    @(posedge clk);
+    #100;
+    host_rx_rst_n = 1'b0;
+    host_tx_rst_n = 1'b0;
+    repeat (32) @(posedge clk);
+    #100;
+    fork
+      begin
+        repeat (2) @(posedge host_rx_clk);
+        host_rx_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge host_tx_clk);
+        host_tx_rst_n = 1'b1;
+      end
+    join
+    idle_us(1);
+    cut_allowed = 1'b0;
+  endtask
 
   task automatic wait_frame(output bytes_t frame, input int timeout_us);
     realtime limit;
@@ -277,6 +320,18 @@ module tb_host_port;
     return body;
   endfunction
 
+  task automatic offer(input int carrier, input bytes_t body);
+    report_body[carrier].push_back(body);
+    report_is_part2[carrier].push_back(1'b0);
+  endtask
+
+  task automatic expect_report(input int carrier, input bytes_t expected, input string what);
+    bytes_t frame;
+    wait_frame(frame, 30);
+    check(frame.size() >= 18 && frame[14] == 8'h10 && frame[15] == 8'(carrier)
+          && frames_equal(body_of(frame, expected.size()), expected), what);
+  endtask
+
   function automatic bytes_t part2_report(input logic [15:0] slot, input byte unsigned size, input int soft_bits);
     bytes_t body;
     body = '{slot[15:8], slot[7:0], size, 8'h00, byte'(soft_bits >> 8), byte'(soft_bits), 8'h00, 8'h00};
@@ -284,17 +339,43 @@ module tb_host_port;
     return body;
   endfunction
 
-  // descriptor words seen by each carrier
+  // Each carrier takes the descriptor words through two skid buffers into an intake that takes a
+  // word a cycle, is busy for 16 cycles after a last word and can be held by the test.
   logic [31:0] desc_words [4][$];
+  logic [3:0]  intake_hold = '0;
+  int          words_refused = 0;
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++)
-      if (desc_valid[c]) desc_words[c].push_back(desc_word);
+  for (genvar c = 0; c < 4; c++) begin : g_intake
+    logic        middle_valid;
+    logic        middle_ready;
+    logic [33:0] middle_data;
+    logic        ring_valid;
+    logic        ring_ready;
+    logic [33:0] ring_data;
+    int          busy = 0;
+
+    skid_buffer #(.WIDTH(34)) near_host (
+      .clk, .rst_n, .in_valid(desc_valid[c]), .in_ready(desc_ready[c]), .in_data({desc_first, desc_last, desc_word}),
+      .out_valid(middle_valid), .out_ready(middle_ready), .out_data(middle_data));
+
+    skid_buffer #(.WIDTH(34)) near_ring (
+      .clk, .rst_n, .in_valid(middle_valid), .in_ready(middle_ready), .in_data(middle_data),
+      .out_valid(ring_valid), .out_ready(ring_ready), .out_data(ring_data));
+
+    always_ff @(posedge clk) begin
+      if (desc_valid[c] && !desc_ready[c]) words_refused++;
+      if (ring_valid && ring_ready) begin
+        desc_words[c].push_back(ring_data[31:0]);
+        if (ring_data[32]) busy <= 16;
+      end else if (busy != 0) busy <= busy - 1;
+      ring_ready <= !intake_hold[c] && busy == 0 && !(ring_valid && ring_ready && ring_data[32]);
+    end
   end
 
   logic [3:0]  part2_seen = '0;
   logic [15:0] part2_seen_slot;
   logic [7:0]  part2_seen_size;
+  logic [15:0] part2_slots [4][$];
 
   always_ff @(posedge clk) begin
     if (part2_valid != 4'h0) begin
@@ -302,6 +383,37 @@ module tb_host_port;
       part2_seen_slot <= part2_slot;
       part2_seen_size <= part2_size;
     end
+    for (int c = 0; c < 4; c++)
+      if (part2_valid[c]) part2_slots[c].push_back(part2_slot);
+  end
+
+  // the longest descriptor, 7 + 32 words
+  function automatic bytes_t long_descriptor(input int carrier, input logic [15:0] slot);
+    bytes_t body;
+    logic [31:0] word;
+    for (int i = 0; i < 39; i++) begin
+      word = (i == 0) ? {2'(carrier), 14'h0, slot} : (i == 1) ? 32'h0E00_0020 : {8'(carrier), 8'(i), slot};
+      for (int b = 3; b >= 0; b--) body.push_back(word[8 * b +: 8]);
+    end
+    return body;
+  endfunction
+
+  function automatic bit words_match(input int carrier, input logic [15:0] slot);
+    bytes_t body;
+    body = long_descriptor(carrier, slot);
+    if (desc_words[carrier].size() != 39) return 1'b0;
+    for (int i = 0; i < 39; i++)
+      if (desc_words[carrier][i] != {body[4 * i], body[4 * i + 1], body[4 * i + 2], body[4 * i + 3]}) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // the free space of the receive FIFO as each frame's SFD arrives
+  int free_at_start = 2048;
+  bit free_watch = 1'b0;
+
+  always @(posedge host_rx_clk) begin
+    if (free_watch && dut.u_mac_rx.state == 3'd1 && rx_data == 8'hD5 && rx_dv && int'(dut.rx_fifo_free) < free_at_start)
+      free_at_start = int'(dut.rx_fifo_free);
   end
 
   task automatic idle_us(input real us);
@@ -334,6 +446,8 @@ module tb_host_port;
     bytes_t      expected;
     logic [31:0] value;
     int          taken_before;
+    logic [31:0] bad_before;
+    logic [31:0] ignored_before;
 
     for (int c = 0; c < 4; c++) begin
       desc_reason[c] = '0;
@@ -578,6 +692,118 @@ module tb_host_port;
     end
     read_register(16'h0038, value);
     check(value == {3'h0, 13'd6, 13'h0, 3'd4}, "TRACE_STATUS done with six words");
+
+    // A long report on the wire and a short one waiting behind it when the host domains are reset:
+    // both are lost, and each carrier's next report carries one plus the lost report's gap count.
+    read_register(16'h0028, value);
+    check(value == 32'(gap_received), $sformatf("REPORT_GAPS %0d, %0d received", value, gap_received));
+    offer(1, uci_report(16'h0C00, 16'd5, 1000));
+    @(negedge clk iff report_start[1]);
+    taken_before = reports_done[2];
+    offer(2, uci_report(16'h0C01, 16'd6, 20));
+    wait (reports_done[2] == taken_before + 1);
+    repeat (20) @(negedge clk);
+    check(tx_en && tx_frames.size() == 0, "the long report on the wire and the short one in the FIFO");
+    host_reset();
+    check(frames_cut == 1 && tx_frames.size() == 0, "the long report cut on the wire, the short one lost");
+    offer(1, uci_report(16'h0C02, 16'd0, 20));
+    expect_report(1, uci_report(16'h0C02, 16'd6, 20), "the next report of carrier 1 carries the report cut on the wire");
+    offer(2, uci_report(16'h0C03, 16'd1, 20));
+    expect_report(2, uci_report(16'h0C03, 16'd8, 20),
+                  "the next report of carrier 2 adds the report lost in the FIFO to its own gap");
+
+    // a report whose last byte has left counts as sent, and the one waiting behind it is lost
+    offer(3, uci_report(16'h0D00, 16'd9, 200));
+    @(negedge clk iff report_start[3]);
+    taken_before = reports_done[0];
+    offer(0, uci_report(16'h0D01, 16'd2, 20));
+    wait (reports_done[0] == taken_before + 1);
+    @(frame_ended);
+    host_reset();
+    expect_report(3, uci_report(16'h0D00, 16'd9, 200), "the report whose last byte left before the reset");
+    check(frames_cut == 1 && tx_frames.size() == 0, "the report waiting in the FIFO lost without a cut frame");
+    offer(0, uci_report(16'h0D02, 16'd0, 20));
+    expect_report(0, uci_report(16'h0D02, 16'd3, 20), "the next report of carrier 0 carries the report lost behind a sent one");
+
+    // a report that its carrier takes in the cycles in which the reset starts is lost and counted
+    taken_before = reports_done[0];
+    offer(0, uci_report(16'h0E00, 16'd4, 20));
+    @(negedge clk iff report_done[0]);
+    host_reset();
+    check(reports_done[0] == taken_before + 1 && tx_frames.size() == 0, "the report taken as the reset starts");
+    offer(0, uci_report(16'h0E01, 16'd0, 20));
+    expect_report(0, uci_report(16'h0E01, 16'd5, 20),
+                  "the next report of carrier 0 carries the report taken as the reset started");
+
+    // a report still being written is not taken, so it is sent again whole with its own gap count
+    offer(2, uci_report(16'h0F00, 16'd3, 600));
+    wait (report_index == 11'd300);
+    host_reset();
+    expect_report(2, uci_report(16'h0F00, 16'd3, 600), "the report cut while written is sent again whole");
+    idle_us(2);
+    check(tx_frames.size() == 0, "no other frame after the resets");
+    read_register(16'h0028, value);
+    check(value == 32'(gap_received), $sformatf("REPORT_GAPS %0d after the resets, %0d received", value, gap_received));
+
+    // The longest descriptor of all four carriers back to back at the minimum gap, each followed by
+    // a register read of four entries and a part 2 request: no frame is dropped.
+    read_register(16'h002C, value);
+    bad_before = value;
+    read_register(16'h0030, value);
+    ignored_before = value;
+    for (int c = 0; c < 4; c++) begin
+      desc_words[c].delete();
+      part2_slots[c].delete();
+    end
+    free_at_start = 2048;
+    free_watch = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      send(8'h01, 8'(c), long_descriptor(c, 16'h1100 + 16'(c)));
+      send(8'h03, 8'd4, '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h10, 8'h00, 8'h00, 8'h00, 8'h28, 8'h00, 8'h00,
+                          8'h00, 8'h34, 8'h00, 8'h00});
+      send(8'h11, 8'(c), '{8'h12, 8'(c), 8'h01, 8'h00});
+    end
+    for (int c = 0; c < 4; c++) begin
+      wait_frame(frame, 30);
+      check(frame[14] == 8'h83 && frame[15] == 8'd4 && {frame[22], frame[23], frame[24], frame[25]} == 32'h5053_4348,
+            $sformatf("register answer %0d of the burst", c));
+    end
+    idle_us(5);
+    free_watch = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      check(words_match(c, 16'h1100 + 16'(c)), $sformatf("carrier %0d takes its 39 descriptor words", c));
+      check(part2_slots[c].size() == 1 && part2_slots[c][0] == {8'h12, 8'(c)},
+            $sformatf("carrier %0d part 2 request of the burst", c));
+    end
+    read_register(16'h002C, value);
+    check(value == bad_before, $sformatf("no frame of the burst dropped (HOST_FRAMES_BAD %0d)", value - bad_before));
+    read_register(16'h0030, value);
+    check(value == ignored_before, "no frame of the burst ignored");
+    check(2048 - free_at_start <= 526,
+          $sformatf("at most 526 bytes in the receive FIFO as a frame starts (%0d)", 2048 - free_at_start));
+    $display("tb_host_port: receive FIFO held at most %0d bytes as a frame of the burst started", 2048 - free_at_start);
+    check(words_refused == 0, "no descriptor word sent into a full skid buffer");
+
+    // The intake of carrier 0 held: twenty part 2 requests behind a descriptor fill the receive FIFO.
+    // The nine that start with 1,522 bytes free are kept whole and the other eleven are dropped whole
+    // and counted in HOST_FRAMES_BAD.
+    desc_words[0].delete();
+    part2_slots[1].delete();
+    intake_hold[0] = 1'b1;
+    send(8'h01, 8'd0, long_descriptor(0, 16'h1200));
+    for (int i = 0; i < 20; i++) send(8'h11, 8'd1, '{8'h13, 8'(i), 8'h00, 8'h00});
+    wait (rx_queue.size() == 0);
+    idle_us(5);
+    check(part2_slots[1].size() == 0 && desc_words[0].size() <= 4, "nothing passes the held intake");
+    intake_hold[0] = 1'b0;
+    idle_us(10);
+    check(words_match(0, 16'h1200), "the held descriptor is taken whole once the intake runs");
+    check(part2_slots[1].size() == 9, $sformatf("nine requests kept (%0d)", part2_slots[1].size()));
+    for (int i = 0; i < part2_slots[1].size(); i++)
+      check(part2_slots[1][i] == {8'h13, 8'(i)}, $sformatf("kept request %0d in order", i));
+    read_register(16'h002C, value);
+    check(value - bad_before == 32'd11, $sformatf("eleven requests dropped and counted (%0d)", value - bad_before));
+    check(words_refused == 0, "no descriptor word sent into a full skid buffer while held");
 
     $display("tb_host_port: %0d passed, %0d failed", passed, failed);
     $finish;
