@@ -267,8 +267,12 @@ The receive counters and losses are these:
 - HOST_FRAMES_BAD counts frames with a bad FCS, with RX_ER, shorter than
   64 bytes or longer than 1,522 bytes, and frames that begin while fewer
   than 1,522 bytes of the 2,048-byte receive FIFO are free. Those are
-  dropped, so no more than 526 bytes may wait in the FIFO when a frame
-  starts.
+  dropped whole, and no byte of them is parsed, so no more than 526 bytes
+  may wait in the FIFO when a frame starts. The room is judged at the SFD
+  from a read pointer up to five host_rx cycles old, which errs towards
+  dropping, and a frame that starts with room is always kept whole. The
+  specification derives the burst of descriptors, register reads and
+  part 2 requests that stays within this limit.
 - HOST_FRAMES_IGNORED counts good frames with another destination or
   EtherType, descriptor frames of fewer than 7 words, and register read
   frames that arrive while a register answer waits to be sent.
@@ -319,11 +323,12 @@ on a core reset, soft or not. No other reset touches the registers.
   from 0xFFFFFFFF to 0. A counter shows its event at most 8 core cycles
   after it. Counters clear only on a core reset. RELOCKS counts every rise
   of the carrier's lock, including the first one after reset.
-- REPORT_GAPS adds up the gap counts carried in the UCI reports sent, so a
-  discarded report is counted when the next report of its carrier leaves.
-  A gap count is added once, when the carrier takes its report after the
-  report has been written whole to the transmit FIFO, so a report that is
-  cut and sent again adds it once.
+- REPORT_GAPS adds up the gap counts carried in the UCI reports that left
+  the image, so a discarded report is counted when the next report of its
+  carrier leaves. A gap count is added once, within 8 core cycles after
+  the last FCS byte of its report has left, so a report that is cut and
+  sent again adds it once, and a report lost in the transmit FIFO adds
+  nothing until the report that carries it leaves.
 - DL_FRAMES_LOST counts the decoder-link frames of the carrier that the
   framer dropped whole while the tx domain was in reset.
 
@@ -649,7 +654,10 @@ the RTL does now where it differs or is not yet built.
      - Taken in arrival order, one frame at a time. Each waits only for
        its own carrier's intake, and the carriers do not affect each
        other's result.
-     - as specified, within the 526-byte limit of the receive FIFO
+     - as specified, within the 526-byte limit of the receive FIFO. The
+       longest descriptor of all four carriers, each followed by a register
+       read and a part 2 request at the minimum gap, leaves at most 358
+       bytes waiting.
    * - reports of four carriers at once
      - Each report leaves whole, HARQ-ACK soft bits first. The order
        between carriers is free.
@@ -663,11 +671,9 @@ the RTL does now where it differs or is not yet built.
      - as specified
    * - host reset (CONTROL bit 4) during a report or a descriptor
      - A report being written is sent again whole after the reset.
-       Reports already in the transmit FIFO are lost whole, and so is a
-       report whose carrier takes it in the cycles in which the reset
-       starts. Their carriers released them, so they are not counted as a
-       gap. The descriptor frame is lost, and the next frame is parsed
-       from its start.
+       Reports that their carriers had taken are lost and counted as given
+       in the row on host_tx resets below. The descriptor frame is lost, and
+       the next frame is parsed from its start.
      - as specified
    * - register read while a register answer waits
      - The read frame is skipped and counted in HOST_FRAMES_IGNORED. Other
@@ -695,8 +701,34 @@ the RTL does now where it differs or is not yet built.
        link returns carries the gap flag and count, and REPORT_GAPS adds
        the count. It was queued after the link returned, so it meets the
        HARQ-ACK deadline. A report already taken into the transmit FIFO
-       when the link falls is lost and not counted, as with a host reset.
+       when the link falls is lost and counted as given in the next row.
      - as specified
+   * - host_tx reset (link fall, host reset or host PLL unlock) while UCI
+       reports are between the frame builder and the pins
+     - A report has left the image once its last FCS byte has been taken
+       by the RGMII output cells, on the host_tx edge that ends the MAC's
+       ``frame_sent`` pulse. A UCI report that its carrier has taken and
+       that has not left when host_tx_rst_n falls is lost. Its carrier's
+       next UCI report carries one more in its gap count for it, plus the
+       gap count that the lost report carried, and has the gap flag set.
+       The sum saturates at 65,535. REPORT_GAPS adds a report's gap count
+       when the report leaves, so it equals the sum of the gap counts that
+       the host received. By the phase of the report as the reset starts:
+       written and not yet taken, the frame is abandoned and the report
+       stays offered, so it is sent again whole after a host reset and is
+       discarded and counted by its carrier after a link fall. Taken in
+       the cycles in which the reset starts, before its frame is
+       committed, it is lost and counted. Committed and waiting in the
+       transmit FIFO, it is lost and counted. Partly sent, from the
+       preamble to the FCS byte before the last, the frame is cut on the
+       wire (TX_EN falls), the host drops it for its FCS, and the report is
+       lost and counted. With its last FCS byte taken by the output cells
+       it has left, and only the gap after it is cut. A part 2 report,
+       register answer, event or trace frame lost in this way is not
+       counted.
+     - as specified. A reset that lands within the setup and hold window
+       of the edge that takes the last byte can leave the byte on the wire
+       and the count of that frame in disagreement.
    * - descriptor rejected while an event frame waits
      - Each carrier holds one event. A reject or refusal that finds its
        carrier's event waiting gets no event frame and is counted in
