@@ -937,14 +937,6 @@ module host_core #(
     else stream_delay[2] <= stream_delay[1];
   end
 
-  // frames between the builder and the pins, for the gap counts of reports sent and lost
-  frame_ledger u_ledger (
-    .clk, .rst_n,
-    .frame_end(tx_end), .frame_cut(tx_abandon), .frame_uci(tx_uci), .frame_carrier(tx_carrier),
-    .frame_gap(carried), .frame_left, .tx_resetting,
-    .take(tx_wait && answered && tx_uci), .take_carrier(tx_carrier), .take_count(lost_selected),
-    .lost_count, .counting(lost_counting), .report_gaps);
-
   // the frame's settings follow the choice until it starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -979,6 +971,14 @@ module host_core #(
   wire tx_abandon = tx_busy && (tx_resetting || tx_cut);
   wire tx_rollback_now = (tx_reading && offer_lost && !tx_abandon) || (tx_wait && !answered && offer_lost);
   wire tx_leave = tx_abandon || (tx_reading && offer_lost);
+
+  // frames between the builder and the pins, for the gap counts of reports sent and lost
+  frame_ledger u_ledger (
+    .clk, .rst_n,
+    .frame_end(tx_end), .frame_cut(tx_abandon), .frame_uci(tx_uci), .frame_carrier(tx_carrier),
+    .frame_gap(carried), .frame_left, .tx_resetting,
+    .take(tx_wait && answered && tx_uci), .take_carrier(tx_carrier), .take_count(lost_selected),
+    .lost_count, .counting(lost_counting), .report_gaps);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
