@@ -102,9 +102,26 @@ module frame_ledger #(
     end
   end
 
-  // A lost report gives its carrier one plus the gap count it carried. A credit waits while a take
-  // of the same carrier changes the count, and no entry is retired until it is applied.
-  wire credit_blocked = take && take_carrier == credit_carrier;
+  // A lost report gives its carrier one plus the gap count it carried. The counts share one adder,
+  // so a take is applied a cycle late and a credit waits while a take is applied. No entry is
+  // retired until its credit is in.
+  logic        take_q;
+  logic [1:0]  take_carrier_q;
+  logic [15:0] take_count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) take_q <= 1'b0;
+    else take_q <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    take_carrier_q <= take_carrier;
+    take_count_q <= take_count;
+  end
+
+  wire [1:0]  update_carrier = take_q ? take_carrier_q : credit_carrier;
+  wire [15:0] update_base = lost_count[update_carrier];
+  wire [16:0] credit_sum = 17'(update_base) + credit_count;
 
   // no frame starts until the losses of a reset are counted, so the next report carries them
   assign counting = drain_wait != 4'd0 || draining || credit_valid;
@@ -120,16 +137,12 @@ module frame_ledger #(
         credit_valid <= 1'b1;
         credit_carrier <= head_carrier;
         credit_count <= 17'(head_gap) + 17'd1;
-      end else if (!credit_blocked) begin
+      end else if (!take_q) begin
         credit_valid <= 1'b0;
       end
 
-      for (int c = 0; c < 4; c++) begin
-        logic [16:0] sum;
-        sum = 17'(lost_count[c]) + credit_count;
-        if (take && take_carrier == 2'(c)) lost_count[c] <= lost_count[c] - take_count;
-        else if (credit_valid && credit_carrier == 2'(c)) lost_count[c] <= sum[16] ? 16'hFFFF : sum[15:0];
-      end
+      if (take_q) lost_count[update_carrier] <= update_base - take_count_q;
+      else if (credit_valid) lost_count[update_carrier] <= credit_sum[16] ? 16'hFFFF : credit_sum[15:0];
     end
   end
 
@@ -146,8 +159,8 @@ module frame_ledger #(
       assert (!(frame_end && tail - head == (ADDR_WIDTH+1)'(DEPTH)))
         else $error("frame_ledger: more than %0d frames between the builder and the pins", DEPTH);
       assert (!(frame_left && left_owed == 3'd7)) else $error("frame_ledger: frame sent without an entry");
-      assert (!(take && take_count > lost_count[take_carrier]))
-        else $error("frame_ledger: carrier %0d takes more lost reports than it holds", take_carrier);
+      assert (!(take_q && take_count_q > lost_count[take_carrier_q]))
+        else $error("frame_ledger: carrier %0d takes more lost reports than it holds", take_carrier_q);
     end
   end
 `endif
