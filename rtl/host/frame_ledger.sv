@@ -102,47 +102,62 @@ module frame_ledger #(
     end
   end
 
-  // A lost report gives its carrier one plus the gap count it carried. The counts share one adder,
-  // so a take is applied a cycle late and a credit waits while a take is applied. No entry is
-  // retired until its credit is in.
-  logic        take_q;
+  // A lost report gives its carrier one plus the gap count it carried. The counts of the four
+  // carriers share one adder, which takes an update every second cycle: the count is read into a
+  // register with the operand, and the sum is written back in the next cycle. A take waits for the
+  // adder and goes before a credit, and no entry is retired until its credit is in.
+  logic        take_waiting;
   logic [1:0]  take_carrier_q;
   logic [15:0] take_count_q;
+  logic        update_valid;
+  logic        update_take;
+  logic [1:0]  update_carrier;
+  logic [15:0] update_base;
+  logic [16:0] update_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) take_q <= 1'b0;
-    else take_q <= take;
-  end
-
-  always_ff @(posedge clk) begin
-    take_carrier_q <= take_carrier;
-    take_count_q <= take_count;
-  end
-
-  wire [1:0]  update_carrier = take_q ? take_carrier_q : credit_carrier;
-  wire [15:0] update_base = lost_count[update_carrier];
-  wire [16:0] credit_sum = 17'(update_base) + credit_count;
+  wire issue_take = take_waiting && !update_valid;
+  wire issue_credit = credit_valid && !take_waiting && !update_valid;
+  wire [16:0] update_sum = 17'(update_base) + update_count;
 
   // no frame starts until the losses of a reset are counted, so the next report carries them
-  assign counting = drain_wait != 4'd0 || draining || credit_valid;
+  assign counting = drain_wait != 4'd0 || draining || credit_valid || update_valid;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      take_carrier_q <= take_carrier;
+      take_count_q <= take_count;
+    end
+    if (issue_take || issue_credit) begin
+      update_take <= issue_take;
+      update_carrier <= issue_take ? take_carrier_q : credit_carrier;
+      update_base <= lost_count[issue_take ? take_carrier_q : credit_carrier];
+      update_count <= issue_take ? 17'(take_count_q) : credit_count;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      take_waiting <= 1'b0;
+      update_valid <= 1'b0;
       credit_valid <= 1'b0;
       credit_carrier <= '0;
       credit_count <= '0;
       for (int c = 0; c < 4; c++) lost_count[c] <= '0;
     end else begin
+      if (take) take_waiting <= 1'b1;
+      else if (issue_take) take_waiting <= 1'b0;
+      update_valid <= issue_take || issue_credit;
+
       if ((retire_cut || retire_lost) && head_uci) begin
         credit_valid <= 1'b1;
         credit_carrier <= head_carrier;
         credit_count <= 17'(head_gap) + 17'd1;
-      end else if (!take_q) begin
+      end else if (issue_credit) begin
         credit_valid <= 1'b0;
       end
 
-      if (take_q) lost_count[update_carrier] <= update_base - take_count_q;
-      else if (credit_valid) lost_count[update_carrier] <= credit_sum[16] ? 16'hFFFF : credit_sum[15:0];
+      if (update_valid && update_take) lost_count[update_carrier] <= update_base - update_count[15:0];
+      else if (update_valid) lost_count[update_carrier] <= update_sum[16] ? 16'hFFFF : update_sum[15:0];
     end
   end
 
@@ -159,8 +174,9 @@ module frame_ledger #(
       assert (!(frame_end && tail - head == (ADDR_WIDTH+1)'(DEPTH)))
         else $error("frame_ledger: more than %0d frames between the builder and the pins", DEPTH);
       assert (!(frame_left && left_owed == 3'd7)) else $error("frame_ledger: frame sent without an entry");
-      assert (!(take_q && take_count_q > lost_count[take_carrier_q]))
+      assert (!(issue_take && take_count_q > lost_count[take_carrier_q]))
         else $error("frame_ledger: carrier %0d takes more lost reports than it holds", take_carrier_q);
+      assert (!(take && take_waiting)) else $error("frame_ledger: a take while another waits");
     end
   end
 `endif
