@@ -119,3 +119,38 @@ The last run is limited, as before, by the part 2 copy's fetch from the buffer E
 ## Logic depth pass, 445dc50
 
 The host port and the trace taps were rewritten for logic depth (report-port arrivals acted on a cycle after their registers, frame FIFO pointers decoded through two registers, the MAC verdict a cycle after the frame, the register address held two cycles before the strobe, taps and capture registered). Alone at 150 MHz, seed 1: core 176.2 MHz (151.7 before), host_rx 222.6 MHz (206.2), host_tx 187.6 MHz (184.8); 3,896 LUT sites (3,988 before), 3,856 flip-flops. A trace tap alone, inputs registered in a wrapper: 263.0 MHz (163.3 before).
+
+## Reports lost in the transmit FIFO, 2b159e7
+
+The host port now counts a UCI report that its carrier took and that had not left the image when host_tx was reset. The transmit MAC flags each frame whose last FCS byte reaches the output cells, a toggle outside the host_tx reset carries that into the core, and a frame ledger in `host_core` (a 32-entry LUT RAM list of the frames between the builder and the pins, a lost count per carrier and one shared adder) retires each frame as sent or lost. The lost count enters the gap bytes of the carrier's next UCI report behind three more registers on the report stream.
+
+Same command as above with `rtl/host/frame_ledger.sv` added to the file list, each run in a build folder of its own. The targets are 150 MHz on the core clock and 125 MHz x 1.33 = 166.3 MHz on the two host clocks.
+
+| Version | Seed | LUT (TRELLIS_COMB) | FF | LUT RAM (RAMW) | EBR | core clk | host_rx | host_tx |
+|---|---|---|---|---|---|---|---|---|
+| bbb64d8, run again | 1 | 3,878 | 3,892 | 32 | 10 | 164.5 MHz | 211.3 MHz | 191.3 MHz |
+| ledger with an adder per carrier (c05848d) | 1 | 4,383 | 4,099 | 42 | 10 | 165.3 MHz | 228.9 MHz | 191.3 MHz |
+| one adder, operand selected in the update cycle (519f2a7) | 1 | 4,264 | 4,118 | 42 | 10 | 143.9 MHz | 204.4 MHz | 189.3 MHz |
+| one adder in two registered steps (2b159e7) | 1 | 4,285 | 4,155 | 42 | 10 | 168.0 MHz | 213.8 MHz | 202.3 MHz |
+| the same | 2 | 4,285 | 4,155 | 42 | 10 | 172.5 MHz | 210.0 MHz | 189.1 MHz |
+
+The four adders of the first version cost 99 carry cells in the ledger alone. Sharing one cut that to 48, but the update then ran from the registered take through the carrier select and the 16-bit carry into the count, 6.95 ns, 4.69 ns of it routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.u_ledger.take_TRELLIS_FF_DI.Q
+Info:      setup  0.00  6.95 Source u_core.u_ledger.retire_..._TRELLIS_FF_Q_1.M
+Info: 2.26 ns logic, 4.69 ns routing
+ERROR: Max frequency for clock         'clk': 143.95 MHz (FAIL at 150.00 MHz)
+```
+
+The count and its operand are now registered first and the sum written in the next cycle, one update every second cycle. Every clock then ends at paths that were there before, the EBR outputs of the trace buffer and the transmit FIFO and the receive FIFO's write pointer:
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_trace.even_bank.0.0.DOB1
+Info:      setup  0.00  5.95 Source u_trace.even_word_TRELLIS_FF_Q_24.M
+Info: Max frequency for clock         'clk': 167.95 MHz (PASS at 150.00 MHz)
+Info: Max frequency for clock 'host_rx_clk': 213.77 MHz (PASS at 150.00 MHz)
+Info: Max frequency for clock 'host_tx_clk': 202.27 MHz (PASS at 150.00 MHz)
+```
+
+The host port grows by 407 LUT sites, 263 flip-flops and 10 LUT RAM slices, mostly the ledger (133 LUTs and 48 carry cells alone) and the registers of the gap merge. The full image was not placed and routed with this change, so the routed figures, hold and the crossing check of the new toggle (listed in `flow/crossings.txt`) are open. At 2b159e7 the host port testbench gives `tb_host_port: 311 passed, 0 failed`, and the top-level cases host_down, link_loss, host_tx_cut, registers, reset_host, reset_host_access, part2, short and busy_tx pass (`make -C tb top case=NAME`, three at a time), host_tx_cut with `REPORT_GAPS 28 against 28 carried`.
