@@ -479,9 +479,15 @@ single-bit synchronizer input.
      - transmit frame FIFO read pointer, 12 bits
      - Gray, two flops
      - 8.889 ns
+   * - host_tx
+     - core
+     - frames sent, a toggle flipped once a frame (at least 85 host_tx
+       cycles apart) and cleared only by the core reset
+     - two flops, level
+     - 8.889 ns
    * - core
      - host_rx, host_tx
-     - reset requests
+     - reset requests, core reset of the frames-sent toggle
      - reset synchronizer
      - 8.0 ns
    * - ref (PLLs)
