@@ -259,8 +259,10 @@ to 8 slots ahead.
 Frames from the image carry MAC_ADDRESS as source, HOST_MAC as
 destination and are padded to 60 bytes before the FCS. Their sequence
 number comes from one 16-bit counter of the image, which is 0 after a
-core reset and counts every frame sent. The host's sequence numbers are
-neither checked nor echoed.
+core reset and counts every frame committed to the transmit FIFO, so the
+frames lost in it by a host_tx reset leave a gap in the numbers that the
+host receives. The host's sequence numbers are neither checked nor
+echoed.
 
 The receive counters and losses are these:
 
