@@ -73,13 +73,19 @@ def build(out, corrupt=False, corrupt_uci=False, seed=1, scenario="main"):
     if scenario == "revert":
         return build_revert(Path(out), kinds, names, index)
     if scenario == "restart_back":
-        return build_restart(Path(out), kinds, names, index, -100)
+        return build_restart(Path(out), kinds, names, index, -99)
     if scenario == "restart_forward":
-        return build_restart(Path(out), kinds, names, index, 40000)
+        return build_restart(Path(out), kinds, names, index, 40001)
     if scenario == "restart_revert":
-        return build_restart(Path(out), kinds, names, index, -100, first_bad=True)
+        return build_restart(Path(out), kinds, names, index, -99, first_bad=True)
+    if scenario.startswith("jump_"):
+        # jump_N follows slot 203 with slot 203 + N, jump_N_cut cuts 203 after symbol 6 with it
+        fields = scenario.split("_")
+        return build_restart(Path(out), kinds, names, index, int(fields[1]), cut=fields[-1] == "cut")
     if scenario == "repeat":
         return build_repeat(Path(out), kinds, names, index)
+    if scenario == "repeat_queued":
+        return build_repeat(Path(out), kinds, names, index, whole_slot=True)
 
     def desc(name, slot, **changes):
         d = kinds[name]
@@ -330,11 +336,11 @@ def build(out, corrupt=False, corrupt_uci=False, seed=1, scenario="main"):
     (out / "starts.txt").write_text("".join(f"{slot} {layout}\n" for slot, layout in starts))
     (out / "stalls.txt").write_text("".join(f"{slot} {symbol} {cycles}\n" for slot, symbol, cycles in stalls))
     (out / "counters.txt").write_text(
-        f"{accepted} {rejected} {stale} {dropped} {(last[0] << 16) | last[1]:08x}\n")
+        f"{accepted} {rejected} {stale} {dropped} {(last[0] << 16) | last[1]:08x} 1\n")
     return out
 
 
-def write(out, kinds, names, sends, frames, queue, starts, stalls, stale, corrupt_sizes=None):
+def write(out, kinds, names, sends, frames, queue, starts, stalls, stale, timer_starts):
     classes, sets, counts, sizes, states = [], [], [], [], []
     for name in names:
         result = classify(kinds[name])
@@ -365,124 +371,126 @@ def write(out, kinds, names, sends, frames, queue, starts, stalls, stale, corrup
     (out / "starts.txt").write_text("".join(f"{slot} {layout}\n" for slot, layout in starts))
     (out / "stalls.txt").write_text("".join(f"{slot} {symbol} {cycles}\n" for slot, symbol, cycles in stalls))
     (out / "counters.txt").write_text(
-        f"{accepted} {rejected} {stale} {dropped} {(last[0] << 16) | last[1]:08x}\n")
+        f"{accepted} {rejected} {stale} {dropped} {(last[0] << 16) | last[1]:08x} {timer_starts}\n")
     return out
+
+
+def renumbered(kinds, name, slot):
+    d = kinds[name]
+    fields = {f: getattr(d, f) for f in d.__dataclass_fields__}
+    fields.update(slot=slot % 65536)
+    return Descriptor(**fields)
+
+
+# the short scenarios start at slot time 200
+def at(time_slot, symbol):
+    return START + round((time_slot - 200) * SLOT_CYCLES) + round(symbol * SYMBOL_CYCLES)
+
+
+def opening_sends(kinds):
+    return [(1000, renumbered(kinds, "a", 200).encode(), 0, "descriptor 200"),
+            (1200, renumbered(kinds, "b", 201).encode(), 0, "descriptor 201"),
+            (at(201, 1), renumbered(kinds, "c", 202).encode(), 0, "descriptor 202"),
+            (at(202, 1), renumbered(kinds, "f", 203).encode(), 0, "descriptor 203")]
 
 
 def build_revert(out, kinds, names, index):
     # The first frame of the first slot fails its CRC, which stops the timer again and frees the
     # descriptor, and a repeat of that frame follows at once. The repeat starts the slot anew with
     # no descriptor, so the slot is dropped for that reason, and the next slot is good.
-    def desc(name, slot):
-        d = kinds[name]
-        fields = {f: getattr(d, f) for f in d.__dataclass_fields__}
-        fields.update(slot=slot)
-        return Descriptor(**fields)
-
-    first = 200
-    start = 20000
-
-    def at(slot, symbol):
-        return start + round((slot - first) * SLOT_CYCLES) + round(symbol * SYMBOL_CYCLES)
-
-    sends = [(1000, desc("a", 200).encode(), 0, "descriptor 200"),
-             (1200, desc("b", 201).encode(), 0, "descriptor 201")]
+    sends = [(1000, renumbered(kinds, "a", 200).encode(), 0, "descriptor 200"),
+             (1200, renumbered(kinds, "b", 201).encode(), 0, "descriptor 201")]
     frames = [(500, "L", 0, 0, 1), (at(200, 0), "B", 200, 0, 0), (at(200, 0), "P", 200, 0, 0)]
     frames += [(at(200, s), "F", 200, s, 0) for s in range(1, 14)]
     frames += [(at(201, s), "F", 201, s, 0) for s in range(14)]
     frames.append((at(201, 0) + 27000, "X", 0, 0, 0))
     queue = [(200, 1, -1, -1, -1), (201, 0, index["b"], -1, -1)]
     starts = [(200, index["a"]), (201, index["b"])]
-    return write(out, kinds, names, sends, frames, queue, starts, [], 0)
+    return write(out, kinds, names, sends, frames, queue, starts, [], 0, 2)
 
 
-def build_restart(out, kinds, names, index, jump, first_bad=False):
-    # The radio unit restarts after slot 203 and carries on with the next slot time numbered 204 +
-    # jump. That slot restarts the timer and is dropped for want of a descriptor. The descriptors
-    # for 204 and 205 held from the old numbering are retired, one sent for the old numbering
-    # after the restart is out of the window, and the slots after the first renumbered one are good.
+def build_restart(out, kinds, names, index, distance, first_bad=False, cut=False):
+    # After slot 203 the radio unit carries on with the next slot time numbered 203 + distance. A
+    # slot 1 to 8 later is followed, every slot in between is dropped with reason 3 and the new one
+    # for want of a descriptor. Any other number restarts the timer, and the new slot is dropped
+    # for want of a descriptor with no range before it. Either way the descriptors for 204 and 205
+    # held from the old numbering are retired, one sent for the old numbering afterwards is out of
+    # the window, and the slots after the first renumbered one are good.
     # When the first frame of the restart fails its CRC, the timer stops as after reset and the
     # slot is not queued. The descriptors then wait for the next start, so the one sent for 206
     # finds no free buffer, and 204 and 205 are retired once the next slot has started.
-    def desc(name, slot):
-        d = kinds[name]
-        fields = {f: getattr(d, f) for f in d.__dataclass_fields__}
-        fields.update(slot=slot % 65536)
-        return Descriptor(**fields)
-
-    first = 200
-    start = 20000
-
-    def at(time_slot, symbol):
-        return start + round((time_slot - first) * SLOT_CYCLES) + round(symbol * SYMBOL_CYCLES)
+    # With cut, slot 203 stops after symbol 6 and is held when the new number arrives, so it is
+    # dropped with reason 3 first.
+    follows = 1 <= distance % 65536 <= 8
+    assert not (follows and first_bad)
 
     def number(time_slot):
-        return time_slot if time_slot < 204 else (time_slot + jump) % 65536
+        return time_slot if time_slot < 204 else (time_slot - 1 + distance) % 65536
 
     layout = {200: "a", 201: "b", 202: "c", 203: "f", 205: "e", 206: "a", 207: "b"}
-    sends = [(1000, desc("a", 200).encode(), 0, "descriptor 200"),
-             (1200, desc("b", 201).encode(), 0, "descriptor 201"),
-             (at(201, 1), desc("c", 202).encode(), 0, "descriptor 202"),
-             (at(202, 1), desc("f", 203).encode(), 0, "descriptor 203"),
-             (at(203, 1), desc("e", 204).encode(), 0, "descriptor 204, old numbering"),
-             (at(203, 5), desc("a", 205).encode(), 0, "descriptor 205, old numbering"),
-             (at(204, 3), desc("a", 206).encode(), 11 if first_bad else dsc.SLOT_OUT_OF_WINDOW,
-              "descriptor 206, old numbering")]
+    sends = opening_sends(kinds) + [
+        (at(203, 1), renumbered(kinds, "e", 204).encode(), 0, "descriptor 204, old numbering"),
+        (at(203, 5), renumbered(kinds, "a", 205).encode(), 0, "descriptor 205, old numbering"),
+        (at(204, 3), renumbered(kinds, "a", 206).encode(), 11 if first_bad else dsc.SLOT_OUT_OF_WINDOW,
+         "descriptor 206, old numbering")]
     for time_slot in (204, 205, 206):
-        sends.append((at(time_slot, 1), desc(layout[time_slot + 1], number(time_slot + 1)).encode(), 0,
-                      f"descriptor {number(time_slot + 1)}"))
+        words = renumbered(kinds, layout[time_slot + 1], number(time_slot + 1)).encode()
+        sends.append((at(time_slot, 1), words, 0, f"descriptor {number(time_slot + 1)}"))
 
     frames = [(500, "L", 0, 0, 1)]
     queue = []
     starts = []
     for time_slot in range(200, 208):
+        symbols = range(7) if cut and time_slot == 203 else range(14)
         frames += [(at(time_slot, s), "B" if first_bad and time_slot == 204 and s == 0 else "F",
-                    number(time_slot), s, 0) for s in range(14)]
-        if time_slot == 204:
+                    number(time_slot), s, 0) for s in symbols]
+        if time_slot == 203 and cut:
+            queue.append((203, 3, -1, -1, -1))
+            starts.append((203, index[layout[203]]))
+        elif time_slot == 204:
+            if follows:
+                queue += [(slot % 65536, 3, -1, -1, -1) for slot in range(204, 203 + distance)]
             if not first_bad:
                 queue.append((number(time_slot), 1, -1, -1, -1))
         else:
             queue.append((number(time_slot), 0, index[layout[time_slot]], -1, -1))
             starts.append((number(time_slot), index[layout[time_slot]]))
     frames.append((at(207, 0) + 27000, "X", 0, 0, 0))
-    return write(out, kinds, names, sends, frames, queue, starts, [], 2)
+    timer_starts = 1 if follows else (3 if first_bad else 2)
+    return write(out, kinds, names, sends, frames, queue, starts, [], 2, timer_starts)
 
 
-def build_repeat(out, kinds, names, index):
-    # The radio unit sends symbol 0 of slot 203 again in place of symbol 6. The repeat restarts
-    # the timer at 203, so 203 is dropped for the cut frame sequence and again for want of a
-    # descriptor, and the descriptors held for 204 and 205 stay in use.
-    def desc(name, slot):
-        d = kinds[name]
-        fields = {f: getattr(d, f) for f in d.__dataclass_fields__}
-        fields.update(slot=slot)
-        return Descriptor(**fields)
-
-    first = 200
-    start = 20000
-
-    def at(slot, symbol):
-        return start + round((slot - first) * SLOT_CYCLES) + round(symbol * SYMBOL_CYCLES)
-
-    layout = {200: "a", 201: "b", 202: "c", 203: "f", 204: "e", 205: "a"}
-    sends = [(1000, desc("a", 200).encode(), 0, "descriptor 200"),
-             (1200, desc("b", 201).encode(), 0, "descriptor 201"),
-             (at(201, 1), desc("c", 202).encode(), 0, "descriptor 202"),
-             (at(202, 1), desc("f", 203).encode(), 0, "descriptor 203"),
-             (at(203, 1), desc("e", 204).encode(), 0, "descriptor 204"),
-             (at(203, 3), desc("a", 205).encode(), 0, "descriptor 205")]
+def build_repeat(out, kinds, names, index, whole_slot=False):
+    # The radio unit sends symbol 0 of slot 203 again in place of symbols 6 and 10. The first
+    # repeat drops 203 once, for the cut frame sequence, and the second meets 203 as the last slot
+    # queued. Neither restarts the timer, the frames of 203 in between are ignored, and the
+    # descriptors held for 204 and 205 stay in use.
+    # With whole_slot, 203 is good and queued and is sent again whole in the next slot time, after
+    # which the radio unit carries on with 205. The repeat starts nothing and leaves the timer
+    # alone, so 204 gets no frame and is dropped with reason 3, at the boundary that ends it or
+    # when 205 starts.
+    layout = {200: "a", 201: "b", 202: "c", 203: "f", 204: "e", 205: "a", 206: "b"}
+    later = (205, 206) if whole_slot else (204, 205)
+    sends = opening_sends(kinds)
+    for time_slot, slot in zip((203, 203 + whole_slot), later):
+        sends.append((at(time_slot, 3), renumbered(kinds, layout[slot], slot).encode(), 0, f"descriptor {slot}"))
     frames = [(500, "L", 0, 0, 1)]
     queue = []
     starts = []
-    for slot in range(200, 206):
-        frames += [(at(slot, s), "F", slot, 0 if slot == 203 and s == 6 else s, 0) for s in range(14)]
-        starts.append((slot, index[layout[slot]]))
-        if slot == 203:
-            queue += [(203, 3, -1, -1, -1), (203, 1, -1, -1, -1)]
+    for time_slot in range(200, later[1] + 1):
+        slot = 203 if whole_slot and time_slot == 204 else time_slot
+        frames += [(at(time_slot, s), "F", slot, 0 if not whole_slot and slot == 203 and s in (6, 10) else s, 0)
+                   for s in range(14)]
+        if whole_slot and time_slot == 204:
+            queue.append((204, 3, -1, -1, -1))
+        elif not whole_slot and slot == 203:
+            queue.append((203, 3, -1, -1, -1))
+            starts.append((203, index[layout[203]]))
         else:
             queue.append((slot, 0, index[layout[slot]], -1, -1))
-    frames.append((at(205, 0) + 27000, "X", 0, 0, 0))
-    return write(out, kinds, names, sends, frames, queue, starts, [], 0)
+            starts.append((slot, index[layout[slot]]))
+    frames.append((at(later[1], 0) + 27000, "X", 0, 0, 0))
+    return write(out, kinds, names, sends, frames, queue, starts, [], 0, 1)
 
 
 def main():

@@ -361,6 +361,11 @@ module tb_slot_ring;
     reader_active = 1'b0;
   endtask
 
+  // timer starts, the first after reset and every restart of the numbering
+  int timer_starts = 0;
+
+  always @(posedge clk) if (rst_n && dut.u_control.run_set) timer_starts++;
+
   // end of run
   initial begin
     int file;
@@ -368,18 +373,22 @@ module tb_slot_ring;
     int rejected;
     int stale;
     int dropped;
+    int starts_expected;
     logic [31:0] last;
     wait (frames_done);
     repeat (20) @(posedge clk);
     if (queue_expected != -1)
       fail($sformatf("only %0d of the expected queue entries seen", queue_seen));
     file = $fopen({vectors, "/counters.txt"}, "r");
-    if (file == 0 || $fscanf(file, "%d %d %d %d %h", accepted, rejected, stale, dropped, last) != 5)
+    if (file == 0 || $fscanf(file, "%d %d %d %d %h %d", accepted, rejected, stale, dropped, last,
+                             starts_expected) != 6)
       fail("no counters.txt");
     if (int'(desc_accepted) != accepted || int'(desc_rejected) != rejected || int'(desc_stale) != stale
         || int'(slots_dropped) != dropped || last_drop != last)
       fail($sformatf("counters %0d %0d %0d %0d %h, expected %0d %0d %0d %0d %h", desc_accepted, desc_rejected,
                      desc_stale, slots_dropped, last_drop, accepted, rejected, stale, dropped, last));
+    if (timer_starts != starts_expected)
+      fail($sformatf("slot timer started %0d times, expected %0d", timer_starts, starts_expected));
     if (written == 0) fail("no RE written");
     if (errors != 0) $fatal(1, "FAIL slot_ring: %0d errors", errors);
     $display("PASS slot_ring: %0d queue entries, %0d REs written, %0d candidates, %0d in more than one size",

@@ -61,13 +61,28 @@ def test_first_frame_lost_and_repeated(simulator):
     assert result.returncode == 0 and "PASS slot_ring: 2 queue entries" in output, output
 
 
-@pytest.mark.parametrize("scenario,entries", [("restart_back", 8), ("restart_forward", 8), ("restart_revert", 7),
-                                              ("repeat", 7)])
-def test_radio_unit_restart(simulator, scenario, entries):
+def run_scenario(simulator, scenario, entries):
     vectors = build(BUILD / f"vectors_{scenario}", scenario=scenario)
     result = simulate(simulator, vectors)
     output = result.stdout + result.stderr
     assert result.returncode == 0 and f"PASS slot_ring: {entries} queue entries" in output, output
+
+
+@pytest.mark.parametrize("scenario,entries", [("restart_back", 8), ("restart_forward", 8), ("restart_revert", 7)])
+def test_radio_unit_restart(simulator, scenario, entries):
+    run_scenario(simulator, scenario, entries)
+
+
+# 8 slots on is followed with seven drops between, 9 and more restart the numbering
+@pytest.mark.parametrize("scenario,entries", [("jump_8", 15), ("jump_9", 8), ("jump_1000", 8), ("jump_32767", 8),
+                                              ("jump_8_cut", 15), ("jump_9_cut", 8)])
+def test_slot_jump_forward(simulator, scenario, entries):
+    run_scenario(simulator, scenario, entries)
+
+
+@pytest.mark.parametrize("scenario,entries", [("repeat", 6), ("repeat_queued", 7)])
+def test_repeated_symbol_zero(simulator, scenario, entries):
+    run_scenario(simulator, scenario, entries)
 
 
 def test_overrun_assertion_stops_the_run(simulator):
