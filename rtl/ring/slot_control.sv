@@ -144,8 +144,8 @@ module slot_control (
   logic        missing_pending;
   logic [15:0] missing_slot;
   logic        position_unread;
-  logic        pre_later_queued;
-  logic        pre_later_held;
+  logic        pre_near_held;
+  logic        pre_same_held;
   logic        pre_next_held;
   logic        pre_boundary_held;
   logic        held_push_last;
@@ -156,7 +156,8 @@ module slot_control (
   logic        end_continue_last;
   logic        pre_held_current;
   logic        boundary_quiet;
-  logic        after_early;
+  logic        near_early;
+  logic        same_early;
   logic        adjoins_early;
   logic        boundary_early;
   logic [4:0]  claim_ready;
@@ -339,15 +340,19 @@ module slot_control (
   wire        revert_marker = provisional && (end_fail || (held_live && !end_continue && !same_frame));
   wire        running_mid   = running && !revert_marker;
   wire        queued_moved  = held || held_push_last;
-  wire        start_after   = queued_moved ? pre_later_held : after_early;
+  wire        start_near    = queued_moved ? pre_near_held : near_early;
+  wire        start_same    = queued_moved ? pre_same_held : same_early;
   wire        start_adjoins = queued_moved ? pre_next_held : adjoins_early;
   wire        descriptor_ok = |(claim_select & claim_ready);
-  // A running timer follows a later slot. Any other slot (a radio unit restart) starts the timer
-  // afresh and provisionally, as after reset, so the carrier never waits for numbers it left
-  // behind. A symbol 0 marker continues a held slot only before the first frame end after reset,
-  // when the timer is stopped, so the test of continued is needed only then.
-  wire        follows       = running_mid && start_after;
-  wire        start         = pre_start_word && (running || !(held_live && same_frame));
+  // A running timer follows a slot 1 to 8 later, within reach of the descriptors. A repeat of the
+  // held or last queued slot starts nothing, so every slot number is reported once. Any other
+  // slot (a radio unit restart or a jump past the descriptor window) starts the timer afresh and
+  // provisionally, as after reset, so the carrier never waits for numbers it left behind. A
+  // symbol 0 marker continues a held slot only before the first frame end after reset, when the
+  // timer is stopped, so the test of continued is needed only then.
+  wire        follows       = running_mid && start_near;
+  wire        repeated      = running_mid && start_same;
+  wire        start         = pre_start_word && !repeated && (running || !(held_live && same_frame));
   wire        start_claim   = start && descriptor_ok;
   wire        start_trial   = start && !descriptor_ok && !follows;
   wire        start_missing = start && !descriptor_ok && follows;
@@ -360,14 +365,17 @@ module slot_control (
   wire        boundary_range = boundary_now && !held_stays && boundary_after;
 
   // equality is tested apart from the sign of the difference, and the slot after each number is
-  // kept beside it, so that no test waits for a carry chain and a wide zero test in turn
+  // kept beside it, so that no test waits for a carry chain and a wide zero test in turn. The
+  // window of 1 to 8 slots is the one exception: its difference from the following slot is
+  // below 8, and the result goes straight into a register.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [15:0] ahead_queued   = peek_slot - queued_through;
   wire [15:0] behind_held    = cur - held_slot;
   wire [15:0] behind_queued  = cur - queued_through;
+  wire [15:0] gap_queued     = peek_slot - queued_following;
   /* verilator lint_on UNUSEDSIGNAL */
   wire        current_held   = cur == held_slot;
-  wire        later_queued   = peek_slot != queued_through && !ahead_queued[15];
+  wire        near_queued    = gap_queued[15:3] == '0;
+  wire        same_queued    = peek_slot == queued_through;
   wire        next_queued    = peek_slot == queued_following;
   wire        current_after_held   = !current_held && !behind_held[15];
   wire        current_after_queued = cur != queued_through && !behind_queued[15];
@@ -376,22 +384,22 @@ module slot_control (
   // They count only when the next word is a first marker, and then neither this word nor the one
   // before it moves the held slot.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [15:0] ahead_held_early = peek_slot_early - held_slot;
+  wire [15:0] gap_held_early = peek_slot_early - held_following;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       same_held;
-  logic       later_held;
+  logic       near_held;
   logic       next_held;
 
   always_ff @(posedge clk) begin
-    same_held  <= peek_slot_early == held_slot;
-    next_held  <= peek_slot_early == held_following;
-    later_held <= peek_slot_early != held_slot && !ahead_held_early[15];
+    same_held <= peek_slot_early == held_slot;
+    next_held <= peek_slot_early == held_following;
+    near_held <= gap_held_early[15:3] == '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pre_later_queued    <= 1'b0;
-      pre_later_held      <= 1'b0;
+      pre_near_held       <= 1'b0;
+      pre_same_held       <= 1'b0;
       pre_next_held       <= 1'b0;
       pre_boundary_held   <= 1'b0;
       held_push_last      <= 1'b0;
@@ -402,14 +410,16 @@ module slot_control (
       end_continue_last   <= 1'b0;
       pre_held_current    <= 1'b0;
       boundary_quiet      <= 1'b0;
-      after_early         <= 1'b0;
+      near_early          <= 1'b0;
+      same_early          <= 1'b0;
       adjoins_early       <= 1'b0;
       boundary_early      <= 1'b0;
     end else begin
-      pre_later_queued    <= later_queued;
-      pre_later_held      <= later_held;
+      pre_near_held       <= near_held;
+      pre_same_held       <= same_held;
       pre_next_held       <= next_held;
-      after_early         <= held_push_last ? later_held : later_queued;
+      near_early          <= held_push_last ? near_held : near_queued;
+      same_early          <= held_push_last ? same_held : same_queued;
       adjoins_early       <= held_push_last ? next_held : next_queued;
       boundary_early      <= held_push_last ? current_after_held : current_after_queued;
       pre_boundary_held   <= current_after_held;
@@ -1008,13 +1018,13 @@ module slot_control (
   wire end_used_now = end_good_now && !no_descriptor && !w_incomplete;
   wire [3:0] symbol_now = (end_continue || end_continue_last) ? frame_symbol + 4'd1 : expected_symbol;
   wire same_frame_now = w_slot == held_slot && w_symbol == symbol_now;
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [15:0] ahead_held_now = peek_slot - held_slot;
-  /* verilator lint_on UNUSEDSIGNAL */
   wire revert_now = provisional && !end_good && (link_drop || end_abort || end_bad || first_drop);
-  wire after_now = (held || held_push_last || held_push_before) ? pre_later_held : pre_later_queued;
-  wire start_now = first_ok && w_symbol == 4'd0 && (running || !continued);
-  wire follows_now = running && !revert_now && after_now;
+  wire [15:0] reference_now = (held || held_push_last || held_push_before) ? held_slot : queued_through;
+  wire [15:0] ahead_now = w_slot - reference_now;
+  wire near_now = ahead_now >= 16'd1 && ahead_now <= 16'd8;
+  wire repeated_now = running && !revert_now && w_slot == reference_now;
+  wire start_now = first_ok && w_symbol == 4'd0 && !repeated_now && (running || !continued);
+  wire follows_now = running && !revert_now && near_now;
   wire boundary_allowed = !w_first && !w_end && !missing_pending && !peek_first && !peek_first_early
                           && !event_start;
 
@@ -1051,7 +1061,7 @@ module slot_control (
       assert (retire_distance == retire_slot_seen - cur) else $error("retire distance differs");
       assert (!peek_first || same_held == (peek_slot == held_slot)
               && next_held == (peek_slot == held_following)
-              && later_held == (peek_slot != held_slot && !ahead_held_now[15]))
+              && near_held == (16'(peek_slot - held_slot) >= 16'd1 && 16'(peek_slot - held_slot) <= 16'd8))
         else $error("held slot comparisons made ahead differ");
       assert (!finish || target_ok == ready_state[finish_replaced])
         else $error("hand-over state of buffer %0d worked out ahead differs", finish_replaced);

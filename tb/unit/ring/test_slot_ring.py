@@ -109,19 +109,26 @@ def test_wrong_expected_uci_size_is_caught(simulator):
     assert "slot 100 HARQ-ACK REs 28, model 29" in output, output
 
 
-# planted faults in copies of the RTL, each caught by the write stream checks
+# planted faults in copies of the RTL, each run on a scenario that its checks must catch
 MUTANTS = {
     "sizes_reversed": ("slot_classifier.sv", "next[K + 1].sizes[SIZE] = run_hit[r];",
-                       "next[K + 1].sizes[3 - SIZE] = run_hit[r];",
+                       "next[K + 1].sizes[3 - SIZE] = run_hit[r];", "main",
                        "slot 100 symbol 4 k 1 written part 2 sizes 1000, model 0001"),
-    "slot_from_input": ("slot_ring.sv", "wr_slot  <= w_slot;", "wr_slot  <= re_slot;",
+    "slot_from_input": ("slot_ring.sv", "wr_slot  <= w_slot;", "wr_slot  <= re_slot;", "main",
                         "slot 121 symbol 13 k 758 written with slot number 122"),
+    "held_window_short": ("slot_control.sv", "near_held <= gap_held_early[15:3] == '0;",
+                          "near_held <= gap_held_early < 16'd7;", "jump_8_cut",
+                          "held slot comparisons made ahead differ"),
+    "queued_window_short": ("slot_control.sv", "near_queued    = gap_queued[15:3] == '0;",
+                            "near_queued    = gap_queued < 16'd7;", "jump_8", "timer follow decided ahead differs"),
+    "repeat_starts": ("slot_control.sv", "start         = pre_start_word && !repeated &&",
+                      "start         = pre_start_word &&", "repeat", "slot start differs from its word"),
 }
 
 
 @pytest.mark.parametrize("name", sorted(MUTANTS))
-def test_planted_write_stream_fault_is_caught(name):
-    file, original, planted, message = MUTANTS[name]
+def test_planted_fault_is_caught(name):
+    file, original, planted, scenario, message = MUTANTS[name]
     folder = BUILD / f"mutant_{name}"
     folder.mkdir(parents=True, exist_ok=True)
     sources = []
@@ -134,7 +141,8 @@ def test_planted_write_stream_fault_is_caught(name):
         copy.write_text(text)
         sources.append(str(copy))
     simulator = compile_testbench(folder / "obj", sources)
-    result = simulate(simulator, build(BUILD / "vectors"), "+ring_overrun_allowed")
+    plusargs = ["+ring_overrun_allowed"] if scenario == "main" else []
+    result = simulate(simulator, build(BUILD / f"vectors_{scenario}", scenario=scenario), *plusargs)
     output = result.stdout + result.stderr
     assert result.returncode != 0, output
     assert message in output and "PASS" not in output, output
