@@ -482,16 +482,20 @@ module descriptor_intake #(
   logic [19:0] uci_fields [8];
   logic [15:0] slot_copy [8];
 
-  wire receiving = state == RECEIVE && word_valid && has_buffer;
+  wire receiving  = state == RECEIVE && word_valid && has_buffer;
+  wire slot_write = state == IDLE && word_valid && word_first;
+  wire w1_write   = receiving && at_w1;
+  wire w2_write   = receiving && at_w2;
+  wire uci_write  = state == VERDICT && has_buffer;
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && word_valid && word_first) slot_copy[free_buffer] <= w0_slot;
-    if (receiving && at_w1) begin
+    if (slot_write) slot_copy[free_buffer] <= w0_slot;
+    if (w1_write) begin
       w1_fields[buffer] <= {w1_first, w1_length, w1_dmrs, word[9], word[8], word[7:6]};
       w1_marker[buffer] <= {word[9], w1_dmrs};
     end
-    if (receiving && at_w2) w2_fields[buffer] <= {w2_ptrs_mask, w2_offset, w2_spacing};
-    if (state == VERDICT && has_buffer) uci_fields[buffer] <= {ack_sum, csi1_sum};
+    if (w2_write) w2_fields[buffer] <= {w2_ptrs_mask, w2_offset, w2_spacing};
+    if (uci_write) uci_fields[buffer] <= {ack_sum, csi1_sum};
   end
 
   assign {head_first_symbol, head_num_symbols, head_dmrs_mask, head_comb, head_data_on_dmrs, head_modulation}
@@ -739,6 +743,34 @@ module descriptor_intake #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) checking <= 1'b0;
     else checking <= 1'b1;
+  end
+
+  // LUT RAM entries written since the reset, which does not clear the LUT RAM. The slot ring
+  // checks the buffer words where they are used.
+  logic [7:0]  slot_written;
+  logic [7:0]  w1_written;
+  logic [7:0]  w2_written;
+  logic [7:0]  uci_written;
+  logic [15:0] row_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_written <= '0;
+      w1_written   <= '0;
+      w2_written   <= '0;
+      uci_written  <= '0;
+      row_written  <= '0;
+    end else begin
+      assert (!(word_valid && run_written) || row_written[run_symbol])
+        else $error("run row of symbol %0d read before it was written since the reset", run_symbol);
+      assert (!(state == PRESENCE && occupied_valid[0]) || row_written[presence_symbol])
+        else $error("run row copy of symbol %0d read before it was written since the reset", presence_symbol);
+      if (slot_write) slot_written[free_buffer] <= 1'b1;
+      if (w1_write) w1_written[buffer] <= 1'b1;
+      if (w2_write) w2_written[buffer] <= 1'b1;
+      if (uci_write) uci_written[buffer] <= 1'b1;
+      if (occupied_set) row_written[run_symbol] <= 1'b1;
+    end
   end
 
   // the masks and row flags as the presence cycles began

@@ -484,6 +484,25 @@ module slot_classifier (
         else $error("PT-RS count differs at subcarrier %0d", subcarrier);
   end
 
+  // delay line entries written since the reset, for every word that leaves with a marker or an RE
+  logic [15:0] line_written;
+  logic        slot_early_written;
+  logic        payload_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_written       <= '0;
+      slot_early_written <= 1'b0;
+      payload_written    <= 1'b0;
+    end else begin
+      assert (!(stage[LAST - 1].re || stage[LAST - 1].first) || payload_written)
+        else $error("delay line read before it was written since the reset");
+      line_written[delay_pointer] <= 1'b1;
+      slot_early_written <= line_written[4'(delay_pointer - 4'(DELAY - 2))];
+      payload_written    <= line_written[4'(delay_pointer - 4'(DELAY - 1))] && slot_early_written;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (checking)
       for (int r = 0; r < 6; r++)

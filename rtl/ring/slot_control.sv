@@ -1012,6 +1012,19 @@ module slot_control (
     end
   end
 
+  // queue entries written since the reset
+  logic [15:0] queue_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_written <= '0;
+    end else begin
+      assert (!head_load || queue_written[read_pointer[3:0]])
+        else $error("queue entry %0d read before it was written since the reset", read_pointer[3:0]);
+      if (store_valid) queue_written[write_pointer[3:0]] <= 1'b1;
+    end
+  end
+
   // the outcomes registered a word ahead against the same outcomes from the word itself
   wire end_take_now = w_end && take && !link_drop;
   wire end_good_now = end_take_now && !w_abort && w_good;

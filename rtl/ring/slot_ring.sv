@@ -219,6 +219,34 @@ module slot_ring #(
       assert (!re_first || re_valid) else $error("re_first without re_valid");
     end
   end
+
+  // No LUT RAM word of a buffer is used before it was written since the reset: the fields of a
+  // good slot at the queue head, the marker fields behind every written RE, and the slot number
+  // of a ready buffer in the stale test.
+  logic       marker_written;
+  logic [2:0] retire_seen;
+  logic       retire_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_written <= 1'b0;
+      retire_seen    <= '0;
+      retire_written <= 1'b0;
+    end else begin
+      assert (!(slot_valid && slot_reason == 4'd0)
+              || u_intake.w1_written[head_buffer] && u_intake.w2_written[head_buffer]
+                 && u_intake.uci_written[head_buffer])
+        else $error("fields of buffer %0d at the queue head read before they were written since the reset",
+                    head_buffer);
+      assert (!(wr_slot_start || wr_valid) || marker_written)
+        else $error("marker fields read before they were written since the reset");
+      assert (!buffer_ready[retire_seen] || retire_written)
+        else $error("slot copy of buffer %0d read before it was written since the reset", retire_seen);
+      if (w_first && w_link) marker_written <= u_intake.w1_written[u_intake.marker_buffer];
+      retire_seen    <= retire_buffer;
+      retire_written <= u_intake.slot_written[retire_buffer];
+    end
+  end
 `endif
 
 endmodule

@@ -123,6 +123,21 @@ MUTANTS = {
                             "near_queued    = gap_queued < 16'd7;", "jump_8", "timer follow decided ahead differs"),
     "repeat_starts": ("slot_control.sv", "start         = pre_start_word && !repeated &&",
                       "start         = pre_start_word &&", "repeat", "slot start differs from its word"),
+    # state that a reset leaves behind, so LUT RAM is read before it is written
+    "ready_after_reset": ("slot_control.sv", "ready_state   <= '0;", "ready_state   <= 5'd1;", "revert",
+                          "slot copy of buffer 0 read before it was written since the reset"),
+    "head_after_reset": ("slot_control.sv", "head_valid    <= 1'b0;", "head_valid    <= 1'b1;", "revert",
+                         "fields of buffer 0 at the queue head read before they were written since the reset"),
+    "queue_after_reset": ("slot_control.sv", "write_pointer <= '0;", "write_pointer <= 5'd1;", "revert",
+                          "queue entry 0 read before it was written since the reset"),
+    "stages_after_reset": ("slot_classifier.sv", "for (int k = 2; k <= LAST; k++) stage[k] <= '0;",
+                           "for (int k = 2; k <= LAST; k++) stage[k] <= '1;", "revert",
+                           "delay line read before it was written since the reset"),
+    "row_flag_misplaced": ("descriptor_intake.sv", "occupied_valid[run_symbol] <= 1'b1;",
+                           "occupied_valid[4'(run_symbol + 4'd1)] <= 1'b1;", "revert",
+                           "run row of symbol 4 read before it was written since the reset"),
+    "marker_buffer_wrong": ("slot_ring.sv", ".marker_buffer(w_buffer)", ".marker_buffer(w_buffer + 3'd5)", "revert",
+                            "marker fields read before they were written since the reset"),
 }
 
 
@@ -141,7 +156,9 @@ def test_planted_fault_is_caught(name):
         copy.write_text(text)
         sources.append(str(copy))
     simulator = compile_testbench(folder / "obj", sources)
-    plusargs = ["+ring_overrun_allowed"] if scenario == "main" else []
+    # the run row flags have an older check of their own in the same cycle, so the run goes on
+    # past the first error to show both
+    plusargs = ["+ring_overrun_allowed"] if scenario == "main" else ["+verilator+error+limit+20"]
     result = simulate(simulator, build(BUILD / f"vectors_{scenario}", scenario=scenario), *plusargs)
     output = result.stdout + result.stderr
     assert result.returncode != 0, output
