@@ -276,9 +276,9 @@ carries it. A test marked "planned" does not exist yet.
        symbol 0 frame of such a slot starts a slot, so the carrier drops
        every slot until a core reset and never relocks.
      - high
-     - A good symbol 0 frame of a slot that is not later than the last
-       slot queued restarts the slot timer provisionally, as at start-up.
-       In the RTL.
+     - A good symbol 0 frame of a slot that is earlier than the held or
+       last queued slot, or 9 or more slots later (row 32), restarts the
+       slot timer provisionally, as at start-up. In the RTL.
      - ``tb/unit/ring/test_slot_ring.py`` ``test_radio_unit_restart``.
        Top level ``slot_jump_back`` and ``slot_jump_forward``, passed at
        d955c94.
@@ -329,6 +329,47 @@ carries it. A test marked "planned" does not exist yet.
        4 of 445dc50, and the counter select missed by 0.26 ns on seed 2,
        since registered in each carrier). No descriptor or counter path
        fails on the four seeds of a08913c (flow/routed_paths.py).
+   * - 32
+     - A corrupted slot field jumps forward by 1,000 slots while the
+       timer runs. The timer follows any later slot, so 999 slots are
+       queued as drops, each with its report and drop frame, although no
+       descriptor can reach that far.
+     - medium
+     - The timer follows a slot 1 to 8 slots later than the held slot (or
+       the last slot queued), at most 7 drops. A jump of 9 to 32,767
+       slots restarts the numbering as a jump back does. The window test
+       is registered a word ahead and asserted against the word's own
+       slot. In the RTL and the specification.
+     - ``tb/unit/ring/test_slot_ring.py`` ``test_slot_jump_forward``
+       (8, 9, 1,000 and 32,767 slots, at a slot boundary and cutting a
+       slot), and planted faults with the window one short. Top level
+       ``slot_jump_forward`` (40,000 on) passed at 77c259c; cases of 8 and
+       9 slots planned.
+   * - 33
+     - The radio unit repeats the symbol 0 frame of the slot being
+       written. The repeat restarts the timer at that slot, so the slot
+       is reported twice (reasons 3 and 1) and the decoder card sees two
+       drop frames of one number.
+     - medium
+     - A symbol 0 frame of the held slot (or, with none held, the last
+       slot queued) starts nothing and leaves the timer alone. A held slot
+       is dropped once with reason 3 (4 during an outage). In the RTL and
+       the specification.
+     - ``tb/unit/ring/test_slot_ring.py`` ``test_repeated_symbol_zero``
+       (repeat of the held slot twice, whole repeat of the last queued
+       slot, timer starts counted). Top level case planned.
+   * - 34
+     - A core reset in mid-traffic clears the buffer states but not the
+       LUT RAM of the slot ring (buffer fields and slot copies, run rows,
+       slot queue, delay line). No check showed that every use of an
+       entry follows its write since the reset.
+     - low
+     - A flag per LUT RAM entry in simulation, cleared by the reset and
+       set by the write, and an assertion at every use, from the first
+       cycle after the reset.
+     - ``tb/unit/ring/test_slot_ring.py`` (seven planted faults, each
+       caught). Top level ``reset_core`` and the other reset cases run
+       with the assertions.
 
 The model tests (154), the unit testbenches and all 33 top-level cases of
 ``tests/cases`` pass at da8e33a, and all 33 cases again on the RTL of

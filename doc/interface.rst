@@ -159,9 +159,18 @@ The image treats the fronthaul as follows:
 - A frame cut short by a pair hold (clock loss or pair reset), or by the
   next frame's header after its end was lost to a FIFO overflow, is
   counted in FRAMES_ABORTED.
-- A slot number that is not 1 to 32,767 slots later than the last slot
-  queued starts no slot while the slot timer runs. The carrier then drops
-  every slot until a core reset.
+- A symbol 0 frame of a slot 1 to 8 slots later than the slot being
+  written (with none being written, the last slot queued for the reader)
+  is followed, and every slot in between is dropped with reason 3 (reason
+  4 during an outage).
+- A symbol 0 frame of the slot being written, or with none being written
+  of the last slot queued for the reader, starts nothing. The slot being
+  written is dropped once with reason 3 (reason 4 during an outage), and
+  later frames of that number are ignored.
+- Any other slot number, earlier or 9 or more slots later, restarts the
+  numbering. No slot in between is dropped, descriptors for the old
+  numbers are retired, and the carrier is back to good slots at the second
+  or third slot of the new numbering, as the specification describes.
 
 Decoder link at the pins
 ------------------------
@@ -638,6 +647,13 @@ the RTL does now where it differs or is not yet built.
      - Rejected with reason 9 (not 1 to 8 slots ahead), and the slot keeps
        its own descriptor. Before the slot timer runs, no slot is being
        written and no window is checked.
+     - as specified
+   * - symbol 0 frame of the slot being written, or with none being
+       written of the last slot queued for the reader
+     - Starts nothing and leaves the slot timer alone. The slot being
+       written is dropped once with reason 3 (4 during an outage), and the
+       rest of its frames are ignored, so the slot gets one report and one
+       drop frame.
      - as specified
    * - two descriptors for one slot
      - The second replaces the first once it is accepted, if the slot
