@@ -368,8 +368,8 @@ carries it. A test marked "planned" does not exist yet.
        set by the write, and an assertion at every use, from the first
        cycle after the reset.
      - ``tb/unit/ring/test_slot_ring.py`` (seven planted faults, each
-       caught). Top level ``reset_core`` and the other reset cases run
-       with the assertions.
+       caught). Top level ``reset_core`` and the twelve other reset cases
+       passed with the assertions at 77c259c.
 
 The model tests (154), the unit testbenches and all 33 top-level cases of
 ``tests/cases`` pass at da8e33a, and all 33 cases again on the RTL of

@@ -170,3 +170,47 @@ port stages and the registered tests above. The second run table EBR holds the f
 ## Logic depth pass, a5be473
 
 The slot ring was rewritten for logic depth (one-hot buffer states with per-buffer event flags, registered free-buffer choice and decodes at word take, down-counters with registered due and done flags, registered next slot, drop causes and head flags). Alone at 150 MHz, seed 1: 179.0 MHz (154.3 before), 3,189 LUT sites (3,077 before), 2,413 flip-flops; endpoints above 7.6 ns in the estimate 216 -> 29, none above 8.0 ns. The 29 left are the slot writer's per-word decision loop, which takes an RE every cycle with no ready and cannot be pipelined without changing its behaviour per word.
+
+## Follow window and repeated symbol 0, 77c259c
+
+The slot timer now follows a symbol 0 frame only 1 to 8 slots after the held or last queued
+slot, and a frame of that slot itself starts nothing. Both tests are registered a word ahead, as
+the earlier comparisons were: the window is the difference from the following slot with its top
+13 bits zero, straight into a register, and the equality test is a plain 16-bit compare. The
+start decision gains one term (`repeated`), which comes from registers. The LUT RAM checks of the
+same commit are simulation only and do not reach synthesis.
+
+The RTL of bbb64d8 and of 77c259c were run with the same command on seeds 1 to 3, the earlier
+one from a folder holding its own copy of `rtl/ring`.
+
+| Figure | bbb64d8 | 77c259c |
+|---|---|---|
+| LUT4 (Yosys, flattened) | 1,864 | 1,875 |
+| CCU2C (Yosys) | 398 | 398 |
+| TRELLIS_DPR16X4 | 53 | 53 |
+| TRELLIS_COMB (nextpnr) | 3,244 | 3,255 |
+| TRELLIS_FF | 2,963 | 2,965 |
+| DP16KD | 21 | 21 |
+| Fmax seed 1, 2, 3 (MHz) | 174.13, 175.72, 175.65 | 174.28, 174.00, 173.61 |
+
+```
+Info: Max frequency for clock 'clk': 174.28 MHz (PASS at 150.00 MHz)
+Info: Max frequency for clock 'clk': 174.00 MHz (PASS at 150.00 MHz)
+Info: Max frequency for clock 'clk': 173.61 MHz (PASS at 150.00 MHz)
+```
+
+The worst path of each run is one of four, none through the new tests. They are within 0.1 ns
+of each other, so the seeds mostly pick among them.
+
+| Run | Worst path | Logic, routing (ns) |
+|---|---|---|
+| bbb64d8 seed 1 | intake `replacing` to the stale-buffer flag of slot control | 1.48, 4.27 |
+| bbb64d8 seeds 2, 3 | ring EBR to its output register | 4.26, 1.43 |
+| 77c259c seeds 1, 2 | run table EBR of the intake to `table_rd_data` | 4.26, 1.48 |
+| 77c259c seed 3 | registered slot of the word to the end slot of a queue entry | 2.42, 3.34 |
+
+The window tests replace the sign tests of the earlier comparisons, so the carry count is
+unchanged. The change adds 11 LUT4 and two flip-flops.
+
+Not checked: the worst path through the new start term alone was not reported, since nextpnr
+gives only the worst path of the clock, and hold timing was not checked beyond the router.
