@@ -356,8 +356,10 @@ carries it. A test marked "planned" does not exist yet.
        is dropped once with reason 3 (4 during an outage). In the RTL and
        the specification.
      - ``tb/unit/ring/test_slot_ring.py`` ``test_repeated_symbol_zero``
-       (repeat of the held slot twice, whole repeat of the last queued
-       slot, timer starts counted). Top level case planned.
+       (two repeats in the held slot, a whole repeat of the last queued
+       slot, a repeat of the slot that a clock loss cut, timer starts
+       counted) and a planted fault that lets a repeat start a slot. Top
+       level case planned.
    * - 34
      - A core reset in mid-traffic clears the buffer states but not the
        LUT RAM of the slot ring (buffer fields and slot copies, run rows,

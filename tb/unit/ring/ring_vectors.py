@@ -84,6 +84,8 @@ def build(out, corrupt=False, corrupt_uci=False, seed=1, scenario="main"):
         return build_restart(Path(out), kinds, names, index, int(fields[1]), cut=fields[-1] == "cut")
     if scenario == "repeat":
         return build_repeat(Path(out), kinds, names, index)
+    if scenario == "repeat_outage":
+        return build_repeat_outage(Path(out), kinds, names, index)
     if scenario == "repeat_queued":
         return build_repeat(Path(out), kinds, names, index, whole_slot=True)
 
@@ -490,6 +492,29 @@ def build_repeat(out, kinds, names, index, whole_slot=False):
             queue.append((slot, 0, index[layout[slot]], -1, -1))
             starts.append((slot, index[layout[slot]]))
     frames.append((at(later[1], 0) + 27000, "X", 0, 0, 0))
+    return write(out, kinds, names, sends, frames, queue, starts, [], 0, 1)
+
+
+def build_repeat_outage(out, kinds, names, index):
+    # The forwarded clock is lost in symbol 5 of slot 203, which drops 203 with reason 4. When the
+    # link is back, the radio unit sends 203 again from symbol 0 in its remaining symbol times. The
+    # repeat meets 203 as the last slot queued and is ignored, the outage lasts until 204 starts,
+    # and 204 and 205 are good with the descriptors held for them.
+    layout = {200: "a", 201: "b", 202: "c", 203: "f", 204: "e", 205: "a"}
+    sends = opening_sends(kinds) + [(at(203, 3), renumbered(kinds, "e", 204).encode(), 0, "descriptor 204"),
+                                    (at(203, 4), renumbered(kinds, "a", 205).encode(), 0, "descriptor 205")]
+    frames = [(500, "L", 0, 0, 1), (at(203, 5), "A", 203, 5, 300), (at(203, 7) - 50, "L", 0, 0, 1)]
+    frames += [(at(203, s), "F", 203, s, 0) for s in range(5)]
+    frames += [(at(203, s + 8), "F", 203, s, 0) for s in range(6)]
+    queue = []
+    starts = [(203, index["f"])]
+    for slot in (200, 201, 202, 204, 205):
+        frames += [(at(slot, s), "F", slot, s, 0) for s in range(14)]
+        queue.append((slot, 0, index[layout[slot]], -1, -1))
+        starts.append((slot, index[layout[slot]]))
+    queue.insert(3, (203, 4, -1, -1, -1))
+    starts.sort()
+    frames.append((at(205, 0) + 27000, "X", 0, 0, 0))
     return write(out, kinds, names, sends, frames, queue, starts, [], 0, 1)
 
 

@@ -80,7 +80,7 @@ def test_slot_jump_forward(simulator, scenario, entries):
     run_scenario(simulator, scenario, entries)
 
 
-@pytest.mark.parametrize("scenario,entries", [("repeat", 6), ("repeat_queued", 7)])
+@pytest.mark.parametrize("scenario,entries", [("repeat", 6), ("repeat_queued", 7), ("repeat_outage", 6)])
 def test_repeated_symbol_zero(simulator, scenario, entries):
     run_scenario(simulator, scenario, entries)
 
