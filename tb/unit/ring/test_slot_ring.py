@@ -61,13 +61,28 @@ def test_first_frame_lost_and_repeated(simulator):
     assert result.returncode == 0 and "PASS slot_ring: 2 queue entries" in output, output
 
 
-@pytest.mark.parametrize("scenario,entries", [("restart_back", 8), ("restart_forward", 8), ("restart_revert", 7),
-                                              ("repeat", 7)])
-def test_radio_unit_restart(simulator, scenario, entries):
+def run_scenario(simulator, scenario, entries):
     vectors = build(BUILD / f"vectors_{scenario}", scenario=scenario)
     result = simulate(simulator, vectors)
     output = result.stdout + result.stderr
     assert result.returncode == 0 and f"PASS slot_ring: {entries} queue entries" in output, output
+
+
+@pytest.mark.parametrize("scenario,entries", [("restart_back", 8), ("restart_forward", 8), ("restart_revert", 7)])
+def test_radio_unit_restart(simulator, scenario, entries):
+    run_scenario(simulator, scenario, entries)
+
+
+# 8 slots on is followed with seven drops between, 9 and more restart the numbering
+@pytest.mark.parametrize("scenario,entries", [("jump_8", 15), ("jump_9", 8), ("jump_1000", 8), ("jump_32767", 8),
+                                              ("jump_8_cut", 15), ("jump_9_cut", 8)])
+def test_slot_jump_forward(simulator, scenario, entries):
+    run_scenario(simulator, scenario, entries)
+
+
+@pytest.mark.parametrize("scenario,entries", [("repeat", 6), ("repeat_queued", 7), ("repeat_outage", 6)])
+def test_repeated_symbol_zero(simulator, scenario, entries):
+    run_scenario(simulator, scenario, entries)
 
 
 def test_overrun_assertion_stops_the_run(simulator):
@@ -94,19 +109,41 @@ def test_wrong_expected_uci_size_is_caught(simulator):
     assert "slot 100 HARQ-ACK REs 28, model 29" in output, output
 
 
-# planted faults in copies of the RTL, each caught by the write stream checks
+# planted faults in copies of the RTL, each run on a scenario that its checks must catch
 MUTANTS = {
     "sizes_reversed": ("slot_classifier.sv", "next[K + 1].sizes[SIZE] = run_hit[r];",
-                       "next[K + 1].sizes[3 - SIZE] = run_hit[r];",
+                       "next[K + 1].sizes[3 - SIZE] = run_hit[r];", "main",
                        "slot 100 symbol 4 k 1 written part 2 sizes 1000, model 0001"),
-    "slot_from_input": ("slot_ring.sv", "wr_slot  <= w_slot;", "wr_slot  <= re_slot;",
+    "slot_from_input": ("slot_ring.sv", "wr_slot  <= w_slot;", "wr_slot  <= re_slot;", "main",
                         "slot 121 symbol 13 k 758 written with slot number 122"),
+    "held_window_short": ("slot_control.sv", "near_held <= gap_held_early[15:3] == '0;",
+                          "near_held <= gap_held_early < 16'd7;", "jump_8_cut",
+                          "held slot comparisons made ahead differ"),
+    "queued_window_short": ("slot_control.sv", "near_queued    = gap_queued[15:3] == '0;",
+                            "near_queued    = gap_queued < 16'd7;", "jump_8", "timer follow decided ahead differs"),
+    "repeat_starts": ("slot_control.sv", "start         = pre_start_word && !repeated &&",
+                      "start         = pre_start_word &&", "repeat", "slot start differs from its word"),
+    # state that a reset leaves behind, so LUT RAM is read before it is written
+    "ready_after_reset": ("slot_control.sv", "ready_state   <= '0;", "ready_state   <= 5'd1;", "revert",
+                          "slot copy of buffer 0 read before it was written since the reset"),
+    "head_after_reset": ("slot_control.sv", "head_valid    <= 1'b0;", "head_valid    <= 1'b1;", "revert",
+                         "fields of buffer 0 at the queue head read before they were written since the reset"),
+    "queue_after_reset": ("slot_control.sv", "write_pointer <= '0;", "write_pointer <= 5'd1;", "revert",
+                          "queue entry 0 read before it was written since the reset"),
+    "stages_after_reset": ("slot_classifier.sv", "for (int k = 2; k <= LAST; k++) stage[k] <= '0;",
+                           "for (int k = 2; k <= LAST; k++) stage[k] <= '1;", "revert",
+                           "delay line read before it was written since the reset"),
+    "row_flag_misplaced": ("descriptor_intake.sv", "occupied_valid[run_symbol] <= 1'b1;",
+                           "occupied_valid[4'(run_symbol + 4'd1)] <= 1'b1;", "revert",
+                           "run row of symbol 4 read before it was written since the reset"),
+    "marker_buffer_wrong": ("slot_ring.sv", ".marker_buffer(w_buffer)", ".marker_buffer(w_buffer + 3'd5)", "revert",
+                            "marker fields read before they were written since the reset"),
 }
 
 
 @pytest.mark.parametrize("name", sorted(MUTANTS))
-def test_planted_write_stream_fault_is_caught(name):
-    file, original, planted, message = MUTANTS[name]
+def test_planted_fault_is_caught(name):
+    file, original, planted, scenario, message = MUTANTS[name]
     folder = BUILD / f"mutant_{name}"
     folder.mkdir(parents=True, exist_ok=True)
     sources = []
@@ -119,7 +156,10 @@ def test_planted_write_stream_fault_is_caught(name):
         copy.write_text(text)
         sources.append(str(copy))
     simulator = compile_testbench(folder / "obj", sources)
-    result = simulate(simulator, build(BUILD / "vectors"), "+ring_overrun_allowed")
+    # the run row flags have an older check of their own in the same cycle, so the run goes on
+    # past the first error to show both
+    plusargs = ["+ring_overrun_allowed"] if scenario == "main" else ["+verilator+error+limit+20"]
+    result = simulate(simulator, build(BUILD / f"vectors_{scenario}", scenario=scenario), *plusargs)
     output = result.stdout + result.stderr
     assert result.returncode != 0, output
     assert message in output and "PASS" not in output, output
