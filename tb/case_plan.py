@@ -24,7 +24,7 @@ def trace_words(description, fault):
 
     carrier, point, length = fault["carrier"], fault["point"], fault["length"]
     drops = {(f["carrier"], f["slot"]) for f in description.get("faults", [])
-             if f["type"] in ("bad_crc", "no_descriptor")}
+             if f["type"] in ("bad_crc", "no_descriptor", "repeat_symbol0")}
     words = []
     index = fault["slot"]
     while len(words) < length:
@@ -52,6 +52,24 @@ def trace_words(description, fault):
                     words.append(soft[w] << 24 | soft[w + 1] << 16 | soft[w + 2] << 8 | soft[w + 3])
         index += 1
     return words[:length]
+
+
+# a slot jump moves both carriers of a pair or one carrier
+def jump_carriers(fault):
+    if ("pair" in fault) == ("carrier" in fault):
+        sys.exit("case_plan.py: a slot jump names either a pair or a carrier")
+    if "pair" in fault:
+        return 3 << 2 * fault["pair"]
+    return 1 << fault["carrier"]
+
+
+# "later" counts the slots from the last slot before the jump to the first one after it
+def jump_delta(fault):
+    if ("delta" in fault) == ("later" in fault):
+        sys.exit("case_plan.py: a slot jump gives either delta or later")
+    if "later" in fault:
+        return fault["later"] - 1
+    return fault["delta"]
 
 
 def main():
@@ -98,7 +116,7 @@ def main():
         elif kind in ("parser_cut", "host_tx_cut", "busy_tx"):
             print(f"event {kind} {fault['slot']} {fault.get('symbol', 0)} 0 {float(fault.get('duration_us', 0.0))}")
         elif kind == "slot_jump":
-            print(f"slot_jump {fault['pair']} {fault['slot']} {fault['delta']}")
+            print(f"slot_jump {jump_carriers(fault)} {fault['slot']} {jump_delta(fault)}")
         elif kind == "register_map":
             print("registers")
         elif kind == "trace":
@@ -111,7 +129,7 @@ def main():
             (Path(sys.argv[1]).parent / "trace.txt").write_text("".join(f"{w:08x}\n" for w in words))
             print(f"trace {fault['carrier']} {fault['point']} {fault['slot']} {length} {fault['at_slot']} "
                   f"{fault.get('at_symbol', 0)}")
-        elif kind not in ("bad_crc", "no_descriptor"):
+        elif kind not in ("bad_crc", "no_descriptor", "repeat_symbol0"):
             sys.exit(f"case_plan.py: fault type {kind} has no testbench support")
 
     if case.get("part2_requests", 0):

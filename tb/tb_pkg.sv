@@ -94,15 +94,15 @@ package tb_pkg;
         return slot_index(number) < slots;
     endfunction
 
-    // A radio unit restart: from slot index jump_index on, the carriers of
-    // jump_pair carry slot numbers moved by jump_delta on every link. Records
+    // A radio unit restart: from slot index jump_index on, the carriers set in
+    // jump_carriers carry slot numbers moved by jump_delta on every link. Records
     // keep the case's own numbers, and frames are mapped at the pins.
-    int jump_pair = -1;
-    int jump_index = 0;
-    int jump_delta = 0;
+    bit [CARRIERS-1:0] jump_carriers = '0;
+    int                jump_index = 0;
+    int                jump_delta = 0;
 
     function automatic bit jumped(input int carrier, input int index);
-        return carrier / 2 == jump_pair && index >= jump_index;
+        return jump_carriers[carrier] && index >= jump_index;
     endfunction
 
     function automatic int wire_number(input int carrier, input int index);
@@ -113,7 +113,7 @@ package tb_pkg;
     function automatic int case_number(input int carrier, input int number);
         int index;
 
-        if (carrier / 2 != jump_pair)
+        if (!jump_carriers[carrier])
             return number;
         index = (number - jump_delta - first_slot) & 16'hffff;
         if (index >= jump_index && index < slots + 16)
@@ -938,6 +938,7 @@ package tb_pkg;
     // decoder-link frame check
     int dl_ignored = 0;
     int dl_allowed_drops = 0;
+    bit dl_differs [CARRIERS][int];
 
     function automatic bit same(input frame_t got, input frame_t want, input int length);
         if (got.size() < length || want.size() < length)
@@ -974,7 +975,9 @@ package tb_pkg;
         bit [31:0] crc;
 
         frames_seen++;
-        if (jump_pair >= 0 && case_number(carrier, {frame[10], frame[11]}) != {frame[10], frame[11]})
+        if (frame[9] == 0 || frame[9] == DROP_SYMBOL)
+            dl_outcomes[carrier]++;
+        if (jump_carriers[carrier] && case_number(carrier, {frame[10], frame[11]}) != {frame[10], frame[11]})
             frame = renumbered(frame, case_number(carrier, {frame[10], frame[11]}));
         slot = {frame[10], frame[11]};
         symbol = frame[9];
@@ -1014,6 +1017,7 @@ package tb_pkg;
                 pass();
             end else begin
                 fail($sformatf("carrier %0d slot %0d symbol %0d differs from the model", carrier, slot, symbol));
+                dl_differs[carrier][slot] = 1'b1;
                 $display("tb_top:   got  %s", to_hex(frame));
                 $display("tb_top:   want %s", to_hex(expected_dl[carrier][key]));
             end
@@ -1063,11 +1067,51 @@ package tb_pkg;
         $display("tb_top: report latency bins%s", text);
     endfunction
 
+    // reports of each carrier by the slot number on the wire, and their deadlines
+    bit  reported [CARRIERS][int];
+    int  reports_sent [CARRIERS] = '{0, 0, 0, 0};
+    int  reports_repeated [CARRIERS] = '{0, 0, 0, 0};
+    int  deadline_checked [CARRIERS] = '{0, 0, 0, 0};
+    int  deadline_missed [CARRIERS] = '{0, 0, 0, 0};
+    real carrier_latency_worst [CARRIERS] = '{0.0, 0.0, 0.0, 0.0};
+    bit  report_good [CARRIERS][int];
+    int  reports_discarded [CARRIERS] = '{0, 0, 0, 0};
+    int  dl_outcomes [CARRIERS] = '{0, 0, 0, 0};
+
+    function automatic void carrier_summary();
+        for (int c = 0; c < CARRIERS; c++)
+            $display("tb_top: carrier %0d sent %0d UCI reports, %0d with a number already reported, %0d of %0d late, worst %0.1f us",
+                     c, reports_sent[c], reports_repeated[c], deadline_missed[c], deadline_checked[c],
+                     carrier_latency_worst[c] / 1.0e6);
+    endfunction
+
+    // A slot number may come back only after a restart of the numbering, and
+    // then only from the numbers in use before it.
+    function automatic bit repeat_allowed(input int carrier, input int number);
+        return jump_carriers[carrier] && signed_index(number) < jump_index;
+    endfunction
+
     function automatic void report_received(input int carrier, input frame_t body);
         int  slot;
         real latency;
 
-        slot = case_number(carrier, {body[0], body[1]});
+        if (carrier >= CARRIERS) begin
+            fail($sformatf("UCI report names carrier %0d", carrier));
+            return;
+        end
+        slot = {body[0], body[1]};
+        reports_sent[carrier]++;
+        reports_discarded[carrier] += {body[4], body[5]};
+        if (reported[carrier].exists(slot)) begin
+            reports_repeated[carrier]++;
+            if (!repeat_allowed(carrier, slot)) begin
+                fail($sformatf("carrier %0d reported slot number %0d twice", carrier, slot));
+                return;
+            end
+        end
+        reported[carrier][slot] = 1'b1;
+
+        slot = case_number(carrier, slot);
         body[0] = byte'(slot >> 8);
         body[1] = byte'(slot);
         gap_sum += {body[4], body[5]};
@@ -1079,9 +1123,10 @@ package tb_pkg;
         if (expected_report[carrier].exists(slot)) begin
             report_gap_check(carrier, body);
             seen_report[carrier][slot] = 1'b1;
-            if (same_report(body, expected_report[carrier][slot]))
+            if (same_report(body, expected_report[carrier][slot])) begin
                 pass();
-            else if (drop_allowed(carrier, slot) && body[2][0] && reason_allowed(carrier, slot, body[2] >> 4))
+                report_good[carrier][slot] = 1'b1;
+            end else if (drop_allowed(carrier, slot) && body[2][0] && reason_allowed(carrier, slot, body[2] >> 4))
                 pass();
             else begin
                 fail($sformatf("carrier %0d report of slot %0d differs from the model", carrier, slot));
@@ -1095,10 +1140,15 @@ package tb_pkg;
                 if (latency > latency_worst)
                     latency_worst = latency;
                 latency_bins[latency >= 290.0e6 ? 29 : int'($floor(latency / 10.0e6))]++;
+                deadline_checked[carrier]++;
+                if (latency > carrier_latency_worst[carrier])
+                    carrier_latency_worst[carrier] = latency;
                 if (latency <= REPORT_DEADLINE_PS)
                     pass();
-                else
+                else begin
+                    deadline_missed[carrier]++;
                     fail($sformatf("carrier %0d report of slot %0d after %0.1f us", carrier, slot, latency / 1.0e6));
+                end
             end
         end else if (!in_case(slot)) begin
             reports_ignored++;
@@ -1141,6 +1191,8 @@ package tb_pkg;
         end
         scenario_checks(last_index);
         part2_final_checks();
+        carrier_summary();
+        jump_checks(last_index);
     endfunction
 
     // every expected frame of the slot seen, a drop frame only where the model has one
@@ -1151,6 +1203,74 @@ package tb_pkg;
             if (expected_dl[carrier].exists(number * 16 + symbol) && !seen_dl[carrier].exists(number * 16 + symbol))
                 return 1'b0;
         return 1'b1;
+    endfunction
+
+    // whole, bit-exact and reported as the model reports it
+    function automatic bit slot_good(input int carrier, input int number);
+        return slot_whole(carrier, number) && !dl_differs[carrier].exists(number) && report_good[carrier].exists(number);
+    endfunction
+
+    // A carrier whose numbering jumps is good again within the relock budget, from
+    // then on to the end of the case, and gives at most one UCI report and one
+    // decoder-link slot for each slot of the run and two more. Reports discarded in
+    // the image count as well, because the report queue hides a flood from the host
+    // link by discarding. The other carriers stay bit-exact in every slot.
+    localparam int RELOCK_SLOTS = 10;
+
+    real frames_start_ps = 0.0;
+
+    function automatic void jump_checks(input int last_index);
+        int run_slots;
+        int good_from;
+        int good;
+
+        if (jump_carriers == '0)
+            return;
+        run_slots = int'($ceil(($realtime - frames_start_ps) / SLOT_PS));
+        for (int c = 0; c < CARRIERS; c++) begin
+            if (jump_carriers[c]) begin
+                good_from = -1;
+                for (int i = last_index - 1; i >= jump_index && slot_good(c, slot_number(i)); i--)
+                    good_from = i;
+                if (good_from < 0) begin
+                    fail($sformatf("carrier %0d not good again by the end of the case after its jump", c));
+                end else begin
+                    $display("tb_top: carrier %0d good from slot %0d on, %0d slots after the jump at slot %0d", c,
+                             slot_number(good_from), good_from - jump_index, slot_number(jump_index));
+                    if (good_from - jump_index <= RELOCK_SLOTS)
+                        pass();
+                    else
+                        fail($sformatf("carrier %0d good again %0d slots after its jump", c, good_from - jump_index));
+                end
+                $display("tb_top: carrier %0d sent %0d UCI reports and discarded %0d, sent %0d decoder-link slots, in a run of %0d slots, at most %0d allowed",
+                         c, reports_sent[c], reports_discarded[c], dl_outcomes[c], run_slots, run_slots + 2);
+                if (reports_sent[c] <= run_slots + 2)
+                    pass();
+                else
+                    fail($sformatf("carrier %0d flooded the host link with %0d UCI reports in %0d slots", c,
+                                   reports_sent[c], run_slots));
+                if (reports_sent[c] + reports_discarded[c] <= run_slots + 2)
+                    pass();
+                else
+                    fail($sformatf("carrier %0d made %0d UCI reports in %0d slots, %0d of them discarded", c,
+                                   reports_sent[c] + reports_discarded[c], run_slots, reports_discarded[c]));
+                if (dl_outcomes[c] <= run_slots + 2)
+                    pass();
+                else
+                    fail($sformatf("carrier %0d flooded the decoder link with %0d slots in %0d", c, dl_outcomes[c],
+                                   run_slots));
+            end else begin
+                good = 0;
+                for (int i = 0; i < last_index; i++)
+                    good += slot_good(c, slot_number(i));
+                $display("tb_top: carrier %0d bit-exact in %0d of %0d slots beside the jump", c, good, last_index);
+                if (good == last_index && deadline_checked[c] >= last_index && deadline_missed[c] == 0)
+                    pass();
+                else
+                    fail($sformatf("carrier %0d bit-exact in %0d of %0d slots, %0d of %0d reports late", c, good,
+                                   last_index, deadline_missed[c], deadline_checked[c]));
+            end
+        end
     endfunction
 
     // A carrier that has sent a whole slot after a fault must send every later one whole.
@@ -1276,9 +1396,11 @@ package tb_pkg;
                 end
                 "registers": register_map_test = 1'b1;
                 "slot_jump": begin
-                    void'($sscanf(line, "%s %d %d %d", key, jump_pair, jump_index, jump_delta));
-                    for (int k = 2 * jump_pair; k < 2 * jump_pair + 2; k++)
-                        add_allowance(ALLOW_RELOCK, k, jump_index - 1, jump_index + 10, NO_SLOT, 32'h3a);
+                    void'($sscanf(line, "%s %d %d %d", key, a, jump_index, jump_delta));
+                    jump_carriers = CARRIERS'(a);
+                    for (int k = 0; k < CARRIERS; k++)
+                        if (jump_carriers[k])
+                            add_allowance(ALLOW_RELOCK, k, jump_index - 1, jump_index + 10, NO_SLOT, 32'h3a);
                 end
                 "trace": begin
                     void'($sscanf(line, "%s %d %d %d %d %d %d", key, trace_carrier, trace_point, trace_slot,

@@ -434,7 +434,7 @@ module tb_rgmii_phy (
     endfunction
 
     function automatic void unexpected_event(input frame_t frame);
-        if ($realtime <= event_frames_until || (jump_pair >= 0 && frame[19] / 2 == jump_pair))
+        if ($realtime <= event_frames_until || jump_carriers[frame[19] & 3])
             $display("tb_top: event frame from the image during a reset, code %0d carrier %0d reason %0d",
                      frame[18], frame[19], frame[20]);
         else

@@ -200,6 +200,7 @@ module tb_top;
         #10;
         if (slots > 0) begin
             start_ps = g_pair[0].source.start_ps;
+            frames_start_ps = start_ps + train_slots * SLOT_PS;
             end_ps = start_ps + (train_slots + lead_slots + slots + tail_slots) * SLOT_PS;
             while ($realtime < end_ps) begin
                 #(SLOT_PS);

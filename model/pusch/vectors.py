@@ -145,9 +145,22 @@ def _deterministic_drops(case):
     for fault in case.get("faults", []):
         if fault["type"] == "no_descriptor":
             drops[(fault["carrier"], fault["slot"])] = DROP_NO_DESCRIPTOR
-        elif fault["type"] == "bad_crc":
+        elif fault["type"] in ("bad_crc", "repeat_symbol0"):
             drops[(fault["carrier"], fault["slot"])] = DROP_FRAME
     return drops
+
+
+def _repeats(case):
+    # the frame at (carrier, slot, symbol) is the symbol 0 frame of an earlier or the same slot
+    repeats = {}
+    for fault in case.get("faults", []):
+        if fault["type"] != "repeat_symbol0":
+            continue
+        slot, symbol, source = fault["slot"], fault["symbol"], fault["from_slot"]
+        if not 0 <= source <= slot or (source == slot and symbol == 0):
+            raise ValueError(f"repeat of symbol 0 of slot {source} at slot {slot} symbol {symbol}")
+        repeats[(fault["carrier"], slot, symbol)] = source
+    return repeats
 
 
 def _corrupt(frame):
@@ -198,6 +211,8 @@ def run_case(case, out):
     trackers = [part2.Carrier(case["first_slot"]) for _ in range(CARRIERS)]
     bad_frames = {(f["carrier"], f["slot"], f.get("symbol", 0)) for f in case.get("faults", [])
                   if f["type"] == "bad_crc"}
+    repeats = _repeats(case)
+    first_frames = {}
     uci_scale = case.get("uci_scale", 32)
 
     fh = [[] for _ in range(CARRIERS)]
@@ -214,6 +229,10 @@ def run_case(case, out):
 
             for symbol in range(14):
                 frame = frames.build_fronthaul(carrier, slot, symbol, y[symbol])
+                if symbol == 0:
+                    first_frames[(carrier, index)] = frame
+                if (carrier, index, symbol) in repeats:
+                    frame = first_frames[(carrier, repeats[(carrier, index, symbol)])]
                 if (carrier, index, symbol) in bad_frames:
                     frame = _corrupt(frame)
                 fh[carrier].append(f"{slot} {symbol} {frame.hex()}")
