@@ -59,9 +59,12 @@ package tb_pkg;
         passed++;
     endfunction
 
+    // failures of the checks at the end of the run are always shown
+    bit run_over = 1'b0;
+
     function automatic void fail(input string what);
         failed++;
-        if (failed <= 50)
+        if (failed <= 50 || run_over)
             $display("tb_top: FAIL %s at %0t", what, $time);
         else if (failed == 51)
             $display("tb_top: further failures not shown");
@@ -1162,6 +1165,7 @@ package tb_pkg;
         int number;
         int missing;
 
+        run_over = 1'b1;
         latency_summary();
 
         for (int c = 0; c < CARRIERS; c++) begin
@@ -1221,12 +1225,15 @@ package tb_pkg;
 
     function automatic void jump_checks(input int last_index);
         int run_slots;
+        int limit;
         int good_from;
         int good;
 
         if (jump_carriers == '0)
             return;
         run_slots = int'($ceil(($realtime - frames_start_ps) / SLOT_PS));
+        // +corrupt=report_limit halves the allowance, to see the flood checks fail
+        limit = corrupt("report_limit") ? run_slots / 2 : run_slots + 2;
         for (int c = 0; c < CARRIERS; c++) begin
             if (jump_carriers[c]) begin
                 good_from = -1;
@@ -1243,18 +1250,18 @@ package tb_pkg;
                         fail($sformatf("carrier %0d good again %0d slots after its jump", c, good_from - jump_index));
                 end
                 $display("tb_top: carrier %0d sent %0d UCI reports and discarded %0d, sent %0d decoder-link slots, in a run of %0d slots, at most %0d allowed",
-                         c, reports_sent[c], reports_discarded[c], dl_outcomes[c], run_slots, run_slots + 2);
-                if (reports_sent[c] <= run_slots + 2)
+                         c, reports_sent[c], reports_discarded[c], dl_outcomes[c], run_slots, limit);
+                if (reports_sent[c] <= limit)
                     pass();
                 else
                     fail($sformatf("carrier %0d flooded the host link with %0d UCI reports in %0d slots", c,
                                    reports_sent[c], run_slots));
-                if (reports_sent[c] + reports_discarded[c] <= run_slots + 2)
+                if (reports_sent[c] + reports_discarded[c] <= limit)
                     pass();
                 else
                     fail($sformatf("carrier %0d made %0d UCI reports in %0d slots, %0d of them discarded", c,
                                    reports_sent[c] + reports_discarded[c], run_slots, reports_discarded[c]));
-                if (dl_outcomes[c] <= run_slots + 2)
+                if (dl_outcomes[c] <= limit)
                     pass();
                 else
                     fail($sformatf("carrier %0d flooded the decoder link with %0d slots in %0d", c, dl_outcomes[c],
