@@ -160,7 +160,6 @@ module uci_soft_bits
 
   // stage 0, stream registered and the slot context taken
   marker_t     mark0;
-  logic [11:0] xi0, xq0;
   context_t    context0;
   logic        half_next;
 
@@ -198,11 +197,6 @@ module uci_soft_bits
     end
   end
 
-  always_ff @(posedge clk) begin
-    xi0 <= eq_re[23:12];
-    xq0 <= eq_re[11:0];
-  end
-
   // candidate index in the slot, which addresses the size set that the slot writer stored
   logic [10:0] candidate_next;
 
@@ -220,136 +214,149 @@ module uci_soft_bits
   end
 
   // size sets follow the stream from stage 1
-  logic [3:0] sizes2, sizes3, sizes4;
+  logic [3:0] sizes2, sizes3, sizes4, sizes5;
 
   always_ff @(posedge clk) begin
     sizes2 <= size_read_data;
     sizes3 <= sizes2;
     sizes4 <= sizes3;
+    sizes5 <= sizes4;
   end
 
-  // stages 1 to 5 carry the markers and their contexts, and the last stage reads only the slot fields
-  marker_t  mark1, mark2, mark3, mark4;
-  context_t context1, context2, context3, context4;
+  // stages 1 to 6 carry the markers and their contexts, and the last stage reads only the slot fields
+  marker_t  mark1, mark2, mark3, mark4, mark5;
+  context_t context1, context2, context3, context4, context5;
   /* verilator lint_off UNUSEDSIGNAL */
-  marker_t  mark5;
-  context_t context5;
+  marker_t  mark6;
+  context_t context6;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      {mark1, mark2, mark3, mark4, mark5} <= '0;
-      {context1, context2, context3, context4, context5} <= '0;
+      {mark1, mark2, mark3, mark4, mark5, mark6} <= '0;
+      {context1, context2, context3, context4, context5, context6} <= '0;
     end else begin
-      {mark1, mark2, mark3, mark4, mark5} <= {mark0, mark1, mark2, mark3, mark4};
+      {mark1, mark2, mark3, mark4, mark5, mark6} <= {mark0, mark1, mark2, mark3, mark4, mark5};
       if (mark0.start || mark0.drop) context1 <= context0;
       if (mark1.start || mark1.drop) context2 <= context1;
       if (mark2.start || mark2.drop) context3 <= context2;
       if (mark3.start || mark3.drop) context4 <= context3;
       if (mark4.start || mark4.drop) context5 <= context4;
+      if (mark5.start || mark5.drop) context6 <= context5;
     end
   end
 
   // stage 1, both components scaled
+  // The operands enter the DSP input registers with stage 0, so the scale operand is the value
+  // that context0 takes in the same edge. The products are registered again in stage 2, because
+  // the DSP row is far from the threshold logic.
+  wire [7:0] scale_next = slot_claim ? setup_scale_b : context0.scale;
   logic signed [20:0] scaled_i1, scaled_q1;
+  logic signed [20:0] scaled_i2, scaled_q2;
+
+  mult_reg #(.A_WIDTH(12), .B_WIDTH(9)) u_scale_i (
+    .clk, .enable(1'b1), .a(eq_re[23:12]), .b({1'b0, scale_next}), .p(scaled_i1));
+
+  mult_reg #(.A_WIDTH(12), .B_WIDTH(9)) u_scale_q (
+    .clk, .enable(1'b1), .a(eq_re[11:0]), .b({1'b0, scale_next}), .p(scaled_q1));
 
   always_ff @(posedge clk) begin
-    scaled_i1 <= $signed(xi0) * $signed({1'b0, context0.scale});
-    scaled_q1 <= $signed(xq0) * $signed({1'b0, context0.scale});
+    scaled_i2 <= scaled_i1;
+    scaled_q2 <= scaled_q1;
   end
 
-  // stages 2 to 4, one threshold level each
-  logic signed [20:0] distance2 [2], distance3 [2], distance4 [2];
-  logic [1:0][7:0]    soft2;
-  logic [3:0][7:0]    soft3;
-  logic [5:0][7:0]    soft4;
-  logic [7:0][7:0]    soft5;
+  // stages 3 to 5, one threshold level each
+  logic signed [20:0] distance3 [2], distance4 [2], distance5 [2];
+  logic [1:0][7:0]    soft3;
+  logic [3:0][7:0]    soft4;
+  logic [5:0][7:0]    soft5;
+  logic [7:0][7:0]    soft6;
 
   // the 256QAM thresholds halve exactly, so the third scaled threshold is the second shifted
-  wire [17:0] scaled_c3 = context3.scaled_b >> 1;
+  wire [17:0] scaled_c4 = context4.scaled_b >> 1;
 
   always_ff @(posedge clk) begin
-    distance2[0] <= fold(context1.scaled_a, scaled_i1);
-    distance2[1] <= fold(context1.scaled_a, scaled_q1);
-    soft2[0]     <= soft_byte(scaled_i1[20:7]);
-    soft2[1]     <= soft_byte(scaled_q1[20:7]);
+    distance3[0] <= fold(context2.scaled_a, scaled_i2);
+    distance3[1] <= fold(context2.scaled_a, scaled_q2);
+    soft3[0]     <= soft_byte(scaled_i2[20:7]);
+    soft3[1]     <= soft_byte(scaled_q2[20:7]);
 
-    distance3[0] <= fold(context2.scaled_b, distance2[0]);
-    distance3[1] <= fold(context2.scaled_b, distance2[1]);
-    soft3[1:0]   <= soft2;
-    soft3[2]     <= soft_byte(distance2[0][20:7]);
-    soft3[3]     <= soft_byte(distance2[1][20:7]);
+    distance4[0] <= fold(context3.scaled_b, distance3[0]);
+    distance4[1] <= fold(context3.scaled_b, distance3[1]);
+    soft4[1:0]   <= soft3;
+    soft4[2]     <= soft_byte(distance3[0][20:7]);
+    soft4[3]     <= soft_byte(distance3[1][20:7]);
 
-    distance4[0] <= fold(scaled_c3, distance3[0]);
-    distance4[1] <= fold(scaled_c3, distance3[1]);
-    soft4[3:0]   <= soft3;
-    soft4[4]     <= soft_byte(distance3[0][20:7]);
-    soft4[5]     <= soft_byte(distance3[1][20:7]);
+    distance5[0] <= fold(scaled_c4, distance4[0]);
+    distance5[1] <= fold(scaled_c4, distance4[1]);
+    soft5[3:0]   <= soft4;
+    soft5[4]     <= soft_byte(distance4[0][20:7]);
+    soft5[5]     <= soft_byte(distance4[1][20:7]);
 
-    soft5[5:0]   <= soft4;
-    soft5[6]     <= soft_byte(distance4[0][20:7]);
-    soft5[7]     <= soft_byte(distance4[1][20:7]);
+    soft6[5:0]   <= soft5;
+    soft6[6]     <= soft_byte(distance5[0][20:7]);
+    soft6[7]     <= soft_byte(distance5[1][20:7]);
   end
 
-  // stage 5, byte address from the region pointer of the RE's class
+  // stage 6, byte address from the region pointer of the RE's class
   logic [11:0] pointer [4];
   logic [11:0] candidate_bytes;
-  logic [10:0] address5;
-  logic        store5;
+  logic [10:0] address6;
+  logic        store6;
   logic [10:0] candidate_index;
-  logic [9:0]  candidate5;
-  logic        candidate_valid5;
-  logic [3:0]  sizes5;
+  logic [9:0]  candidate6;
+  logic        candidate_valid6;
+  logic [3:0]  sizes6;
   logic signed [14:0] room [4];
 
-  wire [3:0]  bits4 = bits_per_re(context4.modulation);
-  wire [11:0] pointer4 = pointer[mark4.kind];
+  wire [3:0]  bits5 = bits_per_re(context5.modulation);
+  wire [11:0] pointer5 = pointer[mark5.kind];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) pointer[i] <= '0;
       candidate_bytes <= '0;
-      address5 <= '0;
-      store5 <= 1'b0;
+      address6 <= '0;
+      store6 <= 1'b0;
       candidate_index <= '0;
-      candidate5 <= '0;
-      candidate_valid5 <= 1'b0;
-      sizes5 <= '0;
+      candidate6 <= '0;
+      candidate_valid6 <= 1'b0;
+      sizes6 <= '0;
       for (int z = 0; z < 4; z++) room[z] <= '0;
     end else begin
-      store5 <= 1'b0;
-      candidate_valid5 <= 1'b0;
-      if (mark4.start) begin
+      store6 <= 1'b0;
+      candidate_valid6 <= 1'b0;
+      if (mark5.start) begin
         pointer[0] <= '0;
-        pointer[1] <= context4.ack_bytes;
-        pointer[2] <= context4.ack_bytes + context4.csi1_bytes;
+        pointer[1] <= context5.ack_bytes;
+        pointer[2] <= context5.ack_bytes + context5.csi1_bytes;
         candidate_bytes <= '0;
         candidate_index <= '0;
         for (int z = 0; z < 4; z++)
-          room[z] <= 15'sd1024 - $signed({3'b000, context4.ack_bytes}) - $signed({3'b000, context4.csi1_bytes});
-      end else if (mark4.re) begin
+          room[z] <= 15'sd1024 - $signed({3'b000, context5.ack_bytes}) - $signed({3'b000, context5.csi1_bytes});
+      end else if (mark5.re) begin
         // the intake limits a slot to 2,048 soft bits, so this only keeps a faulty stream inside its half
-        address5 <= pointer4[10:0];
-        store5 <= !pointer4[11];
-        pointer[mark4.kind] <= pointer4 + 12'(bits4);
-        if (mark4.kind == 2'd2) begin
-          candidate_bytes <= candidate_bytes + 12'(bits4);
-          candidate5 <= candidate_index[9:0];
-          candidate_valid5 <= !candidate_index[10];
-          sizes5 <= sizes4;
+        address6 <= pointer5[10:0];
+        store6 <= !pointer5[11];
+        pointer[mark5.kind] <= pointer5 + 12'(bits5);
+        if (mark5.kind == 2'd2) begin
+          candidate_bytes <= candidate_bytes + 12'(bits5);
+          candidate6 <= candidate_index[9:0];
+          candidate_valid6 <= !candidate_index[10];
+          sizes6 <= sizes5;
           if (!candidate_index[10]) candidate_index <= candidate_index + 11'd1;
           for (int z = 0; z < 4; z++) begin
-            if (sizes4[z]) room[z] <= room[z] - $signed({11'd0, bits4});
+            if (sizes5[z]) room[z] <= room[z] - $signed({11'd0, bits5});
           end
         end
       end
     end
   end
 
-  // stage 6, bytes turned onto the lanes of the two banks, and the slot events
-  wire [2:0] rotate5 = address5[2:0];
-  wire [3:0] bits5 = bits_per_re(context5.modulation);
-  wire [7:0] block5 = address5[10:3];
+  // stage 7, bytes turned onto the lanes of the two banks, and the slot events
+  wire [2:0] rotate6 = address6[2:0];
+  wire [3:0] bits6 = bits_per_re(context6.modulation);
+  wire [7:0] block6 = address6[10:3];
 
   logic [71:0] lane_data;
   logic [7:0]  lane_enable;
@@ -358,14 +365,14 @@ module uci_soft_bits
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       logic [2:0] index;
-      index = 3'(lane) - rotate5;
-      lane_data[9 * lane +: 9] = {1'b0, soft5[index]};
-      lane_enable[lane] = (4'(index) < bits5);
+      index = 3'(lane) - rotate6;
+      lane_data[9 * lane +: 9] = {1'b0, soft6[index]};
+      lane_enable[lane] = (4'(index) < bits6);
     end
   end
 
-  assign claim_ahead = mark5.start;
-  assign claim_ahead_half = context5.half;
+  assign claim_ahead = mark6.start;
+  assign claim_ahead_half = context6.half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -398,37 +405,37 @@ module uci_soft_bits
     end else begin
       write_data <= lane_data;
       write_lanes <= lane_enable;
-      write_en <= {2{store5}};
-      write_address[0] <= {context5.half, block5 + 8'(address5[2])};
-      write_address[1] <= {context5.half, block5};
+      write_en <= {2{store6}};
+      write_address[0] <= {context6.half, block6 + 8'(address6[2])};
+      write_address[1] <= {context6.half, block6};
 
-      event_claim <= mark5.start;
-      event_complete <= mark5.finish || mark5.drop;
-      event_drop <= mark5.drop;
-      event_half <= context5.half;
-      event_slot <= context5.slot;
-      event_slot_previous <= context5.slot - 16'd1;
-      event_reason <= context5.reason;
-      event_ack_bytes <= mark5.drop ? 12'd0 : context5.ack_bytes;
-      event_csi1_bytes <= mark5.drop ? 12'd0 : context5.csi1_bytes;
-      event_base_bytes <= mark5.drop ? 12'd0 : context5.ack_bytes + context5.csi1_bytes;
-      event_candidate_bytes <= mark5.drop ? 12'd0 : candidate_bytes;
-      event_candidates <= mark5.drop ? 11'd0 : candidate_index;
-      event_modulation <= context5.modulation;
+      event_claim <= mark6.start;
+      event_complete <= mark6.finish || mark6.drop;
+      event_drop <= mark6.drop;
+      event_half <= context6.half;
+      event_slot <= context6.slot;
+      event_slot_previous <= context6.slot - 16'd1;
+      event_reason <= context6.reason;
+      event_ack_bytes <= mark6.drop ? 12'd0 : context6.ack_bytes;
+      event_csi1_bytes <= mark6.drop ? 12'd0 : context6.csi1_bytes;
+      event_base_bytes <= mark6.drop ? 12'd0 : context6.ack_bytes + context6.csi1_bytes;
+      event_candidate_bytes <= mark6.drop ? 12'd0 : candidate_bytes;
+      event_candidates <= mark6.drop ? 11'd0 : candidate_index;
+      event_modulation <= context6.modulation;
       // room starts at what the UCI report leaves of the 1,024 soft bits of a slot, and each size
       // takes its candidates' bytes from it
-      for (int z = 0; z < 4; z++) event_over[z] <= !mark5.drop && room[z][14];
+      for (int z = 0; z < 4; z++) event_over[z] <= !mark6.drop && room[z][14];
 
       // an even candidate clears the upper half of its byte, which the odd one after it then fills
-      mask_write <= candidate_valid5;
-      mask_address <= {context5.half, candidate5[9:2]};
-      mask_lane <= candidate5[1];
-      mask_data <= candidate5[0] ? {sizes5, previous_sizes} : {4'd0, sizes5};
-      if (candidate_valid5) previous_sizes <= sizes5;
+      mask_write <= candidate_valid6;
+      mask_address <= {context6.half, candidate6[9:2]};
+      mask_lane <= candidate6[1];
+      mask_data <= candidate6[0] ? {sizes6, previous_sizes} : {4'd0, sizes6};
+      if (candidate_valid6) previous_sizes <= sizes6;
 
-      trace_valid <= store5;
-      trace_qm <= bits5;
-      for (int b = 0; b < 8; b++) trace_bits[63 - 8 * b -: 8] <= (4'(b) < bits5) ? soft5[b] : 8'h00;
+      trace_valid <= store6;
+      trace_qm <= bits6;
+      for (int b = 0; b < 8; b++) trace_bits[63 - 8 * b -: 8] <= (4'(b) < bits6) ? soft6[b] : 8'h00;
     end
   end
 
@@ -471,18 +478,18 @@ module uci_soft_bits
                                || head_ack_q[0] != slot_ack_res || head_ack_q[1] != slot_ack_res
                                || head_csi1_q[0] != slot_csi1_res || head_csi1_q[1] != slot_csi1_res)))
         else $error("uci_soft_bits: slot queue head changed within two cycles of slot %0d", eq_slot);
-      assert (!(mark4.re && pointer4 + 12'(bits4) > BUFFER_BYTES))
+      assert (!(mark5.re && pointer5 + 12'(bits5) > BUFFER_BYTES))
         else $error("uci_soft_bits: soft bits beyond the buffer");
-      assert (!(mark4.re && mark4.kind == 2'd0 && pointer4 + 12'(bits4) > context4.ack_bytes))
+      assert (!(mark5.re && mark5.kind == 2'd0 && pointer5 + 12'(bits5) > context5.ack_bytes))
         else $error("uci_soft_bits: more HARQ-ACK REs than the slot queue gave");
-      assert (!(mark4.re && mark4.kind == 2'd1
-                && pointer4 + 12'(bits4) > context4.ack_bytes + context4.csi1_bytes))
+      assert (!(mark5.re && mark5.kind == 2'd1
+                && pointer5 + 12'(bits5) > context5.ack_bytes + context5.csi1_bytes))
         else $error("uci_soft_bits: more CSI part 1 REs than the slot queue gave");
-      assert (!(mark5.finish && (pointer[0] != context5.ack_bytes
-                                   || pointer[1] != context5.ack_bytes + context5.csi1_bytes)))
-        else $error("uci_soft_bits: slot %0d ended short of its HARQ-ACK or CSI part 1 REs", context5.slot);
+      assert (!(mark6.finish && (pointer[0] != context6.ack_bytes
+                                   || pointer[1] != context6.ack_bytes + context6.csi1_bytes)))
+        else $error("uci_soft_bits: slot %0d ended short of its HARQ-ACK or CSI part 1 REs", context6.slot);
       // a 64QAM start is always even and a 256QAM start a multiple of eight, so no bank is written twice
-      assert (!(store5 && 4'(address5[1:0]) + bits5 > 4'd8))
+      assert (!(store6 && 4'(address6[1:0]) + bits6 > 4'd8))
         else $error("uci_soft_bits: RE spans three groups");
     end
   end

@@ -172,6 +172,9 @@ module tb_uci_demap;
   int waiting_size [$];
   int waiting_symbol [$];
 
+  // slot or drop driven last, whose report a request sent at once must find queued
+  int finished_slot = -1;
+
   task automatic send_request(request_t request);
     part2_slot <= 16'(request.slot);
     part2_size <= 8'(request.size);
@@ -240,6 +243,7 @@ module tb_uci_demap;
           repeat (3) @(negedge clk);
           rst_n <= 1'b1;
           cutting = 1'b0;
+          finished_slot = -1;
           return;
         end
         if (bubbles && $urandom_range(0, 15) == 0) begin
@@ -268,6 +272,7 @@ module tb_uci_demap;
       eq_symbol_end <= 1'b0;
       repeat ($urandom_range(1, 10)) @(negedge clk);
     end
+    finished_slot = entry.a;
   endtask
 
   task automatic drive_drop(int slot, int reason);
@@ -276,6 +281,7 @@ module tb_uci_demap;
     eq_drop <= 1'b1;
     @(negedge clk);
     eq_drop <= 1'b0;
+    finished_slot = slot;
     repeat ($urandom_range(2, 20)) @(negedge clk);
   endtask
 
@@ -545,7 +551,15 @@ module tb_uci_demap;
           request.slot = entry.a;
           request.size = entry.b;
           request.symbol = entry.c;
-          if (request.symbol == 15) send_request(request);
+          // The model queues the slot's report before a request sent at once, so the request
+          // waits for it rather than for a number of cycles that depends on the demapper's depth.
+          if (request.symbol == 15) begin
+            if (finished_slot >= 0) begin
+              wait (dut.u_part2.last_valid && dut.u_part2.last_slot == 16'(finished_slot));
+              @(negedge clk);
+            end
+            send_request(request);
+          end
           else begin
             waiting_slot.push_back(request.slot);
             waiting_size.push_back(request.size);

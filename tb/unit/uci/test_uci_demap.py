@@ -12,6 +12,7 @@ HERE = Path(__file__).resolve().parent
 BUILD = Path(os.environ.get("UCI_BUILD", ROOT / "build" / "uci"))
 
 RTL = [
+    "rtl/common/mult_reg.sv",
     "rtl/uci/uci_buffer.sv",
     "rtl/uci/uci_size_store.sv",
     "rtl/uci/uci_soft_bits.sv",
