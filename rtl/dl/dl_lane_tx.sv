@@ -22,6 +22,7 @@ module dl_lane_tx (
   logic [31:0] byte_word;
   logic        last_word;
   logic [32:0] fetched;
+  logic [32:0] staged;
 
   // one byte a lane every two cycles, most significant bit first on D0
   always_comb begin
@@ -32,11 +33,11 @@ module dl_lane_tx (
     end
   end
 
-  // The FIFO word passes a register after the RAM before it is used, so each
-  // word is requested in the cycle before the one in which it was needed,
-  // when the word before it is loaded, and its end flag decides the request.
-  // Both request flags are set in the cycle before, from the state that
-  // holds for two cycles, so only the end flag is left in front of the FIFO.
+  // The FIFO word passes a register beside the RAM and one beside the lanes,
+  // because the RAM row is far from the pins, so each word is requested two
+  // cycles before it is needed and the end flag in the first register decides
+  // the request. The request flags are set a cycle early from the state and
+  // the staged end flag, so only that end flag is left in front of the FIFO.
   logic request_first;
   logic request_next;
 
@@ -49,14 +50,17 @@ module dl_lane_tx (
       byte_word <= {4{IDLE_BYTE}};
       last_word <= 1'b0;
       fetched <= '0;
+      staged <= '0;
       frame_taken <= 1'b0;
       request_first <= 1'b0;
       request_next <= 1'b0;
     end else begin
       phase <= ~phase;
       fetched <= rd_data;
-      request_first <= !phase && state == S_SYNC1;
-      request_next <= !phase && (state == S_SYNC2 || (state == S_DATA && !last_word));
+      staged <= fetched;
+      request_first <= phase && state == S_IDLE && frame_ready;
+      request_next <= phase && (state == S_SYNC1
+                                || ((state == S_SYNC2 || (state == S_DATA && !last_word)) && !staged[32]));
       frame_taken <= 1'b0;
       if (phase) begin
         case (state)
@@ -79,8 +83,8 @@ module dl_lane_tx (
               frame_taken <= 1'b1;
               state <= S_IDLE;
             end else begin
-              byte_word <= fetched[31:0];
-              last_word <= fetched[32];
+              byte_word <= staged[31:0];
+              last_word <= staged[32];
               state <= S_DATA;
             end
           end
