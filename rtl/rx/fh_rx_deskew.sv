@@ -91,7 +91,9 @@ module fh_rx_deskew
     // frame start on each lane: idle, then both sync bytes
     // The stages hold for two cycles, so the markers and the decision flags
     // formed from them in the cycle before a strobe still belong to them on
-    // the strobe, and the strobe only applies those flags.
+    // the strobe, and the strobe only applies those flags. The phase toggles
+    // every cycle from the same reset, so the step flag takes the strobe of
+    // the next cycle from it and the hunt's enables never see the phase.
     typedef enum logic [1:0] {D_IDLE, D_HUNT, D_RUN} state_t;
 
     state_t          state;
@@ -109,7 +111,7 @@ module fh_rx_deskew
     logic [3:0]      found_before;
     logic [3:0]      found_next;
     logic            all_found;
-    logic            hunt_step;
+    logic            hunt_go;
 
     assign marker_now   = idle2 & first1 & second0;
     assign cleared      = start || (state == D_HUNT && timeout);
@@ -119,11 +121,11 @@ module fh_rx_deskew
         if (!rst_n) begin
             found_next <= '0;
             all_found  <= 1'b0;
-            hunt_step  <= 1'b0;
+            hunt_go    <= 1'b0;
         end else begin
             found_next <= found_before | marker_now;
             all_found  <= &(found_before | marker_now);
-            hunt_step  <= (counting && !cleared) || |marker_now;
+            hunt_go    <= phase && ((counting && !cleared) || |marker_now);
         end
     end
 
@@ -160,7 +162,7 @@ module fh_rx_deskew
                     found    <= '0;
                     counting <= 1'b0;
                     timer    <= '0;
-                end else if (strobe && hunt_step) begin
+                end else if (hunt_go) begin
                     if (all_found) begin
                         for (int lane = 0; lane < 4; lane++) delay[lane] <= found[lane] ? since[lane] : 2'd0;
                         done  <= 1'b1;
@@ -188,18 +190,24 @@ module fh_rx_deskew
     // and the one that is not the second sync byte, are flagged with the
     // word, so the deframer's sync error is one level after its flops. The
     // half word holds the upper half of a word in its first cycle and the
-    // lower half in its second, ready for the deframer's crc.
+    // lower half in its second, ready for the deframer's crc. The bytes are
+    // selected in the cycle before the strobe in the same way, so the delays
+    // reach the word through a register of their own.
     logic [3:0] word_idle_lanes;
     logic [3:0] word_first_lanes;
     logic [3:0] word_second_lanes;
+    logic [3:0][7:0] lane_pick;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_idle_lanes   <= '0;
             word_first_lanes  <= '0;
             word_second_lanes <= '0;
+            lane_pick         <= '0;
         end else begin
             for (int lane = 0; lane < 4; lane++) begin
+                lane_pick[lane]         <= (delay[lane] == 2'd0) ? stage0[lane] :
+                                           (delay[lane] == 2'd1) ? stage1[lane] : stage2[lane];
                 word_idle_lanes[lane]   <= (delay[lane] == 2'd0) ? idle0[lane] :
                                            (delay[lane] == 2'd1) ? idle1[lane] : idle2[lane];
                 word_first_lanes[lane]  <= (delay[lane] == 2'd0) ? first0[lane] :
@@ -226,17 +234,33 @@ module fh_rx_deskew
             word_other      <= strobe && state == D_RUN && !(&word_idle_lanes) && !(&word_first_lanes);
             word_not_second <= strobe && state == D_RUN && !(&word_second_lanes);
             if (strobe) begin
-                for (int lane = 0; lane < 4; lane++)
-                    word[31 - 8 * lane -: 8] <= (delay[lane] == 2'd0) ? stage0[lane] :
-                                                (delay[lane] == 2'd1) ? stage1[lane] : stage2[lane];
-                for (int lane = 0; lane < 2; lane++)
-                    word_half[15 - 8 * lane -: 8] <= (delay[lane] == 2'd0) ? stage0[lane] :
-                                                     (delay[lane] == 2'd1) ? stage1[lane] : stage2[lane];
+                for (int lane = 0; lane < 4; lane++) word[31 - 8 * lane -: 8] <= lane_pick[lane];
+                word_half <= {lane_pick[0], lane_pick[1]};
                 word_idle        <= &word_idle_lanes;
                 word_sync_first  <= &word_first_lanes;
                 word_sync_second <= &word_second_lanes;
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // the flags formed a cycle ahead equal what the strobe would see
+    logic hunt_step;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) hunt_step <= 1'b0;
+        else        hunt_step <= (counting && !cleared) || |marker_now;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (hunt_go == (strobe && hunt_step)) else $error("fh_rx_deskew: hunt step out of phase");
+            for (int lane = 0; lane < 4; lane++)
+                assert (!strobe || lane_pick[lane] == ((delay[lane] == 2'd0) ? stage0[lane] :
+                                                       (delay[lane] == 2'd1) ? stage1[lane] : stage2[lane]))
+                    else $error("fh_rx_deskew: lane %0d byte taken from a stale stage", lane);
+        end
+    end
+`endif
 
 endmodule
