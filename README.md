@@ -131,6 +131,12 @@ that `runs/ooc/` names for each unit.
   of the die, where carriers 2 and 3 and the host port meet, so a change
   anywhere in the netlist can move a seed either way; a commit that
   changes the RTL needs `make seeds-summary` again.
+- The RTL after a08913c registers the UCI scaling products in their DSP
+  blocks with one more stage, registers the decoder-link FIFO word beside
+  its EBR and forms two deskew flags a cycle ahead of the strobe
+  (`runs/pnr/shared_paths.md`). Its units pass their testbenches, the
+  short and stall cases and 150 MHz alone, but the whole image has not
+  been placed and routed with it.
 - The stray flip-flop repair leaves 62 to 137 flip-flops a seed where
   they are, with no valid site within half their distance to their
   neighbours, and it moves a register placed between two distant groups

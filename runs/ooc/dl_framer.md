@@ -59,3 +59,38 @@ Not run here: resets of either domain in the unit testbench (the top-level cases
 ## Logic depth pass, d6e9455
 
 The framer was rewritten for logic depth (one-hot state, registered room flag, each FIFO word read through a register in the lane serializer) and timed alone at 200 MHz on tx_sclk and 150 MHz on the core clock, seed 1: 826 LUT sites (786 before), 619 flip-flops, tx_sclk 175.7 MHz (164.7 before), core clock 208.8 MHz (198.3 before). The tx_sclk limit is the FIFO EBR's clock-to-output of 4.26 ns without its output register and the route to the first register; the output register is not used, because synthesis does not infer it and the netlist smoke test's EBR model does not cover it.
+
+## FIFO word registered twice, 6f45e9f
+
+The read of the crossing FIFO's EBR into the lane serializer was within 0.44 to 0.66 ns of the
+tx_sclk period on all four seeds of a08913c (`runs/pnr/shared_paths.md`), 4.26 ns of it the
+EBR's clock-to-output and the rest a route of about 15 tile rows from the EBR row to the lanes
+beside the pins. `dl_lane_tx` now loads the word into a register (`fetched`) that only feeds a
+second one (`staged`) and the end flag of the request, so the first register can be placed
+beside the EBR. Each word is requested a cycle earlier: the first one when the serializer leaves
+idle, the next ones from the staged end flag. The lane output is unchanged to the cycle.
+
+| Figure | Before (a08913c) | After (6f45e9f) |
+|---|---|---|
+| TRELLIS_COMB (LUT sites) | 975 | 959 |
+| TRELLIS_FF | 668 | 701 |
+| Fmax tx_sclk, seeds 1 and 2 | 169.35, 198.33 MHz | 174.49, 167.36 MHz |
+| Fmax core clk, seeds 1 and 2 | 200.96, 189.86 MHz | 193.95, 199.40 MHz |
+
+```
+seed 1, before  Info:    routing  1.64  5.91 Net rd_data[11] (46,22) -> (46,4)
+seed 1, after   Info:    routing  1.47  5.73 Net rd_data[24] (33,22) -> (30,8)
+seed 2, before  Info:    routing  0.78  5.04 Net rd_data[6] (31,22) -> (31,21)
+seed 2, after   Info:    routing  1.71  5.97 Net rd_data[17] (42,22) -> (40,3)
+```
+
+Alone, nothing anchors the lanes to pins, so the placer is free to put the whole serializer
+beside the EBR (seed 2 before) or far from it, and it still put the first register 14 and 19
+rows from the EBR after the change. The figures alone therefore go both ways (+5.1 MHz on seed
+1, -31.0 MHz on seed 2, both above 150 MHz). In the full image the lanes sit at the right-side
+pins, so the route is always long before the change, and the first register only gives the
+placer a place for it; whether it takes it is decided by the routed seeds, which were not run. The core clock logic did not change. `make -C tb/unit/dl`
+passes (`tb_dl_framer: 55 passed, 0 failed`), and so do the top-level short and stall cases. With
+the first request of a frame left at its old cycle, the unit testbench never finishes: it
+printed nothing in 600 s and was stopped by the time limit, because the testbench has no
+watchdog of its own.

@@ -147,3 +147,37 @@ The receive lanes were rewritten for logic depth (registered FIFO full and empty
 | d6e9455 | 1,687 | 1,601 | 239.9 MHz | 156.6 MHz | 0 (worst 5.62 ns) |
 
 The estimate is `flow/logic_depth.py` at 85% of the period. Only seed 1 was placed.
+
+## Deskew flags a cycle ahead, 6f45e9f
+
+Seeds 3 and 4 of a08913c had their worst receive path in `fh_rx_deskew`
+(`runs/pnr/shared_paths.md`). On seed 3 the byte phase reached the enables of
+the hunt registers through three LUT levels and 5.7 ns of routing (-0.02 ns on
+rx_sclk[1], the one failing endpoint of that seed), and on seed 4 the lane
+delays reached the half word through three levels (0.26 ns on rx_sclk[0]). The
+phase toggles every cycle from the deskew's own reset, so the step flag
+(`hunt_go`) now takes the strobe of the next cycle from it, and the hunt's
+enables no longer see the phase. Each lane's byte is selected from its delay
+in the cycle before the strobe (`lane_pick`), as its idle and sync flags
+already were, and the word and half word load it. Both rest on values that
+hold from one strobe to the next, and a simulation assertion in the module
+compares each with what it replaces.
+
+| Figure | Before (a08913c) | After (6f45e9f) |
+|---|---|---|
+| TRELLIS_COMB (LUT sites) | 1,915 | 1,913 |
+| TRELLIS_FF | 1,675 | 1,707 |
+| Fmax rx_sclk, seeds 1 and 2 | 231.86, 231.86 MHz | 237.59, 247.10 MHz |
+| Fmax core_clk, seeds 1 and 2 | 162.00, 156.54 MHz | 160.98, 153.42 MHz |
+
+Alone, neither deskew path is near the limit; the core clock limit on seed 1 is
+the crossing FIFO's EBR output into the unpacker in both runs (6.17 and 6.21
+ns), which this change does not touch, and the core clock figures move with placement
+alone. The unit testbench passes on the
+committed RTL (`frames checked bit-exact 55 and 72 in all, 8 and 8 since the
+last core reset`, `tb_fh_rx: PASS`), and so do the top-level short and stall
+cases. With the step flag taken from the wrong phase (`!phase`), both
+assertions fire in the unit testbench (27,798 step and 5 byte messages), but
+the Icarus run still ends in `tb_fh_rx: PASS`, because that testbench counts
+only its own frame errors. The top-level runs in Verilator stop on a failed
+assertion, so there the two assertions are enforced.

@@ -80,3 +80,43 @@ not run.
 ## Logic depth pass, ac8d481
 
 The UCI unit was rewritten for logic depth (the report queue's next state formed for both outcomes of the take, part 2 request checks over three registered cycles, the buffer output registered before the byte select, part 2 room counted down to a sign bit). Alone at 150 MHz, seed 1: 165.8 MHz (152.1 before), 1,823 LUT4 cells (1,819 before), 2,334 flip-flops; endpoints above 7.56 ns in the estimate 101 -> 0, worst 7.32 ns.
+
+## Scaling products in the DSP registers, 6f45e9f
+
+In the routed image of a08913c the soft-bit scaling was near-critical on three of four seeds
+(`runs/pnr/shared_paths.md`): the product register sat beside the DSP row and its route to the
+threshold adders took 6.57 ns on seed 1, and on seed 3 the path from the scale register through
+the unregistered multiplier took 8.55 ns. The two products of `uci_soft_bits` are now
+`mult_reg` instances, whose input registers are loaded with stage 0 (the scale operand is the
+value that the slot context takes in the same edge) and whose output register is stage 1. A
+fabric copy of each product is stage 2, so every marker, context and size set runs one stage
+longer, and the soft bits, events and reports of the unit are one core cycle later. No port
+timing of the specification names that depth. `tb/unit/uci/ooc.sh` now passes
+`rtl/common/mult_reg.sv`.
+
+| Figure | Before (a08913c) | After (6f45e9f) |
+|---|---|---|
+| TRELLIS_COMB (LUT sites) | 2,772 | 2,793 |
+| TRELLIS_FF | 2,409 | 2,476 |
+| DP16KD | 4 | 4 |
+| MULT18X18D | 4 | 4 |
+| Fmax clk, seed 1 | 172.80 MHz | 172.32 MHz |
+| Fmax clk, seed 2 | 170.56 MHz | 169.26 MHz |
+
+```
+before  Info:      logic  3.07  4.68 Source u_soft_bits.xi0_MULT18X18D_A9.P3
+before  Info:      setup  0.00  5.79 Source u_soft_bits.scaled_i1_TRELLIS_FF_Q_2.M
+after   Info:      setup  0.17  5.80 Source u_buffer.g_bank[1].memory.0.0.ADB12
+after   Info: Max frequency for clock 'clk': 172.32 MHz (PASS at 150.00 MHz)
+```
+
+Alone, the multiplier path was the worst (5.79 ns) and is gone; the limit is now the report
+header's address into the buffer EBR, a path this change does not touch, at the same figure.
+All 10 tests of `tb/unit/uci` pass, the Icarus run among them. The testbench sent a part 2
+request "at once" a fixed number of cycles after the slot's last symbol, which with one more
+stage reached the unit before the slot's report was queued and was refused with reason 2. It
+now waits until the unit has taken the slot's completion, as the model assumes. With the first
+soft bits taken from the DSP output instead of its copy (one cycle early) the test
+`test_reports_bit_exact_at_one_re_a_cycle` fails on the trace of slot 65533. With the second
+threshold of the I component read from the context one stage early, the same test passes, because contexts
+differ between stages only in the cycles around a slot start.
