@@ -74,9 +74,31 @@ None was changed.
 
 ## Checks and what was not run
 
-The changed units pass their testbenches and the top-level short and stall
-cases, and each was timed alone before and after (`runs/ooc/uci.md`,
-`runs/ooc/dl_framer.md`, `runs/ooc/rx.md`). The whole image was not placed
-and routed with these changes, so whether the four seeds gain is open until
-`make seeds-summary` runs on them. The UCI change adds a core cycle to the
-demapper, which no port timing of the specification names.
+The changed units pass their testbenches and were timed alone before and
+after (`runs/ooc/uci.md`, `runs/ooc/dl_framer.md`, `runs/ooc/rx.md`). The
+top-level testbench passes on the RTL of 6f45e9f in these cases:
+
+| Case | Checks passed |
+|---|---|
+| short | 366 |
+| stall | 1,020 |
+| part2 | 443 |
+| uci_scale_write | 394 |
+| trace_soft_bits | 398 |
+| reset_tx | 522 |
+| lane_fault | 2,545 |
+
+The netlist of 6f45e9f has `REG_INPUTA_CLK`, `REG_INPUTB_CLK` and
+`REG_OUTPUT_CLK` at `CLK0` on the eight scaling multipliers of the four UCI
+units. `flow/logic_depth.py` on it lists no endpoint of `uci_soft_bits`,
+`dl_lane_tx` or `fh_rx_deskew` above 85% of its period, and 89 endpoints
+above it in all, as on the netlist of a08913c. One of them is `report_ready`
+of `uci_report` in every carrier (7.78 ns, six LUT levels from the report's
+discard flag through the take), the endpoint that fails on seed 2; it was
+left for a change of the report handshake, which is more than a register.
+
+The whole image was not placed and routed with these changes, so whether the
+four seeds gain is open until `make seeds-summary` runs on them. The UCI
+change adds a core cycle between the last RE of a slot and its queued report,
+which no port timing of the specification names; against the HARQ-ACK budget
+of the architecture it is 8.9 ns.
