@@ -87,6 +87,8 @@ top-level testbench passes on the RTL of 6f45e9f in these cases:
 | trace_soft_bits | 398 |
 | reset_tx | 522 |
 | lane_fault | 2,545 |
+| reset_core | 873 |
+| clock_cut | 2,440 |
 
 The netlist of 6f45e9f has `REG_INPUTA_CLK`, `REG_INPUTB_CLK` and
 `REG_OUTPUT_CLK` at `CLK0` on the eight scaling multipliers of the four UCI
