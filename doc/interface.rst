@@ -283,7 +283,11 @@ The receive counters and losses are these:
   from a read pointer up to five host_rx cycles old, which errs towards
   dropping, and a frame that starts with room is always kept whole. The
   specification derives the burst of descriptors, register reads and
-  part 2 requests that stays within this limit.
+  part 2 requests that stays within this limit. The host sends at most one
+  slot's descriptors, one per carrier, in one burst and leaves at least
+  10 us before the next burst. The descriptors of two slots sent back to
+  back can overflow the limit, and the frames that find no room are
+  dropped and counted here.
 - HOST_FRAMES_IGNORED counts good frames with another destination or
   EtherType, descriptor frames of fewer than 7 words, and register read
   frames that arrive while a register answer waits to be sent.
