@@ -85,12 +85,12 @@ SEPARATE_CASES := clock_cut clock_cut_slot lane_fault
 LONG_CASES := full drift
 ALL_CASE_NAMES := $(sort $(basename $(notdir $(wildcard tests/cases/*.json))))
 # the longest runs first, since make starts them in this order
-RELEASE_RUNS := drift seeds slots200 netlist-smoke cases coverage errorrate $(SEPARATE_CASES) fourstate crossings \
-  bitstream
+RELEASE_RUNS := drift seeds slots200 netlist-smoke cases coverage errorrate units $(SEPARATE_CASES) fourstate \
+  crossings bitstream
 
 .PHONY: full-build-tb release-errorrate release-slots200 release-drift release-cases release-summary \
   $(addprefix release-,$(SEPARATE_CASES)) release-coverage release-netlist-smoke release-fourstate release-seeds \
-  release-crossings release-bitstream
+  release-crossings release-bitstream release-units
 
 # what several runs share is made once, before them
 full-build-tb:
@@ -118,6 +118,9 @@ release-coverage: full-build-tb
 
 release-netlist-smoke: full-build-tb
 	$(RUN) netlist-smoke $(RECORDS) -- $(MAKE) netlist-smoke
+
+release-units:
+	$(RUN) units $(RECORDS) -- flow/run_units.sh $(RELEASE)/units
 
 release-fourstate:
 	$(RUN) fourstate $(RECORDS) -- $(MAKE) fourstate
