@@ -344,8 +344,11 @@ carries it. A test marked "planned" does not exist yet.
      - ``tb/unit/ring/test_slot_ring.py`` ``test_slot_jump_forward``
        (8, 9, 1,000 and 32,767 slots, at a slot boundary and cutting a
        slot), and planted faults with the window one short. Top level
-       ``slot_jump_forward`` (40,000 on) passed at 77c259c; cases of 8 and
-       9 slots planned.
+       ``slot_jump_forward_9``, ``slot_jump_forward_1000`` and
+       ``slot_jump_forward_32767`` (one carrier jumps, good again within
+       ten slots, the others bit-exact, at most one report a slot), which
+       failed on the slot timer of a08913c (117, 186 and 12 failed checks)
+       and pass at 098da6f.
    * - 33
      - The radio unit repeats the symbol 0 frame of the slot being
        written. The repeat restarts the timer at that slot, so the slot
@@ -360,7 +363,9 @@ carries it. A test marked "planned" does not exist yet.
        (two repeats in the held slot, a whole repeat of the last queued
        slot, a repeat of the slot that a clock loss cut, timer starts
        counted) and a planted fault that lets a repeat start a slot. Top
-       level case planned.
+       level ``repeat_symbol0`` (no carrier reports a slot number twice),
+       which failed on the slot timer of a08913c (5 failed checks) and
+       passes at 098da6f.
    * - 34
      - A core reset in mid-traffic clears the buffer states but not the
        LUT RAM of the slot ring (buffer fields and slot copies, run rows,
@@ -373,6 +378,93 @@ carries it. A test marked "planned" does not exist yet.
      - ``tb/unit/ring/test_slot_ring.py`` (seven planted faults, each
        caught). Top level ``reset_core`` and the twelve other reset cases
        passed with the assertions at 77c259c.
+
+   * - 35
+     - The host link falls while a UCI report waits in the host transmit
+       FIFO or is on the wire. The host domains are reset, the report is
+       lost, and no gap count records it, so the host cannot tell a lost
+       report from a slot without one.
+     - medium
+     - A frame ledger in the host port lists every frame the builder ends
+       and retires it when its last FCS byte reaches the output cells. A
+       report still listed when the transmit domain is reset gives its
+       carrier one plus the gap count it carried, and REPORT_GAPS adds a
+       count only once its report has left. In the RTL and the
+       specification.
+     - ``tb/unit/host/tb_host_port.sv`` (five checks, failing on the RTL
+       of a08913c). Top level ``host_fifo_report_lost`` (the link falls
+       three times at the commit of a report, REPORT_GAPS equal to the
+       reports lost), which failed on the RTL of a08913c (8 failed checks,
+       REPORT_GAPS 3 against 2 carried) and passes at 098da6f.
+   * - 36
+     - Descriptor words enter the core one every three cycles, so the
+       parser spends 2,604 ns on the longest descriptor against 1,584 ns
+       on the line, and a burst of descriptors can overflow the receive
+       FIFO.
+     - medium
+     - The specification derives the burst that the FIFO holds (the
+       longest descriptor of all four carriers with a register read and a
+       part 2 request after each, at most 358 of 526 entries) and limits
+       the host to one slot's descriptors a burst with 10 us before the
+       next. A frame without room is dropped whole and counted in
+       HOST_FRAMES_BAD.
+     - ``tb/unit/host/tb_host_port.sv`` (the burst, 358 entries). Top
+       level ``descriptor_burst`` (no drop, every descriptor accepted) and
+       ``rx_fifo_drop`` (three frames dropped and counted, their slots
+       dropped with reason 1), both passing on the RTL of a08913c and at
+       098da6f. Two slots' long descriptors sent at once overflowed in a
+       testbench run, which the burst limit excludes.
+   * - 37
+     - A slot is aborted in the cycle in which an estimate is smoothed. No
+       testbench made that abort, and a copy of the estimator that took
+       the dead flags a cycle late passed the estimator testbench.
+     - low
+     - No change of the RTL. The estimator testbench aborts a slot in that
+       cycle, a cycle before and a cycle after, and checks every store
+       entry against the rule of the channel estimator.
+     - ``tb/unit/est/tb_chan_est.sv`` (five aborts, 3,840 entries checked
+       after them). The copy that takes the dead flags a cycle late fails
+       it on three entries, with the RTL assertion removed, on the RTL of
+       2084a01.
+   * - 38
+     - With two CDM groups without data the DM-RS is sent 3 dB above the
+       data ("Physical layer procedures for data", table 6.2.2-1), so the
+       estimate is 1.414 too large for the data and every equalized RE,
+       soft bit and decoder-link RE above QPSK is wrong. The model's
+       stimulus had the DM-RS at unit power, so no run showed it.
+     - high
+     - Descriptor W2 bit 9 gives the DM-RS to data power ratio, 0 or 3 dB.
+       With the bit set the estimator scales every group sum by 181/256
+       before smoothing. The model's stimulus sends the DM-RS sqrt 2
+       above the data, and the twin divides by sqrt 2. In the RTL, the
+       model and the specification.
+     - ``model/tests/test_dsp_dmrs_power.py`` and
+       ``model/tests/test_dmrs_power_spec.py``, ``tb/unit/est/tb_chan_est.sv``
+       (5 of 9 slots at 3 dB), top level ``dmrs_power`` and
+       ``dmrs_power_rtl``, and the error-rate run at 0 and 3 dB
+       (runs/errorrate).
+   * - 39
+     - The RGMII receive capture has 0.196 ns of setup and 0.004 ns of hold
+       margin at 127 DELAYG taps, the limit of the cell, over the assumed
+       global network delay of 0.5 to 1.5 ns.
+     - medium
+     - Not fixed. A PLL on RXC with feedback through the global network
+       removes that delay, but its clock cannot follow the duty cycle of
+       the PHY's RXC, so neither PHY mode reaches 0.25 ns (0.20 ns at
+       best before any PLL error). A host-trimmed DELAYF on the same pins
+       is the remedy that remains.
+     - runs/pinplan (the PLL on RXC routed on the pin-plan design, 1.443
+       ns into CLKI on three seeds), doc/pins.rst (the derivation), and
+       ``flow/budgets_routed.py`` on the routed image. Open.
+   * - 40
+     - The netlist smoke test stopped in the flow's EBR model, which did
+       not cover the 1, 2 and 4-bit widths that synthesis uses, and no
+       check showed the model against the RTL at those widths.
+     - low
+     - The model covers every width of port A and B and writes on port B.
+     - ``tb/unit/ebr/run.sh`` (nine memories through synthesis against
+       their RTL, two wrong packings caught), and ``make netlist-smoke``
+       (366 passed, 0 failed on the netlist of 8ca5a21).
 
 The model tests (154), the unit testbenches and all 33 top-level cases of
 ``tests/cases`` pass at da8e33a, and all 33 cases again on the RTL of
