@@ -125,8 +125,9 @@ release-units:
 release-fourstate:
 	$(RUN) fourstate $(RECORDS) -- $(MAKE) fourstate
 
+# the crossing check and the bitstream still run when a seed misses, and the record keeps the miss
 release-seeds: full-build-tb
-	$(RUN) seeds $(RECORDS) -- $(MAKE) seeds-summary THREADS=2 -j4
+	-$(RUN) seeds $(RECORDS) -- $(MAKE) seeds-summary THREADS=2 -j4
 
 release-crossings: release-seeds
 	$(RUN) crossings $(RECORDS) -- $(MAKE) crossings

@@ -799,3 +799,38 @@ met every clock, seed 3 missed core_clk at 112.4 MHz, seeds 1 and 2 missed
 rx_sclk[1] (144.1 and 134.3 MHz, each with timing-driven rip-up running to
 its 1,500-iteration limit, 2,069 and 2,088 s of router2). That run does
 not stand for the committed flow and is kept here only as a record.
+
+## Fixes of release 1.0 at 098da6f: seed 1 misses core_clk
+
+`make -j4 seeds-summary THREADS=2` on 098da6f, the RTL with the slot
+numbering, transmit FIFO ledger, DM-RS power scaling and the shared-path
+changes (`runs/pnr/shared_paths.md`), in about 60 minutes on a machine
+shared with other runs. Seed 1 ran its timing-driven rip-up to the
+1,500-iteration limit with five arcs left.
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 102.25 | 156.99 | 150.56 | 155.59 | 182.65 | 195.73 | core_clk missed |
+| 2 | 113.87 | 180.83 | 158.81 | 151.26 | 171.44 | 193.65 | every clock met |
+| 3 | 115.42 | 171.79 | 152.00 | 152.63 | 148.26 | 198.77 | every clock met |
+| 4 | 112.18 | 180.90 | 149.72 | 157.06 | 169.75 | 189.00 | core_clk and rx_sclk[1] missed |
+
+No seed reports a hold violation. The worst core path of seed 1 runs from
+carrier 2's framer reset through the release logic of its crossing FIFO
+into the asynchronous reset of the write-side reset synchronizer, by way
+of a LUT that only inverts the active-low reset and was placed 30 tiles
+from both its source and its sink:
+
+```
+Info:    routing  3.18  6.21 Net g_carrier[2].u_framer.u_fifo.wr_release_n (119,69) -> (88,36)
+Info:                          Sink g_carrier[2].u_framer.u_fifo.u_wr_reset.async_rst_n_LUT4_D.D
+Info:    routing  3.10  9.49 Net g_carrier[2].u_framer.u_fifo.u_wr_reset.async_rst_n_LUT4_D_Z (88,36) -> (115,71)
+Info:      setup  0.29  9.78 Source g_carrier[2].u_framer.u_fifo.u_wr_reset.sync_rst_n_TRELLIS_FF_Q.LSR
+```
+
+Synthesis maps each unit on its own (`-noflatten`), so every reset
+synchronizer inverted its active-low input in a LUT of its own, 124 of
+them in this netlist, which no driving LUT could absorb. Seed 4 missed by
+0.33 ns on the framer's bitmap read into its CRC copy and by 0.29 ns on
+carrier 3's eye tracker reset, whose synchronizer sat 60 tiles from its
+users.
