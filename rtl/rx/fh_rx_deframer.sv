@@ -181,17 +181,34 @@ module fh_rx_deframer
     // than the register's own load. Words alternate with idle cycles, so
     // that step is always taken in the crc word's cycle, which the
     // simulation checks below.
+    // The compare reads copies of the first parity level. With the shared
+    // groups, synthesis took the parity of two groups as one LUT for both
+    // the load and the compare, which put a third LUT into the register's
+    // own loop.
+    (* keep *) logic [31:0][GROUPS-1:0] check_group;
     (* keep *) logic [31:0] crc_bit_ok;
     (* keep *) logic [7:0]  crc_quad;
     (* keep *) logic [1:0]  crc_half;
+
+    for (genvar row = 0; row < 32; row++) begin : g_check
+        localparam logic [(GROUPS+1)*33-1:0] MASKS = CRC_GROUP_MASKS[33 * (GROUPS + 1) * row +: 33 * (GROUPS + 1)];
+
+        for (genvar group = 0; group < GROUPS; group++) begin : g_group
+            assign check_group[row][group] = ^(MASKS[33 * group +: 33] & g_row[row].inputs);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) crc_bit_ok <= '0;
         else
             for (int row = 0; row < 32; row++)
-                crc_bit_ok[row] <= !(^{crc_group[row], CRC_GROUP_MASKS[33 * ((GROUPS + 1) * row + GROUPS) +: 33]
+                crc_bit_ok[row] <= !(^{check_group[row], CRC_GROUP_MASKS[33 * ((GROUPS + 1) * row + GROUPS) +: 33]
                                        & {crc_term[row], row < 16 ? crc_rows_low : crc_rows_high}, word[row]});
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) assert (check_group == crc_group) else $error("crc compare groups differ from the load");
+`endif
 
     for (genvar quad = 0; quad < 8; quad++) begin : g_quad
         assign crc_quad[quad] = &crc_bit_ok[4*quad +: 4];
