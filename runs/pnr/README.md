@@ -834,3 +834,57 @@ them in this netlist, which no driving LUT could absorb. Seed 4 missed by
 0.33 ns on the framer's bitmap read into its CRC copy and by 0.29 ns on
 carrier 3's eye tracker reset, whose synchronizer sat 60 tiles from its
 users.
+
+## Reset synchronizers merged before mapping, 247c090
+
+`flow/synth.ys` now flattens the reset synchronizers into their units
+before `synth_ecp5 -noflatten`, so the inversion of an active-low reset
+joins the LUT that drives it. LUT4 cells that drive only LSR pins and have
+one input fell from 435 to 327, and the cells named as a synchronizer's
+inverter from 124 to 27 (LUT4 44,571 to 44,454). The RTL is that of
+098da6f. `make -j4 seeds-summary THREADS=2`:
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 113.28 | 178.09 | 149.05 | 159.67 | 188.54 | 188.93 | rx_sclk[1] missed |
+| 2 | 112.89 | 176.15 | 152.58 | 160.67 | 149.95 | 188.82 | every clock met |
+| 3 | | | | | | | stopped at rip-up iteration 845 with 3 arcs failing |
+| 4 | 112.33 | 168.83 | 152.56 | 147.45 | 144.91 | 181.49 | core_clk and tx_sclk missed |
+
+Seed 3 was stopped to free the machine for the next run. The miss of seed
+1 is carrier 2's deframer CRC, whose register loop had three LUT levels:
+
+```
+Info:    routing  2.71  3.11 Net g_carrier[2].u_lanes.u_deframer.crc_group_LUT4_Z_13_A[2] (6,74) -> (7,71)
+Info:    routing  1.11  4.40 Net g_carrier[2].u_lanes.u_deframer.crc_group[87] (7,71) -> (2,73)
+Info:    routing  0.51  5.09 Net g_carrier[2].u_lanes.u_deframer.crc_next_LUT4_Z_11_D[1] (2,73) -> (2,75)
+Info:    routing  1.44  6.71 Net g_carrier[2].u_lanes.u_deframer.crc_next[29] (2,75) -> (6,67)
+```
+
+The groups of the first level are kept, and every row needs at most four
+inputs at the second, so the loop was meant to have two levels. Synthesis
+took the parity of two groups as one LUT shared by the load and the CRC
+compare, which left a third LUT in the loop. Seed 4 missed on carrier 3's
+framer FIFO empty flag (tx_sclk, 6.78 ns) and on the descriptor intake's
+PUSCH symbol compare of carrier 3 (core_clk, 8.90 ns, two routes of 3.20
+and 2.66 ns around a carry chain).
+
+## CRC compare on its own groups, f2db026: seeds 1 and 2 meet every clock
+
+The deframer's CRC compare now reads copies of the first parity level, so
+the load of the CRC register keeps its two LUT levels (an assertion checks
+the copies against the load's groups). With the synthesis change of
+247c090, `make -j4 seeds-summary THREADS=2` on f2db026 gave:
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 118.04 | 183.39 | 151.31 | 150.76 | 154.73 | 186.43 | every clock met |
+| 2 | 114.94 | 182.08 | 157.85 | 151.24 | 177.49 | 186.50 | every clock met |
+| 3 | 119.57 | 149.95 | 163.61 | 154.58 | 190.59 | 198.81 | rx_sclk[0] missed |
+| 4 | | | | | | | stopped at rip-up iteration 620 with 153 arcs failing |
+
+No seed reports a hold violation (`report_pnr.py` on each seed). The
+image takes 66,363 LUT sites (79.3%) and 56,548 flip-flops. Seed 4 was
+stopped, because `make full` places and routes the same netlist on the
+same four seeds again. Seed 1 closes with 0.76 ns to spare on tx_sclk
+(150.76 MHz) and 1.30 MHz on rx_sclk[1].
