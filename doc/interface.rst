@@ -253,10 +253,11 @@ answers, events and trace frames are still sent and are lost on the dead
 link. At most one register answer waits to be sent. Each carrier holds one
 event, and an event that finds its carrier's
 event still waiting is lost and counted in EVENTS_LOST. No frame is longer
-than 1,074 bytes on the wire (a part 2 report or a trace frame with
-preamble and gap), so a UCI report waits at most for one such frame and
-the three other carriers' reports, 4 x 1,126 + 1,074 bytes or 44.6 us,
-which keeps the HARQ-ACK deadline of the architecture's slot timing.
+than 1,076 byte times on the wire (a trace frame with preamble and the
+transmit MAC's 14-byte gap), so a UCI report waits at most for one such
+frame and the three other carriers' reports, 1,080 byte times each. The
+specification's HARQ-ACK latency budget bounds that wait by 53.4 us,
+within the 250 us deadline.
 
 Each carrier has five descriptor buffers, of which at most four hold
 accepted descriptors, in normal operation the slot being read, the slot

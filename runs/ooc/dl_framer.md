@@ -14,6 +14,8 @@ Info: Max frequency for clock 'tx_sclk': 169.23 MHz (PASS at 150.00 MHz)
 ERROR: Max frequency for clock     'clk': 145.88 MHz (FAIL at 150.00 MHz)
 ```
 
+History: overtaken by the later runs below, which meet 150 MHz.
+
 The unit meets the 112.5 MHz core clock and misses the 150 MHz unit target by 4 MHz. Splitting the CRC into a data term computed a cycle ahead and a register term would remove one level; it has not been tried. A stand-alone run of six symbols and a drop frame (a throwaway testbench, not kept) gave the model's frames word for word, and the top-level short case passes with this version.
 
 ## CRC and bitmap, 150 MHz reached

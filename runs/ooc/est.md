@@ -213,6 +213,8 @@ Info: Max frequency for clock 'clk': 168.32 MHz (PASS at 150.00 MHz)
 The critical path is now a multiplier of the DM-RS phase correlation, from its operand register
 through the MULT18X18D to the product register: 3.46 ns of logic (3.07 ns of it in the
 multiplier) and 2.48 ns of routing, 5.94 ns in all.
+History: the multipliers have since been instantiated through `mult_reg` with their DSP registers.
+
 Yosys 0.69 infers the MULT18X18D without its input and output registers (every `REG_*`
 parameter stays at `NONE`) and the DP16KD without its output register, so the fabric registers
 placed next to them stand in for those.
@@ -248,6 +250,8 @@ run 5 is slower than run 4 and run 10 slower than run 9.
 | 15 | 168.32 MHz | correlation multiplier operand register through the MULT18X18D (5.94 ns) | final |
 
 ### Not checked
+
+History: hold is listed in the routed timing report of nextpnr's log, which `flow/report_pnr.py` reads for the whole image (runs/release/seeds.md).
 
 Only the default placer seed was run. The full-image paths between the DSP and EBR rows, and
 the placement of this unit in its carrier band, are not covered. Hold time is not reported

@@ -39,6 +39,8 @@ The unit as a whole therefore still misses 150 MHz on the core clock, now inside
 
 ## Report port and trace tap registered at both ends
 
+History: the routed images since da8e33a place the host port in the middle of the die (floorplan section of the budgets document); the register stages below stand.
+
 In the full image each carrier has a horizontal band of its own and the host port sits at the bottom right, so a signal between a carrier and the host port crosses up to three quarters of the die. The routed image of cf311b9 had its worst core path (13.6 ns) from `host_core` through `uci_report`'s header byte logic and back, because `report_done` was formed from `report_discard` in the same cycle and the carrier formed `report_byte` from `report_index` without a register. The report port now leaves a register and enters a register at both ends. The host port registers `report_ready`, `report_part2`, `report_length`, `report_byte`, `report_discard` and the new `report_taken` on arrival, and the carrier registers `report_index`, the new `report_start` and `report_done` on arrival, its UCI buffer output, and its outputs on the way out. The latency this adds is handled by a take handshake (`report_done` asks, `report_taken` answers, and the frame is committed only on the answer), whose rules are given with the report port in the specification. The host port also takes every carrier's trace tap into registers of its own before the carrier select, and the trace buffer's EBR output is registered before the byte select, so `frame_byte` comes two cycles after `frame_index` and `TRACE_BYTE_LATENCY` is 2.
 
 The runs below used the same command and file list as the rows above, with the build folder changed, on the working tree after 087a11a with this change. The first row is the committed 087a11a files run again in the same way. The second group of rows is an intermediate version in which the carrier's UCI buffer output was not yet registered (the host port differs only in the index lead).
@@ -103,6 +105,8 @@ Info:      setup  0.00  5.56 Source u_tx_fifo.g_output.output_data_TRELLIS_FF_Q_
 Info: 4.26 ns logic, 1.29 ns routing
 Info: Max frequency for clock 'host_tx_clk': 179.99 MHz (PASS at 150.00 MHz)
 ```
+
+History: the routed host_tx clock has since been read on the whole image, 195.8 MHz on seed 1 of a08913c (runs/pnr).
 
 The core clock stays above 150 MHz and is still limited by routing from the parser into the staging RAM's write enable (seed 1, 6.41 ns, 4.67 ns of it routing) or into the MDIO command enables (seed 2). The 327 more flip-flops are the registered carrier inputs (mostly the four `carrier_read` words and the part 2 refusal slots) and the descriptor output. The full image was not run with this change, so the routed host_tx figure is still open. Hold was not examined.
 

@@ -199,6 +199,8 @@ copy of the equalizer with the fit compare off by one (`<=` for `<`) gave 2,144 
 
 ### Not checked
 
+History: the multipliers have since been instantiated through `mult_reg` with their DSP registers.
+
 Hold was not examined. The band-crossing paths between the DSP and EBR rows are timed only in
 the full image. Step 6 was run on seed 1 only. The multiplier paths stay close to the limit
 (6.58 ns on seed 3), because the inferred MULT18X18D uses neither its input nor its output

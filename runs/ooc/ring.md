@@ -150,6 +150,8 @@ port stages and the registered tests above. The second run table EBR holds the f
 
 ## Not checked
 
+History: hold is listed in nextpnr's log and read for the whole image (runs/release/seeds.md), and `desc_ready` now leaves a registered skid buffer.
+
 - Hold timing is not reported separately by nextpnr and was not checked beyond its router.
 - Paths from the input ports and to the output ports are not timed out of context. The RE stream
   and the descriptor words now go straight into registers, except that `desc_ready` depends

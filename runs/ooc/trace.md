@@ -48,6 +48,8 @@ and the remaining length in the cycle of the write.
 
 ## Not checked
 
+History: the host port has since registered the trace tap and the frame byte (runs/ooc/host_port.md).
+
 The port paths are not timed here. `frame_index` reaches the EBR read
 address through a 7-bit decrement, and `frame_byte` leaves the EBR output
 through the header and byte multiplexer without a register, because the

@@ -60,6 +60,8 @@ Four runs on seed 1 failed or met with no margin before the figures above.
 
 ## Not checked
 
+History: the report port has since been registered at both ends (runs/ooc/host_port.md).
+
 The output paths are not timed here. `report_byte` leaves the EBR outputs through the lane and
 offer multiplexers with no register, because the host read port has a latency of one cycle, and
 `report_index` reaches both EBR addresses through subtractors. Both paths must be read from the

@@ -114,8 +114,8 @@ cases: 33 passed, 0 failed
 `make -C tb all-cases -j4` again after the logic depth pass of every unit
 and the cross-unit registers, on one build of da8e33a. The 200-slot,
 clock-cut, lane-fault and drift runs above were not repeated at this
-commit; the clock-cut, lane-fault and reset cases below cover the same
-events over shorter runs.
+commit as separate runs; the table includes the clock_cut, clock_cut_slot
+and lane_fault cases, which passed, but their relock times were not read.
 
 | Case | Result | Closing line | First failure |
 |---|---|---|---|
@@ -161,8 +161,8 @@ cases: 33 passed, 0 failed
 push and compare registers, CRC bit compare, part 2 sums in flops, CORDIC
 shifter source), on a machine shared with place-and-route runs. The
 200-slot, clock-cut, lane-fault and drift runs above were not repeated;
-the clock-cut, lane-fault and reset cases below cover the same events over
-shorter runs.
+the table includes the clock_cut, clock_cut_slot and lane_fault cases,
+which passed, but their relock times were not read.
 
 | Case | Result | Closing line | First failure |
 |---|---|---|---|
