@@ -53,6 +53,8 @@ Outside CI:
 | `python3 flow/logic_depth.py build/synth/pusch_top.json` | the estimated delay of every endpoint of the synthesized netlist, listed by unit above 85% of its period |
 | `flow/route_delays.py`, then `python3 flow/routed_paths.py build/pnr/seedn` | every failing endpoint of a routed image with its routed path (the first runs inside nextpnr on `routed.json`, see its header) |
 | `make bitstream` | the packed bitstream of one seed |
+| `flow/run_units.sh DIR` | every unit testbench, four at a time, with a table of outcomes |
+| `python3 flow/unit_placement.py build/pnr/seed1/routed.json` | where each unit landed on a routed seed, as the floorplan section's table |
 | `make full` | every release run above, with the 200-slot, drift, clock-cut and lane-fault runs, each leaving a record of its commit, command, wall time and closing lines, and a table of all outcomes |
 
 `build/` is not committed. It may be a link to a folder elsewhere; stages
@@ -61,128 +63,173 @@ that take long are skipped when the content of their inputs is unchanged.
 ## Status
 
 Each figure below names the record it comes from; records in `runs/` name
-the commit they were made at. The head of the RTL is a08913c. The flow
-changed after it only in the release runs of `make full` and the script
-that writes the placement table, neither of which changes the image. At
-a08913c the unit testbenches of the estimator, reader, slot
-ring and receive lanes and all 33 top-level cases passed, and its four
-routed seeds are recorded in `runs/pnr/README.md`. CI runs the planted
-faults on every commit; the out-of-context figures come from the commits
-that `runs/ooc/` names for each unit.
+the commit they were made at. The candidate for release 1.0 is c45f075,
+whose RTL and flow are those of bcaa349. Release 1.0 is not declared yet,
+because `make full` has not yet completed every run on a clean checkout of
+one commit (see open). `make full` ran on a clean checkout of 8ca5a21,
+whose RTL differs from the candidate's only in the deframer's CRC compare
+copies (f2db026) and whose flow lacks the reset synchronizer merge in
+synthesis (247c090), and is running on c45f075
+(`runs/release/release-1.0.md`).
 
 ### Met
 
 - Every clock of the routed image is met, hold included, on the committed
-  seed 1 and on seed 4 of a08913c: `make seeds-summary` reports
-  "report_pnr: PASS: committed seed 1 meets every clock, and so does seed
-  4". Seed 1: core_clk 114.7 MHz against 112.5, rx_sclk[0] 175.4 and
-  rx_sclk[1] 153.2 MHz against 150, tx_sclk 160.5 MHz, host_rx 168.0 and
-  host_tx 195.8 MHz against 125. Seeds 2 and 3 miss by one endpoint each
-  (core_clk 112.2 MHz, rx_sclk[1] 149.8 MHz). No seed reports a hold
-  violation. The four seeds routed in 21 minutes side by side, with no
-  allow-fail or ignore option (`runs/pnr/README.md`).
-- The clock-crossing check passes on all four seeds of a08913c (468
-  crossings, all listed and bounded; `runs/pnr/crossings.md`).
-- The routed interface budgets hold on seed 1 of a08913c
-  (`doc/budgets_routed.rst`): RGMII receive 0.196 ns of setup and 0.004 ns
-  of hold margin at 127 DELAYG taps, RGMII transmit 1.50 and 1.34 ns at the
-  PHY against 1.0 ns, with the assumed figures marked as assumptions.
+  seed 1 and on seed 2 of f2db026, the RTL and flow of the candidate:
+  seed 1 core_clk 118.0 MHz against 112.5, rx_sclk[0] 183.4 and
+  rx_sclk[1] 151.3 MHz against 150, tx_sclk 150.8 MHz, host_rx 154.7 and
+  host_tx 186.4 MHz against 125; seed 2 core_clk 114.9 MHz. Seed 3 missed
+  rx_sclk[0] at 149.95 MHz and seed 4 was stopped with failing arcs
+  (`runs/pnr/README.md`). The image takes 66,363 LUT sites (79.3%) and
+  56,548 flip-flops.
+- Defects of earlier releases fixed in the RTL, each with a top-level case
+  that failed on the RTL of a08913c and passes now: a forward jump of the
+  slot number by 9 to 32,767 slots restarts the numbering
+  (`slot_jump_forward_9`, `_1000`, `_32767`); a repeated symbol 0 frame
+  of the slot being written gives one report (`repeat_symbol0`); a UCI
+  report lost in the host transmit FIFO at a link fall is counted in the
+  gap (`host_fifo_report_lost`); the DM-RS to data power ratio of 0 or 3
+  dB (descriptor W2 bit 9) is compensated by the estimator, in the model,
+  the twin and the RTL (`dmrs_power`, `dmrs_power_rtl`). The descriptor
+  intake rate is derived in the specification and shown by
+  `descriptor_burst` (no receive FIFO drop) and `rx_fifo_drop` (drops
+  counted). The estimator testbench aborts a slot in the cycle in which
+  an estimate is smoothed, and a copy that takes the dead flags a cycle
+  late fails it. The slot ring asserts that no LUT RAM entry is used after
+  a reset before it was written, and the reset cases run with it. Review
+  rows 32 to 38 (`doc/design_review.rst`).
+- All 42 top-level cases of `tests/cases` but the 200-slot and drift runs
+  pass at 098da6f (`make -C tb all-cases -j4`, "cases: 42 passed, 0
+  failed"), and again as 39 cases and three separate clock-cut and
+  lane-fault runs in `make full` at 8ca5a21.
+- The 200-slot run on four carriers at rate passes at 8ca5a21 ("tb_top:
+  12810 passed, 0 failed", 36.7 minutes): no slot dropped, every report
+  bit-exact, the slowest of 800 HARQ-ACK reports 117.6 us after its
+  slot's last element against 250 us.
+- The netlist smoke test passes on the synthesized netlist of 8ca5a21
+  ("netlist_smoke: PASS: 366 passed, 0 failed"). Its EBR model covers
+  every DP16KD width that synthesis uses, checked against nine
+  synthesized memories (`bash tb/unit/ebr/run.sh`, `runs/release/netlist.md`).
+- Line coverage of the short case is 92.5% of the RTL lines at 8ca5a21
+  (`make coverage`), and the four-state Icarus run shows all 287 watched
+  control signals known after reset at 8ca5a21 (`make fourstate`).
+- Every unit testbench passes at 8ca5a21 (`flow/run_units.sh`, "units: 12
+  passed, 0 failed").
+- 168 model tests pass (`make test-model`). The fixed-point model's 1%
+  HARQ-ACK points lie within 0.01 dB of the twin's with the DM-RS at 0 and
+  at 3 dB (`runs/errorrate/README.md`, 8ca5a21).
+- The pin plan is unchanged since its first commit (`make pins`), and the
+  pin-plan run passes its RGMII budget again with its own 116 taps
+  (`runs/pinplan/README.md`).
+- The planted faults of `tests/mutants.json` are each caught (`mutants: 7
+  passed, 0 failed`, a stage of CI).
+- Every changed unit meets 150 MHz alone (`runs/ooc/`): slot ring 173.6
+  to 174.3 MHz, estimator 172.6 and 174.9 MHz, host port 168.0 core,
+  213.8 host_rx and 202.3 host_tx MHz, UCI 172.3 and 169.3 MHz,
+  decoder-link framer 174.5 and 167.4 MHz on tx_sclk, receive lanes 161.0
+  and 153.4 MHz core and 237.6 and 247.1 MHz rx_sclk (seeds 1 and 2).
 - The whole function is built at full size for four carriers: receive
-  lanes, slot ring with the slot timer and its restart on a slot number
-  jumping back, estimator, reader with PT-RS CPE and equalizer, UCI
-  demapper with CSI part 2 requests and reports, decoder-link framer, host
+  lanes, slot ring with the slot timer, estimator, reader with PT-RS CPE
+  and equalizer, UCI demapper with CSI part 2, decoder-link framer, host
   port with register bus, events, loss counters, trace capture and MDIO.
-- 154 model tests pass (`make test-model`). Over the phase-noise channel
-  the fixed-point model's 1% HARQ-ACK points lie within 0.01 dB of the
-  twin's (`runs/errorrate/README.md`).
-- The pin plan is unchanged since its first commit (`make pins`).
-- All 33 top-level cases of `tests/cases` pass at a08913c (`make -C tb
-  all-cases`, "cases: 33 passed, 0 failed"), among them every
-  domain's reset alone with its first-cycle access, every register, MDIO
-  with a PHY model, trace captures of three points, CSI part 2 requests of
-  four carriers in one slot with late, repeated and out-of-range requests,
-  the host link down for ten slots, clock cuts, lane faults and slot
-  numbers jumping back and far ahead (`runs/release/acceptance.md`).
-- Unit testbenches pass, bit-exact with the model where it defines the
-  output: receive lanes and their FIFO, slot ring, estimator with the
-  CORDIC and reader at a08913c; UCI demapper with part 2, decoder-link
-  framer, host port, trace capture, MDIO master and the registered
-  multiplier at f901a53, whose RTL a08913c does not change (`tb/unit/*`).
-  Since 0328d3c the estimator testbench also aborts a slot in, just before
-  and just after the cycle in which an estimate is smoothed, and the RTL
-  of a08913c passes it.
-- The netlist smoke test passes on the synthesized netlist of a08913c
-  with the same count as the RTL (`make netlist-smoke`, "366 passed, 0
-  failed"). Its EBR model covers the 1, 2 and 4-bit widths and writes on
-  port B, checked against nine synthesized memories of widths 1 to 36
-  (`bash tb/unit/ebr/run.sh`, `runs/release/netlist.md`).
-- The planted faults of `tests/mutants.json` (a moved pin, a lowered
-  clock constraint, two faults in the decoder-link framer and one each in
-  the part 2, trace and MDIO RTL) are each caught (`mutants: 7 passed, 0
-  failed`, a stage of CI).
-- The four-state Icarus run shows all 287 watched control signals known
-  after reset (RTL of a08913c, `runs/release/fourstate.md`).
-- Every unit meets 150 MHz alone on its core clock after the logic depth
-  pass (`runs/ooc/`, seed 1): receive lanes 156.6 MHz core and 239.9 MHz
-  rx_sclk, slot ring 179.0, estimator 179.1 and reader 169.2 (both at
-  a08913c), UCI 165.8,
-  decoder-link framer 208.8 core and 175.7 tx_sclk, host port 176.2 core,
-  222.6 host_rx and 187.6 host_tx, trace tap 263.0.
-- CI took 11.3 minutes on a clean checkout of d6d0c0c (the records of
-  a08913c) and 12.5 minutes on 7d90437, each with an empty HOME (`ci: 7
-  passed, 0 failed`); the commits after a08913c change records,
-  documents and the release-run scripts only, none of which CI runs.
 
 ### Open
 
-- Seeds 2 and 3 of a08913c each miss one clock by one endpoint (the UCI
-  report's ready flag of carrier 2, -0.03 ns; carrier 3's deskew done
-  flag, -0.02 ns). Timing closure rests on single routes in the lower half
-  of the die, where carriers 2 and 3 and the host port meet, so a change
-  anywhere in the netlist can move a seed either way; a commit that
-  changes the RTL needs `make seeds-summary` again.
-- The RTL after a08913c registers the UCI scaling products in their DSP
-  blocks with one more stage, registers the decoder-link FIFO word beside
-  its EBR and forms two deskew flags a cycle ahead of the strobe
-  (`runs/pnr/shared_paths.md`). Its units pass their testbenches, the
-  short and stall cases and 150 MHz alone, but the whole image has not
-  been placed and routed with it.
+- Release 1.0 needs `make full` on a clean checkout of one commit with
+  every run passing. On 8ca5a21 the seeds missed (seed 1 core_clk 102.3
+  MHz, seed 4 core_clk and rx_sclk[1]), so its crossing check and
+  bitstream were not made; the drift run there is recorded in
+  `runs/release/release-1.0.md`. On c45f075 the drift run of 1,000 slots
+  takes about three and a half hours and could not finish in the time
+  available, so it stays to be run there.
+- The RGMII receive capture keeps 0.196 ns of setup and 0.004 ns of hold
+  margin at 127 DELAYG taps, the limit of the cell, over the assumed
+  global network delay of 0.5 to 1.5 ns. A PLL on RXC cannot follow the
+  PHY's duty cycle, so 0.25 ns on both sides was not reached (0.20 ns at
+  best before any PLL error, doc/pins.rst); a host-trimmed DELAYF on the
+  same pins is the remedy that remains. Review row 39.
+- Timing closure is thin. On every run one or two of the four seeds miss
+  by a few hundredths of a nanosecond, on paths that differ from run to
+  run (reset release logic, the deframer CRC, the framer FIFO flags, the
+  descriptor intake compare), so any change of the RTL or the flow needs
+  `make seeds-summary` again.
+
+### Known issues
+
+- The host must send at most one slot's descriptors in one burst and
+  leave 10 us before the next; two slots' long descriptors sent at once
+  overflowed the receive FIFO in a testbench run, and the dropped frames
+  are counted in HOST_FRAMES_BAD.
 - The stray flip-flop repair leaves 62 to 137 flip-flops a seed where
   they are, with no valid site within half their distance to their
   neighbours, and it moves a register placed between two distant groups
   of users towards the median of its neighbours when none is within 12
-  tiles; it was tested on a small design with planted strays
-  (`make repair-test`) and by the four seeds of a08913c, not proven.
-- The architecture's carrier bands could not be placed: the static
-  placer did not finish legalising, the heap placer failed on a carry
-  chain, and the annealing placer stopped in its initial placement. Only
-  the multipliers and EBRs are held in their rows, and carriers 2 and 3
-  share the lower half of the die with the host port in the middle.
-- LUT use is 65,520 of 83,640 LUT sites (78.3%) on seed 1 of a08913c,
-  against the architecture's estimate of 54,700 LUTs.
-- The RGMII receive hold margin of 0.004 ns rests on the assumed global
-  network delay and tap size; 127 taps is the DELAYG limit, so a longer
-  RXC route cannot be compensated without a host-trimmed DELAYF.
-- Not rerun after the logic depth pass: the 200-slot and drift runs
-  (d955c94 and d4f8e03) and line coverage (91.2% at d955c94). The
-  clock-cut and lane-fault cases pass at a08913c among all 33 cases, but
-  their relock times were last read at d955c94
-  (`runs/release/acceptance.md`).
-- Known weaknesses: a forward jump of the slot number by 1 to 32,767 slots
-  is followed, not restarted, so a corrupted slot field can queue many
-  drops; the slot being written at a restart is reported twice; the part 2
-  copy takes up to 23 us, which leaves the host about 60 us after the UCI
-  report instead of 83; descriptor words are forwarded every third cycle,
-  which was not tried against the 526-byte receive FIFO limit; a report already
-  in the transmit FIFO when the link falls is lost without a gap count; a
-  receive FIFO drop is not tested at the top level; coverage is measured
-  on the short case alone. The receive and host FIFOs' full and empty
-  flags are a cycle more pessimistic since they are registered, and
-  several interface latencies moved by a cycle (specification). The
-  netlist EBR model follows the data layout of Yosys's DP16KD mapping for
-  the narrow widths, which was not checked on the device.
-  `flow/routed_paths.py` does not time the write data of LUT RAM (it read -0.42 ns where nextpnr read
-  11.09 ns on one seed), so nextpnr's report is the figure for such paths.
-  A seed whose timing-driven rip-up cannot clear every failing arc routes
-  for the full 1,500 iterations, about 35 minutes.
+  tiles; it was tested on a small design (`make repair-test`) and on the
+  routed seeds, not proven. It moves no LUT, so a lone LUT (such as a
+  reset inverter) can still sit far from its source and sink; 327 LUTs
+  that only invert a reset remain after the synthesis merge.
+- The architecture's carrier bands could not be placed by any placer of
+  nextpnr, so only the multipliers and EBRs are held in their rows, and
+  carriers 2 and 3 share the lower half of the die with the host port in
+  the middle (floorplan section of `doc/budgets.rst`).
+- LUT use is 79.3% of the device against the architecture's estimate of
+  54,700 LUTs.
+- `flow/routed_paths.py` does not time the write data of LUT RAM (it read
+  -0.42 ns where nextpnr read 11.09 ns on one seed), so nextpnr's report
+  is the figure for such paths. A seed whose timing-driven rip-up cannot
+  clear every failing arc routes for the full 1,500 iterations, about 35
+  minutes.
+- The part 2 copy takes up to 23 us, which leaves the host about 60 us
+  after the UCI report instead of 83.
+- The receive and host FIFOs' full and empty flags are a cycle more
+  pessimistic since they are registered, and several interface latencies
+  moved by a cycle (specification).
+- Coverage is measured on the short case alone, lines only.
+- The netlist EBR model follows the data layout of Yosys's DP16KD mapping
+  for the narrow widths, which was not checked on the device, and keeps
+  the later of two writes to one row where the device gives an undefined
+  word. The netlist run has no timing.
+- The receive lanes' unit testbench (Icarus) ends in PASS when an RTL
+  assertion fires, so those assertions are enforced only by the Verilator
+  runs; the decoder-link unit testbench has no watchdog, so a stall hangs
+  it instead of failing it.
+- The error-rate comparison would not catch a missing 1/sqrt 2 on one
+  side (a gap of -0.34 dB, inside the 0.5 dB limit); the model tests do.
+- The slot numbering cases allow repeated numbers from before a jump on
+  the jumping carrier and tolerate its event frames; the ten-slot recovery
+  limit is looser than the specification's second or third slot.
+- A host_tx reset landing in the setup and hold window of the edge that
+  takes a report's last byte can leave the wire and the gap count
+  disagreeing for that frame (interface document).
+- The estimator abort test and the host port cases read internal signal
+  names, so a rename fails them loudly.
+- Hold was examined only in the routed image, where nextpnr lists it, at
+  the speed 8 model with no fast corner or derating.
+- A descriptor for a slot more than two slots ahead is rejected with
+  reason 11 (no free buffer) although the slot window allows 8; a frame
+  built while HOST_MAC changes can mix old and new bytes; after a tx reset
+  the decoder card sees a slot with fewer than 14 frames and no drop frame
+  (interface document).
+- Holding the CPE leaves one symbol's phase drift (10 degrees at 3.1 kHz)
+  on symbols without PT-RS, and the lanes' eye is not tracked after
+  training (specification, budgets).
+- The pin interfaces are checked for function only in simulation; the
+  pin-plan run does not time the edge clocks, the IOLOGIC, the global
+  networks or the LVDS pins, and `flow/report_pnr.py` does not check the
+  clocks without a register-to-register path or the I/O budgets
+  (`runs/pinplan/README.md`, `runs/release/seeds.md`).
+- Faults in the MDIO path, REPORT_GAPS, EVENTS_LOST, DL_FRAMES_LOST and a
+  few testbench checks were never seen to fail by a planted fault
+  (`runs/faults/README.md`).
+- The four-state run watches the control outputs of the unit tops only,
+  over 35 us of idle input, and Icarus cannot read the RTL directly
+  (`runs/release/fourstate.md`). The netlist smoke test cannot be cut
+  short with `+slots`, and the PLL-unlock and report-write cases cannot
+  run on the netlist (`runs/release/netlist.md`).
+- Out of context, hold was not examined, 29 slot-writer endpoints stay
+  above the depth estimate, the decoder-link EBR output registers are
+  unused, and `mult_reg` was not measured against the architecture's
+  band-crossing rule (`runs/ooc/`, budgets document).
+- The per-symbol noise estimate of the architecture's later change is not
+  built.
 - The design review rows still open are listed in `doc/design_review.rst`.
