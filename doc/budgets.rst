@@ -679,7 +679,7 @@ assumptions above stand in for them.
 
 On the run below, the route from the RXC pad to its global buffer took
 2.321 ns on every seed of 9f65c91, 445dc50 and da8e33a and on seed 1 of
-a08913c, against 1.998 ns in the
+a08913c and of c45f075, against 1.998 ns in the
 pin-plan design. At the 116 taps of that design the hold margin was
 -0.271 ns, so the image now uses 127 taps, the DELAYG limit, which leaves
 0.196 ns of setup margin and 0.004 ns of hold margin. The budget holds, but
@@ -714,7 +714,7 @@ The table below is written by ``flow/unit_placement.py`` from the routed
 image of the committed seed. The pins and the hard blocks keep carriers 0
 and 1 in the upper half of the die, each in its own band, while carriers 2
 and 3 share the lower half. The host port does not sit beside bank 4. Its
-logic lies in the middle of the die (about x 57 to 85, y 41 to 85), where
+logic lies in the middle of the die (about x 56 to 85, y 41 to 84), where
 its connections to all four carriers meet, and only its RGMII cells stay at
 the pins.
 

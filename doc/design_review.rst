@@ -466,7 +466,10 @@ carries it. A test marked "planned" does not exist yet.
        their RTL, two wrong packings caught), and ``make netlist-smoke``
        (366 passed, 0 failed on the netlist of 8ca5a21).
 
-The model tests (154), the unit testbenches and all 33 top-level cases of
-``tests/cases`` pass at da8e33a, and all 33 cases again on the RTL of
-a08913c (runs/release/acceptance.md). The committed seed 1 of a08913c meets
-every clock, hold included (runs/pnr).
+The model tests (168), the unit testbenches and all 42 top-level cases of
+``tests/cases`` but the 200-slot and drift runs pass at 098da6f, and the
+release runs of ``make full`` on a clean checkout of 8ca5a21 (every unit
+testbench, every case, the 200-slot run, coverage, the netlist smoke test
+and the four-state run) are recorded in runs/release/release-1.0.md. The
+committed seed 1 and seed 2 of f2db026 meet every clock, hold included
+(runs/pnr). Row 39 is open.

@@ -180,6 +180,16 @@ class Netlist:
             yield {"cell": name, "kind_hint": "ebr", "from": clocks[writes[0]], "to": clocks[read],
                    "pin": "memory", "sources": [], "through_lut": False}
 
+    def data_feeder(self, cell):
+        # the flip-flop that drives this one's data input directly, if any
+        for port in ("DI", "M"):
+            bit = self.bit(cell, port)
+            if bit is not None and bit in self.driver:
+                source, source_port = self.driver[bit]
+                if self.cells[source]["type"] == "TRELLIS_FF" and source_port == "Q":
+                    return source
+        return None
+
     def first_stage_feeds_second(self, cell, clock):
         bit = self.bit(cell, "Q")
         for user, port in self.users.get(bit, []):
@@ -204,10 +214,11 @@ def find_crossings(netlist):
                 entry["sources"].add(source)
                 entry["through_lut"] |= through_lut
                 entry["pins"].add(pin)
+        feeder = netlist.data_feeder(cell) if pin_class == "reset" else None
         for domain, entry in sorted(by_domain.items()):
             crossings.append({"cell": cell, "pin": pin_class, "from": domain, "to": clock,
                               "sources": sorted(entry["sources"]), "through_lut": entry["through_lut"],
-                              "pins": sorted(entry["pins"])})
+                              "pins": sorted(entry["pins"]), "feeder": feeder})
     crossings += list(netlist.ebr_crossings())
     return crossings
 
@@ -245,6 +256,29 @@ def match_rows(crossings, rows):
                 break
         else:
             unlisted.append(crossing)
+
+    # A synchronizer merged into its unit names its later stages after the unit's net, so a
+    # reset crossing fed by a stage of a listed synchronizer, with the same clocks, is that
+    # synchronizer's next stage.
+    stages = {}
+    for row in rows:
+        if row["kind"] == "reset":
+            for crossing in row["matched"]:
+                stages.setdefault(crossing["cell"], []).append(row)
+    changed = True
+    while changed:
+        changed = False
+        for crossing in list(unlisted):
+            if crossing["pin"] != "reset":
+                continue
+            for row in stages.get(crossing.get("feeder"), []):
+                if glob(row["from"], crossing["from"]) and glob(row["to"], crossing["to"]):
+                    row["matched"].append(crossing)
+                    crossing["row"] = row
+                    stages.setdefault(crossing["cell"], []).append(row)
+                    unlisted.remove(crossing)
+                    changed = True
+                    break
     return unlisted
 
 

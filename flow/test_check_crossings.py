@@ -125,6 +125,28 @@ def test_wrong_count_fails():
     assert "expects 3 crossings, found 2" in output
 
 
+def merged_stage(feeder_output):
+    # a second stage of the reset synchronizer, named after the unit's net
+    routed = design()
+    routed["modules"]["top"]["cells"]["u_fifo.rd_release_TRELLIS_FF_Q"] = flip_flop(CLOCK_B, feeder_output, 33,
+                                                                                  reset=30)
+    return routed
+
+
+def test_merged_synchronizer_stage_joins_its_row():
+    expected = EXPECTED.replace("1  u_fifo.u_rd_reset", "2  u_fifo.u_rd_reset")
+    status, output = run_crossings(merged_stage(31), report(), expected)
+    assert status == 0, output
+    assert "PASS: 5 crossings" in output
+
+
+def test_reset_stage_fed_from_elsewhere_stays_unlisted():
+    expected = EXPECTED.replace("1  u_fifo.u_rd_reset", "2  u_fifo.u_rd_reset")
+    status, output = run_crossings(merged_stage(55), report(), expected)
+    assert status != 0
+    assert "unlisted crossing clock_a -> clock_b into u_fifo.rd_release_TRELLIS_FF_Q" in output
+
+
 def test_missing_report_fails():
     folder = Path(tempfile.mkdtemp(prefix="check_crossings_"))
     (folder / "routed.json").write_text(json.dumps(design()))

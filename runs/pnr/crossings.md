@@ -1,6 +1,126 @@
 # Clock crossings of the routed image
 
 `python3 flow/check_crossings.py RUN --out crossings.txt` (the body of
+`make crossings`) on seed 1 of c45f075 (`runs/pnr/README.md`), which meets
+every clock. Every one of the 471 crossing flops and EBRs of the netlist
+matches a row of `flow/crossings.txt`, every row its count, and every
+routed pair is within its bound; seed 2 of c45f075 passes as well. The
+three crossings more than at a08913c are the frames-sent toggle of the
+host port's frame ledger and its reset synchronizer.
+
+Since synthesis merges the reset synchronizers into their units
+(247c090), the later stages of a synchronizer take the name of the unit's
+net (`u_fifo.rd_run_n_TRELLIS_FF_Q` in place of
+`u_fifo.u_rd_reset.chain_TRELLIS_FF_Q_1`). The check therefore counts a
+reset crossing whose data input comes straight from a stage of a listed
+synchronizer, with the same two clocks, as that synchronizer's next stage.
+Before that rule the check failed on seed 1 of c45f075 with 64 problems
+("reset core_clk -> tx_sclk: expects 8 crossings, found 4" and 28
+unlisted stages), and `flow/test_check_crossings.py` has a case each for
+the merged stage and for a reset flop fed from elsewhere, which stays
+unlisted.
+
+```
+kind    from         to           count  worst ns  bound ns  pattern
+gray    rx_sclk[0]   core_clk        20     3.250     8.888  g_carrier[*].u_lanes.u_fifo.u_wr_to_rd.*
+gray    rx_sclk[1]   core_clk        20     3.202     8.888  g_carrier[*].u_lanes.u_fifo.u_wr_to_rd.*
+gray    core_clk     rx_sclk[0]      20     3.777     6.666  g_carrier[*].u_lanes.u_fifo.u_rd_to_wr.*
+gray    core_clk     rx_sclk[1]      20     4.184     6.666  g_carrier[*].u_lanes.u_fifo.u_rd_to_wr.*
+ebr     rx_sclk[0]   core_clk         2         -         -  g_carrier[*].u_lanes.u_fifo.memory*
+ebr     rx_sclk[1]   core_clk         2         -         -  g_carrier[*].u_lanes.u_fifo.memory*
+reset   rx_sclk[0]   core_clk         4     3.250     8.888  g_carrier[*].u_lanes.u_fifo.u_rd_reset.*
+reset   rx_sclk[1]   core_clk         4     3.202     8.888  g_carrier[*].u_lanes.u_fifo.u_rd_reset.*
+sync    rx_sclk[0]   core_clk        10     3.250     8.888  g_carrier[*].u_lanes.u_status_sync.*
+sync    rx_sclk[1]   core_clk        10     3.202     8.888  g_carrier[*].u_lanes.u_status_sync.*
+pulse   rx_sclk[0]   core_clk         2     3.250     8.888  g_carrier[*].u_lanes.u_fault_sync.u_to_dst.*
+pulse   rx_sclk[1]   core_clk         2     3.202     8.888  g_carrier[*].u_lanes.u_fault_sync.u_to_dst.*
+pulse   core_clk     rx_sclk[0]       2     3.777     6.666  g_carrier[*].u_lanes.u_fault_sync.u_to_src.*
+pulse   core_clk     rx_sclk[1]       2     4.184     6.666  g_carrier[*].u_lanes.u_fault_sync.u_to_src.*
+pulse   rx_sclk[0]   core_clk         2     3.250     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_to_dst.*
+pulse   rx_sclk[1]   core_clk         2     3.202     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_to_dst.*
+pulse   core_clk     rx_sclk[0]       2     3.777     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_to_src.*
+pulse   core_clk     rx_sclk[1]       2     4.184     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_to_src.*
+reset   rx_sclk[0]   core_clk         4     3.250     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_dst_reset.*
+reset   rx_sclk[1]   core_clk         4     3.202     8.888  g_carrier[*].u_lanes.u_overflow_sync.u_dst_reset.*
+reset   core_clk     rx_sclk[0]       4     3.777     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_src_reset.*
+reset   core_clk     rx_sclk[1]       4     4.184     6.666  g_carrier[*].u_lanes.u_overflow_sync.u_src_reset.*
+reset   rx_sclk[0]   core_clk         4     3.250     8.888  g_carrier[*].u_lanes.u_fault_sync.u_dst_reset.*
+reset   rx_sclk[1]   core_clk         4     3.202     8.888  g_carrier[*].u_lanes.u_fault_sync.u_dst_reset.*
+reset   core_clk     rx_sclk[0]       4     3.777     6.666  g_carrier[*].u_lanes.u_fault_sync.u_src_reset.*
+reset   core_clk     rx_sclk[1]       4     4.184     6.666  g_carrier[*].u_lanes.u_fault_sync.u_src_reset.*
+reset   core_clk     rx_sclk[0]       4     3.777     6.666  g_carrier[*].u_lanes.u_fifo.u_wr_reset.*
+reset   core_clk     rx_sclk[1]       4     4.184     6.666  g_carrier[*].u_lanes.u_fifo.u_wr_reset.*
+sync    rx_sclk[0]   core_clk         1     3.250     8.888  g_pair[0].u_pair.u_alive_sync.*
+sync    rx_sclk[1]   core_clk         1     3.202     8.888  g_pair[1].u_pair.u_alive_sync.*
+reset   core_clk     rx_sclk[0]       2     3.777     6.666  g_pair[0].u_pair.u_monitor_reset.*
+reset   core_clk     rx_sclk[1]       2     4.184     6.666  g_pair[1].u_pair.u_monitor_reset.*
+reset   core_clk     rx_sclk[0]       2     3.777     6.666  g_pair[0].u_pair.u_rx_reset.*
+reset   core_clk     rx_sclk[1]       2     4.184     6.666  g_pair[1].u_pair.u_rx_reset.*
+static  core_clk     rx_sclk[0]       8         -         -  fh_data[*]$tr_io$IOL
+static  core_clk     rx_sclk[1]       8         -         -  fh_data[*]$tr_io$IOL
+gray    core_clk     tx_sclk         48     5.853     6.666  g_carrier[*].u_framer.u_fifo.u_wr_to_rd.*
+gray    tx_sclk      core_clk        48     4.553     8.888  g_carrier[*].u_framer.u_fifo.u_rd_to_wr.*
+gray    core_clk     tx_sclk         40     5.853     6.666  g_carrier[*].u_framer.u_frames_sync.*
+ebr     core_clk     tx_sclk         16         -         -  g_carrier[*].u_framer.u_fifo.memory*
+reset   core_clk     tx_sclk          8     5.853     6.666  g_carrier[*].u_framer.u_fifo.u_rd_reset.*
+reset   tx_sclk      core_clk         8     4.553     8.888  g_carrier[*].u_framer.u_fifo.u_wr_reset.*
+reset   tx_sclk      core_clk         8     4.553     8.888  g_carrier[*].u_framer.u_core_run.*
+reset   core_clk     tx_sclk          8     5.853     6.666  g_carrier[*].u_framer.u_tx_run.*
+gray    rgmii_rxc    core_clk        12     3.425     8.888  u_host_port.u_rx_fifo.u_wr_to_rd.*
+gray    core_clk     rgmii_rxc       12     5.358     8.000  u_host_port.u_rx_fifo.u_rd_to_wr.*
+ebr     rgmii_rxc    core_clk         1         -         -  u_host_port.u_rx_fifo.memory*
+reset   rgmii_rxc    core_clk         2     3.425     8.888  u_host_port.u_rx_fifo.u_rd_reset.*
+reset   core_clk     rgmii_rxc        2     5.358     8.000  u_host_port.u_rx_fifo.u_wr_reset.*
+gray    core_clk     host_tx_clk     12     3.482     8.000  u_host_port.u_tx_fifo.u_wr_to_rd.*
+gray    host_tx_clk  core_clk        12     2.246     8.888  u_host_port.u_tx_fifo.u_rd_to_wr.*
+ebr     core_clk     host_tx_clk      1         -         -  u_host_port.u_tx_fifo.memory*
+reset   core_clk     host_tx_clk      2     3.482     8.000  u_host_port.u_tx_fifo.u_rd_reset.*
+reset   host_tx_clk  core_clk         2     2.246     8.888  u_host_port.u_tx_fifo.u_wr_reset.*
+sync    rgmii_rxc    core_clk         1     3.425     8.888  u_host_port.u_link_sync.*
+reset   core_clk     rgmii_rxc        2     5.358     8.000  u_host_port.u_link_reset.*
+pulse   rgmii_rxc    core_clk         1     3.425     8.888  u_host_port.u_bad_sync.u_to_dst.*
+pulse   core_clk     rgmii_rxc        1     5.358     8.000  u_host_port.u_bad_sync.u_to_src.*
+reset   core_clk     rgmii_rxc        2     5.358     8.000  u_host_port.u_bad_sync.u_src_reset.*
+reset   rgmii_rxc    core_clk         2     3.425     8.888  u_host_port.u_bad_sync.u_dst_reset.*
+sync    pin          core_clk         1         -         -  u_host_port.u_status_sync.*
+sync    pin          core_clk         1         -         -  u_host_port.u_mdio.u_mdio_sync.*
+sync    host_tx_clk  core_clk         1     2.246     8.888  u_host_port.u_sent_sync.*
+reset   core_clk     host_tx_clk      2     3.482     8.000  u_host_port.u_sent_reset.*
+sync    pll_lock     core_clk         3         -         -  u_host_port.u_status_sync.*
+reset   pll_lock     core_clk         2         -         -  u_por.*
+reset   pin          core_clk         2         -         -  u_por.*
+reset   pll_lock     core_clk         2         -         -  u_reset_ctrl.u_pin.*
+reset   pin          core_clk         2         -         -  u_reset_ctrl.u_pin.*
+reset   pll_lock     core_clk         2         -         -  u_reset_ctrl.u_tx_seq.*
+reset   pll_lock     host_tx_clk      2         -         -  u_reset_ctrl.u_host_tx.*
+reset   core_clk     tx_sclk          2     5.853     6.666  u_reset_ctrl.u_tx.*
+reset   core_clk     rgmii_rxc        2     5.358     8.000  u_reset_ctrl.u_host_rx.*
+reset   core_clk     host_tx_clk      2     3.482     8.000  u_reset_ctrl.u_host_tx.*
+```
+
+Two changes made it pass. Each receive pair now takes its own copy of the
+core reset, released two cycles after it by a synchronizer beside the pair,
+so the pair's monitor and rx reset synchronizers are entered from nearby:
+the worst core to rx_sclk path, 7.29 and 7.07 ns at d955c94 against
+6.67 ns, was 3.4 to 4.8 ns on the four seeds of f29b829, 3.4 and 3.5 ns
+on seed 2 of 445dc50, 4.6 and 3.0 ns on seed 3 of da8e33a and 4.6 and 5.9 ns on seed 1 of a08913c. And the list follows the per-unit mapping of synthesis, which
+names a synchronizer's second flop after its output and no longer merges
+synchronizers with the same inputs: the receive FIFO's write-side reset,
+the pulse synchronizers' own resets, the framer's transmit run and the pin
+reset synchronizer are separate rows now, each matched by its instance.
+
+nextpnr reports only the worst path of each clock pair, so a pair is
+bounded only when its worst path is within the destination period; here
+every pair is. Review row 26 (the PLL lock outputs into the core clock) is
+the `u_host_port.u_status_sync` row, with no launching clock.
+
+
+## History: seed 1 of a08913c
+
+History: superseded by the run of c45f075 above.
+
+
+`python3 flow/check_crossings.py RUN --out crossings.txt` (the body of
 `make crossings`) on seed 1 of a08913c (`runs/pnr/README.md`), which meets
 every clock. Every one of the 468 crossing flops and EBRs of the netlist
 matches a row of `flow/crossings.txt`, every row its count, and every
@@ -85,19 +205,3 @@ reset   core_clk     tx_sclk          2     4.599     6.666  u_reset_ctrl.u_tx.*
 reset   core_clk     rgmii_rxc        2     5.616     8.000  u_reset_ctrl.u_host_rx.*
 reset   core_clk     host_tx_clk      2     5.311     8.000  u_reset_ctrl.u_host_tx.*
 ```
-
-Two changes made it pass. Each receive pair now takes its own copy of the
-core reset, released two cycles after it by a synchronizer beside the pair,
-so the pair's monitor and rx reset synchronizers are entered from nearby:
-the worst core to rx_sclk path, 7.29 and 7.07 ns at d955c94 against
-6.67 ns, was 3.4 to 4.8 ns on the four seeds of f29b829, 3.4 and 3.5 ns
-on seed 2 of 445dc50, 4.6 and 3.0 ns on seed 3 of da8e33a and 4.6 and 5.9 ns on seed 1 of a08913c. And the list follows the per-unit mapping of synthesis, which
-names a synchronizer's second flop after its output and no longer merges
-synchronizers with the same inputs: the receive FIFO's write-side reset,
-the pulse synchronizers' own resets, the framer's transmit run and the pin
-reset synchronizer are separate rows now, each matched by its instance.
-
-nextpnr reports only the worst path of each clock pair, so a pair is
-bounded only when its worst path is within the destination period; here
-every pair is. Review row 26 (the PLL lock outputs into the core clock) is
-the `u_host_port.u_status_sync` row, with no launching clock.
