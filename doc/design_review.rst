@@ -63,7 +63,7 @@ carries it. A test marked "planned" does not exist yet.
        ``reset_core``, ``reset_core_pin``, ``reset_core_pll``, ``reset_rx0``,
        ``reset_rx1``, ``reset_rx0_clock``, ``reset_tx``, ``reset_tx_pll``,
        ``reset_host``, ``reset_host_access``, ``reset_host_pll`` (passed at
-       d955c94, runs/release/acceptance.md).
+       c45f075, runs/release/release-1.0.md).
    * - 5
      - Forwarded clock 0 cut at 12.5 T after the reader had started at
        12 T, so symbols 0 and 1 left unflagged.
@@ -72,7 +72,7 @@ carries it. A test marked "planned" does not exist yet.
        never read and leaves one header-only frame.
      - ``tb/unit/ring/tb_slot_ring.sv`` (clock lost in symbol 5).
        Top level ``clock_cut`` (250 us from symbol 12), ``clock_cut_12``,
-       ``clock_cut_13`` and ``lane_fault_boundary``, passed at d955c94.
+       ``clock_cut_13`` and ``lane_fault_boundary``, passed at c45f075.
    * - 6
      - Host link down for more than four slots. The report queue stalls
        the reader, and the ring is overwritten on all carriers.
@@ -83,7 +83,7 @@ carries it. A test marked "planned" does not exist yet.
      - ``tb/unit/uci/test_uci_demap.py`` (reports lost to a claimed
        buffer half and to a full queue). Top level ``host_down`` (link
        down for 1,250 us, gap counted, every report in time) and
-       ``host_tx_cut``, passed at d955c94.
+       ``host_tx_cut``, passed at c45f075.
    * - 7
      - Forwarded clock 1 returns after 250 us. The alive toggle sat in the
        reset domain and never moved again.
@@ -93,7 +93,7 @@ carries it. A test marked "planned" does not exist yet.
      - ``tb/unit/rx/tb_fh_rx.sv`` (clock stopped for 20 us mid-frame).
        Top level ``clock_cut`` (250 us) and ``clock_cut_slot`` (125 us),
        whole slots again 1 to 2 slots after the clock returned, the other
-       pair bit-exact, passed at d955c94.
+       pair bit-exact, passed at c45f075.
    * - 8
      - Carrier 2 needs 56 multipliers of row 34's 52, and an unregistered
        EBR to multiplier path over 36 rows takes 9.3 ns against 8.89 ns.
@@ -131,7 +131,7 @@ carries it. A test marked "planned" does not exist yet.
      - Per-carrier slot timer.
      - ``tb/unit/ring/tb_slot_ring.sv`` (forwarded clock lost from slot
        107 to slot 112). Top level ``clock_cut`` and ``clock_cut_slot``,
-       passed at d955c94.
+       passed at c45f075.
    * - 12
      - CPE of symbols without PT-RS (time density 2 or 4) undefined.
      - medium
@@ -150,7 +150,7 @@ carries it. A test marked "planned" does not exist yet.
        candidates reported whole for sizes of 144 and 240 REs). Top level
        ``part2`` (the same case on three carriers, requests of four
        carriers in one slot, late, repeated and out-of-range requests),
-       passed at d955c94.
+       passed at c45f075.
    * - 14
      - The decoder-link framer sends a frame only when it is whole in its
        1,024-word FIFO. A data-only frame then takes 1,074 cycles and the
@@ -196,7 +196,7 @@ carries it. A test marked "planned" does not exist yet.
      - high
      - The parser returns to a frame start whenever the receive frame FIFO
        is in reset. In the RTL.
-     - Top level ``parser_cut``, passed at d955c94.
+     - Top level ``parser_cut``, passed at c45f075.
    * - 19
      - host_tx reset while a frame is built. The tail written after the
        release is committed and sent as a frame.
@@ -204,7 +204,7 @@ carries it. A test marked "planned" does not exist yet.
      - The builder abandons a frame during which the FIFO write side was
        in reset, and a report cut that way is sent again whole. In the
        RTL.
-     - Top level ``host_tx_cut``, passed at d955c94.
+     - Top level ``host_tx_cut``, passed at c45f075.
    * - 20
      - A register answer waits for transmit space. Every frame received
        meanwhile, descriptors too, is skipped, and slots drop for want of
@@ -212,7 +212,7 @@ carries it. A test marked "planned" does not exist yet.
      - medium
      - While an answer waits, only register read frames are skipped (and
        counted in HOST_FRAMES_IGNORED). In the RTL.
-     - Top level ``busy_tx``, passed at d955c94.
+     - Top level ``busy_tx``, passed at c45f075.
    * - 21
      - A part 2 report of one size can carry up to 2,048 soft bits, but an
        Ethernet frame holds 1,488 after the message and part 2 headers.
@@ -223,7 +223,7 @@ carries it. A test marked "planned" does not exist yet.
        frame. In the RTL.
      - ``model/tests/test_link_part2.py``, ``tb/unit/uci`` (the largest
        part 2 report, 968 bytes of body). Top level ``part2``, passed at
-       d955c94.
+       c45f075.
    * - 22
      - The model's register messages put the address in bytes 2 and 3 of
        an entry, the specification and RTL in bytes 0 and 1.
@@ -244,8 +244,8 @@ carries it. A test marked "planned" does not exist yet.
      - ``tb/unit/host/tb_host_port.sv`` (EVENTS_LOST). Top level
        ``busy_tx`` (EVENTS_LOST of 1) and ``reset_tx`` (DL_FRAMES_LOST
        against the frames missing at the decoder link, up to 3 fewer
-       allowed for frames already in the FIFO), passed at d955c94. A receive FIFO drop at
-       the top level is not tested.
+       allowed for frames already in the FIFO), passed at c45f075. Top level
+       ``rx_fifo_drop`` drops three frames and counts them.
    * - 24
      - A replacement descriptor that is rejected has already overwritten
        the accepted one for the same slot, which is then dropped with
@@ -262,7 +262,7 @@ carries it. A test marked "planned" does not exist yet.
      - medium
      - The RGMII in-band link status drives the host reset request on
        each fall. In the RTL, see row 28 for the reports.
-     - Top level ``host_down`` and ``link_loss``, passed at d955c94.
+     - Top level ``host_down`` and ``link_loss``, passed at c45f075.
    * - 26
      - STATUS reads the three PLL lock outputs with no synchronizer.
      - low
@@ -282,7 +282,7 @@ carries it. A test marked "planned" does not exist yet.
        slot timer provisionally, as at start-up. In the RTL.
      - ``tb/unit/ring/test_slot_ring.py`` ``test_radio_unit_restart``.
        Top level ``slot_jump_back`` and ``slot_jump_forward``, passed at
-       d955c94.
+       c45f075.
    * - 28
      - RGMII link down for ten slots. The host domains are reset once at
        the fall, and then the reports drain to the PHY and are lost
@@ -293,7 +293,7 @@ carries it. A test marked "planned" does not exist yet.
        gap. In the RTL.
      - ``tb/unit/host/tb_host_port.sv``. Top level ``host_down`` (link
        down for 1,250 us, 44 reports discarded and counted, every report
-       sent within the deadline), passed at d955c94.
+       sent within the deadline), passed at c45f075.
    * - 29
      - A report withdrawn (``report_discard``) or cut by a host_tx reset
        after its gap count was written adds that count to REPORT_GAPS, and
@@ -302,7 +302,7 @@ carries it. A test marked "planned" does not exist yet.
      - REPORT_GAPS adds the gap count of a report only when the carrier
        has taken it as sent. In the RTL.
      - ``tb/unit/host/tb_host_port.sv``. Top level ``host_tx_cut``
-       (REPORT_GAPS equal to the gap counts carried), passed at d955c94.
+       (REPORT_GAPS equal to the gap counts carried), passed at c45f075.
    * - 30
      - The first place and route of the whole image. One reset synchronizer
        released the core reset of about 45,000 registers, and the reset
@@ -325,7 +325,7 @@ carries it. A test marked "planned" does not exist yet.
      - medium
      - Two register slices per carrier on the descriptor path, and each
        carrier registers its own counter before the host port selects.
-     - ``tb/tb_top.sv`` short case and every case at d955c94; runs/pnr
+     - ``tb/tb_top.sv`` short case and every case at c45f075; runs/pnr
        (no descriptor path among the failing core endpoints of seeds 2 and
        4 of 445dc50, and the counter select missed by 0.26 ns on seed 2,
        since registered in each carrier). No descriptor or counter path
@@ -348,7 +348,7 @@ carries it. A test marked "planned" does not exist yet.
        ``slot_jump_forward_32767`` (one carrier jumps, good again within
        ten slots, the others bit-exact, at most one report a slot), which
        failed on the slot timer of a08913c (117, 186 and 12 failed checks)
-       and pass at 098da6f.
+       and pass at c45f075.
    * - 33
      - The radio unit repeats the symbol 0 frame of the slot being
        written. The repeat restarts the timer at that slot, so the slot
@@ -365,7 +365,7 @@ carries it. A test marked "planned" does not exist yet.
        counted) and a planted fault that lets a repeat start a slot. Top
        level ``repeat_symbol0`` (no carrier reports a slot number twice),
        which failed on the slot timer of a08913c (5 failed checks) and
-       passes at 098da6f.
+       passes at c45f075.
    * - 34
      - A core reset in mid-traffic clears the buffer states but not the
        LUT RAM of the slot ring (buffer fields and slot copies, run rows,
@@ -395,7 +395,7 @@ carries it. A test marked "planned" does not exist yet.
        of a08913c). Top level ``host_fifo_report_lost`` (the link falls
        three times at the commit of a report, REPORT_GAPS equal to the
        reports lost), which failed on the RTL of a08913c (8 failed checks,
-       REPORT_GAPS 3 against 2 carried) and passes at 098da6f.
+       REPORT_GAPS 3 against 2 carried) and passes at c45f075.
    * - 36
      - Descriptor words enter the core one every three cycles, so the
        parser spends 2,604 ns on the longest descriptor against 1,584 ns
@@ -412,7 +412,7 @@ carries it. A test marked "planned" does not exist yet.
        level ``descriptor_burst`` (no drop, every descriptor accepted) and
        ``rx_fifo_drop`` (three frames dropped and counted, their slots
        dropped with reason 1), both passing on the RTL of a08913c and at
-       098da6f. Two slots' long descriptors sent at once overflowed in a
+       c45f075. Two slots' long descriptors sent at once overflowed in a
        testbench run, which the burst limit excludes.
    * - 37
      - A slot is aborted in the cycle in which an estimate is smoothed. No

@@ -18,7 +18,9 @@ def commit():
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
     if head.returncode != 0:
         return "unknown"
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    # the error-rate run rewrites its own record under runs/, which is no change of the design
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"],
+                           capture_output=True, text=True)
     return head.stdout.strip() + ("+modified" if dirty.stdout.strip() else "")
 
 
