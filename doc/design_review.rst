@@ -177,7 +177,8 @@ carries it. A test marked "planned" does not exist yet.
        the timer, which runs free only while frames are missing. In the
        RTL and the specification.
      - Top level ``drift``: 1,000 slots at +50 and -50 ppm with no slot
-       dropped, passed at d4f8e03 (runs/release/acceptance.md).
+       dropped, passed at 8ca5a21 with quarter-bit lane skews
+       (runs/release/release-1.0.md).
    * - 17
      - A slot number jumps without the matching time (radio unit
        restart). The new slot lands on ring positions and an estimate set
@@ -466,10 +467,10 @@ carries it. A test marked "planned" does not exist yet.
        their RTL, two wrong packings caught), and ``make netlist-smoke``
        (366 passed, 0 failed on the netlist of 8ca5a21).
 
-The model tests (168), the unit testbenches and all 42 top-level cases of
-``tests/cases`` but the 200-slot and drift runs pass at 098da6f, and the
-release runs of ``make full`` on a clean checkout of 8ca5a21 (every unit
-testbench, every case, the 200-slot run, coverage, the netlist smoke test
-and the four-state run) are recorded in runs/release/release-1.0.md. The
-committed seed 1 and seed 2 of f2db026 meet every clock, hold included
+The model tests (168), every unit testbench, every case of
+``tests/cases``, the 200-slot run, coverage, the netlist smoke test and
+the four-state run pass in ``make full`` on a clean checkout of c45f075,
+and the drift run of 1,000 slots on one of 8ca5a21, whose RTL lacks only
+the deframer's CRC compare copies (runs/release/release-1.0.md). The
+committed seed 1 and seed 2 of c45f075 meet every clock, hold included
 (runs/pnr). Row 39 is open.

@@ -125,7 +125,9 @@ release-units:
 release-fourstate:
 	$(RUN) fourstate $(RECORDS) -- $(MAKE) fourstate
 
-# the crossing check and the bitstream still run when a seed misses, and the record keeps the miss
+# The crossing check and the bitstream still run when a seed misses, and the record keeps the
+# miss. The bitstream takes the same THREADS as the seeds, so that it packs the routed seed 1
+# instead of placing it again.
 release-seeds: full-build-tb
 	-$(RUN) seeds $(RECORDS) -- $(MAKE) seeds-summary THREADS=2 -j4
 
@@ -133,7 +135,7 @@ release-crossings: release-seeds
 	$(RUN) crossings $(RECORDS) -- $(MAKE) crossings
 
 release-bitstream: release-seeds
-	$(RUN) bitstream $(RECORDS) -- $(MAKE) bitstream SEED=1
+	$(RUN) bitstream $(RECORDS) -- $(MAKE) bitstream SEED=1 THREADS=2
 
 # every case of tests/cases in one table, the long runs among them
 release-summary:

@@ -63,19 +63,23 @@ that take long are skipped when the content of their inputs is unchanged.
 ## Status
 
 Each figure below names the record it comes from; records in `runs/` name
-the commit they were made at. The candidate for release 1.0 is c45f075,
-whose RTL and flow are those of bcaa349. Release 1.0 is not declared yet,
-because `make full` has not yet completed every run on a clean checkout of
-one commit (see open). `make full` ran on a clean checkout of 8ca5a21,
-whose RTL differs from the candidate's only in the deframer's CRC compare
-copies (f2db026) and whose flow lacks the reset synchronizer merge in
-synthesis (247c090), and is running on c45f075
-(`runs/release/release-1.0.md`).
+the commit they were made at. Release 1.0 is not declared yet, because no
+commit has passed every run of `make full` on a clean checkout
+(`runs/release/release-1.0.md`). The head of the RTL and the flow sets the
+multipliers' SOURCEB_MODE to a value that the device database knows, so
+that the bitstream packs; its netlist differs from that of c45f075 only in
+that parameter, and c45f075 carries every other fix. `make full` on a
+clean checkout of c45f075 passed every run but the crossing check, the
+bitstream and the drift run, and on 8ca5a21, whose RTL lacks only the
+deframer's CRC compare copies, every run of the RTL passed, the drift run
+among them.
 
 ### Met
 
 - Every clock of the routed image is met, hold included, on the committed
-  seed 1 and on seed 2 of f2db026, the RTL and flow of the candidate:
+  seed 1 and on seed 2 of c45f075 (`make full`, "report_pnr: PASS:
+  committed seed 1 meets every clock, and so does seed 2", the same
+  netlist and figures as f2db026):
   seed 1 core_clk 118.0 MHz against 112.5, rx_sclk[0] 183.4 and
   rx_sclk[1] 151.3 MHz against 150, tx_sclk 150.8 MHz, host_rx 154.7 and
   host_tx 186.4 MHz against 125; seed 2 core_clk 114.9 MHz. Seed 3 missed
@@ -98,26 +102,32 @@ synthesis (247c090), and is running on c45f075
   late fails it. The slot ring asserts that no LUT RAM entry is used after
   a reset before it was written, and the reset cases run with it. Review
   rows 32 to 38 (`doc/design_review.rst`).
-- All 42 top-level cases of `tests/cases` but the 200-slot and drift runs
-  pass at 098da6f (`make -C tb all-cases -j4`, "cases: 42 passed, 0
-  failed"), and again as 39 cases and three separate clock-cut and
-  lane-fault runs in `make full` at 8ca5a21.
-- The 200-slot run on four carriers at rate passes at 8ca5a21 ("tb_top:
-  12810 passed, 0 failed", 36.7 minutes): no slot dropped, every report
-  bit-exact, the slowest of 800 HARQ-ACK reports 117.6 us after its
-  slot's last element against 250 us.
-- The netlist smoke test passes on the synthesized netlist of 8ca5a21
+- The clock-crossing check passes on seeds 1 and 2 of c45f075 (471
+  crossings, all listed and bounded, `runs/pnr/crossings.md`) with the
+  check of 0cc5a9f, which counts the later stages of a merged reset
+  synchronizer; the check of c45f075 itself failed on their new names.
+- Every case of `tests/cases` passes at c45f075 in `make full` ("cases: 39
+  passed, 0 failed", and the separate `clock_cut`, `clock_cut_slot` and
+  `lane_fault` runs with 2,440, 2,492 and 2,545 checks and 0 failed).
+- The 200-slot run on four carriers at rate passes at c45f075 ("tb_top:
+  12810 passed, 0 failed"): no slot dropped, every report bit-exact, the
+  slowest of 800 HARQ-ACK reports 117.6 us after its slot's last element
+  against 250 us.
+- The drift run of 1,000 slots at +50 and -50 ppm with the testbench's
+  quarter-bit lane skews passes at 8ca5a21 ("tb_top: 64010 passed, 0
+  failed", 171.6 minutes), every HARQ-ACK report within 119.7 us.
+- The netlist smoke test passes on the synthesized netlist of c45f075
   ("netlist_smoke: PASS: 366 passed, 0 failed"). Its EBR model covers
   every DP16KD width that synthesis uses, checked against nine
   synthesized memories (`bash tb/unit/ebr/run.sh`, `runs/release/netlist.md`).
-- Line coverage of the short case is 92.5% of the RTL lines at 8ca5a21
+- Line coverage of the short case is 92.5% of the RTL lines at c45f075
   (`make coverage`), and the four-state Icarus run shows all 287 watched
-  control signals known after reset at 8ca5a21 (`make fourstate`).
-- Every unit testbench passes at 8ca5a21 (`flow/run_units.sh`, "units: 12
+  control signals known after reset at c45f075 (`make fourstate`).
+- Every unit testbench passes at c45f075 (`flow/run_units.sh`, "units: 12
   passed, 0 failed").
 - 168 model tests pass (`make test-model`). The fixed-point model's 1%
   HARQ-ACK points lie within 0.01 dB of the twin's with the DM-RS at 0 and
-  at 3 dB (`runs/errorrate/README.md`, 8ca5a21).
+  at 3 dB (`runs/errorrate/README.md`, 8ca5a21, and again at c45f075).
 - The pin plan is unchanged since its first commit (`make pins`), and the
   pin-plan run passes its RGMII budget again with its own 116 taps
   (`runs/pinplan/README.md`).
@@ -136,12 +146,13 @@ synthesis (247c090), and is running on c45f075
 ### Open
 
 - Release 1.0 needs `make full` on a clean checkout of one commit with
-  every run passing. On 8ca5a21 the seeds missed (seed 1 core_clk 102.3
-  MHz, seed 4 core_clk and rx_sclk[1]), so its crossing check and
-  bitstream were not made; the drift run there is recorded in
-  `runs/release/release-1.0.md`. On c45f075 the drift run of 1,000 slots
-  takes about three and a half hours and could not finish in the time
-  available, so it stays to be run there.
+  every run passing. At c45f075 the crossing check failed on the renamed
+  synchronizer stages (fixed in 0cc5a9f), the bitstream did not pack
+  because `mult_reg` set SOURCEB_MODE to B_INPUT, which the device
+  database does not have (no bitstream of the image had packed since
+  `mult_reg` came in; fixed at the head), and the drift run of about three
+  hours could not finish in the time available. The head must therefore
+  run `make full` once more, about four hours on this machine.
 - The RGMII receive capture keeps 0.196 ns of setup and 0.004 ns of hold
   margin at 127 DELAYG taps, the limit of the cell, over the assumed
   global network delay of 0.5 to 1.5 ns. A PLL on RXC cannot follow the
