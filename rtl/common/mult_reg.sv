@@ -31,7 +31,7 @@ module mult_reg #(
     .REG_INPUTB_CLK("CLK0"), .REG_INPUTB_CE("CE0"), .REG_INPUTB_RST("RST0"),
     .REG_PIPELINE_CLK("NONE"),
     .REG_OUTPUT_CLK("CLK0"), .REG_OUTPUT_CE("CE0"), .REG_OUTPUT_RST("RST0"),
-    .GSR("DISABLED"), .RESETMODE("SYNC"), .SOURCEB_MODE("B_INPUT")
+    .GSR("DISABLED"), .RESETMODE("SYNC"), .SOURCEB_MODE("B_SHIFT")
   ) u_mult (
     .A17(a_full[17]), .A16(a_full[16]), .A15(a_full[15]), .A14(a_full[14]), .A13(a_full[13]),
     .A12(a_full[12]), .A11(a_full[11]), .A10(a_full[10]), .A9(a_full[9]), .A8(a_full[8]),
