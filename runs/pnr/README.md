@@ -888,3 +888,17 @@ image takes 66,363 LUT sites (79.3%) and 56,548 flip-flops. Seed 4 was
 stopped, because `make full` places and routes the same netlist on the
 same four seeds again. Seed 1 closes with 0.76 ns to spare on tx_sclk
 (150.76 MHz) and 1.30 MHz on rx_sclk[1].
+
+## SOURCEB_MODE of the multipliers, 09a6e1b: the bitstream packs
+
+`ecppack` stopped on the routed seed 1 of c45f075 and of a08913c with
+"config enum MULT18_4.SOURCEB_MODE matched in no tilegroup tiles", because
+`mult_reg` set SOURCEB_MODE to B_INPUT, a value that the device database
+does not have. 09a6e1b sets B_SHIFT, the library default, with SOURCEB tied
+low as before. The synthesized netlist differs from that of c45f075 only
+in that parameter of the 104 `mult_reg` multipliers. `make pnr` on
+seeds 1 and 2 (two threads) ended at the same router iteration and wire
+count as c45f075 (81 and 1,399,733; 89 and 1,395,056) with the same
+figures, "report_pnr: PASS" on both, and the crossing check passes on
+both (471 crossings). `make bitstream SEED=1 THREADS=2` then packed in
+14 s (1,804,827 bytes, not committed).

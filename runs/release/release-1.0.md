@@ -67,6 +67,11 @@ compare copies. `make full` started at 02:31 UTC.
 - Drift: still running when the session closed (31,500 us of about
   126,000 at 03:20 UTC), so no record.
 
+The fix of the bitstream is in 09a6e1b, whose seeds 1 and 2 route exactly as
+those of c45f075, meet every clock, pass the crossing check and pack
+(runs/pnr/README.md). `make full` has not been run on a clean checkout of
+09a6e1b.
+
 ## 8ca5a21
 
 The RTL before the deframer's CRC compare copies, with the flow before
