@@ -467,6 +467,17 @@ carries it. A test marked "planned" does not exist yet.
        their RTL, two wrong packings caught), and ``make netlist-smoke``
        (366 passed, 0 failed on the netlist of 8ca5a21).
 
+   * - 41
+     - No bitstream of the image packed since the multipliers were
+       instantiated through ``mult_reg``: ``ecppack`` stopped on
+       SOURCEB_MODE B_INPUT, a value that the device database does not
+       have. CI packs with nextpnr only, which accepts any value.
+     - high
+     - SOURCEB_MODE B_SHIFT, the library default, with SOURCEB tied low.
+     - runs/pnr (seeds 1 and 2 of 09a6e1b route as at c45f075, meet every
+       clock and pass the crossing check; ``make bitstream SEED=1
+       THREADS=2`` packs seed 1).
+
 The model tests (168), every unit testbench, every case of
 ``tests/cases``, the 200-slot run, coverage, the netlist smoke test and
 the four-state run pass in ``make full`` on a clean checkout of c45f075,

@@ -128,6 +128,9 @@ among them.
 - 168 model tests pass (`make test-model`). The fixed-point model's 1%
   HARQ-ACK points lie within 0.01 dB of the twin's with the DM-RS at 0 and
   at 3 dB (`runs/errorrate/README.md`, 8ca5a21, and again at c45f075).
+- The bitstream packs from seed 1 of 09a6e1b (`make bitstream SEED=1
+  THREADS=2`), whose seeds 1 and 2 route exactly as those of c45f075 and
+  pass the crossing check (`runs/pnr/README.md`).
 - The pin plan is unchanged since its first commit (`make pins`), and the
   pin-plan run passes its RGMII budget again with its own 116 taps
   (`runs/pinplan/README.md`).
@@ -151,14 +154,18 @@ among them.
   because `mult_reg` set SOURCEB_MODE to B_INPUT, which the device
   database does not have (no bitstream of the image had packed since
   `mult_reg` came in; fixed at the head), and the drift run of about three
-  hours could not finish in the time available. The head must therefore
-  run `make full` once more, about four hours on this machine.
+  hours could not finish in the time available. The head (the RTL and
+  flow of 09a6e1b) must therefore run `make full` once more, about four
+  hours on this machine.
 - The RGMII receive capture keeps 0.196 ns of setup and 0.004 ns of hold
   margin at 127 DELAYG taps, the limit of the cell, over the assumed
   global network delay of 0.5 to 1.5 ns. A PLL on RXC cannot follow the
   PHY's duty cycle, so 0.25 ns on both sides was not reached (0.20 ns at
   best before any PLL error, doc/pins.rst); a host-trimmed DELAYF on the
   same pins is the remedy that remains. Review row 39.
+- CI packs the image with nextpnr only (`make pack`), which accepted the
+  invalid SOURCEB_MODE, so only `make bitstream` in the release runs would
+  catch such a fault.
 - Timing closure is thin. On every run one or two of the four seeds miss
   by a few hundredths of a nanosecond, on paths that differ from run to
   run (reset release logic, the deframer CRC, the framer FIFO flags, the
