@@ -64,8 +64,9 @@ compare copies. `make full` started at 02:31 UTC.
   B_C_DYNAMIC and HIGHSPEED). The config of seed 1 of a08913c stops in the
   same way, so no bitstream of the image has packed since `mult_reg` came
   in. The fix follows below.
-- Drift: still running when the session closed (31,500 us of about
-  126,000 at 03:20 UTC), so no record.
+- Drift: stopped at 04:03 UTC, 61,750 us of about 126,000 simulated,
+  with "31350 passed, 0 failed" so far, to free the machine for CI; no
+  record, so the summary lists it as not run.
 
 The fix of the bitstream is in 09a6e1b, whose seeds 1 and 2 route exactly as
 those of c45f075, meet every clock, pass the crossing check and pack
