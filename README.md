@@ -141,6 +141,8 @@ among them.
   213.8 host_rx and 202.3 host_tx MHz, UCI 172.3 and 169.3 MHz,
   decoder-link framer 174.5 and 167.4 MHz on tx_sclk, receive lanes 161.0
   and 153.4 MHz core and 237.6 and 247.1 MHz rx_sclk (seeds 1 and 2).
+- CI took 13.1 minutes on a clean checkout of 67d8883 with an empty HOME
+  ("ci: 7 passed, 0 failed"); the commits after it change records only.
 - The whole function is built at full size for four carriers: receive
   lanes, slot ring with the slot timer, estimator, reader with PT-RS CPE
   and equalizer, UCI demapper with CSI part 2, decoder-link framer, host
