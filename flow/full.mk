@@ -67,11 +67,18 @@ seeds-summary: $(addprefix seed-,$(SEEDS))
 	$(PYTHON) flow/report_pnr.py --summary --committed 1 $(addprefix $(BUILD)/pnr/seed,$(SEEDS)) \
 	  | tee $(RELEASE)/seeds.txt
 
-# clock crossings of the committed seed against the reviewed list
-crossings: seed-1
+# clock crossings against the reviewed list, on the committed seed and on every other seed that
+# meets every clock
+crossings: $(addprefix seed-,$(SEEDS))
 	mkdir -p $(RELEASE)
 	$(PYTHON) flow/test_check_crossings.py
 	$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed1 --out $(RELEASE)/crossings.txt
+	for seed in $(filter-out 1,$(SEEDS)); do \
+	  if $(PYTHON) flow/report_pnr.py $(BUILD)/pnr/seed$$seed > /dev/null 2>&1; then \
+	    $(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed$$seed \
+	      --out $(RELEASE)/crossings_seed$$seed.txt || exit 1; \
+	  else echo "crossings: seed $$seed misses a clock, not checked"; fi; \
+	done
 
 # Every release run leaves a record with its commit, command, wall time and closing lines, and
 # a run that fails stops none of the others. The runs share one single-threaded testbench
@@ -126,15 +133,16 @@ release-fourstate:
 	$(RUN) fourstate $(RECORDS) -- $(MAKE) fourstate
 
 # The crossing check and the bitstream still run when a seed misses, and the record keeps the
-# miss. The bitstream takes the same THREADS as the seeds, so that it packs the routed seed 1
-# instead of placing it again.
+# miss. Both take the same THREADS as the seeds, so that they read the routed seeds instead of
+# placing them again, and they run one after the other, because a second place and route of a
+# seed would rewrite the folder that the other reads.
 release-seeds: full-build-tb
 	-$(RUN) seeds $(RECORDS) -- $(MAKE) seeds-summary THREADS=2 -j4
 
 release-crossings: release-seeds
-	$(RUN) crossings $(RECORDS) -- $(MAKE) crossings
+	-$(RUN) crossings $(RECORDS) -- $(MAKE) crossings THREADS=2
 
-release-bitstream: release-seeds
+release-bitstream: release-crossings
 	$(RUN) bitstream $(RECORDS) -- $(MAKE) bitstream SEED=1 THREADS=2
 
 # every case of tests/cases in one table, the long runs among them
