@@ -479,9 +479,8 @@ carries it. A test marked "planned" does not exist yet.
        THREADS=2`` packs seed 1).
 
 The model tests (168), every unit testbench, every case of
-``tests/cases``, the 200-slot run, coverage, the netlist smoke test and
-the four-state run pass in ``make full`` on a clean checkout of c45f075,
-and the drift run of 1,000 slots on one of 8ca5a21, whose RTL lacks only
-the deframer's CRC compare copies (runs/release/release-1.0.md). The
-committed seed 1 and seed 2 of c45f075 meet every clock, hold included
-(runs/pnr). Row 39 is open.
+``tests/cases``, the 200-slot and drift runs, coverage, the netlist smoke
+test, the four-state run, the error-rate run, the crossing check and the
+bitstream pass in ``make full`` on a clean checkout of c0ccd41, release
+1.0, whose committed seed 1 and seed 2 meet every clock, hold included
+(runs/release/release-1.0.md). Row 39 is open.

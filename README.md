@@ -49,7 +49,7 @@ Outside CI:
 | `make fourstate` | an Icarus run of the elaborated RTL after reset, failing on any unknown control output |
 | `make -C tb top case=NAME` | one case of `tests/cases/` in the top-level testbench |
 | `make -C tb all-cases -j5` | every case but the two long runs on one build, with a table of outcomes |
-| `make crossings` | the clock crossings of seed 1 against `flow/crossings.txt`, with their routed bounds |
+| `make crossings` | the clock crossings of seed 1, and of every other seed run that meets every clock, against `flow/crossings.txt`, with their routed bounds |
 | `python3 flow/logic_depth.py build/synth/pusch_top.json` | the estimated delay of every endpoint of the synthesized netlist, listed by unit above 85% of its period |
 | `flow/route_delays.py`, then `python3 flow/routed_paths.py build/pnr/seedn` | every failing endpoint of a routed image with its routed path (the first runs inside nextpnr on `routed.json`, see its header) |
 | `make bitstream` | the packed bitstream of one seed |
@@ -62,30 +62,22 @@ that take long are skipped when the content of their inputs is unchanged.
 
 ## Status
 
-Each figure below names the record it comes from; records in `runs/` name
-the commit they were made at. Release 1.0 is not declared yet, because no
-commit has passed every run of `make full` on a clean checkout
-(`runs/release/release-1.0.md`). The head of the RTL and the flow sets the
-multipliers' SOURCEB_MODE to a value that the device database knows, so
-that the bitstream packs; its netlist differs from that of c45f075 only in
-that parameter, and c45f075 carries every other fix. `make full` on a
-clean checkout of c45f075 passed every run but the crossing check, the
-bitstream and the drift run, and on 8ca5a21, whose RTL lacks only the
-deframer's CRC compare copies, every run of the RTL passed, the drift run
-among them.
+Release 1.0 is commit c0ccd41. `make full` on a clean checkout of it
+passed every run (`runs/release/release-1.0.md`), and each figure below
+comes from that run unless it names another record.
 
 ### Met
 
 - Every clock of the routed image is met, hold included, on the committed
-  seed 1 and on seed 2 of c45f075 (`make full`, "report_pnr: PASS:
-  committed seed 1 meets every clock, and so does seed 2", the same
-  netlist and figures as f2db026):
-  seed 1 core_clk 118.0 MHz against 112.5, rx_sclk[0] 183.4 and
-  rx_sclk[1] 151.3 MHz against 150, tx_sclk 150.8 MHz, host_rx 154.7 and
-  host_tx 186.4 MHz against 125; seed 2 core_clk 114.9 MHz. Seed 3 missed
-  rx_sclk[0] at 149.95 MHz and seed 4 was stopped with failing arcs
-  (`runs/pnr/README.md`). The image takes 66,363 LUT sites (79.3%) and
-  56,548 flip-flops.
+  seed 1 and on seed 2 ("report_pnr: PASS: committed seed 1 meets every
+  clock, and so does seed 2"): seed 1 core_clk 118.0 MHz against 112.5,
+  rx_sclk[0] 183.4 and rx_sclk[1] 151.3 MHz against 150, tx_sclk 150.8
+  MHz, host_rx 154.7 and host_tx 186.4 MHz against 125; seed 2 core_clk
+  114.9 MHz (`runs/pnr/README.md`, the same netlist as f2db026). Seed 3
+  missed rx_sclk[0] at 149.95 MHz and seed 4 core_clk and tx_sclk. The
+  image takes 66,363 LUT sites (79.3%) and 56,548 flip-flops.
+- The clock-crossing check passes on seeds 1 and 2 (471 crossings, all
+  listed and bounded), and the bitstream packs from seed 1.
 - Defects of earlier releases fixed in the RTL, each with a top-level case
   that failed on the RTL of a08913c and passes now: a forward jump of the
   slot number by 9 to 32,767 slots restarts the numbering
@@ -102,35 +94,28 @@ among them.
   late fails it. The slot ring asserts that no LUT RAM entry is used after
   a reset before it was written, and the reset cases run with it. Review
   rows 32 to 38 (`doc/design_review.rst`).
-- The clock-crossing check passes on seeds 1 and 2 of c45f075 (471
-  crossings, all listed and bounded, `runs/pnr/crossings.md`) with the
-  check of 0cc5a9f, which counts the later stages of a merged reset
-  synchronizer; the check of c45f075 itself failed on their new names.
-- Every case of `tests/cases` passes at c45f075 in `make full` ("cases: 39
-  passed, 0 failed", and the separate `clock_cut`, `clock_cut_slot` and
-  `lane_fault` runs with 2,440, 2,492 and 2,545 checks and 0 failed).
-- The 200-slot run on four carriers at rate passes at c45f075 ("tb_top:
-  12810 passed, 0 failed"): no slot dropped, every report bit-exact, the
-  slowest of 800 HARQ-ACK reports 117.6 us after its slot's last element
-  against 250 us.
+- Every case of `tests/cases` passes ("cases: 39 passed, 0 failed", and
+  the separate `clock_cut`, `clock_cut_slot` and `lane_fault` runs with
+  2,440, 2,492 and 2,545 checks and 0 failed).
+- The 200-slot run on four carriers at rate passes ("tb_top: 12810
+  passed, 0 failed"): no slot dropped, every report bit-exact, the slowest
+  of 800 HARQ-ACK reports 117.6 us after its slot's last element against
+  250 us (the same vectors and RTL as c45f075, `runs/release/release-1.0.md`).
 - The drift run of 1,000 slots at +50 and -50 ppm with the testbench's
-  quarter-bit lane skews passes at 8ca5a21 ("tb_top: 64010 passed, 0
-  failed", 171.6 minutes), every HARQ-ACK report within 119.7 us.
-- The netlist smoke test passes on the synthesized netlist of c45f075
-  ("netlist_smoke: PASS: 366 passed, 0 failed"). Its EBR model covers
-  every DP16KD width that synthesis uses, checked against nine
-  synthesized memories (`bash tb/unit/ebr/run.sh`, `runs/release/netlist.md`).
-- Line coverage of the short case is 92.5% of the RTL lines at c45f075
-  (`make coverage`), and the four-state Icarus run shows all 287 watched
-  control signals known after reset at c45f075 (`make fourstate`).
-- Every unit testbench passes at c45f075 (`flow/run_units.sh`, "units: 12
-  passed, 0 failed").
+  quarter-bit lane skews passes ("tb_top: 64010 passed, 0 failed", 186.4
+  minutes), every one of 4,000 HARQ-ACK reports within 119.7 us.
+- The netlist smoke test passes on the synthesized netlist ("netlist_smoke:
+  PASS: 366 passed, 0 failed"). Its EBR model covers every DP16KD width
+  that synthesis uses, checked against nine synthesized memories (`bash
+  tb/unit/ebr/run.sh`, `runs/release/netlist.md`).
+- Line coverage of the short case is 92.5% of the RTL lines (`make
+  coverage`), and the four-state Icarus run shows all 287 watched control
+  signals known after reset (`make fourstate`).
+- Every unit testbench passes (`flow/run_units.sh`, "units: 12 passed, 0
+  failed").
 - 168 model tests pass (`make test-model`). The fixed-point model's 1%
   HARQ-ACK points lie within 0.01 dB of the twin's with the DM-RS at 0 and
-  at 3 dB (`runs/errorrate/README.md`, 8ca5a21, and again at c45f075).
-- The bitstream packs from seed 1 of 09a6e1b (`make bitstream SEED=1
-  THREADS=2`), whose seeds 1 and 2 route exactly as those of c45f075 and
-  pass the crossing check (`runs/pnr/README.md`).
+  at 3 dB (`make errorrate`, `runs/errorrate/README.md`).
 - The pin plan is unchanged since its first commit (`make pins`), and the
   pin-plan run passes its RGMII budget again with its own 116 taps
   (`runs/pinplan/README.md`).
@@ -142,7 +127,7 @@ among them.
   decoder-link framer 174.5 and 167.4 MHz on tx_sclk, receive lanes 161.0
   and 153.4 MHz core and 237.6 and 247.1 MHz rx_sclk (seeds 1 and 2).
 - CI took 13.1 minutes on a clean checkout of 67d8883 with an empty HOME
-  ("ci: 7 passed, 0 failed"); the commits after it change records only.
+  ("ci: 7 passed, 0 failed"); c0ccd41 changes only the release target.
 - The whole function is built at full size for four carriers: receive
   lanes, slot ring with the slot timer, estimator, reader with PT-RS CPE
   and equalizer, UCI demapper with CSI part 2, decoder-link framer, host
@@ -150,29 +135,22 @@ among them.
 
 ### Open
 
-- Release 1.0 needs `make full` on a clean checkout of one commit with
-  every run passing. At c45f075 the crossing check failed on the renamed
-  synchronizer stages (fixed in 0cc5a9f), the bitstream did not pack
-  because `mult_reg` set SOURCEB_MODE to B_INPUT, which the device
-  database does not have (no bitstream of the image had packed since
-  `mult_reg` came in; fixed at the head), and the drift run of about three
-  hours could not finish in the time available. The head (the RTL and
-  flow of 09a6e1b) must therefore run `make full` once more, about four
-  hours on this machine.
 - The RGMII receive capture keeps 0.196 ns of setup and 0.004 ns of hold
   margin at 127 DELAYG taps, the limit of the cell, over the assumed
   global network delay of 0.5 to 1.5 ns. A PLL on RXC cannot follow the
   PHY's duty cycle, so 0.25 ns on both sides was not reached (0.20 ns at
   best before any PLL error, doc/pins.rst); a host-trimmed DELAYF on the
   same pins is the remedy that remains. Review row 39.
-- CI packs the image with nextpnr only (`make pack`), which accepted the
-  invalid SOURCEB_MODE, so only `make bitstream` in the release runs would
-  catch such a fault.
+- CI packs the image with nextpnr only (`make pack`), so only `make
+  bitstream` in the release runs would catch a parameter that the device
+  database does not have.
 - Timing closure is thin. On every run one or two of the four seeds miss
   by a few hundredths of a nanosecond, on paths that differ from run to
   run (reset release logic, the deframer CRC, the framer FIFO flags, the
   descriptor intake compare), so any change of the RTL or the flow needs
   `make seeds-summary` again.
+- The per-symbol noise estimate of the architecture's later change
+  (release 1.1) is not part of release 1.0.
 
 ### Known issues
 
@@ -250,6 +228,4 @@ among them.
   above the depth estimate, the decoder-link EBR output registers are
   unused, and `mult_reg` was not measured against the architecture's
   band-crossing rule (`runs/ooc/`, budgets document).
-- The per-symbol noise estimate of the architecture's later change is not
-  built.
 - The design review rows still open are listed in `doc/design_review.rst`.
