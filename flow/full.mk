@@ -67,14 +67,16 @@ seeds-summary: $(addprefix seed-,$(SEEDS))
 	$(PYTHON) flow/report_pnr.py --summary --committed 1 $(addprefix $(BUILD)/pnr/seed,$(SEEDS)) \
 	  | tee $(RELEASE)/seeds.txt
 
-# clock crossings against the reviewed list, on the committed seed and on every other seed that
-# meets every clock
-crossings: $(addprefix seed-,$(SEEDS))
+# Clock crossings against the reviewed list, on the committed seed and on every other seed run
+# so far that meets every clock. Only seed 1 is a prerequisite, because a seed that misses a
+# clock leaves no stamp and would be placed again.
+crossings: seed-1
 	mkdir -p $(RELEASE)
 	$(PYTHON) flow/test_check_crossings.py
 	$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed1 --out $(RELEASE)/crossings.txt
 	for seed in $(filter-out 1,$(SEEDS)); do \
-	  if $(PYTHON) flow/report_pnr.py $(BUILD)/pnr/seed$$seed > /dev/null 2>&1; then \
+	  if [ ! -f $(BUILD)/pnr/seed$$seed/report.json ]; then echo "crossings: seed $$seed not run"; \
+	  elif $(PYTHON) flow/report_pnr.py $(BUILD)/pnr/seed$$seed > /dev/null 2>&1; then \
 	    $(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed$$seed \
 	      --out $(RELEASE)/crossings_seed$$seed.txt || exit 1; \
 	  else echo "crossings: seed $$seed misses a clock, not checked"; fi; \
