@@ -1005,3 +1005,78 @@ The bands of logic (``FLOORPLAN_SCOPE=all``) and the host port's corner
 (``FLOORPLAN_SCOPE=edges`` and ``host``) remain in ``flow/floorplan.py``
 with the sizes given under band sizes. They are not applied, because no
 placer legalised them in the runs of the table above.
+
+Growth of the noise estimate
+----------------------------
+
+The noise estimate adds logic to four units. Each may grow by a tenth of
+its release 1.0 size out of context, in LUT sites, flip-flops, EBRs and
+multipliers. No unit can take another multiplier, because DSP row 58 is
+full, and none needs another EBR. The table costs the reader's part item
+by item, as written before the RTL, with a 2:1 select at one LUT per bit
+and an adder at one LUT site per bit.
+
+.. list-table:: Estimated growth of ``symbol_reader``
+   :header-rows: 1
+
+   * - Item
+     - LUT sites
+     - Flip-flops
+   * - square operands on the four correlation multipliers
+     - 72
+     - 0
+   * - negated Hi for the subtracting pair
+     - 18
+     - 18
+   * - Z and G accumulators, 31 and 41 bits
+     - 72
+     - 72
+   * - shift of Z and G one bit a cycle, with the stop test
+     - 80
+     - 5
+   * - P shifted in the registers that hold it for the CORDIC
+     - 6
+     - 5
+   * - operands of Zm Gm, Pr'^2, Pi'^2 and Gm^2 into the z and H registers
+     - 72
+     - 10
+   * - D and Gm^2, one subtraction and their registers
+     - 36
+     - 70
+   * - normalizing D and Gm^2, one bit a cycle
+     - 70
+     - 12
+   * - Gc and a 16-bit restoring divider
+     - 33
+     - 50
+   * - exponent field and packing
+     - 15
+     - 8
+   * - floor, held estimate, default and the sampled fields
+     - 60
+     - 75
+   * - extra pass and held symbol start
+     - 25
+     - 8
+   * - total
+     - 559
+     - 333
+
+A tenth of the reader is about 245 LUT sites and 221 flip-flops, so the
+plain serial form is more than twice the limit. The largest items can be
+cut as follows, each to be confirmed out of context.
+
+- The square operands can enter through the DSP's C input, selected by
+  SOURCEB in the B_C_DYNAMIC mode, which needs no fabric select (72 LUT
+  sites).
+- The squares can be rounded before they are summed, to 25 and 27 bits,
+  which narrows both the accumulators and their shift (40 LUT sites, 20
+  flip-flops).
+- The CORDIC can take P after the common shift instead of normalizing it
+  itself, which removes its 37-bit input registers and their shift (about
+  40 LUT sites and 38 flip-flops). The CPE then comes from Pr' and Pi'.
+
+With all three the estimate is about 400 LUT sites and 275 flip-flops,
+still above the tenth. The UCI demapper adds the RG table, S and wider
+scaled distances (about 180 LUT sites against 277), the framer the header
+word (about 30 against 97) and the host port one register (about 40).

@@ -192,6 +192,20 @@ after its symbol start and one without PT-RS after 40 to 80 cycles, but
 the delay does not build up over the slot. A dropped
 slot leaves as one frame of 24 bytes (6 words) with symbol 15, N and M of
 0, H8 bit 0 set and the reason in H8 bits 7 to 4.
+Bytes 17 to 19 of a drop frame and H8 bit 2 are 0.
+
+Frame version 2 carries the symbol's noise word in bytes 17 to 19: the
+exponent field e in byte 17 and the mantissa m in bytes 18 (high) and 19,
+for the noise variance ``m 2^(e - 143)`` of the symbol's equalized REs
+against the unit constellation power (the inverse of the SNR after
+equalization, 1.0 for 0 dB). The decoder card can weight its LLRs of the
+symbol's REs by its inverse. A symbol without PT-RS carries the estimate of
+the latest PT-RS symbol before it in the slot, or of the first one for the
+symbols before it. H8 bit 2 marks a word that is NOISE_DEFAULT because the
+slot has no PT-RS symbol. The word is never below the floor of
+NOISE_CONTROL, and it is the floor for noise-free REs. Bytes 17 to 19 are
+covered by the CRC like every other header byte.
+
 During an outage a drop frame leaves for every slot that the slot timer
 counts, in slot order, so the decoder card sees every slot number once.
 The four carriers are independent, and no order between them is defined.
@@ -329,6 +343,10 @@ on a core reset, soft or not. No other reset touches the registers.
   resets host_rx and host_tx together.
 - STATUS shows live levels, each through a synchronizer into the core.
 - UCI_SCALE keeps bits 7 to 0, and bits 31 to 8 read 0.
+- NOISE_CONTROL keeps bits 11 to 0, 27 to 16 and 31, and the other bits
+  read 0. The scaling enable must be a register bit of its own, because
+  CONTROL bits are write-one pulses that read back 0. A floor or
+  NOISE_DEFAULT with e of 0 is taken as written.
 - MAC_ADDRESS_HIGH and HOST_MAC_HIGH keep bits 15 to 0, TRACE_CONTROL
   keeps bits 0, 5 to 4, 9 to 8, 12 and 31 to 16, and TRACE_LENGTH keeps
   bits 12 to 0. The other bits read 0.
@@ -649,8 +667,9 @@ the RTL does now where it differs or is not yet built.
      - Outcome
      - RTL
    * - register write while a slot is in flight
-     - UCI_SCALE is sampled once a slot, as given under the UCI demapper,
-       so a write takes effect from the next slot. MAC_ADDRESS and
+     - UCI_SCALE and NOISE_CONTROL are sampled once a slot, in one
+       cycle, as given under the UCI demapper, so a write takes effect from
+       the next slot, and a slot never mixes two values of either. MAC_ADDRESS and
        HOST_MAC apply to the next frame received or built. A reset bit
        acts at once as described under resets of one domain.
      - as specified, except that a frame being built while HOST_MAC
