@@ -202,8 +202,9 @@ equalization, 1.0 for 0 dB). The decoder card can weight its LLRs of the
 symbol's REs by its inverse. A symbol without PT-RS carries the estimate of
 the latest PT-RS symbol before it in the slot, or of the first one for the
 symbols before it. H8 bit 2 marks a word that is NOISE_DEFAULT because the
-slot has no PT-RS symbol. The word is never below the floor of
-NOISE_CONTROL, and it is the floor for noise-free REs. Bytes 17 to 19 are
+slot has no PT-RS symbol. An estimate is never below the floor of
+NOISE_CONTROL, and it is the floor for noise-free REs. NOISE_DEFAULT is
+sent as written, even below the floor. Bytes 17 to 19 are
 covered by the CRC like every other header byte.
 
 During an outage a drop frame leaves for every slot that the slot timer
