@@ -4,7 +4,7 @@ import numpy as np
 
 from . import gold
 from .classify import ACK, CSI1, CSI2, SUBCARRIERS, SYMBOLS, classify
-from .tables import ATAN, COS, RECIP, SIN, SOFT_THRESHOLDS
+from .tables import ATAN, COS, RECIP, RG, SIN, SOFT_THRESHOLDS
 
 GROUPS = 192
 UNITY = 16384
@@ -12,6 +12,12 @@ UNITY = 16384
 # 181 / 256 for 1/sqrt(2), 0.011% low, for a DM-RS sent 3 dB above the data
 BOOST_SCALE = 181
 BOOST_SHIFT = 8
+
+NOISE_CONTROL_RESET = 0x08000760
+NOISE_ENABLE = 1 << 31
+NOISE_ONE = (128 << 16) | (1 << 15)
+NOISE_TERMS = ("Z", "G", "Pr", "Pi", "s", "Zm", "Gm", "D", "nd", "ng", "Dn", "Gn", "Gc", "q", "k", "e", "m", "word")
+SCALE_LIMIT = 131071
 
 
 @dataclass
@@ -24,6 +30,9 @@ class SlotResult:
     malformed: bool = False
     sizes: np.ndarray = None
     qm: int = 2
+    noise: np.ndarray = None
+    noise_default: bool = False
+    scale: np.ndarray = None
 
 
 def rshr(v, n):
@@ -183,22 +192,30 @@ def interpolate_frequency(Hg, comb):
     return H
 
 
+def ptrs_samples(y, desc, ref, Hg):
+    # z(k) and the nearest-group estimate of every PT-RS RE, [symbol, N, 2]
+    k = np.arange(desc.ptrs_offset, SUBCARRIERS, desc.ptrs_spacing)
+    m = (k - desc.comb) >> 1
+    a = ref[0, m, 0]
+    b = ref[0, m, 1]
+    nearest = np.minimum(GROUPS - 1, (k + 1 - desc.comb) >> 2)
+    yp = y[desc.ptrs_symbols][:, k, :]
+    z = np.stack([yp[..., 0] * a + yp[..., 1] * b, yp[..., 1] * a - yp[..., 0] * b], axis=-1)
+    return z, Hg[desc.ptrs_symbols][:, nearest, :]
+
+
+def correlate(z, h):
+    zr, zi = z[..., 0], z[..., 1]
+    hr, hi = h[..., 0], h[..., 1]
+    return np.stack([(zr * hr + zi * hi).sum(axis=-1), (zi * hr - zr * hi).sum(axis=-1)], axis=-1)
+
+
 def common_phase(y, desc, ref, Hg, phi):
     sums = np.zeros((SYMBOLS, 2), dtype=np.int64)
     theta_ptrs = {}
     symbols = desc.ptrs_symbols
     if symbols:
-        k = np.arange(desc.ptrs_offset, SUBCARRIERS, desc.ptrs_spacing)
-        m = (k - desc.comb) >> 1
-        a = ref[0, m, 0]
-        b = ref[0, m, 1]
-        nearest = np.minimum(GROUPS - 1, (k + 1 - desc.comb) >> 2)
-        yp = y[symbols][:, k, :]
-        zr = yp[..., 0] * a + yp[..., 1] * b
-        zi = yp[..., 1] * a - yp[..., 0] * b
-        hn = Hg[symbols][:, nearest, :]
-        sums[symbols, 0] = (zr * hn[..., 0] + zi * hn[..., 1]).sum(axis=1)
-        sums[symbols, 1] = (zi * hn[..., 0] - zr * hn[..., 1]).sum(axis=1)
+        sums[symbols] = correlate(*ptrs_samples(y, desc, ref, Hg))
         angles = cordic_angle(sums[symbols, 0], sums[symbols, 1])
         theta_ptrs = dict(zip(symbols, angles.tolist()))
 
@@ -212,6 +229,81 @@ def common_phase(y, desc, ref, Hg, phi):
             current = theta_ptrs[s]
         theta[s] = current
     return theta, sums
+
+
+def short_word(code):
+    # 12-bit short form of NOISE_CONTROL, e in bits 11:4 and f in bits 3:0
+    return ((code >> 4) & 0xFF) << 16 | ((1 << 15) + ((code & 0xF) << 11))
+
+
+def noise_fields(noise_control):
+    return (short_word(noise_control & 0xFFF), short_word((noise_control >> 16) & 0xFFF),
+            bool(noise_control & NOISE_ENABLE))
+
+
+def _to16(v):
+    n = v.bit_length()
+    return v >> (n - 16) if n >= 16 else v << (16 - n)
+
+
+def noise_terms(z, h):
+    # one PT-RS symbol, in Python integers so that no width is lost
+    count = z.shape[0]
+    Z = int((z[:, 0] ** 2 + z[:, 1] ** 2).sum())
+    G = int((h[:, 0] ** 2 + h[:, 1] ** 2).sum())
+    Pr, Pi = (int(v) for v in correlate(z, h))
+    s = max(3, (G | 64 * Z).bit_length() - 17)
+    Zm = (64 * Z) >> s
+    Gm = G >> s
+    D = Zm * Gm - (Pr >> (s - 3)) ** 2 - (Pi >> (s - 3)) ** 2
+    terms = dict.fromkeys(NOISE_TERMS, 0)
+    terms.update(Z=Z, G=G, Pr=Pr, Pi=Pi, s=s, Zm=Zm, Gm=Gm, D=D)
+    if G == 0 or D <= 0:
+        return terms
+
+    nd = D.bit_length()
+    ng = (Gm * Gm).bit_length()
+    Dn = _to16(D)
+    Gn = _to16(Gm * Gm)
+    Gc = Gn - (Gn >> (5 if count == 32 else 4))
+    q = (Dn << 16) // Gc
+    k = q.bit_length() - 16
+    m = q >> k
+    e = 127 + nd - ng + k
+    terms.update(nd=nd, ng=ng, Dn=Dn, Gn=Gn, Gc=Gc, q=q, k=k, e=e, m=m, word=(e << 16) | m)
+    return terms
+
+
+def noise_estimate(y, desc, ref, Hg, floor, default):
+    symbols = desc.ptrs_symbols
+    if not symbols:
+        return np.full(SYMBOLS, default, dtype=np.int64), True, {}
+
+    z, h = ptrs_samples(y, desc, ref, Hg)
+    terms = {s: noise_terms(z[i], h[i]) for i, s in enumerate(symbols)}
+    # a word of 0 stands for no ratio (G = 0 or D <= 0) and is below every floor
+    own = {s: max(t["word"], floor) for s, t in terms.items()}
+
+    noise = np.zeros(SYMBOLS, dtype=np.int64)
+    current = own[symbols[0]]
+    for s in range(SYMBOLS):
+        current = own.get(s, current)
+        noise[s] = current
+    return noise, False, terms
+
+
+def soft_scale(noise, uci_scale, enable):
+    if not enable:
+        return np.full(len(noise), 256 * uci_scale, dtype=np.int64)
+    scale = np.zeros(len(noise), dtype=np.int64)
+    for s, word in enumerate(int(w) for w in noise):
+        e, m = word >> 16, word & 0xFFFF
+        if not 1 << 15 <= m < 1 << 16:
+            raise ValueError(f"noise word {word:06x} has no leading mantissa bit")
+        value = uci_scale * int(RG[(m >> 9) - 64])
+        value = value << (127 - e) if e <= 127 else value >> (e - 127)
+        scale[s] = min(SCALE_LIMIT, value)
+    return scale
 
 
 def derotate(y, theta):
@@ -257,19 +349,21 @@ def distances(xi, xq, qm):
     return np.stack(D, axis=-1)
 
 
-def soft_bits(x, classes, code, qm, uci_scale):
+def scaled(D, scale):
+    return sat(rshr(D * scale, 16), 127).astype(np.int8).reshape(-1)
+
+
+def soft_bits(x, classes, code, qm, scale):
     s, k = np.nonzero(classes == code)
-    D = distances(x[s, k, 0], x[s, k, 1], qm)
-    return sat(rshr(D * uci_scale, 8), 127).astype(np.int8).reshape(-1)
+    return scaled(distances(x[s, k, 0], x[s, k, 1], qm), scale[s][:, None])
 
 
 def part2_soft(result, size):
     s, k = np.nonzero((result.sizes >> size) & 1)
-    D = distances(result.x[s, k, 0], result.x[s, k, 1], result.qm)
-    return sat(rshr(D * result.debug["uci_scale"], 8), 127).astype(np.int8).reshape(-1)
+    return scaled(distances(result.x[s, k, 0], result.x[s, k, 1], result.qm), result.scale[s][:, None])
 
 
-def process_slot(y, desc, uci_scale=32):
+def process_slot(y, desc, uci_scale=32, noise_control=NOISE_CONTROL_RESET):
     y = np.asarray(y, dtype=np.int64)
     if y.shape != (SYMBOLS, SUBCARRIERS, 2):
         raise ValueError("y must be [14, 768, 2]")
@@ -288,16 +382,21 @@ def process_slot(y, desc, uci_scale=32):
     yr = derotate(y, theta)
     x = equalize(yr, H)
 
+    floor, default, enable = noise_fields(noise_control)
+    noise, noise_default, terms = noise_estimate(y, desc, ref, Hg, floor, default)
+    scale = soft_scale(noise, uci_scale, enable)
+
     qm = desc.qm
     soft = {
-        "ack": soft_bits(x, classes, ACK, qm, uci_scale),
-        "csi1": soft_bits(x, classes, CSI1, qm, uci_scale),
-        "csi2": soft_bits(x, classes, CSI2, qm, uci_scale),
+        "ack": soft_bits(x, classes, ACK, qm, scale),
+        "csi1": soft_bits(x, classes, CSI1, qm, scale),
+        "csi2": soft_bits(x, classes, CSI2, qm, scale),
     }
     debug = {
         "E": E, "C": C, "phi": phi, "index": index, "weight": weight, "W": W, "Hg": Hg,
         "ptrs_sums": ptrs_sums, "theta": theta, "yr": yr, "ref0": ref_bits[0], "ref": ref_bits, "H": H,
-        "uci_scale": uci_scale,
+        "uci_scale": uci_scale, "noise_control": noise_control, "noise_terms": terms,
     }
     return SlotResult(classes=classes, counts=counts, x=x, soft=soft, debug=debug,
-                      malformed=malformed, sizes=info.sizes, qm=qm)
+                      malformed=malformed, sizes=info.sizes, qm=qm,
+                      noise=noise, noise_default=noise_default, scale=scale)

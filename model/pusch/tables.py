@@ -47,6 +47,9 @@ def _x1_after(steps):
 
 X1_NC = sum(bit << i for i, bit in enumerate(_x1_after(1600)))
 
+# soft-bit gain of noise mantissa bin j, whose lower edge is 512 (64 + j)
+RG = np.array([_round(32768.0 / (64 + j)) for j in range(64)], dtype=np.int64)
+
 # soft-bit thresholds per modulation order, from the unit-power QAM levels at the nominal scale
 SOFT_THRESHOLDS = {
     2: (),
@@ -93,6 +96,9 @@ def render():
     out.append(_sv_array("COS", 16, COS, signed=True))
     out.append("\n  // 2**19 / m rounded half up, m = 512 + index\n")
     out.append(_sv_array("RECIP", 11, RECIP))
+
+    out.append("\n  // soft-bit gain of noise mantissa bin j, round(32768 / (64 + j))\n")
+    out.append(_sv_array("RG", 10, RG))
 
     out.append("\n  // x1 register at n = 1600, bit i holds x1(1600 + i)\n")
     out.append(f"  localparam logic [30:0] X1_NC = 31'h{X1_NC:08x};\n")
