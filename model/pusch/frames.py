@@ -6,6 +6,7 @@ import numpy as np
 SYNC = bytes([0xF6] * 4 + [0x28] * 4)
 IDLE = 0x2D
 VERSION = 1
+DL_VERSION = 2
 RE_COUNT = 768
 SYMBOLS = 14
 DROP_SYMBOL = 15
@@ -38,6 +39,11 @@ PART2_HEADER = 8
 
 CLASS_DATA = 1
 CLASS_CANDIDATE = 6
+
+FLAG_DROP = 0x01
+FLAG_BITMAP = 0x02
+FLAG_NOISE_DEFAULT = 0x04
+FLAG_RESERVED = 0x08
 
 
 class FrameError(ValueError):
@@ -143,16 +149,23 @@ def parse_fronthaul(frame):
 
 # decoder link
 
-def build_decoder_frame(carrier, slot, symbol, res, candidate):
+def _noise_bytes(noise):
+    noise = int(noise)
+    if not 0 <= noise < 1 << 24:
+        raise FrameError("noise word outside 24 bits")
+    return noise.to_bytes(3, "big")
+
+
+def build_decoder_frame(carrier, slot, symbol, res, candidate, noise, noise_default=False):
     res = np.asarray(res, dtype=np.int64).reshape(-1, 2)
     candidate = np.asarray(candidate, dtype=bool).reshape(-1)
     count = res.shape[0]
     marked = int(candidate.sum())
     if candidate.shape[0] != count or count > RE_COUNT:
         raise FrameError("bad payload size")
-    flags = 0x02 if marked else 0x00
-    header = bytes([(VERSION << 4) | (carrier & 3), symbol]) + struct.pack(">HHH", slot & 0xFFFF, count, marked)
-    header += bytes([flags, 0, 0, 0])
+    flags = (FLAG_BITMAP if marked else 0) | (FLAG_NOISE_DEFAULT if noise_default else 0)
+    header = bytes([(DL_VERSION << 4) | (carrier & 3), symbol]) + struct.pack(">HHH", slot & 0xFFFF, count, marked)
+    header += bytes([flags]) + _noise_bytes(noise)
     body = header + _pad4(pack_res(res))
     if marked:
         body += _pad4(np.packbits(candidate.astype(np.uint8)).tobytes())
@@ -162,8 +175,8 @@ def build_decoder_frame(carrier, slot, symbol, res, candidate):
 def build_drop_frame(carrier, slot, reason):
     if not 1 <= reason <= 15:
         raise FrameError("drop reason out of range")
-    header = bytes([(VERSION << 4) | (carrier & 3), DROP_SYMBOL]) + struct.pack(">HHH", slot & 0xFFFF, 0, 0)
-    body = header + bytes([0x01 | (reason << 4), 0, 0, 0])
+    header = bytes([(DL_VERSION << 4) | (carrier & 3), DROP_SYMBOL]) + struct.pack(">HHH", slot & 0xFFFF, 0, 0)
+    body = header + bytes([FLAG_DROP | (reason << 4), 0, 0, 0])
     return SYNC + body + struct.pack(">I", crc32(body))
 
 
@@ -174,16 +187,23 @@ def parse_decoder_frame(frame):
     if frame[:8] != SYNC:
         raise FrameError("bad sync word")
     body = _check_crc(frame)
-    if body[0] >> 4 != VERSION:
+    if body[0] >> 4 != DL_VERSION or body[0] & 0x0C:
         raise FrameError("bad version")
     symbol = body[1]
     slot, count, marked = struct.unpack(">HHH", body[2:8])
     flags = body[8]
-    drop = bool(flags & 1)
+    drop = bool(flags & FLAG_DROP)
+    noise = int.from_bytes(body[9:12], "big")
+    noise_default = bool(flags & FLAG_NOISE_DEFAULT)
     if drop != (symbol == DROP_SYMBOL) or symbol >= SYMBOLS and symbol != DROP_SYMBOL:
         raise FrameError("bad symbol or drop flag")
-    if marked > count or bool(flags & 2) != (marked > 0) or any(body[9:12]):
+    if marked > count or bool(flags & FLAG_BITMAP) != (marked > 0) or flags & FLAG_RESERVED:
         raise FrameError("bad header")
+    if drop and (count or (flags & 0x0F) != FLAG_DROP or noise or not flags >> 4):
+        raise FrameError("bad drop frame")
+    if not drop and (flags >> 4 or not noise & 0x8000):
+        # every noise word that the reader sends has the top mantissa bit set
+        raise FrameError("bad noise word or drop reason")
     payload_bytes = 3 * count + (-3 * count) % 4
     bitmap_bytes = ((count + 7) // 8 + 3) // 4 * 4 if marked else 0
     if len(body) != DL_HEADER + payload_bytes + bitmap_bytes:
@@ -194,23 +214,47 @@ def parse_decoder_frame(frame):
         candidate = np.unpackbits(bitmap)[:count].astype(bool)
         if int(candidate.sum()) != marked:
             raise FrameError("bitmap does not match M")
+        if any(np.unpackbits(bitmap)[count:]):
+            raise FrameError("bitmap padding not zero")
     else:
         candidate = np.zeros(count, dtype=bool)
+    if any(body[DL_HEADER + 3 * count:DL_HEADER + payload_bytes]):
+        raise FrameError("payload padding not zero")
     return {"carrier": body[0] & 3, "symbol": symbol, "slot": slot, "drop": drop,
-            "reason": flags >> 4, "res": res, "candidate": candidate}
+            "reason": flags >> 4, "res": res, "candidate": candidate,
+            "noise": noise, "noise_default": noise_default}
+
+
+def parse_decoder_slot(frame_list):
+    # the 14 frames of a good slot or the one frame of a dropped slot
+    parsed = [parse_decoder_frame(frame) for frame in frame_list]
+    if len(parsed) == 1 and parsed[0]["drop"]:
+        return parsed
+    if [p["symbol"] for p in parsed] != list(range(SYMBOLS)) or any(p["drop"] for p in parsed):
+        raise FrameError("a good slot leaves as symbols 0 to 13")
+    if len({(p["carrier"], p["slot"]) for p in parsed}) != 1:
+        raise FrameError("frames of more than one slot or carrier")
+    if len({p["noise_default"] for p in parsed}) != 1:
+        raise FrameError("default flag differs between symbols of a slot")
+    if parsed[0]["noise_default"] and len({p["noise"] for p in parsed}) != 1:
+        raise FrameError("NOISE_DEFAULT differs between symbols of a slot")
+    return parsed
 
 
 def decoder_frames(carrier, slot, result):
     classes = np.asarray(result.classes)
     counts = np.asarray(result.counts)
     x = np.asarray(result.x, dtype=np.int64)
+    if result.noise is None:
+        raise FrameError("result carries no noise words")
     frames = []
     for symbol in range(SYMBOLS):
         keep = (classes[symbol] == CLASS_DATA) | (classes[symbol] == CLASS_CANDIDATE)
         candidate = classes[symbol][keep] == CLASS_CANDIDATE
         if int(keep.sum()) != int(counts[symbol][0]) or int(candidate.sum()) != int(counts[symbol][1]):
             raise FrameError(f"symbol {symbol} counts disagree with classes")
-        frames.append(build_decoder_frame(carrier, slot, symbol, x[symbol][keep], candidate))
+        frames.append(build_decoder_frame(carrier, slot, symbol, x[symbol][keep], candidate,
+                                          result.noise[symbol], result.noise_default))
     return frames
 
 

@@ -58,20 +58,21 @@ def test_decoder_frame_round_trip():
         res = rng.integers(-2047, 2048, (count, 2))
         candidate = np.zeros(count, dtype=bool)
         candidate[rng.choice(count, marked, replace=False)] = True
-        frame = frames.build_decoder_frame(3, 40000, 7, res, candidate)
+        frame = frames.build_decoder_frame(3, 40000, 7, res, candidate, 0x76A123)
         assert len(frame) % 4 == 0 and len(frame) <= frames.DL_FRAME_MAX
         parsed = frames.parse_decoder_frame(frame)
         assert (parsed["carrier"], parsed["slot"], parsed["symbol"], parsed["drop"]) == (3, 40000, 7, False)
         assert np.array_equal(parsed["res"], res) and np.array_equal(parsed["candidate"], candidate)
-    assert len(frames.build_decoder_frame(0, 0, 0, np.zeros((768, 2)), np.ones(768, bool))) == 2424
+        assert (parsed["noise"], parsed["noise_default"]) == (0x76A123, False)
+    assert len(frames.build_decoder_frame(0, 0, 0, np.zeros((768, 2)), np.ones(768, bool), 0x808000)) == 2424
 
 
 def test_decoder_bitmap_layout():
     candidate = np.zeros(9, dtype=bool)
     candidate[[0, 8]] = True
-    frame = frames.build_decoder_frame(0, 0, 0, np.zeros((9, 2), dtype=int), candidate)
+    frame = frames.build_decoder_frame(0, 0, 0, np.zeros((9, 2), dtype=int), candidate, 0x808000)
     body = frame[8:-4]
-    assert body[4:8] == bytes([0, 9, 0, 2]) and body[8] == 0x02
+    assert body[4:8] == bytes([0, 9, 0, 2]) and body[8:12] == bytes([0x02, 0x80, 0x80, 0x00])
     assert body[12 + 28:12 + 32] == bytes([0x80, 0x80, 0, 0])
 
 
@@ -80,6 +81,7 @@ def test_drop_frame():
     assert len(frame) == 8 + 12 + 4
     parsed = frames.parse_decoder_frame(frame)
     assert parsed["drop"] and parsed["reason"] == 4 and parsed["symbol"] == 15 and parsed["res"].shape[0] == 0
+    assert frame[8] == 0x21 and frame[16:20] == bytes([0x41, 0, 0, 0]) and parsed["noise"] == 0
 
 
 def test_slot_frames_match_classes():
@@ -98,6 +100,7 @@ def test_slot_frames_match_classes():
         keep = np.isin(result.classes[symbol], (1, 6))
         assert np.array_equal(parsed["res"], result.x[symbol][keep])
         assert np.array_equal(parsed["candidate"], result.classes[symbol][keep] == 6)
+        assert parsed["noise"] == result.noise[symbol] and not parsed["noise_default"]
 
 
 def test_ethernet_round_trip_and_padding():
