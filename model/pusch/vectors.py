@@ -140,13 +140,18 @@ def fault_windows(case):
     return windows
 
 
-def slot_scale(case, index, scale):
-    # the reader samples UCI_SCALE at the start of a slot's read, about a symbol
+UCI_SCALE = 0x010
+NOISE_CONTROL = 0x048
+REGISTER_MASKS = {UCI_SCALE: 0xFF, NOISE_CONTROL: 0x8FFF0FFF}
+
+
+def slot_register(case, index, address, value):
+    # the reader samples UCI_SCALE and NOISE_CONTROL at the start of a slot's read, about a symbol
     # after the slot's last frame, so a write in any symbol of slot k applies from k
     for fault in case.get("faults", []):
-        if fault["type"] == "register_write" and fault["address"] == 0x10 and fault["slot"] <= index:
-            scale = fault["value"] & 0xFF
-    return scale
+        if fault["type"] == "register_write" and fault["address"] == address and fault["slot"] <= index:
+            value = fault["value"] & REGISTER_MASKS[address]
+    return value
 
 
 def _deterministic_drops(case):
@@ -223,6 +228,7 @@ def run_case(case, out):
     repeats = _repeats(case)
     first_frames = {}
     uci_scale = case.get("uci_scale", 32)
+    noise_control = case.get("noise_control", fixed.NOISE_CONTROL_RESET) & REGISTER_MASKS[NOISE_CONTROL]
 
     fh = [[] for _ in range(CARRIERS)]
     dl = [[] for _ in range(CARRIERS)]
@@ -258,7 +264,8 @@ def run_case(case, out):
                 uci[carrier].append(f"{slot} {frames.report_body(slot, [], [], drop_reason=reason).hex()}")
                 trackers[carrier].add_slot(index, None)
                 continue
-            result = fixed.process_slot(y, desc, uci_scale=slot_scale(case, index, uci_scale))
+            result = fixed.process_slot(y, desc, uci_scale=slot_register(case, index, UCI_SCALE, uci_scale),
+                                        noise_control=slot_register(case, index, NOISE_CONTROL, noise_control))
             trackers[carrier].add_slot(index, result)
             for symbol, frame in enumerate(frames.decoder_frames(carrier, slot, result)):
                 dl[carrier].append(f"{slot} {symbol} {frame.hex()}")
@@ -288,6 +295,7 @@ def run_case(case, out):
     record["faults"] = case.get("faults", [])
     record["ppm"] = case.get("ppm", [0.0, 0.0])
     record["uci_scale"] = uci_scale
+    record["noise_control"] = noise_control
     record["windows"] = fault_windows(case)
     record["part2_requests"] = len(requests)
     (out / "case.json").write_text(json.dumps(record, indent=2) + "\n")
