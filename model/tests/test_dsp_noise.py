@@ -251,10 +251,14 @@ def test_scale_follows_the_inverse_noise():
 
 
 def test_soft_bits_take_the_scale_of_their_symbol():
-    for trial, rng, desc, y in random_slots(18, len(PATTERNS), 0.0, 25.0):
-        uci_scale = int(rng.integers(1, 256))
+    # S reaches its limit at v = uci_scale / 512, so small scales and SNRs keep it apart between symbols
+    for trial, rng, desc, y in random_slots(18, len(PATTERNS), 0.0, 12.0):
+        uci_scale = int(rng.integers(1, 5))
         result = fixed.process_slot(y, desc, uci_scale=uci_scale, noise_control=fixed.NOISE_CONTROL_RESET | ENABLE)
         assert result.scale.tolist() == fixed.soft_scale(result.noise, uci_scale, True).tolist()
+        assert result.scale.max() < fixed.SCALE_LIMIT
+        if len(desc.ptrs_symbols) > 1:
+            assert len(set(result.scale[desc.ptrs_symbols].tolist())) > 1
         for key, code in (("ack", ACK), ("csi1", CSI1), ("csi2", CSI2)):
             s, k = np.nonzero(result.classes == code)
             D = fixed.distances(result.x[s, k, 0], result.x[s, k, 1], result.qm)
