@@ -96,3 +96,23 @@ passes (`tb_dl_framer: 55 passed, 0 failed`), and so do the top-level short and 
 the first request of a frame left at its old cycle, the unit testbench never finishes: it
 printed nothing in 600 s and was stopped by the time limit, because the testbench has no
 watchdog of its own.
+
+## Noise estimate
+
+The framer takes the noise word and its default flag into header bytes 17 to 19 and H8 bit 2, and
+may grow by a tenth of its size at 6d05c79, the base of the change. The base was run again on an
+export of 6d05c79 with
+
+```
+sh flow/ooc.sh dl_framer SEED rtl/common/reset_sync.sv rtl/common/sync_bits.sv \
+    rtl/common/async_fifo.sv rtl/dl/dl_frame_build.sv rtl/dl/dl_lane_tx.sv rtl/dl/dl_framer.sv
+```
+
+and gave the figures of 6f45e9f above. Both clocks are held to 150 MHz, which is tx_sclk's own
+frequency.
+
+| Version | Seed | LUT sites (TRELLIS_COMB) | FF | LUT RAM (RAMW) | EBR | core clk | tx_sclk |
+|---|---|---|---|---|---|---|---|
+| 6d05c79 (before) | 1 | 959 | 701 | 16 | 4 | 193.95 MHz | 174.49 MHz |
+| 6d05c79 (before) | 2 | 959 | 701 | 16 | 4 | 199.40 MHz | 167.36 MHz |
+| limit, before + 10% | | 1,054 | 771 | 17 | 4 | 150 MHz | 150 MHz |

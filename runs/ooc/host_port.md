@@ -158,3 +158,24 @@ Info: Max frequency for clock 'host_tx_clk': 202.27 MHz (PASS at 150.00 MHz)
 ```
 
 The host port grows by 407 LUT sites, 263 flip-flops and 10 LUT RAM slices, mostly the ledger (133 LUTs and 48 carry cells alone) and the registers of the gap merge. The full image was not placed and routed with this change, so the routed figures, hold and the crossing check of the new toggle (listed in `flow/crossings.txt`) are open. At 2b159e7 the host port testbench gives `tb_host_port: 311 passed, 0 failed`, and the top-level cases host_down, link_loss, host_tx_cut, registers, reset_host, reset_host_access, part2, short and busy_tx pass (`make -C tb top case=NAME`, three at a time), host_tx_cut with `REPORT_GAPS 28 against 28 carried`.
+
+## Noise estimate
+
+The host port takes the NOISE_CONTROL register and VERSION 00010001, and may grow by a tenth of
+its size at 6d05c79, the base of the change. The base was run again on an export of 6d05c79 with
+
+```
+sh flow/ooc.sh host_port SEED rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv \
+    rtl/host/eth_crc_pkg.sv rtl/host/frame_fifo.sv rtl/host/mac_rx.sv rtl/host/mac_tx.sv \
+    rtl/host/host_regs.sv rtl/host/frame_ledger.sv rtl/host/host_core.sv rtl/host/mdio_master.sv \
+    rtl/host/trace_capture.sv rtl/host/host_port.sv
+```
+
+and gave the figures of 2b159e7 above to the cell. The targets are 150 MHz on the core clock and
+166.3 MHz on the two host clocks, as above.
+
+| Version | Seed | LUT sites (TRELLIS_COMB) | FF | LUT RAM (RAMW) | EBR | core clk | host_rx | host_tx |
+|---|---|---|---|---|---|---|---|---|
+| 6d05c79 (before) | 1 | 4,285 | 4,155 | 42 | 10 | 167.95 MHz | 213.77 MHz | 202.27 MHz |
+| 6d05c79 (before) | 2 | 4,285 | 4,155 | 42 | 10 | 172.47 MHz | 209.95 MHz | 189.14 MHz |
+| limit, before + 10% | | 4,713 | 4,570 | 46 | 11 | 150 MHz | 166.3 MHz | 166.3 MHz |

@@ -122,3 +122,21 @@ soft bits taken from the DSP output instead of its copy (one cycle early) the te
 `test_reports_bit_exact_at_one_re_a_cycle` fails on the trace of slot 65533. With the second
 threshold of the I component read from the context one stage early, the same test passes, because contexts
 differ between stages only in the cycles around a slot start.
+
+## Noise estimate
+
+The per-symbol noise scale changes this unit, and it may grow by a tenth of its size at 6d05c79,
+the base of the change, in LUT sites, flip-flops, EBRs and multipliers (budgets document, growth
+of the noise estimate). The base was run again with `SEED=n sh tb/unit/uci/ooc.sh` on an export
+of 6d05c79 and gave the figures of 6f45e9f above to the cell.
+
+| Version | Seed | LUT sites (TRELLIS_COMB) | FF | EBR | MULT18X18D | clk |
+|---|---|---|---|---|---|---|
+| 6d05c79 (before) | 1 | 2,793 | 2,476 | 4 | 4 | 172.32 MHz |
+| 6d05c79 (before) | 2 | 2,793 | 2,476 | 4 | 4 | 169.26 MHz |
+| limit, before + 10% | | 3,072 | 2,723 | 4 | 4 | 150 MHz |
+
+```
+before, seed 1  Info: Max frequency for clock 'clk': 172.32 MHz (PASS at 150.00 MHz)
+before, seed 2  Info: Max frequency for clock 'clk': 169.26 MHz (PASS at 150.00 MHz)
+```
