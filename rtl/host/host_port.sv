@@ -49,6 +49,9 @@ module host_port #(
   output logic        soft_tx_reset,
   output logic        soft_host_reset,
   output logic [7:0]  uci_scale,
+  output logic [11:0] noise_floor,
+  output logic [11:0] noise_default,
+  output logic        noise_enable,
 
   // uci and part 2 reports
   input  logic [3:0]  report_ready,
@@ -216,7 +219,8 @@ module host_port #(
     .report_gaps, .host_frames_bad, .host_frames_ignored, .events_lost, .carrier_read,
     .trace_state, .trace_words, .mdio_busy, .mdio_read_error, .mdio_read_data,
     .soft_core_reset, .soft_rx_reset, .soft_tx_reset, .soft_host_reset,
-    .uci_scale, .mac_address, .host_mac_address, .trace_control, .trace_length(trace_length_words), .trace_arm,
+    .uci_scale, .noise_floor, .noise_default, .noise_enable,
+    .mac_address, .host_mac_address, .trace_control, .trace_length(trace_length_words), .trace_arm,
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_reg_address, .mdio_write_data);
 
   // phy management

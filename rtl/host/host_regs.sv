@@ -29,6 +29,9 @@ module host_regs (
   output logic        soft_tx_reset,
   output logic        soft_host_reset,
   output logic [7:0]  uci_scale,
+  output logic [11:0] noise_floor,
+  output logic [11:0] noise_default,
+  output logic        noise_enable,
   output logic [47:0] mac_address,
   output logic [47:0] host_mac_address,
   output logic [31:0] trace_control,
@@ -42,7 +45,7 @@ module host_regs (
 );
 
   localparam logic [31:0] ID = 32'h5053_4348;
-  localparam logic [31:0] VERSION = 32'h0001_0000;
+  localparam logic [31:0] VERSION = 32'h0001_0001;
 
   // a transaction runs from the accepted write until the master is idle again
   logic mdio_ignored;
@@ -61,6 +64,7 @@ module host_regs (
   logic write_trace_control;
   logic write_trace_length;
   logic write_mdio_command;
+  logic write_noise_control;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,6 +79,7 @@ module host_regs (
       write_trace_control <= 1'b0;
       write_trace_length <= 1'b0;
       write_mdio_command <= 1'b0;
+      write_noise_control <= 1'b0;
     end else begin
       address_low_page <= reg_address[15:8] == 8'h00 && reg_address[1:0] == 2'b00;
       address_word <= reg_address[7:2];
@@ -87,6 +92,7 @@ module host_regs (
       write_trace_control <= address_low_page && address_word == 6'h09;
       write_trace_length <= address_low_page && address_word == 6'h0D;
       write_mdio_command <= address_low_page && address_word == 6'h0F;
+      write_noise_control <= address_low_page && address_word == 6'h12;
     end
   end
 
@@ -98,6 +104,9 @@ module host_regs (
       soft_tx_reset <= 1'b0;
       soft_host_reset <= 1'b0;
       uci_scale <= 8'd32;
+      noise_floor <= 12'h760;
+      noise_default <= 12'h800;
+      noise_enable <= 1'b0;
       mac_address <= 48'h0200_0000_0001;
       host_mac_address <= 48'hFFFF_FFFF_FFFF;
       trace_control <= '0;
@@ -124,6 +133,11 @@ module host_regs (
         soft_host_reset <= reg_write_data[4];
       end
       if (reg_write && write_uci_scale) uci_scale <= reg_write_data[7:0];
+      if (reg_write && write_noise_control) begin
+        noise_floor <= reg_write_data[11:0];
+        noise_default <= reg_write_data[27:16];
+        noise_enable <= reg_write_data[31];
+      end
       if (reg_write && write_mac_low) mac_address[31:0] <= reg_write_data;
       if (reg_write && write_mac_high) mac_address[47:32] <= reg_write_data[15:0];
       if (reg_write && write_host_low) host_mac_address[31:0] <= reg_write_data;
@@ -187,6 +201,7 @@ module host_regs (
     global_word[14] = {3'h0, trace_words, 13'h0, trace_state};
     global_word[16] = {mdio_running, mdio_read_error, mdio_ignored, 13'h0, mdio_read_data};
     global_word[17] = events_lost;
+    global_word[18] = {noise_enable, 3'h0, noise_default, 4'h0, noise_floor};
   end
 
   always_ff @(posedge clk) carrier_read_q <= carrier_read;
@@ -220,7 +235,7 @@ module host_regs (
         read_carrier <= reg_address[15:8] == 8'h01;
         read_carrier_index <= reg_address[7:6];
         read_low_page <= reg_address[15:7] == 9'h0;
-        read_word_known <= reg_address[1:0] == 2'b00 && reg_address[6:2] < 5'd18;
+        read_word_known <= reg_address[1:0] == 2'b00 && reg_address[6:2] < 5'd19;
         read_group <= reg_address[6:4];
       end
       if (read_pending) begin

@@ -68,6 +68,9 @@ module tb_host_port;
   logic [3:0]  tap_symbol_start = '0;
   logic [3:0]  tap_symbol [4];
   logic [15:0] tap_slot [4];
+  logic [11:0] noise_floor;
+  logic [11:0] noise_default;
+  logic        noise_enable;
   logic        mdc;
   logic        mdio_out;
   logic        mdio_oe;
@@ -81,6 +84,7 @@ module tb_host_port;
     .pll_locked(3'b111), .phy_int_n(1'b1), .clock_alive(2'b11), .carrier_locked(4'hF), .carrier_read,
     .reg_address, .host_link_up, .host_link_lost,
     .soft_core_reset(), .soft_rx_reset(), .soft_tx_reset(), .soft_host_reset(), .uci_scale(),
+    .noise_floor, .noise_default, .noise_enable,
     .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_start, .report_done,
     .report_discard, .report_taken, .report_flush,
     .trace_point, .tap_valid, .tap_words, .tap_data, .tap_symbol_start, .tap_symbol, .tap_slot,
@@ -465,6 +469,26 @@ module tb_host_port;
     // registers and their reset values
     read_register(16'h0000, value);
     check(value == 32'h5053_4348, "ID");
+    read_register(16'h0004, value);
+    check(value == 32'h0001_0001, $sformatf("VERSION %08x", value));
+    read_register(16'h0048, value);
+    check(value == 32'h0800_0760, $sformatf("NOISE_CONTROL reset value %08x", value));
+    check(noise_floor == 12'h760 && noise_default == 12'h800 && !noise_enable, "noise fields after reset");
+
+    // NOISE_CONTROL keeps bits 11:0, 27:16 and 31, and its fields reach the core units
+    write_registers('{16'h0048}, '{32'hFFFF_FFFF});
+    read_register(16'h0048, value);
+    check(value == 32'h8FFF_0FFF, $sformatf("NOISE_CONTROL keeps its fields (%08x)", value));
+    check(noise_floor == 12'hFFF && noise_default == 12'hFFF && noise_enable, "noise fields of all ones");
+    write_registers('{16'h0048, 16'h0010}, '{32'h7123_A567, 32'h0000_0021});
+    read_register(16'h0048, value);
+    check(value == 32'h0123_0567, $sformatf("NOISE_CONTROL written again (%08x)", value));
+    check(noise_floor == 12'h567 && noise_default == 12'h123 && !noise_enable, "noise fields written again");
+    read_register(16'h0010, value);
+    check(value == 32'h0000_0021, "UCI_SCALE beside NOISE_CONTROL");
+    write_registers('{16'h0048}, '{32'h8800_0760});
+    read_register(16'h004C, value);
+    check(value == 32'h0, "the word after NOISE_CONTROL reads 0");
     read_register(16'h0034, value);
     check(value == 32'h0000_1000, "TRACE_LENGTH reset value");
     write_registers('{16'h0034, 16'h0024}, '{32'hFFFF_FABC, 32'hFFFF_FFF2});
@@ -740,6 +764,8 @@ module tb_host_port;
     wait (report_index == 11'd300);
     host_reset();
     expect_report(2, uci_report(16'h0F00, 16'd3, 600), "the report cut while written is sent again whole");
+    read_register(16'h0048, value);
+    check(value == 32'h8800_0760 && noise_enable, $sformatf("NOISE_CONTROL kept through the host resets (%08x)", value));
     idle_us(2);
     check(tx_frames.size() == 0, "no other frame after the resets");
     read_register(16'h0028, value);
