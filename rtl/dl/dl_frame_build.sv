@@ -12,6 +12,8 @@ module dl_frame_build #(
   input  logic [3:0]  eq_symbol,
   input  logic [15:0] eq_slot,
   input  logic        eq_symbol_start,
+  input  logic [23:0] eq_noise,
+  input  logic        eq_noise_default,
   input  logic [9:0]  eq_count_n,
   input  logic [9:0]  eq_count_m,
   input  logic        eq_symbol_end,
@@ -31,6 +33,7 @@ module dl_frame_build #(
 
   localparam logic [2:0] CLASS_DATA = 3'd1;
   localparam logic [2:0] CLASS_CAND = 3'd6;
+  localparam logic [7:0] VERSION = 8'h20;
 
   function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] data);
     logic [31:0] c;
@@ -328,7 +331,7 @@ module dl_frame_build #(
           bitmap_fill <= '0;
           bitmap_write_index <= '0;
           if (eq_drop) begin
-            header_word[0] <= {8'h10 | 8'(CARRIER), 8'd15, eq_slot};
+            header_word[0] <= {VERSION | 8'(CARRIER), 8'd15, eq_slot};
             header_word[1] <= 32'h0;
             header_word[2] <= {eq_reason, 3'b000, 1'b1, 24'h0};
             count_n <= '0;
@@ -339,9 +342,9 @@ module dl_frame_build #(
             if (link_down) frame_dropped <= 1'b1;
             state <= FLUSH;
           end else if (eq_symbol_start) begin
-            header_word[0] <= {8'h10 | 8'(CARRIER), 4'h0, eq_symbol, eq_slot};
+            header_word[0] <= {VERSION | 8'(CARRIER), 4'h0, eq_symbol, eq_slot};
             header_word[1] <= {6'h0, eq_count_n, 6'h0, eq_count_m};
-            header_word[2] <= {6'h0, eq_count_m != 10'd0, 1'b0, 24'h0};
+            header_word[2] <= {5'h0, eq_noise_default, eq_count_m != 10'd0, 1'b0, eq_noise};
             count_n <= eq_count_n;
             count_m <= eq_count_m;
             bitmap_last <= 5'((eq_count_n - 10'd1) >> 5);

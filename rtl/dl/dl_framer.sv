@@ -10,6 +10,8 @@ module dl_framer #(
   input  logic [3:0]  eq_symbol,
   input  logic [15:0] eq_slot,
   input  logic        eq_symbol_start,
+  input  logic [23:0] eq_noise,
+  input  logic        eq_noise_default,
   input  logic [9:0]  eq_count_n,
   input  logic [9:0]  eq_count_m,
   input  logic        eq_symbol_end,
@@ -53,7 +55,7 @@ module dl_framer #(
   dl_frame_build #(.CARRIER(CARRIER)) u_build (
     .clk, .rst(!rst_n),
     .eq_valid, .eq_re, .eq_class, .eq_symbol, .eq_slot,
-    .eq_symbol_start, .eq_count_n, .eq_count_m, .eq_symbol_end,
+    .eq_symbol_start, .eq_noise, .eq_noise_default, .eq_count_n, .eq_count_m, .eq_symbol_end,
     .eq_drop, .eq_reason, .dl_ready,
     .word_valid, .word_data, .word_last,
     .fifo_room, .link_down(!core_run_n),

@@ -1,8 +1,9 @@
 """Stimulus and expected frames for the decoder-link framer testbench.
 
 Writes stimulus.txt (one S or D line per symbol or dropped slot, each S line
-followed by the 768 REs of the symbol as class and 24-bit I/Q) and frames.txt
-(one expected frame per line, in hex) from the model's frame writer.
+with the symbol's noise word and default flag and followed by the 768 REs of
+the symbol as class and 24-bit I/Q) and frames.txt (one expected frame per
+line, in hex) from the model's frame writer.
 """
 import sys
 from pathlib import Path
@@ -22,6 +23,14 @@ def symbol_classes(rng, kept, candidates):
     classes[where] = frames.CLASS_DATA
     classes[rng.choice(where, size=candidates, replace=False)] = frames.CLASS_CANDIDATE
     return classes
+
+
+def noise_word(rng, index):
+    # every bit of the word in both states, and mostly words the reader can send
+    extremes = [0x000000, 0xFFFFFF, 0x808000, 0x768000, 0xFF8000, 0x00FFFF]
+    if index < len(extremes):
+        return extremes[index]
+    return (int(rng.integers(100, 160)) << 16) | int(rng.integers(1 << 15, 1 << 16))
 
 
 def cases(rng):
@@ -55,8 +64,10 @@ def main(out):
         res = rng.integers(-2048, 2048, size=(SUBCARRIERS, 2))
         keep = (classes == frames.CLASS_DATA) | (classes == frames.CLASS_CANDIDATE)
         marked = classes[keep] == frames.CLASS_CANDIDATE
-        expected.append(frames.build_decoder_frame(CARRIER, slot, symbol, res[keep], marked))
-        stimulus.append(f"S {slot:04x} {symbol:x} {kept} {candidates}")
+        noise = noise_word(rng, index)
+        noise_default = bool(rng.random() < 0.3) or index == 1
+        expected.append(frames.build_decoder_frame(CARRIER, slot, symbol, res[keep], marked, noise, noise_default))
+        stimulus.append(f"S {slot:04x} {symbol:x} {kept} {candidates} {noise:06x} {int(noise_default)}")
         for k in range(SUBCARRIERS):
             value = ((int(res[k, 0]) & 0xFFF) << 12) | (int(res[k, 1]) & 0xFFF)
             stimulus.append(f"{classes[k]} {value:06x}")

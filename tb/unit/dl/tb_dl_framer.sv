@@ -19,6 +19,8 @@ module tb_dl_framer;
     logic [3:0]  eq_symbol = '0;
     logic [15:0] eq_slot = '0;
     logic        eq_symbol_start = 1'b0;
+    logic [23:0] eq_noise = '0;
+    logic        eq_noise_default = 1'b0;
     logic [9:0]  eq_count_n = '0;
     logic [9:0]  eq_count_m = '0;
     logic        eq_symbol_end = 1'b0;
@@ -31,7 +33,7 @@ module tb_dl_framer;
 
     dl_framer #(.CARRIER(CARRIER)) dut (
         .clk, .rst_n,
-        .eq_valid, .eq_re, .eq_class, .eq_symbol, .eq_slot, .eq_symbol_start,
+        .eq_valid, .eq_re, .eq_class, .eq_symbol, .eq_slot, .eq_symbol_start, .eq_noise, .eq_noise_default,
         .eq_count_n, .eq_count_m, .eq_symbol_end, .eq_drop, .eq_reason, .dl_ready,
         .tx_sclk, .tx_rst_n, .lane_d,
         .frame_dropped, .fifo_overflow);
@@ -97,9 +99,19 @@ module tb_dl_framer;
             if (words_seen == 2) frame_bytes = frame_length(word);
             if (words_seen >= 3 && 8 + 4 * words_seen == frame_bytes) begin
                 in_frame = 1'b0;
-                if (received < expected.size())
+                if (received < expected.size()) begin
+                    // the version, the flags with the noise word, and the CRC each on their own, then
+                    // the whole frame
+                    check(frame_hex.substr(16, 17) == expected[received].substr(16, 17),
+                          $sformatf("frame %0d version and carrier %s", received, frame_hex.substr(16, 17)));
+                    check(frame_hex.substr(32, 39) == expected[received].substr(32, 39),
+                          $sformatf("frame %0d H8 and noise word %s, expected %s", received,
+                                    frame_hex.substr(32, 39), expected[received].substr(32, 39)));
+                    check(frame_hex.substr(frame_hex.len() - 8, frame_hex.len() - 1)
+                          == expected[received].substr(expected[received].len() - 8, expected[received].len() - 1),
+                          $sformatf("frame %0d CRC", received));
                     check(frame_hex == expected[received], $sformatf("frame %0d differs from the model", received));
-                else
+                end else
                     check(1'b0, $sformatf("frame %0d not expected", received));
                 received++;
             end
@@ -135,6 +147,8 @@ module tb_dl_framer;
         int    count_n;
         int    count_m;
         int    reason;
+        int    noise;
+        int    noise_default;
         int    classes [SUBCARRIERS];
         int    values [SUBCARRIERS];
         int    sent;
@@ -153,7 +167,7 @@ module tb_dl_framer;
             if (kind == "D") begin
                 void'($fscanf(file, "%h %h", slot, reason));
             end else begin
-                void'($fscanf(file, "%h %h %d %d", slot, symbol, count_n, count_m));
+                void'($fscanf(file, "%h %h %d %d %h %d", slot, symbol, count_n, count_m, noise, noise_default));
                 for (int k = 0; k < SUBCARRIERS; k++)
                     void'($fscanf(file, "%d %h", classes[k], values[k]));
             end
@@ -161,18 +175,26 @@ module tb_dl_framer;
             // a start or a drop is offered only while the framer is ready
             while (!dl_ready) @(negedge clk);
             eq_slot = 16'(slot);
+            // the noise word and its flag are valid with the start only, so a drop and the cycles
+            // around a start see other values
+            eq_noise = 24'($urandom);
+            eq_noise_default = 1'b1;
             if (kind == "D") begin
                 eq_drop = 1'b1;
                 eq_reason = 4'(reason);
                 @(negedge clk);
                 eq_drop = 1'b0;
             end else begin
+                eq_noise = 24'(noise);
+                eq_noise_default = (noise_default != 0);
                 eq_symbol = 4'(symbol);
                 eq_count_n = 10'(count_n);
                 eq_count_m = 10'(count_m);
                 eq_symbol_start = 1'b1;
                 @(negedge clk);
                 eq_symbol_start = 1'b0;
+                eq_noise = 24'($urandom);
+                eq_noise_default = 1'($urandom);
                 repeat ($urandom_range(1, 6)) @(negedge clk);
                 for (int k = 0; k < SUBCARRIERS; k++) begin
                     if ($urandom_range(15) == 0) repeat ($urandom_range(1, 3)) @(negedge clk);
