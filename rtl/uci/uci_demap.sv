@@ -10,6 +10,7 @@ module uci_demap (
   input  logic [3:0]  eq_symbol,
   input  logic [15:0] eq_slot,
   input  logic        eq_symbol_start,
+  input  logic [23:0] eq_noise,
   input  logic        eq_symbol_end,
   input  logic        eq_drop,
   input  logic [3:0]  eq_reason,
@@ -20,6 +21,7 @@ module uci_demap (
   input  logic [9:0]  slot_ack_res,
   input  logic [9:0]  slot_csi1_res,
   input  logic [7:0]  uci_scale,
+  input  logic        noise_enable,
 
   // write stream of the slot writer, for the part 2 sizes of each candidate
   input  logic        wr_valid,
@@ -98,8 +100,8 @@ module uci_demap (
   uci_soft_bits u_soft_bits (
     .clk, .rst_n,
     .eq_valid, .eq_re, .eq_class, .eq_k, .eq_symbol, .eq_slot,
-    .eq_symbol_start, .eq_symbol_end, .eq_drop, .eq_reason, .eq_slot_claim,
-    .slot_modulation, .slot_ack_res, .slot_csi1_res, .uci_scale,
+    .eq_symbol_start, .eq_noise, .eq_symbol_end, .eq_drop, .eq_reason, .eq_slot_claim,
+    .slot_modulation, .slot_ack_res, .slot_csi1_res, .uci_scale, .noise_enable,
     .size_read_slot, .size_read_index, .size_read_data,
     .write_en, .write_lanes, .write_address, .write_data,
     .event_claim, .event_complete, .event_drop, .event_half, .event_slot, .event_slot_previous, .event_reason,

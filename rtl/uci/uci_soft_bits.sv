@@ -7,6 +7,7 @@ module uci_soft_bits
   import pusch_tables_pkg::SOFT_256QAM_T0;
   import pusch_tables_pkg::SOFT_256QAM_T1;
   import pusch_tables_pkg::SOFT_256QAM_T2;
+  import pusch_tables_pkg::RG;
 (
   input  logic              clk,
   input  logic              rst_n,
@@ -19,6 +20,9 @@ module uci_soft_bits
   input  logic [3:0]        eq_symbol,
   input  logic [15:0]       eq_slot,
   input  logic              eq_symbol_start,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [23:0]       eq_noise,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              eq_symbol_end,
   input  logic              eq_drop,
   input  logic [3:0]        eq_reason,
@@ -29,6 +33,7 @@ module uci_soft_bits
   input  logic [9:0]        slot_ack_res,
   input  logic [9:0]        slot_csi1_res,
   input  logic [7:0]        uci_scale,
+  input  logic              noise_enable,
 
   // size sets of the candidates, read by candidate index
   output logic [1:0]        size_read_slot,
@@ -86,8 +91,7 @@ module uci_soft_bits
     logic [3:0]  reason;
     logic [1:0]  modulation;
     logic [7:0]  scale;
-    logic [17:0] scaled_a;
-    logic [17:0] scaled_b;
+    logic        noise_enable;
     logic [11:0] ack_bytes;
     logic [11:0] csi1_bytes;
   } context_t;
@@ -114,46 +118,42 @@ module uci_soft_bits
     endcase
   endfunction
 
-  // sat(rshr(v, 8), 127), with the saturation read from the bits (v at or above 32,640, or below
-  // -32,640) so that it runs beside the rounding increment instead of after it
-  function automatic logic [7:0] soft_byte(input logic [20:7] value);
+  // sat(rshr(v, 16), 127), with the saturation read from the bits (v at or above 127.5 x 2^16, or
+  // below -127.5 x 2^16) so that it runs beside the rounding increment instead of after it
+  function automatic logic [7:0] soft_byte(input logic [28:15] value);
     logic high, low;
-    high = !value[20] && ((|value[19:15]) || (&value[14:7]));
-    low = value[20] && (!(&value[19:15]) || !(|value[14:7]));
+    high = !value[28] && ((|value[27:23]) || (&value[22:15]));
+    low = value[28] && (!(&value[27:23]) || !(|value[22:15]));
     if (high) return 8'sd127;
     if (low) return -8'sd127;
-    return value[15:8] + 8'(value[7]);
+    return value[23:16] + 8'(value[15]);
   endfunction
 
-  // threshold minus the magnitude, t - abs(v)
-  function automatic logic signed [20:0] fold(input logic [17:0] threshold, input logic signed [20:0] value);
-    return value[20] ? $signed({3'b000, threshold}) + value : $signed({3'b000, threshold}) - value;
+  // threshold minus the magnitude, t - abs(v), as t + v for a negative v and t + ~v + 1 for any
+  // other, so that one carry chain serves both
+  function automatic logic signed [28:0] fold(input logic [25:0] threshold, input logic signed [28:0] value);
+    logic positive;
+    positive = !value[28];
+    return $signed({3'b000, threshold}) + (value ^ {29{positive}}) + 29'(positive);
   endfunction
 
-  // setup, thresholds scaled and region sizes from the head of the slot queue
+  // setup, region sizes from the head of the slot queue and the registers
   logic [1:0]  setup_modulation_a, setup_modulation_b;
   logic [7:0]  setup_scale_a, setup_scale_b;
+  logic        setup_enable_a, setup_enable_b;
   logic [9:0]  setup_ack_a, setup_csi1_a;
-  logic [9:0]  setup_threshold_a, setup_threshold_b;
-  logic [17:0] setup_scaled_a, setup_scaled_b;
   logic [11:0] setup_ack_bytes, setup_csi1_bytes;
 
   always_ff @(posedge clk) begin
     setup_modulation_a <= slot_modulation;
     setup_scale_a      <= uci_scale;
+    setup_enable_a     <= noise_enable;
     setup_ack_a        <= slot_ack_res;
     setup_csi1_a       <= slot_csi1_res;
-    case (slot_modulation)
-      2'd1:    {setup_threshold_a, setup_threshold_b} <= {SOFT_16QAM_T0, 10'd0};
-      2'd2:    {setup_threshold_a, setup_threshold_b} <= {SOFT_64QAM_T0, SOFT_64QAM_T1};
-      2'd3:    {setup_threshold_a, setup_threshold_b} <= {SOFT_256QAM_T0, SOFT_256QAM_T1};
-      default: {setup_threshold_a, setup_threshold_b} <= '0;
-    endcase
 
     setup_modulation_b <= setup_modulation_a;
     setup_scale_b      <= setup_scale_a;
-    setup_scaled_a     <= 18'(setup_threshold_a) * 18'(setup_scale_a);
-    setup_scaled_b     <= 18'(setup_threshold_b) * 18'(setup_scale_a);
+    setup_enable_b     <= setup_enable_a;
     setup_ack_bytes    <= region_bytes(setup_ack_a, setup_modulation_a);
     setup_csi1_bytes   <= region_bytes(setup_csi1_a, setup_modulation_a);
   end
@@ -189,8 +189,7 @@ module uci_soft_bits
         context0.reason     <= eq_drop ? eq_reason : 4'd0;
         context0.modulation <= setup_modulation_b;
         context0.scale      <= setup_scale_b;
-        context0.scaled_a   <= setup_scaled_a;
-        context0.scaled_b   <= setup_scaled_b;
+        context0.noise_enable <= setup_enable_b;
         context0.ack_bytes  <= setup_ack_bytes;
         context0.csi1_bytes <= setup_csi1_bytes;
       end
@@ -246,56 +245,164 @@ module uci_soft_bits
     end
   end
 
-  // stage 1, both components scaled
-  // The operands enter the DSP input registers with stage 0, so the scale operand is the value
-  // that context0 takes in the same edge. The products are registered again in stage 2, because
-  // the DSP row is far from the threshold logic.
-  wire [7:0] scale_next = slot_claim ? setup_scale_b : context0.scale;
-  logic signed [20:0] scaled_i1, scaled_q1;
-  logic signed [20:0] scaled_i2, scaled_q2;
+  // symbol scale S from the noise word, once a symbol
+  // The steps below run free from registers that change only at a symbol start or a claim, so S
+  // has settled six cycles after the start and the scaled thresholds four cycles later. The REs of
+  // the symbol before have left the threshold stages by then, and the first RE of the symbol may
+  // follow its start by SCALE_LEAD cycles at the earliest, which the assertion below checks.
+  localparam int SCALE_LEAD = 8;
+  localparam logic [16:0] SCALE_LIMIT = 17'd131071;
 
-  mult_reg #(.A_WIDTH(12), .B_WIDTH(9)) u_scale_i (
-    .clk, .enable(1'b1), .a(eq_re[23:12]), .b({1'b0, scale_next}), .p(scaled_i1));
+  // with the scaling off the word of 1.0 gives S = 256 uci_scale
+  wire       enable_next = slot_claim ? setup_enable_b : context0.noise_enable;
+  logic [7:0] noise_exponent;
+  logic [5:0] noise_bin;
 
-  mult_reg #(.A_WIDTH(12), .B_WIDTH(9)) u_scale_q (
-    .clk, .enable(1'b1), .a(eq_re[11:0]), .b({1'b0, scale_next}), .p(scaled_q1));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_exponent <= 8'd128;
+      noise_bin <= '0;
+    end else if (eq_symbol_start) begin
+      noise_exponent <= enable_next ? eq_noise[23:16] : 8'd128;
+      noise_bin <= enable_next ? eq_noise[14:9] : 6'd0;
+    end
+  end
+
+  // gain RG[j] and the range of e. A shift left by 127 - e takes the product at bit 0 and a shift
+  // right by e - 127 at bit 16, so both multiply by 2^(15 - e[3:0]). Below e = 112 every scale
+  // but 0 saturates, and from e = 144 up S is 0.
+  logic [9:0] gain;
+  logic [3:0] shift;
+  logic       shift_right;
+  logic       saturate_all;
+  logic       scale_zero;
 
   always_ff @(posedge clk) begin
-    scaled_i2 <= scaled_i1;
-    scaled_q2 <= scaled_q1;
+    gain <= RG[noise_bin];
+    shift <= ~noise_exponent[3:0];
+    shift_right <= noise_exponent[7:4] == 4'h8;
+    saturate_all <= noise_exponent[7:4] < 4'h7;
+    scale_zero <= noise_exponent[7:4] > 4'h8;
+  end
+
+  logic [15:0] power;
+  logic        saturate_early;
+
+  always_ff @(posedge clk) begin
+    power <= 16'd1 << shift;
+    saturate_early <= saturate_all && context0.scale != 8'd0;
+  end
+
+  wire [7:0] gain_scale = scale_zero ? 8'd0 : context0.scale;
+
+  // uci_scale RG[j] and its shift on the two multipliers of the setup
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [19:0] gain_product;
+  logic signed [34:0] shifted;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  mult_reg #(.A_WIDTH(9), .B_WIDTH(11)) u_gain (
+    .clk, .enable(1'b1), .a({1'b0, gain_scale}), .b({1'b0, gain}), .p(gain_product));
+
+  mult_reg #(.A_WIDTH(18), .B_WIDTH(17)) u_shift (
+    .clk, .enable(1'b1), .a({1'b0, gain_product[16:0]}), .b({1'b0, power}), .p(shifted));
+
+  logic [16:0] symbol_scale;
+  wire         saturate = saturate_early || (!shift_right && shifted[31:17] != 15'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) symbol_scale <= '0;
+    else if (saturate) symbol_scale <= SCALE_LIMIT;
+    else symbol_scale <= shift_right ? shifted[32:16] : shifted[16:0];
+  end
+
+  // the thresholds of the slot's modulation
+  logic [9:0] threshold_a, threshold_b;
+
+  always_comb begin
+    case (context0.modulation)
+      2'd1:    {threshold_a, threshold_b} = {SOFT_16QAM_T0, 10'd0};
+      2'd2:    {threshold_a, threshold_b} = {SOFT_64QAM_T0, SOFT_64QAM_T1};
+      2'd3:    {threshold_a, threshold_b} = {SOFT_256QAM_T0, SOFT_256QAM_T1};
+      default: {threshold_a, threshold_b} = '0;
+    endcase
+  end
+
+  // steps after the start, step i in cycle i + 1
+  logic [9:0] scale_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) scale_step <= '0;
+    else scale_step <= {scale_step[8:0], eq_symbol_start};
+  end
+
+  wire threshold_load = scale_step[6];
+  wire threshold_take = scale_step[9];
+
+  // stage 1, both components scaled
+  // The thresholds go through the RE multipliers in the cycle after S settles, when no RE of the
+  // symbol can be there yet, and are taken from stage 2. The products are registered again in
+  // stage 2, because the DSP row is far from the threshold logic.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [29:0] scaled_i1, scaled_q1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [28:0] scaled_i2, scaled_q2;
+
+  wire [11:0] operand_i = threshold_load ? {2'b00, threshold_a} : eq_re[23:12];
+  wire [11:0] operand_q = threshold_load ? {2'b00, threshold_b} : eq_re[11:0];
+
+  mult_reg #(.A_WIDTH(12), .B_WIDTH(18)) u_scale_i (
+    .clk, .enable(1'b1), .a(operand_i), .b({1'b0, symbol_scale}), .p(scaled_i1));
+
+  mult_reg #(.A_WIDTH(12), .B_WIDTH(18)) u_scale_q (
+    .clk, .enable(1'b1), .a(operand_q), .b({1'b0, symbol_scale}), .p(scaled_q1));
+
+  always_ff @(posedge clk) begin
+    scaled_i2 <= scaled_i1[28:0];
+    scaled_q2 <= scaled_q1[28:0];
+  end
+
+  logic [25:0] scaled_a;
+  logic [24:0] scaled_b;
+
+  always_ff @(posedge clk) begin
+    if (threshold_take) begin
+      scaled_a <= 26'(scaled_i2);
+      scaled_b <= 25'(scaled_q2);
+    end
   end
 
   // stages 3 to 5, one threshold level each
-  logic signed [20:0] distance3 [2], distance4 [2], distance5 [2];
+  logic signed [28:0] distance3 [2], distance4 [2], distance5 [2];
   logic [1:0][7:0]    soft3;
   logic [3:0][7:0]    soft4;
   logic [5:0][7:0]    soft5;
   logic [7:0][7:0]    soft6;
 
   // the 256QAM thresholds halve exactly, so the third scaled threshold is the second shifted
-  wire [17:0] scaled_c4 = context4.scaled_b >> 1;
+  wire [25:0] scaled_c = {2'b00, scaled_b[24:1]};
 
   always_ff @(posedge clk) begin
-    distance3[0] <= fold(context2.scaled_a, scaled_i2);
-    distance3[1] <= fold(context2.scaled_a, scaled_q2);
-    soft3[0]     <= soft_byte(scaled_i2[20:7]);
-    soft3[1]     <= soft_byte(scaled_q2[20:7]);
+    distance3[0] <= fold(scaled_a, scaled_i2);
+    distance3[1] <= fold(scaled_a, scaled_q2);
+    soft3[0]     <= soft_byte(scaled_i2[28:15]);
+    soft3[1]     <= soft_byte(scaled_q2[28:15]);
 
-    distance4[0] <= fold(context3.scaled_b, distance3[0]);
-    distance4[1] <= fold(context3.scaled_b, distance3[1]);
+    distance4[0] <= fold({1'b0, scaled_b}, distance3[0]);
+    distance4[1] <= fold({1'b0, scaled_b}, distance3[1]);
     soft4[1:0]   <= soft3;
-    soft4[2]     <= soft_byte(distance3[0][20:7]);
-    soft4[3]     <= soft_byte(distance3[1][20:7]);
+    soft4[2]     <= soft_byte(distance3[0][28:15]);
+    soft4[3]     <= soft_byte(distance3[1][28:15]);
 
-    distance5[0] <= fold(scaled_c4, distance4[0]);
-    distance5[1] <= fold(scaled_c4, distance4[1]);
+    distance5[0] <= fold(scaled_c, distance4[0]);
+    distance5[1] <= fold(scaled_c, distance4[1]);
     soft5[3:0]   <= soft4;
-    soft5[4]     <= soft_byte(distance4[0][20:7]);
-    soft5[5]     <= soft_byte(distance4[1][20:7]);
+    soft5[4]     <= soft_byte(distance4[0][28:15]);
+    soft5[5]     <= soft_byte(distance4[1][28:15]);
 
     soft6[5:0]   <= soft5;
-    soft6[6]     <= soft_byte(distance5[0][20:7]);
-    soft6[7]     <= soft_byte(distance5[1][20:7]);
+    soft6[6]     <= soft_byte(distance5[0][28:15]);
+    soft6[7]     <= soft_byte(distance5[1][28:15]);
   end
 
   // stage 6, byte address from the region pointer of the RE's class
@@ -447,13 +554,18 @@ module uci_soft_bits
   logic [9:0] head_ack_q [2];
   logic [9:0] head_csi1_q [2];
 
+  logic [3:0] since_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       slot_open <= 1'b0;
       last_k <= '0;
+      since_start <= '1;
     end else begin
       armed <= 1'b1;
+      if (eq_symbol_start) since_start <= '0;
+      else if (since_start != '1) since_start <= since_start + 4'd1;
       if (slot_start) slot_open <= 1'b1;
       if (eq_symbol_end && eq_symbol == 4'd13) slot_open <= 1'b0;
       if (eq_symbol_start) last_k <= '0;
@@ -473,6 +585,9 @@ module uci_soft_bits
       assert (!(slot_claim && slot_open)) else $error("uci_soft_bits: slot %0d starts inside another slot", eq_slot);
       assert (!(eq_valid && !slot_open)) else $error("uci_soft_bits: RE outside a slot");
       assert (!(eq_valid && eq_k != 10'd0 && eq_k <= last_k)) else $error("uci_soft_bits: RE order");
+      assert (!(eq_valid && (eq_symbol_start || since_start < 4'(SCALE_LEAD - 1))))
+        else $error("uci_soft_bits: RE %0d cycles after its symbol start, before the symbol scale is ready",
+                    eq_symbol_start ? 0 : since_start + 1);
       // the head of the slot queue is taken two cycles before the slot's first symbol start
       assert (!(slot_start && (head_modulation_q[0] != slot_modulation || head_modulation_q[1] != slot_modulation
                                || head_ack_q[0] != slot_ack_res || head_ack_q[1] != slot_ack_res

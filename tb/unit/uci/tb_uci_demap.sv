@@ -10,6 +10,7 @@ module tb_uci_demap;
   logic [3:0]  eq_symbol = '0;
   logic [15:0] eq_slot = '0;
   logic        eq_symbol_start = 1'b0;
+  logic [23:0] eq_noise = '0;
   logic        eq_symbol_end = 1'b0;
   logic        eq_drop = 1'b0;
   logic [3:0]  eq_reason = '0;
@@ -18,6 +19,7 @@ module tb_uci_demap;
   logic [9:0]  slot_ack_res = '0;
   logic [9:0]  slot_csi1_res = '0;
   logic [7:0]  uci_scale = 8'd32;
+  logic        noise_enable = 1'b0;
 
   logic        wr_valid = 1'b0;
   logic [2:0]  wr_class = '0;
@@ -74,6 +76,7 @@ module tb_uci_demap;
   bit    host_busy = 1'b0;
   bit    bubbles = 1'b1;
   int    part2_delay = 1500;
+  int    start_lead = 16;
   bit    late_done = 1'b0;
   bit    no_start = 1'b0;
   int    late_dropped = 0;
@@ -97,6 +100,8 @@ module tb_uci_demap;
   } record_t;
 
   logic [223:0] records [$];
+  bit          record_enable [1024];
+  logic [23:0] record_noise [1024][14];
   logic [23:0] re_x [$];
   logic [2:0]  re_class [$];
   logic [3:0]  re_sizes [$];
@@ -122,6 +127,14 @@ module tb_uci_demap;
       entry.e = e;
       entry.first = re_x.size();
       if (entry.op == 0) begin
+        code = $fscanf(file, "%d", c);
+        if (code != 1) $fatal(1, "tb: no noise words for slot %0d", entry.a);
+        record_enable[records.size()] = (c != 0);
+        for (int symbol = 0; symbol < 14; symbol++) begin
+          code = $fscanf(file, "%h", x);
+          if (code != 1) $fatal(1, "tb: noise words of slot %0d cut short", entry.a);
+          record_noise[records.size()][symbol] = x;
+        end
         for (int i = 0; i < RES; i++) begin
           code = $fscanf(file, "%h %d %h\n", x, c, z);
           if (code != 3) $fatal(1, "tb: stream ends inside slot %0d", entry.a);
@@ -196,6 +209,7 @@ module tb_uci_demap;
     slot_ack_res <= 10'(entry.c);
     slot_csi1_res <= 10'(entry.d);
     uci_scale <= 8'(entry.e);
+    noise_enable <= record_enable[index];
 
     // the sizes of a slot are written before it is read, the next slot's while it is read
     if (!started[index]) drive_write(index);
@@ -223,17 +237,23 @@ module tb_uci_demap;
     for (int s = 0; s < 14; s++) begin
       eq_symbol <= 4'(s);
       eq_slot <= 16'(entry.a);
+      eq_noise <= record_noise[index][s];
       eq_symbol_start <= 1'b1;
       @(negedge clk);
       eq_symbol_start <= 1'b0;
-      repeat ($urandom_range(1, 6)) @(negedge clk);
+      // the noise word is valid with the start only
+      eq_noise <= 24'($urandom);
 
-      // the head and the register may change once the slot has started
+      // the reader's first RE comes 16 cycles after the start at the earliest
+      repeat (start_lead - 1 + (bubbles ? $urandom_range(0, 5) : 0)) @(negedge clk);
+
+      // the head and the registers may change once the slot has started
       if (s == 1) begin
         slot_modulation <= 2'($urandom);
         slot_ack_res <= 10'($urandom);
         slot_csi1_res <= 10'($urandom);
         uci_scale <= 8'($urandom);
+        noise_enable <= 1'($urandom);
       end
 
       for (int k = 0; k < 768; k++) begin
@@ -511,6 +531,7 @@ module tb_uci_demap;
     if (!$value$plusargs("vectors=%s", folder)) $fatal(1, "tb: +vectors=<folder> missing");
     if ($test$plusargs("no_bubbles")) bubbles = 1'b0;
     void'($value$plusargs("part2_delay=%d", part2_delay));
+    void'($value$plusargs("start_lead=%d", start_lead));
     if ($test$plusargs("late_done")) late_done = 1'b1;
     if ($test$plusargs("no_start")) no_start = 1'b1;
     cut_symbol = -1;
@@ -539,12 +560,17 @@ module tb_uci_demap;
         end
         1: drive_drop(entry.a, entry.b);
         2: begin
-          // the hold starts once every earlier report has left the pipeline and been taken
-          if (entry.a != 0) begin
+          // The hold starts once every earlier report has left the pipeline and been taken. It ends
+          // once the last report of the hold has left the pipeline, so that it cannot displace one
+          // that the host is reading, and the next slot waits until the reports held meanwhile have
+          // been taken, as in the model.
+          repeat (20) @(negedge clk);
+          if (entry.a != 0) wait (!report_ready && !host_busy);
+          hold = (entry.a != 0);
+          if (entry.a == 0) begin
             repeat (20) @(negedge clk);
             wait (!report_ready && !host_busy);
           end
-          hold = (entry.a != 0);
         end
         3: cut_symbol = entry.a;
         4: begin

@@ -117,6 +117,30 @@ def test_part2_plan_covers_every_reason_and_size(vectors):
     assert {"968", "584"} <= {length for _, length in headers}
 
 
+def test_scales_cover_every_case(vectors):
+    # S with the scaling off, saturated from the range of e and from the shift, shifted left and
+    # right without saturation, and 0 from e and from uci_scale
+    seen = set()
+    for line in (vectors / "scales.txt").read_text().split("\n")[:-1]:
+        enable, uci_scale, word, scale = line.split()
+        enable, uci_scale, e, scale = int(enable), int(uci_scale), int(word, 16) >> 16, int(scale)
+        if not enable:
+            assert scale == 256 * uci_scale
+            seen.add("off")
+        elif uci_scale == 0:
+            seen.add("uci_scale 0")
+        elif e < 112:
+            seen.add("saturated by e")
+        elif e < 128:
+            seen.add("left, saturated" if scale == 131071 else "left")
+        elif e < 144:
+            seen.add("right" if scale else "right to 0")
+        else:
+            seen.add("0 by e")
+    assert {"off", "uci_scale 0", "saturated by e", "left", "left, saturated", "right", "right to 0",
+            "0 by e"} <= seen, seen
+
+
 def test_reports_bit_exact_at_one_re_a_cycle(testbench, vectors):
     summary = simulate(testbench, vectors, "+no_bubbles")
     assert summary["passed"], summary["log"]
@@ -133,12 +157,24 @@ def test_four_state(vectors):
     need("iverilog")
     folder = BUILD / "icarus"
     folder.mkdir(parents=True, exist_ok=True)
-    header = (ROOT / "rtl" / "common" / "pusch_tables.svh").read_text().splitlines()
-    thresholds = [line for line in header if "localparam" in line and "SOFT_" in line]
+    text = (ROOT / "rtl" / "common" / "pusch_tables.svh").read_text()
+    thresholds = [line for line in text.splitlines() if "localparam" in line and "SOFT_" in line]
     if len(thresholds) != 6:
         pytest.fail("soft-bit thresholds not found in pusch_tables.svh")
+    # and the gain table as a function, read where the demapper indexes RG
+    gains = re.search(r"localparam logic \[9:0\] RG \[64\] = '\{([^}]*)\}", text)
+    if gains is None or len(gains.group(1).split(",")) != 64:
+        pytest.fail("gain table RG not found in pusch_tables.svh")
+    cases = [f"      6'd{j}: return {value.strip()};" for j, value in enumerate(gains.group(1).split(","))]
+    thresholds += ["  function automatic logic [9:0] rg_value(input logic [5:0] j);", "    case (j)", *cases,
+                   "      default: return 10'd0;", "    endcase", "  endfunction"]
     (folder / "thresholds_pkg.sv").write_text("package pusch_tables_pkg;\n" + "\n".join(thresholds) + "\nendpackage\n")
     soft_bits = (ROOT / "rtl/uci/uci_soft_bits.sv").read_text().replace('`include "pusch_tables.svh"', "")
+    for old, new in (("import pusch_tables_pkg::RG;", "import pusch_tables_pkg::rg_value;"),
+                     ("RG[noise_bin]", "rg_value(noise_bin)")):
+        if soft_bits.count(old) != 1:
+            pytest.fail(f"{old} not found once in uci_soft_bits.sv")
+        soft_bits = soft_bits.replace(old, new)
     (folder / "uci_soft_bits.sv").write_text(soft_bits)
     (folder / "timescale.cf").write_text("+timescale+1ns/1ps\n")
     sources = [folder / "thresholds_pkg.sv"]
@@ -161,17 +197,23 @@ def test_corrupted_expectation_is_caught(testbench):
     assert "slot 4 part 2 byte 20 got 6a expected 6b" in summary["log"]
 
 
+def planted_testbench(name, unit, line, replacement):
+    # the testbench built with one line of one RTL file replaced
+    source = (ROOT / unit).read_text()
+    if source.count(line) != 1:
+        pytest.fail(f"planted-fault line not found in {unit}")
+    folder = BUILD / name
+    folder.mkdir(parents=True, exist_ok=True)
+    planted = folder / Path(unit).name
+    planted.write_text(source.replace(line, replacement))
+    return build_testbench(folder / "sim", [planted if path == unit else ROOT / path for path in RTL])
+
+
 def test_planted_fault_is_caught(vectors):
     # every candidate read with the size set of the first of its pair
-    source = (ROOT / "rtl/uci/uci_part2.sv").read_text()
     line = "sizes = store_q[9 * (j / 2) + 4 * (j % 2) +: 4];"
-    if source.count(line) != 1:
-        pytest.fail("planted-fault line not found in uci_part2.sv")
-    folder = BUILD / "planted"
-    folder.mkdir(parents=True, exist_ok=True)
-    (folder / "uci_part2.sv").write_text(source.replace(line, line.replace(" + 4 * (j % 2)", "")))
-    sources = [folder / "uci_part2.sv" if path.endswith("uci_part2.sv") else ROOT / path for path in RTL]
-    summary = simulate(build_testbench(folder / "sim", sources), vectors)
+    binary = planted_testbench("planted", "rtl/uci/uci_part2.sv", line, line.replace(" + 4 * (j % 2)", ""))
+    summary = simulate(binary, vectors)
     assert not summary["passed"]
     assert "part 2" in summary["log"]
 
@@ -186,15 +228,32 @@ def test_done_after_withdrawal_is_dropped(testbench, vectors):
 
 def test_taken_withdrawn_report_is_caught(vectors):
     # the carrier takes every done, withdrawn or not
-    source = (ROOT / "rtl/uci/uci_demap.sv").read_text()
-    line = "wire take = done_q && offer_ready && !withdrawn && !withdraw;"
-    if source.count(line) != 1:
-        pytest.fail("planted-fault line not found in uci_demap.sv")
-    folder = BUILD / "planted_take"
-    folder.mkdir(parents=True, exist_ok=True)
-    (folder / "uci_demap.sv").write_text(source.replace(line, "wire take = done_q && offer_ready;"))
-    sources = [folder / "uci_demap.sv" if path.endswith("uci_demap.sv") else ROOT / path for path in RTL]
-    binary = build_testbench(folder / "sim", sources)
+    binary = planted_testbench("planted_take", "rtl/uci/uci_demap.sv",
+                               "wire take = done_q && offer_ready && !withdrawn && !withdraw;",
+                               "wire take = done_q && offer_ready;")
     result = run([str(binary), f"+vectors={vectors}", "+late_done"], timeout=600)
     assert result.returncode != 0 or "tb: PASS" not in result.stdout
     assert "done taken for a withdrawn report" in result.stdout + result.stderr
+
+
+def test_first_re_at_the_scale_lead(testbench, vectors):
+    # the demapper's own limit, eight cycles from the symbol start to its first RE, half of what
+    # the reader gives
+    summary = simulate(testbench, vectors, "+no_bubbles", "+start_lead=8")
+    assert summary["passed"], summary["log"]
+
+
+def test_first_re_before_the_scale_is_caught(testbench, vectors):
+    result = run([str(testbench), f"+vectors={vectors}", "+no_bubbles", "+start_lead=7"], timeout=600)
+    assert result.returncode != 0 or "tb: PASS" not in result.stdout
+    assert "before the symbol scale is ready" in result.stdout + result.stderr
+
+
+def test_planted_scale_fault_is_caught(vectors):
+    # a left-shifted S from 2^17 to 2^18 - 1 not saturated
+    binary = planted_testbench("planted_scale", "rtl/uci/uci_soft_bits.sv",
+                               "(!shift_right && shifted[31:17] != 15'd0)",
+                               "(!shift_right && shifted[31:18] != 14'd0)")
+    summary = simulate(binary, vectors)
+    assert not summary["passed"]
+    assert summary["errors"] > 0
