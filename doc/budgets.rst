@@ -1090,3 +1090,38 @@ With all three the estimate is about 400 LUT sites and 275 flip-flops,
 still above the tenth. The UCI demapper adds the RG table, S and wider
 scaled distances (about 180 LUT sites against 277), the framer the header
 word (about 30 against 97) and the host port one register (about 40).
+
+The demapper, the framer and the host port were measured out of context on
+seeds 1 and 2 against their sizes at the base of the change. None of them
+takes another EBR or multiplier, and each meets 150 MHz on the core clock,
+the framer's tx_sclk and the host clocks their own targets.
+
+.. list-table:: Measured growth, out of context
+   :header-rows: 1
+
+   * - Unit
+     - LUT sites
+     - Flip-flops
+     - EBRs
+     - Multipliers
+   * - ``uci_demap``
+     - 2,793 to 2,876 (+3.0%)
+     - 2,476 to 2,467 (-0.4%)
+     - 4
+     - 4
+   * - ``dl_framer``
+     - 959 to 1,014 (+5.7%)
+     - 701 to 734 (+4.7%)
+     - 4
+     - 0
+   * - ``host_port``
+     - 4,285 to 4,314 (+0.7%)
+     - 4,155 to 4,181 (+0.6%)
+     - 10
+     - 0
+
+The demapper stays well below the estimate because the thresholds are
+scaled on the RE multipliers, once a symbol before its first RE, and kept
+in two registers instead of a copy for every stage, and because the shift
+of S is a product by a power of two on the multiplier that formed the
+thresholds before. The RG table alone takes about 66 LUTs.

@@ -116,3 +116,25 @@ frequency.
 | 6d05c79 (before) | 1 | 959 | 701 | 16 | 4 | 193.95 MHz | 174.49 MHz |
 | 6d05c79 (before) | 2 | 959 | 701 | 16 | 4 | 199.40 MHz | 167.36 MHz |
 | limit, before + 10% | | 1,054 | 771 | 17 | 4 | 150 MHz | 150 MHz |
+| ab889db (after) | 1 | 1,014 | 734 | 16 | 4 | 207.25 MHz | 198.65 MHz |
+| ab889db (after) | 2 | 1,014 | 734 | 16 | 4 | 200.84 MHz | 167.79 MHz |
+
+The framer grows by 55 LUT sites (5.7%) and 33 flip-flops (4.7%), which are the 25 bits of the
+third header word that were constant before and the selects of the header shift behind them.
+Both clocks meet 150 MHz on both seeds. The tx_sclk limit is still the FIFO's EBR output into
+the first register of the lane serializer, and the core limit moved between the CRC update and
+the FIFO level into `dl_ready`, neither of which the change touches:
+
+```
+after, seed 1  Info:      setup  0.00  5.03 Source u_lanes.fetched_TRELLIS_FF_Q_20.M
+after, seed 1  Info: Max frequency for clock 'tx_sclk': 198.65 MHz (PASS at 150.00 MHz)
+after, seed 1  Info: Max frequency for clock     'clk': 207.25 MHz (PASS at 150.00 MHz)
+after, seed 2  Info:      setup  0.00  4.98 Source dl_ready_LUT4_Z_D_TRELLIS_FF_Q.DI
+after, seed 2  Info: Max frequency for clock 'tx_sclk': 167.79 MHz (PASS at 150.00 MHz)
+after, seed 2  Info: Max frequency for clock     'clk': 200.84 MHz (PASS at 150.00 MHz)
+```
+
+`make -C tb/unit/dl` gives "tb_dl_framer: 214 passed, 0 failed": 47 symbol frames and 6 drop
+frames, each checked for its version, H8 with the noise word, its CRC and then whole. The noise
+word and flag are driven with the start only and random otherwise, drops included. Hold and
+the resets of either domain were not examined here.

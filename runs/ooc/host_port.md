@@ -179,3 +179,21 @@ and gave the figures of 2b159e7 above to the cell. The targets are 150 MHz on th
 | 6d05c79 (before) | 1 | 4,285 | 4,155 | 42 | 10 | 167.95 MHz | 213.77 MHz | 202.27 MHz |
 | 6d05c79 (before) | 2 | 4,285 | 4,155 | 42 | 10 | 172.47 MHz | 209.95 MHz | 189.14 MHz |
 | limit, before + 10% | | 4,713 | 4,570 | 46 | 11 | 150 MHz | 166.3 MHz | 166.3 MHz |
+| 051eda8 (after) | 1 | 4,314 | 4,181 | 42 | 10 | 171.20 MHz | 231.54 MHz | 186.71 MHz |
+| 051eda8 (after) | 2 | 4,314 | 4,181 | 42 | 10 | 163.80 MHz | 219.88 MHz | 199.72 MHz |
+
+NOISE_CONTROL costs 29 LUT sites (0.7%) and 26 flip-flops (0.6%): its 25 bits, their write
+enable and the read select of one more word. Every clock meets its target on both seeds. The
+host_tx limit is the transmit FIFO's EBR output as in the base, and the core and host_rx limits
+lie in the receive FIFO, which the change does not touch:
+
+```
+after, seed 2  Info:      setup  0.00  6.11 Source u_rx_fifo.rd_more_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+after, seed 2  Info: Max frequency for clock 'host_tx_clk': 199.72 MHz (PASS at 150.00 MHz)
+after, seed 2  Info: Max frequency for clock 'host_rx_clk': 219.88 MHz (PASS at 150.00 MHz)
+after, seed 2  Info: Max frequency for clock         'clk': 163.80 MHz (PASS at 150.00 MHz)
+```
+
+`sh tb/unit/host/run.sh` gives "tb_host_port: 356 passed, 0 failed", with VERSION, the reset
+value of NOISE_CONTROL, the bits it keeps, its fields at the ports and its value after the
+host resets. Hold was not examined.

@@ -135,8 +135,36 @@ of 6d05c79 and gave the figures of 6f45e9f above to the cell.
 | 6d05c79 (before) | 1 | 2,793 | 2,476 | 4 | 4 | 172.32 MHz |
 | 6d05c79 (before) | 2 | 2,793 | 2,476 | 4 | 4 | 169.26 MHz |
 | limit, before + 10% | | 3,072 | 2,723 | 4 | 4 | 150 MHz |
+| first attempt | 1 | 3,075 | 2,476 | 4 | 4 | 179.18 MHz |
+| b396778 (after) | 1 | 2,876 | 2,467 | 4 | 4 | 179.28 MHz |
+| b396778 (after) | 2 | 2,876 | 2,467 | 4 | 4 | 172.56 MHz |
+
+The unit as committed grows by 83 LUT sites (3.0%) and shrinks by 9 flip-flops, with no EBR and
+no multiplier added, and meets 150 MHz on both seeds. The same command was run on the working
+tree of each version, in the build folder of the worktree.
+
+The first attempt missed the LUT limit by 3 sites. Synthesis had built each `t - abs(v)` of the
+three threshold levels as an adder, a subtractor and a select, now 29 bits wide, and the range of
+e from comparators and subtractors. In the committed version each level is one carry chain
+(`t + v` for a negative v and `t + ~v + 1` otherwise), which is 8 carry cells narrower per
+level than release 1.0 for the wider values, and the range of e and the power of two are
+decoded from e[7:4] and e[3:0] alone. One intermediate version took S a cycle late and failed
+the unit testbench, and its figures are not counted.
+
+The flip-flops go down because the scaled thresholds, once a slot in release 1.0 and copied
+along the pipeline with the slot context, are now two registers loaded once a symbol, which
+pays for the noise word, the gain, the power of two, S and the wider distances.
 
 ```
 before, seed 1  Info: Max frequency for clock 'clk': 172.32 MHz (PASS at 150.00 MHz)
 before, seed 2  Info: Max frequency for clock 'clk': 169.26 MHz (PASS at 150.00 MHz)
+after, seed 1   Info:      setup  0.00  5.58 Source u_soft_bits.store6_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_B_TRELLIS_FF_Q_1.DI
+after, seed 1   Info: Max frequency for clock 'clk': 179.28 MHz (PASS at 150.00 MHz)
+after, seed 2   Info:      setup  0.00  5.80 Source u_part2.verdict_size_TRELLIS_FF_DI_1_Q_TRELLIS_FF_Q_DI_LUT4_Z_2_C_TRELLIS_FF_Q_1.DI
+after, seed 2   Info: Max frequency for clock 'clk': 172.56 MHz (PASS at 150.00 MHz)
+Info: 	          TRELLIS_FF:    2467/  83640     2%
+Info: 	        TRELLIS_COMB:    2876/  83640     3%
 ```
+
+Neither critical path runs through the new logic. `python3 -m pytest -q tb/unit/uci` gives "14
+passed". Hold was not examined, and the full image was not placed and routed with this change.
