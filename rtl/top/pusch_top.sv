@@ -148,6 +148,9 @@ module pusch_top (
   logic [15:0] reg_address;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  uci_scale;
+  logic [11:0] noise_floor;
+  logic [11:0] noise_default;
+  logic        noise_enable;
   logic [3:0]  report_ready;
   logic [3:0]  report_part2;
   logic [10:0] report_length [4];
@@ -189,6 +192,7 @@ module pusch_top (
     .pll_locked({host_locked, tx_locked, core_locked}), .phy_int_n, .clock_alive(pair_clock_alive),
     .carrier_locked, .carrier_read, .reg_address, .host_link_up, .host_link_lost,
     .soft_core_reset, .soft_rx_reset, .soft_tx_reset, .soft_host_reset, .uci_scale,
+    .noise_floor, .noise_default, .noise_enable,
     .report_ready, .report_part2, .report_length, .report_index, .report_byte, .report_start, .report_done,
     .report_discard, .report_taken, .report_flush,
     .trace_point, .tap_valid, .tap_words, .tap_data, .tap_symbol_start, .tap_symbol, .tap_slot,
@@ -374,6 +378,8 @@ module pusch_top (
     logic [3:0]   eq_symbol;
     logic [15:0]  eq_slot;
     logic         eq_symbol_start;
+    logic [23:0]  eq_noise;
+    logic         eq_noise_default;
     logic [9:0]   eq_count_n;
     logic [9:0]   eq_count_m;
     logic         eq_symbol_end;
@@ -406,11 +412,14 @@ module pusch_top (
       .est_done, .est_parity, .sym_start, .sym_parity, .sym_index, .sym_ready, .sym_is_dmrs, .sym_phi,
       .h_req, .h_k, .h_nearest, .h_valid, .h_re, .h_im, .ref_m, .ref_bits, .parity_in_use,
       .eq_valid, .eq_re, .eq_class, .eq_k, .eq_symbol, .eq_slot, .eq_symbol_start,
-      .eq_count_n, .eq_count_m, .eq_symbol_end, .eq_drop, .eq_reason, .dl_ready);
+      .eq_noise, .eq_noise_default, .eq_count_n, .eq_count_m, .eq_symbol_end, .eq_drop, .eq_reason, .dl_ready,
+      .noise_floor, .noise_default);
 
     // The demapper takes the equalized stream and the head of the slot queue a cycle
     // late, all together, so its wide context enables start at a register near it and
     // not at the framer's ready. It only reads the stream, so nothing else moves.
+    // UCI_SCALE and the scaling enable arrive without that register, so the demapper
+    // samples them in the cycle in which the reader samples the noise fields.
     logic        uci_eq_valid;
     logic [23:0] uci_eq_re;
     logic [2:0]  uci_eq_class;
@@ -418,6 +427,7 @@ module pusch_top (
     logic [3:0]  uci_eq_symbol;
     logic [15:0] uci_eq_slot;
     logic        uci_eq_symbol_start;
+    logic [23:0] uci_eq_noise;
     logic        uci_eq_symbol_end;
     logic        uci_eq_drop;
     logic [3:0]  uci_eq_reason;
@@ -449,6 +459,7 @@ module pusch_top (
       uci_eq_symbol <= eq_symbol;
       uci_eq_slot <= eq_slot;
       uci_eq_reason <= eq_reason;
+      uci_eq_noise <= eq_noise;
       uci_slot_modulation <= slot_modulation;
       uci_slot_ack_res <= slot_ack_res;
       uci_slot_csi1_res <= slot_csi1_res;
@@ -464,10 +475,11 @@ module pusch_top (
       .clk(core_clk), .rst_n(uci_rst_n),
       .eq_valid(uci_eq_valid), .eq_re(uci_eq_re), .eq_class(uci_eq_class), .eq_k(uci_eq_k),
       .eq_symbol(uci_eq_symbol), .eq_slot(uci_eq_slot), .eq_symbol_start(uci_eq_symbol_start),
-      .eq_symbol_end(uci_eq_symbol_end), .eq_drop(uci_eq_drop), .eq_reason(uci_eq_reason),
+      .eq_noise(uci_eq_noise), .eq_symbol_end(uci_eq_symbol_end), .eq_drop(uci_eq_drop),
+      .eq_reason(uci_eq_reason),
       .eq_slot_claim(uci_eq_slot_claim),
       .slot_modulation(uci_slot_modulation), .slot_ack_res(uci_slot_ack_res),
-      .slot_csi1_res(uci_slot_csi1_res), .uci_scale,
+      .slot_csi1_res(uci_slot_csi1_res), .uci_scale, .noise_enable,
       .wr_valid, .wr_class, .wr_sizes, .wr_slot, .wr_slot_start,
       .part2_valid(part2_valid[c]), .part2_slot, .part2_size, .part2_refuse(part2_refuse[c]),
       .part2_refuse_reason(part2_refuse_reason[c]), .part2_refuse_slot(part2_refuse_slot[c]), .part2_queued,
@@ -493,7 +505,7 @@ module pusch_top (
 
     dl_framer #(.CARRIER(c)) u_framer (
       .clk(core_clk), .rst_n(framer_rst_n),
-      .eq_valid, .eq_re, .eq_class, .eq_symbol, .eq_slot, .eq_symbol_start,
+      .eq_valid, .eq_re, .eq_class, .eq_symbol, .eq_slot, .eq_symbol_start, .eq_noise, .eq_noise_default,
       .eq_count_n, .eq_count_m, .eq_symbol_end, .eq_drop, .eq_reason, .dl_ready(framer_ready),
       .tx_sclk, .tx_rst_n, .lane_d(framer_lane_d),
       .frame_dropped(dl_frame_dropped), .fifo_overflow(dl_fifo_overflow));
