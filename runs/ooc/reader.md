@@ -17,6 +17,30 @@ sh flow/ooc.sh symbol_reader N rtl/est/chan_est_pkg.sv rtl/common/cordic_angle.s
 The script does not read the cell library, so the MULT18X18D of `mult_reg` is named on the
 command line with `-v`, which `read_slang` takes as a library file.
 
+## Noise estimate
+
+### Release 1.0 figures
+
+The growth of the noise estimate is measured against the unit at 6d05c79, the base of the
+change, with the command above on seeds 1 and 2. These are the figures of a08913c below.
+
+| Figure | Seed 1 | Seed 2 |
+|---|---|---|
+| TRELLIS_COMB (LUT sites) | 2,453 | 2,453 |
+| TRELLIS_FF | 2,208 | 2,208 |
+| DP16KD | 4 | 4 |
+| MULT18X18D | 16 | 16 |
+| Fmax clk | 169.23 MHz | 171.73 MHz |
+
+A tenth of the unit is 245 LUT sites and 220 flip-flops, so the unit with the estimate may
+take at most 2,698 LUT sites and 2,428 flip-flops, with 4 EBRs and 16 multipliers.
+
+```
+Info: 	        TRELLIS_COMB:    2453/  83640     2%
+Info: Max frequency for clock 'clk': 169.23 MHz (PASS at 150.00 MHz)
+Info: Max frequency for clock 'clk': 171.73 MHz (PASS at 150.00 MHz)
+```
+
 ## DSP registers
 
 The routed full image had a core path from a fabric register through 5.1 ns of routing into an
