@@ -51,14 +51,21 @@ module symbol_reader #(
   output logic         eq_symbol_start,
   output logic [9:0]   eq_count_n,
   output logic [9:0]   eq_count_m,
+  output logic [23:0]  eq_noise,
+  output logic         eq_noise_default,
   output logic         eq_symbol_end,
   output logic         eq_drop,
   output logic [3:0]   eq_reason,
-  input  logic         dl_ready
+  input  logic         dl_ready,
+
+  // noise control, sampled once a slot
+  input  logic [11:0]  noise_floor,
+  input  logic [11:0]  noise_default
 );
 
-  // the buffer takes the REs read while the PT-RS phase is still being formed, up to about 80
-  localparam int BUFFER_DEPTH = 96;
+  // the buffer takes the REs read while the PT-RS phase and the noise estimate are still being
+  // formed; 128 entries are what the two EBRs address anyway
+  localparam int BUFFER_DEPTH = 128;
   localparam int COUNT_WIDTH = 8;
 
   localparam logic [1:0] ENTRY_RE    = 2'd0;
@@ -87,10 +94,10 @@ module symbol_reader #(
   // issue side, one-hot so that every decision below reads its state from one flip-flop
   typedef enum logic [3:0] {
     IDLE, DROP, POP_GAP, WAIT_EST, SYM_START, WAIT_READY, PTRS, RE_START, RE_ISSUE, RE_DRAIN, SYM_NEXT,
-    SLOT_DRAIN, SLOT_END
+    SLOT_DRAIN, SLOT_END, EXTRA_DRAIN
   } issue_state_t;
 
-  localparam int STATES = 13;
+  localparam int STATES = 14;
 
   logic [STATES-1:0] state;
   logic [3:0]   symbol;
@@ -124,14 +131,31 @@ module symbol_reader #(
   logic         cpe_request;
   logic         cpe_ptrs;
   logic         cpe_dmrs;
+  logic         cpe_extra;
   logic [15:0]  cpe_phi;
   logic         slot_begin;
+  logic         extra;
+  logic         slot_default;
+  logic         noise_valid;
+  logic         noise_pending;
 
   wire        slot_parity = slot_number[0];
   wire [9:0]  ptrs_spacing = (slot_ptrs_spacing == 2'd1) ? 10'd24 : 10'd48;
   wire        ptrs_enabled = (slot_ptrs_spacing == 2'd1) || (slot_ptrs_spacing == 2'd2);
   logic       ptrs_listed;
   wire        symbol_ptrs = ptrs_listed && !sym_is_dmrs;
+  wire        ptrs_dense = slot_ptrs_spacing == 2'd1;
+  wire        slot_has_ptrs = ptrs_enabled && slot_ptrs_mask != '0;
+
+  // the slot's first PT-RS symbol; when it is not symbol 0 an extra pass over it before symbol 0
+  // gives the estimate of the symbols before it
+  function automatic logic [3:0] lowest_set(input logic [13:0] mask);
+    lowest_set = 4'd0;
+    for (int s = 13; s >= 0; s--) if (mask[s]) lowest_set = 4'(s);
+  endfunction
+
+  wire [3:0]  first_ptrs = lowest_set(slot_ptrs_mask);
+  wire        slot_extra = slot_has_ptrs && !slot_ptrs_mask[0];
 
   // 768 times the ring position, as 3 p shifted by 8
   function automatic logic [13:0] ring_base(input logic [3:0] position);
@@ -176,7 +200,7 @@ module symbol_reader #(
   assign issue_ptrs = state[PTRS] && !ptrs_wait;
   assign issue_re = state[RE_ISSUE] && buffer_room;
   assign end_push = end_pending && buffer_room && !re_push;
-  assign start_push = !end_pending && buffer_room && (ptrs_done || state[RE_START]);
+  assign start_push = !end_pending && buffer_room && !extra && (ptrs_done || state[RE_START]);
   assign drop_push = state[DROP] && buffer_room && !end_pending;
   assign event_push = end_push || start_push || drop_push;
 
@@ -184,7 +208,7 @@ module symbol_reader #(
   always_comb begin
     if (end_pending) event_entry = {ENTRY_END, 63'd0};
     else if (state[DROP]) event_entry = {ENTRY_DROP, 43'd0, slot_reason, slot_number};
-    else event_entry = {ENTRY_START, 23'd0, symbol_counts, symbol, slot_number};
+    else event_entry = {ENTRY_START, 22'd0, slot_default, symbol_counts, symbol, slot_number};
   end
 
   function automatic logic [STATES-1:0] go(input issue_state_t next);
@@ -218,8 +242,11 @@ module symbol_reader #(
       cpe_request      <= 1'b0;
       cpe_ptrs         <= 1'b0;
       cpe_dmrs         <= 1'b0;
+      cpe_extra        <= 1'b0;
       cpe_phi          <= '0;
       slot_begin       <= 1'b0;
+      extra            <= 1'b0;
+      slot_default     <= 1'b0;
     end else begin
       slot_pop         <= 1'b0;
       pop_parity_clear <= 1'b0;
@@ -260,22 +287,27 @@ module symbol_reader #(
           if (gap == 2'd0) state <= go(IDLE);
         end
 
+        // the extra pass waits until the estimate of the previous slot's last symbol has been taken,
+        // because that symbol's start can still be in the buffer
         state[WAIT_EST]: begin
-          if (est_seen[slot_parity]) begin
+          if (est_seen[slot_parity] && !(slot_extra && noise_pending)) begin
             parity_in_use[slot_parity] <= 1'b1;
-            slot_begin <= 1'b1;
-            symbol     <= '0;
+            slot_begin    <= 1'b1;
+            slot_default  <= !slot_has_ptrs;
+            extra         <= slot_extra;
+            symbol        <= '0;
             symbol_select <= 14'd1;
-            state      <= go(SYM_START);
+            state         <= go(SYM_START);
           end
         end
 
-        // the ring position of symbol 0 was set at the queue head
+        // the ring position of symbol 0 was set at the queue head, and it stays there through the
+        // extra pass, whose reads lie ahead of it in the same slot
         state[SYM_START]: begin
           sym_start       <= 1'b1;
           sym_parity      <= slot_parity;
-          sym_index       <= symbol;
-          ptrs_listed     <= ptrs_enabled && slot_ptrs_mask[0];
+          sym_index       <= extra ? first_ptrs : symbol;
+          ptrs_listed     <= extra || (ptrs_enabled && slot_ptrs_mask[0]);
           ready_holdoff   <= 1'b1;
           state           <= go(WAIT_READY);
         end
@@ -287,12 +319,15 @@ module symbol_reader #(
             cpe_request <= 1'b1;
             cpe_ptrs    <= symbol_ptrs;
             cpe_dmrs    <= sym_is_dmrs;
+            cpe_extra   <= extra;
             cpe_phi     <= sym_phi;
             ptrs_left   <= (slot_ptrs_spacing == 2'd1) ? 5'd31 : 5'd15;
             ptrs_wait   <= 1'b0;
             if (symbol_ptrs) begin
               k     <= 10'(slot_ptrs_offset);
               state <= go(PTRS);
+            end else if (extra) begin
+              state <= go(EXTRA_DRAIN);
             end else begin
               k     <= '0;
               state <= go(RE_START);
@@ -311,7 +346,8 @@ module symbol_reader #(
             ptrs_left <= ptrs_left - 5'd1;
             if (ptrs_done) begin
               k     <= '0;
-              state <= start_push ? go(RE_ISSUE) : go(RE_START);
+              if (extra) state <= go(EXTRA_DRAIN);
+              else state <= start_push ? go(RE_ISSUE) : go(RE_START);
             end
           end
         end
@@ -350,6 +386,13 @@ module symbol_reader #(
           state           <= go(WAIT_READY);
         end
 
+        state[EXTRA_DRAIN]: begin
+          if (tag_settled) begin
+            extra <= 1'b0;
+            state <= go(SYM_START);
+          end
+        end
+
         state[SLOT_DRAIN]: begin
           if (!tag_busy && !end_pending) state <= go(SLOT_END);
         end
@@ -373,7 +416,7 @@ module symbol_reader #(
   // two cycles ahead of the symbol's first ring read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) symbol_base <= '0;
-    else symbol_base <= ring_base(reader_position);
+    else symbol_base <= ring_base(reader_position + (extra ? first_ptrs : 4'd0));
   end
 
   // request tags, stage i is i cycles after the request
@@ -458,13 +501,16 @@ module symbol_reader #(
   logic               rot_valid;
   logic signed [15:0] rot_cos, rot_sin;
   logic               rot_take;
+  logic [23:0]        noise_word;
+  logic               noise_word_floor;
 
   reader_phase u_phase (
     .clk, .rst_n,
-    .slot_begin, .cpe_request, .cpe_ptrs, .cpe_dmrs, .cpe_phi,
+    .slot_begin, .cpe_request, .cpe_ptrs, .cpe_dmrs, .cpe_extra, .cpe_phi, .ptrs_dense,
     .sample_valid(aligned_valid && aligned_ptrs), .sample_last(tag_last[H_LATENCY]),
     .sample_y(aligned_ring[26:3]), .sample_ref(aligned_ref), .sample_h({h_re, h_im}),
-    .rot_valid, .rot_cos, .rot_sin, .rot_take);
+    .rot_valid, .rot_cos, .rot_sin, .rot_take,
+    .noise_valid, .noise_pending, .noise_word, .noise_floor(noise_word_floor));
 
   // symbol buffer between the reads and the equalizer
   logic        head_valid;
@@ -514,6 +560,8 @@ module symbol_reader #(
   logic signed [15:0] symbol_cos, symbol_sin;
   logic        pipe_valid;
   logic        pipe_end;
+  logic [23:0] eq_word;
+  logic        eq_word_floor;
   logic [2:0]  pipe_class;
   logic [23:0] pipe_x;
 
@@ -526,7 +574,7 @@ module symbol_reader #(
     eq_in_end = 1'b0;
     unique case (1'b1)
       out_state[OUT_IDLE]: if (head_valid && !pipe_busy) begin
-        if (head_type == ENTRY_START && rot_valid) begin
+        if (head_type == ENTRY_START && rot_valid && noise_valid) begin
           buffer_pop = 1'b1;
           rot_take = 1'b1;
         end else if (head_type == ENTRY_DROP) begin
@@ -554,6 +602,9 @@ module symbol_reader #(
       eq_count_m <= '0;
       eq_reason  <= '0;
       eq_k       <= '0;
+      eq_word    <= '0;
+      eq_word_floor    <= 1'b0;
+      eq_noise_default <= 1'b0;
     end else begin
       if (eq_in_end) pipe_busy <= 1'b1;
       else if (pipe_end) pipe_busy <= 1'b0;
@@ -563,6 +614,9 @@ module symbol_reader #(
       if (out_state[OUT_IDLE] && !pipe_busy) begin
         symbol_cos <= rot_cos;
         symbol_sin <= rot_sin;
+        eq_word    <= noise_word;
+        eq_word_floor    <= noise_word_floor;
+        eq_noise_default <= head_entry[40];
         eq_count_n <= head_entry[39:30];
         eq_count_m <= head_entry[29:20];
         eq_slot    <= head_entry[15:0];
@@ -599,6 +653,37 @@ module symbol_reader #(
   assign eq_re           = pipe_x;
   assign eq_class        = pipe_class;
   assign eq_symbol_end   = pipe_end;
+
+  // Floor and default are sampled in the cycle before the slot's first symbol start, as the UCI
+  // demapper samples uci_scale, and held for the slot. Both words have the mantissa 2^15 + 2^11 f,
+  // so an estimate, whose mantissa is at least 2^15, is below the floor exactly when its exponent
+  // and mantissa bits 14 to 11 are.
+  logic        slot_hold;
+  logic [11:0] floor_sample;
+  logic [11:0] default_sample;
+
+  wire slot_first_start = eq_symbol_start && eq_symbol == 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_hold      <= 1'b0;
+      floor_sample   <= '0;
+      default_sample <= '0;
+    end else begin
+      if (slot_first_start) slot_hold <= 1'b1;
+      else if (eq_symbol_start && eq_symbol == 4'd13) slot_hold <= 1'b0;
+      if (!slot_hold && !slot_first_start) begin
+        floor_sample   <= noise_floor;
+        default_sample <= noise_default;
+      end
+    end
+  end
+
+  wire [11:0] word_other = eq_noise_default ? default_sample : floor_sample;
+  wire        word_below = {eq_word[23:16], eq_word[14:11]} < floor_sample;
+  wire        word_taken = eq_noise_default || eq_word_floor || word_below;
+
+  assign eq_noise = word_taken ? {word_other[11:4], 1'b1, word_other[3:0], 11'd0} : eq_word;
 
 `ifndef SYNTHESIS
   logic running;

@@ -53,7 +53,26 @@ SLOTS = [
      "pattern": {"mapping": "B", "first_symbol": 8, "num_symbols": 6, "additional_positions": 1,
                  "modulation": "16QAM", "comb": 1, "ptrs_time_density": 2, "ptrs_frequency_density": 24},
      "offset_hz": 1500.0},
+    {"name": "noise-free, ptrs every fourth symbol at spacing 48, estimates at the floor",
+     "pattern": {"mapping": "A", "first_symbol": 0, "num_symbols": 14, "additional_positions": 1,
+                 "modulation": "QPSK", "ptrs_time_density": 4, "ptrs_frequency_density": 48, "ack_res": 4},
+     "offset_hz": 0.0, "snr_db": None},
+    {"name": "dmrs 3 dB above the data, type B from symbol 2, ptrs every symbol",
+     "pattern": {"mapping": "B", "first_symbol": 2, "num_symbols": 12, "additional_positions": 1,
+                 "modulation": "16QAM", "ptrs_time_density": 1, "ptrs_frequency_density": 24,
+                 "dmrs_power_db": 3},
+     "offset_hz": -700.0, "snr_db": 12.0},
+    {"name": "without ptrs, another NOISE_DEFAULT",
+     "pattern": {"mapping": "A", "first_symbol": 0, "num_symbols": 12, "additional_positions": 0,
+                 "modulation": "16QAM", "ack_res": 8},
+     "offset_hz": 200.0, "noise_control": 0x07F30760},
+    {"name": "dmrs 2, ptrs every fourth symbol at spacing 48, a floor amid the estimates",
+     "pattern": {"mapping": "A", "first_symbol": 0, "num_symbols": 14, "additional_positions": 0,
+                 "modulation": "QPSK", "ptrs_time_density": 4, "ptrs_frequency_density": 48},
+     "offset_hz": 900.0, "noise_control": 0x0800078C},
 ]
+
+NOISE_CONTROL = 0x08000760
 
 FIRST_SLOT = 65533
 
@@ -62,14 +81,64 @@ def signed_hex(value, bits):
     return int(value) & ((1 << bits) - 1)
 
 
-def build(out, seed, corrupt):
+def short_word(short):
+    return ((short >> 4) << 16) | (2 ** 15 + 2 ** 11 * (short & 15))
+
+
+# The specification's noise estimate, written out here only while the fixed-point model lacks it.
+def reference_noise(y, desc, debug, noise_control):
+    floor_word = short_word(noise_control & 0xFFF)
+    symbols = desc.ptrs_symbols
+    if not symbols:
+        return [short_word((noise_control >> 16) & 0xFFF)] * 14, True
+    k = np.arange(desc.ptrs_offset, 768, desc.ptrs_spacing)
+    m = (k - desc.comb) >> 1
+    a = 1 - 2 * debug["ref0"][m, 0].astype(np.int64)
+    b = 1 - 2 * debug["ref0"][m, 1].astype(np.int64)
+    nearest = np.minimum(191, (k + 1 - desc.comb) >> 2)
+    estimates = {}
+    for s in symbols:
+        yi, yq = y[s, k, 0], y[s, k, 1]
+        zr, zi = yi * a + yq * b, yq * a - yi * b
+        hr, hi = debug["Hg"][s, nearest, 0], debug["Hg"][s, nearest, 1]
+        z = int((zr * zr + zi * zi).sum())
+        g = int((hr * hr + hi * hi).sum())
+        pr = int((zr * hr + zi * hi).sum())
+        pi = int((zi * hr - zr * hi).sum())
+        shift = max(3, (g | 64 * z).bit_length() - 17)
+        gm, zm = g >> shift, (64 * z) >> shift
+        d = zm * gm - (pr >> (shift - 3)) ** 2 - (pi >> (shift - 3)) ** 2
+        word = None
+        if g > 0 and d > 0:
+            nd, ng = d.bit_length(), (gm * gm).bit_length()
+            dn = d >> (nd - 16) if nd >= 16 else d << (16 - nd)
+            gn = (gm * gm) >> (ng - 16) if ng >= 16 else (gm * gm) << (16 - ng)
+            gc = gn - (gn >> 5) if len(k) == 32 else gn - (gn >> 4)
+            q = (dn << 16) // gc
+            extra = q.bit_length() - 16
+            word = ((127 + nd - ng + extra) << 16) | (q >> extra)
+        estimates[s] = floor_word if word is None or word < floor_word else word
+    words, current = [], estimates[symbols[0]]
+    for s in range(14):
+        current = estimates.get(s, current)
+        words.append(current)
+    return words, False
+
+
+def slot_noise(y, desc, result, noise_control):
+    if hasattr(result, "noise"):
+        return [int(w) for w in result.noise], bool(result.noise_default)
+    return reference_noise(y, desc, result.debug, noise_control)
+
+
+def build(out, seed, corrupt, corrupt_noise=False):
     out.mkdir(parents=True, exist_ok=True)
     ring, h_lines, hg_lines, ref_lines, x_lines, slot_lines, theta_lines = [], [], [], [], [], [], []
     for index, entry in enumerate(SLOTS):
         slot = (FIRST_SLOT + index) & 0xFFFF
         reason = entry.get("reason", 0)
         if "pattern" not in entry:
-            slot_lines.append(" ".join(str(v) for v in [slot, reason] + [0] * 41))
+            slot_lines.append(" ".join(str(v) for v in [slot, reason] + [0] * 59))
             ring += ["0000000"] * (14 * 768)
             h_lines += ["000000000"] * (14 * 768)
             hg_lines += ["000000000"] * (14 * 192)
@@ -83,15 +152,28 @@ def build(out, seed, corrupt):
         if desc.check() != 0:
             raise ValueError(f"{entry['name']}: descriptor check {desc.check()}")
         grid, _ = vectors.transmit(desc, rng, CELL_ID, [])
-        link = channel.Channel(SNR_DB, frequency_offset=entry["offset_hz"])
-        y = channel.quantize(link.apply(grid, slot, rng), channel.agc_scale(SNR_DB))
-        result = fixed.process_slot(y, desc)
+        snr = entry.get("snr_db", SNR_DB)
+        control = entry.get("noise_control", NOISE_CONTROL)
+        if snr is None:
+            link = channel.Channel(300.0, frequency_offset=entry["offset_hz"], phase_noise=False)
+            y = channel.quantize(link.apply(grid, slot, rng), channel.agc_scale(300.0))
+        else:
+            link = channel.Channel(snr, frequency_offset=entry["offset_hz"])
+            y = channel.quantize(link.apply(grid, slot, rng), channel.agc_scale(snr))
+        try:
+            result = fixed.process_slot(y, desc, noise_control=control)
+        except TypeError:
+            result = fixed.process_slot(y, desc)
         debug = result.debug
+        noise, noise_default = slot_noise(y, desc, result, control)
+        if corrupt_noise and index == 1:
+            noise[6] ^= 1
 
         fields = [slot, reason, desc.comb, desc.ptrs_mask, desc.ptrs_offset, desc.ptrs_spacing_code, desc.dmrs_mask]
         fields += [int(p) for p in debug["phi"]]
         fields += [int(v) for v in result.counts.reshape(-1)]
         fields += [int(v) for v in desc.dmrs_states]
+        fields += [control & 0xFFF, (control >> 16) & 0xFFF, int(noise_default)] + noise + [desc.dmrs_boost]
         slot_lines.append(" ".join(str(v) for v in fields))
 
         for s in range(14):
@@ -127,8 +209,9 @@ def main(argv=None):
     parser.add_argument("out", type=Path)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--corrupt", action="store_true", help="flip one bit of one expected RE")
+    parser.add_argument("--corrupt-noise", action="store_true", help="flip one bit of one expected noise word")
     args = parser.parse_args(argv)
-    count = build(args.out, args.seed, args.corrupt)
+    count = build(args.out, args.seed, args.corrupt, args.corrupt_noise)
     print(f"{count} slots written to {args.out}")
     return 0
 

@@ -36,6 +36,26 @@
   int output_end_cycle [MAX_SLOTS];
   int symbol_end_cycle [MAX_SLOTS][14];
 
+  // NOISE_CONTROL of the slot that comes out next, and a different value while that slot is being
+  // sent, so that a sample taken at any other cycle than before its first symbol start is seen
+  int noise_checked = 0;
+  int buffer_most = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && int'(8'(dut.buffer_issued - dut.buffer_popped)) > buffer_most)
+      buffer_most <= int'(8'(dut.buffer_issued - dut.buffer_popped));
+  end
+
+  always_comb begin
+    if (exp_slot < slot_count && exp_symbol == 0 && !in_symbol) begin
+      noise_floor = 12'(slot_field[exp_slot][43]);
+      noise_default = 12'(slot_field[exp_slot][44]);
+    end else begin
+      noise_floor = 12'hFFF;
+      noise_default = 12'h001;
+    end
+  end
+
   task automatic fail(string message);
     errors++;
     if (errors <= 10) $display("tb: ERROR at cycle %0d: %s", cycle, message);
@@ -73,6 +93,14 @@
           fail($sformatf("symbol start slot %0d symbol %0d N %0d M %0d, expected %0d %0d %0d %0d",
                          eq_slot, eq_symbol, eq_count_n, eq_count_m, slot_field[exp_slot][0], exp_symbol,
                          count_n(exp_slot, exp_symbol), count_m(exp_slot, exp_symbol)));
+        if (exp_slot < slot_count && slot_field[exp_slot][1] == 0) begin
+          noise_checked++;
+          if (eq_noise !== 24'(slot_field[exp_slot][46 + exp_symbol])
+              || eq_noise_default !== 1'(slot_field[exp_slot][45]))
+            fail($sformatf("slot %0d symbol %0d noise %06h default %0d, expected %06h %0d",
+                           slot_field[exp_slot][0], exp_symbol, eq_noise, eq_noise_default,
+                           24'(slot_field[exp_slot][46 + exp_symbol]), slot_field[exp_slot][45]));
+        end
         output_start_cycle[exp_slot][exp_symbol] <= cycle;
         in_symbol <= 1'b1;
         exp_k <= 0;
@@ -112,6 +140,8 @@
   // within first_limit + j period_limit cycles of the slot's first read
   task automatic report();
     int worst_read = 0;
+    int worst_read_slot = 0;
+    int worst_read_symbol = 0;
     int worst_output = 0;
     int worst_slot = 0;
     int late = 0;
@@ -123,7 +153,11 @@
         begin
           automatic int read = symbol_start_cycle[i][s] - symbol_start_cycle[i][s-1];
           automatic int output_period = output_start_cycle[i][s] - output_start_cycle[i][s-1];
-          if (read > worst_read) worst_read = read;
+          if (read > worst_read) begin
+            worst_read = read;
+            worst_read_slot = slot_field[i][0];
+            worst_read_symbol = s;
+          end
           if (output_period > worst_output) worst_output = output_period;
         end
       end
@@ -136,12 +170,15 @@
     end
     $display("tb: cycles per symbol: read period %0d worst, output start period %0d worst",
              worst_read, worst_output);
+    $display("tb: worst read period before slot %0d symbol %0d", worst_read_slot, worst_read_symbol);
     $display("tb: cycles per slot: %0d worst from first read to last RE, limit %0d",
              worst_slot, first_limit + 13 * period_limit);
     if (link_mode == 0 && (worst_read > period_limit || late > 0)) begin
       $display("tb: ERROR %0d symbols late, read period %0d against %0d", late, worst_read, period_limit);
       errors++;
     end
+    $display("tb: %0d noise words checked", noise_checked);
+    $display("tb: symbol buffer held at most %0d entries", buffer_most);
     $display("tb: %0d REs checked, %0d errors", checked, errors);
     if (errors != 0) $fatal(1, "tb: FAIL");
     $display("tb: PASS");

@@ -2,7 +2,7 @@ module tb_reader_with_est;
 
   localparam int MAX_SLOTS = 16;
   localparam int SLOT_RES = 14 * 768;
-  localparam int FIELDS = 43;
+  localparam int FIELDS = 61;
   localparam int SYMBOL_CYCLES = 1004;
 
   logic clk = 1'b0;
@@ -72,6 +72,10 @@ module tb_reader_with_est;
   logic         eq_drop;
   logic [3:0]   eq_reason;
   logic         dl_ready;
+  logic [23:0]  eq_noise;
+  logic         eq_noise_default;
+  logic [11:0]  noise_floor;
+  logic [11:0]  noise_default;
 
   chan_est u_est (.*);
 
@@ -116,7 +120,9 @@ module tb_reader_with_est;
         if (!parity_in_use[sym_parity]) fail("set in use not marked");
         if (int'(sym_index) < 14) symbol_start_cycle[head][sym_index] <= cycle;
       end
-      if (ring_rd_en && (!reader_active || int'(ring_rd_addr) / 768 != int'(reader_position)))
+      // the extra pass reads the slot's first PT-RS symbol while the position stays at symbol 0
+      if (ring_rd_en && (!reader_active || 4'(int'(ring_rd_addr) / 768) != reader_position
+                                           + (dut.extra ? dut.first_ptrs : 4'd0)))
         fail($sformatf("ring read at %0d outside the announced position %0d", ring_rd_addr, reader_position));
     end
   end
@@ -132,6 +138,7 @@ module tb_reader_with_est;
     @(negedge clk);
     wr_slot_start = has_data;
     wr_comb = 1'(slot_field[i][2]);
+    wr_dmrs_boost = 1'(slot_field[i][60]);
     wr_dmrs_mask = 14'(mask);
     @(negedge clk);
     wr_slot_start = 1'b0;

@@ -4,7 +4,7 @@ module tb_symbol_reader;
 
   localparam int MAX_SLOTS = 16;
   localparam int SLOT_RES = 14 * 768;
-  localparam int FIELDS = 43;
+  localparam int FIELDS = 61;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -59,6 +59,10 @@ module tb_symbol_reader;
   logic         eq_drop;
   logic [3:0]   eq_reason;
   logic         dl_ready;
+  logic [23:0]  eq_noise;
+  logic         eq_noise_default;
+  logic [11:0]  noise_floor;
+  logic [11:0]  noise_default;
 
   symbol_reader #(.H_LATENCY(H_LATENCY)) dut (.*);
 
@@ -173,7 +177,9 @@ module tb_symbol_reader;
         if (!parity_in_use[sym_parity]) fail("set in use not marked");
         if (int'(sym_index) < 14) symbol_start_cycle[head][sym_index] <= cycle;
       end
-      if (ring_rd_en && (!reader_active || int'(ring_rd_addr) / 768 != int'(reader_position)))
+      // the extra pass reads the slot's first PT-RS symbol while the position stays at symbol 0
+      if (ring_rd_en && (!reader_active || 4'(int'(ring_rd_addr) / 768) != reader_position
+                                           + (dut.extra ? dut.first_ptrs : 4'd0)))
         fail($sformatf("ring read at %0d outside the announced position %0d", ring_rd_addr, reader_position));
     end
   end
@@ -190,7 +196,7 @@ module tb_symbol_reader;
     end
     @(posedge clk);
     slot_valid <= 1'b1;
-    if (slot_field[i][1] == 0 && est_mode != 0) begin
+    if (slot_field[i][1] == 0 && est_mode != 0 && est_set[slot_field[i][0] % 2] != i) begin
       fork
         begin
           repeat (est_mode == 1 ? 3 : 150) @(posedge clk);

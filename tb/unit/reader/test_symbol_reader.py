@@ -18,6 +18,7 @@ RTL = [
     "rtl/common/mult_reg.sv",
     "rtl/reader/reader_fifo.sv",
     "rtl/reader/reader_equalizer.sv",
+    "rtl/reader/reader_noise.sv",
     "rtl/reader/reader_phase.sv",
     "rtl/reader/symbol_reader.sv",
 ]
@@ -93,6 +94,9 @@ def simulate(binary, vector_folder, *plusargs):
         match = re.match(r"tb: cycles per slot: (\d+) worst", line)
         if match:
             summary["slot_cycles"] = int(match[1])
+        match = re.match(r"tb: (\d+) noise words checked", line)
+        if match:
+            summary["noise_words"] = int(match[1])
     summary["passed"] = result.returncode == 0 and "tb: PASS" in lines
     summary["log"] = "\n".join(lines) + result.stderr[-2000:]
     if "checked" not in summary:
@@ -128,6 +132,7 @@ def test_bit_exact_at_full_rate(testbench, vectors):
     summary = simulate(testbench, vectors)
     assert summary["passed"], summary["log"]
     assert summary["checked"] == good_slots(vectors) * 14 * 768
+    assert summary["noise_words"] == good_slots(vectors) * 14
     assert summary["read_period"] <= 904
 
 
@@ -135,6 +140,7 @@ def test_bit_exact_behind_the_decoder_link(testbench, vectors):
     summary = simulate(testbench, vectors, "+link_mode=1")
     assert summary["passed"], summary["log"]
     assert summary["checked"] == good_slots(vectors) * 14 * 768
+    assert summary["noise_words"] == good_slots(vectors) * 14
 
 
 def test_reset_in_mid_slot(testbench, vectors):
@@ -176,3 +182,11 @@ def test_corrupted_expectation_is_caught(testbench):
     assert not summary["passed"]
     assert summary["errors"] == 1
     assert "slot 65533 symbol 5 k 100" in summary["log"]
+
+
+def test_corrupted_noise_word_is_caught(testbench):
+    bad = make_vectors(BUILD / "vectors_corrupt_noise", "--corrupt-noise")
+    summary = simulate(testbench, bad)
+    assert not summary["passed"]
+    assert summary["errors"] == 1
+    assert "slot 65534 symbol 6 noise" in summary["log"]
