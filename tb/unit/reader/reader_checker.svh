@@ -40,6 +40,23 @@
   // sent, so that a sample taken at any other cycle than before its first symbol start is seen
   int noise_checked = 0;
   int buffer_most = 0;
+  int rotation_cycle = 0;
+  int estimate_lag = 0;
+  int pass_cycle = 0;
+  int estimate_time = 0;
+
+  // how long the estimate of a PT-RS pass takes after its last sample, and how late it is
+  // against the rotation of the same symbol
+  always_ff @(posedge clk) begin
+    if (dut.u_phase.sums_final) pass_cycle <= cycle;
+    if (dut.u_phase.table_done) rotation_cycle <= cycle;
+    if (dut.u_phase.estimate_done) begin
+      if (cycle - pass_cycle > estimate_time) estimate_time <= cycle - pass_cycle;
+      if (!dut.u_phase.pass_extra && cycle - rotation_cycle > estimate_lag
+          && rotation_cycle > pass_cycle)
+        estimate_lag <= cycle - rotation_cycle;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n && int'(8'(dut.buffer_issued - dut.buffer_popped)) > buffer_most)
@@ -179,6 +196,8 @@
     end
     $display("tb: %0d noise words checked", noise_checked);
     $display("tb: symbol buffer held at most %0d entries", buffer_most);
+    $display("tb: estimate at most %0d cycles after its pass, %0d after the rotation", estimate_time,
+             estimate_lag);
     $display("tb: %0d REs checked, %0d errors", checked, errors);
     if (errors != 0) $fatal(1, "tb: FAIL");
     $display("tb: PASS");
