@@ -1087,6 +1087,52 @@ cut as follows, each to be confirmed out of context.
   40 LUT sites and 38 flip-flops). The CPE then comes from Pr' and Pi'.
 
 With all three the estimate is about 400 LUT sites and 275 flip-flops,
-still above the tenth. The UCI demapper adds the RG table, S and wider
+still above the tenth.
+
+The reader as built takes the square operands through fabric selects,
+because the netlist simulation does not model SOURCEB_MODE B_C_DYNAMIC,
+and keeps the specification's exact sums and CPE. The common shift and the
+normalization of D and Gm^2 are doublings in two accumulators of two
+registers each, which take the P, G and Z sums in turn. Out of context at
+150 MHz (``runs/ooc/reader.md``) the unit grows as follows.
+
+.. list-table:: Measured growth of ``symbol_reader``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - With the estimate
+     - Growth
+     - Limit
+   * - LUT sites
+     - 2,453
+     - 3,053
+     - 600
+     - 245
+   * - Flip-flops
+     - 2,208
+     - 2,521
+     - 313
+     - 220
+   * - EBRs
+     - 4
+     - 4
+     - 0
+     - 0
+   * - Multipliers
+     - 16
+     - 16
+     - 0
+     - 0
+   * - Fmax, seeds 1 and 2
+     - 169.2, 171.7 MHz
+     - 150.2, 156.7 MHz
+     -
+     - 150 MHz
+
+The tenth is not met in LUT sites or flip-flops. The selects in front of
+the four correlation multipliers, the operand selects of the two
+accumulators (add, subtract or double, 42 bits each) and the divider take
+most of the growth. The UCI demapper adds the RG table, S and wider
 scaled distances (about 180 LUT sites against 277), the framer the header
 word (about 30 against 97) and the host port one register (about 40).

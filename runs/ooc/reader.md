@@ -41,6 +41,57 @@ Info: Max frequency for clock 'clk': 169.23 MHz (PASS at 150.00 MHz)
 Info: Max frequency for clock 'clk': 171.73 MHz (PASS at 150.00 MHz)
 ```
 
+### Estimate in the reader
+
+The estimate is built as the specification gives it, with its exact sums and its CPE. The four
+correlation multipliers take |H|^2 and 64 |z|^2 in the cycle after each PT-RS sample, through a
+fabric select on one operand of each, and Gm^2, Gm Zm and |P'|^2 after the pass. The real and
+imaginary sums each sit in an accumulator of two registers around one adder, which hold 8 P and
+G (or 64 Z) in turn, so the common shift is a doubling of both until G or 64 Z reaches bit 40.
+D and Gm^2 are normalized the same way in the real accumulator, and a non-restoring divider
+forms the mantissa. Three attempts were run with the command above (the file list with
+`rtl/reader/reader_noise.sv`).
+
+| Attempt | LUT sites | FF | EBR | MULT | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|
+| release 1.0 (6d05c79) | 2,453 | 2,208 | 4 | 16 | 169.23 MHz | 171.73 MHz |
+| 1, plain serial form | 3,091 | 2,518 | 4 | 16 | 139.24 MHz (fail) | 140.41 MHz (fail) |
+| 2, decisions from registers, 128-entry buffer (933371e) | 3,053 | 2,521 | 4 | 16 | 150.24 MHz | 156.67 MHz |
+| 3, as 2 with the CORDIC taking Pr' and Pi' | 2,947 | 2,476 | 4 | 16 | 140.49 MHz (fail) | 152.88 MHz |
+
+1. Every failing path of attempt 1 ran from a sum bit through the doubling decision into the
+   42-bit operand select and the adder (`u_phase.u_noise.second_top ... CCU2C`). The reader
+   testbench measured a read period of 907 cycles against 904, because the 96-entry buffer
+   filled while the estimate was formed.
+2. Each decision is now taken from the register that feeds the adder in the next cycle, and the
+   symbol buffer has 128 entries, which its two EBRs address anyway. The read period is 892
+   cycles at worst (882 with the channel estimator), and the buffer held 121 entries at most.
+3. The CORDIC took the shifted Pr' and Pi' (22 bits, so that it never normalizes) instead of
+   the 37-bit sums, the third cut of the budget. It saved 106 LUT sites and 45 flip-flops but
+   failed seed 1 on a 6.03 ns path from the post-pass control through the divider's select. It
+   also changes the CPE, so it was not kept.
+
+```
+Info: 	          TRELLIS_FF:    2521/  83640     3%
+Info: 	        TRELLIS_COMB:    3053/  83640     3%
+Info: Max frequency for clock 'clk': 150.24 MHz (PASS at 150.00 MHz)
+Info: Max frequency for clock 'clk': 156.67 MHz (PASS at 150.00 MHz)
+```
+
+The tenth (2,698 LUT sites and 2,428 flip-flops) is not met. The best figure is attempt 2, 600
+LUT sites and 313 flip-flops above release 1.0. Most of it is the select in front of each
+correlation multiplier (18 bits, two levels on the one that also forms Gm Zm), the operand
+selects of the two accumulators (42 bits each) and the divider with its normalized operands.
+
+SOURCEB_MODE B_C_DYNAMIC was tried on one MULT18X18D with registered A, B and C inputs and SOURCEB
+from a flip-flop: nextpnr placed and routed it and ecppack packed it (`MULT18_5.SOURCEB_MODE
+B_C_DYNAMIC` in the configuration). It was not used, because the netlist model of MULT18X18D in
+`flow/netlist_cells.v` stops on a registered C input and on SOURCEB high, so the netlist smoke
+test cannot run on such an image, and no document in the project states where the selection
+sits against the B register.
+
+Hold was not examined, and seeds 3 and 4 were not run.
+
 ## DSP registers
 
 The routed full image had a core path from a fabric register through 5.1 ns of routing into an
