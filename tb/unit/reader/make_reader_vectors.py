@@ -81,56 +81,6 @@ def signed_hex(value, bits):
     return int(value) & ((1 << bits) - 1)
 
 
-def short_word(short):
-    return ((short >> 4) << 16) | (2 ** 15 + 2 ** 11 * (short & 15))
-
-
-# The specification's noise estimate, written out here only while the fixed-point model lacks it.
-def reference_noise(y, desc, debug, noise_control):
-    floor_word = short_word(noise_control & 0xFFF)
-    symbols = desc.ptrs_symbols
-    if not symbols:
-        return [short_word((noise_control >> 16) & 0xFFF)] * 14, True
-    k = np.arange(desc.ptrs_offset, 768, desc.ptrs_spacing)
-    m = (k - desc.comb) >> 1
-    a = 1 - 2 * debug["ref0"][m, 0].astype(np.int64)
-    b = 1 - 2 * debug["ref0"][m, 1].astype(np.int64)
-    nearest = np.minimum(191, (k + 1 - desc.comb) >> 2)
-    estimates = {}
-    for s in symbols:
-        yi, yq = y[s, k, 0], y[s, k, 1]
-        zr, zi = yi * a + yq * b, yq * a - yi * b
-        hr, hi = debug["Hg"][s, nearest, 0], debug["Hg"][s, nearest, 1]
-        z = int((zr * zr + zi * zi).sum())
-        g = int((hr * hr + hi * hi).sum())
-        pr = int((zr * hr + zi * hi).sum())
-        pi = int((zi * hr - zr * hi).sum())
-        shift = max(3, (g | 64 * z).bit_length() - 17)
-        gm, zm = g >> shift, (64 * z) >> shift
-        d = zm * gm - (pr >> (shift - 3)) ** 2 - (pi >> (shift - 3)) ** 2
-        word = None
-        if g > 0 and d > 0:
-            nd, ng = d.bit_length(), (gm * gm).bit_length()
-            dn = d >> (nd - 16) if nd >= 16 else d << (16 - nd)
-            gn = (gm * gm) >> (ng - 16) if ng >= 16 else (gm * gm) << (16 - ng)
-            gc = gn - (gn >> 5) if len(k) == 32 else gn - (gn >> 4)
-            q = (dn << 16) // gc
-            extra = q.bit_length() - 16
-            word = ((127 + nd - ng + extra) << 16) | (q >> extra)
-        estimates[s] = floor_word if word is None or word < floor_word else word
-    words, current = [], estimates[symbols[0]]
-    for s in range(14):
-        current = estimates.get(s, current)
-        words.append(current)
-    return words, False
-
-
-def slot_noise(y, desc, result, noise_control):
-    if hasattr(result, "noise"):
-        return [int(w) for w in result.noise], bool(result.noise_default)
-    return reference_noise(y, desc, result.debug, noise_control)
-
-
 def build(out, seed, corrupt, corrupt_noise=False):
     out.mkdir(parents=True, exist_ok=True)
     ring, h_lines, hg_lines, ref_lines, x_lines, slot_lines, theta_lines = [], [], [], [], [], [], []
@@ -160,12 +110,9 @@ def build(out, seed, corrupt, corrupt_noise=False):
         else:
             link = channel.Channel(snr, frequency_offset=entry["offset_hz"])
             y = channel.quantize(link.apply(grid, slot, rng), channel.agc_scale(snr))
-        try:
-            result = fixed.process_slot(y, desc, noise_control=control)
-        except TypeError:
-            result = fixed.process_slot(y, desc)
+        result = fixed.process_slot(y, desc, noise_control=control)
         debug = result.debug
-        noise, noise_default = slot_noise(y, desc, result, control)
+        noise, noise_default = [int(w) for w in result.noise], bool(result.noise_default)
         if corrupt_noise and index == 1:
             noise[6] ^= 1
 
