@@ -133,14 +133,16 @@ at 26.79 T, 1.21 T before slot n+1 is complete at 28 T. With the
 frames was (0.771 - 0.129 j) T, which turns negative at symbol 6.
 
 With the noise estimate the reader makes one extra PT-RS pass before
-symbol 0 of a slot with PT-RS, of at most ``31 + 64 + 18 + 90 = 203``
-cycles. Every read of the slot moves later by as much, so the smallest
-margin becomes 998 - 203 = 795 cycles, at symbol 0, and the reader
-finishes slot n by 27.0 T, still a whole T before slot n+1 is complete.
-The estimate of a PT-RS symbol is in at most 20 cycles after its
-rotation, and the REs read meanwhile fit the symbol buffer, so the read
-period stays within the testbench limit of 904 cycles and the link-bound
-0.906 T a symbol holds.
+symbol 0 of a slot whose first PT-RS symbol is not symbol 0, which holds
+it for ``31 + 64 + 18 + 3 = 116`` cycles, and symbol 0 then waits up to 93
+cycles for its estimate. Every read of the slot moves later by at most
+209 cycles, so the smallest margin becomes 998 - 209 = 789 cycles, at
+symbol 0, and the reader finishes slot n by 27.0 T, still a whole T before
+slot n+1 is complete. The estimate of a PT-RS symbol is in at most 43
+cycles after its rotation, and the REs read meanwhile fit the symbol
+buffer of 128 entries (121 at most in the reader testbench), so the read
+period stays within the testbench limit of 904 cycles (892 at most in the
+reader testbench) and the link-bound 0.906 T a symbol holds.
 
 The position formula assumes that consecutive slots carry consecutive slot
 numbers 14 T apart. A slot number that jumps without the matching time
