@@ -8,6 +8,8 @@ from .fixed import GROUPS, UNITY, SlotResult
 from .tables import NOMINAL_SCALE
 
 TURN = 65536.0
+NOISE_CONTROL = 0x08000760
+NOISE_ENABLE = 1 << 31
 
 # exact decision thresholds of the unit-power constellations at the nominal scale
 THRESHOLDS = {
@@ -87,13 +89,16 @@ def interpolate_frequency(Hg, comb):
 def common_phase(y, desc, ref, Hg, phi):
     sums = np.zeros(SYMBOLS, dtype=complex)
     measured = {}
+    terms = {}
     symbols = desc.ptrs_symbols
     if symbols:
         k = np.arange(desc.ptrs_offset, SUBCARRIERS, desc.ptrs_spacing)
         z = y[symbols][:, k] * np.conj(ref[0, (k - desc.comb) >> 1])
         nearest = np.minimum(GROUPS - 1, (k + 1 - desc.comb) >> 2)
-        sums[symbols] = (z * np.conj(Hg[symbols][:, nearest])).sum(axis=1)
+        hn = Hg[symbols][:, nearest]
+        sums[symbols] = (z * np.conj(hn)).sum(axis=1)
         measured = dict(zip(symbols, np.angle(sums[symbols]).tolist()))
+        terms = residuals(z, hn, sums[symbols], symbols)
 
     theta = np.zeros(SYMBOLS)
     dmrs = {s: d for d, s in enumerate(desc.dmrs_symbols)}
@@ -104,7 +109,38 @@ def common_phase(y, desc, ref, Hg, phi):
         elif s in measured:
             current = measured[s]
         theta[s] = current
-    return theta, sums
+    return theta, sums, terms
+
+
+def residuals(z, hn, P, symbols):
+    count = z.shape[1]
+    Z = (np.abs(z) ** 2).sum(axis=1)
+    G = (np.abs(hn) ** 2).sum(axis=1)
+    divisor = np.where(G > 0, G, 1.0)
+    E = np.where(G > 0, Z - np.abs(P) ** 2 / divisor, 0.0)
+    v = 64 * E / divisor * count / (count - 1)
+    return {s: {"Z": Z[i], "G": G[i], "Pr": P[i].real, "Pi": P[i].imag, "E": E[i], "v": v[i]}
+            for i, s in enumerate(symbols)}
+
+
+def short_value(short):
+    e = (short >> 4) & 0xFF
+    return (2 ** 15 + 2 ** 11 * (short & 0xF)) * 2.0 ** (e - 143)
+
+
+def symbol_noise(terms, noise_control):
+    floor = short_value(noise_control & 0xFFF)
+    if not terms:
+        return np.full(SYMBOLS, short_value((noise_control >> 16) & 0xFFF)), True
+
+    # v is 0 for G of 0, so it takes the floor as a residual of 0 or below does
+    own = {s: max(t["v"], floor) for s, t in terms.items()}
+    noise = np.zeros(SYMBOLS)
+    current = own[min(own)]
+    for s in range(SYMBOLS):
+        current = own.get(s, current)
+        noise[s] = current
+    return noise, False
 
 
 def distances(xi, xq, qm):
@@ -117,26 +153,36 @@ def distances(xi, xq, qm):
     return np.stack(D, axis=-1)
 
 
-# The limits of the equalized value and of a soft bit belong to the algorithm
-# (the decoder sees clipped reliabilities either way); only the rounding is
-# left out.
+# The limits of the equalized value, the scale and a soft bit belong to the
+# algorithm (the decoder sees clipped reliabilities either way); only the
+# rounding is left out.
 X_LIMIT = 2047.0
+SCALE_LIMIT = 131071.0
 SOFT_LIMIT = 127.0
 
 
-def soft_bits(x, classes, code, qm, uci_scale):
+def symbol_scale(noise, uci_scale, noise_control):
+    if not noise_control & NOISE_ENABLE:
+        return np.full(SYMBOLS, 256.0 * uci_scale)
+    return np.minimum(SCALE_LIMIT, 256.0 * uci_scale / noise)
+
+
+def scaled(x, s, k, qm, scale):
+    D = distances(x[s, k, 0], x[s, k, 1], qm)
+    return np.clip(D * scale[s, None] / 65536.0, -SOFT_LIMIT, SOFT_LIMIT).reshape(-1)
+
+
+def soft_bits(x, classes, code, qm, scale):
     s, k = np.nonzero(classes == code)
-    soft = distances(x[s, k, 0], x[s, k, 1], qm) * uci_scale / 256.0
-    return np.clip(soft, -SOFT_LIMIT, SOFT_LIMIT).reshape(-1)
+    return scaled(x, s, k, qm, scale)
 
 
 def part2_soft(result, size):
     s, k = np.nonzero((result.sizes >> size) & 1)
-    D = distances(result.x[s, k, 0], result.x[s, k, 1], result.qm)
-    return np.clip(D * result.debug["uci_scale"] / 256.0, -SOFT_LIMIT, SOFT_LIMIT).reshape(-1)
+    return scaled(result.x, s, k, result.qm, result.scale)
 
 
-def process_slot(y, desc, uci_scale=32):
+def process_slot(y, desc, uci_scale=32, noise_control=NOISE_CONTROL):
     y = np.asarray(y, dtype=complex)
     if y.shape != (SYMBOLS, SUBCARRIERS):
         raise ValueError("y must be [14, 768] complex")
@@ -149,7 +195,9 @@ def process_slot(y, desc, uci_scale=32):
     index, weight, W = time_weights(desc, phi)
     Hg = W[:, 0, None] * E[index[:, 0]] + W[:, 1, None] * E[index[:, 1]]
     H = interpolate_frequency(Hg, desc.comb)
-    theta, ptrs_sums = common_phase(y, desc, ref, Hg, phi)
+    theta, ptrs_sums, terms = common_phase(y, desc, ref, Hg, phi)
+    noise, noise_default = symbol_noise(terms, noise_control)
+    scale = symbol_scale(noise, uci_scale, noise_control)
     yr = y * np.exp(-1j * theta)[:, None]
     power = np.abs(H) ** 2
     x = np.where(power > 0, 2.0 ** 13 * yr * np.conj(H) / np.where(power > 0, power, 1.0), 0)
@@ -157,15 +205,17 @@ def process_slot(y, desc, uci_scale=32):
 
     qm = desc.qm
     soft = {
-        "ack": soft_bits(x, classes, ACK, qm, uci_scale),
-        "csi1": soft_bits(x, classes, CSI1, qm, uci_scale),
-        "csi2": soft_bits(x, classes, CSI2, qm, uci_scale),
+        "ack": soft_bits(x, classes, ACK, qm, scale),
+        "csi1": soft_bits(x, classes, CSI1, qm, scale),
+        "csi2": soft_bits(x, classes, CSI2, qm, scale),
     }
     debug = {
         "E": _pairs(E), "C": _pairs(C), "phi": _units(phi), "index": index, "weight": weight * UNITY,
         "W": _pairs(W * UNITY), "Hg": _pairs(Hg), "ptrs_sums": _pairs(ptrs_sums), "theta": _units(theta),
         "yr": _pairs(yr), "ref0": ((1 - np.stack([ref[0].real, ref[0].imag], axis=-1)) / 2).astype(np.uint8),
-        "H": _pairs(H), "uci_scale": uci_scale,
+        "H": _pairs(H), "uci_scale": uci_scale, "noise_control": noise_control, "noise_terms": terms,
     }
-    return SlotResult(classes=classes, counts=counts, x=x, soft=soft, debug=debug,
-                      malformed=malformed, sizes=info.sizes, qm=qm)
+    result = SlotResult(classes=classes, counts=counts, x=x, soft=soft, debug=debug,
+                        malformed=malformed, sizes=info.sizes, qm=qm)
+    result.noise, result.noise_default, result.scale = noise, noise_default, scale
+    return result
