@@ -105,14 +105,28 @@ class Multipath:
 
 
 class Channel:
-    def __init__(self, snr_db, frequency_offset=800.0, phase_noise=None, multipath=None):
+    # snr_spread_db draws every symbol's SNR offset uniformly within +-spread in each slot, and
+    # snr_offsets_db fixes the offsets of the 14 symbols, both in dB about the nominal snr_db
+    def __init__(self, snr_db, frequency_offset=800.0, phase_noise=None, multipath=None, snr_spread_db=0.0,
+                 snr_offsets_db=None):
         self.snr_db = snr_db
         self.frequency_offset = frequency_offset
         self.phase_noise = PhaseNoise() if phase_noise is None else phase_noise
         self.multipath = Multipath() if multipath is None else multipath
+        self.snr_spread_db = float(snr_spread_db)
+        self.snr_offsets_db = np.zeros(SYMBOLS) if snr_offsets_db is None else \
+            np.asarray(snr_offsets_db, dtype=np.float64)
+        if self.snr_spread_db < 0 or self.snr_offsets_db.shape != (SYMBOLS,):
+            raise ValueError("the spread must be positive and the offsets one per symbol")
 
     def noise_variance(self):
         return 10.0 ** (-self.snr_db / 10.0)
+
+    def symbol_offsets(self, rng):
+        offsets = self.snr_offsets_db
+        if self.snr_spread_db:
+            offsets = offsets + rng.uniform(-self.snr_spread_db, self.snr_spread_db, SYMBOLS)
+        return offsets
 
     def apply(self, grid, slot, rng, taps=None):
         transmitted = modulate(grid, slot)
@@ -127,7 +141,10 @@ class Channel:
             phase = phase + self.phase_noise.generate(count, rng)
         received = received * np.exp(1j * phase)
 
-        sigma = math.sqrt(self.noise_variance() / 2.0)
+        # each symbol keeps one noise power over its prefix and its FFT window
+        offsets = self.symbol_offsets(rng)
+        lengths = [cp + FFT_SIZE for cp in cyclic_prefixes(slot)]
+        sigma = np.repeat(np.sqrt(self.noise_variance() * 10.0 ** (-offsets / 10.0) / 2.0), lengths)
         received = received + sigma * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
         return demodulate(received, slot)
 

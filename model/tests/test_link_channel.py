@@ -109,3 +109,50 @@ def test_quantized_level_and_clipping():
     rms = math.sqrt(np.mean(np.sum(y.astype(float) ** 2, axis=-1)))
     assert rms == pytest.approx(512.0, rel=0.1)
     assert np.abs(y).max() < 2047
+
+
+def _symbol_noise_db(link, rng, slots):
+    power = np.zeros(14)
+    for slot in range(slots):
+        power += np.mean(np.abs(link.apply(np.zeros((14, 768)), slot, rng)) ** 2, axis=1)
+    return 10 * np.log10(power / slots)
+
+
+def test_symbol_noise_pattern():
+    offsets = np.linspace(-6.0, 6.0, 14)
+    link = channel.Channel(3.0, phase_noise=False, frequency_offset=0.0, snr_offsets_db=offsets)
+    measured = _symbol_noise_db(link, np.random.default_rng(9), 8)
+    assert np.allclose(measured, -(3.0 + offsets), atol=0.15)
+
+
+def test_symbol_noise_spread():
+    link = channel.Channel(0.0, phase_noise=False, frequency_offset=0.0, snr_spread_db=6.0)
+    rng = np.random.default_rng(10)
+    slots = np.stack([_symbol_noise_db(link, rng, 1) for _ in range(40)])
+    # one slot of 768 REs measures a symbol's power to about 0.16 dB
+    assert np.all(np.abs(slots) < 6.5)
+    assert np.std(slots) == pytest.approx(6.0 / math.sqrt(3), abs=0.4)
+    assert np.std(slots, axis=1).min() > 1.5
+    assert np.abs(np.diff(slots, axis=0)).max() > 6.0
+
+
+def test_symbol_noise_is_seeded():
+    grid = np.exp(2j * math.pi * np.random.default_rng(11).random((14, 768)))
+    link = channel.Channel(2.0, snr_spread_db=6.0)
+    first = link.apply(grid, 1, np.random.default_rng(12))
+    assert np.array_equal(first, link.apply(grid, 1, np.random.default_rng(12)))
+    assert not np.array_equal(first, link.apply(grid, 1, np.random.default_rng(13)))
+
+
+def test_constant_noise_keeps_the_random_stream():
+    grid = np.exp(2j * math.pi * np.random.default_rng(14).random((14, 768)))
+    plain = channel.Channel(1.0).apply(grid, 1, np.random.default_rng(15))
+    flat = channel.Channel(1.0, snr_offsets_db=np.zeros(14)).apply(grid, 1, np.random.default_rng(15))
+    assert np.array_equal(plain, flat)
+
+
+def test_symbol_noise_arguments():
+    with pytest.raises(ValueError):
+        channel.Channel(0.0, snr_spread_db=-1.0)
+    with pytest.raises(ValueError):
+        channel.Channel(0.0, snr_offsets_db=np.zeros(13))
