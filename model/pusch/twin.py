@@ -4,12 +4,10 @@ import numpy as np
 
 from . import gold
 from .classify import ACK, CSI1, CSI2, SUBCARRIERS, SYMBOLS, classify
-from .fixed import GROUPS, UNITY, SlotResult
+from .fixed import GROUPS, NOISE_CONTROL_RESET, NOISE_ENABLE, SCALE_LIMIT, UNITY, SlotResult, short_word
 from .tables import NOMINAL_SCALE
 
 TURN = 65536.0
-NOISE_CONTROL = 0x08000760
-NOISE_ENABLE = 1 << 31
 
 # exact decision thresholds of the unit-power constellations at the nominal scale
 THRESHOLDS = {
@@ -123,15 +121,15 @@ def residuals(z, hn, P, symbols):
             for i, s in enumerate(symbols)}
 
 
-def short_value(short):
-    e = (short >> 4) & 0xFF
-    return (2 ** 15 + 2 ** 11 * (short & 0xF)) * 2.0 ** (e - 143)
+def word_value(word):
+    word = np.asarray(word, dtype=np.int64)
+    return (word & 0xFFFF) * 2.0 ** ((word >> 16) - 143)
 
 
 def symbol_noise(terms, noise_control):
-    floor = short_value(noise_control & 0xFFF)
+    floor = word_value(short_word(noise_control & 0xFFF))
     if not terms:
-        return np.full(SYMBOLS, short_value((noise_control >> 16) & 0xFFF)), True
+        return np.full(SYMBOLS, word_value(short_word((noise_control >> 16) & 0xFFF))), True
 
     # v is 0 for G of 0, so it takes the floor as a residual of 0 or below does
     own = {s: max(t["v"], floor) for s, t in terms.items()}
@@ -157,7 +155,6 @@ def distances(xi, xq, qm):
 # algorithm (the decoder sees clipped reliabilities either way); only the
 # rounding is left out.
 X_LIMIT = 2047.0
-SCALE_LIMIT = 131071.0
 SOFT_LIMIT = 127.0
 
 
@@ -182,7 +179,7 @@ def part2_soft(result, size):
     return scaled(result.x, s, k, result.qm, result.scale)
 
 
-def process_slot(y, desc, uci_scale=32, noise_control=NOISE_CONTROL):
+def process_slot(y, desc, uci_scale=32, noise_control=NOISE_CONTROL_RESET):
     y = np.asarray(y, dtype=complex)
     if y.shape != (SYMBOLS, SUBCARRIERS):
         raise ValueError("y must be [14, 768] complex")
@@ -215,7 +212,6 @@ def process_slot(y, desc, uci_scale=32, noise_control=NOISE_CONTROL):
         "yr": _pairs(yr), "ref0": ((1 - np.stack([ref[0].real, ref[0].imag], axis=-1)) / 2).astype(np.uint8),
         "H": _pairs(H), "uci_scale": uci_scale, "noise_control": noise_control, "noise_terms": terms,
     }
-    result = SlotResult(classes=classes, counts=counts, x=x, soft=soft, debug=debug,
-                        malformed=malformed, sizes=info.sizes, qm=qm)
-    result.noise, result.noise_default, result.scale = noise, noise_default, scale
-    return result
+    return SlotResult(classes=classes, counts=counts, x=x, soft=soft, debug=debug,
+                      malformed=malformed, sizes=info.sizes, qm=qm,
+                      noise=noise, noise_default=noise_default, scale=scale)

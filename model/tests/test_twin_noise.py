@@ -1,13 +1,14 @@
 import numpy as np
 import pytest
 
-from pusch import twin, vectors
+from pusch import channel, fixed, twin, vectors
 from pusch.classify import ACK
 
 CELL_ID = 101
 SLOT = 1
 GAIN = 0.8 * np.exp(0.4j)
-ENABLE = 1 << 31
+ENABLE = fixed.NOISE_ENABLE
+RESET = fixed.NOISE_CONTROL_RESET
 
 PATTERN = {"mapping": "A", "first_symbol": 0, "num_symbols": 14, "additional_positions": 1, "typea_position": 2,
            "comb": 0, "data_on_dmrs": 1, "modulation": "16QAM", "ptrs_time_density": 1,
@@ -35,10 +36,8 @@ def own_estimates(result):
 
 
 def test_short_form():
-    assert twin.short_value(0x800) == 1.0
-    assert twin.short_value(0x760) == 2.0 ** -10
-    assert twin.short_value(0x80F) == 1.9375
-    assert twin.short_value(0x7F8) == 0.75
+    for short, value in ((0x800, 1.0), (0x760, 2.0 ** -10), (0x80F, 1.9375), (0x7F8, 0.75)):
+        assert twin.word_value(fixed.short_word(short)) == value
 
 
 @pytest.mark.parametrize("count", [16, 32])
@@ -95,7 +94,7 @@ def test_hold_at_time_density(density):
 
 def test_slot_without_ptrs():
     desc, y = received(3.0, ptrs_mask=0)
-    for control, value in ((twin.NOISE_CONTROL, 1.0), (ENABLE | 0x07F80760, 0.75)):
+    for control, value in ((RESET, 1.0), (ENABLE | 0x07F80760, 0.75)):
         result = twin.process_slot(y, desc, noise_control=control)
         assert result.noise_default
         assert result.debug["noise_terms"] == {}
@@ -103,7 +102,7 @@ def test_slot_without_ptrs():
     assert np.all(result.scale == 256 * 32 / 0.75)
 
 
-@pytest.mark.parametrize("control, floor", [(twin.NOISE_CONTROL, 2.0 ** -10), (0x080007A0, 2.0 ** -6)])
+@pytest.mark.parametrize("control, floor", [(RESET, 2.0 ** -10), (0x080007A0, 2.0 ** -6)])
 def test_floor(control, floor):
     desc, y = received(300.0)
     result = twin.process_slot(y, desc, noise_control=control)
@@ -130,7 +129,7 @@ def ack_distances(result):
 def test_soft_bits_scaled(uci_scale):
     desc, y = received(np.linspace(-2.0, 8.0, 14), seed=4)
     off = twin.process_slot(y, desc, uci_scale=uci_scale)
-    on = twin.process_slot(y, desc, uci_scale=uci_scale, noise_control=ENABLE | twin.NOISE_CONTROL)
+    on = twin.process_slot(y, desc, uci_scale=uci_scale, noise_control=ENABLE | RESET)
     assert np.array_equal(off.noise, on.noise)
     assert np.all(off.scale == 256 * uci_scale)
 
@@ -144,8 +143,8 @@ def test_soft_bits_scaled(uci_scale):
 
 def test_scale_limit():
     desc, y = received(300.0)
-    result = twin.process_slot(y, desc, noise_control=ENABLE | twin.NOISE_CONTROL)
-    assert np.all(result.scale == twin.SCALE_LIMIT)
+    result = twin.process_slot(y, desc, noise_control=ENABLE | RESET)
+    assert np.all(result.scale == fixed.SCALE_LIMIT)
     s, D = ack_distances(result)
     assert np.allclose(result.soft["ack"], np.clip(D * 131071 / 65536, -127, 127).reshape(-1))
 
@@ -157,10 +156,31 @@ def test_part2_soft_bits_scaled():
     grid, _ = vectors.transmit(desc, rng, CELL_ID, [])
     snr = np.linspace(0.0, 9.0, 14)[:, None]
     noise = np.sqrt(10.0 ** (-snr / 10) / 2) * (rng.standard_normal(grid.shape) + 1j * rng.standard_normal(grid.shape))
-    result = twin.process_slot(GAIN * (grid + noise) * 512, desc, noise_control=ENABLE | twin.NOISE_CONTROL)
+    result = twin.process_slot(GAIN * (grid + noise) * 512, desc, noise_control=ENABLE | RESET)
     for size in (0, 1):
         s, k = np.nonzero((result.sizes >> size) & 1)
         assert np.unique(s).size > 1
         D = twin.distances(result.x[s, k, 0], result.x[s, k, 1], result.qm)
         expected = np.clip(D * 32 / (256 * result.noise[s, None]), -127, 127).reshape(-1)
         assert np.allclose(twin.part2_soft(result, size), expected)
+
+
+@pytest.mark.parametrize("spacing", [24, 48])
+@pytest.mark.parametrize("power_db", [0, 3])
+def test_twin_against_model(spacing, power_db):
+    for snr_db in (-3.0, 3.0, 9.0, 20.0):
+        desc, y = received(np.linspace(snr_db - 6, snr_db + 6, 14), power_db, spacing, seed=int(snr_db) + 50)
+        quantized = channel.quantize(y, 1.0)
+        model = fixed.process_slot(quantized, desc, noise_control=ENABLE | RESET)
+        result = twin.process_slot(quantized[..., 0] + 1j * quantized[..., 1], desc, noise_control=ENABLE | RESET)
+        assert np.allclose(twin.word_value(model.noise), result.noise, rtol=0.01), snr_db
+
+        # RG[j] is 2^15 / m at the lower edge of the bin, so the model's scale is up to 1.6% high
+        ratio = model.scale / result.scale
+        assert np.all((ratio > 0.99) & (ratio < 1.027)), snr_db
+
+        # the model's thresholds are rounded, which moves D by half a unit at most
+        s, k = np.nonzero(model.classes == ACK)
+        expected = twin.scaled(model.x, s, k, model.qm, model.scale.astype(float))
+        bound = 0.5 + 0.5 * np.repeat(model.scale[s], model.qm) / 65536
+        assert np.all(np.abs(model.soft["ack"] - expected) <= bound + 1e-9), snr_db
