@@ -92,8 +92,10 @@ repair-test:
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
+ERRORRATE_WORKERS ?= 12
+
 errorrate:
-	$(PYTHON) -m pusch.errorrate --out runs/errorrate
+	$(PYTHON) -m pusch.errorrate --out runs/errorrate --workers $(ERRORRATE_WORKERS)
 
 # the stages side by side, each stage's output kept together
 CI_STAGES := test-model pins generated lint sim pack mutants

@@ -2,17 +2,22 @@ import argparse
 import json
 import math
 import multiprocessing
+import subprocess
 import sys
 import time
+from dataclasses import asdict, dataclass
 from pathlib import Path
 
 import numpy as np
 
 from . import channel, fixed, harq, twin, vectors
 from .classify import DMRS, PTRS, classify
+from .descriptor import HARQ_ACK, Run
+from .nrmap import free_subcarriers
 
 TARGET = 0.01
 LIMIT_DB = 0.5
+REPEAT_DB = 0.01
 MAX_WORKERS = 12
 CELL_ID = 101
 SLOT = 1
@@ -28,18 +33,61 @@ FREQUENCY_OFFSET = 800.0
 # a DM-RS 3 dB above the data goes with an empty other comb, as a host that follows the standard sends it
 POWERS_DB = (0, 3)
 BOOSTED = {"data_on_dmrs": 0, "dmrs_power_db": 3}
-CASES = [(bits, power) for power in POWERS_DB for bits in PAYLOADS]
+
+SCALING_OFF = fixed.NOISE_CONTROL_RESET
+SCALING_ON = fixed.NOISE_CONTROL_RESET | fixed.NOISE_ENABLE
+SPREAD_DB = 6.0
+# the ACK REs of the spread layout, four on each of six symbols, so that they see different noise powers
+SPREAD_SYMBOLS = (3, 4, 5, 6, 7, 8)
 
 
-def label(bits, power):
-    return str(bits) if power == 0 else f"{bits}/{power}dB"
+@dataclass(frozen=True)
+class Case:
+    run: str
+    bits: int
+    power: int = 0
+    spread_db: float = 0.0
+    spread_layout: bool = False
+
+    @property
+    def label(self):
+        name = str(self.bits) if self.power == 0 else f"{self.bits}/{self.power}dB"
+        return name + "/six symbols" if self.spread_layout else name
+
+    @property
+    def stream(self):
+        # the phase-noise seeds are those of the release 1.0 runs
+        base = [self.bits] + ([self.power] if self.power else [])
+        if self.run == "phase":
+            return base
+        return base + [int(self.spread_db * 100), 1 + int(self.spread_layout)]
+
+
+RUNS = {
+    "phase": {"columns": ("fixed_off", "float_off", "fixed_on", "float_on"),
+              "cases": [Case("phase", bits, power) for power in POWERS_DB for bits in PAYLOADS]},
+    "changing": {"columns": ("fixed_off", "fixed_on"),
+                 "cases": [Case("changing", 2, 0, SPREAD_DB), Case("changing", 11, 0, SPREAD_DB),
+                           Case("changing", 11, 0, SPREAD_DB, True)]},
+}
+
+
+def spread_runs(desc):
+    runs = []
+    for s in SPREAD_SYMBOLS:
+        free = free_subcarriers(desc, s).size
+        runs.append(Run(HARQ_ACK, 0, s, free // 4, 4, 0))
+    return runs
 
 
 class Link:
-    def __init__(self, bits, power):
-        pattern = dict(SETUP, **(BOOSTED if power else {}), ack_bits=bits, ack_res=PAYLOADS[bits])
+    def __init__(self, case):
+        bits = case.bits
+        pattern = dict(SETUP, **(BOOSTED if case.power else {}), ack_bits=bits, ack_res=PAYLOADS[bits])
         self.bits = bits
         self.desc = vectors.pattern_descriptor(pattern, 0, SLOT, CELL_ID)
+        if case.spread_layout:
+            self.desc.runs = spread_runs(self.desc)
         self.classes = classify(self.desc)[0]
         self.qm = self.desc.qm
 
@@ -67,27 +115,31 @@ class Link:
 _links = {}
 
 
-def _link(bits, power):
-    if (bits, power) not in _links:
-        _links[bits, power] = Link(bits, power)
-    return _links[bits, power]
+def _link(case):
+    if case not in _links:
+        _links[case] = Link(case)
+    return _links[case]
 
 
 def simulate(job):
-    bits, power, snr_db, seed, count = job
-    link = _link(bits, power)
+    case, snr_db, seed, count = job
+    link = _link(case)
+    columns = RUNS[case.run]["columns"]
     rng = np.random.default_rng(seed)
-    medium = channel.Channel(snr_db, frequency_offset=FREQUENCY_OFFSET)
+    medium = channel.Channel(snr_db, frequency_offset=FREQUENCY_OFFSET, snr_spread_db=case.spread_db)
     scale = channel.agc_scale(snr_db)
-    errors = [0, 0, 0]
+    errors = [0] * len(columns)
     for _ in range(count):
-        index = int(rng.integers(0, 1 << bits))
+        index = int(rng.integers(0, 1 << case.bits))
         received = medium.apply(link.grid(rng, index), SLOT, rng)
-        fixed_result = fixed.process_slot(channel.quantize(received, scale), link.desc)
-        twin_result = twin.process_slot(received * scale, link.desc)
-        errors[0] += link.decode(fixed_result.soft["ack"]) != index
-        errors[1] += link.decode(twin_result.soft["ack"]) != index
-        errors[2] += link.decode(np.clip(twin_result.soft["ack"], -127, 127)) != index
+        quantized = channel.quantize(received, scale)
+        for column, name in enumerate(columns):
+            control = SCALING_ON if name.endswith("_on") else SCALING_OFF
+            if name.startswith("fixed"):
+                result = fixed.process_slot(quantized, link.desc, noise_control=control)
+            else:
+                result = twin.process_slot(received * scale, link.desc, noise_control=control)
+            errors[column] += link.decode(result.soft["ack"]) != index
     return (count, *errors)
 
 
@@ -95,26 +147,26 @@ class Runner:
     def __init__(self, workers, seed):
         self.pool = multiprocessing.Pool(workers)
         self.seed = seed
-        self.points = {case: {} for case in CASES}
+        self.points = {case: {} for run in RUNS.values() for case in run["cases"]}
         self.start = time.time()
 
+    def columns(self, case):
+        return RUNS[case.run]["columns"]
+
     def run(self, case, snr_db, trials):
-        bits, power = case
         snr_db = round(snr_db, 2)
-        point = self.points[case].setdefault(snr_db, [0, 0, 0, 0])
+        point = self.points[case].setdefault(snr_db, [0] * (1 + len(self.columns(case))))
         chunks = math.ceil(trials / CHUNK)
         base = point[0] // CHUNK
-        # the seeds of the 0 dB points are those of the runs before the boosted DM-RS
-        stream = [self.seed, bits] + ([power] if power else [])
-        jobs = [(bits, power, snr_db, stream + [int(round(snr_db * 100)) + 100000, base + i], CHUNK)
+        stream = [self.seed] + case.stream
+        jobs = [(case, snr_db, stream + [int(round(snr_db * 100)) + 100000, base + i], CHUNK)
                 for i in range(chunks)]
         for counts in self.pool.imap_unordered(simulate, jobs):
             for column, value in enumerate(counts):
                 point[column] += value
-        print(f"[{time.time() - self.start:7.0f} s] {bits:2d} bits  DM-RS +{power} dB  {snr_db:6.2f} dB  "
-              f"{point[0]:6d} slots  "
-              f"fixed {point[1] / point[0]:.4f}  float {point[2] / point[0]:.4f}  "
-              f"float saturated {point[3] / point[0]:.4f}", flush=True)
+        rates = "  ".join(f"{name} {point[1 + i] / point[0]:.4f}" for i, name in enumerate(self.columns(case)))
+        print(f"[{time.time() - self.start:7.0f} s] {case.run:8s} {case.label:16s} {snr_db:6.2f} dB  "
+              f"{point[0]:6d} slots  {rates}", flush=True)
         return point
 
     def rates(self, case, column):
@@ -134,12 +186,13 @@ def crossing(rates):
 
 
 def coarse(runner, case, trials, step):
-    snr = START_DB[case[0]]
+    columns = range(1, 1 + len(runner.columns(case)))
+    snr = START_DB[case.bits] + (case.spread_db / 2 if case.spread_db else 0.0)
     for _ in range(24):
         runner.run(case, snr, trials)
         rates = sorted(runner.points[case].items())
-        above = any(min(p[1], p[2]) / p[0] > 2 * TARGET for _, p in rates)
-        below = any(max(p[1], p[2]) / p[0] < TARGET / 3 for _, p in rates)
+        above = any(min(p[c] for c in columns) / p[0] > 2 * TARGET for _, p in rates)
+        below = any(max(p[c] for c in columns) / p[0] < TARGET / 3 for _, p in rates)
         if above and below:
             return True
         snr = max(s for s, _ in rates) + step if not below else min(s for s, _ in rates) - step
@@ -147,7 +200,8 @@ def coarse(runner, case, trials, step):
 
 
 def refine(runner, case, trials, spacing):
-    estimates = [crossing(runner.rates(case, column)) for column in (1, 2)]
+    columns = range(1, 1 + len(runner.columns(case)))
+    estimates = [crossing(runner.rates(case, column)) for column in columns]
     if None in estimates:
         return False
     low = min(e[0] for e in estimates) - spacing
@@ -158,10 +212,10 @@ def refine(runner, case, trials, spacing):
         if point is None or point[0] < trials:
             runner.run(case, float(snr), trials - (point[0] if point else 0))
     for _ in range(4):
-        fine = [crossing(_fine(runner, case, column, trials)) for column in (1, 2)]
+        fine = [crossing(_fine(runner, case, column, trials)) for column in columns]
         if None not in fine:
             return True
-        rates = _fine(runner, case, 1, trials) + _fine(runner, case, 2, trials)
+        rates = [r for column in columns for r in _fine(runner, case, column, trials)]
         edge = max(s for s, *_ in rates) + spacing if min(r[1] for r in rates) >= TARGET else \
             min(s for s, *_ in rates) - spacing
         runner.run(case, edge, trials)
@@ -172,68 +226,171 @@ def _fine(runner, case, column, trials):
     return [r for r in runner.rates(case, column) if r[2] >= trials]
 
 
-def write_record(out, points, summary, config, note="", previous=None):
-    out.mkdir(parents=True, exist_ok=True)
-    table = {label(*case): [{"snr_db": snr, "slots": p[0], "fixed_errors": p[1], "float_errors": p[2],
-                             "float_saturated_errors": p[3]}
-                            for snr, p in sorted(points[case].items())] for case in CASES}
-    record = {"config": config, "summary": summary, "points": table, "previous": previous, "note": note}
-    (out / "results.json").write_text(json.dumps(record, indent=1) + "\n")
+def measure(runner, case, args):
+    bracketed = coarse(runner, case, args.coarse_slots, 1.0) and refine(runner, case, args.fine_slots, args.spacing)
+    entry = {"ack_res": PAYLOADS[case.bits], "bracketed": bracketed}
+    for column, name in enumerate(runner.columns(case), 1):
+        found = crossing(_fine(runner, case, column, args.fine_slots))
+        if found:
+            entry[f"{name}_db"], entry[f"{name}_spread_db"] = found[0], found[1]
+    return entry
 
-    def figure(entry, name):
-        value = entry.get(f"{name}_db")
-        return "not bracketed" if value is None else f"{value:.2f} ± {entry[f'{name}_spread_db']:.2f}"
+
+def judge_phase(entry):
+    problems = []
+    if not entry["bracketed"]:
+        problems.append("the 1% point is not bracketed")
+    for state in ("off", "on"):
+        if f"fixed_{state}_db" in entry and f"float_{state}_db" in entry:
+            gap = entry[f"gap_{state}_db"] = entry[f"fixed_{state}_db"] - entry[f"float_{state}_db"]
+            if abs(gap) > LIMIT_DB:
+                problems.append(f"scaling {state}: gap {gap:+.2f} dB beyond {LIMIT_DB} dB")
+        else:
+            problems.append(f"scaling {state}: no 1% point")
+    return problems
+
+
+def judge_changing(entry):
+    if not entry["bracketed"] or "fixed_off_db" not in entry or "fixed_on_db" not in entry:
+        return ["the 1% point is not bracketed"]
+    entry["gain_db"] = entry["fixed_off_db"] - entry["fixed_on_db"]
+    entry["gain_spread_db"] = math.hypot(entry["fixed_off_spread_db"], entry["fixed_on_spread_db"])
+    return []
+
+
+def repeat_release(points, release):
+    # every point of the release 1.0 record that this run measured on as many slots has the same errors
+    compared = differ = 0
+    for case in RUNS["phase"]["cases"]:
+        for row in release["points"].get(case.label, []):
+            point = points[case].get(row["snr_db"])
+            if point is None or point[0] != row["slots"]:
+                continue
+            compared += 1
+            differ += (point[1], point[2]) != (row["fixed_errors"], row["float_errors"])
+    figures = {}
+    for case in RUNS["phase"]["cases"]:
+        before = release["summary"].get(case.label, {})
+        figures[case.label] = {name: before.get(f"{name}_db") for name in ("fixed", "float")}
+    return {"points_compared": compared, "points_differing": differ, "release_figures": figures}
+
+
+def commit():
+    model = Path(__file__).resolve().parents[1]
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=model, capture_output=True, text=True,
+                              check=True).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", "."], cwd=model,
+                               capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+    return head + ("+modified" if dirty else "")
+
+
+def figure(entry, name):
+    value = entry.get(f"{name}_db")
+    return "not bracketed" if value is None else f"{value:.2f} ± {entry[f'{name}_spread_db']:.2f}"
+
+
+def signed(entry, name):
+    return f"{entry[name]:+.2f}" if name in entry else ""
+
+
+def write_record(out, record):
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "results.json").write_text(json.dumps(record, indent=1) + "\n")
+    config = record["config"]
+    summary = record["summary"]
+    repeat = summary["release"]
 
     lines = ["<!-- generated by python3 -m pusch.errorrate, do not edit -->",
-             "# HARQ-ACK error rate, fixed point against floating point", ""]
+             "# HARQ-ACK error rate with the per-symbol noise estimate", ""]
     lines += [
         "The fixed-point model and its floating-point twin decode the same received grids, and the twin "
         "takes the grid before the 12-bit quantizer. Each slot is a type A PUSCH of 14 symbols with DM-RS on "
         "symbols 2 and 11, PT-RS every 24 subcarriers on each of the other symbols and "
         f"{config['modulation']}. At 0 dB the DM-RS has the power of the data and data on the other comb. "
         "At 3 dB the other comb is empty and the DM-RS is sent sqrt 2 above the data (descriptor W2 bit 9 "
-        "set), which the fixed-point estimator removes with 181/256 and the twin with 1/sqrt 2. "
-        f"The channel is the model's phase-noise channel "
+        "set). The channel is the model's phase-noise channel "
         f"({config['phase_noise_rms_degrees']:.2f} degrees rms), a two-path beam-combined response, "
         f"a residual offset of {FREQUENCY_OFFSET:.0f} Hz and AWGN at the stated SNR per RE. The host "
-        "decodes the HARQ-ACK by correlation over every codeword. The last column of the first table "
-        "is a diagnostic only, the twin's soft bits saturated to the signed byte of the report.",
+        "decodes the HARQ-ACK by correlation over every codeword. Every slot is decoded with the scaling "
+        f"off (NOISE_CONTROL {SCALING_OFF:08X}) and on ({SCALING_ON:08X}), at the reset floor of 2^-10 "
+        "and UCI_SCALE 32.",
         "",
-        f"Command: `{config.get('command', 'python3 -m pusch.errorrate --out runs/errorrate')}`, "
-        f"{config['workers']} worker{'s' if config['workers'] != 1 else ''}, {config['runtime_s']:.0f} s.",
+        f"Command: `{config['command']}` at {config['commit']}, {config['workers']} "
+        f"worker{'s' if config['workers'] != 1 else ''}, {config['runtime_s']:.0f} s. "
+        f"Result: {'pass' if summary['pass'] else 'FAIL'}.",
         "",
-        "| Payload | DM-RS (dB) | ACK REs | Fixed 1% SNR (dB) | Float 1% SNR (dB) | Gap (dB) | Result "
-        "| Float saturated (dB) |",
-        "|---|---|---|---|---|---|---|---|",
+        "## Phase-noise channel",
+        "",
+        "The gap is the fixed-point 1% SNR less the floating-point one and must lie within "
+        f"±{LIMIT_DB} dB with the scaling off and on. The ± figures are one standard deviation of the "
+        "binomial counts carried through the interpolation.",
+        "",
+        "| Payload | DM-RS (dB) | Fixed off (dB) | Float off (dB) | Gap off (dB) | Fixed on (dB) | Float on (dB) "
+        "| Gap on (dB) | Result |",
+        "|---|---|---|---|---|---|---|---|---|",
     ]
-    for bits, power in CASES:
-        entry = summary[label(bits, power)]
-        gap = f"{entry['gap_db']:+.2f}" if "gap_db" in entry else ""
-        lines.append(f"| {bits} bits | {power} | {PAYLOADS[bits]} | {figure(entry, 'fixed')} | "
-                     f"{figure(entry, 'float')} | {gap} | {'pass' if entry.get('pass') else 'fail'} | "
-                     f"{figure(entry, 'float_saturated')} |")
-    if previous:
-        lines += ["", f"The previous run in this folder (seed {previous['seed']}), for comparison:", "",
-                  "| Payload | DM-RS (dB) | Fixed 1% SNR (dB) | Float 1% SNR (dB) | Gap (dB) | Result |",
-                  "|---|---|---|---|---|---|"]
-        for bits, power in CASES:
-            entry = previous["summary"].get(label(bits, power))
-            if entry is None:
-                continue
-            gap = f"{entry['gap_db']:+.2f}" if "gap_db" in entry else ""
-            lines.append(f"| {bits} bits | {power} | {figure(entry, 'fixed')} | {figure(entry, 'float')} | {gap} | "
-                         f"{'pass' if entry.get('pass') else 'fail'} |")
-    if note:
-        lines += ["", note]
-    lines += ["", f"The gap is the fixed-point 1% SNR less the floating-point one and must lie within "
-              f"±{LIMIT_DB} dB. The ± figures are one standard deviation of the binomial counts carried "
-              "through the interpolation.", "",
-              "| Payload | DM-RS (dB) | SNR (dB) | Slots | Fixed errors | Float errors | Float saturated errors |",
-              "|---|---|---|---|---|---|---|"]
-    for bits, power in CASES:
-        for snr, p in sorted(points[(bits, power)].items()):
-            lines.append(f"| {bits} bits | {power} | {snr:.2f} | {p[0]} | {p[1]} | {p[2]} | {p[3]} |")
-    (out / "README.md").write_text("\n".join(lines) + "\n")
+    for case in RUNS["phase"]["cases"]:
+        entry = summary[case.run][case.label]
+        lines.append(f"| {case.bits} bits | {case.power} | {figure(entry, 'fixed_off')} | "
+                     f"{figure(entry, 'float_off')} | {signed(entry, 'gap_off_db')} | {figure(entry, 'fixed_on')} | "
+                     f"{figure(entry, 'float_on')} | {signed(entry, 'gap_on_db')} | "
+                     f"{'pass' if not entry['problems'] else '; '.join(entry['problems'])} |")
+
+    lines += ["", "With the scaling off the run must repeat the release 1.0 record (`release-1.0.json`, "
+              "the record of this run before the noise estimate). "
+              f"Of its points, {repeat['points_compared']} were measured here on as many slots, and "
+              f"{repeat['points_differing']} of them differ in a fixed-point or floating-point error count.", "",
+              "| Payload | DM-RS (dB) | Release 1.0 fixed (dB) | Fixed off (dB) | Release 1.0 float (dB) "
+              "| Float off (dB) |",
+              "|---|---|---|---|---|---|"]
+    for case in RUNS["phase"]["cases"]:
+        entry = summary[case.run][case.label]
+        before = repeat["release_figures"][case.label]
+        cells = []
+        for name in ("fixed", "float"):
+            value = before[name]
+            cells += ["" if value is None else f"{value:.2f}", figure(entry, f"{name}_off")]
+        lines.append(f"| {case.bits} bits | {case.power} | " + " | ".join(cells) + " |")
+
+    lines += ["", "## Changing noise", "",
+              f"The same link with the DM-RS at 0 dB, but every symbol's SNR is offset in each slot by a value "
+              f"drawn uniformly within ±{SPREAD_DB:.0f} dB of the stated SNR, which is the axis. Only the "
+              "fixed-point model is run. The gain is the 1% SNR with the scaling off less that with it on. "
+              "With the ACK REs of the NR mapping every ACK RE lies on symbol 3, and in the six-symbol layout "
+              f"the ACK REs are four on each of symbols {', '.join(map(str, SPREAD_SYMBOLS))}.", "",
+              "| Payload | ACK layout | Fixed off (dB) | Fixed on (dB) | Gain (dB) |",
+              "|---|---|---|---|---|"]
+    for case in RUNS["changing"]["cases"]:
+        entry = summary[case.run][case.label]
+        gain = f"{entry['gain_db']:+.2f} ± {entry['gain_spread_db']:.2f}" if "gain_db" in entry else \
+            "; ".join(entry["problems"])
+        layout = "six symbols" if case.spread_layout else "NR, symbol 3"
+        lines.append(f"| {case.bits} bits | {layout} | {figure(entry, 'fixed_off')} | "
+                     f"{figure(entry, 'fixed_on')} | {gain} |")
+
+    if record.get("note"):
+        lines += ["", "## Notes", "", record["note"]]
+
+    lines += ["", "## Points", ""]
+    for name, run in RUNS.items():
+        columns = run["columns"]
+        lines += [f"| Run | Case | SNR (dB) | Slots | " + " | ".join(c.replace("_", " ") for c in columns) + " |",
+                  "|---|---|---|---|" + "---|" * len(columns)]
+        for case in run["cases"]:
+            for row in record["points"][name][case.label]:
+                lines.append(f"| {name} | {case.label} | {row['snr_db']:.2f} | {row['slots']} | "
+                             + " | ".join(str(row[c]) for c in columns) + " |")
+        lines.append("")
+    (out / "README.md").write_text("\n".join(lines))
+
+
+def table(points):
+    return {name: {case.label: [dict(snr_db=snr, slots=p[0], **dict(zip(run["columns"], p[1:])))
+                                for snr, p in sorted(points[case].items())] for case in run["cases"]}
+            for name, run in RUNS.items()}
 
 
 def main(argv=None):
@@ -248,19 +405,22 @@ def main(argv=None):
     parser.add_argument("--rewrite", action="store_true", help="rewrite the record from results.json only")
     args = parser.parse_args(argv)
     out = Path(args.out)
-    earlier = json.loads((out / "results.json").read_text()) if (out / "results.json").exists() else None
 
     if args.rewrite:
-        if earlier is None:
+        if not (out / "results.json").exists():
             print(f"no {out / 'results.json'} to rewrite", flush=True)
             return 1
-        points = {case: {row["snr_db"]: [row["slots"], row["fixed_errors"], row["float_errors"],
-                                         row["float_saturated_errors"]] for row in earlier["points"][label(*case)]}
-                  for case in CASES}
-        note = earlier.get("note", "") if args.note is None else args.note
-        write_record(out, points, earlier["summary"], earlier["config"], note, earlier.get("previous"))
-        return 0 if earlier["summary"]["pass"] else 1
+        record = json.loads((out / "results.json").read_text())
+        if args.note is not None:
+            record["note"] = args.note
+        write_record(out, record)
+        return 0 if record["summary"]["pass"] else 1
 
+    release_path = out / "release-1.0.json"
+    if not release_path.exists():
+        print(f"no {release_path}: the scaling-off run has nothing to repeat", flush=True)
+        return 1
+    release = json.loads(release_path.read_text())
     if args.coarse_slots < CHUNK or args.fine_slots < CHUNK or args.spacing <= 0:
         parser.error(f"slot counts must be at least {CHUNK} and the spacing positive")
     workers = max(1, min(args.workers, MAX_WORKERS))
@@ -268,41 +428,45 @@ def main(argv=None):
     runner = Runner(workers, args.seed)
     summary = {}
     ok = True
-    for case in CASES:
-        bits, power = case
-        title = f"{bits} bits, DM-RS +{power} dB"
-        bracketed = coarse(runner, case, args.coarse_slots, 1.0) and \
-            refine(runner, case, args.fine_slots, args.spacing)
-        fine = {name: crossing(_fine(runner, case, column, args.fine_slots))
-                for column, name in ((1, "fixed"), (2, "float"), (3, "float_saturated"))}
-        entry = {"ack_res": PAYLOADS[bits]}
-        for name, found in fine.items():
-            if found:
-                entry[f"{name}_db"], entry[f"{name}_spread_db"] = found[0], found[1]
-        if not bracketed or fine["fixed"] is None or fine["float"] is None:
-            print(f"{title}: the 1% point is not bracketed", flush=True)
-            entry["pass"] = False
-        else:
-            entry["gap_db"] = entry["fixed_db"] - entry["float_db"]
-            entry["pass"] = abs(entry["gap_db"]) <= LIMIT_DB
-            print(f"{title}: fixed {entry['fixed_db']:.2f} dB, float {entry['float_db']:.2f} dB, "
-                  f"gap {entry['gap_db']:+.2f} dB", flush=True)
-        ok = ok and entry["pass"]
-        summary[label(bits, power)] = entry
+    for name, run in RUNS.items():
+        judge = judge_phase if name == "phase" else judge_changing
+        summary[name] = {}
+        for case in run["cases"]:
+            entry = measure(runner, case, args)
+            entry["problems"] = judge(entry)
+            summary[name][case.label] = entry
+            ok = ok and not entry["problems"]
+            print(f"{name} {case.label}: " + ", ".join(f"{key} {value:+.2f}" for key, value in entry.items()
+                                                       if key.endswith("_db") and "spread" not in key)
+                  + (f"  {'; '.join(entry['problems'])}" if entry["problems"] else ""), flush=True)
     runner.pool.close()
     runner.pool.join()
 
+    repeat = repeat_release(runner.points, release)
+    summary["release"] = repeat
+    if repeat["points_differing"] or not repeat["points_compared"]:
+        ok = False
+    for case in RUNS["phase"]["cases"]:
+        entry = summary["phase"][case.label]
+        for name in ("fixed", "float"):
+            before = repeat["release_figures"][case.label][name]
+            now = entry.get(f"{name}_off_db")
+            if before is None or now is None or abs(now - before) > REPEAT_DB:
+                entry["problems"].append(f"{name} off does not repeat release 1.0")
+                ok = False
+    summary["pass"] = ok
+
     config = {"modulation": SETUP["modulation"], "setup": SETUP, "boosted": BOOSTED, "dmrs_power_db": POWERS_DB,
-              "ack_res": PAYLOADS, "seed": args.seed,
-              "workers": workers, "coarse_slots": args.coarse_slots, "fine_slots": args.fine_slots,
-              "spacing_db": args.spacing, "frequency_offset_hz": FREQUENCY_OFFSET,
+              "ack_res": PAYLOADS, "seed": args.seed, "workers": workers, "coarse_slots": args.coarse_slots,
+              "fine_slots": args.fine_slots, "spacing_db": args.spacing, "frequency_offset_hz": FREQUENCY_OFFSET,
               "phase_noise_rms_degrees": channel.PhaseNoise().rms_degrees(), "limit_db": LIMIT_DB,
-              "runtime_s": time.time() - runner.start,
+              "noise_control": {"off": SCALING_OFF, "on": SCALING_ON}, "spread_db": SPREAD_DB,
+              "spread_symbols": SPREAD_SYMBOLS, "cases": [asdict(c) for r in RUNS.values() for c in r["cases"]],
+              "commit": commit(), "runtime_s": time.time() - runner.start,
               "command": f"python3 -m pusch.errorrate --out {args.out} --workers {workers} --seed {args.seed} "
                          f"--coarse-slots {args.coarse_slots} --fine-slots {args.fine_slots} --spacing {args.spacing}"}
-    summary["pass"] = ok
-    previous = {"seed": earlier["config"]["seed"], "summary": earlier["summary"]} if earlier else None
-    write_record(out, runner.points, summary, config, args.note or "", previous)
+    record = {"config": config, "summary": summary, "points": table(runner.points), "note": args.note or ""}
+    write_record(out, record)
     print("pass" if ok else "FAIL", flush=True)
     return 0 if ok else 1
 
