@@ -43,7 +43,7 @@ ci_cases := short stall lane_fault_boundary reset_core reset_rx0 reset_rx1 reset
 long_cases := full drift
 all_cases := $(filter-out $(long_cases),$(basename $(notdir $(wildcard $(root)/tests/cases/*.json))))
 
-.PHONY: top full vectors ci-cases all-cases
+.PHONY: top full vectors ci-cases all-cases noise-cases
 
 top: $(build)/top/$(case).pass
 full:
@@ -58,6 +58,9 @@ ci-cases: $(foreach name,$(ci_cases),$(build)/top/$(name).pass)
 all-cases:
 	-$(MAKE) -f $(lastword $(MAKEFILE_LIST)) -k $(foreach name,$(all_cases),$(build)/top/$(name).pass)
 	python3 $(root)/tb/cases_table.py $(build)/top $(all_cases)
+
+noise-cases:
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) all-cases all_cases="$(filter noise_%,$(all_cases))"
 
 $(build)/vectors/%/case.json: $(root)/tests/cases/%.json $(model_sources)
 	mkdir -p $(build)/vectors

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import inspect
 import json
 import sys
 from pathlib import Path
@@ -80,22 +81,146 @@ def long_runs(desc, wanted):
     return Descriptor(**fields)
 
 
-def write_long_vectors(description, folder):
-    """The model places UCI by NR's rule, which gives a few runs a slot, so the vectors of a case
-    with "uci_runs" in its patterns are written again with descriptors of that many runs."""
-    from pusch import vectors
+NOISE_CONTROL = 0x048
+NOISE_CONTROL_RESET = 0x08000760
+NOISE_CONTROL_KEPT = 0x8FFF0FFF
+NOISE_DEFAULT_FLAG = 0x04
+FRAME_VERSION = 2
 
-    plain = vectors.pattern_descriptor
+
+def slot_noise_control(description, index):
+    """NOISE_CONTROL as the slot of this index samples it. The register is sampled with UCI_SCALE,
+    so a write in any symbol of slot k reaches slot k, while slot k - 1 is being read."""
+    value = NOISE_CONTROL_RESET
+    for fault in description.get("faults", []):
+        if fault["type"] == "register_write" and fault["address"] == NOISE_CONTROL and fault["slot"] <= index:
+            value = fault["value"] & NOISE_CONTROL_KEPT
+    return value
+
+
+def noise_word(short):
+    return (short >> 4) << 16 | (1 << 15) + ((short & 0xF) << 11)
+
+
+def writes_noise_control(description):
+    return any(f["type"] == "register_write" and f["address"] == NOISE_CONTROL for f in description.get("faults", []))
+
+
+def quiet_channel(settings):
+    """The model's channel with its additive noise or its phase noise off, so that the stimulus
+    leaves the noise estimate nothing but rounding to measure."""
+    from pusch import channel
+
+    unknown = set(settings) - {"noise", "phase_noise"}
+    if unknown:
+        sys.exit(f"case_plan.py: channel has no setting {sorted(unknown)}")
+    base = channel.Channel
+
+    class Quiet(base):
+        def __init__(self, snr_db, frequency_offset=800.0, phase_noise=None, multipath=None):
+            if not settings.get("phase_noise", True):
+                phase_noise = False
+            super().__init__(snr_db, frequency_offset, phase_noise, multipath)
+
+        def noise_variance(self):
+            return super().noise_variance() if settings.get("noise", True) else 0.0
+
+    return Quiet
+
+
+def write_vectors(description, folder):
+    """The vectors again, from the model's own writer, with what its case description does not
+    carry: descriptors of "uci_runs" run entries in a pattern (the model places UCI by NR's rule,
+    which gives a few runs a slot), NOISE_CONTROL as each slot samples it, and a quiet channel."""
+    from pusch import channel, fixed, vectors
+
+    plain_descriptor = vectors.pattern_descriptor
+    plain_process = fixed.process_slot
+    plain_channel = channel.Channel
+    signature = inspect.signature(plain_process)
+    if writes_noise_control(description) and "noise_control" not in signature.parameters:
+        sys.exit("case_plan.py: the model's process_slot takes no noise_control")
 
     def with_long_runs(pattern, carrier, slot, cell_id):
-        desc = plain(pattern, carrier, slot, cell_id)
+        desc = plain_descriptor(pattern, carrier, slot, cell_id)
         return long_runs(desc, pattern["uci_runs"]) if "uci_runs" in pattern else desc
 
+    # a model that applies the writes itself must agree on the slot they reach
+    def with_noise_control(y, desc, *args, **kwargs):
+        arguments = signature.bind(y, desc, *args, **kwargs).arguments
+        wanted = slot_noise_control(description, (desc.slot - description["first_slot"]) & 0xFFFF)
+        given = arguments.get("noise_control", NOISE_CONTROL_RESET)
+        if given not in (wanted, NOISE_CONTROL_RESET):
+            sys.exit(f"case_plan.py: the model gives slot {desc.slot} NOISE_CONTROL {given:08x}, "
+                     f"the register holds {wanted:08x}")
+        arguments["noise_control"] = wanted
+        return plain_process(**arguments)
+
     vectors.pattern_descriptor = with_long_runs
+    if writes_noise_control(description):
+        fixed.process_slot = with_noise_control
+    if "channel" in description:
+        channel.Channel = quiet_channel(description["channel"])
     try:
         vectors.run_case(description, folder)
     finally:
-        vectors.pattern_descriptor = plain
+        vectors.pattern_descriptor = plain_descriptor
+        fixed.process_slot = plain_process
+        channel.Channel = plain_channel
+
+
+def check_noise_fields(description, folder):
+    """H0, H8 and bytes 17 to 19 of every expected decoder-link frame against the frame format and
+    the hold rule, so that vectors of a model that ignores NOISE_CONTROL, or a case that does not
+    reach the floor it names, stop the case here."""
+    from pusch import frames, vectors
+
+    def bad(carrier, slot, symbol, what):
+        sys.exit(f"case_plan.py: carrier {carrier} slot {slot} symbol {symbol} of the vectors: {what}")
+
+    cell_ids = description.get("cell_ids", vectors.DEFAULT_CELL_IDS)
+    quiet = "channel" in description
+    for carrier in range(vectors.CARRIERS):
+        slots = {}
+        for line in (folder / f"dl_c{carrier}.txt").read_text().splitlines():
+            if line.strip():
+                slot, symbol, text = line.split()
+                slots.setdefault(int(slot), {})[int(symbol)] = bytes.fromhex(text)
+        for slot, symbols in slots.items():
+            index = (slot - description["first_slot"]) & 0xFFFF
+            control = slot_noise_control(description, index)
+            for symbol, frame in symbols.items():
+                if frame[8] >> 4 != FRAME_VERSION:
+                    bad(carrier, slot, symbol, f"frame version {frame[8] >> 4}")
+            if frames.DROP_SYMBOL in symbols:
+                frame = symbols[frames.DROP_SYMBOL]
+                if frame[16] & NOISE_DEFAULT_FLAG or any(frame[17:20]):
+                    bad(carrier, slot, frames.DROP_SYMBOL, f"drop frame with H8 {frame[16]:02x} and noise word "
+                        f"{frame[17:20].hex()}")
+                continue
+            if sorted(symbols) != list(range(14)):
+                bad(carrier, slot, "-", f"frames of symbols {sorted(symbols)}")
+            pattern = description["patterns"][(index + carrier) % len(description["patterns"])]
+            ptrs = vectors.pattern_descriptor(pattern, carrier, slot, cell_ids[carrier]).ptrs_symbols
+            floor = noise_word(control & 0xFFF)
+            default = noise_word((control >> 16) & 0xFFF)
+            words = [int.from_bytes(symbols[s][17:20], "big") for s in range(14)]
+            for s in range(14):
+                flag = bool(symbols[s][16] & NOISE_DEFAULT_FLAG)
+                if flag != (not ptrs):
+                    bad(carrier, slot, s, f"NOISE_DEFAULT flag {int(flag)} in a slot with PT-RS on {ptrs}")
+                if not ptrs:
+                    if words[s] != default:
+                        bad(carrier, slot, s, f"noise word {words[s]:06x} for NOISE_DEFAULT {default:06x}")
+                    continue
+                held = max([p for p in ptrs if p <= s], default=ptrs[0])
+                if words[s] != words[held]:
+                    bad(carrier, slot, s, f"noise word {words[s]:06x}, symbol {held} has {words[held]:06x}")
+                if not (1 << 15) <= words[s] & 0xFFFF < 1 << 16 or words[s] < floor:
+                    bad(carrier, slot, s, f"noise word {words[s]:06x} with the floor at {floor:06x}")
+                if quiet and words[s] != floor:
+                    bad(carrier, slot, s, f"noise word {words[s]:06x} above the floor {floor:06x} "
+                        "without noise")
 
 
 def check_dmrs_power(description):
@@ -140,8 +265,12 @@ def main():
     if description is not None:
         if any("dmrs_power_db" in pattern for pattern in description["patterns"]):
             check_dmrs_power(description)
-        if any("uci_runs" in pattern for pattern in description["patterns"]):
-            write_long_vectors(description, Path(sys.argv[1]).parent)
+        folder = Path(sys.argv[1]).parent
+        if (any("uci_runs" in pattern for pattern in description["patterns"]) or writes_noise_control(description)
+                or "channel" in description):
+            write_vectors(description, folder)
+        if writes_noise_control(description) or "channel" in description:
+            check_noise_fields(description, folder)
 
     print(f"slots {case['slots']}")
     print(f"first_slot {case['first_slot']}")
@@ -176,7 +305,8 @@ def main():
             print(f"garble {fault['carrier']} {fault['slot']} {fault['symbol']} {fault['symbols']}")
             print(f"window {fault['carrier']} {first} {(first + RELOCK_SLOTS) & 0xFFFF} {first}")
         elif kind == "register_write":
-            print(f"write {fault['slot']} {fault.get('symbol', 0)} {fault['address']} {fault['value']}")
+            print(f"write {fault['slot']} {fault.get('symbol', 0)} {fault['address']:x} {fault['value']:08x} "
+                  f"{int(fault.get('in_flight', False))}")
         elif kind in ("parser_cut", "host_tx_cut", "busy_tx"):
             print(f"event {kind} {fault['slot']} {fault.get('symbol', 0)} 0 {float(fault.get('duration_us', 0.0))}")
         elif kind == "slot_jump":

@@ -8,6 +8,7 @@ package tb_pkg;
     localparam int LANE_BYTES_PER_SLOT = 9375;
     localparam int FRONTHAUL_LANE_BYTES = 581;
     localparam int DROP_SYMBOL = 15;
+    localparam int DL_VERSION = 2;
     localparam real FRONTHAUL_UNIT_PS = 1.0e6 / 600.0;
     localparam real SLOT_PS = 125.0e6;
     localparam real REPORT_DEADLINE_PS = 250.0e6;
@@ -271,6 +272,9 @@ package tb_pkg;
             $fclose(file);
         end
 
+        if (corrupt("noise_word") || corrupt("drop_noise_word"))
+            spoil_noise_word(corrupt("drop_noise_word"));
+
         for (int c = 0; c < CARRIERS; c++) begin
             if (corrupt("part2") && expected_part2[c].size() > 0) begin
                 int last;
@@ -286,6 +290,16 @@ package tb_pkg;
                 break;
             end
         end
+    endfunction
+
+    // the last noise word byte of the first expected frame of carrier 0, a drop frame or another
+    function automatic void spoil_noise_word(input bit drop);
+        foreach (expected_dl[0][key])
+            if ((key % 16 == DROP_SYMBOL) == drop) begin
+                expected_dl[0][key][19] = expected_dl[0][key][19] ^ 8'h01;
+                $display("tb_top: noise word of the expected frame of slot %0d symbol %0d spoiled", key / 16, key % 16);
+                return;
+            end
     endfunction
 
     // +corrupt=<record> spoils one expected record, to see its check fail
@@ -593,7 +607,10 @@ package tb_pkg;
     int        event_address[$];
     bit [31:0] event_data[$];
 
-    function automatic void add_write_event(input int slot, input int symbol, input int address, input bit [31:0] data);
+    bit        event_in_flight[$];
+
+    function automatic void add_write_event(input int slot, input int symbol, input int address, input bit [31:0] data,
+                                            input bit in_flight);
         event_kind.push_back(EVENT_WRITE);
         event_slot.push_back(slot);
         event_symbol.push_back(symbol);
@@ -601,6 +618,7 @@ package tb_pkg;
         event_duration_us.push_back(0.0);
         event_address.push_back(address);
         event_data.push_back(data);
+        event_in_flight.push_back(in_flight);
     endfunction
 
     bit register_map_test = 1'b0;
@@ -888,7 +906,7 @@ package tb_pkg;
     endfunction
 
     function automatic bit drop_frame_ok(input int carrier, input frame_t frame);
-        if (frame.size() != 24 || frame[8] != (8'h10 | carrier) || frame[9] != DROP_SYMBOL)
+        if (frame.size() != 24 || frame[8] != (8'(DL_VERSION << 4) | carrier) || frame[9] != DROP_SYMBOL)
             return 1'b0;
         for (int i = 12; i < 20; i++)
             if (i != 16 && frame[i] != 8'h00)
@@ -944,6 +962,36 @@ package tb_pkg;
     int dl_ignored = 0;
     int dl_allowed_drops = 0;
     bit dl_differs [CARRIERS][int];
+    int dl_equal = 0;
+    int dl_default_used = 0;
+    bit dl_noise_words [int];
+
+    // the header fields, payload and CRC in which a frame differs from the model
+    function automatic string frame_difference(input frame_t got, input frame_t want);
+        string names [9] = '{"H0", "symbol", "slot", "N", "M", "H8", "noise word", "payload", "CRC"};
+        int    first [9];
+        int    last [9];
+        string text;
+
+        first = '{8, 9, 10, 12, 14, 16, 17, 20, want.size() - 4};
+        last = '{8, 9, 11, 13, 15, 16, 19, want.size() - 5, want.size() - 1};
+        text = (got.size() == want.size()) ? "" : $sformatf(" length %0d for %0d,", got.size(), want.size());
+        foreach (names[f])
+            for (int i = first[f]; i <= last[f]; i++)
+                if (i >= got.size() || got[i] != want[i]) begin
+                    text = {text, " ", names[f], ","};
+                    break;
+                end
+        return text.substr(0, text.len() - 2);
+    endfunction
+
+    function automatic int noise_field(input frame_t frame);
+        return {frame[17], frame[18], frame[19]};
+    endfunction
+
+    function automatic int frame_crc_field(input frame_t frame);
+        return {frame[frame.size() - 4], frame[frame.size() - 3], frame[frame.size() - 2], frame[frame.size() - 1]};
+    endfunction
 
     function automatic bit same(input frame_t got, input frame_t want, input int length);
         if (got.size() < length || want.size() < length)
@@ -1003,7 +1051,7 @@ package tb_pkg;
 
         if ((frame[8] & 8'h03) != carrier)
             fail($sformatf("carrier %0d lanes carry a frame of carrier %0d", carrier, frame[8] & 8'h03));
-        if (crc != {frame[frame.size() - 4], frame[frame.size() - 3], frame[frame.size() - 2], frame[frame.size() - 1]})
+        if (crc != frame_crc_field(frame))
             fail($sformatf("carrier %0d frame of slot %0d symbol %0d has a bad CRC", carrier, slot, symbol));
 
         // slots in order and symbols in order, so a repeated, stale or replayed frame stands out
@@ -1020,11 +1068,19 @@ package tb_pkg;
             if (frame.size() == expected_dl[carrier][key].size() &&
                 same(frame, expected_dl[carrier][key], frame.size())) begin
                 pass();
+                dl_equal++;
+                if (symbol != DROP_SYMBOL) begin
+                    dl_default_used += (frame[16] >> 2) & 1;
+                    dl_noise_words[noise_field(frame)] = 1'b1;
+                end
             end else begin
-                fail($sformatf("carrier %0d slot %0d symbol %0d differs from the model", carrier, slot, symbol));
+                fail($sformatf("carrier %0d slot %0d symbol %0d differs from the model in%s", carrier, slot, symbol,
+                               frame_difference(frame, expected_dl[carrier][key])));
                 dl_differs[carrier][slot] = 1'b1;
-                $display("tb_top:   got  %s", to_hex(frame));
-                $display("tb_top:   want %s", to_hex(expected_dl[carrier][key]));
+                $display("tb_top:   got  %s, noise word %06x, CRC %08x", to_hex(frame), noise_field(frame),
+                         frame_crc_field(frame));
+                $display("tb_top:   want %s, noise word %06x, CRC %08x", to_hex(expected_dl[carrier][key]),
+                         noise_field(expected_dl[carrier][key]), frame_crc_field(expected_dl[carrier][key]));
             end
         end else if (symbol == DROP_SYMBOL && in_case(slot) && drop_allowed(carrier, slot)) begin
             reason = frame[16] >> 4;
@@ -1467,8 +1523,11 @@ package tb_pkg;
                     add_event(name, a, b, c, r);
                 end
                 "write": begin
-                    void'($sscanf(line, "%s %d %d %d %d", key, a, b, c, d));
-                    add_write_event(a, b, c, d);
+                    bit [31:0] data;
+
+                    if ($sscanf(line, "%s %d %d %h %h %d", key, a, b, c, data, d) != 6)
+                        fail($sformatf("unparsed plan line '%s'", line));
+                    add_write_event(a, b, c, data, d != 0);
                 end
                 "registers": register_map_test = 1'b1;
                 "slot_jump": begin

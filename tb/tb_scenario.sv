@@ -82,10 +82,44 @@ module tb_scenario;
             EVENT_WRITE: begin
                 $display("tb_top: register %03x written with %08x in slot %0d symbol %0d at %0t",
                          event_address[event_count[e]], event_data[event_count[e]], slot_number(slot), symbol, $time);
-                host_send(register_write(event_address[event_count[e]], event_data[event_count[e]]));
+                if (event_in_flight[event_count[e]])
+                    write_in_flight(slot, event_address[event_count[e]], event_data[event_count[e]]);
+                else
+                    host_send(register_write(event_address[event_count[e]], event_data[event_count[e]]));
             end
             default: fail($sformatf("scenario %0d has no task", event_kind[e]));
         endcase
+    endtask
+
+    // A register sampled once a slot, written while every carrier's decoder link carries the slot
+    // before the write's own. That slot was sampled before the write was sent, and with its frame
+    // of symbol 10 not yet whole after the write landed its reader is still two symbols or more from
+    // the next slot's sampling.
+    function automatic string link_position(input int carrier);
+        return $sformatf("slot %0d symbol %0d", slot_number(last_ordinal[carrier] >>> 4), last_ordinal[carrier] & 15);
+    endfunction
+
+    task automatic write_in_flight(input int slot, input int address, input bit [31:0] data);
+        int    sent [CARRIERS];
+        string where;
+
+        foreach (sent[c])
+            sent[c] = last_ordinal[c];
+        host_send(register_write(address, data));
+        wait (urgent_bytes.size() == 0);
+        #(2.0e6);
+        where = "";
+        for (int c = 0; c < CARRIERS; c++) begin
+            where = {where, $sformatf(" carrier %0d %s,", c, link_position(c))};
+            if (sent[c] >>> 4 == slot - 1 && last_ordinal[c] >>> 4 == slot - 1 && (last_ordinal[c] & 15) < 10)
+                pass();
+            else
+                fail($sformatf("register %03x written in slot %0d outside the read of slot %0d on carrier %0d, whose link went from slot %0d symbol %0d to %s",
+                               address, slot_number(slot), slot_number(slot - 1), c, slot_number(sent[c] >>> 4),
+                               sent[c] & 15, link_position(c)));
+        end
+        $display("tb_top: register %03x landed while the decoder links carried%s at %0t", address,
+                 where.substr(0, where.len() - 2), $time);
     endtask
 
     localparam bit [31:0] ALL = 32'hffff_ffff;
@@ -166,8 +200,8 @@ module tb_scenario;
                    'h034, 'h038, 'h03c, 'h040, 'h044, 'h048, 'h0fc, 'h200, 'hfffc};
         mask = {ALL, ALL, ALL, 32'hffff_f0cf, ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL,
                 ALL, ALL, ALL, 32'he000_0000, ALL, ALL, ALL, ALL, ALL};
-        want = {32'h5053_4348, 32'h0001_0000, 0, 32'h0000_1007, 32'h20, 32'h1, 32'h0200, ALL, 32'hffff, 0, 0, 0, 0,
-                32'h1000, 0, 0, 0, 0, 0, 0, 0, 0};
+        want = {32'h5053_4348, 32'h0001_0001, 0, 32'h0000_1007, 32'h20, 32'h1, 32'h0200, ALL, 32'hffff, 0, 0, 0, 0,
+                32'h1000, 0, 0, 0, 0, 32'h0800_0760, 0, 0, 0};
         if (corrupt("register"))
             want[4] = 32'h21;
         for (int c = 0; c < CARRIERS; c++)
@@ -204,8 +238,8 @@ module tb_scenario;
         end
         mask = {ALL, ALL, 32'hffff_f0cf, ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL,
                 ALL, 32'he000_0000, ALL, ALL, ALL, ALL, ALL};
-        want = {32'h5053_4348, 32'h0001_0000, 32'h0000_1007, 32'hff, ALL, 32'hffff, ALL, 32'hffff, 32'hffff_1330, 0,
-                0, 0, 32'h1fff, 0, 0, 0, 0, 0, 0, 0};
+        want = {32'h5053_4348, 32'h0001_0001, 32'h0000_1007, 32'hff, ALL, 32'hffff, ALL, 32'hffff, 32'hffff_1330, 0,
+                0, 0, 32'h1fff, 0, 0, 0, 32'h8fff_0fff, 0, 0, 0};
         check_registers("written with ones", address, mask, want);
 
         // the image keeps the new MAC address and ignores frames to the old one
@@ -234,15 +268,16 @@ module tb_scenario;
         // reset values back, and the answers go to the new host address
         host_send(register_writes({'h010, 'h014, 'h018, 'h024}, {32'h20, 32'h1, 32'h0200, 0}));
         image_mac = 48'h0200_0000_0001;
-        host_send(register_writes({'h01c, 'h020, 'h034}, {32'h0c0d_0e0f, 32'h0a0b, 32'h1000}));
+        host_send(register_writes({'h01c, 'h020, 'h034, 'h048}, {32'h0c0d_0e0f, 32'h0a0b, 32'h1000, 32'h0800_0760}));
         read_registers({'h01c, 'h020}, value, answered);
         if (answered && answer_destination == 48'h0a0b_0c0d_0e0f)
             pass();
         else
             fail($sformatf("register answer sent to %012x after HOST_MAC was written", answer_destination));
         host_send(register_writes({'h01c, 'h020}, {ALL, 32'hffff}));
-        check_registers("restored", {'h010, 'h014, 'h018, 'h01c, 'h020, 'h024, 'h034},
-                        {ALL, ALL, ALL, ALL, ALL, ALL, ALL}, {32'h20, 32'h1, 32'h0200, ALL, 32'hffff, 0, 32'h1000});
+        check_registers("restored", {'h010, 'h014, 'h018, 'h01c, 'h020, 'h024, 'h034, 'h048},
+                        {ALL, ALL, ALL, ALL, ALL, ALL, ALL, ALL},
+                        {32'h20, 32'h1, 32'h0200, ALL, 32'hffff, 0, 32'h1000, 32'h0800_0760});
 
         mdio_test();
         host_line_hold = 1'b0;

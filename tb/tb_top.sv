@@ -258,6 +258,8 @@ module tb_top;
             $display("tb_top: FAIL %0d assertion failures in the design", assertion_errors);
         $display("tb_top: %0d frames, %0d ignored, %0d allowed drops, %0d reports ignored, %0d host frames sent",
                  frames_seen, dl_ignored, dl_allowed_drops, reports_ignored, phy.frames_sent);
+        $display("tb_top: %0d decoder-link frames equal to the model from the sync word to the CRC, %0d with NOISE_DEFAULT used, %0d distinct noise words",
+                 dl_equal, dl_default_used, dl_noise_words.num());
         $display("tb_top: receive FIFO held at most %0d bytes at a frame start", rx_fill_worst);
         finished = 1;
         tb_set_result(failed + assertion_errors);
