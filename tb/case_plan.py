@@ -81,6 +81,8 @@ def long_runs(desc, wanted):
     return Descriptor(**fields)
 
 
+UCI_SCALE = 0x010
+UCI_SCALE_RESET = 32
 NOISE_CONTROL = 0x048
 NOISE_CONTROL_RESET = 0x08000760
 NOISE_CONTROL_KEPT = 0x8FFF0FFF
@@ -91,7 +93,7 @@ FRAME_VERSION = 2
 def slot_noise_control(description, index):
     """NOISE_CONTROL as the slot of this index samples it. The register is sampled with UCI_SCALE,
     so a write in any symbol of slot k reaches slot k, while slot k - 1 is being read."""
-    value = NOISE_CONTROL_RESET
+    value = description.get("noise_control", NOISE_CONTROL_RESET) & NOISE_CONTROL_KEPT
     for fault in description.get("faults", []):
         if fault["type"] == "register_write" and fault["address"] == NOISE_CONTROL and fault["slot"] <= index:
             value = fault["value"] & NOISE_CONTROL_KEPT
@@ -102,8 +104,9 @@ def noise_word(short):
     return (short >> 4) << 16 | (1 << 15) + ((short & 0xF) << 11)
 
 
-def writes_noise_control(description):
-    return any(f["type"] == "register_write" and f["address"] == NOISE_CONTROL for f in description.get("faults", []))
+def sets_noise_control(description):
+    return "noise_control" in description or any(
+        f["type"] == "register_write" and f["address"] == NOISE_CONTROL for f in description.get("faults", []))
 
 
 def quiet_channel(settings):
@@ -131,33 +134,33 @@ def quiet_channel(settings):
 def write_vectors(description, folder):
     """The vectors again, from the model's own writer, with what its case description does not
     carry: descriptors of "uci_runs" run entries in a pattern (the model places UCI by NR's rule,
-    which gives a few runs a slot), NOISE_CONTROL as each slot samples it, and a quiet channel."""
+    which gives a few runs a slot) and a quiet channel. The NOISE_CONTROL that the model gives
+    each slot is checked on the way."""
     from pusch import channel, fixed, vectors
 
     plain_descriptor = vectors.pattern_descriptor
     plain_process = fixed.process_slot
     plain_channel = channel.Channel
     signature = inspect.signature(plain_process)
-    if writes_noise_control(description) and "noise_control" not in signature.parameters:
+    if sets_noise_control(description) and "noise_control" not in signature.parameters:
         sys.exit("case_plan.py: the model's process_slot takes no noise_control")
 
     def with_long_runs(pattern, carrier, slot, cell_id):
         desc = plain_descriptor(pattern, carrier, slot, cell_id)
         return long_runs(desc, pattern["uci_runs"]) if "uci_runs" in pattern else desc
 
-    # a model that applies the writes itself must agree on the slot they reach
+    # the model must agree on the slot that a write reaches
     def with_noise_control(y, desc, *args, **kwargs):
         arguments = signature.bind(y, desc, *args, **kwargs).arguments
         wanted = slot_noise_control(description, (desc.slot - description["first_slot"]) & 0xFFFF)
         given = arguments.get("noise_control", NOISE_CONTROL_RESET)
-        if given not in (wanted, NOISE_CONTROL_RESET):
+        if given != wanted:
             sys.exit(f"case_plan.py: the model gives slot {desc.slot} NOISE_CONTROL {given:08x}, "
                      f"the register holds {wanted:08x}")
-        arguments["noise_control"] = wanted
-        return plain_process(**arguments)
+        return plain_process(y, desc, *args, **kwargs)
 
     vectors.pattern_descriptor = with_long_runs
-    if writes_noise_control(description):
+    if sets_noise_control(description):
         fixed.process_slot = with_noise_control
     if "channel" in description:
         channel.Channel = quiet_channel(description["channel"])
@@ -266,16 +269,21 @@ def main():
         if any("dmrs_power_db" in pattern for pattern in description["patterns"]):
             check_dmrs_power(description)
         folder = Path(sys.argv[1]).parent
-        if (any("uci_runs" in pattern for pattern in description["patterns"]) or writes_noise_control(description)
-                or "channel" in description):
+        if any("uci_runs" in pattern for pattern in description["patterns"]) or "channel" in description:
             write_vectors(description, folder)
-        if writes_noise_control(description) or "channel" in description:
+        if sets_noise_control(description) or "channel" in description:
             check_noise_fields(description, folder)
 
     print(f"slots {case['slots']}")
     print(f"first_slot {case['first_slot']}")
     for pair, ppm in enumerate(case.get("ppm", [0.0, 0.0])):
         print(f"ppm {pair} {float(ppm)}")
+
+    # values in force from the first slot, written in the lead slot before it
+    for address, key, reset in ((UCI_SCALE, "uci_scale", UCI_SCALE_RESET),
+                                (NOISE_CONTROL, "noise_control", NOISE_CONTROL_RESET)):
+        if case.get(key, reset) != reset:
+            print(f"write -1 0 {address:x} {case[key]:08x} 0")
 
     for fault in case.get("faults", []):
         kind = fault["type"]
