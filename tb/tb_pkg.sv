@@ -292,14 +292,17 @@ package tb_pkg;
         end
     endfunction
 
-    // the last noise word byte of the first expected frame of carrier 0, a drop frame or another
+    // the last noise word byte of the first expected drop frame, or of the first other frame
     function automatic void spoil_noise_word(input bit drop);
-        foreach (expected_dl[0][key])
-            if ((key % 16 == DROP_SYMBOL) == drop) begin
-                expected_dl[0][key][19] = expected_dl[0][key][19] ^ 8'h01;
-                $display("tb_top: noise word of the expected frame of slot %0d symbol %0d spoiled", key / 16, key % 16);
-                return;
-            end
+        for (int c = 0; c < CARRIERS; c++)
+            foreach (expected_dl[c][key])
+                if ((key % 16 == DROP_SYMBOL) == drop) begin
+                    expected_dl[c][key][19] = expected_dl[c][key][19] ^ 8'h01;
+                    $display("tb_top: noise word of the expected frame of carrier %0d slot %0d symbol %0d spoiled", c,
+                             key / 16, key % 16);
+                    return;
+                end
+        fail("no expected frame to spoil");
     endfunction
 
     // +corrupt=<record> spoils one expected record, to see its check fail
