@@ -110,8 +110,9 @@ def sets_noise_control(description):
 
 
 def quiet_channel(settings):
-    """The model's channel with its additive noise or its phase noise off, so that the stimulus
-    leaves the noise estimate nothing but rounding to measure."""
+    """The model's channel with its additive noise or its phase noise off. With both off, the
+    residual left to the noise estimate (rounding and the channel estimate's own error) lies
+    below the floor."""
     from pusch import channel
 
     unknown = set(settings) - {"noise", "phase_noise"}
