@@ -478,6 +478,66 @@ carries it. A test marked "planned" does not exist yet.
        clock and pass the crossing check; ``make bitstream SEED=1
        THREADS=2`` packs seed 1).
 
+   * - 42
+     - Noise estimate, row N1 of the review of the later change. At PT-RS
+       time density 2 or 4, HARQ-ACK on a symbol without PT-RS was to take
+       the next PT-RS symbol's estimate, which is formed about 900 cycles
+       after that symbol's soft bits and header have left.
+     - high
+     - A symbol without PT-RS takes the latest PT-RS symbol at or before
+       it, and the symbols before the first PT-RS symbol take that
+       symbol's estimate from one extra pass before symbol 0.
+     - ``noise_density_1``, ``_2`` and ``_4`` and
+       ``noise_frequency_density`` (bit-exact with the model), the hold
+       tests of ``model/tests/test_dsp_noise_hold.py`` and the reader
+       testbench. At density 1 every symbol but the DM-RS carries PT-RS,
+       so there the held words are those of the DM-RS symbols.
+
+   * - 43
+     - Noise estimate, row N2. With a fixed reference power, a DM-RS 3 dB
+       above the data reads as noise (a noise-free slot at 7.7 dB SNR).
+     - high
+     - The fitted residual, which needs no power ratio, and the model's
+       stimulus with the DM-RS offset (row 37).
+     - ``model/tests/test_dsp_noise_estimator.py`` (bias and spread at N
+       = 16 and 32 from -3 to 30 dB, with and without the offset) and
+       ``noise_dmrs_power``. The offset moves the bias by up to 0.36 dB,
+       beyond the 0.2 dB first set, because the 3 dB DM-RS gives a channel
+       estimate with less noise; the move matches the prediction from the
+       estimate's noise within 0.11 dB. The 0.2 dB test stays as an
+       expected failure.
+
+   * - 44
+     - Noise estimate, row N3. The reader's growth was to exceed its
+       tenth (about 245 LUT sites) without an item-by-item cost.
+     - high
+     - Costed item by item before the RTL (budgets document), and three
+       attempts out of context.
+     - ``runs/ooc/reader.md``: 2,453 to 3,053 LUT sites and 2,208 to
+       2,521 flip-flops, no EBR or multiplier added, 150.2 and 156.7 MHz.
+       Open: the tenth is not met. The demapper (+3.0%), framer (+5.7%)
+       and host port (+0.7%) are within it.
+
+   * - 45
+     - Noise estimate, row N4. Writing the estimate into header bytes 17 to
+       19 after the header has entered the CRC leaves the CRC over zeros.
+     - medium
+     - The symbol start towards the framer waits for the estimate, and
+       the framer writes the word as the header is emitted.
+     - The testbench compares every decoder-link frame byte for byte with
+       the model, CRC included, and recomputes every CRC; ``noise_drop``
+       for drop frames; ``tb/unit/dl`` (214 passed).
+
+   * - 46
+     - Noise estimate, row N5. An enable in CONTROL reads back 0 and is
+       cleared by the next reset pulse written there.
+     - medium
+     - NOISE_CONTROL at 0x048, read-write, sampled with uci_scale once a
+       slot.
+     - ``noise_control_write`` (writes in symbol 6 of slots 3 and 5,
+       checked to land in mid-slot, the next slot takes them),
+       ``registers`` and ``tb/unit/host`` (356 passed).
+
 The model tests (168), every unit testbench, every case of
 ``tests/cases``, the 200-slot run, coverage, the netlist smoke test and
 the four-state run pass in ``make full`` on a clean checkout of c45f075,
