@@ -498,7 +498,7 @@ carries it. A test marked "planned" does not exist yet.
        above the data reads as noise (a noise-free slot at 7.7 dB SNR).
      - high
      - The fitted residual, which needs no power ratio, and the model's
-       stimulus with the DM-RS offset (row 37).
+       stimulus with the DM-RS offset (row 38).
      - ``model/tests/test_dsp_noise_estimator.py`` (bias and spread at N
        = 16 and 32 from -3 to 30 dB, with and without the offset) and
        ``noise_dmrs_power``. The offset moves the bias by up to 0.36 dB,
