@@ -68,6 +68,24 @@ def find_line(lines, text):
     return lines.index(close[0]) if close else None
 
 
+def simulation_only(lines):
+    # a fault between `ifndef SYNTHESIS and its `endif changes no hardware
+    inside = set()
+    depth = 0
+    for index, line in enumerate(lines):
+        text = line.strip()
+        if depth:
+            if text.startswith("`ifdef") or text.startswith("`ifndef"):
+                depth += 1
+            elif text.startswith("`endif"):
+                depth -= 1
+            inside.add(index)
+        elif text.startswith("`ifndef SYNTHESIS"):
+            depth = 1
+            inside.add(index)
+    return inside
+
+
 def draw(args):
     rows = json.loads(TABLE.read_text()) if TABLE.exists() else []
     rng = random.Random(args.seed)
@@ -78,7 +96,7 @@ def draw(args):
             lines = (ROOT / path).read_text().splitlines()
             index = rng.randrange(len(lines))
             line = lines[index]
-            if SKIP.match(line) or (path, line) in used:
+            if SKIP.match(line) or (path, line) in used or index in simulation_only(lines):
                 continue
             choices = [op for op in OPERATORS if apply_operator(line, op) is not None]
             if not choices:

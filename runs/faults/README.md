@@ -126,3 +126,29 @@ testbench, so neither is used. The kept testbench on the live RTL took 13,174,32
 time steps and 136 s of CPU for the same case. At 10 us a wall second the
 200-slot case
 (25.9 ms with training, lead and tail) takes about 45 minutes.
+
+## Planted faults in the noise estimate
+
+Four rows were drawn into `tests/mutants.json` in the RTL of the noise
+estimate, with `flow/mutants.py draw` and seeds 1501 (two in
+`reader_noise.sv`), 1502 (`uci_soft_bits.sv`) and 1503
+(`dl_frame_build.sv`). `flow/mutants.py run --only m8 m9 m10 m11` caught
+each of them:
+
+| Row | Fault | Check | Result |
+|---|---|---|---|
+| m8 | `residual_count + 6'd1` to `- 6'd1` | reader testbench, full rate | caught |
+| m9 | `stop_next` reset to 1 | reader testbench, full rate | caught |
+| m10 | the CSI part 2 candidate count step 1 to 2 | UCI testbench, reports bit-exact | caught |
+| m11 | bitmap fill compare 31 to 32 | decoder-link testbench | caught |
+
+The first draw with seed 1502 took the reset value of `armed`, a register
+of the demapper's simulation-only checks, which survived. Such a fault
+changes no hardware, so the draw now skips every line between
+`ifndef SYNTHESIS and its `endif, and seed 1502 then drew m10. Two draws
+in `host_regs.sv` (seeds 1504 and 1505) took the reset values of the
+registered address decodes of CONTROL and HOST_MAC_HIGH. Both survived the
+host port testbench, and both are equivalent faults: the decode register is
+loaded in the first cycle after reset, before the parser, which leaves
+reset with it, can raise a write. They are not in the table, and the
+register block of NOISE_CONTROL has no planted fault of its own.
