@@ -132,6 +132,18 @@ at 26.79 T, 1.21 T before slot n+1 is complete at 28 T. With the
 1,024-word transmit FIFO of the first design the margin for the largest
 frames was (0.771 - 0.129 j) T, which turns negative at symbol 6.
 
+With the noise estimate the reader makes one extra PT-RS pass before
+symbol 0 of a slot whose first PT-RS symbol is not symbol 0, which holds
+it for ``31 + 64 + 18 + 3 = 116`` cycles, and symbol 0 then waits up to 93
+cycles for its estimate. Every read of the slot moves later by at most
+209 cycles, so the smallest margin becomes 998 - 209 = 789 cycles, at
+symbol 0, and the reader finishes slot n by 27.0 T, still a whole T before
+slot n+1 is complete. The estimate of a PT-RS symbol is in at most 43
+cycles after its rotation, and the REs read meanwhile fit the symbol
+buffer of 128 entries (121 at most in the reader testbench), so the read
+period stays within the testbench limit of 904 cycles (892 at most in the
+reader testbench) and the link-bound 0.906 T a symbol holds.
+
 The position formula assumes that consecutive slots carry consecutive slot
 numbers 14 T apart. A slot number that jumps without the matching time
 places the new slot on positions that the reader has not yet read.
@@ -1005,3 +1017,159 @@ The bands of logic (``FLOORPLAN_SCOPE=all``) and the host port's corner
 (``FLOORPLAN_SCOPE=edges`` and ``host``) remain in ``flow/floorplan.py``
 with the sizes given under band sizes. They are not applied, because no
 placer legalised them in the runs of the table above.
+
+Growth of the noise estimate
+----------------------------
+
+The noise estimate adds logic to four units. Each may grow by a tenth of
+its release 1.0 size out of context, in LUT sites, flip-flops, EBRs and
+multipliers. No unit can take another multiplier, because DSP row 58 is
+full, and none needs another EBR. The table costs the reader's part item
+by item, as written before the RTL, with a 2:1 select at one LUT per bit
+and an adder at one LUT site per bit.
+
+.. list-table:: Estimated growth of ``symbol_reader``
+   :header-rows: 1
+
+   * - Item
+     - LUT sites
+     - Flip-flops
+   * - square operands on the four correlation multipliers
+     - 72
+     - 0
+   * - negated Hi for the subtracting pair
+     - 18
+     - 18
+   * - Z and G accumulators, 31 and 41 bits
+     - 72
+     - 72
+   * - shift of Z and G one bit a cycle, with the stop test
+     - 80
+     - 5
+   * - P shifted in the registers that hold it for the CORDIC
+     - 6
+     - 5
+   * - operands of Zm Gm, Pr'^2, Pi'^2 and Gm^2 into the z and H registers
+     - 72
+     - 10
+   * - D and Gm^2, one subtraction and their registers
+     - 36
+     - 70
+   * - normalizing D and Gm^2, one bit a cycle
+     - 70
+     - 12
+   * - Gc and a 16-bit restoring divider
+     - 33
+     - 50
+   * - exponent field and packing
+     - 15
+     - 8
+   * - floor, held estimate, default and the sampled fields
+     - 60
+     - 75
+   * - extra pass and held symbol start
+     - 25
+     - 8
+   * - total
+     - 559
+     - 333
+
+A tenth of the reader is about 245 LUT sites and 221 flip-flops, so the
+plain serial form is more than twice the limit. The largest items can be
+cut as follows, each to be confirmed out of context.
+
+- The square operands can enter through the DSP's C input, selected by
+  SOURCEB in the B_C_DYNAMIC mode, which needs no fabric select (72 LUT
+  sites).
+- The squares can be rounded before they are summed, to 25 and 27 bits,
+  which narrows both the accumulators and their shift (40 LUT sites, 20
+  flip-flops).
+- The CORDIC can take P after the common shift instead of normalizing it
+  itself, which removes its 37-bit input registers and their shift (about
+  40 LUT sites and 38 flip-flops). The CPE then comes from Pr' and Pi'.
+
+With all three the estimate is about 400 LUT sites and 275 flip-flops,
+still above the tenth.
+
+The reader as built takes the square operands through fabric selects,
+because the netlist simulation does not model SOURCEB_MODE B_C_DYNAMIC,
+and keeps the specification's exact sums and CPE. The common shift and the
+normalization of D and Gm^2 are doublings in two accumulators of two
+registers each, which take the P, G and Z sums in turn. Out of context at
+150 MHz (``runs/ooc/reader.md``) the unit grows as follows.
+
+.. list-table:: Measured growth of ``symbol_reader``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - With the estimate
+     - Growth
+     - Limit
+   * - LUT sites
+     - 2,453
+     - 3,053
+     - 600
+     - 245
+   * - Flip-flops
+     - 2,208
+     - 2,521
+     - 313
+     - 220
+   * - EBRs
+     - 4
+     - 4
+     - 0
+     - 0
+   * - Multipliers
+     - 16
+     - 16
+     - 0
+     - 0
+   * - Fmax, seeds 1 and 2
+     - 169.2, 171.7 MHz
+     - 150.2, 156.7 MHz
+     -
+     - 150 MHz
+
+The tenth is not met in LUT sites or flip-flops. The selects in front of
+the four correlation multipliers, the operand selects of the two
+accumulators (add, subtract or double, 42 bits each) and the divider take
+most of the growth. The UCI demapper adds the RG table, S and wider
+scaled distances (about 180 LUT sites against 277), the framer the header
+word (about 30 against 97) and the host port one register (about 40).
+
+The demapper, the framer and the host port were measured out of context on
+seeds 1 and 2 against their sizes at the base of the change. None of them
+takes another EBR or multiplier, and each meets 150 MHz on the core clock,
+the framer's tx_sclk and the host clocks their own targets.
+
+.. list-table:: Measured growth, out of context
+   :header-rows: 1
+
+   * - Unit
+     - LUT sites
+     - Flip-flops
+     - EBRs
+     - Multipliers
+   * - ``uci_demap``
+     - 2,793 to 2,876 (+3.0%)
+     - 2,476 to 2,467 (-0.4%)
+     - 4
+     - 4
+   * - ``dl_framer``
+     - 959 to 1,014 (+5.7%)
+     - 701 to 734 (+4.7%)
+     - 4
+     - 0
+   * - ``host_port``
+     - 4,285 to 4,314 (+0.7%)
+     - 4,155 to 4,181 (+0.6%)
+     - 10
+     - 0
+
+The demapper stays well below the estimate because the thresholds are
+scaled on the RE multipliers, once a symbol before its first RE, and kept
+in two registers instead of a copy for every stage, and because the shift
+of S is a product by a power of two on the multiplier that formed the
+thresholds before. The RG table alone takes about 66 LUTs.

@@ -53,7 +53,26 @@ SLOTS = [
      "pattern": {"mapping": "B", "first_symbol": 8, "num_symbols": 6, "additional_positions": 1,
                  "modulation": "16QAM", "comb": 1, "ptrs_time_density": 2, "ptrs_frequency_density": 24},
      "offset_hz": 1500.0},
+    {"name": "noise-free, ptrs every fourth symbol at spacing 48, estimates at the floor",
+     "pattern": {"mapping": "A", "first_symbol": 0, "num_symbols": 14, "additional_positions": 1,
+                 "modulation": "QPSK", "ptrs_time_density": 4, "ptrs_frequency_density": 48, "ack_res": 4},
+     "offset_hz": 0.0, "snr_db": None},
+    {"name": "dmrs 3 dB above the data, type B from symbol 2, ptrs every symbol",
+     "pattern": {"mapping": "B", "first_symbol": 2, "num_symbols": 12, "additional_positions": 1,
+                 "modulation": "16QAM", "ptrs_time_density": 1, "ptrs_frequency_density": 24,
+                 "dmrs_power_db": 3},
+     "offset_hz": -700.0, "snr_db": 12.0},
+    {"name": "without ptrs, another NOISE_DEFAULT",
+     "pattern": {"mapping": "A", "first_symbol": 0, "num_symbols": 12, "additional_positions": 0,
+                 "modulation": "16QAM", "ack_res": 8},
+     "offset_hz": 200.0, "noise_control": 0x07F30760},
+    {"name": "dmrs 2, ptrs every fourth symbol at spacing 48, a floor amid the estimates",
+     "pattern": {"mapping": "A", "first_symbol": 0, "num_symbols": 14, "additional_positions": 0,
+                 "modulation": "QPSK", "ptrs_time_density": 4, "ptrs_frequency_density": 48},
+     "offset_hz": 900.0, "noise_control": 0x0800078C},
 ]
+
+NOISE_CONTROL = 0x08000760
 
 FIRST_SLOT = 65533
 
@@ -62,14 +81,14 @@ def signed_hex(value, bits):
     return int(value) & ((1 << bits) - 1)
 
 
-def build(out, seed, corrupt):
+def build(out, seed, corrupt, corrupt_noise=False):
     out.mkdir(parents=True, exist_ok=True)
     ring, h_lines, hg_lines, ref_lines, x_lines, slot_lines, theta_lines = [], [], [], [], [], [], []
     for index, entry in enumerate(SLOTS):
         slot = (FIRST_SLOT + index) & 0xFFFF
         reason = entry.get("reason", 0)
         if "pattern" not in entry:
-            slot_lines.append(" ".join(str(v) for v in [slot, reason] + [0] * 41))
+            slot_lines.append(" ".join(str(v) for v in [slot, reason] + [0] * 59))
             ring += ["0000000"] * (14 * 768)
             h_lines += ["000000000"] * (14 * 768)
             hg_lines += ["000000000"] * (14 * 192)
@@ -83,15 +102,25 @@ def build(out, seed, corrupt):
         if desc.check() != 0:
             raise ValueError(f"{entry['name']}: descriptor check {desc.check()}")
         grid, _ = vectors.transmit(desc, rng, CELL_ID, [])
-        link = channel.Channel(SNR_DB, frequency_offset=entry["offset_hz"])
-        y = channel.quantize(link.apply(grid, slot, rng), channel.agc_scale(SNR_DB))
-        result = fixed.process_slot(y, desc)
+        snr = entry.get("snr_db", SNR_DB)
+        control = entry.get("noise_control", NOISE_CONTROL)
+        if snr is None:
+            link = channel.Channel(300.0, frequency_offset=entry["offset_hz"], phase_noise=False)
+            y = channel.quantize(link.apply(grid, slot, rng), channel.agc_scale(300.0))
+        else:
+            link = channel.Channel(snr, frequency_offset=entry["offset_hz"])
+            y = channel.quantize(link.apply(grid, slot, rng), channel.agc_scale(snr))
+        result = fixed.process_slot(y, desc, noise_control=control)
         debug = result.debug
+        noise, noise_default = [int(w) for w in result.noise], bool(result.noise_default)
+        if corrupt_noise and index == 1:
+            noise[6] ^= 1
 
         fields = [slot, reason, desc.comb, desc.ptrs_mask, desc.ptrs_offset, desc.ptrs_spacing_code, desc.dmrs_mask]
         fields += [int(p) for p in debug["phi"]]
         fields += [int(v) for v in result.counts.reshape(-1)]
         fields += [int(v) for v in desc.dmrs_states]
+        fields += [control & 0xFFF, (control >> 16) & 0xFFF, int(noise_default)] + noise + [desc.dmrs_boost]
         slot_lines.append(" ".join(str(v) for v in fields))
 
         for s in range(14):
@@ -127,8 +156,9 @@ def main(argv=None):
     parser.add_argument("out", type=Path)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--corrupt", action="store_true", help="flip one bit of one expected RE")
+    parser.add_argument("--corrupt-noise", action="store_true", help="flip one bit of one expected noise word")
     args = parser.parse_args(argv)
-    count = build(args.out, args.seed, args.corrupt)
+    count = build(args.out, args.seed, args.corrupt, args.corrupt_noise)
     print(f"{count} slots written to {args.out}")
     return 0
 
