@@ -544,3 +544,8 @@ test, the four-state run, the error-rate run, the crossing check and the
 bitstream pass in ``make full`` on a clean checkout of c0ccd41, release
 1.0, whose committed seed 1 and seed 2 meet every clock, hold included
 (runs/release/release-1.0.md). Row 39 is open.
+
+Rows 42 to 46 belong to the noise estimate of release 1.1, which the head
+carries and c0ccd41 does not. Their top-level cases pass at the head with
+every other case ("cases: 51 passed, 0 failed" at 9c342d8), and row 44 is
+open. No release run has been made at the head.

@@ -40,7 +40,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make errorrate` | HARQ-ACK error rate against SNR, fixed-point and floating-point, into `runs/errorrate` |
+| `make errorrate` | HARQ-ACK error rate against SNR, fixed-point and floating-point, with the noise scaling off and on and over a channel whose noise changes from symbol to symbol, into `runs/errorrate` |
 | `make pnr SEED=n` | place and route of the whole image with nextpnr-ecp5 (`--placer static --router router2 --tmg-ripup`, the floorplan script before placement and the stray flip-flop repair before routing), report and picture in `build/pnr/seedn` |
 | `make repair-test` | the stray flip-flop repair on a small design with eight flip-flops planted far away |
 | `make -j2 seeds-summary` | seeds 1 to 4; seed 1 and one other must meet every clock, hold included |
@@ -49,6 +49,7 @@ Outside CI:
 | `make fourstate` | an Icarus run of the elaborated RTL after reset, failing on any unknown control output |
 | `make -C tb top case=NAME` | one case of `tests/cases/` in the top-level testbench |
 | `make -C tb all-cases -j5` | every case but the two long runs on one build, with a table of outcomes |
+| `make -C tb noise-cases` | the nine cases of the noise estimate on one build |
 | `make crossings` | the clock crossings of seed 1, and of every other seed run that meets every clock, against `flow/crossings.txt`, with their routed bounds |
 | `python3 flow/logic_depth.py build/synth/pusch_top.json` | the estimated delay of every endpoint of the synthesized netlist, listed by unit above 85% of its period |
 | `flow/route_delays.py`, then `python3 flow/routed_paths.py build/pnr/seedn` | every failing endpoint of a routed image with its routed path (the first runs inside nextpnr on `routed.json`, see its header) |
@@ -150,7 +151,61 @@ comes from that run unless it names another record.
   descriptor intake compare), so any change of the RTL or the flow needs
   `make seeds-summary` again.
 - The per-symbol noise estimate of the architecture's later change
-  (release 1.1) is not part of release 1.0.
+  (release 1.1) is not part of release 1.0; the head carries it, below.
+
+### Release 1.1, the per-symbol noise estimate (in progress)
+
+The head carries the noise estimate of the architecture's later change,
+built on c0ccd41. It is not closed, so release 1.0 stays c0ccd41.
+
+Met at the head:
+
+- Specification first: the estimate's arithmetic with every width and
+  rounding, the floor, the hold rule and the extra pass, NOISE_DEFAULT,
+  NOISE_CONTROL at 0x048, the noise word in decoder-link header bytes 17
+  to 19 with the default flag in H8 bit 2 (frame version 2), the cycles
+  added to the slot timing budget, and the reader's growth costed item by
+  item before the RTL (budgets document).
+- The fixed-point model and the floating-point twin carry the estimator
+  and the per-symbol soft-bit scale. Model tests give its bias (-0.72 to
+  +0.83 dB) and spread (0.78 to 0.94 dB at N = 32, 1.13 to 1.36 dB at N =
+  16) against the true noise from -3 to 30 dB, with and without the DM-RS
+  offset (`model/tests/test_dsp_noise_estimator.py`); 221 model tests pass
+  and one is an expected failure (below).
+- Error rate with the scaling on: the fixed-point model within 0.02 dB of
+  the twin at 1% HARQ-ACK errors, and over a channel whose noise changes
+  from symbol to symbol no gain with the NR mapping (+0.04 and -0.07 dB)
+  and 0.72 dB with the HARQ-ACK REs on six symbols
+  (`runs/errorrate/README.md`, 0941d87).
+- The RTL of the reader, the UCI demapper, the framer and the host port
+  is bit-exact with the model at the top level: "cases: 51 passed, 0
+  failed" at 9c342d8 (`make -C tb all-cases -j3`), the nine new
+  `noise_*` cases among them (review rows 42 to 46), every other case
+  with its expected output from the model.
+- The demapper (+3.0% LUT sites), the framer (+5.7%) and the host port
+  (+0.7%) grow within a tenth and meet their clocks alone
+  (`runs/ooc/uci.md`, `dl_framer.md`, `host_port.md`). Planted faults m8
+  to m11 in the new RTL are caught.
+- CI took 12.6 minutes on a clean checkout of 9c342d8 with an empty HOME
+  ("ci: 7 passed, 0 failed").
+
+Open at the head:
+
+- The reader grows from 2,453 to 3,053 LUT sites and from 2,208 to 2,521
+  flip-flops out of context, against a tenth of 245 and 220, after three
+  attempts (`runs/ooc/reader.md`, review row 44). Its seed 1 meets 150 MHz
+  by 0.24 MHz.
+- The image is not placed and routed. `make seeds-summary` at 9c342d8 was
+  stopped after 2 hours 5 minutes with all four seeds still in the
+  static placer's strict legalisation (`runs/pnr/README.md`), so no clock,
+  crossing or bitstream figure exists for the head.
+- `make full` has not run at the head: no 200-slot, drift, clock-cut,
+  lane-fault, coverage, netlist smoke or four-state run of the noise RTL.
+- The DM-RS offset moves the estimate's bias by up to 0.36 dB against the
+  0.2 dB first set, because the 3 dB DM-RS gives a channel estimate with
+  less noise; the test stays as an expected failure.
+- The host port's register block has no planted fault of its own; the two
+  draws there were equivalent faults (`runs/faults/README.md`).
 
 ### Known issues
 
@@ -228,4 +283,20 @@ comes from that run unless it names another record.
   above the depth estimate, the decoder-link EBR output registers are
   unused, and `mult_reg` was not measured against the architecture's
   band-crossing rule (`runs/ooc/`, budgets document).
+- With the noise scaling on, S reaches its limit of 131,071 above 12 dB
+  SNR at the reset UCI_SCALE of 32, so the host must lower UCI_SCALE to a
+  few units; with the NR mapping every HARQ-ACK RE lies on one symbol and
+  the scaling brings no gain (specification, `runs/errorrate`).
+- At PT-RS time density 1 every symbol but the DM-RS carries PT-RS, so no
+  case has HARQ-ACK on a symbol without PT-RS there; the held words are
+  those of the DM-RS symbols (`runs/release/cases_noise.md`).
+- The extra PT-RS pass waits until the previous slot's last estimate has
+  been taken, so a decoder link holding back can delay a slot's start.
+  The top-level testbench checks neither the 904-cycle read period nor the
+  frame start bound; the reader testbench does the first (892 at most).
+- The trace of soft bits is checked only with the noise scaling off, and
+  the channel's phase noise alone reads about -25 dB, so the noise-free
+  case turns it off.
+- The netlist model does not cover SOURCEB_MODE B_C_DYNAMIC, which is why
+  the reader's square operands take fabric selects.
 - The design review rows still open are listed in `doc/design_review.rst`.

@@ -902,3 +902,23 @@ count as c45f075 (81 and 1,399,733; 89 and 1,395,056) with the same
 figures, "report_pnr: PASS" on both, and the crossing check passes on
 both (471 crossings). `make bitstream SEED=1 THREADS=2` then packed in
 14 s (1,804,827 bytes, not committed).
+
+## Noise estimate, 9c342d8: the placer does not legalise
+
+With the per-symbol noise estimate in the reader, the demapper, the framer
+and the host port, the netlist takes 69,637 LUT sites (83%) and 57,978
+flip-flops against 66,363 (79.3%) and 56,548 at c0ccd41.
+`make -j4 seeds-summary THREADS=2` was started on the four seeds and
+stopped after 2 hours 5 minutes, with every seed still in the static
+placer's second strict legalisation:
+
+```
+Info: HPWL after legalise: 426143.375000 (delta: 17820.156250)
+Info: Strict legalising 78698 cells...
+```
+
+At c0ccd41 the same step passes within the 50 minutes that a whole seed
+takes. No seed of the head was routed, so there is no clock, hold,
+crossing or bitstream figure for it. The reader's growth (600 LUT sites
+against a tenth of 245, `runs/ooc/reader.md`) is the first thing to cut
+before the next place and route.
