@@ -68,13 +68,17 @@ FLOORPLAN ?= flow/floorplan.py
 FLOORPLAN_SCOPE ?= hard
 # flip-flops that legalisation left far from all their neighbours are moved back before routing
 REPAIR ?= flow/repair_strays.py
+# the placer and its options; heap found no legal place for some flip-flops of either release
+# image in its first legalisation (runs/pnr/README.md), so the release runs take static
+PLACER ?= static
+PLACER_OPTIONS ?=
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	$(PYTHON) flow/run_cached.py $(BUILD)/pnr/seed$(SEED)/stamp $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) $(REPAIR) -- \
 	  env FLOORPLAN_SCOPE=$(FLOORPLAN_SCOPE) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json $(addprefix --lpf ,$(LPF)) \
 	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) $(if $(REPAIR),--pre-route $(REPAIR)) \
-	    --placer static --router router2 --tmg-ripup --threads $(THREADS) --seed $(SEED) \
+	    --placer $(PLACER) $(PLACER_OPTIONS) --router router2 --tmg-ripup --threads $(THREADS) --seed $(SEED) \
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config \
 	    --write $(BUILD)/pnr/seed$(SEED)/routed.json \

@@ -10,6 +10,11 @@ setattr -mod -unset keep_hierarchy *
 
 # each unit is mapped to LUTs on its own and flattened afterwards, because abc9 relaxes every
 # path of a module up to the module's worst one, which in one flat module is the worst of the die
-synth_ecp5 -nowidelut -noflatten -top pusch_top
+synth_ecp5 -nowidelut -noflatten -top pusch_top -run begin:map_ffs
+# a synchronous reset shared by fewer than 9 flip-flops goes into the D logic: every flip-flop of a
+# logic tile shares one LSR signal, so a reset of one or two flip-flops takes a tile of eight, and
+# at 69% of the flip-flops the placer's strict legalisation found no tile for some of them
+dfflegalize -minsrst 9 -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_SDFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r -cell $_SDFFE_?P??_ r -cell $_DLATCH_?_ x
+synth_ecp5 -nowidelut -noflatten -top pusch_top -run map_ffs:
 flatten
 opt_clean

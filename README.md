@@ -198,8 +198,15 @@ Open at the head:
   by 0.24 MHz.
 - The image is not placed and routed. `make seeds-summary` at 9c342d8 was
   stopped after 2 hours 5 minutes with all four seeds still in the
-  static placer's strict legalisation (`runs/pnr/README.md`), so no clock,
-  crossing or bitstream figure exists for the head.
+  static placer's strict legalisation. The cause was flip-flops with a
+  synchronous reset of their own, which need a logic tile whose LSR they
+  share; synthesis now builds a reset shared by fewer than 9 flip-flops
+  into the D logic (`dfflegalize -minsrst 9`), and the four seeds then
+  legalised but router2 did not converge on any of them (78,000 to
+  88,000 overused wires after 119 to 200 iterations, stopped), and heap
+  placed neither this image nor release 1.0's (`runs/pnr/README.md`). No
+  clock, crossing or bitstream figure exists for the head; the image needs
+  less logic first.
 - `make full` has not run at the head: no 200-slot, drift, clock-cut,
   lane-fault, coverage, netlist smoke or four-state run of the noise RTL.
 - The DM-RS offset moves the estimate's bias by up to 0.36 dB against the

@@ -922,3 +922,63 @@ takes. No seed of the head was routed, so there is no clock, hold,
 crossing or bitstream figure for it. The reader's growth (600 LUT sites
 against a tenth of 245, `runs/ooc/reader.md`) is the first thing to cut
 before the next place and route.
+
+## Why the placer did not legalise, 15baa3b
+
+The netlist of the head (synthesis of 15baa3b, the RTL of 9c342d8) was
+placed again with each placer on seed 1, stopping at the first verdict:
+
+| Run | Netlist | Placer | Outcome |
+|---|---|---|---|
+| 1 | head | heap, floorplan | no legal place for `g_carrier[1].u_reader.buffer_entry_TRELLIS_FF_Q_58` after 10,001 attempts, in the first legalisation |
+| 2 | head | heap, seed 2 | the same for `g_carrier[0].u_reader.u_equalizer.group_nibble3[2]_TRELLIS_FF_Q_1` |
+| 3 | head | heap, no attempt limit, seeds 1 and 2 | still in the first legalisation after 2 hours, stopped |
+| 4 | head | heap without the floorplan | no legal place for a framer flip-flop |
+| 5 | head | heap, `--placer-heap-no-ctrl-set`, beta 0.95 or 0.8 | the same flip-flop as run 1 |
+| 6 | c0ccd41 (release 1.0) | heap, floorplan | no legal place for a framer flip-flop |
+
+So heap does not place either release's image, and the static placer,
+which placed release 1.0, stayed in its strict legalisation at the head.
+The cells that find no place are flip-flops without a LUT of their own.
+In nextpnr's ECP5 tile check (`slices_compatible`, read in the public
+source) every flip-flop of a logic tile shares one CLK and one LSR signal
+and the two of a slice one CE, so such a flip-flop needs a tile whose
+other flip-flops share its clock and LSR, or a tile with none. The netlist had 645 groups of
+flip-flops with one clock and LSR signal, 250 of them with one or two
+flip-flops, and 57,978 flip-flops (69%) against 56,548 at release 1.0.
+
+To find which groups stop it, three copies of the head's netlist, edited
+for placement only (not a working design), went through the static
+placer on seed 1:
+
+| Copy | Flip-flops whose LSR was removed | Strict legalisation |
+|---|---|---|
+| e1 | 716, of synchronous resets shared by at most 8 flip-flops | passed within 8 minutes (HPWL +282,161) |
+| e2 | 4,018, every synchronous reset | passed within 8 minutes |
+| e5 | 27,706, asynchronous resets shared by more than 64 | passed within 8 minutes (HPWL +107,805) |
+
+The unedited netlist had not left that step after 2 hours 5 minutes. The
+small synchronous-reset groups alone are enough, so `flow/synth.ys` now
+runs `dfflegalize -minsrst 9` between Yosys's gate mapping and its
+flip-flop mapping: a synchronous reset that fewer than 9 flip-flops share
+(fewer than one tile) is built into the D logic, and those flip-flops join
+the group without an LSR signal. The netlist then has 47,357 LUT4 against
+47,428 before (the reset joins a LUT that has an input free), the same
+57,978 flip-flops, 452 groups and 12 small synchronous-reset groups left
+(those that Yosys forms after that step).
+
+With that synthesis (the RTL of 9c342d8), `make pnr SEED=N THREADS=2` on
+seeds 1 to 4 side by side left the strict legalisation on every seed
+(HPWL +271,000 to +297,000, as release 1.0's +271,422), but router2 did
+not converge. Seed 1 fell to 209 overused wires at iteration 50 and then
+grew (1,143 at 100, 36,974 at 150, 87,847 at 172); the other seeds were
+at 78,000 to 84,000 overused wires at iterations 119 to 200 when all four
+were stopped after 2 hours 20 minutes. Release 1.0 routed at iteration 81
+with 1,399,733 wires; seed 1 here used 1,719,237 at iteration 172. The
+placement estimates after legalisation were 81 to 94 MHz on core_clk and
+87 to 122 MHz on tx_sclk, against 107.6 and 133.4 MHz at release 1.0.
+The same netlist passed the netlist smoke test (`make netlist-smoke`,
+"366 passed, 0 failed", 17 minutes), so the synthesis change keeps the
+function. The image at 83% is not routed by this flow; the next step is
+to cut logic (the reader's 600 LUT sites over its tenth first) rather than
+to place it again.
