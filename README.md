@@ -186,7 +186,7 @@ Met at the head:
   (+0.7%) grow within a tenth and meet their clocks alone
   (`runs/ooc/uci.md`, `dl_framer.md`, `host_port.md`). Planted faults m8
   to m11 in the new RTL are caught.
-- CI took 10.9 minutes on a clean checkout of 15baa3b with an empty HOME
+- CI took 11.9 minutes on a clean checkout of cf3592d with an empty HOME
   ("ci: 7 passed, 0 failed"), the planted faults m8 to m11 among its
   stages; the commit after it changes this README only.
 
