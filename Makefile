@@ -72,13 +72,15 @@ REPAIR ?= flow/repair_strays.py
 # image in its first legalisation (runs/pnr/README.md), so the release runs take static
 PLACER ?= static
 PLACER_OPTIONS ?=
+# the router's options; the release runs take the timing-driven ripup
+ROUTER_OPTIONS ?= --tmg-ripup
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	$(PYTHON) flow/run_cached.py $(BUILD)/pnr/seed$(SEED)/stamp $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) $(REPAIR) -- \
 	  env FLOORPLAN_SCOPE=$(FLOORPLAN_SCOPE) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json $(addprefix --lpf ,$(LPF)) \
 	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) $(if $(REPAIR),--pre-route $(REPAIR)) \
-	    --placer $(PLACER) $(PLACER_OPTIONS) --router router2 --tmg-ripup --threads $(THREADS) --seed $(SEED) \
+	    --placer $(PLACER) $(PLACER_OPTIONS) --router router2 $(ROUTER_OPTIONS) --threads $(THREADS) --seed $(SEED) \
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config \
 	    --write $(BUILD)/pnr/seed$(SEED)/routed.json \

@@ -140,11 +140,9 @@ module symbol_reader #(
   logic         noise_pending;
 
   wire        slot_parity = slot_number[0];
-  wire [9:0]  ptrs_spacing = (slot_ptrs_spacing == 2'd1) ? 10'd24 : 10'd48;
   wire        ptrs_enabled = (slot_ptrs_spacing == 2'd1) || (slot_ptrs_spacing == 2'd2);
   logic       ptrs_listed;
   wire        symbol_ptrs = ptrs_listed && !sym_is_dmrs;
-  wire        ptrs_dense = slot_ptrs_spacing == 2'd1;
   wire        slot_has_ptrs = ptrs_enabled && slot_ptrs_mask != '0;
 
   // the slot's first PT-RS symbol; when it is not symbol 0 an extra pass over it before symbol 0
@@ -154,8 +152,25 @@ module symbol_reader #(
     for (int s = 13; s >= 0; s--) if (mask[s]) lowest_set = 4'(s);
   endfunction
 
-  wire [3:0]  first_ptrs = lowest_set(slot_ptrs_mask);
-  wire        slot_extra = slot_has_ptrs && !slot_ptrs_mask[0];
+  // The head's PT-RS fields come from the slot queue's distributed RAM, so what is derived from
+  // them is registered every cycle. The head of a good slot is stable from the IDLE cycle that
+  // sees it until its pop, and WAIT_EST, the first state that reads these, follows IDLE, so each
+  // register holds the head's value whenever it is read (asserted below).
+  logic [3:0] first_ptrs;
+  logic       slot_extra;
+  logic       head_has_ptrs;
+  logic       head_ptrs_first;
+  logic [9:0] ptrs_spacing;
+  logic       ptrs_dense;
+
+  always_ff @(posedge clk) begin
+    ptrs_spacing    <= (slot_ptrs_spacing == 2'd1) ? 10'd24 : 10'd48;
+    ptrs_dense      <= slot_ptrs_spacing == 2'd1;
+    first_ptrs      <= lowest_set(slot_ptrs_mask);
+    slot_extra      <= slot_has_ptrs && !slot_ptrs_mask[0];
+    head_has_ptrs   <= slot_has_ptrs;
+    head_ptrs_first <= ptrs_enabled && slot_ptrs_mask[0];
+  end
 
   // 768 times the ring position, as 3 p shifted by 8
   function automatic logic [13:0] ring_base(input logic [3:0] position);
@@ -293,7 +308,7 @@ module symbol_reader #(
           if (est_seen[slot_parity] && !(slot_extra && noise_pending)) begin
             parity_in_use[slot_parity] <= 1'b1;
             slot_begin    <= 1'b1;
-            slot_default  <= !slot_has_ptrs;
+            slot_default  <= !head_has_ptrs;
             extra         <= slot_extra;
             symbol        <= '0;
             symbol_select <= 14'd1;
@@ -307,7 +322,7 @@ module symbol_reader #(
           sym_start       <= 1'b1;
           sym_parity      <= slot_parity;
           sym_index       <= extra ? first_ptrs : symbol;
-          ptrs_listed     <= extra || (ptrs_enabled && slot_ptrs_mask[0]);
+          ptrs_listed     <= extra || head_ptrs_first;
           ready_holdoff   <= 1'b1;
           state           <= go(WAIT_READY);
         end
@@ -701,6 +716,13 @@ module symbol_reader #(
       else $error("symbol_reader: RE outside a symbol");
     assert (!(est_done && parity_in_use[est_parity]))
       else $error("symbol_reader: estimates announced for a set in use");
+    assert (!(state[WAIT_EST] || state[SYM_START]) ||
+            (first_ptrs == lowest_set(slot_ptrs_mask) && slot_extra == (slot_has_ptrs && !slot_ptrs_mask[0]) &&
+             head_has_ptrs == slot_has_ptrs && head_ptrs_first == (ptrs_enabled && slot_ptrs_mask[0])))
+      else $error("symbol_reader: registered PT-RS fields of the head differ from the head");
+    assert (!reader_active || (ptrs_dense == (slot_ptrs_spacing == 2'd1) &&
+                               ptrs_spacing == ((slot_ptrs_spacing == 2'd1) ? 10'd24 : 10'd48)))
+      else $error("symbol_reader: registered PT-RS fields of the head differ from the head");
   end
 
   initial assert (H_LATENCY >= 4) else $fatal(1, "symbol_reader: H_LATENCY below 4");
