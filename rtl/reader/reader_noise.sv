@@ -22,7 +22,6 @@ module reader_noise (
 );
 
   localparam int RING_WIDTH = 42;
-  localparam int MAX_SHIFT = 21;
 
   // Each ring is two registers around one adder, so the two sums it holds take turns in the adder.
   // During the pass the real ring holds 8 Pr and G and the imaginary ring 8 Pi and 64 Z, the P
@@ -59,10 +58,8 @@ module reader_noise (
   assign sum_im = im_second[39:3];
   assign post_value = {re_second[41:24], im_second[41:24]};
 
-  // sequence after the pass
-  typedef enum logic [2:0] {IDLE, SHIFT, POST, NORMALIZE, DIVIDE} state_t;
-
-  state_t      state;
+  // sequence after the pass, one flag a step
+  logic        shifting, posting, normalizing, dividing;
   logic [5:0]  stage;
   logic        half;
   logic [4:0]  shift_count;
@@ -78,25 +75,46 @@ module reader_noise (
   logic        started;
   logic [3:0]  collected;
   logic [14:0] mantissa;
+  logic        quotient_lead;
+
+  wire idle = !(shifting || posting || normalizing || dividing);
 
   assign post_stage = stage[4:0];
 
-  // Every decision on a sum is taken from the register that feeds the adder one cycle later, so
-  // that it leaves a flip-flop. In the second half of a shift round that register holds G and
-  // 64 Z before their next doubling, so bit 39 stands for bit 40.
+  // During the shift rounds every decision on a sum is taken from the register that feeds the
+  // adder one cycle later. In the second half of a round that register holds G and 64 Z before
+  // their next doubling, so bit 39 stands for bit 40.
   logic stop_next;
   logic top_next;
-  logic negative_next;
 
-  assign post_begin = state == SHIFT && !half && stop_next;
+  assign post_begin = shifting && !half && stop_next;
 
-  // normalizing D and Gm^2 to bit 40, one turn each a cycle; D of 0 takes 40 doublings in vain
-  wire residual_negative = residual_first && negative_next;
-  wire residual_zero = residual_count == 6'd40 && !top_next;
-  wire second_top = top_next;
-  wire residual_floor = !turn_gain && !residual_done && (residual_negative || residual_zero);
-  wire residual_ready = !turn_gain && (residual_done || second_top || residual_floor);
-  wire normalize_end = state == NORMALIZE && residual_ready && (gain_done || residual_floor);
+  // The doubling select of a shift round is registered from the stop decision that precedes it.
+  // The 21st round is the last, and its count of 20 is the only one below 22 with bits 4 and 2 set.
+  wire shift_last = shift_count[4] && shift_count[2];
+  wire stop_first = re_first[40] || im_first[40];
+  wire stop_round = re_second[39] || im_second[39] || shift_last;
+  wire next_shift_double = idle ? pass_final && !stop_first : shifting && (half ? !stop_round : !stop_next);
+
+  // In normalization the doubling select, the floor and the end are registered from re_first,
+  // which is the next cycle's re_second, because a decision on a sum in the cycle that uses it
+  // leaves too little of the period for the 42-bit select and carry chain. A gain turn is always
+  // followed by a residual turn, and the residual state holds over the gain turn.
+  logic doubling;
+  logic residual_floor;
+  logic normalize_end;
+
+  wire next_gain = posting && stage[5] || normalizing && !turn_gain && !normalize_end;
+  wire next_residual = normalizing && turn_gain;
+  wire gain_double_ahead = !(normalizing && gain_done) && !re_first[40];
+
+  // Normalizing D and Gm^2 to bit 40, one turn each a cycle. D of 0 takes 40 doublings in vain,
+  // and 40 is the only count reached with bits 5 and 3 set.
+  wire residual_full = residual_count[5] && residual_count[3];
+  wire floor_ahead = !residual_done && (residual_first && re_first[RING_WIDTH-1]
+                                        || residual_full && !re_first[40]);
+  wire ready_ahead = residual_done || re_first[40] || floor_ahead;
+  wire gain_ahead = gain_done || top_next;
 
   wire [15:0] gain_norm = re_first[40:25];
   wire [15:0] residual_norm = re_second[40:25];
@@ -107,45 +125,28 @@ module reader_noise (
   wire [17:0] partial = remainder[17] ? dividend + 18'(divisor) : dividend - 18'(divisor);
   wire        quotient_bit = !partial[17];
 
-  always_comb begin
-    re_step     = pass_step;
-    re_double   = 1'b0;
-    re_subtract = 1'b0;
-    re_clear    = pass_start;
-    im_step     = pass_step;
-    im_double   = 1'b0;
-    im_clear    = pass_start;
-    unique case (state)
-      // the stop cycle turns both rings once, so that the gain slots follow P into the operands
-      SHIFT: begin
-        re_step   = 1'b1;
-        re_double = !post_begin;
-        im_step   = 1'b1;
-        im_double = !post_begin;
-      end
-
-      // |P'|^2 is taken off one slot, Gm^2 goes into the other and Zm Gm joins the first
-      POST: begin
-        re_clear    = stage[1];
-        re_step     = stage[3] || stage[4] || stage[5];
-        re_subtract = stage[3];
-      end
-
-      NORMALIZE: begin
-        re_step   = 1'b1;
-        re_double = turn_gain ? !gain_done && !second_top : !residual_ready;
-      end
-      default: ;
-    endcase
-  end
+  // the stop cycle turns both rings once, so that the gain slots follow P into the operands;
+  // after the pass |P'|^2 is taken off one slot, Gm^2 goes into the other and Zm Gm joins the first
+  assign re_step     = pass_step && !posting || shifting || normalizing || stage[3] || stage[4] || stage[5];
+  assign re_double   = im_double || doubling;
+  assign re_subtract = stage[3];
+  assign re_clear    = pass_start && !posting || stage[1];
+  assign im_step     = pass_step || shifting;
+  assign im_clear    = pass_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
+      shifting       <= 1'b0;
+      posting        <= 1'b0;
+      normalizing    <= 1'b0;
+      dividing       <= 1'b0;
+      im_double      <= 1'b0;
+      doubling       <= 1'b0;
+      residual_floor <= 1'b0;
+      normalize_end  <= 1'b0;
       half           <= 1'b0;
       stop_next      <= 1'b0;
       top_next       <= 1'b0;
-      negative_next  <= 1'b0;
       shift_count    <= '0;
       stage     <= '0;
       turn_gain      <= 1'b0;
@@ -160,105 +161,110 @@ module reader_noise (
       started        <= 1'b0;
       collected      <= '0;
       mantissa       <= '0;
+      quotient_lead  <= 1'b0;
       done           <= 1'b0;
       word           <= '0;
       floor_raw      <= 1'b0;
     end else begin
-      done          <= 1'b0;
-      stage         <= {stage[4:0], post_begin};
-      top_next      <= re_first[40];
-      negative_next <= re_first[RING_WIDTH-1];
+      done     <= 1'b0;
+      stage    <= {stage[4:0], post_begin};
+      top_next <= re_first[40];
 
-      unique case (state)
-        IDLE: begin
-          if (pass_final) begin
-            half        <= 1'b0;
-            shift_count <= '0;
-            stop_next   <= re_first[40] || im_first[40];
-            state       <= SHIFT;
-          end
+      im_double      <= !pass_start && next_shift_double;
+      doubling       <= !pass_start && (next_gain && gain_double_ahead || next_residual && !ready_ahead);
+      residual_floor <= !pass_start && next_residual && floor_ahead;
+      normalize_end  <= !pass_start && next_residual && ready_ahead && (gain_ahead || floor_ahead);
+
+      if (idle && pass_final) begin
+        half        <= 1'b0;
+        shift_count <= '0;
+        stop_next   <= stop_first;
+        shifting    <= 1'b1;
+      end
+
+      if (shifting) begin
+        half <= !half;
+        if (half) begin
+          shift_count <= shift_count + 5'd1;
+          stop_next   <= stop_round;
         end
-
-        SHIFT: begin
-          half <= !half;
-          if (half) begin
-            shift_count <= shift_count + 5'd1;
-            stop_next   <= re_second[39] || im_second[39] || shift_count == 5'(MAX_SHIFT - 1);
-          end
-          if (post_begin) begin
-            exponent <= 8'd129;
-            state    <= POST;
-          end
+        if (post_begin) begin
+          shifting <= 1'b0;
+          posting  <= 1'b1;
         end
+      end
 
-        POST: begin
-          if (stage[5]) begin
-            turn_gain      <= 1'b1;
-            gain_done      <= 1'b0;
-            residual_done  <= 1'b0;
-            residual_first <= 1'b1;
-            residual_count <= '0;
-            state          <= NORMALIZE;
-          end
-        end
+      if (posting && stage[5]) begin
+        turn_gain      <= 1'b1;
+        gain_done      <= 1'b0;
+        residual_done  <= 1'b0;
+        residual_first <= 1'b1;
+        residual_count <= '0;
+        posting        <= 1'b0;
+        normalizing    <= 1'b1;
+      end
 
-        // exponent 127 + nd - ng + k, with nd = 41 less the doublings of D, ng likewise and k
-        // counted down from 2 by the leading zeros of the quotient
-        NORMALIZE: begin
-          turn_gain <= !turn_gain;
-          if (turn_gain) begin
-            if (!gain_done && second_top) gain_done <= 1'b1;
-            else if (!gain_done) exponent <= exponent + 8'd1;
-          end else if (!residual_done) begin
-            residual_first <= 1'b0;
-            if (residual_floor || second_top) begin
-              residual_done <= 1'b1;
-            end else begin
-              exponent       <= exponent - 8'd1;
-              residual_count <= residual_count + 6'd1;
-            end
-          end
-          if (normalize_end) begin
-            if (residual_floor) begin
-              floor_raw <= 1'b1;
-              done      <= 1'b1;
-              state     <= IDLE;
-            end else begin
-              remainder <= 18'(residual_norm[15:2]);
-              bring     <= residual_norm[1:0];
-              divisor   <= gain_norm - gain_fraction;
-              started   <= 1'b0;
-              collected <= '0;
-              state     <= DIVIDE;
-            end
-          end
-        end
-
-        DIVIDE: begin
-          remainder <= partial;
-          bring     <= {bring[0], 1'b0};
-          if (!started && !quotient_bit) begin
-            exponent <= exponent - 8'd1;
+      if (normalizing) begin
+        turn_gain <= !turn_gain;
+        if (turn_gain) begin
+          if (!gain_done && top_next) gain_done <= 1'b1;
+        end else if (!residual_done) begin
+          residual_first <= 1'b0;
+          if (residual_floor || top_next) begin
+            residual_done <= 1'b1;
           end else begin
-            started   <= 1'b1;
-            mantissa  <= {mantissa[13:0], quotient_bit};
-            collected <= collected + 4'd1;
-            if (collected == 4'd15) begin
-              floor_raw <= 1'b0;
-              word      <= {exponent, mantissa, quotient_bit};
-              done      <= 1'b1;
-              state     <= IDLE;
-            end
+            residual_count <= residual_count + 6'd1;
           end
         end
+        if (normalize_end) begin
+          normalizing <= 1'b0;
+          if (residual_floor) begin
+            floor_raw <= 1'b1;
+            done      <= 1'b1;
+          end else begin
+            remainder <= 18'(residual_norm[15:2]);
+            bring     <= residual_norm[1:0];
+            divisor   <= gain_norm - gain_fraction;
+            started   <= 1'b0;
+            collected <= '0;
+            dividing  <= 1'b1;
+          end
+        end
+      end
 
-        default: state <= IDLE;
-      endcase
+      // The quotient bit comes late from the divider's carry chain, so it drives no enable. The
+      // mantissa shifts in every cycle of the division, since the shifts from the first quotient
+      // bit on push out the zeros before it. A leading zero is acted on a cycle late, which holds
+      // the count at 1 over the leading zeros and still brings it to 15 with the last bit.
+      quotient_lead <= dividing && !started && !quotient_bit;
+
+      if (dividing) begin
+        remainder <= partial;
+        bring     <= {bring[0], 1'b0};
+        mantissa  <= {mantissa[13:0], quotient_bit};
+        started   <= started || quotient_bit;
+        if (!quotient_lead) collected <= collected + 4'd1;
+        if (collected == 4'd15) begin
+          floor_raw <= 1'b0;
+          word      <= {exponent, mantissa, quotient_bit};
+          done      <= 1'b1;
+          dividing  <= 1'b0;
+        end
+      end
+
+      // exponent 127 + nd - ng + k, with nd = 41 less the doublings of D, ng likewise and k
+      // counted down from 2 by the leading zeros of the quotient, so every doubling in
+      // normalization and every leading zero is one step
+      if (post_begin) exponent <= 8'd129;
+      else if (doubling || quotient_lead) exponent <= exponent + (normalizing && turn_gain ? 8'd1 : 8'hff);
 
       // a new pass abandons any estimate still being formed
       if (pass_start) begin
-        state      <= IDLE;
-        stage <= '0;
+        shifting    <= 1'b0;
+        posting     <= 1'b0;
+        normalizing <= 1'b0;
+        dividing    <= 1'b0;
+        stage       <= '0;
       end
     end
   end
@@ -267,10 +273,14 @@ module reader_noise (
   int leading_zeros;
 
   always_ff @(posedge clk) begin
-    if (state != DIVIDE) leading_zeros <= 0;
+    if (!dividing) leading_zeros <= 0;
     else if (!started && !quotient_bit) leading_zeros <= leading_zeros + 1;
     assert (leading_zeros <= 2) else $error("reader_noise: quotient below 2^15");
-    assert (!(pass_step && state != IDLE)) else $error("reader_noise: PT-RS term during the estimate");
+    assert (!(pass_step && !idle)) else $error("reader_noise: PT-RS term during the estimate");
+    assert ($onehot0({shifting, posting, normalizing, dividing})) else $error("reader_noise: two steps at once");
+    assert (stage == '0 || posting) else $error("reader_noise: post stage outside POST");
+    assert (shift_count <= 5'd21) else $error("reader_noise: shift count beyond 21");
+    assert (residual_count <= 6'd40) else $error("reader_noise: residual count beyond 40");
   end
 `endif
 
