@@ -92,6 +92,59 @@ sits against the B register.
 
 Hold was not examined, and seeds 3 and 4 were not run.
 
+### Logic depth of the estimate
+
+In the whole image the estimate's control was the deepest core logic. `flow/logic_depth.py` put
+80 endpoints a carrier in `u_noise` at 8.4 to 8.9 ns, where the worst core endpoint of release
+1.0 was 7.78 ns. The doubling select of the real accumulator was decoded from the binary state
+register and the normalization decisions (`residual_ready`, `residual_floor`, the count of 40,
+`gain_done`) through four LUT levels before the operand select and the 42-bit carry chain. The
+enables of the divider registers passed through the end of normalization and the sign of the
+18-bit partial remainder.
+
+The steps are now one-hot flags. The doubling selects of the shift rounds and of normalization,
+the floor and the end of normalization are registered from `re_first`, which is the next cycle's
+`re_second`. This holds because a gain turn is always followed by a residual turn, whose state
+does not change in the gain turn. The quotient bit reaches no enable. The mantissa shifts in
+every cycle of the division, and a leading zero is registered and steps the exponent and the bit
+count a cycle late. The exponent steps on the registered doubling. Every port is unchanged cycle
+for cycle.
+
+| Figure | Before (caa48d2) | After |
+|---|---|---|
+| TRELLIS_COMB (LUT sites) | 3,053 | 3,064 |
+| TRELLIS_FF | 2,521 | 2,524 |
+| DP16KD, MULT18X18D | 4, 16 | 4, 16 |
+| Fmax clk, seed 1 | 150.24 MHz | 169.23 MHz |
+| Fmax clk, seed 2 | 156.67 MHz | 174.09 MHz |
+| worst `u_noise` endpoint, estimate of the seed 1 netlist | 9.94 ns | 6.70 ns |
+| `u_noise` endpoints above 7.5 ns, same netlist | 106 | 0 |
+| worst `u_noise` endpoint, `flow/synth.ys` with the unit as top | 8.86 ns | 6.70 ns |
+| `u_noise` endpoints above 7.5 ns, same netlist | 72 | 0 |
+
+Before the change the critical path of both seeds lay in `u_noise` (6.66 and 6.38 ns, more than
+half of it routing). It is now the reciprocal EBR output into the H R multiplier of the
+equalizer on both seeds, as in release 1.0.
+
+```
+Info: Max frequency for clock 'clk': 169.23 MHz (PASS at 150.00 MHz)
+Info: Max frequency for clock 'clk': 174.09 MHz (PASS at 150.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source u_equalizer.recip5_DP16KD_DOB1.DOB0
+Info:                          Sink u_equalizer.u_hr_recip.u_mult.B9
+```
+
+The reader's unit tests pass (`10 passed in 48.86s`), and so do the nine top-level noise cases
+of `make -C tb noise-cases`, bit-exact with the model (`tb_top: 466 passed, 0 failed` on the
+largest). The new assertions (one step at a time,
+post stages only in POST, shift count at most 21, residual count at most 40) were each seen to
+fire on a copy of the RTL with the matching fault. The port equivalence was checked by running
+the unit against the previous RTL in lockstep on random passes, abandoned estimates and resets
+(4 seeds, 30 million cycles, 13,410 words and 121,365 floors, no differing cycle). That
+testbench needs the previous RTL, so it is not kept.
+
+The unit stays above the tenth (2,698 LUT sites and 2,428 flip-flops). The whole image was not
+placed again with this change, and hold was not examined.
+
 ## DSP registers
 
 The routed full image had a core path from a fabric register through 5.1 ns of routing into an
