@@ -163,10 +163,15 @@ module symbol_reader #(
   logic [9:0] ptrs_spacing;
   logic       ptrs_dense;
 
+  // first_ptrs is read from SYM_START on, two cycles after IDLE at the earliest, so the mask is
+  // registered before its encoder
+  logic [13:0] head_mask;
+
   always_ff @(posedge clk) begin
     ptrs_spacing    <= (slot_ptrs_spacing == 2'd1) ? 10'd24 : 10'd48;
     ptrs_dense      <= slot_ptrs_spacing == 2'd1;
-    first_ptrs      <= lowest_set(slot_ptrs_mask);
+    head_mask       <= slot_ptrs_mask;
+    first_ptrs      <= lowest_set(head_mask);
     slot_extra      <= slot_has_ptrs && !slot_ptrs_mask[0];
     head_has_ptrs   <= slot_has_ptrs;
     head_ptrs_first <= ptrs_enabled && slot_ptrs_mask[0];
@@ -716,8 +721,10 @@ module symbol_reader #(
       else $error("symbol_reader: RE outside a symbol");
     assert (!(est_done && parity_in_use[est_parity]))
       else $error("symbol_reader: estimates announced for a set in use");
+    assert (!(state[SYM_START] || extra) || first_ptrs == lowest_set(slot_ptrs_mask))
+      else $error("symbol_reader: registered PT-RS fields of the head differ from the head");
     assert (!(state[WAIT_EST] || state[SYM_START]) ||
-            (first_ptrs == lowest_set(slot_ptrs_mask) && slot_extra == (slot_has_ptrs && !slot_ptrs_mask[0]) &&
+            (slot_extra == (slot_has_ptrs && !slot_ptrs_mask[0]) &&
              head_has_ptrs == slot_has_ptrs && head_ptrs_first == (ptrs_enabled && slot_ptrs_mask[0])))
       else $error("symbol_reader: registered PT-RS fields of the head differ from the head");
     assert (!reader_active || (ptrs_dense == (slot_ptrs_spacing == 2'd1) &&
