@@ -27,7 +27,10 @@ module async_fifo #(
     // side leaves reset only after the write side runs, otherwise the write
     // side waits for the read side, so the far end of a domain reset leaves last.
     logic wr_run_n;
+    // its one clocked use is the simulation check of the empty flag
+    /* verilator lint_off SYNCASYNCNET */
     logic rd_run_n;
+    /* verilator lint_on SYNCASYNCNET */
     logic wr_release_n;
     logic rd_release_n;
 
@@ -136,7 +139,10 @@ module async_fifo #(
     logic                rd_empty_flag;
     logic                rd_accept;
 
-    assign rd_accept = rd_en && rd_run_n && !rd_empty_flag;
+    // The empty flag is set whenever the read side is in reset, so rd_run_n is left out of the
+    // read logic. It then drives reset pins only, and the read logic does not wait for a route
+    // from the reset synchronizer, wherever the placer puts it (asserted below).
+    assign rd_accept = rd_en && !rd_empty_flag;
 
     always_ff @(posedge rd_clk) begin
         if (rd_accept) rd_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
@@ -176,7 +182,13 @@ module async_fifo #(
         end
     end
 
-    assign rd_empty = !rd_run_n || rd_empty_flag;
+    assign rd_empty = rd_empty_flag;
     assign rd_level = rd_wr_pointer - rd_pointer;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge rd_clk) begin
+        assert (rd_run_n || rd_empty_flag) else $error("async_fifo: read side in reset without its empty flag");
+    end
+`endif
 
 endmodule
