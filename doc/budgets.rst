@@ -1113,8 +1113,8 @@ registers each, which take the P, G and Z sums in turn. Out of context at
      - 245
    * - Flip-flops
      - 2,208
-     - 2,521
-     - 313
+     - 2,547
+     - 339
      - 220
    * - EBRs
      - 4
@@ -1128,10 +1128,12 @@ registers each, which take the P, G and Z sums in turn. Out of context at
      - 0
    * - Fmax, seeds 1 and 2
      - 169.2, 171.7 MHz
-     - 150.2, 156.7 MHz
+     - 171.4, 173.9 MHz
      -
      - 150 MHz
 
+The figures are those of 1c31b5b, where the estimate's post-pass decisions
+are registered a cycle ahead and the head's PT-RS fields are registered.
 The tenth is not met in LUT sites or flip-flops. The selects in front of
 the four correlation multipliers, the operand selects of the two
 accumulators (add, subtract or double, 42 bits each) and the divider take

@@ -514,7 +514,8 @@ carries it. A test marked "planned" does not exist yet.
      - Costed item by item before the RTL (budgets document), and three
        attempts out of context.
      - ``runs/ooc/reader.md``: 2,453 to 3,053 LUT sites and 2,208 to
-       2,521 flip-flops, no EBR or multiplier added, 150.2 and 156.7 MHz.
+       2,547 flip-flops at 1c31b5b, no EBR or multiplier added, 171.4 and
+       173.9 MHz.
        Open: the tenth is not met. The demapper (+3.0%), framer (+5.7%)
        and host port (+0.7%) are within it.
 

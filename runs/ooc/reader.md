@@ -145,6 +145,21 @@ testbench needs the previous RTL, so it is not kept.
 The unit stays above the tenth (2,698 LUT sites and 2,428 flip-flops). The whole image was not
 placed again with this change, and hold was not examined.
 
+### Head fields registered, 1c31b5b
+
+The reader now registers what it derives from the slot queue head's PT-RS fields, and the
+head's mask ahead of the first-symbol encoder (`runs/pnr/README.md`, logic depth of the noise
+estimate). The command above on seeds 1 and 2 at 1c31b5b gives the unit of release 1.1.
+
+| Figure | Release 1.0 (6d05c79) | 1c31b5b | Growth | Limit |
+|---|---|---|---|---|
+| TRELLIS_COMB (LUT sites) | 2,453 | 3,053 | 600 (24.5%) | 245 |
+| TRELLIS_FF | 2,208 | 2,547 | 339 (15.4%) | 220 |
+| DP16KD, MULT18X18D | 4, 16 | 4, 16 | 0 | 0 |
+| Fmax clk, seeds 1 and 2 | 169.23, 171.73 MHz | 171.35, 173.94 MHz | | 150 MHz |
+
+The 26 flip-flops over the previous step hold the head's fields. Hold was not examined.
+
 ## DSP registers
 
 The routed full image had a core path from a fabric register through 5.1 ns of routing into an

@@ -982,3 +982,67 @@ The same netlist passed the netlist smoke test (`make netlist-smoke`,
 function. The image at 83% is not routed by this flow; the next step is
 to cut logic (the reader's 600 LUT sites over its tenth first) rather than
 to place it again.
+
+## Logic depth of the noise estimate, bf60f78 to 1c31b5b
+
+The router's divergence at cf3592d came from its timing-driven rip-up,
+not from lack of wire. In seed 1 of that run the overuse fell to 192 at
+iteration 49 while the arcs that failed timing rose from 45 to 366, and
+from there both grew together (991 overused and 1,077 failing at 99,
+83,842 and 36,627 at 169). `flow/logic_depth.py` on that netlist found
+589 endpoints above 85% of their period against 132 at c0ccd41, the worst
+at 11.80 ns against 7.78 ns:
+
+| Endpoints | Worst | Path |
+|---|---|---|
+| `u_reader`, 35 a carrier | 11.80 ns | slot queue head (LUT RAM) through the first PT-RS symbol's priority encoder and the ring base adder into `symbol_base`, `state`, `extra` |
+| `u_reader.u_phase.u_noise`, 80 a carrier | 8.90 ns | the estimator's step state through five LUTs of post-pass decisions into the 42-bit ring adder, and through seven into the divider's enables |
+
+Three changes took these out, each cycle for cycle at the unit's ports:
+
+- bf60f78: the reader registers what it derives from the head's PT-RS
+  fields (first symbol, extra pass, default, spacing). An assertion checks
+  the registers against the head and fired on a copy with a wrong first
+  symbol. Worst reader endpoint 8.10 ns, 534 endpoints above 85%.
+- 6c953ee (merged at 9970d1c): the estimator's post-pass decisions are
+  registered a cycle ahead (`runs/ooc/reader.md`), and e76e91d registers
+  the head's mask before the encoder. Worst endpoint of the netlist 7.78
+  ns as at c0ccd41, 206 endpoints above 85%.
+- 1c31b5b: the read side of `async_fifo` leaves its reset synchronizer out
+  of the read logic (below).
+
+`make pnr SEED=N THREADS=2` (static placer, router2 with timing-driven
+rip-up, about 10 minutes of placement) gave:
+
+| Netlist | Seed | Router | Result |
+|---|---|---|---|
+| bf60f78 | 1 | routed at iteration 135, 1,455,316 wires, 17 minutes | every clock met: core_clk 112.63 MHz, tx_sclk 152.63, rx_sclk 179.73 and 152.28, host_rx 189.47, host_tx 194.25 MHz, "report_pnr: PASS" |
+| bf60f78 | 2 | 35 overused at iteration 243, then 1,214 with 2,166 failing arcs at 357 | stopped |
+| bf60f78 | 3, 4 | 3,513 and 7,425 overused, 3,247 and 4,818 failing arcs at iterations 80 and 71 | stopped |
+| e76e91d | 1 | no overuse from iteration 437, 12 failing arcs to iteration 1,500 | core_clk 111.22 MHz and tx_sclk 137.97 MHz missed |
+| e76e91d | 2 | routed at iteration 104, 1,457,952 wires | every clock met: core_clk 114.78 MHz, tx_sclk 150.65, rx_sclk 195.24 and 152.74, host_rx 165.86, host_tx 194.10 MHz |
+| e76e91d | 3 | routed at iteration 125 | tx_sclk 149.79 MHz missed, core_clk 113.19 MHz |
+| e76e91d | 4 | 10,615 overused, 7,142 failing arcs at iteration 85 | stopped |
+
+Routing without the timing-driven rip-up (bf60f78, seeds 1 and 2) still
+had 44 and 353 overused wires at iteration 261 and was stopped, so it is
+not a way out either. A route-only run from a placed JSON written with
+`--no-route` stopped in nextpnr's packer (PLL and I/O placement
+assertions), so every run above placed again.
+
+The two tx_sclk misses of e76e91d have one path. The framer FIFO's
+read-side reset synchronizer `rd_run_n` sat at (70, 52) on seed 1 and its
+read logic at (119, 25), and the route took 4.09 ns of 7.25:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_carrier[0].u_framer.u_fifo.rd_run_n_TRELLIS_FF_Q.Q
+Info:    routing  4.09  4.48 Net g_carrier[0].u_framer.u_fifo.rd_empty_LUT4_Z_C[1] (70,52) -> (119,25)
+Info:      logic  0.18  4.66 Source g_carrier[0].u_framer.u_fifo.rd_accept_LUT4_Z.F
+```
+
+The empty flag is set whenever the read side is in reset, so 1c31b5b
+takes `rd_run_n` out of `rd_accept` and `rd_empty`. It then drives reset
+pins only. An assertion checks the flag during reset and fired on a copy
+whose flag reset to 0. The core_clk miss of seed 1 is a detour in a
+congested region of the estimator's bank address logic (2.22 ns inside
+one tile, 3.32 ns over two), which no change here addresses.
