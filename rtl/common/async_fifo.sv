@@ -27,7 +27,7 @@ module async_fifo #(
     // side leaves reset only after the write side runs, otherwise the write
     // side waits for the read side, so the far end of a domain reset leaves last.
     logic wr_run_n;
-    // its one clocked use is the simulation check of the empty flag
+    // its one clocked use is the simulation check of its read copy
     /* verilator lint_off SYNCASYNCNET */
     logic rd_run_n;
     /* verilator lint_on SYNCASYNCNET */
@@ -139,10 +139,18 @@ module async_fifo #(
     logic                rd_empty_flag;
     logic                rd_accept;
 
-    // The empty flag is set whenever the read side is in reset, so rd_run_n is left out of the
-    // read logic. It then drives reset pins only, and the read logic does not wait for a route
-    // from the reset synchronizer, wherever the placer puts it (asserted below).
-    assign rd_accept = rd_en && !rd_empty_flag;
+    // The read logic takes a copy of rd_run_n that rises a cycle after it, so that the
+    // synchronizer drives reset pins only and no logic waits for its route, wherever the placer
+    // puts it. In the cycle after the release the empty flag is still set, so reads and the empty
+    // output are those of rd_run_n itself (asserted below).
+    logic rd_open;
+
+    always_ff @(posedge rd_clk or negedge rd_run_n) begin
+        if (!rd_run_n) rd_open <= 1'b0;
+        else rd_open <= 1'b1;
+    end
+
+    assign rd_accept = rd_en && rd_open && !rd_empty_flag;
 
     always_ff @(posedge rd_clk) begin
         if (rd_accept) rd_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
@@ -182,12 +190,14 @@ module async_fifo #(
         end
     end
 
-    assign rd_empty = rd_empty_flag;
+    assign rd_empty = !rd_open || rd_empty_flag;
     assign rd_level = rd_wr_pointer - rd_pointer;
 
 `ifndef SYNTHESIS
-    always_ff @(posedge rd_clk) begin
-        assert (rd_run_n || rd_empty_flag) else $error("async_fifo: read side in reset without its empty flag");
+    // checked between edges, where a reset that falls with an edge has settled
+    always @(negedge rd_clk) begin
+        assert (rd_open == rd_run_n || rd_empty_flag)
+            else $error("async_fifo: read copy of the reset differs while the FIFO can be read");
     end
 `endif
 
