@@ -722,11 +722,12 @@ routed design lies outside its region.
 Where the units land
 ~~~~~~~~~~~~~~~~~~~~
 
-The table below is written by ``flow/unit_placement.py`` from the routed
-image of the committed seed. The pins and the hard blocks keep carriers 0
+The table below is written by ``flow/unit_placement.py`` from a routed
+image that meets every clock (seed 2 of 213bab4, since seed 1 of that commit
+does not). The pins and the hard blocks keep carriers 0
 and 1 in the upper half of the die, each in its own band, while carriers 2
 and 3 share the lower half. The host port does not sit beside bank 4. Its
-logic lies in the middle of the die (about x 56 to 85, y 41 to 84), where
+logic lies in the middle of the die (about x 57 to 84, y 36 to 85), where
 its connections to all four carriers meet, and only its RGMII cells stay at
 the pins.
 

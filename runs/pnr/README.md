@@ -1,6 +1,6 @@
 # Place and route of the whole image
 
-History: made at 4f1ad1d. `placement.png` now shows seed 1 of a08913c,
+History: made at 4f1ad1d. `placement.png` now shows seed 2 of 213bab4,
 and the carrier bands of the planned fixes could not be placed (sections
 below from d955c94 on).
 
