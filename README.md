@@ -156,9 +156,13 @@ comes from that run unless it names another record.
 ### Release 1.1, the per-symbol noise estimate (in progress)
 
 The head carries the noise estimate of the architecture's later change,
-built on c0ccd41. It is not closed, so release 1.0 stays c0ccd41.
+built on c0ccd41. Its RTL and flow are those of 213bab4; the commits
+after it change documents and records only. `make full` ran on a clean
+checkout of 213bab4 (`runs/release/release-1.1.md`), and each figure
+below comes from that run unless it names another record. The committed
+seed misses, so release 1.1 is not closed and release 1.0 stays c0ccd41.
 
-Met at the head:
+Met at 213bab4:
 
 - Specification first: the estimate's arithmetic with every width and
   rounding, the floor, the hold rule and the extra pass, NOISE_DEFAULT,
@@ -176,44 +180,64 @@ Met at the head:
   the twin at 1% HARQ-ACK errors, and over a channel whose noise changes
   from symbol to symbol no gain with the NR mapping (+0.04 and -0.07 dB)
   and 0.72 dB with the HARQ-ACK REs on six symbols
-  (`runs/errorrate/README.md`, 0941d87).
-- The RTL of the reader, the UCI demapper, the framer and the host port
-  is bit-exact with the model at the top level: "cases: 51 passed, 0
-  failed" at 9c342d8 (`make -C tb all-cases -j3`), the nine new
-  `noise_*` cases among them (review rows 42 to 46), every other case
-  with its expected output from the model.
+  (`runs/errorrate/README.md`, 0941d87). The run of `make full` gave the
+  same points.
+- Every case of `tests/cases` but the drift run passes, bit-exact with
+  the model ("cases: 48 passed, 0 failed", and the separate `clock_cut`,
+  `clock_cut_slot` and `lane_fault` runs with 2,440, 2,492 and 2,545
+  checks and 0 failed), the nine `noise_*` cases among them (review rows
+  42 to 46) and every reset case with its first-cycle access.
+- The 200-slot run passes ("tb_top: 12810 passed, 0 failed"), the slowest
+  of 800 HARQ-ACK reports 117.2 us after its slot's last element.
+- The netlist smoke test passes ("netlist_smoke: PASS: 366 passed, 0
+  failed"), line coverage of the short case is 92.7%, the four-state run
+  shows all 291 watched signals known, and every unit testbench passes
+  ("units: 12 passed, 0 failed").
+- Seed 2 meets every clock, hold included: core_clk 112.55 MHz, tx_sclk
+  151.08, rx_sclk 166.03 and 153.42, host_rx 170.77 and host_tx 187.48
+  MHz. The image takes 69,506 LUT sites (83.1%) and 58,090 flip-flops.
+  Its bitstream packs (run alone on the same clone), the routed budgets
+  and the unit placement table were written again from it with the
+  margins of c45f075, and `runs/pnr/placement.png` shows it.
+- The deep paths that the noise estimate added are gone: the estimated
+  worst endpoint of the netlist is 7.78 ns as at c0ccd41 (206 endpoints
+  above 85% of their period against 589 before, `flow/logic_depth.py`,
+  `runs/pnr/README.md`).
 - The demapper (+3.0% LUT sites), the framer (+5.7%) and the host port
   (+0.7%) grow within a tenth and meet their clocks alone
-  (`runs/ooc/uci.md`, `dl_framer.md`, `host_port.md`). Planted faults m8
-  to m11 in the new RTL are caught.
-- CI took 11.9 minutes on a clean checkout of cf3592d with an empty HOME
-  ("ci: 7 passed, 0 failed"), the planted faults m8 to m11 among its
-  stages; the commit after it changes this README only.
+  (`runs/ooc/uci.md`, `dl_framer.md`, `host_port.md`). The reader meets
+  150 MHz alone with 171.35 and 173.94 MHz (`runs/ooc/reader.md`).
+  Planted faults m8 to m11 in the new RTL are caught.
+- CI took 12.6 minutes on a clean checkout of 5d51fb2 with an empty
+  HOME ("ci: 7 passed, 0 failed"); the commits after it change documents
+  and records only.
 
-Open at the head:
+Open at 213bab4:
 
-- The reader grows from 2,453 to 3,053 LUT sites and from 2,208 to 2,521
+- `make seeds-summary` fails: "report_pnr: FAIL: the committed seed 1
+  does not meet every clock". Seed 1 diverged in the router with
+  timing-driven rip-up and was stopped, seed 3 stayed in the placer's
+  strict legalisation and was stopped, and seed 4 missed core_clk (111.97
+  MHz) and tx_sclk (136.80 MHz). Seed 1 met every clock at bf60f78, whose
+  other three seeds missed, and missed at e76e91d, where seed 2 met. At
+  83% of the LUT sites the outcome of each seed changes with any change
+  of the netlist, and the next step is less logic, not another seed.
+- The crossing check fails on seed 2 on one routed reset path of 8.031
+  ns from core_clk to carrier 3's overflow synchronizer on rx_sclk[1],
+  against 6.666 ns, and it was not run on seed 1.
+- The drift run of 1,000 slots had not ended when the README was last
+  written; at 20:00 UTC it had passed 48,750 of 126,025 us with "0 failed".
+- The reader grows from 2,453 to 3,053 LUT sites and from 2,208 to 2,547
   flip-flops out of context, against a tenth of 245 and 220, after three
-  attempts (`runs/ooc/reader.md`, review row 44). Its seed 1 meets 150 MHz
-  by 0.24 MHz.
-- The image is not placed and routed. `make seeds-summary` at 9c342d8 was
-  stopped after 2 hours 5 minutes with all four seeds still in the
-  static placer's strict legalisation. The cause was flip-flops with a
-  synchronous reset of their own, which need a logic tile whose LSR they
-  share; synthesis now builds a reset shared by fewer than 9 flip-flops
-  into the D logic (`dfflegalize -minsrst 9`), and the four seeds then
-  legalised but router2 did not converge on any of them (78,000 to
-  88,000 overused wires after 119 to 200 iterations, stopped), and heap
-  placed neither this image nor release 1.0's (`runs/pnr/README.md`). No
-  clock, crossing or bitstream figure exists for the head; the image needs
-  less logic first.
-- `make full` has not run at the head: no 200-slot, drift, clock-cut,
-  lane-fault, coverage, netlist smoke or four-state run of the noise RTL.
+  attempts (`runs/ooc/reader.md`, review row 44).
 - The DM-RS offset moves the estimate's bias by up to 0.36 dB against the
   0.2 dB first set, because the 3 dB DM-RS gives a channel estimate with
   less noise; the test stays as an expected failure.
 - The host port's register block has no planted fault of its own; the two
   draws there were equivalent faults (`runs/faults/README.md`).
+- The framer FIFO's read-side logic has no region of its own, so its
+  registers can land far from the FIFO; the read reset now reaches it
+  through a local copy only.
 
 ### Known issues
 
@@ -233,13 +257,15 @@ Open at the head:
   nextpnr, so only the multipliers and EBRs are held in their rows, and
   carriers 2 and 3 share the lower half of the die with the host port in
   the middle (floorplan section of `doc/budgets.rst`).
-- LUT use is 79.3% of the device against the architecture's estimate of
-  54,700 LUTs.
+- LUT use is 79.3% of the device at release 1.0 and 83.1% at the head
+  against the architecture's estimate of 54,700 LUTs.
 - `flow/routed_paths.py` does not time the write data of LUT RAM (it read
   -0.42 ns where nextpnr read 11.09 ns on one seed), so nextpnr's report
   is the figure for such paths. A seed whose timing-driven rip-up cannot
   clear every failing arc routes for the full 1,500 iterations, about 35
-  minutes.
+  minutes, and one whose placement is far from its clocks diverges and
+  would route for hours; `make full` then waits for it, and its crossing
+  and bitstream targets place seed 1 again when it missed.
 - The part 2 copy takes up to 23 us, which leaves the host about 60 us
   after the UCI report instead of 83.
 - The receive and host FIFOs' full and empty flags are a cycle more
