@@ -215,8 +215,8 @@ Met at 213bab4:
 Open at 213bab4:
 
 - `make seeds-summary` fails: "report_pnr: FAIL: the committed seed 1
-  does not meet every clock". Seed 1 diverged in the router with
-  timing-driven rip-up and was stopped, seed 3 stayed in the placer's
+  does not meet every clock". Seed 1 diverged in the router, with
+  the timing-driven rip-up and without it, and was stopped, seed 3 stayed in the placer's
   strict legalisation and was stopped, and seed 4 missed core_clk (111.97
   MHz) and tx_sclk (136.80 MHz). Seed 1 met every clock at bf60f78, whose
   other three seeds missed, and missed at e76e91d, where seed 2 met. At

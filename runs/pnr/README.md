@@ -1046,3 +1046,22 @@ pins only. An assertion checks the flag during reset and fired on a copy
 whose flag reset to 0. The core_clk miss of seed 1 is a detour in a
 congested region of the estimator's bank address logic (2.22 ns inside
 one tile, 3.32 ns over two), which no change here addresses.
+
+## Seed 1 of 213bab4 without the timing-driven rip-up
+
+In `make full` of 213bab4 seed 1 diverged (runs/release/release-1.1.md).
+The same netlist and seed were routed again with `make pnr SEED=1
+THREADS=2 ROUTER_OPTIONS=`, the same placement (core_clk 93.14 MHz and
+tx_sclk 99.01 MHz estimated after placement) and router2 without
+`--tmg-ripup`. It diverged as well and was stopped at iteration 107:
+
+```
+Info:     iter=41 wires=1463573 overused=256 overuse=257 archfail=NA
+Info:     iter=81 wires=1484688 overused=4062 overuse=4123 archfail=NA
+Info:     iter=107 wires=1529258 overused=16103 overuse=16386 archfail=NA
+```
+
+So on this placement the rip-up is not the cause. The seeds that routed
+had 66 (seed 2 of 213bab4) and 84 (seed 1 of bf60f78) overused wires at
+iteration 40, where this one had 256 and grew from iteration 61. Why
+router2 does not clear them was not examined.
