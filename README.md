@@ -226,7 +226,8 @@ Open at 213bab4:
   ns from core_clk to carrier 3's overflow synchronizer on rx_sclk[1],
   against 6.666 ns, and it was not run on seed 1.
 - The drift run of 1,000 slots had not ended when the README was last
-  written; at 20:00 UTC it had passed 48,750 of 126,025 us with "0 failed".
+  written; at 21:35 UTC it had passed 114,625 of 126,025 us with "0
+  failed", and it has no record.
 - The reader grows from 2,453 to 3,053 LUT sites and from 2,208 to 2,547
   flip-flops out of context, against a tenth of 245 and 220, after three
   attempts (`runs/ooc/reader.md`, review row 44).

@@ -30,7 +30,7 @@ keeps of each run.
 
 The committed seed misses, so release 1.1 is not closed at this commit.
 
-The drift run had passed 48,750 of its 126,025 us with "0 failed" at 20:00 UTC and was still running when this record was written, so it has no row.
+The drift run had passed 114,625 of its 126,025 us with "0 failed" at 21:35 UTC and was still running when this record was last written, so it has no row and no result.
 
 - Seed 1 diverged in the router (19,372 overused wires and 10,275
   failing arcs at iteration 113, growing from iteration 9) and was
