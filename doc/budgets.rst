@@ -711,7 +711,13 @@ right, with the host port beside bank 4. The flow applies less than that.
 ``flow/floorplan.py``, which nextpnr runs before placement
 (``--pre-place``), holds only the multipliers and EBRs in their rows and
 column windows (``FLOORPLAN_SCOPE=hard``), and the pins and these hard
-blocks pull the logic of each unit towards them. Before routing,
+blocks pull the logic of each unit towards them. In every scope it also
+holds the receive lanes' core reset flop and their fault and overflow
+pulse synchronizers in the lanes' left-edge region of the band (x 0 to 19).
+That flop shares its clock and reset with the carrier's other reset flops,
+and without the region the placer packed them together on the far side of
+the band, where the reset reached the receive-side synchronizer of carrier
+3 after 8.03 ns against the crossing bound of 6.67 ns. Before routing,
 ``flow/repair_strays.py`` (``--pre-route``) moves back the flip-flops that
 legalisation left far from every cell they connect to. The bands and the
 host port's corner are described below as planned and tried, because no

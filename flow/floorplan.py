@@ -108,13 +108,33 @@ def build_rules():
     return rules
 
 
+# The receive lanes' core reset flop and pulse synchronizers stay beside the lanes in every
+# scope. The flop shares its clock and reset with the carrier's other reset flops, and the placer
+# packed them on the far side of the band, 8.0 ns of route from the receive-side synchronizer.
+def build_sync_rules():
+    rules = []
+    for carrier in range(4):
+        scope = f"g_carrier[{carrier}]."
+        for prefix in ("u_lanes_reset.", "lanes_rst_n_TRELLIS_FF", "u_lanes.u_fault_sync.",
+                       "u_lanes.u_overflow_sync."):
+            rules.append((scope + prefix, "logic", f"c{carrier}_lanes_logic"))
+    return rules
+
+
 REGIONS = build_regions()
 RULES = build_rules()
+SYNC_RULES = build_sync_rules()
 
 
 def region_for(name, cell_type):
     kind = KINDS.get(cell_type)
-    if kind is None or (SCOPE == "hard" and kind == "logic"):
+    if kind is None:
+        return None
+    if kind == "logic":
+        for prefix, _, region in SYNC_RULES:
+            if name.startswith(prefix):
+                return region
+    if SCOPE == "hard" and kind == "logic":
         return None
     if SCOPE == "host" and kind == "logic" and not name.startswith(("u_host_port.", "u_rgmii_io.")):
         return None
