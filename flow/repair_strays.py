@@ -63,6 +63,13 @@ def flip_flop_sites(context):
     return sites
 
 
+def held(cell):
+    for key, _ in cell.attrs:
+        if key == "FLOORPLAN_REGION":
+            return True
+    return False
+
+
 def try_move(context, cell, target, sites, strength, limit):
     # the nearest valid site to the target, taken only if it lies within limit tiles of it
     old_bel = cell.bel
@@ -142,6 +149,11 @@ def repair(context):
         for name in group:
             cell = context.cells[name]
             strength = cell.belStrength
+            # a flip-flop that the floorplan holds in a region stays in it
+            if held(cell):
+                print("repair_strays: %s at %s is held in its region, left" % (name, here))
+                left += 1
+                continue
             # fixed, locked and user placements (STRENGTH_FIXED and above) stay
             if int(strength) > 2:
                 print("repair_strays: %s at %s is fixed, left" % (name, here))

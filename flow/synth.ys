@@ -17,4 +17,10 @@ synth_ecp5 -nowidelut -noflatten -top pusch_top -run begin:map_ffs
 dfflegalize -minsrst 9 -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_SDFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r -cell $_SDFFE_?P??_ r -cell $_DLATCH_?_ x
 synth_ecp5 -nowidelut -noflatten -top pusch_top -run map_ffs:
 flatten
+
+# each module drives its flip-flops' reset through an inverter of its own, so the submodules of a
+# unit got up to eight reset signals and a flip-flop of one could not share a logic tile with one
+# of another; the identical inverters are merged after flattening
+select -set reset_luts t:TRELLIS_FF %ci2:+TRELLIS_FF[LSR]:+LUT4[Z] t:LUT4 %i
+opt_merge -share_all @reset_luts
 opt_clean

@@ -1,5 +1,6 @@
 # nextpnr-ecp5 --pre-route script of the repair test: every flip-flop fed on its M input is moved
-# to the far corner tile (100, 80), then flow/repair_strays.py runs as in the flow
+# to the far corner tile (100, 80), the first of them marked as held in a region there, then
+# flow/repair_strays.py runs as in the flow
 import os
 
 planted = []
@@ -21,5 +22,8 @@ for name, bel in zip(planted, far):
     ctx.unbindBel(cell.bel)  # noqa: F821
     ctx.bindBel(bel, cell, cell.belStrength)  # noqa: F821
     print("plant: %s to %s" % (name, bel))
+if planted:
+    ctx.cells[planted[0]].setAttr("FLOORPLAN_REGION", "repair_test=100,80,100,80")  # noqa: F821
+    print("plant: %s held" % planted[0])
 print("plant: %d flip-flops planted" % len(planted))
 exec(open(os.path.join(os.getcwd(), "flow", "repair_strays.py")).read())
