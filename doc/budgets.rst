@@ -713,11 +713,15 @@ right, with the host port beside bank 4. The flow applies less than that.
 column windows (``FLOORPLAN_SCOPE=hard``), and the pins and these hard
 blocks pull the logic of each unit towards them. In every scope it also
 holds the receive lanes' core reset flop and their fault and overflow
-pulse synchronizers in the lanes' left-edge region of the band (x 0 to 19).
-That flop shares its clock and reset with the carrier's other reset flops,
-and without the region the placer packed them together on the far side of
-the band, where the reset reached the receive-side synchronizer of carrier
-3 after 8.03 ns against the crossing bound of 6.67 ns. Before routing,
+pulse synchronizers in the lanes' left-edge region of the band (x 0 to
+19), and the framer's core reset flop in the framer's right-edge region (x
+104 to 125). Each of these flops feeds reset synchronizers in its unit's
+own clock beside the pins. It shares its clock and reset with the
+carrier's other reset flops, and without a region the placer packed them
+together on the far side of the band, or the stray repair below pulled one
+towards the middle of its users. The reset then reached carrier 3's
+receive-side synchronizer after 8.03 ns and its tx_sclk synchronizer after
+7.12 ns, against the crossing bound of 6.67 ns. Before routing,
 ``flow/repair_strays.py`` (``--pre-route``) moves back the flip-flops that
 legalisation left far from every cell they connect to. The bands and the
 host port's corner are described below as planned and tried, because no
@@ -1012,10 +1016,23 @@ free flip-flop site nearest the median of those neighbours that the
 architecture accepts for its slice (``isBelLocationValid``), within 30
 tiles of the median and within half the distance it has to go. A group
 with no such site stays where it is, as does a flip-flop fed from its
-slice's own LUT. No LUT, carry chain, RAM or hard block moves. A register
+slice's own LUT, and so does a flip-flop that the floorplan holds in a
+region. No LUT, carry chain, RAM or hard block moves. A register
 placed between two distant groups of users is moved towards the median of
 its neighbours when none of them is within 12 tiles. ``make repair-test``
-runs the repair on a small design with eight flip-flops planted far away.
+runs the repair on a small design with eight flip-flops planted far away, one of them held in a region there, which must stay.
+
+Every flip-flop of a logic tile shares one clock and one reset signal.
+Each module is mapped alone (``flow/synth.ys``), so each drove its
+flip-flops' reset through an inverter of its own, and the submodules of a
+unit had up to eight reset signals where one would do. The netlist of
+213bab4 held 456 groups of flip-flops with one clock and reset, 140 of
+them with one or two flip-flops that each need a tile to themselves.
+Synthesis now merges the identical inverters after flattening, which
+removes 194 LUTs and leaves 253 groups, 41 of them with one or two
+flip-flops. The static placer's second legalisation then added 152,000 to
+179,000 to the wire length instead of 259,000 to 297,000, and no seed
+stayed in it (``runs/pnr``).
 
 Bands as planned
 ~~~~~~~~~~~~~~~~

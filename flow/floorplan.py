@@ -108,9 +108,11 @@ def build_rules():
     return rules
 
 
-# The receive lanes' core reset flop and pulse synchronizers stay beside the lanes in every
-# scope. The flop shares its clock and reset with the carrier's other reset flops, and the placer
-# packed them on the far side of the band, 8.0 ns of route from the receive-side synchronizer.
+# The core reset flops of the receive lanes and of the framer stay beside the pins of their unit
+# in every scope, because each feeds reset synchronizers in the unit's own clock there. A unit's
+# flop shares its clock and reset with the carrier's other reset flops, and without a region the
+# placer packed them together, or the stray repair pulled one towards the middle of its users,
+# 7.1 to 8.0 ns of route from the synchronizer.
 def build_sync_rules():
     rules = []
     for carrier in range(4):
@@ -118,6 +120,8 @@ def build_sync_rules():
         for prefix in ("u_lanes_reset.", "lanes_rst_n_TRELLIS_FF", "u_lanes.u_fault_sync.",
                        "u_lanes.u_overflow_sync."):
             rules.append((scope + prefix, "logic", f"c{carrier}_lanes_logic"))
+        for prefix in ("u_framer_reset.", "framer_rst_n_TRELLIS_FF"):
+            rules.append((scope + prefix, "logic", f"c{carrier}_framer_logic"))
     return rules
 
 
