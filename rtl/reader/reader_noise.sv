@@ -7,7 +7,7 @@ module reader_noise (
   input  logic               pass_final,
   input  logic               ptrs_dense,
   input  logic signed [36:0] p_re,
-  input  logic signed [36:0] p_im,
+  input  logic signed [33:0] p_im,
 
   output logic signed [36:0] sum_re,
   output logic signed [36:0] sum_im,
@@ -22,20 +22,23 @@ module reader_noise (
 );
 
   localparam int RING_WIDTH = 42;
+  localparam int IMAG_WIDTH = RING_WIDTH - 3;
 
   // Each ring is two registers around one adder, so the two sums it holds take turns in the adder.
   // During the pass the real ring holds 8 Pr and G and the imaginary ring 8 Pi and 64 Z, the P
   // term of each PT-RS RE arriving in one cycle and its squares in the next. Doubling every sum
   // L times until G or 64 Z reaches bit 40 (L at most 21) leaves Gm, Zm, Pr' and Pi' in bits 41
-  // to 24, because the common shift s is 24 - L.
-  logic signed [RING_WIDTH-1:0] re_first, re_second, im_first, im_second;
+  // to 24, because the common shift s is 24 - L. The low three bits of 8 Pi and 64 Z are always
+  // zero, so the imaginary ring and its term leave them out and its bit i stands for bit i + 3.
+  logic signed [RING_WIDTH-1:0] re_first, re_second;
+  logic signed [IMAG_WIDTH-1:0] im_first, im_second;
   logic re_step, re_double, re_subtract, re_clear;
   logic im_step, im_double, im_clear;
 
   wire signed [RING_WIDTH-1:0] re_term = RING_WIDTH'(p_re);
-  wire signed [RING_WIDTH-1:0] im_term = RING_WIDTH'(p_im);
+  wire signed [IMAG_WIDTH-1:0] im_term = IMAG_WIDTH'(p_im);
   wire signed [RING_WIDTH-1:0] re_operand = re_double ? re_second : (re_subtract ? ~re_term : re_term);
-  wire signed [RING_WIDTH-1:0] im_operand = im_double ? im_second : im_term;
+  wire signed [IMAG_WIDTH-1:0] im_operand = im_double ? im_second : im_term;
 
   always_ff @(posedge clk) begin
     if (re_clear) begin
@@ -55,8 +58,8 @@ module reader_noise (
   end
 
   assign sum_re = re_second[39:3];
-  assign sum_im = im_second[39:3];
-  assign post_value = {re_second[41:24], im_second[41:24]};
+  assign sum_im = im_second[36:0];
+  assign post_value = {re_second[41:24], im_second[38:21]};
 
   // sequence after the pass, one flag a step
   logic        shifting, posting, normalizing, dividing;
@@ -73,11 +76,14 @@ module reader_noise (
   logic [15:0] divisor;
   logic [1:0]  bring;
   logic        started;
-  logic [3:0]  collected;
-  logic [14:0] mantissa;
+  logic [15:0] mantissa;
   logic        quotient_lead;
 
   wire idle = !(shifting || posting || normalizing || dividing);
+
+  // The word is valid only in the done cycle of a division, when the mantissa holds the last 16
+  // quotient bits and the exponent has its final value.
+  assign word = {exponent, mantissa};
 
   assign post_stage = stage[4:0];
 
@@ -92,8 +98,8 @@ module reader_noise (
   // The doubling select of a shift round is registered from the stop decision that precedes it.
   // The 21st round is the last, and its count of 20 is the only one below 22 with bits 4 and 2 set.
   wire shift_last = shift_count[4] && shift_count[2];
-  wire stop_first = re_first[40] || im_first[40];
-  wire stop_round = re_second[39] || im_second[39] || shift_last;
+  wire stop_first = re_first[40] || im_first[37];
+  wire stop_round = re_second[39] || im_second[36] || shift_last;
   wire next_shift_double = idle ? pass_final && !stop_first : shifting && (half ? !stop_round : !stop_next);
 
   // In normalization the doubling select, the floor and the end are registered from re_first,
@@ -122,7 +128,8 @@ module reader_noise (
 
   // non-restoring division, whose quotient bits are those of the restoring one
   wire [17:0] dividend = {remainder[16:0], bring[1]};
-  wire [17:0] partial = remainder[17] ? dividend + 18'(divisor) : dividend - 18'(divisor);
+  wire [17:0] divisor_term = 18'(divisor) ^ {18{!remainder[17]}};
+  wire [17:0] partial = dividend + divisor_term + 18'(!remainder[17]);
   wire        quotient_bit = !partial[17];
 
   // the stop cycle turns both rings once, so that the gain slots follow P into the operands;
@@ -159,11 +166,8 @@ module reader_noise (
       divisor        <= '0;
       bring          <= '0;
       started        <= 1'b0;
-      collected      <= '0;
-      mantissa       <= '0;
       quotient_lead  <= 1'b0;
       done           <= 1'b0;
-      word           <= '0;
       floor_raw      <= 1'b0;
     end else begin
       done     <= 1'b0;
@@ -226,27 +230,21 @@ module reader_noise (
             bring     <= residual_norm[1:0];
             divisor   <= gain_norm - gain_fraction;
             started   <= 1'b0;
-            collected <= '0;
             dividing  <= 1'b1;
           end
         end
       end
 
-      // The quotient bit comes late from the divider's carry chain, so it drives no enable. The
-      // mantissa shifts in every cycle of the division, since the shifts from the first quotient
-      // bit on push out the zeros before it. A leading zero is acted on a cycle late, which holds
-      // the count at 1 over the leading zeros and still brings it to 15 with the last bit.
+      // The quotient bit comes late from the divider's carry chain, so it drives no enable, and a
+      // leading zero steps the exponent a cycle late.
       quotient_lead <= dividing && !started && !quotient_bit;
 
       if (dividing) begin
         remainder <= partial;
         bring     <= {bring[0], 1'b0};
-        mantissa  <= {mantissa[13:0], quotient_bit};
         started   <= started || quotient_bit;
-        if (!quotient_lead) collected <= collected + 4'd1;
-        if (collected == 4'd15) begin
+        if (mantissa[14]) begin
           floor_raw <= 1'b0;
-          word      <= {exponent, mantissa, quotient_bit};
           done      <= 1'b1;
           dividing  <= 1'b0;
         end
@@ -269,6 +267,13 @@ module reader_noise (
     end
   end
 
+  // The mantissa takes every quotient bit from a clear start. The division ends in the cycle
+  // whose quotient bit is the 16th from the first one, which is then in bit 14.
+  always_ff @(posedge clk) begin
+    if (normalizing && normalize_end) mantissa <= '0;
+    else if (dividing) mantissa <= {mantissa[14:0], quotient_bit};
+  end
+
 `ifndef SYNTHESIS
   int leading_zeros;
 
@@ -281,6 +286,7 @@ module reader_noise (
     assert (stage == '0 || posting) else $error("reader_noise: post stage outside POST");
     assert (shift_count <= 5'd21) else $error("reader_noise: shift count beyond 21");
     assert (residual_count <= 6'd40) else $error("reader_noise: residual count beyond 40");
+    assert (!done || floor_raw || mantissa[15]) else $error("reader_noise: mantissa below 2^15");
   end
 `endif
 

@@ -71,7 +71,8 @@ module reader_phase (
   end
 
   // P(k) = z conj(H) with z scaled by 8, then |H|^2 in the real pair and 64 |z|^2 in the imaginary
-  // pair, and after the pass |P'|^2, Gm^2 and Gm Zm in the real pair
+  // pair, and after the pass |P'|^2, Gm^2 and Gm Zm in the real pair. The imaginary pair has z
+  // on its A inputs, so its products and their difference are kept over 8.
   logic signed [17:0] hr, hi, zr8, zi8, zr8_negated;
   logic               square_h1, square_h2, square_z, cross_gain;
 
@@ -99,7 +100,8 @@ module reader_phase (
   mult_reg #(.A_WIDTH(18), .B_WIDTH(18)) u_zr_hi (
     .clk, .enable(1'b1), .a(zr8), .b(operand_b4), .p(product_4));
 
-  logic signed [36:0] p_re, p_im;
+  logic signed [36:0] p_re;
+  logic signed [33:0] p_im;
   logic               p_valid, p_last, p_square, p_square_last;
   logic               sums_final;
 
@@ -111,7 +113,7 @@ module reader_phase (
       p_im <= '0;
     end else begin
       p_re <= 37'(product_1) + 37'(product_2);
-      p_im <= 37'(product_3) - 37'(product_4);
+      p_im <= 34'(product_3 >>> 3) - 34'(product_4 >>> 3);
     end
   end
 
@@ -251,10 +253,9 @@ module reader_phase (
         noise_wanted <= 1'b0;
         noise_valid  <= 1'b1;
       end
-      if (estimate_done) begin
-        noise_word  <= estimate_word;
-        noise_floor <= estimate_floor;
-      end
+      // the estimate word is valid only after a division, so a floor keeps the previous one
+      if (estimate_done) noise_floor <= estimate_floor;
+      if (estimate_done && !estimate_floor) noise_word <= estimate_word;
     end
   end
 
