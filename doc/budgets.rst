@@ -1109,13 +1109,13 @@ registers each, which take the P, G and Z sums in turn. Out of context at
      - Limit
    * - LUT sites
      - 2,453
-     - 3,053
-     - 600
+     - 3,038
+     - 585
      - 245
    * - Flip-flops
      - 2,208
-     - 2,547
-     - 339
+     - 2,511
+     - 303
      - 220
    * - EBRs
      - 4
@@ -1129,16 +1129,18 @@ registers each, which take the P, G and Z sums in turn. Out of context at
      - 0
    * - Fmax, seeds 1 and 2
      - 169.2, 171.7 MHz
-     - 171.4, 173.9 MHz
+     - 162.2, 169.2 MHz
      -
      - 150 MHz
 
-The figures are those of 1c31b5b, where the estimate's post-pass decisions
-are registered a cycle ahead and the head's PT-RS fields are registered.
-The tenth is not met in LUT sites or flip-flops. The selects in front of
-the four correlation multipliers, the operand selects of the two
-accumulators (add, subtract or double, 42 bits each) and the divider take
-most of the growth. The UCI demapper adds the RG table, S and wider
+The figures are those of c2505ef, where the estimate's post-pass decisions
+are registered a cycle ahead, the head's PT-RS fields are registered, and
+the imaginary accumulator, the divider and the word register have lost
+what the widths and the divider's timing made redundant (15 LUT sites and
+36 flip-flops against 1c31b5b). The tenth is not met in LUT sites or
+flip-flops. The selects in front of the four correlation multipliers, the
+operand selects of the two accumulators (add, subtract or double, 42 and
+39 bits) and the divider take most of the growth. The UCI demapper adds the RG table, S and wider
 scaled distances (about 180 LUT sites against 277), the framer the header
 word (about 30 against 97) and the host port one register (about 40).
 

@@ -511,11 +511,11 @@ carries it. A test marked "planned" does not exist yet.
      - Noise estimate, row N3. The reader's growth was to exceed its
        tenth (about 245 LUT sites) without an item-by-item cost.
      - high
-     - Costed item by item before the RTL (budgets document), and three
+     - Costed item by item before the RTL (budgets document), and four
        attempts out of context.
-     - ``runs/ooc/reader.md``: 2,453 to 3,053 LUT sites and 2,208 to
-       2,547 flip-flops at 1c31b5b, no EBR or multiplier added, 171.4 and
-       173.9 MHz.
+     - ``runs/ooc/reader.md``: 2,453 to 3,038 LUT sites and 2,208 to
+       2,511 flip-flops at c2505ef, no EBR or multiplier added, 162.2 and
+       169.2 MHz.
        Open: the tenth is not met. The demapper (+3.0%), framer (+5.7%)
        and host port (+0.7%) are within it.
 

@@ -228,8 +228,8 @@ Open at 213bab4:
 - The drift run of 1,000 slots had not ended when the README was last
   written; at 21:35 UTC it had passed 114,625 of 126,025 us with "0
   failed", and it has no record.
-- The reader grows from 2,453 to 3,053 LUT sites and from 2,208 to 2,547
-  flip-flops out of context, against a tenth of 245 and 220, after three
+- The reader grows from 2,453 to 3,038 LUT sites and from 2,208 to 2,511
+  flip-flops out of context, against a tenth of 245 and 220, after four
   attempts (`runs/ooc/reader.md`, review row 44).
 - The DM-RS offset moves the estimate's bias by up to 0.36 dB against the
   0.2 dB first set, because the 3 dB DM-RS gives a channel estimate with

@@ -160,6 +160,95 @@ estimate). The command above on seeds 1 and 2 at 1c31b5b gives the unit of relea
 
 The 26 flip-flops over the previous step hold the head's fields. Hold was not examined.
 
+### Attempt 4, c2505ef
+
+The fourth attempt keeps the estimate's architecture and every port cycle for cycle, and
+removes logic that the widths of the specification or the timing of the divider make redundant.
+
+- The imaginary pair's multipliers have z on their A inputs, and z is scaled by 8, so the low
+  three bits of their products, of `p_im` and of the imaginary ring are always zero (8 Pi and
+  64 Z). `p_im` is now the difference over 8 (34 bits) and the ring is 39 bits wide, its bit
+  i standing for bit i + 3 of the previous ring.
+- The divider formed both dividend + divisor and dividend - divisor and selected one by the
+  sign of the remainder. It now adds the divisor inverted by that sign with the sign as carry,
+  so one 18-bit chain does both.
+- The division ended when a 4-bit count, held over the leading zeros, reached 15. The 16-bit
+  mantissa is now cleared when the division starts, so the first quotient one reaches bit 14
+  in exactly that cycle and ends it (the count and its adder are gone).
+- The 24-bit word register was loaded from the exponent and mantissa at the edge that raised
+  `done`. The phase unit now loads `noise_word` from those registers in the `done` cycle of a
+  division and keeps it over a floor, which gives the same `noise_word` in every cycle.
+
+The command above at c2505ef, against 4d6ad18 (the RTL of 1c31b5b) run again, gives these
+figures (LUT sites and flip-flops are the same on every seed):
+
+| Figure | Release 1.0 (6d05c79) | Before (4d6ad18) | After (c2505ef) | Limit |
+|---|---|---|---|---|
+| TRELLIS_COMB (LUT sites) | 2,453 | 3,053 | 3,038 | 2,698 |
+| TRELLIS_FF | 2,208 | 2,547 | 2,511 | 2,428 |
+| DP16KD, MULT18X18D | 4, 16 | 4, 16 | 4, 16 | 4, 16 |
+| Fmax clk, seed 1 | 169.23 MHz | 171.35 MHz | 162.23 MHz | 150 MHz |
+| Fmax clk, seed 2 | 171.73 MHz | 173.94 MHz | 169.23 MHz | 150 MHz |
+| Fmax clk, seeds 3 and 4 | not run | 173.94, 169.03 MHz | 173.94, 163.27 MHz | 150 MHz |
+
+```
+Info: 	          TRELLIS_FF:    2511/  83640     3%
+Info: 	        TRELLIS_COMB:    3038/  83640     3%
+Info: Max frequency for clock 'clk': 162.23 MHz (PASS at 150.00 MHz)
+Info: Max frequency for clock 'clk': 169.23 MHz (PASS at 150.00 MHz)
+Info:   clk-to-q  4.10  4.10 Source u_equalizer.recip5_DP16KD_DOB1.DOA11
+Info:                          Sink u_equalizer.u_hr_recip.u_mult.B2
+```
+
+The critical path of both seeds is still the reciprocal EBR output into the H R multiplier
+(6.16 and 5.91 ns), outside the estimate. Synthesized alone, `reader_noise` went from 372 to
+345 LUT sites and from 291 to 258 flip-flops, and `reader_phase` with everything below it from
+1,294 to 1,263 and from 812 to 776. In the flattened unit the LUT saving shrinks to 11 in Yosys
+and 15 after packing, because ABC maps the rest of the reader slightly differently. The
+growth is now 585 LUT sites (23.8%) and 303 flip-flops (13.7%), and the tenth is still missed.
+
+The remaining items were costed on `reader_noise` alone by removing each in turn: the ring
+operand selects (add, subtract or double) take 44 and 39 LUTs, one a bit, which is already the
+least a per-bit choice between a term and the ring's own value can take. Gc (the subtraction
+and the choice between Gn >> 4 and Gn >> 5) takes 28 LUT sites, the divider step 18 and the
+exponent 17. A register for the real ring's doubling select, tried first, changed nothing (353
+LUT sites either way) and was dropped. The four correlation multipliers need their fabric
+selects because each turns from a cross product to a square in the next cycle, and the
+second-level select of Gm Zm cannot move to another multiplier, because the other selectable
+operands are z, whose 13 bits cannot carry Gm or Zm. Closing the gap would take a change of architecture, for example the
+DSP's own B or C select, whose netlist model is missing.
+
+The ports were checked against the previous RTL, renamed and built beside the new one, in two
+lockstep testbenches that compare every output every cycle. The first drives `symbol_reader`
+from a random environment: slot heads with random PT-RS masks, spacings and drop reasons,
+random estimator delays, channels that are random, scaled down, zero, or clean (y = (d, d) on
+a constant real H, which gives the floor), random decoder-link stalls, NOISE_CONTROL fields and
+resets. The second drives `reader_phase` with CPE requests at random times, about one in eight
+of them while the angle or the estimate of the previous pass is still being formed, which
+abandons that estimate.
+
+| Testbench | Seeds | Cycles each | Per seed | Differing outputs |
+|---|---|---|---|---|
+| `symbol_reader` | 1 to 6 | 10,000,000 | 55 to 62 resets, 11,745 to 11,752 symbol starts, 4,021 to 4,240 estimates (2,796 to 3,129 words, 1,111 to 1,299 floors), 264 to 296 extra passes | 0 |
+| `reader_phase` | 1 to 6 | 20,000,000 | 360 to 368 resets, about 100,000 CPE requests of which 12,388 to 12,811 during a measurement, 58,284 to 58,667 estimates (31,055 to 31,447 floors) | 0 |
+
+Each testbench failed on a planted difference: the imaginary term taken from an unsigned part
+select (`symbol_reader`, first difference at cycle 173 in `eq_symbol_start`), and the division
+ended on mantissa bit 13 (`symbol_reader` at cycle 23,546 in `eq_noise`, `reader_phase` at
+cycle 154 in `noise_word`). The first of these was a real slip in the first build of this
+attempt, which the lockstep run caught. The testbenches need the previous RTL, so they are not
+kept.
+
+From the checkout, `make lint` passes, the reader's unit tests pass (`10 passed in 42.76s`) and
+`make -C tb all-cases -j3` on one build of c2505ef gives `cases: 51 passed, 0 failed`, every
+case bit-exact with the model (`tb_top: 466 passed, 0 failed` on noise_control_write, the largest noise case). To
+finish in time, a second `make` ran the cases from the end of the list on the same build. The
+two met at reset_host and reset_host_access, whose runs were cut or left unchecked, so those
+two were run again alone and passed, and the first `make` ran the second's cases once more
+before it wrote the table.
+
+Hold was not examined, and the whole image was not placed again.
+
 ## DSP registers
 
 The routed full image had a core path from a fabric register through 5.1 ns of routing into an
