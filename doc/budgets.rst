@@ -689,16 +689,20 @@ the edge clock trees, the global network and the dedicated paths of the
 I/O cells, so those figures are 0 ns or equal for every pin, and the
 assumptions above stand in for them.
 
-On the run below, the route from the RXC pad to its global buffer took
-2.321 ns on every seed of 9f65c91, 445dc50 and da8e33a and on seed 1 of
-a08913c and of c45f075, against 1.998 ns in the
+The route from the RXC pad to its global buffer took
+2.321 ns on every seed of 9f65c91, 445dc50 and da8e33a, on seed 1 of
+a08913c and of c45f075 and on seed 3 of 36ea9a8, against 1.998 ns in the
 pin-plan design. At the 116 taps of that design the hold margin was
 -0.271 ns, so the image now uses 127 taps, the DELAYG limit, which leaves
 0.196 ns of setup margin and 0.004 ns of hold margin. The budget holds, but
 only just and only over the assumptions, and any longer RXC route or
 global network delay takes the hold margin below zero; a host-trimmed
 DELAYF in the same delay cell, or an RXC route fixed in place, is the
-remedy if the board needs it.
+remedy if the board needs it. On the run below, seed 1 of 36ea9a8, the
+route took 2.462 ns, which leaves 0.337 ns of setup margin and -0.137 ns of
+hold margin, so ``flow/budgets_routed.py`` fails on that seed ("BUDGET
+FAIL: no RGMII receive margin at 127 taps") and the receive budget is not
+met there.
 
 .. include:: budgets_routed.rst
 
@@ -733,8 +737,7 @@ Where the units land
 ~~~~~~~~~~~~~~~~~~~~
 
 The table below is written by ``flow/unit_placement.py`` from a routed
-image that meets every clock (seed 2 of 213bab4, since seed 1 of that commit
-does not). The pins and the hard blocks keep carriers 0
+image that meets every clock (seed 1 of 36ea9a8). The pins and the hard blocks keep carriers 0
 and 1 in the upper half of the die, each in its own band, while carriers 2
 and 3 share the lower half. The host port does not sit beside bank 4. Its
 logic lies in the middle of the die (about x 57 to 84, y 36 to 85), where

@@ -160,6 +160,39 @@ estimate). The command above on seeds 1 and 2 at 1c31b5b gives the unit of relea
 
 The 26 flip-flops over the previous step hold the head's fields. Hold was not examined.
 
+### Fourth attempt, c2505ef, not in the image
+
+Four exact cuts in `reader_noise` and `reader_phase`, none of which changes the CPE: the
+imaginary ring and its term leave out the three low bits of 8 Pi and 64 Z, which are always zero
+(39 and 34 bits instead of 42); the divider adds the divisor inverted by the remainder's sign with
+the sign as carry-in, one adder instead of a sum, a difference and a select; the division ends
+when the mantissa's leading one reaches bit 14, without the 4-bit count; and the phase unit takes
+the noise word from the exponent and mantissa registers instead of a 24-bit copy.
+
+| Figure | 1c31b5b | c2505ef | Limit |
+|---|---|---|---|
+| TRELLIS_COMB (LUT sites) | 3,053 | 3,038 | 2,698 |
+| TRELLIS_FF | 2,547 | 2,511 | 2,428 |
+| DP16KD, MULT18X18D | 4, 16 | 4, 16 | 4, 16 |
+| Fmax clk, seeds 1 to 4 | 171.35, 173.94, 173.94, 169.03 MHz | 162.23, 169.23, 173.94, 163.27 MHz | 150 MHz |
+
+The worst path of both is the reciprocal EBR into the H R multiplier, outside the estimate.
+A lockstep testbench ran the previous RTL beside the new one and compared every output every
+cycle: `symbol_reader` on six seeds of 10 million cycles (55 to 62 resets, about 11,750 symbol
+starts and 4,000 to 4,200 estimates each) and `reader_phase` on six seeds of 20 million cycles,
+with estimates abandoned in flight. No output differed, and both benches failed on planted
+differences (an unsigned part-select of the imaginary term, the division ended on bit 13). The
+bench needs the previous RTL and is not kept. `make lint`, the reader unit tests ("10 passed")
+and every top-level case ("cases: 51 passed, 0 failed") passed on it.
+
+The cut is 15 LUT sites and 36 flip-flops against a gap of 355 and 119, so the tenth is still
+missed, and closing it would take another form of the estimate. The accumulator selects are
+already one LUT per bit, and the multiplier selects are needed because each multiplier turns
+from a cross product to a square in the next cycle. The whole image with this RTL was placed
+on eight seeds of two floorplans before the reset inverters were merged, and none met every
+clock on seed 1 (`runs/pnr/README.md`). The closing runs of 36ea9a8 keep the RTL of 213bab4, so c2505ef is
+kept in the history and not merged; the figures of 1c31b5b above stand.
+
 ## DSP registers
 
 The routed full image had a core path from a fabric register through 5.1 ns of routing into an

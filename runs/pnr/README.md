@@ -1,6 +1,6 @@
 # Place and route of the whole image
 
-History: made at 4f1ad1d. `placement.png` now shows seed 2 of 213bab4,
+History: made at 4f1ad1d. `placement.png` now shows seed 1 of 36ea9a8,
 and the carrier bands of the planned fixes could not be placed (sections
 below from d955c94 on).
 
@@ -1065,3 +1065,105 @@ So on this placement the rip-up is not the cause. The seeds that routed
 had 66 (seed 2 of 213bab4) and 84 (seed 1 of bf60f78) overused wires at
 iteration 40, where this one had 256 and grew from iteration 61. Why
 router2 does not clear them was not examined.
+
+## Reset flops held by their pins and reset inverters merged, 36ea9a8
+
+The netlist of 213bab4 was placed and routed again on another machine with
+the same commands. Seed 1 diverged as before (core_clk 93.14 MHz and
+tx_sclk 99.01 MHz estimated after placement), seed 2 met every clock with
+the same figures and seed 4 kept its 13 failing arcs, so the runs repeat
+from machine to machine. Seed 1 was routed once more with
+`--router2-heatmap`. At iteration 89 the overused wires lay at x 0 to 31,
+y 48 to 88, on nets of carrier 2's estimator (5,498 overuse counts on
+1,972 nets), carrier 2's receive lanes (2,885), carrier 2's reader (1,899)
+and carrier 3's receive lanes (1,264). Carrier 2's estimator and reader
+have their multipliers in the left half of DSP row 58 and their EBRs at x
+6 to 31 of row 70, so both sit at the left edge beside the lanes of
+carriers 2 and 3. No window was moved, because row 58 is full.
+
+The crossing check's miss on seed 2 is one placement. Each carrier's
+receive-lanes core reset is a two-flop synchronizer that shares its clock
+and reset with the carrier's five other unit resets, and the placer packed
+carrier 3's with them beside the framer:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_carrier[3].lanes_rst_n_TRELLIS_FF_Q.Q
+Info:    routing  4.80  5.20 Net g_carrier[3].lanes_rst_n (123,71) -> (23,67)
+Info:      logic  0.18  5.38 Source g_carrier[3].u_lanes.u_overflow_sync.src_rst_n_LUT4_D.F
+Info:    routing  2.37  7.74 Net g_carrier[3].u_lanes.u_overflow_sync.src_rst_n_LUT4_D_Z (23,67) -> (24,75)
+Info:      setup  0.29  8.03 Source g_carrier[3].u_lanes.u_overflow_sync.u_src_reset.chain_TRELLIS_FF_Q.LSR
+```
+
+`flow/floorplan.py` now holds a few cells in every scope, while the rest
+of the logic stays free: the lanes' core reset flops and (in the first
+variant) the lanes' two pulse synchronizers in the left-edge region of the
+band. Each variant below was placed and routed on all four seeds with
+`make pnr SEED=N THREADS=2`, eight runs side by side on 15 cores. A seed
+that stayed in the static placer's second strict legalisation for more
+than 25 minutes was stopped; the seeds that left it took 2 to 8 minutes.
+
+| Variant | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| lanes reset flops and pulse synchronizers held (ad3a2c4) | every clock met, crossings pass | rx_sclk[0] 149.79 MHz | stuck in legalisation | stuck in legalisation |
+| as above, and the framer's tx_sclk logic held at the right edge | stuck in legalisation | stuck | stuck | stuck |
+| lanes reset flops only | 45 failing arcs at iteration 498, stopped | stuck | rx_sclk[1] 149.14, tx_sclk 149.86 MHz | every clock met |
+| first row with the reader's fourth attempt (`runs/ooc/reader.md`) | stuck | diverged | clocks met, floorplan check fails | core_clk 112.35 MHz |
+| third row with the reader's fourth attempt | core_clk 111.58 MHz | diverged | rx_sclk[1] 149.81 MHz | core_clk 111.92, rx_sclk[1] 149.54 MHz |
+| first row, reset inverters merged (df39405) | every clock met, crossing check fails | every clock met | every clock met | every clock met |
+| third row, reset inverters merged | every clock met | every clock met | every clock met | core_clk 110.80, rx_sclk[1] 149.39 MHz |
+| first row, reset inverters merged, framer reset flops held (36ea9a8) | every clock met, crossings pass | core_clk 111.45 MHz | every clock met, crossings pass | core_clk 112.22 MHz |
+| third row, reset inverters merged, framer reset flops held | core_clk 112.03 MHz | every clock met | every clock met | every clock met |
+
+Two faults of the flow showed on the way. The stray repair moved the held
+reset flops of carrier 3 from (4, 67) to (98, 67) on one seed, and
+`flow/check_floorplan.py` failed on it ("2 cells outside their region").
+`flow/repair_strays.py` now leaves a flip-flop that the floorplan holds,
+and `make repair-test` holds one of its eight planted flip-flops in a
+region: the test passes ("7 moved back, the held one left") and failed on
+the previous script ("8 moved back"). None of the other runs had moved a
+held flop.
+
+The second is the control sets. Every flip-flop of a logic tile shares
+one clock and one reset signal, and each module, mapped alone, drove its
+flip-flops' reset through an inverter of its own. Carrier 0's reader had
+eight reset signals, one for each submodule, and 94 sets of identical inverters
+were found across the netlist. The netlist held 456 groups of flip-flops
+with one clock and reset, 140 of them with one or two flip-flops, which
+need a tile each. `flow/synth.ys` now merges the identical inverters
+after flattening (`opt_merge -share_all` on the LUTs that drive a reset
+pin): 194 LUTs go and 253 groups remain, 41 of them with one or two
+flip-flops. Every one of the 16 placements after it left the strict
+legalisation, which added 152,000 to 179,000 to the wire length against
+259,000 to 297,000 before, and 12 of the 16 met every clock.
+
+On the first merged variant the stray repair pulled carrier 3's framer
+reset flop from (108, 65) to (49, 78), and the crossing check failed on
+its route to the tx_sclk run synchronizer:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_carrier[3].framer_rst_n_TRELLIS_FF_Q.Q
+Info:    routing  5.18  5.58 Net g_carrier[3].framer_rst_n (49,78) -> (118,71)
+Info:    routing  1.07  6.83 Net g_carrier[3].u_framer.tx_rst_n_LUT4_D_Z (118,71) -> (115,68)
+Info:      setup  0.29  7.12 Source g_carrier[3].u_framer.u_tx_run.chain_TRELLIS_FF_Q.LSR
+```
+
+36ea9a8 holds the framer's core reset flops at the right edge of the band
+as well. Seeds 1 and 3 meet every clock, hold included, and the crossing
+check passes on both ("471 crossings, all listed and bounded"):
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx |
+|---|---|---|---|---|---|---|
+| 1 | 114.08 MHz | 170.50 | 154.58 | 159.16 | 173.73 | 175.28 |
+| 2 | 111.45 MHz | 163.53 | 152.49 | 162.92 | 149.95 | 179.05 |
+| 3 | 113.92 MHz | 173.37 | 160.82 | 159.18 | 185.32 | 185.25 |
+| 4 | 112.22 MHz | 175.28 | 154.39 | 157.11 | 184.03 | 186.99 |
+
+The image takes 69,312 LUT sites (82%) and 58,090 flip-flops (69%).
+Router2 left no overuse and no failing arc at iteration 86 on seed 1 and
+93 on seed 3. The misses of seeds 2 and 4 are core_clk by 0.08 and 0.02
+ns. The routed budgets of seed 1 fail on the RGMII receive hold margin
+(-0.137 ns at 127 taps), because its RXC route to the global buffer took
+2.462 ns against 2.321 ns on seed 3 and on every earlier seed; seed 3
+keeps 0.196 and 0.004 ns. These figures come from the runs above; `make
+full` on a clean checkout of 36ea9a8 is recorded in
+`runs/release/release-1.1.md`.
