@@ -456,7 +456,9 @@ carries it. A test marked "planned" does not exist yet.
        is the remedy that remains.
      - runs/pinplan (the PLL on RXC routed on the pin-plan design, 1.443
        ns into CLKI on three seeds), doc/pins.rst (the derivation), and
-       ``flow/budgets_routed.py`` on the routed image. Open.
+       ``flow/budgets_routed.py`` on the routed image, which fails on seed
+       1 of 36ea9a8 (RXC route 2.462 ns, hold margin -0.137 ns) and
+       passes on its seed 3. Open.
    * - 40
      - The netlist smoke test stopped in the flow's EBR model, which did
        not cover the 1, 2 and 4-bit widths that synthesis uses, and no
@@ -547,6 +549,7 @@ bitstream pass in ``make full`` on a clean checkout of c0ccd41, release
 (runs/release/release-1.0.md). Row 39 is open.
 
 Rows 42 to 46 belong to the noise estimate of release 1.1, which the head
-carries and c0ccd41 does not. Their top-level cases pass at the head with
-every other case ("cases: 51 passed, 0 failed" at 9c342d8), and row 44 is
-open. No release run has been made at the head.
+carries and c0ccd41 does not. Their top-level cases pass with every other
+case in ``make full`` on a clean checkout of 36ea9a8, whose seeds 1 and 3
+meet every clock with the crossing check passing
+(runs/release/release-1.1.md), and row 44 is open.

@@ -156,13 +156,15 @@ comes from that run unless it names another record.
 ### Release 1.1, the per-symbol noise estimate (in progress)
 
 The head carries the noise estimate of the architecture's later change,
-built on c0ccd41. Its RTL and flow are those of 213bab4; the commits
-after it change documents and records only. `make full` ran on a clean
-checkout of 213bab4 (`runs/release/release-1.1.md`), and each figure
-below comes from that run unless it names another record. The committed
-seed misses, so release 1.1 is not closed and release 1.0 stays c0ccd41.
+built on c0ccd41. Its RTL is that of 213bab4 and its flow that of
+36ea9a8; the commits after 36ea9a8 change documents and records only.
+`make full` ran on a clean checkout of 36ea9a8
+(`runs/release/release-1.1.md`), and each figure below comes from that
+run unless it names another record. Every run passed but the drift run,
+which had not ended when the work stopped, so release 1.1 is not closed
+and release 1.0 stays c0ccd41.
 
-Met at 213bab4:
+Met at 36ea9a8:
 
 - Specification first: the estimate's arithmetic with every width and
   rounding, the floor, the hold rule and the extra pass, NOISE_DEFAULT,
@@ -193,12 +195,37 @@ Met at 213bab4:
   failed"), line coverage of the short case is 92.7%, the four-state run
   shows all 291 watched signals known, and every unit testbench passes
   ("units: 12 passed, 0 failed").
-- Seed 2 meets every clock, hold included: core_clk 112.55 MHz, tx_sclk
-  151.08, rx_sclk 166.03 and 153.42, host_rx 170.77 and host_tx 187.48
-  MHz. The image takes 69,506 LUT sites (83.1%) and 58,090 flip-flops.
-  Its bitstream packs (run alone on the same clone), the routed budgets
-  and the unit placement table were written again from it with the
-  margins of c45f075, and `runs/pnr/placement.png` shows it.
+- Every case of `tests/cases` but the drift run passes, bit-exact with
+  the model ("cases: 48 passed, 0 failed", and the separate `clock_cut`, `clock_cut_slot`
+  and `lane_fault` runs with 2,440, 2,492 and 2,545 checks and 0 failed),
+  the nine `noise_*` cases among them (review rows 42 to 46) and every
+  reset case with its first-cycle access.
+- The 200-slot run passes ("tb_top: 12810 passed, 0 failed"), the slowest
+  of 800 HARQ-ACK reports 117.2 us after its slot's last element.
+- The netlist smoke test passes ("netlist_smoke: PASS: 366 passed, 0
+  failed"), line coverage of the short case is 92.7%, the four-state run
+  shows all 291 watched signals known, and every unit testbench passes
+  ("units: 12 passed, 0 failed").
+- `make seeds-summary` passes: "report_pnr: PASS: committed seed 1 meets
+  every clock, and so does seed 3", hold included. Seed 1 reaches core_clk
+  114.08 MHz, tx_sclk 159.16, rx_sclk 170.50 and 154.58, host_rx 173.73
+  and host_tx 175.28 MHz; seed 3 113.92, 159.18, 173.37, 160.82, 185.32
+  and 185.25 MHz. Seeds 2 and 4 miss core_clk by 0.08 and 0.02 ns
+  (111.45 and 112.22 MHz). The image takes 69,312 LUT sites (82.9%) and
+  58,090 flip-flops. `constraints/pins.lpf` and `constraints/timing.lpf`
+  are those of release 1.0.
+- The crossing check passes on seeds 1 and 3 ("471 crossings, all listed
+  and bounded"), and the bitstream of seed 1 packs. The routed budgets,
+  the unit placement table and `runs/pnr/placement.png` are from seed 1.
+- What closed it (`runs/pnr/README.md`): the core reset flops of the
+  receive lanes and of the framer are held beside their pins, because the
+  placer packed them with the carrier's other reset flops across the band
+  (8.03 and 7.12 ns into their synchronizers against 6.67 ns), and the
+  identical reset inverters of each unit's modules are merged after
+  flattening, which took the groups of flip-flops with one clock and reset
+  from 456 to 253. Before the merge 8 of 23 placements stayed in the
+  placer's strict legalisation; after it none of 16 did, and 12 met every
+  clock.
 - The deep paths that the noise estimate added are gone: the estimated
   worst endpoint of the netlist is 7.78 ns as at c0ccd41 (206 endpoints
   above 85% of their period against 589 before, `flow/logic_depth.py`,
@@ -208,38 +235,24 @@ Met at 213bab4:
   (`runs/ooc/uci.md`, `dl_framer.md`, `host_port.md`). The reader meets
   150 MHz alone with 171.35 and 173.94 MHz (`runs/ooc/reader.md`).
   Planted faults m8 to m11 in the new RTL are caught.
-- CI took 12.6 minutes on a clean checkout of 5d51fb2 with an empty
-  HOME ("ci: 7 passed, 0 failed"); the commits after it change documents
-  and records only.
+Open at 36ea9a8:
 
-Open at 213bab4:
-
-- `make seeds-summary` fails: "report_pnr: FAIL: the committed seed 1
-  does not meet every clock". Seed 1 diverged in the router, with
-  the timing-driven rip-up and without it, and was stopped, seed 3 stayed in the placer's
-  strict legalisation and was stopped, and seed 4 missed core_clk (111.97
-  MHz) and tx_sclk (136.80 MHz). Seed 1 met every clock at bf60f78, whose
-  other three seeds missed, and missed at e76e91d, where seed 2 met. At
-  83% of the LUT sites the outcome of each seed changes with any change
-  of the netlist, and the next step is less logic, not another seed.
-- The crossing check fails on seed 2 on one routed reset path of 8.031
-  ns from core_clk to carrier 3's overflow synchronizer on rx_sclk[1],
-  against 6.666 ns, and it was not run on seed 1.
-- The drift run of 1,000 slots had not ended when the README was last
-  written; at 21:35 UTC it had passed 114,625 of 126,025 us with "0
-  failed", and it has no record.
+- The drift run of 1,000 slots had not ended when the work stopped; it
+  had passed 30,500 of 126,025 us at 02:41 UTC with "0 failed", and it has no record. `make
+  full` is therefore not complete at this commit.
+- The routed budgets of seed 1 fail on the RGMII receive hold margin
+  (-0.137 ns at 127 taps), because the RXC route to its global buffer took
+  2.462 ns against 2.321 ns on seed 3 and every earlier seed (review row
+  39, budgets document).
 - The reader grows from 2,453 to 3,053 LUT sites and from 2,208 to 2,547
-  flip-flops out of context, against a tenth of 245 and 220, after three
-  attempts (`runs/ooc/reader.md`, review row 44).
+  flip-flops out of context, against a tenth of 245 and 220, after four
+  attempts; the fourth (c2505ef, 3,038 and 2,511) is kept in the history
+  and not in the image (`runs/ooc/reader.md`, review row 44).
 - The DM-RS offset moves the estimate's bias by up to 0.36 dB against the
   0.2 dB first set, because the 3 dB DM-RS gives a channel estimate with
   less noise; the test stays as an expected failure.
 - The host port's register block has no planted fault of its own; the two
   draws there were equivalent faults (`runs/faults/README.md`).
-- The framer FIFO's read-side logic has no region of its own, so its
-  registers can land far from the FIFO; the read reset now reaches it
-  through a local copy only.
-
 ### Known issues
 
 - The host must send at most one slot's descriptors in one burst and
@@ -252,13 +265,14 @@ Open at 213bab4:
   of users towards the median of its neighbours when none is within 12
   tiles; it was tested on a small design (`make repair-test`) and on the
   routed seeds, not proven. It moves no LUT, so a lone LUT (such as a
-  reset inverter) can still sit far from its source and sink; 327 LUTs
-  that only invert a reset remain after the synthesis merge.
+  reset inverter) can still sit far from its source and sink; 139 LUTs
+  that only invert a reset remain after the synthesis merges (323 before
+  the identical inverters were merged).
 - The architecture's carrier bands could not be placed by any placer of
   nextpnr, so only the multipliers and EBRs are held in their rows, and
   carriers 2 and 3 share the lower half of the die with the host port in
   the middle (floorplan section of `doc/budgets.rst`).
-- LUT use is 79.3% of the device at release 1.0 and 83.1% at the head
+- LUT use is 79.3% of the device at release 1.0 and 82.9% at the head
   against the architecture's estimate of 54,700 LUTs.
 - `flow/routed_paths.py` does not time the write data of LUT RAM (it read
   -0.42 ns where nextpnr read 11.09 ns on one seed), so nextpnr's report

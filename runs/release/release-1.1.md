@@ -5,6 +5,82 @@ Each `make full` below ran on a clean clone of one commit, with its build
 folder empty at the start and HOME set to an empty folder, on a machine
 shared with other runs.
 
+## 36ea9a8
+
+The RTL of 213bab4 with the flow that closes it: the lanes' and the
+framer's core reset flops held beside their pins, the reset inverters
+merged after flattening and the stray repair leaving held flip-flops
+(`runs/pnr/README.md`). `make full` started at 01:43 UTC on a clean
+clone, with its build folder empty and HOME an empty folder; only two
+short routed-budget runs shared the machine with it. The table is written by `flow/release_summary.py`.
+
+| Run | Commit | Wall time | Result | Command |
+|---|---|---|---|---|
+| seeds | 36ea9a8 | 20.6 min | passed | `make seeds-summary THREADS=2 -j4` |
+| slots200 | 36ea9a8 | 38.9 min | passed | `make -C tb build=/var/cache/bojnice-pusch/release/36ea9a8/build/release/tb top case=full run_timeout=36000` |
+| netlist-smoke | 36ea9a8 | 22.9 min | passed | `make netlist-smoke` |
+| cases | 36ea9a8 | 44.1 min | passed | `make -C tb build=/var/cache/bojnice-pusch/release/36ea9a8/build/release/tb all-cases -j4 long_cases=full drift clock_cut clock_cut_slot lane_fault` |
+| coverage | 36ea9a8 | 7.1 min | passed | `make coverage` |
+| errorrate | 36ea9a8 | 11.6 min | passed | `make errorrate` |
+| units | 36ea9a8 | 11.9 min | passed | `flow/run_units.sh build/release/units` |
+| clock_cut | 36ea9a8 | 8.1 min | passed | `make -C tb build=/var/cache/bojnice-pusch/release/36ea9a8/build/release/tb top case=clock_cut` |
+| clock_cut_slot | 36ea9a8 | 9.6 min | passed | `make -C tb build=/var/cache/bojnice-pusch/release/36ea9a8/build/release/tb top case=clock_cut_slot` |
+| lane_fault | 36ea9a8 | 9.7 min | passed | `make -C tb build=/var/cache/bojnice-pusch/release/36ea9a8/build/release/tb top case=lane_fault` |
+| fourstate | 36ea9a8 | 6.2 min | passed | `make fourstate` |
+| crossings | 36ea9a8 | 0.4 min | passed | `make crossings THREADS=2` |
+| bitstream | 36ea9a8 | 0.2 min | passed | `make bitstream SEED=1 THREADS=2` |
+| drift | 36ea9a8 | | not ended, no record | `make -C tb build=/var/cache/bojnice-pusch/release/36ea9a8/build/release/tb top case=drift run_timeout=36000` |
+
+The committed seed 1 and seed 3 meet every clock, hold included, with no
+allow-fail, allow-unconstrained or ignore option in the command
+(`pnr_command.txt` is checked for them):
+
+```
+seed  result
+   1  every clock met
+   2  core_clk setup; clock 'core_clk' setup
+   3  every clock met
+   4  core_clk setup; clock 'core_clk' setup
+report_pnr: PASS: committed seed 1 meets every clock, and so does seed 3
+```
+
+| Seed | core_clk | rx_sclk[0] | rx_sclk[1] | tx_sclk | host_rx | host_tx |
+|---|---|---|---|---|---|---|
+| 1 | 114.08 MHz | 170.50 | 154.58 | 159.16 | 173.73 | 175.28 |
+| 2 | 111.45 MHz | 163.53 | 152.49 | 162.92 | 149.95 | 179.05 |
+| 3 | 113.92 MHz | 173.37 | 160.82 | 159.18 | 185.32 | 185.25 |
+| 4 | 112.22 MHz | 175.28 | 154.39 | 157.11 | 184.03 | 186.99 |
+
+The image takes 69,312 LUT sites (82.9%), 58,090 flip-flops (69.5%), 170
+DP16KD and 112 MULT18X18D. Every seed and figure is the same as in the
+runs that chose this flow, so placement and routing repeat from run to
+run. The crossing check passed on seeds 1 and 3 ("check_crossings: PASS:
+471 crossings, all listed and bounded") and skipped seeds 2 and 4, which
+miss a clock. `make bitstream SEED=1` packed 1,819,485 bytes (not
+committed).
+
+The 200-slot run passed ("tb_top: 12810 passed, 0 failed"), the slowest
+of its 800 HARQ-ACK reports 117.2 us after its slot's last element; the
+clock-cut runs gave "2440 passed" and "2492 passed", and the lane-fault
+run "2545 passed", each with 0 failed. The netlist smoke test gave
+"netlist_smoke: PASS: 366 passed, 0 failed" on the netlist with the merged
+inverters, coverage "92.7% of the RTL lines run", the four-state run "291
+signals known" and the units "12 passed, 0 failed". The error-rate run
+reproduced every point of `runs/errorrate/results.json`; only its commit,
+worker count and run time differed, so the committed file was kept.
+
+The drift run (1,000 slots, 126,025 us, the two pairs at +50 and -50
+ppm) is the longest and had not ended when this record was last written:
+at 02:41 UTC it had passed 30,500 us with "15,347 passed, 0 failed". The stop
+of the work ends it, so it has no record, and `make full` is not complete
+at 36ea9a8.
+
+The routed budgets written from seed 1 (`doc/budgets_routed.rst`, outside
+`make full`) fail on the RGMII receive hold margin, -0.137 ns at 127 taps,
+because the RXC route to its global buffer took 2.462 ns on this seed
+against 2.321 ns on seed 3 and every earlier seed (budgets document, review
+row 39).
+
 ## 213bab4
 
 The RTL and flow of the head, with the read reset copy of the FIFO.
