@@ -550,6 +550,7 @@ bitstream pass in ``make full`` on a clean checkout of c0ccd41, release
 
 Rows 42 to 46 belong to the noise estimate of release 1.1, which the head
 carries and c0ccd41 does not. Their top-level cases pass with every other
-case in ``make full`` on a clean checkout of 36ea9a8, whose seeds 1 and 3
+case but the drift run, which had not ended, in ``make full`` on a clean
+checkout of 36ea9a8, whose seeds 1 and 3
 meet every clock with the crossing check passing
 (runs/release/release-1.1.md), and row 44 is open.
