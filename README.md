@@ -42,7 +42,7 @@ Outside CI:
 |---|---|
 | `make errorrate` | HARQ-ACK error rate against SNR, fixed-point and floating-point, with the noise scaling off and on and over a channel whose noise changes from symbol to symbol, into `runs/errorrate` |
 | `make pnr SEED=n` | place and route of the whole image with nextpnr-ecp5 (`--placer static --router router2 --tmg-ripup`, the floorplan script before placement and the stray flip-flop repair before routing), report and picture in `build/pnr/seedn` |
-| `make repair-test` | the stray flip-flop repair on a small design with eight flip-flops planted far away |
+| `make repair-test` | the stray flip-flop repair on a small design with eight flip-flops planted far away, one of them held in a region that it must leave in place |
 | `make -j2 seeds-summary` | seeds 1 to 4; seed 1 and one other must meet every clock, hold included |
 | `make coverage` | line coverage of the short case, at least 90% of the RTL lines |
 | `make netlist-smoke` | the top-level testbench on the synthesized netlist |
@@ -235,6 +235,9 @@ Met at 36ea9a8:
   (`runs/ooc/uci.md`, `dl_framer.md`, `host_port.md`). The reader meets
   150 MHz alone with 171.35 and 173.94 MHz (`runs/ooc/reader.md`).
   Planted faults m8 to m11 in the new RTL are caught.
+- CI took 15.5 minutes on a clean checkout of 6fd6ba0 with an empty HOME,
+  beside the drift run ("ci: 7 passed, 0 failed"); the commits after
+  36ea9a8 change documents and records only.
 Open at 36ea9a8:
 
 - The drift run of 1,000 slots had not ended when the work stopped; it
