@@ -241,7 +241,7 @@ Met at 36ea9a8:
 Open at 36ea9a8:
 
 - The drift run of 1,000 slots had not ended when the work stopped; it
-  had passed 30,500 of 126,025 us at 02:41 UTC with "0 failed", and it has no record. `make
+  had passed 57,125 of 126,025 us at 03:26 UTC with "0 failed", and it has no record. `make
   full` is therefore not complete at this commit.
 - The routed budgets of seed 1 fail on the RGMII receive hold margin
   (-0.137 ns at 127 taps), because the RXC route to its global buffer took

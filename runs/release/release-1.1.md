@@ -71,7 +71,7 @@ worker count and run time differed, so the committed file was kept.
 
 The drift run (1,000 slots, 126,025 us, the two pairs at +50 and -50
 ppm) is the longest and had not ended when this record was last written:
-at 02:41 UTC it had passed 30,500 us with "15,347 passed, 0 failed". The stop
+at 03:26 UTC it had passed 57,125 us with "28,979 passed, 0 failed". The stop
 of the work ends it, so it has no record, and `make full` is not complete
 at 36ea9a8.
 
