@@ -32,7 +32,7 @@ module reader_phase (
   // z(k) from the reference signs, registered with H so that the ring word meets no adder on its
   // way to the DSP rows
   logic signed [11:0] yi, yq;
-  logic signed [12:0] zr, zi;
+  logic signed [13:0] zr, zi;
   logic        [35:0] z_h;
   logic               z_valid, z_last;
 
@@ -41,14 +41,14 @@ module reader_phase (
 
   // A negated term is its inversion plus one, and the two carries (0 to 2) join the sum through
   // one carry-save step, so that each of zr and zi is a single carry chain after the ring word.
-  function automatic logic [12:0] sum_with_carries(input logic [12:0] a, input logic [12:0] b,
+  function automatic logic [13:0] sum_with_carries(input logic [13:0] a, input logic [13:0] b,
                                                    input logic carry_a, input logic carry_b);
-    logic [12:0] third, sum;
-    logic [11:0] carry;
-    third = {11'b0, carry_a & carry_b, 1'b0};
+    logic [13:0] third, sum;
+    logic [12:0] carry;
+    third = {12'b0, carry_a & carry_b, 1'b0};
     sum   = a ^ b ^ third;
-    carry = (a[11:0] & b[11:0]) | (a[11:0] & third[11:0]) | (b[11:0] & third[11:0]);
-    return sum + {carry, 1'b0} + 13'(carry_a ^ carry_b);
+    carry = (a[12:0] & b[12:0]) | (a[12:0] & third[12:0]) | (b[12:0] & third[12:0]);
+    return sum + {carry, 1'b0} + 14'(carry_a ^ carry_b);
   endfunction
 
   // z and H are held through the cycle after their sample, in which the multipliers square them
@@ -61,9 +61,9 @@ module reader_phase (
       zr <= '0;
       zi <= '0;
     end else if (sample_valid) begin
-      zr <= sum_with_carries(13'(yi) ^ {13{sample_ref[0]}}, 13'(yq) ^ {13{sample_ref[1]}},
+      zr <= sum_with_carries(14'(yi) ^ {14{sample_ref[0]}}, 14'(yq) ^ {14{sample_ref[1]}},
                              sample_ref[0], sample_ref[1]);
-      zi <= sum_with_carries(13'(yq) ^ {13{sample_ref[0]}}, 13'(yi) ^ {13{!sample_ref[1]}},
+      zi <= sum_with_carries(14'(yq) ^ {14{sample_ref[0]}}, 14'(yi) ^ {14{!sample_ref[1]}},
                              sample_ref[0], !sample_ref[1]);
     end
     if (post_begin || post_stage[0]) z_h <= post_value;
