@@ -112,22 +112,24 @@ module host_core #(
   logic [3:0]  carrier_hot;
   logic [7:0]  entries_left;
   logic        entries_none;
-  logic [5:0]  descriptor_words;
+  logic [6:0]  descriptor_words;
   logic [23:0] word;
-  logic [5:0]  word_count;
+  logic [6:0]  word_count;
   logic        word_first;
   logic        word_second;
   logic        words_full;
   logic        words_enough;
   logic [15:0] first_slot;
   // kept in LUT RAM, because desc_word crosses the die and must leave a fabric register
+  // Only the first 64 words are kept. A descriptor longer than that has E above 32 and is rejected
+  // with reason 5 whatever its run words hold, so words 65 to 70 go out as zeros to keep the count.
   (* ram_style = "distributed" *) logic [31:0] staging [64];
   logic        staging_write;
   logic [5:0]  staging_address;
   logic [31:0] staging_data;
   logic        forwarding;
-  logic [5:0]  forward_index;
-  logic [5:0]  forward_last_index;
+  logic [6:0]  forward_index;
+  logic [6:0]  forward_last_index;
   logic        forward_first;
   logic        ignored;
 
@@ -228,7 +230,7 @@ module host_core #(
     end else begin
       forward_recent <= {forward_recent[0], forward_step};
       desc_valid <= carrier_hot & {4{forward_step}};
-      desc_word <= staging[forward_index];
+      desc_word <= forward_index[6] ? '0 : staging[forward_index[5:0]];
       desc_first <= forward_first;
       desc_last <= forward_final;
     end
@@ -243,7 +245,7 @@ module host_core #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) forward_last_index <= '0;
     else if (!forwarding)
-      forward_last_index <= ((word_count > descriptor_words) ? descriptor_words : word_count) - 6'd1;
+      forward_last_index <= ((word_count > descriptor_words) ? descriptor_words : word_count) - 7'd1;
   end
 
   // frame builder handshakes with the parser
@@ -275,8 +277,8 @@ module host_core #(
       write_open <= is_write && !entries_none;
       read_open <= is_read && !read_full && !entries_none;
       read_slot <= {4{is_read && !read_full && !entries_none}} & (4'b0001 << read_count[1:0]);
-      words_at_six <= word_count == 6'd6;
-      words_at_last <= word_count == 6'd62;
+      words_at_six <= word_count == 7'd6;
+      words_at_last <= word_count == 7'd70;
       entries_at_one <= entries_left == 8'd1;
       reads_at_three <= read_count == 5'd3;
     end
@@ -323,7 +325,7 @@ module host_core #(
       carrier_hot <= 4'b0001;
       entries_left <= '0;
       entries_none <= 1'b1;
-      descriptor_words <= 6'd7;
+      descriptor_words <= 7'd7;
       word <= '0;
       word_count <= '0;
       word_first <= 1'b1;
@@ -422,10 +424,10 @@ module host_core #(
       end
 
       if (word_end && descriptor_open) begin
-        staging_write <= 1'b1;
-        staging_address <= word_count;
+        staging_write <= !word_count[6];
+        staging_address <= word_count[5:0];
         staging_data <= {word[23:0], data};
-        word_count <= word_count + 6'd1;
+        word_count <= word_count + 7'd1;
         word_first <= 1'b0;
         word_second <= word_first;
         words_full <= words_at_last;
@@ -433,7 +435,7 @@ module host_core #(
       end
       if (word_end && is_descriptor) begin
         if (word_first) first_slot <= {word[7:0], data};
-        if (word_second) descriptor_words <= 6'd7 + data[5:0];
+        if (word_second) descriptor_words <= 7'd7 + 7'(data[5:0]);
       end
 
       // register messages carry their entry count in the carrier byte
@@ -479,7 +481,7 @@ module host_core #(
 
       // the index returns to 0 after the last word, so that its compare is never stale at a first word
       if (forward_step) begin
-        forward_index <= forward_final ? 6'd0 : forward_index + 6'd1;
+        forward_index <= forward_final ? 7'd0 : forward_index + 7'd1;
         forward_first <= forward_final;
         if (forward_final) begin
           taking <= 1'b1;
