@@ -80,11 +80,12 @@ module dl_lane_tx (
             if (state == S_DATA && last_word) begin
               byte_word <= {4{IDLE_BYTE}};
               last_word <= 1'b0;
-              frame_taken <= 1'b1;
               state <= S_IDLE;
             end else begin
               byte_word <= staged[31:0];
               last_word <= staged[32];
+              // taken with its last word, so that frame_ready is fresh at the first idle decision
+              frame_taken <= staged[32];
               state <= S_DATA;
             end
           end
