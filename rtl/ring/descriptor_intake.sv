@@ -28,7 +28,6 @@ module descriptor_intake #(
   output logic        finish_replace,
   output logic [2:0]  finish_replaced,
   input  logic        finish_lost,
-  output logic        replace_guard,
 
   // slot of every buffer, and the decoded fields of the buffers that three readers select
   output logic [15:0] buffer_slot [5],
@@ -169,8 +168,7 @@ module descriptor_intake #(
 
   assign word_target = word_target_low & word_target_high;
 
-  // the buffer to be replaced is kept from the slot writer from the cycle before the verdict
-  // to the hand-over, so the slot control can see the hand-over coming
+  // the buffer to be replaced, for the hand-over in the slot control
   assign finish_replaced = replaced;
 
   // a new descriptor cut into an open one closes the open one first
@@ -564,7 +562,6 @@ module descriptor_intake #(
       finish_replace  <= 1'b0;
       finish_reason   <= '0;
       answer_due      <= 1'b0;
-      replace_guard   <= 1'b0;
       desc_accept     <= 1'b0;
       desc_reject     <= 1'b0;
       desc_reason     <= '0;
@@ -588,9 +585,6 @@ module descriptor_intake #(
         fail_pending[BAD_SYMBOLS] <= w1_bad_symbols;
         fail_pending[BAD_DMRS]    <= w1_bad_dmrs;
       end
-
-      // the guard covers the last presence cycle and the verdict
-      replace_guard <= replacing && state == PRESENCE && presence_symbol >= 4'd12;
 
       // the answer follows the buffer hand-over, which a slot start can still pre-empt
       answer_due <= 1'b0;
@@ -806,9 +800,6 @@ module descriptor_intake #(
                  == {pusch_held[presence_symbol], dmrs_held[presence_symbol], ptrs_held[presence_symbol],
                      written_held[presence_symbol]})
         else $error("mask bits of presence symbol %0d differ", presence_symbol);
-      assert (replace_guard
-              == (replacing && ((state == PRESENCE && presence_symbol == 4'd13) || state == VERDICT)))
-        else $error("replace guard taken ahead differs");
       assert (desc_ready
               == (!closing && ((state == IDLE && !opening) || ((state == RECEIVE || opening) && !desc_first))))
         else $error("descriptor ready taken ahead differs");

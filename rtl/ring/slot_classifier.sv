@@ -17,6 +17,7 @@ module slot_classifier (
   // buffer lookup
   input  logic [4:0]  buffer_active,
   input  logic [15:0] buffer_slot [5],
+  output logic [4:0]  lookup_match,
 
   // run table, data two cycles after the address
   output logic [9:0]  table_rd_addr,
@@ -193,6 +194,9 @@ module slot_classifier (
       match_high[b] <= buffer_slot[b][15:8] == port_slot[15:8];
     end
   end
+
+  // every buffer holding the slot of a frame's first word, active or not
+  assign lookup_match = {5{in_first}} & match_low & match_high;
 
   always_comb begin
     lookup_hit = 1'b0;

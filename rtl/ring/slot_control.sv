@@ -41,7 +41,7 @@ module slot_control (
   input  logic         finish_replace,
   input  logic [2:0]   finish_replaced,
   output logic         finish_lost,
-  input  logic         replace_guard,
+  input  logic [4:0]   lookup_match,
   input  logic [15:0]  buffer_slot [5],
   output logic [2:0]   retire_buffer,
   input  logic [15:0]  retire_slot,
@@ -706,10 +706,22 @@ module slot_control (
     else for (int b = 0; b < BUFFERS; b++) replaced_hit[b] <= finish_replaced == 3'(b);
   end
 
-  // an accepted replacement takes over from the buffer it replaces in one cycle, unless the slot
-  // writer claimed that buffer before the guard closed it. Claims are blocked for the two
-  // cycles before the hand-over, so the state now is the state that the hand-over meets. That
-  // state is worked out a cycle ahead, when no descriptor finishes.
+  // A descriptor is used only if the classifier has not yet looked up its slot. Every frame's
+  // first word from the one in the cycle of the verdict on is looked up after the verdict and
+  // finds the new buffer, and a verdict that comes later than a look-up rejects the descriptor
+  // (reason 9). The slot of a buffer is compared from the second cycle after its allocation.
+  logic [BUFFERS-1:0] looked_up;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) looked_up <= '0;
+    else looked_up <= ~alloc_pick & (looked_up | lookup_match);
+  end
+
+  wire seen_before = |(finish_pick & (looked_up | lookup_match));
+
+  // An accepted replacement takes over from the buffer it replaces in one cycle, unless the slot
+  // writer claimed that buffer. A claim follows the look-up of its slot, which already rejects the
+  // replacement, so the state worked out a cycle ahead is the state that the hand-over meets.
   logic target_ok;
 
   wire [BUFFERS-1:0] ready_kept = ready_state & ~alloc_hit & ~claim_hit & ~queue_hit & ~free_hit & ~pop_free
@@ -721,9 +733,10 @@ module slot_control (
   end
 
   wire replacing_now = finish && finish_accept && finish_replace;
-  wire swap          = replacing_now && target_ok;
 
-  assign finish_lost = replacing_now && !target_ok;
+  assign finish_lost = finish && finish_accept && (finish_replace && !target_ok || seen_before);
+
+  wire swap = replacing_now && !finish_lost;
 
   // next state, one-hot per buffer
   logic [BUFFERS-1:0] free_next;
@@ -756,9 +769,7 @@ module slot_control (
     stale_next = |stale_hit;
   end
 
-  // the buffer of the next word is checked a cycle ahead against the next buffer state. The
-  // buffer under the replace guard is not claimed, so two buffers never hold the same slot while
-  // the slot writer may use either, and the hand-over test needs only the state before it.
+  // the buffer of the next word is checked a cycle ahead against the next buffer state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_state    <= '1;
@@ -776,14 +787,16 @@ module slot_control (
       writing_state <= writing_next;
       queued_state  <= queued_next;
       stale_now     <= stale_next;
-      claim_ready   <= ready_next & ~({BUFFERS{replace_guard}} & replaced_hit);
+      claim_ready   <= ready_next;
       for (int b = 0; b < BUFFERS; b++) claim_select[b] <= peek_hit && peek_buffer == 3'(b);
     end
   end
 
   assign buffer_free   = free_state;
   assign buffer_ready  = ready_state & ~claim_hit;
-  assign buffer_active = ready_state | writing_state;
+  // the classifier sees a hand-over in the cycle that it is made
+  assign buffer_active = (ready_state | writing_state) & ~({BUFFERS{swap}} & replaced_hit)
+                         | finish_pick & {BUFFERS{finish && finish_accept && !finish_lost}};
 
   assign timer_running = running;
   assign current_slot  = cur;
@@ -1078,6 +1091,8 @@ module slot_control (
         else $error("held slot comparisons made ahead differ");
       assert (!finish || target_ok == ready_state[finish_replaced])
         else $error("hand-over state of buffer %0d worked out ahead differs", finish_replaced);
+      assert (!(swap && |(claim_hit & replaced_hit)))
+        else $error("buffer %0d handed over as it is claimed", finish_replaced);
       assert (!overrun || allow_overrun)
         else $error("ring write to position %0d overtakes the reader", write_position);
       assert (!(ring_wr_en && reader_active && ring_wr_addr / 14'd768 == 14'(reader_position)) || allow_overrun)

@@ -86,7 +86,7 @@ module slot_ring #(
   logic        finish_replace;
   logic [2:0]  finish_replaced;
   logic        finish_lost;
-  logic        replace_guard;
+  logic [4:0]  lookup_match;
 
   logic [15:0] buffer_slot [5];
   logic [2:0]  retire_buffer;
@@ -109,7 +109,7 @@ module slot_ring #(
     .timer_running, .current_slot,
     .buffer_free, .buffer_ready,
     .alloc_pick, .finish, .finish_accept, .finish_pick, .finish_replace, .finish_replaced,
-    .finish_lost, .replace_guard,
+    .finish_lost,
     .buffer_slot, .retire_buffer, .retire_slot, .head_buffer,
     .head_first_symbol(slot_first_symbol), .head_num_symbols(slot_num_symbols), .head_dmrs_mask(slot_dmrs_mask),
     .head_comb(slot_comb), .head_data_on_dmrs(slot_data_on_dmrs), .head_modulation(slot_modulation),
@@ -151,7 +151,7 @@ module slot_ring #(
     .clk, .rst_n,
     .re_valid, .re_data, .re_first, .re_slot, .re_symbol,
     .frame_end, .frame_good, .frame_abort, .carrier_locked, .clock_alive,
-    .buffer_active, .buffer_slot,
+    .buffer_active, .buffer_slot, .lookup_match,
     .table_rd_addr, .table_rd_data,
     .out_re(w_re), .out_data(w_data), .out_class(w_class), .out_payload(w_payload),
     .out_candidate(w_candidate), .out_sizes(w_sizes), .out_first(w_first),
@@ -172,7 +172,7 @@ module slot_ring #(
     .peek_first, .peek_first_early, .peek_first_earlier, .peek_slot, .peek_slot_early, .peek_buffer, .peek_hit,
     .peek_symbol, .peek_end, .peek_good, .peek_abort, .peek_incomplete, .peek_link,
     .alloc_pick, .finish, .finish_accept, .finish_pick, .finish_replace, .finish_replaced,
-    .finish_lost, .replace_guard,
+    .finish_lost, .lookup_match,
     .buffer_slot, .retire_buffer, .retire_slot, .head_buffer, .head_ack_res, .head_csi1_res, .marker_comb,
     .marker_dmrs_mask,
     .buffer_free, .buffer_ready, .buffer_active, .timer_running, .current_slot,
