@@ -109,13 +109,22 @@ def sets_noise_control(description):
         f["type"] == "register_write" and f["address"] == NOISE_CONTROL for f in description.get("faults", []))
 
 
+CHANNEL_SETTINGS = {"noise", "phase_noise", "gain_db", "range"}
+LEGAL_RANGE = (-2048, 2047)
+
+
+def quiet(settings):
+    return not settings.get("noise", True) and not settings.get("phase_noise", True) and \
+        "gain_db" not in settings and "range" not in settings
+
+
 def quiet_channel(settings):
     """The model's channel with its additive noise or its phase noise off. With both off, the
     residual left to the noise estimate (rounding and the channel estimate's own error) lies
     below the floor."""
     from pusch import channel
 
-    unknown = set(settings) - {"noise", "phase_noise"}
+    unknown = set(settings) - CHANNEL_SETTINGS
     if unknown:
         sys.exit(f"case_plan.py: channel has no setting {sorted(unknown)}")
     base = channel.Channel
@@ -132,16 +141,35 @@ def quiet_channel(settings):
     return Quiet
 
 
+def clipping_quantize(settings):
+    """The radio unit's output stage with "gain_db" above the AGC level and clipped to "range".
+    The model's own stage clips symmetrically at 2,047, so it never gives -2,048."""
+    import numpy as np
+
+    gain = 10.0 ** (settings.get("gain_db", 0.0) / 20.0)
+    low, high = settings.get("range", (-LEGAL_RANGE[1], LEGAL_RANGE[1]))
+    if not LEGAL_RANGE[0] <= low < high <= LEGAL_RANGE[1]:
+        sys.exit(f"case_plan.py: channel range {low} to {high} is not inside {LEGAL_RANGE[0]} to {LEGAL_RANGE[1]}")
+
+    def quantize(grid, scale):
+        scaled = np.asarray(grid) * (scale * gain)
+        out = np.stack([np.rint(scaled.real), np.rint(scaled.imag)], axis=-1)
+        return np.clip(out, low, high).astype(np.int64)
+
+    return quantize
+
+
 def write_vectors(description, folder):
     """The vectors again, from the model's own writer, with what its case description does not
     carry: descriptors of "uci_runs" run entries in a pattern (the model places UCI by NR's rule,
-    which gives a few runs a slot) and a quiet channel. The NOISE_CONTROL that the model gives
-    each slot is checked on the way."""
+    which gives a few runs a slot) and a channel of its own, quiet or clipping. The NOISE_CONTROL
+    that the model gives each slot is checked on the way."""
     from pusch import channel, fixed, vectors
 
     plain_descriptor = vectors.pattern_descriptor
     plain_process = fixed.process_slot
     plain_channel = channel.Channel
+    plain_quantize = channel.quantize
     signature = inspect.signature(plain_process)
     if sets_noise_control(description) and "noise_control" not in signature.parameters:
         sys.exit("case_plan.py: the model's process_slot takes no noise_control")
@@ -165,12 +193,14 @@ def write_vectors(description, folder):
         fixed.process_slot = with_noise_control
     if "channel" in description:
         channel.Channel = quiet_channel(description["channel"])
+        channel.quantize = clipping_quantize(description["channel"])
     try:
         vectors.run_case(description, folder)
     finally:
         vectors.pattern_descriptor = plain_descriptor
         fixed.process_slot = plain_process
         channel.Channel = plain_channel
+        channel.quantize = plain_quantize
 
 
 def check_noise_fields(description, folder):
@@ -183,7 +213,7 @@ def check_noise_fields(description, folder):
         sys.exit(f"case_plan.py: carrier {carrier} slot {slot} symbol {symbol} of the vectors: {what}")
 
     cell_ids = description.get("cell_ids", vectors.DEFAULT_CELL_IDS)
-    quiet = "channel" in description
+    noise_free = "channel" in description and quiet(description["channel"])
     for carrier in range(vectors.CARRIERS):
         slots = {}
         for line in (folder / f"dl_c{carrier}.txt").read_text().splitlines():
@@ -222,9 +252,48 @@ def check_noise_fields(description, folder):
                     bad(carrier, slot, s, f"noise word {words[s]:06x}, symbol {held} has {words[held]:06x}")
                 if not (1 << 15) <= words[s] & 0xFFFF < 1 << 16 or words[s] < floor:
                     bad(carrier, slot, s, f"noise word {words[s]:06x} with the floor at {floor:06x}")
-                if quiet and words[s] != floor:
+                if noise_free and words[s] != floor:
                     bad(carrier, slot, s, f"noise word {words[s]:06x} above the floor {floor:06x} "
                         "without noise")
+
+
+def full_scale_ptrs(folder):
+    """PT-RS REs of I = Q = -2,048 whose reference bits from DM-RS index 0 give (a, b) = (-1, -1),
+    so that zr = +4,096, in the good slots of the vectors as the testbench sends them."""
+    import numpy as np
+
+    from pusch import fixed, frames
+    from pusch.classify import PTRS, classify
+    from pusch.descriptor import Descriptor
+
+    descriptors = {}
+    for line in (folder / "host.txt").read_text().splitlines():
+        if not line.strip():
+            continue
+        message = frames.parse_message(frames.parse_ethernet(bytes.fromhex(line.split()[1]))["payload"])
+        if message["type"] == frames.MSG_DESCRIPTOR:
+            desc = Descriptor.decode(frames.descriptor_words(message["body"]))
+            descriptors[(message["carrier"], desc.slot)] = desc
+
+    count = 0
+    symbols = 0
+    for carrier in range(4):
+        good = {int(line.split()[0]) for line in (folder / f"dl_c{carrier}.txt").read_text().splitlines()
+                if line.strip() and int(line.split()[1]) != frames.DROP_SYMBOL}
+        for line in (folder / f"fh_c{carrier}.txt").read_text().splitlines():
+            if not line.strip():
+                continue
+            slot, symbol, text = line.split()
+            desc = descriptors.get((carrier, int(slot)))
+            if int(slot) not in good or desc is None or int(symbol) not in desc.ptrs_symbols:
+                continue
+            y = frames.parse_fronthaul(bytes.fromhex(text))["res"]
+            k = np.nonzero(classify(desc).classes[int(symbol)] == PTRS)[0]
+            reference = fixed.references(desc)[0][0, (k - desc.comb) >> 1]
+            hits = int(np.sum(np.all(y[k] == -2048, axis=1) & np.all(reference == -1, axis=1)))
+            count += hits
+            symbols += hits > 0
+    return count, symbols
 
 
 def check_dmrs_power(description):
@@ -274,6 +343,12 @@ def main():
             write_vectors(description, folder)
         if sets_noise_control(description) or "channel" in description:
             check_noise_fields(description, folder)
+        if "full_scale_ptrs" in description:
+            count, symbols = full_scale_ptrs(folder)
+            print(f"case_plan.py: {count} PT-RS REs with zr = +4096 in {symbols} symbols", file=sys.stderr)
+            if count < description["full_scale_ptrs"]:
+                sys.exit(f"case_plan.py: {count} PT-RS REs with zr = +4096, the case needs "
+                         f"{description['full_scale_ptrs']}")
 
     print(f"slots {case['slots']}")
     print(f"first_slot {case['first_slot']}")
