@@ -63,22 +63,77 @@ def trace_words(description, fault):
     return words[:length]
 
 
-def long_runs(desc, wanted):
-    """Runs spread over every PUSCH symbol outside the DM-RS, a few REs each, so that a valid
-    descriptor carries the most run entries the specification allows."""
-    from pusch.descriptor import CSI_PART1, CSI_PART2, HARQ_ACK, MAX_RUNS, Descriptor, Run
+def spread_runs(desc, wanted):
+    """Runs spread over every PUSCH symbol outside the DM-RS, a few REs each, no two of a kind in
+    a symbol."""
+    from pusch.descriptor import CSI_PART1, CSI_PART2, HARQ_ACK, Run
 
-    if not 1 <= wanted <= MAX_RUNS:
-        sys.exit(f"case_plan.py: uci_runs {wanted} is not 1 to {MAX_RUNS}")
     symbols = [s for s in range(desc.first_symbol, desc.first_symbol + desc.num_symbols)
                if s not in desc.dmrs_symbols]
     kinds = [(HARQ_ACK, 0, 37, 1), (CSI_PART1, 0, 29, 2)] + [(CSI_PART2, z, 23 + 2 * z, 3) for z in range(4)]
     runs = [Run(cls, size, s, spacing, 4, offset) for cls, size, spacing, offset in kinds for s in symbols]
     if len(runs) < wanted:
         sys.exit(f"case_plan.py: {len(symbols)} symbols give {len(runs)} runs, fewer than {wanted}")
+    return sorted(runs[:wanted], key=lambda run: (run.symbol, run.cls, run.size))
+
+
+def long_runs(desc, wanted):
+    """A valid descriptor with the most run entries the specification allows."""
+    from pusch.descriptor import MAX_RUNS, Descriptor
+
+    if not 1 <= wanted <= MAX_RUNS:
+        sys.exit(f"case_plan.py: uci_runs {wanted} is not 1 to {MAX_RUNS}")
     fields = dict(vars(desc))
-    fields["runs"] = sorted(runs[:wanted], key=lambda run: (run.symbol, run.cls, run.size))
+    fields["runs"] = spread_runs(desc, wanted)
     return Descriptor(**fields)
+
+
+# long descriptors sent in one batch, one for each carrier
+LONG_BATCH = 4
+
+
+def long_descriptors(description, fault, folder):
+    """Descriptor frames with more run entries than the specification allows, every word valid in
+    itself, written to long_descriptors.txt. Batch b goes out in slot "slot" + b and replaces the
+    accepted descriptor of the next slot, so a reject leaves that slot good. Each entry of
+    "descriptors" gives E and, for a padded frame, the words of the frame."""
+    from pusch import frames, vectors
+    from pusch.descriptor import BAD_RUN, HEADER_WORDS, MAX_RUNS, check_words
+
+    cell_ids = description.get("cell_ids", vectors.DEFAULT_CELL_IDS)
+    patterns = description["patterns"]
+    batches = (len(fault["descriptors"]) + LONG_BATCH - 1) // LONG_BATCH
+    if fault["slot"] + batches >= description["slots"]:
+        sys.exit(f"case_plan.py: {batches} batches of long descriptors from slot {fault['slot']} name slots "
+                 "past the case")
+    lines = []
+    for i, entry in enumerate(fault["descriptors"]):
+        carrier, batch = i % LONG_BATCH, i // LONG_BATCH
+        index = fault["slot"] + batch + 1
+        number = (description["first_slot"] + index) & 0xFFFF
+        entries = entry["entries"]
+        length = entry.get("words", HEADER_WORDS + entries)
+        if not MAX_RUNS < entries <= 63 or length < HEADER_WORDS + entries:
+            sys.exit(f"case_plan.py: long descriptor of {entries} entries in {length} words")
+
+        desc = vectors.pattern_descriptor(patterns[(index + carrier) % len(patterns)], carrier, number,
+                                          cell_ids[carrier])
+        words = desc.encode()[:HEADER_WORDS]
+        words[1] = (words[1] & ~0x3F) | entries
+        words += [run.encode() for run in spread_runs(desc, entries)]
+        message = frames.descriptor_message(carrier, i, words + [0] * (length - len(words)))
+
+        # the model's intake takes the 7 + E words that the image forwards
+        reason = check_words(frames.descriptor_words(message[4:]), carrier=carrier)
+        if reason != BAD_RUN:
+            sys.exit(f"case_plan.py: the model rejects the descriptor of {entries} entries with reason {reason}, "
+                     f"not {BAD_RUN}")
+        frame = frames.ethernet_frame(message)
+        if len(frame) > 1522:
+            sys.exit(f"case_plan.py: long descriptor frame of {len(frame)} bytes")
+        lines.append(f"{batch} {carrier} {number} {reason} {entries} {length} {frame.hex()}\n")
+    (folder / "long_descriptors.txt").write_text("".join(lines))
+    return batches
 
 
 UCI_SCALE = 0x010
@@ -421,6 +476,14 @@ def main():
             followers = fault.get("followers", 3)
             print(f"rx_drop {fault['slot']} {fault.get('length', RX_DROP_LENGTH)} {followers}")
             print(f"host_frames_bad {followers}")
+            print("descriptors_counted")
+        elif kind == "long_descriptor":
+            if description is None:
+                sys.exit("case_plan.py: long descriptors need the case description")
+            print("long_descriptors")
+            for batch in range(long_descriptors(description, fault, Path(sys.argv[1]).parent)):
+                print(f"event long_descriptor {fault['slot'] + batch} {fault.get('symbol', 3)} {batch} 0.0")
+            print("host_frames_bad 0")
             print("descriptors_counted")
         elif kind not in ("bad_crc", "no_descriptor", "repeat_symbol0"):
             sys.exit(f"case_plan.py: fault type {kind} has no testbench support")

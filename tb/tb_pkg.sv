@@ -595,6 +595,7 @@ package tb_pkg;
             "host_tx_cut": return EVENT_HOST_TX_CUT;
             "busy_tx": return EVENT_BUSY_TX;
             "report_in_fifo": return EVENT_REPORT_IN_FIFO;
+            "long_descriptor": return EVENT_LONG_DESCRIPTOR;
             default: return -1;
         endcase
     endfunction
@@ -606,6 +607,7 @@ package tb_pkg;
     localparam int EVENT_HOST_TX_CUT = 16;
     localparam int EVENT_BUSY_TX = 17;
     localparam int EVENT_REPORT_IN_FIFO = 18;
+    localparam int EVENT_LONG_DESCRIPTOR = 19;
 
     int        event_address[$];
     bit [31:0] event_data[$];
@@ -1284,6 +1286,48 @@ package tb_pkg;
     int host_frames_bad_expected = -1;
     bit descriptors_counted = 1'b0;
     int descriptors_sent [CARRIERS] = '{0, 0, 0, 0};
+    int descriptors_rejected [CARRIERS] = '{0, 0, 0, 0};
+
+    // descriptor frames of more than 32 run entries, sent in batches by the scenario
+    int     long_batch[$];
+    int     long_carrier[$];
+    int     long_number[$];
+    int     long_reason[$];
+    int     long_entries[$];
+    int     long_words[$];
+    frame_t long_frame[$];
+
+    function automatic void load_long_descriptors();
+        int    file;
+        string line;
+        string hex;
+        int    fields [6];
+
+        file = $fopen({vectors, "/long_descriptors.txt"}, "r");
+        if (file == 0) begin
+            fail($sformatf("no file %s/long_descriptors.txt", vectors));
+            return;
+        end
+        while ($fgets(line, file) > 0) begin
+            if (line.len() < 3)
+                continue;
+            if ($sscanf(line, "%d %d %d %d %d %d %s", fields[0], fields[1], fields[2], fields[3], fields[4], fields[5],
+                        hex) != 7) begin
+                fail($sformatf("unparsed line '%s' of long_descriptors.txt", line.substr(0, 40)));
+                continue;
+            end
+            long_batch.push_back(fields[0]);
+            long_carrier.push_back(fields[1]);
+            long_number.push_back(fields[2]);
+            long_reason.push_back(fields[3]);
+            long_entries.push_back(fields[4]);
+            long_words.push_back(fields[5]);
+            long_frame.push_back(from_hex(hex));
+        end
+        $fclose(file);
+        if (long_frame.size() == 0)
+            fail("long_descriptors.txt holds no descriptor");
+    endfunction
 
     // every expected frame and report seen once, or the slot dropped where allowed
     function automatic void final_checks(input int last_index);
@@ -1550,6 +1594,7 @@ package tb_pkg;
                 "gaps_exact": gaps_exact = 1'b1;
                 "burst_reads": burst_reads = 1'b1;
                 "descriptors_counted": descriptors_counted = 1'b1;
+                "long_descriptors": load_long_descriptors();
                 "host_frames_bad": void'($sscanf(line, "%s %d", key, host_frames_bad_expected));
                 "rx_drop": void'($sscanf(line, "%s %d %d %d", key, rx_drop_index, rx_drop_length, rx_drop_followers));
                 "window": begin

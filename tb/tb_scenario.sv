@@ -79,6 +79,7 @@ module tb_scenario;
             EVENT_HOST_TX_CUT: host_tx_cut(slot, symbol, event_duration_us[e]);
             EVENT_BUSY_TX: busy_tx(slot, symbol);
             EVENT_REPORT_IN_FIFO: report_in_fifo(slot, symbol, event_count[e], event_duration_us[e]);
+            EVENT_LONG_DESCRIPTOR: long_descriptors(slot, event_count[e]);
             EVENT_WRITE: begin
                 $display("tb_top: register %03x written with %08x in slot %0d symbol %0d at %0t",
                          event_address[event_count[e]], event_data[event_count[e]], slot_number(slot), symbol, $time);
@@ -387,9 +388,11 @@ module tb_scenario;
                     continue;
                 end
                 expect_value($sformatf("carrier %0d DESC_ACCEPTED", c), value[0], descriptors_sent[c]);
-                expect_value($sformatf("carrier %0d DESC_REJECTED", c), value[1], 0);
-                $display("tb_top: carrier %0d DESC_ACCEPTED %0d DESC_REJECTED %0d for %0d descriptors delivered", c,
-                         value[0], value[1], descriptors_sent[c]);
+                // +corrupt=rejected expects one reject more on carrier 0, to see the count fail
+                expect_value($sformatf("carrier %0d DESC_REJECTED", c), value[1],
+                             descriptors_rejected[c] + (corrupt("rejected") && c == 0));
+                $display("tb_top: carrier %0d DESC_ACCEPTED %0d DESC_REJECTED %0d for %0d descriptors delivered and %0d to be rejected",
+                         c, value[0], value[1], descriptors_sent[c], descriptors_rejected[c]);
             end
         register_test_running = 1'b0;
     endtask
@@ -573,6 +576,35 @@ module tb_scenario;
             expect_value("TRACE_LENGTH written behind a waiting answer", value[2], 'h123);
         end
         host_send(register_write(16'h0034, 32'h1000));
+    endtask
+
+    // Descriptors of more than 32 run entries, each for the next slot of its carrier, whose own
+    // descriptor was accepted in this slot's symbol 1. Each must be rejected with its event and leave
+    // that slot good. A carrier holds one event, so the batch waits for its events before the next.
+    task automatic long_descriptors(input int slot, input int batch);
+        int waiting;
+
+        if (fh_index != slot)
+            fail($sformatf("long descriptors of batch %0d sent in slot %0d instead of %0d", batch,
+                           slot_number(fh_index), slot_number(slot)));
+        events_checked = 1'b1;
+        foreach (long_frame[i])
+            if (long_batch[i] == batch) begin
+                $display("tb_top: carrier %0d descriptor of slot %0d with E = %0d in %0d words sent at %0t",
+                         long_carrier[i], long_number[i], long_entries[i], long_words[i], $time);
+                expected_events[long_carrier[i]].push_back({8'h01, 8'(long_carrier[i]), 8'(long_reason[i]), 8'h00,
+                                                            8'(long_number[i] >> 8), 8'(long_number[i])});
+                descriptors_rejected[long_carrier[i]]++;
+                host_send(long_frame[i]);
+                #(10.0e6);
+            end
+        waiting = 1;
+        for (int t = 0; t < 100 && waiting > 0; t++) begin
+            waiting = 0;
+            for (int c = 0; c < CARRIERS; c++)
+                waiting += expected_events[c].size();
+            #(1.0e6);
+        end
     endtask
 
     // a descriptor for carrier 0 whose W0 names carrier 1, rejected with reason 8
