@@ -258,6 +258,13 @@ Open at 36ea9a8:
   draws there were equivalent faults (`runs/faults/README.md`).
 ### Known issues
 
+- Two cases of `tests/cases` fail on the RTL of the head. In
+  `ptrs_full_scale` a radio unit that clips gives PT-RS REs of I = Q =
+  -2,048 whose reference bits give zr = +4,096, and the symbols with such
+  REs leave with a noise word and data REs other than the model's.
+  In `descriptor_long` a descriptor of 7 + E words with E from 58 to 63,
+  or one of E = 60 padded to 72 words, is rejected with reason 10 where
+  the specification gives reason 5.
 - The host must send at most one slot's descriptors in one burst and
   leave 10 us before the next; two slots' long descriptors sent at once
   overflowed the receive FIFO in a testbench run, and the dropped frames
