@@ -567,6 +567,24 @@ longer than the bound, the crossing at its end fails, and the other
 crossings of the pair fail as undecided, because the report gives no
 second path. A missing report section or cross-clock path fails the check.
 
+A register with an asynchronous set or clear (a flip-flop in asynchronous
+mode, or an I/O register with a reset) changes whenever its clear is
+asserted, whatever its own clock does. The script follows each clear back
+through LUTs and through every reset synchronizer that combines a reset of
+its own clock with others (a FIFO side's reset, a framer's run reset) to
+the resets that assert it. These roots are the synchronizers fed only from
+other clocks, a pin or a PLL lock, in the domain of their clock (the pin
+reset, tx_rst_n, host_rx_rst_n, host_tx_rst_n and the rx reset of each
+fronthaul pair), and every register that drives a clear from its data. A
+register cleared by a root of another clock is a crossing source of that
+clock for each of its users, except a user that the same root holds in
+reset. Such a crossing must be listed like any other, normally as the first
+flop of a two-flop synchronizer. When the register runs on the user's
+clock, the path between them is one of that clock, which nextpnr times, and
+no cross-clock path bounds it. The ports of a FIFO memory that such a
+register reaches count in the memory's ebr row, because a word written or
+read while both pointers are reset is never used.
+
 Interface timing budgets
 ------------------------
 

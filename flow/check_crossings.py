@@ -11,6 +11,7 @@ import fnmatch
 import json
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -64,6 +65,7 @@ class Netlist:
                     else:
                         self.users.setdefault(bit, []).append((name, port))
         self.cones = {}
+        self.trees = {}
 
     def bit(self, cell, port):
         bits = self.cells[cell].get("connections", {}).get(port, [])
@@ -180,6 +182,62 @@ class Netlist:
             yield {"cell": name, "kind_hint": "ebr", "from": clocks[writes[0]], "to": clocks[read],
                    "pin": "memory", "sources": [], "through_lut": False}
 
+    def cleared_by(self, cell):
+        # the net on an asynchronous set or clear; an I/O register carries no mode and is taken as
+        # asynchronous, as the gearing resets are
+        data = self.cells[cell]
+        mode = data.get("parameters", {}).get("SRMODE")
+        if data["type"] == "TRELLIS_FF" and mode == "ASYNC" or \
+                data["type"] in ("IOLOGIC", "SIOLOGIC") and mode != "LSR_OVER_CE":
+            return self.bit(cell, "LSR")
+        return None
+
+    # A reset synchronizer releases a reset of its own clock. When its clear takes in a register of
+    # that clock as well (a FIFO side's reset, a framer's run reset, core_rst_n with its stretcher),
+    # it only adds other resets to a local one, so the roots of a clear are found by looking
+    # through it. When its clear comes only from other clocks, a pin or a PLL lock, it releases the
+    # reset of its domain (reset_ctrl's pin reset, tx_rst_n, host_rx_rst_n and host_tx_rst_n, the
+    # rx resets of the fronthaul pairs) and is a root in the domain of its clock. A register that
+    # drives a clear from its data (the soft reset stretcher, a request) is a root as well.
+    def relays(self, cell, clear):
+        # a synchronizer stage, whose data is a constant or an earlier stage of the same clear
+        for port in ("DI", "M", "CE"):
+            bit = self.bit(cell, port)
+            if bit is not None and any(self.cleared_by(source) != clear for source, _, _ in self.cone(bit)):
+                return False
+        return True
+
+    def reset_tree(self, bit):
+        # the roots of a clear, as (register, domain), and every cell behind it
+        if bit in self.trees:
+            return self.trees[bit]
+        self.trees[bit] = (frozenset(), frozenset())
+        roots = set()
+        behind = set()
+        for source, domain, _ in self.cone(bit):
+            behind.add(source)
+            clear = self.cleared_by(source) if domain not in ASYNC_SOURCES else None
+            if clear is None:
+                roots.add((source, domain))
+                continue
+            clear_roots, clear_behind = self.reset_tree(clear)
+            behind |= clear_behind
+            if any(own == domain for _, own, _ in self.cone(clear)):
+                roots |= clear_roots
+                if not self.relays(source, clear):
+                    roots.add((source, domain))
+            else:
+                roots.add((source, domain))
+        self.trees[bit] = (frozenset(roots), frozenset(behind))
+        return self.trees[bit]
+
+    def net_name(self, cell):
+        for port, direction in self.cells[cell].get("port_directions", {}).items():
+            bit = self.bit(cell, port)
+            if direction == "output" and bit is not None:
+                return self.names.get(bit, cell)
+        return cell
+
     def data_feeder(self, cell):
         # the flip-flop that drives this one's data input directly, if any
         for port in ("DI", "M"):
@@ -200,25 +258,49 @@ class Netlist:
 
 
 def find_crossings(netlist):
+    if not any(netlist.cleared_by(cell) is not None for cell in netlist.cells):
+        raise CrossingError("no register of the routed JSON has an asynchronous set or clear")
     crossings = []
     for cell, pin_class, clock, pins in netlist.destinations():
-        by_domain = {}
+        own_clear = netlist.cleared_by(cell)
+        held = netlist.reset_tree(own_clear)[1] if own_clear is not None else frozenset()
+        by_domain = defaultdict(lambda: {"sources": set(), "through_lut": False, "pins": set(),
+                                         "clears": set(), "resets": set(), "timed": True})
         for pin in pins:
             bit = netlist.bit(cell, pin)
             if bit is None:
                 continue
             for source, domain, through_lut in netlist.cone(bit):
-                if domain == clock:
-                    continue
-                entry = by_domain.setdefault(domain, {"sources": set(), "through_lut": False, "pins": set()})
-                entry["sources"].add(source)
-                entry["through_lut"] |= through_lut
-                entry["pins"].add(pin)
+                # A register cleared by a root of another clock changes at moments of that clock,
+                # through clear-to-output arcs that nextpnr does not time. Only a user that the
+                # same root holds in reset may take it directly.
+                changes = [(domain, None)]
+                clear = netlist.cleared_by(source) if domain not in ASYNC_SOURCES else None
+                if clear is not None:
+                    changes += [(root_domain, root) for root, root_domain in netlist.reset_tree(clear)[0]
+                                if root_domain != domain and root not in held]
+                for change_domain, root in changes:
+                    if change_domain == clock:
+                        continue
+                    entry = by_domain[change_domain]
+                    entry["sources"].add(source)
+                    entry["through_lut"] |= through_lut
+                    entry["pins"].add(pin)
+                    if root is None:
+                        entry["timed"] = False
+                    else:
+                        entry["clears"].add(netlist.names.get(clear, f"net{clear}"))
+                        entry["resets"].add(netlist.net_name(root))
+                        entry["timed"] &= domain == clock
         feeder = netlist.data_feeder(cell) if pin_class == "reset" else None
         for domain, entry in sorted(by_domain.items()):
+            # a change made by a reset alone reaches this cell on a path of its own clock, which
+            # nextpnr times as such, so no cross-clock path bounds it
             crossings.append({"cell": cell, "pin": pin_class, "from": domain, "to": clock,
                               "sources": sorted(entry["sources"]), "through_lut": entry["through_lut"],
-                              "pins": sorted(entry["pins"]), "feeder": feeder})
+                              "pins": sorted(entry["pins"]), "feeder": feeder,
+                              "clears": sorted(entry["clears"]), "resets": sorted(entry["resets"]),
+                              "timed": entry["timed"] and bool(entry["resets"])})
     crossings += list(netlist.ebr_crossings())
     return crossings
 
@@ -320,7 +402,7 @@ def judge(netlist, crossing, periods, worst):
     crossing["bound"] = None
     crossing["delay"] = None
     # an input pin or a PLL lock has no launching edge, so no routed delay bounds it
-    if kind in ROUTED_KINDS and crossing["from"] not in ASYNC_SOURCES:
+    if kind in ROUTED_KINDS and crossing["from"] not in ASYNC_SOURCES and not crossing.get("timed"):
         key = (crossing["from"], crossing["to"])
         if crossing["to"] not in periods:
             problems.append(f"the report gives no period for {crossing['to']}")
@@ -359,8 +441,10 @@ def main():
     unlisted = match_rows(crossings, rows)
     failures = []
     for crossing in unlisted:
+        cleared = f", cleared by {', '.join(crossing['clears'][:2])}, which the {crossing['from']} reset " \
+            f"{', '.join(crossing['resets'][:2])} asserts" if crossing.get("resets") else ""
         failures.append(f"unlisted crossing {crossing['from']} -> {crossing['to']} into {crossing['cell']} "
-                        f"({crossing['pin']}, from {', '.join(crossing['sources'][:3])})")
+                        f"({crossing['pin']}, from {', '.join(crossing['sources'][:3])}{cleared})")
     for row in rows:
         where = f"{Path(args.expected).name}:{row['line']} {row['kind']} {row['from']} -> {row['to']}"
         if len(row["matched"]) != row["count"]:

@@ -16,7 +16,7 @@ FLOORPLAN = ROOT / "flow" / "check_floorplan.py"
 CLOCK_A, CLOCK_B = 2, 3
 EXPECTED = """\
 gray   clock_a  clock_b  2  u_fifo.u_wr_to_rd.chain*
-reset  clock_a  clock_b  1  u_fifo.u_rd_reset.chain*
+reset  clock_a  clock_b  2  u_fifo.u_rd_reset.chain*
 ebr    clock_a  clock_b  1  u_fifo.memory*
 """
 
@@ -24,8 +24,9 @@ ebr    clock_a  clock_b  1  u_fifo.memory*
 def flip_flop(clock, data, output, reset=None):
     connections = {"CLK": [clock], "M": [data], "Q": [output], "CE": [], "LSR": [reset] if reset else []}
     directions = {"CLK": "input", "M": "input", "Q": "output", "CE": "input", "LSR": "input"}
+    parameters = {"SRMODE": "ASYNC"} if reset else {}
     return {"type": "TRELLIS_FF", "connections": connections, "port_directions": directions,
-            "parameters": {}, "attributes": {}}
+            "parameters": parameters, "attributes": {}}
 
 
 def lut(inputs, output):
@@ -52,7 +53,7 @@ def design(lut_in_front=False):
         "u_fifo.u_wr_to_rd.chain_TRELLIS_FF_Q_3": flip_flop(CLOCK_B, 21, 22),
         "u_fifo.wr_run_TRELLIS_FF_Q": flip_flop(CLOCK_A, 52, 30),
         "u_fifo.u_rd_reset.chain_TRELLIS_FF_Q": flip_flop(CLOCK_B, 53, 31, reset=30),
-        "u_fifo.rd_run_TRELLIS_FF_Q": flip_flop(CLOCK_B, 31, 32),
+        "u_fifo.rd_run_TRELLIS_FF_Q": flip_flop(CLOCK_B, 31, 32, reset=30),
         "u_fifo.memory.0.0": memory(),
         "u_fifo.fill_TRELLIS_FF_Q": flip_flop(CLOCK_A, 54, 40),
     }
@@ -85,7 +86,7 @@ def run_crossings(routed, timing, expected=EXPECTED):
 def test_listed_and_bounded_crossings_pass():
     status, output = run_crossings(design(), report())
     assert status == 0, output
-    assert "PASS: 4 crossings" in output
+    assert "PASS: 5 crossings" in output
 
 
 def test_unlisted_crossing_fails():
@@ -134,17 +135,74 @@ def merged_stage(feeder_output):
 
 
 def test_merged_synchronizer_stage_joins_its_row():
-    expected = EXPECTED.replace("1  u_fifo.u_rd_reset", "2  u_fifo.u_rd_reset")
+    expected = EXPECTED.replace("2  u_fifo.u_rd_reset", "3  u_fifo.u_rd_reset")
     status, output = run_crossings(merged_stage(31), report(), expected)
     assert status == 0, output
-    assert "PASS: 5 crossings" in output
+    assert "PASS: 6 crossings" in output
 
 
 def test_reset_stage_fed_from_elsewhere_stays_unlisted():
-    expected = EXPECTED.replace("1  u_fifo.u_rd_reset", "2  u_fifo.u_rd_reset")
+    expected = EXPECTED.replace("2  u_fifo.u_rd_reset", "3  u_fifo.u_rd_reset")
     status, output = run_crossings(merged_stage(55), report(), expected)
     assert status != 0
     assert "unlisted crossing clock_a -> clock_b into u_fifo.rd_release_TRELLIS_FF_Q" in output
+
+
+def reset_flag(synchronized):
+    # a clock_b flag that the clock_a reset sets through a local reset of the write side
+    routed = design()
+    cells = routed["modules"]["top"]["cells"]
+    pin = {"type": "TRELLIS_IO", "connections": {"O": [101]}, "port_directions": {"O": "output"},
+           "parameters": {}, "attributes": {}}
+    cells.update({
+        "reset_a$tr_io": pin,
+        "u_reset_a.chain_TRELLIS_FF_Q": flip_flop(CLOCK_A, 100, 102, reset=101),
+        "u_reset_b.hold_TRELLIS_FF_Q": flip_flop(CLOCK_B, 103, 104),
+        "u_fifo.wr_release_LUT4_Z": lut([102, 104], 105),
+        "u_fifo.u_wr_reset.chain_TRELLIS_FF_Q": flip_flop(CLOCK_B, 100, 106, reset=105),
+        "u_fifo.wr_run_n_TRELLIS_FF_Q": flip_flop(CLOCK_B, 106, 107, reset=105),
+        "u_fifo.wr_resetting_TRELLIS_FF_Q": flip_flop(CLOCK_B, 100, 108, reset=107),
+        "u_fifo.wr_free_TRELLIS_FF_Q": flip_flop(CLOCK_B, 108, 111, reset=107),
+        "u_core.tx_body_TRELLIS_FF_Q": flip_flop(CLOCK_B, 110 if synchronized else 108, 112, reset=104),
+        "u_core.tx_settle_TRELLIS_FF_Q": flip_flop(CLOCK_B, 112, 113, reset=104),
+    })
+    if synchronized:
+        cells["u_core.u_resetting_sync.chain_TRELLIS_FF_Q"] = flip_flop(CLOCK_B, 108, 109, reset=104)
+        cells["u_core.u_resetting_sync.chain_TRELLIS_FF_Q_1"] = flip_flop(CLOCK_B, 109, 110, reset=104)
+    routed["modules"]["top"]["netnames"].update({"u_reset_a.rst_n": {"bits": [102]},
+                                                 "u_fifo.wr_run_n": {"bits": [107]}})
+    return routed
+
+
+RESET_FLAG_EXPECTED = EXPECTED + """\
+reset  pin      clock_a  1  u_reset_a.*
+reset  clock_a  clock_b  2  u_fifo.u_wr_reset.*
+"""
+
+
+def test_flag_of_another_clocks_reset_read_directly_fails():
+    status, output = run_crossings(reset_flag(synchronized=False), report(), RESET_FLAG_EXPECTED)
+    assert status != 0
+    assert "unlisted crossing clock_a -> clock_b into u_core.tx_body_TRELLIS_FF_Q (data, from " \
+           "u_fifo.wr_resetting_TRELLIS_FF_Q, cleared by u_fifo.wr_run_n, which the clock_a reset " \
+           "u_reset_a.rst_n asserts)" in output
+    assert output.count("unlisted crossing") == 1, output
+
+
+def test_flag_of_another_clocks_reset_through_synchronizer_passes():
+    expected = RESET_FLAG_EXPECTED + "sync   clock_a  clock_b  1  u_core.u_resetting_sync.*\n"
+    status, output = run_crossings(reset_flag(synchronized=True), report(), expected)
+    assert status == 0, output
+    assert "PASS: 9 crossings" in output
+
+
+def test_netlist_without_asynchronous_clear_fails():
+    routed = design()
+    for cell in routed["modules"]["top"]["cells"].values():
+        cell["parameters"].pop("SRMODE", None)
+    status, output = run_crossings(routed, report())
+    assert status != 0
+    assert "no register of the routed JSON has an asynchronous set or clear" in output
 
 
 def test_missing_report_fails():
