@@ -441,8 +441,11 @@ def main():
     unlisted = match_rows(crossings, rows)
     failures = []
     for crossing in unlisted:
-        cleared = f", cleared by {', '.join(crossing['clears'][:2])}, which the {crossing['from']} reset " \
-            f"{', '.join(crossing['resets'][:2])} asserts" if crossing.get("resets") else ""
+        cleared = ""
+        if crossing.get("resets"):
+            roots = f"the {crossing['from']} reset {', '.join(crossing['resets'][:2])}"
+            cleared = f", cleared by {roots}" if crossing["clears"] == crossing["resets"] else \
+                f", cleared by {', '.join(crossing['clears'][:2])}, which {roots} asserts"
         failures.append(f"unlisted crossing {crossing['from']} -> {crossing['to']} into {crossing['cell']} "
                         f"({crossing['pin']}, from {', '.join(crossing['sources'][:3])}{cleared})")
     for row in rows:
