@@ -1,5 +1,73 @@
 # Clock crossings of the routed image
 
+## Registers cleared by another clock's reset: seed 1 of a6b7e85
+
+`python3 flow/check_crossings.py RUN --out crossings.txt` on seed 1 of
+a6b7e85, whose RTL is that of 36ea9a8 and which meets every clock
+("report_pnr: PASS: every timed clock meets setup and no hold violation
+is reported"). The check of 23b02c2 follows each asynchronous clear to the
+domain resets that assert it (budgets document, "Crossing check"), and it
+fails. The 471 crossings that the check of a6b7e85 passes are found
+unchanged, and 527 more come from registers that a reset of another clock
+clears. Of those, 505 match no row and 22 are EBR ports that push five ebr
+rows past their count.
+
+```
+check_crossings: unlisted crossing host_tx_clk -> core_clk into u_host_port.u_core.tx_end_TRELLIS_FF_Q (data, from u_host_port.u_tx_fifo.wr_resetting_TRELLIS_FF_Q, cleared by u_host_port.u_tx_fifo.u_rd_to_wr.rst_n_LUT4_D_Z, which the host_tx_clk reset host_tx_rst_n asserts)
+check_crossings: unlisted crossing tx_sclk -> core_clk into g_carrier[0].dl_ready_TRELLIS_FF_Q (data, from g_carrier[0].u_framer.fifo_room_TRELLIS_FF_Q, cleared by g_carrier[0].u_framer.u_build.link_down, which the tx_sclk reset tx_rst_n asserts)
+check_crossings: unlisted crossing rx_sclk[0] -> core_clk into g_carrier[0].u_lanes.u_unpack.head_TRELLIS_FF_Q_9 (data, from g_carrier[0].u_lanes.u_fifo.rd_valid_TRELLIS_FF_Q, cleared by g_carrier[0].u_lanes.u_fifo.rd_run_n_LUT4_D_Z, which the rx_sclk[0] reset pair_rx_rst_n[0] asserts)
+check_crossings: crossings.txt:54 ebr core_clk -> tx_sclk: expects 16 crossings, found 32
+check_crossings: FAIL: 510 problems in 998 crossings
+```
+
+| Check | Crossings | Result |
+|---|---|---|
+| a6b7e85 | 471 | PASS, all listed and bounded |
+| 23b02c2 | 998 | FAIL, 505 unlisted, 5 ebr rows off their count |
+
+The clear names are those of the routed netlist, in which the net of a
+synchronizer's output takes the name of one of its users
+(`u_rd_to_wr.rst_n_LUT4_D_Z` is the transmit FIFO's `wr_run_n`). These
+registers are read directly by logic of another clock's reset domain:
+
+| Register | Reset | Read directly by |
+|---|---|---|
+| `u_host_port.u_tx_fifo.wr_resetting` (`tx_resetting`) | host_tx_rst_n | 37 core flops: six one-hot frame states of `host_core`, 24 frame registers (`tx_sequence`, `tx_commit`, `tx_rollback`, `report_done`, `header_shift`, `trace_cut`), `tx_wr_en`, five in `frame_ledger`, `frame_cut` of `trace_capture` |
+| `u_host_port.u_tx_fifo.wr_free` (`tx_free`) | host_tx_rst_n | `start_gate` of `host_core` |
+| `u_host_port.u_rx_fifo.rd_resetting` (`rx_resetting`) | host_rx_rst_n | `rx_held`, `rx_held_valid`, `rx_held_last` through `fetch` (11 flops), and `rx_resetting_q`, a single flop whose output goes to logic |
+| `u_host_port.u_rx_fifo.g_direct.rd_none` (`rx_empty`) | host_rx_rst_n | the same 11 flops |
+| `u_host_port.u_bad_sync`, destination toggle and `dst_seen` | host_rx_rst_n | `host_frames_bad`, 32 flops |
+| `g_carrier[c].u_framer.fifo_room` | tx_rst_n | `g_carrier[c].dl_ready`, one flop a carrier |
+| `g_carrier[c].u_framer.u_core_run` output (`core_run_n`) | tx_rst_n | `discard` and `frame_dropped` of `dl_frame_build`, two flops a carrier |
+| `g_carrier[c].u_lanes.u_fifo.rd_valid` | pair_rx_rst_n[p] | 76 flops of `fh_rx_unpack` a carrier |
+| `g_carrier[c].u_lanes.u_fault_sync` and `u_overflow_sync`, destination toggle and `dst_seen` | pair_rx_rst_n[p] | the event counts of `fh_rx_lanes`, two flops a carrier |
+
+Three groups are false alarms, because the value taken is never used:
+
+- The ports of the six FIFO memories (16 read and 16 write ports of the
+  framers, 4 and 4 of the receive lanes, one and one of each host FIFO),
+  reached from pointers and enables that the other side's reset clears. A
+  word written or read while both pointers are reset is never read.
+- `u_host_port.u_tx_fifo.g_output.output_data` (9 host_tx flops without a
+  reset), loaded by `rd_step` while a core reset clears the read side. The
+  core reset asserts host_tx_rst_n as well, and the word is loaded again
+  before `output_valid` is set.
+- The lane trainers' `nibble` registers (32 on each rx_sclk) and the train
+  control's `delay_cflag` registers (2 on each), which read the IDDRX2F
+  outputs that `g_pair[p].lane_reset` clears. `lane_reset` rises in the
+  core cycle in which the rx reset request falls, or a cycle after it, and
+  falls in P_SETTLE while the rx domain is still held, so every reader is
+  in reset when the outputs change. The check sees `lane_reset` and
+  `rx_release_n` as two roots, and it takes every clocked output of an I/O
+  cell with a reset as cleared by it, CFLAG included.
+
+Not run: seeds other than 1, and the check on a mended RTL.
+
+## History: seed 1 of c45f075
+
+History: the check before registers cleared by another clock's reset were
+followed, superseded by the run of a6b7e85 above.
+
 `python3 flow/check_crossings.py RUN --out crossings.txt` (the body of
 `make crossings`) on seed 1 of c45f075 (`runs/pnr/README.md`), which meets
 every clock. Every one of the 471 crossing flops and EBRs of the netlist
