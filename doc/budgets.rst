@@ -409,6 +409,21 @@ source register of the bus, so that the receiving side never sees two bits
 of one step change in different cycles. The same bound is placed on every
 single-bit synchronizer input.
 
+A reset of one domain clears both ends of its crossings. The core end of
+each receive FIFO, decoder-link FIFO, host frame FIFO and event handshake
+into the core keeps only the core reset asynchronous, and takes the other
+domain's reset synchronously. It is held on core_clk edges while that
+reset, seen through a two-flop synchronizer of the other domain's reset
+flop, lasts, and the read ends and the handshakes are held as well from
+the cycle after the core request that starts it (the pair hold of a
+receive pair, the host reset request). That is before the other side's
+pointer or toggle returns to 0 can pass its synchronizer, so the core never
+takes the jump, and no core register changes between core_clk edges when
+another domain is reset. A write end that is held only through the
+synchronizer, as the decoder-link FIFOs are by a transmit PLL unlock, can
+see a wrong read pointer for two cycles first, which changes only its full
+flag and level while the frame being written is dropped anyway.
+
 .. list-table:: Clock crossings
    :header-rows: 1
    :widths: 14 14 36 22 14
@@ -448,6 +463,12 @@ single-bit synchronizer input.
      - rx reset release, alive monitor reset
      - reset synchronizer
      - 6.667 ns
+   * - rx_sclk p
+     - core
+     - rx reset state into the receive FIFO's read end and the two event
+       handshakes, per carrier
+     - two flops, level
+     - 8.889 ns
    * - core
      - I/O cells
      - ECLKSYNCB STOP, CLKDIVF RST, IDDRX2F RST
@@ -473,6 +494,11 @@ single-bit synchronizer input.
      - tx reset release, framer run resets
      - reset synchronizer
      - 6.667 ns
+   * - tx_sclk
+     - core
+     - tx reset state into the decoder-link FIFO's write end, per carrier
+     - two flops, level
+     - 8.889 ns
    * - host_rx
      - core
      - receive frame FIFO committed pointer, 12 bits
@@ -487,6 +513,17 @@ single-bit synchronizer input.
      - core
      - bad frame event, link status
      - toggle handshake, two flops
+     - 8.889 ns
+   * - host_rx
+     - core
+     - host_rx reset state into the receive frame FIFO's read end and the
+       bad frame handshake
+     - two flops, level
+     - 8.889 ns
+   * - host_tx
+     - core
+     - host_tx reset state into the transmit frame FIFO's write end
+     - two flops, level
      - 8.889 ns
    * - core
      - host_tx

@@ -288,63 +288,94 @@ endmodule
 
 // No port takes a transfer while the logic behind it is in reset. Each check
 // counts the port cycles it saw in reset, so that a run shows it was exercised.
+// A side that takes the far reset synchronously is in reset while it is held,
+// and it must be held within four of its own cycles of the far reset.
 module tb_fifo_guard (
     input logic wr_clk,
     input logic wr_rst_n,
+    input logic wr_far_sync,
+    input logic wr_held,
     input logic wr_en,
     input logic wr_full,
     input logic rd_clk,
     input logic rd_rst_n,
+    input logic rd_far_sync,
+    input logic rd_held,
     input logic rd_en,
     input logic rd_empty
 );
 
     import tb_pkg::*;
 
-    always @(posedge wr_clk)
-        if (!wr_rst_n || !rd_rst_n) begin
+    int wr_far_cycles = 0;
+    int rd_far_cycles = 0;
+
+    always @(posedge wr_clk) begin
+        wr_far_cycles <= rd_rst_n ? 0 : wr_far_cycles + 1;
+        if (wr_far_sync && wr_rst_n && wr_far_cycles >= 4 && !wr_held)
+            guard_fail(GUARD_FIFO, $sformatf("%m write side not held four cycles into the read reset"));
+        if (!wr_rst_n || (wr_far_sync ? wr_held : !rd_rst_n)) begin
             guard_cycles[GUARD_FIFO]++;
             if (wr_en && !wr_full)
                 guard_fail(GUARD_FIFO, $sformatf("%m write accepted in reset"));
         end
+    end
 
-    always @(posedge rd_clk)
-        if (!wr_rst_n || !rd_rst_n) begin
+    always @(posedge rd_clk) begin
+        rd_far_cycles <= wr_rst_n ? 0 : rd_far_cycles + 1;
+        if (rd_far_sync && rd_rst_n && rd_far_cycles >= 4 && !rd_held)
+            guard_fail(GUARD_FIFO, $sformatf("%m read side not held four cycles into the write reset"));
+        if (!rd_rst_n || (rd_far_sync ? rd_held : !wr_rst_n)) begin
             guard_cycles[GUARD_FIFO]++;
             if (rd_en && !rd_empty)
                 guard_fail(GUARD_FIFO, $sformatf("%m read accepted in reset"));
         end
+    end
 
 endmodule
 
 module tb_frame_fifo_guard (
     input logic wr_clk,
     input logic wr_rst_n,
+    input logic wr_far_sync,
     input logic wr_en,
     input logic wr_resetting,
     input logic rd_clk,
     input logic rd_rst_n,
+    input logic rd_far_sync,
     input logic rd_en,
-    input logic rd_empty
+    input logic rd_empty,
+    input logic rd_resetting
 );
 
     import tb_pkg::*;
 
+    int wr_far_cycles = 0;
+    int rd_far_cycles = 0;
+
     // the frame fifo drops writes while its write side is in reset, so only the
     // read side has a handshake to check
-    always @(posedge wr_clk)
-        if (!wr_rst_n || !rd_rst_n) begin
+    always @(posedge wr_clk) begin
+        wr_far_cycles <= rd_rst_n ? 0 : wr_far_cycles + 1;
+        if (wr_far_sync && wr_rst_n && wr_far_cycles >= 4 && !wr_resetting)
+            guard_fail(GUARD_FIFO, $sformatf("%m write side not held four cycles into the read reset"));
+        if (!wr_rst_n || (wr_far_sync ? wr_resetting : !rd_rst_n)) begin
             guard_cycles[GUARD_FIFO]++;
             if (wr_en && !wr_resetting)
                 guard_fail(GUARD_FIFO, $sformatf("%m write taken in reset"));
         end
+    end
 
-    always @(posedge rd_clk)
-        if (!wr_rst_n || !rd_rst_n) begin
+    always @(posedge rd_clk) begin
+        rd_far_cycles <= wr_rst_n ? 0 : rd_far_cycles + 1;
+        if (rd_far_sync && rd_rst_n && rd_far_cycles >= 4 && !rd_resetting)
+            guard_fail(GUARD_FIFO, $sformatf("%m read side not held four cycles into the write reset"));
+        if (!rd_rst_n || (rd_far_sync ? rd_resetting : !wr_rst_n)) begin
             guard_cycles[GUARD_FIFO]++;
             if (rd_en && !rd_empty)
                 guard_fail(GUARD_FIFO, $sformatf("%m read accepted in reset"));
         end
+    end
 
 endmodule
 
@@ -367,9 +398,11 @@ endmodule
 
 `ifndef NETLIST
 bind async_fifo tb_fifo_guard guard (
-    .wr_clk, .wr_rst_n, .wr_en, .wr_full, .rd_clk, .rd_rst_n, .rd_en, .rd_empty);
+    .wr_clk, .wr_rst_n, .wr_far_sync(WR_FAR_SYNC), .wr_held, .wr_en, .wr_full,
+    .rd_clk, .rd_rst_n, .rd_far_sync(RD_FAR_SYNC), .rd_held, .rd_en, .rd_empty);
 bind frame_fifo tb_frame_fifo_guard guard (
-    .wr_clk, .wr_rst_n, .wr_en, .wr_resetting, .rd_clk, .rd_rst_n, .rd_en, .rd_empty);
+    .wr_clk, .wr_rst_n, .wr_far_sync(WR_FAR_SYNC), .wr_en, .wr_resetting,
+    .rd_clk, .rd_rst_n, .rd_far_sync(RD_FAR_SYNC), .rd_en, .rd_empty, .rd_resetting);
 bind mac_rx tb_mac_guard guard (.clk, .rst_n, .taken(fifo_wr_en));
 bind mac_tx tb_mac_guard guard (.clk, .rst_n, .taken(tx_en || fifo_rd_en));
 `endif

@@ -1,10 +1,14 @@
 module async_fifo #(
     parameter int WIDTH      = 36,
     parameter int ADDR_WIDTH = 9,
-    parameter bit READ_LAST  = 1'b1
+    parameter bit READ_LAST  = 1'b1,
+    parameter bit WR_FAR_SYNC = 1'b0,
+    parameter bit RD_FAR_SYNC = 1'b0
 ) (
     input  logic                  wr_clk,
     input  logic                  wr_rst_n,
+    input  logic                  wr_stop,
+    output logic                  wr_held,
     input  logic                  wr_en,
     input  logic [WIDTH-1:0]      wr_data,
     output logic                  wr_full,
@@ -13,6 +17,8 @@ module async_fifo #(
 
     input  logic                  rd_clk,
     input  logic                  rd_rst_n,
+    input  logic                  rd_stop,
+    output logic                  rd_held,
     input  logic                  rd_en,
     output logic [WIDTH-1:0]      rd_data,
     output logic                  rd_valid,
@@ -34,11 +40,41 @@ module async_fifo #(
     logic wr_release_n;
     logic rd_release_n;
 
-    assign wr_release_n = wr_rst_n & rd_rst_n & (READ_LAST | rd_run_n);
-    assign rd_release_n = wr_rst_n & rd_rst_n & (!READ_LAST | wr_run_n);
+    logic wr_far_n;
+    logic rd_far_n;
+
+    assign wr_far_n = rd_rst_n & (READ_LAST | rd_run_n);
+    assign rd_far_n = wr_rst_n & (!READ_LAST | wr_run_n);
+    assign wr_release_n = wr_rst_n & (WR_FAR_SYNC | wr_far_n);
+    assign rd_release_n = rd_rst_n & (RD_FAR_SYNC | rd_far_n);
 
     reset_sync u_wr_reset (.clk(wr_clk), .async_rst_n(wr_release_n), .sync_rst_n(wr_run_n));
     reset_sync u_rd_reset (.clk(rd_clk), .async_rst_n(rd_release_n), .sync_rst_n(rd_run_n));
+
+    // A side that takes the far reset synchronously keeps only its own reset asynchronous. It is
+    // held on its own clock edges while the far reset, seen through two flip-flops, or its stop
+    // request lasts, so that the logic it feeds never sees it change between edges. A side that is
+    // read must get its stop request within a cycle of the far reset, before the far pointer's
+    // jump to zero can pass the pointer synchronizer. The synchronizers themselves are not held,
+    // since they settle while the side is held.
+    // the far side's own reset flop is synchronized, which is low whenever the far condition is
+    logic wr_far_running;
+    logic rd_far_running;
+
+    if (WR_FAR_SYNC) begin : g_wr_far
+        sync_bits u_far (.clk(wr_clk), .rst_n(wr_run_n), .d(READ_LAST ? rd_rst_n : rd_run_n), .q(wr_far_running));
+    end else begin : g_wr_near
+        assign wr_far_running = 1'b1;
+    end
+
+    if (RD_FAR_SYNC) begin : g_rd_far
+        sync_bits u_far (.clk(rd_clk), .rst_n(rd_run_n), .d(READ_LAST ? wr_run_n : wr_rst_n), .q(rd_far_running));
+    end else begin : g_rd_near
+        assign rd_far_running = 1'b1;
+    end
+
+    assign wr_held = !wr_far_running || wr_stop;
+    assign rd_held = !rd_far_running || rd_stop;
 
     function automatic logic [ADDR_WIDTH:0] to_gray(input logic [ADDR_WIDTH:0] value);
         return value ^ (value >> 1);
@@ -85,7 +121,7 @@ module async_fifo #(
     logic                wr_full_flag;
     logic                wr_accept;
 
-    assign wr_accept = wr_en && wr_run_n && !wr_full_flag;
+    assign wr_accept = wr_en && wr_run_n && !wr_held && !wr_full_flag;
 
     always_ff @(posedge wr_clk) begin
         if (wr_accept) memory[wr_pointer[ADDR_WIDTH-1:0]] <= wr_data;
@@ -93,6 +129,11 @@ module async_fifo #(
 
     always_ff @(posedge wr_clk or negedge wr_run_n) begin
         if (!wr_run_n) begin
+            wr_pointer      <= '0;
+            wr_pointer_next <= (ADDR_WIDTH + 1)'(1);
+            wr_gray         <= '0;
+            wr_gray_next    <= to_gray((ADDR_WIDTH + 1)'(1));
+        end else if (wr_held) begin
             wr_pointer      <= '0;
             wr_pointer_next <= (ADDR_WIDTH + 1)'(1);
             wr_gray         <= '0;
@@ -117,15 +158,18 @@ module async_fifo #(
         if (!wr_run_n) begin
             wr_full_flag  <= 1'b0;
             wr_rd_pointer <= '0;
+        end else if (wr_held) begin
+            wr_full_flag  <= 1'b0;
+            wr_rd_pointer <= '0;
         end else begin
             wr_full_flag  <= wr_accept ? &wr_full_after : &wr_full_now;
             wr_rd_pointer <= from_gray(wr_rd_gray);
         end
     end
 
-    assign wr_full     = !wr_run_n || wr_full_flag;
+    assign wr_full     = !wr_run_n || wr_held || wr_full_flag;
     assign wr_level    = wr_pointer - wr_rd_pointer;
-    assign wr_overflow = wr_run_n && wr_en && wr_full_flag;
+    assign wr_overflow = wr_run_n && !wr_held && wr_en && wr_full_flag;
 
     // read side
     // The empty flag is registered in the same way.
@@ -147,10 +191,10 @@ module async_fifo #(
 
     always_ff @(posedge rd_clk or negedge rd_run_n) begin
         if (!rd_run_n) rd_open <= 1'b0;
-        else rd_open <= 1'b1;
+        else rd_open <= !rd_held;
     end
 
-    assign rd_accept = rd_en && rd_open && !rd_empty_flag;
+    assign rd_accept = rd_en && rd_open && !rd_held && !rd_empty_flag;
 
     always_ff @(posedge rd_clk) begin
         if (rd_accept) rd_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
@@ -158,6 +202,12 @@ module async_fifo #(
 
     always_ff @(posedge rd_clk or negedge rd_run_n) begin
         if (!rd_run_n) begin
+            rd_pointer      <= '0;
+            rd_pointer_next <= (ADDR_WIDTH + 1)'(1);
+            rd_gray         <= '0;
+            rd_gray_next    <= to_gray((ADDR_WIDTH + 1)'(1));
+            rd_valid        <= 1'b0;
+        end else if (rd_held) begin
             rd_pointer      <= '0;
             rd_pointer_next <= (ADDR_WIDTH + 1)'(1);
             rd_gray         <= '0;
@@ -184,13 +234,16 @@ module async_fifo #(
         if (!rd_run_n) begin
             rd_empty_flag <= 1'b1;
             rd_wr_pointer <= '0;
+        end else if (rd_held) begin
+            rd_empty_flag <= 1'b1;
+            rd_wr_pointer <= '0;
         end else begin
             rd_empty_flag <= rd_accept ? &rd_empty_after : &rd_empty_now;
             rd_wr_pointer <= from_gray(rd_wr_gray);
         end
     end
 
-    assign rd_empty = !rd_open || rd_empty_flag;
+    assign rd_empty = !rd_open || rd_held || rd_empty_flag;
     assign rd_level = rd_wr_pointer - rd_pointer;
 
 `ifndef SYNTHESIS

@@ -29,11 +29,13 @@ module dl_framer #(
 
   localparam int FRAME_COUNT_WIDTH = 10;
 
-  // both ends of the crossing leave reset only when both resets are released
+  // The tx side leaves reset only when both resets are released. The core side sees the tx
+  // reset through the FIFO's synchronizer and is held on core_clk edges while it lasts.
   logic core_run_n;
   logic tx_run_n;
+  logic tx_down;
 
-  reset_sync u_core_run (.clk(clk), .async_rst_n(rst_n & tx_rst_n), .sync_rst_n(core_run_n));
+  reset_sync u_core_run (.clk(clk), .async_rst_n(rst_n), .sync_rst_n(core_run_n));
   reset_sync u_tx_run (.clk(tx_sclk), .async_rst_n(rst_n & tx_rst_n), .sync_rst_n(tx_run_n));
 
   // frame words
@@ -47,9 +49,10 @@ module dl_framer #(
   // level is a cycle old, which the 34 words of slack above a frame cover
   logic fifo_room;
 
+  // in a tx reset the builder takes every symbol and drops it whole, so the reader never waits
   always_ff @(posedge clk or negedge core_run_n) begin
     if (!core_run_n) fifo_room <= 1'b0;
-    else fifo_room <= fifo_level <= 12'(2048 - 640);
+    else fifo_room <= tx_down || fifo_level <= 12'(2048 - 640);
   end
 
   dl_frame_build #(.CARRIER(CARRIER)) u_build (
@@ -58,7 +61,7 @@ module dl_framer #(
     .eq_symbol_start, .eq_noise, .eq_noise_default, .eq_count_n, .eq_count_m, .eq_symbol_end,
     .eq_drop, .eq_reason, .dl_ready,
     .word_valid, .word_data, .word_last,
-    .fifo_room, .link_down(!core_run_n),
+    .fifo_room, .link_down(tx_down),
     .frame_dropped);
 
   // crossing fifo
@@ -66,11 +69,11 @@ module dl_framer #(
   logic [32:0] rd_data;
   logic        rd_empty;
 
-  async_fifo #(.WIDTH(33), .ADDR_WIDTH(11), .READ_LAST(0)) u_fifo (
-    .wr_clk(clk), .wr_rst_n(rst_n), .wr_en(word_valid),
+  async_fifo #(.WIDTH(33), .ADDR_WIDTH(11), .READ_LAST(0), .WR_FAR_SYNC(1'b1)) u_fifo (
+    .wr_clk(clk), .wr_rst_n(rst_n), .wr_stop(1'b0), .wr_held(tx_down), .wr_en(word_valid),
     .wr_data({word_last, word_data}), .wr_full(fifo_full),
     .wr_overflow(fifo_overflow), .wr_level(fifo_level),
-    .rd_clk(tx_sclk), .rd_rst_n(tx_rst_n), .rd_en, .rd_data,
+    .rd_clk(tx_sclk), .rd_rst_n(tx_rst_n), .rd_stop(1'b0), .rd_held(), .rd_en, .rd_data,
     .rd_valid(), .rd_empty, .rd_level());
 
   // completed frames, Gray coded across
@@ -84,6 +87,9 @@ module dl_framer #(
 
   always_ff @(posedge clk or negedge core_run_n) begin
     if (!core_run_n) begin
+      frames_written <= '0;
+      frames_written_gray <= '0;
+    end else if (tx_down) begin
       frames_written <= '0;
       frames_written_gray <= '0;
     end else if (word_valid && word_last && !fifo_full) begin

@@ -1,9 +1,12 @@
 module frame_fifo #(
   parameter int ADDR_WIDTH = 11,
-  parameter bit OUTPUT_REGISTER = 1'b0
+  parameter bit OUTPUT_REGISTER = 1'b0,
+  parameter bit WR_FAR_SYNC = 1'b0,
+  parameter bit RD_FAR_SYNC = 1'b0
 ) (
   input  logic       wr_clk,
   input  logic       wr_rst_n,
+  input  logic       wr_stop,
   input  logic       wr_en,
   input  logic [8:0] wr_data,
   input  logic       wr_commit,
@@ -13,6 +16,7 @@ module frame_fifo #(
 
   input  logic       rd_clk,
   input  logic       rd_rst_n,
+  input  logic       rd_stop,
   input  logic       rd_en,
   output logic [8:0] rd_data,
   output logic       rd_empty,
@@ -26,8 +30,32 @@ module frame_fifo #(
   logic wr_run_n;
   logic rd_run_n;
 
-  reset_sync u_wr_reset (.clk(wr_clk), .async_rst_n(wr_rst_n & rd_rst_n), .sync_rst_n(wr_run_n));
-  reset_sync u_rd_reset (.clk(rd_clk), .async_rst_n(wr_rst_n & rd_rst_n), .sync_rst_n(rd_run_n));
+  reset_sync u_wr_reset (.clk(wr_clk), .async_rst_n(wr_rst_n & (WR_FAR_SYNC | rd_rst_n)), .sync_rst_n(wr_run_n));
+  reset_sync u_rd_reset (.clk(rd_clk), .async_rst_n(rd_rst_n & (RD_FAR_SYNC | wr_rst_n)), .sync_rst_n(rd_run_n));
+
+  // A side that takes the far reset synchronously keeps only its own reset asynchronous. It is
+  // held on its own clock edges while the far reset, seen through two flip-flops, or its stop
+  // request lasts, so that the logic it feeds never sees it change between edges. A side that is
+  // read must get its stop request within a cycle of the far reset, before the far pointer's
+  // jump to zero can pass the pointer synchronizer. The synchronizers themselves are not held,
+  // since they settle while the side is held.
+  logic wr_far_running;
+  logic rd_far_running;
+
+  if (WR_FAR_SYNC) begin : g_wr_far
+    sync_bits u_far (.clk(wr_clk), .rst_n(wr_run_n), .d(rd_rst_n), .q(wr_far_running));
+  end else begin : g_wr_near
+    assign wr_far_running = 1'b1;
+  end
+
+  if (RD_FAR_SYNC) begin : g_rd_far
+    sync_bits u_far (.clk(rd_clk), .rst_n(rd_run_n), .d(wr_rst_n), .q(rd_far_running));
+  end else begin : g_rd_near
+    assign rd_far_running = 1'b1;
+  end
+
+  wire wr_held = !wr_far_running || wr_stop;
+  wire rd_held = !rd_far_running || rd_stop;
 
   function automatic logic [ADDR_WIDTH:0] to_gray(input logic [ADDR_WIDTH:0] value);
     return value ^ (value >> 1);
@@ -76,13 +104,18 @@ module frame_fifo #(
   // fold an inverter into their own logic; resetting ends a cycle after the reset is released
   always_ff @(posedge wr_clk or negedge wr_run_n) begin
     if (!wr_run_n) wr_resetting <= 1'b1;
-    else wr_resetting <= 1'b0;
+    else wr_resetting <= wr_held;
   end
   assign wr_level = wr_pointer - wr_rd_pointer;
-  assign wr_accept = wr_en && wr_run_n && !wr_full;
+  assign wr_accept = wr_en && wr_run_n && !wr_held && !wr_full;
 
   always_ff @(posedge wr_clk or negedge wr_run_n) begin
     if (!wr_run_n) begin
+      wr_rd_groups <= '0;
+      wr_rd_pointer <= '0;
+      wr_full <= 1'b1;
+      wr_free <= '0;
+    end else if (wr_held) begin
       wr_rd_groups <= '0;
       wr_rd_pointer <= '0;
       wr_full <= 1'b1;
@@ -101,6 +134,10 @@ module frame_fifo #(
 
   always_ff @(posedge wr_clk or negedge wr_run_n) begin
     if (!wr_run_n) begin
+      wr_pointer <= '0;
+      wr_committed <= '0;
+      wr_committed_gray <= '0;
+    end else if (wr_held) begin
       wr_pointer <= '0;
       wr_committed <= '0;
       wr_committed_gray <= '0;
@@ -140,6 +177,10 @@ module frame_fifo #(
       rd_wr_groups <= '0;
       rd_wr_pointer <= '0;
       rd_available <= 1'b0;
+    end else if (rd_held) begin
+      rd_wr_groups <= '0;
+      rd_wr_pointer <= '0;
+      rd_available <= 1'b0;
     end else begin
       rd_wr_groups <= gray_groups(rd_wr_gray);
       rd_wr_pointer <= groups_to_binary(rd_wr_groups);
@@ -149,7 +190,7 @@ module frame_fifo #(
 
   always_ff @(posedge rd_clk or negedge rd_run_n) begin
     if (!rd_run_n) rd_resetting <= 1'b1;
-    else rd_resetting <= 1'b0;
+    else rd_resetting <= rd_held;
   end
 
   always_ff @(posedge rd_clk) begin
@@ -158,6 +199,10 @@ module frame_fifo #(
 
   always_ff @(posedge rd_clk or negedge rd_run_n) begin
     if (!rd_run_n) begin
+      rd_pointer <= '0;
+      rd_pointer_plus <= (ADDR_WIDTH+1)'(1);
+      rd_gray <= '0;
+    end else if (rd_held) begin
       rd_pointer <= '0;
       rd_pointer_plus <= (ADDR_WIDTH+1)'(1);
       rd_gray <= '0;
@@ -175,10 +220,13 @@ module frame_fifo #(
     logic       output_empty;
     logic [8:0] output_data;
 
-    assign rd_step = rd_available && (!output_valid || rd_en);
+    assign rd_step = rd_available && !rd_held && (!output_valid || rd_en);
 
     always_ff @(posedge rd_clk or negedge rd_run_n) begin
       if (!rd_run_n) begin
+        output_valid <= 1'b0;
+        output_empty <= 1'b1;
+      end else if (rd_held) begin
         output_valid <= 1'b0;
         output_empty <= 1'b1;
       end else if (rd_step) begin
@@ -190,8 +238,10 @@ module frame_fifo #(
       end
     end
 
-    always_ff @(posedge rd_clk) begin
-      if (rd_step) output_data <= memory_data;
+    // cleared with the side, so that no register of the side runs on while it is reset
+    always_ff @(posedge rd_clk or negedge rd_run_n) begin
+      if (!rd_run_n) output_data <= '0;
+      else if (rd_step) output_data <= memory_data;
     end
 
     assign rd_empty = output_empty;
@@ -201,10 +251,11 @@ module frame_fifo #(
 
     always_ff @(posedge rd_clk or negedge rd_run_n) begin
       if (!rd_run_n) rd_none <= 1'b1;
+      else if (rd_held) rd_none <= 1'b1;
       else rd_none <= rd_step ? !rd_more_after : !rd_more;
     end
 
-    assign rd_step = rd_en && rd_available;
+    assign rd_step = rd_en && rd_available && !rd_held;
     assign rd_empty = rd_none;
     assign rd_data = memory_data;
   end

@@ -13,6 +13,7 @@ module host_port #(
   input  logic        rx_err,
   input  logic        host_tx_clk,
   input  logic        host_tx_rst_n,
+  input  logic        host_stop,
   output logic [7:0]  tx_data,
   output logic        tx_en,
   output logic        tx_err,
@@ -139,9 +140,18 @@ module host_port #(
   logic [31:0] report_gaps;
   logic [31:0] events_lost;
 
-  pulse_sync u_bad_sync (
+  // the core ends of the host crossings stop a cycle after the request that resets host_rx and
+  // host_tx, before a pointer of those domains returns to 0
+  logic stop_core;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) stop_core <= 1'b1;
+    else stop_core <= host_stop;
+  end
+
+  pulse_sync #(.DST_FAR_SYNC(1'b1)) u_bad_sync (
     .src_clk(host_rx_clk), .src_rst_n(host_rx_rst_n), .src_pulse(rx_frame_bad), .src_busy(),
-    .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(bad_pulse));
+    .dst_clk(clk), .dst_rst_n(rst_n), .dst_stop(stop_core), .dst_pulse(bad_pulse));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) host_frames_bad <= '0;
@@ -154,10 +164,10 @@ module host_port #(
   logic [8:0] rx_rd_data;
   logic       rx_rd_en;
 
-  frame_fifo #(.ADDR_WIDTH(11)) u_rx_fifo (
-    .wr_clk(host_rx_clk), .wr_rst_n(host_rx_rst_n), .wr_en(rx_fifo_wr_en), .wr_data(rx_fifo_wr_data),
+  frame_fifo #(.ADDR_WIDTH(11), .RD_FAR_SYNC(1'b1)) u_rx_fifo (
+    .wr_clk(host_rx_clk), .wr_rst_n(host_rx_rst_n), .wr_stop(1'b0), .wr_en(rx_fifo_wr_en), .wr_data(rx_fifo_wr_data),
     .wr_commit(rx_fifo_commit), .wr_rollback(rx_fifo_rollback), .wr_free(rx_fifo_free), .wr_resetting(),
-    .rd_clk(clk), .rd_rst_n(rst_n), .rd_en(rx_rd_en), .rd_data(rx_rd_data), .rd_empty(rx_empty),
+    .rd_clk(clk), .rd_rst_n(rst_n), .rd_stop(stop_core), .rd_en(rx_rd_en), .rd_data(rx_rd_data), .rd_empty(rx_empty),
     .rd_resetting(rx_resetting));
 
   // parser, registers and frame builder
@@ -282,10 +292,10 @@ module host_port #(
   logic [8:0] tx_rd_data;
   logic       tx_rd_en;
 
-  frame_fifo #(.ADDR_WIDTH(11), .OUTPUT_REGISTER(1'b1)) u_tx_fifo (
-    .wr_clk(clk), .wr_rst_n(rst_n), .wr_en(tx_wr_en), .wr_data(tx_wr_data),
+  frame_fifo #(.ADDR_WIDTH(11), .OUTPUT_REGISTER(1'b1), .WR_FAR_SYNC(1'b1)) u_tx_fifo (
+    .wr_clk(clk), .wr_rst_n(rst_n), .wr_stop(stop_core), .wr_en(tx_wr_en), .wr_data(tx_wr_data),
     .wr_commit(tx_commit), .wr_rollback(tx_rollback), .wr_free(tx_free), .wr_resetting(tx_resetting),
-    .rd_clk(host_tx_clk), .rd_rst_n(host_tx_rst_n), .rd_en(tx_rd_en), .rd_data(tx_rd_data), .rd_empty(tx_empty),
+    .rd_clk(host_tx_clk), .rd_rst_n(host_tx_rst_n), .rd_stop(1'b0), .rd_en(tx_rd_en), .rd_data(tx_rd_data), .rd_empty(tx_empty),
     .rd_resetting());
 
   logic frame_sent;

@@ -287,9 +287,11 @@ module fh_rx_lanes #(
     logic        fifo_empty;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(36), .ADDR_WIDTH(9), .READ_LAST(1'b1)) u_fifo (
+    async_fifo #(.WIDTH(36), .ADDR_WIDTH(9), .READ_LAST(1'b1), .RD_FAR_SYNC(1'b1)) u_fifo (
         .wr_clk     (rx_sclk),
         .wr_rst_n   (local_rst_n),
+        .wr_stop    (1'b0),
+        .wr_held    (),
         .wr_en      (fifo_write),
         .wr_data    (fifo_write_data),
         .wr_full    (fifo_full),
@@ -297,6 +299,8 @@ module fh_rx_lanes #(
         .wr_level   (),
         .rd_clk     (core_clk),
         .rd_rst_n   (core_rst_n),
+        .rd_stop    (pair_hold),
+        .rd_held    (),
         .rd_en      (fifo_read),
         .rd_data    (fifo_read_data),
         .rd_valid   (fifo_read_valid),
@@ -363,23 +367,25 @@ module fh_rx_lanes #(
 
     assign overflow_event = fifo_write_overflow && !overflow_seen;
 
-    pulse_sync u_fault_sync (
+    pulse_sync #(.DST_FAR_SYNC(1'b1)) u_fault_sync (
         .src_clk  (rx_sclk),
         .src_rst_n(local_rst_n),
         .src_pulse(lane_fault),
         .src_busy (fault_busy),
         .dst_clk  (core_clk),
         .dst_rst_n(core_rst_n),
+        .dst_stop (pair_hold),
         .dst_pulse(lane_fault_core)
     );
 
-    pulse_sync u_overflow_sync (
+    pulse_sync #(.DST_FAR_SYNC(1'b1)) u_overflow_sync (
         .src_clk  (rx_sclk),
         .src_rst_n(local_rst_n),
         .src_pulse(overflow_event),
         .src_busy (overflow_busy),
         .dst_clk  (core_clk),
         .dst_rst_n(core_rst_n),
+        .dst_stop (pair_hold),
         .dst_pulse(overflow_core)
     );
 

@@ -43,6 +43,7 @@ module pusch_top (
   logic tx_div_reset;
   logic host_rx_rst_n;
   logic host_tx_rst_n;
+  logic host_stop;
   logic soft_core_reset;
   logic [1:0] soft_rx_reset;
   logic soft_tx_reset;
@@ -55,7 +56,7 @@ module pusch_top (
     .reset_n, .core_clk, .core_locked, .tx_locked, .host_locked,
     .soft_core_reset, .soft_tx_reset, .soft_host_reset, .host_link_down(host_link_lost),
     .core_rst_n, .tx_sclk, .tx_eclk_stop, .tx_div_reset, .tx_rst_n,
-    .host_rx_clk, .host_rx_rst_n, .host_tx_clk, .host_tx_rst_n);
+    .host_rx_clk, .host_rx_rst_n, .host_tx_clk, .host_tx_rst_n, .host_stop);
 
   reset_sync u_por (.clk(core_clk), .async_rst_n(reset_n & core_locked), .sync_rst_n(por_rst_n));
 
@@ -186,7 +187,7 @@ module pusch_top (
   host_port u_host_port (
     .clk(core_clk), .rst_n(host_core_rst_n), .por_rst_n,
     .host_rx_clk, .host_rx_rst_n, .rx_data, .rx_dv, .rx_err,
-    .host_tx_clk, .host_tx_rst_n, .tx_data, .tx_en, .tx_err,
+    .host_tx_clk, .host_tx_rst_n, .host_stop, .tx_data, .tx_en, .tx_err,
     .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready, .desc_accept, .desc_reject, .desc_reason,
     .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
     .pll_locked({host_locked, tx_locked, core_locked}), .phy_int_n, .clock_alive(pair_clock_alive),

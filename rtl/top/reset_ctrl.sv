@@ -22,7 +22,8 @@ module reset_ctrl (
   input  logic host_rx_clk,
   output logic host_rx_rst_n,
   input  logic host_tx_clk,
-  output logic host_tx_rst_n
+  output logic host_tx_rst_n,
+  output logic host_stop
 );
 
   // power-on and soft core reset
@@ -89,7 +90,9 @@ module reset_ctrl (
 
   reset_sync u_tx (.clk(tx_sclk), .async_rst_n(tx_seq_rst_n && tx_step == 4'd15), .sync_rst_n(tx_rst_n));
 
-  // host link domains
+  // host link domains, with the request that stops the core ends of their FIFOs first
+  assign host_stop = !host_request_n;
+
   reset_sync u_host_rx (.clk(host_rx_clk), .async_rst_n(host_request_n), .sync_rst_n(host_rx_rst_n));
   reset_sync u_host_tx (.clk(host_tx_clk), .async_rst_n(host_request_n & host_locked), .sync_rst_n(host_tx_rst_n));
 

@@ -7,7 +7,10 @@ module tb_dl_framer;
 
     logic        clk = 1'b0;
     logic        tx_sclk = 1'b0;
+    // the framer's reset and the checks below, which wait for its release
+    /* verilator lint_off SYNCASYNCNET */
     logic        rst_n = 1'b0;
+    /* verilator lint_on SYNCASYNCNET */
     logic        tx_rst_n = 1'b0;
 
     always #4444 clk = !clk;

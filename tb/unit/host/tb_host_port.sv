@@ -22,6 +22,7 @@ module tb_host_port;
   logic rst_n = 1'b0;
   logic host_rx_rst_n = 1'b0;
   logic host_tx_rst_n = 1'b0;
+  logic host_stop = 1'b1;
 
   always #4444 clk = !clk;
   always #4000 host_rx_clk = !host_rx_clk;
@@ -78,7 +79,7 @@ module tb_host_port;
   host_port dut (
     .clk, .rst_n, .por_rst_n(rst_n),
     .host_rx_clk, .host_rx_rst_n, .rx_data, .rx_dv, .rx_err(1'b0),
-    .host_tx_clk, .host_tx_rst_n, .tx_data, .tx_en, .tx_err,
+    .host_tx_clk, .host_tx_rst_n, .host_stop, .tx_data, .tx_en, .tx_err,
     .desc_valid, .desc_word, .desc_first, .desc_last, .desc_ready, .desc_accept, .desc_reject, .desc_reason,
     .part2_valid, .part2_slot, .part2_size, .part2_refuse, .part2_refuse_reason, .part2_refuse_slot,
     .pll_locked(3'b111), .phy_int_n(1'b1), .clock_alive(2'b11), .carrier_locked(4'hF), .carrier_read,
@@ -204,8 +205,10 @@ module tb_host_port;
     #100;
     host_rx_rst_n = 1'b0;
     host_tx_rst_n = 1'b0;
+    host_stop = 1'b1;
     repeat (32) @(posedge clk);
     #100;
+    host_stop = 1'b0;
     fork
       begin
         repeat (2) @(posedge host_rx_clk);
@@ -461,6 +464,7 @@ module tb_host_port;
 
     #100000;
     rst_n = 1'b1;
+    host_stop = 1'b0;
     host_rx_rst_n = 1'b1;
     host_tx_rst_n = 1'b1;
     idle_us(2);
