@@ -162,7 +162,9 @@ The image treats the fronthaul as follows:
 - A symbol 0 frame of a slot 1 to 8 slots later than the slot being
   written (with none being written, the last slot queued for the reader)
   is followed, and every slot in between is dropped with reason 3 (reason
-  4 during an outage).
+  4 during an outage). The drop reports of the slots in between arrive at
+  once, so beyond the queue of four the oldest reports, that of the slot
+  being read among them, are discarded and counted in the gap.
 - A symbol 0 frame of the slot being written, or with none being written
   of the last slot queued for the reader, starts nothing. The slot being
   written is dropped once with reason 3 (reason 4 during an outage), and
@@ -185,8 +187,9 @@ byte.
 
 Each carrier sends its slots in slot order. A good slot leaves as exactly
 14 frames, symbols 0 to 13 in order, frame j starting within
-(1.1 + 0.906 j) T of the end of the slot's last fronthaul frame (derived
-under "Slot timing and ring budget"). Two frames can be up to 0.942 T
+(1.1 + 0.906 j) T of the end of the slot's last fronthaul frame, and 209
+cycles (0.21 T) later in a slot whose first PT-RS symbol is not symbol 0
+(derived under "Slot timing and ring budget"). Two frames can be up to 0.942 T
 apart, because a symbol with PT-RS reaches the framer about 170 cycles
 after its symbol start and one without PT-RS after 40 to 80 cycles, but
 the delay does not build up over the slot. A dropped
@@ -234,7 +237,8 @@ the broadcast address and its EtherType is 0x88B5.
      - Frame
      - Answer
    * - 0x01
-     - descriptor for the carrier of the message header
+     - descriptor for the carrier of the message header. Words after the
+       first 7 + E are ignored.
      - none when accepted, an event frame (code 1) when rejected
    * - 0x02
      - register writes, 8-byte entries
@@ -248,7 +252,8 @@ the broadcast address and its EtherType is 0x88B5.
        refused
    * - none
      - end of a slot's read
-     - one UCI report (0x10) per carrier and slot, good or dropped
+     - one UCI report (0x10) per carrier and slot, good or dropped, except
+       the reports discarded after a forward slot jump
    * - none
      - trace enabled in TRACE_CONTROL
      - trace frames (0x20) once the capture is complete
@@ -303,7 +308,8 @@ The receive counters and losses are these:
   slot's descriptors, one per carrier, in one burst and leaves at least
   10 us before the next burst. The descriptors of two slots sent back to
   back can overflow the limit, and the frames that find no room are
-  dropped and counted here.
+  dropped and counted here. A frame cut by a host_rx reset is lost and
+  not counted.
 - HOST_FRAMES_IGNORED counts good frames with another destination or
   EtherType, descriptor frames of fewer than 7 words, and register read
   frames that arrive while a register answer waits to be sent.
@@ -365,7 +371,8 @@ on a core reset, soft or not. No other reset touches the registers.
   sent again adds it once, and a report lost in the transmit FIFO adds
   nothing until the report that carries it leaves.
 - DL_FRAMES_LOST counts the decoder-link frames of the carrier that the
-  framer dropped whole while the tx domain was in reset.
+  framer dropped whole while the tx domain was in reset. A frame cut on
+  the link or cleared from the transmit FIFO is not counted.
 
 Trace capture
 -------------
@@ -692,6 +699,15 @@ the RTL does now where it differs or is not yet built.
        writer has not taken the first. Otherwise the second is rejected
        with reason 9 and the slot is written with the first. A rejected
        replacement leaves the first in place.
+     - as specified
+   * - descriptor whose verdict meets its slot's start
+     - Accepted and used for the slot, or rejected with reason 9, and the
+       slot then keeps the descriptor it had or is dropped with reason 1
+       without one. The order is free, but a descriptor accepted for a
+       slot that has started is used for it.
+     - as specified
+   * - descriptor for a new slot as the reader frees a descriptor buffer
+     - Accepted, or rejected with reason 11. The order is free.
      - as specified
    * - descriptors for four carriers in one burst of frames
      - Taken in arrival order, one frame at a time. Each waits only for
