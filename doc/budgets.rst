@@ -350,7 +350,10 @@ synchronizers of the pair, so that crossing starts beside the pair.
        never stalls. Lanes restart with idle and the next frame starts at
        a symbol boundary.
      - Top level ``reset_tx`` and ``reset_tx_pll``, the first tx_sclk
-       cycle after the release checked
+       cycle after the release checked. ``reset_tx_held`` (CONTROL
+       written again in back-to-back frames), ``reset_tx_long_pll`` and
+       ``reset_tx_pll_400`` hold the reset for 84, 110 and 400 us across
+       the symbol starts of every carrier.
    * - host_rx
      - a fall of the RGMII in-band link status (once per fall), CONTROL
        bit 4, each held 32 cycles

@@ -472,7 +472,6 @@ package tb_pkg;
     // reset, link and stall scenarios, slot ranges by slot index
     localparam int ALLOW_RELOCK = 0;
     localparam int ALLOW_CORE = 1;
-    localparam int ALLOW_TX = 2;
     localparam int ALLOW_HOST = 3;
     localparam int NO_SLOT = -1_000_000;
     localparam int TX_LOSS_LIMIT = 3;
@@ -882,6 +881,37 @@ package tb_pkg;
     int  dl_frame_starts [CARRIERS] = '{0, 0, 0, 0};
     int  last_ordinal [CARRIERS] = '{NO_SLOT, NO_SLOT, NO_SLOT, NO_SLOT};
 
+    // Each tx reset of a scenario as the tx domain saw it, with the last frame that every carrier
+    // had received at its fall (entry hold * CARRIERS + carrier). The reader's hand-off of each
+    // symbol to its framer comes from the hierarchy, so a netlist run has none.
+    real tx_down_ps[$];
+    real tx_up_ps[$];
+    int  tx_before[$];
+    bit  framer_watched = 1'b0;
+    real handoff_ps [CARRIERS][int];
+    real received_ps [CARRIERS][int];
+
+    function automatic int frame_ordinal(input int key);
+        return signed_index(key / 16) * 16 + key % 16;
+    endfunction
+
+    function automatic void tx_held(input real down_ps);
+        tx_down_ps.push_back(down_ps);
+        tx_up_ps.push_back(-1.0);
+        for (int c = 0; c < CARRIERS; c++)
+            tx_before.push_back(last_ordinal[c]);
+    endfunction
+
+    // +corrupt=tx_release takes the release three symbol periods early, which is more than the gap
+    // between two slots, to see the frames of symbols read in the reset counted missing
+    function automatic void tx_released(input real up_ps);
+        tx_up_ps[tx_up_ps.size() - 1] = up_ps - (corrupt("tx_release") ? 3.0 * SLOT_PS / 14.0 : 0.0);
+    endfunction
+
+    function automatic void symbol_handoff(input int carrier, input int key);
+        handoff_ps[carrier][key] = $realtime;
+    endfunction
+
     function automatic void dl_clock_break(input int carrier, input real gap_ps, input bit in_frame,
                                            input bit header_known, input int number, input int symbol);
         int ordinal;
@@ -1058,6 +1088,7 @@ package tb_pkg;
             fail($sformatf("carrier %0d frame of slot %0d symbol %0d has a bad CRC", carrier, slot, symbol));
 
         // slots in order and symbols in order, so a repeated, stale or replayed frame stands out
+        received_ps[carrier][key] = $realtime;
         ordinal = signed_index(slot) * 16 + symbol;
         if (ordinal <= last_ordinal[carrier] && in_case(slot))
             fail($sformatf("carrier %0d frame of slot %0d symbol %0d out of order, stale or repeated", carrier, slot, symbol));
@@ -1309,7 +1340,7 @@ package tb_pkg;
                     fail($sformatf("carrier %0d slot %0d was not dropped", c, number));
                 for (int symbol = 0; symbol < 16; symbol++)
                     if (expected_dl[c].exists(number * 16 + symbol) && !seen_dl[c].exists(number * 16 + symbol) &&
-                        !allowance(ALLOW_CORE, c, number) && !allowance(ALLOW_TX, c, number))
+                        !allowance(ALLOW_CORE, c, number) && !tx_loss_allowed(c, number * 16 + symbol))
                         missing++;
                 if (expected_report[c].exists(number) && !seen_report[c].exists(number) && !drop_allowed(c, number) &&
                     !allowance(ALLOW_HOST, c, number))
@@ -1433,43 +1464,125 @@ package tb_pkg;
             fail($sformatf("carrier %0d did not resume by slot %0d", carrier, slot_number(last + 1)));
     endfunction
 
-    // expected decoder-link frames missing in the tx reset windows of a carrier
-    function automatic int tx_frames_lost(input int carrier);
+    // A tx reset may cost a carrier the frames from the first one it had not received when the
+    // reset fell up to the first one received after the release. Where the hierarchy shows the
+    // hand-offs, each of those frames must also have been handed to the framer before the
+    // release, so that no frame of a symbol read after it goes missing. The framer sees the
+    // release a few core cycles after the tx domain, which the 100 ns margin covers.
+    localparam real HANDOFF_MARGIN_PS = 100_000.0;
+
+    function automatic int tx_after(input int hold, input int carrier);
+        int first;
+
+        first = NO_SLOT;
+        if (tx_up_ps[hold] < 0.0)
+            return tx_before[hold * CARRIERS + carrier];
+        foreach (received_ps[carrier][key])
+            if (received_ps[carrier][key] > tx_up_ps[hold] && (first == NO_SLOT || frame_ordinal(key) < first))
+                first = frame_ordinal(key);
+        return (first == NO_SLOT) ? tx_before[hold * CARRIERS + carrier] : first;
+    endfunction
+
+    function automatic bit tx_hold_allows(input int hold, input int carrier, input int key);
+        int ordinal;
+
+        ordinal = frame_ordinal(key);
+        if (ordinal <= tx_before[hold * CARRIERS + carrier] || ordinal >= tx_after(hold, carrier))
+            return 1'b0;
+        return !framer_watched ||
+               (handoff_ps[carrier].exists(key) && handoff_ps[carrier][key] <= tx_up_ps[hold] + HANDOFF_MARGIN_PS);
+    endfunction
+
+    function automatic bit tx_loss_allowed(input int carrier, input int key);
+        foreach (tx_down_ps[i])
+            if (tx_hold_allows(i, carrier, key))
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // expected decoder-link frames of a carrier missing for one tx reset, or for any
+    function automatic int tx_frames_lost(input int carrier, input int hold = -1);
         int lost;
 
         lost = 0;
-        foreach (allow_kind[i])
-            if (allow_kind[i] == ALLOW_TX && allow_carrier[i] == carrier)
-                for (int j = allow_first[i]; j <= allow_last[i]; j++)
-                    for (int symbol = 0; symbol < 14; symbol++)
-                        if (expected_dl[carrier].exists(slot_number(j) * 16 + symbol) &&
-                            !seen_dl[carrier].exists(slot_number(j) * 16 + symbol))
-                            lost++;
+        foreach (expected_dl[carrier][key])
+            if (!seen_dl[carrier].exists(key) &&
+                ((hold < 0) ? tx_loss_allowed(carrier, key) : tx_hold_allows(hold, carrier, key)))
+                lost++;
         return lost;
     endfunction
 
-    function automatic void scenario_checks(input int last_index);
-        int lost;
+    function automatic int handoffs_between(input int carrier, input real first_ps, input real last_ps);
+        int count;
 
+        count = 0;
+        foreach (handoff_ps[carrier][key])
+            if (handoff_ps[carrier][key] >= first_ps && handoff_ps[carrier][key] <= last_ps)
+                count++;
+        return count;
+    endfunction
+
+    // A reader takes at least 788 cycles a symbol (768 reads, the last answer and the decision),
+    // and the frames in the crossing FIFO and on the lanes when the reset falls add three, which
+    // bounds the frames that a reset may cost. While the tx domain is held, every reader goes on
+    // at its own pace, one symbol a T but for the gaps between slots.
+    localparam int  READ_CYCLES_MIN = 788;
+    localparam real SYMBOL_PS = SLOT_PS / 14.0;
+
+    function automatic void tx_hold_checks(input int hold);
+        real   held_ps;
+        int    limit;
+        int    wanted;
+        int    lost;
+        int    handed;
+        string text;
+
+        if (tx_up_ps[hold] < 0.0) begin
+            fail($sformatf("tx reset from %0t never released", tx_down_ps[hold]));
+            return;
+        end
+        held_ps = tx_up_ps[hold] - tx_down_ps[hold];
+
+        // +corrupt=tx_loss_limit leaves out the frames handed over in the reset, to see the limit fail
+        limit = TX_LOSS_LIMIT + (corrupt("tx_loss_limit") ? 0 : int'($floor(held_ps / (READ_CYCLES_MIN * CORE_PERIOD_PS))));
+        wanted = int'($floor(held_ps / SYMBOL_PS)) - 3;
+        text = "";
+        for (int c = 0; c < CARRIERS; c++) begin
+            lost = tx_frames_lost(c, hold);
+            if (lost <= limit)
+                pass();
+            else
+                fail($sformatf("carrier %0d lost %0d frames to a tx reset held %0.1f us, at most %0d allowed", c, lost,
+                               held_ps / 1.0e6, limit));
+            text = {text, $sformatf(" carrier %0d lost %0d frames", c, lost)};
+            if (!framer_watched) begin
+                text = {text, ","};
+                continue;
+            end
+            handed = handoffs_between(c, tx_down_ps[hold], tx_up_ps[hold]);
+            text = {text, $sformatf(" and handed %0d symbols to its framer,", handed)};
+            if (wanted <= 0)
+                continue;
+            if (handed >= wanted)
+                pass();
+            else
+                fail($sformatf("carrier %0d reader handed %0d symbols to its framer while the tx domain was held %0.1f us, at least %0d expected",
+                               c, handed, held_ps / 1.0e6, wanted));
+        end
+        $display("tb_top: tx reset held %0.2f us from %0t,%s at most %0d frames lost each", held_ps / 1.0e6,
+                 tx_down_ps[hold], text, limit);
+    endfunction
+
+    function automatic void scenario_checks(input int last_index);
         foreach (windows[i])
             if (windows[i].last != windows[i].first)
                 resume_check(windows[i].carrier, signed_index(windows[i].first), signed_index(windows[i].last), last_index);
         foreach (allow_kind[i]) begin
             if (allow_kind[i] == ALLOW_RELOCK || allow_kind[i] == ALLOW_CORE)
                 resume_check(allow_carrier[i], allow_first[i], allow_last[i], last_index);
-            if (allow_kind[i] == ALLOW_TX) begin
-                lost = 0;
-                for (int j = allow_first[i]; j <= allow_last[i]; j++)
-                    for (int symbol = 0; symbol < 14; symbol++)
-                        if (expected_dl[allow_carrier[i]].exists(slot_number(j) * 16 + symbol) &&
-                            !seen_dl[allow_carrier[i]].exists(slot_number(j) * 16 + symbol))
-                            lost++;
-                if (lost > TX_LOSS_LIMIT)
-                    fail($sformatf("carrier %0d lost %0d frames to a tx reset", allow_carrier[i], lost));
-                else
-                    pass();
-            end
         end
+        foreach (tx_down_ps[i])
+            tx_hold_checks(i);
         if (events_done < event_kind.size())
             fail($sformatf("%0d of %0d scenario events completed", events_done, event_kind.size()));
         if (answers_id < answers_expected)

@@ -68,7 +68,7 @@ module tb_scenario;
             EVENT_RX1_RESET: rx_reset(1, slot, symbol);
             EVENT_RX0_ACCESS: arm(DOMAIN_RX0);
             EVENT_RX1_ACCESS: arm(DOMAIN_RX1);
-            EVENT_TX_RESET: tx_reset(slot, symbol, 1'b0, 0.0);
+            EVENT_TX_RESET: tx_reset(slot, symbol, 1'b0, event_duration_us[e]);
             EVENT_TX_PLL: tx_reset(slot, symbol, 1'b1, event_duration_us[e]);
             EVENT_HOST_RESET: host_reset(slot, symbol);
             EVENT_HOST_ACCESS: host_access_reset(slot, symbol);
@@ -330,7 +330,8 @@ module tb_scenario;
     // reports sent, which equal those received unless a host frame was cut on the
     // wire, EVENTS_LOST counts the events the scenarios made the image drop, and
     // DL_FRAMES_LOST counts the decoder-link frames lost to tx resets, less those
-    // already in the crossing FIFO or on the lanes (two frames and the one sent).
+    // already in the crossing FIFO or on the lanes (two frames and the one sent, at
+    // each reset).
     task automatic loss_counters();
         bit [31:0] value[$];
         bit        answered;
@@ -360,7 +361,7 @@ module tb_scenario;
             fail("no answer to the read of DL_FRAMES_LOST");
         end else begin
             for (int c = 0; c < CARRIERS; c++)
-                if (value[c] <= lost[c] && lost[c] - value[c] <= 3)
+                if (value[c] <= lost[c] && lost[c] - value[c] <= TX_LOSS_LIMIT * tx_down_ps.size())
                     pass();
                 else
                     fail($sformatf("carrier %0d DL_FRAMES_LOST %0d for %0d frames lost to tx resets", c, value[c],
@@ -682,10 +683,25 @@ module tb_scenario;
             fail($sformatf("%s: %0h, expected %0h", what, value, want));
     endfunction
 
+    // the fall and the release of the tx domain in a tx reset scenario
+    bit tx_watch = 1'b0;
+    bit tx_holding = 1'b0;
+
+    always @(negedge dut.tx_rst_n)
+        if (tx_watch) begin
+            tx_watch = 1'b0;
+            tx_holding = 1'b1;
+            tx_held($realtime);
+        end
+
     // releases of each domain's synchronized reset
     function automatic void released(input int domain);
         release_ps[domain] = $realtime;
         releases_seen[domain]++;
+        if (domain == DOMAIN_TX && tx_holding) begin
+            tx_holding = 1'b0;
+            tx_released($realtime);
+        end
         if (!access_armed[domain])
             return;
 
@@ -808,30 +824,66 @@ module tb_scenario;
     endtask
 
     // Timed from a frame start on carrier 0, so the reset lands in the middle of a
-    // decoder-link frame on the pins and of the one being built behind it.
+    // decoder-link frame on the pins and of the one being built behind it. A control
+    // reset with a duration is held by writes of CONTROL sent again and again.
     task automatic tx_reset(input int slot, input int symbol, input bit by_pll, input real duration_us);
         int starts;
         int cuts;
+        int releases;
 
         starts = dl_frame_starts[0];
         wait (dl_frame_starts[0] != starts);
         #(tx_reset_delay_us * 1.0e6);
-        $display("tb_top: tx reset by %s in slot %0d symbol %0d at %0t", by_pll ? "PLL unlock" : "control",
-                 slot_number(slot), symbol, $time);
-        for (int c = 0; c < CARRIERS; c++)
-            add_allowance(ALLOW_TX, c, slot - 2, slot - 1, NO_SLOT, 0);
+        $display("tb_top: tx reset by %s in slot %0d symbol %0d for %0.1f us at %0t", by_pll ? "PLL unlock" : "control",
+                 slot_number(slot), symbol, duration_us, $time);
         cuts = dl_cuts;
+        releases = releases_seen[DOMAIN_TX];
         dl_break_until = $realtime + 20.0e6 + duration_us * 1.0e6;
+        tx_watch = 1'b1;
         arm(DOMAIN_TX);
         if (by_pll)
             pll_unlock(1, duration_us);
+        else if (duration_us > 0.0)
+            hold_tx(duration_us);
         else
             host_send(register_write(16'h0008, 32'h8));
+        wait (releases_seen[DOMAIN_TX] != releases);
         #(20.0e6);
         if (dl_cuts == cuts)
             fail($sformatf("tx reset in slot %0d cut no decoder-link frame", slot_number(slot)));
         else
             pass();
+        if (releases_seen[DOMAIN_TX] == releases + 1)
+            pass();
+        else
+            fail($sformatf("tx domain released %0d times in a tx reset of %0.1f us", releases_seen[DOMAIN_TX] - releases,
+                           duration_us));
+    endtask
+
+    // Frames of 20 CONTROL writes, kept queued so that the PHY sends them back to back. Each write
+    // renews the 32-cycle request before the release sequence can end.
+    task automatic hold_tx(input real duration_us);
+        int        address[$];
+        bit [31:0] value[$];
+        frame_t    frame;
+        real       until_ps;
+        int        sent;
+
+        for (int i = 0; i < 20; i++) begin
+            address.push_back('h008);
+            value.push_back(32'h8);
+        end
+        frame = register_writes(address, value);
+        until_ps = $realtime + duration_us * 1.0e6;
+        sent = 0;
+        while ($realtime < until_ps) begin
+            if (urgent_bytes.size() < 2 * frame.size()) begin
+                host_send(frame);
+                sent++;
+            end
+            #(100_000);
+        end
+        $display("tb_top: %0d frames of 20 CONTROL writes sent for the tx reset, the last at %0t", sent, $time);
     endtask
 
     // The PHY writes the reset ahead of the next descriptor frame, which it stretches.

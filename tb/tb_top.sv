@@ -188,6 +188,18 @@ module tb_top;
     end
 `endif
 
+    // each symbol that a reader hands to its framer, a drop frame as symbol 15
+`ifndef NETLIST
+    initial framer_watched = 1'b1;
+
+    for (genvar c = 0; c < 4; c++) begin : g_framer_watch
+        always @(negedge dut.core_clk)
+            if (dut.g_carrier[c].u_framer.eq_symbol_start || dut.g_carrier[c].u_framer.eq_drop)
+                symbol_handoff(c, case_number(c, dut.g_carrier[c].u_framer.eq_slot) * 16 +
+                               (dut.g_carrier[c].u_framer.eq_drop ? DROP_SYMBOL : dut.g_carrier[c].u_framer.eq_symbol));
+    end
+`endif
+
     // receive FIFO fill at each frame start, against the 526 bytes that the specification allows
     int rx_fill_worst = 0;
 
