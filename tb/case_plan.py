@@ -81,6 +81,20 @@ def long_runs(desc, wanted):
     return Descriptor(**fields)
 
 
+def part2_runs(desc, count):
+    """One CSI part 2 run of count REs on every PUSCH symbol outside the DM-RS, and no other UCI."""
+    from pusch.descriptor import CSI_PART2, Descriptor, Run
+
+    spacing = 23
+    if not 1 <= count <= (768 - 1) // spacing:
+        sys.exit(f"case_plan.py: part2_runs {count} is not 1 to {(768 - 1) // spacing}")
+    symbols = [s for s in range(desc.first_symbol, desc.first_symbol + desc.num_symbols)
+               if s not in desc.dmrs_symbols]
+    fields = dict(vars(desc))
+    fields["runs"] = [Run(CSI_PART2, 0, s, spacing, count, 0) for s in symbols]
+    return Descriptor(**fields)
+
+
 UCI_SCALE = 0x010
 UCI_SCALE_RESET = 32
 NOISE_CONTROL = 0x048
@@ -135,8 +149,8 @@ def quiet_channel(settings):
 def write_vectors(description, folder):
     """The vectors again, from the model's own writer, with what its case description does not
     carry: descriptors of "uci_runs" run entries in a pattern (the model places UCI by NR's rule,
-    which gives a few runs a slot) and a quiet channel. The NOISE_CONTROL that the model gives
-    each slot is checked on the way."""
+    which gives a few runs a slot), a CSI part 2 run on every symbol for "part2_runs", and a quiet
+    channel. The NOISE_CONTROL that the model gives each slot is checked on the way."""
     from pusch import channel, fixed, vectors
 
     plain_descriptor = vectors.pattern_descriptor
@@ -146,9 +160,13 @@ def write_vectors(description, folder):
     if sets_noise_control(description) and "noise_control" not in signature.parameters:
         sys.exit("case_plan.py: the model's process_slot takes no noise_control")
 
-    def with_long_runs(pattern, carrier, slot, cell_id):
+    def with_runs(pattern, carrier, slot, cell_id):
         desc = plain_descriptor(pattern, carrier, slot, cell_id)
-        return long_runs(desc, pattern["uci_runs"]) if "uci_runs" in pattern else desc
+        if "uci_runs" in pattern:
+            return long_runs(desc, pattern["uci_runs"])
+        if "part2_runs" in pattern:
+            return part2_runs(desc, pattern["part2_runs"])
+        return desc
 
     # the model must agree on the slot that a write reaches
     def with_noise_control(y, desc, *args, **kwargs):
@@ -160,7 +178,7 @@ def write_vectors(description, folder):
                      f"the register holds {wanted:08x}")
         return plain_process(y, desc, *args, **kwargs)
 
-    vectors.pattern_descriptor = with_long_runs
+    vectors.pattern_descriptor = with_runs
     if sets_noise_control(description):
         fixed.process_slot = with_noise_control
     if "channel" in description:
@@ -270,7 +288,8 @@ def main():
         if any("dmrs_power_db" in pattern for pattern in description["patterns"]):
             check_dmrs_power(description)
         folder = Path(sys.argv[1]).parent
-        if any("uci_runs" in pattern for pattern in description["patterns"]) or "channel" in description:
+        if any("uci_runs" in pattern or "part2_runs" in pattern for pattern in description["patterns"]) or \
+                "channel" in description:
             write_vectors(description, folder)
         if sets_noise_control(description) or "channel" in description:
             check_noise_fields(description, folder)
@@ -352,6 +371,8 @@ def main():
 
     if case.get("part2_requests", 0):
         print(f"part2 {case['part2_requests']}")
+    if description is not None and description.get("waiting_frames", 0):
+        print(f"waiting_frames {description['waiting_frames']}")
 
     # a window without a required drop names slot -1
     for window in case.get("windows", []):

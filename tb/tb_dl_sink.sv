@@ -27,6 +27,14 @@ module tb_dl_sink #(
     int          lane_limit;
     int          overlong;
 
+    // frame starts on lane 0 in clock edges, one bit each, for the idle bytes between frames
+    longint edges = 0;
+    longint start_edge = 0;
+    bit     ahead_known = 1'b0;
+    longint ahead_start_edge = 0;
+    int     ahead_bytes = 0;
+    real    ahead_end_ps = 0.0;
+
     initial begin
         for (int l = 0; l < 4; l++) begin
             history[l] = 32'h0;
@@ -83,12 +91,20 @@ module tb_dl_sink #(
         if (lane_limit > 0 && fewest >= lane_limit) begin
             for (int b = 0; b < 4 * lane_limit; b++)
                 frame.push_back(lane_bytes[b % 4][b / 4]);
+            if (ahead_known)
+                frame_spacing(CARRIER, case_number(CARRIER, {frame[10], frame[11]}) * 16 + frame[9],
+                              start_edge - ahead_start_edge - 8 * ahead_bytes, ahead_end_ps);
+            ahead_known = 1'b1;
+            ahead_start_edge = start_edge;
+            ahead_bytes = lane_limit;
+            ahead_end_ps = $realtime;
             restart();
             dl_frame_received(CARRIER, frame);
         end else if (most > 700) begin
             overlong++;
             fail($sformatf("carrier %0d frame without an end, header %s", CARRIER, to_hex(frame_header(), 20)));
             restart();
+            ahead_known = 1'b0;
         end
     endfunction
 
@@ -116,8 +132,10 @@ module tb_dl_sink #(
             dl_clock_break(CARRIER, $realtime - last_edge_ps, started, header.size() >= 12,
                            (header.size() >= 12) ? {header[10], header[11]} : 0, (header.size() >= 12) ? header[9] : 0);
             restart();
+            ahead_known = 1'b0;
         end
         last_edge_ps = $realtime;
+        edges++;
     endfunction
 
     always begin
@@ -135,8 +153,10 @@ module tb_dl_sink #(
                     in_frame[l] = 1'b1;
                     bit_count[l] = 0;
                     lane_bytes[l] = {8'hf6, 8'h28};
-                    if (l == 0)
+                    if (l == 0) begin
                         dl_frame_starts[CARRIER]++;
+                        start_edge = edges;
+                    end
                     assemble();
                 end
             end else begin

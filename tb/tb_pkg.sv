@@ -883,12 +883,14 @@ package tb_pkg;
 
     // Each tx reset of a scenario as the tx domain saw it, with the last frame that every carrier
     // had received at its fall (entry hold * CARRIERS + carrier). The reader's hand-off of each
-    // symbol to its framer comes from the hierarchy, so a netlist run has none.
+    // symbol to its framer and the time its frame was whole in the crossing FIFO come from the
+    // hierarchy, so a netlist run has neither.
     real tx_down_ps[$];
     real tx_up_ps[$];
     int  tx_before[$];
     bit  framer_watched = 1'b0;
     real handoff_ps [CARRIERS][int];
+    real whole_ps [CARRIERS][int];
     real received_ps [CARRIERS][int];
 
     function automatic int frame_ordinal(input int key);
@@ -910,6 +912,67 @@ package tb_pkg;
 
     function automatic void symbol_handoff(input int carrier, input int key);
         handoff_ps[carrier][key] = $realtime;
+    endfunction
+
+    function automatic void frame_whole(input int carrier, input int key);
+        whole_ps[carrier][key] = $realtime;
+    endfunction
+
+    // Frames that wait in the transmit FIFO leave after exactly one idle byte per lane. A frame
+    // counts as waiting when it was whole in the crossing FIFO 200 ns before the frame ahead of it
+    // had left the pins, which covers the crossing of its count into tx_sclk and the output cells.
+    // Every such frame is judged, and each carrier's misses are shown once at the end.
+    localparam real WAITING_MARGIN_PS = 200_000.0;
+
+    int     waiting_wanted = 0;
+    int     waiting_judged [CARRIERS] = '{0, 0, 0, 0};
+    int     waiting_missed [CARRIERS] = '{0, 0, 0, 0};
+    string  waiting_first_miss [CARRIERS];
+    int     waiting_gaps [longint];
+
+    function automatic void frame_spacing(input int carrier, input int key, input longint idle_bits,
+                                          input real ahead_end_ps);
+        real waited_ps;
+
+        if (!whole_ps[carrier].exists(key))
+            return;
+        waited_ps = ahead_end_ps - whole_ps[carrier][key];
+        if (waited_ps < WAITING_MARGIN_PS)
+            return;
+        waiting_judged[carrier]++;
+        waiting_gaps[idle_bits] = waiting_gaps.exists(idle_bits) ? waiting_gaps[idle_bits] + 1 : 1;
+        if (idle_bits == 8) begin
+            pass();
+        end else begin
+            if (waiting_missed[carrier] == 0)
+                waiting_first_miss[carrier] = $sformatf("slot %0d symbol %0d (%0.3f idle bytes after %0.3f us in the FIFO, at %0t)",
+                                                        key / 16, key % 16, idle_bits / 8.0, waited_ps / 1.0e6, $time);
+            waiting_missed[carrier]++;
+        end
+    endfunction
+
+    function automatic void waiting_summary();
+        string text;
+        int    judged;
+
+        text = "";
+        judged = 0;
+        foreach (waiting_gaps[bits])
+            text = {text, $sformatf(" %0.3f: %0d,", bits / 8.0, waiting_gaps[bits])};
+        for (int c = 0; c < CARRIERS; c++) begin
+            judged += waiting_judged[c];
+            if (waiting_missed[c] > 0)
+                fail($sformatf("carrier %0d: %0d of %0d frames that waited in the transmit FIFO followed other than one idle byte a lane, first %s",
+                               c, waiting_missed[c], waiting_judged[c], waiting_first_miss[c]));
+        end
+        $display("tb_top: %0d frames judged as waiting in the transmit FIFO, by idle bytes a lane before them:%s", judged,
+                 (text.len() > 0) ? text.substr(0, text.len() - 2) : " none");
+        if (waiting_wanted == 0)
+            return;
+        if (judged >= waiting_wanted)
+            pass();
+        else
+            fail($sformatf("%0d frames judged as waiting in the transmit FIFO, the case needs %0d", judged, waiting_wanted));
     endfunction
 
     function automatic void dl_clock_break(input int carrier, input real gap_ps, input bit in_frame,
@@ -1354,6 +1417,7 @@ package tb_pkg;
         if (gaps_exact)
             gap_accounting(last_index);
         carrier_summary();
+        waiting_summary();
         jump_checks(last_index);
     endfunction
 
@@ -1661,6 +1725,7 @@ package tb_pkg;
                 end
                 "part2": void'($sscanf(line, "%s %d", key, part2_requests));
                 "gaps_exact": gaps_exact = 1'b1;
+                "waiting_frames": void'($sscanf(line, "%s %d", key, waiting_wanted));
                 "burst_reads": burst_reads = 1'b1;
                 "descriptors_counted": descriptors_counted = 1'b1;
                 "host_frames_bad": void'($sscanf(line, "%s %d", key, host_frames_bad_expected));

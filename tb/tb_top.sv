@@ -188,15 +188,27 @@ module tb_top;
     end
 `endif
 
-    // each symbol that a reader hands to its framer, a drop frame as symbol 15
+    // Each symbol that a reader hands to its framer, a drop frame as symbol 15, and the cycle in
+    // which its last word enters the crossing FIFO. A frame that the builder drops writes no last
+    // word, and the next hand-off replaces it.
 `ifndef NETLIST
     initial framer_watched = 1'b1;
 
     for (genvar c = 0; c < 4; c++) begin : g_framer_watch
-        always @(negedge dut.core_clk)
-            if (dut.g_carrier[c].u_framer.eq_symbol_start || dut.g_carrier[c].u_framer.eq_drop)
-                symbol_handoff(c, case_number(c, dut.g_carrier[c].u_framer.eq_slot) * 16 +
-                               (dut.g_carrier[c].u_framer.eq_drop ? DROP_SYMBOL : dut.g_carrier[c].u_framer.eq_symbol));
+        int building = -1;
+
+        always @(negedge dut.core_clk) begin
+            if (dut.g_carrier[c].u_framer.u_fifo.wr_en && dut.g_carrier[c].u_framer.u_fifo.wr_data[32] &&
+                building >= 0) begin
+                frame_whole(c, building);
+                building = -1;
+            end
+            if (dut.g_carrier[c].u_framer.eq_symbol_start || dut.g_carrier[c].u_framer.eq_drop) begin
+                building = case_number(c, dut.g_carrier[c].u_framer.eq_slot) * 16 +
+                           (dut.g_carrier[c].u_framer.eq_drop ? DROP_SYMBOL : dut.g_carrier[c].u_framer.eq_symbol);
+                symbol_handoff(c, building);
+            end
+        end
     end
 `endif
 
