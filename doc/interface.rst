@@ -833,7 +833,9 @@ unit or the PHY.
   and lane 1 the largest (8 bits unless the run sets another figure), and
   the other lanes a fraction of it on a grid of sub-bit steps.
 - Each radio-unit clock runs at the case's offset (for example +50 and
-  -50 ppm for the two pairs) with a slow drift of 5 ppm on top.
+  -50 ppm for the two pairs) with a slow drift of 5 ppm on top. A case can
+  set another drift and can start one pair's frames a few microseconds
+  after the other's.
 - Frame s of a slot starts at lane byte ``floor(s x 9,375 / 14)`` of the
   slot on the radio unit's clock, 9,375 lane bytes being one slot.
 - The PHY model sends the in-band status 0xD (link up, 1,000 Mb/s, full

@@ -242,6 +242,119 @@ def check_dmrs_power(description):
                      "the model does not take dmrs_power_db")
 
 
+SWEEP_REPLACEMENT = 0
+SWEEP_NEW = 1
+
+# the earlier descriptor of a replacement takes the DM-RS states of the slot half a frame away
+EARLIER_SLOT_SHIFT = 40
+
+
+def descriptor_sweep(description, fault, folder):
+    """Sweep points from the fault's slot on, one a carrier and slot, each a descriptor frame timed
+    to end a set time before its slot's first fronthaul bit. In slot k of the sweep the even
+    carrier of each pair ends span - k step before, the odd one half the span later, and the two
+    pairs take the two kinds in turn, so each kind meets every step of the span once. A
+    replacement's earlier descriptor goes out with the descriptors of the slot before, which are
+    sent a slot ahead, and the usual descriptor of every point is left out. Written: sweep.txt and,
+    for a rejected sweep descriptor, the earlier descriptor's outputs or the drop with reason 1."""
+    from pusch import fixed, frames, gold, vectors
+    from pusch.descriptor import Descriptor
+
+    first = fault["slot"]
+    span_ps = round(fault.get("span_us", 2.0) * 1.0e6)
+    step_ps = round(fault.get("step_ns", 8.0) * 1.0e3)
+    half_ps = span_ps // 2
+    count = half_ps // step_ps
+    if span_ps % 2 or half_ps % step_ps or count < 1:
+        sys.exit(f"case_plan.py: a sweep span of {span_ps} ps is not an even number of {step_ps} ps steps")
+    if first < 2 or first + count + 2 > description["slots"]:
+        sys.exit(f"case_plan.py: a sweep of {count} slots from slot {first} does not fit in {description['slots']}")
+
+    first_slot = description["first_slot"]
+    cell_ids = description.get("cell_ids", vectors.DEFAULT_CELL_IDS)
+    uci_scale = description.get("uci_scale", 32)
+    noise_control = description.get("noise_control", fixed.NOISE_CONTROL_RESET) & vectors.REGISTER_MASKS[
+        vectors.NOISE_CONTROL]
+
+    def number(index):
+        return (first_slot + index) & 0xFFFF
+
+    primary = {}
+    for carrier in range(vectors.CARRIERS):
+        for line in (folder / f"dl_c{carrier}.txt").read_text().splitlines():
+            if line.strip():
+                slot, symbol, text = line.split()
+                primary.setdefault((carrier, int(slot)), {})[int(symbol)] = text
+
+    points = []
+    earlier = {}
+    lengths = set()
+    alternative_dl = [[] for _ in range(vectors.CARRIERS)]
+    alternative_uci = [[] for _ in range(vectors.CARRIERS)]
+    sequence = 0x8000
+    for step in range(count):
+        index = first + step
+        slot = number(index)
+        for carrier in range(vectors.CARRIERS):
+            kind = (step + carrier // 2) % 2
+            before = span_ps - step * step_ps - (half_ps if carrier % 2 else 0)
+            stimulus = vectors.slot_stimulus(description, carrier, index)
+            desc = stimulus["desc"]
+            words = desc.encode()
+            lengths.add(len(words))
+            frame = frames.ethernet_frame(frames.descriptor_message(carrier, sequence, words))
+            sequence += 1
+            points.append(f"{carrier} {index} {kind} {before} {frame.hex()}")
+            if kind == SWEEP_NEW:
+                alternative_dl[carrier].append(f"{slot} {frames.DROP_SYMBOL} "
+                                               f"{frames.build_drop_frame(carrier, slot, vectors.DROP_NO_DESCRIPTOR).hex()}")
+                alternative_uci[carrier].append(
+                    f"{slot} {frames.report_body(slot, [], [], drop_reason=vectors.DROP_NO_DESCRIPTOR).hex()}")
+                continue
+
+            fields = dict(vars(desc))
+            fields["dmrs_states"] = [gold.x2_state(vectors.dmrs_init(slot + EARLIER_SLOT_SHIFT, s, cell_ids[carrier]))
+                                     for s in desc.dmrs_symbols] + [0] * (4 - len(desc.dmrs_symbols))
+            prior = Descriptor(**fields)
+            if prior.check() != 0 or len(prior.encode()) != len(words) or prior.encode() == words:
+                sys.exit(f"case_plan.py: no earlier descriptor of {len(words)} words for carrier {carrier} slot {slot}")
+            earlier[(carrier, index)] = frames.ethernet_frame(
+                frames.descriptor_message(carrier, sequence, prior.encode())).hex()
+            sequence += 1
+            result = fixed.process_slot(
+                stimulus["y"], prior, uci_scale=vectors.slot_register(description, index, vectors.UCI_SCALE, uci_scale),
+                noise_control=vectors.slot_register(description, index, vectors.NOISE_CONTROL, noise_control))
+            written = [frame.hex() for frame in frames.decoder_frames(carrier, slot, result)]
+            if dict(enumerate(written)) == primary.get((carrier, slot)):
+                sys.exit(f"case_plan.py: carrier {carrier} slot {slot} gives the same output with either descriptor")
+            alternative_dl[carrier] += [f"{slot} {symbol} {text}" for symbol, text in enumerate(written)]
+            alternative_uci[carrier].append(f"{slot} {frames.slot_report_body(slot, result).hex()}")
+    if len(lengths) != 1:
+        sys.exit(f"case_plan.py: sweep descriptors of {sorted(lengths)} words, one length expected")
+
+    # host frames without the usual descriptor of a point, and with the earlier ones
+    swept = {(int(line.split()[0]), int(line.split()[1])) for line in points}
+    host = folder / "host.txt"
+    groups = {}
+    for line in host.read_text().splitlines():
+        if not line.strip():
+            continue
+        tag, text = line.split()
+        raw = bytes.fromhex(text)
+        if raw[14] == frames.MSG_DESCRIPTOR and (raw[15] & 3, (((raw[20] << 8) | raw[21]) - first_slot) & 0xFFFF) in swept:
+            continue
+        groups.setdefault((int(tag) - first_slot) & 0xFFFF, []).append(line)
+    for (carrier, index), text in sorted(earlier.items()):
+        groups.setdefault(index - 1, []).append(f"{number(index - 1)} {text}")
+    host.write_text("".join(f"{line}\n" for index in sorted(groups) for line in groups[index]))
+
+    (folder / "sweep.txt").write_text("".join(f"{line}\n" for line in points))
+    for carrier in range(vectors.CARRIERS):
+        (folder / f"sweep_dl_c{carrier}.txt").write_text("".join(f"{line}\n" for line in alternative_dl[carrier]))
+        (folder / f"sweep_uci_c{carrier}.txt").write_text("".join(f"{line}\n" for line in alternative_uci[carrier]))
+    return span_ps
+
+
 # a slot jump moves both carriers of a pair or one carrier
 def jump_carriers(fault):
     if ("pair" in fault) == ("carrier" in fault):
@@ -279,6 +392,11 @@ def main():
     print(f"first_slot {case['first_slot']}")
     for pair, ppm in enumerate(case.get("ppm", [0.0, 0.0])):
         print(f"ppm {pair} {float(ppm)}")
+    if description is not None:
+        if "drift_ppm" in description:
+            print(f"drift {float(description['drift_ppm'])}")
+        for pair, delay in enumerate(description.get("pair_delay_us", [])):
+            print(f"pair_delay {pair} {float(delay)}")
 
     # values in force from the first slot, written in the lead slot before it
     for address, key, reset in ((UCI_SCALE, "uci_scale", UCI_SCALE_RESET),
@@ -347,6 +465,11 @@ def main():
             print(f"rx_drop {fault['slot']} {fault.get('length', RX_DROP_LENGTH)} {followers}")
             print(f"host_frames_bad {followers}")
             print("descriptors_counted")
+        elif kind == "descriptor_sweep":
+            if description is None:
+                sys.exit("case_plan.py: a descriptor sweep needs the case description")
+            print(f"sweep {descriptor_sweep(description, fault, Path(sys.argv[1]).parent)}")
+            print("host_frames_bad 0")
         elif kind not in ("bad_crc", "no_descriptor", "repeat_symbol0"):
             sys.exit(f"case_plan.py: fault type {kind} has no testbench support")
 

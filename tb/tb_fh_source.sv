@@ -23,6 +23,7 @@ module tb_fh_source #(
     int  seed = 1;
 
     // lane skew, whole bits and the remainder
+    real lane_skew [8];
     int  whole [8];
     real fraction [8];
 
@@ -37,7 +38,6 @@ module tb_fh_source #(
 
     initial begin
         real skew_ps;
-        real lane_skew [8];
 
         void'($value$plusargs("fh_start_ps=%f", start_ps));
         void'($value$plusargs("drift_ppm=%f", drift_ppm));
@@ -159,7 +159,8 @@ module tb_fh_source #(
     endfunction
 
     // lane bytes for lane-byte time j of carrier slot position
-    int cut_edges = 0;
+    int  cut_edges = 0;
+    real unit_ps = FRONTHAUL_UNIT_PS;
 
     function automatic void fetch(input longint j, output byte unsigned lane_byte [8]);
         longint position;
@@ -178,6 +179,15 @@ module tb_fh_source #(
         if (symbol < 13 && offset >= symbol_start(symbol + 1))
             symbol++;
         offset = offset - symbol_start(symbol);
+
+        // first bit of a symbol 0 frame on lane 0, and in symbol 12 the next one foretold
+        if (offset == 0 && symbol == 0)
+            for (int i = 0; i < 2; i++)
+                sweep_slot_start(2 * PAIR + i, index, $realtime + lane_skew[4 * i]);
+        if (offset == 0 && symbol == 12)
+            for (int i = 0; i < 2; i++)
+                sweep_foretold(2 * PAIR + i, index + 1, $realtime + lane_skew[4 * i] +
+                               8.0 * (LANE_BYTES_PER_SLOT - symbol_start(12)) * unit_ps);
 
         // descriptors of the next slot go out in the first symbol of this one
         if (PAIR == 0 && symbol == 1 && offset == 0)
@@ -235,7 +245,6 @@ module tb_fh_source #(
 
     initial begin
         real         edge_ps;
-        real         unit_ps;
         longint      count;
         longint      bit_base;
         longint      byte_jump;
@@ -246,7 +255,9 @@ module tb_fh_source #(
         for (int l = 0; l < 8; l++)
             history[l] = 16'h0;
         wait (slots > 0);
-        edge_ps = start_ps;
+        if (case_drift_set && !$test$plusargs("drift_ppm="))
+            drift_ppm = case_drift_ppm;
+        edge_ps = start_ps + pair_delay_ps[PAIR];
         unit_ps = FRONTHAUL_UNIT_PS;
         count = 0;
         bit_base = 0;

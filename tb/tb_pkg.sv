@@ -22,6 +22,9 @@ package tb_pkg;
     int    train_slots = 1;
     int    lead_slots = 2;
     real   pair_ppm [2] = '{0.0, 0.0};
+    real   pair_delay_ps [2] = '{0.0, 0.0};
+    bit    case_drift_set = 1'b0;
+    real   case_drift_ppm = 0.0;
     bit    loopback = 0;
 
     // faults and the slots in which a carrier may drop
@@ -214,6 +217,23 @@ package tb_pkg;
     bit     seen_report [CARRIERS][int];
     real    slot_end_ps [CARRIERS][int];
 
+    // a vector file, keyed by slot * 16 + symbol or by slot
+    function automatic void read_frames(input string name, input bit with_symbol, output frame_t frames [int]);
+        int     file;
+        int     slot;
+        int     symbol;
+        frame_t frame;
+
+        file = $fopen({vectors, "/", name}, "r");
+        if (file == 0) begin
+            fail($sformatf("no file %s/%s", vectors, name));
+            return;
+        end
+        while (read_record(file, with_symbol, slot, symbol, frame))
+            frames[with_symbol ? slot * 16 + symbol : slot] = frame;
+        $fclose(file);
+    endfunction
+
     function automatic void load_expected();
         int     file;
         int     slot;
@@ -221,23 +241,8 @@ package tb_pkg;
         frame_t frame;
 
         for (int c = 0; c < CARRIERS; c++) begin
-            file = $fopen($sformatf("%s/dl_c%0d.txt", vectors, c), "r");
-            if (file == 0) begin
-                fail($sformatf("no file %s/dl_c%0d.txt", vectors, c));
-                continue;
-            end
-            while (read_record(file, 1, slot, symbol, frame))
-                expected_dl[c][slot * 16 + symbol] = frame;
-            $fclose(file);
-
-            file = $fopen($sformatf("%s/uci_c%0d.txt", vectors, c), "r");
-            if (file == 0) begin
-                fail($sformatf("no file %s/uci_c%0d.txt", vectors, c));
-                continue;
-            end
-            while (read_record(file, 0, slot, symbol, frame))
-                expected_report[c][slot] = frame;
-            $fclose(file);
+            read_frames($sformatf("dl_c%0d.txt", c), 1'b1, expected_dl[c]);
+            read_frames($sformatf("uci_c%0d.txt", c), 1'b0, expected_report[c]);
 
             // part 2 reports in the order the carrier sends them, checked where the model wrote them
             file = $fopen($sformatf("%s/p2_c%0d.txt", vectors, c), "r");
@@ -274,6 +279,8 @@ package tb_pkg;
 
         if (corrupt("noise_word") || corrupt("drop_noise_word"))
             spoil_noise_word(corrupt("drop_noise_word"));
+        if (sweep_planned)
+            load_sweep();
 
         for (int c = 0; c < CARRIERS; c++) begin
             if (corrupt("part2") && expected_part2[c].size() > 0) begin
@@ -1026,7 +1033,6 @@ package tb_pkg;
         int        slot;
         int        symbol;
         int        key;
-        int        reason;
         int        ordinal;
         bit [31:0] crc;
 
@@ -1039,6 +1045,7 @@ package tb_pkg;
         symbol = frame[9];
         key = slot * 16 + symbol;
         crc = frame_crc(frame, 8, frame.size() - 5);
+        sweep_frame_seen(carrier, slot, symbol, frame);
 
         if (loopback) begin
             if (!sent_fh[carrier].exists(key)) begin
@@ -1064,6 +1071,20 @@ package tb_pkg;
         if (ordinal > last_ordinal[carrier])
             last_ordinal[carrier] = ordinal;
 
+        if (!sweep_held(carrier, slot, 1'b1, frame))
+            dl_frame_expected(carrier, frame);
+    endfunction
+
+    // the frame against the model, once its slot's expected frames are known
+    function automatic void dl_frame_expected(input int carrier, input frame_t frame);
+        int slot;
+        int symbol;
+        int key;
+        int reason;
+
+        slot = {frame[10], frame[11]};
+        symbol = frame[9];
+        key = slot * 16 + symbol;
         if (seen_dl[carrier].exists(key)) begin
             fail($sformatf("carrier %0d slot %0d symbol %0d sent twice", carrier, slot, symbol));
         end else if (expected_dl[carrier].exists(key)) begin
@@ -1158,7 +1179,6 @@ package tb_pkg;
 
     function automatic void report_received(input int carrier, input frame_t body);
         int  slot;
-        real latency;
 
         if (carrier >= CARRIERS) begin
             fail($sformatf("UCI report names carrier %0d", carrier));
@@ -1181,6 +1201,14 @@ package tb_pkg;
         body[1] = byte'(slot);
         gap_sum += {body[4], body[5]};
         reports_received++;
+        sweep_report_received(carrier, slot, body);
+        if (!sweep_held(carrier, slot, 1'b0, body))
+            report_expected(carrier, slot, body);
+    endfunction
+
+    function automatic void report_expected(input int carrier, input int slot, input frame_t body);
+        real latency;
+
         if (seen_report[carrier].exists(slot)) begin
             fail($sformatf("carrier %0d report of slot %0d sent twice", carrier, slot));
             return;
@@ -1285,6 +1313,380 @@ package tb_pkg;
     bit descriptors_counted = 1'b0;
     int descriptors_sent [CARRIERS] = '{0, 0, 0, 0};
 
+    // Descriptor sweep. Each point is one descriptor frame whose last byte leaves the RGMII pins
+    // a set time before the first bit of its slot's symbol 0 frame reaches lane 0: a replacement
+    // for a slot whose earlier descriptor went out two slots ahead, or the only descriptor of a
+    // new slot. Either verdict is allowed, so DESC_ACCEPTED decides which model output the slot
+    // must then match, and the event and the slot's output must agree with it.
+    localparam int SWEEP_REPLACEMENT = 0;
+    localparam int SWEEP_NEW = 1;
+    localparam int VERDICT_NONE = -1;
+    localparam int VERDICT_ACCEPTED = 0;
+    localparam int VERDICT_REJECTED = 1;
+
+    bit     sweep_planned = 1'b0;
+    real    sweep_span_ps = 0.0;
+    int     sweep_carrier[$];
+    int     sweep_index[$];
+    int     sweep_kind[$];
+    real    sweep_planned_ps[$];
+    frame_t sweep_frames[$];
+    real    sweep_target_ps[$];
+    real    sweep_end_ps[$];
+    real    sweep_start_ps[$];
+    int     sweep_verdict[$];
+    int     sweep_event_reason[$];
+    int     sweep_primary_count[$];
+    int     sweep_alternative_count[$];
+    int     sweep_frames_seen[$];
+    int     sweep_primary_frames[$];
+    int     sweep_alternative_frames[$];
+    int     sweep_drop_reason[$];
+    bit     sweep_primary_report[$];
+    bit     sweep_alternative_report[$];
+    bit     sweep_report_seen[$];
+    int     sweep_point [CARRIERS][int];
+    int     sweep_due[$];
+    int     sweep_frames_ended = 0;
+    int     sweep_frames_missed = 0;
+    int     sweep_rejected [CARRIERS] = '{0, 0, 0, 0};
+    frame_t sweep_primary_dl [CARRIERS][int];
+    frame_t sweep_primary_uci [CARRIERS][int];
+    frame_t sweep_alternative_dl [CARRIERS][int];
+    frame_t sweep_alternative_uci [CARRIERS][int];
+
+    // points from sweep.txt, and the outputs for a rejected descriptor from the model
+    function automatic void load_sweep();
+        int     file;
+        string  line;
+        string  hex;
+        int     carrier;
+        int     index;
+        int     kind;
+        longint lead;
+        int     number;
+
+        file = $fopen({vectors, "/sweep.txt"}, "r");
+        if (file == 0) begin
+            fail($sformatf("no file %s/sweep.txt for the descriptor sweep", vectors));
+            return;
+        end
+        while ($fgets(line, file) > 0) begin
+            if (line.len() < 3)
+                continue;
+            if ($sscanf(line, "%d %d %d %d %s", carrier, index, kind, lead, hex) != 5 || carrier < 0 ||
+                carrier >= CARRIERS || kind < SWEEP_REPLACEMENT || kind > SWEEP_NEW) begin
+                fail($sformatf("unparsed sweep line '%s'", line.substr(0, 40)));
+                continue;
+            end
+            sweep_point[carrier][index] = sweep_carrier.size();
+            sweep_carrier.push_back(carrier);
+            sweep_index.push_back(index);
+            sweep_kind.push_back(kind);
+            sweep_planned_ps.push_back(real'(lead));
+            sweep_frames.push_back(from_hex(hex));
+            sweep_target_ps.push_back(-1.0);
+            sweep_end_ps.push_back(-1.0);
+            sweep_start_ps.push_back(-1.0);
+            sweep_verdict.push_back(VERDICT_NONE);
+            sweep_event_reason.push_back(-1);
+            sweep_primary_count.push_back(0);
+            sweep_alternative_count.push_back(0);
+            sweep_frames_seen.push_back(0);
+            sweep_primary_frames.push_back(0);
+            sweep_alternative_frames.push_back(0);
+            sweep_drop_reason.push_back(-1);
+            sweep_primary_report.push_back(1'b0);
+            sweep_alternative_report.push_back(1'b0);
+            sweep_report_seen.push_back(1'b0);
+        end
+        $fclose(file);
+        if (sweep_carrier.size() == 0)
+            fail("descriptor sweep without points");
+
+        for (int c = 0; c < CARRIERS; c++) begin
+            read_frames($sformatf("sweep_dl_c%0d.txt", c), 1'b1, sweep_alternative_dl[c]);
+            read_frames($sformatf("sweep_uci_c%0d.txt", c), 1'b0, sweep_alternative_uci[c]);
+        end
+
+        // the outputs for an accepted descriptor are the usual ones, kept aside for the comparison
+        foreach (sweep_carrier[p]) begin
+            carrier = sweep_carrier[p];
+            number = slot_number(sweep_index[p]);
+            for (int s = 0; s < 16; s++) begin
+                if (expected_dl[carrier].exists(number * 16 + s)) begin
+                    sweep_primary_dl[carrier][number * 16 + s] = expected_dl[carrier][number * 16 + s];
+                    sweep_primary_count[p]++;
+                end
+                if (sweep_alternative_dl[carrier].exists(number * 16 + s))
+                    sweep_alternative_count[p]++;
+            end
+            if (expected_report[carrier].exists(number))
+                sweep_primary_uci[carrier][number] = expected_report[carrier][number];
+            if (sweep_primary_count[p] == 0 || sweep_alternative_count[p] == 0 ||
+                !sweep_primary_uci[carrier].exists(number) || !sweep_alternative_uci[carrier].exists(number))
+                fail($sformatf("sweep point of carrier %0d slot %0d lacks a model output", carrier, number));
+        end
+        $display("tb_top: descriptor sweep of %0d points over %0.0f ns, frames of %0d bytes", sweep_carrier.size(),
+                 sweep_span_ps / 1000.0, sweep_frames[0].size());
+    endfunction
+
+    // The fronthaul source foretells the first bit of a slot in its symbol 12, which leaves time
+    // to hold the host line free ahead of the frame.
+    function automatic void sweep_foretold(input int carrier, input int index, input real start_ps);
+        int p;
+        int at;
+
+        if (!sweep_planned || !sweep_point[carrier].exists(index) || index >= slots)
+            return;
+        p = sweep_point[carrier][index];
+        sweep_target_ps[p] = start_ps - sweep_planned_ps[p];
+        at = 0;
+        while (at < sweep_due.size() && sweep_target_ps[sweep_due[at]] <= sweep_target_ps[p])
+            at++;
+        sweep_due.insert(at, p);
+    endfunction
+
+    function automatic void sweep_slot_start(input int carrier, input int index, input real start_ps);
+        if (sweep_planned && sweep_point[carrier].exists(index))
+            sweep_start_ps[sweep_point[carrier][index]] = start_ps;
+    endfunction
+
+    // the point of a carrier and slot number whose frame was sent, or -1
+    function automatic int sweep_sent(input int carrier, input int number);
+        int p;
+
+        if (!sweep_planned || carrier < 0 || carrier >= CARRIERS || !sweep_point[carrier].exists(slot_index(number)))
+            return -1;
+        p = sweep_point[carrier][slot_index(number)];
+        return (sweep_end_ps[p] >= 0.0) ? p : -1;
+    endfunction
+
+    // a reject event of a sweep descriptor, code 1 with its slot, taken once
+    function automatic bit sweep_event(input int carrier, input frame_t body);
+        int p;
+
+        if (body.size() < 6 || body[0] != 8'h01)
+            return 1'b0;
+        p = sweep_sent(carrier, {body[4], body[5]});
+        if (p < 0 || sweep_event_reason[p] >= 0)
+            return 1'b0;
+        sweep_event_reason[p] = body[2];
+        return 1'b1;
+    endfunction
+
+    function automatic void sweep_decide(input int p, input bit accepted);
+        sweep_verdict[p] = accepted ? VERDICT_ACCEPTED : VERDICT_REJECTED;
+        if (!accepted)
+            sweep_reject(sweep_carrier[p], slot_number(sweep_index[p]));
+        sweep_release(p);
+    endfunction
+
+    // A rejected descriptor gives the slot the other model output: the earlier descriptor's for
+    // a replacement, a drop with reason 1 for a new slot.
+    function automatic void sweep_reject(input int carrier, input int number);
+        sweep_rejected[carrier]++;
+        for (int s = 0; s < 16; s++) begin
+            if (expected_dl[carrier].exists(number * 16 + s))
+                expected_dl[carrier].delete(number * 16 + s);
+            if (sweep_alternative_dl[carrier].exists(number * 16 + s))
+                expected_dl[carrier][number * 16 + s] = sweep_alternative_dl[carrier][number * 16 + s];
+        end
+        if (sweep_alternative_uci[carrier].exists(number))
+            expected_report[carrier][number] = sweep_alternative_uci[carrier][number];
+    endfunction
+
+    // Frames and reports of a sweep slot that leave before its verdict is read (a drop with
+    // reason 1 leaves at once when the reader is idle) wait for it.
+    int     held_point[$];
+    bit     held_frame[$];
+    frame_t held_body[$];
+
+    function automatic bit sweep_held(input int carrier, input int number, input bit frame, input frame_t body);
+        int p;
+
+        if (!sweep_planned || carrier >= CARRIERS || !sweep_point[carrier].exists(slot_index(number)))
+            return 1'b0;
+        p = sweep_point[carrier][slot_index(number)];
+        if (sweep_verdict[p] != VERDICT_NONE)
+            return 1'b0;
+        held_point.push_back(p);
+        held_frame.push_back(frame);
+        held_body.push_back(body);
+        return 1'b1;
+    endfunction
+
+    function automatic void sweep_release(input int p);
+        for (int i = 0; i < held_point.size(); i++)
+            if (held_point[i] == p) begin
+                if (held_frame[i])
+                    dl_frame_expected(sweep_carrier[p], held_body[i]);
+                else
+                    report_expected(sweep_carrier[p], {held_body[i][0], held_body[i][1]}, held_body[i]);
+                held_point.delete(i);
+                held_frame.delete(i);
+                held_body.delete(i);
+                i--;
+            end
+    endfunction
+
+    function automatic void sweep_frame_seen(input int carrier, input int number, input int symbol, input frame_t frame);
+        int p;
+        int key;
+
+        if (!sweep_planned || !sweep_point[carrier].exists(slot_index(number)))
+            return;
+        p = sweep_point[carrier][slot_index(number)];
+        key = number * 16 + symbol;
+        sweep_frames_seen[p]++;
+        if (symbol == DROP_SYMBOL)
+            sweep_drop_reason[p] = frame[16] >> 4;
+        if (sweep_primary_dl[carrier].exists(key) && frame.size() == sweep_primary_dl[carrier][key].size() &&
+            same(frame, sweep_primary_dl[carrier][key], frame.size()))
+            sweep_primary_frames[p]++;
+        if (sweep_alternative_dl[carrier].exists(key) && frame.size() == sweep_alternative_dl[carrier][key].size() &&
+            same(frame, sweep_alternative_dl[carrier][key], frame.size()))
+            sweep_alternative_frames[p]++;
+    endfunction
+
+    function automatic void sweep_report_received(input int carrier, input int number, input frame_t body);
+        int p;
+
+        if (!sweep_planned || carrier >= CARRIERS || !sweep_point[carrier].exists(slot_index(number)))
+            return;
+        p = sweep_point[carrier][slot_index(number)];
+        sweep_report_seen[p] = 1'b1;
+        sweep_primary_report[p] = same_report(body, sweep_primary_uci[carrier][number]);
+        sweep_alternative_report[p] = same_report(body, sweep_alternative_uci[carrier][number]);
+    endfunction
+
+    function automatic real sweep_before(input int p);
+        return (sweep_start_ps[p] >= 0.0 && sweep_end_ps[p] >= 0.0) ? sweep_start_ps[p] - sweep_end_ps[p] : -1.0;
+    endfunction
+
+    function automatic string sweep_place(input int p);
+        string names [2] = '{"replacement", "new slot"};
+
+        if (sweep_before(p) < 0.0)
+            return $sformatf("%s of %0.1f ns not sent, carrier %0d slot %0d", names[sweep_kind[p]],
+                             sweep_planned_ps[p] / 1000.0, sweep_carrier[p], slot_number(sweep_index[p]));
+        return $sformatf("%s %0.1f ns before symbol 0, carrier %0d slot %0d", names[sweep_kind[p]],
+                         sweep_before(p) / 1000.0, sweep_carrier[p], slot_number(sweep_index[p]));
+    endfunction
+
+    function automatic string sweep_output(input int p);
+        if (sweep_frames_seen[p] == 0)
+            return "no output";
+        if (sweep_frames_seen[p] == sweep_primary_count[p] && sweep_primary_frames[p] == sweep_primary_count[p])
+            return (sweep_kind[p] == SWEEP_REPLACEMENT) ? "written with the replacement" : "written with it";
+        if (sweep_frames_seen[p] == sweep_alternative_count[p] && sweep_alternative_frames[p] == sweep_alternative_count[p])
+            return (sweep_kind[p] == SWEEP_REPLACEMENT) ? "written with the earlier descriptor" : "dropped with reason 1";
+        if (sweep_drop_reason[p] >= 0 && sweep_frames_seen[p] == 1)
+            return $sformatf("dropped with reason %0d", sweep_drop_reason[p]);
+        return $sformatf("%0d frames, %0d as the model gives for acceptance, %0d for a reject", sweep_frames_seen[p],
+                         sweep_primary_frames[p], sweep_alternative_frames[p]);
+    endfunction
+
+    function automatic string sweep_outcome(input int p);
+        string verdict;
+        string report;
+
+        case (sweep_verdict[p])
+            VERDICT_ACCEPTED: verdict = "accepted";
+            VERDICT_REJECTED: verdict = "rejected";
+            default: verdict = "no verdict";
+        endcase
+        if (!sweep_report_seen[p])
+            report = ", no report";
+        else if (sweep_verdict[p] == VERDICT_ACCEPTED && !sweep_primary_report[p] ||
+                 sweep_verdict[p] == VERDICT_REJECTED && !sweep_alternative_report[p])
+            report = ", report differs";
+        else
+            report = "";
+        return $sformatf("%s, %s, %s%s", verdict,
+                         (sweep_event_reason[p] < 0) ? "no event" : $sformatf("event with reason %0d", sweep_event_reason[p]),
+                         sweep_output(p), report);
+    endfunction
+
+    // accepted with no event and the slot's own output, or rejected with reason 9 and the other
+    function automatic bit sweep_good(input int p);
+        bit primary;
+        bit alternative;
+
+        primary = sweep_frames_seen[p] == sweep_primary_count[p] && sweep_primary_frames[p] == sweep_primary_count[p];
+        alternative = sweep_frames_seen[p] == sweep_alternative_count[p] &&
+                      sweep_alternative_frames[p] == sweep_alternative_count[p];
+        if (sweep_verdict[p] == VERDICT_ACCEPTED)
+            return sweep_event_reason[p] < 0 && primary && sweep_primary_report[p];
+        if (sweep_verdict[p] == VERDICT_REJECTED)
+            return sweep_event_reason[p] == 9 && alternative && sweep_alternative_report[p];
+        return 1'b0;
+    endfunction
+
+    // one line a point in order of distance, the runs of equal outcomes, and the coverage
+    function automatic void sweep_summary();
+        string names [2] = '{"replacement", "new slot"};
+
+        if (!sweep_planned)
+            return;
+        for (int kind = SWEEP_REPLACEMENT; kind <= SWEEP_NEW; kind++) begin
+            int    order[$];
+            real   gap;
+            real   widest;
+            string text;
+            int    first;
+
+            foreach (sweep_kind[p])
+                if (sweep_kind[p] == kind) begin
+                    int at;
+
+                    at = 0;
+                    while (at < order.size() && sweep_before(order[at]) >= sweep_before(p))
+                        at++;
+                    order.insert(at, p);
+                end
+            foreach (order[i]) begin
+                int p;
+
+                p = order[i];
+                $display("tb_top: sweep %s: %s", sweep_place(p), sweep_outcome(p));
+                if (sweep_good(p))
+                    pass();
+                else
+                    fail($sformatf("sweep %s: %s", sweep_place(p), sweep_outcome(p)));
+            end
+
+            first = 0;
+            for (int i = 1; i <= order.size(); i++)
+                if (i == order.size() || sweep_outcome(order[i]) != sweep_outcome(order[first])) begin
+                    $display("tb_top: sweep %s from %0.1f to %0.1f ns, %0d points: %s", names[kind],
+                             sweep_before(order[first]) / 1000.0, sweep_before(order[i - 1]) / 1000.0, i - first,
+                             sweep_outcome(order[first]));
+                    first = i;
+                end
+
+            // every core cycle of the span reached
+            widest = 0.0;
+            for (int i = 1; i < order.size(); i++) begin
+                gap = sweep_before(order[i - 1]) - sweep_before(order[i]);
+                if (gap > widest)
+                    widest = gap;
+            end
+            text = $sformatf("%0d points of %s descriptors", order.size(), names[kind]);
+            if (order.size() > 0)
+                text = {text, $sformatf(" from %0.1f to %0.1f ns before symbol 0, largest step %0.1f ns",
+                                        sweep_before(order[order.size() - 1]) / 1000.0, sweep_before(order[0]) / 1000.0,
+                                        widest / 1000.0)};
+            $display("tb_top: sweep coverage, %s", text);
+            if (order.size() > 1 && sweep_before(order[order.size() - 1]) >= 0.0 &&
+                sweep_before(order[order.size() - 1]) <= CORE_PERIOD_PS &&
+                sweep_before(order[0]) >= sweep_span_ps - CORE_PERIOD_PS && widest <= CORE_PERIOD_PS)
+                pass();
+            else
+                fail($sformatf("sweep does not cover %0.0f ns a core cycle at a time: %s", sweep_span_ps / 1000.0, text));
+        end
+    endfunction
+
     // every expected frame and report seen once, or the slot dropped where allowed
     function automatic void final_checks(input int last_index);
         int number;
@@ -1320,6 +1722,7 @@ package tb_pkg;
         end
         scenario_checks(last_index);
         part2_final_checks();
+        sweep_summary();
         if (gaps_exact)
             gap_accounting(last_index);
         carrier_summary();
@@ -1552,6 +1955,20 @@ package tb_pkg;
                 "descriptors_counted": descriptors_counted = 1'b1;
                 "host_frames_bad": void'($sscanf(line, "%s %d", key, host_frames_bad_expected));
                 "rx_drop": void'($sscanf(line, "%s %d %d %d", key, rx_drop_index, rx_drop_length, rx_drop_followers));
+                "sweep": begin
+                    void'($sscanf(line, "%s %f", key, sweep_span_ps));
+                    sweep_planned = 1'b1;
+                end
+                "drift": begin
+                    void'($sscanf(line, "%s %f", key, case_drift_ppm));
+                    case_drift_set = 1'b1;
+                end
+                "pair_delay": begin
+                    if ($sscanf(line, "%s %d %f", key, a, r) != 3 || a < 0 || a > 1)
+                        fail($sformatf("unparsed plan line '%s'", line));
+                    else
+                        pair_delay_ps[a] = r * 1.0e6;
+                end
                 "window": begin
                     void'($sscanf(line, "%s %d %d %d %d", key, a, b, c, d));
                     windows.push_back('{carrier: a, first: b, last: c, must_drop: d});

@@ -201,6 +201,65 @@ module tb_rgmii_phy (
         urgent_bytes = {};
     endfunction
 
+    // A sweep frame starts on the byte edge after which its last byte ends closest to its target
+    // without passing it, with the gap after it, and no other frame may start unless it ends with
+    // its gap before then.
+    logic [8:0] timed_bytes[$];
+    int         timed_point = -1;
+
+    function automatic real timed_lead(input int p, input real byte_ps);
+        return (8 + sweep_frames[p].size()) * byte_ps;
+    endfunction
+
+    function automatic void timed_start(input real edge_ps, input real byte_ps);
+        int p;
+
+        while (timed_point < 0 && sweep_due.size() > 0) begin
+            p = sweep_due[0];
+            if (edge_ps + timed_lead(p, byte_ps) <= sweep_target_ps[p] - byte_ps)
+                return;
+            void'(sweep_due.pop_front());
+            if (edge_ps + timed_lead(p, byte_ps) <= sweep_target_ps[p] && idle_count >= 12 && link_state &&
+                !sending_access) begin
+                timed_bytes = {};
+                for (int i = 0; i < 7; i++)
+                    timed_bytes.push_back(9'h155);
+                timed_bytes.push_back(9'h1d5);
+                foreach (sweep_frames[p][i])
+                    timed_bytes.push_back({1'b1, sweep_frames[p][i]});
+                for (int i = 0; i < 12; i++)
+                    timed_bytes.push_back(9'h0dd);
+                timed_point = p;
+                descriptors_sent[sweep_carrier[p]]++;
+                frames_sent++;
+            end else begin
+                sweep_frames_missed++;
+                fail($sformatf("sweep descriptor of carrier %0d slot %0d could not start on time, the line was busy",
+                               sweep_carrier[p], slot_number(sweep_index[p])));
+            end
+        end
+    endfunction
+
+    // room for the next urgent or line frame, with its gap, before the next sweep frame
+    function automatic bit timed_room(input bit urgent, input real edge_ps, input real byte_ps);
+        int length;
+        int p;
+
+        if (sweep_due.size() == 0)
+            return 1'b1;
+        length = 0;
+        if (urgent)
+            while (length < urgent_bytes.size() && urgent_bytes[length][8])
+                length++;
+        else
+            while (length < line_bytes.size() && line_bytes[length][8])
+                length++;
+        if (length == 0)
+            return 1'b1;
+        p = sweep_due[0];
+        return edge_ps + (length + 13) * byte_ps <= sweep_target_ps[p] - timed_lead(p, byte_ps);
+    endfunction
+
     // register read of the FIFO overflow counters of all carriers
     int register_answers = 0;
 
@@ -313,10 +372,21 @@ module tb_rgmii_phy (
 
                 if (idle_count >= 12)
                     sending_urgent = urgent_bytes.size() > 0;
+                timed_start(edge_ps, 2.0 * half_ps);
                 if (sending_access)
                     current = access_bytes.pop_front();
                 else if (!link_state)
                     current = 9'h0cc;
+                else if (timed_point >= 0) begin
+                    current = timed_bytes.pop_front();
+                    if (!current[8] && sweep_end_ps[timed_point] < 0.0) begin
+                        sweep_end_ps[timed_point] = edge_ps;
+                        sweep_frames_ended++;
+                    end
+                    if (timed_bytes.size() == 0)
+                        timed_point = -1;
+                end else if (idle_count >= 12 && !timed_room(sending_urgent, edge_ps, 2.0 * half_ps))
+                    current = 9'h0dd;
                 else if (sending_urgent)
                     current = (urgent_bytes.size() > 0) ? urgent_bytes.pop_front() : 9'h0dd;
                 else if (host_line_hold && idle_count >= 12)
@@ -469,7 +539,7 @@ module tb_rgmii_phy (
                     part2_received(frame[15], body);
                 else if (frame[14] == 8'h20)
                     trace_received(frame[15], frame, body);
-                else if (!event_expected(frame[19], body))
+                else if (!event_expected(frame[19], body) && !sweep_event(frame[19], body))
                     unexpected_event(frame);
             end
             default:

@@ -132,12 +132,13 @@ module tb_scenario;
     end
 
     // reads of up to four registers in one frame, waiting for the answer
-    task automatic read_registers(input int address[$], output bit [31:0] value[$], output bit answered);
+    task automatic read_registers(input int address[$], output bit [31:0] value[$], output bit answered,
+                                  input int polls = 500);
         int seen;
 
         seen = register_answers_seen;
         host_send(register_reads(address));
-        for (int t = 0; t < 500 && register_answers_seen == seen; t++)
+        for (int t = 0; t < polls && register_answers_seen == seen; t++)
             #(100_000);
         answered = register_answers_seen != seen;
         value = answer_value;
@@ -379,6 +380,19 @@ module tb_scenario;
                          host_frames_bad_expected, tb_top.phy.burst_reads_sent);
             end
         end
+        if (sweep_planned)
+            for (int c = 0; c < CARRIERS; c++) begin
+                read_registers({'h11c + 64 * c, 'h120 + 64 * c, 'h124 + 64 * c}, value, answered);
+                if (!answered || value.size() < 3) begin
+                    fail($sformatf("no answer to the read of carrier %0d DESC_ACCEPTED", c));
+                    continue;
+                end
+                expect_value($sformatf("carrier %0d DESC_ACCEPTED", c), value[0], descriptors_sent[c] - sweep_rejected[c]);
+                expect_value($sformatf("carrier %0d DESC_REJECTED", c), value[1], sweep_rejected[c]);
+                expect_value($sformatf("carrier %0d DESC_STALE", c), value[2], 0);
+                $display("tb_top: carrier %0d DESC_ACCEPTED %0d DESC_REJECTED %0d DESC_STALE %0d for %0d descriptors delivered, %0d sweep descriptors rejected",
+                         c, value[0], value[1], value[2], descriptors_sent[c], sweep_rejected[c]);
+            end
         if (descriptors_counted)
             for (int c = 0; c < CARRIERS; c++) begin
                 read_registers({'h11c + 64 * c, 'h120 + 64 * c}, value, answered);
@@ -573,6 +587,68 @@ module tb_scenario;
             expect_value("TRACE_LENGTH written behind a waiting answer", value[2], 'h123);
         end
         host_send(register_write(16'h0034, 32'h1000));
+    endtask
+
+    // DESC_ACCEPTED of the four carriers once the sweep frames of a slot have had their verdicts,
+    // read while pair 0 is still in symbol 0, before the next descriptors go out in symbol 1. It
+    // is one more than before for an accepted sweep descriptor and unchanged for a rejected one.
+    localparam real SWEEP_VERDICT_PS = 2.5e6;
+    localparam int SWEEP_ANSWER_POLLS = 2000;
+
+    initial begin
+        #10;
+        if (sweep_planned)
+            sweep_counters();
+    end
+
+    task automatic sweep_counters();
+        int        indices[$];
+        int        ended;
+        int        sent [CARRIERS];
+        bit [31:0] value[$];
+        bit        answered;
+        string     text;
+
+        foreach (sweep_index[p])
+            if (sweep_index[p] < slots && (indices.size() == 0 || indices[indices.size() - 1] != sweep_index[p]))
+                indices.push_back(sweep_index[p]);
+        ended = 0;
+        foreach (indices[i]) begin
+            foreach (sweep_index[p])
+                ended += sweep_index[p] == indices[i];
+            wait (sweep_frames_ended + sweep_frames_missed >= ended);
+            #(SWEEP_VERDICT_PS);
+            if (fh_index != indices[i] || fh_symbol != 0)
+                fail($sformatf("DESC_ACCEPTED for the sweep of slot %0d read in slot %0d symbol %0d of pair 0",
+                               slot_number(indices[i]), slot_number(fh_index), fh_symbol));
+            foreach (sent[c])
+                sent[c] = descriptors_sent[c];
+            read_registers({'h11c, 'h15c, 'h19c, 'h1dc}, value, answered, SWEEP_ANSWER_POLLS);
+            if (!answered || value.size() < CARRIERS) begin
+                fail($sformatf("no answer to the read of DESC_ACCEPTED for the sweep of slot %0d",
+                               slot_number(indices[i])));
+                continue;
+            end
+            text = "";
+            foreach (sweep_index[p])
+                if (sweep_index[p] == indices[i] && sweep_end_ps[p] >= 0.0) begin
+                    int c;
+                    int earlier;
+
+                    c = sweep_carrier[p];
+                    earlier = sent[c] - 1 - sweep_rejected[c];
+                    if (value[c] == earlier + 1)
+                        sweep_decide(p, 1'b1);
+                    else if (value[c] == earlier)
+                        sweep_decide(p, 1'b0);
+                    else
+                        fail($sformatf("carrier %0d DESC_ACCEPTED %0d after the sweep descriptor of slot %0d, %0d or %0d expected",
+                                       c, value[c], slot_number(indices[i]), earlier, earlier + 1));
+                    text = {text, $sformatf(" carrier %0d %s,", c, (sweep_verdict[p] == VERDICT_ACCEPTED) ? "accepted" :
+                                            (sweep_verdict[p] == VERDICT_REJECTED) ? "rejected" : "unknown")};
+                end
+            $display("tb_top: sweep slot %0d:%s at %0t", slot_number(indices[i]), text.substr(0, text.len() - 2), $time);
+        end
     endtask
 
     // a descriptor for carrier 0 whose W0 names carrier 1, rejected with reason 8
