@@ -692,7 +692,11 @@ the RTL does now where it differs or is not yet built.
        writer has not taken the first. Otherwise the second is rejected
        with reason 9 and the slot is written with the first. A rejected
        replacement leaves the first in place.
-     - as specified
+     - as specified, except that a replacement, or a new slot's only
+       descriptor, whose verdict lands in the cycles in which the slot
+       writer looks for the slot's descriptor is accepted with no event
+       while the slot is dropped with reason 1, and the unused descriptor
+       is counted in DESC_STALE.
    * - descriptors for four carriers in one burst of frames
      - Taken in arrival order, one frame at a time. Each waits only for
        its own carrier's intake, and the carriers do not affect each

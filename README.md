@@ -258,6 +258,11 @@ Open at 36ea9a8:
   draws there were equivalent faults (`runs/faults/README.md`).
 ### Known issues
 
+- `descriptor_sweep` fails: a replacement whose frame ends 904 to 776 ns,
+  or a new slot's only descriptor whose frame ends 904 to 752 ns, before
+  the slot's first fronthaul bit is accepted with no event, yet the slot
+  is dropped with reason 1 and the descriptor is retired unused
+  (`runs/release/cases_descriptor_sweep.md`).
 - The host must send at most one slot's descriptors in one burst and
   leave 10 us before the next; two slots' long descriptors sent at once
   overflowed the receive FIFO in a testbench run, and the dropped frames
