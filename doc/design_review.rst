@@ -541,6 +541,62 @@ carries it. A test marked "planned" does not exist yet.
        checked to land in mid-slot, the next slot takes them),
        ``registers`` and ``tb/unit/host`` (356 passed).
 
+   * - 47
+     - A PT-RS RE of I = Q = -2,048 with reference (-1, -1) gives
+       zr = +4,096, which the 13-bit z(k) of ``reader_phase`` wrapped to
+       -4,096. The symbol's CPE, noise word and every equalized RE were
+       wrong.
+     - high
+     - z(k) and its carry-save sum in 14 bits, as LS(m) already was.
+     - ``ptrs_full_scale`` (a radio unit clipping at -2,048 to 2,047, 128
+       such REs counted in the stimulus; failed on 213bab4, passes).
+   * - 48
+     - A descriptor whose verdict came in the cycles in which the slot
+       writer looked up its slot was accepted while the slot was dropped
+       with reason 1, and then retired as stale.
+     - high
+     - The slot control keeps a looked-up flag per buffer, and a verdict
+       at or after the first look-up of its slot rejects the descriptor with
+       reason 9. The classifier sees a hand-over in the cycle it is made.
+     - ``descriptor_sweep`` (250 replacements and 250 new-slot descriptors
+       from 2,000 to 8 ns before the slot's first bit; 37 points failed on
+       213bab4).
+   * - 49
+     - A tx reset held across symbol starts stopped all four readers,
+       because the framer held ``fifo_room`` low in reset. Reports came
+       late or were dropped with reason 5.
+     - high
+     - The framer keeps ``fifo_room`` high in a tx reset and drops whole
+       frames.
+     - ``reset_tx_held``, ``reset_tx_long_pll`` and ``reset_tx_pll_400``
+       (failed on 213bab4 with the ring overtaking the reader).
+   * - 50
+     - The host_tx reset cleared the transmit FIFO's resetting flag and
+       free count at a moment unrelated to core_clk, and the frame
+       builder's one-hot states read them directly, so a setup miss could
+       leave every state at 0. The same held for the other core ends of
+       the crossings.
+     - high
+     - The core end of each FIFO and event handshake takes the other
+       domain's reset synchronously (budgets document, "Clock crossings").
+     - The crossing check follows asynchronous clears to the domain
+       resets (failed on seed 1 of a6b7e85 with 510 problems); the FIFO
+       guards of the testbench check that such a side is held within four
+       cycles.
+   * - 51
+     - A frame that waited in the decoder-link FIFO left after two idle
+       bytes, because ``frame_taken`` came with the idle byte.
+     - medium
+     - ``frame_taken`` with the frame's last word.
+     - The sink judges every frame that waited (``dl_back_to_back``, 196
+       frames; failed on 213bab4, and so did ``short`` and ``reset_tx``).
+   * - 52
+     - A descriptor of 7 + E words with E from 58 to 63 was rejected with
+       reason 10, because 7 + E wrapped in 6 bits.
+     - low
+     - The word count in 7 bits; words 65 to 70 are forwarded as zeros.
+     - ``descriptor_long`` (failed on 213bab4, passes).
+
 The model tests (168), every unit testbench, every case of
 ``tests/cases``, the 200-slot and drift runs, coverage, the netlist smoke
 test, the four-state run, the error-rate run, the crossing check and the
@@ -554,3 +610,9 @@ case but the drift run, which had not ended, in ``make full`` on a clean
 checkout of 36ea9a8, whose seeds 1 and 3
 meet every clock with the crossing check passing
 (runs/release/release-1.1.md), and row 44 is open.
+
+Rows 47 to 52 are defects found at the ports of the RTL of 213bab4. Each
+case failed on that RTL and passes on 7ab427a with every other case but
+the two long runs, and all four seeds of 7ab427a meet every clock with the
+crossing check of row 50 passing (runs/pnr/README.md). ``make full`` has
+not run on 7ab427a.

@@ -153,6 +153,66 @@ comes from that run unless it names another record.
 - The per-symbol noise estimate of the architecture's later change
   (release 1.1) is not part of release 1.0; the head carries it, below.
 
+### Head: port defects mended and laid out again (7ab427a)
+
+The head mends six defects found at the ports of the release 1.1 RTL
+(review rows 47 to 52). Its RTL is that of 2abad89 and its flow that of
+36ea9a8, laid out at 7ab427a; the later commits change the testbench's
+printed measurements, documents and records only. Release 1.1 is not
+closed, because `make full` has not run on the head, and release 1.0
+stays c0ccd41.
+
+Met at 7ab427a:
+
+- A PT-RS RE of I = Q = -2,048 with reference (-1, -1) keeps zr = +4,096
+  (`ptrs_full_scale`, row 47). A descriptor whose verdict meets its slot's
+  look-up is either used or rejected with reason 9, never accepted and left
+  unused (`descriptor_sweep`, row 48). A tx reset held across symbol starts
+  no longer stops the readers (`reset_tx_held`, `reset_tx_long_pll`,
+  `reset_tx_pll_400`, row 49). The core end of every crossing takes the
+  other domain's reset synchronously, so no core register changes between
+  core_clk edges when another domain is reset (row 50). A frame that waits
+  in the decoder-link FIFO leaves after one idle byte (`dl_back_to_back`
+  and every other case, row 51). A descriptor of 7 + E words with E from
+  58 to 63 is rejected with reason 5 (`descriptor_long`, row 52). Each of
+  these cases failed on the RTL of 213bab4
+  (`runs/release/cases_port_defects.md`,
+  `runs/release/cases_descriptor_sweep.md`).
+- Every case of `tests/cases` but the two long runs passes ("cases: 58
+  passed, 0 failed", `make -C tb all-cases -j7` at 7ab427a), and every unit
+  testbench passes (the dl, host and receive FIFO testbenches again after
+  their port changes).
+- `make -j4 seeds-summary` on a clean checkout of 7ab427a: "report_pnr:
+  PASS: committed seed 1 meets every clock, and so do seeds 2, 3, 4",
+  hold included. Seed 1 reaches core_clk 114.42 MHz, tx_sclk 154.61,
+  rx_sclk 160.72 and 163.56, host_rx 182.52 and host_tx 192.49 MHz. The
+  image takes 69,916 LUT sites (83.6%) and 58,137 flip-flops
+  (`runs/pnr/README.md`). `constraints/pins.lpf` and
+  `constraints/timing.lpf` are those of release 1.0.
+- The crossing check now follows every asynchronous clear to the domain
+  resets that assert it, and a register that another domain's reset
+  clears is a crossing source for its users. It failed on seed 1 of
+  a6b7e85 with 510 problems, and it passes on all four seeds of 7ab427a
+  ("535 crossings, all listed and bounded", `runs/pnr/crossings.md`).
+- The routed budgets, the unit placement table and
+  `runs/pnr/placement.png` are from seed 1 of 7ab427a, whose RGMII receive
+  margins are 0.196 ns setup and 0.004 ns hold at 127 taps.
+
+Open at the head:
+
+- `make full` (200-slot, drift, clock-cut and lane-fault runs, netlist
+  smoke test, coverage, four-state run, bitstream) has not run on the
+  head, so the figures of those runs are those of 36ea9a8 below.
+- A write end of a FIFO held only through its synchronizer (the
+  decoder-link FIFOs at a transmit PLL unlock, the transmit frame FIFO at
+  a host PLL unlock) can see a wrong read pointer for two cycles before it
+  is held; only its full flag and level are affected while the frame being
+  written is dropped anyway. This follows from the structure and was not
+  provoked in a run.
+- `descriptor_sweep` sweeps one descriptor length only, and the testbench
+  FIFO guards check that a synchronously held side is held within four of
+  its cycles, not the exact cycle.
+
 ### Release 1.1, the per-symbol noise estimate (in progress)
 
 The head carries the noise estimate of the architecture's later change,
@@ -195,17 +255,6 @@ Met at 36ea9a8:
   failed"), line coverage of the short case is 92.7%, the four-state run
   shows all 291 watched signals known, and every unit testbench passes
   ("units: 12 passed, 0 failed").
-- Every case of `tests/cases` but the drift run passes, bit-exact with
-  the model ("cases: 48 passed, 0 failed", and the separate `clock_cut`, `clock_cut_slot`
-  and `lane_fault` runs with 2,440, 2,492 and 2,545 checks and 0 failed),
-  the nine `noise_*` cases among them (review rows 42 to 46) and every
-  reset case with its first-cycle access.
-- The 200-slot run passes ("tb_top: 12810 passed, 0 failed"), the slowest
-  of 800 HARQ-ACK reports 117.2 us after its slot's last element.
-- The netlist smoke test passes ("netlist_smoke: PASS: 366 passed, 0
-  failed"), line coverage of the short case is 92.7%, the four-state run
-  shows all 291 watched signals known, and every unit testbench passes
-  ("units: 12 passed, 0 failed").
 - `make seeds-summary` passes: "report_pnr: PASS: committed seed 1 meets
   every clock, and so does seed 3", hold included. Seed 1 reaches core_clk
   114.08 MHz, tx_sclk 159.16, rx_sclk 170.50 and 154.58, host_rx 173.73
@@ -238,6 +287,7 @@ Met at 36ea9a8:
 - CI took 15.5 minutes on a clean checkout of 6fd6ba0 with an empty HOME,
   beside the drift run ("ci: 7 passed, 0 failed"); the commits after
   36ea9a8 change documents and records only.
+
 Open at 36ea9a8:
 
 - The drift run of 1,000 slots had not ended when the work stopped; it

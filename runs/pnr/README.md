@@ -1167,3 +1167,45 @@ ns. The routed budgets of seed 1 fail on the RGMII receive hold margin
 keeps 0.196 and 0.004 ns. These figures come from the runs above; `make
 full` on a clean checkout of 36ea9a8 is recorded in
 `runs/release/release-1.1.md`.
+
+## Port defects mended and the core ends of the crossings held synchronously, 7ab427a
+
+The RTL changes of 259b217 to 2abad89 (z(k) in 14 bits, the descriptor
+word count in 7 bits, the waiting frame taken with its last word, the
+descriptor verdict ordered against the slot's look-up, and every core end
+of a crossing taking the other domain's reset synchronously) were laid
+out again with the flow of 36ea9a8, unchanged. `make -j4 seeds-summary
+THREADS=2` on a clean checkout of 7ab427a took 27 minutes (synthesis
+included) and passed:
+
+```
+seed  result
+   1  every clock met
+   2  every clock met
+   3  every clock met
+   4  every clock met
+report_pnr: PASS: committed seed 1 meets every clock, and so do seeds 2, 3, 4
+hold: 0 violations
+```
+
+| Seed | core_clk | tx_sclk | rx_sclk[0] | rx_sclk[1] | host_rx | host_tx |
+|---|---|---|---|---|---|---|
+| 1 | 114.42 | 154.61 | 160.72 | 163.56 | 182.52 | 192.49 |
+| 2 | 117.87 | 157.88 | 179.02 | 150.26 | 151.17 | 182.48 |
+| 3 | 115.23 | 158.73 | 161.03 | 157.90 | 175.50 | 185.74 |
+| 4 | 117.21 | 166.83 | 164.93 | 152.53 | 178.86 | 182.45 |
+
+The image takes 69,916 LUT sites (83.6%, 604 more than 36ea9a8) and
+58,137 flip-flops (47 more). `make crossings` passes on all four seeds
+("535 crossings, all listed and bounded"), with the rule that follows
+asynchronous clears (`runs/pnr/crossings.md`). Seed 1's RXC route to its
+global buffer is 2.321 ns again, so the routed budgets give the RGMII
+receive margins of release 1.0 (0.196 ns setup, 0.004 ns hold at 127
+taps).
+
+A first layout of the RTL before the framer's core-side reset synchronizer
+was restored (seed 1, from the working tree, not committed) missed
+core_clk at 111.91 MHz on a path of the estimator's read address in
+carrier 3 (8.94 ns, 7.64 ns of it routing), which no change touched. It
+was used only to list the new synchronizers for the crossing check, which
+passed on it with 535 crossings.

@@ -1,5 +1,26 @@
 # Clock crossings of the routed image
 
+## Core ends held synchronously: seeds 1 to 4 of 7ab427a
+
+`make crossings` on a clean checkout of 7ab427a passes on every seed:
+"check_crossings: PASS: 535 crossings, all listed and bounded". The core
+end of every receive FIFO, decoder-link FIFO, host frame FIFO and event
+handshake into the core keeps only the core reset asynchronous and takes
+the other domain's reset through a two-flop synchronizer of that domain's
+reset flop (budgets document, "Clock crossings"), so none of the flags of
+the run below is read across a reset any more. flow/crossings.txt lost the
+11 rows of the core-side reset synchronizers, which now take the core
+reset alone, and gained:
+
+| Rows | Kind | What |
+|---|---|---|
+| 10 | sync | the far reset into the receive FIFO read ends and event handshakes (rx_sclk, host_rx), the decoder-link FIFO write ends (tx_sclk), and the transmit frame FIFO write end (host_tx and the host PLL lock) |
+| 3 | ebr | the write ports of the receive FIFO memories, reached from write pointers that the core reset clears; the counts of the framer and transmit frame FIFO rows double for their read ports |
+| 4 | static | the trainers' `nibble` and the train control's `delay_cflag` readers of the I/O cells that the lane reset clears, a false alarm for the reason given below |
+
+The routed paths of the new synchronizers are 1.37 to 2.41 ns on seed 1,
+within one core period.
+
 ## Registers cleared by another clock's reset: seed 1 of a6b7e85
 
 `python3 flow/check_crossings.py RUN --out crossings.txt` on seed 1 of
