@@ -144,6 +144,21 @@ buffer of 128 entries (121 at most in the reader testbench), so the read
 period stays within the testbench limit of 904 cycles (892 at most in the
 reader testbench) and the link-bound 0.906 T a symbol holds.
 
+Two frames of consecutive symbols leave the link furthest apart when the
+first symbol has no PT-RS and the second has. The reader starts the second
+symbol ``W + 789`` cycles after the first (its read time without PT-RS),
+and the first symbol's frame is whole ``W + 1`` cycles after its start
+plus the constant latency of the equalizer and framer. The second symbol
+goes to the framer only once its estimate is in: its own W (31 at most),
+its PT-RS requests (64 cycles for 32 REs), the last answer (18), the
+estimate (93 at most after the last term of its sums) and 20 cycles for
+the pipeline to that last term, the symbol start towards the framer, the
+crossing of the frame count into tx_sclk and the byte alignment of the
+link, 226 cycles in all. The frames therefore start at most 788 + 226 =
+1,014 cycles (1.01 T) apart, while back-to-back frames of the
+link-bound case are 0.906 T apart. The delay does not build up, because
+the next symbol without PT-RS starts its frame sooner again.
+
 The position formula assumes that consecutive slots carry consecutive slot
 numbers 14 T apart. A slot number that jumps without the matching time
 places the new slot on positions that the reader has not yet read.

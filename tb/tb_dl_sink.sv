@@ -33,6 +33,7 @@ module tb_dl_sink #(
     bit     ahead_known = 1'b0;
     longint ahead_start_edge = 0;
     int     ahead_bytes = 0;
+    int     ahead_key = 0;
     real    ahead_end_ps = 0.0;
 
     initial begin
@@ -91,9 +92,13 @@ module tb_dl_sink #(
         if (lane_limit > 0 && fewest >= lane_limit) begin
             for (int b = 0; b < 4 * lane_limit; b++)
                 frame.push_back(lane_bytes[b % 4][b / 4]);
-            if (ahead_known)
+            if (ahead_known) begin
                 frame_spacing(CARRIER, case_number(CARRIER, {frame[10], frame[11]}) * 16 + frame[9],
                               start_edge - ahead_start_edge - 8 * ahead_bytes, ahead_end_ps);
+                frame_interval(CARRIER, case_number(CARRIER, {frame[10], frame[11]}) * 16 + frame[9], ahead_key,
+                               start_edge - ahead_start_edge);
+            end
+            ahead_key = case_number(CARRIER, {frame[10], frame[11]}) * 16 + frame[9];
             ahead_known = 1'b1;
             ahead_start_edge = start_edge;
             ahead_bytes = lane_limit;

@@ -960,6 +960,28 @@ package tb_pkg;
         end
     endfunction
 
+    // the widest start-to-start interval of two frames of consecutive symbols of one slot, in
+    // symbol periods T, for the spacing that the interface states; measured, not checked
+    localparam real LINK_BIT_PS = 1.0e6 / 600.0;
+    localparam real SYMBOL_PERIOD_PS = 125.0e6 / 14.0;
+
+    longint widest_bits = 0;
+    int     widest_key = 0;
+
+    function automatic void frame_interval(input int carrier, input int key, input int ahead_key, input longint bits);
+        if (key % 16 == 0 || key % 16 == 15 || ahead_key != key - 1 || bits <= widest_bits)
+            return;
+        widest_bits = bits;
+        widest_key = key;
+    endfunction
+
+    function automatic void interval_summary();
+        if (widest_bits > 0)
+            $display("tb_top: widest decoder-link frame interval %0.4f T (%0.1f core cycles), before slot %0d symbol %0d",
+                     widest_bits * LINK_BIT_PS / SYMBOL_PERIOD_PS, widest_bits * LINK_BIT_PS * 112.5e-6,
+                     widest_key / 16, widest_key % 16);
+    endfunction
+
     function automatic void waiting_summary();
         string text;
         int    judged;
@@ -1865,6 +1887,7 @@ package tb_pkg;
             gap_accounting(last_index);
         carrier_summary();
         waiting_summary();
+        interval_summary();
         jump_checks(last_index);
     endfunction
 
