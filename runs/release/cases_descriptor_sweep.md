@@ -63,3 +63,21 @@ a run cut short with `+slots=8` (largest step 912.4 ns).
 Not checked: other descriptor lengths (the window moves with the length),
 distances inside the slot's first frame, and clocks that drift against
 each other during the sweep.
+
+## After the mend, 7ab427a
+
+The RTL of 2abad89 orders every verdict against the slot writer's
+look-up (review row 48). The same case on it, in `make -C tb all-cases
+-j7` at 7ab427a and again with the testbench of d66395d, passed:
+
+```
+tb_top: sweep replacement from 2000.2 to 888.3 ns, 140 points: accepted, no event, written with the replacement
+tb_top: sweep replacement from 880.4 to 8.3 ns, 110 points: rejected, event with reason 9, written with the earlier descriptor
+tb_top: sweep new slot from 2000.4 to 888.4 ns, 140 points: accepted, no event, written with it
+tb_top: sweep new slot from 880.3 to 8.4 ns, 110 points: rejected, event with reason 9, dropped with reason 1
+tb_top: carrier 1 DESC_ACCEPTED 83 DESC_REJECTED 110 DESC_STALE 0 for 193 descriptors delivered, 110 sweep descriptors rejected
+tb_top: 10288 passed, 0 failed
+```
+
+The boundary between use and rejection lies between 888 and 880 ns for
+both kinds, one step, and no descriptor is retired unused.

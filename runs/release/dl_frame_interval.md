@@ -9,12 +9,13 @@ interval on lane 0 of every carrier, in link bits, and prints the widest
 of a run; it is a measurement, not a check.
 
 The RTL is that of 2abad89, the testbench that of the commit that adds the
-measurement, `make -C tb -k -j12` on 15 cases of `tests/cases`:
+measurement, `make -C tb -k -j12` on 16 cases of `tests/cases`:
 
 | Case | Widest interval | Before |
 |---|---|---|
 | short, stall | 0.9647 T (969.0 cycles) | symbol 7 |
 | busy_tx, reset_tx_held, slot_jump_forward | 0.9632 T (967.5 cycles) | symbol 7 |
+| descriptor_sweep | 0.9587 T (963.0 cycles) | symbol 9 |
 | noise_density_2 | 0.9542 T (958.5 cycles) | symbol 4 |
 | noise_frequency_density | 0.9527 T (957.0 cycles) | symbol 6 |
 | noise_no_ptrs | 0.9393 T (943.5 cycles) | symbol 4 |
