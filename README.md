@@ -157,8 +157,8 @@ comes from that run unless it names another record.
 
 The head mends six defects found at the ports of the release 1.1 RTL
 (review rows 47 to 52). Its RTL is that of 2abad89 and its flow that of
-36ea9a8, laid out at 7ab427a; the later commits change the testbench's
-printed measurements, documents and records only. Release 1.1 is not
+36ea9a8, laid out at 7ab427a; the later commits add a printed
+measurement to the testbench and change documents and records only. Release 1.1 is not
 closed, because `make full` has not run on the head, and release 1.0
 stays c0ccd41.
 
@@ -197,6 +197,14 @@ Met at 7ab427a:
 - The routed budgets, the unit placement table and
   `runs/pnr/placement.png` are from seed 1 of 7ab427a, whose RGMII receive
   margins are 0.196 ns setup and 0.004 ns hold at 127 taps.
+- The documents state the decoder-link frame timing with the extra PT-RS
+  pass and the noise estimate (frames of consecutive symbols at most 1.01
+  T apart, derived in the budgets document; 0.965 T measured,
+  `runs/release/dl_frame_interval.md`), the report loss after a forward
+  slot jump, and the rules that were left unstated.
+- CI took 15.2 minutes on a clean checkout of d66395d with an empty HOME
+  ("ci: 7 passed, 0 failed"); the later commits change records and this
+  README only.
 
 Open at the head:
 
