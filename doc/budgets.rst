@@ -18,7 +18,7 @@ time the decoder link needs for the symbol's frame. Its own read time is
 where W is the time from ``sym_start`` to ``sym_ready``, N_PTRS the PT-RS
 REs of the symbol (two cycles each), 768 the RE requests at one a cycle,
 H_LATENCY (18) the wait for the last answer, and two cycles the registered
-decision and the next ``sym_start``. A symbol without PT-RS takes one cycle
+decision and the next ``sym_start``. A symbol without PT-RS takes two cycles
 more before its first request. With the estimator's W of at most 31 and 32
 PT-RS REs that is 883 cycles, and the reader testbench with the estimator
 measured 883 as its worst read period and 12,341 cycles from the first
@@ -127,37 +127,81 @@ has finished symbol j by (14.1 + 0.906 (j + 1)) T, so the margin is
      - 2.21
      - 2,220
 
-The smallest margin is 998 cycles, at symbol 0. The reader finishes slot n
-at 26.79 T, 1.21 T before slot n+1 is complete at 28 T. With the
-1,024-word transmit FIFO of the first design the margin for the largest
-frames was (0.771 - 0.129 j) T, which turns negative at symbol 6.
+At 0.906 T a symbol the smallest margin is 998 cycles, at symbol 0, and
+the reader finishes slot n at 26.79 T, 1.21 T before slot n+1 is complete
+at 28 T. With the 1,024-word transmit FIFO of the first design the margin
+for the largest frames was (0.771 - 0.129 j) T, which turns negative at
+symbol 6.
 
-With the noise estimate the reader makes one extra PT-RS pass before
-symbol 0 of a slot whose first PT-RS symbol is not symbol 0, which holds
-it for ``31 + 64 + 18 + 3 = 116`` cycles, and symbol 0 then waits up to 93
-cycles for its estimate. Every read of the slot moves later by at most
-209 cycles, so the smallest margin becomes 998 - 209 = 789 cycles, at
-symbol 0, and the reader finishes slot n by 27.0 T, still a whole T before
-slot n+1 is complete. The estimate of a PT-RS symbol is in at most 43
-cycles after its rotation, and the REs read meanwhile fit the symbol
-buffer of 128 entries (121 at most in the reader testbench), so the read
-period stays within the testbench limit of 904 cycles (892 at most in the
-reader testbench) and the link-bound 0.906 T a symbol holds.
+A PT-RS symbol goes to the framer only once its CPE and noise estimate are
+in. The estimate is done at most 1 + 43 + 6 + 82 + 18 = 150 cycles after
+the symbol's sums are complete (``sums_final``): a start cycle, 21
+doubling rounds of two cycles and the stop cycle, 6 post cycles, 82
+cycles of normalization (41 turns each of the gain and the residual), and
+16 division steps with up to two leading zeros. The assertions of
+``reader_noise`` bound the doubling rounds, the residual turns and the
+leading zeros, and a gain of at least 1 needs at most 40 doublings. The
+top-level runs of ``runs/release/dl_frame_start.md`` take 62 to 98 cycles.
+Only operands far from an ordinary reception come near the bound, such as
+a channel estimate far below the PT-RS REs, whose gain takes every
+normalization turn.
+
+With E the estimate's cycles, a symbol with 32 PT-RS REs is handed to the
+framer ``W + E + 91`` cycles after its start, at most 272: 63 cycles of
+PT-RS requests after ``sym_ready``, 19 to the last answer, 6 to the sums
+and 3 after the estimate. The REs read meanwhile wait in the symbol
+buffer. For E above 96 its 126 usable entries fill and the reads wait too,
+so the read period is the longer of ``W + 852`` and ``W + E + 756`` cycles,
+at most 937 (0.933 T), which is longer than the link's 0.906 T. A symbol
+without PT-RS is read in ``W + 790`` cycles and handed over no sooner
+than ``W + 9`` cycles after its start. Those runs give each of these
+figures to the cycle, the stalled period and the hand-over without PT-RS
+as bounds.
+
+The reader makes one extra PT-RS pass before symbol 0 of a slot whose
+first PT-RS symbol is not symbol 0, which holds it for ``31 + 64 + 18 + 3
+= 116`` cycles. Symbol 0 is then handed over with the pass's estimate, as
+long after the reader's start as a symbol 0 with PT-RS would be. Its REs
+fill the symbol buffer only when E exceeds W + 121, which with the W of 28
+to 31 that the top-level runs show happens at the bound alone, so the
+later reads move by 116 cycles and at most one more. With that and reads
+of 937 cycles, the smallest margin is 1.9 T - 118 - 937 = 853 cycles, at
+symbol 0, and the reader finishes slot n by 14.1 T + 118 + 14 x 937 cycles
+= 27.28 T, 0.72 T before slot n+1 is complete.
+
+The decoder-link frame of symbol j starts at the latest as follows,
+counted from the end of the slot's last fronthaul frame at the pins. The
+frame's last RE is written to the ring 31 cycles after that end (30.6 at
+most in those runs, a fixed pipeline that only the clock phases move), the
+estimator is done within the 100 cycles above (73 at most in those runs),
+the reader starts 2 cycles later and its first symbol 1 cycle after that,
+134 cycles in all. A frame whose REs wait in the symbol buffer is whole
+791 cycles after its hand-over (768 REs and the end at one a cycle, and 22
+cycles through the equalizer and the framer), or 815 with the 24 words of
+a UCI bitmap. It starts at the pins 6 cycles after it is whole (4.9 to 5.9
+in those runs) while the link is free. In a slot with PT-RS symbol j is
+handed over by 135 + 272 + 937 j cycles, because symbol 0 after an extra
+pass is handed over when a symbol 0 with PT-RS would be, and the extra
+pass and a symbol 0 without PT-RS take at most 117 + 821 = 938 cycles
+before symbol 1 starts. A symbol without PT-RS is whole within 868 cycles
+of its start (in those runs), sooner than one with PT-RS, so frame j
+starts by 135 + 272 + 815 + 6 + 937 j = 1,228 + 937 j cycles, within
+(1.23 + 0.933 j) T. In a slot without PT-RS a symbol is read in at most
+821 cycles, and frame 0 starts by 134 + 868 + 6 = 1,008 cycles. The link's
+0.906 T a frame then sets the rest, within (1.1 + 0.906 j) T. Those runs
+give at most (1.114 + 0.906 j) T in a slot with PT-RS and 0.926 T for
+frame 0 without.
 
 Two frames of consecutive symbols leave the link furthest apart when the
-first symbol has no PT-RS and the second has. The reader starts the second
-symbol ``W + 789`` cycles after the first (its read time without PT-RS),
-and the first symbol's frame is whole ``W + 1`` cycles after its start
-plus the constant latency of the equalizer and framer. The second symbol
-goes to the framer only once its estimate is in: its own W (31 at most),
-its PT-RS requests (64 cycles for 32 REs), the last answer (18), the
-estimate (93 at most after the last term of its sums) and 20 cycles for
-the pipeline to that last term, the symbol start towards the framer, the
-crossing of the frame count into tx_sclk and the byte alignment of the
-link, 226 cycles in all. The frames therefore start at most 788 + 226 =
-1,014 cycles (1.01 T) apart, while back-to-back frames of the
-link-bound case are 0.906 T apart. The delay does not build up, because
-the next symbol without PT-RS starts its frame sooner again.
+first symbol has no PT-RS and the second has 32 PT-RS REs. The second
+symbol starts ``W + 790`` cycles after the first, which was handed over no
+sooner than ``W + 9`` cycles after its start and is whole at least 791
+cycles after that. The second is handed over at most 272 cycles after its
+start and is whole at most 815 cycles after that. With one cycle for the
+crossing of the frame count into tx_sclk, the frames start at most 781 +
+272 + 24 + 1 = 1,078 cycles (1.08 T) apart. Back-to-back frames of the
+link-bound case are 0.906 T apart, and those of symbols whose estimates
+take over 96 cycles at most 0.933 T.
 
 The position formula assumes that consecutive slots carry consecutive slot
 numbers 14 T apart. A slot number that jumps without the matching time
@@ -167,19 +211,19 @@ Estimate store and UCI buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Slot n writes its estimates into set n mod 2 of the estimate store while
-it is written (0 to 14 T), and the reader uses that set until 26.79 T.
-Slot n+1 writes the other set. Slot n+2 writes set n mod 2 again from its
-first DM-RS symbol, at 28 T at the earliest, so at least 1.21 T (1,215
-cycles) lie between the last read of a set and its next write. The
-reader marks the sets it uses on ``parity_in_use``, and an estimate
+it is written (0 to 14 T), and the reader uses that set until 27.28 T at
+the latest. Slot n+1 writes the other set. Slot n+2 writes set n mod 2
+again from its first DM-RS symbol, at 28 T at the earliest, so at least
+0.72 T (726 cycles) lie between the last read of a set and its next write.
+The reader marks the sets it uses on ``parity_in_use``, and an estimate
 announced for a marked set fails an assertion in ``symbol_reader``.
 
 The UCI buffer halves alternate with every good slot. With no slot
 dropped in between, slot n+2 starts to overwrite slot n's soft bits when
-it is read at 42.1 T, which is 15.31 T (136.7 us) after slot n was read.
+it is read at 42.1 T, which is 14.82 T (132.4 us) after slot n was read.
 Once the part 2 request is served, a request for slot n must reach the
 image within that time, or it is answered as expired. After a report
-queue of up to 53.4 us (below), the host keeps 83.3 us to decode CSI
+queue of up to 53.4 us (below), the host keeps 79.0 us to decode CSI
 part 1 and send the request.
 
 HARQ-ACK latency budget
@@ -195,17 +239,17 @@ FIFO it takes 1,055 entries (the frame without its FCS, and an end mark),
 and on the wire 1,080 byte times with the 8-byte preamble and the 14-byte
 gap of the transmit MAC.
 
-================================================== ================= =========
-Step                                               Arithmetic        Time
-================================================== ================= =========
-last CRC and estimator done after last element     0.1 T             0.9 us
-reading 14 symbols                                 14 x 0.906 T      113.3 us
-HARQ-ACK soft bits ready                           12.79 T           114.2 us
-one full-size frame ahead, then four reports       see below         53.4 us
-last report at the host                                              167.6 us
-deadline                                                             250 us
-margin                                                               82.4 us
-================================================== ================= =========
+================================================== ========================= =========
+Step                                               Arithmetic                Time
+================================================== ========================= =========
+reader start after the last element               (31 + 100 + 2) cycles     1.2 us
+extra pass and reading 14 symbols                  (118 + 14 x 937) cycles   117.7 us
+HARQ-ACK soft bits ready                           13.31 T                   118.8 us
+one full-size frame ahead, then four reports       see below                 53.4 us
+last report at the host                                                      172.2 us
+deadline                                                                     250 us
+margin                                                                       77.8 us
+================================================== ========================= =========
 
 The 53.4 us follows from three rules of the host port. First, the transmit
 order puts UCI reports ahead of part 2 reports, register answers, events

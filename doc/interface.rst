@@ -187,13 +187,12 @@ byte.
 
 Each carrier sends its slots in slot order. A good slot leaves as exactly
 14 frames, symbols 0 to 13 in order, frame j starting within
-(1.1 + 0.906 j) T of the end of the slot's last fronthaul frame, and 209
-cycles (0.21 T) later in a slot whose first PT-RS symbol is not symbol 0
+(1.1 + 0.906 j) T of the end of the slot's last fronthaul frame in a slot
+without PT-RS, and within (1.23 + 0.933 j) T in a slot with PT-RS
 (derived under "Slot timing and ring budget"). Two frames of consecutive
-symbols can start up to 1.01 T apart, because a symbol with PT-RS reaches
-the framer only once its CPE and noise estimate are in, up to 226 cycles
-later than one without (derived there as well), but the delay does not
-build up over the slot. A dropped
+symbols can start up to 1.08 T apart, because a symbol with PT-RS reaches
+the framer only once its CPE and noise estimate are in, up to 232 cycles
+later than one without (derived there as well). A dropped
 slot leaves as one frame of 24 bytes (6 words) with symbol 15, N and M of
 0, H8 bit 0 set and the reason in H8 bits 7 to 4.
 Bytes 17 to 19 of a drop frame and H8 bit 2 are 0.

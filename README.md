@@ -197,11 +197,16 @@ Met at 7ab427a:
 - The routed budgets, the unit placement table and
   `runs/pnr/placement.png` are from seed 1 of 7ab427a, whose RGMII receive
   margins are 0.196 ns setup and 0.004 ns hold at 127 taps.
-- The documents state the decoder-link frame timing with the extra PT-RS
-  pass and the noise estimate (frames of consecutive symbols at most 1.01
-  T apart, derived in the budgets document; 0.965 T measured,
-  `runs/release/dl_frame_interval.md`), the report loss after a forward
-  slot jump, and the rules that were left unstated.
+- The documents of the head derive the decoder-link frame timing from the
+  reader's cycles, with the noise estimate at its bound of 150 cycles:
+  frame j within (1.1 + 0.906 j) T of the end of the slot's last fronthaul
+  frame in a slot without PT-RS and (1.23 + 0.933 j) T in a slot with
+  PT-RS, and frames of consecutive symbols at most 1.08 T apart (budgets
+  document). Instrumented top-level runs gave at most (1.114 + 0.906 j) T
+  with PT-RS, 0.926 T for frame 0 without and 0.965 T between frames
+  (`runs/release/dl_frame_start.md`, `dl_frame_interval.md`). They also
+  state the report loss after a forward slot jump and the rules that were
+  left unstated.
 - CI took 15.2 minutes on a clean checkout of d66395d with an empty HOME
   ("ci: 7 passed, 0 failed"); the later commits change records and this
   README only.
@@ -220,6 +225,24 @@ Open at the head:
 - `descriptor_sweep` sweeps one descriptor length only, and the testbench
   FIFO guards check that a synchronously held side is held within four of
   its cycles, not the exact cycle.
+- The noise estimate of a PT-RS symbol takes up to 150 cycles after its
+  sums by the counts of `reader_noise`. The top-level runs took 98 at
+  most, and a unit run of operands far from an ordinary reception 149
+  (`runs/release/dl_frame_start.md`). A
+  symbol whose estimate takes over 96 cycles fills the symbol buffer and
+  reads for up to 937 cycles (0.933 T), above the link's 0.906 T and the
+  904 that the reader testbench allows. The documents give the frame
+  timing, the ring and estimate-store margins, the UCI request window and
+  the HARQ-ACK budget for that case, and no test reaches it at the top
+  level.
+- `est_done` came 73 cycles after the slot's last DM-RS RE in a top-level
+  run with clipping input and DM-RS on symbol 13, against the 61 that the
+  specification gives as the worst of the estimator testbench; the slot
+  timing budget allows 100.
+- The reader alone takes 3,077 LUT sites and 2,549 flip-flops at 975a7ed,
+  against 2,453 and 2,208 at release 1.0 and a tenth of 245 and 220. The
+  14-bit z(k) added 24 and 2 to the figures of 1c31b5b, and the unit meets
+  150 MHz with 172.71 and 169.23 MHz (`runs/ooc/reader.md`).
 
 ### Release 1.1, the per-symbol noise estimate (in progress)
 
@@ -306,9 +329,10 @@ Open at 36ea9a8:
   2.462 ns against 2.321 ns on seed 3 and every earlier seed (review row
   39, budgets document).
 - The reader grows from 2,453 to 3,053 LUT sites and from 2,208 to 2,547
-  flip-flops out of context, against a tenth of 245 and 220, after four
-  attempts; the fourth (c2505ef, 3,038 and 2,511) is kept in the history
-  and not in the image (`runs/ooc/reader.md`, review row 44).
+  flip-flops out of context (measured at 1c31b5b, whose reader RTL is that
+  of 36ea9a8), against a tenth of 245 and 220, after four attempts; the
+  fourth (c2505ef, 3,038 and 2,511) is kept in the history and not in the
+  image (`runs/ooc/reader.md`, review row 44).
 - The DM-RS offset moves the estimate's bias by up to 0.36 dB against the
   0.2 dB first set, because the 3 dB DM-RS gives a channel estimate with
   less noise; the test stays as an expected failure.

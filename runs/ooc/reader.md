@@ -193,6 +193,26 @@ on eight seeds of two floorplans before the reset inverters were merged, and non
 clock on seed 1 (`runs/pnr/README.md`). The closing runs of 36ea9a8 keep the RTL of 213bab4, so c2505ef is
 kept in the history and not merged; the figures of 1c31b5b above stand.
 
+### 14-bit z(k), 975a7ed
+
+The head widens z(k) and its carry-save sum to 14 bits (RTL of 2abad89). The command above
+on seeds 1 and 2 at 975a7ed:
+
+| Figure | Release 1.0 (6d05c79) | 1c31b5b | 975a7ed | Growth over 1.0 | Limit |
+|---|---|---|---|---|---|
+| TRELLIS_COMB (LUT sites) | 2,453 | 3,053 | 3,077 | 624 (25.4%) | 245 |
+| TRELLIS_FF | 2,208 | 2,547 | 2,549 | 341 (15.4%) | 220 |
+| DP16KD, MULT18X18D | 4, 16 | 4, 16 | 4, 16 | 0 | 0 |
+| Fmax clk, seeds 1 and 2 | 169.23, 171.73 MHz | 171.35, 173.94 MHz | 172.71, 169.23 MHz | | 150 MHz |
+
+```
+Info: 	          TRELLIS_FF:    2549/  83640     3%
+Info: 	        TRELLIS_COMB:    3077/  83640     3%
+Info: Max frequency for clock 'clk': 172.71 MHz (PASS at 150.00 MHz)
+```
+
+The wider z(k) costs 24 LUT sites and 2 flip-flops. Hold was not examined.
+
 ## DSP registers
 
 The routed full image had a core path from a fabric register through 5.1 ns of routing into an

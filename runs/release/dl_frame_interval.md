@@ -35,3 +35,8 @@ with PT-RS at 32 REs, the derivation's worst case, so the margin of the
 bound was not shown. A first run of the measurement also counted the
 interval from a slot's drop frame to the next slot's symbol 0 (28 T), which
 the measurement now leaves out.
+
+The derivation was redone with the estimate at its bound of 150 cycles
+(`dl_frame_start.md`): at most 1,078 cycles (1.08 T). The instrumented runs
+of that record include `probe_f`, in which symbol 0 has no PT-RS and
+symbol 1 has 32 PT-RS REs; its widest interval was 0.9289 T.
