@@ -517,7 +517,7 @@ carries it. A test marked "planned" does not exist yet.
        attempts out of context.
      - ``runs/ooc/reader.md``: 2,453 to 3,053 LUT sites and 2,208 to
        2,547 flip-flops at 1c31b5b, no EBR or multiplier added, 171.4 and
-       173.9 MHz.
+       173.9 MHz; 3,077 and 2,549 at 975a7ed with the 14-bit z(k).
        Open: the tenth is not met. The demapper (+3.0%), framer (+5.7%)
        and host port (+0.7%) are within it.
 
@@ -596,6 +596,23 @@ carries it. A test marked "planned" does not exist yet.
      - low
      - The word count in 7 bits; words 65 to 70 are forwarded as zeros.
      - ``descriptor_long`` (failed on 213bab4, passes).
+   * - 53
+     - Frame 0 of a slot whose symbol 0 carries PT-RS started up to 1.102 T
+       after the slot's last fronthaul frame against the 1.1 T given,
+       because that symbol waits for its own estimate. The estimate's 93
+       cycles, on which the extra pass, the frame interval and the read
+       period rested, were no bound: 98 cycles at -24 dB, and 150 by the
+       counts of ``reader_noise``.
+     - medium
+     - The budgets document derives the hand-over, the read period (at
+       most 937 cycles), the frame start and the margins from the reader's
+       cycles with the estimate at 150, and the interface gives
+       (1.23 + 0.933 j) T in a slot with PT-RS. The RTL is unchanged.
+     - ``runs/release/dl_frame_start.md`` (instrumented top-level runs,
+       the formulas matched to the cycle, and a unit run of
+       ``reader_phase`` that reached 149 cycles). Open: no top-level case
+       takes an estimate over 98 cycles, and the testbench does not check
+       the frame start.
 
 The model tests (168), every unit testbench, every case of
 ``tests/cases``, the 200-slot and drift runs, coverage, the netlist smoke
@@ -615,4 +632,4 @@ Rows 47 to 52 are defects found at the ports of the RTL of 213bab4. Each
 case failed on that RTL and passes on 7ab427a with every other case but
 the two long runs, and all four seeds of 7ab427a meet every clock with the
 crossing check of row 50 passing (runs/pnr/README.md). ``make full`` has
-not run on 7ab427a.
+not run on 7ab427a. Row 53 corrects documents only.

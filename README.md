@@ -228,7 +228,7 @@ Open at the head:
 - The noise estimate of a PT-RS symbol takes up to 150 cycles after its
   sums by the counts of `reader_noise`. The top-level runs took 98 at
   most, and a unit run of operands far from an ordinary reception 149
-  (`runs/release/dl_frame_start.md`). A
+  (`runs/release/dl_frame_start.md`, review row 53). A
   symbol whose estimate takes over 96 cycles fills the symbol buffer and
   reads for up to 937 cycles (0.933 T), above the link's 0.906 T and the
   904 that the reader testbench allows. The documents give the frame
