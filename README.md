@@ -207,8 +207,8 @@ Met at 7ab427a:
   (`runs/release/dl_frame_start.md`, `dl_frame_interval.md`). They also
   state the report loss after a forward slot jump and the rules that were
   left unstated.
-- CI took 15.2 minutes on a clean checkout of d66395d with an empty HOME
-  ("ci: 7 passed, 0 failed"); the later commits change records and this
+- CI took 12.5 minutes on a clean checkout of d4d2c1b with an empty HOME
+  ("ci: 7 passed, 0 failed"); the later commits change documents and this
   README only.
 
 Open at the head:
