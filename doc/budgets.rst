@@ -22,11 +22,12 @@ decision and the next ``sym_start``. A symbol without PT-RS takes two cycles
 more before its first request. With the estimator's W of at most 31 and 32
 PT-RS REs that is 883 cycles, and the reader testbench with the estimator
 measured 883 as its worst read period and 12,341 cycles from the first
-read of a slot to its last equalized RE. The testbench limit is 904 cycles a symbol. The
-decoder link carries 4 x 600 Mb/s / 32 bits = 75 M words/s. The largest
-frame of 606 words and the idle word that must follow it take 607 / 75 M =
-8.093 us, which is 910.5 cycles or 0.906 T. The budget therefore takes
-0.906 T a symbol.
+read of a slot to its last equalized RE. A PT-RS symbol whose noise
+estimate takes over 96 cycles also waits for the estimate and reads for
+up to 937 cycles (0.933 T), as derived below. The decoder link carries
+4 x 600 Mb/s / 32 bits = 75 M words/s. The largest frame of 606 words and
+the idle word that must follow it take 607 / 75 M = 8.093 us, which is
+910.5 cycles or 0.906 T, the link's time a frame.
 
 The 0.906 T holds only when the link sends frames back to back. A frame
 leaves only once it is whole in the crossing FIFO, because the payload REs
@@ -40,98 +41,6 @@ has left. With the 1,024-word FIFO of the first design, a symbol had to
 wait until most of the previous frame had left, and a frame took 1,074
 cycles (1.07 T) for data only and 1,134 cycles (1.13 T) at its largest, so
 the reader fell behind the writer within one slot.
-
-Symbol s of slot n is held at ring position ``(14 n + s) mod 16``. Slot n+1
-reaches the position of slot n's symbol j with its symbol j + 2 (for j up
-to 11), and slot n+2 reaches it with its symbol j - 12 (for j of 12 and 13).
-Either way the first write to the position comes at (16 + j) T. The reader
-has finished symbol j by (14.1 + 0.906 (j + 1)) T, so the margin is
-(0.994 + 0.094 j) T.
-
-.. list-table:: Ring margin between reader and writer
-   :header-rows: 1
-
-   * - Symbol j
-     - Read done (T)
-     - First write (T)
-     - Margin (T)
-     - Margin (cycles)
-   * - 0
-     - 15.01
-     - 16
-     - 0.99
-     - 998
-   * - 1
-     - 15.91
-     - 17
-     - 1.09
-     - 1,092
-   * - 2
-     - 16.82
-     - 18
-     - 1.18
-     - 1,186
-   * - 3
-     - 17.73
-     - 19
-     - 1.27
-     - 1,280
-   * - 4
-     - 18.63
-     - 20
-     - 1.37
-     - 1,374
-   * - 5
-     - 19.54
-     - 21
-     - 1.46
-     - 1,468
-   * - 6
-     - 20.45
-     - 22
-     - 1.55
-     - 1,562
-   * - 7
-     - 21.35
-     - 23
-     - 1.65
-     - 1,656
-   * - 8
-     - 22.26
-     - 24
-     - 1.74
-     - 1,750
-   * - 9
-     - 23.16
-     - 25
-     - 1.84
-     - 1,844
-   * - 10
-     - 24.07
-     - 26
-     - 1.93
-     - 1,938
-   * - 11
-     - 24.98
-     - 27
-     - 2.02
-     - 2,032
-   * - 12
-     - 25.88
-     - 28
-     - 2.12
-     - 2,126
-   * - 13
-     - 26.79
-     - 29
-     - 2.21
-     - 2,220
-
-At 0.906 T a symbol the smallest margin is 998 cycles, at symbol 0, and
-the reader finishes slot n at 26.79 T, 1.21 T before slot n+1 is complete
-at 28 T. With the 1,024-word transmit FIFO of the first design the margin
-for the largest frames was (0.771 - 0.129 j) T, which turns negative at
-symbol 6.
 
 A PT-RS symbol goes to the framer only once its CPE and noise estimate are
 in. The estimate is done at most 1 + 43 + 6 + 82 + 18 = 150 cycles after
@@ -164,10 +73,100 @@ first PT-RS symbol is not symbol 0, which holds it for ``31 + 64 + 18 + 3
 long after the reader's start as a symbol 0 with PT-RS would be. Its REs
 fill the symbol buffer only when E exceeds W + 121, which with the W of 28
 to 31 that the top-level runs show happens at the bound alone, so the
-later reads move by 116 cycles and at most one more. With that and reads
-of 937 cycles, the smallest margin is 1.9 T - 118 - 937 = 853 cycles, at
-symbol 0, and the reader finishes slot n by 14.1 T + 118 + 14 x 937 cycles
-= 27.28 T, 0.72 T before slot n+1 is complete.
+later reads move by 116 cycles and at most one more.
+
+Symbol s of slot n is held at ring position ``(14 n + s) mod 16``. Slot n+1
+reaches the position of slot n's symbol j with its symbol j + 2 (for j up
+to 11), and slot n+2 reaches it with its symbol j - 12 (for j of 12 and 13).
+Either way the first write to the position comes at (16 + j) T. With 1
+cycle to the first symbol, the extra pass's 117 and reads of 937 cycles,
+the reader has finished symbol j by 14.1 T + 118 + 937 (j + 1) cycles, so
+the margin is 853 + 67.5 j cycles.
+
+.. list-table:: Ring margin between reader and writer
+   :header-rows: 1
+
+   * - Symbol j
+     - Read done (T)
+     - First write (T)
+     - Margin (T)
+     - Margin (cycles)
+   * - 0
+     - 15.15
+     - 16
+     - 0.85
+     - 853
+   * - 1
+     - 16.08
+     - 17
+     - 0.92
+     - 920
+   * - 2
+     - 17.02
+     - 18
+     - 0.98
+     - 988
+   * - 3
+     - 17.95
+     - 19
+     - 1.05
+     - 1,055
+   * - 4
+     - 18.88
+     - 20
+     - 1.12
+     - 1,123
+   * - 5
+     - 19.81
+     - 21
+     - 1.19
+     - 1,190
+   * - 6
+     - 20.75
+     - 22
+     - 1.25
+     - 1,258
+   * - 7
+     - 21.68
+     - 23
+     - 1.32
+     - 1,325
+   * - 8
+     - 22.61
+     - 24
+     - 1.39
+     - 1,393
+   * - 9
+     - 23.55
+     - 25
+     - 1.45
+     - 1,460
+   * - 10
+     - 24.48
+     - 26
+     - 1.52
+     - 1,528
+   * - 11
+     - 25.41
+     - 27
+     - 1.59
+     - 1,595
+   * - 12
+     - 26.34
+     - 28
+     - 1.66
+     - 1,663
+   * - 13
+     - 27.28
+     - 29
+     - 1.72
+     - 1,730
+
+The smallest margin is 853 cycles, at symbol 0, and the reader finishes
+slot n by 14.1 T + 118 + 14 x 937 cycles = 27.28 T, 0.72 T before slot n+1
+is complete at 28 T. With the 1,024-word transmit FIFO of the first design
+the margin for the largest frames was (0.771 - 0.129 j) T, which turns
+negative at symbol 6.
 
 The decoder-link frame of symbol j starts at the latest as follows,
 counted from the end of the slot's last fronthaul frame at the pins. The
@@ -242,7 +241,7 @@ gap of the transmit MAC.
 ================================================== ========================= =========
 Step                                               Arithmetic                Time
 ================================================== ========================= =========
-reader start after the last element               (31 + 100 + 2) cycles     1.2 us
+reader start after the last element                (31 + 100 + 2) cycles     1.2 us
 extra pass and reading 14 symbols                  (118 + 14 x 937) cycles   117.7 us
 HARQ-ACK soft bits ready                           13.31 T                   118.8 us
 one full-size frame ahead, then four reports       see below                 53.4 us

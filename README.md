@@ -426,8 +426,9 @@ Open at 36ea9a8:
   those of the DM-RS symbols (`runs/release/cases_noise.md`).
 - The extra PT-RS pass waits until the previous slot's last estimate has
   been taken, so a decoder link holding back can delay a slot's start.
-  The top-level testbench checks neither the 904-cycle read period nor the
-  frame start bound; the reader testbench does the first (892 at most).
+  The top-level testbench checks neither the read period (up to 937
+  cycles) nor the frame start bound; the reader testbench checks the first
+  against 904 cycles (892 at most).
 - The trace of soft bits is checked only with the noise scaling off, and
   the channel's phase noise alone reads about -25 dB, so the noise-free
   case turns it off.
