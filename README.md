@@ -201,14 +201,15 @@ Met at 7ab427a:
   reader's cycles, with the noise estimate at its bound of 150 cycles:
   frame j within (1.1 + 0.906 j) T of the end of the slot's last fronthaul
   frame in a slot without PT-RS and (1.23 + 0.933 j) T in a slot with
-  PT-RS, and frames of consecutive symbols at most 1.08 T apart (budgets
+  PT-RS, frames of consecutive symbols at most 1.08 T apart, reads of up
+  to 937 cycles a symbol and a smallest ring margin of 853 cycles (budgets
   document). Instrumented top-level runs gave at most (1.114 + 0.906 j) T
   with PT-RS, 0.926 T for frame 0 without and 0.965 T between frames
   (`runs/release/dl_frame_start.md`, `dl_frame_interval.md`). They also
   state the report loss after a forward slot jump and the rules that were
   left unstated.
-- CI took 12.5 minutes on a clean checkout of d4d2c1b with an empty HOME
-  ("ci: 7 passed, 0 failed"); the later commits change documents and this
+- CI passed on a clean checkout of 4431b47 with an empty HOME ("ci: 7
+  passed, 0 failed", about 13 minutes); the later commits change this
   README only.
 
 Open at the head:
