@@ -255,7 +255,9 @@ carries it. A test marked "planned" does not exist yet.
      - The replacement goes to a free buffer (a fifth buffer is kept for
        it) and takes over the slot only when it is accepted. In the RTL.
      - ``tb/unit/ring/tb_slot_ring.sv`` (rejected replacements of slots 99
-       and 117)
+       and 117). Top level ``descriptor_no_buffer``, a CI case: with one
+       buffer free, a descriptor for a new slot is rejected with reason 11
+       and its event, and a replacement then takes the fifth buffer.
    * - 25
      - PHY link loss resets neither host domain, because the top level ties
        the link-down request low. Reports keep flowing to a dead link

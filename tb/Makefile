@@ -37,7 +37,7 @@ tb_sources := $(addprefix $(root)/tb/,tb_pkg.sv tb_fh_source.sv tb_dl_sink.sv tb
 model_sources := $(wildcard $(root)/model/pusch/*.py)
 
 # cases of make ci, each a few slots, run side by side on one build
-ci_cases := short stall lane_fault_boundary reset_core reset_rx0 reset_rx1 reset_tx reset_host_access reset_host_pll
+ci_cases := short stall lane_fault_boundary descriptor_no_buffer reset_core reset_rx0 reset_rx1 reset_tx reset_host_access reset_host_pll
 
 # every case of tests/cases except the long runs, which have their own records
 long_cases := full drift

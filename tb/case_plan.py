@@ -623,6 +623,13 @@ def main():
                 print(f"event long_descriptor {fault['slot'] + batch} {fault.get('symbol', 3)} {batch} 0.0")
             print("host_frames_bad 0")
             print("descriptors_counted")
+        elif kind == "no_buffer":
+            if fault["slot"] < 1 or fault["slot"] + 3 >= case["slots"]:
+                sys.exit(f"case_plan.py: a buffer test in slot {fault['slot']} needs slots {fault['slot'] - 1} to "
+                         f"{fault['slot'] + 3} in the case")
+            print(f"event no_buffer {fault['slot']} {fault.get('symbol', 6)} 0 0.0")
+            print("host_frames_bad 0")
+            print("descriptors_counted")
         elif kind == "descriptor_sweep":
             if description is None:
                 sys.exit("case_plan.py: a descriptor sweep needs the case description")

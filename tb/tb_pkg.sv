@@ -602,6 +602,7 @@ package tb_pkg;
             "busy_tx": return EVENT_BUSY_TX;
             "report_in_fifo": return EVENT_REPORT_IN_FIFO;
             "long_descriptor": return EVENT_LONG_DESCRIPTOR;
+            "no_buffer": return EVENT_NO_BUFFER;
             default: return -1;
         endcase
     endfunction
@@ -614,6 +615,7 @@ package tb_pkg;
     localparam int EVENT_BUSY_TX = 17;
     localparam int EVENT_REPORT_IN_FIFO = 18;
     localparam int EVENT_LONG_DESCRIPTOR = 19;
+    localparam int EVENT_NO_BUFFER = 20;
 
     int        event_address[$];
     bit [31:0] event_data[$];

@@ -80,6 +80,7 @@ module tb_scenario;
             EVENT_BUSY_TX: busy_tx(slot, symbol);
             EVENT_REPORT_IN_FIFO: report_in_fifo(slot, symbol, event_count[e], event_duration_us[e]);
             EVENT_LONG_DESCRIPTOR: long_descriptors(slot, event_count[e]);
+            EVENT_NO_BUFFER: no_buffer(slot, symbol);
             EVENT_WRITE: begin
                 $display("tb_top: register %03x written with %08x in slot %0d symbol %0d at %0t",
                          event_address[event_count[e]], event_data[event_count[e]], slot_number(slot), symbol, $time);
@@ -593,6 +594,17 @@ module tb_scenario;
         host_send(register_write(16'h0034, 32'h1000));
     endtask
 
+    // up to 100 us for the expected events, and the number still expected
+    task automatic wait_events(output int waiting);
+        waiting = 1;
+        for (int t = 0; t < 100 && waiting > 0; t++) begin
+            waiting = 0;
+            for (int c = 0; c < CARRIERS; c++)
+                waiting += expected_events[c].size();
+            #(1.0e6);
+        end
+    endtask
+
     // Descriptors of more than 32 run entries, each for the next slot of its carrier, whose own
     // descriptor was accepted in this slot's symbol 1. Each must be rejected with its event and leave
     // that slot good. A carrier holds one event, so the batch waits for its events before the next.
@@ -613,13 +625,64 @@ module tb_scenario;
                 host_send(long_frame[i]);
                 #(10.0e6);
             end
-        waiting = 1;
-        for (int t = 0; t < 100 && waiting > 0; t++) begin
-            waiting = 0;
-            for (int c = 0; c < CARRIERS; c++)
-                waiting += expected_events[c].size();
-            #(1.0e6);
+        wait_events(waiting);
+    endtask
+
+    // Descriptors that fill the buffers of every carrier while the slot before this one is read,
+    // this one is written and the next one holds its accepted descriptor. A copy of the descriptor
+    // of the slot after next takes the fourth buffer, the descriptor of the slot after that is for
+    // a new slot and finds one free buffer, so it is rejected with reason 11 and its event, and a
+    // second copy of the first replaces it in the fifth buffer. The copies are the frames that
+    // the host sends later for those slots, so the slots' outputs stay the model's.
+    task automatic no_buffer(input int slot, input int symbol);
+        frame_t ahead [CARRIERS];
+        frame_t beyond [CARRIERS];
+        int     number;
+        int     waiting;
+
+        if (fh_index != slot || fh_symbol != symbol)
+            fail($sformatf("buffer test in slot %0d symbol %0d instead of slot %0d symbol %0d",
+                           slot_number(fh_index), fh_symbol, slot_number(slot), symbol));
+        for (int c = 0; c < CARRIERS; c++) begin
+            ahead[c] = {};
+            beyond[c] = {};
+            foreach (tb_top.phy.host_frames[i]) begin
+                frame_t frame;
+
+                frame = tb_top.phy.host_frames[i].frame;
+                if (frame.size() < 22 || frame[14] != 8'h01 || (frame[15] & 3) != c)
+                    continue;
+                number = {frame[20], frame[21]};
+                if (number == slot_number(slot + 2))
+                    ahead[c] = frame;
+                else if (number == slot_number(slot + 3))
+                    beyond[c] = frame;
+            end
+            if (ahead[c].size() == 0 || beyond[c].size() == 0) begin
+                fail($sformatf("carrier %0d has no descriptor frames of slots %0d and %0d for the buffer test", c,
+                               slot_number(slot + 2), slot_number(slot + 3)));
+                return;
+            end
         end
+
+        events_checked = 1'b1;
+        number = slot_number(slot + 3);
+        $display("tb_top: descriptors of slots %0d, %0d and %0d again sent to every carrier at %0t",
+                 slot_number(slot + 2), number, slot_number(slot + 2), $time);
+        for (int c = 0; c < CARRIERS; c++) begin
+            host_send(ahead[c]);
+            descriptors_sent[c]++;
+            host_send(beyond[c]);
+            expected_events[c].push_back({8'h01, 8'(c), 8'd11, 8'h00, 8'(number >> 8), 8'(number)});
+            descriptors_rejected[c]++;
+            host_send(ahead[c]);
+            descriptors_sent[c]++;
+        end
+        wait_events(waiting);
+        $display("tb_top: %0d events of the buffer test still expected at slot %0d symbol %0d, %0t", waiting,
+                 slot_number(fh_index), fh_symbol, $time);
+        if (fh_index != slot)
+            fail($sformatf("the events of the buffer test came after slot %0d", slot_number(slot)));
     endtask
 
     // DESC_ACCEPTED of the four carriers once the sweep frames of a slot have had their verdicts,

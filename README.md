@@ -30,10 +30,10 @@ pin plan it includes), what is seen at the ports is in
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs side by side the model tests, the pin-plan and
 clock-constraint checks, the check of the generated table header against
-its generator, lint, the top-level testbench on the short case and eight
-fault cases (a stall, a CRC error, a lane fault across a slot boundary and
-each domain's reset with its first-cycle access, all with drifting
-clocks) on one build, synthesis of the whole design with packing for the
+its generator, lint, the top-level testbench on the short case and nine
+fault cases (a stall, a CRC error, a lane fault across a slot boundary, a
+descriptor for a new slot that finds one free buffer and each domain's
+reset with its first-cycle access, all with drifting clocks) on one build, synthesis of the whole design with packing for the
 device, and the planted faults.
 
 Outside CI:
