@@ -158,7 +158,8 @@ comes from that run unless it names another record.
 The head mends six defects found at the ports of the release 1.1 RTL
 (review rows 47 to 52). Its RTL is that of 2abad89 and its flow that of
 36ea9a8, laid out at 7ab427a; the later commits add a printed
-measurement to the testbench and change documents and records only. Release 1.1 is not
+measurement and a top-level case to the testbench, a planted fault, and
+change documents and records. Release 1.1 is not
 closed, because `make full` has not run on the head, and release 1.0
 stays c0ccd41.
 
@@ -208,6 +209,13 @@ Met at 7ab427a:
   (`runs/release/dl_frame_start.md`, `dl_frame_interval.md`). They also
   state the report loss after a forward slot jump and the rules that were
   left unstated.
+- With one buffer free, a descriptor for a new slot is rejected with
+  reason 11 and its event, and a replacement then takes the fifth buffer
+  (`descriptor_no_buffer`, a CI case, "tb_top: 549 passed, 0 failed" with
+  the testbench of d8014cd). Planted fault m12, which lets such a
+  descriptor take the last buffer, fails it with 73 failures, among them
+  the missing events and 49 decoder-link frames of the next slot
+  (`runs/faults/README.md`).
 - CI passed on a clean checkout of 4431b47 with an empty HOME ("ci: 7
   passed, 0 failed", about 13 minutes); the later commits change this
   README only.
@@ -223,6 +231,10 @@ Open at the head:
   is held; only its full flag and level are affected while the frame being
   written is dropped anyway. This follows from the structure and was not
   provoked in a run.
+- The unit testbenches run outside CI (`flow/run_units.sh`), so a fault
+  that only a unit testbench catches passes CI unless a planted-fault row
+  runs that testbench. The ring unit testbench catches m12 as well, and
+  was not added to CI.
 - `descriptor_sweep` sweeps one descriptor length only, and the testbench
   FIFO guards check that a synchronously held side is held within four of
   its cycles, not the exact cycle.

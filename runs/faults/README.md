@@ -152,3 +152,38 @@ host port testbench, and both are equivalent faults: the decode register is
 loaded in the first cycle after reset, before the parser, which leaves
 reset with it, can raise a write. They are not in the table, and the
 register block of NOISE_CONTROL has no planted fault of its own.
+
+## A descriptor for a new slot with one buffer free
+
+`descriptor_no_buffer`, a CI case, sends to every carrier in slot 4102
+symbol 6, while slot 4101 is read, 4102 is written and 4103 holds its
+descriptor, copies of the descriptor frames of slots 4104 and 4105 and
+then of 4104 again (the frames that the host sends later for those
+slots). By the specification ("Descriptor buffers and slot timer") the
+first copy of 4104 is accepted into the fourth buffer, 4105 is for a new
+slot and finds one free buffer, so it is rejected with reason 11 and its
+event, and the second copy of 4104 replaces the first through the fifth
+buffer. The testbench checks the four events, DESC_ACCEPTED and
+DESC_REJECTED of each carrier, and every decoder-link frame and UCI
+report of the six slots against the model.
+
+Planted fault m12 of `tests/mutants.json` changes the buffer choice of
+`descriptor_intake.sv` to `free_found || (target_found || room_seen)`,
+which lets a descriptor for a new slot take the last free buffer. Runs of
+the testbench of d8014cd, RTL of 2abad89:
+
+| RTL | Result |
+|---|---|
+| 2abad89 | "tb_top: 549 passed, 0 failed"; the four events by slot 4102 symbol 7, DESC_ACCEPTED 8 and DESC_REJECTED 1 on each carrier |
+| 2abad89 with m12 | "tb_top: 477 passed, 73 failed": four events missing, the counts of each carrier wrong, 49 frames of slot 4103 different |
+
+With m12 the copy of 4105 is accepted (DESC_ACCEPTED 9, DESC_REJECTED 0
+on each carrier), no event comes ("1 events missing, the first
+01000b001009" on carrier 0), and the frames of slot 4103 differ from the
+model from symbol 0 on, on all four carriers. The second copy of 4104
+then finds no free buffer, and with the fault the intake takes it anyway,
+into buffer 0, the value of its free-buffer choice when none is free;
+which slot buffer 0 held was not printed, so the damage to slot 4103 is
+read from the outputs only. The ring unit testbench (`tb/unit/ring`,
+outside CI) fails on m12 as well: "descriptor for slot 97 answered 1/0
+reason 0, expected reason 11", then class errors in slot 100.
