@@ -216,9 +216,10 @@ Met at 7ab427a:
   descriptor take the last buffer, fails it with 73 failures, among them
   the missing events and 49 decoder-link frames of the next slot
   (`runs/faults/README.md`).
-- CI passed on a clean checkout of 4431b47 with an empty HOME ("ci: 7
-  passed, 0 failed", about 13 minutes); the later commits change this
-  README only.
+- CI passed on a clean checkout of 6b4e22a with an empty HOME ("ci: 7
+  passed, 0 failed", 22.7 minutes), with the ten top-level cases and
+  "mutants: 12 passed, 0 failed"; the later commits change this README
+  only.
 
 Open at the head:
 
